@@ -1,0 +1,521 @@
+Interface
+=========
+
+Rockfowl-OTB is seen from outside through five clocked interfaces (camera, PMT digitizer, output link, SPI, test) and one reset pin.
+This document gives everything that a user or a testbench needs at the pins.
+Times are at the pads, and cycles are core_clk cycles (8.51 ns) unless another clock is named.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Dir
+     - Edge
+     - Clock
+     - Description
+   * - core_clk
+     - in
+     - south, first slot east of the southwest corner
+     - core_clk
+     - 117.5 MHz core clock. In shift mode, the 25 MHz shift clock.
+   * - cam_clk
+     - in
+     - west
+     - cam_clk
+     - 100 MHz clock forwarded with the hits. Stops between frames.
+   * - cam_data[15:0]
+     - in
+     - west
+     - cam_clk rising
+     - Hit words.
+   * - cam_frame
+     - in
+     - west
+     - cam_clk rising
+     - High while a frame is sent.
+   * - pmt_clk
+     - in
+     - south
+     - pmt_clk
+     - 50 MHz clock from the digitizer, one sample on each edge. Stops during recalibration.
+   * - pmt_data[11:0]
+     - in
+     - south
+     - pmt_clk both edges
+     - Samples.
+   * - pmt_frame
+     - in
+     - south
+     - pmt_clk rising
+     - High while a window is sent.
+   * - out_clk
+     - out
+     - east
+     - out_clk
+     - core_clk divided by 2 (58.75 MHz).
+   * - out_data[15:0]
+     - out
+     - east
+     - out_clk falling
+     - Output words.
+   * - out_valid
+     - out
+     - east
+     - out_clk falling
+     - High in each out_clk cycle that carries a word.
+   * - spi_clk
+     - in
+     - north
+     - spi_clk
+     - SPI clock, 10 MHz at most, low when idle (mode 0).
+   * - spi_cs_n
+     - in
+     - north
+     - asynchronous
+     - SPI select, active low.
+   * - spi_mosi
+     - in
+     - north
+     - spi_clk rising
+     - SPI data in.
+   * - spi_miso
+     - out
+     - north
+     - spi_clk falling
+     - SPI data out. Driven low when spi_cs_n is high.
+   * - rst_n
+     - in
+     - north
+     - asynchronous
+     - Chip reset, active low.
+   * - test_mode
+     - in
+     - north
+     - static
+     - 1 in scan shift and capture, 0 in functional use.
+   * - scan_en
+     - in
+     - north
+     - core_clk
+     - Scan shift enable.
+   * - scan_in[3:0]
+     - in
+     - north
+     - core_clk
+     - Scan chain inputs.
+   * - scan_out[3:0]
+     - out
+     - north
+     - core_clk
+     - Scan chain outputs.
+
+Every input pad is a plain input pad and every output pad a 16 mA output pad.
+Supply pads stand in pairs on every side.
+
+Camera link
+-----------
+
+The camera sends each hit as three 16-bit words on consecutive rising edges of cam_clk while cam_frame is high, most significant word first.
+One word is sampled at every rising edge at which cam_frame is high, so a frame of N hits holds cam_frame high for exactly 3N edges.
+A frame with no hits holds cam_frame high for at least one edge and sends no complete hit.
+Words left over at the end of a frame (1 or 2) form no hit and are dropped and counted as partial hits.
+
+.. list-table:: Hit fields
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 47:40
+     - x
+     - column, 0 to 255
+   * - 39:32
+     - y
+     - row, 0 to 255
+   * - 31:14
+     - coarse
+     - coarse time count, 40 ns a step
+   * - 13:10
+     - fine
+     - delay-line code, 0 to 15
+   * - 9:0
+     - charge
+     - time over threshold
+
+The hit time is ``time = coarse * 16 + fine`` (22 bits, 2.5 ns a step), counted from the trigger.
+
+Timing at the pads: cam_data and cam_frame change 1.0 ns to 5.0 ns after the rising edge of cam_clk.
+
+Requirements on the camera (edges are rising edges of cam_clk):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Value
+   * - leading edges: edges with cam_frame low between a clock start (or the end of a chip reset) and the first edge with cam_frame high
+     - 4 at least
+   * - trailing edges: edges with cam_frame low after the last edge with cam_frame high, before the clock stops
+     - 4 at least
+   * - cam_frame low time between frames
+     - 200 ns at least
+   * - cam_frame high time
+     - 40 ns at least
+   * - start of a frame against the start of its PMT window (both at the trigger)
+     - within 200 ns
+
+The leading edges let a reset that arrived while cam_clk was stopped release on cam_clk (two synchronizer stages and one edge to see cam_frame low).
+The trailing edges let the last hit and the end mark pass the capture register, the word assembly, the FIFO write and the write pointer.
+
+PMT link
+--------
+
+The digitizer sends four channels of 12-bit samples at 25 MS/s, interleaved, one sample on each edge of pmt_clk.
+A window is the run of rising edges at which pmt_frame is high, and holds 512 rising edges (1,024 samples, 256 per channel).
+At the k-th rising edge of a window (k from 0) the sample of channel 0 (k even) or channel 2 (k odd) is on pmt_data, and at the falling edge that follows it, the sample of channel 1 or channel 3.
+Sample index ``k / 2`` of the four channels was taken at one instant.
+A window shorter than 512 rising edges is flagged short and gives no t0.
+Edges beyond the 512th are ignored.
+
+Timing at the pads: pmt_data and pmt_frame change 1.0 ns to 4.5 ns after each edge of pmt_clk (pmt_frame is only sampled at rising edges).
+
+Requirements on the digitizer (edges are rising edges of pmt_clk, each with its falling edge):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Value
+   * - leading edges with pmt_frame low before the first edge of a window after a clock start or a chip reset
+     - 4 at least
+   * - trailing edges with pmt_frame low after the last edge of a window, before the clock stops
+     - 4 at least
+   * - pmt_frame low time between windows
+     - 200 ns at least
+
+Constant-fraction t0
+~~~~~~~~~~~~~~~~~~~~
+
+For each channel c, with samples ``s[0..255]``:
+
+* ``baseline = (s[0] + ... + s[15]) >> 4``
+* ``peak = max(s[0..255])``
+* if ``peak <= baseline`` the channel has no crossing
+* ``threshold = baseline + (((peak - baseline) * cfd_fraction) >> 4)``
+* the crossing is at the first index ``i`` from 1 to 255 with ``s[i-1] < threshold`` and ``s[i] >= threshold``; none if there is no such index
+* ``t0_c = 16 * (i - 1) + q`` with ``q = floor(16 * (threshold - s[i-1]) / (s[i] - s[i-1]))``, so q is 0 to 16
+
+The event's t0 is the least t0_c over the channels with a crossing (13 bits, 2.5 ns a step).
+A window with no crossing in any channel, or a short window, gives ``t0 = 0`` and the flag no_t0.
+
+Frames, windows and events
+--------------------------
+
+Every rise of cam_frame or pmt_frame is a trigger.
+A frame and a window pair into one event when their rises reach the core within 64 core cycles of each other.
+A frame without a window in that time is an event flagged no_window, and a window without a frame an event with no hits flagged no_frame.
+So every trigger gives exactly one event record, in trigger order, and a missing frame or window never shifts the pairing of later ones.
+
+The camera side numbers its frames and the digitizer side its windows, and every hit carries its frame number to the core.
+A frame whose end mark was lost (the hit FIFO was full) ends at the first hit of a later frame, and is flagged end_lost.
+A frame of which nothing arrived is an event with no hits, flagged end_lost.
+
+An event of over 512 hits keeps its first 512 and is flagged truncated.
+Hits that find the hit FIFO with 15 or 16 of its 16 entries used are dropped and counted.
+Hits wait in the FIFO while both halves of the event store are in use.
+
+The z of a hit is computed from its drift time:
+
+* ``drift = time - t0`` (signed)
+* ``z = 0`` if drift is negative, else ``z = min(65535, (drift * z_scale) >> 6)``
+
+Output link
+-----------
+
+out_clk is core_clk divided by two. out_data and out_valid change at the falling edge of out_clk, so the receiver samples them at the rising edge.
+The receiver needs 6.0 ns of setup and 1.0 ns of hold to the rising edge of out_clk at the pads, with 8 pF on each pin.
+A word is sent in every out_clk cycle with out_valid high.
+Records follow one another without gaps inside a record, and out_valid is low between records only when nothing is waiting.
+
+.. list-table:: Track record (12 words, one for each track found)
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Content
+   * - 0
+     - 15:14, 13:11, 10:8, 7:0
+     - 01, track number in the event (0 to 7), 000, votes of the peak
+   * - 1
+     - 15, 14:8, 7:0
+     - 0, angle bin, radius bin
+   * - 2
+     - 15:0
+     - n, the number of hits on the road
+   * - 3, 4
+     - 31:0 (word 3 high)
+     - sum of s, signed
+   * - 5, 6
+     - 31:0 (word 5 high)
+     - sum of z
+   * - 7, 8
+     - 31:0 (word 7 high)
+     - sum of s squared
+   * - 9, 10, 11
+     - 47:0 (word 9 high)
+     - sum of s times z, signed
+
+.. list-table:: Event record (4 words, after the event's tracks)
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Content
+   * - 0
+     - 15:14, 13:8, 7:0
+     - 10, flags, event number
+   * - 1
+     - 15:13, 12:0
+     - 000, t0
+   * - 2
+     - 15:6, 5:4, 3:0
+     - hit count (0 to 512), 00, track count (0 to 8)
+   * - 3
+     - 15:0
+     - vote cycles of the event, saturating at 65535
+
+.. list-table:: Event flags
+   :header-rows: 1
+
+   * - Bit
+     - Flag
+     - Meaning
+   * - 8
+     - no_t0
+     - no channel crossed the threshold, or the window was short (t0 taken as 0)
+   * - 9
+     - no_window
+     - the frame had no window (t0 taken as 0)
+   * - 10
+     - no_frame
+     - the window had no frame
+   * - 11
+     - truncated
+     - the frame had over 512 hits
+   * - 12
+     - end_lost
+     - the frame's end mark, or the whole frame, was lost in the hit FIFO
+   * - 13
+     - aborted
+     - a partition or core reset ended the event early; the tracks sent before stand
+
+The event number counts triggers from 0, modulo 256, and restarts at 0 after a link reset.
+The vote cycles are, for the event's vote phase, the cycles from the first hit issued to the last, plus 32 / VOTE_LANES (0 for an event with no hits).
+The bench figure cycles_per_hit is the sum of vote cycles over the events of a run divided by the sum of their hit counts.
+
+SPI
+---
+
+SPI mode 0: spi_clk is low when idle, spi_mosi is sampled at rising edges, and spi_miso changes at falling edges.
+Every transfer is 32 bits, most significant bit first, while spi_cs_n is low:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits (in order)
+     - Content
+   * - 1
+     - 1 for a write, 0 for a read
+   * - 7
+     - register address
+   * - 8
+     - ignored; during a read the register is fetched
+   * - 16
+     - write data, or read data on spi_miso
+
+A write takes effect when spi_cs_n rises after exactly 32 bits; a transfer of any other length does nothing.
+A read returns the register as it was when the address was complete.
+spi_cs_n falls at least 50 ns before the first rising edge of spi_clk and rises at least 50 ns after the last falling edge, and stays high at least 200 ns between transfers.
+Inputs change up to 40 ns after the falling edge of spi_clk. spi_miso is valid 45 ns after the falling edge.
+
+Registers
+---------
+
+All registers are 16 bits. Unlisted addresses read 0 and ignore writes.
+Configuration registers take effect as stated. The register file and the reset control are cleared by rst_n alone, so they can be written while any other reset is active.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x00
+     - ID
+     - R
+     - 0x0B71
+     - chip identity
+   * - 0x01
+     - PART_MASK
+     - RW
+     - 0x000F
+     - bit p: partition p takes part. Sampled when an event starts and held to its end.
+   * - 0x02
+     - PEAK_THRESHOLD
+     - RW
+     - 0x000A
+     - bits 7:0: least votes of a track
+   * - 0x03
+     - ROAD_WIDTH
+     - RW
+     - 0x0002
+     - bits 3:0: half-width of a road in radius bins. Change it only while no event is in the engines.
+   * - 0x04
+     - Z_SCALE
+     - RW
+     - 0x0040
+     - bits 7:0: z per drift step, in 1/64
+   * - 0x05
+     - CFD_FRACTION
+     - RW
+     - 0x0008
+     - bits 3:0: constant fraction in 1/16. Change it only between windows.
+   * - 0x06
+     - RESET_CONTROL
+     - RW
+     - 0x0000
+     - write 1 to start a reset: bit 0 core, bit 1 cam, bit 2 pmt, bits 6:3 partition 0 to 3. Reads 1 while that reset is held. Writing 0 does nothing.
+   * - 0x07
+     - STATUS
+     - R
+     - 0x0000
+     - bit 0 an event is in the engines, bit 1 link reset held, bits 5:2 partitions idle
+   * - 0x08
+     - WAKE_MAX
+     - R
+     - 0x0000
+     - the longest partition wake seen, in cycles (see Track engine wake)
+   * - 0x0F
+     - COUNTER_CLEAR
+     - W
+     - 
+     - writing 1 in bit 0 clears the counters and WAKE_MAX
+   * - 0x10
+     - EVENTS
+     - R
+     - 0x0000
+     - event records sent
+   * - 0x11
+     - TRACKS
+     - R
+     - 0x0000
+     - track records sent
+   * - 0x12
+     - HITS_DROPPED
+     - R
+     - 0x0000
+     - hits dropped at the hit FIFO
+   * - 0x13
+     - HITS_TRUNCATED
+     - R
+     - 0x0000
+     - hits beyond 512 in a frame
+   * - 0x14
+     - PARTIAL_HITS
+     - R
+     - 0x0000
+     - frames that ended with 1 or 2 words of a hit
+   * - 0x15
+     - UNPAIRED
+     - R
+     - 0x0000
+     - triggers with a frame or a window alone
+
+Counters saturate at 0xFFFF and are cleared by rst_n and by COUNTER_CLEAR.
+
+Resets
+------
+
+rst_n asserts every reset at once, asynchronously. Each domain and each partition leaves reset on its own clock through a two-stage reset synchronizer.
+RESET_CONTROL starts a reset of one part alone. A core_clk counter, cleared only by rst_n, holds it for exactly 16 cycles and then releases it, so a reset bit needs no second write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+     - At the ports meanwhile
+   * - rst_n
+     - 50 ns low
+     - everything but SRAM contents. The partitions then clear their banks (512 cycles).
+     - no transfer is accepted. Camera words and PMT samples are ignored, spi accesses are ignored, out_valid is low.
+   * - core (bit 0)
+     - 16 cycles, by the counter
+     - the core-domain units, the link (below) and all four partitions. Not the register file or counters.
+     - camera words and PMT samples are ignored, out_valid is low after the word in progress. SPI works.
+   * - cam (bit 1), pmt (bit 2)
+     - 16 cycles, by the counter
+     - the link: both receivers, both FIFOs and the pairing of frames and windows. Events not yet in the engines are discarded.
+     - camera words and PMT samples are ignored. The event in the engines is finished and sent.
+   * - partition p (bits 3 to 6)
+     - 16 cycles, by the counter
+     - partition p. It then clears its banks. The event in the engines is ended and sent flagged aborted.
+     - none at the pins
+   * - link reset (any of rst_n, core, cam, pmt)
+     - held after its source ends until cam_frame and pmt_frame have both been low for 8 cycles
+     - as cam and pmt
+     - as cam and pmt
+
+After a link reset each receiver waits for its frame input to be low before it accepts a frame, so a frame or window in progress at the release is ignored on both sides alike, and pairing restarts at the next trigger.
+In shift mode (test_mode high) every reset follows the rst_n pin alone and RESET_CONTROL has no effect.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - two votes in a row on one bank word (same radius bin, steps 4k to 4k+3)
+     - the second sees the first's result (forwarding); the bins count both
+   * - a vote on 255, an un-vote on 0
+     - 255 stays 255, 0 stays 0; an un-vote on 255 gives 254
+   * - two bins with the same votes in a peak pass
+     - the lower angle bin wins, then the lower radius bin
+   * - two partitions with the same peak votes
+     - the lower angle bin wins
+   * - the event store: the receiver filling one half, the engines reading the other
+     - each half has one owner at a time; a half is handed to the engines when its frame has ended and its t0 is known, and back when its event record has been queued
+   * - a PART_MASK write during an event
+     - takes effect at the next event
+   * - an SPI access during a core, cam, pmt or partition reset
+     - carried out normally
+   * - an SPI access during rst_n
+     - ignored
+   * - a RESET_CONTROL write while that reset is held
+     - the count starts again
+   * - COUNTER_CLEAR in the same cycle as a counted event
+     - the counter reads 0 after it
+   * - a track record and an event record waiting at once
+     - records leave in the order they were made: the event's tracks, then its event record
+
+Track engine wake
+-----------------
+
+A partition stops its clock when it is idle and not requested.
+When an event starts, the iteration controller raises its run register for each partition that takes part, at the same edge as the first vote hit (edge 0).
+The partition's first bank read of that hit is at edge 4 at the latest, and its idle output falls at that edge.
+WAKE_MAX keeps the longest time from edge 0 to that edge, over all wakes.
+
+Scan
+----
+
+With test_mode and scan_en high, core_clk shifts the four chains from scan_in[k] to scan_out[k] at 25 MHz.
+Chain k runs through a quarter of the chip's own flip-flops and then through partition k's chain.

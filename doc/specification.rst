@@ -1,0 +1,275 @@
+Rockfowl-OTB specification
+==========================
+
+Rockfowl-OTB is the track builder of an optical TPC readout, in IHP SG13G2.
+It takes timestamped hits from a camera and samples of four PMTs from a digitizer, builds events, finds up to eight straight tracks in each event with a Hough transform, and sends each track with its line sums for z to the DAQ.
+The core runs at 117.5 MHz (8.51 ns) at the slow corner (1.08 V, 125 C).
+What is seen at the pins and registers is specified in the interface document (Interface), which this document does not repeat.
+
+Levels and units
+----------------
+
+The chip has two hardened levels. ``otb_chip`` is the chip with its pad ring and its own units, and ``track_engine`` is the partition, placed four times as ``u_track0`` to ``u_track3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Clocks
+     - Contents
+   * - hit_receiver
+     - u_hit
+     - cam_clk, core_clk
+     - capture, three-word assembly, frame numbering, 16-entry asynchronous FIFO of hits with an end mark
+   * - pmt_receiver
+     - u_pmt
+     - pmt_clk, core_clk
+     - DDR capture, window numbering, 8-entry sample-pair FIFO, window buffer (u_window), baseline, peak, constant-fraction t0
+   * - event_builder
+     - u_event
+     - core_clk
+     - trigger pairing, time merge, ping-pong store (u_store0, u_store1), z on the read path
+   * - iteration_controller
+     - u_iter
+     - core_clk
+     - event sequencer, hit broadcast, peak exchange, road test, used-hit register, un-vote, line sums, records
+   * - output_link
+     - u_out
+     - core_clk, out_clk
+     - 32-word output FIFO, out_clk divider, output registers on the falling edge of out_clk
+   * - spi_registers
+     - u_spi
+     - spi_clk, core_clk
+     - SPI mode 0 slave, register file, counters, reset counters
+   * - clock_reset
+     - u_clkrst
+     - all
+     - reset synchronizers, link reset release, test clock multiplexers
+   * - track_engine
+     - u_track0 to u_track3
+     - core_clk, gated inside
+     - four vote lanes, four banks, peak scan, road test, clock gate
+
+SRAMs, clock gates, clock multiplexers, synchronizers and pads are instantiated only through the wrappers ``sram_2p_512x32``, ``sram_1p_512x64``, ``clock_gate``, ``clock_mux``, ``sync_2ff``, ``reset_sync``, ``pad_in``, ``pad_out`` and ``pad_supply``.
+
+Hit time and z
+--------------
+
+The hit time merges the coarse count and the fine delay-line code into one number, ``time = coarse * 16 + fine``, as the time-to-digital converter reference does (Design of a Time-to-Digital Conversion Circuit Based on PLD, the sections on the ring delay line and the merged count).
+Its step is 2.5 ns, the same as that of t0, which is found to 1/16 of a 40 ns sample.
+The event store keeps the merged time, because a t0 may arrive after the hits of its event, and z is computed on the read path (Interface, Frames, windows and events).
+
+Hough transform
+---------------
+
+Angle bin ``a`` (0 to 127) covers 0 to 180 degrees in steps of 1.40625 degrees, which is phase ``a`` of a circle of 256 steps.
+With ``x' = x - 128`` and ``y' = y - 128``, the radius bin of a hit at angle a is
+
+* ``r = x' * COS(a) + y' * SIN(a)`` (signed)
+* ``rb = (r >>> 8) + 128``, clamped to 0 to 255
+
+The coefficients come from one quarter-wave table of 65 entries, ``T[k] = round(256 / sqrt(2) * sin(k * pi / 128))`` for k = 0 to 64, with the quadrant folded out of the two top bits of the phase, as in the motor control reference (Design of an FPGA-Based AC Motor Control IP Soft Core, the section on optimizing the sine table).
+The factor ``1 / sqrt(2)`` makes 256 radius bins cover the image diagonal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase p (0 to 255), quadrant ``q = p[7:6]``, ``i = p[5:0]``
+     - SIN(p)
+   * - q = 0
+     - T[i]
+   * - q = 1
+     - T[64 - i]
+   * - q = 2
+     - -T[i]
+   * - q = 3
+     - -T[64 - i]
+
+``COS(p) = SIN((p + 64) mod 256)``.
+
+T = 0, 4, 9, 13, 18, 22, 27, 31, 35, 40, 44, 48, 53, 57, 61, 65, 69, 73, 77, 81, 85, 89, 93, 97, 101, 104, 108, 111, 115, 118, 122, 125, 128, 131, 134, 137, 140, 143, 145, 148, 151, 153, 155, 158, 160, 162, 164, 165, 167, 169, 170, 172, 173, 174, 176, 177, 178, 178, 179, 180, 180, 181, 181, 181, 181.
+
+The position of a hit along a road at angle a is ``s = (y' * COS(a) - x' * SIN(a)) >>> 8`` (signed).
+
+Track engine
+------------
+
+Partition p owns angle bins 32p to 32p + 31, with 256 radius bins each, as 8-bit votes in four two-port 512x32 banks.
+The partition number is the strap input ``part_id``, so all four instances share one netlist.
+
+Vote lanes
+~~~~~~~~~~
+
+The sizing parameter ``VOTE_LANES`` is 4.
+Lane l owns bank l and the eight angle bins ``32p + 8l + s`` for the steps s = 0 to 7.
+A hit is voted in eight cycles, step s in cycle s, in every lane at once, so a partition takes a new hit every 8 cycles.
+A bank word holds the votes of four adjacent steps at one radius bin: address ``{s[2], rb}``, byte ``s[1:0]`` (byte b in bits 8b + 7 to 8b).
+
+Every operation is a read-modify-write of one byte. Port A reads at edge n, and port B writes the word at edge n + 1 with ``B_BM`` selecting the byte.
+Between them lie the forwarding select, the increment and the write data:
+
+* All four bytes of the source word are incremented (vote) or decremented (un-vote) in parallel, saturating at 255 and 0. ``B_BM`` is registered and selects the byte.
+* When the address read at edge n is the one written at edge n, ``DOUT`` is stale, since the two-port macro has no collision handling. The source is then the forwarded word: the word as stored after that write, which is the new byte where the previous mask was set and the previous source word elsewhere.
+* The forwarded word and the forwarding select are registers, and the forwarded word is incremented from registers, so the last gate before ``B_DIN`` is one multiplexer with a registered select, and ``DOUT`` passes only one incrementer.
+* Consecutive operations on a bank are of one kind, since the controller leaves at least 4 idle cycles between phases.
+
+The budget at the slow corner is 8.51 ns less 0.256 ns of uncertainty and 6.89 ns of access time (6.56 ns plus 5% derate), plus about 0.6 ns of negative ``B_DIN`` setup, so about 1.9 ns remain for the incrementer, the multiplexer and the wires.
+Hold delay for ``B_DIN`` (about 1.0 ns of hold at the slow corner) goes on the select and forwarded inputs of the multiplexer, never after it.
+Each lane's read-modify-write logic is placed as a strip along its bank's pin edge.
+
+Radius pipeline
+~~~~~~~~~~~~~~~
+
+The hit input registers capture the hit at edge 1 on the ungated clock.
+Stage 1 (edge 2, the first gated edge after a wake) registers x', y', SIN and COS of step s for each lane.
+Stage 2 (edge 3) registers the bank address ``{s[2], rb}`` and the byte mask.
+The bank read is at edge 4.
+
+Peak pass, clear and road test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The peak pass reads all four banks at once, 512 addresses in 512 cycles, 16 bins a cycle, through a pipelined maximum tree keyed on (votes, lowest angle, lowest radius), and then raises ``peak_valid`` for one cycle with the partition's peak.
+The clear pass writes zeros through port B in 512 cycles. It runs after every event (on the controller's command) and by itself after every partition reset, so the banks are clear whenever the partition is idle.
+For the road test, the partition that owns the road's angle (``road_angle[6:5] == part_id``) computes rb at the road angle for each test hit and raises ``mark_valid`` with ``mark_index`` when ``|rb - road_radius| <= cfg_road_width``.
+Un-votes are ordinary operations with the decrement.
+
+Clock gate and wake
+~~~~~~~~~~~~~~~~~~~
+
+Each partition gates its own clock with one ``clock_gate`` at its clock port. Its enable is the run input register OR the partition's busy state.
+The run, hit, command, road and configuration input registers and the reset synchronizer are on the ungated clock, so the first hit is already captured when the gated clock starts.
+The gate's latch is the second stage after the run input register, so edge 2 is the first gated edge and the first bank read is at edge 4 (Interface, Track engine wake).
+A partition is busy from a command or hit until its pipeline is empty, and during the clear after reset.
+``idle`` is high when the partition is out of reset, not busy, and has no hit or command pending. It falls at the edge of the first bank read of a vote.
+
+Iteration and peak exchange
+---------------------------
+
+For each event the iteration controller runs the vote phase and then up to eight rounds of peak pass, peak exchange, road test, un-vote and track record.
+
+1. It waits for a ready event from the event builder and for every partition that takes part to be idle, samples PART_MASK, and raises ``run`` for the partitions that take part with the first vote hit.
+2. Vote phase: every hit of the event, in store order, is broadcast with ``hit_op`` vote, one every ``32 / VOTE_LANES`` cycles.
+3. Peak pass: after the last vote has left the lanes, the controller sends the peak pass command and waits for ``peak_valid`` of every partition that takes part.
+4. Peak exchange, exactly five cycles as registered stages with no multicycle path:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Cycle
+        - Register
+        - Place
+      * - 1
+        - peak capture, one per partition
+        - spine, beside each partition's ports
+      * - 2
+        - pair compare (0 with 1, 2 with 3)
+        - spine centre
+      * - 3
+        - global peak and threshold test
+        - spine centre
+      * - 4
+        - road broadcast
+        - spine, beside each partition's ports
+      * - 5
+        - road registers
+        - inside each partition
+
+   If the global peak has fewer votes than PEAK_THRESHOLD the event ends.
+5. Road test: every hit that no earlier track used is broadcast with ``hit_op`` test, one a cycle. Marked hits are set in the 512-bit used-hit register and in a 512-bit register of this round's marks. If the round marks no new hit the event ends without a track.
+6. Un-vote: every hit marked in this round is read again and broadcast with ``hit_op`` un-vote, one every ``32 / VOTE_LANES`` cycles, and its s (at the road's angle) and z are added to the line sums n, sum s, sum z, sum s squared and sum s times z.
+7. The track record is queued. After eight tracks the event ends.
+
+At the end of an event the controller queues the event record, sends the clear command, lowers ``run``, and hands the store half back once the clear has started.
+A partition or core reset during an event makes the controller stop issuing, finish the record with the flag aborted, and wait until every partition is idle again.
+An event with no hits gives its event record at once, without waking the partitions.
+
+Events and pairing
+------------------
+
+The camera side numbers frames and the PMT side windows (4 bits each, from 0 after a link reset).
+The event builder synchronizes cam_frame and pmt_frame into core_clk and pairs rises within 64 cycles into triggers, each with its frame number, window number or both, in a queue of four.
+It then fills the free store half with the hits of the trigger's frame, takes the t0 of the trigger's window from the t0 queue, and offers the half to the controller.
+An entry with a later frame number ends the frame early (end_lost), and an entry with an earlier one is discarded.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Domain
+     - Insertion, skew
+   * - core_clk
+     - pad at the southwest corner
+     - 8.51 ns
+     - core logic, 19 SRAMs, partitions
+     - 5.9 ns or less to every partition flop and macro. 0.6 ns within a partition, 0.8 ns across the domain
+   * - cam_clk
+     - west pad
+     - 10 ns, stops between frames
+     - camera capture and FIFO write side
+     - 3.5 ns, 0.5 ns
+   * - pmt_clk
+     - south pad
+     - 20 ns DDR, stops during recalibration
+     - PMT capture and FIFO write side
+     - 3.5 ns, 0.5 ns
+   * - spi_clk
+     - north pad
+     - 100 ns
+     - SPI shift logic
+     - none
+   * - out_clk
+     - core_clk divided by 2, forwarded on an east pad
+     - 17.02 ns
+     - output FIFO read side and output registers
+     - none
+
+Setup uncertainty is 3% of each period and hold uncertainty 50 ps.
+The modes are ``func`` and ``shift``. In ``shift`` the core_clk pad carries a 25 MHz shift clock, ``test_mode`` and ``scan_en`` are high, every other domain takes the core_clk pad through its ``clock_mux``, the partition gates pass the clock through their test enable, and the shift constraints define no clock but core_clk.
+
+The output registers are clocked by the divided clock itself, on its falling edge, so the data change half an out_clk period before the receiver's rising edge.
+Timing then sees 8.51 ns for setup and 7.5 ns of hold margin with no exception.
+The east outputs use 16 mA pads for data and clock alike, so that their delays track.
+
+Resets
+------
+
+A crossing is reset from both of its sides. The hit FIFO and the sample-pair FIFO take the link reset, and the SPI handshake takes rst_n, each released on each side through that side's own ``reset_sync``, so a reset of one side alone cannot leave a stale pointer or toggle on the other.
+The SPI bit counter is cleared while ``spi_cs_n`` is high, so the SPI logic needs no spi_clk edge to leave reset. Mode 0 gives half a period between ``spi_cs_n`` falling and the first rising edge, which is timed as recovery.
+In ``shift`` mode every domain and partition reset is taken from the rst_n pin through a multiplexer at the ``reset_sync`` output, and the reset counters are held off by ``test_mode``, so shifting a pattern through a synchronizer or a register bit never resets a chain.
+
+Floorplan
+---------
+
+The die is square, with a ring of 80 um by 180 um pads, 70 um bond pads and corner cells, and core and I/O supply pad pairs on every side.
+Inside the ring the chip's own region is a south band and a central spine.
+The four partitions sit north of the south band, two on each side of the spine, with a plain channel of 40 um or less between the two of each column.
+Partitions 0 and 2 are placed R0 west of the spine, and partitions 1 and 3 mirrored (MY) east of it, so that every partition's ports face the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - south band
+     - SRAM row along the core edge (PMT window, two store halves, pins facing north), camera capture and hit FIFO at the southwest corner, PMT capture at the south pads, event builder, used-hit register, register file, output link at the southeast corner
+   * - spine
+     - peak exchange, hit broadcast and road registers beside each partition's ports, round control and line sums, clock H, SPI shift logic at its north end
+   * - partition
+     - two banks along the north edge (R0) and two along the south edge (MX), pins facing the logic band between them, ports on the spine edge
+
+Partitions route signals on Metal1 to Metal5 and build their grid on TopMetal1 with pins there.
+The chip routes signals on Metal1 to Metal5 as well, and adds TopMetal2 for its grid, which joins the partitions' TopMetal1 pins.
+Metal5 straps cross the SRAMs' Metal4 supply pins.
+The static drop limit of 3% per rail is shared as 1.5% in the chip (pads to partition pins and chip cells) and 1.5% in each partition (pins to cells).
+The sizes are derived in Floorplan sizes, from the first synthesis.
+
+Floorplan sizes
+~~~~~~~~~~~~~~~
+
+The figures of this section are derived from the cell counts of the first synthesis (see the runs record, First synthesis).
