@@ -120,8 +120,8 @@ Camera link
 
 The camera sends each hit as three 16-bit words on consecutive rising edges of cam_clk while cam_frame is high, most significant word first.
 One word is sampled at every rising edge at which cam_frame is high, so a frame of N hits holds cam_frame high for exactly 3N edges.
-A frame with no hits holds cam_frame high for at least one edge and sends no complete hit.
-Words left over at the end of a frame (1 or 2) form no hit and are dropped and counted as partial hits.
+Words left over at the end of a frame (1 or 2) form no hit and are dropped, and the frame is counted in PARTIAL_HITS.
+A frame with no hits therefore holds cam_frame high for 2 edges and is counted there too.
 
 .. list-table:: Hit fields
    :header-rows: 1
@@ -163,7 +163,7 @@ Requirements on the camera (edges are rising edges of cam_clk):
    * - cam_frame low time between frames
      - 200 ns at least
    * - cam_frame high time
-     - 40 ns at least
+     - 20 ns at least
    * - start of a frame against the start of its PMT window (both at the trigger)
      - within 200 ns
 
@@ -313,6 +313,9 @@ Records follow one another without gaps inside a record, and out_valid is low be
      - a partition or core reset ended the event early; the tracks sent before stand
 
 The event number counts triggers from 0, modulo 256, and restarts at 0 after a link reset.
+The hit count is the number of hits stored (at most 512).
+An event ends without a track when the global peak has fewer votes than PEAK_THRESHOLD (a peak equal to it makes a track).
+With PART_MASK 0 an event's vote phase still runs and counts its vote cycles, and the event ends with no track.
 The vote cycles are, for the event's vote phase, the cycles from the first hit issued to the last, plus 32 / VOTE_LANES (0 for an event with no hits).
 The bench figure cycles_per_hit is the sum of vote cycles over the events of a run divided by the sum of their hit counts.
 

@@ -1,0 +1,352 @@
+#!/usr/bin/env python3
+
+import argparse
+import math
+import random
+import sys
+from pathlib import Path
+
+import otb_model as model
+
+CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+
+class CaseBuilder:
+    def __init__(self, seed, config):
+        self.rng = random.Random(seed)
+        self.case = model.Case(config, [], [], [])
+        self.masks = []
+
+    def add(self, hits=None, window=None, mask=None):
+        has_frame = hits is not None
+        has_window = window is not None
+        count = len(hits) if has_frame else 0
+        self.case.triggers.append(model.Trigger(count, has_frame, has_window))
+        if has_frame:
+            self.case.hits += hits
+        if has_window:
+            self.case.samples += window
+        self.masks.append(self.case.config.part_mask if mask is None else mask)
+
+    def finish(self, with_masks=False):
+        if with_masks:
+            self.case.masks = self.masks
+        return self.case
+
+    # pmt windows
+
+    def window(self, start=None, amplitudes=None, delays=None):
+        rng = self.rng
+        if start is None:
+            start = rng.uniform(24, 180)
+        if amplitudes is None:
+            amplitudes = [rng.randint(400, 3200) for _ in range(model.CHANNELS)]
+        if delays is None:
+            delays = [rng.uniform(0, 3) for _ in range(model.CHANNELS)]
+        channels = []
+        for c in range(model.CHANNELS):
+            baseline = rng.randint(150, 320)
+            onset = start + delays[c]
+            values = []
+            for k in range(256):
+                level = baseline + rng.randint(-2, 2) + pulse(amplitudes[c], k - onset)
+                values.append(min(4095, max(0, int(level))))
+            channels.append(values)
+        return interleave(channels)
+
+    def t0_of(self, window):
+        return model.window_t0(window, self.case.config.fraction)[0]
+
+    # hits
+
+    def hit(self, x, y, time):
+        time = max(0, min(time, (1 << 22) - 1))
+        return model.Hit(x, y, time >> 4, time & 15, self.rng.randint(0, 1023))
+
+    def track(self, count, t0, normal=None, centre=None, spread=None):
+        rng = self.rng
+        if normal is None:
+            normal = rng.uniform(0, 180)
+        if centre is None:
+            centre = (rng.uniform(48, 208), rng.uniform(48, 208))
+        direction = math.radians(normal + 90)
+        dx, dy = math.cos(direction), math.sin(direction)
+        low, high = inside_span(centre, dx, dy)
+        if spread is not None:
+            low, high = max(low, -spread), min(high, spread)
+        start_drift = rng.randint(200, 3000)
+        slope = rng.uniform(-8, 8)
+        hits = []
+        for _ in range(count):
+            t = rng.uniform(low, high)
+            x = min(255, max(0, round(centre[0] + t * dx)))
+            y = min(255, max(0, round(centre[1] + t * dy)))
+            drift = max(0, round(start_drift + slope * t) + rng.randint(-2, 2))
+            hits.append(self.hit(x, y, t0 + drift))
+        return hits
+
+    def noise(self, count, t0):
+        rng = self.rng
+        return [self.hit(rng.randint(0, 255), rng.randint(0, 255), rng.randint(0, t0 + 4000))
+                for _ in range(count)]
+
+    def frame(self, t0, tracks, noise):
+        hits = []
+        for track in tracks:
+            if isinstance(track, dict):
+                hits += self.track(t0=t0, **track)
+            else:
+                hits += self.track(track, t0)
+        hits += self.noise(noise, t0)
+        self.rng.shuffle(hits)
+        return hits
+
+    def event(self, tracks, noise, mask=None):
+        window = self.window()
+        t0 = self.t0_of(window)
+        self.add(self.frame(t0, tracks, noise), window, mask)
+
+
+def pulse(amplitude, offset):
+    if offset <= 0 or amplitude == 0:
+        return 0
+    if offset < 3:
+        return amplitude * offset / 3
+    return amplitude * math.exp(-(offset - 3) / 12)
+
+
+def interleave(channels):
+    samples = []
+    for k in range(256):
+        for c in range(model.CHANNELS):
+            samples.append(channels[c][k])
+    return samples
+
+
+def flat_window(rng, levels=None):
+    if levels is None:
+        levels = [rng.randint(150, 320) for _ in range(model.CHANNELS)]
+    return interleave([[level] * 256 for level in levels])
+
+
+def inside_span(centre, dx, dy):
+    low, high = -400.0, 400.0
+    for origin, step in ((centre[0], dx), (centre[1], dy)):
+        if abs(step) < 1e-9:
+            continue
+        a = (0 - origin) / step
+        b = (255 - origin) / step
+        low, high = max(low, min(a, b)), min(high, max(a, b))
+    return low, high
+
+
+def split(rng, total, parts, least):
+    if parts == 0:
+        return []
+    counts = [least] * parts
+    for _ in range(total - least * parts):
+        counts[rng.randrange(parts)] += 1
+    return counts
+
+
+# cases
+
+def workload():
+    builder = CaseBuilder(1, model.Config())
+    rng = builder.rng
+    for _ in range(12):
+        total = rng.randint(20, 120)
+        noise = rng.randint(0, total // 5)
+        tracks = min(rng.randint(1, 3), max(1, (total - noise) // 16))
+        builder.event(split(rng, total - noise, tracks, 14), noise)
+    return builder.finish()
+
+
+def stop_restart():
+    builder = CaseBuilder(2, model.Config())
+    rng = builder.rng
+    for _ in range(15):
+        total = rng.randint(10, 60)
+        tracks = 2 if total >= 44 else 1
+        noise = rng.randint(0, total // 6)
+        builder.event(split(rng, total - noise, tracks, 10), noise)
+    return builder.finish()
+
+
+def resets():
+    builder = CaseBuilder(3, model.Config())
+    rng = builder.rng
+    for _ in range(12):
+        total = rng.randint(6, 24)
+        tracks = 1 if total >= 12 else 0
+        noise = total - 12 if tracks else total
+        builder.event(split(rng, total - noise, tracks, 12), noise)
+    return builder.finish()
+
+
+def r1_centre():
+    builder = CaseBuilder(4, model.Config(peak_threshold=6))
+    rng = builder.rng
+
+    def centre_hits(t0, exact, near):
+        hits = [builder.hit(128, 128, t0 + rng.randint(100, 2000)) for _ in range(exact)]
+        hits += [builder.hit(128 + rng.randint(-2, 2), 128 + rng.randint(-2, 2), t0 + rng.randint(100, 2000))
+                 for _ in range(near)]
+        return hits
+
+    def steep(t0, x_at_centre, slope, count):
+        start = rng.randint(300, 2000)
+        hits = []
+        for _ in range(count):
+            y = rng.randint(0, 255)
+            x = min(255, max(0, round(x_at_centre + slope * (y - 128))))
+            hits.append(builder.hit(x, y, t0 + start + 3 * (y - 128) + rng.randint(-2, 2)))
+        return hits
+
+    plans = [
+        lambda t0: centre_hits(t0, 16, 8),
+        lambda t0: steep(t0, 128, 0.0, 32) + centre_hits(t0, 6, 0),
+        lambda t0: steep(t0, 128, 0.05, 30) + steep(t0, 40, 0.0, 20)
+        + [builder.hit(x, 128, t0 + 800 + x) for x in range(0, 256, 12)],
+        lambda t0: centre_hits(t0, 10, 4) + steep(t0, 200, 0.1, 25) + builder.noise(10, t0),
+        lambda t0: steep(t0, 127, -0.02, 40) + steep(t0, 129, 0.0, 24) + centre_hits(t0, 3, 6),
+    ]
+    for plan in plans:
+        window = builder.window()
+        hits = plan(builder.t0_of(window))
+        rng.shuffle(hits)
+        builder.add(hits, window)
+    return builder.finish()
+
+
+def r3_saturate():
+    builder = CaseBuilder(5, model.Config())
+    rng = builder.rng
+
+    def dense_line(t0, count, y_of_x):
+        start = rng.randint(300, 1500)
+        hits = []
+        for i in range(count):
+            x = round(i * 255 / (count - 1))
+            y = min(255, max(0, y_of_x(x)))
+            hits.append(builder.hit(x, y, t0 + start + 4 * x + rng.randint(-2, 2)))
+        return hits
+
+    plans = [
+        (300, lambda x: 60, [40], 15),
+        (280, lambda x: 300 - x, [25, 20], 20),
+        (260, lambda x: 128, [30], 10),
+    ]
+    for count, y_of_x, tracks, noise in plans:
+        window = builder.window()
+        t0 = builder.t0_of(window)
+        hits = dense_line(t0, count, y_of_x) + builder.frame(t0, tracks, noise)
+        rng.shuffle(hits)
+        builder.add(hits, window)
+
+    builder.event([34] * 9, 10)
+    builder.event([30, 20], 8)
+    return builder.finish()
+
+
+def overflow():
+    builder = CaseBuilder(6, model.Config())
+    builder.event([130, 120, 110, 100], 140)
+    builder.event([60, 50, 40], 50)
+    builder.event([90, 80, 60], 70)
+    builder.event([50, 40], 60)
+    builder.event([70, 60, 50], 70)
+    builder.event([30], 30)
+    return builder.finish()
+
+
+def no_crossing():
+    builder = CaseBuilder(7, model.Config(peak_threshold=0, z_scale=200, cfd_fraction=5))
+    rng = builder.rng
+
+    builder.event([24], 6)
+
+    builder.add(builder.frame(0, [20], 5), flat_window(rng))
+
+    late = [builder.hit(rng.randint(0, 255), rng.randint(0, 255), rng.randint(400000, (1 << 22) - 1))
+            for _ in range(4)]
+    builder.add(builder.frame(0, [22, 16], 6) + late, None)
+
+    builder.add(None, builder.window())
+
+    builder.add(None, flat_window(rng))
+
+    falling = [max(100, 4000 - 60 * k) for k in range(256)]
+    levels = [rng.randint(150, 320) for _ in range(3)]
+    channels = [falling] + [[level] * 256 for level in levels]
+    builder.add(builder.frame(0, [18], 4), interleave(channels))
+
+    step = [100] + [3000] * 255
+    exact = [200] * 40 + [300, 356, 700, 500, 300] + [200] * 211
+    window = interleave([exact, step, [250] * 256, [180] * 256])
+    builder.add(builder.frame(builder.t0_of(window), [20], 4), window)
+
+    builder.event([26, 14], 5)
+    return builder.finish()
+
+
+def spi_mask():
+    config = model.Config(peak_threshold=8, road_width=3, z_scale=100, cfd_fraction=10)
+    builder = CaseBuilder(8, config)
+    rng = builder.rng
+    masks = [0xF, 0x1, 0x2, 0x4, 0x8, 0x5, 0xA, 0x3, 0xC, 0xF]
+    for mask in masks:
+        tracks = []
+        for part in rng.sample(range(4), 3):
+            normal = rng.uniform(45 * part + 2, 45 * part + 43)
+            tracks.append({"count": rng.randint(14, 30), "normal": normal})
+        builder.event(tracks, rng.randint(3, 10), mask)
+    return builder.finish(with_masks=True)
+
+
+GENERATORS = {
+    "workload": workload,
+    "r1_centre": r1_centre,
+    "stop_restart": stop_restart,
+    "resets": resets,
+    "r3_saturate": r3_saturate,
+    "overflow": overflow,
+    "no_crossing": no_crossing,
+    "spi_mask": spi_mask,
+}
+
+BANK_CASES = {"r1_centre"}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write the Rockfowl-OTB test cases")
+    parser.add_argument("cases", nargs="*", help="case names (default all)")
+    parser.add_argument("--out", default=str(CASES), help="folder of the case folders")
+    args = parser.parse_args()
+
+    names = args.cases or list(GENERATORS)
+    unknown = [n for n in names if n not in GENERATORS]
+    if unknown:
+        print(f"unknown case: {' '.join(unknown)}", file=sys.stderr)
+        return 2
+
+    print(f"{'case':14} {'triggers':>8} {'hits':>6} {'samples':>8} {'words':>6} {'tracks':>6} {'cycles':>8}")
+    for name in names:
+        case = GENERATORS[name]()
+        problems = model.check_case(case)
+        if problems:
+            print(f"{name}: {'; '.join(problems)}", file=sys.stderr)
+            return 1
+        folder = Path(args.out) / name
+        model.write_inputs(folder, case)
+        events = model.run_case(case, keep_banks=name in BANK_CASES)
+        words = model.write_expected(folder, case, events, banks=name in BANK_CASES)
+        tracks = sum(len(e.tracks) for e in events)
+        cycles = model.case_cycles(case, events)
+        print(f"{name:14} {len(case.triggers):8} {len(case.hits):6} {len(case.samples):8} "
+              f"{len(words):6} {tracks:6} {cycles:8}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
