@@ -1,0 +1,37 @@
+# floorplan
+set utilization 0.52
+# The band leaves 4 points above the target for the buffers that placement adds.
+set utilization_band {0.50 0.56}
+set bank_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set bank_halo 10.0
+set bank_channel 20.0
+set core_margin {4.8 3.78}
+set site CoreSite
+set signal_layers Metal1-Metal5
+set pin_layer Metal3
+set pin_pitch 3.36
+# Partitions 1 and 3 are mirrored (MY) in the chip, so the west edge faces the spine in every copy.
+set spine_edge west
+
+# scan
+set scan_twins {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set scan_enable scan_en
+set scan_input scan_in
+set scan_output scan_out
+
+# power grid
+set grid_layer TopMetal1
+set grid_width 2.2
+set grid_pitch 75.6
+set bank_strap_layer Metal5
+set bank_strap_width 2.0
+set bank_strap_pitch 20.0
+
+# placement
+set place_density 0.62
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*}

@@ -1,0 +1,528 @@
+#!/usr/bin/env python3
+"""Holds a placed DEF to the floorplan and scan rules of its level."""
+
+import argparse
+import os
+import re
+import sys
+
+
+def read_settings(path):
+    """Reads the 'set NAME VALUE' lines of a flow's settings file, braces spanning lines."""
+    settings = {}
+    text = open(path).read()
+    for match in re.finditer(r"^set\s+(\w+)\s+", text, re.M):
+        start = match.end()
+        if text[start] == "{":
+            depth = 0
+            for end in range(start, len(text)):
+                depth += {"{": 1, "}": -1}.get(text[end], 0)
+                if depth == 0:
+                    break
+            value = text[start + 1:end]
+        else:
+            value = text[start:text.index("\n", start)].strip()
+        settings[match.group(1)] = value
+    return settings
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    classes = {}
+    for path in paths:
+        macro = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif macro and len(words) >= 4 and words[0] == "SIZE":
+                sizes[macro] = (float(words[1]), float(words[3]))
+            elif macro and len(words) >= 2 and words[0] == "CLASS":
+                classes[macro] = words[1]
+            elif macro and words[:2] == ["END", macro]:
+                macro = None
+    return sizes, classes
+
+
+ORIENTATIONS = {
+    "N": lambda x, y: (x, y),
+    "S": lambda x, y: (-x, -y),
+    "FN": lambda x, y: (-x, y),
+    "FS": lambda x, y: (x, -y),
+    "W": lambda x, y: (-y, x),
+    "E": lambda x, y: (y, -x),
+    "FW": lambda x, y: (y, x),
+    "FE": lambda x, y: (-y, -x),
+}
+
+
+def statements(section):
+    return [" ".join(part.split()) for part in section.split(";") if part.strip().startswith("-")]
+
+
+def read_def(path):
+    text = open(path).read()
+    units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    die = [float(value) / units for value in re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
+
+    def section(name):
+        found = re.search(r"^%s\s+\d+\s*;(.*?)^END %s" % (name, name), text, re.M | re.S)
+        return found.group(1) if found else ""
+
+    components = []
+    for item in statements(section("COMPONENTS")):
+        words = item.split()
+        place = re.search(r"\+ (PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)", item)
+        components.append({
+            "name": words[1],
+            "master": words[2],
+            "status": place.group(1) if place else "UNPLACED",
+            "x": float(place.group(2)) / units if place else None,
+            "y": float(place.group(3)) / units if place else None,
+            "orient": place.group(4) if place else None,
+        })
+
+    pins = []
+    for item in statements(section("PINS")):
+        words = item.split()
+        use = re.search(r"\+ USE (\w+)", item)
+        place = re.search(r"\+ (PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)", item)
+        shapes = re.findall(r"\+ LAYER (\w+)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", item)
+        pin = {"name": words[1], "use": use.group(1) if use else "SIGNAL", "shapes": []}
+        if place:
+            x, y, orient = float(place.group(2)), float(place.group(3)), place.group(4)
+            turn = ORIENTATIONS[orient]
+            for layer, *corners in shapes:
+                x1, y1, x2, y2 = (float(value) for value in corners)
+                points = [turn(x1, y1), turn(x2, y2)]
+                xs = sorted(point[0] for point in points)
+                ys = sorted(point[1] for point in points)
+                pin["shapes"].append((layer, (x + xs[0]) / units, (y + ys[0]) / units, (x + xs[1]) / units, (y + ys[1]) / units))
+        pins.append(pin)
+
+    blockages = []
+    for item in statements(section("BLOCKAGES")):
+        if "PLACEMENT" not in item:
+            continue
+        for corners in re.findall(r"RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", item):
+            blockages.append(tuple(float(value) / units for value in corners))
+
+    wires = set()
+    for name in ("NETS", "SPECIALNETS"):
+        for item in statements(section(name)):
+            for layer in re.findall(r"(?:ROUTED|NEW|FIXED|COVER)\s+(\w+)", item):
+                wires.add((name, layer))
+    return {"die": die, "components": components, "pins": pins, "blockages": blockages, "wires": wires}
+
+
+def box_of(component, sizes):
+    width, height = sizes[component["master"]]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+def overlap(a, b):
+    return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
+
+
+def layer_range(text):
+    low, high = text.split("-")
+    order = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+    return order[order.index(low):order.index(high) + 1]
+
+
+def check_track_engine(layout, settings, sizes, classes):
+    faults = []
+    die = layout["die"]
+    margin_x, margin_y = (float(value) for value in settings["core_margin"].split())
+    core = (die[0] + margin_x, die[1] + margin_y, die[2] - margin_x, die[3] - margin_y)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    halo = float(settings["bank_halo"])
+    channel = float(settings["bank_channel"])
+    bank_master = settings["bank_master"]
+
+    # utilization
+    band = [float(value) for value in settings["utilization_band"].split()]
+    used = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in layout["components"]
+               if classes.get(c["master"]) in ("CORE", "BLOCK") and c["master"] in sizes
+               and not c["master"].startswith(("sg13g2_fill", "sg13g2_decap")))
+    utilization = used / core_area
+    print("utilization %.1f%% (band %.0f%% to %.0f%%)" % (100 * utilization, 100 * band[0], 100 * band[1]))
+    if not band[0] <= utilization <= band[1]:
+        faults.append("utilization %.1f%% is outside %.0f%% to %.0f%%" % (100 * utilization, 100 * band[0], 100 * band[1]))
+
+    # banks and their rows
+    banks = [c for c in layout["components"] if c["master"] == bank_master]
+    if len(banks) != 4:
+        faults.append("%d banks of %s, not 4" % (len(banks), bank_master))
+    boxes = {bank["name"]: box_of(bank, sizes) for bank in banks if bank["x"] is not None}
+    north = [bank for bank in banks if bank["name"] in boxes and abs(boxes[bank["name"]][3] - core[3]) < 1e-3]
+    south = [bank for bank in banks if bank["name"] in boxes and abs(boxes[bank["name"]][1] - core[1]) < 1e-3]
+    for bank in banks:
+        if bank["status"] != "FIXED":
+            faults.append("%s is not fixed" % bank["name"])
+        if bank in north and bank["orient"] != "N":
+            faults.append("%s in the north row is %s, not R0 (N)" % (bank["name"], bank["orient"]))
+        if bank in south and bank["orient"] != "FS":
+            faults.append("%s in the south row is %s, not MX (FS)" % (bank["name"], bank["orient"]))
+        if bank not in north and bank not in south:
+            faults.append("%s is on neither the north nor the south core edge" % bank["name"])
+    for row, name in ((north, "north"), (south, "south")):
+        if len(row) != 2:
+            faults.append("%d banks in the %s row, not 2" % (len(row), name))
+            continue
+        west, east = sorted((boxes[bank["name"]] for bank in row), key=lambda box: box[0])
+        gap = east[0] - west[2]
+        print("%s row: channel %.2f um, edges %.2f and %.2f um" % (name, gap, west[0] - core[0], core[2] - east[2]))
+        if gap < channel - 1e-3:
+            faults.append("the %s banks are %.2f um apart, under the channel of %.1f um" % (name, gap, channel))
+        for edge_gap in (west[0] - core[0], core[2] - east[2]):
+            if 1e-3 < edge_gap < channel:
+                faults.append("a %s bank leaves a sliver of %.2f um to the core edge" % (name, edge_gap))
+
+    # keep-outs
+    keepouts = []
+    for box in boxes.values():
+        keepout = (max(core[0], box[0] - halo), max(core[1], box[1] - halo), min(core[2], box[2] + halo), min(core[3], box[3] + halo))
+        keepouts.append(keepout)
+        if not any(all(abs(a - b) < 1e-3 for a, b in zip(keepout, blockage)) for blockage in layout["blockages"]):
+            faults.append("no placement blockage of %.1f um around the bank at (%.2f, %.2f)" % (halo, box[0], box[1]))
+    intruders = [c["name"] for c in layout["components"] if c["master"] != bank_master and c["x"] is not None
+                 and c["master"] in sizes and any(overlap(box_of(c, sizes), keepout) for keepout in keepouts)]
+    if intruders:
+        faults.append("%d cells inside a bank keep-out, such as %s" % (len(intruders), intruders[0]))
+
+    # ports on the spine edge, between the bank rows
+    allowed = layer_range(settings["signal_layers"])
+    band_bottom = max((box[3] for box in boxes.values() if box[1] < (core[1] + core[3]) / 2), default=core[1])
+    band_top = min((box[1] for box in boxes.values() if box[1] > (core[1] + core[3]) / 2), default=core[3])
+    for pin in layout["pins"]:
+        if not pin["shapes"]:
+            faults.append("port %s is not placed" % pin["name"])
+            continue
+        for layer, x1, y1, x2, y2 in pin["shapes"]:
+            if pin["use"] in ("POWER", "GROUND"):
+                if layer != settings["grid_layer"]:
+                    faults.append("supply pin %s is on %s, not %s" % (pin["name"], layer, settings["grid_layer"]))
+                continue
+            if layer not in allowed:
+                faults.append("port %s is on %s, outside %s" % (pin["name"], layer, settings["signal_layers"]))
+            if settings["spine_edge"] != "west" or abs(x1 - die[0]) > 1e-3:
+                faults.append("port %s is off the %s edge, at (%.2f, %.2f)" % (pin["name"], settings["spine_edge"], x1, y1))
+            elif y1 < band_bottom or y2 > band_top:
+                faults.append("port %s at y %.2f is beside a bank, outside the logic band" % (pin["name"], y1))
+
+    # routing layers
+    for kind, layer in sorted(layout["wires"]):
+        if kind == "NETS" and layer not in allowed:
+            faults.append("signal wires on %s, outside %s" % (layer, settings["signal_layers"]))
+
+    # scan
+    twins = settings["scan_twins"].split()
+    plain = dict(zip(twins[0::2], twins[1::2]))
+    left = [c["name"] for c in layout["components"] if c["master"] in plain]
+    scan = [c for c in layout["components"] if c["master"] in plain.values()]
+    print("scan flip-flops %d, plain %d" % (len(scan), len(left)))
+    if left:
+        faults.append("%d flip-flops without their scan twin, such as %s" % (len(left), left[0]))
+    if not scan:
+        faults.append("no scan flip-flop")
+    return faults
+
+
+def read_connections(path):
+    """Maps each net of a DEF to its (instance, pin) pairs, ports as ('PIN', name)."""
+    text = open(path).read()
+    nets = {}
+    for section in ("SPECIALNETS", "NETS"):
+        found = re.search(r"^%s\s+\d+\s*;(.*?)^END %s" % (section, section), text, re.M | re.S)
+        for item in statements(found.group(1) if found else ""):
+            name = item.split()[1]
+            nets.setdefault(name, []).extend(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", item.split("+")[0]))
+    return nets
+
+
+def read_rows(path):
+    rows = []
+    units = None
+    for line in open(path):
+        words = line.split()
+        if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+            units = float(words[3])
+        elif words and words[0] == "ROW":
+            x, y, count, step = float(words[3]), float(words[4]), int(words[7]), float(words[11])
+            rows.append((x / units, y / units, (x + count * step) / units))
+    return rows
+
+
+def read_pin_sides(paths, macro):
+    """Mean x of the signal pins of one macro, over its width (0 west edge, 1 east edge)."""
+    width = None
+    xs = []
+    for path in paths:
+        inside = pin = None
+        for line in open(path):
+            words = line.split()
+            if words[:2] == ["MACRO", macro]:
+                inside = True
+            elif inside and words[:1] == ["SIZE"]:
+                width = float(words[1])
+            elif inside and words[:1] == ["PIN"]:
+                pin = words[1]
+            elif inside and pin and words[:2] == ["USE", "SIGNAL"]:
+                pin = (pin, "signal")
+            elif inside and isinstance(pin, tuple) and words[:1] == ["RECT"]:
+                xs.append((float(words[1]) + float(words[3])) / 2)
+            elif inside and words[:1] == ["END"] and len(words) > 1 and isinstance(pin, tuple) and words[1] == pin[0]:
+                pin = None
+            elif inside and words[:2] == ["END", macro]:
+                break
+    if width is None or not xs:
+        return None
+    return sum(xs) / len(xs) / width
+
+
+PAD_SIDES = (
+    ("west", r"cam_"),
+    ("south", r"core_clk$|pmt_"),
+    ("east", r"out_"),
+    ("north", r"spi_|rst_n$|test_mode$|scan_"),
+)
+
+
+def check_otb_chip(layout, settings, sizes, classes, def_file, lefs):
+    faults = []
+    die = layout["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    print("die %.2f x %.2f um" % (width, height))
+    if abs(width - height) > 1.0:
+        faults.append("the die is %.2f x %.2f um, not square" % (width, height))
+    rows = read_rows(def_file)
+    if not rows:
+        return faults + ["no placement rows"]
+    core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows),
+            max(r[1] for r in rows) + sizes.get("CoreSite", (0.48, 3.78))[1])
+    components = layout["components"]
+    by_name = {c["name"]: c for c in components}
+
+    # pads by port, through the nets of their pad pins
+    nets = read_connections(def_file)
+    pad_of_port = {}
+    for net, pins in nets.items():
+        ports = [pin for inst, pin in pins if inst == "PIN"]
+        pads = [inst for inst, pin in pins if pin == "pad" and inst in by_name
+                and by_name[inst]["master"].startswith("sg13g2_IOPad")]
+        if len(ports) == 1 and len(pads) == 1:
+            pad_of_port[ports[0]] = by_name[pads[0]]
+    pads = [c for c in components if c["master"].startswith("sg13g2_IOPad")]
+
+    def side_of(component):
+        box = box_of(component, sizes)
+        gaps = {"west": box[0] - die[0], "east": die[2] - box[2], "south": box[1] - die[1], "north": die[3] - box[3]}
+        return min(gaps, key=gaps.get)
+
+    def along(component):
+        box = box_of(component, sizes)
+        return box[1] if side_of(component) in ("west", "east") else box[0]
+
+    for pad in pads:
+        if pad["status"] != "FIXED":
+            faults.append("pad %s is not fixed" % pad["name"])
+    unplaced = [pad["name"] for pad in pads if pad["x"] is None]
+    if unplaced:
+        return faults + ["%d pads unplaced, such as %s" % (len(unplaced), unplaced[0])]
+    for port, pad in sorted(pad_of_port.items()):
+        side = next((side for side, pattern in PAD_SIDES if re.match(pattern, port)), None)
+        if side is None:
+            faults.append("port %s has no side in the pad order" % port)
+        elif side_of(pad) != side:
+            faults.append("port %s is on the %s edge, not the %s edge" % (port, side_of(pad), side))
+    signal_ports = {pad["name"]: port for port, pad in pad_of_port.items()}
+    for side, first_pattern, label in (("south", r"core_clk$", "core_clk"), ("west", r"cam_", "a camera pad"),
+                                       ("east", r"out_", "an output pad")):
+        row = sorted((pad for pad in pads if side_of(pad) == side), key=along)
+        first = signal_ports.get(row[0]["name"], row[0]["name"]) if row else None
+        if first is None or not re.match(first_pattern, first):
+            faults.append("the first pad of the %s edge is %s, not %s" % (side, first, label))
+    for side in ("west", "south", "east", "north"):
+        row = sorted((pad for pad in pads if side_of(pad) == side), key=along)
+        kinds = {pad["master"] for pad in row}
+        for kind in ("sg13g2_IOPadVdd", "sg13g2_IOPadVss", "sg13g2_IOPadIOVdd", "sg13g2_IOPadIOVss"):
+            if kind not in kinds:
+                faults.append("the %s edge has no %s" % (side, kind))
+        for first, second in zip(row, row[1:]):
+            gap = along(second) - along(first) - sizes[first["master"]][0]
+            supply = first["master"] not in ("sg13g2_IOPadIn", "sg13g2_IOPadOut16mA") or \
+                second["master"] not in ("sg13g2_IOPadIn", "sg13g2_IOPadOut16mA")
+            if supply and gap < 1.0 - 1e-3:
+                faults.append("%s abuts %s with no I/O filler between" % (first["name"], second["name"]))
+    print("pads %d, %d of them on ports" % (len(pads), len(pad_of_port)))
+
+    # partitions: west column 0 and 2, east column 1 and 3, ports facing the spine
+    partitions = {c["name"]: c for c in components if c["master"] == "track_engine"}
+    if sorted(partitions) != ["u_track0", "u_track1", "u_track2", "u_track3"]:
+        return faults + ["partitions are %s, not u_track0 to u_track3" % sorted(partitions)]
+    boxes = {name: box_of(c, sizes) for name, c in partitions.items()}
+    for name, c in partitions.items():
+        if c["status"] != "FIXED":
+            faults.append("%s is not fixed" % name)
+    west, east = (boxes["u_track0"], boxes["u_track2"]), (boxes["u_track1"], boxes["u_track3"])
+    if not max(b[2] for b in west) < min(b[0] for b in east):
+        faults.append("partitions 0 and 2 are not west of partitions 1 and 3")
+    for lower, upper in (("u_track0", "u_track2"), ("u_track1", "u_track3")):
+        channel = boxes[upper][1] - boxes[lower][3]
+        print("channel %s to %s %.2f um" % (lower, upper, channel))
+        if not 0 <= channel <= float(settings["channel_max"]) + 1e-3:
+            faults.append("the channel from %s to %s is %.2f um, outside 0 to %s um" % (lower, upper, channel, settings["channel_max"]))
+    spine = min(b[0] for b in east) - max(b[2] for b in west)
+    print("spine %.2f um" % spine)
+    nominal = float(settings["spine_width"])
+    if abs(spine - nominal) > 0.1 * nominal:
+        faults.append("the spine is %.2f um wide, not about %.0f um" % (spine, nominal))
+    pin_side = read_pin_sides(lefs, "track_engine")
+    for name, c in partitions.items():
+        if pin_side is None:
+            faults.append("no signal pins of track_engine in the LEFs")
+            break
+        placed = pin_side if c["orient"] in ("N", "FS") else 1 - pin_side
+        facing_east = placed > 0.5
+        if facing_east != (name in ("u_track0", "u_track2")):
+            faults.append("%s (%s) has its ports on the side away from the spine" % (name, c["orient"]))
+    print("partition orientations %s" % " ".join("%s %s" % (n, partitions[n]["orient"]) for n in sorted(partitions)))
+
+    # routing margin and channels free of cells
+    margins = [
+        (core[0], min(b[1] for b in boxes.values()), min(b[0] for b in west), core[3]),
+        (max(b[2] for b in east), min(b[1] for b in boxes.values()), core[2], core[3]),
+        (boxes["u_track2"][0], boxes["u_track2"][3], boxes["u_track2"][2], core[3]),
+        (boxes["u_track3"][0], boxes["u_track3"][3], boxes["u_track3"][2], core[3]),
+        (boxes["u_track0"][0], boxes["u_track0"][3], boxes["u_track0"][2], boxes["u_track2"][1]),
+        (boxes["u_track1"][0], boxes["u_track1"][3], boxes["u_track1"][2], boxes["u_track3"][1]),
+    ]
+    intruders = [c["name"] for c in components if classes.get(c["master"]) == "CORE" and c["x"] is not None
+                 and any(overlap(box_of(c, sizes), margin) for margin in margins if margin[2] > margin[0] and margin[3] > margin[1])]
+    if intruders:
+        faults.append("%d cells in the routing margin or a partition channel, such as %s" % (len(intruders), intruders[0]))
+
+    # SRAM row along the south core edge, pins facing north
+    srams = [c for c in components if c["master"].startswith("RM_IHPSG13_")]
+    if len(srams) != 3:
+        faults.append("%d SRAMs, not 3" % len(srams))
+    for sram in srams:
+        box = box_of(sram, sizes)
+        if sram["status"] != "FIXED":
+            faults.append("%s is not fixed" % sram["name"])
+        if sram["orient"] != "FS":
+            faults.append("%s is %s, not MX (FS) with its pins facing north" % (sram["name"], sram["orient"]))
+        if abs(box[1] - core[1]) > 1e-3:
+            faults.append("%s stands %.2f um off the south core edge" % (sram["name"], box[1] - core[1]))
+        if box[3] > min(b[1] for b in boxes.values()):
+            faults.append("%s reaches above the south band" % sram["name"])
+
+    # utilization of the chip's own region
+    own = (core[2] - core[0]) * (core[3] - core[1]) - sum((b[2] - b[0]) * (b[3] - b[1]) for b in boxes.values())
+    used = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in components
+               if (classes.get(c["master"]) == "CORE" or c in srams) and c["master"] in sizes
+               and not c["master"].startswith(("sg13g2_fill", "sg13g2_decap")))
+    print("own region %.0f um2, utilization %.1f%%" % (own, 100 * used / own))
+    if used / own > float(settings["utilization_max"]):
+        faults.append("the chip's own region is %.1f%% full, over %.0f%%" % (100 * used / own, 100 * float(settings["utilization_max"])))
+
+    # routing layers
+    allowed = layer_range(settings["signal_layers"])
+    for kind, layer in sorted(layout["wires"]):
+        if kind == "NETS" and layer not in allowed:
+            faults.append("signal wires on %s, outside %s" % (layer, settings["signal_layers"]))
+
+    # scan flops and chains: scan_in[k], a quarter of the chip's flops, then u_track<k>
+    twins = settings["scan_twins"].split()
+    plain = dict(zip(twins[0::2], twins[1::2]))
+    left = [c["name"] for c in components if c["master"] in plain]
+    scan = {c["name"] for c in components if c["master"] in plain.values()}
+    print("scan flip-flops %d, plain %d" % (len(scan), len(left)))
+    if left:
+        faults.append("%d flip-flops without their scan twin, such as %s" % (len(left), left[0]))
+    net_of = {}
+    for net, pins in nets.items():
+        for inst, pin in pins:
+            net_of[(inst, pin)] = net
+    chained = set()
+    for chain in range(4):
+        port = "scan_in[%d]" % chain
+        pad = pad_of_port.get(port)
+        if pad is None:
+            faults.append("no pad on %s" % port)
+            continue
+        net = net_of.get((pad["name"], "p2c"))
+        count = 0
+        target = ("u_track%d" % chain, "scan_in")
+        while net is not None:
+            # follow repair buffers from one chain element to the next
+            reached, loads, seen, queue = False, [], set(), [net]
+            while queue:
+                current = queue.pop()
+                if current in seen:
+                    continue
+                seen.add(current)
+                for inst, pin in nets[current]:
+                    if (inst, pin) == target:
+                        reached = True
+                    elif pin == "SCD" and inst in scan and inst not in chained:
+                        loads.append(inst)
+                    elif pin == "A" and inst in by_name and by_name[inst]["master"].startswith("sg13g2_buf_"):
+                        if (inst, "X") in net_of:
+                            queue.append(net_of[(inst, "X")])
+            if reached and not loads:
+                break
+            if len(loads) != 1:
+                net = None
+                break
+            chained.add(loads[0])
+            count += 1
+            net = net_of.get((loads[0], "Q"))
+        print("chain %d: %d chip flops" % (chain, count))
+        if net is None:
+            faults.append("chain %d does not reach u_track%d/scan_in from %s" % (chain, chain, port))
+    if len(chained) != len(scan):
+        faults.append("%d scan flip-flops are in no chain" % (len(scan) - len(chained)))
+    return faults
+
+
+LEVELS = {
+    "track_engine": check_track_engine,
+    "otb_chip": check_otb_chip,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("level", choices=sorted(LEVELS))
+    parser.add_argument("def_file")
+    parser.add_argument("--settings")
+    parser.add_argument("--lef", action="append")
+    args = parser.parse_args()
+
+    settings = read_settings(args.settings or os.path.join("flow", args.level, "settings.tcl"))
+    lefs = args.lef or [path for name in ("TECH_LEF", "CELL_LEF", "SRAM_LEFS", "IO_LEF", "BONDPAD_LEF", "TE_LEF")
+                        for path in os.environ.get(name, "").split()]
+    if not lefs:
+        sys.exit("check_floorplan: no LEF given (--lef, or TECH_LEF, CELL_LEF and SRAM_LEFS)")
+    sizes, classes = read_lef_sizes(lefs)
+    layout = read_def(args.def_file)
+    missing = sorted({c["master"] for c in layout["components"]} - set(sizes))
+    if missing:
+        sys.exit("check_floorplan: no LEF size for %s" % ", ".join(missing))
+
+    if args.level == "otb_chip":
+        faults = check_otb_chip(layout, settings, sizes, classes, args.def_file, lefs)
+    else:
+        faults = LEVELS[args.level](layout, settings, sizes, classes)
+    for fault in faults:
+        print("FAIL " + fault)
+    print("floorplan %s: %s" % (args.level, "FAIL" if faults else "PASS"))
+    sys.exit(1 if faults else 0)
+
+
+if __name__ == "__main__":
+    main()

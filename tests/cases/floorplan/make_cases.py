@@ -1,0 +1,101 @@
+#!/usr/bin/env python3
+"""Writes small placed DEFs of track_engine, one good and one for each fault of
+scripts/check_floorplan.py, and with --check runs the check on each."""
+
+import os
+import subprocess
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+UNITS = 1000
+BANK = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+BANK_WIDTH, BANK_HEIGHT = 685.49, 219.77
+MARGIN_X, MARGIN_Y = 4.8, 3.78
+CORE_WIDTH = 1391.04
+CORE_HEIGHT = 221 * 3.78
+DIE = (CORE_WIDTH + 2 * MARGIN_X, CORE_HEIGHT + 2 * MARGIN_Y)
+HALO = 10.0
+
+# case: (fault to plant, words that the check must print)
+CASES = {
+    "good": (None, "floorplan track_engine: PASS"),
+    "rotated_bank": ("rotated_bank", "not R0 (N)"),
+    "moved_pin": ("moved_pin", "off the west edge"),
+    "plain_flop": ("plain_flop", "without their scan twin"),
+    "cell_in_keepout": ("cell_in_keepout", "inside a bank keep-out"),
+    "pin_above_metal5": ("pin_above_metal5", "outside Metal1-Metal5"),
+}
+
+
+def dbu(value):
+    return int(round(value * UNITS))
+
+
+def layout(fault):
+    core = (MARGIN_X, MARGIN_Y, MARGIN_X + CORE_WIDTH, MARGIN_Y + CORE_HEIGHT)
+    banks = [
+        ("u_bank0", core[0], core[3] - BANK_HEIGHT, "N"),
+        ("u_bank1", core[2] - BANK_WIDTH, core[3] - BANK_HEIGHT, "N"),
+        ("u_bank2", core[0], core[1], "FS"),
+        ("u_bank3", core[2] - BANK_WIDTH, core[1], "FS"),
+    ]
+    if fault == "rotated_bank":
+        banks[1] = banks[1][:3] + ("S",)
+    middle = (core[1] + core[3]) / 2
+    cells = [("flop%d" % index, "sg13g2_sdfrbpq_1", 100 + 30 * index, middle) for index in range(8)]
+    cells.append(("gate0", "sg13g2_nand2_1", 400, middle + 3.78))
+    if fault == "plain_flop":
+        cells.append(("flop_plain", "sg13g2_dfrbpq_1", 500, middle))
+    if fault == "cell_in_keepout":
+        cells.append(("gate_near_bank", "sg13g2_nand2_1", 300, core[3] - BANK_HEIGHT - 3.78 * 2))
+    pins = [("core_clk", 0.36, middle), ("rst_n", 0.36, middle - 3.36), ("scan_in", 0.36, middle + 3.36),
+            ("scan_out", 0.36, middle + 6.72)]
+    if fault == "moved_pin":
+        pins[2] = ("scan_in", 700.0, DIE[1] - 0.36)
+    layer = "TopMetal2" if fault == "pin_above_metal5" else "Metal3"
+
+    lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN track_engine ;",
+             "UNITS DISTANCE MICRONS %d ;" % UNITS, "DIEAREA ( 0 0 ) ( %d %d ) ;" % (dbu(DIE[0]), dbu(DIE[1]))]
+    lines.append("COMPONENTS %d ;" % (len(banks) + len(cells)))
+    for name, x, y, orient in banks:
+        lines.append("    - %s %s + FIXED ( %d %d ) %s ;" % (name, BANK, dbu(x), dbu(y), orient))
+    for name, master, x, y in cells:
+        lines.append("    - %s %s + PLACED ( %d %d ) N ;" % (name, master, dbu(x), dbu(y)))
+    lines.append("END COMPONENTS")
+    lines.append("PINS %d ;" % (len(pins) + 1))
+    for name, x, y in pins:
+        shape = "( -360 -100 ) ( 360 100 )" if x < 1 else "( -100 -360 ) ( 100 360 )"
+        lines.append("    - %s + NET %s + DIRECTION INPUT + USE SIGNAL + PORT + LAYER %s %s + FIXED ( %d %d ) N ;"
+                     % (name, name, layer if name == "rst_n" else "Metal3", shape, dbu(x), dbu(y)))
+    lines.append("    - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER + PORT + LAYER TopMetal1 ( -1100 -400000 ) ( 1100 400000 ) + FIXED ( 50000 420000 ) N ;")
+    lines.append("END PINS")
+    lines.append("BLOCKAGES %d ;" % len(banks))
+    for name, x, y, orient in banks:
+        box = (max(core[0], x - HALO), max(core[1], y - HALO), min(core[2], x + BANK_WIDTH + HALO), min(core[3], y + BANK_HEIGHT + HALO))
+        lines.append("    - PLACEMENT + COMPONENT %s RECT ( %d %d ) ( %d %d ) ;" % ((name,) + tuple(dbu(value) for value in box)))
+    lines.append("END BLOCKAGES")
+    lines.append("END DESIGN")
+    return "\n".join(lines) + "\n"
+
+
+def main():
+    for case, (fault, _) in CASES.items():
+        with open(os.path.join(HERE, case + ".def"), "w") as out:
+            out.write(layout(fault))
+    if "--check" not in sys.argv:
+        return
+    failed = 0
+    for case, (fault, words) in CASES.items():
+        run = subprocess.run([sys.executable, "scripts/check_floorplan.py", "track_engine", os.path.join(HERE, case + ".def")],
+                             capture_output=True, text=True)
+        expected = 0 if fault is None else 1
+        good = run.returncode == expected and words in run.stdout
+        failed += not good
+        print("%s %s: exit %d%s" % ("ok" if good else "WRONG", case, run.returncode,
+                                    "" if good else "\n" + run.stdout + run.stderr))
+    print("%d passed, %d failed" % (len(CASES) - failed, failed))
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
