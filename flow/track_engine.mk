@@ -6,15 +6,15 @@ TE_FLOW := flow/track_engine
 TE_SIGNOFF ?= signoff/track_engine.toml
 TE_COMMON := $(wildcard flow/common/*.tcl) $(TE_FLOW)/settings.tcl
 
-# abstract for the chip level
-TE_LEF := $(TE_BUILD)/track_engine.lef
-TE_LIB_SLOW := $(TE_BUILD)/track_engine_slow.lib
-TE_LIB_TYP := $(TE_BUILD)/track_engine_typ.lib
-TE_LIB_FAST := $(TE_BUILD)/track_engine_fast.lib
+# views of the routed partition for the chip level
+TE_LEF := $(TE_BUILD)/11_final.lef
+TE_LIB_SLOW := $(TE_BUILD)/11_final_slow.lib
+TE_LIB_TYP := $(TE_BUILD)/11_final_typ.lib
+TE_LIB_FAST := $(TE_BUILD)/11_final_fast.lib
 
 export TE_BUILD TE_SCRATCH TE_SDC
 
-.PHONY: te-synth te-floorplan te-scan te-pdn te-gpl te-dpl te-place te-equiv te-check-floorplan te-floorplan-cases te-early te-abstract te-ci
+.PHONY: te-synth te-floorplan te-scan te-pdn te-gpl te-dpl te-place te-equiv te-check-floorplan te-floorplan-cases te-early te-ci
 
 te-synth: $(TE_BUILD)/1_synth.v
 te-floorplan: $(TE_BUILD)/2_floorplan.odb
@@ -22,7 +22,6 @@ te-scan: $(TE_BUILD)/3_scan.odb
 te-pdn: $(TE_BUILD)/3_pdn.odb
 te-gpl: $(TE_BUILD)/4_gpl.odb
 te-dpl te-place: $(TE_BUILD)/5_dpl.def
-te-abstract: $(TE_LEF) $(TE_LIB_SLOW) $(TE_LIB_TYP) $(TE_LIB_FAST)
 
 # synthesis
 $(TE_BUILD)/1_synth.v: $(TE_RTL) $(wildcard rtl/*.sv) $(TE_SDC) tools/synth.tcl
@@ -43,14 +42,6 @@ $(TE_BUILD)/%.odb:
 
 $(TE_BUILD)/5_dpl.def: $(TE_BUILD)/5_dpl.odb
 
-# abstract, one session a corner, from constraints without the port drivers
-$(TE_LEF) $(TE_LIB_SLOW): $(TE_BUILD)/5_dpl.odb $(TE_FLOW)/abstract.tcl
-	CORNER=slow TIMING_VIEW=1 $(PNR_RUN) -log $(TE_BUILD)/logs/abstract_slow.log $(TE_FLOW)/abstract.tcl > /dev/null
-$(TE_LIB_TYP): $(TE_BUILD)/5_dpl.odb $(TE_FLOW)/abstract.tcl
-	CORNER=typ TIMING_VIEW=1 $(PNR_RUN) -log $(TE_BUILD)/logs/abstract_typ.log $(TE_FLOW)/abstract.tcl > /dev/null
-$(TE_LIB_FAST): $(TE_BUILD)/5_dpl.odb $(TE_FLOW)/abstract.tcl
-	CORNER=fast TIMING_VIEW=1 $(PNR_RUN) -log $(TE_BUILD)/logs/abstract_fast.log $(TE_FLOW)/abstract.tcl > /dev/null
-
 # checks
 te-equiv: $(TE_BUILD)/5_dpl.def
 	$(EQUIV_RUN) track_engine $(TE_BUILD)/5_dpl.v $(TE_BUILD)/hints $(TE_SCRATCH)/equiv $(TE_RTL)
@@ -65,3 +56,9 @@ te-floorplan-cases:
 	$(PYTHON) tests/cases/floorplan/make_cases.py --check
 
 te-ci: te-check-floorplan te-floorplan-cases te-equiv te-early
+
+# picture of the placed partition, drawn from the DEF
+te-image: $(TE_BUILD)/track_engine_placed.png
+
+$(TE_BUILD)/track_engine_placed.png: $(TE_BUILD)/5_dpl.def scripts/te_image.tcl
+	IMAGE_DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/te_image.tcl > $(TE_BUILD)/logs/image.log 2>&1

@@ -3,8 +3,8 @@ design = "designs/track_engine.json"
 
 [files]
 synth = "build/track_engine/1_synth.v"
-def = "build/track_engine/5_dpl.def"
-gds = "build/track_engine/final.gds"
+def = "build/track_engine/11_final.def"
+gds = "build/track_engine/11_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -31,3 +31,10 @@ input_ns = [0.2, 5.0]
 output_ns = [0.0, 5.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.stage1", "u_reset.stage2"]
+modes = ["func"]
+reason = "the partition reset is asynchronous and released through its own synchronizer"

@@ -1,0 +1,37 @@
+# tool names, kit views and command lines
+include tools/tools.mk
+include flow/track_engine.mk
+include flow/track_engine_backend.mk
+include flow/otb_chip.mk
+
+SIGNOFF := signoff
+CI_OUT := build/ci
+
+.PHONY: all model-test cases bench bench-track-engine mutants early ci clean
+
+all: te-place chip-place
+
+# reference model and cases
+model-test:
+	$(PYTHON) model/self_test.py
+
+cases:
+	$(PYTHON) model/generate_cases.py
+
+# testbench on the RTL
+bench:
+	$(SIGNOFF) run signoff/otb_chip.toml --only lock,design,bench --out $(CI_OUT)/otb_chip_function
+
+bench-track-engine:
+	$(SIGNOFF) run signoff/track_engine.toml --only lock,design,bench --out $(CI_OUT)/track_engine_function
+
+mutants:
+	$(SIGNOFF) run signoff/otb_chip.toml --only mutants --out $(CI_OUT)/otb_chip_mutants
+
+# constraints before routing
+early: te-early chip-early
+
+ci: model-test bench bench-track-engine te-ci chip-early
+
+clean:
+	rm -rf build/track_engine build/otb_chip build/ci

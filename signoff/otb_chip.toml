@@ -1,0 +1,45 @@
+include = "signoff/otb_chip.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/otb_chip/1_synth.v"
+def = "build/otb_chip/5_dpl.def"
+gds = "build/otb_chip/final.gds"
+
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "track_engine"
+lef = "build/track_engine/11_final.lef"
+gds = "build/track_engine/11_final.gds"
+lib = { slow = "build/track_engine/11_final_slow.lib", typical = "build/track_engine/11_final_typ.lib", fast = "build/track_engine/11_final_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["sdc/otb_chip_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/otb_chip_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched in the layout"
