@@ -1,0 +1,380 @@
+module event_builder (
+    input  logic        core_clk,
+    input  logic        rst_n,
+    input  logic        core_rst_n,
+    input  logic        entry_valid,
+    output logic        entry_ready,
+    input  logic        entry_eof,
+    input  logic [3:0]  entry_frame,
+    input  logic [47:0] entry_data,
+    input  logic        t0_valid,
+    output logic        t0_ready,
+    input  logic [3:0]  t0_window,
+    input  logic [12:0] t0_value,
+    input  logic        t0_none,
+    input  logic        cam_frame_core,
+    input  logic        pmt_frame_core,
+    input  logic [7:0]  cfg_z_scale,
+    output logic        evt_valid,
+    input  logic        evt_take,
+    output logic [9:0]  evt_hits,
+    output logic [7:0]  evt_number,
+    output logic [12:0] evt_t0,
+    output logic [4:0]  evt_flags,
+    input  logic        evt_done,
+    input  logic        rd_valid,
+    input  logic [8:0]  rd_index,
+    output logic        rd_data_valid,
+    output logic [7:0]  rd_x,
+    output logic [7:0]  rd_y,
+    output logic [15:0] rd_z,
+    output logic        cnt_truncated,
+    output logic        cnt_unpaired,
+    output logic        cnt_dropped,
+    output logic [15:0] cnt_dropped_count,
+    output logic        cnt_partial,
+    output logic        busy
+);
+
+    localparam int STORE_DEPTH = 512;
+
+    typedef enum logic [1:0] {
+        HALF_FREE,
+        HALF_FILL,
+        HALF_T0,
+        HALF_READY
+    } half_state_t;
+
+    // trigger pairing
+    logic       head_valid;
+    logic       head_closed;
+    logic       head_has_frame;
+    logic [3:0] head_frame;
+    logic       head_has_window;
+    logic [3:0] head_window;
+    logic [7:0] head_number;
+    logic       head_pop;
+
+    logic       pairing_busy;
+
+    trigger_pairing u_pairing (
+        .core_clk        (core_clk),
+        .rst_n           (rst_n),
+        .cam_frame_core  (cam_frame_core),
+        .pmt_frame_core  (pmt_frame_core),
+        .head_valid      (head_valid),
+        .head_closed     (head_closed),
+        .head_has_frame  (head_has_frame),
+        .head_frame      (head_frame),
+        .head_has_window (head_has_window),
+        .head_window     (head_window),
+        .head_number     (head_number),
+        .head_pop        (head_pop),
+        .unpaired        (cnt_unpaired),
+        .busy            (pairing_busy)
+    );
+
+    // fill, t0 and offer states take the link reset, and the controller's ownership the core reset
+    half_state_t half_state [2];
+    logic [1:0]  half_taken;
+    logic [9:0]  half_hits [2];
+    logic [7:0]  half_number [2];
+    logic        half_has_window [2];
+    logic [3:0]  half_window [2];
+    logic [12:0] half_t0 [2];
+    logic [4:0]  half_flags [2];
+
+    logic fill_half;
+    logic t0_half;
+    logic offer_half;
+    logic read_half;
+
+    // filling
+    logic       fill_active;
+    logic       frame_done;
+    logic [9:0] fill_count;
+    logic       fill_truncated;
+    logic       fill_end_lost;
+    logic       fill_no_frame;
+    logic       fill_start;
+    logic       fill_finish;
+
+    logic [3:0] frame_distance;
+    logic       entry_same;
+    logic       entry_later;
+    logic       entry_move;
+    logic       entry_hit;
+
+    assign frame_distance = entry_frame - head_frame;
+    assign entry_same = (frame_distance == 4'd0);
+    assign entry_later = ~entry_same & ~frame_distance[3];
+
+    assign entry_ready = fill_active & head_has_frame & ~frame_done & ~entry_later;
+    assign entry_move = entry_valid & entry_ready;
+    assign entry_hit = entry_move & entry_same & ~entry_eof;
+
+    assign fill_start = ~fill_active & head_valid
+                        & (half_state[fill_half] == HALF_FREE) & ~half_taken[fill_half];
+    assign fill_finish = fill_active & frame_done & head_closed;
+    assign head_pop = fill_finish;
+
+    logic        write_valid;
+    logic        write_half;
+    logic [8:0]  write_address;
+    logic [47:0] write_data;
+
+    always_ff @(posedge core_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fill_active <= 1'b0;
+            frame_done <= 1'b0;
+            fill_count <= 10'd0;
+            fill_truncated <= 1'b0;
+            fill_end_lost <= 1'b0;
+            fill_no_frame <= 1'b0;
+            fill_half <= 1'b0;
+            write_valid <= 1'b0;
+            write_half <= 1'b0;
+            write_address <= 9'd0;
+            cnt_truncated <= 1'b0;
+            cnt_dropped <= 1'b0;
+            cnt_dropped_count <= 16'd0;
+            cnt_partial <= 1'b0;
+        end else begin
+            write_valid <= 1'b0;
+            cnt_truncated <= 1'b0;
+            cnt_dropped <= 1'b0;
+            cnt_partial <= 1'b0;
+
+            if (fill_start) begin
+                fill_active <= 1'b1;
+                frame_done <= 1'b0;
+                fill_count <= 10'd0;
+                fill_truncated <= 1'b0;
+                fill_end_lost <= 1'b0;
+                fill_no_frame <= 1'b0;
+            end
+
+            // hits of the frame
+            if (entry_hit) begin
+                if (fill_count == 10'(STORE_DEPTH)) begin
+                    fill_truncated <= 1'b1;
+                    cnt_truncated <= 1'b1;
+                end else begin
+                    write_valid <= 1'b1;
+                    write_half <= fill_half;
+                    write_address <= fill_count[8:0];
+                    fill_count <= fill_count + 10'd1;
+                end
+            end
+
+            // end marks of this and of earlier frames carry the FIFO's own counts
+            if (entry_move & entry_eof) begin
+                cnt_dropped <= (entry_data[15:0] != 16'd0);
+                cnt_dropped_count <= entry_data[15:0];
+                cnt_partial <= entry_data[16];
+                if (entry_same) begin
+                    frame_done <= 1'b1;
+                end
+            end
+
+            // a later frame ends this one, and its entry stays for the next trigger
+            if (fill_active & head_has_frame & ~frame_done & entry_valid & entry_later) begin
+                frame_done <= 1'b1;
+                fill_end_lost <= 1'b1;
+            end
+
+            if (fill_active & ~head_has_frame & head_closed & ~frame_done) begin
+                frame_done <= 1'b1;
+                fill_no_frame <= 1'b1;
+            end
+
+            if (fill_finish) begin
+                fill_active <= 1'b0;
+                fill_half <= ~fill_half;
+            end
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (entry_hit) begin
+            write_data <= entry_data;
+        end
+    end
+
+    // t0 of the window
+    logic       t0_active;
+    logic [3:0] window_distance;
+    logic       t0_same;
+    logic       t0_later;
+    logic       t0_advance;
+
+    assign t0_active = (half_state[t0_half] == HALF_T0);
+    assign window_distance = t0_window - half_window[t0_half];
+    assign t0_same = (window_distance == 4'd0);
+    assign t0_later = ~t0_same & ~window_distance[3];
+    assign t0_ready = t0_active & half_has_window[t0_half] & ~t0_later;
+
+    always_ff @(posedge core_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            half_state[0] <= HALF_FREE;
+            half_state[1] <= HALF_FREE;
+            t0_half <= 1'b0;
+            offer_half <= 1'b0;
+        end else begin
+            if (fill_start) begin
+                half_state[fill_half] <= HALF_FILL;
+            end
+            if (fill_finish) begin
+                half_state[fill_half] <= HALF_T0;
+            end
+            if (t0_advance) begin
+                half_state[t0_half] <= HALF_READY;
+                t0_half <= ~t0_half;
+            end
+            if (evt_take & evt_valid) begin
+                half_state[offer_half] <= HALF_FREE;
+                offer_half <= ~offer_half;
+            end
+        end
+    end
+
+    // a later window means this one's t0 was lost, so the event goes on without it
+    assign t0_advance = t0_active & (~half_has_window[t0_half] | (t0_valid & (t0_same | t0_later)));
+
+    always_ff @(posedge core_clk) begin
+        if (fill_finish) begin
+            half_hits[fill_half] <= fill_count;
+            half_number[fill_half] <= head_number;
+            half_has_window[fill_half] <= head_has_window;
+            half_window[fill_half] <= head_window;
+            half_flags[fill_half] <= {fill_end_lost, fill_truncated, fill_no_frame, 2'b00};
+            half_t0[fill_half] <= 13'd0;
+        end
+        if (t0_advance) begin
+            if (~half_has_window[t0_half]) begin
+                half_flags[t0_half][1] <= 1'b1;
+            end else if (t0_same) begin
+                half_t0[t0_half] <= t0_value;
+                half_flags[t0_half][0] <= t0_none;
+            end else begin
+                half_flags[t0_half][0] <= 1'b1;
+            end
+        end
+    end
+
+    // offer
+    assign evt_valid = (half_state[offer_half] == HALF_READY);
+    assign evt_hits = half_hits[offer_half];
+    assign evt_number = half_number[offer_half];
+    assign evt_t0 = half_t0[offer_half];
+    assign evt_flags = half_flags[offer_half];
+
+    // the half in the controller's hands survives a link reset until evt_done
+    logic [12:0] read_t0;
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            half_taken <= 2'b00;
+            read_half <= 1'b0;
+            read_t0 <= 13'd0;
+        end else begin
+            if (evt_done) begin
+                half_taken[read_half] <= 1'b0;
+            end
+            if (evt_take & evt_valid) begin
+                half_taken[offer_half] <= 1'b1;
+                read_half <= offer_half;
+                read_t0 <= evt_t0;
+            end
+        end
+    end
+
+    // store halves
+    logic [1:0]  store_enable;
+    logic [1:0]  store_write;
+    logic [8:0]  store_address [2];
+    logic [63:0] store_data_in;
+    logic [63:0] store_data_out [2];
+
+    assign store_data_in = {16'd0, write_data};
+
+    for (genvar half = 0; half < 2; half++) begin : g_half
+        assign store_write[half] = ~half_taken[half] & write_valid & (write_half == 1'(half));
+        assign store_enable[half] = half_taken[half] ? rd_valid : store_write[half];
+        assign store_address[half] = half_taken[half] ? rd_index : write_address;
+    end
+
+    sram_1p_512x64 u_store0 (
+        .clk  (core_clk),
+        .men  (store_enable[0]),
+        .wen  (store_write[0]),
+        .addr (store_address[0]),
+        .din  (store_data_in),
+        .dout (store_data_out[0])
+    );
+
+    sram_1p_512x64 u_store1 (
+        .clk  (core_clk),
+        .men  (store_enable[1]),
+        .wen  (store_write[1]),
+        .addr (store_address[1]),
+        .din  (store_data_in),
+        .dout (store_data_out[1])
+    );
+
+    // read path
+    logic        read_stage1;
+    logic        read_stage2;
+    logic [37:0] read_word [2];
+    logic [37:0] read_selected;
+    logic [20:0] t0_scaled;
+    logic [21:0] read_time;
+    logic [29:0] time_scaled;
+    logic signed [31:0] z_product;
+    logic [23:0] z_shifted;
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            read_stage1 <= 1'b0;
+            read_stage2 <= 1'b0;
+            rd_data_valid <= 1'b0;
+        end else begin
+            read_stage1 <= rd_valid;
+            read_stage2 <= read_stage1;
+            rd_data_valid <= read_stage2;
+        end
+    end
+
+    // both products take the scale of the same cycle, so a register write never mixes them
+    logic [7:0] z_scale;
+
+    always_ff @(posedge core_clk) begin
+        read_word[0] <= store_data_out[0][47:10];
+        read_word[1] <= store_data_out[1][47:10];
+        z_scale <= cfg_z_scale;
+        t0_scaled <= read_t0 * cfg_z_scale;
+    end
+
+    // drift * scale is formed as time * scale less t0 * scale, so one adder tree follows the mux
+    assign read_selected = read_half ? read_word[1] : read_word[0];
+    assign read_time = read_selected[21:0];
+    assign time_scaled = read_time * z_scale;
+    assign z_product = signed'({2'b00, time_scaled}) - signed'({11'd0, t0_scaled});
+    assign z_shifted = z_product[29:6];
+
+    always_ff @(posedge core_clk) begin
+        rd_x <= read_selected[37:30];
+        rd_y <= read_selected[29:22];
+        if (z_product[31]) begin
+            rd_z <= 16'd0;
+        end else if (z_shifted[23:16] != 8'd0) begin
+            rd_z <= 16'hFFFF;
+        end else begin
+            rd_z <= z_shifted[15:0];
+        end
+    end
+
+    assign busy = pairing_busy | fill_active
+                  | (half_state[0] != HALF_FREE) | (half_state[1] != HALF_FREE);
+
+endmodule
