@@ -112,6 +112,7 @@ track_engine
      - tied low in the RTL; the chain is stitched in the layout
 
 Every input but clocks, reset and test is registered at entry on the ungated clock, and every output leaves a register.
+A partition takes hits and commands only in cycles in which its run input is high, so a masked partition never wakes.
 The partition must accept a vote or un-vote hit every 8 cycles and a test hit every cycle.
 
 Chip units
@@ -197,6 +198,10 @@ event_builder
      - in
      - 1
      - link reset released on core_clk
+   * - core_rst_n
+     - in
+     - 1
+     - core reset released on core_clk. It clears only the half that the controller has taken and the read path, so an event in the engines survives a link reset.
    * - entry_*, t0_*
      - 
      - 

@@ -88,6 +88,7 @@ module track_engine #(
     );
 
     // input registers on the ungated clock
+    // hits and commands count only with run high, so a masked partition keeps its clock stopped
     always_ff @(posedge core_clk or negedge reset_n) begin
         if (!reset_n) begin
             run_q <= 1'b0;
@@ -95,8 +96,8 @@ module track_engine #(
             cmd_valid_q <= 1'b0;
         end else begin
             run_q <= run;
-            hit_valid_q <= hit_valid;
-            cmd_valid_q <= cmd_valid;
+            hit_valid_q <= hit_valid & run;
+            cmd_valid_q <= cmd_valid & run;
         end
     end
 
