@@ -115,8 +115,10 @@ set top_pin [expr {$middle + $clock_index * $pin_pitch}]
 if {$top_pin > $band_top || $top_pin - ([llength $ports] - 1) * $pin_pitch < $band_bottom} {
     error "floorplan: the ports do not fit the logic band"
 }
+set die_box [ord::get_die_area]
+set pin_x [expr {$spine_edge eq "east" ? [lindex $die_box 2] : [lindex $die_box 0]}]
 foreach port $ports {
-    place_pin -pin_name $port -layer $pin_layer -location [list 0 $top_pin] -force_to_die_boundary
+    place_pin -pin_name $port -layer $pin_layer -location [list $pin_x $top_pin] -force_to_die_boundary
     set top_pin [expr {$top_pin - $pin_pitch}]
 }
 

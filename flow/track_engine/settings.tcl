@@ -10,8 +10,9 @@ set site CoreSite
 set signal_layers Metal1-Metal5
 set pin_layer Metal3
 set pin_pitch 3.36
-# Partitions 1 and 3 are mirrored (MY) in the chip, so the west edge faces the spine in every copy.
-set spine_edge west
+# Partitions 0 and 2 stand R0 west of the spine and 1 and 3 mirrored (MY) east of it, so the east edge
+# of the master faces the spine in every copy.
+set spine_edge east
 
 # scan
 set scan_twins {

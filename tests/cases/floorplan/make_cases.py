@@ -20,7 +20,7 @@ HALO = 10.0
 CASES = {
     "good": (None, "floorplan track_engine: PASS"),
     "rotated_bank": ("rotated_bank", "not R0 (N)"),
-    "moved_pin": ("moved_pin", "off the west edge"),
+    "moved_pin": ("moved_pin", "off the east edge"),
     "plain_flop": ("plain_flop", "without their scan twin"),
     "cell_in_keepout": ("cell_in_keepout", "inside a bank keep-out"),
     "pin_above_metal5": ("pin_above_metal5", "outside Metal1-Metal5"),
@@ -48,8 +48,9 @@ def layout(fault):
         cells.append(("flop_plain", "sg13g2_dfrbpq_1", 500, middle))
     if fault == "cell_in_keepout":
         cells.append(("gate_near_bank", "sg13g2_nand2_1", 300, core[3] - BANK_HEIGHT - 3.78 * 2))
-    pins = [("core_clk", 0.36, middle), ("rst_n", 0.36, middle - 3.36), ("scan_in", 0.36, middle + 3.36),
-            ("scan_out", 0.36, middle + 6.72)]
+    edge = DIE[0] - 0.36
+    pins = [("core_clk", edge, middle), ("rst_n", edge, middle - 3.36), ("scan_in", edge, middle + 3.36),
+            ("scan_out", edge, middle + 6.72)]
     if fault == "moved_pin":
         pins[2] = ("scan_in", 700.0, DIE[1] - 0.36)
     layer = "TopMetal2" if fault == "pin_above_metal5" else "Metal3"
@@ -64,7 +65,7 @@ def layout(fault):
     lines.append("END COMPONENTS")
     lines.append("PINS %d ;" % (len(pins) + 1))
     for name, x, y in pins:
-        shape = "( -360 -100 ) ( 360 100 )" if x < 1 else "( -100 -360 ) ( 100 360 )"
+        shape = "( -360 -100 ) ( 360 100 )" if x > DIE[0] - 1 else "( -100 -360 ) ( 100 360 )"
         lines.append("    - %s + NET %s + DIRECTION INPUT + USE SIGNAL + PORT + LAYER %s %s + FIXED ( %d %d ) N ;"
                      % (name, name, layer if name == "rst_n" else "Metal3", shape, dbu(x), dbu(y)))
     lines.append("    - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER + PORT + LAYER TopMetal1 ( -1100 -400000 ) ( 1100 400000 ) + FIXED ( 50000 420000 ) N ;")

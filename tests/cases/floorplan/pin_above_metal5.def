@@ -20,10 +20,10 @@ COMPONENTS 13 ;
     - gate0 sg13g2_nand2_1 + PLACED ( 400000 425250 ) N ;
 END COMPONENTS
 PINS 5 ;
-    - core_clk + NET core_clk + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal3 ( -360 -100 ) ( 360 100 ) + FIXED ( 360 421470 ) N ;
-    - rst_n + NET rst_n + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -360 -100 ) ( 360 100 ) + FIXED ( 360 418110 ) N ;
-    - scan_in + NET scan_in + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal3 ( -360 -100 ) ( 360 100 ) + FIXED ( 360 424830 ) N ;
-    - scan_out + NET scan_out + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal3 ( -360 -100 ) ( 360 100 ) + FIXED ( 360 428190 ) N ;
+    - core_clk + NET core_clk + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal3 ( -360 -100 ) ( 360 100 ) + FIXED ( 1400280 421470 ) N ;
+    - rst_n + NET rst_n + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal2 ( -360 -100 ) ( 360 100 ) + FIXED ( 1400280 418110 ) N ;
+    - scan_in + NET scan_in + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal3 ( -360 -100 ) ( 360 100 ) + FIXED ( 1400280 424830 ) N ;
+    - scan_out + NET scan_out + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal3 ( -360 -100 ) ( 360 100 ) + FIXED ( 1400280 428190 ) N ;
     - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER + PORT + LAYER TopMetal1 ( -1100 -400000 ) ( 1100 400000 ) + FIXED ( 50000 420000 ) N ;
 END PINS
 BLOCKAGES 4 ;
