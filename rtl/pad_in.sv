@@ -3,7 +3,7 @@ module pad_in (
     output logic core
 );
 
-    sg13g2_IOPadIn u_pad (
+    (* keep *) sg13g2_IOPadIn u_pad (
         .pad (pad),
         .p2c (core)
     );

@@ -3,7 +3,7 @@ module pad_out (
     output logic pad
 );
 
-    sg13g2_IOPadOut16mA u_pad (
+    (* keep *) sg13g2_IOPadOut16mA u_pad (
         .c2p (core),
         .pad (pad)
     );
