@@ -208,7 +208,8 @@ def check_track_engine(layout, settings, sizes, classes):
                 continue
             if layer not in allowed:
                 faults.append("port %s is on %s, outside %s" % (pin["name"], layer, settings["signal_layers"]))
-            if settings["spine_edge"] != "west" or abs(x1 - die[0]) > 1e-3:
+            edge_x = {"west": die[0], "east": die[2]}.get(settings["spine_edge"])
+            if edge_x is None or min(abs(x1 - edge_x), abs(x2 - edge_x)) > 1e-3:
                 faults.append("port %s is off the %s edge, at (%.2f, %.2f)" % (pin["name"], settings["spine_edge"], x1, y1))
             elif y1 < band_bottom or y2 > band_top:
                 faults.append("port %s at y %.2f is beside a bank, outside the logic band" % (pin["name"], y1))
@@ -261,23 +262,23 @@ def read_pin_sides(paths, macro):
     width = None
     xs = []
     for path in paths:
-        inside = pin = None
+        inside = signal = False
         for line in open(path):
             words = line.split()
             if words[:2] == ["MACRO", macro]:
                 inside = True
-            elif inside and words[:1] == ["SIZE"]:
-                width = float(words[1])
-            elif inside and words[:1] == ["PIN"]:
-                pin = words[1]
-            elif inside and pin and words[:2] == ["USE", "SIGNAL"]:
-                pin = (pin, "signal")
-            elif inside and isinstance(pin, tuple) and words[:1] == ["RECT"]:
-                xs.append((float(words[1]) + float(words[3])) / 2)
-            elif inside and words[:1] == ["END"] and len(words) > 1 and isinstance(pin, tuple) and words[1] == pin[0]:
-                pin = None
-            elif inside and words[:2] == ["END", macro]:
+            elif not inside:
+                continue
+            elif words[:2] == ["END", macro]:
                 break
+            elif words[:1] == ["SIZE"]:
+                width = float(words[1])
+            elif words[:1] == ["PIN"]:
+                signal = False
+            elif words[:2] == ["USE", "SIGNAL"]:
+                signal = True
+            elif signal and words[:1] == ["RECT"]:
+                xs.append((float(words[1]) + float(words[3])) / 2)
     if width is None or not xs:
         return None
     return sum(xs) / len(xs) / width
@@ -484,6 +485,22 @@ def check_otb_chip(layout, settings, sizes, classes, def_file, lefs):
         print("chain %d: %d chip flops" % (chain, count))
         if net is None:
             faults.append("chain %d does not reach u_track%d/scan_in from %s" % (chain, chain, port))
+        output = pad_of_port.get("scan_out[%d]" % chain)
+        tail = net_of.get(("u_track%d" % chain, "scan_out"))
+        reached, queue, seen = False, [tail] if tail else [], set()
+        while queue:
+            current = queue.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for inst, pin in nets[current]:
+                if output and (inst, pin) == (output["name"], "c2p"):
+                    reached = True
+                elif pin == "A" and inst in by_name and by_name[inst]["master"].startswith("sg13g2_buf_"):
+                    if (inst, "X") in net_of:
+                        queue.append(net_of[(inst, "X")])
+        if not reached:
+            faults.append("u_track%d/scan_out does not reach the scan_out[%d] pad" % (chain, chain))
     if len(chained) != len(scan):
         faults.append("%d scan flip-flops are in no chain" % (len(scan) - len(chained)))
     return faults

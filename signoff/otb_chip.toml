@@ -40,6 +40,26 @@ sdc = ["sdc/otb_chip_shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_out*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped and stitched in the layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# scan ports, timed against the tester in shift mode
+[[timing.port]]
+name = "scan_in*"
+input_ns = [1.0, 4.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [1.0, 10.0]
+output_ns = [0.0, 4.0]
+
+[[timing.macro_pin]]
+name = ["u_pad_out_*.u_pad/pad", "u_pad_spi_miso.u_pad/pad", "u_pad_scan_out_*.u_pad/pad"]
+reason = "the 8 pF board load lies beyond the output pads' Liberty capacitance limit, within their delay tables"

@@ -1,0 +1,150 @@
+source [file dirname [info script]]/views.tcl
+source [file dirname [info script]]/settings.tcl
+
+read_stage 3_pdn
+
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $signal_layers
+
+# corner regions
+# The camera capture and hit FIFO take a strip along the west edge of the south band, beside the
+# camera pads, and the output link one along its east edge, beside the output pads, so that
+# port paths stay short. Only registers keep their unit's name in the flat netlist, so each
+# region takes the unit's registers, is sized from them at the region utilization and stays open
+# to other cells.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set band_top [$core yMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "track_engine"} {
+        set band_top [expr {min($band_top, [[$inst getBBox] yMin])}]
+    }
+}
+set band_height [expr {$band_top - [$core yMin]}]
+foreach {unit edge} {u_hit west u_out east} {
+    set members {}
+    set area 0.0
+    foreach inst [$block getInsts] {
+        if {[string match $unit.* [$inst getName]]} {
+            lappend members $inst
+            set master [$inst getMaster]
+            set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+        }
+    }
+    set width [expr {round($area / $region_utilization / $band_height)}]
+    if {$edge eq "west"} {
+        set box [list [$core xMin] [$core yMin] [expr {[$core xMin] + $width}] $band_top]
+    } else {
+        set box [list [expr {[$core xMax] - $width}] [$core yMin] [$core xMax] $band_top]
+    }
+    set region [odb::dbRegion_create $block ${unit}_region]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}$box
+    set group [odb::dbGroup_create $region ${unit}_group]
+    foreach inst $members {
+        $group addInst $inst
+    }
+    puts [format "region %s: %d registers in %.0f x %.0f um along the %s edge" $unit \
+        [llength $members] [expr {double($width) / $dbu}] [expr {double($band_height) / $dbu}] $edge]
+}
+
+# global placement
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+# scan chains
+# Chain k runs from scan_in[k] through a quarter of the chip's scan flops and then partition
+# k's chain to scan_out[k], in place of the ties that the RTL leaves there. The quarters
+# follow the partitions: west or east half by x, then south or north by y, so that each quarter
+# lies nearest its partition. Inside a quarter the flops are taken nearest first from the scan
+# input pad, and the walk never ends on a synchronizer's first stage.
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+        lappend flops [concat [list $inst] [centre $inst]]
+    }
+}
+set flops [lsort -integer -index 1 $flops]
+set half [expr {[llength $flops] / 2}]
+set quarters {}
+foreach side [list [lrange $flops 0 [expr {$half - 1}]] [lrange $flops $half end]] {
+    set side [lsort -integer -index 2 $side]
+    set middle [expr {[llength $side] / 2}]
+    lappend quarters [lrange $side 0 [expr {$middle - 1}]] [lrange $side $middle end]
+}
+# quarters are west south, west north, east south, east north: partitions 0, 2, 1, 3
+set quarter_of_chain [dict create 0 0 2 1 1 2 3 3]
+
+# Connect a pin to the net of another, making the net where the pin has none.
+proc join_pins {driver load name} {
+    set net [$driver getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        $driver connect $net
+    }
+    $load disconnect
+    $load connect $net
+}
+
+for {set chain 0} {$chain < 4} {incr chain} {
+    set input_pad [pad_of_port "scan_in\[$chain\]"]
+    lassign [centre $input_pad] x y
+
+    set left [lindex $quarters [dict get $quarter_of_chain $chain]]
+    set order {}
+    while {[llength $left]} {
+        set best 0
+        set best_distance inf
+        set index 0
+        foreach flop $left {
+            set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
+            if {$distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        set flop [lindex $left $best]
+        set left [lreplace $left $best $best]
+        lappend order [lindex $flop 0]
+        lassign [lrange $flop 1 2] x y
+    }
+    set last [expr {[llength $order] - 1}]
+    while {$last > 0 && [string match *stage1* [[lindex $order $last] getName]]} {
+        incr last -1
+    }
+    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+
+    set driver [$input_pad findITerm p2c]
+    foreach inst $order {
+        join_pins $driver [$inst findITerm SCD] scan_in_${chain}_pad
+        set driver [$inst findITerm Q]
+    }
+    set partition [$block findInst u_track$chain]
+    join_pins $driver [$partition findITerm scan_in] scan_in_${chain}_pad
+    join_pins [$partition findITerm scan_out] [[pad_of_port "scan_out\[$chain\]"] findITerm c2p] \
+        scan_out_${chain}_partition
+    puts "chain $chain: [llength $order] chip flops, then u_track$chain"
+}
+
+# ties that the chains replaced
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend outputs [$iterm getNet]
+        }
+    }
+    if {[llength $outputs] == 1 && [llength [[lindex $outputs 0] getITerms]] == 1} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy [lindex $outputs 0]
+    }
+}
+
+write_stage 4_gpl

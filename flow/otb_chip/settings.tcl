@@ -1,0 +1,36 @@
+# floorplan
+set utilization 0.52
+set utilization_max 0.60
+set spine_width 150.0
+set channel_height 20.0
+set channel_max 40.0
+set routing_margin 40.0
+set band_logic_min 100.0
+set ring_gap 40.0
+set pad_pitch 90.0
+set camera_corner 200.0
+set sram_row_gap 40.0
+set sram_halo 4.0
+set signal_layers Metal2-Metal5
+
+# scan
+set scan_twins {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+
+# power grid
+set ring_width 12.0
+set ring_spacing 4.0
+set strap_pitch 60.0
+set top1_width 6.0
+set top2_width 10.0
+set sram_strap_width 2.0
+set sram_strap_pitch 15.0
+
+# placement
+set place_density 0.6
+set region_utilization 0.5
+set report_slack_margin 0.5
