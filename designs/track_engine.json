@@ -36,6 +36,7 @@
       "rtl/hit_select.sv",
       "rtl/iteration_controller.sv",
       "rtl/line_sums.sv",
+      "rtl/otb_chip.sv",
       "rtl/output_link.sv",
       "rtl/pad_in.sv",
       "rtl/pad_out.sv",
@@ -57,7 +58,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stop_restart",
+      "+test=reset_core",
+      "+test=reset_cam",
+      "+test=reset_pmt",
+      "+test=reset_partition",
+      "+test=reset_all +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=review",
+      "+test=overflow",
+      "+test=no_crossing",
+      "+test=spi_mask"
     ],
     "instance": "dut.u_track0"
   },
