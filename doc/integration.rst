@@ -147,7 +147,7 @@ hit_receiver
    * - entry_eof, entry_frame, entry_data
      - out
      - 1, 4, 48
-     - entry: a hit, or with entry_eof an end mark whose data[15:0] holds the frame's dropped hits and data[16] a partial hit
+     - entry: a hit, or with entry_eof an end mark whose data[15:0] holds the running count (modulo 65536) of hits dropped since the link reset and data[16] a partial hit at the end of its frame
 
 pmt_receiver
 ~~~~~~~~~~~~

@@ -225,6 +225,7 @@ A frame of which nothing arrived is an event with no hits, flagged end_lost.
 
 An event of over 512 hits keeps its first 512 and is flagged truncated.
 Hits that find the hit FIFO with 15 or 16 of its 16 entries used are dropped and counted.
+The count reaches HITS_DROPPED with the next end mark that enters the FIFO, which carries the camera side's running count, so the hits of a frame whose end mark was lost are counted too.
 Hits wait in the FIFO while both halves of the event store are in use.
 
 The z of a hit is computed from its drift time:

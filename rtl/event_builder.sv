@@ -45,6 +45,8 @@ module event_builder (
         HALF_READY
     } half_state_t;
 
+    logic [15:0] dropped_seen;
+
     // trigger pairing
     logic       head_valid;
     logic       head_closed;
@@ -139,6 +141,7 @@ module event_builder (
             cnt_dropped <= 1'b0;
             cnt_dropped_count <= 16'd0;
             cnt_partial <= 1'b0;
+            dropped_seen <= 16'd0;
         end else begin
             write_valid <= 1'b0;
             cnt_truncated <= 1'b0;
@@ -167,10 +170,11 @@ module event_builder (
                 end
             end
 
-            // end marks of this and of earlier frames carry the FIFO's own counts
+            // end marks of this and of earlier frames carry the running count of dropped hits
             if (entry_move & entry_eof) begin
-                cnt_dropped <= (entry_data[15:0] != 16'd0);
-                cnt_dropped_count <= entry_data[15:0];
+                cnt_dropped <= (entry_data[15:0] != dropped_seen);
+                cnt_dropped_count <= entry_data[15:0] - dropped_seen;
+                dropped_seen <= entry_data[15:0];
                 cnt_partial <= entry_data[16];
                 if (entry_same) begin
                     frame_done <= 1'b1;

@@ -62,7 +62,7 @@ module otb_chip_tb;
   wire [15:0] out_data;
   wire out_valid;
   logic spi_clk = 1'b0;
-  logic spi_cs_n = 1'b1;
+  logic spi_cs_n = 1'b0;
   logic spi_mosi = 1'b0;
   wire spi_miso;
   logic rst_n = 1'b1;
@@ -811,10 +811,11 @@ module otb_chip_tb;
     fail($sformatf("%s: partitions not idle (STATUS %04h)", what, status));
   endtask
 
-  // rst_n falls after time 0 so that the asynchronous resets see an edge
+  // rst_n falls and spi_cs_n rises after time 0, so that the asynchronous clears see an edge
   task automatic start_run(input real low_ns);
     #1.0;
     rst_n = 1'b0;
+    spi_cs_n = 1'b1;
     #(low_ns);
     rst_n = 1'b1;
     rx_enable = 1'b1;

@@ -1,0 +1,125 @@
+module hit_receiver (
+    input  logic        cam_clk,
+    input  logic        cam_rst_n,
+    input  logic [15:0] cam_data,
+    input  logic        cam_frame,
+
+    input  logic        core_clk,
+    input  logic        core_rst_n,
+    output logic        entry_valid,
+    input  logic        entry_ready,
+    output logic        entry_eof,
+    output logic [3:0]  entry_frame,
+    output logic [47:0] entry_data
+);
+
+    logic        frame_sample;
+    logic [15:0] word_sample;
+    logic        armed;
+    logic        in_frame;
+    logic [1:0]  word_count;
+    logic [31:0] upper_words;
+    logic [3:0]  frame_number;
+    logic [15:0] dropped;
+    logic        take_word;
+    logic        hit_done;
+    logic        frame_end;
+    logic        hit_fits;
+    logic        mark_fits;
+    logic        partial;
+    logic        write_enable;
+    logic [52:0] write_data;
+    logic [4:0]  write_used;
+    logic [52:0] read_data;
+
+    // capture
+    // frame_sample resets high, so a frame is taken only after a real low sample
+    always_ff @(posedge cam_clk or negedge cam_rst_n) begin
+        if (!cam_rst_n) begin
+            frame_sample <= 1'b1;
+            word_sample <= '0;
+        end else begin
+            frame_sample <= cam_frame;
+            word_sample <= cam_data;
+        end
+    end
+
+    // word assembly
+    assign take_word = frame_sample & armed;
+    assign hit_done = take_word & (word_count == 2'd2);
+    assign frame_end = ~frame_sample & in_frame;
+    assign partial = (word_count != 2'd0);
+
+    // hits leave one entry free for the end mark
+    assign hit_fits = (write_used < 5'd15);
+    assign mark_fits = (write_used < 5'd16);
+
+    always_ff @(posedge cam_clk) begin
+        if (take_word) begin
+            upper_words <= {upper_words[15:0], word_sample};
+        end
+    end
+
+    always_ff @(posedge cam_clk or negedge cam_rst_n) begin
+        if (!cam_rst_n) begin
+            armed <= 1'b0;
+            in_frame <= 1'b0;
+            word_count <= '0;
+            frame_number <= '0;
+            dropped <= '0;
+        end else begin
+            if (!frame_sample) begin
+                armed <= 1'b1;
+            end
+
+            if (take_word) begin
+                in_frame <= 1'b1;
+                if (hit_done) begin
+                    word_count <= '0;
+                end else begin
+                    word_count <= word_count + 1'b1;
+                end
+                if (hit_done && !hit_fits) begin
+                    dropped <= dropped + 1'b1;
+                end
+            end else if (frame_end) begin
+                in_frame <= 1'b0;
+                word_count <= '0;
+                frame_number <= frame_number + 1'b1;
+            end
+        end
+    end
+
+    // fifo entry
+    // an end mark carries the running count of dropped hits, so a lost end mark loses no count
+    assign write_enable = (hit_done & hit_fits) | (frame_end & mark_fits);
+
+    always_comb begin
+        if (frame_end) begin
+            write_data = {1'b1, frame_number, 31'd0, partial, dropped};
+        end else begin
+            write_data = {1'b0, frame_number, upper_words, word_sample};
+        end
+    end
+
+    async_fifo #(
+        .WIDTH        (53),
+        .ADDRESS_BITS (4)
+    ) u_fifo (
+        .write_clk    (cam_clk),
+        .write_rst_n  (cam_rst_n),
+        .write_enable (write_enable),
+        .write_data   (write_data),
+        .write_used   (write_used),
+        .read_clk     (core_clk),
+        .read_rst_n   (core_rst_n),
+        .read_valid   (entry_valid),
+        .read_ready   (entry_ready),
+        .read_data    (read_data)
+    );
+
+    assign entry_eof = read_data[52];
+    assign entry_frame = read_data[51:48];
+    assign entry_data = read_data[47:0];
+
+endmodule
