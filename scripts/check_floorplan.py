@@ -521,8 +521,11 @@ def main():
     args = parser.parse_args()
 
     settings = read_settings(args.settings or os.path.join("flow", args.level, "settings.tcl"))
-    lefs = args.lef or [path for name in ("TECH_LEF", "CELL_LEF", "SRAM_LEFS", "IO_LEF", "BONDPAD_LEF", "TE_LEF")
-                        for path in os.environ.get(name, "").split()]
+    # the partition is checked from its own views, the chip with the pads and the partition's abstract
+    view_names = ["TECH_LEF", "CELL_LEF", "SRAM_LEFS"]
+    if args.level == "otb_chip":
+        view_names += ["IO_LEF", "BONDPAD_LEF", "TE_LEF"]
+    lefs = args.lef or [path for name in view_names for path in os.environ.get(name, "").split()]
     if not lefs:
         sys.exit("check_floorplan: no LEF given (--lef, or TECH_LEF, CELL_LEF and SRAM_LEFS)")
     sizes, classes = read_lef_sizes(lefs)
