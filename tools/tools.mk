@@ -40,6 +40,7 @@ SIM := poppy
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
 PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(THREADS)
 EQUIV_RUN = tools/equiv.sh
+SIM_RUN = tools/simulate.sh
 
 export PDK_ROOT KIT_DIR TECH_LEF CELL_LEF SRAM_LEFS THREADS WIRE_RC SYNTH EQUIV
 export LIBS_SLOW LIBS_TYP LIBS_FAST DONT_USE SIGNOFF_SDC_DIR
