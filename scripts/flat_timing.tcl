@@ -1,0 +1,107 @@
+set corner $::env(FLAT_CORNER)
+set report $::env(FLAT_REPORT)
+file delete -force $report
+
+# placed level
+# a placed level has no parasitics yet, so its wires are estimated from the placement and written
+# out for the linked run
+if {[info exists ::env(FLAT_ESTIMATE_DB)]} {
+    read_db $::env(FLAT_ESTIMATE_DB)
+    foreach lib [concat $::env(LIBS_[string toupper $corner]) $::env(FLAT_EXTRA_LIBS) $::env(FLAT_VIEW_LIBS)] {
+        read_liberty $lib
+    }
+    source $::env(WIRE_RC)
+    estimate_parasitics -placement -spef_file $::env(FLAT_ESTIMATE_SPEF)
+    exit
+}
+
+# views and netlists
+foreach lef $::env(FLAT_LEFS) {
+    read_lef $lef
+}
+foreach lib [concat $::env(LIBS_[string toupper $corner]) $::env(FLAT_EXTRA_LIBS)] {
+    read_liberty $lib
+}
+foreach netlist $::env(FLAT_NETLISTS) {
+    read_verilog $netlist
+}
+link_design -hier $::env(FLAT_TOP)
+
+# parasitics
+# an empty instance path stands for the top. a missing file stops the run, because timing without
+# a level's parasitics would pass on wire-free nets.
+set paths {}
+foreach entry $::env(FLAT_SPEFS) {
+    lassign [split $entry =] path spef
+    if {![file readable $spef]} {
+        error "flat timing: parasitics $spef are missing"
+    }
+    if {$path eq ""} {
+        read_spef $spef
+    } else {
+        read_spef -path $path $spef
+        lappend paths $path
+    }
+}
+
+# constraints
+# the port budgets are set against the mean clock arrival, which needs the parasitics and, after
+# the tree is built, propagated clocks. before the top's tree exists every clock stays ideal.
+set propagated [expr {$::env(FLAT_CLOCKS) eq "propagated"}]
+set ::clock_tree_built $propagated
+with_output_to_variable constraints {
+    read_sdc $::env(FLAT_SDC)
+}
+puts -nonewline $constraints
+set sdc_warnings [regexp -all -line {^\[(WARNING|ERROR) [^\]]+\]} $constraints]
+if {$propagated} {
+    set_propagated_clock [all_clocks]
+}
+
+# drivers without parasitics that still drive a load, by level
+with_output_to_variable annotation {
+    report_parasitic_annotation -report_unannotated
+}
+set unannotated [dict create top 0]
+foreach path $paths {
+    dict set unannotated $path 0
+}
+foreach line [split $annotation "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} continue
+    set pins [get_pins -quiet $name]
+    if {[llength $pins] == 0} {
+        set pins [get_ports -quiet $name]
+    }
+    set net [get_nets -quiet -of_objects $pins]
+    if {[llength $net] == 0 || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} continue
+    set level top
+    foreach path $paths {
+        if {[string match $path/* $name]} {
+            set level $path
+        }
+    }
+    dict incr unannotated $level
+}
+
+# timing
+set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+set instances [llength [get_cells -hierarchical *]]
+
+report_checks -path_delay max -group_path_count 5 -format end -digits 3
+report_checks -path_delay min -group_path_count 5 -format end -digits 3
+report_checks -path_delay max -digits 3
+report_checks -path_delay min -digits 3
+
+set out [open $report w]
+puts $out "design $::env(FLAT_TOP) mode $::env(FLAT_MODE) corner $corner clocks $::env(FLAT_CLOCKS) instances $instances"
+dict for {level count} $unannotated {
+    puts $out "unannotated $level $count"
+}
+puts $out "sdc_warnings $sdc_warnings"
+puts $out [format "slack setup_wns %.3f setup_tns %.3f hold_wns %.3f hold_tns %.3f" \
+    $setup_wns $setup_tns $hold_wns $hold_tns]
+close $out

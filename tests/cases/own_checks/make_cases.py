@@ -1,0 +1,85 @@
+#!/usr/bin/env python3
+"""Writes the bad inputs on which each of the project's own checks must fail.
+
+The testbench logs are small and are written beside this script. The netlist and RTL variants are
+made from the current build and sources into the folder given with --out."""
+
+import argparse
+import os
+import re
+import shutil
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+
+
+def stop_restart_log(cam, pmt, partitions, cycles, wake):
+    total = cam + pmt + sum(partitions)
+    return (f"clock stops: cam_clk {cam}, pmt_clk {pmt}, partitions {' '.join(map(str, partitions))}, "
+            f"total {total} in {cycles} cycles\n"
+            f"FIGURE wake_cycles_max {wake}\n"
+            f"run stop_restart ends at 305.6 us, {cycles + 2800} core cycles\n"
+            "BENCH PASS\n")
+
+
+# name: text of the stop_restart log
+BENCH_CASES = {
+    "bench_few_stops": stop_restart_log(3, 8, [8, 4, 8, 8], 33104, 4),
+    "bench_slow_wake": stop_restart_log(8, 8, [8, 8, 8, 8], 51200, 5),
+    "bench_cut_short": stop_restart_log(8, 8, [8, 8, 8, 8], 33104, 4).splitlines()[0] + "\n",
+}
+
+
+def write_bench_cases():
+    for name, text in BENCH_CASES.items():
+        folder = os.path.join(HERE, name)
+        os.makedirs(folder, exist_ok=True)
+        with open(os.path.join(folder, "run.test=stop_restart.log"), "w") as file:
+            file.write(text)
+
+
+def cut_chain_link(netlist, out):
+    """Ties the scan input of one flop low, halfway down the netlist."""
+    text = open(netlist).read()
+    links = [match for match in re.finditer(r"\.SCD\(([^()]+?)\)", text) if match.group(1).strip() != "scan_in"]
+    if not links:
+        sys.exit(f"make_cases: no scan links in {netlist}")
+    link = links[len(links) // 2]
+    with open(out, "w") as file:
+        file.write(text[:link.start()] + ".SCD(1'b0)" + text[link.end():])
+    print(f"{out}: scan input {link.group(1).strip()} tied low, {len(links)} links in the netlist")
+
+
+def unreset_divider(rtl, out):
+    """Drops the reset of the out_clk divider, which then stays unknown."""
+    if os.path.isdir(out):
+        shutil.rmtree(out)
+    shutil.copytree(rtl, out)
+    path = os.path.join(out, "output_link.sv")
+    text = open(path).read()
+    pattern = re.compile(r"always_ff @\(posedge core_clk or negedge reg_rst_n\) begin\s*"
+                         r"if \(!reg_rst_n\) begin\s*out_clk_div <= 1'b0;")
+    if not pattern.search(text):
+        sys.exit(f"make_cases: the divider register is not found in {path}")
+    text = pattern.sub("always_ff @(posedge core_clk) begin\n        if (1'b0) begin\n            out_clk_div <= 1'b0;",
+                       text, count=1)
+    with open(path, "w") as file:
+        file.write(text)
+    print(f"{path}: out_clk divider without reset")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", required=True, help="folder of the netlist and RTL variants")
+    parser.add_argument("--netlist", required=True, help="a routed netlist with one scan chain")
+    parser.add_argument("--rtl", required=True, help="the RTL folder")
+    args = parser.parse_args()
+
+    write_bench_cases()
+    os.makedirs(args.out, exist_ok=True)
+    cut_chain_link(args.netlist, os.path.join(args.out, "scan_cut_link.v"))
+    unreset_divider(args.rtl, os.path.join(args.out, "rtl_unreset_divider"))
+
+
+if __name__ == "__main__":
+    main()
