@@ -18,37 +18,37 @@ A second reading of the plan against the requirements added the findings S1 to S
      - serious
      - Forwarding took the write data with all four bytes incremented. A hit at the image centre keeps one radius bin over steps 0 to 3, so the word (10, 10, 10, 10) became (11, 12, 13, 14) and the hit added 20 votes instead of 8.
      - The forwarded word is the word as stored (the new byte under the previous mask, the previous source word elsewhere), held in registers.
-     - bench run test=r1_r3 (centre and steep-line hits; the peak votes of every round are compared with the model)
+     - bench run test=review, case r1_centre (centre and steep-line hits; every output word, with the peak votes of every round, compared with the model)
    * - R2
      - serious
      - cam_clk stops right after the last word of a frame. The last hit never reaches the FIFO and cam_frame low is never sampled, so two frames merge and every later event pairs with the wrong t0. pmt_clk stopping after a window holds back its last pair in the same way.
      - End mark in the FIFO entry. Minimum leading and trailing clock edges are stated as requirements on the camera and digitizer (Interface, Camera link and PMT link), and the write sides finish within them.
-     - bench run test=stop_restart (every stop at exactly the minimum edges)
+     - bench run test=stop_restart (every stop at exactly the minimum edges, every output word compared)
    * - R3
      - serious
      - A track that saturates a bin at 255 stays the global peak after its un-vote when 255 is sticky, so every later round reports the same empty road and a weaker second track is never found.
      - An un-vote decrements 255 like any other value, and an event also ends when a round marks no new hit.
-     - bench run test=r1_r3 (a dense track over 255 votes, then a weaker one)
+     - bench run test=review, case r3_saturate (a dense track over 255 votes, then weaker ones)
    * - R4
      - serious
      - A cam reset alone moves the hit FIFO's write pointer from Gray 00111 to 00000 while the core reads it, so the core can see 27 entries in a 16-entry FIFO and read stale hits. The PMT FIFO and the SPI handshake fail alike.
      - Each crossing is reset from both sides and released on each side by its own synchronizer. A cam or pmt reset discards the open events on both sides.
-     - bench runs test=reset_cam, test=reset_pmt and test=reset_all (a reset in each cycle of a FIFO write and of an SPI handshake)
+     - bench runs test=reset_cam, test=reset_pmt and test=reset_all (a reset swept over the last hit write of a frame and over an SPI write handshake; the PMT FIFO is not swept)
    * - R5
      - serious
      - In shift mode a 0 shifted into a reset synchronizer clears the chip's flops mid-shift, and a 1 shifted through an SPI reset bit resets a domain, so the chains cannot be flushed.
      - In shift mode every reset comes from the rst_n pin through a multiplexer at the synchronizer output, and the reset counters are held off by test_mode.
-     - scan shift simulation through every chain (planned with the stitched chains)
+     - own scan shift simulation (make own-scan): passes on the partition's chain; fails on the placed chip, where the reset counters and the SPI bit counter still act during shift (listed miss)
    * - R6
      - serious
      - Resets released on stopped clocks. spi_clk is low between transfers, so the SPI logic left reset on the first two edges of the first transfer and lost two bits. A cam reset during a clock stop released on the first two edges of the next frame and misaligned its words.
      - The SPI bit counter is cleared while spi_cs_n is high and needs no spi_clk edge to leave reset. The leading edges of the camera and digitizer cover the release.
-     - bench runs test=spi (first access after rst_n) and test=reset_cam, test=reset_pmt (reset during a clock stop, then a frame with the minimum leading edges)
+     - every bench run (an SPI read is the first access after rst_n), and test=reset_cam, test=reset_pmt (reset during a clock stop, then a frame with the minimum leading edges)
    * - R7
      - serious
      - Output registers on core_clk with a phase enable are timed against the out_clk edge of the same core edge and miss hold by about 1.3 ns at the fast corner.
      - Output registers on the divided clock, on its falling edge, with no exception.
-     - sign-off timing of the out_ ports at both corners (planned with the routed chip); the record check in every bench run
+     - sign-off timing of the out_ ports at both corners on the routed chip; the record check in every bench run
    * - R8
      - serious
      - West and east bands of about 120 um beside two 1,371 um partitions came to about 74% utilization with real flop sizes, and about 200 nets crossed a spine of about 270 tracks.
@@ -58,12 +58,12 @@ A second reading of the plan against the requirements added the findings S1 to S
      - moderate
      - Partition wake with a separate enable register took until edge 5 or later for the first bank read, against 4.
      - The run input register drives the gate directly, and the run, hit and command input registers are on the ungated clock.
-     - assertion in track_engine on every wake, and WAKE_MAX read and printed in test=stop_restart
+     - assertion in track_engine on every wake, and WAKE_MAX read over SPI and printed in test=stop_restart (4)
    * - R10
      - moderate
      - A mask change in the middle of a vote phase makes a partition miss votes or keep votes of an un-voted track.
      - The mask is sampled when an event starts and held to its end.
-     - bench run test=spi (mask written in each phase of an event)
+     - bench run test=spi_mask (mask written during events; which phase each write meets is set by delays and not confirmed)
    * - R11
      - moderate
      - Counting the throughput from the first to the last vote issued read 7.97 at N = 16 for a design at 8.5 cycles a hit.
@@ -73,29 +73,29 @@ A second reading of the plan against the requirements added the findings S1 to S
      - moderate
      - The 8 pF board load exceeds the output pads' Liberty capacitance limit, so the electrical check fails every east pad.
      - The outside pins are listed under the macro pins of the sign-off configuration with the board load as the reason.
-     - sign-off electrical check of the chip (planned with the routed chip)
+     - macro pins listed in the chip's sign-off configuration; sign-off electrical check of the routed chip
    * - S1
      - serious
      - A full hit FIFO holds one end mark, not one per waiting frame. A later frame whose hits and end mark are all dropped disappears, while its window still yields a t0, so every later frame takes the previous window's t0.
      - Frames and windows are numbered where they are received, and the number travels with every FIFO entry and t0. Pairing is by trigger, and a missing frame becomes an event with no hits flagged end_lost.
-     - bench run test=overflow (back-to-back frames that fill the FIFO; later events compared)
+     - bench run test=overflow (back-to-back frames that fill the FIFO and lose an end mark; later events compared word for word, HITS_DROPPED counts every dropped hit)
    * - S2
      - serious
      - After a cam or pmt reset each side restarts at its own next frame, so a frame and a window one trigger apart can pair for good. A trigger during digitizer recalibration has the same effect.
      - Both frame inputs are synchronized into core_clk and a frame and a window pair only when their starts lie within 64 cycles. The link reset releases only while both frame inputs are low, and an unmatched frame or window gives a flagged event.
-     - bench runs test=reset_cam, test=reset_pmt and test=no_window (a frame without a window, then paired events)
+     - bench runs test=reset_cam, test=reset_pmt and test=no_crossing (a frame without a window and a window without a frame, then paired events)
    * - S3
      - serious
      - An SPI register bit that resets the core either cannot be cleared (the port is held in reset) or clears itself after about two cycles.
      - Each reset bit starts a core_clk counter, cleared only by rst_n, that holds the reset for 16 cycles. The register file and the SPI port are not in the core reset.
-     - bench run test=reset_core (SPI access during and right after the reset)
+     - bench run test=reset_core (a core reset by SPI in mid-traffic, then SPI and camera access right after it)
    * - S4
      - serious
      - A partition reset during a peak pass leaves the controller waiting for a peak forever, and during a vote phase it silently lowers the partition's peaks. A core reset alone restarts the controller while the partitions finish an old pass.
      - The core reset is part of every partition reset. A partition reset during an event ends the event with the flag aborted, and the next event starts only when every partition is idle with clear banks.
-     - bench run test=reset_part (a reset of each partition in the vote phase and in a peak pass)
+     - bench run test=reset_partition (a reset of each partition in mid-event; aborted records checked against the expected tracks before the reset)
    * - S5
      - serious
      - A partition that stopped between events needs the 512-cycle clear before its first vote, so every real wake misses the 4-cycle limit.
      - The banks are cleared at the end of each event and after each partition reset, before the partition reports idle, so the next request starts with votes.
-     - assertion in track_engine and WAKE_MAX in test=stop_restart
+     - assertion in track_engine and WAKE_MAX in test=stop_restart (every wake between events, 4 cycles)

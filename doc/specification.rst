@@ -272,4 +272,48 @@ The sizes are derived in Floorplan sizes, from the first synthesis.
 Floorplan sizes
 ~~~~~~~~~~~~~~~
 
-The figures of this section are derived from the cell counts of the first synthesis (see the runs record, First synthesis).
+The sizes follow from the first synthesis (runs record, First synthesis) with every flip-flop counted at its scan twin's area, and from the macros' LEF outlines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - partition banks
+     - 4 x 685.49 um x 219.77 um
+     - 602,601 um2
+   * - partition cells
+     - 6,650 logic cells and their buffers, flip-flops at scan size
+     - 101,124 um2
+   * - partition core width
+     - two banks and a 20 um channel, on the site grid
+     - 1391.04 um
+   * - partition core height
+     - (602,601 + 101,124) um2 / 0.52 / 1391.04 um, on the row grid
+     - 975.24 um (258 rows)
+   * - partition outline
+     - core and its margins (4.80 um, 3.78 um)
+     - 1400.64 um x 982.80 um
+   * - chip core width
+     - two routing margins of 40.32 um, two partitions, a 150 um spine
+     - 3031.92 um
+   * - chip core height
+     - equal to the width (square die)
+     - 3031.56 um
+   * - chip die
+     - core, 40 um ring gap, 180 um pads, 70 um bond pads, 70 um seal ring on each side
+     - 3755 um x 3755 um
+   * - channel between the partitions of a column
+     - six rows
+     - 22.68 um
+   * - south band height
+     - core height less two partitions, the channel and the north margin
+     - 1009.26 um
+   * - chip's own region
+     - core less the four partition outlines
+     - 3.685 mm2
+
+The partitions are at 52% utilization.
+The chip's own region holds 563,144 um2 of cells and 450,855 um2 of SRAM, which is 28% of it, because two partitions side by side fix the width of the square core and leave the south band about 1.9 times the area that 52% would need.
+A core sized by area alone would be 2730.6 um on a side, narrower than the two partitions and the spine.
