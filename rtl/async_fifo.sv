@@ -28,6 +28,7 @@ module async_fifo #(
     logic [ADDRESS_BITS:0]  read_gray_seen;
     logic [ADDRESS_BITS:0]  read_pointer_seen;
     logic                   read_take;
+    logic                   write_released;
 
     // write side
     assign write_pointer_next = write_pointer + 1'b1;
@@ -78,7 +79,16 @@ module async_fifo #(
     end
 
     // read side
-    assign read_valid = (read_gray != write_gray_seen);
+    // the read side waits until the write side has left reset, because a write side whose clock
+    // has not yet run may still show a random pointer in simulation
+    sync_2ff u_write_reset_sync (
+        .clk   (read_clk),
+        .rst_n (read_rst_n),
+        .d     (write_rst_n),
+        .q     (write_released)
+    );
+
+    assign read_valid = write_released & (read_gray != write_gray_seen);
     assign read_take = read_valid & read_ready;
     assign read_pointer_next = read_pointer + 1'b1;
     assign read_data = storage[read_pointer[ADDRESS_BITS-1:0]];

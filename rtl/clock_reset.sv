@@ -32,9 +32,14 @@ module clock_reset (
 );
 
     logic       core_source_n;
+    logic       core_sync_rst_n;
     logic       link_source;
     logic       link_source_n;
     logic [3:0] quiet_count;
+    logic       cam_chip_rst_n;
+    logic       cam_link_rst_n;
+    logic       pmt_chip_rst_n;
+    logic       pmt_link_rst_n;
 
     // test clock selection
     clock_mux u_cam_mux (
@@ -90,8 +95,12 @@ module clock_reset (
         .rst_n      (core_source_n),
         .test_mode  (test_mode),
         .test_rst_n (rst_n_pad),
-        .rst_out_n  (core_rst_n)
+        .rst_out_n  (core_sync_rst_n)
     );
+
+    // the register file's reset joins in, because a reset counter that starts high gives the core
+    // synchronizer no clearing edge at rst_n in simulation
+    assign core_rst_n = reg_rst_n & core_sync_rst_n;
 
     // partitions synchronize their own reset
     for (genvar part = 0; part < 4; part++) begin : g_part
@@ -147,12 +156,32 @@ module clock_reset (
         .rst_out_n  (link_core_rst_n)
     );
 
+    // rst_n also reaches each side through a synchronizer of its own, because link_reset_held may be
+    // set from time zero and then gives the link synchronizers no clearing edge in simulation.
+    reset_sync u_cam_sync (
+        .clk        (cam_clk),
+        .rst_n      (rst_n_pad),
+        .test_mode  (test_mode),
+        .test_rst_n (rst_n_pad),
+        .rst_out_n  (cam_chip_rst_n)
+    );
+
     reset_sync u_link_cam_sync (
         .clk        (cam_clk),
         .rst_n      (link_source_n),
         .test_mode  (test_mode),
         .test_rst_n (rst_n_pad),
-        .rst_out_n  (link_cam_rst_n)
+        .rst_out_n  (cam_link_rst_n)
+    );
+
+    assign link_cam_rst_n = cam_chip_rst_n & cam_link_rst_n;
+
+    reset_sync u_pmt_sync (
+        .clk        (pmt_clk),
+        .rst_n      (rst_n_pad),
+        .test_mode  (test_mode),
+        .test_rst_n (rst_n_pad),
+        .rst_out_n  (pmt_chip_rst_n)
     );
 
     reset_sync u_link_pmt_sync (
@@ -160,7 +189,9 @@ module clock_reset (
         .rst_n      (link_source_n),
         .test_mode  (test_mode),
         .test_rst_n (rst_n_pad),
-        .rst_out_n  (link_pmt_rst_n)
+        .rst_out_n  (pmt_link_rst_n)
     );
+
+    assign link_pmt_rst_n = pmt_chip_rst_n & pmt_link_rst_n;
 
 endmodule

@@ -19,12 +19,14 @@ module output_link (
     logic [5:0]  read_pointer;
     logic [5:0]  published_pointer;
     logic        empty;
+    logic        output_hold;
 
     // out_clk divider
-    // it takes the register file's reset, so out_clk keeps running through a core reset
+    // it takes the register file's reset, so out_clk keeps running through a core reset.
+    // it is held high during rst_n, so that the first edge after the release is a falling one.
     always_ff @(posedge core_clk or negedge reg_rst_n) begin
         if (!reg_rst_n) begin
-            out_clk_div <= 1'b0;
+            out_clk_div <= 1'b1;
         end else begin
             out_clk_div <= ~out_clk_div;
         end
@@ -57,6 +59,18 @@ module output_link (
         end
     end
 
+    // hold after rst_n
+    // out_clk is held during rst_n, so a simulation from a random start never sees the falling-edge
+    // registers cleared. they are cleared again at the first falling edge after the release, before the
+    // receiver's first sample, and the hold ends only where out_clk rises, like published_pointer.
+    always_ff @(posedge core_clk or negedge reg_rst_n) begin
+        if (!reg_rst_n) begin
+            output_hold <= 1'b1;
+        end else if (!out_clk_div) begin
+            output_hold <= 1'b0;
+        end
+    end
+
     // fifo read and output registers on the falling edge of out_clk
     // out_clk is core_clk divided, so these paths are timed as one clock family and need no synchronizer.
     // the core reset clears only the pointers, so the word on the pins finishes its cycle.
@@ -65,6 +79,8 @@ module output_link (
     always_ff @(negedge out_clk or negedge rst_n) begin
         if (!rst_n) begin
             read_pointer <= '0;
+        end else if (output_hold) begin
+            read_pointer <= '0;
         end else if (!empty) begin
             read_pointer <= read_pointer + 1'b1;
         end
@@ -72,6 +88,9 @@ module output_link (
 
     always_ff @(negedge out_clk or negedge reg_rst_n) begin
         if (!reg_rst_n) begin
+            out_data <= '0;
+            out_valid <= 1'b0;
+        end else if (output_hold) begin
             out_data <= '0;
             out_valid <= 1'b0;
         end else begin
