@@ -32,6 +32,10 @@ module clock_reset (
 );
 
     logic       core_source_n;
+    logic       core_request;
+    logic       cam_request;
+    logic       pmt_request;
+    logic [3:0] part_request;
     logic       core_sync_rst_n;
     logic       link_source;
     logic       link_source_n;
@@ -87,8 +91,15 @@ module clock_reset (
         .rst_out_n  (spi_rst_n)
     );
 
+    // reset requests
+    // the counters are scan flip-flops, so in shift mode their outputs are held off here
+    assign core_request = reset_core & ~test_mode;
+    assign cam_request = reset_cam & ~test_mode;
+    assign pmt_request = reset_pmt & ~test_mode;
+    assign part_request = reset_part & {4{~test_mode}};
+
     // core units
-    assign core_source_n = rst_n_pad & ~reset_core;
+    assign core_source_n = rst_n_pad & ~core_request;
 
     reset_sync u_core_sync (
         .clk        (core_clk),
@@ -104,7 +115,7 @@ module clock_reset (
 
     // partitions synchronize their own reset
     for (genvar part = 0; part < 4; part++) begin : g_part
-        assign part_rst_n[part] = rst_n_pad & ~reset_core & ~reset_part[part];
+        assign part_rst_n[part] = rst_n_pad & ~core_request & ~part_request[part];
     end
 
     // frame inputs for pairing and the link release
@@ -125,7 +136,7 @@ module clock_reset (
     // link reset, held until both frame inputs have been low for 8 cycles
     // after rst_n the count starts at 10, because the frame synchronizers show their
     // cleared value for the first two cycles.
-    assign link_source = reset_core | reset_cam | reset_pmt;
+    assign link_source = core_request | cam_request | pmt_request;
 
     always_ff @(posedge core_clk or negedge reg_rst_n) begin
         if (!reg_rst_n) begin

@@ -83,6 +83,7 @@ module spi_registers (
         .spi_clk          (spi_clk),
         .spi_rst_n        (spi_rst_n),
         .spi_cs_n         (spi_cs_n),
+        .test_mode        (test_mode),
         .spi_mosi         (spi_mosi),
         .spi_miso         (spi_miso),
         .transfer_bits    (transfer_bits),

@@ -2,6 +2,7 @@ module spi_slave (
     input  logic        spi_clk,
     input  logic        spi_rst_n,
     input  logic        spi_cs_n,
+    input  logic        test_mode,
     input  logic        spi_mosi,
     output logic        spi_miso,
 
@@ -19,8 +20,9 @@ module spi_slave (
     logic [15:0] out_shift;
 
     // bit counter
-    // it is cleared while spi_cs_n is high, so the first transfer after a reset needs no spi_clk edge
-    assign deselect = spi_cs_n;
+    // it is cleared while spi_cs_n is high, so the first transfer after a reset needs no spi_clk edge.
+    // in shift mode the clear is held off, so the counter shifts like any other scan flip-flop.
+    assign deselect = spi_cs_n & ~test_mode;
 
     always_ff @(posedge spi_clk or posedge deselect) begin
         if (deselect) begin

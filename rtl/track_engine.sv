@@ -120,7 +120,8 @@ module track_engine #(
     end
 
     // clock gate
-    assign gate_enable = run_q | busy;
+    // the clock runs during reset, so the gated registers clear from any start state
+    assign gate_enable = run_q | busy | ~reset_n;
 
     clock_gate u_gate (
         .clk         (core_clk),
