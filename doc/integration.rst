@@ -310,10 +310,14 @@ output_link
      - in
      - 1
      - core reset released on core_clk
+   * - reg_rst_n
+     - in
+     - 1
+     - the register file's reset, for the divider and the output registers
    * - out_clk_div
      - out
      - 1
-     - the divided clock, toggling at every core_clk edge (reset by rst_n of the register file)
+     - the divided clock, toggling at every core_clk edge. It rests high during reset, so the first edge after the release is a falling one, and the output registers are cleared at it.
    * - out_clk
      - in
      - 1
@@ -403,7 +407,11 @@ clock_reset
    * - reg_rst_n, core_rst_n, link_core_rst_n, link_cam_rst_n, link_pmt_rst_n, spi_rst_n
      - out
      - 1
-     - released resets
+     - released resets. The cam and pmt link resets are each the AND of two synchronizers on their clock, one for the link reset and one for rst_n alone, so rst_n clears them even when the link reset was already held.
+   * - (reset requests)
+     - 
+     - 
+     - the reset counters' outputs are held off by test_mode before they reach any reset
    * - part_rst_n
      - out
      - 4

@@ -55,7 +55,7 @@ Pins
      - out
      - east
      - out_clk
-     - core_clk divided by 2 (58.75 MHz).
+     - core_clk divided by 2 (58.75 MHz). High while rst_n is low, toggling from the release.
    * - out_data[15:0]
      - out
      - east
