@@ -210,6 +210,8 @@ def r1_centre():
         + [builder.hit(x, 128, t0 + 800 + x) for x in range(0, 256, 12)],
         lambda t0: centre_hits(t0, 10, 4) + steep(t0, 200, 0.1, 25) + builder.noise(10, t0),
         lambda t0: steep(t0, 127, -0.02, 40) + steep(t0, 129, 0.0, 24) + centre_hits(t0, 3, 6),
+        # every step of every hit meets the previous one on its bank word, past saturation
+        lambda t0: centre_hits(t0, 270, 0),
     ]
     for plan in plans:
         window = builder.window()

@@ -1160,13 +1160,13 @@ module otb_chip_tb;
     logic [15:0] rw_mask [5];
     logic [15:0] rw_reset [5];
     logic [6:0] ro_address [10];
-    logic [6:0] unlisted [5];
+    logic [6:0] unlisted [7];
     rw_address = '{REG_PART_MASK, REG_PEAK_THRESHOLD, REG_ROAD_WIDTH, REG_Z_SCALE, REG_CFD_FRACTION};
     rw_mask = '{16'h000F, 16'h00FF, 16'h000F, 16'h00FF, 16'h000F};
     rw_reset = '{16'h000F, 16'h000A, 16'h0002, 16'h0040, 16'h0008};
     ro_address = '{REG_ID, REG_RESET_CONTROL, REG_STATUS, REG_WAKE_MAX, REG_EVENTS, REG_TRACKS,
                    REG_HITS_DROPPED, REG_HITS_TRUNCATED, REG_PARTIAL_HITS, REG_UNPAIRED};
-    unlisted = '{7'h09, 7'h0E, 7'h16, 7'h40, 7'h7F};
+    unlisted = '{7'h09, 7'h0E, 7'h16, 7'h20, 7'h41, 7'h40, 7'h7F};
     patterns = '{16'hA5A5, 16'h5A5A};
 
     for (int r = 0; r < 5; r++)
@@ -1175,7 +1175,7 @@ module otb_chip_tb;
     spi_expect(REG_STATUS, 16'h003C, 16'hFFFF, "STATUS when idle");
     for (int r = 3; r < 10; r++)
       spi_expect(ro_address[r], 16'h0000, 16'hFFFF, "reset value");
-    for (int r = 0; r < 5; r++)
+    for (int r = 0; r < 7; r++)
       spi_expect(unlisted[r], 16'h0000, 16'hFFFF, "unlisted address");
 
     for (int r = 0; r < 5; r++)
@@ -1188,14 +1188,14 @@ module otb_chip_tb;
     for (int r = 0; r < 10; r++)
       if (ro_address[r] != REG_RESET_CONTROL)
         spi_write(ro_address[r], 16'hFFFF);
-    for (int r = 0; r < 5; r++)
+    for (int r = 0; r < 7; r++)
       spi_write(unlisted[r], 16'hFFFF);
     spi_write(REG_RESET_CONTROL, 16'h0000);
     spi_expect(REG_ID, CHIP_ID, 16'hFFFF, "ID after a write");
     spi_expect(REG_RESET_CONTROL, 16'h0000, 16'hFFFF, "RESET_CONTROL after writing 0");
     for (int r = 3; r < 10; r++)
       spi_expect(ro_address[r], 16'h0000, 16'hFFFF, "read-only register after a write");
-    for (int r = 0; r < 5; r++)
+    for (int r = 0; r < 7; r++)
       spi_expect(unlisted[r], 16'h0000, 16'hFFFF, "unlisted address after a write");
     spi_write(REG_PEAK_THRESHOLD, 16'h0011);
     begin
