@@ -27,12 +27,12 @@ bench-track-engine:
 	$(SIGNOFF) run signoff/track_engine.toml --only lock,design,bench --out $(CI_OUT)/track_engine_function
 
 mutants:
-	$(SIGNOFF) run signoff/otb_chip.toml --only mutants --out $(CI_OUT)/otb_chip_mutants
+	$(SIGNOFF) run signoff/otb_chip.toml --only mutants -j 8 --out $(CI_OUT)/otb_chip_mutants
 
 # constraints before routing
 early: te-early chip-early
 
-ci: model-test bench bench-track-engine te-ci chip-early
+ci: model-test bench bench-track-engine mutants te-ci chip-early
 
 clean:
 	rm -rf build/track_engine build/otb_chip build/ci
