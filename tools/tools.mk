@@ -42,5 +42,9 @@ PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(THREADS)
 EQUIV_RUN = tools/equiv.sh
 SIM_RUN = tools/simulate.sh
 
+# the tree builder spends skew on timing unless it is bounded
+CTS_ARGS := -max_skew 0.3
+export CTS_ARGS
+
 export PDK_ROOT KIT_DIR TECH_LEF CELL_LEF SRAM_LEFS THREADS WIRE_RC SYNTH EQUIV
 export LIBS_SLOW LIBS_TYP LIBS_FAST DONT_USE SIGNOFF_SDC_DIR
