@@ -3,6 +3,7 @@ include tools/tools.mk
 include flow/track_engine.mk
 include flow/track_engine_backend.mk
 include flow/otb_chip.mk
+include flow/otb_chip_backend.mk
 include flow/own_checks.mk
 
 SIGNOFF := signoff

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/otb_chip/1_synth.v"
-def = "build/otb_chip/5_dpl.def"
-gds = "build/otb_chip/final.gds"
+def = "build/otb_chip/10_final.def"
+gds = "build/otb_chip/10_final.gds"
 
 [[corner]]
 name = "slow_1p08V_125C"
@@ -63,3 +63,18 @@ output_ns = [0.0, 4.0]
 [[timing.macro_pin]]
 name = ["u_pad_out_*.u_pad/pad", "u_pad_spi_miso.u_pad/pad", "u_pad_scan_out_*.u_pad/pad"]
 reason = "the 8 pF board load lies beyond the output pads' Liberty capacitance limit, within their delay tables"
+
+# the bond pads carry no logic, so their views are the project's own: one input pin, no arcs
+[[macro]]
+name = "bondpad_70x70"
+lib = { slow = "views/bondpad_70x70.lib", typical = "views/bondpad_70x70.lib", fast = "views/bondpad_70x70.lib" }
+model = ["views/bondpad_70x70.v"]
+
+# the pad cells come with the platform's cell views
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"]
+gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"]
+netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/cdl/sg13g2_io.cdl"]
+
+[decks]
+extra_rules = false
