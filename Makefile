@@ -9,7 +9,7 @@ include flow/own_checks.mk
 SIGNOFF := signoff
 CI_OUT := build/ci
 
-.PHONY: all model-test cases bench bench-track-engine mutants early ci clean
+.PHONY: all model-test cases bench bench-track-engine mutants early ci pictures clean
 
 all: te-place chip-place
 
@@ -34,6 +34,12 @@ mutants:
 early: te-early chip-early
 
 ci: model-test bench bench-track-engine mutants te-ci chip-early
+
+# the committed pictures, reduced from the layout images
+pictures: $(TE_IMAGE) $(CHIP_BUILD)/otb_chip_placed.png $(CHIP_BUILD)/10_final.png
+	convert $(CHIP_BUILD)/otb_chip_placed.png -resize 640x640 -colors 64 doc/images/otb_chip_placed.png
+	convert $(CHIP_BUILD)/10_final.png -resize 640x640 -colors 64 doc/images/otb_chip_routed.png
+	convert $(TE_IMAGE) -resize 700x -colors 64 doc/images/track_engine_routed.png
 
 clean:
 	rm -rf build/track_engine build/otb_chip build/ci
