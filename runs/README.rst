@@ -4,6 +4,7 @@ Runs
 Every run that decided something has a record in this folder. The table lists the figures of each run at the slow corner (setup) and the fast corner (hold), with the commit that made it.
 Overflow is global-route overflow, and the DRC count is the router's violations after detailed routing.
 Setup is the worst slack when it is positive and the worst negative slack otherwise.
+runs/signoff.csv holds the figures that the sign-off command recorded (``--record``) for the record check.
 
 .. list-table::
    :header-rows: 1
@@ -107,6 +108,50 @@ Setup is the worst slack when it is positive and the worst negative slack otherw
      - 
      - own region 28.4%
      - otb_chip placement
+   * - te-route-3
+     - 2a67a46
+     - track_engine
+     - GDS, views (gated clock runs in reset)
+     - +0.270
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - die 1.377 mm2
+     - track_engine first route
+   * - te-signoff-1
+     - 2a67a46
+     - track_engine
+     - whole sign-off, SIGNOFF PASS
+     - +0.271
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - cells 119,114 um2
+     - track_engine sign-off
+   * - chip-place-2
+     - 2a67a46
+     - otb_chip
+     - detailed placement
+     - +0.26 (core_clk), -0.72 (out_ ports, no tree)
+     - -46.10
+     - 
+     - 
+     - 
+     - own region 27.5%
+     - otb_chip placement
+   * - chip-route-1
+     - 1fed0ca
+     - otb_chip
+     - GDS with seal ring, first pass
+     - +0.406
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - die 14.1 mm2
+     - otb_chip first route
    * - bench-1
      - 6ca4ddd
      - otb_chip
