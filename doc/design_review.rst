@@ -38,7 +38,7 @@ A second reading of the plan against the requirements added the findings S1 to S
      - serious
      - In shift mode a 0 shifted into a reset synchronizer clears the chip's flops mid-shift, and a 1 shifted through an SPI reset bit resets a domain, so the chains cannot be flushed.
      - In shift mode every reset comes from the rst_n pin through a multiplexer at the synchronizer output, and the reset counters are held off by test_mode.
-     - own scan shift simulation (make own-scan): passes on the partition's chain; fails on the placed chip, where the reset counters and the SPI bit counter still act during shift (listed miss)
+     - own scan shift simulation (make own-scan): passes on the partition's 650-flop chain. On the chip it first failed because the reset counters and the SPI clear acted during shift, which the RTL now holds off by test_mode; the chip's chains still miss because falling-edge registers stand inside them (listed miss)
    * - R6
      - serious
      - Resets released on stopped clocks. spi_clk is low between transfers, so the SPI logic left reset on the first two edges of the first transfer and lost two bits. A cam reset during a clock stop released on the first two edges of the next frame and misaligned its words.
@@ -48,12 +48,12 @@ A second reading of the plan against the requirements added the findings S1 to S
      - serious
      - Output registers on core_clk with a phase enable are timed against the out_clk edge of the same core edge and miss hold by about 1.3 ns at the fast corner.
      - Output registers on the divided clock, on its falling edge, with no exception.
-     - sign-off timing of the out_ ports at both corners on the routed chip; the record check in every bench run
+     - sign-off slack of the routed chip at both corners (run chip-route-1: out_ ports 1.97 ns setup, 5.73 ns hold at slow); the record check in every bench run
    * - R8
      - serious
      - West and east bands of about 120 um beside two 1,371 um partitions came to about 74% utilization with real flop sizes, and about 200 nets crossed a spine of about 270 tracks.
      - No west or east band. Camera capture and hit FIFO at the southwest corner of the south band, output link at its southeast corner, used-hit register and register file in the south band, and only exchange, broadcast, round logic and SPI shift logic in the spine.
-     - placement of the chip (utilization by region and layout picture in the runs record)
+     - placement and routing of the chip (runs chip-place-2 and chip-route-1: spine 150 um, no global-route overflow, layout picture)
    * - R9
      - moderate
      - Partition wake with a separate enable register took until edge 5 or later for the first bank read, against 4.
@@ -73,7 +73,7 @@ A second reading of the plan against the requirements added the findings S1 to S
      - moderate
      - The 8 pF board load exceeds the output pads' Liberty capacitance limit, so the electrical check fails every east pad.
      - The outside pins are listed under the macro pins of the sign-off configuration with the board load as the reason.
-     - macro pins listed in the chip's sign-off configuration; sign-off electrical check of the routed chip
+     - macro pins listed in the chip's sign-off configuration; sign-off electrical check of the routed chip passes (run chip-route-1)
    * - S1
      - serious
      - A full hit FIFO holds one end mark, not one per waiting frame. A later frame whose hits and end mark are all dropped disappears, while its window still yields a t0, so every later frame takes the previous window's t0.
