@@ -39,7 +39,7 @@ name = "shift"
 sdc = ["sdc/otb_chip_shift.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_track*/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
@@ -78,3 +78,49 @@ netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl", "$PDK_ROOT/
 
 [decks]
 extra_rules = false
+
+# crossings, each from its own synchronizer or held word
+[[crossing]]
+scheme = "synchroniser"
+from = ["cam_frame", "pmt_frame"]
+to = ["u_clkrst.u_cam_frame_sync.stage1", "u_clkrst.u_pmt_frame_sync.stage1"]
+reason = "outside pins, synchronized into core_clk for the pairing of triggers and the link reset release"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n"]
+to = ["u_spi.u_select_sync.stage1"]
+reason = "outside pin, synchronized into core_clk to find the end of a transfer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_hit.u_fifo.read_gray", "u_hit.u_fifo.write_gray", "u_pmt.u_fifo.read_gray", "u_pmt.u_fifo.write_gray", "u_spi.read_acknowledge", "u_spi.u_slave.complete", "u_spi.u_slave.read_request"]
+reason = "Gray-coded FIFO pointers and the levels of the SPI handshake"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_track*.rst_n"]
+reason = "each partition synchronizes its raw reset itself; its own sign-off checks that crossing"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_clkrst.link_reset_held", "u_clkrst.u_cam_sync.stage2", "u_clkrst.u_link_cam_sync.stage2", "u_clkrst.u_link_pmt_sync.stage2", "u_clkrst.u_pmt_sync.stage2"]
+modes = ["func"]
+reason = "asynchronous resets, each released on its own clock by a reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_hit.u_fifo.storage", "u_pmt.u_fifo.storage"]
+reason = "FIFO words, read once the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spi.u_slave.transfer_bits", "u_spi.u_slave.read_address", "u_spi.read_data"]
+reason = "SPI words held while the synchronized request or acknowledge stands"
+
+[[crossing]]
+scheme = "other"
+from = ["u_hit.dropped[9]"]
+to = ["u_track2.scan_in"]
+reason = "scan path into partition 2's chain; it carries data only in shift mode, where every domain runs on core_clk"
