@@ -130,6 +130,17 @@ runs/signoff.csv holds the figures that the sign-off command recorded (``--recor
      - 0
      - cells 119,114 um2
      - track_engine sign-off
+   * - te-signoff-2
+     - 2a67a46
+     - track_engine
+     - whole sign-off with the record compared, SIGNOFF PASS
+     - +0.271
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - cells 119,114 um2
+     - track_engine sign-off
    * - chip-place-2
      - 2a67a46
      - otb_chip

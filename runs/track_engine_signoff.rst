@@ -44,3 +44,5 @@ Its verdict was SIGNOFF PASS, and its figures were written to runs/signoff.csv b
 
 A first whole run (te-signoff-0) failed drc and lvs on every shape, because the GDS was older than the database: a stale abstract of the partition in the build folder had stopped the GDS merge with a duplicate macro name. The merge was repeated, drc and lvs passed alone, and then the whole run above passed.
 Density rules are not part of the partition's decks. The drop is static with ideal supplies at the partition's pins, so the chip's own drop adds to it.
+
+A second whole run on the same layout (te-signoff-2, into the default folder that the chip's levels check reads) compared its figures with runs/signoff.csv and passed that check too: SIGNOFF PASS track_engine, 29 passed.
