@@ -12,6 +12,11 @@ SCAN_FLOP = re.compile(r"sg13g2_sdfrbpq?_\d+$")
 PLAIN_FLOP = re.compile(r"sg13g2_dfrbpq?_\d+$")
 BUFFER = re.compile(r"sg13g2_(buf|dlygate4sd\d)_\d+$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
+CLOCK_BUFFER = re.compile(r"sg13g2_(buf|clkbuf|dlygate4sd\d)_\d+$")
+CLOCK_INVERTER = re.compile(r"sg13g2_(inv|clkinv)_\d+$")
+CLOCK_MUX = re.compile(r"sg13g2_mux2_\d+$")
+CLOCK_GATE = re.compile(r"sg13g2_s?lgcp_\d+$")
+CLOCK = "core_clk"
 PERIOD_NS = 40.0
 
 # shift holds the test pins and rst_n high, and the other inputs at their idle levels
@@ -29,7 +34,9 @@ class Module:
         self.outputs = []
         self.instances = {}
         self.loads = {}
+        self.drivers = {}
         self.aliases = {}
+        self.edges = {}
 
     def net(self, name):
         return self.aliases.get(name, name)
@@ -88,6 +95,9 @@ def read_netlist(path, modules):
         for instance, (cell, pins) in module.instances.items():
             for pin, net in pins.items():
                 module.loads.setdefault(net, []).append((instance, pin))
+            for pin in ("X", "Y", "GCLK", "p2c"):
+                if pin in pins:
+                    module.drivers[module.net(pins[pin])] = (instance, pin)
         modules[module.name] = module
 
 
@@ -141,29 +151,86 @@ def links(module, net, output, partitions):
     return found
 
 
+def clock_edge(module, net):
+    """Edge of the clock port that reaches a net in shift mode: 0 rising, 1 falling, None if the
+    port does not reach it. A clock mux is followed on both inputs, because only one of them comes
+    from the clock port when the other clocks are held."""
+    net = module.net(net)
+    if net in module.edges:
+        return module.edges[net]
+    module.edges[net] = None
+    edge = None
+    if net == module.net(CLOCK) and CLOCK in module.inputs:
+        edge = 0
+    elif net in module.drivers:
+        instance, _ = module.drivers[net]
+        cell, pins = module.instances[instance]
+        inputs, invert = [], 0
+        if CLOCK_BUFFER.match(cell):
+            inputs = ["A"]
+        elif CLOCK_INVERTER.match(cell):
+            inputs, invert = ["A"], 1
+        elif CLOCK_MUX.match(cell):
+            inputs = ["A0", "A1"]
+        elif CLOCK_GATE.match(cell):
+            inputs = ["CLK"]
+        elif cell == "sg13g2_IOPadIn":
+            inputs = ["pad"]
+        edges = {clock_edge(module, pins[pin]) ^ invert for pin in inputs
+                 if pin in pins and clock_edge(module, pins[pin]) is not None}
+        if len(edges) > 1:
+            raise Fault(f"both edges of {CLOCK} reach net {net}")
+        edge = edges.pop() if edges else None
+    module.edges[net] = edge
+    return edge
+
+
+def flop_edge(module, instance, pin):
+    edge = clock_edge(module, module.instances[instance][1].get(pin, ""))
+    if edge is None:
+        raise Fault(f"{CLOCK} does not clock {instance} in shift mode")
+    return edge
+
+
 def trace(module, scan_input, scan_output, partitions):
-    """Follows one chain and returns its length in flops, counting each partition's chain."""
+    """Follows one chain and returns the clock edge of each flop along it, 1 for falling,
+    with each partition's chain in its place."""
     net = scan_input
-    length = 0
+    edges = []
     visited = set()
     while True:
         found = links(module, net, scan_output, partitions)
         if len(found) != 1:
-            raise Fault(f"{len(found)} chain links leave net {net} after {length} flops")
+            raise Fault(f"{len(found)} chain links leave net {net} after {len(edges)} flops")
         kind, instance, net, inverted = found[0]
         if inverted:
             raise Fault(f"the chain is inverted before {instance}")
         if kind == "port":
-            return length
+            return edges
         if instance in visited:
             raise Fault(f"the chain loops at {instance}")
         visited.add(instance)
         if net is None:
             raise Fault(f"{instance} drives no net")
         if kind == "flop":
-            length += 1
+            edges.append(flop_edge(module, instance, "CLK"))
         else:
-            length += partitions[module.instances[instance][0]]
+            offset = flop_edge(module, instance, CLOCK)
+            edges += [edge ^ offset for edge in partitions[module.instances[instance][0]]]
+
+
+def edge_changes(edges):
+    return sum(1 for before, after in zip(edges, edges[1:]) if before != after)
+
+
+def shift_latency(edges):
+    """Cycles from a bit at scan_in to the same bit at scan_out. The testbench drives scan_in after
+    the rising edge and strobes scan_out before the next one, so a flop one half cycle behind its
+    predecessor takes that bit in the same cycle. Each run of falling-edge flops therefore costs
+    one cycle. A chain that starts with all its falling-edge flops and ends on rising-edge ones
+    thus shifts in its length less its one edge change."""
+    runs = sum(1 for before, after in zip([0] + edges, edges) if after and not before)
+    return len(edges) - runs
 
 
 def chains_of(top, modules):
@@ -187,6 +254,7 @@ TESTBENCH = """`timescale 1ns/1ps
 module scan_shift_tb;
   localparam int CHAINS = {chains};
   localparam int LENGTH [CHAINS] = '{{{lengths}}};
+  localparam int LATENCY [CHAINS] = '{{{latencies}}};
   localparam int LONGEST = {longest};
 
   logic core_clk = 1'b0;
@@ -219,25 +287,31 @@ module scan_shift_tb;
       compared[k] = 0;
       mismatches[k] = 0;
     end
+    // scan_in changes a quarter period after the rising edge and scan_out is strobed a quarter
+    // period before the next one, clear of both edges
     for (int cycle = 0; cycle < 4 * LONGEST; cycle++) begin
+      @(posedge core_clk);
+      #{quarter};
+      for (int k = 0; k < CHAINS; k++)
+        scan_in[k] = pattern(cycle, LENGTH[k]);
       @(negedge core_clk);
+      #{quarter};
       for (int k = 0; k < CHAINS; k++) begin
         if (first_known[k] < 0 && !$isunknown(scan_out[k]))
           first_known[k] = cycle;
-        if (cycle >= LENGTH[k] && cycle < 4 * LENGTH[k]) begin
+        if (cycle >= LATENCY[k] && cycle < LATENCY[k] + 3 * LENGTH[k]) begin
           compared[k]++;
-          if (scan_out[k] !== pattern(cycle - LENGTH[k], LENGTH[k])) begin
+          if (scan_out[k] !== pattern(cycle - LATENCY[k], LENGTH[k])) begin
             if (mismatches[k] < 4)
               $display("chain %0d cycle %0d: scan_out %b, expected %b", k, cycle, scan_out[k],
-                       pattern(cycle - LENGTH[k], LENGTH[k]));
+                       pattern(cycle - LATENCY[k], LENGTH[k]));
             mismatches[k]++;
           end
         end
-        scan_in[k] = pattern(cycle, LENGTH[k]);
       end
     end
     for (int k = 0; k < CHAINS; k++)
-      $display("SCAN chain %0d length %0d first_known %0d compared %0d mismatches %0d", k, LENGTH[k],
+      $display("SCAN chain %0d latency %0d first_known %0d compared %0d mismatches %0d", k, LATENCY[k],
                first_known[k], compared[k], mismatches[k]);
     $display("SCAN DONE");
     $finish;
@@ -246,7 +320,7 @@ endmodule
 """
 
 
-def testbench(top, chains, lengths, held):
+def testbench(top, chains, lengths, latencies, held):
     connections = []
     index = {bit: k for k, (bit, _) in enumerate(chains)}
     outdex = {bit: k for k, (_, bit) in enumerate(chains)}
@@ -266,8 +340,9 @@ def testbench(top, chains, lengths, held):
             value = "{" + ", ".join(tie(bit, held) for bit in bits) + "}"
         connections.append(f"    .{name}({value})")
     return TESTBENCH.format(chains=len(chains), lengths=", ".join(str(length) for length in lengths),
+                            latencies=", ".join(str(latency) for latency in latencies),
                             longest=max(lengths), top=top.name, connections=",\n".join(connections),
-                            half=PERIOD_NS / 2)
+                            half=PERIOD_NS / 2, quarter=PERIOD_NS / 4)
 
 
 def main():
@@ -302,7 +377,9 @@ def main():
             if len(bits) != 1:
                 raise Fault(f"partition {name} has {len(bits)} chains")
             partitions[name] = trace(module, *bits[0], partitions)
-            print(f"partition {name}: chain of {partitions[name]} flops")
+            edges = partitions[name]
+            print(f"partition {name}: chain of {len(edges)} flops, {sum(edges)} on the falling edge, "
+                  f"{edge_changes(edges)} edge changes")
         chains = chains_of(top, modules)
         plain = plain_flops(top, modules)
         if plain:
@@ -313,14 +390,20 @@ def main():
 
     total = flops_of(top, modules)
     lengths = []
+    changes = []
+    latencies = []
     broken = []
     for k, (scan_input, scan_output) in enumerate(chains):
         try:
-            length = trace(top, scan_input, scan_output, partitions)
-            lengths.append(length)
+            edges = trace(top, scan_input, scan_output, partitions)
+            lengths.append(len(edges))
+            changes.append(edge_changes(edges))
+            latencies.append(shift_latency(edges))
         except Fault as fault:
             print(f"chain {k} ({scan_input} to {scan_output}): broken, {fault}")
             lengths.append(None)
+            changes.append(None)
+            latencies.append(None)
             broken.append(k)
 
     # a broken chain is still simulated, with the length that the flops left over give it, so that
@@ -328,13 +411,14 @@ def main():
     known = sum(length for length in lengths if length is not None)
     for k in broken:
         lengths[k] = max(1, (total - known) // len(broken))
+        latencies[k] = lengths[k]
     print(f"scan {args.top}: {total} flops, chain lengths {' '.join(str(length) for length in lengths)}, "
           f"sum {sum(lengths)}")
 
     os.makedirs(args.work, exist_ok=True)
     tb_path = os.path.join(args.work, "scan_shift_tb.sv")
     with open(tb_path, "w") as file:
-        file.write(testbench(top, chains, lengths, held))
+        file.write(testbench(top, chains, lengths, latencies, held))
     list_path = os.path.join(args.work, "scan_shift.f")
     with open(list_path, "w") as file:
         for source in [tb_path] + args.netlists + args.models:
@@ -352,7 +436,7 @@ def main():
     done = False
     if os.path.isfile(log_path):
         for line in open(log_path):
-            match = re.match(r"SCAN chain (\d+) length (\d+) first_known (-?\d+) compared (\d+) mismatches (\d+)",
+            match = re.match(r"SCAN chain (\d+) latency (\d+) first_known (-?\d+) compared (\d+) mismatches (\d+)",
                              line)
             if match:
                 results[int(match.group(1))] = [int(value) for value in match.groups()[1:]]
@@ -365,18 +449,22 @@ def main():
     if sum(lengths) != total:
         print(f"scan {args.top}: the chains hold {sum(lengths)} of {total} flops")
         failed = True
-    print(f"{'chain':>5} {'scan_in':>12} {'scan_out':>12} {'length':>7} {'known at':>9} {'compared':>9} "
-          f"{'mismatches':>11}  result")
+    print(f"{'chain':>5} {'scan_in':>12} {'scan_out':>12} {'length':>7} {'changes':>8} {'latency':>8} "
+          f"{'known at':>9} {'compared':>9} {'mismatches':>11}  result")
     for k, (scan_input, scan_output) in enumerate(chains):
+        length = lengths[k]
+        change = "-" if changes[k] is None else changes[k]
         if k not in results:
-            print(f"{k:>5} {scan_input:>12} {scan_output:>12} {lengths[k]:>7} {'-':>9} {'-':>9} {'-':>11}  FAIL")
+            print(f"{k:>5} {scan_input:>12} {scan_output:>12} {length:>7} {change:>8} {latencies[k]:>8} "
+                  f"{'-':>9} {'-':>9} {'-':>11}  FAIL")
             failed = True
             continue
-        length, first_known, compared, mismatches = results[k]
-        good = (k not in broken and mismatches == 0 and compared == 3 * length and first_known == length)
+        latency, first_known, compared, mismatches = results[k]
+        good = (k not in broken and latency == latencies[k] and mismatches == 0 and compared == 3 * length
+                and first_known == latency)
         failed |= not good
-        print(f"{k:>5} {scan_input:>12} {scan_output:>12} {length:>7} {first_known:>9} {compared:>9} "
-              f"{mismatches:>11}  {'pass' if good else 'FAIL'}")
+        print(f"{k:>5} {scan_input:>12} {scan_output:>12} {length:>7} {change:>8} {latency:>8} {first_known:>9} "
+              f"{compared:>9} {mismatches:>11}  {'pass' if good else 'FAIL'}")
     if status != 0:
         print(f"simulation exit {status}, log {log_path}")
     elif not done:

@@ -56,17 +56,80 @@ global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 # Chain k runs from scan_in[k] through a quarter of the chip's scan flops and then partition
 # k's chain to scan_out[k], in place of the ties that the RTL leaves there. The quarters
 # follow the partitions: west or east half by x, then south or north by y, so that each quarter
-# lies nearest its partition. Inside a quarter the flops are taken nearest first from the scan
-# input pad, and the walk never ends on a synchronizer's first stage.
+# lies nearest its partition. Inside a quarter the falling-edge flops come first and the
+# rising-edge ones after them, so that a chain changes edge at most once, on the way from a
+# falling-edge flop to a rising-edge one. Each group is taken nearest first, the falling-edge flops
+# from the scan input pad and the rising-edge ones from the last falling-edge flop, and the walk
+# never ends on a synchronizer's first stage.
 proc centre {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Edge of core_clk that clocks a net in shift mode, 1 for falling, empty where core_clk does not
+# reach it. A clock mux is followed on both inputs, because only one of them leads to core_clk.
+proc clock_edge {net} {
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq "core_clk"} {
+            return 0
+        }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq ""} {
+        return ""
+    }
+    set invert 0
+    switch -glob [[$driver getMaster] getName] {
+        sg13g2_buf_* - sg13g2_clkbuf_* - sg13g2_dlygate* {
+            set inputs A
+        }
+        sg13g2_inv_* - sg13g2_clkinv_* {
+            set inputs A
+            set invert 1
+        }
+        sg13g2_mux2_* {
+            set inputs {A0 A1}
+        }
+        sg13g2_*lgcp_* {
+            set inputs CLK
+        }
+        sg13g2_IOPadIn {
+            set inputs pad
+        }
+        default {
+            return ""
+        }
+    }
+    set edges {}
+    foreach pin $inputs {
+        set edge [clock_edge [[$driver findITerm $pin] getNet]]
+        if {$edge ne ""} {
+            lappend edges [expr {$edge ^ $invert}]
+        }
+    }
+    set edges [lsort -unique $edges]
+    if {[llength $edges] > 1} {
+        error "scan: both edges of core_clk reach [$net getName]"
+    }
+    return [lindex $edges 0]
+}
+
 set flops {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
-        lappend flops [concat [list $inst] [centre $inst]]
+        set edge [clock_edge [[$inst findITerm CLK] getNet]]
+        if {$edge eq ""} {
+            error "scan: core_clk does not clock [$inst getName]"
+        }
+        lappend flops [concat [list $inst] [centre $inst] $edge]
     }
 }
 set flops [lsort -integer -index 1 $flops]
@@ -91,11 +154,8 @@ proc join_pins {driver load name} {
     $load connect $net
 }
 
-for {set chain 0} {$chain < 4} {incr chain} {
-    set input_pad [pad_of_port "scan_in\[$chain\]"]
-    lassign [centre $input_pad] x y
-
-    set left [lindex $quarters [dict get $quarter_of_chain $chain]]
+# Order flops nearest first from a point, and return the order with the last point reached.
+proc nearest_first {left x y} {
     set order {}
     while {[llength $left]} {
         set best 0
@@ -114,11 +174,30 @@ for {set chain 0} {$chain < 4} {incr chain} {
         lappend order [lindex $flop 0]
         lassign [lrange $flop 1 2] x y
     }
+    list $order $x $y
+}
+
+proc end_off_stage1 {order} {
     set last [expr {[llength $order] - 1}]
     while {$last > 0 && [string match *stage1* [[lindex $order $last] getName]]} {
         incr last -1
     }
-    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+    concat [lreplace $order $last $last] [list [lindex $order $last]]
+}
+
+for {set chain 0} {$chain < 4} {incr chain} {
+    set input_pad [pad_of_port "scan_in\[$chain\]"]
+    lassign [centre $input_pad] x y
+
+    set quarter [lindex $quarters [dict get $quarter_of_chain $chain]]
+    lassign [nearest_first [lsearch -all -inline -index 3 $quarter 1] $x $y] falling x y
+    lassign [nearest_first [lsearch -all -inline -index 3 $quarter 0] $x $y] rising x y
+    if {[llength $rising]} {
+        set rising [end_off_stage1 $rising]
+    } else {
+        set falling [end_off_stage1 $falling]
+    }
+    set order [concat $falling $rising]
 
     set driver [$input_pad findITerm p2c]
     foreach inst $order {
@@ -129,7 +208,7 @@ for {set chain 0} {$chain < 4} {incr chain} {
     join_pins $driver [$partition findITerm scan_in] scan_in_${chain}_pad
     join_pins [$partition findITerm scan_out] [[pad_of_port "scan_out\[$chain\]"] findITerm c2p] \
         scan_out_${chain}_partition
-    puts "chain $chain: [llength $order] chip flops, then u_track$chain"
+    puts "chain $chain: [llength $falling] falling-edge and [llength $rising] rising-edge chip flops, then u_track$chain"
 }
 
 # ties that the chains replaced

@@ -156,17 +156,52 @@ while {[llength $cut]} {
 }
 puts "scan: $pruned repeaters of the old chain removed"
 
+proc has_reset {inst} {
+    set net [[$inst findITerm RESET_B] getNet]
+    while {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return 0
+        }
+        set inst [$driver getInst]
+        if {![is_repeater $inst]} {
+            return [expr {![string match sg13g2_tie* [[$inst getMaster] getName]]}]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return 0
+}
+
+# The chain ends on the flip-flop with a reset that lies nearest to scan_out, so that scan_out is
+# known once reset is asserted. Synchronizer stages are passed over, because their order is fixed below.
+set finish [center [$block findBTerm $scan_output]]
+set last_branch [lindex [dict keys $branches] end]
+set last_flop ""
+set best_distance inf
+foreach inst [dict get $branches $last_branch] {
+    if {[string match *stage\[12\]* [$inst getName]] || ![has_reset $inst]} continue
+    set d [distance $finish [center $inst]]
+    if {$d < $best_distance} {
+        set last_flop $inst
+        set best_distance $d
+    }
+}
+if {$last_flop eq ""} {
+    error "scan: no flip-flop with a reset on [$last_branch getName] to end the chain"
+}
+dict set branches $last_branch [lsearch -all -inline -not -exact [dict get $branches $last_branch] $last_flop]
+
 # new order, one crossing between the clock branches
 set here [center [$block findBTerm $scan_input]]
-set finish [center [$block findBTerm $scan_output]]
 set chain {}
-set last_branch [lindex [dict keys $branches] end]
 foreach {net insts} $branches {
-    if {![llength $insts]} continue
-    set order [chain_order $insts $here [expr {$net eq $last_branch ? $finish : ""}]]
-    set chain [concat $chain $order]
-    set here [center [lindex $order end]]
+    if {[llength $insts]} {
+        set order [chain_order $insts $here [expr {$net eq $last_branch ? [center $last_flop] : ""}]]
+        set chain [concat $chain $order]
+        set here [center [lindex $order end]]
+    }
 }
+lappend chain $last_flop
 
 # A synchronizer's second stage follows its first, so that the first stage feeds one flip-flop only.
 foreach inst $chain {
@@ -183,6 +218,11 @@ foreach inst $chain {
     set chain [lsearch -all -inline -not -exact $chain $next]
     set chain [linsert $chain [expr {[lsearch -exact $chain $inst] + 1}] $next]
 }
+
+if {[lindex $chain end] ne $last_flop} {
+    error "scan: the chain ends on [[lindex $chain end] getName], not on [$last_flop getName]"
+}
+puts "scan: the chain ends on [$last_flop getName]"
 
 # stitch
 set previous $head
