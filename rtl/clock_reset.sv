@@ -157,7 +157,8 @@ module clock_reset (
         end
     end
 
-    assign link_source_n = ~link_reset_held;
+    // link_reset_held is a scan flip-flop, so in shift mode the link synchronizers clear from the pin
+    assign link_source_n = test_mode ? rst_n_pad : ~link_reset_held;
 
     reset_sync u_link_core_sync (
         .clk        (core_clk),
