@@ -1,5 +1,3 @@
-source /opt/signoff/sdc.tcl
-
 # core_clk
 create_clock -name core_clk -period 8.51 [get_ports core_clk]
 set_clock_uncertainty -setup 0.256 [get_clocks core_clk]
@@ -51,18 +49,17 @@ set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
 set_load 8.0 [all_outputs]
 
 # camera link
-set outside [at_mean_arrival cam_clk]
+# Pad interfaces are timed against the clock at its pin, so these budgets count from the pin edge.
 set camera_inputs [get_ports {cam_data[*] cam_frame}]
-set_input_delay {*}$outside -max 5.0 $camera_inputs
-set_input_delay {*}$outside -min 1.0 $camera_inputs
+set_input_delay -clock cam_clk -max 5.0 $camera_inputs
+set_input_delay -clock cam_clk -min 1.0 $camera_inputs
 
 # PMT link, one sample on each edge
-set outside [at_mean_arrival pmt_clk]
 set pmt_inputs [get_ports {pmt_data[*] pmt_frame}]
-set_input_delay {*}$outside -max 4.5 $pmt_inputs
-set_input_delay {*}$outside -min 1.0 $pmt_inputs
-set_input_delay {*}$outside -clock_fall -add_delay -max 4.5 $pmt_inputs
-set_input_delay {*}$outside -clock_fall -add_delay -min 1.0 $pmt_inputs
+set_input_delay -clock pmt_clk -max 4.5 $pmt_inputs
+set_input_delay -clock pmt_clk -min 1.0 $pmt_inputs
+set_input_delay -clock pmt_clk -clock_fall -add_delay -max 4.5 $pmt_inputs
+set_input_delay -clock pmt_clk -clock_fall -add_delay -min 1.0 $pmt_inputs
 
 # output link
 # The receiver needs 6.0 ns of setup and 1.0 ns of hold at the rising edge of the forwarded clock.
@@ -71,22 +68,20 @@ set_output_delay -clock out_clk_pin -max 6.0 $link_outputs
 set_output_delay -clock out_clk_pin -min -1.0 $link_outputs
 
 # SPI, mode 0
-set outside [at_mean_arrival spi_clk]
 set spi_inputs [get_ports {spi_cs_n spi_mosi}]
-set_input_delay {*}$outside -clock_fall -max 40.0 $spi_inputs
-set_input_delay {*}$outside -clock_fall -min 0.0 $spi_inputs
-set_output_delay {*}$outside -max 5.0 [get_ports spi_miso]
-set_output_delay {*}$outside -min 0.0 [get_ports spi_miso]
+set_input_delay -clock spi_clk -clock_fall -max 40.0 $spi_inputs
+set_input_delay -clock spi_clk -clock_fall -min 0.0 $spi_inputs
+set_output_delay -clock spi_clk -max 5.0 [get_ports spi_miso]
+set_output_delay -clock spi_clk -min 0.0 [get_ports spi_miso]
 
 # scan chains
-set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max 4.0 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 1.0 [get_ports {scan_in[*]}]
+set_input_delay -clock core_clk -max 4.0 [get_ports {scan_in[*]}]
+set_input_delay -clock core_clk -min 1.0 [get_ports {scan_in[*]}]
 
 # The scan outputs show the last flop of each partition's chain, which carries no data in
 # functional use, so they get no board budget beyond the core_clk period.
-set_output_delay {*}$outside -max 0.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+set_output_delay -clock core_clk -max 0.0 [get_ports {scan_out[*]}]
+set_output_delay -clock core_clk -min 0.0 [get_ports {scan_out[*]}]
 
 # chip reset
 # rst_n is asynchronous and reaches only the reset synchronizers and the raw partition resets.

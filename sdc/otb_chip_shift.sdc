@@ -1,5 +1,3 @@
-source /opt/signoff/sdc.tcl
-
 # core_clk, the 25 MHz shift clock
 create_clock -name core_clk -period 40.0 [get_ports core_clk]
 set_clock_uncertainty -setup 1.2 [get_clocks core_clk]
@@ -25,12 +23,11 @@ set_load 8.0 [all_outputs]
 # Every pin but the clock, the reset and the two held test pins is driven and strobed against
 # the shift clock. The functional inputs reach only deselected flop inputs, and out_clk carries
 # the shift clock itself as data.
-set outside [at_mean_arrival core_clk]
 set tester_inputs [get_ports {scan_in[*] cam_* pmt_* spi_clk spi_cs_n spi_mosi}]
-set_input_delay {*}$outside -max 10.0 $tester_inputs
-set_input_delay {*}$outside -min 1.0 $tester_inputs
-set_output_delay {*}$outside -max 4.0 [all_outputs]
-set_output_delay {*}$outside -min 0.0 [all_outputs]
+set_input_delay -clock core_clk -max 10.0 $tester_inputs
+set_input_delay -clock core_clk -min 1.0 $tester_inputs
+set_output_delay -clock core_clk -max 4.0 [all_outputs]
+set_output_delay -clock core_clk -min 0.0 [all_outputs]
 
 # chip reset
 # In shift mode rst_n drives every clear through the synchronizer bypass and is held high while
