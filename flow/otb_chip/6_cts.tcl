@@ -100,6 +100,33 @@ foreach iterm $own_pins {
     $iterm connect $own_net
 }
 
+# spi multiplexer beside its registers
+# The placer leaves the spi_clk multiplexer near its pad on the north edge, about 2 mm from the
+# SPI registers by the foot of the spine. In shift mode its test line then ran up the spine and
+# its tree back down, which put the spi_miso register 1.3 ns behind the mean of the port
+# registers. The multiplexer is moved to the middle of its loads, and the pad reaches it by a
+# buffered line.
+set spi_mux [$block findInst u_clkrst.u_spi_mux.u_cell]
+set spi_loads [lmap iterm [[[$spi_mux findITerm X] getNet] getITerms] {
+    if {[$iterm getInst] eq $spi_mux} continue
+    pin_centre $iterm
+}]
+set spi_x [expr {[tcl::mathop::+ {*}[lmap point $spi_loads { lindex $point 0 }]] / [llength $spi_loads]}]
+set spi_y [expr {[tcl::mathop::+ {*}[lmap point $spi_loads { lindex $point 1 }]] / [llength $spi_loads]}]
+$spi_mux setLocation [dbu $spi_x] [dbu $spi_y]
+
+set spi_pad_pin [[pad_of_port spi_clk] findITerm p2c]
+set spi_pad_net [$spi_pad_pin getNet]
+set spi_pad_x [lindex [pin_centre $spi_pad_pin] 0]
+set core_y1 [um [[$block getCoreArea] yMax]]
+set spi_line [build_line $spi_pad_net [list [list $spi_pad_x [expr {$core_y1 - 4.0}]] [list $spi_pad_x $spi_y] \
+    [list $spi_x $spi_y]] $trunk_step $trunk_master clock_spi_pad]
+set spi_input [$spi_mux findITerm A0]
+$spi_input disconnect
+$spi_input connect [[[lindex $spi_line end] findITerm X] getNet]
+lappend trunk_cells {*}$spi_line
+puts [format "spi multiplexer at %.1f %.1f, %d buffers from its pad" $spi_x $spi_y [llength $spi_line]]
+
 # the trunk's own wires
 create_ndr -name clock_trunk -width *2 -spacing *2
 foreach net $trunk_nets {
@@ -182,6 +209,57 @@ foreach branch $branch_roots {
 }
 estimate_parasitics -placement
 
+# pmt_clk edge balance
+# The falling-edge capture registers of pmt_clk sit about 1.1 ns behind the rising ones, 0.6 ns
+# of it in the pad's slow falling edge. Delay cells go in front of the rising group's tree until
+# the gap is half the pad's share. The specification's skew, counted from the port, and the
+# skew counted from the pad's core side then both stay near 0.3 ns.
+set pmt_root [[[$block findInst u_clkrst.u_pmt_mux.u_cell] findITerm X] getNet]
+set pmt_inverters [lmap branch $branch_roots {
+    if {[lindex $branch 1] ne $pmt_root} continue
+    lindex $branch 0
+}]
+set pmt_tree_input {}
+foreach iterm [$pmt_root getITerms] {
+    if {[$iterm isInputSignal] && [lsearch -exact $pmt_inverters [$iterm getInst]] < 0} {
+        lappend pmt_tree_input $iterm
+    }
+}
+if {[llength $pmt_tree_input] != 1 || [llength $pmt_inverters] != 1} {
+    error "pmt_clk tree: expected one rising root and one falling branch, found [llength $pmt_tree_input] and [llength $pmt_inverters]"
+}
+set pmt_pins [get_pins -of_objects [all_registers -clock pmt_clk] -filter "is_clock == 1"]
+set pmt_half_period [expr {[get_property [get_clocks pmt_clk] period] / 2}]
+set pmt_pad_pin [get_pins [[pad_of_port pmt_clk] getName]/p2c]
+set pmt_pad_share [expr {[get_property $pmt_pad_pin arrival_max_fall] - $pmt_half_period \
+    - [get_property $pmt_pad_pin arrival_max_rise]}]
+
+proc edge_gap {pins half_period} {
+    set rising {}
+    set falling {}
+    foreach pin $pins {
+        set rise [pin_latency $pin max]
+        set fall [get_property $pin arrival_max_fall]
+        if {$rise > $fall} {
+            lappend falling [expr {$rise - $half_period}]
+        } else {
+            lappend rising $rise
+        }
+    }
+    expr {[tcl::mathop::+ {*}$falling] / [llength $falling] - [tcl::mathop::+ {*}$rising] / [llength $rising]}
+}
+
+set pmt_cells {}
+for {set step 0} {$step < 12} {incr step} {
+    set gap [expr {[edge_gap $pmt_pins $pmt_half_period] - $pmt_pad_share / 2}]
+    if {$gap < 0.05} break
+    set master [expr {$gap > 0.4 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
+    lappend pmt_cells [insert_before [lindex $pmt_tree_input 0] $master clock_pmt_edge_$step]
+    estimate_parasitics -placement
+}
+puts [format "pmt_clk edges: %d cells, pad share %.3f ns, gap %.3f ns beyond half of it" \
+    [llength $pmt_cells] $pmt_pad_share $gap]
+
 # balance of the chip's sinks against the partitions
 # A partition's registers see their port's arrival plus the partition's own latency, which its
 # timing view holds as the fastest clock-to-output arc less a register's clock-to-output.
@@ -256,7 +334,7 @@ for {set step 0} {$step < 20} {incr step} {
     estimate_parasitics -placement
 }
 detailed_placement
-foreach inst [concat $balance_cells $test_cells $forward_cells] {
+foreach inst [concat $balance_cells $pmt_cells $test_cells $forward_cells] {
     set_dont_touch [get_cells [$inst getName]]
 }
 estimate_parasitics -placement
