@@ -12,6 +12,7 @@ SCAN_FLOP = re.compile(r"sg13g2_sdfrbpq?_\d+$")
 PLAIN_FLOP = re.compile(r"sg13g2_dfrbpq?_\d+$")
 BUFFER = re.compile(r"sg13g2_(buf|dlygate4sd\d)_\d+$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
+AND_GATE = re.compile(r"sg13g2_and2_\d+$")
 CLOCK_BUFFER = re.compile(r"sg13g2_(buf|clkbuf|dlygate4sd\d)_\d+$")
 CLOCK_INVERTER = re.compile(r"sg13g2_(inv|clkinv)_\d+$")
 CLOCK_MUX = re.compile(r"sg13g2_mux2_\d+$")
@@ -121,9 +122,29 @@ def plain_flops(module, modules, path=""):
     return found
 
 
+def held_high(module):
+    """Nets that a pin held high in shift mode drives through its pad and buffers."""
+    if not hasattr(module, "held_high"):
+        queue = [module.net(port) for port, value in HELD.items() if value == 1]
+        nets = set()
+        while queue:
+            net = queue.pop()
+            if net in nets:
+                continue
+            nets.add(net)
+            for instance, pin in module.loads.get(net, []):
+                cell, pins = module.instances[instance]
+                if cell == "sg13g2_IOPadIn" and pin == "pad" and "p2c" in pins:
+                    queue.append(module.net(pins["p2c"]))
+                elif BUFFER.match(cell) and pin == "A" and "X" in pins:
+                    queue.append(module.net(pins["X"]))
+        module.held_high = nets
+    return module.held_high
+
+
 def links(module, net, output, partitions):
     """Flop scan inputs, partitions and the output port that a net reaches through buffers,
-    inverters and pads."""
+    inverters, pads and AND gates whose other input is held high."""
     found = []
     queue = [(module.net(net), False)]
     seen = set()
@@ -144,6 +165,10 @@ def links(module, net, output, partitions):
                 queue.append((module.net(pins["X"]), inverted))
             elif INVERTER.match(cell) and pin == "A" and "Y" in pins:
                 queue.append((module.net(pins["Y"]), not inverted))
+            elif AND_GATE.match(cell) and pin in ("A", "B") and "X" in pins:
+                other = pins.get("B" if pin == "A" else "A")
+                if other is not None and module.net(other) in held_high(module):
+                    queue.append((module.net(pins["X"]), inverted))
             elif cell == "sg13g2_IOPadIn" and pin == "pad" and "p2c" in pins:
                 queue.append((module.net(pins["p2c"]), inverted))
             elif cell.startswith("sg13g2_IOPadOut") and pin == "c2p" and "pad" in pins:

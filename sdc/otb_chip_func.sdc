@@ -78,8 +78,8 @@ set_output_delay -clock spi_clk -min 0.0 [get_ports spi_miso]
 set_input_delay -clock core_clk -max 4.0 [get_ports {scan_in[*]}]
 set_input_delay -clock core_clk -min 1.0 [get_ports {scan_in[*]}]
 
-# The scan outputs show the last flop of each partition's chain, which carries no data in
-# functional use, so they get no board budget beyond the core_clk period.
+# The scan outputs are gated low by test_mode beside their pads, so in functional use they are
+# constant, and the budget below binds only if that gate is lost.
 set_output_delay -clock core_clk -max 0.0 [get_ports {scan_out[*]}]
 set_output_delay -clock core_clk -min 0.0 [get_ports {scan_out[*]}]
 
@@ -118,6 +118,12 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pmt_clk]
 # SPI to core: request toggle and its held address and data, bounded as above
 set_max_delay 8.51 -ignore_clock_latency -from [get_clocks spi_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks spi_clk] -to [get_clocks core_clk]
+
+# The frame levels enter core_clk synchronizers straight from their pads for trigger pairing.
+# Their input delay counts toward the bound, so each gets one core cycle after the latest change
+# at the pin, as spi_cs_n does below.
+set_max_delay 13.51 -ignore_clock_latency -from [get_ports cam_frame] -to [get_clocks core_clk]
+set_max_delay 13.01 -ignore_clock_latency -from [get_ports pmt_frame] -to [get_clocks core_clk]
 
 # spi_cs_n also enters a core_clk synchronizer, and its 40 ns input delay counts toward the
 # bound, so that path gets one core cycle after the latest change at the pin.

@@ -185,7 +185,25 @@ proc end_off_stage1 {order} {
     concat [lreplace $order $last $last] [list [lindex $order $last]]
 }
 
+# The scan outputs pass an AND gate with test_mode beside their pads, so that in functional use
+# they stay low and their 16 mA pads do not switch the board load with each change of a
+# partition's last chain flop.
+set test_mode [[pad_of_port test_mode] findITerm p2c]
+set core_box [$block getCoreArea]
+proc beside_core {inst box} {
+    lassign [centre $inst] x y
+    set margin [expr {10 * [[ord::get_db_block] getDefUnits]}]
+    set x [expr {min(max($x, [$box xMin] + $margin), [$box xMax] - $margin)}]
+    set y [expr {min(max($y, [$box yMin] + $margin), [$box yMax] - $margin)}]
+    list $x $y
+}
+
 for {set chain 0} {$chain < 4} {incr chain} {
+    set output_pad [pad_of_port "scan_out\[$chain\]"]
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] scan_out_gate_$chain]
+    $gate setLocation {*}[beside_core $output_pad $core_box]
+    $gate setPlacementStatus PLACED
+
     set input_pad [pad_of_port "scan_in\[$chain\]"]
     lassign [centre $input_pad] x y
 
@@ -206,10 +224,13 @@ for {set chain 0} {$chain < 4} {incr chain} {
     }
     set partition [$block findInst u_track$chain]
     join_pins $driver [$partition findITerm scan_in] scan_in_${chain}_pad
-    join_pins [$partition findITerm scan_out] [[pad_of_port "scan_out\[$chain\]"] findITerm c2p] \
-        scan_out_${chain}_partition
+    join_pins [$partition findITerm scan_out] [$gate findITerm A] scan_out_${chain}_partition
+    join_pins [$gate findITerm X] [$output_pad findITerm c2p] scan_out_${chain}_gated
+    join_pins $test_mode [$gate findITerm B] test_mode_pad
     puts "chain $chain: [llength $falling] falling-edge and [llength $rising] rising-edge chip flops, then u_track$chain"
 }
+
+global_connect
 
 # ties that the chains replaced
 foreach inst [$block getInsts] {

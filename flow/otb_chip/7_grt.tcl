@@ -69,9 +69,13 @@ report_chip_timing 7_grt_routes [scenes $corners]
 
 # repair on the routes
 global_route -start_incremental
-repair_design
+# The extraction reads about a tenth more load on long south band nets than the route estimate,
+# which put an SRAM output over its pin limit, so repair keeps that much in hand. Timing repair
+# can hang a far buffer on such a pin again, so the design repair follows it once more.
+repair_design -cap_margin 15 -slew_margin 10
 repair_timing -setup -setup_margin 0.1
-repair_timing -hold -hold_margin 0.1 -setup_margin 0.1
+repair_timing -hold -hold_margin 0.15 -setup_margin 0.1
+repair_design -cap_margin 15 -slew_margin 10
 detailed_placement
 global_route -end_incremental
 
