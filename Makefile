@@ -9,7 +9,7 @@ include flow/own_checks.mk
 SIGNOFF := signoff
 CI_OUT := build/ci
 
-.PHONY: all model-test cases bench bench-track-engine mutants early ci pictures clean
+.PHONY: all model-test cases bench bench-track-engine mutants early ci signoff signoff-track-engine signoff-chip pictures clean
 
 all: te-place chip-place
 
@@ -22,10 +22,10 @@ cases:
 
 # testbench on the RTL
 bench:
-	$(SIGNOFF) run signoff/otb_chip.toml --only lock,design,bench --out $(CI_OUT)/otb_chip_function
+	$(SIGNOFF) run signoff/otb_chip.toml --only lock,design,bench,coverage --out $(CI_OUT)/otb_chip_function
 
 bench-track-engine:
-	$(SIGNOFF) run signoff/track_engine.toml --only lock,design,bench --out $(CI_OUT)/track_engine_function
+	$(SIGNOFF) run signoff/track_engine.toml --only lock,design,bench,coverage --out $(CI_OUT)/track_engine_function
 
 mutants:
 	$(SIGNOFF) run signoff/otb_chip.toml --only mutants -j 8 --out $(CI_OUT)/otb_chip_mutants
@@ -34,6 +34,24 @@ mutants:
 early: te-early chip-early
 
 ci: model-test bench bench-track-engine mutants te-ci chip-early
+
+# every level from the RTL to GDS, the sign-off command on each, then the own checks
+# The chip's run reads the partition's report, so the partition goes first. Each step runs even
+# when an earlier one fails, and the target fails if any of them did.
+SIGNOFF_JOBS := 6
+
+signoff-track-engine: te-backend
+	$(SIGNOFF) run signoff/track_engine.toml -j $(SIGNOFF_JOBS)
+
+signoff-chip: chip-backend signoff-track-engine
+	$(SIGNOFF) run signoff/otb_chip.toml -j $(SIGNOFF_JOBS)
+
+signoff: te-backend chip-backend
+	status=0; \
+	$(MAKE) signoff-track-engine || status=1; \
+	$(MAKE) signoff-chip || status=1; \
+	$(MAKE) bench own-checks || status=1; \
+	exit $$status
 
 # the committed pictures, reduced from the layout images
 pictures: $(TE_IMAGE) $(CHIP_BUILD)/otb_chip_placed.png $(CHIP_BUILD)/10_final.png
