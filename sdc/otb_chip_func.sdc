@@ -92,8 +92,8 @@ set_false_path -hold -from [get_ports rst_n]
 # partition resets
 # Each partition synchronizes its raw reset inside, so the raw reset is bounded like rst_n.
 set partition_resets [get_pins {u_track0/rst_n u_track1/rst_n u_track2/rst_n u_track3/rst_n}]
-set_max_delay 8.51 -ignore_clock_latency -to $partition_resets
-set_false_path -hold -to $partition_resets
+set_max_delay 8.51 -ignore_clock_latency -through $partition_resets
+set_false_path -hold -through $partition_resets
 
 # clock domain crossings
 # cam_clk, pmt_clk and spi_clk are asynchronous to core_clk. Every crossing goes through a

@@ -38,5 +38,5 @@ set_false_path -hold -from [get_ports rst_n]
 # partition resets
 # Each partition takes its raw reset through its own synchronizer bypass, bounded like rst_n.
 set partition_resets [get_pins {u_track0/rst_n u_track1/rst_n u_track2/rst_n u_track3/rst_n}]
-set_max_delay 20.0 -ignore_clock_latency -to $partition_resets
-set_false_path -hold -to $partition_resets
+set_max_delay 20.0 -ignore_clock_latency -through $partition_resets
+set_false_path -hold -through $partition_resets
