@@ -210,10 +210,10 @@ foreach branch $branch_roots {
 estimate_parasitics -placement
 
 # pmt_clk edge balance
-# The falling-edge capture registers of pmt_clk sit about 1.1 ns behind the rising ones, 0.6 ns
-# of it in the pad's slow falling edge. Delay cells go in front of the rising group's tree until
-# the gap is half the pad's share. The specification's skew, counted from the port, and the
-# skew counted from the pad's core side then both stay near 0.3 ns.
+# The falling-edge capture registers of pmt_clk sit about 1.1 ns behind the rising ones, most of
+# it in the pad's slow falling edge. The extraction gives the pad's pin 1.5 pF, which the
+# placement estimate leaves out, so that load stands on the port net while delay cells go in
+# front of the rising group's tree, until the gap counted from the port is 0.3 ns.
 set pmt_root [[[$block findInst u_clkrst.u_pmt_mux.u_cell] findITerm X] getNet]
 set pmt_inverters [lmap branch $branch_roots {
     if {[lindex $branch 1] ne $pmt_root} continue
@@ -231,8 +231,6 @@ if {[llength $pmt_tree_input] != 1 || [llength $pmt_inverters] != 1} {
 set pmt_pins [get_pins -of_objects [all_registers -clock pmt_clk] -filter "is_clock == 1"]
 set pmt_half_period [expr {[get_property [get_clocks pmt_clk] period] / 2}]
 set pmt_pad_pin [get_pins [[pad_of_port pmt_clk] getName]/p2c]
-set pmt_pad_share [expr {[get_property $pmt_pad_pin arrival_max_fall] - $pmt_half_period \
-    - [get_property $pmt_pad_pin arrival_max_rise]}]
 
 proc edge_gap {pins half_period} {
     set rising {}
@@ -249,15 +247,20 @@ proc edge_gap {pins half_period} {
     expr {[tcl::mathop::+ {*}$falling] / [llength $falling] - [tcl::mathop::+ {*}$rising] / [llength $rising]}
 }
 
+set pmt_port_net [get_nets -of_objects [get_ports pmt_clk]]
+set_load 1.52 $pmt_port_net
+set pmt_pad_share [expr {[get_property $pmt_pad_pin arrival_max_fall] - $pmt_half_period \
+    - [get_property $pmt_pad_pin arrival_max_rise]}]
 set pmt_cells {}
-for {set step 0} {$step < 12} {incr step} {
-    set gap [expr {[edge_gap $pmt_pins $pmt_half_period] - $pmt_pad_share / 2}]
+for {set step 0} {$step < 16} {incr step} {
+    set gap [expr {[edge_gap $pmt_pins $pmt_half_period] - 0.3}]
     if {$gap < 0.05} break
     set master [expr {$gap > 0.4 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
     lappend pmt_cells [insert_before [lindex $pmt_tree_input 0] $master clock_pmt_edge_$step]
     estimate_parasitics -placement
 }
-puts [format "pmt_clk edges: %d cells, pad share %.3f ns, gap %.3f ns beyond half of it" \
+set_load 0 $pmt_port_net
+puts [format "pmt_clk edges: %d cells, pad share %.3f ns, gap %.3f ns beyond 0.3 ns" \
     [llength $pmt_cells] $pmt_pad_share $gap]
 
 # balance of the chip's sinks against the partitions
