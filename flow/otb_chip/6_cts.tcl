@@ -211,9 +211,8 @@ estimate_parasitics -placement
 
 # pmt_clk edge balance
 # The falling-edge capture registers of pmt_clk sit about 1.1 ns behind the rising ones, most of
-# it in the pad's slow falling edge. The extraction gives the pad's pin 1.5 pF, which the
-# placement estimate leaves out, so that load stands on the port net while delay cells go in
-# front of the rising group's tree, until the gap counted from the port is 0.3 ns.
+# it in the pad's slow falling edge with its pin load. Delay cells go in front of the rising
+# group's tree until the gap counted from the port is 0.3 ns.
 set pmt_root [[[$block findInst u_clkrst.u_pmt_mux.u_cell] findITerm X] getNet]
 set pmt_inverters [lmap branch $branch_roots {
     if {[lindex $branch 1] ne $pmt_root} continue
@@ -248,7 +247,7 @@ proc edge_gap {pins half_period} {
 }
 
 set pmt_port_net [get_nets -of_objects [get_ports pmt_clk]]
-set_load 1.52 $pmt_port_net
+set_load $::pad_pin_load $pmt_port_net
 set pmt_pad_share [expr {[get_property $pmt_pad_pin arrival_max_fall] - $pmt_half_period \
     - [get_property $pmt_pad_pin arrival_max_rise]}]
 set pmt_cells {}
@@ -319,6 +318,7 @@ puts "test lines: [llength $test_cells] buffers to [llength $mux_pins] multiplex
 set ::clock_tree_built 1
 define_chip_scenes $corners
 read_mode_constraints
+pad_pin_loads
 estimate_parasitics -placement
 
 set link_outputs [get_ports {out_data[*] out_valid}]

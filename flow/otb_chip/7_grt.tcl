@@ -5,6 +5,7 @@ set build $::env(CHIP_BUILD)
 set corners {slow typ fast}
 
 read_chip_backend 6_cts $corners
+pad_pin_loads
 set_dont_use $::env(DONT_USE)
 
 # partition antennas

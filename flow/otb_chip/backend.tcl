@@ -49,6 +49,20 @@ proc read_mode_constraints {} {
     set_mode func
 }
 
+# input pad pins
+# The extraction gives each input pad's pin about 1.5 pF, which the placement and route estimates
+# leave out. The board driver then passes a falling edge through the pad up to 0.6 ns later than
+# the estimate shows, on clocks and data alike, so repair on an estimate sees that load too.
+set ::pad_pin_load 1.52
+
+proc pad_pin_loads {} {
+    foreach mode {func shift} {
+        set_mode $mode
+        set_load $::pad_pin_load [get_nets -of_objects [all_inputs]]
+    }
+    set_mode func
+}
+
 proc read_chip_backend {stage corners} {
     read_db $::env(CHIP_BUILD)/$stage.odb
     set ::clock_tree_built 1
