@@ -110,7 +110,7 @@ Pins
      - out
      - north
      - core_clk
-     - Scan chain outputs.
+     - Scan chain outputs, low while test_mode is low.
 
 Every input pad is a plain input pad and every output pad a 16 mA output pad.
 Supply pads stand in pairs on every side.
@@ -523,3 +523,4 @@ Scan
 
 With test_mode and scan_en high, core_clk shifts the four chains from scan_in[k] to scan_out[k] at 25 MHz.
 Chain k runs through a quarter of the chip's own flip-flops and then through partition k's chain.
+Each scan output passes an AND gate with test_mode beside its pad, so in functional use the scan outputs stay low and their pads never switch the board load.

@@ -163,6 +163,28 @@ runs/signoff.csv holds the figures that the sign-off command recorded (``--recor
      - 0
      - die 14.1 mm2
      - otb_chip first route
+   * - te-signoff-3
+     - 5980191
+     - track_engine
+     - whole sign-off from an empty build folder, SIGNOFF PASS
+     - +0.379
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - cells 119,179 um2
+     - track_engine sign-off
+   * - chip-route-2
+     - 4f84702
+     - otb_chip
+     - final database, GDS with fill (sign-off items run with --only)
+     - +0.298
+     - 0
+     - +0.078
+     - 0 (5 gcell edges over the adjusted capacity, all with free tracks)
+     - 0
+     - die 14.1 mm2
+     - otb_chip first route, Second route
    * - bench-1
      - 6ca4ddd
      - otb_chip

@@ -82,3 +82,71 @@ The one clock miss is the falling-edge spi_miso register in shift mode, at the e
 Global routing has no overflow (443 gcell edges over the adjusted capacity, all with free tracks, the tightest at 101% by the foot of the spine), and detailed routing ends with no violation.
 A DRC run with the kit's main rules (on an earlier build of the same back end) found no width or spacing fault, and failed only on density: AFil.g, M1.j to M5.j and M1Fil.h to M5Fil.h, because metal and Activ fill are not in the flow yet.
 LVS, power, IR drop and equivalence of the routed netlist were not run in this pass.
+
+Second route
+------------
+
+Run chip-route-2 (commit 4f84702) rebuilt both levels from an empty build folder and took the chip to its final database again, with these changes from chip-route-1:
+
+- The pad interface budgets count from the clock's pin edge, as the interface specification gives them, in place of the mean register arrival.
+- The spi_clk multiplexer stands beside the SPI registers and its pad reaches it by a buffered line, so the shift-mode test clock no longer runs up the spine and back.
+- The extraction gives each input pad's pin about 1.5 pF, which the placement and route estimates leave out. The board driver of the specification (sg13g2_buf_8) charges it slowly, and the pad then passes a falling edge 1.19 ns later than a rising one, against 0.62 ns on the estimate. Repair on an estimate now counts that load, and the rising-edge group of pmt_clk gets delay cells in front of its tree until the gap between the edges, counted from the port, is 0.3 ns.
+- The scan outputs pass an AND gate with test_mode beside their pads. In functional use they stay low, so their 16 mA pads do not switch the 8 pF board load. Before the gate, scan_out[0] missed its func budget by 0.317 ns once that budget counted from the pin edge, since the pad alone takes 4.18 ns into the board load.
+- cam_frame and pmt_frame enter their core_clk synchronizers straight from the pads. Their bound now counts one core cycle after the latest change at the pin (13.51 ns and 13.01 ns), as spi_cs_n already did. The bound from the clock edge missed by 0.248 ns, because the shared input path carries the hold delay of the capture registers.
+- Hold repair at global route keeps 0.15 ns in hand instead of 0.1 ns (shift-mode hold read -0.021 ns at sign-off with 0.1), and design repair runs again after timing repair with a 15% capacitance margin. Timing repair had hung a buffer 228 um from an event store output, whose pin then read 65 fF against its 64 fF limit.
+- The partition reset bounds pass through the partition pins instead of ending there, so that flat timing of the linked partitions reads the same file without a warning.
+
+.. list-table:: Sign-off items on the chip's final database, run with --only (setup / hold in ns)
+   :header-rows: 1
+
+   * - Item
+     - chip-route-1
+     - first layout of this pass
+     - chip-route-2
+   * - slack
+     - 48 of 48, +0.406 / +0.068
+     - 45 of 48, -0.317 / -0.021
+     - 48 of 48, +0.298 / +0.078
+   * - clocks
+     - 21 of 22 (shift port skew 1.29 ns)
+     - 19 of 19
+     - 19 of 19
+   * - electrical
+     - 19 of 19
+     - 19 of 19
+     - 19 of 19
+   * - sdc
+     - failed on the pad budgets
+     - 23 of 23
+     - 23 of 23
+
+.. list-table:: Insertion and skew on chip-route-2, func mode, slow corner, extracted (project's clock report)
+   :header-rows: 1
+
+   * - Clock (sinks)
+     - Insertion (ns)
+     - Skew (ns)
+     - Specification
+   * - core_clk, every register and macro pin (6,582)
+     - 4.04 to 4.35
+     - 0.305
+     - 5.9 ns, 0.8 ns across the domain
+   * - core_clk, within each partition (658)
+     - 4.04 to 4.12
+     - 0.074
+     - 0.6 ns
+   * - cam_clk (945)
+     - 2.47 to 2.51
+     - 0.039
+     - 3.5 ns, 0.5 ns
+   * - pmt_clk (301)
+     - 2.82 to 3.24
+     - 0.425
+     - 3.5 ns, 0.5 ns
+   * - spi_clk (67)
+     - 2.86 to 4.23
+     - 1.37 (between edges)
+     - none
+
+The flow's own report on this database reads +0.250 ns of setup and +0.111 ns of hold (fast corner), and flat timing of the linked partitions (project's check) passes in both modes at both corners, with +0.250 ns of setup and +0.077 ns of hold.
+The chip's whole sign-off run on this layout is recorded in otb_chip sign-off.
