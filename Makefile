@@ -35,7 +35,8 @@ early: te-early chip-early
 
 ci: model-test bench bench-track-engine mutants te-ci chip-early
 
-# every level from the RTL to GDS, the sign-off command on each, then the own checks
+# every level from the RTL to GDS, the sign-off command on each, then the own checks and the
+# floorplan checks on the placed databases
 # The chip's run reads the partition's report, so the partition goes first. Each step runs even
 # when an earlier one fails, and the target fails if any of them did.
 SIGNOFF_JOBS := 6
@@ -50,7 +51,7 @@ signoff: te-backend chip-backend
 	status=0; \
 	$(MAKE) signoff-track-engine || status=1; \
 	$(MAKE) signoff-chip || status=1; \
-	$(MAKE) bench own-checks || status=1; \
+	$(MAKE) bench own-checks te-check-floorplan chip-check-floorplan || status=1; \
 	exit $$status
 
 # the committed pictures, reduced from the layout images

@@ -295,6 +295,9 @@ The sizes follow from the first synthesis (runs record, First synthesis) with ev
    * - partition outline
      - core and its margins (4.80 um, 3.78 um)
      - 1400.64 um x 982.80 um
+   * - partition outline area
+     - width x height
+     - 1,376,549 um2
    * - chip core width
      - two routing margins of 40.32 um, two partitions, a 150 um spine
      - 3031.92 um
@@ -304,6 +307,9 @@ The sizes follow from the first synthesis (runs record, First synthesis) with ev
    * - chip die
      - core, 40 um ring gap, 180 um pads, 70 um bond pads, 70 um seal ring on each side
      - 3755 um x 3755 um
+   * - chip die area
+     - width x height
+     - 14,100,025 um2
    * - channel between the partitions of a column
      - six rows
      - 22.68 um

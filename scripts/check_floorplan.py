@@ -485,6 +485,18 @@ def check_otb_chip(layout, settings, sizes, classes, def_file, lefs):
         print("chain %d: %d chip flops" % (chain, count))
         if net is None:
             faults.append("chain %d does not reach u_track%d/scan_in from %s" % (chain, chain, port))
+        # the scan output may pass an AND gate whose other input is test_mode
+        test_nets, queue = set(), []
+        if pad_of_port.get("test_mode") is not None:
+            queue.append(net_of.get((pad_of_port["test_mode"]["name"], "p2c")))
+        while queue:
+            current = queue.pop()
+            if current is None or current in test_nets:
+                continue
+            test_nets.add(current)
+            for inst, pin in nets[current]:
+                if pin == "A" and inst in by_name and by_name[inst]["master"].startswith("sg13g2_buf_"):
+                    queue.append(net_of.get((inst, "X")))
         output = pad_of_port.get("scan_out[%d]" % chain)
         tail = net_of.get(("u_track%d" % chain, "scan_out"))
         reached, queue, seen = False, [tail] if tail else [], set()
@@ -498,6 +510,10 @@ def check_otb_chip(layout, settings, sizes, classes, def_file, lefs):
                     reached = True
                 elif pin == "A" and inst in by_name and by_name[inst]["master"].startswith("sg13g2_buf_"):
                     if (inst, "X") in net_of:
+                        queue.append(net_of[(inst, "X")])
+                elif pin in ("A", "B") and inst in by_name and by_name[inst]["master"].startswith("sg13g2_and2_"):
+                    other = net_of.get((inst, "B" if pin == "A" else "A"))
+                    if other in test_nets and (inst, "X") in net_of:
                         queue.append(net_of[(inst, "X")])
         if not reached:
             faults.append("u_track%d/scan_out does not reach the scan_out[%d] pad" % (chain, chain))
