@@ -35,16 +35,15 @@ early: te-early chip-early
 
 ci: model-test bench bench-track-engine mutants te-ci chip-early
 
-# every level from the RTL to GDS, the sign-off command on each, then the own checks and the
-# floorplan checks on the placed databases
-# The chip's run reads the partition's report, so the partition goes first. Each step runs even
-# when an earlier one fails, and the target fails if any of them did.
+# every level from the RTL to GDS, the sign-off command on each, then the own checks
+# The chip's run reads the partition's report, so the partition is signed off first. Each step
+# runs even when an earlier one fails, and the target fails if any of them did.
 SIGNOFF_JOBS := 6
 
 signoff-track-engine: te-backend
 	$(SIGNOFF) run signoff/track_engine.toml -j $(SIGNOFF_JOBS)
 
-signoff-chip: chip-backend signoff-track-engine
+signoff-chip: chip-backend
 	$(SIGNOFF) run signoff/otb_chip.toml -j $(SIGNOFF_JOBS)
 
 signoff: te-backend chip-backend
