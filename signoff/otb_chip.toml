@@ -118,9 +118,3 @@ reason = "FIFO words, read once the synchronized write pointer shows them"
 scheme = "qualified"
 from = ["u_spi.u_slave.transfer_bits", "u_spi.u_slave.read_address", "u_spi.read_data"]
 reason = "SPI words held while the synchronized request or acknowledge stands"
-
-[[crossing]]
-scheme = "other"
-from = ["u_hit.dropped[9]"]
-to = ["u_track2.scan_in"]
-reason = "scan path into partition 2's chain; it carries data only in shift mode, where every domain runs on core_clk"

@@ -177,10 +177,45 @@ proc nearest_first {left x y} {
     list $order $x $y
 }
 
+# Whether core_clk itself clocks a net in functional use, through buffers, inverters and clock
+# gates but no clock multiplexer.
+proc on_core_clk {net} {
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq "core_clk"} {
+            return 1
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "OUTPUT"} continue
+        set driver [$iterm getInst]
+        switch -glob [[$driver getMaster] getName] {
+            sg13g2_buf_* - sg13g2_clkbuf_* - sg13g2_dlygate* - sg13g2_inv_* - sg13g2_clkinv_* {
+                return [on_core_clk [[$driver findITerm A] getNet]]
+            }
+            sg13g2_*lgcp_* {
+                return [on_core_clk [[$driver findITerm CLK] getNet]]
+            }
+            sg13g2_IOPadIn {
+                return [on_core_clk [[$driver findITerm pad] getNet]]
+            }
+        }
+    }
+    return 0
+}
+
+# The chip's part of a chain ends on a core_clk flop that is no synchronizer's first stage, so that
+# the step into the partition's chain crosses no clock domain in functional use.
 proc end_off_stage1 {order} {
     set last [expr {[llength $order] - 1}]
-    while {$last > 0 && [string match *stage1* [[lindex $order $last] getName]]} {
+    while {$last > 0 && ([string match *stage1* [[lindex $order $last] getName]]
+            || ![on_core_clk [[[lindex $order $last] findITerm CLK] getNet]])} {
         incr last -1
+    }
+    if {![on_core_clk [[[lindex $order $last] findITerm CLK] getNet]]} {
+        error "scan: no core_clk flop can end the chain before its partition"
     }
     concat [lreplace $order $last $last] [list [lindex $order $last]]
 }
@@ -227,7 +262,7 @@ for {set chain 0} {$chain < 4} {incr chain} {
     join_pins [$partition findITerm scan_out] [$gate findITerm A] scan_out_${chain}_partition
     join_pins [$gate findITerm X] [$output_pad findITerm c2p] scan_out_${chain}_gated
     join_pins $test_mode [$gate findITerm B] test_mode_pad
-    puts "chain $chain: [llength $falling] falling-edge and [llength $rising] rising-edge chip flops, then u_track$chain"
+    puts "chain $chain: [llength $falling] falling-edge and [llength $rising] rising-edge chip flops, the last [[lindex $order end] getName], then u_track$chain"
 }
 
 global_connect
