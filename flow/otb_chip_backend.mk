@@ -13,6 +13,7 @@ IO_GDS := $(CELL_DIR)/gds/sg13g2_io.gds
 BONDPAD_GDS := $(CELL_DIR)/gds/bondpad_70x70.gds
 CHIP_KLAYOUT := $(CHIP_BACKEND_SCRATCH)/klayout
 CHIP_GDS := $(CHIP_FINAL).gds
+CHIP_UNFILLED := $(CHIP_BACKEND_SCRATCH)/10_unfilled.gds
 CHIP_IMAGE := $(CHIP_FINAL).png
 SEAL_RING := $(CHIP_BACKEND_SCRATCH)/seal_ring.gds
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
@@ -51,7 +52,7 @@ $(SEAL_RING): $(CHIP_FINAL).def
 		|| (tail -20 $(CHIP_BUILD)/logs/10_seal_ring.log; exit 1)
 
 # stream-out with a run-time copy of the kit's layer table, with the seal ring merged flat
-$(CHIP_GDS): $(CHIP_FINAL).def scripts/chip_gds.py $(TE_GDS) $(SEAL_RING)
+$(CHIP_UNFILLED): $(CHIP_FINAL).def scripts/chip_gds.py $(TE_GDS) $(SEAL_RING)
 	@mkdir -p $(CHIP_KLAYOUT)
 	cp $(CELL_DIR)/sg13g2.lyt $(CELL_DIR)/sg13g2.map $(CELL_DIR)/sg13g2.lyp $(CHIP_KLAYOUT)/
 	klayout -zz -r scripts/chip_gds.py \
@@ -59,6 +60,12 @@ $(CHIP_GDS): $(CHIP_FINAL).def scripts/chip_gds.py $(TE_GDS) $(SEAL_RING)
 		-rd lefs="$(abspath $(TECH_LEF) $(CELL_LEF) $(IO_LEF) $(BONDPAD_LEF) $(SRAM_LEFS) $(TE_LEF))" \
 		-rd gds="$(abspath $(CELL_GDS) $(IO_GDS) $(BONDPAD_GDS) $(SRAM_GDS) $(TE_GDS))" -rd sealring=$(SEAL_RING) \
 		> $(CHIP_BUILD)/logs/10_gds.log 2>&1 || (tail -20 $(CHIP_BUILD)/logs/10_gds.log; exit 1)
+
+# metal and Activ fill in tiles inside the seal ring, up to the density rules' floor
+$(CHIP_GDS): $(CHIP_UNFILLED) scripts/chip_fill.py
+	klayout -zz -r scripts/chip_fill.py -rd design=otb_chip -rd unfilled=$< -rd out=$@ -rd threads=$(THREADS) \
+		> $(CHIP_BUILD)/logs/10_fill_gds.log 2>&1 || (tail -20 $(CHIP_BUILD)/logs/10_fill_gds.log; exit 1)
+	@grep '^fill:' $(CHIP_BUILD)/logs/10_fill_gds.log
 
 $(CHIP_IMAGE): $(CHIP_FINAL).def scripts/chip_image.tcl
 	IMAGE_DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/chip_image.tcl \
