@@ -38,7 +38,7 @@ A second reading of the plan against the requirements added the findings S1 to S
      - serious
      - In shift mode a 0 shifted into a reset synchronizer clears the chip's flops mid-shift, and a 1 shifted through an SPI reset bit resets a domain, so the chains cannot be flushed.
      - In shift mode every reset comes from the rst_n pin through a multiplexer at the synchronizer output, and the reset counters are held off by test_mode.
-     - own scan shift simulation (make own-scan): passes on the partition's 650-flop chain. On the chip it first failed because the reset counters and the SPI clear acted during shift, which the RTL now holds off by test_mode; the chip's chains still miss because falling-edge registers stand inside them (listed miss)
+     - own scan shift simulation (make own-scan): passes on the partition's 650-flop chain. On the chip it first failed because the reset counters and the SPI clear acted during shift, which the RTL now holds off by test_mode; once the falling-edge registers stood at each chain head, all four chains of the routed chip (1,970 and 1,971 flops) flushed all-ones, all-zeros and alternating patterns with no mismatch (chip-route-2)
    * - R6
      - serious
      - Resets released on stopped clocks. spi_clk is low between transfers, so the SPI logic left reset on the first two edges of the first transfer and lost two bits. A cam reset during a clock stop released on the first two edges of the next frame and misaligned its words.

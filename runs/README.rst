@@ -175,12 +175,12 @@ runs/signoff.csv holds the figures that the sign-off command recorded (``--recor
      - cells 119,179 um2
      - track_engine sign-off
    * - chip-route-2
-     - 4f84702
+     - d05799d
      - otb_chip
-     - final database, GDS with fill (sign-off items run with --only)
-     - +0.298
+     - GDS with fill and seal ring
+     - +0.884
      - 0
-     - +0.078
+     - +0.067
      - 0 (5 gcell edges over the adjusted capacity, all with free tracks)
      - 0
      - die 14.1 mm2

@@ -86,7 +86,7 @@ LVS, power, IR drop and equivalence of the routed netlist were not run in this p
 Second route
 ------------
 
-Run chip-route-2 (commit 4f84702) rebuilt both levels from an empty build folder and took the chip to its final database again, with these changes from chip-route-1:
+Run chip-route-2 (commit d05799d) rebuilt both levels from an empty build folder and took the chip to a filled GDS, with these changes from chip-route-1:
 
 - The pad interface budgets count from the clock's pin edge, as the interface specification gives them, in place of the mean register arrival.
 - The spi_clk multiplexer stands beside the SPI registers and its pad reaches it by a buffered line, so the shift-mode test clock no longer runs up the spine and back.
@@ -95,6 +95,8 @@ Run chip-route-2 (commit 4f84702) rebuilt both levels from an empty build folder
 - cam_frame and pmt_frame enter their core_clk synchronizers straight from the pads. Their bound now counts one core cycle after the latest change at the pin (13.51 ns and 13.01 ns), as spi_cs_n already did. The bound from the clock edge missed by 0.248 ns, because the shared input path carries the hold delay of the capture registers.
 - Hold repair at global route keeps 0.15 ns in hand instead of 0.1 ns (shift-mode hold read -0.021 ns at sign-off with 0.1), and design repair runs again after timing repair with a 15% capacitance margin. Timing repair had hung a buffer 228 um from an event store output, whose pin then read 65 fF against its 64 fF limit.
 - The partition reset bounds pass through the partition pins instead of ending there, so that flat timing of the linked partitions reads the same file without a warning.
+- The chip's part of each scan chain ends on a core_clk register, so the step into a partition's chain crosses no clock domain. A chain had ended on a cam_clk register, which the crossing check took for an unlisted crossing.
+- Metal and Activ fill in 250 um tiles inside the seal ring (own script). It keeps 0.43 um from drawn metal, including the narrow gaps beside thin wires, and 1.18 um from the cells' outlines, because rail contacts reach 0.08 um past them. Smaller squares fill the strips between cell rails. The densities over the die are Activ 40.3%, Metal1 46.3%, Metal2 42.7%, Metal3 50.6%, Metal4 51.1% and Metal5 50.8%.
 
 .. list-table:: Sign-off items on the chip's final database, run with --only (setup / hold in ns)
    :header-rows: 1
@@ -106,7 +108,7 @@ Run chip-route-2 (commit 4f84702) rebuilt both levels from an empty build folder
    * - slack
      - 48 of 48, +0.406 / +0.068
      - 45 of 48, -0.317 / -0.021
-     - 48 of 48, +0.298 / +0.078
+     - 48 of 48, +0.884 / +0.067
    * - clocks
      - 21 of 22 (shift port skew 1.29 ns)
      - 19 of 19
@@ -128,25 +130,25 @@ Run chip-route-2 (commit 4f84702) rebuilt both levels from an empty build folder
      - Skew (ns)
      - Specification
    * - core_clk, every register and macro pin (6,582)
-     - 4.04 to 4.35
-     - 0.305
+     - 4.02 to 4.37
+     - 0.345
      - 5.9 ns, 0.8 ns across the domain
    * - core_clk, within each partition (658)
-     - 4.04 to 4.12
+     - 4.02 to 4.10
      - 0.074
      - 0.6 ns
    * - cam_clk (945)
      - 2.47 to 2.51
-     - 0.039
+     - 0.036
      - 3.5 ns, 0.5 ns
    * - pmt_clk (301)
-     - 2.82 to 3.24
-     - 0.425
+     - 2.83 to 3.26
+     - 0.427
      - 3.5 ns, 0.5 ns
    * - spi_clk (67)
-     - 2.86 to 4.23
+     - 2.85 to 4.22
      - 1.37 (between edges)
      - none
 
-The flow's own report on this database reads +0.250 ns of setup and +0.111 ns of hold (fast corner), and flat timing of the linked partitions (project's check) passes in both modes at both corners, with +0.250 ns of setup and +0.077 ns of hold.
+The flow's own report on this database reads +0.647 ns of setup and +0.092 ns of hold, and flat timing of the linked partitions (project's check) passes in both modes at both corners, with +0.372 ns of setup and +0.077 ns of hold. The scan shift simulation flushes all four chains (1,970, 1,970, 1,971 and 1,971 flops) with no mismatch.
 The chip's whole sign-off run on this layout is recorded in otb_chip sign-off.
