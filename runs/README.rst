@@ -185,6 +185,17 @@ runs/signoff.csv holds the figures that the sign-off command recorded (``--recor
      - 0
      - die 14.1 mm2
      - otb_chip first route, Second route
+   * - chip-signoff-1
+     - d05799d
+     - otb_chip
+     - whole sign-off, SIGNOFF OPEN (mutants)
+     - +0.884
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - cells 639,609 um2
+     - otb_chip sign-off
    * - bench-1
      - 6ca4ddd
      - otb_chip
