@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 28000
+cells = 62000
 
 [[corner]]
 name = "slow_1p08V_125C"
@@ -97,6 +97,14 @@ load_ff = 8000
 [[goal]]
 figure = "bench_cycles_per_hit"
 max = 8.0
+
+[[goal]]
+figure = "bench_wake_cycles_max"
+max = 4
+
+[[goal]]
+figure = "die_area_um2"
+max = 11925000
 
 [limits]
 ir_drop_pct = 1.5

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 32000
+cells = 14000
 
 [[corner]]
 name = "slow_1p08V_125C"
@@ -28,6 +28,14 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+[[goal]]
+figure = "bench_wake_cycles_max"
+max = 4
+
+[[goal]]
+figure = "die_area_um2"
+max = 1380000
 
 [limits]
 ir_drop_pct = 1.5
