@@ -5,6 +5,7 @@ include flow/track_engine_backend.mk
 include flow/otb_chip.mk
 include flow/otb_chip_backend.mk
 include flow/own_checks.mk
+include flow/views.mk
 
 SIGNOFF := signoff
 CI_OUT := build/ci
@@ -51,6 +52,7 @@ signoff: te-backend chip-backend
 	$(MAKE) signoff-track-engine || status=1; \
 	$(MAKE) signoff-chip || status=1; \
 	$(MAKE) bench own-checks te-check-floorplan chip-check-floorplan || status=1; \
+	$(MAKE) views || status=1; \
 	exit $$status
 
 # the committed pictures, reduced from the layout images
