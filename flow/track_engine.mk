@@ -47,7 +47,7 @@ te-equiv: $(TE_BUILD)/5_dpl.def
 	$(EQUIV_RUN) track_engine $(TE_BUILD)/5_dpl.v $(TE_BUILD)/hints $(TE_SCRATCH)/equiv $(TE_RTL)
 
 te-check-floorplan: $(TE_BUILD)/5_dpl.def
-	$(PYTHON) scripts/check_floorplan.py track_engine $(TE_BUILD)/5_dpl.def
+	$(PYTHON) scripts/check_floorplan.py track_engine $(TE_BUILD)/5_dpl.def $(TE_BUILD)/1_synth.v
 
 te-early: $(TE_BUILD)/5_dpl.def
 	signoff run $(TE_SIGNOFF) --early $(TE_BUILD)/5_dpl.def --out $(TE_SCRATCH)/early

@@ -38,7 +38,7 @@ if {[llength $banks] != 4} {
 }
 set banks [lsort -dictionary $banks]
 
-# core: two banks and the channel across, height from the utilization
+# core: four banks and two lane channels tall, width from the utilization
 set bank [$db findMaster $bank_master]
 set bank_width [expr {double([$bank getWidth]) / $dbu}]
 set bank_height [expr {double([$bank getHeight]) / $dbu}]
@@ -48,14 +48,18 @@ foreach lib [$db getLibs] {
         set row_height [expr {double([[$lib findSite $site] getHeight]) / $dbu}]
     }
 }
-set core_width [expr {ceil((2 * $bank_width + $bank_channel) / $site_width) * $site_width}]
-set core_height [expr {ceil(($cell_area + $bank_area) / $utilization / $core_width / $row_height) * $row_height}]
+set core_height [expr {ceil((4 * $bank_height + 2 * $lane_channel + $pair_gap) / $row_height) * $row_height}]
+set core_width [expr {round(($cell_area + $bank_area) / $utilization / $core_height / $site_width) * $site_width}]
+if {$core_width < $bank_width + 2 * $bank_halo} {
+    error "floorplan: a core of [format %.2f $core_width] um is narrower than a bank"
+}
 lassign $core_margin margin_x margin_y
 set core [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 set die [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]]
 initialize_floorplan -die_area $die -core_area $core -site $site
-puts [format "floorplan: cells %.0f um2, banks %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-    $cell_area $bank_area $core_width $core_height [lindex $die 2] [lindex $die 3]]
+puts [format "floorplan: cells %.0f um2, banks %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
+    $cell_area $bank_area $core_width $core_height [lindex $die 2] [lindex $die 3] \
+    [expr {100 * ($cell_area + $bank_area) / $core_width / $core_height}]]
 
 # tracks on the cells' grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -64,13 +68,19 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 set_routing_layers -signal $signal_layers
 
-# banks: lanes 0 and 1 along the north edge, 2 and 3 mirrored along the south edge
+# banks: one column on the outer edge, each pair facing its lane channel
+# Every signal pin of a bank lies on its south edge, so bank 0 (R0) stands above bank 1 (MX)
+# with lane channel 0 between them, and bank 2 above bank 3 likewise. The rounding of the core
+# height goes to the gap between the pairs.
 lassign $core core_left core_bottom core_right core_top
+set bank_x [expr {$spine_edge eq "east" ? $core_left : $core_right - $bank_width}]
+set low_pair [expr {$core_bottom + $bank_height + $lane_channel}]
+set high_pair [expr {$core_top - 2 * $bank_height - $lane_channel}]
 set places [list \
-    [list $core_left [expr {$core_top - $bank_height}] R0] \
-    [list [expr {$core_right - $bank_width}] [expr {$core_top - $bank_height}] R0] \
-    [list $core_left $core_bottom MX] \
-    [list [expr {$core_right - $bank_width}] $core_bottom MX]]
+    [list $bank_x [expr {$core_top - $bank_height}] R0] \
+    [list $bank_x $high_pair MX] \
+    [list $bank_x $low_pair R0] \
+    [list $bank_x $core_bottom MX]]
 foreach name $banks place $places {
     lassign $place x y orientation
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
@@ -88,9 +98,9 @@ foreach name $banks {
 }
 cut_rows -halo_width_x $bank_halo -halo_width_y $bank_halo
 
-# ports on the spine edge, facing the logic band, in the order of the spine
-set band_bottom [expr {$core_bottom + $bank_height + $bank_halo}]
-set band_top [expr {$core_top - $bank_height - $bank_halo}]
+# ports on the spine edge, in the order of the spine, centred on the core
+set band_bottom $core_bottom
+set band_top $core_top
 set groups {
     run part_id* cmd_valid cmd_code* hit_valid hit_op* hit_x* hit_y* hit_index*
     road_valid road_angle* road_radius* cfg_road_width*

@@ -1,10 +1,13 @@
 # floorplan
+# The banks stand in one column along the outer edge, so the core height follows from the
+# banks and the two lane channels, and the width from the utilization. The lane channel is
+# chosen so that the chip's spine and south band start near the same utilization.
 set utilization 0.52
-# The band leaves 4 points above the target for the buffers that placement adds.
-set utilization_band {0.50 0.56}
+set utilization_band {0.51 0.53}
 set bank_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set bank_halo 10.0
-set bank_channel 20.0
+set lane_channel 96.0
+set pair_gap 10.0
 set core_margin {4.8 3.78}
 set site CoreSite
 set signal_layers Metal1-Metal5
