@@ -147,6 +147,8 @@ views-bad:
 	@$(call views_expect_failure,$(PYTHON) scripts/pad_table.py $(VIEWS_BAD)/unpaired.def,pad table with a bond pad and no pad cell)
 	@sed -e 's/matched \([0-9]*\)/matched 0/' $(STOP_RESTART_DIR)/rtl/stop_restart.log > $(VIEWS_BAD)/lost.log
 	@$(call views_expect_failure,$(PYTHON) scripts/stop_restart.py --log $(VIEWS_BAD)/lost.log,stop-restart figures with lost events)
+	@sed -e '/u_track2/s/restarts [0-9]*/restarts 3/' $(STOP_RESTART_DIR)/rtl/stop_restart.log > $(VIEWS_BAD)/gate.log
+	@$(call views_expect_failure,$(PYTHON) scripts/stop_restart.py --log $(VIEWS_BAD)/gate.log,stop-restart figures with a gate that restarted too few times)
 	@grep -v '^TALLY' $(STOP_RESTART_DIR)/rtl/stop_restart.log > $(VIEWS_BAD)/untallied.log
 	@$(call views_expect_failure,$(PYTHON) scripts/stop_restart.py --log $(VIEWS_BAD)/untallied.log,stop-restart figures without a tally)
 	@awk '/\.X\(peak_votes\[0\]\)\);/ { sub(/sg13g2_buf_[0-9]+/, "sg13g2_inv_1", previous); sub(/\.X\(/, ".Y(") } \

@@ -16,7 +16,33 @@ MOST_CYCLES = 50000
 MOST_WAKE = 4
 
 # The tally is bound into the testbench, so the testbench itself stays as the sign-off command runs it.
-TALLY = """module stop_restart_tally;
+# A watch on every integrated clock gate counts the restarts of the gated clock itself, in the RTL
+# and in the netlists alike, because the partitions are the only users of that cell.
+TALLY = """`timescale 1ns/1ps
+
+module stop_restart_gate_watch (input logic CLK, input logic GCLK);
+  int restarts = 0;
+  int missed = 0;
+  int longest = 0;
+  always @(posedge CLK) begin
+    #0.5;
+    if (GCLK === 1'b1) begin
+      if (missed > 0)
+        restarts++;
+      missed = 0;
+    end else begin
+      missed++;
+      if (missed > longest)
+        longest = missed;
+    end
+  end
+  final
+    $display("GATE %m restarts %0d longest %0d", restarts, longest);
+endmodule
+
+bind sg13g2_slgcp_1 stop_restart_gate_watch gate_watch(.CLK(CLK), .GCLK(GCLK));
+
+module stop_restart_tally;
   final begin
     int received;
     int hits_sent;
@@ -44,6 +70,7 @@ STOPS = re.compile(r"clock stops: cam_clk (\d+), pmt_clk (\d+), partitions (\d+)
                    r"total (\d+) in (\d+) cycles")
 WAKE = re.compile(r"FIGURE wake_cycles_max (\d+)")
 END = re.compile(r"run stop_restart ends at ([\d.]+) us, (\d+) core cycles")
+GATE = re.compile(r"GATE \S*u_track(\d)\S* restarts (\d+) longest (\d+)")
 TALLY_LINE = re.compile(r"TALLY triggers (\d+) records (\d+) matched (\d+) tracks (\d+) hits_sent (\d+) "
                         r"hits_stored (\d+) errors (\d+)")
 
@@ -84,7 +111,7 @@ def simulate(args):
 
 
 def read_log(path):
-    figures = {"messages": []}
+    figures = {"messages": [], "gates": {}}
     for line in open(path, errors="replace"):
         if STOPS.search(line):
             figures["stops"] = [int(value) for value in STOPS.search(line).groups()]
@@ -92,6 +119,9 @@ def read_log(path):
             figures["wake"] = int(WAKE.search(line).group(1))
         elif END.search(line):
             figures["end_cycles"] = int(END.search(line).group(2))
+        elif GATE.search(line):
+            partition, restarts, longest = (int(value) for value in GATE.search(line).groups())
+            figures["gates"][partition] = (restarts, longest)
         elif TALLY_LINE.search(line):
             figures["tally"] = [int(value) for value in TALLY_LINE.search(line).groups()]
         elif line.startswith("BENCH PASS"):
@@ -112,6 +142,8 @@ def report(path, label):
     print(f"{label}: {path}")
     needed = ("stops", "wake", "end_cycles", "tally", "verdict")
     missing = [name for name in needed if name not in figures]
+    if sorted(figures["gates"]) != [0, 1, 2, 3]:
+        missing.append("gate watch of every partition")
     if missing:
         print(f"  FAIL, the log has no {', '.join(missing)}")
         for message in figures["messages"][:3]:
@@ -131,6 +163,10 @@ def report(path, label):
     ]
     for index, stops in enumerate(partitions):
         rows.append((f"partition {index} stops", stops, f">= {LEAST_STOPS_EACH}", stops >= LEAST_STOPS_EACH))
+    for index, stops in enumerate(partitions):
+        restarts, longest = figures["gates"][index]
+        rows.append((f"partition {index} gate", restarts, f">= {stops}", restarts >= stops))
+        rows.append((f"partition {index} longest stop", longest, "", longest > 0))
     rows += [
         ("all stops", total, f">= {LEAST_STOPS}", total >= LEAST_STOPS and total == cam + pmt + sum(partitions)),
         ("core cycles, stops", cycles, f"<= {MOST_CYCLES}", 0 < cycles <= MOST_CYCLES),
@@ -150,7 +186,7 @@ def report(path, label):
     ]
     good = True
     for name, value, limit, passed in rows:
-        print(f"  {name:<20} {value!s:>7} {limit:>9}  {'pass' if passed else 'FAIL'}")
+        print(f"  {name:<26} {value!s:>7} {limit:>9}  {'pass' if passed else 'FAIL'}")
         good &= passed
     for message in messages[:5]:
         print(f"  {message}")
