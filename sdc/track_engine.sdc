@@ -58,5 +58,6 @@ set_output_delay {*}$outside -min 0.0 [all_outputs]
 # rst_n is asynchronous and reaches the reset synchronizer, and in test the flip-flops' clears
 # through its bypass. It is bounded instead of timed to core_clk, and its hold check is dropped,
 # because the synchronizer retimes the release in use and the tester holds the pin while shifting.
+# In shift mode the bound also takes the clock gate's enable, which the test enable overrides.
 set_max_delay 4.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
