@@ -1,12 +1,604 @@
 Integration notes
 =================
 
-This document lists the ports of every unit and wrapper, so that units can be built and tested apart and joined in ``otb_chip``.
-Signals are active high unless the name ends in ``_n``. Every reset input is asynchronous in assertion and already released on the unit's clock, unless stated.
+Rockfowl-OTB is handed over at two levels.
+``otb_chip`` is the packaged chip for a board, with its pad ring, fill and seal ring, and ``track_engine`` is the hardened partition that the chip places four times and that another chip can place as a block.
+These notes give the views of both levels, what a board needs at the chip's pins, what a chip needs around the partition, the constraints, and the checks that are still open.
+The protocols, records and registers at the pins are specified in the interface specification (Interface), and the clocking and floorplan in the specification.
+
+Signals are active high unless the name ends in ``_n``.
+Figures name the run that made them. The runs are listed in the runs record (Runs), and the hand-off runs in Hand-off views below.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of each level into ``build/views/track_engine`` and ``build/views/otb_chip``.
+It reads each level's final routed database and layout as they stand (the make variables ``TE_FINAL`` and ``CHIP_FINAL``), so the views follow whatever stage is last in the flow, and it never starts a layout stage.
+The target fails when a final database or layout is missing, or when a layout or view of the flow is older than its final database.
+It then checks the views against one another and writes ``manifest.txt`` beside them, with the commit, whether each level's build still follows its sources, and the size and SHA-256 of every file.
+The sign-off report of a level lists the SHA-256 of the layout it judged, so a user can match the handed-over GDS to a sign-off run.
+``make views-bad`` feeds each check a bad input and fails if any of them passes.
+``make signoff`` builds the views after the sign-off runs.
+
+.. list-table:: Views of each level
+   :header-rows: 1
+   :widths: 14 20 22 22 22
+
+   * - View
+     - Files
+     - Made by
+     - Checked with
+     - Leaves out
+   * - layout
+     - ``otb_chip.gds``, ``track_engine.gds``
+     - copies of the flow's final GDS. The chip's holds the metal and Activ fill and the seal ring, with the partitions, SRAMs and pads merged.
+     - GDS header and top cell (views check). DRC with density and LVS of the sign-off command on the same file in chip-signoff-1 and te-signoff-3.
+     - the partition has no metal fill or seal ring of its own. The chip's fill covers it.
+   * - abstract
+     - ``otb_chip.lef``, ``track_engine.lef``
+     - the partition's from its flow (one session), the chip's from its final database, both with every used layer blocked over the outline
+     - pins and directions against each Liberty and netlist (views check). At the chip, the sign-off items ``macros lef/track_engine`` and ``liberty/track_engine`` compare the partition's abstract with its layout and its Liberty (chip-signoff-1).
+     - the shapes inside the outline. Only pins, supply stripes and the blockage remain.
+   * - timing
+     - ``*_slow.lib``, ``*_typ.lib``, ``*_fast.lib``
+     - one session a corner, from the final database and its extraction, with constraints that set no driving cell. The partition's come from its flow in its flow mode (test pins free), the chip's are written in func mode.
+     - pins against the abstract, delay tables ordered slow over typ over fast (views check). For the partition, the sign-off item ``macros liberty/track_engine`` at the chip (chip-signoff-1).
+     - the partition's clock-gating check margins, which its own sign-off covers. At the chip, exceptions with ``-through`` or ``-to`` (the reset and crossing bounds), so the model is tighter than the chip. out_clk is a clock output with no arc, and out_data and out_valid are given from core_clk.
+   * - netlist
+     - ``otb_chip.v``, ``track_engine.v``
+     - the layout tool's netlist of the final database, without supply pins. Supply nets are written as constants.
+     - ports against the abstract (views check). Equal to the netlist of the final stage. Simulated in the stop-restart run sr-gates-1 (Stop-restart run).
+     - supply connections
+   * - netlist with supplies
+     - ``otb_chip_power.v``, ``track_engine_power.v``
+     - the same, with supply pins
+     - the same instances as the netlist, the supply ports of the abstract (views check)
+     - nothing of the netlist
+   * - parasitics
+     - ``otb_chip.spef``, ``track_engine.spef``
+     - extraction of the final database with the platform's rules
+     - top design name and net count (views check)
+     - corners. The platform has one set of rules (nominal). Sign-off times the slow corner with that capacitance times 1.12 and the fast corner times 0.88. The partition's extraction does not see the chip's fill over it.
+   * - constraints
+     - ``otb_chip_func.sdc``, ``otb_chip_shift.sdc``, ``track_engine.sdc``
+     - copies of the committed files (Constraints)
+     - each creates a clock (views check). The sign-off items ``sdc``, ``constrained`` and ``exceptions`` on the committed files.
+     - the sign-off command's SDC helper, which the partition's file sources (Constraints)
+   * - pad table
+     - ``pads.txt`` (chip only)
+     - the final DEF, bond pads matched to their pins and pad cells
+     - every bond pad has one pin and one pad cell, every pin port lies on a bond pad
+     - 
+
+Both netlists hold the physical cells (fill, decap, tap, corner and filler pads), which a simulation needs no model for beyond the kit's.
+The chip's timing views take the partitions' views of the same folder, so the chip's Liberty times the partitions by their models.
+
+.. list-table:: Hand-off runs
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Command
+     - Result
+   * - views-0
+     - 3119672
+     - ``make views``
+     - passed, on a partition database built from the new floorplan scripts before they were committed (a138437) and a chip database of the previous floorplan, which make reported out of date. Partition 1261.92 um x 1088.64 um, 95 signal pins, VDD and VSS, 9,228 nets, 13.3 MB of GDS. Chip 3755 um x 3755 um, 66 signal pins, four supplies, 39,265 nets, 269.9 MB of GDS. The slow, typical and fast views of each level carry the same pins as its abstract.
+   * - views-1
+     - ec26430
+     - ``make views``
+     - failed at the first view: the partition's final database had been written again after its GDS, so the GDS was older than the database
+   * - views-bad-1
+     - f67f254
+     - ``make views-bad``
+     - each of the seven bad inputs failed its check
+
+The chip on a board
+-------------------
+
+Pins and pads
+~~~~~~~~~~~~~
+
+The die is 3755 um square with 82 bond pads of 70 um at a pitch of 90 um, all in one ring (views-0, chip database of the chip-route-2 floorplan).
+Every input pin has a plain input pad (sg13g2_IOPadIn) and every output pin a 16 mA output pad (sg13g2_IOPadOut16mA).
+The pads are numbered counter-clockwise from the north end of the west side, as ``pads.txt`` lists them with the centre of each bond pad.
+
+.. list-table:: Pads in package order (views-0)
+   :header-rows: 1
+
+   * - Pad
+     - Side
+     - Pin
+     - Pad cell
+   * - 1
+     - west
+     - IOVSS
+     - sg13g2_IOPadIOVss
+   * - 2
+     - west
+     - IOVDD
+     - sg13g2_IOPadIOVdd
+   * - 3
+     - west
+     - VSS
+     - sg13g2_IOPadVss
+   * - 4
+     - west
+     - VDD
+     - sg13g2_IOPadVdd
+   * - 5 to 12
+     - west
+     - cam_data[15] to cam_data[8]
+     - sg13g2_IOPadIn
+   * - 13
+     - west
+     - cam_frame
+     - sg13g2_IOPadIn
+   * - 14
+     - west
+     - cam_clk
+     - sg13g2_IOPadIn
+   * - 15 to 22
+     - west
+     - cam_data[7] to cam_data[0]
+     - sg13g2_IOPadIn
+   * - 23
+     - south
+     - core_clk
+     - sg13g2_IOPadIn
+   * - 24 to 29
+     - south
+     - pmt_data[0] to pmt_data[5]
+     - sg13g2_IOPadIn
+   * - 30
+     - south
+     - pmt_clk
+     - sg13g2_IOPadIn
+   * - 31
+     - south
+     - pmt_frame
+     - sg13g2_IOPadIn
+   * - 32 to 37
+     - south
+     - pmt_data[6] to pmt_data[11]
+     - sg13g2_IOPadIn
+   * - 38
+     - south
+     - VDD
+     - sg13g2_IOPadVdd
+   * - 39
+     - south
+     - VSS
+     - sg13g2_IOPadVss
+   * - 40
+     - south
+     - IOVDD
+     - sg13g2_IOPadIOVdd
+   * - 41
+     - south
+     - IOVSS
+     - sg13g2_IOPadIOVss
+   * - 42 to 49
+     - east
+     - out_data[0] to out_data[7]
+     - sg13g2_IOPadOut16mA
+   * - 50
+     - east
+     - out_clk
+     - sg13g2_IOPadOut16mA
+   * - 51
+     - east
+     - out_valid
+     - sg13g2_IOPadOut16mA
+   * - 52 to 59
+     - east
+     - out_data[8] to out_data[15]
+     - sg13g2_IOPadOut16mA
+   * - 60
+     - east
+     - VDD
+     - sg13g2_IOPadVdd
+   * - 61
+     - east
+     - VSS
+     - sg13g2_IOPadVss
+   * - 62
+     - east
+     - IOVDD
+     - sg13g2_IOPadIOVdd
+   * - 63
+     - east
+     - IOVSS
+     - sg13g2_IOPadIOVss
+   * - 64
+     - north
+     - IOVSS
+     - sg13g2_IOPadIOVss
+   * - 65
+     - north
+     - IOVDD
+     - sg13g2_IOPadIOVdd
+   * - 66 to 69
+     - north
+     - scan_out[3] to scan_out[0]
+     - sg13g2_IOPadOut16mA
+   * - 70
+     - north
+     - spi_miso
+     - sg13g2_IOPadOut16mA
+   * - 71
+     - north
+     - spi_mosi
+     - sg13g2_IOPadIn
+   * - 72
+     - north
+     - spi_cs_n
+     - sg13g2_IOPadIn
+   * - 73
+     - north
+     - spi_clk
+     - sg13g2_IOPadIn
+   * - 74
+     - north
+     - rst_n
+     - sg13g2_IOPadIn
+   * - 75
+     - north
+     - test_mode
+     - sg13g2_IOPadIn
+   * - 76
+     - north
+     - scan_en
+     - sg13g2_IOPadIn
+   * - 77 to 80
+     - north
+     - scan_in[3] to scan_in[0]
+     - sg13g2_IOPadIn
+   * - 81
+     - north
+     - VSS
+     - sg13g2_IOPadVss
+   * - 82
+     - north
+     - VDD
+     - sg13g2_IOPadVdd
+
+The outputs are specified for an 8 pF board load each, which lies beyond the output pads' Liberty capacitance limit (about 2.1 pF at the slow corner) but within their delay tables. Sign-off lists these pad pins with that reason (Design review, R12).
+An input pad's pin carries about 1.5 pF after extraction, and the constraints drive every input from an sg13g2_buf_8 (Constraints).
+
+Supplies
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Supply
+     - Pads
+     - Voltage (slow, typical, fast corner)
+     - Feeds
+   * - VDD, VSS
+     - 4, 38, 60, 82 and 3, 39, 61, 81
+     - 1.08 V, 1.20 V, 1.32 V
+     - the core, the SRAMs and the partitions, over the chip's TopMetal2 grid
+   * - IOVDD, IOVSS
+     - 2, 40, 62, 65 and 1, 41, 63, 64
+     - 3.0 V, 3.3 V, 3.6 V
+     - the pad ring
+
+Each of the four nets has one pad on every side, and the layout keeps them apart.
+The static drop from the supply pads was 0.73% on VDD and 0.65% on VSS against 1.5% for the chip, with the workload's activity at 96.7 mW (chip-signoff-1). Each partition adds its own drop of 0.044% (te-signoff-3).
+
+Reset
+~~~~~
+
+rst_n asserts every reset at once, asynchronously, and needs no running clock to do so.
+Hold it low for 50 ns at least, with the supplies up.
+After its release each domain leaves reset on two edges of its own clock, the partitions clear their banks in 512 core cycles, and the link stays in reset until cam_frame and pmt_frame have both been low for 8 core cycles.
+SPI works at once after the release, because the SPI bit counter is cleared by spi_cs_n high and needs no spi_clk edge.
+out_clk rests high while rst_n is low and toggles from the release, and out_valid stays low.
+A board should release rst_n with core_clk running, then wait until STATUS shows the link released (bit 1 low) and all four partitions idle (bits 5:2 set) before it configures the registers and starts the camera and the digitizer.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Started by
+     - Minimum length
+     - Released on
+   * - chip
+     - rst_n low
+     - 50 ns
+     - each clock through its own two-stage synchronizer
+   * - core, cam, pmt, each partition
+     - a 1 written to its bit of RESET_CONTROL
+     - 16 core cycles, set by the reset counter
+     - core_clk and the link's own clocks
+   * - link
+     - any of rst_n, core, cam and pmt
+     - until cam_frame and pmt_frame have both been low for 8 core cycles after its source ends
+     - core_clk, cam_clk and pmt_clk
+
+What each reset clears, and what the pins do meanwhile, is specified in Interface, Resets.
+In test mode every reset follows rst_n alone and RESET_CONTROL has no effect.
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pad
+     - Frequency
+     - May stop
+     - Inputs at the pad
+   * - core_clk
+     - 23
+     - 117.5 MHz (8.51 ns). In shift mode 25 MHz.
+     - not specified
+     - 
+   * - cam_clk
+     - 14
+     - 100 MHz
+     - between frames
+     - cam_data and cam_frame change 1.0 ns to 5.0 ns after the rising edge
+   * - pmt_clk
+     - 30
+     - 50 MHz, one sample on each edge
+     - during recalibration
+     - pmt_data and pmt_frame change 1.0 ns to 4.5 ns after each edge
+   * - spi_clk
+     - 73
+     - 10 MHz at most, low when idle
+     - between transfers
+     - spi_mosi and spi_cs_n change up to 40 ns after the falling edge
+   * - out_clk (output)
+     - 50
+     - core_clk divided by 2 (58.75 MHz)
+     - while rst_n is low (rests high)
+     - out_data and out_valid change at the falling edge. The receiver needs 6.0 ns of setup and 1.0 ns of hold at the rising edge.
+
+The camera and the digitizer may stop their clocks, but each stop and start must keep these edges, counted in rising edges of their own clock (Interface, Camera link and PMT link):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Camera (cam_clk)
+     - Digitizer (pmt_clk)
+   * - edges with the frame input low after a clock start or the end of a chip reset, before the first edge with it high
+     - 4 at least
+     - 4 at least
+   * - edges with the frame input low after the last edge with it high, before the clock stops
+     - 4 at least
+     - 4 at least
+   * - frame input low between frames or windows
+     - 200 ns at least
+     - 200 ns at least
+
+The leading edges let a reset that arrived while the clock was stopped release on that clock, and the trailing edges carry the last hit or sample pair and its end mark through the FIFO write.
+A camera frame and its PMT window must start within 200 ns of each other to pair into one event.
+The stop-restart run holds every stop at exactly these minimum edges and loses nothing (Stop-restart run).
+
+Registers
+~~~~~~~~~
+
+The SPI protocol (mode 0, 32-bit transfers) and the register map (ID to UNPAIRED, addresses 0x00 to 0x15) are specified in Interface, SPI and Registers.
+The chip answers ID 0x0B71.
+
+Test mode
+~~~~~~~~~
+
+The chip has four scan chains. Chain k runs from scan_in[k] through a quarter of the chip's own flip-flops and then through partition k's chain of 650 flip-flops to scan_out[k].
+The chains hold 1,970, 1,970, 1,971 and 1,971 flip-flops, and the scan shift simulation flushed all four with no mismatch (chip-route-2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Pins
+   * - enter
+     - hold rst_n high, set test_mode high (static for the whole test). Every clock multiplexer then selects the core_clk pad, and the partition clock gates pass the clock.
+   * - shift
+     - scan_en high, core_clk at 25 MHz (40 ns) at most. Inputs change 1.0 ns to 10.0 ns after the rising edge, and the outputs are timed for 4.0 ns of setup to the next rising edge.
+   * - capture
+     - scan_en low for the capture edges
+   * - leave
+     - test_mode low, then rst_n low for 50 ns at least, because the flip-flops hold the last pattern
+   * - functional use
+     - test_mode and scan_en low. The scan outputs are gated low by test_mode beside their pads, so their pads do not switch.
+
+Capture is not a timed mode of its own (see Open checks).
+
+The partition in another chip
+-----------------------------
+
+Abstract
+~~~~~~~~
+
+The partition is a block of 1261.92 um x 1088.64 um (views-0, floorplan of commit a138437).
+Its 95 signal pins all lie on the east edge on Metal3, between 409.9 um and 725.8 um from the south edge. The chip places partitions 0 and 2 as drawn (R0) west of its spine and partitions 1 and 3 mirrored (MY) east of it, so that the pin edge of every copy faces the spine.
+The supply pins are vertical TopMetal1 stripes of 2.2 um at a pitch of 75.6 um, 16 for VDD and 17 for VSS, running almost the full height.
+Metal1 to TopMetal1 are blocked over the whole outline, so nothing of the chip may route over the partition below TopMetal2.
+The chip joins the stripes from a TopMetal2 grid with vias only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Connection at the chip
+   * - core_clk
+     - the ungated core clock. The partition gates it itself.
+   * - rst_n
+     - the raw partition reset (rst_n, the core reset or the partition's own), asynchronous. A synchronizer inside releases it.
+   * - part_id[1:0]
+     - tied to the instance's number, 0 to 3
+   * - test_mode, scan_en, scan_in, scan_out
+     - the chip's test pins and the partition's own part of chain k
+   * - every other pin
+     - a register on core_clk beside the pin edge, on both sides of the boundary
+
+The ports and their meaning are listed in Unit and wrapper ports.
+
+Timing and power
+~~~~~~~~~~~~~~~~
+
+The partition's timing views carry its clock insertion in their arcs. It was 1.066 ns at the slow corner with 0.050 ns of skew among its registers, and the whole sign-off passed with +0.379 ns of setup and +0.055 ns of hold (te-signoff-3).
+The clock tree of the chip must then bring core_clk to each partition's clock pin earlier than to the spine registers by about that insertion, so that registers on both sides of the boundary see the same edge. At the chip, core_clk reached the partitions' registers 4.02 ns to 4.10 ns after the pad, and the whole domain spread over 0.345 ns (chip-route-2).
+Its own static drop is 0.044% of the supply, fed over the TopMetal1 pins, and its power with the workload's activity is 14.2 mW (te-signoff-3). The chip is left 1.5% of the 3% limit.
+
+Constraints
+-----------
+
+The constraints are arranged by clock and interface in three files. The views carry copies of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Level and mode
+     - Clocks
+   * - ``sdc/otb_chip_func.sdc``
+     - chip, func
+     - core_clk 8.51 ns from its pad. out_clk divided by 2 at the output of its test multiplexer, and out_clk_pin, its copy at the out_clk port. cam_clk 10.0 ns, pmt_clk 20.0 ns and spi_clk 100.0 ns from their pads.
+   * - ``sdc/otb_chip_shift.sdc``
+     - chip, shift
+     - core_clk 40.0 ns from its pad, no other clock
+   * - ``sdc/track_engine.sdc``
+     - partition, every mode
+     - core_clk 8.51 ns (func and the flow), 40.0 ns (shift), from its port
+
+Setup uncertainty is 3% of each period (0.256 ns for core_clk, 0.511 ns for out_clk, 1.2 ns in shift) and hold uncertainty 0.05 ns. Every file derates cells and nets by 5% early and late.
+The partition's file chooses its mode from the environment variable ``SIGNOFF_MODE``. Without it (the layout flow and the timing views) it gives the func clock with test_mode and scan_en left free, so that shift paths are repaired too.
+
+.. list-table:: Case values of each mode
+   :header-rows: 1
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Effect
+   * - func
+     - 0
+     - 0
+     - each clock multiplexer selects its own pad, the scan inputs of the flip-flops are not timed
+   * - shift
+     - 1
+     - 1
+     - every domain runs on the core_clk pad, every flip-flop takes its scan input, the partition gates pass the clock
+
+.. list-table:: Port budgets and loads at the chip (func)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Delay at the pin
+   * - every input
+     - 
+     - driven by sg13g2_buf_8
+   * - every output
+     - 
+     - 8 pF load
+   * - cam_data, cam_frame
+     - cam_clk rising
+     - 1.0 ns to 5.0 ns
+   * - pmt_data, pmt_frame
+     - pmt_clk, both edges
+     - 1.0 ns to 4.5 ns
+   * - out_data, out_valid
+     - out_clk_pin
+     - 6.0 ns of setup, 1.0 ns of hold for the receiver
+   * - spi_cs_n, spi_mosi
+     - spi_clk falling
+     - 0 ns to 40.0 ns
+   * - spi_miso
+     - spi_clk
+     - 0 ns to 5.0 ns
+   * - scan_in
+     - core_clk
+     - 1.0 ns to 4.0 ns
+   * - scan_out
+     - core_clk
+     - 0 ns (held low by test_mode in func)
+
+The pad budgets count from the clock's edge at its pin, as the interface specification gives them.
+In shift mode the tester drives scan_in and the cam, pmt and SPI inputs 1.0 ns to 10.0 ns after core_clk, and every output is timed for 4.0 ns of setup to the tester's next edge with no hold.
+
+Every exception has its reason beside it in the file. The chip bounds rst_n and the raw partition resets to one core cycle (8.51 ns, 20.0 ns in shift) with their hold checks dropped, because a synchronizer retimes each release and the tester holds rst_n while shifting.
+Paths between core_clk and cam_clk, pmt_clk or spi_clk in either direction are bounded to 8.51 ns with no hold check, because each passes a synchronizer, a Gray-coded pointer or a held handshake word. The frame inputs and spi_cs_n, which enter core_clk synchronizers straight from their pads, get one core cycle after their latest change at the pin (13.51 ns, 13.01 ns and 48.51 ns).
+
+The partition's budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``sdc/track_engine.sdc`` every data input has 0.2 ns to 5.0 ns and every output 0 ns to 5.0 ns of outside delay, counted from the mean clock arrival at the partition's registers, with 20 fF on each output and an sg13g2_buf_4 driving each input. rst_n is bounded to 4.0 ns inside, with no hold check.
+The 5.0 ns pay for the chip's spine register (its clock-to-output), the wire across the spine and the skew between the levels. That leaves the partition 8.51 - 0.256 - 5.0 = 3.25 ns from a pin to its register, or from its register to a pin.
+A chip that places the partition derives its own side from the same split. A path from a chip register to a partition input, or from a partition output to a chip register, must fit in 5.0 ns measured from the partition's internal clock arrival (its clock pin's arrival plus its insertion), and must be no shorter than 0.2 ns into an input.
+In practice the chip times these paths directly against the partition's timing views, which hold the partition's side as arcs, and a flat run of both netlists with their parasitics (``make own-flat-timing``) confirms it. At chip-route-2 that flat timing passed in both modes at both corners with +0.372 ns of setup and +0.077 ns of hold.
+The file's port delays use the sign-off command's SDC helper (``at_mean_arrival``), which puts the reference pin at the mean register clock arrival once the tree is built. A user without the helper replaces the two lines that call it by ``set_input_delay`` and ``set_output_delay`` with ``-reference_pin`` on one of the partition's register clock pins.
+
+Open checks
+-----------
+
+These checks were skipped, waived or not met, each with its reason and the run that found it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - State
+     - Reason
+   * - chip mutants
+     - not met, 24 of 30 caught (80% against 85%), which keeps the chip at SIGNOFF OPEN (chip-signoff-1)
+     - the six survivors change only logic that no input reaches. They stand in the pending list.
+   * - chip utilization
+     - not met, own region at 28.5% against 52% (chip-route-2)
+     - two partitions side by side fix the width of the square core and leave the south band about 1.9 times the area that 52% needs. The floorplan is being reworked.
+   * - kit's extra DRC rules at the chip
+     - skipped (chip-signoff-1)
+     - the sign-off configuration leaves them out for a design of over 10,000 cells
+   * - DRC and LVS inside pads, bond pads, SRAMs and partitions at the chip
+     - not checked there (chip-signoff-1)
+     - they are black boxes at the chip. 925 markers where a bond pad meets its pad cell fall inside them and are not counted. The partition's own DRC and LVS passed (te-signoff-3).
+   * - stricter antenna deck
+     - not run on the chip's GDS
+     - the sign-off antenna check passed, and the router placed diodes at the partitions' edges
+   * - density rules of the partition
+     - not part of the partition's decks (te-signoff-1)
+     - density is met at the chip, whose fill covers the partitions
+   * - fill in the timing views
+     - not seen
+     - the chip's fill lies over the partitions, whose views come from their own extraction without fill
+   * - parasitic corners of the views
+     - one nominal SPEF a level
+     - the platform has one rules file. Sign-off scales it by 1.12 and 0.88 for the slow and fast corners (chip-signoff-1).
+   * - chip timing views
+     - func mode only, tighter than the chip
+     - exceptions with ``-through`` or ``-to`` and the forwarded clock's arc are not in the model
+   * - capture in test mode
+     - not timed
+     - only func and shift are modes. In capture every domain runs on core_clk, and paths between domains that are bounded as crossings in func are then synchronous and untimed.
+   * - equivalence of the routed chip
+     - scan_out not compared, scan_en held at 0 (chip-signoff-1)
+     - the scan chains exist only in the layout. The scan shift simulation covers them.
+   * - resets in each cycle of a transfer between clocks
+     - met in part (sr-bench-1)
+     - the sweeps cover one hit FIFO write and one SPI write handshake, not the PMT sample FIFO or the output link (Stop-restart run)
+   * - flat gate-level simulation
+     - stop-restart run only (sr-gates-1)
+     - the sign-off command simulates each level's netlist with the other level's RTL
+   * - views of the new floorplan
+     - partial (views-0, views-1)
+     - the chip's database predates the partition's new floorplan, and the partition's GDS was older than its database at views-1. The views, the pad table and the figures above that depend on the floorplan must be made again after the new layout.
+
+Unit and wrapper ports
+----------------------
+
+The ports of every unit and wrapper are listed here, so that units can be built and tested apart and joined in ``otb_chip``.
+Every reset input is asynchronous in assertion and already released on the unit's clock, unless stated.
 A pulse is high for one cycle of the named clock.
 
 Wrappers
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -42,8 +634,8 @@ Wrappers
      - parameter KIND (0 core VDD, 1 core VSS, 2 I/O VDD, 3 I/O VSS)
      - sg13g2_IOPadVdd, sg13g2_IOPadVss, sg13g2_IOPadIOVdd or sg13g2_IOPadIOVss, kept
 
-track_engine
-------------
+track_engine ports
+~~~~~~~~~~~~~~~~~~
 
 ``track_engine #(VOTE_LANES = 4)``
 
@@ -116,10 +708,10 @@ A partition takes hits and commands only in cycles in which its run input is hig
 The partition must accept a vote or un-vote hit every 8 cycles and a test hit every cycle.
 
 Chip units
-----------
+~~~~~~~~~~
 
 hit_receiver
-~~~~~~~~~~~~
+^^^^^^^^^^^^
 
 .. list-table::
    :header-rows: 1
@@ -150,7 +742,7 @@ hit_receiver
      - entry: a hit, or with entry_eof an end mark whose data[15:0] holds the running count (modulo 65536) of hits dropped since the link reset and data[16] a partial hit at the end of its frame
 
 pmt_receiver
-~~~~~~~~~~~~
+^^^^^^^^^^^^
 
 .. list-table::
    :header-rows: 1
@@ -185,7 +777,7 @@ pmt_receiver
      - window number, t0, no_t0
 
 event_builder
-~~~~~~~~~~~~~
+^^^^^^^^^^^^^
 
 .. list-table::
    :header-rows: 1
@@ -246,7 +838,7 @@ event_builder
 The event builder's core_clk logic is split by reset: the pairing and filling state take the link reset. The half in the controller's hands and the read path take the link reset too, but a half that has been taken is finished by the controller first (the builder keeps it until evt_done).
 
 iteration_controller
-~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^
 
 .. list-table::
    :header-rows: 1
@@ -297,7 +889,7 @@ iteration_controller
      - counter pulses
 
 output_link
-~~~~~~~~~~~
+^^^^^^^^^^^
 
 .. list-table::
    :header-rows: 1
@@ -332,7 +924,7 @@ output_link
      - to the pads, from registers on the falling edge of out_clk
 
 spi_registers
-~~~~~~~~~~~~~
+^^^^^^^^^^^^^
 
 .. list-table::
    :header-rows: 1
@@ -371,7 +963,7 @@ spi_registers
      - engine_busy, link_reset_held, part_idle[3:0], wake_valid, wake_cycles[3:0], and the counter pulses of the units
 
 clock_reset
-~~~~~~~~~~~
+^^^^^^^^^^^
 
 .. list-table::
    :header-rows: 1
