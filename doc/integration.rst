@@ -70,6 +70,7 @@ The sign-off report of a level lists the SHA-256 of the layout it judged, so a u
      - every bond pad has one pin and one pad cell, every pin port lies on a bond pad
      - 
 
+The layout tool's warnings in these sessions, and what each leaves out, are quoted in Tools, View sessions.
 Both netlists hold the physical cells (fill, decap, tap, corner and filler pads), which a simulation needs no model for beyond the kit's.
 The chip's timing views take the partitions' views of the same folder, so the chip's Liberty times the partitions by their models.
 
