@@ -83,7 +83,7 @@ The chip's timing views take the partitions' views of the same folder, so the ch
      - Result
    * - views-0
      - 3119672
-     - ``make views``
+     - ``make views``, run just before that commit with a views check that did not yet count netlist instances
      - passed, on a partition database built from the new floorplan scripts before they were committed (a138437) and a chip database of the previous floorplan, which make reported out of date. Partition 1261.92 um x 1088.64 um, 95 signal pins, VDD and VSS, 9,228 nets, 13.3 MB of GDS. Chip 3755 um x 3755 um, 66 signal pins, four supplies, 39,265 nets, 269.9 MB of GDS. The slow, typical and fast views of each level carry the same pins as its abstract.
    * - views-1
      - ec26430
@@ -264,7 +264,7 @@ The pads are numbered counter-clockwise from the north end of the west side, as 
      - VDD
      - sg13g2_IOPadVdd
 
-The outputs are specified for an 8 pF board load each, which lies beyond the output pads' Liberty capacitance limit (about 2.1 pF at the slow corner) but within their delay tables. Sign-off lists these pad pins with that reason (Design review, R12).
+The outputs are specified for an 8 pF board load each, which lies beyond the output pads' Liberty capacitance limit (2.1 pF in the chip's slow timing view of views-0) but within their delay tables. Sign-off lists these pad pins with that reason (Design review, R12).
 An input pad's pin carries about 1.5 pF after extraction, and the constraints drive every input from an sg13g2_buf_8 (Constraints).
 
 Supplies
