@@ -585,7 +585,7 @@ These checks were skipped, waived or not met, each with its reason and the run t
      - met in part (sr-bench-1)
      - the sweeps cover one hit FIFO write and one SPI write handshake, not the PMT sample FIFO or the output link (Stop-restart run)
    * - flat gate-level simulation
-     - stop-restart run only (sr-gates-1)
+     - stop-restart run only (sr-gates-1 from X, sr-random-1 from a random start)
      - the sign-off command simulates each level's netlist with the other level's RTL
    * - views of the new floorplan
      - partial (views-0, views-1)
