@@ -451,7 +451,7 @@ Its own static drop is 0.044% of the supply, fed over the TopMetal1 pins, and it
 Constraints
 -----------
 
-The constraints are arranged by clock and interface in three files. The views carry copies of them.
+Three files hold the constraints, each arranged by clock and interface, and the views carry copies of them.
 
 .. list-table::
    :header-rows: 1
@@ -525,7 +525,7 @@ The partition's file chooses its mode from the environment variable ``SIGNOFF_MO
 The pad budgets count from the clock's edge at its pin, as the interface specification gives them.
 In shift mode the tester drives scan_in and the cam, pmt and SPI inputs 1.0 ns to 10.0 ns after core_clk, and every output is timed for 4.0 ns of setup to the tester's next edge with no hold.
 
-Every exception has its reason beside it in the file. The chip bounds rst_n and the raw partition resets to one core cycle (8.51 ns, 20.0 ns in shift) with their hold checks dropped, because a synchronizer retimes each release and the tester holds rst_n while shifting.
+Every exception has its reason beside it in the file. The chip bounds rst_n and the raw partition resets to 8.51 ns in func and 20.0 ns in shift, with their hold checks dropped, because a synchronizer retimes each release and the tester holds rst_n while shifting.
 Paths between core_clk and cam_clk, pmt_clk or spi_clk in either direction are bounded to 8.51 ns with no hold check, because each passes a synchronizer, a Gray-coded pointer or a held handshake word. The frame inputs and spi_cs_n, which enter core_clk synchronizers straight from their pads, get one core cycle after their latest change at the pin (13.51 ns, 13.01 ns and 48.51 ns).
 
 The partition's budgets
@@ -535,7 +535,7 @@ In ``sdc/track_engine.sdc`` every data input has 0.2 ns to 5.0 ns and every outp
 The 5.0 ns pay for the chip's spine register (its clock-to-output), the wire across the spine and the skew between the levels. That leaves the partition 8.51 - 0.256 - 5.0 = 3.25 ns from a pin to its register, or from its register to a pin.
 A chip that places the partition derives its own side from the same split. A path from a chip register to a partition input, or from a partition output to a chip register, must fit in 5.0 ns measured from the partition's internal clock arrival (its clock pin's arrival plus its insertion), and must be no shorter than 0.2 ns into an input.
 In practice the chip times these paths directly against the partition's timing views, which hold the partition's side as arcs, and a flat run of both netlists with their parasitics (``make own-flat-timing``) confirms it. At chip-route-2 that flat timing passed in both modes at both corners with +0.372 ns of setup and +0.077 ns of hold.
-The file's port delays use the sign-off command's SDC helper (``at_mean_arrival``), which puts the reference pin at the mean register clock arrival once the tree is built. A user without the helper replaces the two lines that call it by ``set_input_delay`` and ``set_output_delay`` with ``-reference_pin`` on one of the partition's register clock pins.
+The file's port delays use the sign-off command's SDC helper (``at_mean_arrival``), which puts the reference pin at the mean register clock arrival once the tree is built. A user without the helper replaces the two lines that source and call it by setting ``outside`` to ``-clock core_clk -reference_pin`` with the clock pin of a partition register whose arrival is near the mean.
 
 Open checks
 -----------
