@@ -261,7 +261,7 @@ Partitions 0 and 2 are placed R0 west of the spine, and partitions 1 and 3 mirro
    * - spine
      - peak exchange, hit broadcast and road registers beside each partition's ports, round control and line sums, clock H, SPI shift logic at its north end
    * - partition
-     - two banks along the north edge (R0) and two along the south edge (MX), pins facing the logic band between them, ports on the spine edge
+     - the four banks in one column along the outer edge, in two pairs whose pin edges face a lane channel (bank 0 R0 above bank 1 MX, bank 2 R0 above bank 3 MX), each lane's read-modify-write logic in its pair's channel, a logic band along the spine edge with the ports
 
 Partitions route signals on Metal1 to Metal5 and build their grid on TopMetal1 with pins there.
 The chip routes signals on Metal1 to Metal5 as well, and adds TopMetal2 for its grid, which joins the partitions' TopMetal1 pins.
@@ -272,7 +272,14 @@ The sizes are derived in Floorplan sizes, from the first synthesis.
 Floorplan sizes
 ~~~~~~~~~~~~~~~
 
-The sizes follow from the first synthesis (runs record, First synthesis) with every flip-flop counted at its scan twin's area, and from the macros' LEF outlines.
+Utilization is the area of the synthesized cells, every flip-flop counted at its scan twin's area, and of the SRAMs, over the area given to them: a partition's core, and for the chip the core less the four partition outlines.
+Both start at 52%, from the synthesis of the frozen RTL and the macros' LEF outlines.
+The project's floorplan check measures both from the synthesized netlist and the placed layout, and holds each within one point of 52%.
+
+A partition's content is 86% banks, and every signal pin of a bank lies on its south edge.
+The banks therefore stand in one column along the outer edge, in two pairs that face each other across a lane channel, and the logic band along the spine edge takes the ports and the shared logic.
+The column fixes the core height, and the utilization gives the width.
+The lane channel is chosen so that two partitions and the spine fit the chip's core, which is sized by area, with the spine close to the width the iteration controller's logic between the partitions needs.
 
 .. list-table::
    :header-rows: 1
@@ -284,42 +291,48 @@ The sizes follow from the first synthesis (runs record, First synthesis) with ev
      - 4 x 685.49 um x 219.77 um
      - 602,601 um2
    * - partition cells
-     - 6,650 logic cells and their buffers, flip-flops at scan size
-     - 101,124 um2
-   * - partition core width
-     - two banks and a 20 um channel, on the site grid
-     - 1391.04 um
+     - 6,650 logic cells, flip-flops at scan size
+     - 101,369 um2
    * - partition core height
-     - (602,601 + 101,124) um2 / 0.52 / 1391.04 um, on the row grid
-     - 975.24 um (258 rows)
+     - 4 banks, two 74 um lane channels and a 10 um gap between the pairs, on the row grid
+     - 1039.50 um (275 rows)
+   * - partition core width
+     - (602,601 + 101,369) um2 / 0.52 / 1039.50 um, on the site grid
+     - 1302.24 um
    * - partition outline
      - core and its margins (4.80 um, 3.78 um)
-     - 1400.64 um x 982.80 um
+     - 1311.84 um x 1047.06 um
    * - partition outline area
      - width x height
-     - 1,376,549 um2
-   * - chip core width
-     - two routing margins of 40.32 um, two partitions, a 150 um spine
-     - 3031.92 um
-   * - chip core height
-     - equal to the width (square die)
-     - 3031.56 um
+     - 1,373,571 um2
+   * - chip's own content
+     - 562,259 um2 of cells (flip-flops at scan size) and 450,855 um2 of SRAM
+     - 1,013,114 um2
+   * - chip core
+     - square holding the own content at 52% and the four partition outlines, on the site and row grids
+     - 2728.32 um x 2729.16 um
+   * - spine
+     - core width less two partitions
+     - 104.64 um
+   * - channel between the partitions of a column
+     - three rows
+     - 11.34 um
+   * - south band height
+     - core height less two partitions and the channel
+     - 623.70 um
    * - chip die
-     - core, 40 um ring gap, 180 um pads, 70 um bond pads, 70 um seal ring on each side
-     - 3755 um x 3755 um
+     - core, 40 um ring gap, 180 um pads, 70 um bond pads, 70 um seal ring on each side, rounded up
+     - 3453 um x 3453 um
    * - chip die area
      - width x height
-     - 14,100,025 um2
-   * - channel between the partitions of a column
-     - six rows
-     - 22.68 um
-   * - south band height
-     - core height less two partitions, the channel and the north margin
-     - 1009.26 um
+     - 11,923,209 um2
    * - chip's own region
      - core less the four partition outlines
-     - 3.685 mm2
+     - 1,951,721 um2 (51.9%)
 
-The partitions are at 52% utilization.
-The chip's own region holds 563,144 um2 of cells and 450,855 um2 of SRAM, which is 28% of it, because two partitions side by side fix the width of the square core and leave the south band about 1.9 times the area that 52% would need.
-A core sized by area alone would be 2730.6 um on a side, narrower than the two partitions and the spine.
+The partitions stand on the west, east and north core edges, so the own region holds no cell-free margin, and the pad nets reach the south band through the 40 um gap between the ring and the core.
+Only the three-row channels between the partitions of a column hold no cells.
+
+The iteration controller but its used-hit register is about 119,000 um2 of the own content, so a spine of about 105 um would start near 52% if that logic were held there.
+A fence that holds it there overflows global routing where the spine meets the south band, because the controller exchanges more than two thousand nets with the used-hit register and the event builder and a 105 um edge has about 500 free tracks across it.
+The placer is therefore left free, and it keeps much of the controller's logic next to the south band: the spine starts near 28% and the south band near 55%, as the floorplan check reports them (runs record, otb_chip placement).

@@ -58,7 +58,7 @@ $(CHIP_BUILD)/otb_chip_placed.png: $(CHIP_BUILD)/5_dpl.def $(CHIP_FLOW)/image.tc
 
 # checks
 chip-check-floorplan: $(CHIP_BUILD)/5_dpl.def
-	$(PYTHON) scripts/check_floorplan.py otb_chip $(CHIP_BUILD)/5_dpl.def
+	$(PYTHON) scripts/check_floorplan.py otb_chip $(CHIP_BUILD)/5_dpl.def $(CHIP_NETLIST)
 
 chip-early: $(CHIP_BUILD)/5_dpl.def $(TE_LIB_SLOW) $(TE_LIB_TYP) $(TE_LIB_FAST)
 	$(SIGNOFF) run signoff/otb_chip.toml --early $(CHIP_BUILD)/5_dpl.def --out $(CHIP_SCRATCH)/early

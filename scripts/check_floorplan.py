@@ -74,7 +74,7 @@ def read_def(path):
         words = item.split()
         place = re.search(r"\+ (PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)", item)
         components.append({
-            "name": words[1],
+            "name": words[1].replace("\\", ""),
             "master": words[2],
             "status": place.group(1) if place else "UNPLACED",
             "x": float(place.group(2)) / units if place else None,
@@ -132,54 +132,87 @@ def layer_range(text):
     return order[order.index(low):order.index(high) + 1]
 
 
-def check_track_engine(layout, settings, sizes, classes):
+def read_netlist(path):
+    """Maps each cell instance of a flat Verilog netlist to its master."""
+    cells = {}
+    for match in re.finditer(r"^\s*(sg13g2_\w+|RM_IHPSG13_\w+|track_engine|bondpad_\w+)\s+(\\\S+|\w+)\s*\(", open(path).read(), re.M):
+        cells[match.group(2).lstrip("\\")] = match.group(1)
+    return cells
+
+
+def start_area(cells, settings, sizes, keep):
+    """Area of the netlist's cells that keep() admits, each flip-flop at the size of its scan twin."""
+    twins = settings["scan_twins"].split()
+    twin = dict(zip(twins[0::2], twins[1::2]))
+    area, missing = 0.0, set()
+    for master in cells.values():
+        if not keep(master):
+            continue
+        master = twin.get(master, master)
+        if master not in sizes:
+            missing.add(master)
+            continue
+        area += sizes[master][0] * sizes[master][1]
+    return area, missing
+
+
+def check_track_engine(layout, settings, sizes, classes, netlist):
     faults = []
     die = layout["die"]
     margin_x, margin_y = (float(value) for value in settings["core_margin"].split())
     core = (die[0] + margin_x, die[1] + margin_y, die[2] - margin_x, die[3] - margin_y)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     halo = float(settings["bank_halo"])
-    channel = float(settings["bank_channel"])
+    lane_channel = float(settings["lane_channel"])
     bank_master = settings["bank_master"]
 
-    # utilization
+    # utilization at the start: the netlist's cells at scan size and the banks, over the core
     band = [float(value) for value in settings["utilization_band"].split()]
-    used = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in layout["components"]
-               if classes.get(c["master"]) in ("CORE", "BLOCK") and c["master"] in sizes
-               and not c["master"].startswith(("sg13g2_fill", "sg13g2_decap")))
+    used, missing = start_area(netlist, settings, sizes, lambda master: master != "track_engine")
+    if missing:
+        faults.append("no LEF size for netlist cells %s" % ", ".join(sorted(missing)))
     utilization = used / core_area
-    print("utilization %.1f%% (band %.0f%% to %.0f%%)" % (100 * utilization, 100 * band[0], 100 * band[1]))
-    if not band[0] <= utilization <= band[1]:
+    print("core %.2f x %.2f um, utilization %.1f%% at the start (band %.0f%% to %.0f%%)"
+          % (core[2] - core[0], core[3] - core[1], 100 * utilization, 100 * band[0], 100 * band[1]))
+    if not band[0] - 1e-9 <= utilization <= band[1] + 1e-9:
         faults.append("utilization %.1f%% is outside %.0f%% to %.0f%%" % (100 * utilization, 100 * band[0], 100 * band[1]))
+    placed = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in layout["components"]
+                 if classes.get(c["master"]) in ("CORE", "BLOCK") and c["master"] in sizes
+                 and not c["master"].startswith(("sg13g2_fill", "sg13g2_decap")))
+    print("utilization %.1f%% as placed, with the cells that layout adds" % (100 * placed / core_area))
 
-    # banks and their rows
+    # banks: one column on the outer edge, pairs facing their lane channels
     banks = [c for c in layout["components"] if c["master"] == bank_master]
     if len(banks) != 4:
         faults.append("%d banks of %s, not 4" % (len(banks), bank_master))
     boxes = {bank["name"]: box_of(bank, sizes) for bank in banks if bank["x"] is not None}
-    north = [bank for bank in banks if bank["name"] in boxes and abs(boxes[bank["name"]][3] - core[3]) < 1e-3]
-    south = [bank for bank in banks if bank["name"] in boxes and abs(boxes[bank["name"]][1] - core[1]) < 1e-3]
+    outer = core[0] if settings["spine_edge"] == "east" else None
+    column = sorted((bank for bank in banks if bank["name"] in boxes), key=lambda bank: -boxes[bank["name"]][1])
     for bank in banks:
         if bank["status"] != "FIXED":
             faults.append("%s is not fixed" % bank["name"])
-        if bank in north and bank["orient"] != "N":
-            faults.append("%s in the north row is %s, not R0 (N)" % (bank["name"], bank["orient"]))
-        if bank in south and bank["orient"] != "FS":
-            faults.append("%s in the south row is %s, not MX (FS)" % (bank["name"], bank["orient"]))
-        if bank not in north and bank not in south:
-            faults.append("%s is on neither the north nor the south core edge" % bank["name"])
-    for row, name in ((north, "north"), (south, "south")):
-        if len(row) != 2:
-            faults.append("%d banks in the %s row, not 2" % (len(row), name))
-            continue
-        west, east = sorted((boxes[bank["name"]] for bank in row), key=lambda box: box[0])
-        gap = east[0] - west[2]
-        print("%s row: channel %.2f um, edges %.2f and %.2f um" % (name, gap, west[0] - core[0], core[2] - east[2]))
-        if gap < channel - 1e-3:
-            faults.append("the %s banks are %.2f um apart, under the channel of %.1f um" % (name, gap, channel))
-        for edge_gap in (west[0] - core[0], core[2] - east[2]):
-            if 1e-3 < edge_gap < channel:
-                faults.append("a %s bank leaves a sliver of %.2f um to the core edge" % (name, edge_gap))
+    for bank in column:
+        box = boxes[bank["name"]]
+        edge = box[0] - core[0] if outer is not None else core[2] - box[2]
+        if abs(edge) > 1e-3:
+            faults.append("%s stands %.2f um off the outer core edge" % (bank["name"], edge))
+    if len(column) == 4:
+        for index, bank in enumerate(column):
+            want = "N" if index % 2 == 0 else "FS"
+            if bank["orient"] != want:
+                faults.append("%s, bank %d from the north, is %s, not %s" % (bank["name"], index, bank["orient"], {"N": "R0 (N)", "FS": "MX (FS)"}[want]))
+        for pair in (0, 1):
+            upper, lower = boxes[column[2 * pair]["name"]], boxes[column[2 * pair + 1]["name"]]
+            gap = upper[1] - lower[3]
+            print("lane channel %d: %.2f um" % (pair, gap))
+            if gap < lane_channel - 1e-3:
+                faults.append("lane channel %d is %.2f um, under %.1f um" % (pair, gap, lane_channel))
+        gap = boxes[column[1]["name"]][1] - boxes[column[2]["name"]][3]
+        print("gap between the pairs: %.2f um" % gap)
+        if gap < -1e-3:
+            faults.append("the bank pairs overlap by %.2f um" % -gap)
+        if abs(boxes[column[0]["name"]][3] - core[3]) > 1e-3 or abs(boxes[column[3]["name"]][1] - core[1]) > 1e-3:
+            faults.append("the bank column does not span the core from edge to edge")
 
     # keep-outs
     keepouts = []
@@ -193,10 +226,9 @@ def check_track_engine(layout, settings, sizes, classes):
     if intruders:
         faults.append("%d cells inside a bank keep-out, such as %s" % (len(intruders), intruders[0]))
 
-    # ports on the spine edge, between the bank rows
+    # ports on the spine edge, within the core's height
     allowed = layer_range(settings["signal_layers"])
-    band_bottom = max((box[3] for box in boxes.values() if box[1] < (core[1] + core[3]) / 2), default=core[1])
-    band_top = min((box[1] for box in boxes.values() if box[1] > (core[1] + core[3]) / 2), default=core[3])
+    band_bottom, band_top = core[1], core[3]
     for pin in layout["pins"]:
         if not pin["shapes"]:
             faults.append("port %s is not placed" % pin["name"])
@@ -212,7 +244,7 @@ def check_track_engine(layout, settings, sizes, classes):
             if edge_x is None or min(abs(x1 - edge_x), abs(x2 - edge_x)) > 1e-3:
                 faults.append("port %s is off the %s edge, at (%.2f, %.2f)" % (pin["name"], settings["spine_edge"], x1, y1))
             elif y1 < band_bottom or y2 > band_top:
-                faults.append("port %s at y %.2f is beside a bank, outside the logic band" % (pin["name"], y1))
+                faults.append("port %s at y %.2f lies outside the core's height" % (pin["name"], y1))
 
     # routing layers
     for kind, layer in sorted(layout["wires"]):
@@ -240,7 +272,8 @@ def read_connections(path):
         found = re.search(r"^%s\s+\d+\s*;(.*?)^END %s" % (section, section), text, re.M | re.S)
         for item in statements(found.group(1) if found else ""):
             name = item.split()[1]
-            nets.setdefault(name, []).extend(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", item.split("+")[0]))
+            pairs = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", item.split("+")[0])
+            nets.setdefault(name, []).extend((inst.replace("\\", ""), pin) for inst, pin in pairs)
     return nets
 
 
@@ -292,7 +325,7 @@ PAD_SIDES = (
 )
 
 
-def check_otb_chip(layout, settings, sizes, classes, def_file, lefs):
+def check_otb_chip(layout, settings, sizes, classes, def_file, lefs, netlist):
     faults = []
     die = layout["die"]
     width, height = die[2] - die[0], die[3] - die[1]
@@ -378,9 +411,8 @@ def check_otb_chip(layout, settings, sizes, classes, def_file, lefs):
             faults.append("the channel from %s to %s is %.2f um, outside 0 to %s um" % (lower, upper, channel, settings["channel_max"]))
     spine = min(b[0] for b in east) - max(b[2] for b in west)
     print("spine %.2f um" % spine)
-    nominal = float(settings["spine_width"])
-    if abs(spine - nominal) > 0.1 * nominal:
-        faults.append("the spine is %.2f um wide, not about %.0f um" % (spine, nominal))
+    if spine < float(settings["spine_min"]) - 1e-3:
+        faults.append("the spine is %.2f um wide, under %s um" % (spine, settings["spine_min"]))
     pin_side = read_pin_sides(lefs, "track_engine")
     for name, c in partitions.items():
         if pin_side is None:
@@ -421,14 +453,47 @@ def check_otb_chip(layout, settings, sizes, classes, def_file, lefs):
         if box[3] > min(b[1] for b in boxes.values()):
             faults.append("%s reaches above the south band" % sram["name"])
 
-    # utilization of the chip's own region
+    # utilization of the chip's own region at the start: the netlist's cells at scan size and the
+    # SRAMs, over the core less the partition outlines
+    band = [float(value) for value in settings["utilization_band"].split()]
     own = (core[2] - core[0]) * (core[3] - core[1]) - sum((b[2] - b[0]) * (b[3] - b[1]) for b in boxes.values())
-    used = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in components
-               if (classes.get(c["master"]) == "CORE" or c in srams) and c["master"] in sizes
-               and not c["master"].startswith(("sg13g2_fill", "sg13g2_decap")))
-    print("own region %.0f um2, utilization %.1f%%" % (own, 100 * used / own))
-    if used / own > float(settings["utilization_max"]):
-        faults.append("the chip's own region is %.1f%% full, over %.0f%%" % (100 * used / own, 100 * float(settings["utilization_max"])))
+    used, missing = start_area(netlist, settings, sizes, lambda master: not master.startswith(("sg13g2_IOPad", "bondpad_")) and master != "track_engine")
+    if missing:
+        faults.append("no LEF size for netlist cells %s" % ", ".join(sorted(missing)))
+    print("own region %.0f um2, utilization %.1f%% at the start (band %.0f%% to %.0f%%)" % (own, 100 * used / own, 100 * band[0], 100 * band[1]))
+    if not band[0] - 1e-9 <= used / own <= band[1] + 1e-9:
+        faults.append("the chip's own region starts %.1f%% full, outside %.0f%% to %.0f%%" % (100 * used / own, 100 * band[0], 100 * band[1]))
+
+    # the spine and the south band, each with the netlist's cells placed there, at scan size
+    twins = settings["scan_twins"].split()
+    twin = dict(zip(twins[0::2], twins[1::2]))
+    band_top = min(b[1] for b in boxes.values())
+    regions = {
+        "spine": (max(b[2] for b in west), band_top, min(b[0] for b in east), core[3]),
+        "south band": (core[0], core[1], core[2], band_top),
+    }
+    for label, region in regions.items():
+        start = placed = 0.0
+        for c in components:
+            if c["x"] is None or c["master"] not in sizes or c["master"] == "track_engine":
+                continue
+            if classes.get(c["master"]) != "CORE" and c not in srams:
+                continue
+            if c["master"].startswith(("sg13g2_fill", "sg13g2_decap")):
+                continue
+            box = box_of(c, sizes)
+            if not region[0] <= (box[0] + box[2]) / 2 <= region[2] or not region[1] <= (box[1] + box[3]) / 2 <= region[3]:
+                continue
+            width, height = sizes[c["master"]]
+            placed += width * height
+            if c["name"] in netlist:
+                master = twin.get(netlist[c["name"]], netlist[c["name"]])
+                start += sizes[master][0] * sizes[master][1] if master in sizes else 0.0
+        area = (region[2] - region[0]) * (region[3] - region[1])
+        print("%s %.2f x %.2f um, %.1f%% with the netlist's cells placed there, %.1f%% with every placed cell"
+              % (label, region[2] - region[0], region[3] - region[1], 100 * start / area, 100 * placed / area))
+        if placed / area > float(settings["utilization_max"]):
+            faults.append("the %s is %.1f%% full as placed, over %.0f%%" % (label, 100 * placed / area, 100 * float(settings["utilization_max"])))
 
     # routing layers
     allowed = layer_range(settings["signal_layers"])
@@ -532,6 +597,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level", choices=sorted(LEVELS))
     parser.add_argument("def_file")
+    parser.add_argument("netlist", help="the synthesized netlist, for the utilization at the start")
     parser.add_argument("--settings")
     parser.add_argument("--lef", action="append")
     args = parser.parse_args()
@@ -550,10 +616,13 @@ def main():
     if missing:
         sys.exit("check_floorplan: no LEF size for %s" % ", ".join(missing))
 
+    netlist = read_netlist(args.netlist)
+    if not netlist:
+        sys.exit("check_floorplan: no cells in %s" % args.netlist)
     if args.level == "otb_chip":
-        faults = check_otb_chip(layout, settings, sizes, classes, args.def_file, lefs)
+        faults = check_otb_chip(layout, settings, sizes, classes, args.def_file, lefs, netlist)
     else:
-        faults = LEVELS[args.level](layout, settings, sizes, classes)
+        faults = check_track_engine(layout, settings, sizes, classes, netlist)
     for fault in faults:
         print("FAIL " + fault)
     print("floorplan %s: %s" % (args.level, "FAIL" if faults else "PASS"))

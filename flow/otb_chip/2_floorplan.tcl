@@ -47,14 +47,14 @@ foreach inst [$block getInsts] {
 }
 
 # core size
-# The width follows from two partitions side by side, the spine and the routing margins. The
-# height must hold the south band, two partitions and the channel between them. The chip's own
-# region (core less the partition outlines) must hold its cells and SRAMs at the set utilization.
+# The own region (core less the partition outlines) holds the chip's cells and SRAMs at the set
+# utilization, which fixes a square core. It must also hold two partitions and the spine across,
+# and the south band's SRAM row, two partitions and their channel up.
 set site_width 0.48
 set row_height 3.78
 
 set own_area_needed [expr {($cell_area + $sram_area) / $utilization}]
-set width_needed [expr {2 * $routing_margin + 2 * $partition_width + $spine_width}]
+set width_needed [expr {2 * $routing_margin + 2 * $partition_width + $spine_min}]
 set sram_height_max 0.0
 foreach name {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
     set sram_height_max [expr {max($sram_height_max, [um [[$db findMaster $name] getHeight]])}]
@@ -64,10 +64,8 @@ set height_needed [expr {$sram_height_max + $band_logic_min + 2 * $partition_hei
 set area_side [expr {sqrt($own_area_needed + 4 * $partition_width * $partition_height)}]
 set core_side [expr {max($width_needed, $height_needed, $area_side)}]
 
-# extra width beyond the partitions and the spine goes to the routing margins
-set routing_margin [expr {($core_side - 2 * $partition_width - $spine_width) / 2}]
-set routing_margin [snap_up $routing_margin $site_width]
-set core_width [expr {2 * $routing_margin + 2 * $partition_width + $spine_width}]
+# the width beyond two partitions is the spine
+set core_width [snap_up $core_side $site_width]
 set core_height [snap_up $core_side $row_height]
 
 # die and pad ring
@@ -211,9 +209,9 @@ foreach {row side} {IO_WEST west IO_SOUTH south IO_EAST east} {
 set north_first [expr {$die_side / 2 - ([llength $north] - 1) * $pad_pitch / 2}]
 place_run IO_NORTH $north $north_first $pad_pitch
 place_run IO_NORTH [list [dict get $supply north sg13g2_IOPadVdd] \
-    [dict get $supply north sg13g2_IOPadVss]] [expr {$ring_start + 0.2 * $side_length}] $pad_pitch
+    [dict get $supply north sg13g2_IOPadVss]] [expr {$ring_start + 0.1 * $side_length}] $pad_pitch
 place_run IO_NORTH [list [dict get $supply north sg13g2_IOPadIOVdd] \
-    [dict get $supply north sg13g2_IOPadIOVss]] [expr {$ring_start + 0.75 * $side_length}] $pad_pitch
+    [dict get $supply north sg13g2_IOPadIOVss]] [expr {$ring_start + 0.85 * $side_length}] $pad_pitch
 
 place_corners sg13g2_Corner
 foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
@@ -250,8 +248,8 @@ if {[um [expr {$pin_x / $pin_count}]] > $partition_width / 2} {
     set port_edge west
 }
 
-set band_top [snap_up [expr {$core_y1 - $routing_margin - 2 * $partition_height \
-    - $channel_height}] $row_height]
+set band_top [expr {$core_y1 - $routing_margin - 2 * $partition_height - $channel_height}]
+set band_top [expr {$core_y0 + floor(($band_top - $core_y0) / $row_height + 1e-9) * $row_height}]
 set upper_y [snap_up [expr {$band_top + $partition_height + $channel_height}] $row_height]
 set channel_height [expr {$upper_y - $band_top - $partition_height}]
 set west_x [expr {$core_x0 + $routing_margin}]
@@ -296,6 +294,9 @@ cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 # Keep cells out of the margins between the core edge and the partitions and out of the
 # channels between them, so that pad nets reach the south band on a clear path.
 proc block_cells {x0 y0 x1 y1} {
+    if {$x1 - $x0 < 0.01 || $y1 - $y0 < 0.01} {
+        return
+    }
     set box [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])} }]
     odb::dbBlockage_create [ord::get_db_block] {*}$box
 }
@@ -323,6 +324,8 @@ foreach {label value} [list \
     channel_um [format %.2f $channel_height] \
     routing_margin_um $routing_margin \
     south_band_height_um [format %.2f [expr {$band_top - $core_y0}]] \
+    spine_um2 [format %.0f [expr {$spine_width * ($core_y1 - $band_top)}]] \
+    south_band_um2 [format %.0f [expr {$core_width * ($band_top - $core_y0)}]] \
     cells $cell_count \
     flops $flop_count \
     cell_area_scan_um2 [format %.0f $cell_area] \

@@ -1,15 +1,19 @@
 # floorplan
 set utilization 0.52
+set utilization_band {0.51 0.53}
 set utilization_max 0.60
-set spine_width 150.0
-set channel_height 20.0
+# The core is sized by area. Its width less two partitions is the spine, and its height less
+# two partitions and their channel is the south band. Pad nets reach the band through the gap
+# between the ring and the core, so the partitions stand on the core's edges.
+set spine_min 100.0
+set channel_height 11.34
 set channel_max 40.0
-set routing_margin 40.0
+set routing_margin 0.0
 set band_logic_min 100.0
 set ring_gap 40.0
 set pad_pitch 90.0
-set camera_corner 200.0
-set sram_row_gap 40.0
+set camera_corner 280.0
+set sram_row_gap 24.0
 set sram_halo 4.0
 set signal_layers Metal2-Metal5
 

@@ -6,7 +6,7 @@ set utilization 0.52
 set utilization_band {0.51 0.53}
 set bank_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set bank_halo 10.0
-set lane_channel 96.0
+set lane_channel 74.0
 set pair_gap 10.0
 set core_margin {4.8 3.78}
 set site CoreSite

@@ -1598,6 +1598,4 @@ module track_engine ();
   sg13g2_dfrbpq_1 flop1592 ();
   sg13g2_dfrbpq_1 flop1593 ();
   sg13g2_dfrbpq_1 flop1594 ();
-  sg13g2_dfrbpq_1 flop1595 ();
-  sg13g2_dfrbpq_1 flop1596 ();
 endmodule

@@ -11,11 +11,11 @@ UNITS = 1000
 BANK = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 BANK_WIDTH, BANK_HEIGHT = 685.49, 219.77
 MARGIN_X, MARGIN_Y = 4.8, 3.78
-CORE_WIDTH = 1252.32
-CORE_HEIGHT = 286 * 3.78
+CORE_WIDTH = 1302.24
+CORE_HEIGHT = 275 * 3.78
 DIE = (CORE_WIDTH + 2 * MARGIN_X, CORE_HEIGHT + 2 * MARGIN_Y)
 HALO = 10.0
-LANE_CHANNEL = 96.0
+LANE_CHANNEL = 74.0
 SCAN_FLOP_AREA = 16.8 * 3.78
 
 # cells of the netlist at scan size that fill the core to 52% beside the banks, and too few for 51%

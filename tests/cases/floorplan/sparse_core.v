@@ -1279,5 +1279,4 @@ module track_engine ();
   sg13g2_dfrbpq_1 flop1273 ();
   sg13g2_dfrbpq_1 flop1274 ();
   sg13g2_dfrbpq_1 flop1275 ();
-  sg13g2_dfrbpq_1 flop1276 ();
 endmodule
