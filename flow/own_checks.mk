@@ -169,3 +169,12 @@ own-checks-bad: own-cases $(TE_CLOCKS)
 	@for case in bench_few_stops bench_slow_wake bench_cut_short; do \
 		$(call expect_failure,$(PYTHON) scripts/check_bench.py tests/cases/own_checks/$$case,bench $$case) || exit 1; \
 	done
+	@mkdir -p $(OWN_CASES)/floorplan
+	@awk '!/^ *sg13g2_dfrbpq_1 / || ++flops % 10' $(CHIP_NETLIST) > $(OWN_CASES)/floorplan/chip_sparse.v
+	@$(call expect_failure,$(PYTHON) scripts/check_floorplan.py otb_chip $(CHIP_BUILD)/5_dpl.def \
+		$(OWN_CASES)/floorplan/chip_sparse.v > $(OWN_CASES)/floorplan/chip_sparse.txt,chip floorplan with a sparse netlist)
+	@grep -q 'starts .* full, outside' $(OWN_CASES)/floorplan/chip_sparse.txt
+	@awk '$$2 == "u_track2" { $$(NF-3) += 40000 } { print }' $(CHIP_BUILD)/5_dpl.def > $(OWN_CASES)/floorplan/chip_wide_channel.def
+	@$(call expect_failure,$(PYTHON) scripts/check_floorplan.py otb_chip $(OWN_CASES)/floorplan/chip_wide_channel.def \
+		$(CHIP_NETLIST) > $(OWN_CASES)/floorplan/chip_wide_channel.txt,chip floorplan with a wide channel)
+	@grep -q 'channel from u_track0 to u_track2 is' $(OWN_CASES)/floorplan/chip_wide_channel.txt
