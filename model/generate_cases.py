@@ -306,6 +306,39 @@ def spi_mask():
     return builder.finish(with_masks=True)
 
 
+def saturation_tie():
+    builder = CaseBuilder(9, model.Config())
+    rng = builder.rng
+
+    # a line whose normal is the higher angle of a bank word puts every hit in one radius bin there,
+    # and hits near its foot then meet that saturated bin on the same word as the lower angle
+    def saturated_line(t0, angle, radius, count, foot_count):
+        band = [(x, y) for x in range(256) for y in range(256) if model.radius_bin(x, y, angle) == radius]
+        foot = [p for p in band if model.radius_bin(p[0], p[1], angle - 1) == radius]
+        spread = [p for p in band if p not in foot]
+        points = rng.sample(spread, count) + rng.sample(foot, foot_count)
+        start = rng.randint(300, 1500)
+        return [builder.hit(x, y, t0 + start + 2 * model.road_position(x, y, angle) + rng.randint(-2, 2))
+                for x, y in points]
+
+    for angle in (81, 19, 45, 118):
+        window = builder.window()
+        builder.add(saturated_line(builder.t0_of(window), angle, 140, 280, 20), window)
+    return builder.finish()
+
+
+def no_hits():
+    builder = CaseBuilder(10, model.Config(peak_threshold=60))
+
+    # a long event without a track, then two events with no hits that wait for it
+    for second_has_frame in (True, False):
+        builder.add(builder.noise(400, 0), builder.window())
+        builder.add([], builder.window())
+        builder.add([] if second_has_frame else None, builder.window())
+        builder.event([{"count": 90, "spread": 60}], 6)
+    return builder.finish()
+
+
 GENERATORS = {
     "workload": workload,
     "r1_centre": r1_centre,
@@ -315,6 +348,8 @@ GENERATORS = {
     "overflow": overflow,
     "no_crossing": no_crossing,
     "spi_mask": spi_mask,
+    "saturation_tie": saturation_tie,
+    "no_hits": no_hits,
 }
 
 BANK_CASES = {"r1_centre"}
