@@ -331,6 +331,8 @@ module otb_chip_tb;
   int received_hits [MAX_SENT];
   int received_flags [MAX_SENT];
   bit sent_received [MAX_SENT];
+  real event_first_time [MAX_SENT];
+  real event_last_time [MAX_SENT];
   int rx_next = 0;
   int next_number = 0;
 
@@ -340,6 +342,7 @@ module otb_chip_tb;
   int rx_need = 0;
   int rx_track_count = 0;
   bit rx_enable = 1'b0;
+  real rx_first_time = 0.0;
   bit cut_open = 1'b0;
   real out_last_rise = 0.0;
 
@@ -522,6 +525,8 @@ module otb_chip_tb;
         sent_received[j] = 1'b1;
         received_hits[j] = int'(rx_record[2][15:6]);
         received_flags[j] = int'(rx_record[0][13:8]);
+        event_first_time[j] = rx_first_time;
+        event_last_time[j] = $realtime;
         rx_next = j + 1;
         return;
       end
@@ -551,6 +556,8 @@ module otb_chip_tb;
         end
       endcase
     end
+    if (rx_length == 0 && rx_track_count == 0)
+      rx_first_time = $realtime;
     rx_record[rx_length] = word;
     rx_length++;
     if (rx_length < rx_need)
@@ -1072,6 +1079,40 @@ module otb_chip_tb;
       drain("probe after the cam reset sweep");
     end
 
+    // pmt reset, then rst_n at 50 ns, swept over the PMT FIFO write of a window's last pair
+    for (int i = 0; i < 30; i++) begin
+      offset = -40.0 + 7.0 * (i % 15);
+      if (i < 15) begin
+        touch_first = 0;
+        touch_last = MAX_SENT;
+        touch_mode = MODE_ABSENT_OK;
+      end
+      fork
+        send_trigger(6 + i % 6, MODE_EXACT);
+        begin
+          // pmt_frame rises after the pmt_clk edge 513 periods ahead of the last pair's write
+          wait (pmt_frame);
+          if (i < 15) begin
+            #(513.0 * pmt_period - 3250.0 - 4.0 * core_period + offset);
+            spi_write(REG_RESET_CONTROL, RESET_PMT);
+          end else begin
+            #(513.0 * pmt_period + offset);
+            cut_open = 1'b1;
+            rst_n = 1'b0;
+            #50.0;
+            rst_n = 1'b1;
+          end
+        end
+      join
+      if (i < 15)
+        wait_link_released("pmt reset sweep");
+      else
+        first_access_after_rst_n();
+      pace(1);
+      send_trigger(6 + (i + 3) % 6, MODE_EXACT);
+      drain("trigger after the pmt FIFO sweep");
+    end
+
     // rst_n swept over the handshake of an SPI write
     for (int i = 0; i < 8; i++) begin
       offset = -20.0 + 8.0 * i;
@@ -1260,6 +1301,141 @@ module otb_chip_tb;
     spi_expect(REG_WAKE_MAX, 16'h0000, 16'hFFFF, "WAKE_MAX after COUNTER_CLEAR");
   endtask
 
+  // register access in shift mode, where spi_clk is core_clk
+  // The bit counter is cleared only outside shift mode, so test_mode rises with the select of every
+  // transfer and falls after it. Both change while core_clk is low, so no domain sees a clock edge.
+  task automatic shift_transfer(input bit write, input logic [6:0] address, input logic [15:0] data,
+                                output logic [15:0] read_data);
+    logic [31:0] frame;
+    wait (!spi_busy);
+    spi_busy = 1'b1;
+    frame = {write, address, 8'h00, data};
+    read_data = 16'h0000;
+    @(negedge core_clk);
+    #1.0;
+    test_mode = 1'b1;
+    spi_cs_n = 1'b0;
+    spi_mosi = frame[31];
+    for (int i = 0; i < 32; i++) begin
+      @(posedge core_clk);
+      if (i >= 16)
+        read_data = {read_data[14:0], spi_miso};
+      #1.0;
+      spi_mosi = (i < 31) ? frame[30 - i] : 1'b0;
+    end
+    spi_cs_n = 1'b1;
+    repeat (8) @(posedge core_clk);
+    @(negedge core_clk);
+    #1.0;
+    test_mode = 1'b0;
+    #20.0;
+    if (spi_miso !== 1'b0)
+      fail("spi_miso is not low after a transfer in shift mode");
+    spi_busy = 1'b0;
+  endtask
+
+  task automatic shift_expect(input logic [6:0] address, input logic [15:0] expected, input logic [15:0] mask,
+                              input string what);
+    logic [15:0] value;
+    shift_transfer(1'b0, address, 16'h0000, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("%s: register 0x%02h reads %04h in shift mode, expected %04h (mask %04h)", what, address,
+                     value, expected, mask));
+  endtask
+
+  // in shift mode the register file follows the rst_n pin alone
+  task automatic test_shift_registers();
+    logic [6:0] rw_address [5];
+    logic [15:0] rw_mask [5];
+    logic [15:0] rw_reset [5];
+    logic [15:0] first [5];
+    logic [15:0] second [5];
+    logic [15:0] unused;
+    rw_address = '{REG_PART_MASK, REG_PEAK_THRESHOLD, REG_ROAD_WIDTH, REG_Z_SCALE, REG_CFD_FRACTION};
+    rw_mask = '{16'h000F, 16'h00FF, 16'h000F, 16'h00FF, 16'h000F};
+    rw_reset = '{16'h000F, 16'h000A, 16'h0002, 16'h0040, 16'h0008};
+    first = '{16'h0005, 16'h003C, 16'h0007, 16'h0099, 16'h000B};
+    second = '{16'h000A, 16'h00C3, 16'h0009, 16'h0066, 16'h0004};
+
+    // out_clk follows core_clk in shift mode
+    cut_open = 1'b1;
+
+    for (int r = 0; r < 5; r++)
+      spi_write(rw_address[r], first[r]);
+    shift_expect(REG_ID, CHIP_ID, 16'hFFFF, "entry into shift mode");
+    for (int r = 0; r < 5; r++)
+      shift_expect(rw_address[r], first[r], rw_mask[r], "entry into shift mode");
+
+    for (int r = 0; r < 5; r++) begin
+      shift_transfer(1'b1, rw_address[r], second[r], unused);
+      shift_expect(rw_address[r], second[r], rw_mask[r], "write in shift mode");
+    end
+
+    // rst_n at its minimum length inside shift mode, with core_clk running
+    @(negedge core_clk);
+    #1.0;
+    test_mode = 1'b1;
+    repeat (3) @(posedge core_clk);
+    #2.0;
+    rst_n = 1'b0;
+    #50.0;
+    rst_n = 1'b1;
+    repeat (4) @(posedge core_clk);
+    @(negedge core_clk);
+    #1.0;
+    test_mode = 1'b0;
+    shift_expect(REG_ID, CHIP_ID, 16'hFFFF, "rst_n in shift mode");
+    for (int r = 0; r < 5; r++)
+      shift_expect(rw_address[r], rw_reset[r], 16'hFFFF, "rst_n in shift mode");
+
+    // back to functional use
+    chip_reset(100.0);
+    for (int r = 0; r < 5; r++)
+      spi_expect(rw_address[r], rw_reset[r], 16'hFFFF, "functional use after shift mode");
+  endtask
+
+  // Two events with no hits wait behind a long event without a track. The controller holds every
+  // event for eight cycles after its record before it takes the next, so the last word of the first
+  // record and the first word of the second are at least three out_clk periods apart.
+  task automatic test_no_hits();
+    real gap;
+    int first;
+    lead_extra = 3;
+    trail_extra = 3;
+    start_case("no_hits");
+    for (int group = 0; group < 2; group++) begin
+      pace(1);
+      first = sent_count;
+      for (int t = 4 * group; t < 4 * group + 3; t++)
+        send_trigger(t, MODE_EXACT);
+      wait_settled(first + 1, "first event with no hits");
+      send_trigger(4 * group + 3, MODE_EXACT);
+      wait_settled(sent_count - 1, "no_hits");
+      if (!sent_received[first + 1] || !sent_received[first + 2])
+        continue;
+      gap = event_first_time[first + 2] - event_last_time[first + 1];
+      $display("no_hits: %0.1f ns between the records of events %0d and %0d", gap, sent_number[first + 1],
+               sent_number[first + 2]);
+      if (gap > 20.0 * 2.0 * core_period)
+        fail("no_hits: the second event with no hits did not wait for the first");
+      else if (gap < 3.0 * 2.0 * core_period - 0.1)
+        fail($sformatf("no_hits: %0.1f ns between two event records, the release wait needs %0.1f ns", gap,
+                       3.0 * 2.0 * core_period));
+    end
+    drain("no_hits");
+    check_counters("no_hits", 0);
+  endtask
+
+  task automatic test_corners();
+    start_run(100.0);
+    test_shift_registers();
+    test_no_hits();
+    chip_reset(100.0);
+    lead_extra = 0;
+    trail_extra = 0;
+    run_case_whole("saturation_tie", 2);
+  endtask
+
   task automatic report_touched();
     int whole;
     int aborted;
@@ -1309,6 +1485,7 @@ module otb_chip_tb;
       "overflow": test_overflow();
       "no_crossing": test_no_crossing();
       "spi_mask": test_spi_mask();
+      "corners": test_corners();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     report_touched();
