@@ -83,7 +83,8 @@
       "+test=review",
       "+test=overflow",
       "+test=no_crossing",
-      "+test=spi_mask"
+      "+test=spi_mask",
+      "+test=corners"
     ]
   },
   "spec": "doc/specification.rst",
