@@ -1,5 +1,5 @@
 #!/bin/sh
-# usage: simulate.sh netlist|rtl FILE_LIST TOP LOG
+# usage: simulate.sh netlist|rtl|random FILE_LIST TOP LOG
 set -eu
 kind=$1
 list=$2
@@ -11,6 +11,13 @@ simulator=${SIM:-poppy}
 case $kind in
     netlist) options="-nospecify -DFUNCTIONAL" ;;
     rtl) options="-DFUNCTIONAL" ;;
+    # every register of START_MODULE and below starts from a value drawn from START_SEED, in two states
+    random)
+        if [ -z "${START_SEED:-}" ] || [ -z "${START_MODULE:-}" ]; then
+            echo "simulate.sh: random needs START_SEED and START_MODULE" >&2
+            exit 2
+        fi
+        options="-nospecify -DFUNCTIONAL --two-state=random:$START_SEED --two-state-module $START_MODULE +start_seed=$START_SEED" ;;
     *) echo "simulate.sh: unknown kind $kind" >&2; exit 2 ;;
 esac
 
