@@ -123,13 +123,19 @@ proc clock_edge {net} {
 }
 
 set flops {}
+set clock_of [dict create]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
         set edge [clock_edge [[$inst findITerm CLK] getNet]]
         if {$edge eq ""} {
             error "scan: core_clk does not clock [$inst getName]"
         }
-        lappend flops [concat [list $inst] [centre $inst] $edge]
+        set clocks [lsort [lmap clock [get_property [get_pins [$inst getName]/CLK] clocks] {get_name $clock}]]
+        if {[llength $clocks] != 1} {
+            error "scan: [$inst getName] has the functional clocks {$clocks}, not one"
+        }
+        lappend flops [concat [list $inst] [centre $inst] $edge $clocks]
+        dict set clock_of $inst $clocks
     }
 }
 set flops [lsort -integer -index 1 $flops]
@@ -154,27 +160,45 @@ proc join_pins {driver load name} {
     $load connect $net
 }
 
-# Order flops nearest first from a point, and return the order with the last point reached.
-proc nearest_first {left x y} {
+# Order flops nearest first from a point, and return the order with the last point and clock
+# reached. A step between two flops goes to the nearest flop of the same functional clock or,
+# where either is on core_clk, of any clock, because only those steps are bounded as crossings in
+# functional use. Where no such flop is left the nearest one is taken, and the chain's count of
+# such steps is reported.
+proc scan_step_allowed {from to} {
+    expr {$from eq "" || $from eq $to || $from eq "core_clk" || $to eq "core_clk"}
+}
+
+proc nearest_first {left x y clock} {
     set order {}
     while {[llength $left]} {
-        set best 0
+        set best -1
         set best_distance inf
+        set fallback 0
+        set fallback_distance inf
         set index 0
         foreach flop $left {
             set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
-            if {$distance < $best_distance} {
+            if {$distance < $fallback_distance} {
+                set fallback $index
+                set fallback_distance $distance
+            }
+            if {$distance < $best_distance && [scan_step_allowed $clock [lindex $flop 4]]} {
                 set best $index
                 set best_distance $distance
             }
             incr index
         }
+        if {$best < 0} {
+            set best $fallback
+        }
         set flop [lindex $left $best]
         set left [lreplace $left $best $best]
         lappend order [lindex $flop 0]
         lassign [lrange $flop 1 2] x y
+        set clock [lindex $flop 4]
     }
-    list $order $x $y
+    list $order $x $y $clock
 }
 
 # Whether core_clk itself clocks a net in functional use, through buffers, inverters and clock
@@ -233,6 +257,46 @@ proc beside_core {inst box} {
     list $x $y
 }
 
+# falling-edge flops by chain
+# The few falling-edge flops run on several functional clocks, and a chain takes them all before
+# its first rising-edge flop. So each clock's falling-edge flops go to one chain, the one whose
+# quarter holds most of them among the chains that have no other clock's yet, and no chain steps
+# between two of those clocks.
+set falling_of [dict create 0 {} 1 {} 2 {} 3 {}]
+set taken [dict create]
+set falling_clocks [dict create]
+foreach flop $flops {
+    if {[lindex $flop 3] == 1} {
+        dict lappend falling_clocks [lindex $flop 4] $flop
+    }
+}
+set by_size [lsort -stride 2 -index 1 -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $falling_clocks]
+foreach {clock members} $by_size {
+    set best -1
+    set best_count -1
+    for {set chain 0} {$chain < 4} {incr chain} {
+        if {$clock ne "core_clk" && [dict exists $taken $chain]} continue
+        set quarter [lindex $quarters [dict get $quarter_of_chain $chain]]
+        set count 0
+        foreach flop $members {
+            if {[lsearch -exact -index 0 $quarter [lindex $flop 0]] >= 0} {
+                incr count
+            }
+        }
+        if {$count > $best_count} {
+            set best $chain
+            set best_count $count
+        }
+    }
+    if {$best < 0} {
+        error "scan: more functional clocks have falling-edge flops than there are chains"
+    }
+    if {$clock ne "core_clk"} {
+        dict set taken $best $clock
+    }
+    dict set falling_of $best [concat [dict get $falling_of $best] $members]
+}
+
 for {set chain 0} {$chain < 4} {incr chain} {
     set output_pad [pad_of_port "scan_out\[$chain\]"]
     set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] scan_out_gate_$chain]
@@ -243,14 +307,22 @@ for {set chain 0} {$chain < 4} {incr chain} {
     lassign [centre $input_pad] x y
 
     set quarter [lindex $quarters [dict get $quarter_of_chain $chain]]
-    lassign [nearest_first [lsearch -all -inline -index 3 $quarter 1] $x $y] falling x y
-    lassign [nearest_first [lsearch -all -inline -index 3 $quarter 0] $x $y] rising x y
+    lassign [nearest_first [dict get $falling_of $chain] $x $y ""] falling x y clock
+    lassign [nearest_first [lsearch -all -inline -index 3 $quarter 0] $x $y $clock] rising x y clock
     if {[llength $rising]} {
         set rising [end_off_stage1 $rising]
     } else {
         set falling [end_off_stage1 $falling]
     }
     set order [concat $falling $rising]
+    set crossings 0
+    set clock ""
+    foreach inst $order {
+        if {![scan_step_allowed $clock [dict get $clock_of $inst]]} {
+            incr crossings
+        }
+        set clock [dict get $clock_of $inst]
+    }
 
     set driver [$input_pad findITerm p2c]
     foreach inst $order {
@@ -262,7 +334,7 @@ for {set chain 0} {$chain < 4} {incr chain} {
     join_pins [$partition findITerm scan_out] [$gate findITerm A] scan_out_${chain}_partition
     join_pins [$gate findITerm X] [$output_pad findITerm c2p] scan_out_${chain}_gated
     join_pins $test_mode [$gate findITerm B] test_mode_pad
-    puts "chain $chain: [llength $falling] falling-edge and [llength $rising] rising-edge chip flops, the last [[lindex $order end] getName], then u_track$chain"
+    puts "chain $chain: [llength $falling] falling-edge and [llength $rising] rising-edge chip flops, the last [[lindex $order end] getName], then u_track$chain; $crossings steps between two functional clocks other than core_clk"
 }
 
 global_connect
