@@ -5,7 +5,8 @@ TE_VIEWS := $(VIEWS_DIR)/track_engine
 CHIP_VIEWS := $(VIEWS_DIR)/otb_chip
 VIEW_CORNERS := slow typ fast
 
-.PHONY: views views-track-engine views-chip views-force views-bad stop-restart stop-restart-rtl stop-restart-gates
+.PHONY: views views-track-engine views-chip views-force views-bad stop-restart stop-restart-rtl stop-restart-gates \
+	stop-restart-random
 
 # Every view is made from the final databases as they stand, which are never prerequisites here,
 # because a prerequisite out of date would start the layout flow of that level.
@@ -116,9 +117,9 @@ $(CHIP_VIEWS)/otb_chip_%.lib: views-force $(CHIP_VIEWS)/otb_chip.spef $(VIEWS_WO
 # stop-restart run of the testbench on the RTL and on the hand-off netlists, with its figures
 STOP_RESTART_DIR := $(VIEWS_DIR)/stop_restart
 
-stop-restart: stop-restart-rtl stop-restart-gates
+stop-restart: stop-restart-rtl stop-restart-gates stop-restart-random
 
-stop-restart-rtl stop-restart-gates: THREADS := $(VIEWS_THREADS)
+stop-restart-rtl stop-restart-gates stop-restart-random: THREADS := $(VIEWS_THREADS)
 
 stop-restart-rtl:
 	SIM=$(SIM) $(PYTHON) scripts/stop_restart.py $(CHIP_RTL) $(CHIP_MODELS) --simulate "$(SIM_RUN) rtl" \
@@ -127,6 +128,15 @@ stop-restart-rtl:
 stop-restart-gates:
 	SIM=$(SIM) $(PYTHON) scripts/stop_restart.py $(CHIP_VIEWS)/otb_chip.v $(TE_VIEWS)/track_engine.v $(CHIP_MODELS) \
 		--simulate "$(SIM_RUN) netlist" --work $(STOP_RESTART_DIR)/gates --label gates
+
+# The random start draws every register and memory bit of the chip from the seed, and runs at the
+# simulator's plain pace (about four minutes).
+STOP_RESTART_SEED := 5
+
+stop-restart-random:
+	START_SEED=$(STOP_RESTART_SEED) START_MODULE=otb_chip SIM=$(SIM) $(PYTHON) scripts/stop_restart.py \
+		$(CHIP_VIEWS)/otb_chip.v $(TE_VIEWS)/track_engine.v $(CHIP_MODELS) --simulate "$(SIM_RUN) random" \
+		--work $(STOP_RESTART_DIR)/random --label "gates from random start $(STOP_RESTART_SEED)"
 
 # bad inputs, on each of which a check must fail
 VIEWS_BAD := $(VIEWS_WORK)/bad
