@@ -107,3 +107,27 @@ proc check_supplies {nets} {
     }
     puts "supplies: every supply pin connected, grid of $nets joined"
 }
+
+# worst setup path of each named group, written to a report and the log
+proc report_named_paths {file groups {scene ""}} {
+    set report [open $file w]
+    foreach {label direction pattern} $groups {
+        set objects [expr {[string first / $pattern] >= 0 ? [get_pins $pattern] : [get_ports $pattern]}]
+        if {![llength $objects]} {
+            error "named paths: nothing matches $pattern"
+        }
+        set options [list -path_delay max -group_path_count 1 -$direction $objects]
+        if {$scene ne ""} {
+            lappend options -scenes $scene
+        }
+        set path [lindex [find_timing_paths {*}$options] 0]
+        if {$path eq ""} {
+            error "named paths: no path $direction $pattern"
+        }
+        set line [format "%-24s %8.3f ns  %s -> %s" $label [get_property $path slack] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+        puts $report $line
+        puts "path $line"
+    }
+    close $report
+}

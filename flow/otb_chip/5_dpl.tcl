@@ -25,6 +25,7 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -field
 report_checks -path_delay max -group_path_count 300 -endpoint_path_count 1 -format end >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_design_area >> $report
+report_named_paths $::env(CHIP_BUILD)/reports/5_dpl.paths.rpt $named_paths
 
 # endpoints near or past failing, by unit
 set units [dict create]

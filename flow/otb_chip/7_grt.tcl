@@ -87,6 +87,7 @@ check_antennas -report_file $build/reports/7_grt.antenna.rpt
 
 estimate_parasitics -global_routing
 report_chip_timing 7_grt [scenes $corners]
+report_named_paths $build/reports/7_grt.paths.rpt $named_paths func_slow
 
 # Detailed routing is started only near timing, since repair on the final wires gains little.
 # Port paths are left out of the gate, because their budgets count from the mean clock arrival,

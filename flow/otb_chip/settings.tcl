@@ -35,6 +35,14 @@ set sram_strap_width 2.0
 set sram_strap_pitch 15.0
 
 # placement
+# paths named in the stage reports
+set named_paths {
+    "peak exchange" to {u_iter.u_exchange.*/D}
+    "partition peaks" from {u_track*/peak_*}
+    "hit broadcast" to {u_track*/hit_*}
+    "event store read" from {u_event.u_store*.u_macro/A_DOUT*}
+    "PMT window read" from {u_pmt.u_window.u_macro/A_DOUT*}
+}
 set place_density 0.6
 set region_utilization 0.5
 set report_slack_margin 0.5

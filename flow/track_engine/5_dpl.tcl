@@ -17,6 +17,7 @@ global_connect
 check_supplies {VDD VSS}
 
 report_stage_timing 5_dpl
+report_named_paths $build/reports/5_dpl.paths.rpt $named_paths
 write_db $build/5_dpl.odb
 write_def $build/5_dpl.def
 write_verilog $build/5_dpl.v

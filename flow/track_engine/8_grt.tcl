@@ -55,6 +55,7 @@ check_antennas -report_file $build/reports/8_grt.antenna.rpt
 
 estimate_parasitics -global_routing
 report_corner_timing 8_grt $corners
+report_named_paths $build/reports/8_grt.paths.rpt $named_paths
 
 # Detailed routing is started only near timing, since repair on the final wires gains little.
 set setup_floor -0.4

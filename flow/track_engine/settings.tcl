@@ -37,5 +37,12 @@ set bank_strap_width 2.0
 set bank_strap_pitch 20.0
 
 # placement
+# paths named in the stage reports
+set named_paths {
+    "bank write data" to {g_bank*.u_bank.u_sram.u_macro/B_DIN*}
+    "bank read data" from {g_bank*.u_bank.u_sram.u_macro/A_DOUT*}
+    "hit inputs" from {hit_*}
+    "peak outputs" to {peak_*}
+}
 set place_density 0.62
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*}
