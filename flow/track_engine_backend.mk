@@ -36,13 +36,24 @@ $(TE_FINAL).odb: $(TE_BUILD)/10_fill.odb $(TE_FLOW)/11_final.tcl $(TE_BACKEND_CO
 $(TE_FINAL).def $(TE_FINAL).v: $(TE_FINAL).odb
 
 # stream-out with a run-time copy of the kit's layer table
-$(TE_GDS): $(TE_FINAL).def scripts/te_gds.py
+TE_UNFILLED := $(TE_BACKEND_SCRATCH)/11_unfilled.gds
+
+$(TE_UNFILLED): $(TE_FINAL).def scripts/te_gds.py
 	@mkdir -p $(KLAYOUT_DIR)
 	cp $(CELL_DIR)/sg13g2.lyt $(CELL_DIR)/sg13g2.map $(CELL_DIR)/sg13g2.lyp $(KLAYOUT_DIR)/
 	klayout -zz -r scripts/te_gds.py \
 		-rd design=track_engine -rd def_file=$< -rd out=$@ -rd tech=$(KLAYOUT_DIR)/sg13g2.lyt \
 		-rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" -rd gds="$(CELL_GDS) $(SRAM_GDS)" \
 		> $(TE_BUILD)/logs/11_gds.log 2>&1 || (tail -20 $(TE_BUILD)/logs/11_gds.log; exit 1)
+
+# The partition carries its own metal and Activ fill inside its outline, where its abstract blocks
+# every metal layer, so that its own sign-off checks the fill. The chip's fill keeps out of it.
+# The floor is the 25% minimum of any 800 um window, because the global minimum of 35% binds the
+# die, which the chip's fill counts with the partitions' fill in.
+$(TE_GDS): $(TE_UNFILLED) scripts/chip_fill.py
+	klayout -zz -r scripts/chip_fill.py -rd design=track_engine -rd unfilled=$< -rd out=$@ -rd threads=$(THREADS) -rd floor=0.25 \
+		> $(TE_BUILD)/logs/11_fill_gds.log 2>&1 || (tail -20 $(TE_BUILD)/logs/11_fill_gds.log; exit 1)
+	@grep '^fill:' $(TE_BUILD)/logs/11_fill_gds.log
 
 $(TE_IMAGE): $(TE_FINAL).def scripts/te_image.tcl
 	IMAGE_DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/te_image.tcl \

@@ -31,7 +31,7 @@ METAL_PATTERNS = {
     "Metal4": [(3.6, 1.2), (1.4, 1.2)],
     "Metal5": [(3.6, 1.2), (1.4, 1.2)],
 }
-ACTIV_PATTERNS = [(4.6, 1.0), (2.0, 1.0)]
+ACTIV_PATTERNS = [(4.6, 1.0), (2.0, 1.0), (1.2, 1.0)]
 FILL_DATATYPE = 22
 NOFILL_DATATYPE = 23
 SLIT_DATATYPE = 24
@@ -40,8 +40,9 @@ EDGE_SEAL = 39
 NO_METAL_FILLER = 160
 OUTLINE = (189, 4)
 
-# Macros and pads keep their own metal density, and no fill goes over them.
-CLOSED_CELLS = re.compile(r"^(RM_IHPSG13_|sg13g2_IOPad|sg13g2_Corner|sg13g2_Filler\d|bondpad_)")
+# Macros, pads and the partitions keep their own metal density, and no fill goes over them.
+# A partition carries its own fill, which its timing views and sign-off see.
+CLOSED_CELLS = re.compile(r"^(RM_IHPSG13_|sg13g2_IOPad|sg13g2_Corner|sg13g2_Filler\d|bondpad_|track_engine$)")
 
 SEAL_MARGIN = 5.0
 TILE = 250.0
@@ -68,12 +69,17 @@ def flat(number, datatype, box, depth=None):
     return pya.Region(iterator)
 
 
-# interior of the seal ring
+# interior of the seal ring, or of the outline for a block without one
 seal = pya.Region(top.begin_shapes_rec(layer_index(EDGE_SEAL, 0))).merged()
-interior = seal.holes().merged() - seal.sized(micron(SEAL_MARGIN))
+outline = pya.Region(top.shapes(layer_index(*OUTLINE))).merged()
+if not seal.is_empty():
+    interior = seal.holes().merged() - seal.sized(micron(SEAL_MARGIN))
+elif outline.count() == 1:
+    interior = outline
+else:
+    fail(f"no seal ring (EdgeSeal) and {outline.count()} outlines in {design}")
 if interior.is_empty():
-    fail("no seal ring (EdgeSeal) encloses the die")
-interior_area = interior.area() * layout.dbu**2
+    fail("the seal ring encloses no area")
 die = top.bbox()
 die_area = die.width() * die.height() * layout.dbu**2
 
@@ -82,41 +88,53 @@ for inst in top.each_inst():
     if CLOSED_CELLS.match(inst.cell.name):
         closed.insert(inst.bbox())
 closed.merge()
-print(f"fill: {closed.count()} closed areas, interior {interior_area / 1e6:.2f} mm2 of {die_area / 1e6:.2f}")
+print(f"fill: {closed.count()} closed areas")
 
 
 def free_metal(name, box, window):
     number = METALS[name]
     blocked = pya.Region()
-    for datatype in (0, 2, NOFILL_DATATYPE, SLIT_DATATYPE):
+    for datatype in (0, 2, FILL_DATATYPE, NOFILL_DATATYPE, SLIT_DATATYPE):
         blocked += flat(number, datatype, window)
     blocked = blocked.sized(micron(METAL_CLEARANCE))
     blocked += flat(TRANS, 0, window).sized(micron(1.0))
     blocked += flat(NO_METAL_FILLER, 0, window)
     blocked += (closed & pya.Region(window)).sized(micron(1.0))
-    return (pya.Region(box) & interior) - blocked
+    return (pya.Region(box) & fill_area[name]) - blocked
 
 
 # the rail contacts of the standard cells reach 0.08 um past the cell outline, so the outline
 # keep-out grows by the farthest reach of Cont or GatPoly out of any placed cell
-def outline_reach():
+def outline_reach(number):
     reach = 0
-    outline = layout.find_layer(*OUTLINE)
+    frame_layer = layout.find_layer(*OUTLINE)
     for index in top.each_child_cell():
         cell = layout.cell(index)
-        frame = cell.bbox_per_layer(outline)
+        frame = cell.bbox_per_layer(frame_layer)
         if frame.empty() or CLOSED_CELLS.match(cell.name):
             continue
-        for number in (GATPOLY, CONT):
-            shapes = cell.bbox_per_layer(layer_index(number, 0))
-            if not shapes.empty():
-                reach = max(reach, frame.left - shapes.left, frame.bottom - shapes.bottom,
-                            shapes.right - frame.right, shapes.top - frame.top)
+        shapes = cell.bbox_per_layer(layer_index(number, 0))
+        if not shapes.empty():
+            reach = max(reach, frame.left - shapes.left, frame.bottom - shapes.bottom,
+                        shapes.right - frame.right, shapes.top - frame.top)
     return reach
 
 
-outline_keepout = micron(1.1) + outline_reach()
+outline_keepout = micron(1.1) + max(outline_reach(GATPOLY), outline_reach(CONT))
 print(f"fill: Activ keeps {outline_keepout * layout.dbu:.2f} um from cell outlines")
+
+# A block is abutted by cells and wires of the level above, which may stand right at its outline
+# and reach past their own cell outlines, so its fill keeps the rule spaces from the outline as if
+# such a cell stood outside it.
+fill_area = {name: interior for name in list(METALS) + ["Activ"]}
+if seal.is_empty():
+    margins = {name: micron(METAL_CLEARANCE) + outline_reach(number) for name, number in METALS.items()}
+    margins["Activ"] = max(outline_keepout, micron(1.0) + outline_reach(NWELL), micron(0.45) + outline_reach(ACTIV))
+    fill_area = {name: interior.sized(-margin) for name, margin in margins.items()}
+    print("fill: margins at the outline " + ", ".join(f"{name} {margin * layout.dbu:.2f} um" for name, margin in margins.items()))
+
+interior_area = interior.area() * layout.dbu**2
+print(f"fill: interior {interior_area / 1e6:.2f} mm2 of {die_area / 1e6:.2f}")
 
 
 # Activ fill stays outside every cell outline, so only the top cell's own shapes (the seal ring)
@@ -131,7 +149,7 @@ def free_activ(box, window):
     for depth in (0, 1):
         blocked += flat(NWELL, 0, window, depth=depth).sized(micron(1.0))
     blocked += (closed & pya.Region(window)).sized(micron(1.1))
-    return (pya.Region(box) & interior) - blocked
+    return (pya.Region(box) & fill_area["Activ"]) - blocked
 
 
 # Each pattern is a cell whose footprint is the square grown by half its space, so that squares
@@ -196,10 +214,11 @@ def fill_tile(box):
     for name in METALS:
         result[name] = fill_boxes(free_metal(name, inner, window), patterns[name])
     result["Activ"] = fill_boxes(free_activ(inner, window), patterns["Activ"])
+    # the fill inside closed cells counts toward the density too
     drawn = {}
     for name in layer_names:
         number = ACTIV if name == "Activ" else METALS[name]
-        drawn[name] = (flat(number, 0, box) & pya.Region(box)).area()
+        drawn[name] = ((flat(number, 0, box) + flat(number, FILL_DATATYPE, box)) & pya.Region(box)).area()
     return result, drawn
 
 
