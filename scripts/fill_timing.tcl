@@ -54,22 +54,27 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $out/$level.spef
 read_spef $out/$level.spef
 
+proc worst_path {scene side} {
+    set path [lindex [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 -sort_by_slack] 0]
+    format "%8.3f %s -> %s" [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
+}
+
 set summary [open $out/summary.txt w]
 foreach scene $scenes {
-    set setup [expr {[sta::worst_slack_scene [sta::find_scene $scene] max] * 1e9}]
-    set hold [expr {[sta::worst_slack_scene [sta::find_scene $scene] min] * 1e9}]
-    puts $summary [format "%-11s setup %8.3f hold %8.3f" $scene $setup $hold]
+    puts $summary [format "%-11s setup %s" $scene [worst_path $scene max]]
+    puts $summary [format "%-11s hold  %s" $scene [worst_path $scene min]]
 }
 close $summary
 puts [read [open $out/summary.txt]]
 
 with_output_to_variable paths {
     foreach scene $scenes {
-        report_checks -path_delay max -scenes $scene -group_path_count 5 -sort_by_slack -format end -digits 3
-        report_checks -path_delay min -scenes $scene -group_path_count 5 -sort_by_slack -format end -digits 3
+        foreach side {max min} {
+            set path [lindex [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 -sort_by_slack] 0]
+            report_checks -path_delay $side -scenes $scene -to [get_property $path endpoint] -fields {cap slew} -digits 3
+        }
     }
-    report_checks -path_delay max -scenes [lindex $scenes 0] -fields {cap slew} -digits 3
-    report_checks -path_delay min -scenes [lindex $scenes 1] -fields {cap slew} -digits 3
 }
 set report [open $out/paths.rpt w]
 puts $report $paths
