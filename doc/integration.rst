@@ -31,9 +31,9 @@ The sign-off report of a level lists the SHA-256 of the layout it judged, so a u
      - Leaves out
    * - layout
      - ``otb_chip.gds``, ``track_engine.gds``
-     - copies of the flow's final GDS. The chip's holds the metal and Activ fill and the seal ring, with the partitions, SRAMs and pads merged.
-     - GDS header and top cell (views check). DRC with density and LVS of the sign-off command on the same file in chip-signoff-1 and te-signoff-3.
-     - the partition has no metal fill or seal ring of its own. The chip's fill covers it.
+     - copies of the flow's final GDS, with the metal and Activ fill that each level's stream-out adds (the partition's own fill since views-2). The chip's also holds the seal ring, with the partitions, SRAMs and pads merged.
+     - GDS header and top cell (views check). DRC with density and LVS of the sign-off command on the flow's GDS in chip-signoff-1 and te-signoff-3.
+     - the partition has no seal ring of its own
    * - abstract
      - ``otb_chip.lef``, ``track_engine.lef``
      - the partition's from its flow (one session), the chip's from its final database, both with every used layer blocked over the outline
@@ -43,7 +43,7 @@ The sign-off report of a level lists the SHA-256 of the layout it judged, so a u
      - ``*_slow.lib``, ``*_typ.lib``, ``*_fast.lib``
      - one session a corner, from the final database and its extraction, with constraints that set no driving cell. The partition's come from its flow in its flow mode (test pins free), the chip's are written in func mode.
      - pins against the abstract, delay tables ordered slow over typ over fast (views check). For the partition, the sign-off item ``macros liberty/track_engine`` at the chip (chip-signoff-1).
-     - the partition's clock-gating check margins, which its own sign-off covers. At the chip, exceptions with ``-through`` or ``-to`` (the reset and crossing bounds), so the model is tighter than the chip. out_clk is a clock output with no arc, and out_data and out_valid are given from core_clk.
+     - the fill, as the parasitics do. The partition's clock-gating check margins, which its own sign-off covers. At the chip, exceptions with ``-through`` or ``-to`` (the reset and crossing bounds), so the model is tighter than the chip. out_clk is a clock output with no arc, and out_data and out_valid are given from core_clk.
    * - netlist
      - ``otb_chip.v``, ``track_engine.v``
      - the layout tool's netlist of the final database, without supply pins. Supply nets are written as constants.
@@ -58,7 +58,7 @@ The sign-off report of a level lists the SHA-256 of the layout it judged, so a u
      - ``otb_chip.spef``, ``track_engine.spef``
      - extraction of the final database with the platform's rules
      - top design name and net count (views check)
-     - corners. The platform has one set of rules (nominal). Sign-off times the slow corner with that capacitance times 1.12 and the fast corner times 0.88. The partition's extraction does not see the chip's fill over it.
+     - corners. The platform has one set of rules (nominal), and sign-off times the slow corner with that capacitance times 1.12 and the fast corner times 0.88. The metal and Activ fill, which is added to the GDS after the final database, so no extraction of either level sees it.
    * - constraints
      - ``otb_chip_func.sdc``, ``otb_chip_shift.sdc``, ``track_engine.sdc``
      - copies of the committed files (Constraints)
@@ -89,8 +89,12 @@ The chip's timing views take the partitions' views of the same folder, so the ch
      - ec26430
      - ``make views``
      - failed at the first view: the partition's final database had been written again after its GDS, so the GDS was older than the database
-   * - views-bad-1
-     - f67f254
+   * - views-2
+     - dd5e716
+     - ``make views``
+     - passed, on the floorplan of commit 4747af0 with the ECO stage and the partition's fill still being added in the working tree, so make reported the chip's build out of date with its sources. Partition 1311.84 um x 1047.06 um, 95 signal pins, VDD and VSS, 53,502 instances, 9,044 nets, 27.1 MB of GDS. Chip 3453 um x 3453 um, 66 signal pins, four supplies, 116,108 instances, 38,758 nets, 165.6 MB of GDS. The three corner views of each level carry the same pins as its abstract, and their delay tables fall from slow to fast.
+   * - views-bad-1, views-bad-2
+     - f67f254, dd5e716
      - ``make views-bad``
      - each of the seven bad inputs failed its check
 
@@ -100,11 +104,11 @@ The chip on a board
 Pins and pads
 ~~~~~~~~~~~~~
 
-The die is 3755 um square with 82 bond pads of 70 um at a pitch of 90 um, all in one ring (views-0, chip database of the chip-route-2 floorplan).
+The die is 3453 um square with 82 bond pads of 70 um at a pitch of 90 um, all in one ring (views-2). The order of the pads is the same as on the 3755 um die of chip-route-2.
 Every input pin has a plain input pad (sg13g2_IOPadIn) and every output pin a 16 mA output pad (sg13g2_IOPadOut16mA).
 The pads are numbered counter-clockwise from the north end of the west side, as ``pads.txt`` lists them with the centre of each bond pad.
 
-.. list-table:: Pads in package order (views-0)
+.. list-table:: Pads in package order (views-2)
    :header-rows: 1
 
    * - Pad
@@ -417,9 +421,9 @@ The partition in another chip
 Abstract
 ~~~~~~~~
 
-The partition is a block of 1261.92 um x 1088.64 um (views-0, floorplan of commit a138437).
-Its 95 signal pins all lie on the east edge on Metal3, between 409.9 um and 725.8 um from the south edge. The chip places partitions 0 and 2 as drawn (R0) west of its spine and partitions 1 and 3 mirrored (MY) east of it, so that the pin edge of every copy faces the spine.
-The supply pins are vertical TopMetal1 stripes of 2.2 um at a pitch of 75.6 um, 16 for VDD and 17 for VSS, running almost the full height.
+The partition is a block of 1311.84 um x 1047.06 um (views-2, floorplan of commit 4747af0).
+Its 95 signal pins all lie on the east edge on Metal3, between 389.3 um and 705.2 um from the south edge. The chip places partitions 0 and 2 as drawn (R0) west of its spine and partitions 1 and 3 mirrored (MY) east of it, so that the pin edge of every copy faces the spine.
+The supply pins are vertical TopMetal1 stripes of 2.2 um at a pitch of 75.6 um, 17 for VDD and 17 for VSS, running almost the full height.
 Metal1 to TopMetal1 are blocked over the whole outline, so nothing of the chip may route over the partition below TopMetal2.
 The chip joins the stripes from a TopMetal2 grid with vias only.
 
@@ -565,10 +569,10 @@ These checks were skipped, waived or not met, each with its reason and the run t
      - the sign-off antenna check passed, and the router placed diodes at the partitions' edges
    * - density rules of the partition
      - not part of the partition's decks (te-signoff-1)
-     - density is met at the chip, whose fill covers the partitions
-   * - fill in the timing views
+     - density is judged at the chip, where the partitions' own fill counts toward the die's
+   * - fill in the parasitics and timing views
      - not seen
-     - the chip's fill lies over the partitions, whose views come from their own extraction without fill
+     - the fill of both levels is added to the GDS after the final database, which the extraction reads
    * - parasitic corners of the views
      - one nominal SPEF a level
      - the platform has one rules file. Sign-off scales it by 1.12 and 0.88 for the slow and fast corners (chip-signoff-1).
@@ -587,9 +591,9 @@ These checks were skipped, waived or not met, each with its reason and the run t
    * - flat gate-level simulation
      - stop-restart run only (sr-gates-1 from X, sr-random-1 from a random start)
      - the sign-off command simulates each level's netlist with the other level's RTL
-   * - views of the new floorplan
-     - partial (views-0, views-1)
-     - the chip's database predates the partition's new floorplan, and the partition's GDS was older than its database at views-1. The views, the pad table and the figures above that depend on the floorplan must be made again after the new layout.
+   * - views and figures of the new floorplan
+     - partial (views-2)
+     - views-2 was made on the new floorplan while its ECO stage was still being added, and the sign-off figures quoted here (te-signoff-3, chip-signoff-1, chip-route-2) are those of the previous floorplan. The views, the pad table and every figure above that depends on the layout must be made again after the final layout.
 
 Unit and wrapper ports
 ----------------------
