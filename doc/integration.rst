@@ -268,7 +268,7 @@ The pads are numbered counter-clockwise from the north end of the west side, as 
      - VDD
      - sg13g2_IOPadVdd
 
-The outputs are specified for an 8 pF board load each, which lies beyond the output pads' Liberty capacitance limit (2.1 pF in the chip's slow timing view of views-0) but within their delay tables. Sign-off lists these pad pins with that reason (Design review, R12).
+The outputs are specified for an 8 pF board load each, which lies beyond the output pads' Liberty capacitance limit (2.1 pF in the chip's slow timing view of views-2) but within their delay tables. Sign-off lists these pad pins with that reason (Design review, R12).
 An input pad's pin carries about 1.5 pF after extraction, and the constraints drive every input from an sg13g2_buf_8 (Constraints).
 
 Supplies
