@@ -47,7 +47,7 @@ The sign-off report of a level lists the SHA-256 of the layout it judged, so a u
    * - netlist
      - ``otb_chip.v``, ``track_engine.v``
      - the layout tool's netlist of the final database, without supply pins. Supply nets are written as constants.
-     - ports against the abstract (views check). Equal to the netlist of the final stage. Simulated in the stop-restart run sr-gates-1 (Stop-restart run).
+     - ports against the abstract (views check). Equal byte for byte to the final stage's netlist (views-0). Simulated in the stop-restart runs sr-gates-2 and sr-random-2 (Stop-restart run).
      - supply connections
    * - netlist with supplies
      - ``otb_chip_power.v``, ``track_engine_power.v``
@@ -586,10 +586,10 @@ These checks were skipped, waived or not met, each with its reason and the run t
      - scan_out not compared, scan_en held at 0 (chip-signoff-1)
      - the scan chains exist only in the layout. The scan shift simulation covers them.
    * - resets in each cycle of a transfer between clocks
-     - met in part (sr-bench-1)
+     - met in part (sr-bench-2)
      - the sweeps cover one hit FIFO write and one SPI write handshake, not the PMT sample FIFO or the output link (Stop-restart run)
    * - flat gate-level simulation
-     - stop-restart run only (sr-gates-1 from X, sr-random-1 from a random start)
+     - stop-restart run only (sr-gates-2 from X, sr-random-2 from a random start)
      - the sign-off command simulates each level's netlist with the other level's RTL
    * - views and figures of the new floorplan
      - partial (views-2)
