@@ -311,8 +311,8 @@ def saturation_tie():
     rng = builder.rng
 
     # a line whose normal is the higher angle of a bank word puts every hit in one radius bin there,
-    # and hits near its foot then meet that saturated bin on the same word as the lower angle
-    def saturated_line(t0, angle, radius, count, foot_count):
+    # and hits near its foot then meet that bin on the same word as the lower angle, in consecutive steps
+    def normal_line(t0, angle, radius, count, foot_count):
         band = [(x, y) for x in range(256) for y in range(256) if model.radius_bin(x, y, angle) == radius]
         foot = [p for p in band if model.radius_bin(p[0], p[1], angle - 1) == radius]
         spread = [p for p in band if p not in foot]
@@ -321,9 +321,12 @@ def saturation_tie():
         return [builder.hit(x, y, t0 + start + 2 * model.road_position(x, y, angle) + rng.randint(-2, 2))
                 for x, y in points]
 
-    for angle in (81, 19, 45, 118):
+    # saturated bins first, then bins below saturation, each byte of a word after the first
+    lines = [(81, 280, 20), (19, 280, 20), (45, 280, 20), (118, 280, 20), (82, 120, 40), (85, 120, 40),
+             (87, 120, 40)]
+    for angle, count, foot_count in lines:
         window = builder.window()
-        builder.add(saturated_line(builder.t0_of(window), angle, 140, 280, 20), window)
+        builder.add(normal_line(builder.t0_of(window), angle, 140, count, foot_count), window)
     return builder.finish()
 
 
