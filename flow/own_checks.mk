@@ -37,7 +37,7 @@ PARTITIONS := u_track0 u_track1 u_track2 u_track3
 
 .PHONY: own-scan own-clocks own-flat-timing own-four-state own-bench own-checks own-checks-bad
 .PHONY: own-scan-te own-scan-chip own-clocks-te own-clocks-chip own-flat-timing-te own-flat-timing-chip
-.PHONY: own-four-state-te own-four-state-chip own-cases own-force
+.PHONY: own-four-state-te own-four-state-chip own-random-start-chip own-cases own-force
 
 # every run reads the levels' build outputs as they stand and never names them as prerequisites,
 # because a prerequisite out of date would start the layout flow of that level.
@@ -47,7 +47,7 @@ own-checks: own-scan own-clocks own-flat-timing own-four-state own-bench
 own-scan: own-scan-te own-scan-chip
 own-clocks: own-clocks-te own-clocks-chip
 own-flat-timing: own-flat-timing-te own-flat-timing-chip
-own-four-state: own-four-state-te own-four-state-chip
+own-four-state: own-four-state-te own-four-state-chip own-random-start-chip
 
 # chip netlist of the stage under check
 $(CHIP_STAGE_V): own-force
@@ -138,6 +138,12 @@ own-four-state-chip: $(CHIP_STAGE_V)
 	@echo "otb_chip at $(CHIP_STAGE)"
 	SIM=$(SIM) $(PYTHON) scripts/four_state.py tests/four_state/otb_chip_reset_tb.sv $< $(TE_FINAL).v $(CHIP_MODELS) \
 		--simulate "$(SIM_RUN) netlist" --work $(OWN_DIR)/otb_chip/four_state_netlist
+
+# chip netlist from drawn start states, each run's seed in its log
+own-random-start-chip: $(CHIP_STAGE_V)
+	START_MODULE=otb_chip SIM=$(SIM) $(PYTHON) scripts/four_state.py tests/four_state/otb_chip_random_start_tb.sv \
+		$< $(TE_FINAL).v $(CHIP_MODELS) --simulate "$(SIM_RUN) random" --seeds 3,5,11 \
+		--work $(OWN_DIR)/otb_chip/random_start
 
 # stop-restart figures of the testbench
 BENCH_LOGS ?= $(CI_OUT)/otb_chip_function/bench
