@@ -4,6 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had only the requirements and the plan, and who worked concrete cases through it.
 Each finding below was checked against the plan and the kit, and the plan was changed as stated.
 A second reading of the plan against the requirements added the findings S1 to S5, which were settled in the specification before the RTL was written.
+The first full pass showed that the floorplan missed its utilization (R13), and the revised floorplan was reviewed (R14, R15).
+The floorplan section of the specification was then read once more, with only the requirements beside it, and its findings are F1 to F10.
 
 .. list-table::
    :header-rows: 1
@@ -28,17 +30,17 @@ A second reading of the plan against the requirements added the findings S1 to S
      - serious
      - A track that saturates a bin at 255 stays the global peak after its un-vote when 255 is sticky, so every later round reports the same empty road and a weaker second track is never found.
      - An un-vote decrements 255 like any other value, and an event also ends when a round marks no new hit.
-     - bench run test=review, case r3_saturate (a dense track over 255 votes, then weaker ones)
+     - bench run test=review, case r3_saturate (a dense track over 255 votes, then weaker ones), and test=corners, case saturation_tie (a line whose bin saturates at the higher angle of a bank word, then hits that step that bin through forwarding, in four partitions)
    * - R4
      - serious
      - A cam reset alone moves the hit FIFO's write pointer from Gray 00111 to 00000 while the core reads it, so the core can see 27 entries in a 16-entry FIFO and read stale hits. The PMT FIFO and the SPI handshake fail alike.
      - Each crossing is reset from both sides and released on each side by its own synchronizer. A cam or pmt reset discards the open events on both sides.
-     - bench runs test=reset_cam, test=reset_pmt and test=reset_all (a reset swept over the last hit write of a frame and over an SPI write handshake; the PMT FIFO is not swept)
+     - bench runs test=reset_cam, test=reset_pmt and test=reset_all (a reset swept over the last hit write of a frame and over an SPI write handshake, and a pmt reset and a 50 ns rst_n each swept in 15 steps of 7 ns over the PMT FIFO write of a window's last pair)
    * - R5
      - serious
      - In shift mode a 0 shifted into a reset synchronizer clears the chip's flops mid-shift, and a 1 shifted through an SPI reset bit resets a domain, so the chains cannot be flushed.
      - In shift mode every reset comes from the rst_n pin through a multiplexer at the synchronizer output, and the reset counters are held off by test_mode.
-     - own scan shift simulation (make own-scan): passes on the partition's 650-flop chain. On the chip it first failed because the reset counters and the SPI clear acted during shift, which the RTL now holds off by test_mode; once the falling-edge registers stood at each chain head, all four chains of the routed chip (1,970 and 1,971 flops) flushed all-ones, all-zeros and alternating patterns with no mismatch (chip-route-2)
+     - own scan shift simulation (make own-scan): passes on the partition's 650-flop chain. On the chip it first failed because the reset counters and the SPI clear acted during shift, which the RTL now holds off by test_mode; once the falling-edge registers stood at each chain head, all four chains of the routed chip (1,970 and 1,971 flops) flushed all-ones, all-zeros and alternating patterns with no mismatch (chip-route-2); bench run test=corners (the register file read and written at the core clock in shift mode, kept on entry into shift mode and cleared by rst_n there)
    * - R6
      - serious
      - Resets released on stopped clocks. spi_clk is low between transfers, so the SPI logic left reset on the first two edges of the first transfer and lost two bits. A cam reset during a clock stop released on the first two edges of the next frame and misaligned its words.
@@ -99,3 +101,68 @@ A second reading of the plan against the requirements added the findings S1 to S
      - A partition that stopped between events needs the 512-cycle clear before its first vote, so every real wake misses the 4-cycle limit.
      - The banks are cleared at the end of each event and after each partition reset, before the partition reports idle, so the next request starts with votes.
      - assertion in track_engine and WAKE_MAX in test=stop_restart (every wake between events, 4 cycles)
+   * - R13
+     - serious
+     - Seen in the first full pass. A partition's content is 85% banks, and two banks abreast made it 1,400.64 um wide. Two partitions and the spine then fixed a square core of 3,032 um, the chip's own region was at 28.5% against 52%, and the die was 14.10 mm2 against the 11.91 mm2 that 52% gives.
+     - Banks in one column in each partition at the same 52%, the chip's core sized by area, and die-area goals at both levels.
+     - floorplan check of both levels (utilization at the start within 51 to 53%, 52.0% and 51.9%); sign-off goals on die_area_um2 (te-signoff-4, chip-signoff-2)
+   * - R14
+     - serious
+     - Cell-free margins and channels count in the own region. With 40 um margins on three sides and 22.68 um channels, the part that can hold cells starts near 63%, and the south band near 66%.
+     - The partitions stand on the core edges, and the pad nets use the ring's 40 um gap. The channels are three rows (11.34 um). The partitions are 1311.84 um by 1047.06 um, the spine 104.64 um and the south band 623.70 um.
+     - floorplan check reporting the spine and the south band apart (spine 29%, south band 55% with the placer free, Floorplan sizes); chip placement and global route (chip-place-3)
+   * - R15
+     - moderate
+     - At the smaller die only about 7 west pad slots lie beside the south band, and most PMT pads face the back of an SRAM, so capture registers cannot all sit at their pads.
+     - Camera capture and hit FIFO in a region at the south band's southwest corner, PMT capture placed by the placer north of the SRAM row, cam_clk and pmt_clk pads in the middle of their groups, hold met by delay on the data side.
+     - sign-off timing of the cam_ and pmt_ budgets at every corner (slack item, chip-signoff-2); own cam_clk and pmt_clk insertion and skew
+   * - F1
+     - moderate
+     - The spine is sized for the iteration controller less its used-hit register (119,000 um2 in 104.64 um is 54%), but with the placer free it starts near 28%.
+     - Kept, because a fence over the spine overflows global routing (F2). The ports, the hit broadcast and the peak exchange stay in the spine, and their named paths are reported at placement and global route.
+     - chip-place-3 named paths (peak exchange +2.12 ns, partition peaks +4.46 ns, hit broadcast +3.70 ns at placement)
+   * - F2
+     - moderate
+     - The track count across the spine's south edge was stated loosely and not compared with a net count.
+     - Counted on the fenced trial: 2,657 nets against 436 vertical tracks before adjustment. The specification gives both figures.
+     - global route of the fenced and free placements (Floorplan sizes); chip-place-3 overflow map
+   * - F3
+     - note
+     - The cell counts lie far below the requirements' estimates, and a partition grown to the estimate would not fit beside the spine.
+     - The design is neither padded nor cut. The planned sizes are the measured counts doubled (14,000 and 62,000 cells), and the README gives the estimates beside the counts.
+     - size item of sign-off at both levels
+   * - F4
+     - note
+     - With the banks counted, the partition's logic band is nearly empty, and a hit travels about 1.5 mm from the port to the farthest bank pin.
+     - Utilization is defined with the SRAMs in it (Floorplan sizes). The hit input registers sit at the ports and the radius pipeline in the lane channels.
+     - te-route-4 named paths (hit inputs +1.885 ns, bank write data +0.403 ns at global route)
+   * - F5
+     - moderate
+     - No route or budget was given for core_clk from its southwest pad to the far bank clock pins.
+     - The scripted trunk and H of the clock tree stage carry it, and the insertion and skew limits are checked.
+     - clocks item of sign-off (chip-signoff-2) and the own clock check
+   * - F6
+     - moderate
+     - The section has no pad table, and the output window after the receiver's setup is about 2 ns.
+     - The pad order per side is in the integration notes. The output link registers sit in the region at the east edge beside their pads, and the forwarded clock is balanced against them.
+     - slack item on the out_ budgets (chip-signoff-2)
+   * - F7
+     - note
+     - The x positions of the SRAMs and the PMT capture were not given.
+     - Given in Floorplan sizes (camera corner 280 um, 24 um between macros, 145 um for the output link).
+     - floorplan report of chip-place-3
+   * - F8
+     - moderate
+     - Resets, SPI and scan had no placement, and the SPI crossing no bound.
+     - The SPI crossing and the resets are bounded in the constraints (one core cycle), and the scan chains run by quarter with each functional clock's falling-edge flops in one chain.
+     - sdc and slack items (chip-signoff-2); own scan check
+   * - F9
+     - note
+     - The basis of the 1.5% drop share and the grid were not stated.
+     - The drop limit is checked per rail by the ir item from the pads as sources, at the supply of the slow corner.
+     - ir item of sign-off (chip-signoff-2)
+   * - F10
+     - note
+     - The partition outline area was given as 1,373,571 um2 (1311.84 um by 1047.06 um is 1,373,575 um2), and the die's rounding rule was missing.
+     - Corrected, and the rounding stated.
+     - Floorplan sizes

@@ -48,3 +48,98 @@ The overflow miss was in the design: an end mark carried only its own frame's dr
 The reset_all miss came from a start state with spi_cs_n high from time zero. An asynchronous clear that is active from time zero gives the simulator no edge, so the SPI bit counter kept its random start value through the first transfer. In silicon the clear acts on its level. The testbench now raises spi_cs_n after time zero, as it already lowered rst_n, and the SPI clear is spi_cs_n alone.
 
 Other random starts of reset_all (seeds 2, 3, 5 and 7 of the simulator's random start) still failed at 42e9e1c: the first events came out flagged no_t0, and once the output link sent a word before any record. Both are registers whose clock does not run during reset, or which are read before they are written.
+
+Mutant survivors and the missing reset runs
+-------------------------------------------
+
+The chip's sign-off run chip-signoff-1 left six survivors in the mutants item (24 of 30, bar 85%).
+Three of them were reachable from the pins, and the bench now has a twelfth run, corners, that catches them:
+
+- shift mode: the register file is read and written at the core clock with test_mode high (spi_clk is then core_clk), it keeps its values on entry into shift mode, and a 50 ns rst_n inside shift mode returns it to its reset values. The bit counter is cleared only outside shift mode, so test_mode rises with the select of every transfer and falls after it, both while core_clk is low.
+- case no_hits: two events with no hits queue behind 400 hits that end below the threshold. The controller waits eight cycles after each event record, so the two records must be at least three out_clk periods apart on the link. The runs show 68.1 ns on the design and 17.0 ns (back to back) on a copy of the RTL without that wait.
+- case saturation_tie: lines whose normal is the higher angle of a bank word, with the last hits near the line's foot so that the lower angle of the word has the same bin and the step is forwarded. Four lines saturate their bin at 255, and three lines of 160 hits in partition 2, bank 2 stay below it.
+
+The first version of saturation_tie had only the saturated lines, and mutant 31 survived it in mutants-1.
+The mutated netlist of that run holds byte 2 of the forwarded word unchanged (the reduction under the saturation test is forced high), so it only differs from the design below saturation, and the three lines below saturation were added for it.
+
+reset_all now also sweeps a pmt reset and then a 50 ns rst_n, 15 steps each of 7 ns, over the PMT FIFO write of a window's last pair, each followed by a whole trigger that is compared word for word.
+A development build of the bench with probes on the FIFO's write enable and on the link reset (not committed) placed the link reset from 0.3 ns to 59.8 ns after the write in 9 of the 15 pmt-reset steps and rst_n from 3.1 ns to 61.6 ns after it in 9 of the 15 rst_n steps. The other steps landed before the write, whose window then never completed.
+This covers the pmt_clk edge before the write, the write edge, both core_clk synchronizer stages, the read and both pmt_clk stages that return the read pointer.
+All 42 triggers touched by these resets were absent, as the interface requires for events not yet in the engines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Folder
+     - Mutants, all
+     - Mutants, control
+     - Still surviving
+   * - chip-signoff-1
+     - d05799d
+     - build/signoff/otb_chip
+     - 24 of 30 (80%)
+     - 18 of 20 (90%)
+     - 3, 5, 18, 20, 30, 31
+   * - mutants-1
+     - eafe654
+     - build/tb_work/mutants_1
+     - 26 of 30 (86.7%)
+     - 18 of 20 (90%)
+     - 3, 5, 18, 31
+   * - mutants-2
+     - 0709d98
+     - build/tb_work/mutants_2
+     - 27 of 30 (90%)
+     - 18 of 20 (90%)
+     - 3, 5, 18
+
+In mutants-2 the run corners catches mutants 20, 30 and 31::
+
+   20,all,caught,test=corners,rtl/reset_sync.sv:23: u_clkrst.u_cam_sync.rst_n inverted at pin A1 of u_clkrst.u_reg_sync.u_test_mux
+   30,all,caught,test=corners,"rtl/iteration_controller.sv:410: u_iter.record_done stuck at 0 as the condition of 'if (record_done) begin', ..."
+   31,all,caught,test=corners,"rtl/vote_bank.sv:52: '~&toward' stuck at 1 in '~&toward', in the logic of u_track2.g_bank[2].u_bank.stored_step"
+
+The item itself now passes, and its pending row fails because nothing fails under it. The row is left for removal after the whole run.
+The control survivors 96 and 97 were not looked at, since the control item passes.
+
+Run bench-3 (commit 0709d98, ``signoff run --only lock,design,bench,coverage``, folder build/tb_work/bench_1) passed all twelve runs in 9.7 s of simulation against the budget of 40 s, with coverage of 98.16% of lines and 97.08% of branches (98.02% and 96.39% in chip-signoff-1).
+reset_all grew from 61,554 to 200,724 core cycles, and corners takes 78,368.
+
+Survivors that stand
+~~~~~~~~~~~~~~~~~~~~
+
+Each argument below was checked line by line against the frozen RTL. None of them was proved by a tool.
+
+Mutant 3 (vote_bank.sv:120, bit 0 of byte 0 of the previous word where the last write did not touch byte 0, in partition 3, bank 2).
+``stored`` goes only to ``stored_step`` (line 101) and, when ``forward3`` is set, into ``word`` (line 110).
+``stored_step`` reaches the SRAM only through ``write_data`` under ``write_mask`` (lines 102 and 104), so byte 0 of it is written only when ``mask3[0]`` and ``forward3`` are both set and ``zero3`` is not.
+``mask3`` is one-hot on ``vote_step[1:0]`` (line 87), so byte 0 is the vote of step 0 or step 4.
+Steps of one hit follow each other on consecutive cycles (track_engine.sv lines 136 to 145), and the controller issues a hit only when ``spacing`` is 0 and reloads it with 7 at every issue (iteration_controller.sv lines 209, 225 and 269), so the write before a step-0 vote is step 7 of the previous hit or none, and the write before a step-4 vote is step 3.
+Bit 8 of the address is ``vote_step[2]`` (line 68), so neither pair has equal addresses and ``forward3`` stays low for them (line 82).
+A clear write sets ``zero3``, which forces ``stored_step`` to 0, and no vote follows a clear, because the controller takes an event with hits only when every partition in the mask is idle, and idle is low while the clear runs. The clear that a partition reset starts either aborts the event in the engines, which stops the votes for that partition, or keeps the next event waiting until the partition is idle.
+``word`` feeds the peak scan only while ``peak_active`` is set, when no vote and no clear is in the bank and ``word`` is the SRAM's read data.
+So no pin sequence changes an output.
+
+Mutant 5 (pmt_receiver.sv:179, bit 30 of the window buffer word inverted).
+``buffer_data`` goes only to the write port of the window SRAM (line 229). The SRAM's read data goes only to cfd_search (lines 226 and 246), which keeps ``read_data[23:0]`` (cfd_search.sv line 166).
+Nothing reads the window buffer out to a pin or a register, and the RTL has no scan chain (scan_out is tied low), so bit 30 reaches no output.
+
+Mutant 18 (async_fifo.sv:65, bit 2 of the PMT FIFO's read pointer in the write domain stuck at 1).
+``write_used`` is used only in ``write_enable`` (pmt_receiver.sv line 118), which compares it with 8.
+The mutant changes ``read_pointer_seen`` only where its bit 2 is 0, and makes ``write_used`` smaller by 4 (bit 2 alone) or by 1, 3, 5 or 7 (bits 2 to 0), modulo 16. For any reachable count of 0 to 8, the mutant's count equals 8 only where the design's count would be 9 or more, so the two differ only where the design's count is 8.
+The read side takes every entry (``read_ready`` is tied high, line 140): an entry written at a pmt_clk edge is read at the third core_clk edge after it (25.5 ns at most), and its read pointer is seen by the write side two pmt_clk edges after that.
+With pmt_clk at 20 ns the write side sees at most 4 unread entries, and in shift mode, where pmt_clk is core_clk, at most 5.
+Both sides leave reset from the same sources, and the read side leaves first (two core_clk edges against two pmt_clk edges), while the first write follows at least two pmt_clk edges after the write side's release (a low and then a high pmt_frame sample).
+After a pmt_clk stop the write-domain pointer is current again within two edges, before the four leading edges that the interface requires end.
+The count therefore never reaches 8 while core_clk runs as the interface specifies, and no pin sequence within the interface changes an output. A stopped core_clk is outside the interface and would let the FIFO fill.
+
+Random start of the chip netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The simulator can start every register of a module and the modules below it from a value drawn from a seed (two states, Tools, Simulation), and the testbench prints the seed.
+tests/four_state/otb_chip_random_start_tb.sv applies rst_n for 12 cycles from that state, then checks out_valid, out_clk, spi_miso and scan_out at every core cycle, reads every register over SPI, sends a frame of four hits alone and checks its event record and the counters.
+Run random-start-1 (commit bdc2f32, folder build/tb_work/random_start) ran it on the routed chip (build/own_checks/otb_chip/10_final.v with build/track_engine/11_final.v) from seeds 3, 5 and 11 and passed, 7,788 pin samples a seed and 135 s for the three.
+On a copy of the RTL without the reset of Z_SCALE it failed at seeds 3 and 5 (Z_SCALE read 0074 and 00C9), which also shows that the start state follows the seed.
+It was run by scripts/four_state.py with the arguments of the make target own-random-start-chip, not by make, because that target first writes the chip netlist under build/own_checks.
