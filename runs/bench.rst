@@ -1,7 +1,7 @@
 Testbench on the RTL
 ====================
 
-The self-checking testbench of otb_chip runs eleven runs in the simulator that the sign-off command uses, about 8 s of run time together.
+The self-checking testbench of otb_chip runs twelve runs in the simulator that the sign-off command uses, 9.7 s of run time together in bench-3. The table below holds the first eleven, and the run corners is described under Mutant survivors and the missing reset runs.
 
 .. list-table::
    :header-rows: 1
