@@ -139,7 +139,8 @@ Random start of the chip netlist
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The simulator can start every register of a module and the modules below it from a value drawn from a seed (two states, Tools, Simulation), and the testbench prints the seed.
-tests/four_state/otb_chip_random_start_tb.sv applies rst_n for 12 cycles from that state, then checks out_valid, out_clk, spi_miso and scan_out at every core cycle, reads every register over SPI, sends a frame of four hits alone and checks its event record and the counters.
-Run random-start-1 (commit bdc2f32, folder build/tb_work/random_start) ran it on the routed chip (build/own_checks/otb_chip/10_final.v with build/track_engine/11_final.v) from seeds 3, 5 and 11 and passed, 7,788 pin samples a seed and 135 s for the three.
+tests/four_state/otb_chip_random_start_tb.sv applies rst_n for 12 cycles from that state, then checks out_valid, out_clk, spi_miso and scan_out at every core cycle, reads 14 registers over SPI (all but HITS_TRUNCATED and COUNTER_CLEAR), sends a frame of four hits alone and checks its event record and the counters.
+Run random-start-1 (commit bdc2f32, folder build/tb_work/random_start) ran it from seeds 3, 5 and 11 on the chip netlist of the own checks (build/own_checks/otb_chip/10_final.v, of the previous floorplan) linked with the partition netlist build/track_engine/11_final.v, which had meanwhile been rewritten by the layout of the new floorplan, so the two netlists came from different layouts. It passed, 7,788 pin samples a seed.
+Run random-start-2 (same commit, folder build/tb_work/random_start_2) repeated it on the final netlists of the new floorplan's layout, build/otb_chip/10_final.v with build/track_engine/11_final.v, and passed at all three seeds in 106 s.
 On a copy of the RTL without the reset of Z_SCALE it failed at seeds 3 and 5 (Z_SCALE read 0074 and 00C9), which also shows that the start state follows the seed.
 It was run by scripts/four_state.py with the arguments of the make target own-random-start-chip, not by make, because that target first writes the chip netlist under build/own_checks.
