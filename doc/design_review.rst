@@ -134,7 +134,7 @@ The floorplan section of the specification was then read once more, with only th
    * - F4
      - note
      - With the banks counted, the partition's logic band is nearly empty, and a hit travels about 1.5 mm from the port to the farthest bank pin.
-     - Utilization is defined with the SRAMs in it (Floorplan sizes). The hit input registers sit at the ports and the radius pipeline in the lane channels.
+     - Utilization is defined with the SRAMs in it (Floorplan sizes). The placer keeps the lane logic in the lane channels, and the hit and bank paths are reported by name at each stage.
      - te-route-4 named paths (hit inputs +1.885 ns, bank write data +0.403 ns at global route)
    * - F5
      - moderate
@@ -159,7 +159,7 @@ The floorplan section of the specification was then read once more, with only th
    * - F9
      - note
      - The basis of the 1.5% drop share and the grid were not stated.
-     - The drop limit is checked per rail by the ir item from the pads as sources, at the supply of the slow corner.
+     - The drop limit is checked per rail by the ir item of sign-off.
      - ir item of sign-off (chip-signoff-2)
    * - F10
      - note

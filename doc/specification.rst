@@ -304,7 +304,7 @@ The lane channel is chosen so that two partitions and the spine fit the chip's c
      - 1311.84 um x 1047.06 um
    * - partition outline area
      - width x height
-     - 1,373,571 um2
+     - 1,373,575 um2
    * - chip's own content
      - 562,259 um2 of cells (flip-flops at scan size) and 450,855 um2 of SRAM
      - 1,013,114 um2
@@ -321,7 +321,7 @@ The lane channel is chosen so that two partitions and the spine fit the chip's c
      - core height less two partitions and the channel
      - 623.70 um
    * - chip die
-     - core, 40 um ring gap, 180 um pads, 70 um bond pads, 70 um seal ring on each side, rounded up
+     - core on the row and site grids, 40 um ring gap, 180 um pads, 70 um bond pads and 70 um seal ring on each side, rounded up to the micrometre (3452.04 um)
      - 3453 um x 3453 um
    * - chip die area
      - width x height
@@ -334,5 +334,8 @@ The partitions stand on the west, east and north core edges, so the own region h
 Only the three-row channels between the partitions of a column hold no cells.
 
 The iteration controller but its used-hit register is about 119,000 um2 of the own content, so a spine of about 105 um would start near 52% if that logic were held there.
-A fence that holds it there overflows global routing where the spine meets the south band, because the controller exchanges more than two thousand nets with the used-hit register and the event builder and a 105 um edge has about 500 free tracks across it.
+A fence that holds it there overflows global routing where the spine meets the south band: 2,657 nets cross that edge, against 436 vertical tracks (Metal2 and Metal4 at 0.48 um) before the global router's adjustments, because the controller exchanges its used-hit register's select and update nets and the event builder's hit and track words with the band.
 The placer is therefore left free, and it keeps much of the controller's logic next to the south band: the spine starts near 28% and the south band near 55%, as the floorplan check reports them (runs record, otb_chip placement).
+The partitions' ports and the hit broadcast still sit in the spine, and the named paths of the placement and global-route reports keep more than 2 ns of setup slack on them.
+The SRAM row starts 280 um from the west core edge (camera corner), with 24 um between the macros, which leaves 145 um for the output link at the east edge.
+The upper partition of each column is u_track2 (west) and u_track3 (east).
