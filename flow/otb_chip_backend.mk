@@ -18,11 +18,12 @@ CHIP_IMAGE := $(CHIP_FINAL).png
 SEAL_RING := $(CHIP_BACKEND_SCRATCH)/seal_ring.gds
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
-.PHONY: chip-cts chip-grt chip-route chip-final chip-gds chip-backend
+.PHONY: chip-cts chip-grt chip-route chip-eco chip-final chip-gds chip-backend
 
 chip-cts: $(CHIP_BUILD)/reports/6_cts.clocks.rpt
 chip-grt: $(CHIP_BUILD)/7_grt.odb
 chip-route: $(CHIP_BUILD)/8_drt.odb
+chip-eco: $(CHIP_BUILD)/8_1_eco.odb
 chip-final: $(CHIP_FINAL).def $(CHIP_BUILD)/reports/10_final.clocks.rpt
 chip-gds: $(CHIP_GDS) $(CHIP_IMAGE)
 chip-backend: chip-cts chip-final chip-gds
@@ -31,7 +32,8 @@ chip-backend: chip-cts chip-final chip-gds
 $(CHIP_BUILD)/6_cts.odb: $(CHIP_BUILD)/5_dpl.odb $(CHIP_FLOW)/6_cts.tcl $(CHIP_BACKEND_COMMON) $(CHIP_SDC)
 $(CHIP_BUILD)/7_grt.odb: $(CHIP_BUILD)/6_cts.odb $(CHIP_FLOW)/7_grt.tcl $(CHIP_BACKEND_COMMON) $(CHIP_SDC)
 $(CHIP_BUILD)/8_drt.odb: $(CHIP_BUILD)/7_grt.odb $(CHIP_FLOW)/8_drt.tcl $(CHIP_BACKEND_COMMON)
-$(CHIP_BUILD)/9_fill.odb: $(CHIP_BUILD)/8_drt.odb $(CHIP_FLOW)/9_fill.tcl $(CHIP_BACKEND_COMMON)
+$(CHIP_BUILD)/8_1_eco.odb: $(CHIP_BUILD)/8_drt.odb $(CHIP_FLOW)/8_1_eco.tcl $(CHIP_BACKEND_COMMON) $(CHIP_SDC) $(CHIP_SDC_SHIFT)
+$(CHIP_BUILD)/9_fill.odb: $(CHIP_BUILD)/8_1_eco.odb $(CHIP_FLOW)/9_fill.tcl $(CHIP_BACKEND_COMMON)
 $(CHIP_FINAL).odb: $(CHIP_BUILD)/9_fill.odb $(CHIP_FLOW)/10_final.tcl $(CHIP_BACKEND_COMMON) $(CHIP_SDC) $(CHIP_SDC_SHIFT)
 
 $(CHIP_FINAL).def $(CHIP_FINAL).v: $(CHIP_FINAL).odb

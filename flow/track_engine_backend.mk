@@ -14,12 +14,13 @@ KLAYOUT_DIR := $(TE_BACKEND_SCRATCH)/klayout
 
 export RCX_RULES TE_BACKEND_SCRATCH
 
-.PHONY: te-stitch te-cts te-grt te-route te-final te-gds te-views te-backend
+.PHONY: te-stitch te-cts te-grt te-route te-eco te-final te-gds te-views te-backend
 
 te-stitch: $(TE_BUILD)/6_stitch.odb
 te-cts: $(TE_BUILD)/7_cts.odb
 te-grt: $(TE_BUILD)/8_grt.odb
 te-route: $(TE_BUILD)/9_drt.odb
+te-eco: $(TE_BUILD)/9_1_eco.odb
 te-final: $(TE_FINAL).def
 te-gds: $(TE_GDS) $(TE_IMAGE)
 te-views: $(TE_ROUTED_LEF) $(TE_ROUTED_LIBS)
@@ -30,7 +31,8 @@ $(TE_BUILD)/6_stitch.odb: $(TE_BUILD)/5_dpl.odb $(TE_FLOW)/6_stitch.tcl $(TE_BAC
 $(TE_BUILD)/7_cts.odb: $(TE_BUILD)/6_stitch.odb $(TE_FLOW)/7_cts.tcl $(TE_BACKEND_COMMON) $(TE_SDC)
 $(TE_BUILD)/8_grt.odb: $(TE_BUILD)/7_cts.odb $(TE_FLOW)/8_grt.tcl $(TE_BACKEND_COMMON) $(TE_SDC)
 $(TE_BUILD)/9_drt.odb: $(TE_BUILD)/8_grt.odb $(TE_FLOW)/9_drt.tcl $(TE_BACKEND_COMMON)
-$(TE_BUILD)/10_fill.odb: $(TE_BUILD)/9_drt.odb $(TE_FLOW)/10_fill.tcl $(TE_BACKEND_COMMON)
+$(TE_BUILD)/9_1_eco.odb: $(TE_BUILD)/9_drt.odb $(TE_FLOW)/9_1_eco.tcl $(TE_BACKEND_COMMON) $(TE_SDC)
+$(TE_BUILD)/10_fill.odb: $(TE_BUILD)/9_1_eco.odb $(TE_FLOW)/10_fill.tcl $(TE_BACKEND_COMMON)
 $(TE_FINAL).odb: $(TE_BUILD)/10_fill.odb $(TE_FLOW)/11_final.tcl $(TE_BACKEND_COMMON) $(TE_SDC)
 
 $(TE_FINAL).def $(TE_FINAL).v: $(TE_FINAL).odb
