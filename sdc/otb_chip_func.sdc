@@ -39,8 +39,9 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # test pins
-# Functional use holds test_mode and scan_en low, so every clock multiplexer selects its own pad
-# and the scan inputs of the flip-flops are not timed.
+# Functional use holds test_mode and scan_en low, so every clock multiplexer selects its own pad.
+# The timer still checks the scan inputs of the flip-flops, because the cells' setup arcs there
+# have no condition on the scan enable.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
@@ -90,16 +91,19 @@ set_max_delay 8.51 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # partition resets
-# Each partition synchronizes its raw reset inside, so the raw reset is bounded like rst_n.
-set partition_resets [get_pins {u_track0/rst_n u_track1/rst_n u_track2/rst_n u_track3/rst_n}]
-set_max_delay 8.51 -ignore_clock_latency -through $partition_resets
-set_false_path -hold -through $partition_resets
+# The raw partition resets have no exception of their own. Their rst_n part is bounded above, and
+# the reset counters that join them are core_clk registers, timed to the partition pins in one cycle.
 
 # clock domain crossings
 # cam_clk, pmt_clk and spi_clk are asynchronous to core_clk. Every crossing goes through a
-# synchronizer, a Gray-coded FIFO pointer or a held handshake word, so each is bounded to one core
-# cycle (shorter than either period) to keep pointer bits within one cycle of each other, and
-# hold between unrelated clocks is not checked.
+# synchronizer, a Gray-coded FIFO pointer, a FIFO word read only after its pointer has crossed, or
+# a held handshake word, so each is bounded to one core cycle (shorter than either period) to keep
+# pointer bits within one cycle of each other, and hold between unrelated clocks is not checked.
+# The bounds also take the scan steps between domains, which carry data only in shift mode, where
+# every domain runs on core_clk. Timed here against two unrelated clocks they would get an
+# arbitrary edge pair, so they keep the one-cycle bound instead.
+
+# camera side to core: FIFO write pointer, hit words and frame level, bounded as above
 set_max_delay 8.51 -ignore_clock_latency -from [get_clocks cam_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks cam_clk] -to [get_clocks core_clk]
 
@@ -107,7 +111,7 @@ set_false_path -hold -from [get_clocks cam_clk] -to [get_clocks core_clk]
 set_max_delay 8.51 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cam_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cam_clk]
 
-# PMT side to core: FIFO write pointer and frame level, bounded as above
+# PMT side to core: FIFO write pointer, sample-pair words and frame level, bounded as above
 set_max_delay 8.51 -ignore_clock_latency -from [get_clocks pmt_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks pmt_clk] -to [get_clocks core_clk]
 
@@ -115,7 +119,8 @@ set_false_path -hold -from [get_clocks pmt_clk] -to [get_clocks core_clk]
 set_max_delay 8.51 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pmt_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pmt_clk]
 
-# SPI to core: request toggle and its held address and data, bounded as above
+# SPI to core: request toggle and its held address and data, bounded as above. The held words
+# reach the register file, the counters they clear, the reset counters and the read data.
 set_max_delay 8.51 -ignore_clock_latency -from [get_clocks spi_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks spi_clk] -to [get_clocks core_clk]
 

@@ -30,13 +30,9 @@ set_output_delay -clock core_clk -max 4.0 [all_outputs]
 set_output_delay -clock core_clk -min 0.0 [all_outputs]
 
 # chip reset
-# In shift mode rst_n drives every clear through the synchronizer bypass and is held high while
-# shifting. It is bounded instead of timed to core_clk, and hold has no meaning for it.
+# In shift mode rst_n drives every clear through the synchronizer bypass, the partitions' included,
+# and is held high while shifting. It is bounded instead of timed to core_clk, and hold has no
+# meaning for it. The bound also takes the data inputs of the two FIFO reset synchronizers, which
+# the scan enable deselects while shifting.
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-
-# partition resets
-# Each partition takes its raw reset through its own synchronizer bypass, bounded like rst_n.
-set partition_resets [get_pins {u_track0/rst_n u_track1/rst_n u_track2/rst_n u_track3/rst_n}]
-set_max_delay 20.0 -ignore_clock_latency -through $partition_resets
-set_false_path -hold -through $partition_resets
