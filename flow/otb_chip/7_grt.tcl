@@ -75,7 +75,7 @@ global_route -start_incremental
 # can hang a far buffer on such a pin again, so the design repair follows it once more.
 repair_design -cap_margin 15 -slew_margin 10
 repair_timing -setup -setup_margin 0.1
-repair_timing -hold -hold_margin 0.15 -setup_margin 0.1
+repair_timing -hold -hold_margin 0.1 -setup_margin 0.1
 repair_design -cap_margin 15 -slew_margin 10
 detailed_placement
 global_route -end_incremental
