@@ -47,7 +47,7 @@ The sign-off report of a level lists the SHA-256 of the layout it judged, so a u
    * - netlist
      - ``otb_chip.v``, ``track_engine.v``
      - the layout tool's netlist of the final database, without supply pins. Supply nets are written as constants.
-     - ports against the abstract (views check). Equal byte for byte to the final stage's netlist (views-0). Simulated in the stop-restart runs sr-gates-2 and sr-random-2 (Stop-restart run).
+     - ports against the abstract (views check). Equal byte for byte to the final stage's netlist (views-0, views-3). Simulated in the stop-restart runs sr-gates-3 and sr-random-3 (Stop-restart run).
      - supply connections
    * - netlist with supplies
      - ``otb_chip_power.v``, ``track_engine_power.v``
@@ -93,8 +93,12 @@ The chip's timing views take the partitions' views of the same folder, so the ch
      - dd5e716
      - ``make views``
      - passed, on the floorplan of commit 4747af0 with the ECO stage and the partition's fill still being added in the working tree, so make reported the chip's build out of date with its sources. Partition 1311.84 um x 1047.06 um, 95 signal pins, VDD and VSS, 53,502 instances, 9,044 nets, 27.1 MB of GDS. Chip 3453 um x 3453 um, 66 signal pins, four supplies, 116,108 instances, 38,758 nets, 165.6 MB of GDS. The three corner views of each level carry the same pins as its abstract, and their delay tables fall from slow to fast.
-   * - views-bad-1, views-bad-2
-     - f67f254, dd5e716
+   * - views-3
+     - d3bf2a1
+     - ``make views``
+     - passed, on the final databases of the flow with the post-route ECO stage (commit 3d6d209). make reported both builds out of date, because the constraint and global-route commits c715ae1 and d3bf2a1 came after them. Partition as in views-2 (1311.84 um x 1047.06 um, 53,502 instances, 9,044 nets, 27.1 MB of GDS). Chip 3453 um x 3453 um, 115,811 instances, 38,786 nets, 165.8 MB of GDS. Both netlists equal byte for byte to the final stage's.
+   * - views-bad-1, views-bad-2, views-bad-3
+     - f67f254, dd5e716, d3bf2a1
      - ``make views-bad``
      - each of the seven bad inputs failed its check
 
@@ -104,11 +108,11 @@ The chip on a board
 Pins and pads
 ~~~~~~~~~~~~~
 
-The die is 3453 um square with 82 bond pads of 70 um at a pitch of 90 um, all in one ring (views-2). The order of the pads is the same as on the 3755 um die of chip-route-2.
+The die is 3453 um square with 82 bond pads of 70 um at a pitch of 90 um, all in one ring (views-3). The order of the pads is the same as on the 3755 um die of chip-route-2.
 Every input pin has a plain input pad (sg13g2_IOPadIn) and every output pin a 16 mA output pad (sg13g2_IOPadOut16mA).
 The pads are numbered counter-clockwise from the north end of the west side, as ``pads.txt`` lists them with the centre of each bond pad.
 
-.. list-table:: Pads in package order (views-2)
+.. list-table:: Pads in package order (views-3)
    :header-rows: 1
 
    * - Pad
@@ -268,7 +272,7 @@ The pads are numbered counter-clockwise from the north end of the west side, as 
      - VDD
      - sg13g2_IOPadVdd
 
-The outputs are specified for an 8 pF board load each, which lies beyond the output pads' Liberty capacitance limit (2.1 pF in the chip's slow timing view of views-2) but within their delay tables. Sign-off lists these pad pins with that reason (Design review, R12).
+The outputs are specified for an 8 pF board load each, which lies beyond the output pads' Liberty capacitance limit (2.1 pF in the chip's slow timing view of views-3) but within their delay tables. Sign-off lists these pad pins with that reason (Design review, R12).
 An input pad's pin carries about 1.5 pF after extraction, and the constraints drive every input from an sg13g2_buf_8 (Constraints).
 
 Supplies
@@ -421,7 +425,7 @@ The partition in another chip
 Abstract
 ~~~~~~~~
 
-The partition is a block of 1311.84 um x 1047.06 um (views-2, floorplan of commit 4747af0).
+The partition is a block of 1311.84 um x 1047.06 um (views-3, floorplan of commit 4747af0).
 Its 95 signal pins all lie on the east edge on Metal3, between 389.3 um and 705.2 um from the south edge. The chip places partitions 0 and 2 as drawn (R0) west of its spine and partitions 1 and 3 mirrored (MY) east of it, so that the pin edge of every copy faces the spine.
 The supply pins are vertical TopMetal1 stripes of 2.2 um at a pitch of 75.6 um, 17 for VDD and 17 for VSS, running almost the full height.
 Metal1 to TopMetal1 are blocked over the whole outline, so nothing of the chip may route over the partition below TopMetal2.
@@ -589,11 +593,11 @@ These checks were skipped, waived or not met, each with its reason and the run t
      - met in part (sr-bench-2)
      - the sweeps cover one hit FIFO write and one SPI write handshake, not the PMT sample FIFO or the output link (Stop-restart run)
    * - flat gate-level simulation
-     - stop-restart run only (sr-gates-2 from X, sr-random-2 from a random start)
+     - stop-restart run only (sr-gates-3 from X, sr-random-3 from a random start)
      - the sign-off command simulates each level's netlist with the other level's RTL
    * - views and figures of the new floorplan
-     - partial (views-2)
-     - views-2 was made on the new floorplan while its ECO stage was still being added, and the sign-off figures quoted here (te-signoff-3, chip-signoff-1, chip-route-2) are those of the previous floorplan. The views, the pad table and every figure above that depends on the layout must be made again after the final layout.
+     - partial (views-3)
+     - views-3 reads final databases that later commits have made out of date, and the sign-off figures quoted here (te-signoff-3, chip-signoff-1, chip-route-2) are those of the previous floorplan. The views, the pad table and every figure above that depends on the layout must be made again after the final layout.
 
 Unit and wrapper ports
 ----------------------
