@@ -557,11 +557,11 @@ These checks were skipped, waived or not met, each with its reason and the run t
      - State
      - Reason
    * - chip mutants
-     - not met, 24 of 30 caught (80% against 85%), which keeps the chip at SIGNOFF OPEN (chip-signoff-1)
-     - the six survivors change only logic that no input reaches. They stand in the pending list.
+     - met in mutants-2 with 27 of 30 (90% against 85%) after the bench's run corners. chip-signoff-1 had 24 of 30 and ended SIGNOFF OPEN, and no whole sign-off run of the chip has been recorded since.
+     - the three survivors that stand change only logic that no input reaches (Testbench on the RTL)
    * - chip utilization
-     - not met, own region at 28.5% against 52% (chip-route-2)
-     - two partitions side by side fix the width of the square core and leave the south band about 1.9 times the area that 52% needs. The floorplan is being reworked.
+     - 28.5% against 52% on the previous floorplan (chip-route-2). The floorplan sized by area derives 51.9% for the own region (specification, Floorplan sizes), not yet measured on a routed chip.
+     - the previous square core was as wide as two partitions and the spine, which left the south band about 1.9 times the area that 52% needs
    * - kit's extra DRC rules at the chip
      - skipped (chip-signoff-1)
      - the sign-off configuration leaves them out for a design of over 10,000 cells
@@ -591,7 +591,7 @@ These checks were skipped, waived or not met, each with its reason and the run t
      - the scan chains exist only in the layout. The scan shift simulation covers them.
    * - resets in each cycle of a transfer between clocks
      - met in part (sr-bench-2)
-     - the sweeps cover one hit FIFO write and one SPI write handshake, not the PMT sample FIFO or the output link (Stop-restart run)
+     - the sweeps cover one hit FIFO write, one PMT FIFO write and one SPI write handshake, not the bits of an SPI transfer away from its handshake or the output link (Stop-restart run)
    * - flat gate-level simulation
      - stop-restart run only (sr-gates-3 from X, sr-random-3 from a random start)
      - the sign-off command simulates each level's netlist with the other level's RTL
