@@ -83,3 +83,81 @@ A third whole run (te-signoff-3, commit 5980191, into the default folder) rebuil
             core_area_um2=7.1511e+05 cell_area_um2=1.1918e+05 wire_length_um=3.5712e+05 power_mw=14.18
             period_ns=8.51 setup_slack_ns=0.37866 hold_slack_ns=0.0549
    SIGNOFF PASS track_engine: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+Exceptions
+----------
+
+The partition's constraints hold six exceptions as the sign-off command counts them: the bound on rst_n and its hold false path, which both modes read, and the case analysis on test_mode and scan_en in each mode.
+The exceptions item counted 6 exceptions and 146 excepted endpoints on the partition of te-signoff-3's commit (run te-exceptions-0) and again after the reasons were completed at commit f67f254 (run te-exceptions-1, on the partition as rebuilt in the main build folder, with the sdc, slack and constrained items).
+
+The endpoints of each exception were counted in an STA session for each mode at the slow corner, on the routed netlist and its parasitics.
+For each exception the session lists every path that the exception's own -from, -through and -to select, one entry for each endpoint, with the clocks at both ends.
+A hold false path is lifted for its own query and set again afterwards, because the timer does not list false paths.
+The counts agree with those of the sign-off command for every line (4 and 4 in func, 69 and 69 in shift).
+
+.. list-table:: Exceptions of the partition, te-exceptions-1
+   :header-rows: 1
+
+   * - Mode, line
+     - Exception
+     - Endpoints
+     - Clocks
+     - Representative path
+     - Reason
+   * - func, 62
+     - ``set_max_delay 4.0 -ignore_clock_latency -from [get_ports rst_n]``
+     - 4: the clears of u_reset.stage1 and u_reset.stage2, and two pins without a check (the port's antenna diode and the test input of the reset multiplexer, which test_mode deselects)
+     - none (rst_n has no input delay) to core_clk
+     - rst_n to u_reset.stage1/RESET_B
+     - rst_n is asynchronous and the synchronizer retimes its release
+   * - func, 63
+     - ``set_false_path -hold -from [get_ports rst_n]``
+     - the same 4
+     - none to core_clk
+     - rst_n to u_reset.stage1/RESET_B
+     - as above
+   * - shift, 62
+     - the bound of line 62
+     - 69: 67 flip-flop clears through the synchronizer bypass, the clock gate's enable (u_gate.u_cell/GATE) and the antenna diode
+     - none to core_clk
+     - rst_n to g_bank[2].u_bank.forward3/RESET_B
+     - the tester holds rst_n while shifting, and the test enable overrides the gate's enable
+   * - shift, 63
+     - the hold false path of line 63
+     - the same 69
+     - none to core_clk
+     - as above
+     - as above
+   * - func, 30 and 31; shift, 34 and 35
+     - ``set_case_analysis`` on test_mode and scan_en
+     - not counted
+     - none
+     - none
+     - they select the mode
+
+No exception of the partition covers a path inside one clock, because rst_n has no input delay and every path that its two exceptions cover starts unclocked.
+The shift row was wider than its written reason, which named only the flip-flops' clears. The clock gate's enable is now named in the constraint's comment, and the exception keeps its form, because without the bound that path would be unconstrained.
+
+.. list-table:: Exception figures before and after
+   :header-rows: 1
+
+   * - Figure
+     - te-exceptions-0
+     - te-exceptions-1
+   * - exceptions
+     - 6
+     - 6
+   * - excepted endpoints
+     - 146
+     - 146
+   * - timed endpoints
+     - 3,489 (te-signoff-3)
+     - 3,489
+   * - setup slack, hold slack
+     - +0.379 ns, +0.055 ns (te-signoff-3)
+     - +0.357 ns, +0.070 ns
+
+Note that the partition's rst_n is driven at the chip not only by the rst_n pad but in func also by the reset counters of the register file, which are core_clk registers.
+The hold false path leaves the partition's timing views without a hold or removal arc on rst_n, so the chip's timing through these views checks only the setup side of that path.
+The removal side is checked by the chip's flat timing, as the chip's sign-off record gives under Exceptions.
+The release is safe in any case as long as rst_n reaches only the synchronizer's two clears in func, which the func rows show. stage2 samples the cleared stage1 at the edge where its own clear releases, and stage1 then has a whole cycle to settle, so a release inside the removal window can only delay the partition's reset release by one cycle.
