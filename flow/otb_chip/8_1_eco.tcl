@@ -118,8 +118,8 @@ foreach net [$block getNets] {
 }
 
 # repair on the extracted wires
-# Hold is repaired first and keeps 0.02 ns in hand, because this extraction reads about an
-# eighth more capacitance on routed nets than sign-off's, which put the worst hold ends up to
+# Hold is repaired first and keeps 0.02 ns in hand, because this extraction reads about 15%
+# more capacitance on routed nets than sign-off's, which put the worst hold ends up to
 # 0.01 ns away from sign-off's in either direction.
 # Cells are neither moved nor placed again by the repair, so that the unchanged layout stays.
 set_routing_layers -signal $signal_layers -clock Metal4-Metal5
