@@ -56,7 +56,9 @@ signoff: te-backend chip-backend
 	exit $$status
 
 # the committed pictures, reduced from the layout images
-pictures: $(TE_IMAGE) $(CHIP_BUILD)/otb_chip_placed.png $(CHIP_BUILD)/10_final.png
+pictures: $(TE_IMAGE) $(CHIP_BUILD)/otb_chip_placed.png $(CHIP_BUILD)/10_final.png $(CHIP_BUILD)/7_grt.odb
+	$(PYTHON) scripts/congestion_map.py $(CHIP_BUILD)/5_dpl.def $(CHIP_BUILD)/reports/7_grt.congestion.rpt \
+		doc/images/otb_chip_congestion.png --lef $(TECH_LEF) $(SRAM_LEFS) $(TE_LEF) --size 640
 	convert $(CHIP_BUILD)/otb_chip_placed.png -resize 640x640 -colors 64 doc/images/otb_chip_placed.png
 	convert $(CHIP_BUILD)/10_final.png -resize 640x640 -colors 64 doc/images/otb_chip_routed.png
 	convert $(TE_IMAGE) -resize 700x -colors 64 doc/images/track_engine_routed.png
