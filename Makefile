@@ -39,19 +39,22 @@ ci: model-test bench bench-track-engine mutants te-ci chip-early
 # every level from the RTL to GDS, the sign-off command on each, then the own checks
 # The chip's run reads the partition's report, so the partition is signed off first. Each step
 # runs even when an earlier one fails, and the target fails if any of them did.
+# SIGNOFF_FLAGS=--record writes the figures into runs/signoff.csv, SIGNOFF_FLAGS=--release applies
+# the release bars.
 SIGNOFF_JOBS := 6
+SIGNOFF_FLAGS ?=
 
 signoff-track-engine: te-backend
-	$(SIGNOFF) run signoff/track_engine.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/track_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-chip: chip-backend
-	$(SIGNOFF) run signoff/otb_chip.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/otb_chip.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff: te-backend chip-backend
 	status=0; \
 	$(MAKE) signoff-track-engine || status=1; \
 	$(MAKE) signoff-chip || status=1; \
-	$(MAKE) bench own-checks te-check-floorplan chip-check-floorplan || status=1; \
+	$(MAKE) bench own-checks own-checks-bad te-check-floorplan chip-check-floorplan || status=1; \
 	$(MAKE) views || status=1; \
 	exit $$status
 
