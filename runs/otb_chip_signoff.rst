@@ -50,3 +50,155 @@ What was not run or not checked:
 - The stricter antenna deck of the kit's notes was not run on the chip's GDS. The antenna check of the sign-off command passed, and the router placed diodes at the partitions' edges.
 - The chip's fill lies over the partitions too. Their timing views come from the partition's own extraction, which has no fill.
 - The six surviving mutants change logic that no input reaches (pending list). No better tests were written for them in this pass.
+
+Exceptions
+----------
+
+The chip's constraints held 27 exceptions as the sign-off command counts them, 23 path exceptions and the case analysis on test_mode and scan_en in each mode, with 5,135 of 26,046 timed endpoints excepted (chip-signoff-1, and again in run chip-exceptions-0, the exceptions item alone on the chip as rebuilt at commit b741c46).
+One pair of them covered paths inside core_clk. The partition reset bound of the func constraints (``-through`` the four partition rst_n pins) took the paths from the register file's five reset counters (u_spi.u_reset_core and u_spi.g_reset_part[0] to [3], core_clk registers) into the partitions' reset synchronizers, which need no exception, together with the rst_n part that the rst_n bound already covers.
+It was removed, and so was the same pair in the shift constraints, where test_mode holds the reset counters off and the pair covered only rst_n paths with the bound of the rst_n line (commit c715ae1).
+The reasons of the remaining exceptions now name every kind of endpoint they cover.
+
+The endpoints of each exception were counted in an STA session for each mode at the slow corner, on the routed netlist with the partitions as their timing views and the sign-off command's extraction.
+For each exception the session lists every path that the exception's own -from, -through and -to select, one entry for each endpoint, with the clocks at both ends. A hold false path is lifted for its own query and set again afterwards, because the timer does not list false paths.
+On the chip of chip-exceptions-0 these counts agree with the sign-off command's for every line.
+The table gives them for run chip-exceptions-1, the sdc, slack, constrained and exceptions items on the chip rebuilt on the new floorplan, whose layout already read the changed constraints.
+
+.. list-table:: Exceptions of the chip, chip-exceptions-1
+   :header-rows: 1
+
+   * - Mode, line
+     - Exception
+     - Endpoints
+     - Clocks
+     - Representative path
+     - Reason
+   * - func, 90 and 91
+     - ``set_max_delay 8.51 -ignore_clock_latency`` and ``set_false_path -hold``, both ``-from [get_ports rst_n]``
+     - 34: the 16 clears of the eight reset synchronizers, the four partition rst_n pins, and 14 pins without a check (bond pad, antenna diodes, synchronizer test inputs that test_mode deselects)
+     - none (rst_n has no input delay) to core_clk, cam_clk, pmt_clk and spi_clk
+     - rst_n to u_clkrst.u_spi_sync.stage1/RESET_B
+     - rst_n is asynchronous, and every synchronizer retimes its release
+   * - func, 107 and 108
+     - bound and hold false path ``-from [get_clocks cam_clk] -to [get_clocks core_clk]``
+     - 133: 124 data inputs (write pointer, write reset and frame synchronizers, hit words read from the FIFO into the event builder) and 9 scan inputs
+     - cam_clk to core_clk
+     - u_hit.u_fifo.write_gray[4] to u_hit.u_fifo.g_write_sync[4].u_sync.stage1/D
+     - asynchronous clocks, every crossing synchronized or read only after its pointer has crossed
+   * - func, 111 and 112
+     - the same, core_clk to cam_clk
+     - 16: 2 clears of the link reset synchronizer, 5 read pointer synchronizers, 9 scan inputs
+     - core_clk to cam_clk
+     - u_clkrst.link_reset_held to u_clkrst.u_link_cam_sync.stage1/RESET_B
+     - as above
+   * - func, 115 and 116
+     - the same, pmt_clk to core_clk
+     - 64: 36 data inputs (write pointer, write reset and frame synchronizers, sample-pair words) and 28 scan inputs
+     - pmt_clk to core_clk
+     - u_pmt.u_fifo.write_gray[1] to u_pmt.u_fifo.g_write_sync[1].u_sync.stage1/D
+     - as above
+   * - func, 119 and 120
+     - the same, core_clk to pmt_clk
+     - 34: 2 clears of the link reset synchronizer, 4 read pointer synchronizers, 28 scan inputs
+     - core_clk to pmt_clk
+     - u_clkrst.link_reset_held to u_clkrst.u_link_pmt_sync.stage1/RESET_B
+     - as above
+   * - func, 124 and 125
+     - the same, spi_clk to core_clk
+     - 203: 189 data inputs (request, completion and select synchronizers, and the register file, counters, reset counters and read data that the held address and data reach) and 14 scan inputs
+     - spi_clk to core_clk
+     - u_spi.u_slave.complete to u_spi.u_complete_sync.stage1/D
+     - as above, with the address and data held until the acknowledge returns
+   * - func, 130 and 131
+     - ``set_max_delay 13.51`` from cam_frame and ``13.01`` from pmt_frame, ``-to [get_clocks core_clk]``
+     - 1 each, the frame synchronizer's first stage
+     - cam_clk, pmt_clk to core_clk
+     - cam_frame to u_clkrst.u_cam_frame_sync.stage1/D
+     - one core cycle after the latest change at the pin
+   * - func, 135
+     - ``set_max_delay 48.51`` from spi_cs_n ``-to [get_clocks core_clk]``
+     - 1, the select synchronizer's first stage
+     - spi_clk to core_clk
+     - spi_cs_n to u_spi.u_select_sync.stage1/D
+     - as above
+   * - func, 138 and 139
+     - bound and hold false path, core_clk to spi_clk
+     - 31: the acknowledge synchronizer and the 16 bits of read data loaded into the shift register, and 14 scan inputs
+     - core_clk to spi_clk
+     - u_spi.read_acknowledge to u_spi.u_slave.u_acknowledge_sync.stage1/D
+     - as above
+   * - shift, 37 and 38
+     - ``set_max_delay 20.0 -ignore_clock_latency`` and ``set_false_path -hold``, both ``-from [get_ports rst_n]``
+     - 2,071: 2,060 clears through the synchronizer bypasses, the four partition rst_n pins, the data inputs of the two FIFO reset synchronizers (deselected while shifting) and 5 pins without a check
+     - none to core_clk
+     - rst_n to u_hit.u_fifo.g_write_sync[4].u_sync.stage1/RESET_B
+     - rst_n is held high while shifting
+   * - func, 45 and 46; shift, 15 and 16
+     - ``set_case_analysis`` on test_mode and scan_en
+     - not counted
+     - none
+     - none
+     - they select the mode
+
+After the change no exception of the chip covers a path inside one clock, so none needs a proof or a testbench assertion, and no assertion was added.
+The bench holds no concurrent assertion that bears on an exception.
+Every clock-pair exception also covers the scan inputs of flip-flops whose chain neighbour is in the other domain (121 endpoints in all). Functional use holds scan_en low, but the cells' setup arcs at the scan input have no condition on it, so these endpoints are timed. They keep the one-cycle bound because timing them against two unrelated clocks would give an arbitrary requirement. The old comment of the func case analysis said that scan inputs are not timed, and it now says that they are.
+
+The paths that the removed func pair had covered are now timed as ordinary core_clk paths.
+
+.. list-table:: Reset counters to the partitions without the exception, chip of chip-exceptions-1
+   :header-rows: 1
+
+   * - Check
+     - Slow corner
+     - Fast corner
+   * - setup at the partition rst_n pin, through the partition views (own STA)
+     - +2.846 ns
+     - not run
+   * - recovery at the partitions' synchronizer clears, flat
+     - +4.653 ns
+     - +6.815 ns
+   * - removal at the partitions' synchronizer clears, flat
+     - +1.597 ns
+     - +0.579 ns
+
+The flat figures come from the project's flat timing, run with the changed constraints on both levels linked.
+Before the change was committed, the flat timing was run with the old and the new constraints on the chip of chip-exceptions-0, and its worst slacks were equal in every mode and corner (func setup +0.293 ns and hold +0.191 ns at the slow corner, +1.909 ns and +0.090 ns at the fast one; shift +2.763 ns and +0.113 ns, +7.310 ns and +0.090 ns).
+On the chip of chip-exceptions-1 it passes as well (func +0.367 ns and +0.194 ns slow, +1.956 ns and +0.088 ns fast; shift +3.574 ns and +0.094 ns slow, +7.464 ns and +0.088 ns fast).
+
+.. code-block:: text
+
+   PASS  slack        48 of 48 items passed, 97 s
+   PASS  exceptions   3 of 3 items passed, 176 s
+   PASS  constrained  19 of 19 items passed, 176 s
+   PASS  sdc          23 of 23 items passed, 176 s
+   figures: period_ns=8.51 setup_slack_ns=0.83977 hold_slack_ns=0.028279 timed_endpoints=26046 exceptions=23 excepted_endpoints=5175 max_delays_ns=103.54
+
+.. list-table:: Exception figures before and after
+   :header-rows: 1
+
+   * - Figure
+     - chip-exceptions-0
+     - chip-exceptions-1
+   * - exceptions
+     - 27
+     - 23
+   * - excepted endpoints
+     - 5,135
+     - 5,175
+   * - timed endpoints
+     - 26,046 (chip-signoff-1)
+     - 26,046
+   * - setup slack, hold slack, both modes
+     - +0.884 ns, +0.067 ns (chip-signoff-1)
+     - +0.840 ns, +0.028 ns
+
+The two runs lie on different layouts. The new floorplan moved scan chain neighbours, so the clock-pair exceptions cover more scan inputs there. With the old constraints the STA count on the new layout gives 27 exceptions and 5,191 endpoints, 16 more than chip-exceptions-1 (the four removed lines).
+The worst hold slack of chip-exceptions-1 is in shift mode at the slow corner (cam_data[2] to u_hit.word_sample[2]/D), on a path that no exception covers.
+
+What was not run or not checked:
+
+- Only the sdc, slack, constrained and exceptions items ran on the changed constraints. The layout of chip-exceptions-1 read them, but no whole sign-off run has judged that layout here.
+- The endpoint counts are taken at the slow corner only, and the session that made them is not part of the project.
+- The rst_n hold false paths change nothing in the timing, because rst_n has no input delay. They stay because the sign-off command asks for a hold false path beside every bound.
+- The partition's timing views carry no hold or removal arc on rst_n (partition sign-off record, Exceptions), so the removal of the reset counters' release at the partitions is checked only by the flat timing above.
