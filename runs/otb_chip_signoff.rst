@@ -62,7 +62,7 @@ The reasons of the remaining exceptions now name every kind of endpoint they cov
 The endpoints of each exception were counted in an STA session for each mode at the slow corner, on the routed netlist with the partitions as their timing views and the sign-off command's extraction.
 For each exception the session lists every path that the exception's own -from, -through and -to select, one entry for each endpoint, with the clocks at both ends. A hold false path is lifted for its own query and set again afterwards, because the timer does not list false paths.
 On the chip of chip-exceptions-0 these counts agree with the sign-off command's for every line.
-The table gives them for run chip-exceptions-1, the sdc, slack, constrained and exceptions items on the chip rebuilt on the new floorplan, whose layout already read the changed constraints.
+The table gives them for run chip-exceptions-1, the sdc, slack, constrained and exceptions items on the chip rebuilt on the new floorplan.
 
 .. list-table:: Exceptions of the chip, chip-exceptions-1
    :header-rows: 1
@@ -142,7 +142,7 @@ The table gives them for run chip-exceptions-1, the sdc, slack, constrained and 
 
 After the change no exception of the chip covers a path inside one clock, so none needs a proof or a testbench assertion, and no assertion was added.
 The bench holds no concurrent assertion that bears on an exception.
-Every clock-pair exception also covers the scan inputs of flip-flops whose chain neighbour is in the other domain (121 endpoints in all). Functional use holds scan_en low, but the cells' setup arcs at the scan input have no condition on it, so these endpoints are timed. They keep the one-cycle bound because timing them against two unrelated clocks would give an arbitrary requirement. The old comment of the func case analysis said that scan inputs are not timed, and it now says that they are.
+Every clock-pair exception also covers the scan inputs of flip-flops whose chain neighbour is in the other domain (102 endpoints in all). Functional use holds scan_en low, but the cells' setup arcs at the scan input have no condition on it, so these endpoints are timed. They keep the one-cycle bound because timing them against two unrelated clocks would give an arbitrary requirement. The old comment of the func case analysis said that scan inputs are not timed, and it now says that they are.
 
 The paths that the removed func pair had covered are now timed as ordinary core_clk paths.
 
@@ -198,7 +198,7 @@ The worst hold slack of chip-exceptions-1 is in shift mode at the slow corner (c
 
 What was not run or not checked:
 
-- Only the sdc, slack, constrained and exceptions items ran on the changed constraints. The layout of chip-exceptions-1 read them, but no whole sign-off run has judged that layout here.
+- Only the sdc, slack, constrained and exceptions items ran on the changed constraints. No whole sign-off run with them is recorded here.
 - The endpoint counts are taken at the slow corner only, and the session that made them is not part of the project.
 - The rst_n hold false paths change nothing in the timing, because rst_n has no input delay. They stay because the sign-off command asks for a hold false path beside every bound.
 - The partition's timing views carry no hold or removal arc on rst_n (partition sign-off record, Exceptions), so the removal of the reset counters' release at the partitions is checked only by the flat timing above.
