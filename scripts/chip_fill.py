@@ -43,6 +43,7 @@ OUTLINE = (189, 4)
 # Macros, pads and the partitions keep their own metal density, and no fill goes over them.
 # A partition carries its own fill, which its timing views and sign-off see.
 CLOSED_CELLS = re.compile(r"^(RM_IHPSG13_|sg13g2_IOPad|sg13g2_Corner|sg13g2_Filler\d|bondpad_|track_engine$)")
+OPEN_MACROS = "RM_IHPSG13_"
 
 SEAL_MARGIN = 5.0
 TILE = 250.0
@@ -90,6 +91,23 @@ for inst in top.each_inst():
 closed.merge()
 print(f"fill: {closed.count()} closed areas")
 
+# An SRAM that draws nothing on a metal layer is open on it, as the SRAMs are on Metal5, where a
+# partition's straps and wires already run over its banks. Without that the banks would hold a
+# partition's Metal5 under the 25% of an 800 um window. Pads stay closed on every layer.
+closed_on = {}
+for name, number in METALS.items():
+    closed_on[name] = pya.Region()
+    for inst in top.each_inst():
+        if not CLOSED_CELLS.match(inst.cell.name):
+            continue
+        if inst.cell.name.startswith(OPEN_MACROS) and inst.cell.bbox_per_layer(layer_index(number, 0)).empty():
+            continue
+        closed_on[name].insert(inst.bbox())
+    closed_on[name].merge()
+open_layers = [name for name in METALS if closed_on[name].area() < closed.area()]
+if open_layers:
+    print(f"fill: SRAMs open on {', '.join(open_layers)}")
+
 
 def free_metal(name, box, window):
     number = METALS[name]
@@ -99,7 +117,7 @@ def free_metal(name, box, window):
     blocked = blocked.sized(micron(METAL_CLEARANCE))
     blocked += flat(TRANS, 0, window).sized(micron(1.0))
     blocked += flat(NO_METAL_FILLER, 0, window)
-    blocked += (closed & pya.Region(window)).sized(micron(1.0))
+    blocked += (closed_on[name] & pya.Region(window)).sized(micron(1.0))
     return (pya.Region(box) & fill_area[name]) - blocked
 
 
