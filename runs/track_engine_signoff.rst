@@ -88,7 +88,7 @@ Exceptions
 ----------
 
 The partition's constraints hold six exceptions as the sign-off command counts them: the bound on rst_n and its hold false path, which both modes read, and the case analysis on test_mode and scan_en in each mode.
-The exceptions item counted 6 exceptions and 146 excepted endpoints on the partition of te-signoff-3's commit (run te-exceptions-0) and again after the reasons were completed at commit f67f254 (run te-exceptions-1, on the partition as rebuilt in the main build folder, with the sdc, slack and constrained items).
+The exceptions item counted 6 exceptions and 146 excepted endpoints on the partition as rebuilt at commit b741c46 (run te-exceptions-0) and again after the reasons were completed at commit f67f254 (run te-exceptions-1, on the partition as rebuilt in the main build folder, with the sdc, slack and constrained items).
 
 The endpoints of each exception were counted in an STA session for each mode at the slow corner, on the routed netlist and its parasitics.
 For each exception the session lists every path that the exception's own -from, -through and -to select, one entry for each endpoint, with the clocks at both ends.
