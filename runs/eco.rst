@@ -232,6 +232,6 @@ Open and unchecked
 - The final stage and the partition's views still extract with the session's cut resistance and with the pad pin metal, so the final report disagrees with sign-off as shown above (on eco-2 it reads cam_frame setup at +0.197 ns, against +0.868 ns worst setup at sign-off). The partition's timing views, which the chip's sign-off reads, come from that extraction.
 - pad_pin_loads still gives the placement, tree and global-route estimates 1.52 pF on every input pad net, which matches the flow's extraction and not sign-off's. The pmt_clk edge balance of the clock tree counts it, so it was left as it is.
 - The layout tool's hold repair pads ends that already meet the margin (73 buffers on eco-1), which the stage does not turn off.
-- The partition's ECO times its one constraint file. Sign-off also times the partition in shift mode, which the ECO does not see; on eco-1 and eco-3 that mode had at least the func mode's slack at sign-off.
+- The partition's ECO times its one constraint file. Sign-off also times the partition in shift mode, which the ECO does not see. On eco-1 and eco-3 that mode had at least the func mode's slack at sign-off.
 - Two of the stage's own checks were seen to fail on a bad input: the cut resistance read from a LEF without cut layers (the cell LEF), and the check that no unchanged cell moved (one cell shifted by a site after legalization). The checks on the number of nets in the written parasitics and on its capacitance unit line were not seen to fail.
 - Equivalence of the netlist after the ECO, DRC, LVS, clocks and the whole sign-off command were not run on any of these layouts.
