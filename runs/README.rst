@@ -218,3 +218,113 @@ runs/signoff.csv holds the figures that the sign-off command recorded (``--recor
      - 
      - 
      - Testbench on the RTL
+   * - te-trial-74
+     - 4747af0
+     - track_engine
+     - GDS, views (lane channel 74 um)
+     - +0.371
+     - 0
+     - +0.077
+     - 0 (tightest 80%)
+     - 0
+     - 1,373,575 um2 outline, 52.0%
+     - Floorplan at 52% utilization
+   * - chip-trial-5
+     - 4747af0
+     - otb_chip
+     - detailed route (free placement, camera corner 280 um)
+     - +0.042 (func slow, global route)
+     - 0
+     - -1.843 (spi_clk to out_clk scan step)
+     - 0.4% of the die over capacity
+     - 0
+     - die 11.92 mm2, own region 51.9%
+     - Floorplan at 52% utilization
+   * - eco-0 to eco-3
+     - b741c46 to d3bf2a1
+     - both
+     - post-route ECO stage
+     - +0.796 (eco-1, sign-off slack item)
+     - 0
+     - +0.079 (eco-1)
+     - 
+     - 
+     - 
+     - Post-route ECO
+   * - fill-1 to fill-6
+     - 5b658a4, 3972e5c
+     - both
+     - partition fill, fill timing bound
+     - +0.807 (chip func slow, fill as ground)
+     - 0
+     - +0.069
+     - 
+     - 
+     - 
+     - Fill of the partitions
+   * - mutants-2
+     - 0709d98
+     - otb_chip
+     - mutants item
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 27 of 30 caught (90%)
+     - Testbench on the RTL
+   * - bench-3
+     - 0709d98
+     - otb_chip
+     - testbench on the RTL, 12 runs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - coverage 98.16% lines, 97.08% branches
+     - Testbench on the RTL
+   * - te-signoff-4
+     - b77931c, with the ECO stage and the partition fill before their commits
+     - track_engine
+     - whole sign-off, first on the new outline
+     - +0.357
+     - 0
+     - +0.070
+     - 
+     - 0
+     - 
+     - track_engine sign-off
+   * - chip-signoff-2
+     - 867b967, with the ECO stage and the partition fill before their commits
+     - otb_chip
+     - whole sign-off, first on the new floorplan
+     - +0.840
+     - 0
+     - +0.028
+     - 
+     - 0
+     - die 11.92 mm2
+     - otb_chip sign-off
+   * - te-signoff-5
+     - da153ea
+     - track_engine
+     - whole sign-off from an empty build folder, --record
+     - +0.357
+     - 0
+     - +0.070
+     - 0 (tightest 80%)
+     - 0
+     - 1,373,575 um2 outline, 52.0%
+     - track_engine sign-off
+   * - chip-signoff-3
+     - da153ea
+     - otb_chip
+     - whole sign-off from an empty build folder, --record
+     - +0.840
+     - 0
+     - +0.028
+     - 0.4% of the die over capacity at the first global route
+     - 0
+     - die 11,923,209 um2, own region 51.9%
+     - otb_chip sign-off

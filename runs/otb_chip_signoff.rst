@@ -51,6 +51,108 @@ What was not run or not checked:
 - The chip's fill lies over the partitions too. Their timing views come from the partition's own extraction, which has no fill.
 - The six surviving mutants change logic that no input reaches (pending list). No better tests were written for them in this pass.
 
+Signed off on the floorplan at 52%
+----------------------------------
+
+The chip was rebuilt on the floorplan sized by area (runs record, Floorplan at 52% utilization), with the post-route ECO stage, the partitions' own fill, the narrowed exceptions and the new testbench runs.
+A first whole run on it (chip-signoff-2, at commit 867b967 with the ECO stage and the partition fill before their commits) passed every check but four: mutants, because the pending row had nothing left to hold (27 of 30 caught), levels and lvs, because the partition's GDS had changed since its own run, and record, whose figures had moved with the floorplan.
+The pending row was removed.
+
+The run chip-signoff-3 then rebuilt both levels from an empty build folder in a clean clone of commit da153ea (``make signoff SIGNOFF_FLAGS=--record``, 47 minutes for both levels, the own checks and the views), after te-signoff-5 had judged the partition's GDS.
+It wrote the chip's figures to runs/signoff.csv and passed: SIGNOFF PASS otb_chip, 29 passed, with the lock item not applicable in the clone.
+
+.. code-block:: text
+
+   PASS  slack        48 of 48 items passed, 137 s
+   PASS  mutants      2 of 2 items passed, 1137 s
+   PASS  drc          3 of 3 items passed, 1667 s
+   figures: bench_cycles_per_hit=8 bench_wake_cycles_max=4 synth_cells=30605 die_area_um2=1.1923e+07
+            core_area_um2=7.446e+06 cell_area_um2=6.3581e+05 wire_length_um=2.6329e+06 power_mw=96.154
+            period_ns=8.51 setup_slack_ns=0.83977 hold_slack_ns=0.028279 timed_endpoints=26046
+            exceptions=23 excepted_endpoints=5175 max_delays_ns=103.54
+   SIGNOFF PASS otb_chip: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+.. list-table:: Figures of chip-signoff-3 against chip-signoff-1
+   :header-rows: 1
+
+   * - Figure
+     - chip-signoff-1
+     - chip-signoff-3
+   * - die
+     - 3755 um square, 14,100,025 um2
+     - 3453 um square, 11,923,209 um2
+   * - setup slack, hold slack
+     - +0.884 ns, +0.067 ns
+     - +0.840 ns, +0.028 ns
+   * - wire length
+     - 2,340,600 um
+     - 2,632,890 um
+   * - power at 8.51 ns, workload activity
+     - 96.7 mW
+     - 96.2 mW
+   * - static IR drop
+     - 0.73% (VDD)
+     - 0.73% (8.8 mV)
+   * - mutants caught
+     - 24 of 30 (80%)
+     - 27 of 30 (90%)
+   * - lines and branches covered
+     - 98.0%, 96.4%
+     - 98.2%, 97.1%
+   * - exceptions, excepted endpoints
+     - 27, 5,135
+     - 23, 5,175
+   * - cells of all levels
+     - 
+     - 54,889 logic cells
+
+chip-signoff-2 read 39.8 mW of power on a layout of the same floorplan. Its cause was not looked into; chip-signoff-3, built from an empty folder, reads 96.2 mW, close to chip-signoff-1.
+
+.. list-table:: Worst paths of chip-signoff-3
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ns)
+     - Worst setup path, where its delay lies
+     - Hold (ns)
+     - Worst hold path
+   * - func, slow
+     - +0.840
+     - PMT window ``A_DOUT[11]`` to ``u_pmt.u_search.data_word[11]``, 6.94 ns in the SRAM's access
+     - +0.208
+     - ``u_pmt.buffer_data[11]`` to the window's write data
+   * - func, typical
+     - +1.908
+     - ``u_out.out_data[15]`` to the ``out_data[15]`` pad, 2.83 ns in the 16 mA pad
+     - +0.126
+     - ``u_pmt.buffer_data[11]`` to the window's write data
+   * - func, fast
+     - +1.972
+     - as at typical, 1.96 ns in the pad
+     - +0.070
+     - ``u_pmt.u_search.read_address[6]`` to the window's address
+   * - shift, slow
+     - +5.104
+     - ``u_spi.u_slave.out_shift[15]`` to ``spi_miso``, 4.37 ns in the pad
+     - +0.028
+     - ``cam_data[2]`` to ``u_hit.word_sample[2]``, behind the ECO's hold buffer
+   * - shift, typical
+     - +6.893
+     - ``scan_in[3]`` to ``u_out.out_data[13]``
+     - +0.126
+     - as in func
+   * - shift, fast
+     - +7.660
+     - as at typical
+     - +0.070
+     - as in func
+
+The func setup path is the window SRAM's read into the CFD search; the next step on it would be to place the search's data register on the SRAM's pin edge, since the access takes 6.94 ns of 8.51.
+The output pad paths are bounded by the 16 mA pad's delay into the 8 pF board load; the next step is the forwarded clock's balance, which the clock stage sets by hand.
+The thinnest hold is the camera input in shift mode, where the tester drives the data with the clock's own latency removed. The ECO stage now repairs it with a 0.02 ns margin at the sign-off corners; the next step is a larger hold target on the camera ports alone.
+
+The own checks of the same run passed: scan shift (chains of 1,974, 1,971, 1,971 and 1,966 flip-flops with the partitions), clocks (core_clk 4.04 to 4.44 ns, skew 0.401 ns; within each partition 0.099 ns; cam_clk 3.21 ns, 0.091 ns; pmt_clk 3.38 ns, 0.416 ns), flat timing in both modes at both corners (func +0.367 / +0.194 ns slow, +1.956 / +0.088 ns fast), four-state and random-start reset runs, the bench figures, and the floorplan checks of both levels. Every bad input of the own checks failed as it must.
+
 Exceptions
 ----------
 

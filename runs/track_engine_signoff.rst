@@ -84,6 +84,98 @@ A third whole run (te-signoff-3, commit 5980191, into the default folder) rebuil
             period_ns=8.51 setup_slack_ns=0.37866 hold_slack_ns=0.0549
    SIGNOFF PASS track_engine: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
 
+Fourth run, on the outline at 52%
+---------------------------------
+
+The partition was reshaped to hold its banks in one column (runs record, Floorplan at 52% utilization), given a post-route ECO stage and its own metal fill.
+A first whole run on it (te-signoff-4) passed every check but record, whose area and wire-length figures had moved with the outline.
+The run te-signoff-5 then rebuilt both levels from an empty build folder in a clean clone of commit da153ea (``make signoff SIGNOFF_FLAGS=--record``), wrote its figures to runs/signoff.csv and passed: SIGNOFF PASS track_engine, 28 passed, with the lock item not applicable in the clone.
+Its figures equal those of te-signoff-4, because the flow repeats exactly at four threads.
+
+.. list-table:: Figures of te-signoff-5 against te-signoff-3
+   :header-rows: 1
+
+   * - Figure
+     - te-signoff-3
+     - te-signoff-5
+   * - outline
+     - 1400.64 um x 982.80 um, 1,376,549 um2
+     - 1311.84 um x 1047.06 um, 1,373,575 um2
+   * - setup slack, hold slack
+     - +0.379 ns, +0.055 ns
+     - +0.357 ns, +0.070 ns
+   * - clock latency, skew among registers, port skew
+     - 1.066 ns, 0.050 ns, 0.034 ns
+     - 1.168 ns, 0.106 ns, 0.020 ns
+   * - wire length
+     - 357,120 um
+     - 408,038 um
+   * - lines and branches covered
+     - 98.2%, 97.9%
+     - 98.2%, 97.9%
+   * - power at 8.51 ns, workload activity
+     - 14.2 mW
+     - 14.1 mW
+   * - static IR drop
+     - 0.044%
+     - 0.048% (0.58 mV)
+   * - logic cells, placed cells
+     - 6,633
+     - 6,633, 8,916
+
+The longer wires come from the logic band, which the hit and peak ports share with the lane channels that run the full bank width.
+
+.. list-table:: Worst paths of te-signoff-5
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ns)
+     - Worst setup path, where its delay lies
+     - Hold (ns)
+     - Worst hold path
+   * - func, slow
+     - +0.357
+     - bank 2 ``A_DOUT[24]`` to its own ``B_DIN``, 6.91 ns in the bank's access
+     - +0.226
+     - ``g_bank[3].u_bank.mask3[3]`` to the bank's mask pin, through a hold delay cell
+   * - func, typical
+     - +1.941
+     - ``part_q[1]`` to ``peak_angle[6]``
+     - +0.146
+     - ``g_bank[2].u_bank.mask3[2]`` to the bank's mask pin
+   * - func, fast
+     - +2.418
+     - ``part_q[1]`` to ``peak_angle[6]``
+     - +0.070
+     - ``g_bank[3].u_bank.read2`` to the bank
+   * - shift, slow
+     - +2.224
+     - rst_n to ``g_bank[2].u_bank.forward3`` (bounded clear)
+     - +0.226
+     - as in func
+   * - shift, typical
+     - +2.908
+     - as at slow
+     - +0.146
+     - as in func
+   * - shift, fast
+     - +3.287
+     - as at slow
+     - +0.070
+     - as in func
+
+The slow setup path is the read-modify-write of a bank, whose access time is most of the period. What would be tried next on it is to register the forwarding select one cycle earlier, which the RTL freeze does not allow without a failing report.
+The fast hold path into the bank is met by the ECO's margin, and the next step would be a larger hold target on the bank pins alone.
+
+.. code-block:: text
+
+   figures: bench_cycles_per_hit=8 bench_wake_cycles_max=4 synth_cells=6882 die_area_um2=1.3736e+06
+            core_area_um2=1.3537e+06 cell_area_um2=1.1759e+05 wire_length_um=4.0804e+05 power_mw=14.086
+            period_ns=8.51 setup_slack_ns=0.35716 hold_slack_ns=0.070437 timed_endpoints=3489 exceptions=6
+            excepted_endpoints=146 max_delays_ns=4
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS track_engine: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
 Exceptions
 ----------
 
