@@ -32,17 +32,17 @@ The sign-off report of a level lists the SHA-256 of the layout it judged, so a u
    * - layout
      - ``otb_chip.gds``, ``track_engine.gds``
      - copies of the flow's final GDS, with the metal and Activ fill that each level's stream-out adds (the partition's own fill since views-2). The chip's also holds the seal ring, with the partitions, SRAMs and pads merged.
-     - GDS header and top cell (views check). DRC with density and LVS of the sign-off command on the flow's GDS in chip-signoff-1 and te-signoff-3.
+     - GDS header and top cell (views check). DRC and LVS of the sign-off command on the flow's GDS in te-signoff-5 and chip-signoff-3, with density at the chip only.
      - the partition has no seal ring of its own
    * - abstract
      - ``otb_chip.lef``, ``track_engine.lef``
      - the partition's from its flow (one session), the chip's from its final database, both with every used layer blocked over the outline
-     - pins and directions against each Liberty and netlist (views check). At the chip, the sign-off items ``macros lef/track_engine`` and ``liberty/track_engine`` compare the partition's abstract with its layout and its Liberty (chip-signoff-1).
+     - pins and directions against each Liberty and netlist (views check). At the chip, the sign-off items ``macros lef/track_engine`` and ``liberty/track_engine`` compare the partition's abstract with its layout and its Liberty (chip-signoff-3).
      - the shapes inside the outline. Only pins, supply stripes and the blockage remain.
    * - timing
      - ``*_slow.lib``, ``*_typ.lib``, ``*_fast.lib``
      - one session a corner, from the final database and its extraction, with constraints that set no driving cell. The partition's come from its flow in its flow mode (test pins free), the chip's are written in func mode.
-     - pins against the abstract, delay tables ordered slow over typ over fast (views check). For the partition, the sign-off item ``macros liberty/track_engine`` at the chip (chip-signoff-1).
+     - pins against the abstract, delay tables ordered slow over typ over fast (views check). For the partition, the sign-off item ``macros liberty/track_engine`` at the chip (chip-signoff-3).
      - the fill, as the parasitics do. The partition's clock-gating check margins, which its own sign-off covers. At the chip, exceptions with ``-through`` or ``-to`` (the reset and crossing bounds), so the model is tighter than the chip. out_clk is a clock output with no arc, and out_data and out_valid are given from core_clk.
    * - netlist
      - ``otb_chip.v``, ``track_engine.v``
@@ -101,6 +101,10 @@ The chip's timing views take the partitions' views of the same folder, so the ch
      - f67f254, dd5e716, d3bf2a1
      - ``make views-bad``
      - each of the seven bad inputs failed its check
+   * - views-4
+     - da153ea
+     - ``make views``, in the same make as te-signoff-5 and chip-signoff-3, in a clean clone built from an empty build folder
+     - passed, on the final databases of that build, which make reported up to date at both levels. The manifests give the commit with local changes, and the only one is the figures table that the sign-off runs had just written. Partition 1311.84 um x 1047.06 um, 95 signal pins, VDD and VSS, 53,502 instances, 9,044 nets, 29.1 MB of GDS. Chip 3453 um x 3453 um, 66 signal pins, four supplies, 115,811 instances, 38,786 nets, 169.1 MB of GDS. The three corner views of each level carry the same pins as its abstract, and their delay tables fall from slow to fast.
 
 The chip on a board
 -------------------
@@ -108,11 +112,11 @@ The chip on a board
 Pins and pads
 ~~~~~~~~~~~~~
 
-The die is 3453 um square with 82 bond pads of 70 um at a pitch of 90 um, all in one ring (views-3). The order of the pads is the same as on the 3755 um die of chip-route-2.
+The die is 3453 um square with 82 bond pads of 70 um at a pitch of 90 um, all in one ring (views-4).
 Every input pin has a plain input pad (sg13g2_IOPadIn) and every output pin a 16 mA output pad (sg13g2_IOPadOut16mA).
 The pads are numbered counter-clockwise from the north end of the west side, as ``pads.txt`` lists them with the centre of each bond pad.
 
-.. list-table:: Pads in package order (views-3)
+.. list-table:: Pads in package order (views-4)
    :header-rows: 1
 
    * - Pad
@@ -272,8 +276,8 @@ The pads are numbered counter-clockwise from the north end of the west side, as 
      - VDD
      - sg13g2_IOPadVdd
 
-The outputs are specified for an 8 pF board load each, which lies beyond the output pads' Liberty capacitance limit (2.1 pF in the chip's slow timing view of views-3) but within their delay tables. Sign-off lists these pad pins with that reason (Design review, R12).
-An input pad's pin carries about 1.5 pF after extraction, and the constraints drive every input from an sg13g2_buf_8 (Constraints).
+The outputs are specified for an 8 pF board load each, which lies beyond the output pads' Liberty capacitance limit (2.1 pF in the chip's slow timing view of views-4) but within their delay tables. Sign-off lists these pad pins with that reason (Design review, R12).
+An input pin presents 1.86 pF in the same view, and the constraints drive every input from an sg13g2_buf_8 (Constraints).
 
 Supplies
 ~~~~~~~~
@@ -295,7 +299,7 @@ Supplies
      - the pad ring
 
 Each of the four nets has one pad on every side, and the layout keeps them apart.
-The static drop from the supply pads was 0.73% on VDD and 0.65% on VSS against 1.5% for the chip, with the workload's activity at 96.7 mW (chip-signoff-1). Each partition adds its own drop of 0.044% (te-signoff-3).
+The static drop from the supply pads is 0.73% (8.8 mV) against 1.5% for the chip, with the workload's activity at 96.2 mW (chip-signoff-3). Each partition adds its own drop of 0.048% (te-signoff-5).
 
 Reset
 ~~~~~
@@ -399,7 +403,7 @@ Test mode
 ~~~~~~~~~
 
 The chip has four scan chains. Chain k runs from scan_in[k] through a quarter of the chip's own flip-flops and then through partition k's chain of 650 flip-flops to scan_out[k].
-The chains hold 1,970, 1,970, 1,971 and 1,971 flip-flops, and the scan shift simulation flushed all four with no mismatch (chip-route-2).
+Of the chip's own flip-flops the chains take 1,324, 1,321, 1,321 and 1,316, so with the partitions they hold 1,974, 1,971, 1,971 and 1,966 flip-flops. The scan shift simulation flushed all four with no mismatch (chip-signoff-3, own scan check).
 
 .. list-table::
    :header-rows: 1
@@ -425,8 +429,8 @@ The partition in another chip
 Abstract
 ~~~~~~~~
 
-The partition is a block of 1311.84 um x 1047.06 um (views-3, floorplan of commit 4747af0).
-Its 95 signal pins all lie on the east edge on Metal3, between 389.3 um and 705.2 um from the south edge. The chip places partitions 0 and 2 as drawn (R0) west of its spine and partitions 1 and 3 mirrored (MY) east of it, so that the pin edge of every copy faces the spine.
+The partition is a block of 1311.84 um x 1047.06 um (views-4).
+Its 95 signal pins all lie on the east edge on Metal3, between 389.24 um and 705.28 um from the south edge. The chip places partitions 0 and 2 as drawn (R0) west of its spine and partitions 1 and 3 mirrored (MY) east of it, so that the pin edge of every copy faces the spine.
 The supply pins are vertical TopMetal1 stripes of 2.2 um at a pitch of 75.6 um, 17 for VDD and 17 for VSS, running almost the full height.
 Metal1 to TopMetal1 are blocked over the whole outline, so nothing of the chip may route over the partition below TopMetal2.
 The chip joins the stripes from a TopMetal2 grid with vias only.
@@ -452,9 +456,9 @@ The ports and their meaning are listed in Unit and wrapper ports.
 Timing and power
 ~~~~~~~~~~~~~~~~
 
-The partition's timing views carry its clock insertion in their arcs. It was 1.066 ns at the slow corner with 0.050 ns of skew among its registers, and the whole sign-off passed with +0.379 ns of setup and +0.055 ns of hold (te-signoff-3).
-The clock tree of the chip must then bring core_clk to each partition's clock pin earlier than to the spine registers by about that insertion, so that registers on both sides of the boundary see the same edge. At the chip, core_clk reached the partitions' registers 4.02 ns to 4.10 ns after the pad, and the whole domain spread over 0.345 ns (chip-route-2).
-Its own static drop is 0.044% of the supply, fed over the TopMetal1 pins, and its power with the workload's activity is 14.2 mW (te-signoff-3). The chip is left 1.5% of the 3% limit.
+The partition's timing views carry its clock insertion in their arcs. It was 1.168 ns at the slow corner with 0.106 ns of skew among its registers, and the whole sign-off passed with +0.357 ns of setup and +0.070 ns of hold (te-signoff-5).
+The clock tree of the chip must then bring core_clk to each partition's clock pin earlier than to the spine registers by about that insertion, so that registers on both sides of the boundary see the same edge. At the chip, core_clk reached the partitions' registers 4.09 ns to 4.19 ns after the pad, and the whole domain spread over 0.401 ns (chip-signoff-3, own clock check).
+Its own static drop is 0.048% of the supply, fed over the TopMetal1 pins, and its power with the workload's activity is 14.1 mW (te-signoff-5). The chip is left 1.5% of the 3% limit.
 
 Constraints
 -----------
@@ -542,13 +546,13 @@ The partition's budgets
 In ``sdc/track_engine.sdc`` every data input has 0.2 ns to 5.0 ns and every output 0 ns to 5.0 ns of outside delay, counted from the mean clock arrival at the partition's registers, with 20 fF on each output and an sg13g2_buf_4 driving each input. rst_n is bounded to 4.0 ns inside, with no hold check.
 The 5.0 ns pay for the chip's spine register (its clock-to-output), the wire across the spine and the skew between the levels. That leaves the partition 8.51 - 0.256 - 5.0 = 3.25 ns from a pin to its register, or from its register to a pin.
 A chip that places the partition derives its own side from the same split. A path from a chip register to a partition input, or from a partition output to a chip register, must fit in 5.0 ns measured from the partition's internal clock arrival (its clock pin's arrival plus its insertion), and must be no shorter than 0.2 ns into an input.
-In practice the chip times these paths directly against the partition's timing views, which hold the partition's side as arcs, and a flat run of both netlists with their parasitics (``make own-flat-timing``) confirms it. At chip-route-2 that flat timing passed in both modes at both corners with +0.372 ns of setup and +0.077 ns of hold.
+In practice the chip times these paths directly against the partition's timing views, which hold the partition's side as arcs, and a flat run of both netlists with their parasitics (``make own-flat-timing``) confirms it. In chip-signoff-3 that flat timing passed in both modes at both corners with +0.367 ns of setup and +0.088 ns of hold.
 The file's port delays use the sign-off command's SDC helper (``at_mean_arrival``), which puts the reference pin at the mean register clock arrival once the tree is built. A user without the helper replaces the two lines that source and call it by setting ``outside`` to ``-clock core_clk -reference_pin`` with the clock pin of a partition register whose arrival is near the mean.
 
 Open checks
 -----------
 
-These checks were skipped, waived or not met, each with its reason and the run that found it.
+These checks were skipped, waived or not met along the way. The table gives each one's state in the final runs (te-signoff-5, chip-signoff-3 and views-4) with its reason.
 
 .. list-table::
    :header-rows: 1
@@ -557,29 +561,32 @@ These checks were skipped, waived or not met, each with its reason and the run t
      - State
      - Reason
    * - chip mutants
-     - met in mutants-2 with 27 of 30 (90% against 85%) after the bench's run corners. chip-signoff-1 had 24 of 30 and ended SIGNOFF OPEN, and no whole sign-off run of the chip has been recorded since.
-     - the three survivors that stand change only logic that no input reaches (Testbench on the RTL)
+     - met with 27 of 30 (90% against 85%) in chip-signoff-3. Three survivors stand (3, 5 and 18), with written arguments in place of tests.
+     - each survivor changes only logic that no input reaches. The arguments were checked line by line against the frozen RTL, and none was proved by a tool (Testbench on the RTL, Survivors that stand).
+   * - partition mutants
+     - met with 29 of 30 (97% against 85%) in te-signoff-5. Survivor 6, the test-mode select of the reset synchronizer's output multiplexer inverted, stands.
+     - it has neither a better test nor a written argument
    * - chip utilization
-     - 28.5% against 52% on the previous floorplan (chip-route-2). The floorplan sized by area derives 51.9% for the own region (specification, Floorplan sizes), not yet measured on a routed chip.
-     - the previous square core was as wide as two partitions and the spine, which left the south band about 1.9 times the area that 52% needs
+     - met. The own region starts at 51.9% against 52%, with channels of 11.34 um between the partitions (chip-signoff-3, floorplan check).
+     - the core is sized by area (specification, Floorplan sizes), and the partition holds its banks in one column
    * - kit's extra DRC rules at the chip
-     - skipped (chip-signoff-1)
+     - skipped (chip-signoff-3)
      - the sign-off configuration leaves them out for a design of over 10,000 cells
    * - DRC and LVS inside pads, bond pads, SRAMs and partitions at the chip
-     - not checked there (chip-signoff-1)
-     - they are black boxes at the chip. 925 markers where a bond pad meets its pad cell fall inside them and are not counted. The partition's own DRC and LVS passed (te-signoff-3).
+     - not checked there (chip-signoff-3)
+     - they are black boxes at the chip. 925 markers where a bond pad meets its pad cell fall inside them and are not counted. The partition's own DRC and LVS passed (te-signoff-5).
    * - stricter antenna deck
      - not run on the chip's GDS
-     - the sign-off antenna check passed, and the router placed diodes at the partitions' edges
+     - the sign-off antenna check passed (chip-signoff-3), and the router placed diodes at the partitions' edges. That check leaves out the inputs of the bond pads and the output pads, whose LEF gives no gate area.
    * - density rules of the partition
-     - not part of the partition's decks (te-signoff-1)
-     - density is judged at the chip, where the partitions' own fill counts toward the die's
+     - not checked by the partition's sign-off (te-signoff-5)
+     - density is judged at the chip, where the partitions' own fill counts toward the die's. The drc item with density, run on the partition alone, fails only the global TopMetal1 and TopMetal2 minima, which only the die can meet (Fill of the partitions).
    * - fill in the parasitics and timing views
      - not seen
-     - the fill of both levels is added to the GDS after the final database, which the extraction reads
+     - the fill of both levels is added to the GDS after the final database, which the extraction reads. Its effect is bounded by a run that times the fill as grounded metal (fill-6, Fill of the partitions), in which no slack fell below zero and the largest loss was 0.72 ns of setup on spi_miso in shift mode. That run was made on the previous partition outline and its chip.
    * - parasitic corners of the views
      - one nominal SPEF a level
-     - the platform has one rules file. Sign-off scales it by 1.12 and 0.88 for the slow and fast corners (chip-signoff-1).
+     - the platform has one rules file. Sign-off scales it by 1.12 and 0.88 for the slow and fast corners (te-signoff-5, chip-signoff-3).
    * - chip timing views
      - func mode only, tighter than the chip
      - exceptions with ``-through`` or ``-to`` and the forwarded clock's arc are not in the model
@@ -587,8 +594,11 @@ These checks were skipped, waived or not met, each with its reason and the run t
      - not timed
      - only func and shift are modes. In capture every domain runs on core_clk, and paths between domains that are bounded as crossings in func are then synchronous and untimed.
    * - equivalence of the routed chip
-     - scan_out not compared, scan_en held at 0 (chip-signoff-1)
+     - scan_out not compared, scan_en and the partitions' scan_in held at 0 (chip-signoff-3)
      - the scan chains exist only in the layout. The scan shift simulation covers them.
+   * - equivalence of the netlist with the RTL
+     - not a full proof (te-signoff-5, chip-signoff-3)
+     - 40 of 3,234 compare points of the partition and 78 of 16,981 of the chip rest on 20,000 random cycles instead of a proof
    * - resets in each cycle of a transfer between clocks
      - met in part (sr-bench-2)
      - the sweeps cover one hit FIFO write, one PMT FIFO write and one SPI write handshake, not the bits of an SPI transfer away from its handshake or the output link (Stop-restart run)
@@ -596,8 +606,8 @@ These checks were skipped, waived or not met, each with its reason and the run t
      - stop-restart run only (sr-gates-3 from X, sr-random-3 from a random start)
      - the sign-off command simulates each level's netlist with the other level's RTL
    * - views and figures of the new floorplan
-     - partial (views-3)
-     - views-3 reads final databases that later commits have made out of date, and the sign-off figures quoted here (te-signoff-3, chip-signoff-1, chip-route-2) are those of the previous floorplan. The views, the pad table and every figure above that depends on the layout must be made again after the final layout.
+     - met (views-4)
+     - views-4 was made in the same build as te-signoff-5 and chip-signoff-3, from databases that make reported up to date, and the figures above that depend on the layout come from these runs
 
 Unit and wrapper ports
 ----------------------
