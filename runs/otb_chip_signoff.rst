@@ -153,6 +153,20 @@ The thinnest hold is the camera input in shift mode, where the tester drives the
 
 The own checks of the same run passed: scan shift (chains of 1,974, 1,971, 1,971 and 1,966 flip-flops with the partitions), clocks (core_clk 4.04 to 4.44 ns, skew 0.401 ns; within each partition 0.099 ns; cam_clk 3.21 ns, 0.091 ns; pmt_clk 3.38 ns, 0.416 ns), flat timing in both modes at both corners (func +0.367 / +0.194 ns slow, +1.956 / +0.088 ns fast), four-state and random-start reset runs, the bench figures, and the floorplan checks of both levels. Every bad input of the own checks failed as it must.
 
+Release runs
+------------
+
+The release bars of the sign-off command were applied to the same layout, in the same clone, right after chip-signoff-3 (``signoff run signoff/track_engine.toml -j 6 --release``, then the same for otb_chip, 41 minutes for both).
+Both passed, and their record items compared every figure with those that te-signoff-5 and chip-signoff-3 had written.
+
+.. code-block:: text
+
+   SIGNOFF PASS track_engine: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS otb_chip: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
 Exceptions
 ----------
 

@@ -55,7 +55,7 @@ Open or not checked, each with its reason in the run records: three mutants stan
 Release 1.0 is commit da153ea with its records, the figures above, and the tag `v1.0` on the commit that carries this README.
 It contains the RTL, the testbench and cases, the constraints of both modes, the layout flow and its settings, the sign-off configurations, and the records of every run that decided something.
 It does not contain GDS, netlists, Liberty, LEF, SPEF or SDC copies: `make signoff` rebuilds them, and `make views` gathers the hand-off set under build/views (see the [integration notes](doc/integration.rst)).
-The release bars of the sign-off command (`SIGNOFF_FLAGS=--release`) are recorded in the sign-off records.
+The release runs of the sign-off command (`SIGNOFF_FLAGS=--release`) on the same layout gave SIGNOFF PASS at both levels, with every recorded figure unchanged (runs record, otb_chip sign-off, Release runs).
 
 ## Using it
 
