@@ -328,3 +328,25 @@ runs/signoff.csv holds the figures that the sign-off command recorded (``--recor
      - 0
      - die 11,923,209 um2, own region 51.9%
      - otb_chip sign-off
+   * - release-1
+     - da153ea
+     - both
+     - sign-off with the release bars on the layout of te-signoff-5 and chip-signoff-3
+     - +0.357, +0.840
+     - 0
+     - +0.070, +0.028
+     - 
+     - 0
+     - SIGNOFF PASS at both levels, record unchanged
+     - otb_chip sign-off, Release runs
+   * - views-4, sr-rtl-4, sr-gates-4, sr-random-4
+     - da153ea
+     - both
+     - hand-off views and the stop-restart run on the signed-off layout
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 48 stops, 278 of 278 hits, WAKE_MAX 4
+     - Stop-restart run; Integration notes
