@@ -30,14 +30,14 @@ endif
 # views for the linked netlists
 IO_LIB_slow := $(IO_LIB_SLOW)
 IO_LIB_fast := $(IO_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
-TE_SPEF = $(TE_BACKEND_SCRATCH)/11_final_$(1).spef
+TE_SPEF = $(TE_FINAL)_$(1).spef
 TE_FLAT_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
 CHIP_FLAT_LEFS := $(TE_FLAT_LEFS) $(IO_LEF) $(BONDPAD_LEF)
 PARTITIONS := u_track0 u_track1 u_track2 u_track3
 
 .PHONY: own-scan own-clocks own-flat-timing own-four-state own-bench own-checks own-checks-bad
 .PHONY: own-scan-te own-scan-chip own-clocks-te own-clocks-chip own-flat-timing-te own-flat-timing-chip
-.PHONY: own-four-state-te own-four-state-chip own-random-start-chip own-cases own-force
+.PHONY: own-four-state-te own-four-state-chip own-random-start-chip own-cases own-force own-edge-paths
 
 # every run reads the levels' build outputs as they stand and never names them as prerequisites,
 # because a prerequisite out of date would start the layout flow of that level.
@@ -88,7 +88,8 @@ $(OWN_DIR)/otb_chip/flat/%.txt: $(CHIP_STAGE_V) $(if $(CHIP_FINAL_DB),,$(OWN_DIR
 	FLAT_SDC=$(if $(filter shift,$(word 2,$(subst _, ,$*))),$(CHIP_SDC_SHIFT),$(CHIP_SDC)) \
 	FLAT_SPEFS="=$(or $(call CHIP_SPEF,$(word 1,$(subst _, ,$*))),$(OWN_DIR)/otb_chip/missing_$(CHIP_STAGE).spef) \
 		$(foreach partition,$(PARTITIONS),$(partition)=$(call TE_SPEF,$(word 1,$(subst _, ,$*))))" \
-	FLAT_LEFS="$(CHIP_FLAT_LEFS)" FLAT_EXTRA_LIBS=$(IO_LIB_$(word 1,$(subst _, ,$*))) \
+	FLAT_LEFS="$(CHIP_FLAT_LEFS)" FLAT_EXTRA_LIBS=$(IO_LIB_$(word 1,$(subst _, ,$*))) FLAT_EDGE_REPORT=$(@D)/$*_edge.txt \
+	$(if $(CHIP_FINAL_DB),FLAT_UNWIRED="=$(CHIP_BUILD)/$(CHIP_STAGE)_unwired.txt") \
 	FLAT_REPORT=$@ $(PNR_LIMIT) $(PNR_RUN) -log $(@D)/$*.log scripts/flat_timing.tcl > /dev/null 2>&1 || tail -3 $(@D)/$*.log
 
 # a report rule that fails leaves no report, which its check then fails on
@@ -98,6 +99,13 @@ own-flat-timing-te: $(TE_FLAT)
 own-flat-timing-chip: $(CHIP_FLAT)
 	@echo "otb_chip at $(CHIP_STAGE)"
 	$(PYTHON) scripts/check_flat_timing.py $^
+
+# worst paths across the partition edge, from sign-off's timing and from the flat timing
+CHIP_SIGNOFF_OUT := build/signoff/otb_chip
+
+own-edge-paths: $(CHIP_FLAT)
+	$(PYTHON) scripts/edge_paths.py --signoff $(CHIP_SIGNOFF_OUT)/timing --flat $(OWN_DIR)/otb_chip/flat \
+		--out $(OWN_DIR)/otb_chip/edge_paths.txt
 
 # clock insertion and skew on a routed level
 TE_CLOCKS := $(foreach corner,$(OWN_CORNERS),$(OWN_DIR)/track_engine/clocks/$(corner).txt)
@@ -117,6 +125,7 @@ $(OWN_DIR)/otb_chip/clocks/%.txt: $(CHIP_STAGE_V) $(if $(CHIP_FINAL_DB),,$(OWN_D
 	FLAT_SPEFS="=$(or $(call CHIP_SPEF,$*),$(OWN_DIR)/otb_chip/missing_$(CHIP_STAGE).spef) \
 		$(foreach partition,$(PARTITIONS),$(partition)=$(call TE_SPEF,$*))" \
 	FLAT_LEFS="$(CHIP_FLAT_LEFS)" FLAT_EXTRA_LIBS=$(IO_LIB_$*) \
+	$(if $(CHIP_FINAL_DB),FLAT_UNWIRED="=$(CHIP_BUILD)/$(CHIP_STAGE)_unwired.txt") \
 	FLAT_REPORT=$(@D)/$*_flat.txt CLOCK_REPORT=$@ $(PNR_LIMIT) $(PNR_RUN) -log $(@D)/$*.log scripts/clock_report.tcl > /dev/null 2>&1 \
 		|| tail -3 $(@D)/$*.log
 
@@ -184,3 +193,7 @@ own-checks-bad: own-cases $(TE_CLOCKS)
 	@$(call expect_failure,$(PYTHON) scripts/check_floorplan.py otb_chip $(OWN_CASES)/floorplan/chip_wide_channel.def \
 		$(CHIP_NETLIST) > $(OWN_CASES)/floorplan/chip_wide_channel.txt,chip floorplan with a wide channel)
 	@grep -q 'channel from u_track0 to u_track2 is' $(OWN_CASES)/floorplan/chip_wide_channel.txt
+	@test -s $(TE_SIGNOFF_REPORT) || { echo "own-checks-bad: $(TE_SIGNOFF_REPORT) is missing"; exit 1; }
+	@sed -e 's/\("build\/track_engine\/11_final\.gds": "\)[0-9a-f]*/\1'$$(printf '0%.0s' $$(seq 64))'/' $(TE_SIGNOFF_REPORT) > $(OWN_CASES)/partition_run.json
+	@! cmp -s $(TE_SIGNOFF_REPORT) $(OWN_CASES)/partition_run.json || { echo "own-checks-bad: no GDS digest to alter"; exit 1; }
+	@$(call expect_failure,$(PYTHON) scripts/partition_run.py $(OWN_CASES)/partition_run.json --need $(TE_GDS),partition run on another GDS)

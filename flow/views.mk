@@ -25,8 +25,8 @@ views: views-track-engine views-chip
 $(VIEWS_DIR)/%: THREADS := $(VIEWS_THREADS)
 
 # partition: layout and views as the flow built them, netlists and parasitics from the final database
-TE_VIEW_FILES := $(foreach name,track_engine.gds track_engine.lef track_engine.v track_engine_power.v \
-	track_engine.spef track_engine.sdc $(foreach corner,$(VIEW_CORNERS),track_engine_$(corner).lib),$(TE_VIEWS)/$(name))
+TE_VIEW_FILES := $(foreach name,track_engine.gds track_engine.lef track_engine.v track_engine_power.v track_engine.sdc \
+	$(foreach corner,$(VIEW_CORNERS),track_engine_$(corner).lib track_engine_$(corner).spef),$(TE_VIEWS)/$(name))
 
 views-track-engine: $(TE_VIEW_FILES)
 	@state="$(call build_state,te-backend)"; echo "track_engine build: $$state"; \
@@ -51,11 +51,17 @@ $(TE_VIEWS)/track_engine_%.lib: views-force
 	@$(call need_fresh,$(TE_FINAL)_$*.lib,$(TE_FINAL).odb)
 	cp $(TE_FINAL)_$*.lib $@
 
+$(TE_VIEWS)/track_engine_%.spef: views-force
+	@mkdir -p $(@D)
+	@$(call need,$(TE_FINAL)_$*.spef $(TE_FINAL).odb)
+	@$(call need_fresh,$(TE_FINAL)_$*.spef,$(TE_FINAL).odb)
+	cp $(TE_FINAL)_$*.spef $@
+
 $(TE_VIEWS)/track_engine.sdc: views-force
 	@mkdir -p $(@D)
 	cp $(TE_SDC) $@
 
-$(TE_VIEWS)/track_engine.v $(TE_VIEWS)/track_engine_power.v $(TE_VIEWS)/track_engine.spef &: views-force
+$(TE_VIEWS)/track_engine.v $(TE_VIEWS)/track_engine_power.v &: views-force
 	@mkdir -p $(@D) $(VIEWS_WORK)
 	@$(call need,$(TE_FINAL).odb)
 	VIEW_TASK=layout VIEW_TOP=track_engine VIEW_DB=$(TE_FINAL).odb VIEW_OUT=$(TE_VIEWS) VIEW_LIBS="$(LIBS_SLOW)" \
@@ -63,8 +69,8 @@ $(TE_VIEWS)/track_engine.v $(TE_VIEWS)/track_engine_power.v $(TE_VIEWS)/track_en
 		|| (tail -20 $(VIEWS_WORK)/track_engine_layout.log; exit 1)
 
 # chip: layout with fill and seal ring as streamed, everything else from the final database
-CHIP_VIEW_FILES := $(foreach name,otb_chip.gds otb_chip.lef otb_chip.v otb_chip_power.v otb_chip.spef \
-	otb_chip_func.sdc otb_chip_shift.sdc pads.txt $(foreach corner,$(VIEW_CORNERS),otb_chip_$(corner).lib),$(CHIP_VIEWS)/$(name))
+CHIP_VIEW_FILES := $(foreach name,otb_chip.gds otb_chip.lef otb_chip.v otb_chip_power.v otb_chip_func.sdc otb_chip_shift.sdc \
+	pads.txt $(foreach corner,$(VIEW_CORNERS),otb_chip_$(corner).lib otb_chip_$(corner).spef),$(CHIP_VIEWS)/$(name))
 CHIP_VIEW_LIBS_slow := $(LIBS_SLOW) $(IO_LIB_SLOW) $(TE_VIEWS)/track_engine_slow.lib
 CHIP_VIEW_LIBS_typ := $(LIBS_TYP) $(IO_LIB_TYP) $(TE_VIEWS)/track_engine_typ.lib
 CHIP_VIEW_LIBS_fast := $(LIBS_FAST) $(IO_LIB_FAST) $(TE_VIEWS)/track_engine_fast.lib
@@ -81,6 +87,12 @@ $(CHIP_VIEWS)/otb_chip.gds: views-force
 	@$(call need_fresh,$(CHIP_GDS),$(CHIP_FINAL).odb)
 	cp $(CHIP_GDS) $@
 
+$(CHIP_VIEWS)/otb_chip_%.spef: views-force
+	@mkdir -p $(@D)
+	@$(call need,$(CHIP_FINAL)_$*.spef $(CHIP_FINAL).odb)
+	@$(call need_fresh,$(CHIP_FINAL)_$*.spef,$(CHIP_FINAL).odb)
+	cp $(CHIP_FINAL)_$*.spef $@
+
 $(CHIP_VIEWS)/otb_chip_func.sdc: views-force
 	@mkdir -p $(@D)
 	cp $(CHIP_SDC) $@
@@ -94,7 +106,7 @@ $(CHIP_VIEWS)/pads.txt: views-force
 	@$(call need,$(CHIP_FINAL).def)
 	$(PYTHON) scripts/pad_table.py $(CHIP_FINAL).def > $@ || (cat $@; exit 1)
 
-$(CHIP_VIEWS)/otb_chip.v $(CHIP_VIEWS)/otb_chip_power.v $(CHIP_VIEWS)/otb_chip.spef $(CHIP_VIEWS)/otb_chip.lef &: \
+$(CHIP_VIEWS)/otb_chip.v $(CHIP_VIEWS)/otb_chip_power.v $(CHIP_VIEWS)/otb_chip.lef &: \
 		views-force $(TE_VIEWS)/track_engine_slow.lib
 	@mkdir -p $(@D) $(VIEWS_WORK)
 	@$(call need,$(CHIP_FINAL).odb)
@@ -108,7 +120,7 @@ $(VIEWS_WORK)/otb_chip_timing.sdc: views-force
 	@mkdir -p $(@D)
 	grep -v '^[[:space:]]*set_driving_cell' $(CHIP_SDC) > $@
 
-$(CHIP_VIEWS)/otb_chip_%.lib: views-force $(CHIP_VIEWS)/otb_chip.spef $(VIEWS_WORK)/otb_chip_timing.sdc $(TE_VIEWS)/track_engine_%.lib
+$(CHIP_VIEWS)/otb_chip_%.lib: views-force $(CHIP_VIEWS)/otb_chip_%.spef $(VIEWS_WORK)/otb_chip_timing.sdc $(TE_VIEWS)/track_engine_%.lib
 	VIEW_TASK=timing VIEW_CORNER=$* VIEW_TOP=otb_chip VIEW_DB=$(CHIP_FINAL).odb VIEW_OUT=$(CHIP_VIEWS) \
 		VIEW_LIBS="$(CHIP_VIEW_LIBS_$*)" VIEW_SDC=$(VIEWS_WORK)/otb_chip_timing.sdc \
 		$(PNR_RUN) -log $(VIEWS_WORK)/otb_chip_$*.log scripts/handoff_views.tcl > /dev/null 2>&1 \

@@ -16,6 +16,8 @@ def read_report(path):
             figures.update(dict(zip(words[0::2], words[1::2])))
         elif words[0] == "unannotated" and len(words) == 3:
             figures["unannotated"][words[1]] = int(words[2])
+        elif words[0] == "unwired" and len(words) == 3:
+            figures["unwired"] = (int(words[1]), int(words[2]))
         elif words[0] == "sdc_warnings" and len(words) == 2:
             figures["sdc_warnings"] = int(words[1])
         elif words[0] == "slack" and len(words) == 9:
@@ -49,7 +51,7 @@ def main():
         rows.append(figures)
 
     print(f"{'design':<13} {'mode':<6} {'corner':<6} {'clocks':<10} {'setup WNS':>9} {'setup TNS':>10} "
-          f"{'hold WNS':>9} {'hold TNS':>9} {'SDC':>4} {'no RC':>6}  result")
+          f"{'hold WNS':>9} {'hold TNS':>9} {'SDC':>4} {'no RC':>6} {'unwired':>8}  result")
     for figures in rows:
         faults = []
         if figures["setup_wns"] < 0:
@@ -67,7 +69,8 @@ def main():
         failed |= bool(faults)
         print(f"{figures['design']:<13} {figures['mode']:<6} {figures['corner']:<6} {figures['clocks']:<10} "
               f"{figures['setup_wns']:>9.3f} {figures['setup_tns']:>10.3f} {figures['hold_wns']:>9.3f} "
-              f"{figures['hold_tns']:>9.3f} {figures['sdc_warnings']:>4} {sum(unannotated.values()):>6}  "
+              f"{figures['hold_tns']:>9.3f} {figures['sdc_warnings']:>4} {sum(unannotated.values()):>6} "
+              f"{figures.get('unwired', (0, 0))[1]:>8}  "
               f"{'FAIL (' + ', '.join(faults) + ')' if faults else 'pass'}")
         if figures["clocks"] != "propagated":
             print(f"  the top is placed, not routed: ideal clocks and placement wire estimates at the top, "

@@ -9,6 +9,8 @@ import subprocess
 import sys
 
 CORNERS = ("slow", "typ", "fast")
+# sign-off scales the nominal extraction by corner
+CAPACITANCE_SCALE = {"slow": 1.12, "typ": 1.0, "fast": 0.88}
 SUPPLY_USES = ("POWER", "GROUND")
 GDS_HEADER = bytes([0x00, 0x06, 0x00, 0x02])
 
@@ -102,6 +104,9 @@ def spef(path, top):
     design = re.search(r'^\*DESIGN\s+"([^"]+)"', head, re.M)
     if not design or design.group(1) != top:
         raise Fault(f"{path} is not extracted from {top}")
+    unit = re.search(r"^\*C_UNIT\s+([0-9.]+)\s+PF\s*$", head, re.M)
+    if not unit:
+        raise Fault(f"{path} gives no capacitance unit in pF")
     nets = 0
     with open(path, errors="replace") as file:
         for line in file:
@@ -109,7 +114,7 @@ def spef(path, top):
                 nets += 1
     if nets == 0:
         raise Fault(f"{path} has no nets")
-    return nets
+    return nets, float(unit.group(1))
 
 
 def gds(path, top):
@@ -191,7 +196,11 @@ def main():
             faults.append(f"the netlists hold {instances} and {power_instances} instances")
         rows.append(("netlist with supplies", f"{len(power_ports)} ports, {power_instances} instances"))
 
-        rows.append(("parasitics", f"{spef(path(f'{top}.spef'), top)} nets"))
+        for corner in CORNERS:
+            nets, scale = spef(path(f"{top}_{corner}.spef"), top)
+            if abs(scale - CAPACITANCE_SCALE[corner]) > 1e-6:
+                faults.append(f"{corner} parasitics scale capacitance by {scale:g}, not {CAPACITANCE_SCALE[corner]:g}")
+            rows.append((f"{corner} parasitics", f"{nets} nets, capacitance unit {scale:g} pF"))
         gds(path(f"{top}.gds"), top)
         rows.append(("layout", f"{os.path.getsize(path(f'{top}.gds')) / 1e6:.1f} MB"))
 

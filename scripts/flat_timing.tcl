@@ -58,11 +58,28 @@ if {$propagated} {
     set_propagated_clock [all_clocks]
 }
 
+# nets that the layout leaves without a wire, by level
+# a pad pin meets its bond pad without a wire, and such nets carry no parasitics, as in sign-off
+set unwired_nets {}
+if {[info exists ::env(FLAT_UNWIRED)]} {
+    foreach entry $::env(FLAT_UNWIRED) {
+        lassign [split $entry =] path listing
+        if {![file readable $listing]} {
+            error "flat timing: list of unwired nets $listing is missing"
+        }
+        foreach name [split [string trim [read [open $listing]]] \n] {
+            set name [string map {\\ {}} $name]
+            dict set unwired_nets [expr {$path eq "" ? $name : "$path/$name"}] 1
+        }
+    }
+}
+
 # drivers without parasitics that still drive a load, by level
 with_output_to_variable annotation {
     report_parasitic_annotation -report_unannotated
 }
 set unannotated [dict create top 0]
+set unwired 0
 foreach path $paths {
     dict set unannotated $path 0
 }
@@ -75,6 +92,10 @@ foreach line [split $annotation "\n"] {
     }
     set net [get_nets -quiet -of_objects $pins]
     if {[llength $net] == 0 || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} continue
+    if {[dict exists $unwired_nets [string map {\\ {}} [get_full_name $net]]]} {
+        incr unwired
+        continue
+    }
     set level top
     foreach path $paths {
         if {[string match $path/* $name]} {
@@ -101,7 +122,35 @@ puts $out "design $::env(FLAT_TOP) mode $::env(FLAT_MODE) corner $corner clocks 
 dict for {level count} $unannotated {
     puts $out "unannotated $level $count"
 }
+puts $out "unwired [dict size $unwired_nets] $unwired"
 puts $out "sdc_warnings $sdc_warnings"
 puts $out [format "slack setup_wns %.3f setup_tns %.3f hold_wns %.3f hold_tns %.3f" \
     $setup_wns $setup_tns $hold_wns $hold_tns]
 close $out
+
+# paths across the partition edge
+# worst setup and hold through the partitions' input pins, their mark and idle outputs, and their
+# peak outputs into the exchange
+if {[info exists ::env(FLAT_EDGE_REPORT)]} {
+    set groups {
+        into {run part_id* cmd_* hit_* road_* cfg_road_width*}
+        out {mark_* idle}
+        peak {peak_*}
+    }
+    set out [open $::env(FLAT_EDGE_REPORT) w]
+    foreach {group names} $groups {
+        set pins [get_pins [lmap name $names { format u_track*/%s $name }]]
+        if {![llength $pins]} {
+            error "flat timing: no partition pin matches $names"
+        }
+        foreach {side check} {max setup min hold} {
+            set path [lindex [find_timing_paths -path_delay $side -through $pins -group_path_count 1 -sort_by_slack] 0]
+            if {$path eq ""} {
+                error "flat timing: no $check path through the partitions' $group pins"
+            }
+            puts $out [format "edge %s %s %.3f %s %s" $group $check [get_property $path slack] \
+                [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+        }
+    }
+    close $out
+}

@@ -14,13 +14,10 @@ with_output_to_variable log {
 }
 puts -nonewline $log
 
-# netlists, parasitics and abstract
+# netlists and abstract
 if {$::env(VIEW_TASK) eq "layout"} {
     write_verilog $out/$top.v
     write_verilog -include_pwr_gnd $out/${top}_power.v
-
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $out/$top.spef
 
     if {[info exists ::env(VIEW_ABSTRACT)]} {
         write_abstract_lef -bloat_occupied_layers $out/$top.lef
@@ -35,6 +32,6 @@ if {$::env(VIEW_TASK) eq "timing"} {
     set ::clock_tree_built 1
     read_constraints $::env(VIEW_SDC)
     set_propagated_clock [all_clocks]
-    read_spef $out/$top.spef
+    read_spef $out/${top}_$corner.spef
     write_timing_model -library_name ${top}_$corner $out/${top}_$corner.lib
 }

@@ -131,3 +131,82 @@ proc report_named_paths {file groups {scene ""}} {
     }
     close $report
 }
+
+proc lef_cut_resistance {} {
+    set cut_resistance {}
+    set layer ""
+    set lef [open $::env(TECH_LEF)]
+    foreach line [split [read $lef] \n] {
+        if {[regexp {^LAYER\s+(\S+)\s*$} $line -> layer]} {
+            set cut 0
+        } elseif {$layer ne "" && [regexp {^\s+TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$layer ne "" && $cut && [regexp {^\s+RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+            dict set cut_resistance $layer $ohms
+        } elseif {[regexp {^END\s+(\S+)} $line -> name] && $name eq $layer} {
+            set layer ""
+        }
+    }
+    close $lef
+    if {[dict size $cut_resistance] < 7} {
+        error "extraction: cut resistance found for [dict keys $cut_resistance] only in $::env(TECH_LEF)"
+    }
+    return $cut_resistance
+}
+
+# parasitics as sign-off extracts them, one file a corner
+# Sign-off extracts with the cut resistance of the technology LEF and scales capacitance by 1.12
+# at the slow corner and 0.88 at the fast one. The platform's wire values set the cuts to a tenth
+# of the LEF's in the database, so the LEF's values stand for the extraction and are put back
+# after it. A pad's signal pin and its bond pad meet without a wire, and sign-off extracts no such
+# net, while this extraction would give it the pad pin's metal (1.5 pF). Only nets with a routed
+# wire are therefore written, and the others are listed in PREFIX_unwired.txt. Returns the file of
+# each corner, PREFIX_CORNER.spef.
+proc extract_signoff_corners {prefix corners} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set session_values {}
+    dict for {layer ohms} [lef_cut_resistance] {
+        set cut [$tech findLayer $layer]
+        dict set session_values $layer [$cut getResistance]
+        $cut setResistance $ohms
+    }
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    dict for {layer ohms} $session_values {
+        [$tech findLayer $layer] setResistance $ohms
+    }
+
+    set wired {}
+    set unwired [open ${prefix}_unwired.txt w]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] eq "NULL"} {
+            puts $unwired [$net getName]
+            continue
+        }
+        lappend wired [$net getName]
+    }
+    close $unwired
+    write_spef -nets [get_nets $wired] $prefix.spef
+    set spef [open $prefix.spef]
+    set text [read $spef]
+    close $spef
+    file delete $prefix.spef
+    if {[regexp -all -line {^\*D_NET } $text] != [llength $wired]} {
+        error "extraction: $prefix.spef holds [regexp -all -line {^\*D_NET } $text] of [llength $wired] routed nets"
+    }
+
+    set files {}
+    foreach corner $corners {
+        set factor [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+        set scaled [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $factor PF"]
+        if {$scaled eq $text && $factor != 1.0} {
+            error "extraction: no capacitance unit line in $prefix.spef"
+        }
+        set spef [open ${prefix}_$corner.spef w]
+        puts -nonewline $spef $scaled
+        close $spef
+        dict set files $corner ${prefix}_$corner.spef
+    }
+    return $files
+}

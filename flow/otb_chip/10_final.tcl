@@ -15,8 +15,10 @@ write_db $build/10_final.odb
 write_def $build/10_final.def
 write_verilog $build/10_final.v
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build/10_final.spef
-read_spef $build/10_final.spef
+dict for {corner spef} [extract_signoff_corners $build/10_final $corners] {
+    foreach mode {func shift} {
+        read_spef -corner ${mode}_$corner $spef
+    }
+}
 report_chip_timing 10_final [scenes $corners]
 

@@ -11,8 +11,8 @@ set ::clock_tree_built 1
 read_constraints $::env(CHIP_SDC)
 set_propagated_clock [all_clocks]
 source $::env(WIRE_RC)
-if {[file exists $build/$stage.spef]} {
-    read_spef $build/$stage.spef
+if {[file exists $build/${stage}_slow.spef]} {
+    read_spef $build/${stage}_slow.spef
 } else {
     estimate_parasitics -placement
 }

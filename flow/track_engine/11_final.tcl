@@ -20,7 +20,7 @@ write_db $build/11_final.odb
 write_def $build/11_final.def
 write_verilog $build/11_final.v
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build/11_final.spef
-read_spef $build/11_final.spef
+dict for {corner spef} [extract_signoff_corners $build/11_final $corners] {
+    read_spef -corner $corner $spef
+}
 report_corner_timing 11_final $corners

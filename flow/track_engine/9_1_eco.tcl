@@ -14,68 +14,12 @@ set_propagated_clock [all_clocks]
 read_wire_rc
 set_dont_use $dont_use
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 
 # extraction at the sign-off corners
-# Sign-off extracts with the cut resistance of the technology LEF and scales capacitance by 1.12
-# at the slow corner and 0.88 at the fast one. The platform's wire values, sourced above, set the
-# cuts to a tenth of the LEF's, so the LEF's values stand for the extraction and are put back
-# after it, because the later stages extract with the session's values.
-set cut_resistance {}
-set layer ""
-set lef [open $::env(TECH_LEF)]
-foreach line [split [read $lef] \n] {
-    if {[regexp {^LAYER\s+(\S+)\s*$} $line -> layer]} {
-        set cut 0
-    } elseif {$layer ne "" && [regexp {^\s+TYPE\s+CUT\s*;} $line]} {
-        set cut 1
-    } elseif {$layer ne "" && $cut && [regexp {^\s+RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
-        dict set cut_resistance $layer $ohms
-    } elseif {[regexp {^END\s+(\S+)} $line -> name] && $name eq $layer} {
-        set layer ""
-    }
-}
-close $lef
-if {[dict size $cut_resistance] < 7} {
-    error "eco: cut resistance found for [dict keys $cut_resistance] only in $::env(TECH_LEF)"
-}
-
-# Only nets with a routed wire are written, as sign-off extracts no other net.
 proc extract_corners {name} {
-    global block tech cut_resistance scratch corners
-    set session_values {}
-    dict for {layer ohms} $cut_resistance {
-        set cut [$tech findLayer $layer]
-        dict set session_values $layer [$cut getResistance]
-        $cut setResistance $ohms
-    }
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    dict for {layer ohms} $session_values {
-        [$tech findLayer $layer] setResistance $ohms
-    }
-
-    set wired {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-        lappend wired [$net getName]
-    }
-    write_spef -nets [get_nets $wired] $scratch/$name.spef
-    set spef [open $scratch/$name.spef]
-    set text [read $spef]
-    close $spef
-    if {[regexp -all -line {^\*D_NET } $text] != [llength $wired]} {
-        error "eco: $name.spef holds [regexp -all -line {^\*D_NET } $text] of [llength $wired] routed nets"
-    }
-    foreach {corner factor} {slow 1.12 typ 1.0 fast 0.88} {
-        if {$corner ni $corners} continue
-        set scaled [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $factor PF"]
-        if {$scaled eq $text && $factor != 1.0} {
-            error "eco: no capacitance unit line in $name.spef"
-        }
-        set spef [open $scratch/${name}_$corner.spef w]
-        puts -nonewline $spef $scaled
-        close $spef
-        read_spef -corner $corner $scratch/${name}_$corner.spef
+    global scratch corners
+    dict for {corner spef} [extract_signoff_corners $scratch/$name $corners] {
+        read_spef -corner $corner $spef
     }
 }
 

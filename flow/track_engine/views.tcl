@@ -8,10 +8,7 @@ set ::clock_tree_built 1
 read_constraints $::env(TE_SDC)
 set_propagated_clock [all_clocks]
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(TE_BACKEND_SCRATCH)/11_final_$corner.spef
-write_spef $spef
-read_spef $spef
+read_spef $build/11_final_$corner.spef
 
 write_timing_model -library_name track_engine_$corner $build/11_final_$corner.lib
 if {$corner eq "slow"} {
