@@ -184,3 +184,75 @@ own-checks-bad: own-cases $(TE_CLOCKS)
 	@$(call expect_failure,$(PYTHON) scripts/check_floorplan.py otb_chip $(OWN_CASES)/floorplan/chip_wide_channel.def \
 		$(CHIP_NETLIST) > $(OWN_CASES)/floorplan/chip_wide_channel.txt,chip floorplan with a wide channel)
 	@grep -q 'channel from u_track0 to u_track2 is' $(OWN_CASES)/floorplan/chip_wide_channel.txt
+
+# exception tables, one session a level and mode at the slow corner
+# Each level is read from its final database with the sign-off command's parasitics, and its
+# totals are compared with the sign-off's exceptions item when that report is there.
+EXC_DIR := build/exceptions
+SIGNOFF_OUT ?= build/signoff
+EXC_CORNER := slow_1p08V_125C
+EXC_REASONS := sdc/exception_reasons.toml
+EXCEPTIONS_RUN ?= commit $(shell git rev-parse --short HEAD)
+TE_EXC_LIBS = $(LIBS_SLOW)
+CHIP_EXC_LIBS = $(LIBS_SLOW) $(IO_LIB_SLOW) $(TE_LIB_SLOW) views/bondpad_70x70.lib
+TE_EXC_SPEF = $(SIGNOFF_OUT)/track_engine/parasitics/$(EXC_CORNER).spef
+CHIP_EXC_SPEF = $(SIGNOFF_OUT)/otb_chip/parasitics/$(EXC_CORNER).spef
+
+.PHONY: exceptions exceptions-te exceptions-chip exceptions-bad
+
+exceptions: exceptions-te exceptions-chip
+
+# one session: database, views, parasitics, constraints, mode, report
+exceptions_session = EXC_DB=$(1) EXC_LIBS="$(2)" EXC_SPEF=$(3) EXC_SDC=$(4) EXC_MODE=$(5) EXC_REPORT=$(6) \
+	$(PNR_LIMIT) $(PNR_RUN) -log $(basename $(6)).log scripts/count_exceptions.tcl > /dev/null 2>&1 \
+	|| (tail -3 $(basename $(6)).log; exit 1)
+
+$(EXC_DIR)/track_engine/%.tsv: own-force
+	@mkdir -p $(@D)
+	$(call exceptions_session,$(TE_FINAL).odb,$(TE_EXC_LIBS),$(TE_EXC_SPEF),$(TE_SDC),$*,$@)
+
+$(EXC_DIR)/otb_chip/%.tsv: own-force
+	@mkdir -p $(@D)
+	$(call exceptions_session,$(CHIP_FINAL).odb,$(CHIP_EXC_LIBS),$(CHIP_EXC_SPEF),$(if $(filter shift,$*),$(CHIP_SDC_SHIFT),$(CHIP_SDC)),$*,$@)
+
+# one table: reports, title, sign-off folder, layout, output, record
+exceptions_table = $(PYTHON) scripts/format_exceptions.py $(1) --reasons $(EXC_REASONS) --partitions track_engine \
+	--title "$(2), $(EXCEPTIONS_RUN)" --signoff $(3)/report.json $(if $(4),--layout $(4)) --out $(5) \
+	$(if $(and $(6),$(EXCEPTIONS_RECORD)),--into $(6))
+
+exceptions-te: $(EXC_DIR)/track_engine/func.tsv $(EXC_DIR)/track_engine/shift.tsv
+	@echo "exceptions: track_engine from $(TE_FINAL).odb with $(SIGNOFF_OUT)/track_engine"
+	$(call exceptions_table,$^,Exceptions of the partition,$(SIGNOFF_OUT)/track_engine,$(TE_FINAL).def,\
+		$(EXC_DIR)/track_engine.rst,runs/track_engine_signoff.rst)
+
+exceptions-chip: $(EXC_DIR)/otb_chip/func.tsv $(EXC_DIR)/otb_chip/shift.tsv
+	@echo "exceptions: otb_chip from $(CHIP_FINAL).odb and $(TE_LIB_SLOW) with $(SIGNOFF_OUT)/otb_chip"
+	$(call exceptions_table,$^,Exceptions of the chip,$(SIGNOFF_OUT)/otb_chip,$(CHIP_FINAL).def,\
+		$(EXC_DIR)/otb_chip.rst,runs/otb_chip_signoff.rst)
+
+# bad inputs of the exception tables, made from the partition and chip as built
+EXC_BAD := $(EXC_DIR)/bad
+EXC_CASES := tests/cases/own_checks
+EXC_NO_PATH = $(call exceptions_session,$(CHIP_FINAL).odb,$(CHIP_EXC_LIBS),$(CHIP_EXC_SPEF),$(EXC_BAD)/no_path.sdc,func,$(EXC_BAD)/no_path.tsv)
+EXC_UNPARSABLE = $(call exceptions_session,$(TE_FINAL).odb,$(TE_EXC_LIBS),$(TE_EXC_SPEF),$(EXC_BAD)/unparsable.sdc,func,$(EXC_BAD)/unparsable.tsv)
+EXC_UNPARSABLE_TABLE = $(call exceptions_table,$(EXC_BAD)/unparsable.tsv,Unparsable,$(EXC_BAD),,$(EXC_BAD)/unparsable.rst)
+EXC_NO_SPEF = $(call exceptions_session,$(TE_FINAL).odb,$(TE_EXC_LIBS),$(EXC_BAD)/missing.spef,$(TE_SDC),func,$(EXC_BAD)/missing.tsv)
+EXC_MISCOUNTED_TABLE = $(call exceptions_table,$(EXC_DIR)/track_engine/func.tsv $(EXC_DIR)/track_engine/shift.tsv,Miscounted,$(EXC_BAD)/signoff,$(TE_FINAL).def,$(EXC_BAD)/miscounted.rst)
+
+exceptions-bad: $(EXC_DIR)/track_engine/func.tsv $(EXC_DIR)/track_engine/shift.tsv
+	@mkdir -p $(EXC_BAD)/signoff
+	@cat $(CHIP_SDC) $(EXC_CASES)/exceptions_no_path.sdc > $(EXC_BAD)/no_path.sdc
+	@$(call expect_failure,$(EXC_NO_PATH),exceptions with a line that matches nothing)
+	@grep -q 'matches no path in mode func' $(EXC_BAD)/no_path.log
+	@cat $(TE_SDC) $(EXC_CASES)/exceptions_unparsable.sdc > $(EXC_BAD)/unparsable.sdc
+	@$(EXC_UNPARSABLE)
+	@$(call expect_failure,$(EXC_UNPARSABLE_TABLE) 2> $(EXC_BAD)/unparsable.txt,exceptions with a line that cannot be parsed)
+	@grep -q 'cannot be parsed' $(EXC_BAD)/unparsable.txt
+	@$(call expect_failure,$(EXC_NO_SPEF),exceptions without parasitics)
+	@grep -q 'missing.spef is missing' $(EXC_BAD)/missing.log
+	@test -f $(SIGNOFF_OUT)/track_engine/report.json || (echo "exceptions-bad: no report.json in $(SIGNOFF_OUT)/track_engine"; exit 1)
+	@$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+		report["checks"]["exceptions"]["figures"]["excepted_endpoints"]["value"] += 1; \
+		json.dump(report, open(sys.argv[2], "w"))' $(SIGNOFF_OUT)/track_engine/report.json $(EXC_BAD)/signoff/report.json
+	@$(call expect_failure,$(EXC_MISCOUNTED_TABLE) 2> $(EXC_BAD)/miscounted.txt,exceptions against a sign-off report that counts one more)
+	@grep -q 'counts differ' $(EXC_BAD)/miscounted.txt

@@ -30,6 +30,21 @@ BENCH_CASES = {
 }
 
 
+# name: lines appended to a copy of a level's constraints
+EXCEPTION_CASES = {
+    "exceptions_no_path.sdc": "\n# camera side to SPI, where no path runs\n"
+                              "set_max_delay 8.51 -ignore_clock_latency -from [get_clocks cam_clk] -to [get_clocks spi_clk]\n",
+    "exceptions_unparsable.sdc": "\n# outputs in func, with the false path inside the condition's line\n"
+                                 "if {$mode eq \"func\"} { set_false_path -hold -to [all_outputs] }\n",
+}
+
+
+def write_exception_cases():
+    for name, text in EXCEPTION_CASES.items():
+        with open(os.path.join(HERE, name), "w") as file:
+            file.write(text)
+
+
 def write_bench_cases():
     for name, text in BENCH_CASES.items():
         folder = os.path.join(HERE, name)
@@ -76,6 +91,7 @@ def main():
     args = parser.parse_args()
 
     write_bench_cases()
+    write_exception_cases()
     os.makedirs(args.out, exist_ok=True)
     cut_chain_link(args.netlist, os.path.join(args.out, "scan_cut_link.v"))
     unreset_divider(args.rtl, os.path.join(args.out, "rtl_unreset_divider"))
