@@ -17,6 +17,10 @@ foreach lib $::env(EXC_LIBS) {
         read_liberty $lib
     }
 }
+
+# The timing graph is built ahead of the constraints, so that the warning on the partitions' tied
+# strap pins does not count against them. The parasitics come first too, because the partition's
+# port budgets are taken from the clock arrivals.
 with_output_to_variable log {
     report_worst_slack -max
 }

@@ -71,6 +71,7 @@ A Makefile drives every step, and `build/` holds every result.
 | `make chip-place`, `make chip-backend` | chip through placement, then through the ECO stage to GDS |
 | `make signoff` | both levels from the RTL to GDS, the sign-off command on each, the own checks and their bad inputs, the floorplan checks and the hand-off views (about 47 minutes) |
 | `make own-checks`, `make own-checks-bad` | the project's own checks (scan shift, clocks, flat timing, four-state and random-start reset, bench figures), and their bad inputs |
+| `make exceptions`, `make exceptions-bad` | the exception tables of the sign-off records, counted on the final layouts with the sign-off's parasitics and compared with its count, and their bad inputs |
 | `make views`, `make stop-restart` | the hand-off views of both levels, and the stop-restart run with its figures |
 | `make pictures` | the pictures in doc/images |
 
