@@ -339,6 +339,17 @@ runs/signoff.csv holds the figures that the sign-off command recorded (``--recor
      - 0
      - SIGNOFF PASS at both levels, record unchanged
      - otb_chip sign-off, Release runs
+   * - exceptions-2, exceptions-bad-1
+     - 363db4a
+     - both
+     - exception tables on the release 1.0 layout (``make exceptions``), and their bad inputs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 23 and 6 exceptions, 5,175 of 26,046 and 146 of 3,489 endpoints, equal to the sign-off; four bad inputs stopped it
+     - otb_chip sign-off, track_engine sign-off (Exceptions)
    * - views-4, sr-rtl-4, sr-gates-4, sr-random-4
      - da153ea
      - both

@@ -175,12 +175,28 @@ One pair of them covered paths inside core_clk. The partition reset bound of the
 It was removed, and so was the same pair in the shift constraints, where test_mode holds the reset counters off and the pair covered only rst_n paths with the bound of the rst_n line (commit c715ae1).
 The reasons of the remaining exceptions now name every kind of endpoint they cover.
 
-The endpoints of each exception were counted in an STA session for each mode at the slow corner, on the routed netlist with the partitions as their timing views and the sign-off command's extraction.
-For each exception the session lists every path that the exception's own -from, -through and -to select, one entry for each endpoint, with the clocks at both ends. A hold false path is lifted for its own query and set again afterwards, because the timer does not list false paths.
-On the chip of chip-exceptions-0 these counts agree with the sign-off command's for every line.
-The table gives them for run chip-exceptions-1, the sdc, slack, constrained and exceptions items on the chip rebuilt on the new floorplan.
+The endpoints of each exception are counted by ``make exceptions``, in a session of the router's timer for each mode at the slow corner, on the final database with the partitions as their timing views and the sign-off command's parasitics.
+For each exception line the session lists every path that the line's own -from, -through and -to select, one entry for each endpoint, with the clocks at both ends. A hold false path is lifted for its own query and set again afterwards, because the timer does not list false paths.
+The kind of each endpoint is told from its cell and pin. What the endpoints of each kind are, and the reason of each line, come from the table of reasons beside the constraints (sdc/exception_reasons.toml), keyed by file and line, because a timer cannot write them.
+Lines that share a reason and cover the same endpoints form one row, and a count in such a row holds for each of its lines.
+The representative path is the one of least slack among the paths that start at a register and end at a functional input (a data input, clear or partition pin), or among all of them where there is none.
+The run stops on a line it cannot parse, a line that matches no path, a missing input, and totals that differ from the sign-off command's exceptions item when that report is present.
+Run exceptions-bad-1 (``make exceptions-bad``, same commit and layout as exceptions-2 below) fed it one bad input of each kind, and each stopped it:
 
-.. list-table:: Exceptions of the chip, chip-exceptions-1
+.. code-block:: text
+
+   exceptions: line 142, set_max_delay matches no path in mode func
+   exceptions: build/exceptions/bad/unparsable.sdc:66 cannot be parsed, the command does not stand at the start of the line: if {$mode eq "func"} { set_false_path -hold -to [all_outputs] }
+   exceptions: build/exceptions/bad/missing.spef is missing
+   exceptions: the counts differ from build/exceptions/bad/signoff/report.json: excepted_endpoints 146 here, 147 there
+
+The table is the output of run exceptions-2 (commit 363db4a, ``make exceptions EXCEPTIONS_RUN=exceptions-2 EXCEPTIONS_RECORD=1``), on the layout of release 1.0 (tag v1.0) and a whole sign-off run on it, in a build folder of its own named by CHIP_BUILD, TE_BUILD and SIGNOFF_OUT.
+That sign-off's report judged the same final DEF, and its exceptions item gives the same totals.
+To regenerate the table on another layout, the same command is run with the new run's name, which rewrites the table and its caption in this record and in the partition's sign-off record, and the name in the sentence above is changed.
+
+.. begin of the exceptions table, written by make exceptions
+
+.. list-table:: Exceptions of the chip, exceptions-2
    :header-rows: 1
 
    * - Mode, line
@@ -189,72 +205,91 @@ The table gives them for run chip-exceptions-1, the sdc, slack, constrained and 
      - Clocks
      - Representative path
      - Reason
-   * - func, 90 and 91
-     - ``set_max_delay 8.51 -ignore_clock_latency`` and ``set_false_path -hold``, both ``-from [get_ports rst_n]``
-     - 34: the 16 clears of the eight reset synchronizers, the four partition rst_n pins, and 14 pins without a check (bond pad, antenna diodes, synchronizer test inputs that test_mode deselects)
-     - none (rst_n has no input delay) to core_clk, cam_clk, pmt_clk and spi_clk
-     - rst_n to u_clkrst.u_spi_sync.stage1/RESET_B
-     - rst_n is asynchronous, and every synchronizer retimes its release
-   * - func, 107 and 108
-     - bound and hold false path ``-from [get_clocks cam_clk] -to [get_clocks core_clk]``
-     - 133: 124 data inputs (write pointer, write reset and frame synchronizers, hit words read from the FIFO into the event builder) and 9 scan inputs
-     - cam_clk to core_clk
-     - u_hit.u_fifo.write_gray[4] to u_hit.u_fifo.g_write_sync[4].u_sync.stage1/D
-     - asynchronous clocks, every crossing synchronized or read only after its pointer has crossed
-   * - func, 111 and 112
-     - the same, core_clk to cam_clk
-     - 16: 2 clears of the link reset synchronizer, 5 read pointer synchronizers, 9 scan inputs
-     - core_clk to cam_clk
-     - u_clkrst.link_reset_held to u_clkrst.u_link_cam_sync.stage1/RESET_B
-     - as above
-   * - func, 115 and 116
-     - the same, pmt_clk to core_clk
-     - 64: 36 data inputs (write pointer, write reset and frame synchronizers, sample-pair words) and 28 scan inputs
-     - pmt_clk to core_clk
-     - u_pmt.u_fifo.write_gray[1] to u_pmt.u_fifo.g_write_sync[1].u_sync.stage1/D
-     - as above
-   * - func, 119 and 120
-     - the same, core_clk to pmt_clk
-     - 34: 2 clears of the link reset synchronizer, 4 read pointer synchronizers, 28 scan inputs
-     - core_clk to pmt_clk
-     - u_clkrst.link_reset_held to u_clkrst.u_link_pmt_sync.stage1/RESET_B
-     - as above
-   * - func, 124 and 125
-     - the same, spi_clk to core_clk
-     - 203: 189 data inputs (request, completion and select synchronizers, and the register file, counters, reset counters and read data that the held address and data reach) and 14 scan inputs
-     - spi_clk to core_clk
-     - u_spi.u_slave.complete to u_spi.u_complete_sync.stage1/D
-     - as above, with the address and data held until the acknowledge returns
-   * - func, 130 and 131
-     - ``set_max_delay 13.51`` from cam_frame and ``13.01`` from pmt_frame, ``-to [get_clocks core_clk]``
-     - 1 each, the frame synchronizer's first stage
-     - cam_clk, pmt_clk to core_clk
-     - cam_frame to u_clkrst.u_cam_frame_sync.stage1/D
-     - one core cycle after the latest change at the pin
-   * - func, 135
-     - ``set_max_delay 48.51`` from spi_cs_n ``-to [get_clocks core_clk]``
-     - 1, the select synchronizer's first stage
-     - spi_clk to core_clk
-     - spi_cs_n to u_spi.u_select_sync.stage1/D
-     - as above
-   * - func, 138 and 139
-     - bound and hold false path, core_clk to spi_clk
-     - 31: the acknowledge synchronizer and the 16 bits of read data loaded into the shift register, and 14 scan inputs
-     - core_clk to spi_clk
-     - u_spi.read_acknowledge to u_spi.u_slave.u_acknowledge_sync.stage1/D
-     - as above
-   * - shift, 37 and 38
-     - ``set_max_delay 20.0 -ignore_clock_latency`` and ``set_false_path -hold``, both ``-from [get_ports rst_n]``
-     - 2,071: 2,060 clears through the synchronizer bypasses, the four partition rst_n pins, the data inputs of the two FIFO reset synchronizers (deselected while shifting) and 5 pins without a check
-     - none to core_clk
-     - rst_n to u_hit.u_fifo.g_write_sync[4].u_sync.stage1/RESET_B
-     - rst_n is held high while shifting
-   * - func, 45 and 46; shift, 15 and 16
-     - ``set_case_analysis`` on test_mode and scan_en
+   * - func, 45 and 46
+     - ``set_case_analysis 0 [get_ports test_mode]`` and ``set_case_analysis 0 [get_ports scan_en]``
      - not counted
      - none
      - none
-     - they select the mode
+     - functional use holds test_mode and scan_en low, which selects the mode
+   * - func, 90 and 91
+     - ``set_max_delay 8.51 -ignore_clock_latency -from [get_ports rst_n]`` and ``set_false_path -hold -from [get_ports rst_n]``
+     - 34 on each line: 16 clears (the eight reset synchronizers), 4 partition pins (rst_n) and 14 pins without a check (bond pad, antenna diodes, synchronizer test inputs that test_mode deselects)
+     - none to cam_clk, core_clk, pmt_clk and spi_clk (none at 14 endpoints)
+     - ``rst_n`` to ``u_track3/rst_n``
+     - rst_n is asynchronous, and every synchronizer retimes its release
+   * - func, 107 and 108
+     - ``set_max_delay 8.51 -ignore_clock_latency -from [get_clocks cam_clk] -to [get_clocks core_clk]`` and ``set_false_path -hold -from [get_clocks cam_clk] -to [get_clocks core_clk]``
+     - 133 on each line: 124 data inputs (write pointer, write reset and frame synchronizers, hit words read from the FIFO into the event builder) and 9 scan inputs (chain neighbours in the other domain)
+     - cam_clk to core_clk
+     - ``u_hit.u_fifo.storage[1][3]$_DFFE_PP_/Q`` to ``u_event.cnt_dropped_count[15]$_DFFE_PN0P_/D``
+     - asynchronous clocks, every crossing synchronized or read only after its pointer has crossed
+   * - func, 111 and 112
+     - ``set_max_delay 8.51 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cam_clk]`` and ``set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cam_clk]``
+     - 16 on each line: 2 clears (the link reset synchronizer), 5 data inputs (read pointer synchronizers) and 9 scan inputs (chain neighbours in the other domain)
+     - core_clk to cam_clk
+     - ``u_clkrst.link_reset_held$_DFFE_PN1P_/Q`` to ``u_clkrst.u_link_cam_sync.stage2$_DFF_PP0_/RESET_B``
+     - asynchronous clocks, every crossing synchronized or read only after its pointer has crossed
+   * - func, 115 and 116
+     - ``set_max_delay 8.51 -ignore_clock_latency -from [get_clocks pmt_clk] -to [get_clocks core_clk]`` and ``set_false_path -hold -from [get_clocks pmt_clk] -to [get_clocks core_clk]``
+     - 64 on each line: 36 data inputs (write pointer, write reset and frame synchronizers, sample-pair words) and 28 scan inputs (chain neighbours in the other domain)
+     - pmt_clk to core_clk
+     - ``u_pmt.u_fifo.storage[2][10]$_DFFE_PP_/Q`` to ``u_pmt.entry_low[10]$_DFFE_PP_/D``
+     - asynchronous clocks, every crossing synchronized or read only after its pointer has crossed
+   * - func, 119 and 120
+     - ``set_max_delay 8.51 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pmt_clk]`` and ``set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pmt_clk]``
+     - 34 on each line: 2 clears (the link reset synchronizer), 4 data inputs (read pointer synchronizers) and 28 scan inputs (chain neighbours in the other domain)
+     - core_clk to pmt_clk
+     - ``u_clkrst.link_reset_held$_DFFE_PN1P_/Q`` to ``u_clkrst.u_link_pmt_sync.stage2$_DFF_PP0_/RESET_B``
+     - asynchronous clocks, every crossing synchronized or read only after its pointer has crossed
+   * - func, 124 and 125
+     - ``set_max_delay 8.51 -ignore_clock_latency -from [get_clocks spi_clk] -to [get_clocks core_clk]`` and ``set_false_path -hold -from [get_clocks spi_clk] -to [get_clocks core_clk]``
+     - 203 on each line: 189 data inputs (request, completion and select synchronizers, and the register file, counters, reset counters and read data that the held address and data reach) and 14 scan inputs (chain neighbours in the other domain)
+     - spi_clk to core_clk
+     - ``u_spi.u_slave.transfer_bits[0]$_DFFE_PP_/Q`` to ``u_spi.hits_dropped[12]$_DFF_PN0_/D``
+     - asynchronous clocks, every crossing synchronized, with the address and data held until the acknowledge returns
+   * - func, 130
+     - ``set_max_delay 13.51 -ignore_clock_latency -from [get_ports cam_frame] -to [get_clocks core_clk]``
+     - 1 data input (the frame synchronizer's first stage)
+     - cam_clk to core_clk
+     - ``cam_frame`` to ``u_clkrst.u_cam_frame_sync.stage1$_DFF_PN0_/D``
+     - one core cycle after the latest change at the pin
+   * - func, 131
+     - ``set_max_delay 13.01 -ignore_clock_latency -from [get_ports pmt_frame] -to [get_clocks core_clk]``
+     - 1 data input (the frame synchronizer's first stage)
+     - pmt_clk to core_clk
+     - ``pmt_frame`` to ``u_clkrst.u_pmt_frame_sync.stage1$_DFF_PN0_/D``
+     - one core cycle after the latest change at the pin
+   * - func, 135
+     - ``set_max_delay 48.51 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks core_clk]``
+     - 1 data input (the select synchronizer's first stage)
+     - spi_clk to core_clk
+     - ``spi_cs_n`` to ``u_spi.u_select_sync.stage1$_DFF_PN0_/D``
+     - one core cycle after the latest change at the pin
+   * - func, 138 and 139
+     - ``set_max_delay 8.51 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks spi_clk]`` and ``set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_clk]``
+     - 31 on each line: 17 data inputs (the acknowledge synchronizer and the 16 bits of read data loaded into the shift register) and 14 scan inputs (chain neighbours in the other domain)
+     - core_clk to spi_clk
+     - ``u_spi.read_data[15]$_DFFE_PN0P_/Q`` to ``u_spi.u_slave.out_shift[15]$_DFF_NP0_/D``
+     - asynchronous clocks, the acknowledge synchronized and the read data held until it returns
+   * - shift, 15 and 16
+     - ``set_case_analysis 1 [get_ports test_mode]`` and ``set_case_analysis 1 [get_ports scan_en]``
+     - not counted
+     - none
+     - none
+     - shift holds test_mode and scan_en high, which selects the mode
+   * - shift, 37 and 38
+     - ``set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_n]`` and ``set_false_path -hold -from [get_ports rst_n]``
+     - 2,071 on each line: 2,060 clears (through the synchronizer bypasses), 2 data inputs (the two FIFO reset synchronizers, deselected while shifting), 4 partition pins (rst_n) and 5 pins without a check (bond pad, antenna diodes)
+     - none to core_clk (none at 5 endpoints)
+     - ``rst_n`` to ``u_hit.u_fifo.g_write_sync[4].u_sync.stage1$_DFF_PN0_/RESET_B``
+     - rst_n is held high while shifting
+
+In all, 23 exceptions cover 5,175 endpoints, counted once for each line and mode, of 26,046 timed endpoints in the modes func and shift.
+
+.. end of the exceptions table
+
+Every count of exceptions-2 agrees with the table that chip-exceptions-1 gave on an earlier build of the same floorplan, line by line and kind by kind.
+That table named its representative paths by hand and shortened the register names. The generated one takes them by the rule above and writes the netlist's full names, so seven rows now show other paths: rst_n to a partition pin (func, 90 and 91), a FIFO word or a held SPI word read across the crossing (107, 115, 124 and 138, where a synchronizer's first stage was shown), and the link reset release at the second synchronizer stage instead of the first (111 and 119).
 
 After the change no exception of the chip covers a path inside one clock, so none needs a proof or a testbench assertion, and no assertion was added.
 The bench holds no concurrent assertion that bears on an exception.
@@ -315,6 +350,6 @@ The worst hold slack of chip-exceptions-1 is in shift mode at the slow corner (c
 What was not run or not checked:
 
 - Only the sdc, slack, constrained and exceptions items ran on the changed constraints. No whole sign-off run with them is recorded here.
-- The endpoint counts are taken at the slow corner only, and the session that made them is not part of the project.
+- The endpoint counts are taken at the slow corner only.
 - The rst_n hold false paths change nothing in the timing, because rst_n has no input delay. They stay because the sign-off command asks for a hold false path beside every bound.
 - The partition's timing views carry no hold or removal arc on rst_n (partition sign-off record, Exceptions), so the removal of the reset counters' release at the partitions is checked only by the flat timing above.

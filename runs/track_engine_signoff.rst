@@ -182,12 +182,17 @@ Exceptions
 The partition's constraints hold six exceptions as the sign-off command counts them: the bound on rst_n and its hold false path, which both modes read, and the case analysis on test_mode and scan_en in each mode.
 The exceptions item counted 6 exceptions and 146 excepted endpoints on the partition as rebuilt at commit b741c46 (run te-exceptions-0) and again after the reasons were completed at commit f67f254 (run te-exceptions-1, on the partition as rebuilt in the main build folder, with the sdc, slack and constrained items).
 
-The endpoints of each exception were counted in an STA session for each mode at the slow corner, on the routed netlist and its parasitics.
-For each exception the session lists every path that the exception's own -from, -through and -to select, one entry for each endpoint, with the clocks at both ends.
-A hold false path is lifted for its own query and set again afterwards, because the timer does not list false paths.
-The counts agree with those of the sign-off command for every line (4 and 4 in func, 69 and 69 in shift).
+The endpoints of each exception are counted by ``make exceptions`` in the same way as the chip's (chip sign-off record, Exceptions), in a session for each mode at the slow corner on the final database and the sign-off command's parasitics.
+The kinds of endpoint are told from the cell and pin at each endpoint, and their descriptions and the reasons come from the table of reasons beside the constraints, because a timer cannot write them.
+Lines that share a reason and cover the same endpoints form one row, and a count in such a row holds for each of its lines.
 
-.. list-table:: Exceptions of the partition, te-exceptions-1
+The table is the output of run exceptions-2 (commit 363db4a, ``make exceptions EXCEPTIONS_RUN=exceptions-2 EXCEPTIONS_RECORD=1``), on the layout of release 1.0 (tag v1.0) and a whole sign-off run on it, in a build folder of its own named by CHIP_BUILD, TE_BUILD and SIGNOFF_OUT.
+That sign-off's report judged the same final DEF, and its exceptions item gives the same totals.
+Its counts agree with those of te-exceptions-1 for every line (4 and 4 in func, 69 and 69 in shift), and so do the kinds of endpoint. Each mode's two rst_n lines now share one row, and the register names are the netlist's full names.
+
+.. begin of the exceptions table, written by make exceptions
+
+.. list-table:: Exceptions of the partition, exceptions-2
    :header-rows: 1
 
    * - Mode, line
@@ -196,36 +201,34 @@ The counts agree with those of the sign-off command for every line (4 and 4 in f
      - Clocks
      - Representative path
      - Reason
-   * - func, 62
-     - ``set_max_delay 4.0 -ignore_clock_latency -from [get_ports rst_n]``
-     - 4: the clears of u_reset.stage1 and u_reset.stage2, and two pins without a check (the port's antenna diode and the test input of the reset multiplexer, which test_mode deselects)
-     - none (rst_n has no input delay) to core_clk
-     - rst_n to u_reset.stage1/RESET_B
-     - rst_n is asynchronous and the synchronizer retimes its release
-   * - func, 63
-     - ``set_false_path -hold -from [get_ports rst_n]``
-     - the same 4
-     - none to core_clk
-     - rst_n to u_reset.stage1/RESET_B
-     - as above
-   * - shift, 62
-     - the bound of line 62
-     - 69: 67 flip-flop clears through the synchronizer bypass, the clock gate's enable (u_gate.u_cell/GATE) and the antenna diode
-     - none to core_clk
-     - rst_n to g_bank[2].u_bank.forward3/RESET_B
-     - the tester holds rst_n while shifting, and the test enable overrides the gate's enable
-   * - shift, 63
-     - the hold false path of line 63
-     - the same 69
-     - none to core_clk
-     - as above
-     - as above
-   * - func, 30 and 31; shift, 34 and 35
-     - ``set_case_analysis`` on test_mode and scan_en
+   * - func, 30 and 31
+     - ``set_case_analysis 0 [get_ports test_mode]`` and ``set_case_analysis 0 [get_ports scan_en]``
      - not counted
      - none
      - none
-     - they select the mode
+     - functional use holds the partition out of test
+   * - func, 62 and 63
+     - ``set_max_delay 4.0 -ignore_clock_latency -from [get_ports rst_n]`` and ``set_false_path -hold -from [get_ports rst_n]``
+     - 4 on each line: 2 clears (u_reset.stage1 and u_reset.stage2) and 2 pins without a check (the port's antenna diode and the test input of the reset multiplexer, which test_mode deselects)
+     - none to core_clk (none at 2 endpoints)
+     - ``rst_n`` to ``u_reset.stage1$_DFF_PN0_/RESET_B``
+     - rst_n is asynchronous and the synchronizer retimes its release
+   * - shift, 34 and 35
+     - ``set_case_analysis 1 [get_ports test_mode]`` and ``set_case_analysis 1 [get_ports scan_en]``
+     - not counted
+     - none
+     - none
+     - shift enables the chains and opens the clock gate
+   * - shift, 62 and 63
+     - ``set_max_delay 4.0 -ignore_clock_latency -from [get_ports rst_n]`` and ``set_false_path -hold -from [get_ports rst_n]``
+     - 69 on each line: 67 clears (flip-flops, through the synchronizer bypass), 1 clock gate enable (u_gate.u_cell/GATE) and 1 pin without a check (the antenna diode)
+     - none to core_clk (none at 1 endpoint)
+     - ``rst_n`` to ``g_bank[2].u_bank.forward3$_DFF_PN0_/RESET_B``
+     - the tester holds rst_n while shifting, and the test enable overrides the gate's enable
+
+In all, 6 exceptions cover 146 endpoints, counted once for each line and mode, of 3,489 timed endpoints in the modes func and shift.
+
+.. end of the exceptions table
 
 No exception of the partition covers a path inside one clock, because rst_n has no input delay and every path that its two exceptions cover starts unclocked.
 The shift row was wider than its written reason, which named only the flip-flops' clears. The clock gate's enable is now named in the constraint's comment, and the exception keeps its form, because without the bound that path would be unconstrained.
