@@ -50,7 +50,7 @@ The floorplan section of the specification was then read once more, with only th
      - serious
      - Output registers on core_clk with a phase enable are timed against the out_clk edge of the same core edge and miss hold by about 1.3 ns at the fast corner.
      - Output registers on the divided clock, on its falling edge, with no exception.
-     - sign-off slack of the routed chip at both corners (run chip-route-1: out_ ports 1.97 ns setup, 5.73 ns hold at slow); the record check in every bench run
+     - sign-off slack of the routed chip at both corners (run chip-route-1: out\_ ports 1.97 ns setup, 5.73 ns hold at slow); the record check in every bench run
    * - R8
      - serious
      - West and east bands of about 120 um beside two 1,371 um partitions came to about 74% utilization with real flop sizes, and about 200 nets crossed a spine of about 270 tracks.
@@ -115,7 +115,7 @@ The floorplan section of the specification was then read once more, with only th
      - moderate
      - At the smaller die only about 7 west pad slots lie beside the south band, and most PMT pads face the back of an SRAM, so capture registers cannot all sit at their pads.
      - Camera capture and hit FIFO in a region at the south band's southwest corner, PMT capture placed by the placer north of the SRAM row, cam_clk and pmt_clk pads in the middle of their groups, hold met by delay on the data side.
-     - sign-off timing of the cam_ and pmt_ budgets at every corner (slack item, chip-signoff-2); own cam_clk and pmt_clk insertion and skew
+     - sign-off timing of the cam\_ and pmt\_ budgets at every corner (slack item, chip-signoff-2); own cam_clk and pmt_clk insertion and skew
    * - F1
      - moderate
      - The spine is sized for the iteration controller less its used-hit register (119,000 um2 in 104.64 um is 54%), but with the placer free it starts near 28%.
@@ -145,7 +145,7 @@ The floorplan section of the specification was then read once more, with only th
      - moderate
      - The section has no pad table, and the output window after the receiver's setup is about 2 ns.
      - The pad order per side is in the integration notes. The output link registers sit in the region at the east edge beside their pads, and the forwarded clock is balanced against them.
-     - slack item on the out_ budgets (chip-signoff-2)
+     - slack item on the out\_ budgets (chip-signoff-2)
    * - F7
      - note
      - The x positions of the SRAMs and the PMT capture were not given.

@@ -101,7 +101,7 @@ runs/signoff.csv holds the figures that the sign-off command recorded (``--recor
      - 6e8f72b
      - otb_chip
      - detailed placement
-     - +0.72 (core_clk), -2.99 (out_ ports)
+     - +0.72 (core_clk), -2.99 (out\_ ports)
      - -46.45
      - 
      - 
@@ -145,7 +145,7 @@ runs/signoff.csv holds the figures that the sign-off command recorded (``--recor
      - 2a67a46
      - otb_chip
      - detailed placement
-     - +0.26 (core_clk), -0.72 (out_ ports, no tree)
+     - +0.26 (core_clk), -0.72 (out\_ ports, no tree)
      - -46.10
      - 
      - 
