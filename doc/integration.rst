@@ -537,7 +537,7 @@ The partition's file chooses its mode from the environment variable ``SIGNOFF_MO
 The pad budgets count from the clock's edge at its pin, as the interface specification gives them.
 In shift mode the tester drives scan_in and the cam, pmt and SPI inputs 1.0 ns to 10.0 ns after core_clk, and every output is timed for 4.0 ns of setup to the tester's next edge with no hold.
 
-Every exception has its reason beside it in the file. The chip bounds rst_n and the raw partition resets to 8.51 ns in func and 20.0 ns in shift, with their hold checks dropped, because a synchronizer retimes each release and the tester holds rst_n while shifting.
+Every exception has its reason beside it in the file. The chip bounds rst_n, which reaches the reset synchronizers and the partitions' raw resets, to 8.51 ns in func and 20.0 ns in shift, with its hold check dropped, because a synchronizer retimes each release and the tester holds rst_n while shifting.
 Paths between core_clk and cam_clk, pmt_clk or spi_clk in either direction are bounded to 8.51 ns with no hold check, because each passes a synchronizer, a Gray-coded pointer or a held handshake word. The frame inputs and spi_cs_n, which enter core_clk synchronizers straight from their pads, get one core cycle after their latest change at the pin (13.51 ns, 13.01 ns and 48.51 ns).
 
 The partition's budgets

@@ -36,6 +36,7 @@ $(TE_BUILD)/10_fill.odb: $(TE_BUILD)/9_1_eco.odb $(TE_FLOW)/10_fill.tcl $(TE_BAC
 $(TE_FINAL).odb: $(TE_BUILD)/10_fill.odb $(TE_FLOW)/11_final.tcl $(TE_BACKEND_COMMON) $(TE_SDC)
 
 $(TE_FINAL).def $(TE_FINAL).v: $(TE_FINAL).odb
+	@test -f $@
 
 # stream-out with a run-time copy of the kit's layer table
 TE_UNFILLED := $(TE_BACKEND_SCRATCH)/11_unfilled.gds

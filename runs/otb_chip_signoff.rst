@@ -106,7 +106,12 @@ It wrote the chip's figures to runs/signoff.csv and passed: SIGNOFF PASS otb_chi
      - 
      - 54,889 logic cells
 
-chip-signoff-2 read 39.8 mW of power on a layout of the same floorplan. Its cause was not looked into; chip-signoff-3, built from an empty folder, reads 96.2 mW, close to chip-signoff-1.
+chip-signoff-2 read 39.8 mW of power on a layout of the same floorplan, against 96.2 mW in chip-signoff-3.
+The difference is 4 x 14.09 mW, the power of the four partitions, and the cause is the partitions' own run.
+The chip's power counts each track_engine instance with the power of the partition's own whole run, which must have judged the same GDS. In chip-signoff-2 the partition's GDS had changed since its run (the levels check failed for that reason), so the partitions counted with only what their timing views state, which is no power.
+Run power-0 repeated this on the layout of release 1.0: the power and levels items alone on the chip (``--only power,levels``) with the partition's report moved out of the sign-off folder read 39.809 mW, with the note that the power of track_engine is only what Liberty states and a failed levels item, while the same items with the report in place read 96.154 mW.
+The power item passes in both cases, so only the levels item tells them apart.
+``make signoff-chip`` now runs the partition's sign-off first whenever the partition's report is missing, partial, or was made on another GDS, DEF or netlist than the build holds (scripts/partition_run.py), and ``make signoff`` runs the partition first as before.
 
 .. list-table:: Worst paths of chip-signoff-3
    :header-rows: 1
