@@ -4,6 +4,8 @@ ANTENNA_DECK := $(ANTENNA_DIR)/strict.drc
 ANTENNA_ALLOWANCE := 220
 ANTENNA_LIMIT := timeout 7200
 ANTENNA_CASES := $(ANTENNA_DIR)/cases
+ANTENNA_CHIP_GDS ?= $(CHIP_GDS)
+ANTENNA_TE_GDS ?= $(TE_GDS)
 
 .PHONY: antenna-strict antenna-strict-te antenna-strict-bad antenna-case
 
@@ -39,10 +41,10 @@ antenna_run = rm -f $(ANTENNA_DIR)/$(1)/antenna.lyrdb; mkdir -p $(ANTENNA_DIR)/$
 # The layouts are read as they stand and never named as prerequisites, because a prerequisite
 # out of date would start the layout flow.
 antenna-strict: $(ANTENNA_DECK)
-	@$(call antenna_run,otb_chip,$(CHIP_GDS),otb_chip)
+	@$(call antenna_run,otb_chip,$(ANTENNA_CHIP_GDS),otb_chip)
 
 antenna-strict-te: $(ANTENNA_DECK)
-	@$(call antenna_run,track_engine,$(TE_GDS),track_engine)
+	@$(call antenna_run,track_engine,$(ANTENNA_TE_GDS),track_engine)
 
 # handmade layouts on which the check must fail, and one that must stand
 antenna-strict-bad: $(ANTENNA_DECK)
