@@ -50,6 +50,7 @@ def read_report(path):
     items = []
     for number, item in enumerate(root.findall("items/item"), 1):
         rule = (item.findtext("category") or "").strip("'")
+        cell = item.findtext("cell")
         if rule not in limits:
             raise ValueError(f"{path}: item {number} names no known rule ({rule})")
         polygon = None
@@ -71,7 +72,7 @@ def read_report(path):
             if RATIO_OF[rule] not in values or limits[rule] is None:
                 raise ValueError(f"{path}: item {number} ({rule}) gives no ratio or limit")
             ratio = values[RATIO_OF[rule]]
-        items.append((rule, polygon, ratio))
+        items.append((rule, cell, polygon, ratio))
     return top, limits, items
 
 
@@ -102,19 +103,19 @@ def main():
         print(f"antenna: FAIL, report is of {top}, not {args.top}")
         return 1
 
-    # one gate can break a rule on several layers: keep its worst ratio
+    # One gate can break a rule on several layers: its worst ratio is kept. An item in a cell other
+    # than the top holds in every placement of that cell, in the cell's own coordinates.
     gates = {}
     counts = {}
-    for rule, polygon, ratio in items:
+    for rule, cell, polygon, ratio in items:
         counts[rule] = counts.get(rule, 0) + 1
-        key = tuple(polygon)
+        key = (cell, tuple(polygon))
         worst = gates.setdefault(key, {"rules": [], "ratio": None, "allowed": True})
         worst["rules"].append(rule)
         if ratio is None or not ALLOWED_RULE.match(rule):
             worst["allowed"] = False
         if ratio is not None and (worst["ratio"] is None or ratio > worst["ratio"]):
             worst["ratio"] = ratio
-            worst["first"] = rule
 
     print(f"antenna: {args.report}, top {top}, {len(items)} items on {len(gates)} gates")
     for rule in sorted(counts):
@@ -135,10 +136,10 @@ def main():
         return entry[1]["ratio"] if entry[1]["ratio"] is not None else float("inf")
 
     for label, entries in (("over", over), ("standing", standing)):
-        for polygon, gate in sorted(entries, key=ratio_of, reverse=True)[:args.list]:
+        for (cell, polygon), gate in sorted(entries, key=ratio_of, reverse=True)[:args.list]:
             x, y = centre(polygon)
             ratio = "no ratio" if gate["ratio"] is None else f"{gate['ratio']:.1f}"
-            print(f"antenna: {label} {ratio} at {x:.3f} {y:.3f} ({', '.join(sorted(set(gate['rules'])))})")
+            print(f"antenna: {label} {ratio} in {cell} at {x:.3f} {y:.3f} ({', '.join(sorted(set(gate['rules'])))})")
 
     if over:
         print("antenna: FAIL")
