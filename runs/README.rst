@@ -350,3 +350,14 @@ runs/signoff.csv holds the figures that the sign-off command recorded (``--recor
      - 
      - 48 stops, 278 of 278 hits, WAKE_MAX 4
      - Stop-restart run; Integration notes
+   * - antenna-1, antenna-te-1, antenna-low-1, antenna-nodiode-1, antenna-bad-1, antenna-2, antenna-te-2
+     - 1bcf196, 9bf030e
+     - both
+     - strict antenna deck on the GDS of release 1.0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - no item at either level, highest ratio 199.1 against 200; 17 cell inputs above 220 with the chip's diodes deleted
+     - Antenna ratios on the chip's GDS
