@@ -576,8 +576,8 @@ These checks were skipped, waived or not met along the way. The table gives each
      - not checked there (chip-signoff-3)
      - they are black boxes at the chip. 925 markers where a bond pad meets its pad cell fall inside them and are not counted. The partition's own DRC and LVS passed (te-signoff-5).
    * - stricter antenna deck
-     - not run on the chip's GDS
-     - the sign-off antenna check passed (chip-signoff-3), and the router placed diodes at the partitions' edges. That check leaves out the inputs of the bond pads and the output pads, whose LEF gives no gate area.
+     - met on the GDS of release 1.0 with no item at either level, the highest ratio 199.1 against 200 (antenna-2, antenna-te-2, antenna-low-1)
+     - the sign-off command does not run it, since the sign-off antenna check reads the LEF views, which give the bond pads, the output pads and the partitions no gate area. ``make antenna-strict`` runs it on each new GDS (runs record, Antenna ratios on the chip's GDS).
    * - density rules of the partition
      - not checked by the partition's sign-off (te-signoff-5)
      - density is judged at the chip, where the partitions' own fill counts toward the die's. The drc item with density, run on the partition alone, fails only the global TopMetal1 and TopMetal2 minima, which only the die can meet (Fill of the partitions).

@@ -47,7 +47,7 @@ The same run wrote the chip's rows of runs/signoff.csv, so its record check comp
 What was not run or not checked:
 
 - The kit's extra DRC rules, which the configuration leaves out for a design of over 10,000 cells. Inside the pads, bond pads, SRAMs and partitions the DRC reads nothing: 925 markers where a bond pad meets its I/O cell fall inside those black boxes and are not counted. The partition's own DRC and LVS passed in te-signoff-3.
-- The stricter antenna deck of the kit's notes was not run on the chip's GDS. The antenna check of the sign-off command passed, and the router placed diodes at the partitions' edges.
+- The stricter antenna deck of the kit's notes was not run on the chip's GDS. The antenna check of the sign-off command passed, and the router placed diodes at the partitions' edges. The deck was run later on the GDS of release 1.0 and reported no item (antenna-2, Antenna ratios on the chip's GDS).
 - The chip's fill lies over the partitions too. Their timing views come from the partition's own extraction, which has no fill.
 - The six surviving mutants change logic that no input reaches (pending list). No better tests were written for them in this pass.
 

@@ -47,8 +47,8 @@ The sizes are derived in the specification (Floorplan sizes). The chip's spine s
 
 The design meets every function at VOTE_LANES = 4, the largest the specification accepts, and is neither padded nor cut to approach the estimates. The locked planned sizes are the measured counts doubled (14,000 and 62,000 cells).
 
-Closed: the specification, the reference model and its cases, the RTL and its freeze, the testbench with every run passing on the RTL and on the routed netlists, the constraints of both levels and modes with every exception accounted for, both levels on the floorplan at 52% through placement, routing, the post-route ECO stage, fill and GDS, the sign-off command's checks at both levels, the project's own scan, clock, flat timing, four-state, random-start and floorplan checks, and the hand-off views.
-Open or not checked, each with its reason in the run records: three mutants stand with written arguments rather than tests (runs record, Testbench on the RTL); the fill is seen by no timing view, and its effect is bounded by a run with fill as ground metal (runs record, Fill of the partitions); the strict antenna deck of the kit's notes was not run on the chip's GDS; the partition's sign-off does not check density, whose TopMetal minima only the die can meet.
+Closed: the specification, the reference model and its cases, the RTL and its freeze, the testbench with every run passing on the RTL and on the routed netlists, the constraints of both levels and modes with every exception accounted for, both levels on the floorplan at 52% through placement, routing, the post-route ECO stage, fill and GDS, the sign-off command's checks at both levels, the project's own scan, clock, flat timing, four-state, random-start and floorplan checks, the strict antenna deck on the GDS of both levels (no item, highest ratio 199.1 against 200), and the hand-off views.
+Open or not checked, each with its reason in the run records: three mutants stand with written arguments rather than tests (runs record, Testbench on the RTL); the fill is seen by no timing view, and its effect is bounded by a run with fill as ground metal (runs record, Fill of the partitions); the partition's sign-off does not check density, whose TopMetal minima only the die can meet.
 
 ## Release 1.0
 
