@@ -56,6 +56,7 @@ signoff: te-backend chip-backend
 	$(MAKE) signoff-track-engine || status=1; \
 	$(MAKE) signoff-chip || status=1; \
 	$(MAKE) bench own-checks own-checks-bad te-check-floorplan chip-check-floorplan || status=1; \
+	$(MAKE) antenna-strict-te antenna-strict antenna-strict-bad || status=1; \
 	$(MAKE) views || status=1; \
 	exit $$status
 
