@@ -17,7 +17,8 @@ Check
 
 ``make antenna-strict`` writes the strict copy of the kit's deck into build/antenna, runs it on the chip's GDS and holds the report to the allowance. ``make antenna-strict-te`` does the same for the partition's GDS.
 ANTENNA_CHIP_GDS and ANTENNA_TE_GDS name a layout built elsewhere.
-The target stops if any of the four edits is missing from the copy, because a kit with other lines would otherwise leave the deck as lenient as before.
+The target stops if any of the four edits is missing from the copy, because a kit with other lines would otherwise leave the deck as lenient as before. It stopped so on a copy of the kit's deck whose diode line was changed.
+``make signoff`` runs both levels and the generated cases after the project's own checks.
 The layout is read as it stands and never named as a prerequisite, so the check does not start the layout flow.
 
 .. list-table:: Verdicts of scripts/check_antenna.py
@@ -190,6 +191,6 @@ The deck then reports 40 gate polygons on 20 cell inputs, all at the chip: 16 dr
 Open
 ----
 
-The margin to the limit is under 1% on the worst nets, so a later route change at the chip, such as an ECO, can push a net over 200 without the router's check seeing it. The check must be run again on every new GDS.
+The margin to the limit is under 1% on the worst nets, so a later route change at the chip, such as an ECO, can push a net over 200 without the router's check seeing it.
 The strict deck does not say which input of a multi-input cell carries the reported gate, and antenna_nets.py lists all of them.
 The deck's ratios were not compared with a second tool.
