@@ -351,7 +351,7 @@ runs/signoff.csv holds the figures that the sign-off command recorded (``--recor
      - 48 stops, 278 of 278 hits, WAKE_MAX 4
      - Stop-restart run; Integration notes
    * - antenna-1, antenna-te-1, antenna-low-1, antenna-nodiode-1, antenna-bad-1, antenna-2, antenna-te-2
-     - 1bcf196, 9bf030e
+     - 1bcf196, 9bf030e, 58e5bfb
      - both
      - strict antenna deck on the GDS of release 1.0
      - 

@@ -106,9 +106,9 @@ antenna-low-1 and antenna-nodiode-1 ran side by side.
      - 14 min 42 s
      - 2.9 GB
    * - antenna-bad-1
-     - 9bf030e
+     - 58e5bfb
      - generated cases, ``make antenna-strict-bad``
-     - 9 s
+     - 8 s
      - 
    * - antenna-2
      - 9bf030e
