@@ -5,6 +5,7 @@ include flow/track_engine_backend.mk
 include flow/otb_chip.mk
 include flow/otb_chip_backend.mk
 include flow/own_checks.mk
+include flow/antenna.mk
 include flow/views.mk
 
 SIGNOFF := signoff
@@ -64,6 +65,7 @@ signoff: te-backend chip-backend
 	$(MAKE) signoff-chip || status=1; \
 	$(MAKE) bench own-checks own-checks-bad te-check-floorplan chip-check-floorplan || status=1; \
 	$(MAKE) exceptions own-edge-paths || status=1; \
+	$(MAKE) antenna-strict-te antenna-strict antenna-strict-bad || status=1; \
 	$(MAKE) views || status=1; \
 	exit $$status
 
