@@ -61,12 +61,13 @@ signoff-chip: chip-backend
 
 signoff: te-backend chip-backend
 	status=0; \
+	$(MAKE) antenna-strict-te antenna-strict antenna-strict-bad > build/antenna_strict.log 2>&1 & antenna=$$!; \
 	$(MAKE) signoff-track-engine || status=1; \
 	$(MAKE) signoff-chip || status=1; \
 	$(MAKE) bench own-checks own-checks-bad te-check-floorplan chip-check-floorplan || status=1; \
 	$(MAKE) exceptions own-edge-paths || status=1; \
-	$(MAKE) antenna-strict-te antenna-strict antenna-strict-bad || status=1; \
 	$(MAKE) views || status=1; \
+	wait $$antenna || status=1; cat build/antenna_strict.log; \
 	exit $$status
 
 # the committed pictures, reduced from the layout images
