@@ -197,3 +197,97 @@ own-checks-bad: own-cases $(TE_CLOCKS)
 	@sed -e 's/\("build\/track_engine\/11_final\.gds": "\)[0-9a-f]*/\1'$$(printf '0%.0s' $$(seq 64))'/' $(TE_SIGNOFF_REPORT) > $(OWN_CASES)/partition_run.json
 	@! cmp -s $(TE_SIGNOFF_REPORT) $(OWN_CASES)/partition_run.json || { echo "own-checks-bad: no GDS digest to alter"; exit 1; }
 	@$(call expect_failure,$(PYTHON) scripts/partition_run.py $(OWN_CASES)/partition_run.json --need $(TE_GDS),partition run on another GDS)
+
+# fill timing
+# Each level is extracted and timed in every mode and corner without its fill and with it, and the
+# chip with fill reads the partition's views written from the filled partition. A third chip run
+# takes those views without the chip's own fill, to tell the two apart.
+FILL_DIR := $(OWN_DIR)/fill_timing
+FILL_TE_SCENES := slow,typ,fast
+FILL_CHIP_SCENES := func_slow,func_typ,func_fast,shift_slow,shift_typ,shift_fast
+FILL_STAGE_track_engine := 11_final
+FILL_STAGE_otb_chip := 10_final
+fill_views = TE_LIB_SLOW=$(1)/11_final_slow.lib TE_LIB_TYP=$(1)/11_final_typ.lib TE_LIB_FAST=$(1)/11_final_fast.lib
+fill_timing = $(PNR_LIMIT) $(PNR_RUN) -log $(1)/fill_timing.log scripts/fill_timing.tcl > /dev/null 2>&1 \
+	|| (tail -5 $(1)/fill_timing.log; exit 1)
+
+.PHONY: fill-timing fill-timing-bad
+
+$(FILL_DIR)/track_engine_fill.txt: own-force
+	@mkdir -p $(@D)
+	klayout -zz -r scripts/fill_shapes.py -rd gds=$(TE_GDS) -rd design=track_engine -rd out=$@
+
+$(FILL_DIR)/otb_chip_fill.txt: own-force
+	@mkdir -p $(@D)
+	klayout -zz -r scripts/fill_shapes.py -rd gds=$(CHIP_GDS) -rd design=otb_chip -rd out=$@
+
+$(FILL_DIR)/track_engine/without/summary.txt: own-force
+	@mkdir -p $(@D) && rm -f $@
+	FILL_LEVEL=track_engine FILL_OUT=$(@D) FILL_WRITE_DB=$(@D)/11_final.odb $(call fill_timing,$(@D))
+
+$(FILL_DIR)/track_engine/with/summary.txt: $(FILL_DIR)/track_engine_fill.txt
+	@mkdir -p $(@D) && rm -f $@
+	FILL_LEVEL=track_engine FILL_OUT=$(@D) FILL_SHAPES=$< FILL_WRITE_DB=$(@D)/11_final.odb $(call fill_timing,$(@D))
+
+# partition views, one session a corner, from the copy of the database beside each run
+$(FILL_DIR)/track_engine/%/11_final_slow.lib: $(FILL_DIR)/track_engine/%/summary.txt
+	CORNER=slow TIMING_VIEW=1 TE_BUILD=$(@D) $(PNR_LIMIT) $(PNR_RUN) -log $(@D)/views_slow.log $(TE_FLOW)/views.tcl > /dev/null
+$(FILL_DIR)/track_engine/%/11_final_typ.lib: $(FILL_DIR)/track_engine/%/summary.txt
+	CORNER=typ TIMING_VIEW=1 TE_BUILD=$(@D) $(PNR_LIMIT) $(PNR_RUN) -log $(@D)/views_typ.log $(TE_FLOW)/views.tcl > /dev/null
+$(FILL_DIR)/track_engine/%/11_final_fast.lib: $(FILL_DIR)/track_engine/%/summary.txt
+	CORNER=fast TIMING_VIEW=1 TE_BUILD=$(@D) $(PNR_LIMIT) $(PNR_RUN) -log $(@D)/views_fast.log $(TE_FLOW)/views.tcl > /dev/null
+
+FILL_TE_VIEWS = $(foreach corner,slow typ fast,$(FILL_DIR)/track_engine/$(1)/11_final_$(corner).lib)
+
+$(FILL_DIR)/otb_chip/without/summary.txt: $(call FILL_TE_VIEWS,without)
+	@mkdir -p $(@D) && rm -f $@
+	FILL_LEVEL=otb_chip FILL_OUT=$(@D) $(call fill_views,$(<D)) $(call fill_timing,$(@D))
+
+$(FILL_DIR)/otb_chip/views/summary.txt: $(call FILL_TE_VIEWS,with)
+	@mkdir -p $(@D) && rm -f $@
+	FILL_LEVEL=otb_chip FILL_OUT=$(@D) $(call fill_views,$(<D)) $(call fill_timing,$(@D))
+
+$(FILL_DIR)/otb_chip/with/summary.txt: $(call FILL_TE_VIEWS,with) $(FILL_DIR)/otb_chip_fill.txt
+	@mkdir -p $(@D) && rm -f $@
+	FILL_LEVEL=otb_chip FILL_OUT=$(@D) FILL_SHAPES=$(lastword $^) $(call fill_views,$(<D)) $(call fill_timing,$(@D))
+
+# added capacitance, from the typical files, whose capacitance is not scaled
+$(FILL_DIR)/%_added.txt: $(FILL_DIR)/%/without/summary.txt $(FILL_DIR)/%/with/summary.txt
+	$(PYTHON) scripts/fill_compare.py $(FILL_DIR)/$*/without/$(FILL_STAGE_$*)_typ.spef \
+		$(FILL_DIR)/$*/with/$(FILL_STAGE_$*)_typ.spef > $@
+
+FILL_RUNS := --run track_engine $(FILL_TE_SCENES) $(FILL_DIR)/track_engine/without/summary.txt $(FILL_DIR)/track_engine/with/summary.txt \
+	--run otb_chip $(FILL_CHIP_SCENES) $(FILL_DIR)/otb_chip/without/summary.txt $(FILL_DIR)/otb_chip/with/summary.txt \
+	--run otb_chip_views $(FILL_CHIP_SCENES) $(FILL_DIR)/otb_chip/without/summary.txt $(FILL_DIR)/otb_chip/views/summary.txt
+
+# a run that fails leaves no summary, which the table then fails on
+fill-timing: own-force
+	rm -f $(FILL_DIR)/*/*/summary.txt
+	$(MAKE) --no-print-directory -k $(FILL_DIR)/track_engine_added.txt $(FILL_DIR)/otb_chip_added.txt \
+		$(FILL_DIR)/otb_chip/views/summary.txt || echo "fill timing: a run failed"
+	$(PYTHON) scripts/fill_table.py $(FILL_RUNS) --out $(FILL_DIR)/fill_timing.txt
+
+# bad inputs for the fill table, after a run of fill-timing
+# The first grows each fill square of the partition by 0.4 um on every side, so that the nearest
+# stand 0.03 um from wires where the fill keeps 0.43 um, and times the partition with them.
+FILL_BAD := $(FILL_DIR)/bad
+FILL_TE_WITHOUT := $(FILL_DIR)/track_engine/without/summary.txt
+FILL_TE_WITH := $(FILL_DIR)/track_engine/with/summary.txt
+fill_table_bad = $(PYTHON) scripts/fill_table.py --run track_engine $(FILL_TE_SCENES) $(FILL_TE_WITHOUT) $(1) --out $(FILL_BAD)/$(2).txt
+
+fill-timing-bad: own-force
+	@for file in $(FILL_TE_WITHOUT) $(FILL_TE_WITH) $(FILL_DIR)/track_engine_fill.txt; do \
+		test -s $$file || { echo "fill-timing-bad: $$file is missing; fill-timing makes it"; exit 1; }; done
+	@mkdir -p $(FILL_BAD)/thick && rm -f $(FILL_BAD)/thick/summary.txt
+	awk '{ print $$1, $$2 - 400, $$3 - 400, $$4 + 400, $$5 + 400 }' $(FILL_DIR)/track_engine_fill.txt > $(FILL_BAD)/thick_fill.txt
+	FILL_LEVEL=track_engine FILL_OUT=$(FILL_BAD)/thick FILL_SHAPES=$(FILL_BAD)/thick_fill.txt $(call fill_timing,$(FILL_BAD)/thick)
+	@$(call expect_failure,$(call fill_table_bad,$(FILL_BAD)/thick/summary.txt,thick),fill table with grown squares)
+	@grep 'slack with fill is -' $(FILL_BAD)/thick.txt
+	@sed '0,/ setup /s/ setup  *[0-9.]* / setup   -0.010 /' $(FILL_TE_WITH) > $(FILL_BAD)/negative_summary.txt
+	@$(call expect_failure,$(call fill_table_bad,$(FILL_BAD)/negative_summary.txt,negative),fill table with a negative slack)
+	@grep 'slack with fill is -0.010' $(FILL_BAD)/negative.txt
+	@grep -v '^typ ' $(FILL_TE_WITH) > $(FILL_BAD)/short_summary.txt
+	@$(call expect_failure,$(call fill_table_bad,$(FILL_BAD)/short_summary.txt,short),fill table without the typical corner)
+	@grep 'no figure for typ setup, typ hold' $(FILL_BAD)/short.txt
+	@$(call expect_failure,$(call fill_table_bad,$(FILL_BAD)/missing/summary.txt,missing),fill table without a run)
+	@grep 'No such file' $(FILL_BAD)/missing.txt
