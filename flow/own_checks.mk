@@ -201,7 +201,8 @@ own-checks-bad: own-cases $(TE_CLOCKS)
 # fill timing
 # Each level is extracted and timed in every mode and corner without its fill and with it, and the
 # chip with fill reads the partition's views written from the filled partition. A third chip run
-# takes those views without the chip's own fill, to tell the two apart.
+# takes those views without the chip's own fill, to tell the two apart. The chip's runs also give
+# the worst paths through the partitions' pins (edge.txt).
 FILL_DIR := $(OWN_DIR)/fill_timing
 FILL_TE_SCENES := slow,typ,fast
 FILL_CHIP_SCENES := func_slow,func_typ,func_fast,shift_slow,shift_typ,shift_fast
@@ -258,11 +259,12 @@ $(FILL_DIR)/%_added.txt: $(FILL_DIR)/%/without/summary.txt $(FILL_DIR)/%/with/su
 
 FILL_RUNS := --run track_engine $(FILL_TE_SCENES) $(FILL_DIR)/track_engine/without/summary.txt $(FILL_DIR)/track_engine/with/summary.txt \
 	--run otb_chip $(FILL_CHIP_SCENES) $(FILL_DIR)/otb_chip/without/summary.txt $(FILL_DIR)/otb_chip/with/summary.txt \
-	--run otb_chip_views $(FILL_CHIP_SCENES) $(FILL_DIR)/otb_chip/without/summary.txt $(FILL_DIR)/otb_chip/views/summary.txt
+	--run otb_chip_views $(FILL_CHIP_SCENES) $(FILL_DIR)/otb_chip/without/summary.txt $(FILL_DIR)/otb_chip/views/summary.txt \
+	--run otb_chip_edge $(FILL_CHIP_SCENES) $(FILL_DIR)/otb_chip/without/edge.txt $(FILL_DIR)/otb_chip/with/edge.txt
 
 # a run that fails leaves no summary, which the table then fails on
 fill-timing: own-force
-	rm -f $(FILL_DIR)/*/*/summary.txt
+	rm -f $(FILL_DIR)/*/*/summary.txt $(FILL_DIR)/*/*/edge.txt
 	$(MAKE) --no-print-directory -k $(FILL_DIR)/track_engine_added.txt $(FILL_DIR)/otb_chip_added.txt \
 		$(FILL_DIR)/otb_chip/views/summary.txt || echo "fill timing: a run failed"
 	$(PYTHON) scripts/fill_table.py $(FILL_RUNS) --out $(FILL_DIR)/fill_timing.txt

@@ -7,7 +7,7 @@ set out $::env(FILL_OUT)
 set shapes [expr {[info exists ::env(FILL_SHAPES)] ? $::env(FILL_SHAPES) : ""}]
 set corners {slow typ fast}
 file mkdir $out
-file delete $out/summary.txt
+file delete $out/summary.txt $out/edge.txt
 
 if {$level eq "track_engine"} {
     source flow/common/stage.tcl
@@ -68,21 +68,33 @@ dict for {corner spef} [extract_signoff_corners $out/$stage $corners] {
     }
 }
 
-proc worst_path {scene side} {
-    set path [lindex [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 -sort_by_slack] 0]
+proc worst_path {scene side args} {
+    set path [lindex [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 -sort_by_slack {*}$args] 0]
     if {$path eq ""} {
-        error "fill: no $side path in $scene"
+        error "fill: no $side path in $scene $args"
     }
     return $path
 }
 
-set lines {}
-foreach scene $scenes {
-    foreach {side label} {max setup min hold} {
-        set path [worst_path $scene $side]
-        lappend lines [format "%-11s %-5s %8.3f %s -> %s" $scene $label [get_property $path slack] \
-            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+proc worst_lines {scenes args} {
+    set lines {}
+    foreach scene $scenes {
+        foreach {side label} {max setup min hold} {
+            set path [worst_path $scene $side {*}$args]
+            lappend lines [format "%-11s %-5s %8.3f %s -> %s" $scene $label [get_property $path slack] \
+                [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+        }
     }
+    return $lines
+}
+
+set lines [worst_lines $scenes]
+
+# worst paths across the partition edge, where the partition's views show the partition's own fill
+if {$level eq "otb_chip"} {
+    set edge [open $out/edge.txt w]
+    puts $edge [join [worst_lines $scenes -through [get_pins -of_objects [get_cells -filter "ref_name == track_engine"]]] \n]
+    close $edge
 }
 
 with_output_to_variable paths {
