@@ -260,7 +260,8 @@ $(FILL_DIR)/%_added.txt: $(FILL_DIR)/%/without/summary.txt $(FILL_DIR)/%/with/su
 FILL_RUNS := --run track_engine $(FILL_TE_SCENES) $(FILL_DIR)/track_engine/without/summary.txt $(FILL_DIR)/track_engine/with/summary.txt \
 	--run otb_chip $(FILL_CHIP_SCENES) $(FILL_DIR)/otb_chip/without/summary.txt $(FILL_DIR)/otb_chip/with/summary.txt \
 	--run otb_chip_views $(FILL_CHIP_SCENES) $(FILL_DIR)/otb_chip/without/summary.txt $(FILL_DIR)/otb_chip/views/summary.txt \
-	--run otb_chip_edge $(FILL_CHIP_SCENES) $(FILL_DIR)/otb_chip/without/edge.txt $(FILL_DIR)/otb_chip/with/edge.txt
+	--run otb_chip_edge $(FILL_CHIP_SCENES) $(FILL_DIR)/otb_chip/without/edge.txt $(FILL_DIR)/otb_chip/with/edge.txt \
+	--run otb_chip_views_edge $(FILL_CHIP_SCENES) $(FILL_DIR)/otb_chip/without/edge.txt $(FILL_DIR)/otb_chip/views/edge.txt
 
 # a run that fails leaves no summary, which the table then fails on
 fill-timing: own-force
