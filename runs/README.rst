@@ -262,6 +262,17 @@ runs/signoff.csv holds the figures that the sign-off command recorded (``--recor
      - 
      - 
      - Fill of the partitions
+   * - fill-7
+     - 793ee79
+     - both
+     - fill timing bound, sign-off's extraction, three corners
+     - +0.069 (chip func slow, fill as ground)
+     - 0
+     - +0.090 (partition fast)
+     - 
+     - 
+     - 
+     - Fill of the partitions
    * - mutants-2
      - 0709d98
      - otb_chip

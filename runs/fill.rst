@@ -8,6 +8,7 @@ Before this change the chip's fill covered the partitions' area too, and neither
 
 The runs below used one consistent pair of layouts, the partition at an outline of 1400.64 um x 982.80 um and the chip die at 3755 um x 3755 um.
 Runs fill-2 and fill-3 take the partition on the reshaped outline of 1261.92 um x 1088.64 um, which has no chip yet.
+Runs fill-7 and fill-7-bad take the release-1.1 candidate layout, the partition at 1311.84 um x 1047.06 um and the die at 3453 um x 3453 um.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -40,6 +41,14 @@ Runs fill-2 and fill-3 take the partition on the reshaped outline of 1261.92 um 
      - 3972e5c
      - both
      - extraction and timing with and without fill
+   * - fill-7
+     - 793ee79
+     - both, 1311.84 x 1047.06 um and 3453 x 3453 um
+     - extraction as sign-off extracts and timing in every mode and corner, with and without fill
+   * - fill-7-bad
+     - 793ee79
+     - track_engine
+     - fill timing check on bad inputs
 
 Flow
 ----
@@ -194,14 +203,272 @@ The chip's DRC was not run on the new fill. Its density and spacing rules stay t
 Timing
 ------
 
-The fill's effect was measured once at both levels (run fill-6) with scripts/fill_timing.tcl.
-The fill squares of the level's own GDS are listed by scripts/fill_shapes.py and drawn as special wires of VSS on a copy of the final database, which is then extracted with the same rules file as the flow and timed at the slow and fast corners.
-As in the flow, one extraction serves both corners, which differ only in their Liberty views.
+The fill is added to the GDS after the final database, which every extraction reads, so neither the flow's timing nor the sign-off command sees it.
+Its effect is bounded with scripts/fill_timing.tcl.
+The metal fill squares of a level's own GDS are listed by scripts/fill_shapes.py and drawn as special wires of VSS on a copy of the final database, which is then extracted and timed.
 Because real fill floats, grounded squares overstate its capacitance, so the figures with fill are an upper bound on its effect.
-The same script without fill gives the figures before, which agree with the flow's final report to the picosecond.
+The Activ fill is not drawn, because the extraction rules cover only the seven metal layers.
+The same script without fill gives the figures before.
+scripts/fill_compare.py reads the parasitics files of both runs and lists the added capacitance per net.
+
+Putting the fill into the final database before extraction would take the fill script's squares read back into the layout tool ahead of the final stage, a stream-out that takes them from the database, and a way of drawing them that the final stage's supply check and the sign-off command accept, since as grounded squares of VSS they touch no strap, so the bound was chosen instead, which gives the same grounded figure on a copy of the database and changes neither the layout nor what sign-off reads.
+
+Run fill-7
+~~~~~~~~~~
+
+Run fill-7 bounds the fill of the release-1.1 candidate layout, built by the flow of commit ab9f4b7, with the partition at 1311.84 um x 1047.06 um and the die at 3453 um x 3453 um.
+The timing script extracts through the final stage's own procedure, so each corner has its own file, with the technology LEF's cut resistance, capacitance scaled by 1.12 (slow), 1.0 (typ) or 0.88 (fast), and only the nets that have a routed wire.
+Each file is read into its corner's scenes, and the worst setup and hold path of every scene is reported, three scenes at the partition and six at the chip (func and shift at each corner).
+The chip's runs also report the worst paths through the partitions' pins.
+The partition's three timing views are written, one session a corner, by the flow's view script from the filled copy of the partition database and its parasitics, and the chip with fill reads them.
+A third chip run reads those views without the chip's own fill.
+
+``make fill-timing`` runs both levels without and with fill, in about 40 s on 4 threads, and writes the table to build/own_checks/fill_timing/fill_timing.txt.
+It fails when a slack with fill is below zero, or when a run, its summary or a scene's figure is missing.
+
+.. list-table:: Run fill-7
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Scripts
+     - commit 793ee79, ``make fill-timing``
+   * - Output
+     - build/own_checks/fill_timing
+   * - track_engine/11_final.odb
+     - sha256 ff1576137c58614f4b3cd4f7aaa1a9c355c429143b07b593ab94b9874d494390
+   * - otb_chip/10_final.odb
+     - sha256 67e306ac9a01f79847a0e1d6f455ee7aad1127004ce99f519153845bcc9f54db
+   * - track_engine/11_final.gds
+     - sha256 8a0a9892c6c7f8f9f2753e9b31316875fbd1c61711e9094d6fe336933f5b9606
+   * - otb_chip/10_final.gds
+     - sha256 dfb44e2a631a5e4c0f07745817c97fbcaa907c32ed58de40ec305852409633a3
+   * - Squares drawn, track_engine
+     - 239,902 (Metal1 66,300, Metal2 43,245, Metal3 32,895, Metal4 33,780, Metal5 63,682)
+   * - Squares drawn, otb_chip
+     - 652,877 (Metal1 164,978, Metal2 141,072, Metal3 109,570, Metal4 105,733, Metal5 131,524)
+
+The figures without fill equal those of the final stages' own reports of this build in every scene, and the partition's views written without fill equal the build's views byte for byte.
+The partition's fill listing is the same set of squares as that of a GDS streamed and filled again from the build's final DEF, so the fill belongs to the database it is drawn on.
+The chip's fill listing, streamed and filled again the same way from the chip's final DEF with the partition's GDS, is likewise the same set.
+
+.. list-table:: Worst slack (ns) without and with fill, run fill-7
+   :header-rows: 1
+
+   * - Level, scene
+     - Setup before
+     - Setup after
+     - Change
+     - Hold before
+     - Hold after
+     - Change
+   * - track_engine, slow
+     - +0.329
+     - +0.324
+     - -0.005
+     - +0.232
+     - +0.264
+     - +0.032
+   * - track_engine, typ
+     - +1.809
+     - +1.723
+     - -0.086
+     - +0.147
+     - +0.164
+     - +0.017
+   * - track_engine, fast
+     - +2.315
+     - +2.266
+     - -0.049
+     - +0.072
+     - +0.090
+     - +0.018
+   * - otb_chip, func slow
+     - +0.164
+     - +0.069
+     - -0.095
+     - +0.243
+     - +0.267
+     - +0.024
+   * - otb_chip, func typ
+     - +1.932
+     - +1.920
+     - -0.012
+     - +0.146
+     - +0.159
+     - +0.013
+   * - otb_chip, func fast
+     - +1.977
+     - +1.966
+     - -0.011
+     - +0.088
+     - +0.100
+     - +0.012
+   * - otb_chip, shift slow
+     - +4.723
+     - +4.491
+     - -0.232
+     - +0.095
+     - +0.051
+     - -0.044
+   * - otb_chip, shift typ
+     - +6.869
+     - +6.658
+     - -0.211
+     - +0.146
+     - +0.159
+     - +0.013
+   * - otb_chip, shift fast
+     - +7.647
+     - +7.520
+     - -0.127
+     - +0.088
+     - +0.100
+     - +0.012
+   * - otb_chip across the partition edge, func slow
+     - +1.982
+     - +1.684
+     - -0.298
+     - +0.561
+     - +0.611
+     - +0.050
+   * - otb_chip across the partition edge, func typ
+     - +4.591
+     - +4.422
+     - -0.169
+     - +0.359
+     - +0.387
+     - +0.028
+   * - otb_chip across the partition edge, func fast
+     - +6.048
+     - +5.950
+     - -0.098
+     - +0.230
+     - +0.246
+     - +0.016
+   * - otb_chip across the partition edge, shift slow
+     - +14.700
+     - +14.444
+     - -0.256
+     - +0.561
+     - +0.611
+     - +0.050
+   * - otb_chip across the partition edge, shift typ
+     - +16.853
+     - +16.715
+     - -0.138
+     - +0.359
+     - +0.387
+     - +0.028
+   * - otb_chip across the partition edge, shift fast
+     - +18.048
+     - +17.970
+     - -0.078
+     - +0.230
+     - +0.246
+     - +0.016
+
+No slack falls below zero, so no change to the layout flow is proposed.
+The smallest slack with fill is the chip's func setup at the slow corner, +0.069 ns, on the path from u_iter.u_select.pointer[3] to u_iter.u_select.pointer[1].
+That path has 18 gates after the launching register, and each of its nets gains up to 2 fF.
+The data arrives 0.157 ns later, of which 0.063 ns is the launch clock, and the required time moves 0.062 ns later with the capture clock, so the slack falls by 0.095 ns.
+The largest single step is _37416_ (sg13g2_a221oi_1), which drives 0.101 pF at a slew of 2.0 ns and is 28 ps slower.
+
+The largest loss is at the shift-mode spi_miso output, 0.232 ns at the slow corner, from u_spi.u_slave.out_shift[15] through one sg13g2_buf_2 to the pad.
+The register's output net grows from 174 fF to 194 fF and the buffer's from 112 fF to 127 fF.
+The register is 83 ps slower, the buffer 69 ps, the pad 35 ps, and the launch clock arrives 44 ps later.
+Across the partition edge, the worst setup path is u_iter.hit_valid into u_track2, which loses 0.298 ns at the slow corner and keeps 1.684 ns.
+It runs through two sg13g2_inv_1 and an sg13g2_buf_1 on long nets, and the last of them, whose net grows from 124 fF to 149 fF, is 116 ps slower.
+The partition's setup time at hit_valid grows by 33 ps.
+
+Hold loses only in shift mode at the slow corner, 0.044 ns, on the cam_data inputs into u_hit.word_sample (now cam_data[1], +0.051 ns).
+The port's arrival is fixed by its input delay, so the data, through the pad and its chain of hold buffers, arrives only 23 ps later, while the capture clock at u_hit.word_sample[1] arrives 67 ps later (3.206 ns, then 3.273 ns).
+Every other hold slack grows, by 12 to 50 ps.
+The hit_valid path and the cam_data[1] path without fill were reported by hand (report_checks) from the parasitics files of fill-7, and the other paths are in its paths.rpt files.
+
+At the partition the worst setup path at the slow corner stays the bank 2 read-to-write path (A_DOUT[24] to B_DIN[30]), only 5 ps slower, because most of its delay lies inside the SRAM.
+At the typical and fast corners the worst setup path is the test_mode input to the clock gate's enable (u_gate.u_cell/GATE), 86 ps and 49 ps slower.
+With the partition's views written from its filled database and no chip fill, no worst slack of the chip changes, so the chip's worst figures come from its own fill.
+The worst paths through the partitions' pins then lose 9 to 113 ps of setup (113 ps on rst_n in shift mode at the slow corner) and gain 18 to 58 ps of hold.
+
+.. list-table:: Added capacitance from the typical files, run fill-7
+   :header-rows: 1
+
+   * - Level
+     - Total without fill
+     - Total with fill
+     - Median per net
+     - Largest per net
+   * - track_engine (9,044 nets)
+     - 61.78 pF
+     - 67.10 pF (+8.6%)
+     - +5.0%
+     - +72.4%
+   * - otb_chip (38,656 nets)
+     - 445.55 pF
+     - 469.09 pF (+5.3%)
+     - +3.8%
+     - +82.9%
+
+.. list-table:: Nets with the largest added capacitance (fF), run fill-7
+   :header-rows: 1
+
+   * - Level
+     - Net
+     - Without fill
+     - With fill
+   * - track_engine
+     - g_bank[1].u_bank.word[7]
+     - 94.68
+     - 120.28
+   * - track_engine
+     - step1[0]
+     - 68.80
+     - 94.12
+   * - track_engine
+     - net2
+     - 60.48
+     - 85.68
+   * - otb_chip
+     - u_out.out_data[15]
+     - 99.08
+     - 166.76
+   * - otb_chip
+     - net7500
+     - 115.25
+     - 163.95
+   * - otb_chip
+     - u_hit.u_fifo.write_gray[4]
+     - 170.59
+     - 213.71
+
+The totals are not comparable with fill-6, whose extraction wrote nets without a routed wire too and took the cut resistance from the platform's wire values.
+
+The check was seen to fail on bad inputs (run fill-7-bad, ``make fill-timing-bad`` at 793ee79, output in build/own_checks/fill_timing/bad).
+
+.. list-table:: Bad inputs, run fill-7-bad
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - Partition fill with each square grown by 0.4 um on every side, timed
+     - slow setup -1.186 ns (g_bank[3].u_bank.down4 to the bank's B_DIN[6]), table fails
+   * - A copy of the partition's summary with fill, its first setup slack set to -0.010 ns
+     - table fails on that slack
+   * - The same summary without the typical corner
+     - table fails, no figure for typ setup and typ hold
+   * - No summary for the run with fill
+     - table fails, no such file
+   * - ``make fill-timing`` with the chip's GDS missing
+     - the chip's fill listing fails, the chip's run with fill is not made, and the table fails on its missing summary (exit status 2)
+
+Run fill-6
+~~~~~~~~~~
+
+Run fill-6 measured the fill on the earlier outline, the partition at 1400.64 um x 982.80 um and the die at 3755 um x 3755 um, with the extraction of that time.
+One extraction with the rules file of the flow served the slow and fast corners, which differed only in their Liberty views, and the typical corner was not measured.
+The figures without fill agreed with the flow's final report of that layout to the picosecond.
 For the chip with fill, the partition's slow and fast timing views were rewritten by the flow's view script from the filled partition database.
-scripts/fill_compare.py reads both parasitics files and lists the added capacitance per net.
-The layout tool runs the timing script ($(PNR_RUN) scripts/fill_timing.tcl) in the environment that make exports, with FILL_LEVEL (track_engine or otb_chip), FILL_OUT, FILL_SHAPES for the run with fill, and FILL_WRITE_DB to keep the filled partition database for its views.
 
 .. list-table:: Worst slack (ns) without and with fill, run fill-6
    :header-rows: 1
@@ -313,7 +580,9 @@ Open
 
 - The partition misses TM1.c and TM2.c, global minima that only the chip can meet (above). The committed partition configuration still leaves density unchecked.
 - The flow's timing views and the sign-off command's extraction read the database, which holds no fill, so neither sees it. The bound above is the only figure with fill.
-- Timing with fill was measured on the 1400.64 um x 982.80 um partition and its chip only. The typical corner was not measured.
+- The flat timing of the own checks reads the partition's parasitics without fill. Paths across the partition edge with fill are known only through the partition's timing views (fill-7).
+- The Activ fill is not extracted.
+- The smallest slack with fill, +0.069 ns on the chip's func setup at the slow corner (fill-7), is a bound and leaves little margin for a later change of that path.
 - Metal5 fill over the SRAMs adds coupling to their Metal4 wiring that their timing views do not include. Extraction does not see inside the SRAMs, so that coupling is not in the figures above.
 - The chip's DRC with density was not rerun after its fill changed.
 - The fill script's failure on a design without a seal ring or outline was seen once, on a copy of the unfilled partition with its outline removed. The fill listing and the comparison fail on a GDS without fill and on a parasitics file without nets.
