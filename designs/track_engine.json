@@ -68,7 +68,8 @@
       "+test=review",
       "+test=overflow",
       "+test=no_crossing",
-      "+test=spi_mask"
+      "+test=spi_mask",
+      "+test=reset_release"
     ],
     "instance": "dut.u_track0"
   },

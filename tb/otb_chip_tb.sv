@@ -1434,6 +1434,62 @@ module otb_chip_tb;
     lead_extra = 0;
     trail_extra = 0;
     run_case_whole("saturation_tie", 2);
+    test_reset_release();
+  endtask
+
+  // STATUS read in shift mode, so that its sample falls on a known core_clk edge
+  task automatic idle_after_release(input bit tester, input int edges, output logic [3:0] idle);
+    logic [15:0] status;
+    @(posedge core_clk);
+    #2.0;
+    if (tester)
+      test_mode = 1'b1;
+    repeat (3) @(posedge core_clk);
+    #2.0;
+    rst_n = 1'b0;
+    #50.0;
+    rst_n = 1'b1;
+    repeat (4) @(posedge core_clk);
+    @(negedge core_clk);
+    #1.0;
+    test_mode = 1'b0;
+    repeat (edges - 5) @(posedge core_clk);
+    shift_transfer(1'b0, REG_STATUS, 16'h0000, status);
+    idle = status[5:2];
+  endtask
+
+  // Each partition leaves reset two core_clk edges after rst_n in functional use, and at rst_n itself
+  // when test_mode is high, so its bank clear ends and idle rises two edges later in functional use.
+  task automatic test_reset_release();
+    int rise [2];
+    logic [3:0] idle;
+    logic [3:0] previous;
+    cut_open = 1'b1;
+    for (int tester = 0; tester < 2; tester++) begin
+      rise[tester] = -1;
+      previous = 4'h0;
+      for (int edges = 500; edges <= 516; edges++) begin
+        idle_after_release(tester[0], edges, idle);
+        if (idle != 4'h0 && idle != 4'hF)
+          fail($sformatf("reset_release: partitions differ, idle %b %0d edges after rst_n", idle, edges));
+        if (edges == 500 && idle != 4'h0)
+          fail($sformatf("reset_release: partitions idle %0d edges after rst_n", edges));
+        if (idle < previous)
+          fail($sformatf("reset_release: idle fell again %0d edges after rst_n", edges));
+        if (idle == 4'hF && rise[tester] < 0)
+          rise[tester] = edges;
+        previous = idle;
+      end
+      if (rise[tester] < 0)
+        fail($sformatf("reset_release: partitions not idle 516 edges after rst_n%s",
+                       tester ? " with test_mode high" : ""));
+    end
+    $display("reset_release: the first STATUS read to show the partitions idle starts %0d edges after rst_n, %0d with test_mode high",
+             rise[0], rise[1]);
+    if (rise[0] - rise[1] != 2)
+      fail($sformatf("reset_release: release with test_mode high is %0d edges ahead, expected 2",
+                     rise[0] - rise[1]));
+    chip_reset(100.0);
   endtask
 
   task automatic report_touched();
@@ -1486,6 +1542,10 @@ module otb_chip_tb;
       "no_crossing": test_no_crossing();
       "spi_mask": test_spi_mask();
       "corners": test_corners();
+      "reset_release": begin
+        start_run(100.0);
+        test_reset_release();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     report_touched();
