@@ -55,3 +55,9 @@ from = ["rst_n"]
 to = ["u_reset.stage1", "u_reset.stage2"]
 modes = ["func"]
 reason = "the partition reset is asynchronous and released through its own synchronizer"
+
+# the partition's ports driven directly, with transfers right after rst_n that the chip never makes
+[[extra_bench]]
+top = "track_engine_tb"
+files = ["tb/track_engine_tb.sv"]
+plusargs = ["+test=reset_ports"]

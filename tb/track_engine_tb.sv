@@ -1,0 +1,263 @@
+`timescale 1ns/1ps
+
+module track_engine_tb;
+
+  localparam logic [1:0] OP_TEST = 2'd2;
+  localparam logic [1:0] CMD_CLEAR = 2'd1;
+  localparam logic [1:0] CMD_PEAK = 2'd2;
+  localparam int WAIT_EDGES = 800;
+
+  real core_period = 8.51;
+  string test_name = "reset_ports";
+  real watchdog_us = 200.0;
+
+  logic core_clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic run = 1'b0;
+  logic cmd_valid = 1'b0;
+  logic [1:0] cmd_code = 2'd0;
+  logic hit_valid = 1'b0;
+  logic [1:0] hit_op = 2'd0;
+  logic [7:0] hit_x = 8'd0;
+  logic [7:0] hit_y = 8'd0;
+  logic [8:0] hit_index = 9'd0;
+  logic road_valid = 1'b0;
+  logic [6:0] road_angle = 7'd0;
+  logic [7:0] road_radius = 8'd0;
+  logic [3:0] cfg_road_width = 4'd0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic scan_in = 1'b0;
+  wire peak_valid;
+  wire [7:0] peak_votes;
+  wire [6:0] peak_angle;
+  wire [7:0] peak_radius;
+  wire mark_valid;
+  wire [8:0] mark_index;
+  wire idle;
+  wire scan_out;
+
+  track_engine dut (
+    .core_clk(core_clk),
+    .rst_n(rst_n),
+    .run(run),
+    .part_id(2'd0),
+    .cmd_valid(cmd_valid),
+    .cmd_code(cmd_code),
+    .hit_valid(hit_valid),
+    .hit_op(hit_op),
+    .hit_x(hit_x),
+    .hit_y(hit_y),
+    .hit_index(hit_index),
+    .road_valid(road_valid),
+    .road_angle(road_angle),
+    .road_radius(road_radius),
+    .cfg_road_width(cfg_road_width),
+    .peak_valid(peak_valid),
+    .peak_votes(peak_votes),
+    .peak_angle(peak_angle),
+    .peak_radius(peak_radius),
+    .mark_valid(mark_valid),
+    .mark_index(mark_index),
+    .idle(idle),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  int error_count = 0;
+
+  task automatic finish_run();
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", error_count);
+    $finish;
+  endtask
+
+  task automatic fail(input string message);
+    error_count++;
+    $display("BENCH FAIL at %0.1f ns: %s", $realtime, message);
+    if (error_count >= 12)
+      finish_run();
+  endtask
+
+  task automatic core_clock_loop();
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  endtask
+
+  // outputs since the last release, sampled at the falling edge
+  int edges = 0;
+  int marks = 0;
+  int mark_last = -1;
+  int peaks = 0;
+  int idle_edge = -1;
+
+  always @(posedge core_clk)
+    edges++;
+
+  always @(negedge core_clk) begin
+    if (mark_valid) begin
+      marks++;
+      mark_last = int'(mark_index);
+    end
+    if (peak_valid)
+      peaks++;
+    if (idle && idle_edge < 0)
+      idle_edge = edges;
+  end
+
+  // inputs between transfers hold values that no valid qualifies
+  task automatic idle_inputs();
+    run = 1'b0;
+    cmd_valid = 1'b0;
+    cmd_code = 2'($urandom);
+    hit_valid = 1'b0;
+    hit_op = 2'($urandom);
+    hit_x = 8'($urandom);
+    hit_y = 8'($urandom);
+    hit_index = 9'($urandom);
+    road_valid = 1'b0;
+    road_angle = 7'h60 | 7'($urandom_range(0, 31));
+    road_radius = 8'($urandom_range(0, 100));
+  endtask
+
+  // road at angle 5 of partition 0 and radius 128, which every hit at (128, 128) lies on
+  task automatic set_road();
+    @(posedge core_clk);
+    #1.0;
+    road_valid = 1'b1;
+    road_angle = 7'd5;
+    road_radius = 8'd128;
+    cfg_road_width = 4'd0;
+    @(posedge core_clk);
+    #1.0;
+    idle_inputs();
+  endtask
+
+  // rst_n at its minimum length, released mid-cycle, then one transfer captured at the given edge
+  // after the release (none for edge 0): a road test hit and a command, with run for that cycle only
+  task automatic reset_and_transfer(input bit tester, input int edge_number, input logic [1:0] command,
+                                    input int index);
+    @(negedge core_clk);
+    test_mode = tester;
+    rst_n = 1'b0;
+    #50.0;
+    rst_n = 1'b1;
+    edges = 0;
+    marks = 0;
+    mark_last = -1;
+    peaks = 0;
+    idle_edge = -1;
+    if (edge_number > 0) begin
+      if (edge_number > 1)
+        repeat (edge_number - 1) @(posedge core_clk);
+      #1.0;
+      run = 1'b1;
+      cmd_valid = 1'b1;
+      cmd_code = command;
+      hit_valid = 1'b1;
+      hit_op = OP_TEST;
+      hit_x = 8'd128;
+      hit_y = 8'd128;
+      hit_index = 9'(index);
+      @(posedge core_clk);
+      #1.0;
+      idle_inputs();
+    end
+    while (edges < WAIT_EDGES && (idle_edge < 0 || edges < idle_edge + 40))
+      @(posedge core_clk);
+    if (idle_edge < 0)
+      fail($sformatf("not idle %0d edges after rst_n (test_mode %0d)", WAIT_EDGES, tester));
+  endtask
+
+  // A transfer in the two cycles between rst_n and the synchronized release must be ignored, and one in
+  // the first cycle after it taken. With test_mode high the partition follows rst_n, so the first cycle
+  // after rst_n already takes a transfer.
+  task automatic test_reset_ports();
+    int reference [2];
+    string what;
+    #1.0;
+    idle_inputs();
+    set_road();
+
+    for (int tester = 0; tester < 2; tester++) begin
+      reset_and_transfer(tester[0], 0, CMD_CLEAR, 0);
+      reference[tester] = idle_edge;
+      if (marks != 0 || peaks != 0)
+        fail($sformatf("%0d marks and %0d peaks after a reset alone", marks, peaks));
+    end
+    $display("reset_ports: idle %0d edges after rst_n, %0d with test_mode high", reference[0], reference[1]);
+    if (reference[0] - reference[1] != 2)
+      fail($sformatf("release with test_mode high is %0d edges ahead, expected 2", reference[0] - reference[1]));
+
+    // between rst_n and the synchronized release
+    for (int edge_number = 1; edge_number <= 2; edge_number++) begin
+      what = $sformatf("transfer at edge %0d after rst_n", edge_number);
+      reset_and_transfer(1'b0, edge_number, CMD_PEAK, 16 + edge_number);
+      if (marks != 0)
+        fail($sformatf("%s: %0d marks (index %0d), expected none", what, marks, mark_last));
+      if (peaks != 0)
+        fail($sformatf("%s: the peak command was taken", what));
+      if (idle_edge != reference[0])
+        fail($sformatf("%s: idle at edge %0d, expected %0d", what, idle_edge, reference[0]));
+    end
+
+    // first cycle after the release, in functional use and with test_mode high
+    for (int tester = 0; tester < 2; tester++) begin
+      what = $sformatf("transfer at edge %0d after rst_n with test_mode %0d", 3 - 2 * tester, tester);
+      reset_and_transfer(tester[0], 3 - 2 * tester, CMD_CLEAR, 32 + tester);
+      if (marks != 1 || mark_last != 32 + tester)
+        fail($sformatf("%s: %0d marks (last index %0d), expected one with index %0d", what, marks, mark_last,
+                       32 + tester));
+      if (peaks != 0)
+        fail($sformatf("%s: %0d peaks after a clear command", what, peaks));
+      if (idle_edge <= reference[tester])
+        fail($sformatf("%s: the clear command was not taken, idle at edge %0d", what, idle_edge));
+    end
+    test_mode = 1'b0;
+
+    // a lone road test hit at an idle partition, whose clock then runs for the hit alone
+    marks = 0;
+    mark_last = -1;
+    @(posedge core_clk);
+    #1.0;
+    run = 1'b1;
+    hit_valid = 1'b1;
+    hit_op = OP_TEST;
+    hit_x = 8'd128;
+    hit_y = 8'd128;
+    hit_index = 9'd48;
+    @(posedge core_clk);
+    #1.0;
+    idle_inputs();
+    repeat (20) @(posedge core_clk);
+    if (marks != 1 || mark_last != 48)
+      fail($sformatf("lone test hit: %0d marks (last index %0d), expected one with index 48", marks, mark_last));
+  endtask
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("test=%s", test_name));
+    fork
+      core_clock_loop();
+      begin
+        #(watchdog_us * 1000.0);
+        fail($sformatf("watchdog: run %s still going after %0.0f us", test_name, watchdog_us));
+        finish_run();
+      end
+    join_none
+
+    case (test_name)
+      "reset_ports": test_reset_ports();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    $display("run %s ends at %0.1f us", test_name, $realtime / 1000.0);
+    finish_run();
+  end
+
+endmodule
