@@ -37,7 +37,7 @@ PARTITIONS := u_track0 u_track1 u_track2 u_track3
 
 .PHONY: own-scan own-clocks own-flat-timing own-four-state own-bench own-checks own-checks-bad
 .PHONY: own-scan-te own-scan-chip own-clocks-te own-clocks-chip own-flat-timing-te own-flat-timing-chip
-.PHONY: own-four-state-te own-four-state-chip own-random-start-chip own-cases own-force
+.PHONY: own-four-state-te own-four-state-chip own-random-start-chip own-cases own-force own-probes
 
 # every run reads the levels' build outputs as they stand and never names them as prerequisites,
 # because a prerequisite out of date would start the layout flow of that level.
@@ -150,6 +150,12 @@ BENCH_LOGS ?= $(CI_OUT)/otb_chip_function/bench
 
 own-bench:
 	$(PYTHON) scripts/check_bench.py $(BENCH_LOGS)
+
+# testbench with the survivor probes, which the bench itself may not hold
+BENCH_MODELS ?= $(CI_OUT)/otb_chip_function/bench/models.sv
+
+own-probes:
+	$(PYTHON) scripts/bench_probes.py --models $(BENCH_MODELS) --work $(OWN_DIR)/probes --jobs $(THREADS)
 
 # bad inputs, on each of which a check must fail
 OWN_CASES := $(OWN_DIR)/cases
