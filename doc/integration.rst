@@ -562,10 +562,10 @@ These checks were skipped, waived or not met along the way. The table gives each
      - Reason
    * - chip mutants
      - met with 27 of 30 (90% against 85%) in chip-signoff-3. Three survivors stand (3, 5 and 18), with written arguments in place of tests.
-     - each survivor changes only logic that no input reaches. The arguments were checked line by line against the frozen RTL, and none was proved by a tool (Testbench on the RTL, Survivors that stand).
+     - each survivor changes only logic that no input reaches. The arguments were checked line by line against the frozen RTL, and none was proved by a tool. Survivors 5 and 18 are confirmed by a trace of the synthesized window buffer and by a probe of the PMT FIFO's count in every run, and survivor 3 only by a probe over the runs (Testbench on the RTL, Survivors that stand).
    * - partition mutants
-     - met with 29 of 30 (97% against 85%) in te-signoff-5. Survivor 6, the test-mode select of the reset synchronizer's output multiplexer inverted, stands.
-     - it has neither a better test nor a written argument
+     - met with 29 of 30 (97% against 85%) in te-signoff-5. Survivor 6, the test-mode select of the reset synchronizer's output multiplexer inverted, is caught since by the run reset_release (30 of 30 in te-mutants-2).
+     - not repeated in a whole sign-off run. The test at the partition's ports, reset_ports, is an extra bench, which does not count at a release (Testbench on the RTL, The release of the partitions' reset).
    * - chip utilization
      - met. The own region starts at 51.9% against 52%, with channels of 11.34 um between the partitions (chip-signoff-3, floorplan check).
      - the core is sized by area (specification, Floorplan sizes), and the partition holds its banks in one column

@@ -350,3 +350,36 @@ runs/signoff.csv holds the figures that the sign-off command recorded (``--recor
      - 
      - 48 stops, 278 of 278 hits, WAKE_MAX 4
      - Stop-restart run; Integration notes
+   * - te-mutants-0 to te-mutants-3
+     - 1bcf196 to 1b3288d
+     - track_engine
+     - mutants item
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 29 of 30 caught (96.7%) before, 30 of 30 with reset_release
+     - Testbench on the RTL
+   * - bench-4, te-bench-1
+     - 1b3288d
+     - both
+     - testbench on the RTL, 12 runs a level
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 11.7 s and 11.9 s of simulation, coverage 98.16% and 98.18% of lines
+     - Testbench on the RTL
+   * - probes-1, pmt-synth-1
+     - d308ae3, 1b3288d
+     - otb_chip
+     - probes of the testbench runs, synthesis of pmt_receiver alone
+     - 
+     - 
+     - 
+     - 
+     - 
+     - PMT FIFO count at most 3, window read bits 31 to 24 unloaded
+     - Testbench on the RTL

@@ -122,9 +122,24 @@ A clear write sets ``zero3``, which forces ``stored_step`` to 0, and no vote fol
 ``word`` feeds the peak scan only while ``peak_active`` is set, when no vote and no clear is in the bank and ``word`` is the SRAM's read data.
 So no pin sequence changes an output.
 
+A probe bound into every vote bank of a development build of the testbench counts the forwarded votes (``make own-probes``, tests/probes/otb_chip_probes.sv, run probes-1 at commit d308ae3, folder build/own_checks/probes).
+The twelve runs forwarded between 6,199 and 151,066 votes each, and none of them into byte 0, so no run reached the condition under which the mutated bit is written.
+This is a trace of the runs and not a proof, so the argument stays an argument.
+
 Mutant 5 (pmt_receiver.sv:179, bit 30 of the window buffer word inverted).
 ``buffer_data`` goes only to the write port of the window SRAM (line 229). The SRAM's read data goes only to cfd_search (lines 226 and 246), which keeps ``read_data[23:0]`` (cfd_search.sv line 166).
 Nothing reads the window buffer out to a pin or a register, and the RTL has no scan chain (scan_out is tied low), so bit 30 reaches no output.
+
+The synthesis script of the chip run on pmt_receiver alone (run pmt-synth-1, commit 1b3288d, folder build/dev/pmt_synth, with only core_clk at 8.51 ns and pmt_clk at 20 ns as asynchronous clocks) shows the structure.
+Bits 31 to 24 of the window SRAM's ``A_DOUT`` are nets that occur only in their declaration and at the macro's pin, while bits 23 and 0 each drive a cell input.
+``search_data`` is not a port of pmt_receiver, so the chip adds no load to it. The chip's netlist was not synthesized for this, because that needs the partition's timing views from its layout.
+
+.. code-block:: text
+
+   RM_IHPSG13_2P_512x32_c2_bm_bist \u_window.u_macro  (
+     .A_DOUT({ _00033_, _00032_, _00031_, ... , _00002_ }),
+   A_DOUT[30] _00032_: 2 mentions (wire, pin), no load
+   A_DOUT[23] _00025_: 3 mentions, load .A1(_00025_)
 
 Mutant 18 (async_fifo.sv:65, bit 2 of the PMT FIFO's read pointer in the write domain stuck at 1).
 ``write_used`` is used only in ``write_enable`` (pmt_receiver.sv line 118), which compares it with 8.
@@ -134,6 +149,89 @@ With pmt_clk at 20 ns the write side sees at most 4 unread entries, and in shift
 Both sides leave reset from the same sources, and the read side leaves first (two core_clk edges against two pmt_clk edges), while the first write follows at least two pmt_clk edges after the write side's release (a low and then a high pmt_frame sample).
 After a pmt_clk stop the write-domain pointer is current again within two edges, before the four leading edges that the interface requires end.
 The count therefore never reaches 8 while core_clk runs as the interface specifies, and no pin sequence within the interface changes an output. A stopped core_clk is outside the interface and would let the FIFO fill.
+
+The probe of probes-1 on the PMT FIFO keeps the largest ``write_used`` seen at a pmt_clk edge out of write reset.
+It was 3 in workload (6,144 writes) and in stop_restart (4,096 writes), and 3 in each of the other ten runs, reset_all with its FIFO sweeps among them (33,773 writes). No run had a write edge at 8.
+No run sends a window in shift mode, so the bound of 5 there is not traced.
+
+The release of the partitions' reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's mutant 6 inverts the select of the reset synchronizer's output multiplexer (``u_reset.u_test_mux``) in every partition.
+In functional use a partition then takes rst_n straight and leaves reset at its release instead of two core_clk edges later, and with test_mode high it follows the synchronizer instead of the pin.
+It survived the partition's eleven runs (te-mutants-0), and adding corners to them did not catch it either (te-mutants-1), because no run looked at a partition within two cycles of its release.
+Two runs now catch it.
+
+reset_release, in the chip's testbench, is the partition's twelfth run. The chip's list is full, so corners runs it at its end.
+It applies rst_n for 50 ns, once in functional use and once with test_mode high from three core_clk edges before the reset to four after its release, as the corners run does in shift mode.
+Then it reads STATUS with a transfer in shift mode, whose sample falls on a fixed core_clk edge, starting 500 to 516 edges after the release, one reset for each start.
+A partition leaves reset two edges after rst_n in functional use and at rst_n itself in shift mode (Interface, Resets), and its clear after reset is the same in both, so the partitions must show idle exactly two edges later in functional use.
+The design shows them idle from a start of 507 edges in functional use and 505 with test_mode high, and mutant 6 from 505 and 507.
+
+reset_ports, in a testbench of the partition alone (tb/track_engine_tb.sv), drives the partition's ports.
+After each 50 ns rst_n it gives one transfer, a road test hit on the stored road together with a command, with run high for that cycle only.
+A transfer at edge 1 or 2 after the release lies before the synchronized release and must be ignored: no mark, no peak from its peak command, and idle at the same edge as after a reset alone.
+A transfer at edge 3, and with test_mode high one at edge 1, must be taken: its mark, and a later idle from its clear command.
+A lone road test hit at an idle partition must also give its mark with run high for the hit's cycle only, and the road inputs carry other values whenever road_valid is low.
+The chip's controller never sends a transfer this soon after a reset, so the chip's pins can't reach these cases.
+The sign-off command does not let a testbench reach inside the design (design item, ``bench/inside``), and a trial with a force on ``dut.u_track0`` failed that item (folder build/ci/scratch_design), so this test is an extra bench of the partition's sign-off. An extra bench counts for the mutants and coverage items but not at a release, where mutant 6 is caught by reset_release alone.
+Run on the mutated partition of te-mutants-0 outside the sign-off command, reset_ports failed mutant 6 at each of its reset checks, and mutants 92 and 101 at the marks.
+
+.. list-table:: Partition mutants, all and control
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Partition runs
+     - All
+     - Control
+     - Surviving
+   * - te-mutants-0
+     - 1bcf196
+     - eleven
+     - 29 of 30 (96.7%)
+     - 16 of 20 (80%)
+     - 6, and 92, 101, 106, 107 in control
+   * - te-mutants-1
+     - 1bcf196 with corners added to the list, not committed
+     - twelve
+     - 29 of 30 (96.7%)
+     - 16 of 20 (80%)
+     - as te-mutants-0
+   * - te-mutants-2
+     - 3763b76
+     - twelve, with reset_release
+     - 30 of 30 (100%)
+     - 16 of 20 (80%)
+     - 92, 101, 106, 107
+   * - te-mutants-3
+     - 1b3288d
+     - twelve, and reset_ports as an extra bench
+     - 30 of 30 (100%)
+     - 18 of 20 (90%)
+     - 106, 107
+
+Each run is ``signoff run signoff/track_engine.toml --only mutants -j 4`` into build/ci/te_mutants_N.
+In te-mutants-3 the item notes 100% and 80% by the partition's own bench alone, which is what binds at a release.
+The control survivors 106 (a peak command's clear of the scan count, which is zero at the end of every pass) and 107 (the hit input registers loaded without hit_valid) were not looked at.
+
+Runs bench-4 (otb_chip) and te-bench-1 (track_engine), at commit 1b3288d with ``--only lock,design,bench,coverage`` into build/ci/otb_chip_function and build/ci/track_engine_function, passed every run, with the lock item not applicable in the clone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Runs
+     - Simulation time (budget 40 s)
+     - Lines, branches covered
+   * - bench-4
+     - twelve, corners 97,792 core cycles (78,368 in bench-3)
+     - 11.7 s
+     - 98.16%, 97.08%
+   * - te-bench-1
+     - twelve, reset_release 19,842 core cycles, and the extra bench in coverage
+     - 11.9 s
+     - 98.18%, 97.86%, the same by the partition's own bench alone
 
 Random start of the chip netlist
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
