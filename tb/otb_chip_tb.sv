@@ -1440,8 +1440,8 @@ module otb_chip_tb;
   // STATUS read in shift mode, so that its sample falls on a known core_clk edge
   task automatic idle_after_release(input bit tester, input int edges, output logic [3:0] idle);
     logic [15:0] status;
-    @(posedge core_clk);
-    #2.0;
+    @(negedge core_clk);
+    #1.0;
     if (tester)
       test_mode = 1'b1;
     repeat (3) @(posedge core_clk);
