@@ -350,8 +350,8 @@ runs/signoff.csv holds the figures that the sign-off command recorded (``--recor
      - 
      - 48 stops, 278 of 278 hits, WAKE_MAX 4
      - Stop-restart run; Integration notes
-   * - te-mutants-0 to te-mutants-3
-     - 1bcf196 to 1b3288d
+   * - te-mutants-0 to te-mutants-4
+     - 1bcf196 to 128ad06
      - track_engine
      - mutants item
      - 
@@ -362,7 +362,7 @@ runs/signoff.csv holds the figures that the sign-off command recorded (``--recor
      - 29 of 30 caught (96.7%) before, 30 of 30 with reset_release
      - Testbench on the RTL
    * - bench-4, te-bench-1
-     - 1b3288d
+     - 128ad06
      - both
      - testbench on the RTL, 12 runs a level
      - 
@@ -370,7 +370,7 @@ runs/signoff.csv holds the figures that the sign-off command recorded (``--recor
      - 
      - 
      - 
-     - 11.7 s and 11.9 s of simulation, coverage 98.16% and 98.18% of lines
+     - 9.3 s and 11.4 s of simulation, coverage 98.16% and 98.18% of lines
      - Testbench on the RTL
    * - probes-1, pmt-synth-1
      - d308ae3, 1b3288d

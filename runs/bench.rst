@@ -111,6 +111,7 @@ Survivors that stand
 ~~~~~~~~~~~~~~~~~~~~
 
 Each argument below was checked line by line against the frozen RTL. None of them was proved by a tool.
+The chip's mutants item run again with reset_release in corners (chip-mutants-3, commit d308ae3, ``--only mutants -j 4``, folder build/ci/chip_mutants_3) left the same survivors: 27 of 30 (3, 5 and 18) and 18 of 20 in control (96 and 97).
 
 Mutant 3 (vote_bank.sv:120, bit 0 of byte 0 of the previous word where the last write did not touch byte 0, in partition 3, bank 2).
 ``stored`` goes only to ``stored_step`` (line 101) and, when ``forward3`` is set, into ``word`` (line 110).
@@ -210,12 +211,18 @@ Run on the mutated partition of te-mutants-0 outside the sign-off command, reset
      - 30 of 30 (100%)
      - 18 of 20 (90%)
      - 106, 107
+   * - te-mutants-4
+     - 128ad06
+     - as te-mutants-3, test_mode in reset_release raised while core_clk is low
+     - 30 of 30 (100%)
+     - 18 of 20 (90%)
+     - 106, 107
 
 Each run is ``signoff run signoff/track_engine.toml --only mutants -j 4`` into build/ci/te_mutants_N.
-In te-mutants-3 the item notes 100% and 80% by the partition's own bench alone, which is what binds at a release.
-The control survivors 106 (a peak command's clear of the scan count, which is zero at the end of every pass) and 107 (the hit input registers loaded without hit_valid) were not looked at.
+In te-mutants-3 and te-mutants-4 the item notes 100% and 80% by the partition's own bench alone, which is what binds at a release.
+The control survivors 106 (the scan count cleared by a peak command) and 107 (the hit input registers loaded without hit_valid) were not looked at.
 
-Runs bench-4 (otb_chip) and te-bench-1 (track_engine), at commit 1b3288d with ``--only lock,design,bench,coverage`` into build/ci/otb_chip_function and build/ci/track_engine_function, passed every run, with the lock item not applicable in the clone.
+Runs bench-4 (otb_chip) and te-bench-1 (track_engine), at commit 128ad06 with ``--only lock,design,bench,coverage`` into build/ci/otb_chip_function and build/ci/track_engine_function, passed every run, with the lock item not applicable in the clone.
 
 .. list-table::
    :header-rows: 1
@@ -225,13 +232,16 @@ Runs bench-4 (otb_chip) and te-bench-1 (track_engine), at commit 1b3288d with ``
      - Simulation time (budget 40 s)
      - Lines, branches covered
    * - bench-4
-     - twelve, corners 97,792 core cycles (78,368 in bench-3)
-     - 11.7 s
+     - twelve, corners 97,791 core cycles (78,368 in bench-3)
+     - 9.3 s
      - 98.16%, 97.08%
    * - te-bench-1
-     - twelve, reset_release 19,842 core cycles, and the extra bench in coverage
-     - 11.9 s
+     - twelve, reset_release 19,841 core cycles, and the extra bench in coverage
+     - 11.4 s
      - 98.18%, 97.86%, the same by the partition's own bench alone
+
+The simulation time is the sign-off command's figure ``rtl_simulation_s``, which moves with the machine's load: the same runs at 1b3288d took 11.7 s and 11.9 s.
+The gatesim item was not run on the new runs, because this clone had no netlists. reset_release changes test_mode and reads STATUS as corners already did, but whether it passes on the final netlists is not known.
 
 Random start of the chip netlist
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
