@@ -383,3 +383,36 @@ runs/signoff.csv holds the figures that the sign-off command recorded (``--recor
      - 
      - no item at either level, highest ratio 199.1 against 200; 17 cell inputs above 220 with the chip's diodes deleted
      - Antenna ratios on the chip's GDS
+   * - te-mutants-0 to te-mutants-4
+     - 1bcf196 to 128ad06
+     - track_engine
+     - mutants item
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 29 of 30 caught (96.7%) before, 30 of 30 with reset_release
+     - Testbench on the RTL
+   * - bench-4, te-bench-1
+     - 128ad06
+     - both
+     - testbench on the RTL, 12 runs a level
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 9.3 s and 11.4 s of simulation, coverage 98.16% and 98.18% of lines
+     - Testbench on the RTL
+   * - probes-1, pmt-synth-1
+     - d308ae3, 1b3288d
+     - otb_chip
+     - probes of the testbench runs, synthesis of pmt_receiver alone
+     - 
+     - 
+     - 
+     - 
+     - 
+     - PMT FIFO count at most 3, window read bits 31 to 24 unloaded
+     - Testbench on the RTL
