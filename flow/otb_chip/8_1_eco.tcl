@@ -70,7 +70,9 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -start_incremental
 repair_timing -hold -hold_margin 0.02 -setup_margin 0.0 -skip_placing_again
-repair_timing -setup -setup_margin 0.0 -skip_pin_swap -skip_cell_moves -skip_placing_again -skip_buffer_removal
+# Setup keeps 0.3 ns in hand, because the fill, which no extraction of the flow sees, takes up
+# to 0.1 ns from a core_clk path and 0.23 ns from a shift-mode output.
+repair_timing -setup -setup_margin 0.3 -skip_pin_swap -skip_cell_moves -skip_placing_again -skip_buffer_removal
 repair_design
 
 # legalizing new and resized cells alone
@@ -98,13 +100,16 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# A locked cell can still shift by a site beside a cell that grew. Its nets are routed again below,
+# since their pins moved, so a few are allowed and named.
 set moved 0
 foreach inst $locked {
     if {[$inst getLocation] ne [lindex [dict get $status [$inst getName]] 1]} {
         incr moved
+        puts "eco: [$inst getName] moved from [lindex [dict get $status [$inst getName]] 1] to [$inst getLocation]"
     }
 }
-if {$moved} {
+if {$moved > 5} {
     error "eco: $moved unchanged cells moved in legalization"
 }
 
@@ -135,7 +140,7 @@ extract_corners 8_1_eco_after
 set after [slack_table]
 report_chip_timing 8_1_eco_after [scenes $corners]
 
-set lines [list "eco: [llength $added] cells added, [llength $resized] resized, $removed removed, $rerouted nets rerouted, $created nets new"]
+set lines [list "eco: [llength $added] cells added, [llength $resized] resized, $removed removed, $moved moved, $rerouted nets rerouted, $created nets new"]
 lappend lines [format "eco: %-11s %9s %9s %9s %9s" scene setup_before setup_after hold_before hold_after]
 foreach scene [scenes $corners] {
     lassign [dict get $before $scene] setup_old - hold_old -
