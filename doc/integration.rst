@@ -41,7 +41,7 @@ The sign-off report of a level lists the SHA-256 of the layout it judged, so a u
      - the shapes inside the outline. Only pins, supply stripes and the blockage remain.
    * - timing
      - ``*_slow.lib``, ``*_typ.lib``, ``*_fast.lib``
-     - one session a corner, from the final database and its extraction, with constraints that set no driving cell. The partition's come from its flow in its flow mode (test pins free), the chip's are written in func mode.
+     - one session a corner, from the final database and that corner's parasitics, with constraints that set no driving cell. The partition's come from its flow in its flow mode (test pins free), the chip's are written in func mode.
      - pins against the abstract, delay tables ordered slow over typ over fast (views check). For the partition, the sign-off item ``macros liberty/track_engine`` at the chip (chip-signoff-3).
      - the fill, as the parasitics do. The partition's clock-gating check margins, which its own sign-off covers. At the chip, exceptions with ``-through`` or ``-to`` (the reset and crossing bounds), so the model is tighter than the chip. out_clk is a clock output with no arc, and out_data and out_valid are given from core_clk.
    * - netlist
@@ -55,10 +55,10 @@ The sign-off report of a level lists the SHA-256 of the layout it judged, so a u
      - the same instances as the netlist, the supply ports of the abstract (views check)
      - nothing of the netlist
    * - parasitics
-     - ``otb_chip.spef``, ``track_engine.spef``
-     - extraction of the final database with the platform's rules
-     - top design name and net count (views check)
-     - corners. The platform has one set of rules (nominal), and sign-off times the slow corner with that capacitance times 1.12 and the fast corner times 0.88. The metal and Activ fill, which is added to the GDS after the final database, so no extraction of either level sees it.
+     - ``*_slow.spef``, ``*_typ.spef``, ``*_fast.spef`` of each level
+     - the final stage's extraction, as sign-off extracts: the technology LEF's cut resistance, the nominal rules' capacitance scaled by 1.12 (slow) and 0.88 (fast) in the capacitance unit, only nets with a routed wire. The pad nets, where a pad pin meets its bond pad without a wire, carry no parasitics.
+     - top design name, net count and the capacitance scale of each corner (views check)
+     - the metal and Activ fill, which is added to the GDS after the final database, so no extraction of either level sees it (bounded in the fill record, fill-7)
    * - constraints
      - ``otb_chip_func.sdc``, ``otb_chip_shift.sdc``, ``track_engine.sdc``
      - copies of the committed files (Constraints)
@@ -582,11 +582,8 @@ These checks were skipped, waived or not met along the way. The table gives each
      - not checked by the partition's sign-off (te-signoff-5)
      - density is judged at the chip, where the partitions' own fill counts toward the die's. The drc item with density, run on the partition alone, fails only the global TopMetal1 and TopMetal2 minima, which only the die can meet (Fill of the partitions).
    * - fill in the parasitics and timing views
-     - not seen
-     - the fill of both levels is added to the GDS after the final database, which the extraction reads. Its effect is bounded by a run that times the fill as grounded metal (fill-6, Fill of the partitions), in which no slack fell below zero and the largest loss was 0.72 ns of setup on spi_miso in shift mode. That run was made on the previous partition outline and its chip.
-   * - parasitic corners of the views
-     - one nominal SPEF a level
-     - the platform has one rules file. Sign-off scales it by 1.12 and 0.88 for the slow and fast corners (te-signoff-5, chip-signoff-3).
+     - not seen, bounded
+     - the fill of both levels is added to the GDS after the final database, which the extraction reads. Its effect is bounded by timing the fill as grounded metal on the release 1.1 layout in every mode and corner (``make fill-timing``, fill-7, Fill of the partitions). No slack fell below zero. The chip's ECO keeps 0.3 ns of setup in hand for it.
    * - chip timing views
      - func mode only, tighter than the chip
      - exceptions with ``-through`` or ``-to`` and the forwarded clock's arc are not in the model
