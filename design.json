@@ -75,14 +75,14 @@
     "plusargs": [
       "+test=workload",
       "+test=stop_restart",
-      "+test=reset_core",
+      "+test=reset_link +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_cam",
       "+test=reset_pmt",
       "+test=reset_partition",
       "+test=reset_all +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=review",
+      "+test=reset_spi +verilator+rand+reset+2 +verilator+seed+13",
+      "+test=review_no_crossing",
       "+test=overflow",
-      "+test=no_crossing",
       "+test=spi_mask",
       "+test=corners"
     ]

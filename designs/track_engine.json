@@ -60,7 +60,7 @@
     "plusargs": [
       "+test=workload",
       "+test=stop_restart",
-      "+test=reset_core",
+      "+test=reset_link +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_cam",
       "+test=reset_pmt",
       "+test=reset_partition",

@@ -1142,6 +1142,424 @@ module otb_chip_tb;
     drain("traffic after the sweeps");
   endtask
 
+  // sweeps of each reset over the cycles of a transfer
+
+  real cs_release_at = -1.0;
+
+  // a write that shifts its 32 bits and raises spi_cs_n at cs_release_at, once that is set
+  task automatic spi_write_held(input logic [6:0] address, input logic [15:0] data);
+    logic [31:0] frame;
+    real change;
+    wait (!spi_busy);
+    spi_busy = 1'b1;
+    frame = {1'b1, address, 8'h00, data};
+    spi_cs_n = 1'b0;
+    spi_mosi = frame[31];
+    #50.0;
+    for (int i = 0; i < 32; i++) begin
+      spi_clk = 1'b1;
+      #50.0;
+      spi_clk = 1'b0;
+      change = $urandom_range(5, 40);
+      #(change);
+      spi_mosi = (i < 31) ? frame[30 - i] : 1'b0;
+      #(50.0 - change);
+    end
+    wait (cs_release_at >= 0.0);
+    if (cs_release_at < $realtime)
+      fail($sformatf("held write released %0.1f ns late", $realtime - cs_release_at));
+    else
+      #(cs_release_at - $realtime);
+    spi_cs_n = 1'b1;
+    cs_release_at = -1.0;
+    #200.0;
+    spi_busy = 1'b0;
+  endtask
+
+  // rst_n at its minimum length across rising edge `position` of the next SPI transfer
+  task automatic rst_n_at_edge(input int position);
+    wait (spi_cs_n === 1'b0);
+    #(30.0 + 100.0 * position);
+    cut_open = 1'b1;
+    rst_n = 1'b0;
+    #50.0;
+    rst_n = 1'b1;
+  endtask
+
+  task automatic forget_after_rst_n();
+    next_number = 0;
+    for (int j = rx_next; j < sent_count; j++)
+      if (!sent_received[j])
+        sent_mode[j] = MODE_ABSENT_OK;
+    close_cut();
+  endtask
+
+  // the output link watched word by word
+  bit link_watch = 1'b0;
+  int link_count = 0;
+  logic [15:0] link_word [64];
+  real link_launch [64];
+  real link_first = -1.0;
+  real link_record_first = -1.0;
+  real link_rise = -1.0;
+  logic [16:0] link_low_half = 17'h00000;
+
+  always @(posedge out_valid)
+    if (link_watch && link_first < 0.0)
+      link_first = $realtime;
+    else if (link_watch && link_record_first < 0.0)
+      link_record_first = $realtime;
+
+  always @(posedge out_clk) begin
+    if (link_watch) begin
+      if (link_rise >= 0.0 && ($realtime - link_rise > 2.0 * core_period + 0.01
+                               || $realtime - link_rise < 2.0 * core_period - 0.01))
+        fail($sformatf("out_clk period %0.3f ns while the link is watched", $realtime - link_rise));
+      link_rise = $realtime;
+      if (out_valid === 1'b1 && link_count < 64) begin
+        link_word[link_count] = out_data;
+        link_launch[link_count] = $realtime - core_period;
+        link_count++;
+      end
+    end else
+      link_rise = -1.0;
+  end
+
+  // out_clk toggles at every core_clk edge, and a word holds from one falling edge to the next
+  int link_last_clk = -1;
+
+  always @(negedge core_clk) begin
+    if (link_watch) begin
+      if (out_clk !== 1'b0 && out_clk !== 1'b1)
+        fail("out_clk is unknown while the link is watched");
+      else if (link_last_clk == int'(out_clk))
+        fail($sformatf("out_clk stayed %b for a core_clk cycle", out_clk));
+      else if (out_clk === 1'b0)
+        link_low_half = {out_valid, out_data};
+      else if (link_last_clk == 0 && {out_valid, out_data} !== link_low_half)
+        fail($sformatf("output word changed inside its out_clk cycle (%05h, then %05h)", link_low_half,
+                       {out_valid, out_data}));
+      link_last_clk = (out_clk === 1'b1) ? 1 : (out_clk === 1'b0) ? 0 : -1;
+    end else
+      link_last_clk = -1;
+  end
+
+  function automatic logic [15:0] stream_word(input int t, input int number, input int w);
+    logic [15:0] word;
+    word = expected_word[segment_start[t] + w];
+    if (w == 12 * segment_tracks[t])
+      word[7:0] = 8'(number);
+    return word;
+  endfunction
+
+  task automatic check_link_words(input int t, input int number, input int count, input string what);
+    if (link_count != count)
+      fail($sformatf("%s: %0d words on the link, expected %0d", what, link_count, count));
+    for (int w = 0; w < link_count && w < count; w++)
+      if (link_word[w] !== stream_word(t, number, w)) begin
+        fail($sformatf("%s: %s", what, word_mismatch(w, link_word[w], stream_word(t, number, w))));
+        break;
+      end
+  endtask
+
+  // rst_n at each bit of an SPI write, which must be ignored
+  task automatic sweep_rst_n_spi_write();
+    logic [15:0] value;
+    int ignored;
+    string landed;
+    ignored = 0;
+    landed = "";
+    for (int position = 0; position < 32; position++) begin
+      fork
+        spi_write(REG_Z_SCALE, 16'h0080 | 16'(position));
+        rst_n_at_edge(position);
+      join
+      forget_after_rst_n();
+      spi_read(REG_Z_SCALE, value);
+      if (value == 16'h0040)
+        ignored++;
+      else if (value == (16'h0080 | 16'(position)))
+        landed = {landed, $sformatf(" %0d", position)};
+      else
+        fail($sformatf("rst_n across edge %0d of an SPI write: Z_SCALE reads %04h", position, value));
+    end
+    $display("rst_n over an SPI write: %0d of 32 edges ignored", ignored);
+    if (landed != "")
+      fail($sformatf("rst_n over an SPI write: the write landed after rst_n at edges%s", landed));
+
+    // a write as the first access after rst_n
+    chip_reset(50.0);
+    spi_write(REG_Z_SCALE, 16'h00C5);
+    spi_expect(REG_Z_SCALE, 16'h00C5, 16'hFFFF, "write at the end of rst_n");
+    cut_open = 1'b1;
+    rst_n = 1'b0;
+    #50.0;
+    rst_n = 1'b1;
+    forget_after_rst_n();
+    spi_write(REG_Z_SCALE, 16'h00C6);
+    spi_expect(REG_Z_SCALE, 16'h00C6, 16'hFFFF, "write in the first cycle after rst_n");
+  endtask
+
+  // rst_n at each bit of an SPI read, which returns 0 or the register as it was when the address was complete
+  task automatic sweep_rst_n_spi_read();
+    logic [15:0] value;
+    int answered;
+    answered = 0;
+    for (int position = 0; position < 32; position++) begin
+      spi_write(REG_PEAK_THRESHOLD, 16'h005A);
+      fork
+        spi_read(REG_PEAK_THRESHOLD, value);
+        rst_n_at_edge(position);
+      join
+      forget_after_rst_n();
+      if (value != 16'h0000 && value != (position < 8 ? 16'h000A : 16'h005A))
+        fail($sformatf("rst_n across edge %0d of an SPI read: PEAK_THRESHOLD reads %04h", position, value));
+      if (value != 16'h0000)
+        answered++;
+      spi_expect(REG_PEAK_THRESHOLD, 16'h000A, 16'hFFFF, "first access after rst_n across a read");
+    end
+    $display("rst_n over an SPI read: %0d of 32 edges answered, the others read 0", answered);
+  endtask
+
+  // transfers around a core reset, and rst_n in each second cycle of it
+  task automatic sweep_core_reset_spi();
+    for (int i = 0; i < 2; i++) begin
+      spi_write(REG_RESET_CONTROL, RESET_CORE);
+      spi_write(REG_PEAK_THRESHOLD, 16'h0061 + 16'(i));
+      spi_expect(REG_RESET_CONTROL, 16'h0000, 16'hFFFF, "write at the minimum gap after a core reset");
+      spi_expect(REG_PEAK_THRESHOLD, 16'h0061 + 16'(i), 16'hFFFF, "write at the minimum gap after a core reset");
+    end
+    for (int step = 0; step < 10; step++) begin
+      spi_write(REG_Z_SCALE, 16'h0099);
+      fork
+        spi_write(REG_RESET_CONTROL, RESET_CORE);
+        begin
+          @(posedge spi_cs_n);
+          #(2.0 * core_period * step);
+          cut_open = 1'b1;
+          rst_n = 1'b0;
+          #50.0;
+          rst_n = 1'b1;
+        end
+      join
+      forget_after_rst_n();
+      spi_expect(REG_RESET_CONTROL, 16'h0000, 16'hFFFF, "rst_n during a core reset");
+      spi_expect(REG_Z_SCALE, 16'h0040, 16'hFFFF, "rst_n during a core reset");
+    end
+    wait_link_released("rst_n during a core reset");
+  endtask
+
+  // a core reset started in each core_clk cycle of the words of one event on the output link
+  // The reset's first core edge is placed from a point that the bench sees on the pins: the end of the
+  // PMT window, the first word of the event or the first word of its event record. The first word of
+  // each record moves by a cycle or an out_clk period against these from one event to the next, so
+  // the cases on it are repeated until both of its cycles have been hit.
+  int link_hits [17][2];
+  int link_idle = 0;
+
+  task automatic link_reset_case(input int t, input int anchor, input int offset, input real pause);
+    int words;
+    int record;
+    int last;
+    int j;
+    real start;
+    real edge_time;
+    string what;
+    words = 12 * segment_tracks[t] + 4;
+    record = 12 * segment_tracks[t];
+    #(pause);
+    j = sent_count;
+    link_count = 0;
+    link_first = -1.0;
+    link_record_first = -1.0;
+    link_watch = 1'b1;
+    rx_enable = 1'b0;
+    cut_open = 1'b1;
+    fork
+      send_trigger(t, MODE_ABSENT_OK);
+      spi_write_held(REG_RESET_CONTROL, RESET_CORE);
+      begin
+        case (anchor)
+          0: begin
+            wait (pmt_frame);
+            @(negedge pmt_frame);
+            start = $realtime;
+          end
+          1: begin
+            wait (link_first >= 0.0);
+            start = link_first;
+          end
+          default: begin
+            wait (link_record_first >= 0.0);
+            start = link_record_first;
+          end
+        endcase
+        // core_clk rises at odd half periods
+        edge_time = core_period * ($floor((start + offset * core_period) / core_period) + 0.5);
+        if (edge_time < start + offset * core_period - 0.01)
+          edge_time += core_period;
+        cs_release_at = edge_time - 2.5 * core_period;
+      end
+    join
+    what = $sformatf("core reset at %0.1f ns on the link", edge_time);
+    repeat (8) @(posedge core_clk);
+    last = link_count;
+    wait_link_released(what);
+    link_watch = 1'b0;
+    rx_enable = 1'b1;
+    close_cut();
+    rx_next = sent_count;
+
+    if (link_count != last)
+      fail($sformatf("%s: %0d words after the reset", what, link_count - last));
+    else if (link_count > words)
+      fail($sformatf("%s: %0d words, the event has %0d", what, link_count, words));
+    else begin
+      check_link_words(t, sent_number[j], link_count, what);
+      if (link_count > 0 && link_launch[link_count - 1] > edge_time + 0.01)
+        fail($sformatf("%s: word %0d left %0.1f ns after the reset started", what, link_count - 1,
+                       link_launch[link_count - 1] - edge_time));
+      else if (link_count > 0 && link_count < words && link_count != record
+               && link_launch[link_count - 1] + 2.0 * core_period < edge_time + 0.01)
+        fail($sformatf("%s: out_valid fell after word %0d, before the reset started", what, link_count - 1));
+      if (link_count > 0 && edge_time < link_launch[link_count - 1] + 2.0 * core_period - 0.01)
+        link_hits[link_count - 1][int'((edge_time - link_launch[link_count - 1]) / core_period + 0.01) % 2]++;
+      else
+        link_idle++;
+    end
+  endtask
+
+  task automatic sweep_core_reset_link(input int t);
+    int words;
+    int record;
+    int window_cycles;
+    int record_cycles;
+    int offsets [9];
+    int j;
+    real start;
+    string summary;
+    words = 12 * segment_tracks[t] + 4;
+    record = 12 * segment_tracks[t];
+    if (segment_tracks[t] != 1) begin
+      fail("the link sweep needs an event with one track");
+      return;
+    end
+
+    // reference event, whole
+    link_count = 0;
+    link_first = -1.0;
+    link_record_first = -1.0;
+    link_watch = 1'b1;
+    j = sent_count;
+    fork
+      send_trigger(t, MODE_EXACT);
+      begin
+        wait (pmt_frame);
+        @(negedge pmt_frame);
+        start = $realtime;
+      end
+    join
+    drain("link reference");
+    link_watch = 1'b0;
+    check_link_words(t, sent_number[j], words, "link reference");
+    window_cycles = int'($floor((link_launch[0] - start) / core_period));
+    record_cycles = int'($floor((link_launch[record] - link_launch[0]) / core_period + 0.01));
+    $display("link reference: %0d words, the first %0d cycles after the window, the event record %0d cycles after it",
+             link_count, window_cycles, record_cycles);
+
+    for (int w = 0; w < 17; w++)
+      link_hits[w] = '{0, 0};
+    link_idle = 0;
+
+    // words 1, 2, 10 and 11 of the track record and the idle link after it, from the first word
+    offsets = '{3, 4, 5, 20, 21, 22, 23, 24, 25};
+    for (int c = 0; c < 9; c++)
+      link_reset_case(t, 1, offsets[c], 0.0);
+
+    // words 1 to 3 of the event record, from its first word
+    for (int offset = 3; offset < 8; offset++)
+      link_reset_case(t, 2, offset, 0.0);
+
+    // the first word of each record, with a pause that moves the clocks' phases between tries
+    for (int try = 0; try < 16 && (link_hits[0][0] == 0 || link_hits[0][1] == 0 || link_hits[1][0] == 0); try++)
+      link_reset_case(t, 0, window_cycles - 1 + try % 4, 3.1 * try);
+    for (int try = 0; try < 16 && (link_hits[record][0] == 0 || link_hits[record][1] == 0); try++)
+      link_reset_case(t, 1, record_cycles - 3 + try % 7, 3.1 * try);
+
+    summary = "";
+    for (int w = 0; w < words; w++)
+      summary = {summary, $sformatf(" %0d:%0d/%0d", w, link_hits[w][0], link_hits[w][1])};
+    $display("core reset over the output link: by word (first cycle/second cycle)%s, idle %0d", summary, link_idle);
+    for (int w = 0; w < words; w++)
+      if ((w < 3 || w >= record - 2) && (link_hits[w][0] == 0 && w != record + 1 || link_hits[w][1] == 0))
+        fail($sformatf("the link sweep missed a cycle of word %0d", w));
+    send_trigger(t, MODE_EXACT);
+    drain("event after the link sweep");
+  endtask
+
+  // a core reset, then rst_n, placed in each core_clk cycle from the last hit write of a four-hit frame
+  // to two cycles after its read
+  task automatic sweep_hit_read();
+    real write_time;
+    real edge_time;
+    for (int i = 0; i < 14; i++) begin
+      fork
+        begin
+          #3300.0;
+          send_probe(MODE_ABSENT_OK);
+        end
+        begin
+          if (i < 7)
+            spi_write_held(REG_RESET_CONTROL, RESET_CORE);
+        end
+        begin
+          // the last hit is written at the 13th cam_clk edge of the frame
+          wait (cam_frame);
+          @(posedge cam_clk);
+          write_time = $realtime + 12.0 * cam_period;
+          edge_time = core_period * ($floor(write_time / core_period - 0.5) + 0.5) + core_period * (i % 7);
+          if (i < 7)
+            cs_release_at = edge_time - 2.5 * core_period;
+          else begin
+            #(edge_time + 3.0 - $realtime);
+            cut_open = 1'b1;
+            rst_n = 1'b0;
+            #50.0;
+            rst_n = 1'b1;
+          end
+        end
+      join
+      if (i < 7) begin
+        for (int j = rx_next; j < sent_count; j++)
+          if (!sent_received[j])
+            sent_mode[j] = MODE_ABSENT_OK;
+        wait_link_released("core reset over a hit FIFO read");
+      end else
+        first_access_after_rst_n();
+      send_probe(MODE_EXACT);
+      drain("probe after a reset over a hit FIFO read");
+    end
+  endtask
+
+  task automatic test_reset_spi();
+    start_run(50.0);
+    sweep_rst_n_spi_read();
+    sweep_core_reset_spi();
+    sweep_rst_n_spi_write();
+  endtask
+
+  task automatic test_reset_link_sweeps();
+    test_reset_link(RESET_CORE);
+    cut_open = 1'b1;
+    chip_reset(50.0);
+    start_case("resets");
+    sweep_core_reset_link(0);
+    make_bench_hits(4);
+    send_probe(MODE_EXACT);
+    drain("reference probe");
+    sweep_hit_read();
+  endtask
+
   task automatic test_review();
     lead_extra = 3;
     trail_extra = 3;
@@ -1481,6 +1899,13 @@ module otb_chip_tb;
       "reset_pmt": test_reset_link(RESET_PMT);
       "reset_partition": test_reset_partition();
       "reset_all": test_reset_all();
+      "reset_spi": test_reset_spi();
+      "reset_link": test_reset_link_sweeps();
+      "review_no_crossing": begin
+        test_review();
+        cut_open = 1'b1;
+        test_no_crossing();
+      end
       "review": test_review();
       "overflow": test_overflow();
       "no_crossing": test_no_crossing();
