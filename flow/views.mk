@@ -6,7 +6,7 @@ CHIP_VIEWS := $(VIEWS_DIR)/otb_chip
 VIEW_CORNERS := slow typ fast
 
 .PHONY: views views-track-engine views-chip views-force views-bad stop-restart stop-restart-rtl stop-restart-gates \
-	stop-restart-random
+	stop-restart-random reset-sweeps-random
 
 # Every view is made from the final databases as they stand, which are never prerequisites here,
 # because a prerequisite out of date would start the layout flow of that level.
@@ -138,13 +138,25 @@ stop-restart-random:
 		$(CHIP_VIEWS)/otb_chip.v $(TE_VIEWS)/track_engine.v $(CHIP_MODELS) --simulate "$(SIM_RUN) random" \
 		--work $(STOP_RESTART_DIR)/random --label "gates from random start $(STOP_RESTART_SEED)"
 
+# reset sweeps of the testbench on the hand-off netlists from a random start, two runs side by side
+RESET_SWEEPS_DIR := $(VIEWS_DIR)/reset_sweeps
+RESET_SWEEPS_SEED := 5
+
+reset-sweeps-random: THREADS := $(VIEWS_THREADS)
+
+reset-sweeps-random:
+	START_SEED=$(RESET_SWEEPS_SEED) START_MODULE=otb_chip SIM=$(SIM) $(PYTHON) scripts/reset_sweeps.py \
+		$(CHIP_VIEWS)/otb_chip.v $(TE_VIEWS)/track_engine.v $(CHIP_MODELS) --simulate "$(SIM_RUN) random" \
+		--work $(RESET_SWEEPS_DIR) --label "gates from random start $(RESET_SWEEPS_SEED)"
+
 # bad inputs, on each of which a check must fail
 VIEWS_BAD := $(VIEWS_WORK)/bad
 views_expect_failure = if $(1) > $(VIEWS_BAD)/last.txt 2>&1; then echo "views-bad: $(2) passed a bad input"; exit 1; \
 	else echo "views-bad: $(2) failed as it must: $$(grep -m1 FAIL $(VIEWS_BAD)/last.txt)"; fi
 
 views-bad:
-	@$(call need,$(TE_VIEW_FILES) $(CHIP_VIEWS)/otb_chip.v $(STOP_RESTART_DIR)/rtl/stop_restart.log $(CHIP_FINAL).def)
+	@$(call need,$(TE_VIEW_FILES) $(CHIP_VIEWS)/otb_chip.v $(STOP_RESTART_DIR)/rtl/stop_restart.log $(CHIP_FINAL).def \
+		$(RESET_SWEEPS_DIR)/reset_link.log)
 	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)/pin $(VIEWS_BAD)/corner
 	@cp $(TE_VIEW_FILES) $(VIEWS_BAD)/pin/ && cp $(TE_VIEW_FILES) $(VIEWS_BAD)/corner/
 	@sed -i '/^  PIN scan_in$$/,/^  END scan_in$$/d' $(VIEWS_BAD)/pin/track_engine.lef
@@ -159,6 +171,8 @@ views-bad:
 	@$(call views_expect_failure,$(PYTHON) scripts/stop_restart.py --log $(VIEWS_BAD)/lost.log,stop-restart figures with lost events)
 	@sed -e '/u_track2/s/restarts [0-9]*/restarts 3/' $(STOP_RESTART_DIR)/rtl/stop_restart.log > $(VIEWS_BAD)/gate.log
 	@$(call views_expect_failure,$(PYTHON) scripts/stop_restart.py --log $(VIEWS_BAD)/gate.log,stop-restart figures with a gate that restarted too few times)
+	@grep -v '^core reset over the output link' $(RESET_SWEEPS_DIR)/reset_link.log > $(VIEWS_BAD)/unswept.log
+	@$(call views_expect_failure,$(PYTHON) scripts/reset_sweeps.py --log $(VIEWS_BAD)/unswept.log,reset sweeps without the link sweep)
 	@grep -v '^TALLY' $(STOP_RESTART_DIR)/rtl/stop_restart.log > $(VIEWS_BAD)/untallied.log
 	@$(call views_expect_failure,$(PYTHON) scripts/stop_restart.py --log $(VIEWS_BAD)/untallied.log,stop-restart figures without a tally)
 	@awk '/\.X\(peak_votes\[0\]\)\);/ { sub(/sg13g2_buf_[0-9]+/, "sg13g2_inv_1", previous); sub(/\.X\(/, ".Y(") } \
