@@ -241,6 +241,10 @@ The receiver needs 6.0 ns of setup and 1.0 ns of hold to the rising edge of out_
 A word is sent in every out_clk cycle with out_valid high.
 Records follow one another without gaps inside a record, and out_valid is low between records only when nothing is waiting.
 
+out_clk runs without a break from the end of rst_n. The core reset and the other resets of RESET_CONTROL neither stop nor shift it, so its rising edges stay one out_clk period apart through them.
+A core reset stops the link at a word boundary. The word on the pins when the reset starts, or the one that leaves at that core_clk edge, is held for its whole out_clk cycle, and out_valid is low from the next falling edge of out_clk until new words are queued.
+The record may be cut there, and no word of it is sent again.
+
 .. list-table:: Track record (12 words, one for each track found)
    :header-rows: 1
 
@@ -447,6 +451,7 @@ Resets
 
 rst_n asserts every reset at once, asynchronously. Each domain and each partition leaves reset on its own clock through a two-stage reset synchronizer.
 RESET_CONTROL starts a reset of one part alone. A core_clk counter, cleared only by rst_n, holds it for exactly 16 cycles and then releases it, so a reset bit needs no second write.
+The reset starts at the third rising edge of core_clk after spi_cs_n rises at the end of the write.
 
 .. list-table::
    :header-rows: 1
