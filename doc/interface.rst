@@ -242,7 +242,8 @@ A word is sent in every out_clk cycle with out_valid high.
 Records follow one another without gaps inside a record, and out_valid is low between records only when nothing is waiting.
 
 out_clk runs without a break from the end of rst_n. The core reset and the other resets of RESET_CONTROL neither stop nor shift it, so its rising edges stay one out_clk period apart through them.
-A core reset stops the link at a word boundary. The word on the pins when the reset starts, or the one that leaves at that core_clk edge, is held for its whole out_clk cycle, and out_valid is low from the next falling edge of out_clk until new words are queued.
+A core reset stops the link at a word boundary. The word on the pins when the reset starts is held for its whole out_clk cycle, and out_valid is low from the next falling edge of out_clk until new words are queued.
+A word due to leave at the very core_clk edge at which the reset starts is either sent whole or not sent.
 The record may be cut there, and no word of it is sent again.
 
 .. list-table:: Track record (12 words, one for each track found)

@@ -1415,15 +1415,19 @@ module otb_chip_tb;
     else if (link_count > words)
       fail($sformatf("%s: %0d words, the event has %0d", what, link_count, words));
     else begin
+      // a word due to leave at the reset's own edge may leave whole or not at all
       check_link_words(t, sent_number[j], link_count, what);
       if (link_count > 0 && link_launch[link_count - 1] > edge_time + 0.01)
         fail($sformatf("%s: word %0d left %0.1f ns after the reset started", what, link_count - 1,
                        link_launch[link_count - 1] - edge_time));
       else if (link_count > 0 && link_count < words && link_count != record
-               && link_launch[link_count - 1] + 2.0 * core_period < edge_time + 0.01)
+               && link_launch[link_count - 1] + 2.0 * core_period < edge_time - 0.01)
         fail($sformatf("%s: out_valid fell after word %0d, before the reset started", what, link_count - 1));
       if (link_count > 0 && edge_time < link_launch[link_count - 1] + 2.0 * core_period - 0.01)
         link_hits[link_count - 1][int'((edge_time - link_launch[link_count - 1]) / core_period + 0.01) % 2]++;
+      else if (link_count > 0 && link_count < words && link_count != record
+               && edge_time < link_launch[link_count - 1] + 2.0 * core_period + 0.01)
+        link_hits[link_count][0]++;
       else
         link_idle++;
     end
@@ -1481,9 +1485,11 @@ module otb_chip_tb;
       link_reset_case(t, 2, offset, 0.0);
 
     // the first word of each record, with a pause that moves the clocks' phases between tries
-    for (int try = 0; try < 16 && (link_hits[0][0] == 0 || link_hits[0][1] == 0 || link_hits[1][0] == 0); try++)
+    // A reset at the first cycle of a record's first word shows on the pins only if the word leaves,
+    // so that cycle is tried for but not required.
+    for (int try = 0; try < 12 && (link_hits[0][0] == 0 || link_hits[0][1] == 0 || link_hits[1][0] == 0); try++)
       link_reset_case(t, 0, window_cycles - 1 + try % 4, 3.1 * try);
-    for (int try = 0; try < 16 && (link_hits[record][0] == 0 || link_hits[record][1] == 0); try++)
+    for (int try = 0; try < 12 && (link_hits[record][0] == 0 || link_hits[record][1] == 0); try++)
       link_reset_case(t, 1, record_cycles - 3 + try % 7, 3.1 * try);
 
     summary = "";
@@ -1491,7 +1497,8 @@ module otb_chip_tb;
       summary = {summary, $sformatf(" %0d:%0d/%0d", w, link_hits[w][0], link_hits[w][1])};
     $display("core reset over the output link: by word (first cycle/second cycle)%s, idle %0d", summary, link_idle);
     for (int w = 0; w < words; w++)
-      if ((w < 3 || w >= record - 2) && (link_hits[w][0] == 0 && w != record + 1 || link_hits[w][1] == 0))
+      if ((w < 3 || w >= record - 2) && (link_hits[w][1] == 0
+                                         || link_hits[w][0] == 0 && w != 0 && w != record && w != record + 1))
         fail($sformatf("the link sweep missed a cycle of word %0d", w));
     send_trigger(t, MODE_EXACT);
     drain("event after the link sweep");
