@@ -85,12 +85,12 @@ The floorplan section of the specification was then read once more, with only th
      - serious
      - After a cam or pmt reset each side restarts at its own next frame, so a frame and a window one trigger apart can pair for good. A trigger during digitizer recalibration has the same effect.
      - Both frame inputs are synchronized into core_clk and a frame and a window pair only when their starts lie within 64 cycles. The link reset releases only while both frame inputs are low, and an unmatched frame or window gives a flagged event.
-     - bench runs test=reset_cam, test=reset_pmt and test=no_crossing (a frame without a window and a window without a frame, then paired events)
+     - bench runs test=reset_cam, test=reset_pmt and test=review_no_crossing (a frame without a window and a window without a frame, then paired events)
    * - S3
      - serious
      - An SPI register bit that resets the core either cannot be cleared (the port is held in reset) or clears itself after about two cycles.
      - Each reset bit starts a core_clk counter, cleared only by rst_n, that holds the reset for 16 cycles. The register file and the SPI port are not in the core reset.
-     - bench run test=reset_core (a core reset by SPI in mid-traffic, then SPI and camera access right after it)
+     - bench run test=reset_link, which starts with the steps of reset_core (a core reset by SPI in mid-traffic, then SPI and camera access right after it)
    * - S4
      - serious
      - A partition reset during a peak pass leaves the controller waiting for a peak forever, and during a vote phase it silently lowers the partition's peaks. A core reset alone restarts the controller while the partitions finish an old pass.
