@@ -350,3 +350,47 @@ runs/signoff.csv holds the figures that the sign-off command recorded (``--recor
      - 
      - 48 stops, 278 of 278 hits, WAKE_MAX 4
      - Stop-restart run; Integration notes
+   * - bench-4, bench-4n
+     - c61ca8e
+     - otb_chip
+     - testbench on the RTL, 12 runs with the reset sweeps; bench-4n without reset_spi, not committed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench open (reset_spi listed), 16.2 s; coverage 98.16% lines, 97.08% branches (bench-4n)
+     - Testbench on the RTL, Reset sweeps
+   * - te-bench-1
+     - c61ca8e
+     - track_engine
+     - testbench on the RTL, 11 runs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - pass, 14.2 s, coverage 98.18% lines, 97.86% branches
+     - Testbench on the RTL, Reset sweeps
+   * - mutants-3, mutants-3n
+     - c61ca8e
+     - otb_chip
+     - mutants item; mutants-3n without reset_spi, not committed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - not judged while reset_spi fails; 27 of 30 caught (mutants-3n)
+     - Testbench on the RTL, Reset sweeps
+   * - rs-random-1
+     - 236b500
+     - otb_chip
+     - reset sweeps on the routed netlists of release 1.0 from a random start
+     - 
+     - 
+     - 
+     - 
+     - 
+     - reset_spi fails as on the RTL, reset_link passes (200,014 cycles)
+     - Testbench on the RTL, Reset sweeps

@@ -144,3 +144,123 @@ Run random-start-1 (commit bdc2f32, folder build/tb_work/random_start) ran it fr
 Run random-start-2 (same commit, folder build/tb_work/random_start_2) repeated it on the final netlists of the new floorplan's layout, build/otb_chip/10_final.v with build/track_engine/11_final.v, and passed at all three seeds in 106 s.
 On a copy of the RTL without the reset of Z_SCALE it failed at seeds 3 and 5 (Z_SCALE read 0074 and 00C9), which also shows that the start state follows the seed.
 It was run by scripts/four_state.py with the arguments of the make target own-random-start-chip, not by make, because that target first writes the chip netlist under build/own_checks.
+
+Reset sweeps
+------------
+
+Two runs sweep each reset at its minimum length over the cycles of the transfers between clocks, both from a random start of the simulator (seeds 13 and 7).
+reset_link runs reset_core first, so it takes that run's place, and review_no_crossing runs review and then no_crossing after a chip reset, so the bench stays within its twelve runs.
+A reset written to RESET_CONTROL starts at the third core_clk edge after spi_cs_n rises (Interface, Resets). To start one in a chosen cycle, the bench shifts all 32 bits of the write and holds spi_cs_n low until 2.5 periods before that edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Sweeps
+     - Core cycles
+     - Result in bench-4
+   * - reset_spi
+     - rst_n of 50 ns across each of the 32 rising edges of spi_clk of a write and of a read, falling 20 ns before the edge. Two writes at the minimum gap of 200 ns after a core reset's write. rst_n in every second cycle from the end of a core reset's write to the end of that reset, 10 steps. Each case is followed by a read of the register it touched.
+     - 87,181
+     - fail, listed in signoff/pending
+   * - reset_link
+     - reset_core, then a core reset in the core_clk cycles of the 16 words of one event (trigger 0 of the case resets: one track record and the event record), then a core reset and rst_n in each core_clk cycle from the last hit write of a four-hit frame to four cycles after its read, 7 steps each
+     - 175,578
+     - pass
+
+The outcomes are those of the interface (Where requests meet, Resets, Output link).
+A write during rst_n is ignored, so Z_SCALE must read 0x0040 after it.
+A read during rst_n may return 0 or the register's value when its address was complete, and nothing else.
+A write right after a core reset is carried out, and RESET_CONTROL reads 0 when the next transfer reads it.
+The first access after rst_n is a write 2 ns after rst_n rises, read back at once. The first access after each core reset on the link is the next event, whose words are compared up to its own reset.
+
+On the link the bench checks out_clk at every falling edge of core_clk through each reset: it toggles in every cycle, and its rising edges stay 17.02 ns apart.
+out_data and out_valid must hold through each out_clk cycle, the words sent must be the event's own words in order, and none may follow the reset until the link reset is released.
+The last word sent must have left at or before the reset's first edge, and the word after it must not have been due before that edge, unless it starts a new record.
+
+reset_link hit these words and cycles in bench-4 (first cycle, second cycle of each word, counted from the falling edge of out_clk that sends it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Words
+     - Cases
+   * - track record, word 0
+     - 1, 2
+   * - track record, words 1, 2, 10, 11
+     - 1 in each cycle
+   * - event record, words 0, 1, 2, 3
+     - 2, 1; 0, 2; 1, 1; 1, 1
+   * - no word on the link (before the first word, between the records)
+     - 10
+
+The first cycle of a record's first word shows on the pins only if that word leaves, so the sweep tries for it but does not require it (word 1 of the event record is reached only from the event's first word, whose record moves by an out_clk period from one event to the next).
+
+Write during rst_n
+~~~~~~~~~~~~~~~~~~
+
+reset_spi fails: with rst_n across edges 0 to 28 of a write of 0x0080 plus the edge number to Z_SCALE, the write lands after the reset, and Z_SCALE reads the written value instead of 0x0040. Across edges 29 to 31 the write is ignored::
+
+   rst_n over an SPI write: 3 of 32 edges ignored
+   BENCH FAIL at 724556.2 ns: rst_n over an SPI write: the write landed after rst_n at edges 0 1 2 3 ... 27 28
+
+In spi_slave the bit counter is cleared only while spi_cs_n is high and the shift register has no reset, so both run on through rst_n.
+rst_n clears the completion flag, but the SPI reset is released two spi_clk edges after rst_n rises, and a pulse that ends before edge 30 leaves edge 31 to set the flag again. The core side then takes the write when spi_cs_n rises.
+The miss is in the RTL and needs a functional ECO, so the run stays in the bench as a listed miss with its failing case.
+Because a run fails on the design, the coverage check cannot judge the bench (it needs every run to pass), and it has its own row in signoff/pending.
+
+The read sweep passes: 21 of the 32 reads returned the register's value, and the others read 0.
+
+FIFO read sides
+~~~~~~~~~~~~~~~
+
+A development build of the bench with probes (not committed) on the write enable, read and resets of both sides of the hit FIFO placed the cam reset steps of reset_all (seed 11) against the last entry written before the link reset reached the read side, 17.0 ns after the write's strobe.
+Both sides of the FIFO enter reset at the same time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Last entry written before the reset
+     - Steps of 12
+   * - 4.2 ns to 6.3 ns, write pointer in the first core_clk synchronizer stage
+     - 3
+   * - 12.2 ns and 12.5 ns, in the second stage
+     - 2
+   * - 20.2 ns and 20.5 ns, read at the reset's edge
+     - 2
+   * - read one, two and three cycles before the reset
+     - 5
+
+The reads of the last steps lie 8.5 ns to 25.5 ns before the write side's reset, while the read pointer passes the two cam_clk synchronizer stages back to the write side.
+So reset_all already sweeps the cam reset over every cycle of a hit FIFO read, as it does the pmt reset and rst_n over the PMT FIFO (above).
+reset_link adds the core reset and rst_n over the hit FIFO read, placed from the frame's cam_clk edges, and the same probes on its seed 7 placed them as follows.
+The core reset reached the read side one cycle after its first edge, with the last hit's write pointer in the first stage and in the second stage, at the read of the last hit, at the read of the end mark, and one, two and three cycles after that read.
+rst_n fell 3 ns after a core_clk edge, from 1.1 ns after the last hit's write, through both stages and 3.0 ns after its read, to 20.0 ns after the end mark's read.
+Every step was followed by a four-hit frame compared word for word.
+
+Runs
+~~~~
+
+Run bench-4 (commit c61ca8e, ``signoff run --only lock,design,bench,coverage``, folder build/ci/otb_chip_function) ran the twelve runs in 16.2 s of simulation against the budget of 40 s.
+Its bench check is open, with 17 of 18 items passing and reset_spi failing as listed, and its coverage check is open, since it judges nothing while a run fails.
+Run bench-4n (the same commit with reset_spi taken out of a working copy of design.json, not committed, folder build/ci/otb_chip_function_without_spi) measured the coverage of the other eleven runs at 98.16% of lines and 97.08% of branches, as in bench-3, so the new runs reach no line or branch that the others miss. Its bench took 14.2 s.
+Run te-bench-1 (commit c61ca8e, folder build/ci/track_engine_function) passed the partition's eleven runs, with reset_link in place of reset_core, in 14.2 s, with coverage of 98.18% of lines and 97.86% of branches.
+
+Run mutants-3 (commit c61ca8e, ``signoff run --only mutants -j 4``, folder build/ci/otb_chip_mutants) judged nothing: the check needs every run to pass with no mutant on, so it has its own row in signoff/pending, and so has gatesim, where reset_spi fails on the netlists as well (rs-random-1 below; gatesim itself was not run).
+Run mutants-3n (the working copy of bench-4n, folder build/ci/otb_chip_mutants_without_spi) caught 27 of 30 mutants (90%) and 18 of 20 in control logic (90%) in 4 min 10 s, as mutants-2. The survivors are 3, 5 and 18, argued under Survivors that stand, and 96 and 97 in control logic. No mutant is first caught by reset_link.
+
+Run rs-random-1 (commit 236b500, ``make reset-sweeps-random``, folder build/views/reset_sweeps) repeated both runs on the routed netlists of release 1.0 (the chip's hand-off netlist and the partition's), copied into build/views where the target reads them, from random start 5 of the simulator, in 21 min 9 s.
+reset_spi failed there at the same 29 edges as on the RTL, and reset_link passed in 200,014 core cycles::
+
+   gates from random start 5, reset_link: build/views/reset_sweeps/reset_link.log
+     core cycles                     200014         pass
+     link words hit in both cycles        6         pass
+     link resets on an idle link         13         pass
+     link resets                         38         pass
+     run                               pass   pass  pass
+   reset-sweeps: FAIL
+
+On the netlists a word due to leave at the reset's own edge was never sent, where the RTL sends it, so the first cycles of the two records' first words were not seen (0:0/4 and 12:0/1 in the run's word table).
+A first attempt of the sweep required that word and failed on it (three cases, "out_valid fell after word 1, before the reset started"). Which of the two happens at that edge depends on the delays of the reset and of out_clk, so the interface now allows either (Interface, Output link).
+The target fails while reset_spi fails.
+Its figures fail on rs-random-1's reset_link log with the link sweep's line taken out ("FAIL, the log has no link"), the bad input that views-bad now holds. views-bad itself was not run, since it needs the stop-restart logs and views of a whole hand-off.
