@@ -6,6 +6,7 @@ Each finding below was checked against the plan and the kit, and the plan was ch
 A second reading of the plan against the requirements added the findings S1 to S5, which were settled in the specification before the RTL was written.
 The first full pass showed that the floorplan missed its utilization (R13), and the revised floorplan was reviewed (R14, R15).
 The floorplan section of the specification was then read once more, with only the requirements beside it, and its findings are F1 to F10.
+Before release 1.1 the hand-off of release 1.0 was read against the requirements, and its findings are H1 to H5.
 
 .. list-table::
    :header-rows: 1
@@ -166,3 +167,28 @@ The floorplan section of the specification was then read once more, with only th
      - The partition outline area was given as 1,373,571 um2 (1311.84 um by 1047.06 um is 1,373,575 um2), and the die's rounding rule was missing.
      - Corrected, and the rounding stated.
      - Floorplan sizes
+   * - H1
+     - serious
+     - The partition's timing views and both final stages were extracted with the session's cut resistance (a tenth of the technology LEF's), with the pad pins' metal on pad nets and one nominal set for every corner. The chip timed every path across the partition edge through arcs from those parasitics: the flat timing read the path from u_iter.hit_valid into a partition 0.41 ns better than sign-off did, and the flow read shift-mode hold on the camera inputs 0.066 ns better than sign-off.
+     - Every extraction of the flow now works as sign-off's (the LEF's cut resistance, capacitance scaled by 1.12 and 0.88, routed nets only), one SPEF a corner, and each partition view is written from its own corner's parasitics.
+     - runs edge-0 and edge-1 (runs record, Extraction as sign-off extracts); views check of the capacitance scale; the release 1.1 sign-off runs
+   * - H2
+     - moderate
+     - A chip sign-off run whose partition run was made on another GDS counts the partitions with no power (39.8 mW against 96.2 mW), and its power item still passes, so only the levels item shows it.
+     - make signoff-chip signs the partition off first whenever its report is missing, partial or made on other files.
+     - run power-0 (otb_chip sign-off record); own bad input "partition run on another GDS"
+   * - H3
+     - moderate
+     - The chip placed again on the new partition views had its worst setup in its own logic at +0.173 ns (the hit select pointer), and the fill, which no extraction sees, can take up to 0.1 ns of it (fill-7).
+     - The chip's post-route ECO keeps 0.3 ns of setup in hand.
+     - runs fill-7 and eco-4; the fill bound in make signoff (make fill-timing)
+   * - H4
+     - moderate
+     - The resets were swept over one write of each FIFO and one SPI handshake only. rst_n across the bits of an SPI write, a core reset across the words of the output link and the FIFOs' read sides were not tried.
+     - The runs reset_spi and reset_link sweep them from a random start, and the interface states out_clk's behaviour under a core reset. reset_spi found that a write across rst_n lands after it (a functional ECO).
+     - runs reset_spi and reset_link (Testbench on the RTL, Reset sweeps), rs-random-1 on the routed netlists
+   * - H5
+     - moderate
+     - With the partition's reset synchronizer bypassed in functional use (partition mutant 6), a partition leaves reset two core_clk edges early, and no run saw it.
+     - The run reset_release checks the release edge from the pins, and the partition's own bench reset_ports offers transfers in each cycle around it.
+     - te-mutants-2 to te-mutants-4 (30 of 30)
