@@ -123,22 +123,24 @@ def plain_flops(module, modules, path=""):
 
 
 def held_high(module):
-    """Nets that a pin held high in shift mode drives through its pad and buffers."""
+    """Nets that a pin held high in shift mode drives through its pad, buffers and inverter pairs."""
     if not hasattr(module, "held_high"):
-        queue = [module.net(port) for port, value in HELD.items() if value == 1]
-        nets = set()
+        queue = [(module.net(port), False) for port, value in HELD.items() if value == 1]
+        seen = set()
         while queue:
-            net = queue.pop()
-            if net in nets:
+            net, inverted = queue.pop()
+            if (net, inverted) in seen:
                 continue
-            nets.add(net)
+            seen.add((net, inverted))
             for instance, pin in module.loads.get(net, []):
                 cell, pins = module.instances[instance]
                 if cell == "sg13g2_IOPadIn" and pin == "pad" and "p2c" in pins:
-                    queue.append(module.net(pins["p2c"]))
+                    queue.append((module.net(pins["p2c"]), inverted))
                 elif BUFFER.match(cell) and pin == "A" and "X" in pins:
-                    queue.append(module.net(pins["X"]))
-        module.held_high = nets
+                    queue.append((module.net(pins["X"]), inverted))
+                elif INVERTER.match(cell) and pin == "A" and "Y" in pins:
+                    queue.append((module.net(pins["Y"]), not inverted))
+        module.held_high = {net for net, inverted in seen if not inverted}
     return module.held_high
 
 
