@@ -111,7 +111,7 @@ Before, the flat timing read the path from u_iter.hit_valid into u_track2 0.41 n
 After, the two agree within 0.06 ns in every group but the setup of ``out``, whose endpoints differ: the flat timing's worst is u_spi.read_data[5], reached from u_track3's idle through the status register, while sign-off lists that endpoint under the path of least slack that reaches it, which starts elsewhere, so its ``out`` figure is the idle_entry register.
 Sign-off's own figures moved by at most 0.11 ns (the peak setup at the slow corner, 4.177 to 4.067 ns), and none of these paths is near the chip's worst. The chip's worst setup and hold (+0.840 and +0.028 ns) did not change with the new views (edge-1), since both lie inside the chip's own logic.
 
-On the layout of chip-signoff-4 the same report (``make own-edge-paths``) gives +2.061 and +1.982 ns for the into setup at the slow corner (sign-off and flat), +4.204 and +4.202 ns for the peak setup, and +0.244 and +0.230 ns for the out hold at the fast corner.
+On the release 1.1 layout (run final-1.1, chip-signoff-5) the same report (``make own-edge-paths``) gives +2.045 and +1.970 ns for the into setup at the slow corner (sign-off and flat), +4.213 and +4.211 ns for the peak setup, and +0.243 and +0.229 ns for the out hold at the fast corner.
 
 The flow against sign-off
 -------------------------
@@ -161,4 +161,5 @@ In the partition, slow setup is 0.028 ns pessimistic and hold within 0.006 ns. T
 
 The chip of ab9f4b7 was placed again because the views changed, and its worst setup moved into the chip's own logic: the hit select pointer (u_iter.u_select.pointer[1]), fed by an sg13g2_a221oi_1 that drives 101 fF with a 2.0 ns slew, at +0.164 ns in the flow and +0.173 ns in sign-off.
 The fill bound on that layout (runs record, Fill of the partitions, fill-7) takes it to +0.069 ns, so the chip's ECO now keeps 0.3 ns of setup in hand. On the same routed database that ECO added 78 buffers and resized 81 cells, moved one locked cell by a site, and gave +0.423 ns in the flow and +0.493 ns in sign-off (run eco-4, ``signoff run --only slack,electrical,antenna,routing,clocks``, all passed), with hold at +0.084 ns.
-The release 1.1 runs (otb_chip sign-off, Release 1.1) are made on that ECO.
+The release 1.1 run final-1.1 (commit 8d65064, from an empty build folder) rebuilt that layout exactly: sign-off reads +0.493 / +0.084 ns (chip-signoff-5).
+There the flow's final report lies within 0.024 ns of sign-off in every scene but func setup at the slow corner, where it reads +0.423 ns against +0.493 ns. That path is one the ECO repaired, and the flow's extractor reads about 15% more capacitance on routed nets than sign-off's (runs record, Post-route ECO), so the residual of 0.070 ns is on the safe side and stays as it is.

@@ -195,13 +195,14 @@ Run exceptions-bad-1 (``make exceptions-bad``, same commit and layout as excepti
    exceptions: build/exceptions/bad/missing.spef is missing
    exceptions: the counts differ from build/exceptions/bad/signoff/report.json: excepted_endpoints 146 here, 147 there
 
-The table is the output of run exceptions-2 (commit 363db4a, ``make exceptions EXCEPTIONS_RUN=exceptions-2 EXCEPTIONS_RECORD=1``), on the layout of release 1.0 (tag v1.0) and a whole sign-off run on it, in a build folder of its own named by CHIP_BUILD, TE_BUILD and SIGNOFF_OUT.
+The table is the output of run exceptions-3 (commit 8d65064, ``make exceptions EXCEPTIONS_RUN=exceptions-3 EXCEPTIONS_RECORD=1``), on the layout of release 1.1 (run final-1.1) after its sign-off runs, in the clean clone that made them. Run exceptions-2 (commit 363db4a) had made it on the layout of release 1.0, with the same totals as that release's sign-off.
+The chains are stitched by location, so the chip placed again for release 1.1 has other scan neighbours across clock domains, and only those counts moved (5,175 excepted endpoints in exceptions-2, 5,195 in exceptions-3).
 That sign-off's report judged the same final DEF, and its exceptions item gives the same totals.
 To regenerate the table on another layout, the same command is run with the new run's name, which rewrites the table and its caption in this record and in the partition's sign-off record, and the name in the sentence above is changed.
 
 .. begin of the exceptions table, written by make exceptions
 
-.. list-table:: Exceptions of the chip, exceptions-2
+.. list-table:: Exceptions of the chip, exceptions-3
    :header-rows: 1
 
    * - Mode, line
@@ -224,33 +225,33 @@ To regenerate the table on another layout, the same command is run with the new 
      - rst_n is asynchronous, and every synchronizer retimes its release
    * - func, 107 and 108
      - ``set_max_delay 8.51 -ignore_clock_latency -from [get_clocks cam_clk] -to [get_clocks core_clk]`` and ``set_false_path -hold -from [get_clocks cam_clk] -to [get_clocks core_clk]``
-     - 133 on each line: 124 data inputs (write pointer, write reset and frame synchronizers, hit words read from the FIFO into the event builder) and 9 scan inputs (chain neighbours in the other domain)
+     - 136 on each line: 124 data inputs (write pointer, write reset and frame synchronizers, hit words read from the FIFO into the event builder) and 12 scan inputs (chain neighbours in the other domain)
      - cam_clk to core_clk
-     - ``u_hit.u_fifo.storage[1][3]$_DFFE_PP_/Q`` to ``u_event.cnt_dropped_count[15]$_DFFE_PN0P_/D``
+     - ``u_hit.u_fifo.storage[1][2]$_DFFE_PP_/Q`` to ``u_event.cnt_dropped_count[15]$_DFFE_PN0P_/D``
      - asynchronous clocks, every crossing synchronized or read only after its pointer has crossed
    * - func, 111 and 112
      - ``set_max_delay 8.51 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cam_clk]`` and ``set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cam_clk]``
-     - 16 on each line: 2 clears (the link reset synchronizer), 5 data inputs (read pointer synchronizers) and 9 scan inputs (chain neighbours in the other domain)
+     - 19 on each line: 2 clears (the link reset synchronizer), 5 data inputs (read pointer synchronizers) and 12 scan inputs (chain neighbours in the other domain)
      - core_clk to cam_clk
      - ``u_clkrst.link_reset_held$_DFFE_PN1P_/Q`` to ``u_clkrst.u_link_cam_sync.stage2$_DFF_PP0_/RESET_B``
      - asynchronous clocks, every crossing synchronized or read only after its pointer has crossed
    * - func, 115 and 116
      - ``set_max_delay 8.51 -ignore_clock_latency -from [get_clocks pmt_clk] -to [get_clocks core_clk]`` and ``set_false_path -hold -from [get_clocks pmt_clk] -to [get_clocks core_clk]``
-     - 64 on each line: 36 data inputs (write pointer, write reset and frame synchronizers, sample-pair words) and 28 scan inputs (chain neighbours in the other domain)
+     - 61 on each line: 36 data inputs (write pointer, write reset and frame synchronizers, sample-pair words) and 25 scan inputs (chain neighbours in the other domain)
      - pmt_clk to core_clk
      - ``u_pmt.u_fifo.storage[2][10]$_DFFE_PP_/Q`` to ``u_pmt.entry_low[10]$_DFFE_PP_/D``
      - asynchronous clocks, every crossing synchronized or read only after its pointer has crossed
    * - func, 119 and 120
      - ``set_max_delay 8.51 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pmt_clk]`` and ``set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pmt_clk]``
-     - 34 on each line: 2 clears (the link reset synchronizer), 4 data inputs (read pointer synchronizers) and 28 scan inputs (chain neighbours in the other domain)
+     - 31 on each line: 2 clears (the link reset synchronizer), 4 data inputs (read pointer synchronizers) and 25 scan inputs (chain neighbours in the other domain)
      - core_clk to pmt_clk
-     - ``u_clkrst.link_reset_held$_DFFE_PN1P_/Q`` to ``u_clkrst.u_link_pmt_sync.stage2$_DFF_PP0_/RESET_B``
+     - ``u_clkrst.link_reset_held$_DFFE_PN1P_/Q`` to ``u_clkrst.u_link_pmt_sync.stage1$_DFF_PP0_/RESET_B``
      - asynchronous clocks, every crossing synchronized or read only after its pointer has crossed
    * - func, 124 and 125
      - ``set_max_delay 8.51 -ignore_clock_latency -from [get_clocks spi_clk] -to [get_clocks core_clk]`` and ``set_false_path -hold -from [get_clocks spi_clk] -to [get_clocks core_clk]``
-     - 203 on each line: 189 data inputs (request, completion and select synchronizers, and the register file, counters, reset counters and read data that the held address and data reach) and 14 scan inputs (chain neighbours in the other domain)
+     - 208 on each line: 189 data inputs (request, completion and select synchronizers, and the register file, counters, reset counters and read data that the held address and data reach) and 19 scan inputs (chain neighbours in the other domain)
      - spi_clk to core_clk
-     - ``u_spi.u_slave.transfer_bits[0]$_DFFE_PP_/Q`` to ``u_spi.hits_dropped[12]$_DFF_PN0_/D``
+     - ``u_spi.u_slave.transfer_bits[0]$_DFFE_PP_/Q`` to ``u_spi.hits_dropped[10]$_DFF_PN0_/D``
      - asynchronous clocks, every crossing synchronized, with the address and data held until the acknowledge returns
    * - func, 130
      - ``set_max_delay 13.51 -ignore_clock_latency -from [get_ports cam_frame] -to [get_clocks core_clk]``
@@ -272,7 +273,7 @@ To regenerate the table on another layout, the same command is run with the new 
      - one core cycle after the latest change at the pin
    * - func, 138 and 139
      - ``set_max_delay 8.51 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks spi_clk]`` and ``set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_clk]``
-     - 31 on each line: 17 data inputs (the acknowledge synchronizer and the 16 bits of read data loaded into the shift register) and 14 scan inputs (chain neighbours in the other domain)
+     - 36 on each line: 17 data inputs (the acknowledge synchronizer and the 16 bits of read data loaded into the shift register) and 19 scan inputs (chain neighbours in the other domain)
      - core_clk to spi_clk
      - ``u_spi.read_data[15]$_DFFE_PN0P_/Q`` to ``u_spi.u_slave.out_shift[15]$_DFF_NP0_/D``
      - asynchronous clocks, the acknowledge synchronized and the read data held until it returns
@@ -286,15 +287,15 @@ To regenerate the table on another layout, the same command is run with the new 
      - ``set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_n]`` and ``set_false_path -hold -from [get_ports rst_n]``
      - 2,071 on each line: 2,060 clears (through the synchronizer bypasses), 2 data inputs (the two FIFO reset synchronizers, deselected while shifting), 4 partition pins (rst_n) and 5 pins without a check (bond pad, antenna diodes)
      - none to core_clk (none at 5 endpoints)
-     - ``rst_n`` to ``u_hit.u_fifo.g_write_sync[4].u_sync.stage1$_DFF_PN0_/RESET_B``
+     - ``rst_n`` to ``u_out.read_pointer[4]$_DFFE_NN0P_/RESET_B``
      - rst_n is held high while shifting
 
-In all, 23 exceptions cover 5,175 endpoints, counted once for each line and mode, of 26,046 timed endpoints in the modes func and shift.
+In all, 23 exceptions cover 5,195 endpoints, counted once for each line and mode, of 26,046 timed endpoints in the modes func and shift.
 
 .. end of the exceptions table
 
-Every count of exceptions-2 agrees with the table that chip-exceptions-1 gave on an earlier build of the same floorplan, line by line and kind by kind.
-That table named its representative paths by hand and shortened the register names. The generated one takes them by the rule above and writes the netlist's full names, so seven rows now show other paths: rst_n to a partition pin (func, 90 and 91), a FIFO word or a held SPI word read across the crossing (107, 115, 124 and 138, where a synchronizer's first stage was shown), and the link reset release at the second synchronizer stage instead of the first (111 and 119).
+Every count of exceptions-2, on the layout of release 1.0, agreed with the table that chip-exceptions-1 gave on an earlier build of the same floorplan, line by line and kind by kind.
+That table named its representative paths by hand and shortened the register names. The generated one takes them by the rule above and writes the netlist's full names, so seven rows of exceptions-2 showed other paths: rst_n to a partition pin (func, 90 and 91), a FIFO word or a held SPI word read across the crossing (107, 115, 124 and 138, where a synchronizer's first stage was shown), and the link reset release at the second synchronizer stage instead of the first (111 and 119).
 
 After the change no exception of the chip covers a path inside one clock, so none needs a proof or a testbench assertion, and no assertion was added.
 The bench holds no concurrent assertion that bears on an exception.

@@ -1,19 +1,19 @@
 name,figure,value
 otb_chip,bench_cycles_per_hit,8
 otb_chip,bench_wake_cycles_max,4
-otb_chip,cell_area_um2,635807
+otb_chip,cell_area_um2,633784
 otb_chip,core_area_um2,7.44602e+06
 otb_chip,die_area_um2,1.19232e+07
-otb_chip,excepted_endpoints,5175
+otb_chip,excepted_endpoints,5195
 otb_chip,exceptions,23
-otb_chip,hold_slack_ns,0.028279
+otb_chip,hold_slack_ns,0.08356
 otb_chip,max_delays_ns,103.54
 otb_chip,period_ns,8.51
-otb_chip,power_mw,96.1536
-otb_chip,setup_slack_ns,0.839769
+otb_chip,power_mw,96.364
+otb_chip,setup_slack_ns,0.492721
 otb_chip,synth_cells,30605
 otb_chip,timed_endpoints,26046
-otb_chip,wire_length_um,2.63289e+06
+otb_chip,wire_length_um,2.62826e+06
 track_engine,bench_cycles_per_hit,8
 track_engine,bench_wake_cycles_max,4
 track_engine,cell_area_um2,117591
