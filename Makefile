@@ -4,6 +4,7 @@ include flow/track_engine.mk
 include flow/track_engine_backend.mk
 include flow/otb_chip.mk
 include flow/otb_chip_backend.mk
+include flow/otb_chip_eco.mk
 include flow/own_checks.mk
 include flow/antenna.mk
 include flow/views.mk
@@ -64,6 +65,7 @@ signoff: te-backend chip-backend
 	$(MAKE) antenna-strict-te antenna-strict antenna-strict-bad > build/antenna_strict.log 2>&1 & antenna=$$!; \
 	$(MAKE) signoff-track-engine || status=1; \
 	$(MAKE) signoff-chip || status=1; \
+	$(MAKE) signoff-chip-eco || status=1; \
 	$(MAKE) bench own-checks own-checks-bad te-check-floorplan chip-check-floorplan || status=1; \
 	$(MAKE) exceptions exceptions-bad own-edge-paths fill-timing fill-timing-bad || status=1; \
 	$(MAKE) views || status=1; \
