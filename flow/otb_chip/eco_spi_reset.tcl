@@ -36,18 +36,6 @@ proc buffer_tree {net} {
     return $nets
 }
 
-proc tree_sinks {net} {
-    set sinks {}
-    foreach branch [buffer_tree $net] {
-        foreach iterm [$branch getITerms] {
-            if {[$iterm isInputSignal] && ![is_buffer [$iterm getInst]]} {
-                lappend sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-            }
-        }
-    }
-    lsort $sinks
-}
-
 # the branch of a buffer tree whose driver stands nearest a point
 proc nearest_branch {net x y} {
     set best ""
@@ -63,61 +51,44 @@ proc nearest_branch {net x y} {
     return $best
 }
 
-# the clear of the bit counter and the miso shift register
-set clear_pins {}
-foreach inst [$block getInsts] {
-    if {[string match {u_spi.u_slave.bit_count*} [$inst getName]] || [string match {u_spi.u_slave.out_shift*} [$inst getName]]} {
-        lappend clear_pins [$inst findITerm RESET_B]
+# the SPI slave's registers
+proc find_inst {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco: no cell $name"
     }
-}
-if {[llength $clear_pins] != 22} {
-    error "eco: [llength $clear_pins] clear pins found in u_spi.u_slave, 22 expected"
+    return $inst
 }
 
-# Every clear pin must hang on one gate through buffers alone, and that gate must drive nothing
-# else, or the new term would reach other registers too.
-set roots {}
-foreach pin $clear_pins {
-    set net [$pin getNet]
-    set driver [driver_of $net]
-    while {[is_buffer [$driver getInst]]} {
-        set net [[[$driver getInst] findITerm A] getNet]
-        set driver [driver_of $net]
-    }
-    dict set roots [$net getName] $net
+set complete [find_inst {u_spi.u_slave.complete$_DFFE_PN0P_}]
+set counter [lmap bit {0 1 2 3 4 5} { find_inst "u_spi.u_slave.bit_count\[$bit\]\$_DFFE_PP0P_" }]
+set counter_nets [lmap inst $counter { [$inst findITerm Q] getNet }]
+set complete_next [[$complete findITerm D] getNet]
+set spi_clock [[$complete findITerm CLK] getNet]
+if {[$block findInst {u_spi.u_slave.intact$_DFFE_PN0P_}] ne "NULL"} {
+    error "eco: u_spi.u_slave.intact is already in the database"
 }
-if {[dict size $roots] != 1} {
-    error "eco: the clear pins hang on [dict size $roots] gates: [dict keys $roots]"
-}
-set clear_net [lindex [dict values $roots] 0]
-set clear_gate [[driver_of $clear_net] getInst]
-set expected [lsort [lmap pin $clear_pins { format %s/RESET_B [[$pin getInst] getName] }]]
-if {[tree_sinks $clear_net] ne $expected} {
-    error "eco: [$clear_net getName] reaches [tree_sinks $clear_net]"
-}
-puts "eco: clear [$clear_net getName] from [$clear_gate getName] ([[$clear_gate getMaster] getName]) to [llength $expected] pins"
 
-# the synchronized reset and test mode
-set reset_net [[[$block findInst u_clkrst.u_spi_sync.u_test_mux] findITerm X] getNet]
-set test_net [[[pad_of_port test_mode] findITerm p2c] getNet]
-lassign [pin_centre [driver_of $clear_net]] gate_x gate_y
-set reset_branch [nearest_branch $reset_net $gate_x $gate_y]
-set test_branch [nearest_branch $test_net $gate_x $gate_y]
-puts "eco: spi_rst_n from [$reset_branch getName], test_mode from [$test_branch getName]"
+# the rst_n and spi_cs_n pins, each from the branch of its buffer tree nearest the completion flag
+lassign [pin_centre [$complete findITerm D]] complete_x complete_y
+set reset_net [[[pad_of_port rst_n] findITerm p2c] getNet]
+set select_net [[[pad_of_port spi_cs_n] findITerm p2c] getNet]
+set reset_branch [nearest_branch $reset_net $complete_x $complete_y]
+set select_branch [nearest_branch $select_net $complete_x $complete_y]
+puts "eco: rst_n from [$reset_branch getName], spi_cs_n from [$select_branch getName], completion from [$complete_next getName]"
 
 # fill and cell status before the change
 set status {}
-set fill {}
 foreach inst [$block getInsts] {
     dict set status [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-        lappend fill $inst
-    }
+}
+proc pin_set {net} {
+    lsort [lmap iterm [$net getITerms] { format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
 }
 set shapes {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
-    dict set shapes [$net getName] [lsort [lmap iterm [$net getITerms] { format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
+    dict set shapes [$net getName] [pin_set $net]
 }
 
 set_routing_layers -signal $signal_layers -clock Metal4-Metal5
@@ -126,70 +97,118 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -start_incremental
 
-# the new clear, (clear & spi_rst_n) | test_mode
-# The old clear is high whenever test_mode is, so shift mode keeps the clear off as before.
-set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_a21o_1] eco_spi_reset]
-set gate_net [odb::dbNet_create $block eco_spi_reset_clear]
-foreach iterm [$clear_net getITerms] {
-    if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $gate_net
-    }
+# new cells
+proc add_inst {master name} {
+    odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name
 }
-[$gate findITerm A1] connect $clear_net
-[$gate findITerm A2] connect $reset_branch
-[$gate findITerm B1] connect $test_branch
-[$gate findITerm X] connect $gate_net
 
-# room for the gate
-# The gate takes the place of the fewest abutting fill cells nearest the old gate. It is then
-# legalized with every other cell locked, and what is left of the gap is filled again.
-set gate_width [[$gate getMaster] getWidth]
-set rows {}
-foreach inst $fill {
-    lassign [$inst getLocation] x y
-    if {abs([um $x] - $gate_x) < 20.0 && abs([um $y] - $gate_y) < 20.0} {
-        dict lappend rows $y [list $x [expr {$x + [[$inst getMaster] getWidth]}] $inst]
-    }
+proc add_net {name} {
+    odb::dbNet_create [ord::get_db_block] $name
 }
-set best {}
-set best_cost inf
-dict for {y cells} $rows {
-    set cells [lsort -integer -index 0 $cells]
-    for {set first 0} {$first < [llength $cells]} {incr first} {
-        set start [lindex $cells $first 0]
-        set end $start
-        set run {}
-        foreach cell [lrange $cells $first end] {
-            lassign $cell x0 x1 inst
-            if {$x0 != $end} break
-            set end $x1
-            lappend run $inst
-            if {$end - $start >= $gate_width} break
-        }
-        if {$end - $start < $gate_width} continue
-        set cost [expr {abs([um $start] - $gate_x) + abs([um $y] - $gate_y) + 2.0 * [llength $run]}]
-        if {$cost < $best_cost} {
-            set best_cost $cost
-            set best [list $start $y [[lindex $run 0] getOrient] $run]
-        }
-    }
-}
-if {![llength $best]} {
-    error "eco: no fill cells near ($gate_x, $gate_y) make room for [$gate getName]"
-}
-lassign $best x y orient run
-set removed [lmap inst $run { $inst getName }]
-foreach inst $run {
-    odb::dbInst_destroy $inst
-}
-$gate setOrient $orient
-$gate setLocation $x $y
-$gate setPlacementStatus PLACED
 
+proc connect {inst pins} {
+    foreach {pin net} $pins {
+        [$inst findITerm $pin] connect $net
+    }
+}
+
+# the mark of a transfer that rst_n has not cut into, set at the edge where the counter is zero
+set intact [add_inst sg13g2_dfrbpq_1 {u_spi.u_slave.intact$_DFFE_PN0P_}]
+set intact_net [add_net u_spi.u_slave.intact]
+set low [add_inst sg13g2_nor3_1 eco_spi_reset_low]
+set high [add_inst sg13g2_nor3_1 eco_spi_reset_high]
+set hold [add_inst sg13g2_a21o_1 eco_spi_reset_hold]
+set low_net [add_net eco_spi_reset_low]
+set high_net [add_net eco_spi_reset_high]
+set intact_next [add_net eco_spi_reset_next]
+connect $low [list A [lindex $counter_nets 0] B [lindex $counter_nets 1] C [lindex $counter_nets 2] Y $low_net]
+connect $high [list A [lindex $counter_nets 3] B [lindex $counter_nets 4] C [lindex $counter_nets 5] Y $high_net]
+connect $hold [list A1 $low_net A2 $high_net B1 $intact_net X $intact_next]
+connect $intact [list D $intact_next CLK $spi_clock RESET_B $reset_branch Q $intact_net]
+
+# completion only where the mark stands or the slave is deselected, in which case the flag holds
+set clean [add_inst sg13g2_or2_1 eco_spi_reset_clean]
+set gate [add_inst sg13g2_and2_1 eco_spi_reset_complete]
+set clean_net [add_net eco_spi_reset_clean]
+set gated_next [add_net eco_spi_reset_complete]
+connect $clean [list A $intact_net B $select_branch X $clean_net]
+[$complete findITerm D] disconnect
+connect $gate [list A $complete_next B $clean_net X $gated_next]
+[$complete findITerm D] connect $gated_next
+
+# room for the new cells
+# Each takes the place of the fewest abutting fill cells near its loads. The new cells are then
+# legalized with every other cell locked, and what is left of the gaps is filled again.
+proc place_in_fill {inst x y} {
+    set width [[$inst getMaster] getWidth]
+    set rows {}
+    foreach cell [[ord::get_db_block] getInsts] {
+        if {[[$cell getMaster] getType] ne "CORE_SPACER"} continue
+        lassign [$cell getLocation] cell_x cell_y
+        if {abs([um $cell_x] - $x) < 30.0 && abs([um $cell_y] - $y) < 30.0} {
+            dict lappend rows $cell_y [list $cell_x [expr {$cell_x + [[$cell getMaster] getWidth]}] $cell]
+        }
+    }
+    set best {}
+    set best_cost inf
+    dict for {row_y cells} $rows {
+        set cells [lsort -integer -index 0 $cells]
+        for {set first 0} {$first < [llength $cells]} {incr first} {
+            set start [lindex $cells $first 0]
+            set end $start
+            set run {}
+            foreach cell [lrange $cells $first end] {
+                lassign $cell x0 x1 fill
+                if {$x0 != $end} break
+                set end $x1
+                lappend run $fill
+                if {$end - $start >= $width} break
+            }
+            if {$end - $start < $width} continue
+            set cost [expr {abs([um $start] - $x) + abs([um $row_y] - $y) + 2.0 * [llength $run]}]
+            if {$cost < $best_cost} {
+                set best_cost $cost
+                set best [list $start $row_y [[lindex $run 0] getOrient] $run]
+            }
+        }
+    }
+    if {![llength $best]} {
+        error "eco: no fill cells near ($x, $y) make room for [$inst getName]"
+    }
+    lassign $best start row_y orient run
+    set names [lmap fill $run { $fill getName }]
+    foreach fill $run {
+        odb::dbInst_destroy $fill
+    }
+    $inst setOrient $orient
+    $inst setLocation $start $row_y
+    $inst setPlacementStatus PLACED
+    return $names
+}
+
+proc pins_centre {nets} {
+    set xs {}
+    set ys {}
+    foreach net $nets {
+        lassign [pin_centre [driver_of $net]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+
+set removed {}
+lappend removed {*}[place_in_fill $low {*}[pins_centre [lrange $counter_nets 0 2]]]
+lappend removed {*}[place_in_fill $high {*}[pins_centre [lrange $counter_nets 3 5]]]
+lappend removed {*}[place_in_fill $hold {*}[pins_centre [list $low_net $high_net]]]
+lappend removed {*}[place_in_fill $intact $complete_x $complete_y]
+lappend removed {*}[place_in_fill $clean $complete_x $complete_y]
+lappend removed {*}[place_in_fill $gate $complete_x $complete_y]
+
+set added_cells [list $intact $low $high $hold $clean $gate]
 set locked {}
 foreach inst [$block getInsts] {
-    if {$inst ne $gate && [$inst getPlacementStatus] eq "PLACED"} {
+    if {$inst ni $added_cells && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -216,7 +235,10 @@ foreach inst [$block getInsts] {
 if {[llength $moved]} {
     error "eco: cells moved in legalization: $moved"
 }
-puts "eco: [$gate getName] at [um [lindex [$gate getLocation] 0]] [um [lindex [$gate getLocation] 1]]"
+foreach inst $added_cells {
+    lassign [$inst getLocation] x y
+    puts "eco: [$inst getName] ([[$inst getMaster] getName]) at [um $x] [um $y]"
+}
 
 # incremental routing of the nets whose pins changed
 set rerouted {}
@@ -224,7 +246,7 @@ foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set name [$net getName]
     if {![dict exists $shapes $name]} continue
-    if {[dict get $shapes $name] eq [lsort [lmap iterm [$net getITerms] { format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]} continue
+    if {[dict get $shapes $name] eq [pin_set $net]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
@@ -251,15 +273,18 @@ dict for {corner spef} [extract_signoff_corners $build/10_final $corners] {
 }
 report_chip_timing 10_final [scenes $corners]
 
-# paths through the new gate
+# paths through the new cells
+set intact_name {u_spi.u_slave.intact$_DFFE_PN0P_}
 with_output_to_variable paths {
-    foreach {scene side} {func_slow max func_fast min func_slow min} {
-        report_checks -path_delay $side -scenes $scene -through [get_pins eco_spi_reset/X] -fields {slew cap fanout} -digits 3
-        report_checks -path_delay $side -scenes $scene -through [get_pins eco_spi_reset/A2] -fields {slew cap fanout} -digits 3
+    foreach {scene side} {func_slow max func_fast min} {
+        report_checks -path_delay $side -scenes $scene -to [get_pins $intact_name/D] -fields {slew cap fanout} -digits 3
+        report_checks -path_delay $side -scenes $scene -through [get_pins eco_spi_reset_clean/A] -fields {slew cap fanout} -digits 3
+        report_checks -path_delay $side -scenes $scene -through [get_pins eco_spi_reset_complete/A] -fields {slew cap fanout} -digits 3
     }
+    report_checks -path_delay max -scenes func_slow -to [get_pins $intact_name/RESET_B] -fields {slew cap fanout} -digits 3
 }
 set report [open $build/reports/eco_spi_reset.rpt w]
-puts $report "eco: clear [$clear_net getName] from [$clear_gate getName], spi_rst_n from [$reset_branch getName], test_mode from [$test_branch getName]"
+puts $report "eco: rst_n from [$reset_branch getName], spi_cs_n from [$select_branch getName], completion from [$complete_next getName]"
 puts $report "eco: [llength $added] cells added, [llength $removed] fill cells removed, [llength $rerouted] nets rerouted"
 puts $report "added: [lsort $added]"
 puts $report "removed: [lsort $removed]"
