@@ -6,6 +6,7 @@ Each finding below was checked against the plan and the kit, and the plan was ch
 A second reading of the plan against the requirements added the findings S1 to S5, which were settled in the specification before the RTL was written.
 The first full pass showed that the floorplan missed its utilization (R13), and the revised floorplan was reviewed (R14, R15).
 The floorplan section of the specification was then read once more, with only the requirements beside it, and its findings are F1 to F10.
+After the RTL was frozen, a testbench run found E1, which is mended by a functional ECO on the routed chip.
 
 .. list-table::
    :header-rows: 1
@@ -166,3 +167,8 @@ The floorplan section of the specification was then read once more, with only th
      - The partition outline area was given as 1,373,571 um2 (1311.84 um by 1047.06 um is 1,373,575 um2), and the die's rounding rule was missing.
      - Corrected, and the rounding stated.
      - Floorplan sizes
+   * - E1
+     - serious
+     - rst_n for 50 ns across rising edge 0 to 28 of an SPI write (Z_SCALE 0x0080 plus the edge number) lets the write land after the reset, where an SPI access during rst_n is ignored (Interface, Where requests meet). The bit counter is cleared only by spi_cs_n and keeps counting through the reset, and the synchronized SPI reset has released the completion flag again by edge 31. Edges 29 to 31 were already ignored.
+     - A register in the SPI slave (intact) is cleared by the rst_n pin itself and set at the first edge of a transfer, and a transfer completes only while it is set. Neither the bit counter nor the reads change. Clearing the bit counter with the synchronized reset instead would drop the first transfer after every reset, because that reset is released only by spi_clk edges (R6).
+     - bench run test=reset_spi on the ECO's RTL (eco-function-2: 32 of 32 cut writes ignored, reads as before); sign-off of the ECO's layout (SPI reset ECO)
