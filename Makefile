@@ -81,4 +81,4 @@ pictures: $(TE_IMAGE) $(CHIP_BUILD)/otb_chip_placed.png $(CHIP_BUILD)/10_final.p
 	convert $(TE_IMAGE) -resize 700x -colors 64 doc/images/track_engine_routed.png
 
 clean:
-	rm -rf build/track_engine build/otb_chip build/ci
+	rm -rf build/track_engine build/otb_chip build/otb_chip_eco build/eco build/ci

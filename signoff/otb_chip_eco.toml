@@ -129,10 +129,8 @@ from = ["u_spi.u_slave.transfer_bits", "u_spi.u_slave.read_address", "u_spi.read
 reason = "SPI words held while the synchronized request or acknowledge stands"
 
 # the routed chip that the ECO starts from
-# The new register and gates of the SPI slave stand where nine fill cells stood, and ECO_FILL_*
-# fills what is left of those gaps.
+# The new register and gates stand where fill cells stood. Neither an added cell nor replaced fill
+# counts as a change of placement, so nothing is excepted.
 [frozen]
 start = "build/otb_chip/10_final.def"
 keep = ["placement", "ports", "pins", "outline"]
-except = ["u_spi.u_slave.intact*", "eco_spi_reset_*", "ECO_FILL_*", "FILLER_384_2928", "FILLER_387_2925", "FILLER_389_2922", "FILLER_393_2859", "FILLER_393_2867", "FILLER_396_2883", "FILLER_396_2891", "FILLER_396_2899", "FILLER_396_2907"]
-reason = "the SPI reset ECO adds a register and five gates in place of nine fill cells, and fills the rest of their gaps"

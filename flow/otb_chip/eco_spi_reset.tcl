@@ -19,6 +19,14 @@ proc driver_of {net} {
     return NULL
 }
 
+proc find_inst {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco: no cell $name"
+    }
+    return $inst
+}
+
 proc is_buffer {inst} {
     string match sg13g2_buf_* [[$inst getMaster] getName]
 }
@@ -52,14 +60,6 @@ proc nearest_branch {net x y} {
 }
 
 # the SPI slave's registers
-proc find_inst {name} {
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} {
-        error "eco: no cell $name"
-    }
-    return $inst
-}
-
 set complete [find_inst {u_spi.u_slave.complete$_DFFE_PN0P_}]
 set counter [lmap bit {0 1 2 3 4 5} { find_inst "u_spi.u_slave.bit_count\[$bit\]\$_DFFE_PP0P_" }]
 set counter_nets [lmap inst $counter { [$inst findITerm Q] getNet }]
@@ -77,11 +77,12 @@ set reset_branch [nearest_branch $reset_net $complete_x $complete_y]
 set select_branch [nearest_branch $select_net $complete_x $complete_y]
 puts "eco: rst_n from [$reset_branch getName], spi_cs_n from [$select_branch getName], completion from [$complete_next getName]"
 
-# fill and cell status before the change
+# cell places and net pins before the change
 set status {}
 foreach inst [$block getInsts] {
     dict set status [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+
 proc pin_set {net} {
     lsort [lmap iterm [$net getITerms] { format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
 }
@@ -127,6 +128,8 @@ connect $hold [list A1 $low_net A2 $high_net B1 $intact_net X $intact_next]
 connect $intact [list D $intact_next CLK $spi_clock RESET_B $reset_branch Q $intact_net]
 
 # completion only where the mark stands or the slave is deselected, in which case the flag holds
+# The flag's old next state is spi_cs_n ? complete : (bit_count == 31), so the AND gives the
+# patched RTL's next state whatever structure synthesis gave the old one.
 set clean [add_inst sg13g2_or2_1 eco_spi_reset_clean]
 set gate [add_inst sg13g2_and2_1 eco_spi_reset_complete]
 set clean_net [add_net eco_spi_reset_clean_out]
