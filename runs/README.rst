@@ -416,3 +416,25 @@ runs/signoff.csv holds the figures that the sign-off command recorded (``--recor
      - 
      - PMT FIFO count at most 3, window read bits 31 to 24 unloaded
      - Testbench on the RTL
+   * - frozen-bench, eco-function-0 to eco-function-2
+     - c7d4551, 94a9d5c
+     - otb_chip, otb_chip_eco
+     - testbench on the frozen RTL and on three patches of it
+     - 
+     - 
+     - 
+     - 
+     - 
+     - reset_spi ignores 3 of 32 cut writes on the frozen RTL and 32 of 32 with the committed patch
+     - SPI reset ECO
+   * - eco-layout-1, eco-rest-1
+     - ac4df3e, a16130b
+     - otb_chip_eco
+     - ECO on the routed chip, sign-off without the whole run
+     - +0.493
+     - 0
+     - +0.084
+     - 
+     - 0
+     - 6 cells added in place of fill, none moved
+     - SPI reset ECO
