@@ -165,6 +165,10 @@ The open item of reset_spi is keyed to otb_chip and covers only that name and it
      - a16130b, build/ci/eco_rest
      - frozen and the remaining checks but bench, mutants, power, ir and levels
      - twelve pass, goals and record do not (below)
+   * - eco-mutants-1
+     - aeeadc0, build/ci/eco_mutants
+     - mutants on the patched RTL
+     - PASS, 27 of 30 caught (90%, bar 85%), control 18 of 20 (90%, bar 70%)
 
 eco-layout-1 ran on the final database of ac4df3e. The script of a16130b differs only in comments and order and gives the same DEF and netlist.
 
@@ -210,7 +214,6 @@ What is open
 ------------
 
 - No whole sign-off run of the ECO has been made, so its record row is missing and levels, power and ir have not run on it.
-- mutants has not run on the patched RTL.
 - The new register is not in a scan chain, so shift-mode tests do not reach it or the completion logic behind it.
 - The chip's constraint file still says that rst_n reaches only the reset synchronizers and the raw partition resets. Its bound of 8.51 ns from the pin also times the new clear (+6.348 ns).
 - The open item for reset_spi stays for otb_chip, whose frozen RTL still fails it.
