@@ -96,7 +96,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/otb_chip.mk",
+    "config": "flow/otb_chip_eco.mk",
     "sdc": [
       "sdc/otb_chip_func.sdc"
     ]
