@@ -36,7 +36,7 @@ The completion flag is set at edge 31 only while intact is set:
 A transfer that rst_n cuts into at any of its 32 edges, or between them, therefore never completes, and the next transfer starts with intact set again.
 The bit counter, the read handshake and the miso shift register are unchanged, so a read during rst_n behaves as before (0 or the whole register).
 rst_n_pad reaches the slave through a new port of spi_registers and spi_slave, from the pad net that already feeds the reset synchronizers.
-A reset that ends before the first edge of a transfer leaves that transfer whole, as on the frozen RTL.
+A reset that ends before the first edge of a transfer leaves that transfer whole, as on the frozen RTL. No testbench run tries that case.
 
 Two simpler patches were tried first on the RTL copy and failed the testbench:
 
@@ -48,7 +48,7 @@ Two simpler patches were tried first on the RTL copy and failed the testbench:
      - Result
    * - eco-function-0
      - the bit counter and miso shift register also cleared while spi_rst_n is low (commit 94a9d5c)
-     - all 12 runs fail at the first access after rst_n (register 0x00 reads 02dc, expected 0b71). spi_rst_n is released only by spi_clk edges, and spi_clk stands still between transfers, so the counter is held through the first two edges of the first transfer after every reset (design review R6).
+     - all 12 runs fail at the first access after rst_n (register 0x00 reads 02dc, expected 0b71). spi_rst_n is released only by spi_clk edges, and spi_clk stands still between transfers, so the counter is held through the first two edges of the first transfer after every reset (Design review, R6).
    * - eco-function-1
      - the same clear from the rst_n pin instead, ``deselect = (spi_cs_n | ~rst_n_pad) & ~test_mode`` (on commit 94a9d5c, not committed)
      - writes pass (32 of 32 ignored), reads fail in reset_spi for 11 edges (for example PEAK_THRESHOLD reads 0020 at edge 0, 0016 at edge 6, 0040 at edge 26). The restarted counter loads the read data at a later edge and the clear cuts the shift register short, so the master sees part of a word.
