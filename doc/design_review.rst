@@ -7,6 +7,7 @@ A second reading of the plan against the requirements added the findings S1 to S
 The first full pass showed that the floorplan missed its utilization (R13), and the revised floorplan was reviewed (R14, R15).
 The floorplan section of the specification was then read once more, with only the requirements beside it, and its findings are F1 to F10.
 Before release 1.1 the hand-off of release 1.0 was read against the requirements, and its findings are H1 to H5.
+After the RTL was frozen, a testbench run found E1, which is mended by a functional ECO on the routed chip.
 
 .. list-table::
    :header-rows: 1
@@ -192,3 +193,8 @@ Before release 1.1 the hand-off of release 1.0 was read against the requirements
      - With the partition's reset synchronizer bypassed in functional use (partition mutant 6), a partition leaves reset two core_clk edges early, and no run saw it.
      - The run reset_release checks the release edge from the pins, and the partition's own bench reset_ports offers transfers in each cycle around it.
      - te-mutants-2 to te-mutants-4 (30 of 30)
+   * - E1
+     - serious
+     - rst_n for 50 ns across rising edge 0 to 28 of an SPI write (Z_SCALE 0x0080 plus the edge number) lets the write land after the reset, where an SPI access during rst_n is ignored (Interface, Where requests meet). The bit counter is cleared only by spi_cs_n and keeps counting through the reset, and the synchronized SPI reset has released the completion flag again by edge 31. Edges 29 to 31 were already ignored.
+     - A register in the SPI slave (intact) is cleared by the rst_n pin itself and set at the first edge of a transfer, and a transfer completes only while it is set. Neither the bit counter nor the reads change. Clearing the bit counter with the synchronized reset instead would drop the first transfer after every reset, because that reset is released only by spi_clk edges (R6).
+     - bench run test=reset_spi on the ECO's RTL (eco-function-2: 32 of 32 cut writes ignored, reads as before); sign-off of the ECO's layout (SPI reset ECO)
