@@ -165,6 +165,14 @@ The open item of reset_spi is keyed to otb_chip and covers only that name and it
      - a16130b, build/ci/eco_rest
      - frozen and the remaining checks but bench, mutants, power, ir and levels
      - twelve pass, goals and record do not (below)
+   * - te-signoff-eco
+     - 5cb3567, build/signoff/track_engine
+     - the partition's whole run (make signoff-track-engine), which the chip's lvs and levels need
+     - SIGNOFF PASS, 29 passed
+   * - eco-levels-1
+     - 5cb3567, build/ci/eco_levels
+     - lvs, levels, power, ir after te-signoff-eco
+     - PASS, lvs 26 of 26, levels 1 of 1, power 96.364 mW, ir 2 of 2
    * - eco-mutants-1
      - aeeadc0, build/ci/eco_mutants
      - mutants on the patched RTL
@@ -206,14 +214,14 @@ eco-layout-1 ran on the final database of ac4df3e. The script of a16130b differs
 
 The placement, ports, pins and outline of the frozen chip are unchanged.
 Sign-off counts neither an added cell nor replaced fill as a change of placement, so the except list of eco-layout-1 matched nothing and failed, and it was removed. With the table as committed, frozen passes 4 of 4 in eco-rest-1.
-The lvs error is the partition's: sign-off takes its GDS as clean only once the partition's own run has passed on the same files, and no such run was in this build when eco-layout-1 ran. Every item of the chip's own LVS passed.
+The lvs error of eco-layout-1 is the partition's: sign-off takes its GDS as clean only once the partition's own run has passed on the same files, and no such run was in this build when eco-layout-1 ran. Every item of the chip's own LVS passed, and after te-signoff-eco lvs passes 26 of 26 (eco-levels-1).
 In eco-rest-1, goals found no bench figures because that run had no bench (eco-function-2 gives 8 of at most 8 and 4 of at most 4), and record has no row for otb_chip_eco in runs/signoff.csv until a whole run with --record writes one.
 The new crossing from the rst_n pin to the mark is listed with its reason as scheme other, which sign-off prints as not verified.
 
 What is open
 ------------
 
-- No whole sign-off run of the ECO has been made, so its record row is missing and levels, power and ir have not run on it.
+- No whole sign-off run of the ECO has been made, so its record row in runs/signoff.csv is missing. Every other check has passed in one of the runs above, but not all in one run.
 - The new register is not in a scan chain, so shift-mode tests do not reach it or the completion logic behind it.
 - The chip's constraint file still says that rst_n reaches only the reset synchronizers and the raw partition resets. Its bound of 8.51 ns from the pin also times the new clear (+6.348 ns).
 - The open item for reset_spi stays for otb_chip, whose frozen RTL still fails it.
