@@ -101,6 +101,14 @@ The chip's timing views take the partitions' views of the same folder, so the ch
      - f67f254, dd5e716, d3bf2a1
      - ``make views-bad``
      - each of the seven bad inputs failed its check
+   * - views-5
+     - 8d65064
+     - ``make views``, in the make of final-1.1 (te-signoff-8 and chip-signoff-5), in a clean clone built from an empty build folder
+     - passed, on the final databases of that build, which make reported up to date at both levels. Partition 1311.84 um x 1047.06 um, 95 signal pins, 53,502 instances, and a SPEF a corner of 9,044 nets with capacitance units of 1.12, 1 and 0.88 pF. Chip as frozen 3453 um x 3453 um, 66 signal pins, four supplies, 116,072 instances, a SPEF a corner of 38,733 nets, 169.2 MB of GDS.
+   * - views-6
+     - a474a39
+     - ``make views-chip CHIP_BUILD=build/otb_chip_eco CHIP_VIEWS=build/views/otb_chip_eco``, in the same clone after the functional ECO
+     - passed. The chip with the SPI reset ECO, 3453 um x 3453 um, 66 signal pins, 116,080 instances, a SPEF a corner of 38,739 nets, 169.3 MB of GDS. make reported that build out of date only because the ECO's folder holds none of the chip flow's stage databases. These are the chip views to hand over.
    * - views-4
      - da153ea
      - ``make views``, in the same make as te-signoff-5 and chip-signoff-3, in a clean clone built from an empty build folder
@@ -299,7 +307,7 @@ Supplies
      - the pad ring
 
 Each of the four nets has one pad on every side, and the layout keeps them apart.
-The static drop from the supply pads is 0.73% (8.8 mV) against 1.5% for the chip, with the workload's activity at 96.2 mW (chip-signoff-3). Each partition adds its own drop of 0.048% (te-signoff-5).
+The static drop from the supply pads is 0.736% (8.8 mV) against 1.5% for the chip, with the workload's activity at 96.4 mW, the four partitions' current included at their supply pins (chip-signoff-5). Each partition adds its own drop of 0.048% inside its outline (te-signoff-8), so no cell sees more than 0.78%.
 
 Reset
 ~~~~~
@@ -456,9 +464,9 @@ The ports and their meaning are listed in Unit and wrapper ports.
 Timing and power
 ~~~~~~~~~~~~~~~~
 
-The partition's timing views carry its clock insertion in their arcs. It was 1.168 ns at the slow corner with 0.106 ns of skew among its registers, and the whole sign-off passed with +0.357 ns of setup and +0.070 ns of hold (te-signoff-5).
-The clock tree of the chip must then bring core_clk to each partition's clock pin earlier than to the spine registers by about that insertion, so that registers on both sides of the boundary see the same edge. At the chip, core_clk reached the partitions' registers 4.09 ns to 4.19 ns after the pad, and the whole domain spread over 0.401 ns (chip-signoff-3, own clock check).
-Its own static drop is 0.048% of the supply, fed over the TopMetal1 pins, and its power with the workload's activity is 14.1 mW (te-signoff-5). The chip is left 1.5% of the 3% limit.
+The partition's timing views carry its clock insertion in their arcs. It was 1.168 ns at the slow corner with 0.106 ns of skew among its registers, and the whole sign-off passed with +0.357 ns of setup and +0.070 ns of hold (te-signoff-8).
+The clock tree of the chip must then bring core_clk to each partition's clock pin earlier than to the spine registers by about that insertion, so that registers on both sides of the boundary see the same edge. At the chip, core_clk reached the partitions' registers 3.35 ns to 3.48 ns after the pad, and the whole domain spread over 0.392 ns (final-1.1, own clock check).
+Its own static drop is 0.048% of the supply, fed over the TopMetal1 pins, and its power with the workload's activity is 14.1 mW (te-signoff-8). The chip is left 1.5% of the 3% limit.
 
 Constraints
 -----------
@@ -546,13 +554,13 @@ The partition's budgets
 In ``sdc/track_engine.sdc`` every data input has 0.2 ns to 5.0 ns and every output 0 ns to 5.0 ns of outside delay, counted from the mean clock arrival at the partition's registers, with 20 fF on each output and an sg13g2_buf_4 driving each input. rst_n is bounded to 4.0 ns inside, with no hold check.
 The 5.0 ns pay for the chip's spine register (its clock-to-output), the wire across the spine and the skew between the levels. That leaves the partition 8.51 - 0.256 - 5.0 = 3.25 ns from a pin to its register, or from its register to a pin.
 A chip that places the partition derives its own side from the same split. A path from a chip register to a partition input, or from a partition output to a chip register, must fit in 5.0 ns measured from the partition's internal clock arrival (its clock pin's arrival plus its insertion), and must be no shorter than 0.2 ns into an input.
-In practice the chip times these paths directly against the partition's timing views, which hold the partition's side as arcs, and a flat run of both netlists with their parasitics (``make own-flat-timing``) confirms it. In chip-signoff-3 that flat timing passed in both modes at both corners with +0.367 ns of setup and +0.088 ns of hold.
+In practice the chip times these paths directly against the partition's timing views, which hold the partition's side as arcs, and a flat run of both netlists with their parasitics (``make own-flat-timing``) confirms it. In final-1.1 that flat timing passed in both modes at both corners with +0.329 ns of setup and +0.072 ns of hold, and ``make own-edge-paths`` lists the worst paths across the edge beside sign-off's (runs record, Extraction as sign-off extracts).
 The file's port delays use the sign-off command's SDC helper (``at_mean_arrival``), which puts the reference pin at the mean register clock arrival once the tree is built. A user without the helper replaces the two lines that source and call it by setting ``outside`` to ``-clock core_clk -reference_pin`` with the clock pin of a partition register whose arrival is near the mean.
 
 Open checks
 -----------
 
-These checks were skipped, waived or not met along the way. The table gives each one's state in the final runs (te-signoff-5, chip-signoff-3 and views-4) with its reason.
+These checks were skipped, waived or not met along the way. The table gives each one's state in the runs of release 1.1 (final-1.1: te-signoff-8 and chip-signoff-5; the ECO's chip-eco-signoff-1) with its reason.
 
 .. list-table::
    :header-rows: 1
@@ -560,30 +568,33 @@ These checks were skipped, waived or not met along the way. The table gives each
    * - Check
      - State
      - Reason
+   * - SPI write across rst_n
+     - not met by the frozen chip (reset_spi, chip-signoff-5), met by the functional ECO (chip-eco-signoff-1)
+     - the frozen RTL lets a write land when rst_n cuts into it at edges 0 to 28. The ECO adds a register that the rst_n pin clears and that a transfer must find set to complete (runs record, SPI reset ECO). The open row stays for the frozen chip.
    * - chip mutants
-     - met with 27 of 30 (90% against 85%) in chip-signoff-3. Three survivors stand (3, 5 and 18), with written arguments in place of tests.
+     - met with 27 of 30 (90% against 85%) on the ECO's RTL (eco-mutants-1, chip-eco-signoff-1). Three survivors stand (3, 5 and 18), with written arguments in place of tests.
      - each survivor changes only logic that no input reaches. The arguments were checked line by line against the frozen RTL, and none was proved by a tool. Survivors 5 and 18 are confirmed by a trace of the synthesized window buffer and by a probe of the PMT FIFO's count in every run, and survivor 3 only by a probe over the runs (Testbench on the RTL, Survivors that stand).
    * - partition mutants
-     - met with 29 of 30 (97% against 85%) in te-signoff-5. Survivor 6, the test-mode select of the reset synchronizer's output multiplexer inverted, is caught since by the run reset_release (30 of 30 in te-mutants-2).
-     - not repeated in a whole sign-off run. The test at the partition's ports, reset_ports, is an extra bench, which does not count at a release (Testbench on the RTL, The release of the partitions' reset).
+     - met with 30 of 30 (te-signoff-8)
+     - survivor 6 of release 1.0 is caught by the run reset_release. The test at the partition's ports, reset_ports, is an extra bench, which does not count at a release.
    * - chip utilization
-     - met. The own region starts at 51.9% against 52%, with channels of 11.34 um between the partitions (chip-signoff-3, floorplan check).
+     - met. The own region starts at 51.9% against 52%, with channels of 11.34 um between the partitions (final-1.1, floorplan check).
      - the core is sized by area (specification, Floorplan sizes), and the partition holds its banks in one column
    * - kit's extra DRC rules at the chip
-     - skipped (chip-signoff-3)
+     - skipped (chip-signoff-5)
      - the sign-off configuration leaves them out for a design of over 10,000 cells
    * - DRC and LVS inside pads, bond pads, SRAMs and partitions at the chip
-     - not checked there (chip-signoff-3)
-     - they are black boxes at the chip. 925 markers where a bond pad meets its pad cell fall inside them and are not counted. The partition's own DRC and LVS passed (te-signoff-5).
+     - not checked there (chip-signoff-5)
+     - they are black boxes at the chip. The markers where a bond pad meets its pad cell fall inside them and are not counted. The partition's own DRC and LVS passed (te-signoff-8).
    * - stricter antenna deck
-     - met on the GDS of release 1.0 with no item at either level, the highest ratio 199.1 against 200 (antenna-2, antenna-te-2, antenna-low-1)
-     - the sign-off command does not run it, since the sign-off antenna check reads the LEF views, which give the bond pads, the output pads and the partitions no gate area. ``make antenna-strict`` runs it on each new GDS (runs record, Antenna ratios on the chip's GDS).
+     - met on both GDS of final-1.1, no item (make antenna-strict)
+     - the sign-off command does not run it, since its antenna check reads the LEF views, which give the bond pads, the output pads and the partitions no gate area. On release 1.0's GDS the highest ratio was 199.1 against 200 (antenna-low-1), so a reroute can push a net over (runs record, Antenna ratios on the chip's GDS).
    * - density rules of the partition
-     - not checked by the partition's sign-off (te-signoff-5)
+     - not checked by the partition's sign-off (te-signoff-8)
      - density is judged at the chip, where the partitions' own fill counts toward the die's. The drc item with density, run on the partition alone, fails only the global TopMetal1 and TopMetal2 minima, which only the die can meet (Fill of the partitions).
    * - fill in the parasitics and timing views
      - not seen, bounded
-     - the fill of both levels is added to the GDS after the final database, which the extraction reads. Its effect is bounded by timing the fill as grounded metal on the release 1.1 layout in every mode and corner (``make fill-timing``, fill-7, Fill of the partitions). No slack fell below zero. The chip's ECO keeps 0.3 ns of setup in hand for it.
+     - the fill of both levels is added to the GDS after the final database, which the extraction reads. Its effect is bounded by timing the fill as grounded metal in every mode and corner (make fill-timing in final-1.1): no slack falls below zero, the chip's func setup at the slow corner goes from +0.423 to +0.356 ns in the flow's timing, and shift-mode hold at the slow corner from +0.095 to +0.051 ns. The chip's ECO keeps 0.3 ns of setup in hand for it.
    * - chip timing views
      - func mode only, tighter than the chip
      - exceptions with ``-through`` or ``-to`` and the forwarded clock's arc are not in the model
@@ -591,20 +602,20 @@ These checks were skipped, waived or not met along the way. The table gives each
      - not timed
      - only func and shift are modes. In capture every domain runs on core_clk, and paths between domains that are bounded as crossings in func are then synchronous and untimed.
    * - equivalence of the routed chip
-     - scan_out not compared, scan_en and the partitions' scan_in held at 0 (chip-signoff-3)
-     - the scan chains exist only in the layout. The scan shift simulation covers them.
+     - scan_out not compared, scan_en and the partitions' scan_in held at 0 (chip-signoff-5)
+     - the scan chains exist only in the layout. The scan shift simulation covers them. The ECO's new register is outside the chains, so shift-mode tests do not reach it.
    * - equivalence of the netlist with the RTL
-     - not a full proof (te-signoff-5, chip-signoff-3)
-     - 40 of 3,234 compare points of the partition and 78 of 16,981 of the chip rest on 20,000 random cycles instead of a proof
+     - not a full proof (te-signoff-8, chip-signoff-5)
+     - a few compare points of each level rest on 20,000 random cycles instead of a proof
    * - resets in each cycle of a transfer between clocks
-     - met in part (sr-bench-2)
-     - the sweeps cover one hit FIFO write, one PMT FIFO write and one SPI write handshake, not the bits of an SPI transfer away from its handshake or the output link (Stop-restart run)
+     - met with the ECO (reset_spi, reset_link, reset_all; chip-eco-signoff-1)
+     - rst_n at every edge of an SPI write and read, a core reset in both core_clk cycles of the link's words, and resets in each cycle of the FIFOs' writes and reads (Testbench on the RTL, Reset sweeps). A reset that ends before a transfer's first edge is not tried. A core reset across an SPI transfer cannot occur within the interface's timing.
    * - flat gate-level simulation
-     - stop-restart run only (sr-gates-3 from X, sr-random-3 from a random start)
-     - the sign-off command simulates each level's netlist with the other level's RTL
-   * - views and figures of the new floorplan
-     - met (views-4)
-     - views-4 was made in the same build as te-signoff-5 and chip-signoff-3, from databases that make reported up to date, and the figures above that depend on the layout come from these runs
+     - stop-restart run only (sr-gates-3 and sr-random-3 on release 1.0), and the reset sweeps on release 1.0's netlists (rs-random-1)
+     - the sign-off command simulates each level's netlist with the other level's RTL, every bench run included (gatesim item)
+   * - flow timing against sign-off
+     - within 0.024 ns but func setup at the slow corner, 0.070 ns pessimistic (final-1.1)
+     - that path was repaired by the ECO stage, and the flow's extractor reads about 15% more capacitance on routed nets than sign-off's (runs record, Extraction as sign-off extracts)
 
 Unit and wrapper ports
 ----------------------

@@ -482,3 +482,113 @@ runs/signoff.csv holds the figures that the sign-off command recorded (``--recor
      - 0
      - 6 cells added in place of fill, none moved
      - SPI reset ECO
+   * - repro-1.0
+     - 1bcf196
+     - both
+     - whole sign-off of tag v1.0 from an empty build folder
+     - +0.840
+     - 0
+     - +0.028
+     - 
+     - 0
+     - figures of release 1.0 reproduced
+     - Extraction as sign-off extracts
+   * - power-0
+     - 1bcf196
+     - otb_chip
+     - power and levels items without the partition's run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 39.809 mW, levels fails; 96.154 mW with the run
+     - otb_chip sign-off
+   * - edge-0, edge-1
+     - 1bcf196, ab9f4b7
+     - otb_chip
+     - paths across the partition edge, old and new views on the 1.0 chip
+     - +0.840
+     - 0
+     - +0.028
+     - 
+     - 
+     - sign-off and flat timing 0.41 ns apart before, 0.06 ns after
+     - Extraction as sign-off extracts
+   * - te-signoff-6, te-signoff-7, chip-signoff-4
+     - ab9f4b7
+     - both
+     - whole sign-off with the new extraction, chip placed again
+     - +0.173
+     - 0
+     - +0.083
+     - 
+     - 0
+     - chip record item fails on its moved figures only
+     - Extraction as sign-off extracts
+   * - eco-4
+     - aa793cb
+     - otb_chip
+     - post-route ECO with 0.3 ns of setup in hand, slack, electrical, antenna, routing, clocks
+     - +0.493
+     - 0
+     - +0.084
+     - 
+     - 0
+     - 78 buffers, 81 cells resized, one locked cell shifted
+     - Extraction as sign-off extracts
+   * - final-1.1: te-signoff-8, chip-signoff-5
+     - 8d65064
+     - both
+     - make signoff --record from an empty build folder, own checks, exceptions-3, fill bound, strict antenna deck, views-5
+     - +0.493
+     - 0
+     - +0.084
+     - 
+     - 0
+     - partition PASS; chip OPEN on reset_spi only
+     - otb_chip sign-off, Release 1.1
+   * - te-release-2
+     - 8d65064
+     - track_engine
+     - release bars on the layout of final-1.1
+     - +0.357
+     - 0
+     - +0.070
+     - 
+     - 0
+     - SIGNOFF PASS, record unchanged
+     - otb_chip sign-off, Release 1.1
+   * - chip-eco-signoff-1
+     - e85d6ef
+     - otb_chip_eco
+     - make signoff-chip-eco --record in the clone of final-1.1: patched RTL, synthesis, ECO script, GDS, whole sign-off
+     - +0.493
+     - 0
+     - +0.084
+     - 
+     - 0
+     - SIGNOFF PASS, 30 checks; 6 cells added
+     - SPI reset ECO
+   * - chip-eco-release-1
+     - a474a39
+     - otb_chip_eco
+     - release bars on the layout of chip-eco-signoff-1
+     - +0.493
+     - 0
+     - +0.084
+     - 
+     - 0
+     - SIGNOFF PASS with the release bars, 31 checks, record unchanged
+     - SPI reset ECO
+   * - views-6
+     - a474a39
+     - otb_chip_eco
+     - hand-off views of the chip with the ECO
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 116,080 instances, 38,739 nets
+     - Integration notes

@@ -60,10 +60,10 @@ Slow corner, ideal clocks except where stated, run chip-place-1 at commit 6e8f72
    * - crossing and reset bounds
      - +1.37
      - ``cam_frame`` to ``u_clkrst.u_cam_frame_sync.stage1``
-   * - out_ ports against the forwarded out_clk, ideal clocks
+   * - out\_ ports against the forwarded out_clk, ideal clocks
      - -2.99 (TNS -46.45)
      - ``u_out.out_data[8]`` to ``out_data[8]``
-   * - out_ ports, both link clocks propagated without a tree
+   * - out\_ ports, both link clocks propagated without a tree
      - -0.83
      - the same
 

@@ -64,7 +64,7 @@ Timing and layout
      - +5.319 / +0.207
      - +7.966 / +0.068
 
-The out_ ports at the out_clk pin have 1.97 ns of setup and 5.73 ns of hold at the slow corner. The output link, which read -0.83 ns after placement without a tree, closed once the forwarded clock was delayed.
+The out\_ ports at the out_clk pin have 1.97 ns of setup and 5.73 ns of hold at the slow corner. The output link, which read -0.83 ns after placement without a tree, closed once the forwarded clock was delayed.
 
 .. code-block:: text
 

@@ -172,6 +172,68 @@ Both passed, and their record items compared every figure with those that te-sig
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS otb_chip: 30 passed; not applicable: lock, frozen, rebuilt, faults
 
+Release 1.1
+-----------
+
+Run final-1.1 rebuilt both levels from an empty build folder in a clean clone of commit 8d65064 (``make signoff SIGNOFF_FLAGS=--record``, 50 minutes with the own checks, the exception tables, the fill bound, the strict antenna deck and the views).
+The partition passed (te-signoff-8, SIGNOFF PASS with every check passed or not applicable, mutants 30 of 30).
+The chip as frozen ended open on one listed miss (chip-signoff-5): the run reset_spi finds that a write which rst_n cuts into lands after the reset, so bench, coverage, mutants and gatesim are open, and every other check passed.
+
+.. code-block:: text
+
+   OPEN  bench        17 of 18 items passed, 109 s
+           fail run/test=reset_spi,verilator+rand+reset+2,verilator+seed+13: BENCH FAIL at 724556.2 ns: rst_n over an SPI write:
+                the write landed after rst_n at edges 0 1 2 ... 28
+   OPEN  mutants      0 of 1 items passed, 436 s
+   OPEN  gatesim      22 of 24 items passed, 690 s
+   SIGNOFF OPEN otb_chip (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: lock, frozen, rebuilt, faults, record
+   figures: ... power_mw=96.364 period_ns=8.51 setup_slack_ns=0.49272 hold_slack_ns=0.08356 timed_endpoints=26046 exceptions=23 excepted_endpoints=5195
+
+The miss is mended by the functional ECO of the SPI reset (runs record, SPI reset ECO), whose configuration signoff/otb_chip_eco.toml has the chip's limits, its own design file on the patched RTL copy and a [frozen] table against the final DEF of chip-signoff-5.
+In the same clone, ``make signoff-chip-eco SIGNOFF_FLAGS=--record`` built the ECO on the final database of chip-signoff-5 and signed it off (chip-eco-signoff-1, commit e85d6ef): SIGNOFF PASS, 30 checks passed, with lock, rebuilt, faults and record not applicable. The same figures of slack, power and drop as chip-signoff-5, reset_spi passing on the patched RTL and in all four gate-level runs, mutants 27 of 30 on the patched copy, and [frozen] placement, ports, pins and outline unchanged.
+The release bars on the same layout (chip-eco-release-1, ``signoff run signoff/otb_chip_eco.toml -j 6 --release``, 37 minutes) passed with 31 checks, its record item comparing every figure with those of chip-eco-signoff-1. Coverage of the patched RTL is 98.30% of lines and 97.23% of branches.
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 163 s
+   PASS  gatesim      24 of 24 items passed, 521 s
+   PASS  mutants      2 of 2 items passed, 970 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS otb_chip_eco: 30 passed; not applicable: lock, rebuilt, faults, record
+
+The partition's release run on the same layout (te-release-2, ``signoff run signoff/track_engine.toml -j 6 --release``) passed with 29 checks, its record item comparing every figure with te-signoff-8's.
+The chip as frozen cannot take the release bars, since its open item must stay, and the release of the chip is the ECO's.
+
+.. list-table:: Worst slack (ns) of chip-signoff-5 by mode and corner
+   :header-rows: 1
+
+   * - Mode
+     - Slow setup / hold
+     - Typical setup / hold
+     - Fast setup / hold
+   * - func
+     - +0.493 / +0.229
+     - +1.923 / +0.139
+     - +1.974 / +0.084
+   * - shift
+     - +4.746 / +0.108
+     - +6.899 / +0.139
+     - +7.667 / +0.084
+
+The chip was placed and routed again for release 1.1, because its placement reads the partition's timing views, which are now extracted as sign-off extracts (runs record, Extraction as sign-off extracts).
+Its worst setup path runs from the hit select pointer (u_iter.u_select.pointer[8]) into the controller's state at the slow corner, after the post-route ECO repaired it with 0.3 ns of setup in hand, and its worst hold is the PMT window SRAM's read address from u_pmt.u_search at the fast corner (+0.084 ns, against the SRAM's address hold).
+The own checks of final-1.1 passed: scan shift (chains of 1,974, 1,971, 1,971 and 1,966 flip-flops), clocks (core_clk 3.35 to 3.74 ns, skew 0.392 ns, 0.117 ns inside a partition; cam_clk 1.67 ns, 0.061 ns; pmt_clk 2.19 ns, 0.284 ns), flat timing in both modes at both corners (func +0.329 / +0.232 ns slow, +1.977 / +0.072 ns fast), four-state and random-start reset runs, the bench figures, the floorplan checks, the fill bound, the strict antenna deck on both GDS (no item) and every bad input.
+
+Power and static drop
+~~~~~~~~~~~~~~~~~~~~~
+
+The chip's power (96.364 mW in chip-signoff-5) is its own cells, macros and pads on the workload run, plus each of the four track_engine instances with the 14.086 mW of the partition's own run (te-signoff-8), which the power item's note names.
+Its static drop is solved over the chip's grid with every instance drawing its power, the partitions included at their supply pins, so 0.736% (8.8 mV) on VDD is the drop from the pads to the partitions' pins as well as to the chip's own cells.
+Inside a partition the drop from its pins to its cells is the partition's own figure, 0.048% (0.58 mV, te-signoff-8), and adds to the chip's at those pins.
+The sum, 0.78%, bounds the drop of any cell of either level against the requirement of 3% a rail, and each level stays within its own share of 1.5%.
+The pads' own current is left out at both levels, as the ir item's note says.
+
+
 Exceptions
 ----------
 

@@ -14,6 +14,21 @@ otb_chip,setup_slack_ns,0.492721
 otb_chip,synth_cells,30605
 otb_chip,timed_endpoints,26046
 otb_chip,wire_length_um,2.62826e+06
+otb_chip_eco,bench_cycles_per_hit,8
+otb_chip_eco,bench_wake_cycles_max,4
+otb_chip_eco,cell_area_um2,633882
+otb_chip_eco,core_area_um2,7.44602e+06
+otb_chip_eco,die_area_um2,1.19232e+07
+otb_chip_eco,excepted_endpoints,5199
+otb_chip_eco,exceptions,23
+otb_chip_eco,hold_slack_ns,0.08356
+otb_chip_eco,max_delays_ns,103.54
+otb_chip_eco,period_ns,8.51
+otb_chip_eco,power_mw,96.3641
+otb_chip_eco,setup_slack_ns,0.492721
+otb_chip_eco,synth_cells,30490
+otb_chip_eco,timed_endpoints,26050
+otb_chip_eco,wire_length_um,2.6286e+06
 track_engine,bench_cycles_per_hit,8
 track_engine,bench_wake_cycles_max,4
 track_engine,cell_area_um2,117591

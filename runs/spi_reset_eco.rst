@@ -218,10 +218,34 @@ The lvs error of eco-layout-1 is the partition's: sign-off takes its GDS as clea
 In eco-rest-1, goals found no bench figures because that run had no bench (eco-function-2 gives 8 of at most 8 and 4 of at most 4), and record has no row for otb_chip_eco in runs/signoff.csv until a whole run with --record writes one.
 The new crossing from the rst_n pin to the mark is listed with its reason as scheme other, which sign-off prints as not verified.
 
+Whole runs of release 1.1
+-------------------------
+
+In the clean clone of run final-1.1, after te-signoff-8 and chip-signoff-5, ``make signoff-chip-eco SIGNOFF_FLAGS=--record`` (commit e85d6ef) patched the RTL copy, synthesized it, ran the ECO script on the chip's final database of chip-signoff-5, streamed the GDS and ran the whole sign-off command on it (run chip-eco-signoff-1, 37 minutes).
+It passed and wrote the ECO's figures into runs/signoff.csv:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 163 s
+   PASS  coverage     3 of 3 items passed, 224 s
+   PASS  gatesim      24 of 24 items passed, 521 s
+   PASS  mutants      2 of 2 items passed, 970 s
+   PASS  drc          3 of 3 items passed, 1485 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_cycles_per_hit=8 bench_wake_cycles_max=4 synth_cells=30490 die_area_um2=1.1923e+07 ... power_mw=96.364
+            period_ns=8.51 setup_slack_ns=0.49272 hold_slack_ns=0.08356 timed_endpoints=26050 exceptions=23 excepted_endpoints=5199
+   SIGNOFF PASS otb_chip_eco: 30 passed; not applicable: lock, rebuilt, faults, record
+
+The mutants item left the survivors of the frozen chip (3, 5 and 18; control 96 and 97), now drawn from the patched copy.
+The ECO adds four timed endpoints (26,050 against 26,046) and four excepted ones (5,199 against 5,195), the new register's data and clear.
+The release bars on the same layout (chip-eco-release-1, ``signoff run signoff/otb_chip_eco.toml -j 6 --release``) passed too: SIGNOFF PASS otb_chip_eco, 31 passed, with the record item comparing every figure, and coverage of 98.30% of lines and 97.23% of branches.
+The hand-off views of the chip with the ECO are run views-6 (integration notes, Views).
+
 What is open
 ------------
 
-- No whole sign-off run of the ECO has been made, so its record row in runs/signoff.csv is missing. Every other check has passed in one of the runs above, but not all in one run.
 - The new register is not in a scan chain, so shift-mode tests do not reach it or the completion logic behind it.
 - The chip's constraint file still says that rst_n reaches only the reset synchronizers and the raw partition resets. Its bound of 8.51 ns from the pin also times the new clear (+6.348 ns).
 - The open item for reset_spi stays for otb_chip, whose frozen RTL still fails it.

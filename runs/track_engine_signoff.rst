@@ -176,6 +176,15 @@ The fast hold path into the bank is met by the ECO's margin, and the next step w
    N/A   record       15 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS track_engine: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
+Release 1.1
+-----------
+
+Run final-1.1 rebuilt the partition from an empty build folder in a clean clone of commit 8d65064 (``make signoff SIGNOFF_FLAGS=--record``). Its layout is the one of release 1.0, and only its final extraction and timing views changed (runs record, Extraction as sign-off extracts).
+The whole run te-signoff-8 passed, with every check passed or not applicable: setup +0.357 ns and hold +0.070 ns, 14.086 mW, static drop 0.048%, coverage 98.18% of lines and 97.86% of branches, and mutants 30 of 30 (100%), with the run reset_release in the bench that catches the survivor of release 1.0 (Testbench on the RTL, The release of the partitions' reset).
+The release bars on the same layout (te-release-2) passed with 29 checks, and its record item compared every figure with those te-signoff-8 had written.
+The flow's final report reads +0.329 ns of setup and +0.072 ns of hold, 0.028 ns and 0.002 ns from sign-off.
+
+
 Exceptions
 ----------
 
