@@ -12,7 +12,7 @@ include flow/views.mk
 SIGNOFF := signoff
 CI_OUT := build/ci
 
-.PHONY: all model-test cases bench bench-track-engine mutants early ci signoff signoff-track-engine signoff-chip pictures clean
+.PHONY: all model-test cases bench bench-track-engine bench-eco mutants early ci signoff signoff-track-engine signoff-chip pictures clean
 
 all: te-place chip-place
 
@@ -36,7 +36,11 @@ mutants:
 # constraints before routing
 early: te-early chip-early
 
-ci: model-test bench bench-track-engine mutants te-ci chip-early
+# testbench on the RTL copy with the functional ECO's patch
+bench-eco: eco-rtl
+	$(SIGNOFF) run signoff/otb_chip_eco.toml --only lock,design,bench,coverage --out $(CI_OUT)/otb_chip_eco_function
+
+ci: model-test bench bench-track-engine bench-eco mutants te-ci chip-early
 
 # every level from the RTL to GDS, the sign-off command on each, then the own checks
 # The chip's run reads the partition's report, so the partition is signed off first. Each step

@@ -80,7 +80,7 @@ A Makefile drives every step, and `build/` holds every result.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, testbench with coverage, mutants, the partition through placement with its checks and equivalence proof, early sign-off of both levels |
+| `make ci` | the test command: model self-test, testbench with coverage (frozen RTL and the ECO's patched copy), mutants, the partition through placement with its checks and equivalence proof, early sign-off of both levels |
 | `make bench`, `make mutants` | testbench runs and mutants through the sign-off command |
 | `make cases` | regenerates the test cases from the reference model |
 | `make te-place`, `make te-backend` | partition through placement, then through the ECO stage to GDS and its views |
