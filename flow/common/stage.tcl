@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] spares.tcl]
+
 proc read_views {{corner slow}} {
     foreach lib $::env(LIBS_[string toupper $corner]) {
         read_liberty $lib
@@ -16,14 +18,34 @@ proc read_constraints {sdc} {
     }
 }
 
+# The spare flops have their clock pins tied low, so only they may be left without a clock.
 proc check_constrained {} {
     with_output_to_variable log {
-        check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
+        check_setup -verbose -unconstrained_endpoints -generated_clocks -loops
     }
     puts -nonewline $log
     if {[string trim $log] ne ""} {
         error "constraints: check_setup is not clean"
     }
+    with_output_to_variable log {
+        check_setup -verbose -no_clock
+    }
+    set spares 0
+    set others {}
+    foreach line [split $log \n] {
+        set line [string trim $line]
+        if {$line eq "" || [string match Warning:* $line]} continue
+        if {[string match ${::spare_prefix}*/CLK $line]} {
+            incr spares
+        } else {
+            lappend others $line
+        }
+    }
+    if {[llength $others]} {
+        puts -nonewline $log
+        error "constraints: [llength $others] register clock pins have no clock, such as [lindex $others 0]"
+    }
+    puts "constraints: no clock at $spares spare flop clock pins only"
 }
 
 proc read_wire_rc {} {

@@ -354,4 +354,7 @@ foreach inst [$block getInsts] {
     }
 }
 
+# spare cells
+place_spares $spare_units
+
 write_stage 4_gpl

@@ -251,7 +251,9 @@ proc partition_latency {name} {
             set fastest [expr {min($fastest, $arrival - $clock_arrival)}]
         }
     }
-    set flop [lindex [get_cells -filter "ref_name == sg13g2_sdfrbpq_1"] 0]
+    foreach flop [get_cells -filter "ref_name == sg13g2_sdfrbpq_1"] {
+        if {![string match ${::spare_prefix}* [get_full_name $flop]]} break
+    }
     set clock_to_q [expr {[pin_latency [get_pins -of_objects $flop -filter "lib_pin_name == Q"] max] \
         - [pin_latency [get_pins -of_objects $flop -filter "lib_pin_name == CLK"] max]}]
     puts [format "partition latency: fastest output arc %.3f ns, register clock-to-output %.3f ns" \

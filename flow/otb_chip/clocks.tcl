@@ -1,5 +1,6 @@
 source [file dirname [info script]]/views.tcl
 source [file dirname [info script]]/backend.tcl
+source [file dirname [info script]]/settings.tcl
 set build $::env(CHIP_BUILD)
 set stage $::env(CLOCK_STAGE)
 

@@ -25,6 +25,10 @@ set scan_twins {
     sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 }
 
+# spare cells
+set spare_prefix chip_spare_
+set spare_units {u_spi.* u_iter.* u_event.* u_hit.* u_pmt.*}
+
 # power grid
 set ring_width 12.0
 set ring_spacing 4.0

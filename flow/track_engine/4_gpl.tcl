@@ -63,6 +63,9 @@ if {[llength [$constant getITerms]] == 1} {
 }
 puts "scan: one chain of [llength $chain] flip-flops"
 
+# spare cells
+place_spares $spare_units
+
 # drivers, loads and long nets
 estimate_parasitics -placement
 buffer_ports

@@ -94,7 +94,7 @@ proc is_repeater {inst} {
 set port_clock [[$block findBTerm core_clk] getNet]
 set branches [dict create $port_clock {}]
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $flop_masters} continue
+    if {[[$inst getMaster] getName] ni $flop_masters || [is_spare $inst]} continue
     dict lappend branches [[$inst findITerm CLK] getNet] $inst
 }
 foreach {net insts} $branches {

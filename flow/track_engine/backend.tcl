@@ -82,7 +82,7 @@ proc check_scan_chain {input output flop_masters} {
     set block [ord::get_db_block]
     set flops 0
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] in $flop_masters} {
+        if {[[$inst getMaster] getName] in $flop_masters && ![is_spare $inst]} {
             incr flops
         }
     }

@@ -28,6 +28,10 @@ set scan_enable scan_en
 set scan_input scan_in
 set scan_output scan_out
 
+# spare cells
+set spare_prefix te_spare_
+set spare_units {{g_bank\[[01]\].*} {g_bank\[[23]\].*} u_peak.*}
+
 # power grid
 set grid_layer TopMetal1
 set grid_width 2.2
