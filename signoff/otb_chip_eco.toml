@@ -105,11 +105,11 @@ reason = "each partition synchronizes its raw reset itself; its own sign-off che
 
 # The mark of an uncut SPI transfer is cleared by the rst_n pin itself. Its release needs no
 # synchronizer, because the transfer that it ends never completes, and between transfers the mark
-# is set again at the first edge of the next one.
+# is set again at the first edge of the next one. The mark is a spare flop of the chip.
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["u_spi.u_slave.intact"]
+to = ["chip_spare_g00_sdfrbpq_1_0"]
 reason = "the rst_n pin clears the SPI transfer mark directly, and a transfer that the clear cuts into is dropped whatever its release does"
 
 [[crossing]]
@@ -129,8 +129,8 @@ from = ["u_spi.u_slave.transfer_bits", "u_spi.u_slave.read_address", "u_spi.read
 reason = "SPI words held while the synchronized request or acknowledge stands"
 
 # the routed chip that the ECO starts from
-# The new register and gates stand where fill cells stood. Neither an added cell nor replaced fill
-# counts as a change of placement, so nothing is excepted.
+# The fix claims spare cells and rewires them, so no cell is added, removed or moved, and only
+# wires and vias change.
 [frozen]
 start = "build/otb_chip/10_final.def"
-keep = ["placement", "ports", "pins", "outline"]
+keep = ["base_layers", "placement", "ports", "pins", "outline"]
