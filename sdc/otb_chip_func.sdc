@@ -85,7 +85,9 @@ set_output_delay -clock core_clk -max 0.0 [get_ports {scan_out[*]}]
 set_output_delay -clock core_clk -min 0.0 [get_ports {scan_out[*]}]
 
 # chip reset
-# rst_n is asynchronous and reaches only the reset synchronizers and the raw partition resets.
+# rst_n is asynchronous. In functional use it clears the reset synchronizers, the core reset source
+# and the raw partition resets, and after the SPI reset fix also the SPI transfer mark, whose
+# release needs no synchronizer. The synchronizer bypasses pass it only under test_mode.
 # Its spread is bounded to one core cycle instead of timing it to a clock, and hold has no meaning.
 set_max_delay 8.51 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
