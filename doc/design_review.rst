@@ -8,6 +8,7 @@ The first full pass showed that the floorplan missed its utilization (R13), and 
 The floorplan section of the specification was then read once more, with only the requirements beside it, and its findings are F1 to F10.
 Before release 1.1 the hand-off of release 1.0 was read against the requirements, and its findings are H1 to H5.
 After the RTL was frozen, a testbench run found E1, which is mended by a functional ECO on the routed chip.
+For release 1.2 the spare cell plan (Specification, Spare cells) was read by one reviewer with only the requirements, the specification and the plan, hunting concrete failing cases, and its findings are P1 to P11.
 
 .. list-table::
    :header-rows: 1
@@ -198,3 +199,58 @@ After the RTL was frozen, a testbench run found E1, which is mended by a functio
      - rst_n for 50 ns across rising edge 0 to 28 of an SPI write (Z_SCALE 0x0080 plus the edge number) lets the write land after the reset, where an SPI access during rst_n is ignored (Interface, Where requests meet). The bit counter is cleared only by spi_cs_n and keeps counting through the reset, and the synchronized SPI reset has released the completion flag again by edge 31. Edges 29 to 31 were already ignored.
      - A register in the SPI slave (intact) is cleared by the rst_n pin itself and set at the first edge of a transfer, and a transfer completes only while it is set. Neither the bit counter nor the reads change. Clearing the bit counter with the synchronized reset instead would drop the first transfer after every reset, because that reset is released only by spi_clk edges (R6).
      - bench run test=reset_spi on the ECO's RTL (eco-function-2: 32 of 32 cut writes ignored, reads as before); sign-off of the ECO's layout (SPI reset ECO)
+   * - P1
+     - moderate
+     - The requirements say that every cell serves the function, and the plan called the spares cells that are not of the function. It also justified the mix by a fix that no document described.
+     - The plan states that the spares are added in layout and are not part of the RTL, which the requirement's sentence binds, and it describes the SPI reset fix that sets the mix.
+     - Specification, Spare cells
+   * - P2
+     - moderate
+     - The leg out to a group loads the tapped net's driver. A nor3_1 that drives 10 fF and then 440 um of added wire (76 fF) reaches a 1.67 ns rise transition, over the plan's 1.0 ns.
+     - A fix taps a stacked gate's net through the group's buffer. The SPI fix taps flip-flop outputs and buffer-tree branches only.
+     - Specification, Spare cells; slack and electrical items of the ECO's sign-off
+   * - P3
+     - moderate
+     - A group built only one load enable or select, and a lane fix is needed in all four lanes. An and2_1 driving 340 um on the read-modify-write path costs about 0.5 ns of its 1.9 ns budget.
+     - A second mux2 in every group. The plan states that a group builds a fix of a few bits, and that a wider datapath fix or one on the read-modify-write path needs a placement ECO.
+     - Specification, Spare cells
+   * - P4
+     - moderate
+     - The greedy placement gives the partition nine groups (2.3% of 6,650 cells), where a lattice covers the same rows with six.
+     - Each reach group now covers the open sample farthest from every group, two reach groups that one place can stand for are merged, and a redundant one is dropped. The partition keeps eight groups, because the unit groups stand at the units' registers, which a lattice does not: 144 spares, 2.17% of the synthesized logic cells and 1.88% of the placed ones. This stays just above the 2% that the plan names.
+     - floorplan check (spares)
+   * - P5
+     - moderate
+     - The centre of a unit's cells can fall on a macro, a partition or the gap between the bank pairs, and legalizing a group there moves it far.
+     - A group goes to the row sample nearest the unit's centre, outside the macros with their halos and the placement blockages.
+     - floorplan check (reach of every row sample)
+   * - P6
+     - moderate
+     - No constant 1 was in a group, which a register without reset (RESET_B high) or any set term needs.
+     - One tie-high cell in every group, its output open.
+     - Specification, Spare cells
+   * - P7
+     - moderate
+     - Flops with a constant clock and reset can show up as unclocked endpoints, unchecked reset pins, or flops outside the scan chains.
+     - The flow's constraint check allows a missing clock at spare clock pins only, and the own scan check counts the spare flops apart. Sign-off's timing, crossings and equivalence items pass on both levels with the spares in.
+     - release 1.2 sign-off runs; own scan check
+   * - P8
+     - moderate
+     - The patched RTL names a new register, while the claimed flop keeps its spare name.
+     - Sign-off's equivalence matches the register without its name, and the crossing entry names the claimed flop. Claimed flops stay outside the scan chains.
+     - equiv, rtl and crossings items of the ECO's sign-off
+   * - P9
+     - moderate
+     - The ECO's wiring changes the metal density, and no diode can be added for an antenna.
+     - The frozen table keeps the base layers and the placement, the metal fill is drawn again over the changed wiring, and the ECO script checks the antennas. The own base-layer comparison checks the GDS.
+     - frozen and antenna items of the ECO's sign-off; base-layer comparison
+   * - P10
+     - note
+     - nand2_1 reaches 1.0 ns of fall transition at about 610 um, so it is in neither drive class of the plan.
+     - Listed with the stacked gates, which drive only inside their group.
+     - Specification, Spare cells
+   * - P11
+     - note
+     - The flops were to be marked dont_touch only after the clock tree, which left them open to repair before it.
+     - Every spare is marked where it is made. The clock tree builder passes the tied flops.
+     - clock tree stage logs of both levels

@@ -344,7 +344,8 @@ Spare cells
 ~~~~~~~~~~~
 
 Each level carries spare cells in its base layout, so that a late logic fix needs new wiring only, and so only the metal and via masks.
-The spares are not cells of the function: they stay out of the cell counts that are set against the planned sizes and out of the 52% starting utilization, and the floorplan check reports their share beside it.
+The spares are added in layout and are not part of the RTL: they hold no state of the design and drive nothing until a fix claims them.
+They stay out of the cell counts that are set against the planned sizes and out of the 52% starting utilization, and the floorplan check reports their share beside it.
 
 .. list-table:: One spare group
    :header-rows: 1
@@ -364,43 +365,55 @@ The spares are not cells of the function: they stay out of the cell counts that 
    * - 1, 1
      - ``sg13g2_a21o_1``, ``sg13g2_o21ai_1``
      - the and-or and the or-and (inverting) gate, a hold or set term
-   * - 1, 1, 1
+   * - 1, 1, 2
      - ``sg13g2_or2_1``, ``sg13g2_and2_1``, ``sg13g2_mux2_1``
-     - qualifying an enable or a next state, a select
+     - qualifying an enable or a next state, a select or a load enable
    * - 1, 1
      - ``sg13g2_buf_2``, ``sg13g2_buf_4``
-     - a timing repair on a long or heavily loaded net
+     - a timing repair on a long or heavily loaded net, or a tap on a weak driver
    * - 6
      - ``sg13g2_tielo``
-     - the ties of the group's 41 inputs, eight inputs a tie cell at most
+     - the ties of the group's 44 inputs, eight inputs a tie cell at most
+   * - 1
+     - ``sg13g2_tiehi``
+     - a constant 1 for a fix, such as the reset pin of a claimed flop that needs none
 
-A group is 17 spare cells of 266.7 um2 and six tie cells of 43.5 um2.
-Every type of the SPI reset fix of release 1.1 is in it (a flop with asynchronous reset, two nor3, an a21o, an or2 and an and2), so that fix fits one group.
-The kit has no non-inverting or-and gate; ``sg13g2_o21ai_1`` with a spare inverter stands in for it.
+A group is 18 spare cells of 284.9 um2 and seven tie cells of 50.8 um2.
+The SPI reset fix (a mark of an uncut transfer that the rst_n pin clears, which gates the completion flag; see the interface's reset section) needs a flop with asynchronous reset, two nor3, an a21o, an or2 and an and2, so it fits one group.
+The kit has no non-inverting or-and gate, so ``sg13g2_o21ai_1`` with a spare inverter stands in for it.
+A group builds a fix of a few bits: two load enables or selects, one six-bit zero test, or one added register stage.
+A wider datapath fix, or one on the read-modify-write path of a vote lane (about 1.9 ns of budget at the slow corner), needs a placement ECO.
 
 Electrical state.
 Every spare input, the flops' D, SCD, SCE, CLK and RESET_B included, is on the net of one of the group's tie-low cells, at most eight inputs a tie cell, which is the library's default fanout limit (the tie cells give no capacitance limit of their own, so the default 0.3 pF applies, against about 25 fF of pins and short wires).
-Outputs are left open. With CLK and RESET_B tied low, a spare flop holds 0, is no sink of any clock tree and no load of any reset tree, and with SCE low it is outside the scan chains.
-Every spare and its tie cells are marked dont_touch where they are made, so that no later stage removes, resizes or buffers them or their tie nets; the flops are marked after the clock tree, whose builder stops on a dont_touch flop.
+Outputs are left open, the tie-high cell's included. With CLK and RESET_B tied low, a spare flop holds 0, is no sink of any clock tree and no load of any reset tree, and with SCE low it is outside the scan chains, as is a claimed flop.
+Every spare and its tie cells and nets are marked dont_touch where they are made, so that no later stage removes, resizes or buffers them.
 
 Names.
-The partition's spares are ``te_spare_gNN_TYPE_K`` and the chip's ``chip_spare_gNN_TYPE_K``, with the tie cells ``te_spare_gNN_tie_K`` and ``chip_spare_gNN_tie_K``, so that an ECO and the checks find them by that prefix.
+The partition's spares are ``te_spare_gNN_TYPE_K`` and the chip's ``chip_spare_gNN_TYPE_K``, with the tie cells ``te_spare_gNN_tie_K`` and ``te_spare_gNN_high_0`` (``chip_spare_`` at the chip), so that an ECO and the checks find them by that prefix.
+A claimed spare keeps its name.
 
 Spacing.
 At the slow corner an x1 spare with a single output stage (inverter, and, or, and-or, mux, flop) reaches 1.0 ns of output transition, 40% of the library's 2.5 ns limit and an eighth of the core clock period, on about 890 um of wire at the average signal capacitance of 0.173 fF/um.
 That is the longest wire a fix may add without a new repair.
 A fix runs out to a group and back, so every point of a level's standard cell rows lies within 440 um (Manhattan) of a group.
-The stacked gates (nor3 about 270 um, o21ai 355 um, nor2 430 um to the same transition) drive only inside their group, into a gate with a single output stage, as the nor3 pair of the SPI fix feeds its a21o.
+The stacked gates (nor3 about 270 um, o21ai 355 um, nor2 430 um, nand2 610 um to the same transition) drive only inside their group, into a gate with a single output stage, as the nor3 pair of the SPI fix feeds its a21o.
+The leg out to a group also loads the tapped net's driver with up to 440 um of wire (76 fF). Where that driver is a stacked gate, the fix taps it through the group's buffer.
 
 Placement.
-A script places the groups after global placement, from the level's rows, macros and placement blockages found by query: first one group at the centre of the cells of each unit that a fix is likely to touch, then groups where the most row area is still out of reach, until none is.
-The units are, at the chip, the SPI and register block (``u_spi``), the iteration controller (``u_iter``), the event builder (``u_event``) and both receivers (``u_hit``, ``u_pmt``), and in the partition the vote lanes (``g_lane``) and the peak scan (``u_peak``).
+A script places the groups after global placement, from the level's rows, macros and placement blockages found by query, on row samples 40 um apart.
+First one group goes to the row sample nearest the centre of the registers of each unit that a fix is likely to touch.
+Groups are then added where they reach the open sample farthest from every group, at the place that reaches most open samples, until no sample is open. Two such groups that one place can stand for are merged, and a group that others make redundant is dropped.
+Where that gives fewer spares than 1% of the level's cells, further groups go to the sample farthest from every group.
+The units are, at the chip, the SPI and register block (``u_spi``), the iteration controller (``u_iter``), the event builder (``u_event``) and both receivers (``u_hit``, ``u_pmt``), and in the partition the read-modify-write logic of the lanes in each lane channel (``g_bank[0]`` and ``g_bank[1]``, ``g_bank[2]`` and ``g_bank[3]``) and the peak scan (``u_peak``).
 A group's cells are put at its centre and legalized with the rest, so they lie within a few rows of it.
-The south band starts near 55% density; a group adds about 310 um2, and the band's global route stays free of overflow.
+The south band starts near 55% density; a group adds about 336 um2, and the band's global route stays free of overflow.
 
 Count.
-The count follows from the spacing and is reported by the floorplan check: it lies between 1% and 2% of each level's logic cells (about six groups, 102 spares, in the partition against 6,650 cells; about 20 groups in the chip against 28,500).
+The count follows from the spacing and the 1% floor, and the floorplan check reports it against each level's logic cells: it lies near the 1% to 2% of a level's logic cells that a spare plan is usually given.
 
 Claiming a spare.
 A metal-only ECO disconnects the inputs it needs from their tie net and connects them to its signals, and connects the output; no cell is added, removed, moved, resized or swapped, fill and tie cells included, and only wires and vias from Metal1 up change.
+A tie net left without loads is removed, and its tie cell stays with an open output.
 An inverting type may stand in for a missing one with a spare inverter from the same group.
+The metal fill is drawn again over the changed wiring, and the fill below Metal1 stays as in the base.
