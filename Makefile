@@ -5,6 +5,7 @@ include flow/track_engine_backend.mk
 include flow/otb_chip.mk
 include flow/otb_chip_backend.mk
 include flow/otb_chip_eco.mk
+include flow/base_layers.mk
 include flow/own_checks.mk
 include flow/antenna.mk
 include flow/views.mk
