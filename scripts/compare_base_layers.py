@@ -59,7 +59,8 @@ for element in entries:
     layers.setdefault(key, {"name": name, "layer": named.group(1), "purpose": named.group(2), "group": group,
                             "order": len(layers)})
 if unclassified:
-    fail(f"{len(unclassified)} entries of {table} cannot be classified: {', '.join(unclassified[:5])}")
+    fail(f"{len(unclassified)} {'entry' if len(unclassified) == 1 else 'entries'} of {table} cannot be classified: "
+         f"{', '.join(unclassified[:5])}")
 counts = collections.Counter(entry["group"] for entry in layers.values())
 print(f"base layers: table {table}, {counts['base']} base layers and {counts['stack']} of the metal stack")
 
@@ -293,7 +294,8 @@ for key in sorted((k for k in layers if layers[k]["group"] == "stack"), key=lamb
 print()
 
 if cell_changes:
-    print(f"placed cells: {sum(change[4] for change in cell_changes)} placements differ")
+    count = sum(change[4] for change in cell_changes)
+    print(f"placed cells: {count} {'placement differs' if count == 1 else 'placements differ'}")
     for parent, what, name, where, count in cell_changes[:12]:
         print(f"  {parent}: {what} {name} at {where}" + (f" ({count} times)" if count > 1 else ""))
     if len(cell_changes) > 12:
