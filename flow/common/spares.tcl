@@ -17,7 +17,7 @@ set spare_tie sg13g2_tielo
 set spare_high sg13g2_tiehi
 set spare_tie_fanout 8
 set spare_reach 440.0
-set spare_sample 40.0
+set spare_sample 20.0
 set spare_share 0.01
 
 proc is_spare {inst} {
@@ -28,7 +28,8 @@ proc spare_flop {inst} {
     expr {[is_spare $inst] && [[$inst getMaster] findMTerm CLK] ne "NULL"}
 }
 
-# places where a standard cell can stand, on a lattice of the sample pitch
+# places where a standard cell can stand: every row piece at rows about one pitch apart, the
+# first and last rows included, each piece from end to end
 proc spare_samples {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -49,26 +50,50 @@ proc spare_samples {} {
         set box [$blockage getBBox]
         lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
-    set samples {}
-    set last_y -inf
-    foreach row [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [$block getRows]] {
+
+    set pieces [dict create]
+    foreach row [$block getRows] {
         set box [$row getBBox]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        if {$y - $last_y < $pitch} continue
-        set last_y $y
-        for {set x [expr {[$box xMin] + $pitch / 2}]} {$x < [$box xMax]} {incr x $pitch} {
-            set free 1
-            foreach keepout $keepouts {
-                lassign $keepout x0 y0 x1 y1
-                if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-                    set free 0
-                    break
-                }
+        dict lappend pieces [expr {([$box yMin] + [$box yMax]) / 2}] $row
+    }
+    set heights [lsort -integer [dict keys $pieces]]
+    set chosen [list [lindex $heights 0]]
+    foreach y [lrange $heights 1 end-1] {
+        if {$y - [lindex $chosen end] >= $pitch} {
+            lappend chosen $y
+        }
+    }
+    if {[lindex $heights end] != [lindex $chosen end]} {
+        lappend chosen [lindex $heights end]
+    }
+
+    set samples {}
+    set line 0
+    foreach y $chosen {
+        foreach row [dict get $pieces $y] {
+            set box [$row getBBox]
+            set xs {}
+            for {set x [$box xMin]} {$x < [$box xMax]} {incr x $pitch} {
+                lappend xs $x
             }
-            if {$free} {
-                lappend samples [list $x $y $row]
+            lappend xs [$box xMax]
+            set step 0
+            foreach x $xs {
+                set free 1
+                foreach keepout $keepouts {
+                    lassign $keepout x0 y0 x1 y1
+                    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                        set free 0
+                        break
+                    }
+                }
+                if {$free} {
+                    lappend samples [list $x $y $row [expr {$line % 2 == 0 && $step % 2 == 0}]]
+                }
+                incr step
             }
         }
+        incr line
     }
     return $samples
 }
@@ -77,133 +102,190 @@ proc spare_distance {a b} {
     expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
-# group centres: one at each unit's cells, then where most row area is still out of reach
+# distance from each sample to its nearest centre
+proc spare_nearest {xs ys centres} {
+    set nearest {}
+    foreach x $xs y $ys {
+        set best inf
+        foreach centre $centres {
+            set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+            if {$distance < $best} {
+                set best $distance
+            }
+        }
+        lappend nearest $best
+    }
+    return $nearest
+}
+
+# group centres: one at each unit's registers, then where rows are still out of reach
+# The reach is aimed short by one sample pitch, so that points between the samples are in reach too.
 proc spare_centres {samples units} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set reach [expr {$::spare_reach * $dbu}]
+    set reach [expr {($::spare_reach - $::spare_sample) * $dbu}]
+    set xs [lmap sample $samples { lindex $sample 0 }]
+    set ys [lmap sample $samples { lindex $sample 1 }]
+    set count [llength $samples]
     set centres {}
     foreach unit $units {
-        set xs 0.0
-        set ys 0.0
-        set count 0
+        set sum_x 0.0
+        set sum_y 0.0
+        set members 0
         foreach inst [$block getInsts] {
             if {![string match $unit [string map {\\ {}} [$inst getName]]] || [[$inst getMaster] isBlock]} continue
             lassign [$inst getLocation] x y
-            set xs [expr {$xs + $x}]
-            set ys [expr {$ys + $y}]
-            incr count
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr members
         }
-        if {$count == 0} {
+        if {$members == 0} {
             error "spares: no cell matches $unit"
         }
-        set mean [list [expr {$xs / $count}] [expr {$ys / $count}]]
-        set best ""
+        set mean_x [expr {$sum_x / $members}]
+        set mean_y [expr {$sum_y / $members}]
+        set best 0
         set best_distance inf
-        foreach sample $samples {
-            set distance [spare_distance $sample $mean]
+        for {set index 0} {$index < $count} {incr index} {
+            set distance [expr {abs([lindex $xs $index] - $mean_x) + abs([lindex $ys $index] - $mean_y)}]
             if {$distance < $best_distance} {
-                set best $sample
+                set best $index
                 set best_distance $distance
             }
         }
-        lappend centres [list {*}$best $unit]
+        lappend centres [list {*}[lindex $samples $best] $unit]
     }
 
-    set open {}
-    for {set index 0} {$index < [llength $samples]} {incr index} {
-        set sample [lindex $samples $index]
-        set covered 0
-        foreach centre $centres {
-            if {[spare_distance $sample $centre] <= $reach} {
-                set covered 1
-                break
-            }
-        }
-        if {!$covered} {
-            dict set open $index 1
-        }
-    }
+    # places that may take a group, on a lattice of twice the sample pitch, with the samples each reaches
     set candidates {}
-    for {set index 0} {$index < [llength $samples]} {incr index} {
-        set sample [lindex $samples $index]
+    for {set index 0} {$index < $count} {incr index} {
+        if {![lindex $samples $index 3]} continue
+        set x [lindex $xs $index]
+        set y [lindex $ys $index]
         set near {}
-        for {set other 0} {$other < [llength $samples]} {incr other} {
-            if {[spare_distance $sample [lindex $samples $other]] <= $reach} {
+        set other 0
+        foreach ox $xs oy $ys {
+            if {abs($ox - $x) + abs($oy - $y) <= $reach} {
                 lappend near $other
             }
+            incr other
         }
         lappend candidates [list $index $near]
     }
-    # Each new group covers the open sample farthest from every group, and of the places that do,
-    # the one that covers most open samples.
-    while {[dict size $open]} {
-        set far ""
-        set far_distance -1
-        foreach index [dict keys $open] {
-            set nearest inf
-            foreach centre $centres {
-                set nearest [expr {min($nearest, [spare_distance [lindex $samples $index] $centre])}]
+
+    # Groups are added until every sample is in reach, each at the place that reaches most open
+    # samples: once among all places, and once among those that reach the open sample farthest
+    # from every group. The way that needs fewer groups is kept.
+    set unit_centres $centres
+    set ways {}
+    foreach way {most farthest} {
+        set centres $unit_centres
+        while 1 {
+            set nearest [spare_nearest $xs $ys $centres]
+            set far -1
+            set far_distance $reach
+            set open [dict create]
+            set index 0
+            foreach distance $nearest {
+                if {$distance > $reach} {
+                    dict set open $index 1
+                }
+                if {$distance > $far_distance} {
+                    set far $index
+                    set far_distance $distance
+                }
+                incr index
             }
-            if {$nearest > $far_distance} {
-                set far $index
-                set far_distance $nearest
-            }
-        }
-        set best ""
-        set best_count 0
-        foreach candidate $candidates {
-            if {$far ni [lindex $candidate 1]} continue
-            set count 0
-            foreach other [lindex $candidate 1] {
-                if {[dict exists $open $other]} {
-                    incr count
+            if {$far < 0} break
+            set best ""
+            set best_count 0
+            foreach candidate $candidates {
+                if {$way eq "farthest" && $far ni [lindex $candidate 1]} continue
+                set reached 0
+                foreach other [lindex $candidate 1] {
+                    if {[dict exists $open $other]} {
+                        incr reached
+                    }
+                }
+                if {$reached > $best_count} {
+                    set best $candidate
+                    set best_count $reached
                 }
             }
-            if {$count > $best_count} {
-                set best $candidate
-                set best_count $count
+            if {$best eq ""} {
+                error "spares: no place reaches the row sample at [expr {[lindex $xs $far] / $dbu}] [expr {[lindex $ys $far] / $dbu}]"
             }
+            lappend centres [list {*}[lindex $samples [lindex $best 0]] reach]
         }
-        lappend centres [list {*}[lindex $samples [lindex $best 0]] reach]
-        foreach other [lindex $best 1] {
-            dict unset open $other
-        }
+        dict set ways $way $centres
     }
+    set centres [dict get $ways most]
+    if {[llength [dict get $ways farthest]] < [llength $centres]} {
+        set centres [dict get $ways farthest]
+    }
+    puts "spares: [llength [dict get $ways most]] groups by most samples reached, [llength [dict get $ways farthest]] by the farthest sample first"
 
-    # two groups for reach that one place can stand for
-    set merged 1
-    while {$merged} {
-        set merged 0
-        set count [llength $centres]
-        for {set first [llength $units]} {$first < $count && !$merged} {incr first} {
-            for {set second [expr {$first + 1}]} {$second < $count && !$merged} {incr second} {
-                set others [lreplace [lreplace $centres $second $second] $first $first]
+    # two groups for reach that one place can stand for, and groups that others make redundant
+    set first_free [llength $units]
+    set changed 1
+    while {$changed} {
+        set changed 0
+        set covers {}
+        foreach x $xs y $ys {
+            set cover {}
+            set number 0
+            foreach centre $centres {
+                if {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]) <= $reach} {
+                    lappend cover $number
+                }
+                incr number
+            }
+            lappend covers $cover
+        }
+        for {set first $first_free} {$first < [llength $centres] && !$changed} {incr first} {
+            set needed 0
+            foreach cover $covers {
+                if {$cover eq [list $first]} {
+                    set needed 1
+                    break
+                }
+            }
+            if {!$needed} {
+                set centres [lreplace $centres $first $first]
+                set changed 1
+                break
+            }
+            for {set second [expr {$first + 1}]} {$second < [llength $centres] && !$changed} {incr second} {
                 set alone {}
-                foreach sample $samples {
-                    set covered 0
-                    foreach centre $others {
-                        if {[spare_distance $sample $centre] <= $reach} {
-                            set covered 1
+                set index 0
+                foreach cover $covers {
+                    set left 0
+                    foreach number $cover {
+                        if {$number != $first && $number != $second} {
+                            set left 1
                             break
                         }
                     }
-                    if {!$covered} {
-                        lappend alone $sample
+                    if {!$left} {
+                        lappend alone $index
                     }
+                    incr index
                 }
                 foreach candidate $candidates {
-                    set place [lindex $samples [lindex $candidate 0]]
+                    set place [lindex $candidate 0]
+                    set x [lindex $xs $place]
+                    set y [lindex $ys $place]
                     set all 1
-                    foreach sample $alone {
-                        if {[spare_distance $sample $place] > $reach} {
+                    foreach index $alone {
+                        if {abs([lindex $xs $index] - $x) + abs([lindex $ys $index] - $y) > $reach} {
                             set all 0
                             break
                         }
                     }
                     if {$all} {
-                        set centres [concat $others [list [list {*}$place reach]]]
-                        set merged 1
+                        set rest [lreplace [lreplace $centres $second $second] $first $first]
+                        set centres [concat $rest [list [list {*}[lindex $samples $place] reach]]]
+                        set changed 1
                         break
                     }
                 }
@@ -211,64 +293,23 @@ proc spare_centres {samples units} {
         }
     }
 
-    # groups placed for reach that others make redundant, latest first
-    for {set index [expr {[llength $centres] - 1}]} {$index >= [llength $units]} {incr index -1} {
-        set others [lreplace $centres $index $index]
-        set needed 0
-        foreach sample $samples {
-            set covered 0
-            foreach centre $others {
-                if {[spare_distance $sample $centre] <= $reach} {
-                    set covered 1
-                    break
-                }
-            }
-            if {!$covered} {
-                set needed 1
-                break
-            }
-        }
-        if {!$needed} {
-            set centres $others
-        }
-    }
-
-    # At least the minimum share of the logic cells, added where the reach is longest
+    # at least the minimum share of the logic cells, added where the reach is longest
     set logic 0
     foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master getType] eq "CORE" && ![is_spare $inst]} {
+        if {[[$inst getMaster] getType] eq "CORE" && ![is_spare $inst]} {
             incr logic
         }
     }
     set group_size [tcl::mathop::+ {*}[dict values $::spare_group]]
     while {[llength $centres] * $group_size < $::spare_share * $logic} {
-        set far ""
-        set far_distance -1
-        foreach sample $samples {
-            set nearest inf
-            foreach centre $centres {
-                set nearest [expr {min($nearest, [spare_distance $sample $centre])}]
-            }
-            if {$nearest > $far_distance} {
-                set far $sample
-                set far_distance $nearest
-            }
-        }
-        lappend centres [list {*}$far share]
+        set nearest [spare_nearest $xs $ys $centres]
+        set far [lsearch -exact $nearest [tcl::mathfunc::max {*}$nearest]]
+        lappend centres [list {*}[lindex $samples $far] share]
     }
     puts [format "spares: %d groups of %d for %d logic cells" [llength $centres] $group_size $logic]
 
-    set farthest 0
-    foreach sample $samples {
-        set nearest inf
-        foreach centre $centres {
-            set nearest [expr {min($nearest, [spare_distance $sample $centre])}]
-        }
-        set farthest [expr {max($farthest, $nearest)}]
-    }
     puts [format "spares: %d groups, every one of %d row samples within %.0f um of a group" \
-        [llength $centres] [llength $samples] [expr {$farthest / $dbu}]]
+        [llength $centres] $count [expr {[tcl::mathfunc::max {*}[spare_nearest $xs $ys $centres]] / $dbu}]]
     return $centres
 }
 
@@ -350,7 +391,7 @@ proc place_spares {units} {
         incr spares $cells
         incr ties $tie_cells
         puts [format "spares: group %02d at %.1f %.1f (%s)" $number [expr {[lindex $centre 0] / double($dbu)}] \
-            [expr {[lindex $centre 1] / double($dbu)}] [lindex $centre 3]]
+            [expr {[lindex $centre 1] / double($dbu)}] [lindex $centre end]]
         incr number
     }
     puts "spares: $number groups, $spares spare cells and $ties tie cells"
