@@ -255,6 +255,7 @@ module otb_chip_tb;
   // spi master
 
   bit spi_busy = 1'b0;
+  real spi_lead = 50.0;
   int touch_first = -1;
   int touch_last = -1;
   int touch_mode = MODE_EXACT;
@@ -270,7 +271,7 @@ module otb_chip_tb;
     read_data = 16'h0000;
     spi_cs_n = 1'b0;
     spi_mosi = frame[31];
-    #50.0;
+    #(spi_lead);
     for (int i = 0; i < bits; i++) begin
       spi_clk = 1'b1;
       if (i >= 16 && i < 32)
@@ -1146,6 +1147,10 @@ module otb_chip_tb;
 
   real cs_release_at = -1.0;
 
+  // the least time from the release of rst_n to the first rising edge of spi_clk (Interface, SPI)
+  localparam real SPI_START_SHORTEST = 10.0;
+  localparam real SPI_START_LOW [2] = '{50.0, 2000.0};
+
   // a write that shifts its 32 bits and raises spi_cs_n at cs_release_at, once that is set
   task automatic spi_write_held(input logic [6:0] address, input logic [15:0] data);
     logic [31:0] frame;
@@ -1548,11 +1553,90 @@ module otb_chip_tb;
     end
   endtask
 
+  // a transfer as the first after rst_n, with its first rising edge of spi_clk first_edge ns after the release
+  // spi_cs_n falls 50 ns before that edge, or 40 ns before the release when it is low across it.
+  task automatic spi_start_case(input real low_ns, input bit select_low, input real first_edge, input bit write,
+                                input int index, output bit good);
+    logic [15:0] earlier;
+    logic [15:0] data;
+    logic [15:0] expected;
+    logic [15:0] first;
+    logic [15:0] second;
+    logic [15:0] third;
+    real select_at;
+    real released;
+    string what;
+    int errors;
+    errors = error_count;
+    earlier = 16'h0011 + 16'(index);
+    data = 16'h00C0 + 16'(index);
+    expected = write ? data : 16'h0040;
+    select_at = select_low ? -40.0 : first_edge - 50.0;
+    what = write ? "write" : "read";
+    what = $sformatf("%s first after rst_n of %0.0f ns, spi_cs_n %s, first edge %0.0f ns after the release", what,
+                     low_ns, select_low ? "low across it" : "high in reset", first_edge);
+
+    spi_write(REG_Z_SCALE, earlier);
+    if (!write)
+      spi_expect(REG_Z_SCALE, earlier, 16'hFFFF, {what, ", before the reset"});
+
+    fork
+      begin
+        cut_open = 1'b1;
+        rst_n = 1'b0;
+        #(low_ns);
+        rst_n = 1'b1;
+        released = $realtime;
+        forget_after_rst_n();
+        if (select_low && spi_cs_n !== 1'b0)
+          fail({what, ": spi_cs_n is not low at the release"});
+        @(posedge spi_clk);
+        if ($realtime - released > first_edge + 0.01 || $realtime - released < first_edge - 0.01)
+          fail($sformatf("%s: the first edge came %0.2f ns after the release", what, $realtime - released));
+      end
+      begin
+        #(low_ns + select_at);
+        spi_lead = first_edge - select_at;
+        spi_transfer(write, REG_Z_SCALE, data, 32, first);
+        spi_lead = 50.0;
+      end
+    join
+
+    if (!write && first !== 16'h0040)
+      fail($sformatf("%s: Z_SCALE reads %04h, expected its reset value 0040", what, first));
+    spi_read(REG_Z_SCALE, second);
+    spi_read(REG_Z_SCALE, third);
+    if (second !== expected || third !== expected)
+      fail($sformatf("%s: Z_SCALE reads %04h, then %04h, expected %04h", what, second, third, expected));
+    good = (error_count == errors);
+  endtask
+
+  // write and read as the first transfer after a short and a long rst_n
+  task automatic sweep_spi_start();
+    real first_edge;
+    bit good;
+    int index;
+    int passed;
+    index = 0;
+    passed = 0;
+    foreach (SPI_START_LOW[length])
+      for (int select_low = 0; select_low < 2; select_low++)
+        for (int timing = 0; timing < 2; timing++)
+          for (int write = 1; write >= 0; write--) begin
+            first_edge = (timing == 0) ? 100.0 : (select_low ? SPI_START_SHORTEST : 50.0);
+            spi_start_case(SPI_START_LOW[length], select_low[0], first_edge, write[0], index, good);
+            passed += good;
+            index++;
+          end
+    $display("SPI transfers first after rst_n: %0d of %0d as required", passed, index);
+  endtask
+
   task automatic test_reset_spi();
     start_run(50.0);
     sweep_rst_n_spi_read();
     sweep_core_reset_spi();
     sweep_rst_n_spi_write();
+    sweep_spi_start();
   endtask
 
   task automatic test_reset_link_sweeps();
@@ -1964,6 +2048,10 @@ module otb_chip_tb;
       "reset_all": test_reset_all();
       "reset_spi": test_reset_spi();
       "reset_link": test_reset_link_sweeps();
+      "spi_start": begin
+        start_run(50.0);
+        sweep_spi_start();
+      end
       "review_no_crossing": begin
         test_review();
         cut_open = 1'b1;
