@@ -315,7 +315,7 @@ Reset
 rst_n asserts every reset at once, asynchronously, and needs no running clock to do so.
 Hold it low for 50 ns at least, with the supplies up.
 After its release each domain leaves reset on two edges of its own clock, the partitions clear their banks in 512 core cycles, and the link stays in reset until cam_frame and pmt_frame have both been low for 8 core cycles.
-SPI works at once after the release, because the SPI bit counter is cleared by spi_cs_n high and needs no spi_clk edge.
+SPI works at once after the release, from the first spi_clk edge that the interface allows (Interface, SPI), because the SPI bit counter is cleared by spi_cs_n high and needs no spi_clk edge.
 out_clk rests high while rst_n is low and toggles from the release, and out_valid stays low.
 A board should release rst_n with core_clk running, then wait until STATUS shows the link released (bit 1 low) and all four partitions idle (bits 5:2 set) before it configures the registers and starts the camera and the digitizer.
 

@@ -350,6 +350,13 @@ A read returns the register as it was when the address was complete.
 spi_cs_n falls at least 50 ns before the first rising edge of spi_clk and rises at least 50 ns after the last falling edge, and stays high at least 200 ns between transfers.
 Inputs change up to 40 ns after the falling edge of spi_clk. spi_miso is valid 45 ns after the falling edge.
 
+A transfer may start as soon as rst_n has risen.
+Its first rising edge of spi_clk must come at least 10 ns after the rising edge of rst_n.
+spi_cs_n may already be low at the release if it fell while rst_n was low and spi_clk stayed low. With spi_cs_n high at the release, the 50 ns from spi_cs_n falling to the first rising edge bind instead.
+The 10 ns cover the delay of rst_n from its pad to the register of the SPI slave that marks a transfer as uncut. rst_n clears that register directly, and it must have left reset when the first rising edge sets it. The chip's constraints bound that delay, recovery included, to 8.51 ns (runs record, SPI reset ECO).
+The reset synchronizer of the SPI side needs no edge ahead of the transfer, because the first two rising edges release it and the logic that it clears is first used at the eighth.
+Only spi_cs_n high clears the bit counter, so spi_cs_n must also be high for 200 ns at least between power-up and the first transfer.
+
 Registers
 ---------
 
