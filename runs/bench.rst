@@ -319,6 +319,81 @@ Because a run fails on the design, the coverage check cannot judge the bench (it
 
 The read sweep passes: 21 of the 32 reads returned the register's value, and the others read 0.
 
+Transfers right after rst_n
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+reset_spi ends with 16 SPI transfers, each the first after a reset by rst_n, all on Z_SCALE (reset value 0x0040).
+Before each reset the bench writes Z_SCALE away from its reset value (0x0011 plus the case number).
+The first transfer after the release is either a write of 0x00C0 plus the case number, which two reads must then return, or a read, which must return 0x0040, as must the read after it.
+The cases cross two lengths of rst_n with two states of spi_cs_n at the release and two times from the release to the first rising edge of spi_clk, which the bench measures on the pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rst_n low
+     - spi_cs_n at the release
+     - First rising edge of spi_clk after the release
+   * - 50 ns and 2,000 ns
+     - high through the reset, falling 50 ns before the first edge
+     - 100 ns (one spi_clk period), and 50 ns with spi_cs_n falling at the release
+   * - 50 ns and 2,000 ns
+     - low, fallen 40 ns before the release
+     - 100 ns, and 10 ns, the least time that the interface allows (Interface, SPI)
+
+With spi_cs_n high through the reset, the 50 ns from spi_cs_n falling to the first edge make 50 ns the least time.
+The test alone runs as ``+test=spi_start``, which is not in the bench's list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - reset_spi
+     - Bench, coverage
+   * - spi-start-1
+     - frozen
+     - fail on the listed miss alone (3 of 32 cut writes ignored), first transfers 16 of 16
+     - bench open, 17 of 18 items, coverage open (not judged while reset_spi fails)
+   * - spi-start-2
+     - patched copy of the functional ECO
+     - pass, 32 of 32 cut writes ignored, first transfers 16 of 16
+     - bench 18 of 18, coverage 3 of 3 with 98.30% of lines and 97.23% of branches
+
+Both runs are at commit 314007d, spi-start-1 by ``make bench`` (folder build/ci/otb_chip_function) and spi-start-2 by ``make bench-eco`` (folder build/ci/otb_chip_eco_function).
+reset_spi now takes 118,325 core cycles (87,181 in bench-5), and the twelve runs took 17.1 s and 15.4 s of simulation against the budget of 40 s (14.3 s in spi-start-0, ``make bench`` at commit 3e63806 before the change, on the same machine).
+Both logs end the same way, apart from the frozen RTL's listed failure::
+
+   SPI transfers first after rst_n: 16 of 16 as required
+   run reset_spi ends at 1006.9 us, 118325 core cycles
+
+No case fails on either RTL, so signoff/pending has no new row, and the ECO's fix is not needed for them.
+On the frozen RTL the bit counter is at 0 because spi_cs_n was high before the transfer, and the SPI side's synchronized reset is released by the first two edges, long before the completion flag and the read request are used.
+The patched copy's mark of an uncut transfer is released by the rst_n pin and set at the first edge.
+
+The checks were seen to fail on three inputs, each run as ``+test=spi_start`` in the simulator built as the bench check builds it (folders under build/dev, not committed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Input
+     - Result
+   * - spi-start-bad-1
+     - patched copy with the mark cleared by the synchronized SPI reset instead of the pin
+     - 8 of 16, every write dropped (Z_SCALE reads 0040, then 0040, expected 00c0)
+   * - spi-start-bad-2
+     - frozen RTL without the reset of Z_SCALE
+     - every read case fails (Z_SCALE reads 0012, expected its reset value 0040)
+   * - spi-start-bad-3
+     - the bench with its first edge 5 ns late and spi_cs_n falling after the release in the cases where it must be low
+     - fails the measured time (the first edge came 105.00 ns after the release) and the state of spi_cs_n at the release
+
+The reset sweeps script now also needs the line of first transfers in the reset_spi log and passes only when all of them are as required.
+It fails on the log of the frozen RTL from before the change ("the log has no start") and on the log of spi-start-bad-1 in a whole reset_spi run (8 of 16).
+
+A second landing of the same write would leave Z_SCALE as it is, so it is seen only as far as neither read differs.
+The gatesim and mutants checks and the reset sweeps on the netlists were not run with the new cases.
+
 FIFO read sides
 ~~~~~~~~~~~~~~~
 

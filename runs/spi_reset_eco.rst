@@ -36,7 +36,7 @@ The completion flag is set at edge 31 only while intact is set:
 A transfer that rst_n cuts into at any of its 32 edges, or between them, therefore never completes, and the next transfer starts with intact set again.
 The bit counter, the read handshake and the miso shift register are unchanged, so a read during rst_n behaves as before (0 or the whole register).
 rst_n_pad reaches the slave through a new port of spi_registers and spi_slave, from the pad net that already feeds the reset synchronizers.
-A reset that ends before the first edge of a transfer leaves that transfer whole, as on the frozen RTL. No testbench run tries that case.
+A reset that ends before the first edge of a transfer leaves that transfer whole, as on the frozen RTL. reset_spi tries that case with the first edge 10 ns to 100 ns after the release (Testbench on the RTL, Transfers right after rst_n).
 
 Two simpler patches were tried first on the RTL copy and failed the testbench:
 
