@@ -135,7 +135,7 @@ def layer_range(text):
 def read_netlist(path):
     """Maps each cell instance of a flat Verilog netlist to its master."""
     cells = {}
-    for match in re.finditer(r"^\s*(sg13g2_\w+|RM_IHPSG13_\w+|track_engine|bondpad_\w+)\s+(\\\S+|\w+)\s*\(", open(path).read(), re.M):
+    for match in re.finditer(r"^\s*(sg13g2_\w+|RM_IHPSG13_\w+|track_engine|bondpad_\w+)\s+(\\\S+|[\w$]+)\s*\(", open(path).read(), re.M):
         cells[match.group(2).lstrip("\\")] = match.group(1)
     return cells
 
