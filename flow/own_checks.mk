@@ -199,6 +199,10 @@ own-checks-bad: own-cases $(TE_CLOCKS)
 	@$(call expect_failure,$(PYTHON) scripts/check_floorplan.py otb_chip $(OWN_CASES)/floorplan/chip_wide_channel.def \
 		$(CHIP_NETLIST) > $(OWN_CASES)/floorplan/chip_wide_channel.txt,chip floorplan with a wide channel)
 	@grep -q 'channel from u_track0 to u_track2 is' $(OWN_CASES)/floorplan/chip_wide_channel.txt
+	@$(PYTHON) tests/cases/floorplan/spare_cases.py track_engine $(TE_BUILD)/5_dpl.def $(TE_BUILD)/1_synth.v \
+		--out $(OWN_CASES)/floorplan/te_spares
+	@$(PYTHON) tests/cases/floorplan/spare_cases.py otb_chip $(CHIP_BUILD)/5_dpl.def $(CHIP_NETLIST) \
+		--out $(OWN_CASES)/floorplan/chip_spares
 	@test -s $(TE_SIGNOFF_REPORT) || { echo "own-checks-bad: $(TE_SIGNOFF_REPORT) is missing"; exit 1; }
 	@sed -e 's/\("build\/track_engine\/11_final\.gds": "\)[0-9a-f]*/\1'$$(printf '0%.0s' $$(seq 64))'/' $(TE_SIGNOFF_REPORT) > $(OWN_CASES)/partition_run.json
 	@! cmp -s $(TE_SIGNOFF_REPORT) $(OWN_CASES)/partition_run.json || { echo "own-checks-bad: no GDS digest to alter"; exit 1; }

@@ -44,6 +44,29 @@ def read_lef_sizes(paths):
     return sizes, classes
 
 
+def read_lef_pins(paths):
+    """Direction of each signal pin of each macro."""
+    pins = {}
+    for path in paths:
+        macro = pin = None
+        for line in open(path):
+            words = line.replace(";", " ").split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro, pin = words[1], None
+                pins[macro] = {}
+            elif macro and len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+                pins[macro][pin] = "INPUT"
+            elif macro and pin and len(words) >= 2 and words[0] == "DIRECTION":
+                pins[macro][pin] = words[1]
+            elif macro and pin and len(words) >= 2 and words[0] == "USE" and words[1] in ("POWER", "GROUND"):
+                del pins[macro][pin]
+                pin = None
+            elif macro and words[:2] == ["END", macro]:
+                macro = pin = None
+    return pins
+
+
 ORIENTATIONS = {
     "N": lambda x, y: (x, y),
     "S": lambda x, y: (-x, -y),
@@ -73,6 +96,7 @@ def read_def(path):
     for item in statements(section("COMPONENTS")):
         words = item.split()
         place = re.search(r"\+ (PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)", item)
+        halo = re.search(r"\+ HALO\s+(?:SOFT\s+)?(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)", item)
         components.append({
             "name": words[1].replace("\\", ""),
             "master": words[2],
@@ -80,6 +104,7 @@ def read_def(path):
             "x": float(place.group(2)) / units if place else None,
             "y": float(place.group(3)) / units if place else None,
             "orient": place.group(4) if place else None,
+            "halo": tuple(float(value) / units for value in halo.groups()) if halo else (0.0, 0.0, 0.0, 0.0),
         })
 
     pins = []
@@ -156,7 +181,188 @@ def start_area(cells, settings, sizes, keep):
     return area, missing
 
 
-def check_track_engine(layout, settings, sizes, classes, netlist):
+def read_spare_plan(settings_path):
+    """The spare group of flow/common/spares.tcl beside the level's settings."""
+    path = os.path.join(os.path.dirname(os.path.abspath(settings_path)), os.pardir, "common", "spares.tcl")
+    if not os.path.isfile(path):
+        sys.exit("check_floorplan: no spare plan at %s" % os.path.normpath(path))
+    plan = read_settings(path)
+    words = plan["spare_group"].split()
+    plan["group"] = {master: int(count) for master, count in zip(words[0::2], words[1::2])}
+    return plan
+
+
+def logic_count(netlist):
+    """Cells of the synthesized netlist less buffers and ties, as synthesis counts them."""
+    return sum(1 for master in netlist.values() if re.match(r"(sg13g2|RM_IHPSG13)_", master)
+               and not master.startswith(("sg13g2_buf_", "sg13g2_tie")))
+
+
+def row_reach(rows, height, keepouts, centres, step):
+    """Farthest Manhattan distance from a point of the free rows to its nearest centre, with the
+    number of points and the farthest point. Each row is sampled along its middle line at step and
+    at both ends of every free stretch."""
+    farthest, where, count = -1.0, None, 0
+    for x0, y, x1 in rows:
+        middle = y + height / 2
+        stretches = [(x0, x1)]
+        for box in keepouts:
+            if not box[1] <= middle <= box[3]:
+                continue
+            cut = []
+            for left, right in stretches:
+                if box[0] > left:
+                    cut.append((left, min(right, box[0])))
+                if box[2] < right:
+                    cut.append((max(left, box[2]), right))
+            stretches = [(left, right) for left, right in cut if right > left]
+        offsets = [(cx, abs(middle - cy)) for cx, cy in centres]
+        for left, right in stretches:
+            points = [left + step * index for index in range(int((right - left) / step) + 1)] + [right]
+            for x in points:
+                nearest = min(abs(x - cx) + dy for cx, dy in offsets) if offsets else float("inf")
+                count += 1
+                if nearest > farthest:
+                    farthest, where = nearest, (x, middle)
+    return farthest, where, count
+
+
+def check_spares(layout, settings, plan, sizes, classes, pins, nets, rows, used, region, netlist):
+    """Spare groups, their ties and their reach. Prints the spares beside the utilization at the
+    start (used over region) and returns the faults and the names of the spare cells."""
+    faults = []
+    prefix = settings.get("spare_prefix")
+    if not prefix:
+        return ["no spare_prefix in the settings"], set()
+    members = [c for c in layout["components"] if c["name"].startswith(prefix)]
+    mix = plan["group"]
+    tie, high = plan["spare_tie"], plan["spare_high"]
+    fanout = int(plan["spare_tie_fanout"])
+    reach = float(plan["spare_reach"])
+    step = float(plan["spare_sample"]) / 4
+    for master in list(mix) + [tie, high]:
+        if master not in pins or master not in sizes:
+            return ["no LEF view of the spare cell %s" % master], {c["name"] for c in members}
+    inputs = sum(count * sum(1 for direction in pins[master].values() if direction == "INPUT") for master, count in mix.items())
+    ties_needed = -(-inputs // fanout)
+
+    # groups by name
+    groups = {}
+    for c in members:
+        match = re.match(r"(g\d+)_(\w+)_(\d+)$", c["name"][len(prefix):])
+        if not match:
+            faults.append("spare %s does not follow %sgNN_TYPE_K" % (c["name"], prefix))
+            continue
+        kind = match.group(2)
+        want = {"tie": tie, "high": high}.get(kind, "sg13g2_" + kind)
+        if c["master"] != want:
+            faults.append("spare %s is a %s, not a %s" % (c["name"], c["master"], want))
+        groups.setdefault(match.group(1), []).append(c)
+    spares = [c for c in members if c["master"] not in (tie, high)]
+    tie_cells = [c for c in members if c["master"] in (tie, high)]
+    area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in members)
+    logic = logic_count(netlist)
+    print("spares %d groups, %d spare cells and %d tie cells, %.1f um2, %.1f%% of the start area (%.1f%% utilization with them)"
+          % (len(groups), len(spares), len(tie_cells), area, 100 * area / used if used else 0.0, 100 * (used + area) / region))
+    print("spare cells %.1f%% of the %d logic cells of the synthesized netlist (%.1f%% with the tie cells)"
+          % (100 * len(spares) / logic, logic, 100 * len(members) / logic))
+    if not groups:
+        faults.append("no spare group named %sgNN" % prefix)
+
+    # mix of each group
+    for group, cells in sorted(groups.items()):
+        counts = {}
+        for c in cells:
+            counts[c["master"]] = counts.get(c["master"], 0) + 1
+        want = dict(mix)
+        want[tie] = ties_needed
+        want[high] = 1
+        wrong = ["%s %d, not %d" % (master, counts.get(master, 0), want.get(master, 0))
+                 for master in sorted(set(counts) | set(want)) if counts.get(master, 0) != want.get(master, 0)]
+        if wrong:
+            faults.append("spare group %s%s holds %s" % (prefix, group, ", ".join(wrong)))
+
+    # ties, open outputs
+    net_of = {}
+    for net, members_of_net in nets.items():
+        for inst, pin in members_of_net:
+            net_of[(inst, pin)] = net
+    by_name = {c["name"]: c for c in members}
+    tie_loads = []
+    untied = unopened = 0
+    flop_pins = 0
+    for c in members:
+        group = c["name"][len(prefix):].split("_")[0]
+        for pin, direction in sorted(pins[c["master"]].items()):
+            net = net_of.get((c["name"], pin))
+            others = [member for member in nets.get(net, []) if member != (c["name"], pin)]
+            if direction == "OUTPUT":
+                if c["master"] == tie:
+                    continue
+                if others:
+                    unopened += 1
+                    if unopened <= 3:
+                        faults.append("spare output %s/%s drives net %s" % (c["name"], pin, net))
+                continue
+            if c["master"] in (tie, high):
+                continue
+            drivers = [(inst, driver) for inst, driver in others if inst in by_name and by_name[inst]["master"] == tie
+                       and pins[tie].get(driver) == "OUTPUT"]
+            if net is None or len(drivers) != 1 or not drivers[0][0].startswith(prefix + group + "_"):
+                untied += 1
+                if untied <= 3:
+                    faults.append("spare input %s/%s is on %s, not on a tie-low net of its group"
+                                  % (c["name"], pin, net or "no net"))
+            elif "CLK" in pins[c["master"]] and pin in ("CLK", "RESET_B", "SCE"):
+                flop_pins += 1
+    if untied > 3:
+        faults.append("%d spare inputs in all are not tied low in their group" % untied)
+    if unopened > 3:
+        faults.append("%d spare outputs in all are connected" % unopened)
+    for c in tie_cells:
+        if c["master"] != tie:
+            continue
+        output = next(pin for pin, direction in pins[tie].items() if direction == "OUTPUT")
+        net = net_of.get((c["name"], output))
+        loads = [member for member in nets.get(net, []) if member != (c["name"], output)]
+        tie_loads.append(len(loads))
+        if len(loads) > fanout:
+            faults.append("tie net %s has %d loads, over %d" % (net, len(loads), fanout))
+        strangers = [inst for inst, pin in loads if inst not in by_name]
+        if strangers:
+            faults.append("tie net %s reaches %s, which is no spare" % (net, strangers[0]))
+    flops = [c for c in spares if "CLK" in pins[c["master"]]]
+    print("spare flops %d, CLK, RESET_B and SCE tied low at %d of %d pins" % (len(flops), flop_pins, 3 * len(flops)))
+    if flop_pins != 3 * len(flops):
+        faults.append("%d clock, reset or scan enable pins of spare flops are not tied low" % (3 * len(flops) - flop_pins))
+    print("spare inputs tied low %s, at most %d loads a tie cell (limit %d), spare outputs connected %d"
+          % ("all" if not untied else "but %d" % untied, max(tie_loads, default=0), fanout, unopened))
+
+    # reach of the groups over the free rows
+    centres = []
+    for group, cells in sorted(groups.items()):
+        boxes = [box_of(c, sizes) for c in cells if c["x"] is not None]
+        if boxes:
+            centres.append((sum(b[0] + b[2] for b in boxes) / 2 / len(boxes), sum(b[1] + b[3] for b in boxes) / 2 / len(boxes)))
+    keepouts = list(layout["blockages"])
+    for c in layout["components"]:
+        if classes.get(c["master"]) == "BLOCK" and c["x"] is not None:
+            box, halo = box_of(c, sizes), c["halo"]
+            keepouts.append((box[0] - halo[0], box[1] - halo[1], box[2] + halo[2], box[3] + halo[3]))
+    height = sizes.get("CoreSite", (0.48, 3.78))[1]
+    farthest, where, count = row_reach(rows, height, keepouts, centres, step)
+    if not count:
+        faults.append("no free row to reach")
+    else:
+        print("spare reach: %d row points at %.0f um, the farthest %.1f um from a group at (%.1f, %.1f), limit %.0f um"
+              % (count, step, farthest, where[0], where[1], reach))
+        if farthest > reach + 1e-6:
+            faults.append("row point (%.1f, %.1f) lies %.1f um from the nearest spare group, over %.0f um"
+                          % (where[0], where[1], farthest, reach))
+    return faults, {c["name"] for c in members}
+
+
+def check_track_engine(layout, settings, plan, sizes, classes, lef_pins, def_file, netlist):
     faults = []
     die = layout["die"]
     margin_x, margin_y = (float(value) for value in settings["core_margin"].split())
@@ -176,6 +382,9 @@ def check_track_engine(layout, settings, sizes, classes, netlist):
           % (core[2] - core[0], core[3] - core[1], 100 * utilization, 100 * band[0], 100 * band[1]))
     if not band[0] - 1e-9 <= utilization <= band[1] + 1e-9:
         faults.append("utilization %.1f%% is outside %.0f%% to %.0f%%" % (100 * utilization, 100 * band[0], 100 * band[1]))
+    spare_faults, spares = check_spares(layout, settings, plan, sizes, classes, lef_pins, read_connections(def_file),
+                                        read_rows(def_file), used, core_area, netlist)
+    faults += spare_faults
     placed = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in layout["components"]
                  if classes.get(c["master"]) in ("CORE", "BLOCK") and c["master"] in sizes
                  and not c["master"].startswith(("sg13g2_fill", "sg13g2_decap")))
@@ -255,8 +464,9 @@ def check_track_engine(layout, settings, sizes, classes, netlist):
     twins = settings["scan_twins"].split()
     plain = dict(zip(twins[0::2], twins[1::2]))
     left = [c["name"] for c in layout["components"] if c["master"] in plain]
-    scan = [c for c in layout["components"] if c["master"] in plain.values()]
-    print("scan flip-flops %d, plain %d" % (len(scan), len(left)))
+    scan = [c for c in layout["components"] if c["master"] in plain.values() and c["name"] not in spares]
+    print("scan flip-flops %d, plain %d, and %d spare flops apart" % (len(scan), len(left),
+                                                                     sum(1 for c in layout["components"] if c["master"] in plain.values() and c["name"] in spares)))
     if left:
         faults.append("%d flip-flops without their scan twin, such as %s" % (len(left), left[0]))
     if not scan:
@@ -325,7 +535,7 @@ PAD_SIDES = (
 )
 
 
-def check_otb_chip(layout, settings, sizes, classes, def_file, lefs, netlist):
+def check_otb_chip(layout, settings, plan, sizes, classes, lef_pins, def_file, lefs, netlist):
     faults = []
     die = layout["die"]
     width, height = die[2] - die[0], die[3] - die[1]
@@ -463,6 +673,8 @@ def check_otb_chip(layout, settings, sizes, classes, def_file, lefs, netlist):
     print("own region %.0f um2, utilization %.1f%% at the start (band %.0f%% to %.0f%%)" % (own, 100 * used / own, 100 * band[0], 100 * band[1]))
     if not band[0] - 1e-9 <= used / own <= band[1] + 1e-9:
         faults.append("the chip's own region starts %.1f%% full, outside %.0f%% to %.0f%%" % (100 * used / own, 100 * band[0], 100 * band[1]))
+    spare_faults, spares = check_spares(layout, settings, plan, sizes, classes, lef_pins, nets, rows, used, own, netlist)
+    faults += spare_faults
 
     # the spine and the south band, each with the netlist's cells placed there, at scan size
     twins = settings["scan_twins"].split()
@@ -505,8 +717,9 @@ def check_otb_chip(layout, settings, sizes, classes, def_file, lefs, netlist):
     twins = settings["scan_twins"].split()
     plain = dict(zip(twins[0::2], twins[1::2]))
     left = [c["name"] for c in components if c["master"] in plain]
-    scan = {c["name"] for c in components if c["master"] in plain.values()}
-    print("scan flip-flops %d, plain %d" % (len(scan), len(left)))
+    scan = {c["name"] for c in components if c["master"] in plain.values()} - spares
+    print("scan flip-flops %d, plain %d, and %d spare flops apart"
+          % (len(scan), len(left), sum(1 for c in components if c["master"] in plain.values() and c["name"] in spares)))
     if left:
         faults.append("%d flip-flops without their scan twin, such as %s" % (len(left), left[0]))
     net_of = {}
@@ -602,7 +815,9 @@ def main():
     parser.add_argument("--lef", action="append")
     args = parser.parse_args()
 
-    settings = read_settings(args.settings or os.path.join("flow", args.level, "settings.tcl"))
+    settings_path = args.settings or os.path.join("flow", args.level, "settings.tcl")
+    settings = read_settings(settings_path)
+    plan = read_spare_plan(settings_path)
     # the partition is checked from its own views, the chip with the pads and the partition's abstract
     view_names = ["TECH_LEF", "CELL_LEF", "SRAM_LEFS"]
     if args.level == "otb_chip":
@@ -611,6 +826,7 @@ def main():
     if not lefs:
         sys.exit("check_floorplan: no LEF given (--lef, or TECH_LEF, CELL_LEF and SRAM_LEFS)")
     sizes, classes = read_lef_sizes(lefs)
+    lef_pins = read_lef_pins(lefs)
     layout = read_def(args.def_file)
     missing = sorted({c["master"] for c in layout["components"]} - set(sizes))
     if missing:
@@ -620,9 +836,9 @@ def main():
     if not netlist:
         sys.exit("check_floorplan: no cells in %s" % args.netlist)
     if args.level == "otb_chip":
-        faults = check_otb_chip(layout, settings, sizes, classes, args.def_file, lefs, netlist)
+        faults = check_otb_chip(layout, settings, plan, sizes, classes, lef_pins, args.def_file, lefs, netlist)
     else:
-        faults = check_track_engine(layout, settings, sizes, classes, netlist)
+        faults = check_track_engine(layout, settings, plan, sizes, classes, lef_pins, args.def_file, netlist)
     for fault in faults:
         print("FAIL " + fault)
     print("floorplan %s: %s" % (args.level, "FAIL" if faults else "PASS"))

@@ -7,6 +7,9 @@ import subprocess
 import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
+TOP = os.path.join(HERE, os.pardir, os.pardir, os.pardir)
+sys.path.insert(0, os.path.join(TOP, "scripts"))
+from check_floorplan import read_settings  # noqa: E402
 UNITS = 1000
 BANK = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 BANK_WIDTH, BANK_HEIGHT = 685.49, 219.77
@@ -17,6 +20,18 @@ DIE = (CORE_WIDTH + 2 * MARGIN_X, CORE_HEIGHT + 2 * MARGIN_Y)
 HALO = 10.0
 LANE_CHANNEL = 74.0
 SCAN_FLOP_AREA = 16.8 * 3.78
+ROW_HEIGHT = 3.78
+SITE_WIDTH = 0.48
+
+# spare groups: two in the lane channels, four east of the banks
+SPARE_PREFIX = read_settings(os.path.join(TOP, "flow", "track_engine", "settings.tcl"))["spare_prefix"]
+SPARE_PLAN = read_settings(os.path.join(TOP, "flow", "common", "spares.tcl"))
+SPARE_CENTRES = [(350.0, 786.0), (350.0, 260.0), (850.0, 260.0), (1160.0, 260.0), (850.0, 780.0), (1160.0, 780.0)]
+SPARE_INPUTS = {
+    "sg13g2_sdfrbpq_1": "D SCD SCE CLK RESET_B", "sg13g2_inv_1": "A", "sg13g2_nand2_1": "A B",
+    "sg13g2_nor2_1": "A B", "sg13g2_nor3_1": "A B C", "sg13g2_a21o_1": "A1 A2 B1", "sg13g2_o21ai_1": "A1 A2 B1",
+    "sg13g2_or2_1": "A B", "sg13g2_and2_1": "A B", "sg13g2_mux2_1": "A0 A1 S", "sg13g2_buf_2": "A", "sg13g2_buf_4": "A",
+}
 
 # cells of the netlist at scan size that fill the core to 52% beside the banks, and too few for 51%
 FULL_COUNT = int(round((0.52 * CORE_WIDTH * CORE_HEIGHT - 4 * BANK_WIDTH * BANK_HEIGHT) / SCAN_FLOP_AREA))
@@ -32,11 +47,51 @@ CASES = {
     "pin_above_metal5": ("pin_above_metal5", "outside Metal1-Metal5"),
     "narrow_channel": ("narrow_channel", "lane channel 1 is"),
     "sparse_core": ("sparse_core", "utilization 50.5% is outside 51% to 53%"),
+    "spare_output": ("spare_output", "spare output te_spare_g00_inv_1_0/Y drives net spare_tap"),
+    "spare_group_short": ("spare_group_short", "te_spare_g01 holds sg13g2_nor3_1 1, not 2"),
+    "spare_tie_overload": ("spare_tie_overload", "has 9 loads, over 8"),
+    "spare_flop_clocked": ("spare_flop_clocked", "pins of spare flops are not tied low"),
+    "spare_out_of_reach": ("spare_out_of_reach", "from the nearest spare group, over 440 um"),
 }
 
 
 def dbu(value):
     return int(round(value * UNITS))
+
+
+def spares(fault):
+    """Spare cells and their tie nets, with the fault planted."""
+    words = SPARE_PLAN["spare_group"].split()
+    mix = list(zip(words[0::2], (int(count) for count in words[1::2])))
+    fanout = int(SPARE_PLAN["spare_tie_fanout"])
+    cells, nets = [], []
+    for number, (x, y) in enumerate(SPARE_CENTRES):
+        if fault == "spare_out_of_reach" and number == 3:
+            continue
+        group = "%sg%02d" % (SPARE_PREFIX, number)
+        members, inputs = [], []
+        for master, count in mix:
+            for index in range(count):
+                name = "%s_%s_%d" % (group, master[len("sg13g2_"):], index)
+                if fault == "spare_group_short" and number == 1 and master == "sg13g2_nor3_1" and index == 1:
+                    continue
+                members.append((name, master))
+                inputs += [(name, pin) for pin in SPARE_INPUTS[master].split()]
+        if fault == "spare_flop_clocked" and number == 0:
+            inputs.remove((group + "_sdfrbpq_1_0", "CLK"))
+            nets.append(("core_clk", [("PIN", "core_clk"), (group + "_sdfrbpq_1_0", "CLK")]))
+        loads = [inputs[first:first + fanout] for first in range(0, len(inputs), fanout)]
+        if fault == "spare_tie_overload" and number == 0:
+            loads[0].append(loads[1].pop(0))
+        for index, pins in enumerate(loads):
+            members.append(("%s_tie_%d" % (group, index), SPARE_PLAN["spare_tie"]))
+            nets.append(("%s_low_%d" % (group, index), [("%s_tie_%d" % (group, index), "L_LO")] + pins))
+        members.append((group + "_high_0", SPARE_PLAN["spare_high"]))
+        for index, (name, master) in enumerate(members):
+            cells.append((name, master, x + 5.0 * (index % 9), y + ROW_HEIGHT * (index // 9)))
+    if fault == "spare_output":
+        nets.append(("spare_tap", [(SPARE_PREFIX + "g00_inv_1_0", "Y"), ("gate0", "A")]))
+    return cells, nets
 
 
 def layout(fault):
@@ -61,6 +116,8 @@ def layout(fault):
         cells.append(("gate_near_bank", "sg13g2_nand2_1", 300, core[3] - BANK_HEIGHT - 3.78 * 2))
     cells = [(name, master, x + (BANK_WIDTH + 20 if x < BANK_WIDTH + 20 and name != "gate_near_bank" else 0), y)
              for name, master, x, y in cells]
+    spare_cells, nets = spares(fault)
+    cells += spare_cells
     edge = DIE[0] - 0.36
     pins = [("core_clk", edge, middle), ("rst_n", edge, middle - 3.36), ("scan_in", edge, middle + 3.36),
             ("scan_out", edge, middle + 6.72)]
@@ -70,6 +127,10 @@ def layout(fault):
 
     lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN track_engine ;",
              "UNITS DISTANCE MICRONS %d ;" % UNITS, "DIEAREA ( 0 0 ) ( %d %d ) ;" % (dbu(DIE[0]), dbu(DIE[1]))]
+    for index in range(int(round(CORE_HEIGHT / ROW_HEIGHT))):
+        lines.append("ROW ROW_%d CoreSite %d %d %s DO %d BY 1 STEP %d 0 ;"
+                     % (index, dbu(core[0]), dbu(core[1] + index * ROW_HEIGHT), "FS" if index % 2 else "N",
+                        int(round(CORE_WIDTH / SITE_WIDTH)), dbu(SITE_WIDTH)))
     lines.append("COMPONENTS %d ;" % (len(banks) + len(cells)))
     for name, x, y, orient in banks:
         lines.append("    - %s %s + FIXED ( %d %d ) %s ;" % (name, BANK, dbu(x), dbu(y), orient))
@@ -88,6 +149,10 @@ def layout(fault):
         box = (max(core[0], x - HALO), max(core[1], y - HALO), min(core[2], x + BANK_WIDTH + HALO), min(core[3], y + BANK_HEIGHT + HALO))
         lines.append("    - PLACEMENT + COMPONENT %s RECT ( %d %d ) ( %d %d ) ;" % ((name,) + tuple(dbu(value) for value in box)))
     lines.append("END BLOCKAGES")
+    lines.append("NETS %d ;" % len(nets))
+    for name, pins in nets:
+        lines.append("    - %s %s + USE SIGNAL ;" % (name, " ".join("( %s %s )" % pin for pin in pins)))
+    lines.append("END NETS")
     lines.append("END DESIGN")
     return "\n".join(lines) + "\n"
 
