@@ -177,6 +177,14 @@ expect_failure = if $(1); then echo "own-checks-bad: $(2) passed a bad input"; e
 own-checks-bad: own-cases $(TE_CLOCKS)
 	@$(call expect_failure,SIM=$(SIM) $(PYTHON) scripts/scan_shift.py track_engine $(OWN_CASES)/scan_cut_link.v \
 		--models $(TE_MODELS) --simulate "$(SIM_RUN) netlist" --work $(OWN_CASES)/scan,scan shift)
+	@$(call expect_failure,SIM=$(SIM) $(PYTHON) scripts/scan_shift.py track_engine $(OWN_CASES)/scan_spare_in_chain.v \
+		--models $(TE_MODELS) --simulate "$(SIM_RUN) netlist" --work $(OWN_CASES)/scan_spare \
+		> $(OWN_CASES)/scan_spare_in_chain.txt,scan shift with a spare flop in the chain)
+	@grep -q 'spare flop .* is in the chain' $(OWN_CASES)/scan_spare_in_chain.txt
+	@$(call expect_failure,SIM=$(SIM) $(PYTHON) scripts/scan_shift.py track_engine $(OWN_CASES)/scan_bypassed_flop.v \
+		--models $(TE_MODELS) --simulate "$(SIM_RUN) netlist" --work $(OWN_CASES)/scan_bypassed \
+		> $(OWN_CASES)/scan_bypassed_flop.txt,scan shift with a flop left out of the chain)
+	@grep -q 'the chains hold .* flops, spare flops apart' $(OWN_CASES)/scan_bypassed_flop.txt
 	@$(call expect_failure,$(PYTHON) scripts/check_clocks.py $(TE_CLOCKS) --limit core_clk:all:skew=0.05,clock skew)
 	@$(call expect_failure,FLAT_CORNER=slow FLAT_MODE=func SIGNOFF_MODE=func FLAT_TOP=track_engine \
 		FLAT_NETLISTS="$(TE_FINAL).v" FLAT_SDC=$(TE_SDC) FLAT_CLOCKS=propagated \

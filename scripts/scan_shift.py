@@ -22,6 +22,7 @@ PERIOD_NS = 40.0
 
 # shift holds the test pins and rst_n high, and the other inputs at their idle levels
 HELD = {"rst_n": 1, "test_mode": 1, "scan_en": 1, "spi_cs_n": 1}
+FLOW = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "flow")
 
 
 class Fault(Exception):
@@ -38,9 +39,13 @@ class Module:
         self.drivers = {}
         self.aliases = {}
         self.edges = {}
+        self.spare_prefix = None
 
     def net(self, name):
         return self.aliases.get(name, name)
+
+    def spare(self, instance):
+        return self.spare_prefix is not None and instance.startswith(self.spare_prefix)
 
 
 def clean(name):
@@ -102,14 +107,31 @@ def read_netlist(path, modules):
         modules[module.name] = module
 
 
+def spare_prefix(module):
+    """The spare cell prefix of a level, from its layout settings."""
+    path = os.path.join(FLOW, module, "settings.tcl")
+    if not os.path.isfile(path):
+        raise Fault(f"no layout settings {os.path.normpath(path)} for the spare cells of {module}")
+    match = re.search(r"^set\s+spare_prefix\s+(\S+)", open(path).read(), re.M)
+    if not match:
+        raise Fault(f"no spare_prefix in {os.path.normpath(path)}")
+    return match.group(1)
+
+
 def flops_of(module, modules):
-    count = 0
-    for cell, _ in module.instances.values():
+    """Flops of the function and spare flops, partitions included."""
+    count = spares = 0
+    for name, (cell, _) in module.instances.items():
         if SCAN_FLOP.match(cell) or PLAIN_FLOP.match(cell):
-            count += 1
+            if module.spare(name):
+                spares += 1
+            else:
+                count += 1
         elif cell in modules:
-            count += flops_of(modules[cell], modules)
-    return count
+            inner = flops_of(modules[cell], modules)
+            count += inner[0]
+            spares += inner[1]
+    return count, spares
 
 
 def plain_flops(module, modules, path=""):
@@ -240,6 +262,8 @@ def trace(module, scan_input, scan_output, partitions):
         if net is None:
             raise Fault(f"{instance} drives no net")
         if kind == "flop":
+            if module.spare(instance):
+                raise Fault(f"spare flop {instance} is in the chain after {len(edges)} flops")
             edges.append(flop_edge(module, instance, "CLK"))
         else:
             offset = flop_edge(module, instance, CLOCK)
@@ -398,6 +422,8 @@ def main():
             raise Fault(f"no module {args.top} in {args.netlists[0]}")
         top = modules[args.top]
         for name, module in modules.items():
+            module.spare_prefix = spare_prefix(name)
+        for name, module in modules.items():
             if name == args.top:
                 continue
             bits = chains_of(module, modules)
@@ -406,7 +432,7 @@ def main():
             partitions[name] = trace(module, *bits[0], partitions)
             edges = partitions[name]
             print(f"partition {name}: chain of {len(edges)} flops, {sum(edges)} on the falling edge, "
-                  f"{edge_changes(edges)} edge changes")
+                  f"{edge_changes(edges)} edge changes, {flops_of(module, modules)[1]} spare flops outside")
         chains = chains_of(top, modules)
         plain = plain_flops(top, modules)
         if plain:
@@ -415,7 +441,7 @@ def main():
         print(f"scan {args.top}: FAIL, {fault}")
         return 1
 
-    total = flops_of(top, modules)
+    total, spares = flops_of(top, modules)
     lengths = []
     changes = []
     latencies = []
@@ -439,8 +465,8 @@ def main():
     for k in broken:
         lengths[k] = max(1, (total - known) // len(broken))
         latencies[k] = lengths[k]
-    print(f"scan {args.top}: {total} flops, chain lengths {' '.join(str(length) for length in lengths)}, "
-          f"sum {sum(lengths)}")
+    print(f"scan {args.top}: {total} flops in chains, {spares} spare flops outside, "
+          f"chain lengths {' '.join(str(length) for length in lengths)}, sum {sum(lengths)}")
 
     os.makedirs(args.work, exist_ok=True)
     tb_path = os.path.join(args.work, "scan_shift_tb.sv")
@@ -474,7 +500,7 @@ def main():
 
     failed = bool(broken) or status != 0 or not done or len(results) != len(chains)
     if sum(lengths) != total:
-        print(f"scan {args.top}: the chains hold {sum(lengths)} of {total} flops")
+        print(f"scan {args.top}: the chains hold {sum(lengths)} of {total} flops, spare flops apart")
         failed = True
     print(f"{'chain':>5} {'scan_in':>12} {'scan_out':>12} {'length':>7} {'changes':>8} {'latency':>8} "
           f"{'known at':>9} {'compared':>9} {'mismatches':>11}  result")

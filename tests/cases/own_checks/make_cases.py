@@ -11,6 +11,14 @@ import shutil
 import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
+SETTINGS = os.path.join(HERE, os.pardir, os.pardir, os.pardir, "flow", "track_engine", "settings.tcl")
+
+
+def spare_prefix():
+    match = re.search(r"^set\s+spare_prefix\s+(\S+)", open(SETTINGS).read(), re.M)
+    if not match:
+        sys.exit(f"make_cases: no spare_prefix in {SETTINGS}")
+    return match.group(1)
 
 
 def stop_restart_log(cam, pmt, partitions, cycles, wake):
@@ -53,16 +61,71 @@ def write_bench_cases():
             file.write(text)
 
 
+def chain_links(text):
+    """Scan inputs of the chain's flops, the spare flops' tie nets left out."""
+    return [match for match in re.finditer(r"\.SCD\(([^()]+?)\)", text)
+            if match.group(1).strip() != "scan_in" and not match.group(1).strip().startswith(spare_prefix())]
+
+
 def cut_chain_link(netlist, out):
     """Ties the scan input of one flop low, halfway down the netlist."""
     text = open(netlist).read()
-    links = [match for match in re.finditer(r"\.SCD\(([^()]+?)\)", text) if match.group(1).strip() != "scan_in"]
+    links = chain_links(text)
     if not links:
         sys.exit(f"make_cases: no scan links in {netlist}")
     link = links[len(links) // 2]
     with open(out, "w") as file:
         file.write(text[:link.start()] + ".SCD(1'b0)" + text[link.end():])
     print(f"{out}: scan input {link.group(1).strip()} tied low, {len(links)} links in the netlist")
+
+
+def spare_in_chain(netlist, out):
+    """Puts the first spare flop into the chain halfway down, scan input from the link's net and
+    output on to the link's flop."""
+    text = open(netlist).read()
+    links = chain_links(text)
+    spare = re.search(r"sg13g2_sdfrbpq_1 %s\S+ \((.*?)\);" % re.escape(spare_prefix()), text, re.S)
+    if not links or not spare:
+        sys.exit(f"make_cases: no scan links or no spare flop in {netlist}")
+    link = links[len(links) // 2]
+    net = link.group(1)
+    pins = re.sub(r"\.SCD\([^()]+\)", lambda _: f".SCD({net})", spare.group(1)) + ",\n    .Q(spare_chain_q)"
+    first, second = sorted([(link.start(), link.end(), ".SCD(spare_chain_q)"), (spare.start(1), spare.end(1), pins)])
+    text = text[:first[0]] + first[2] + text[first[1]:second[0]] + second[2] + text[second[1]:]
+    text = re.sub(r"^( *wire )", r"\1spare_chain_q;\n\1", text, count=1, flags=re.M)
+    with open(out, "w") as file:
+        file.write(text)
+    print(f"{out}: {spare.group(0).split()[1]} put in the chain at {net.strip()}")
+
+
+def bypass_flop(netlist, out):
+    """Takes one flop out of the chain halfway down and closes the chain over it, so the chain still
+    shifts but is one flop short."""
+    text = open(netlist).read()
+    flops = {}
+    for match in re.finditer(r"sg13g2_sdfrbpq?_\d+ (\S+)\s+\((.*?)\);", text, re.S):
+        pins = {pin.group(1): pin for pin in re.finditer(r"\.(\w+)\(([^()]*)\)", match.group(2))}
+        flops[match.group(1)] = (match, pins)
+    by_scan_input = {pins["SCD"].group(2).strip(): name for name, (_, pins) in flops.items() if "SCD" in pins}
+    chained = [name for name, (_, pins) in flops.items() if "SCD" in pins and "Q" in pins
+               and not name.startswith(spare_prefix()) and pins["SCD"].group(2).strip() != "scan_in"]
+    for name in chained[len(chained) // 2:]:
+        match, pins = flops[name]
+        after = by_scan_input.get(pins["Q"].group(2).strip())
+        if after is None:
+            continue
+        offset = match.start(2)
+        edits = [(offset + pins["SCD"].start(2), offset + pins["SCD"].end(2), "1'b0")]
+        follower, follower_pins = flops[after]
+        edits.append((follower.start(2) + follower_pins["SCD"].start(2), follower.start(2) + follower_pins["SCD"].end(2),
+                      pins["SCD"].group(2)))
+        for start, end, value in sorted(edits, reverse=True):
+            text = text[:start] + value + text[end:]
+        with open(out, "w") as file:
+            file.write(text)
+        print(f"{out}: {name.lstrip(chr(92))} left out of the chain")
+        return
+    sys.exit(f"make_cases: no chain flop that drives the next one directly in {netlist}")
 
 
 def unreset_divider(rtl, out):
@@ -94,6 +157,8 @@ def main():
     write_exception_cases()
     os.makedirs(args.out, exist_ok=True)
     cut_chain_link(args.netlist, os.path.join(args.out, "scan_cut_link.v"))
+    spare_in_chain(args.netlist, os.path.join(args.out, "scan_spare_in_chain.v"))
+    bypass_flop(args.netlist, os.path.join(args.out, "scan_bypassed_flop.v"))
     unreset_divider(args.rtl, os.path.join(args.out, "rtl_unreset_divider"))
 
 
