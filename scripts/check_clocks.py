@@ -29,6 +29,7 @@ def read_report(path):
     header = None
     sinks = {}
     unclocked = {}
+    spares = None
     done = False
     for number, line in enumerate(open(path), 1):
         words = line.split()
@@ -40,13 +41,17 @@ def read_report(path):
             sinks.setdefault(words[1], []).append((words[3], float(words[4]), words[2]))
         elif words[0] == "unclocked" and len(words) == 4:
             unclocked[(words[1], words[2])] = int(words[3])
+        elif words[0] == "spares" and len(words) == 2:
+            spares = int(words[1])
         elif words[0] == "done":
             done = True
         else:
             raise ValueError(f"{path}:{number}: unparsed line: {line.strip()}")
     if header is None or not done:
         raise ValueError(f"{path} is cut short")
-    return header, sinks, unclocked
+    if spares is None:
+        raise ValueError(f"{path} gives no count of spare flop clock pins")
+    return header, sinks, unclocked, spares
 
 
 def groups_of(sinks, kind):
@@ -76,7 +81,7 @@ def main():
             failed = True
             continue
         try:
-            header, sinks, unclocked = read_report(path)
+            header, sinks, unclocked, spares = read_report(path)
         except ValueError as error:
             print(f"clocks: FAIL, {error}")
             failed = True
@@ -140,6 +145,7 @@ def main():
         for (clock, edge), count in sorted(unclocked.items()):
             if count:
                 print(f"  {count} {edge}-edge register pins of {clock} see no clock")
+        print(f"  {spares} spare flop clock pins, tied low, apart from the sinks")
 
     print(f"clocks: {'FAIL' if failed else 'PASS'}")
     return 1 if failed else 0

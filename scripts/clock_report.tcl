@@ -11,9 +11,24 @@ foreach clock [all_clocks] {
     dict set edges "[get_name $clock] v" [sta::time_sta_ui $fall]
 }
 
+# spare flops have their clock pins tied low, so those that see no clock are counted apart, by the
+# spare prefixes of the levels' layout settings. A claimed spare that sees a clock is a sink.
+set spare_prefixes {}
+foreach settings [glob -nocomplain [file join [file dirname [info script]] .. flow * settings.tcl]] {
+    set channel [open $settings]
+    if {[regexp -line {^set\s+spare_prefix\s+(\S+)} [read $channel] -> prefix]} {
+        lappend spare_prefixes $prefix
+    }
+    close $channel
+}
+if {![llength $spare_prefixes]} {
+    error "clock report: no spare_prefix in the layout settings"
+}
+
 set out [open $::env(CLOCK_REPORT) w]
 puts $out "design $::env(FLAT_TOP) mode $::env(FLAT_MODE) corner $corner clocks $::env(FLAT_CLOCKS)"
 set unclocked 0
+set spares 0
 foreach pin [all_registers -clock_pins] {
     with_output_to_variable arrivals {
         report_arrival -digits 4 $pin
@@ -25,9 +40,17 @@ foreach pin [all_registers -clock_pins] {
         incr found
     }
     if {!$found} {
-        incr unclocked
+        set instance [lindex [split [get_full_name $pin] /] end-1]
+        set spare 0
+        foreach prefix $spare_prefixes {
+            if {[string match $prefix* $instance]} {
+                set spare 1
+            }
+        }
+        incr [expr {$spare ? "spares" : "unclocked"}]
     }
 }
 puts $out "unclocked all any $unclocked"
+puts $out "spares $spares"
 puts $out "done"
 close $out
