@@ -47,6 +47,7 @@ proc spare_samples {} {
             [expr {[$box xMax] + [lindex $grow 2]}] [expr {[$box yMax] + [lindex $grow 3]}]]
     }
     foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} continue
         set box [$blockage getBBox]
         lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }

@@ -49,6 +49,31 @@ foreach {unit edge} {u_hit west u_out east} {
         [llength $members] [expr {double($width) / $dbu}] [expr {double($band_height) / $dbu}] $edge]
 }
 
+# north spine
+# The timing-driven placer can pull the hit select's registers into the spine beside the northern
+# partitions' ports, and then some 770 nets cross the spine at the lower partitions' top edge,
+# where it has about 450 tracks. A soft blockage keeps global placement out of the spine north of
+# the lower partitions, so that it stays a routing channel, and legalization may still use it.
+set spine_west [$core xMin]
+set spine_east [$core xMax]
+set north_start [$core yMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "track_engine"} continue
+    set box [$inst getBBox]
+    if {[$box xMin] == [$core xMin]} {
+        set spine_west [expr {max($spine_west, [$box xMax])}]
+    } else {
+        set spine_east [expr {min($spine_east, [$box xMin])}]
+    }
+    if {[$box yMin] > $band_top} {
+        set north_start [expr {min($north_start, [$box yMin])}]
+    }
+}
+set north_spine [odb::dbBlockage_create $block $spine_west $north_start $spine_east [$core yMax]]
+$north_spine setSoft
+puts [format "north spine: soft placement blockage %.2f um wide from y %.2f um" \
+    [expr {double($spine_east - $spine_west) / $dbu}] [expr {double($north_start) / $dbu}]]
+
 # global placement
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
