@@ -126,18 +126,20 @@ def read_def(path):
         pins.append(pin)
 
     blockages = []
+    soft = []
     for item in statements(section("BLOCKAGES")):
         if "PLACEMENT" not in item:
             continue
         for corners in re.findall(r"RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", item):
-            blockages.append(tuple(float(value) / units for value in corners))
+            box = tuple(float(value) / units for value in corners)
+            (soft if re.search(r"\+\s*SOFT\b", item) else blockages).append(box)
 
     wires = set()
     for name in ("NETS", "SPECIALNETS"):
         for item in statements(section(name)):
             for layer in re.findall(r"(?:ROUTED|NEW|FIXED|COVER)\s+(\w+)", item):
                 wires.add((name, layer))
-    return {"die": die, "components": components, "pins": pins, "blockages": blockages, "wires": wires}
+    return {"die": die, "components": components, "pins": pins, "blockages": blockages, "soft_blockages": soft, "wires": wires}
 
 
 def box_of(component, sizes):
