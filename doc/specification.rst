@@ -259,7 +259,7 @@ Partitions 0 and 2 are placed R0 west of the spine, and partitions 1 and 3 mirro
    * - south band
      - SRAM row along the core edge (PMT window, two store halves, pins facing north), camera capture and hit FIFO at the southwest corner, PMT capture at the south pads, event builder, used-hit register, register file, output link at the southeast corner
    * - spine
-     - peak exchange, hit broadcast and road registers beside each partition's ports, round control and line sums, clock H, SPI shift logic at its north end
+     - peak exchange, hit broadcast and road registers, round control and line sums beside the lower partitions and at the foot, clock H. North of the lower partitions the spine is a routing channel for the northern partitions' nets
    * - partition
      - the four banks in one column along the outer edge, in two pairs whose pin edges face a lane channel (bank 0 R0 above bank 1 MX, bank 2 R0 above bank 3 MX), each lane's read-modify-write logic in its pair's channel, a logic band along the spine edge with the ports
 
@@ -337,6 +337,8 @@ The iteration controller but its used-hit register is about 119,000 um2 of the o
 A fence that holds it there overflows global routing where the spine meets the south band: 2,657 nets cross that edge, against 436 vertical tracks (Metal2 and Metal4 at 0.48 um) before the global router's adjustments, because the controller exchanges its used-hit register's select and update nets and the event builder's hit and track words with the band.
 The placer is therefore left free, and it keeps much of the controller's logic next to the south band: the spine starts near 28% and the south band near 55%, as the floorplan check reports them (runs record, otb_chip placement).
 The partitions' ports and the hit broadcast still sit in the spine, and the named paths of the placement and global-route reports keep more than 2 ns of setup slack on them.
+The timing-driven placer can also pull the hit select's registers into the spine beside the northern partitions' ports. Some 770 nets then cross the spine at the lower partitions' top edge, where it offers about 450 tracks, and global routing fails there.
+A soft placement blockage therefore covers the spine north of the lower partitions: global placement leaves it empty, and legalization and repair may still use it. The northern partitions' port registers stand south of it, which the setup slack of the port paths allows.
 The SRAM row starts 280 um from the west core edge (camera corner), with 24 um between the macros, which leaves 145 um for the output link at the east edge.
 The upper partition of each column is u_track2 (west) and u_track3 (east).
 
