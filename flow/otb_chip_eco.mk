@@ -76,3 +76,17 @@ signoff-chip-eco: $(ECO_NETLIST) $(ECO_FINAL).def $(ECO_FINAL).gds
 		|| $(MAKE) signoff-track-engine
 	$(PYTHON) scripts/partition_run.py $(TE_SIGNOFF_REPORT) --need $(TE_GDS) $(TE_FINAL).def $(TE_BUILD)/1_synth.v
 	$(SIGNOFF) run $(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# hand-off views of the chip with the ECO, which is the product, and the gate-level runs on its
+# netlists with the partition's from a random start
+ECO_VIEWS = $(VIEWS_DIR)/otb_chip_eco
+ECO_GATES_DIR = $(VIEWS_DIR)/otb_chip_eco_runs
+
+.PHONY: views-eco gates-eco
+
+views-eco:
+	$(MAKE) views-chip CHIP_BUILD=$(ECO_BUILD) CHIP_VIEWS=$(ECO_VIEWS)
+
+gates-eco:
+	$(MAKE) stop-restart-random reset-sweeps-random CHIP_VIEWS=$(ECO_VIEWS) \
+		STOP_RESTART_DIR=$(ECO_GATES_DIR)/stop_restart RESET_SWEEPS_DIR=$(ECO_GATES_DIR)/reset_sweeps
