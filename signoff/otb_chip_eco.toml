@@ -109,7 +109,7 @@ reason = "each partition synchronizes its raw reset itself; its own sign-off che
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["chip_spare_g00_sdfrbpq_1_0"]
+to = ["chip_spare_g*_sdfrbpq_1_*"]
 reason = "the rst_n pin clears the SPI transfer mark directly, and a transfer that the clear cuts into is dropped whatever its release does"
 
 [[crossing]]
