@@ -431,6 +431,49 @@ Of the chip's own flip-flops the chains take 1,324, 1,321, 1,321 and 1,316, so w
 
 Capture is not a timed mode of its own (see Open checks).
 
+The spare flip-flops of both levels are outside the chains: 18 in each partition and 38 in the chip, among them the one that the SPI reset ECO claims for its register (Spare cells). With them the chains of the chip with the ECO hold 7,882 flip-flops (5,282 of the chip's own and 650 in each partition) and leave 110 outside (own scan check, final-1.2).
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry groups of spare cells for late fixes that change only the metal and via masks (Specification, Spare cells).
+A group holds 18 spares (two ``sg13g2_sdfrbpq_1``, two each of ``sg13g2_inv_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_nor3_1`` and ``sg13g2_mux2_1``, one each of ``sg13g2_a21o_1``, ``sg13g2_o21ai_1``, ``sg13g2_or2_1``, ``sg13g2_and2_1``, ``sg13g2_buf_2`` and ``sg13g2_buf_4``), six ``sg13g2_tielo`` that tie every spare input low, eight inputs each at most, and one ``sg13g2_tiehi`` with an open output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Spares
+     - Tie cells
+     - Area
+     - Farthest row point from a group
+   * - partition (each copy)
+     - 9
+     - 162
+     - 63
+     - 3,021 um2
+     - 426 um
+   * - chip
+     - 19
+     - 342, of which the SPI reset ECO claims 6 in one group
+     - 133
+     - 6,378 um2
+     - 435 um
+
+The figures are those of the floorplan checks in final-1.2. The placement stage's log lists each group's centre and the unit it stands by.
+In the partition the groups stand by the read-modify-write logic of each lane channel, by the peak scan, at both ends of the lane channels and across the logic band. In the chip they stand by the SPI and register block, the iteration controller, the event builder, both receivers, and along the south band and the spine.
+Every point of each level's standard cell rows lies within 440 um of a group, so a fix adds no more than about 890 um of wire at the slow corner.
+
+A spare is named ``te_spare_gNN_TYPE_K`` in the partition and ``chip_spare_gNN_TYPE_K`` in the chip, its tie cells ``..._tie_K`` and ``..._high_0``, and its tie nets ``..._low_K``. A spare is free while every input is on a ``_low_`` net and its output is open.
+To claim one, a fix disconnects the inputs that it needs from their tie net, connects them and the output to its own nets, and routes the changed nets. A claimed flop keeps SCD and SCE tied, so it stays outside the scan chains. A tie net left without loads is removed, and its tie cell stays. Spares and tie nets carry dont_touch, which the fix lifts for the rewiring alone.
+The SPI reset ECO (``flow/otb_chip/eco_spi_reset.tcl``) is the worked example: it takes a flop, two nor3, an a21o, an or2 and an and2 from the group nearest the SPI slave's completion flag.
+
+A metal-only ECO must keep every cell: none added, removed, moved, resized or swapped, fill, tie and antenna cells included. Only wires and vias from Metal1 up may change. The metal fill is drawn again over the new wiring, and the Activ and GatPoly fill stays as in the base, because it depends on the base layers alone.
+Two checks hold this. Sign-off's frozen check keeps the base layers and the placement against the frozen base's DEF, and ``make base-layers`` compares the two GDS on every layer of the kit's layer table outside the metal stack, with the cell placements, and fails on any difference or on an ECO that changed no metal (runs record, Base-layer comparison).
+No diode can be added, so an antenna on a rerouted net must be mended by the route itself. The ECO script checks the antennas, and sign-off's antenna check runs on the result.
+A partition's spares are inside its hardened layout, so using them means an ECO of the partition and a new abstract and timing views.
+
 The partition in another chip
 -----------------------------
 
