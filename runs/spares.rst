@@ -1,0 +1,104 @@
+Spare cells and the metal-only ECO
+==================================
+
+Release 1.2 puts spare cells into both levels' base layouts (Specification, Spare cells) and makes the SPI reset fix of release 1.1 again with spares and wiring alone.
+The runs below were made in the working build while the flow was changed. The released figures are those of final-1.2 (otb_chip sign-off record, Release 1.2).
+
+Placement of the groups
+-----------------------
+
+The groups are placed by ``place_spares`` (flow/common/spares.tcl) after global placement: one at the registers of each named unit, then groups until every row sample is within reach, then a 1% floor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Partition
+     - Chip
+   * - spares-1
+     - first mix (17 spares), row samples 40 um apart, only the first row piece at each height
+     - 8 groups, 136 spares
+     - 19 groups (20 with the floor), 340 spares
+   * - spares-2
+     - second mux2 and a tie-high in each group (review P3, P6), every row piece from end to end at 20 um, reach aimed at 420 um, merge and prune of reach groups
+     - 9 groups, 162 spares, farthest row point 426 um
+     - 19 groups, 342 spares, farthest 435 um
+
+The floorplan check measured spares-1 on its own 10 um lattice at 489 um in the partition and 469 um in the chip, beyond the 440 um reach: the placement's samples had left out row ends and the second row piece at a height beside a macro. spares-2 samples every piece and aims 20 um short, and the check then passes with 426 um and 435 um on a 5 um lattice.
+The partition needs nine groups because its lane channels run 690 um west of the logic band: both channel ends need a group of their own, and the logic band needs four besides the unit groups. That is 2.4% of its 6,637 logic cells, above the 2% that a spare plan usually takes (design review P4).
+
+Global route
+------------
+
+The release 1.1 chip had 30 gcell edges with more wires than free tracks at the foot of the spine (9,310 tracks over the adjusted capacity).
+The first base with spares (route-spares-1) had 47 such edges there, and the same layout placed without spares 65, so the spares were not their cause.
+With every layer adjustment at zero, those 47 edges were each one or two tracks over, all where the spine meets the south band.
+
+The second base (route-spares-2, the partition views of spares-2) failed global routing: the timing-driven placer had put 103 of the hit select's registers into the spine north of the lower partitions, and 774 nets had to cross the spine at the lower partitions' top edge, where the router counts 448 tracks.
+
+.. code-block:: text
+
+   [WARNING GRT-1285] 774 nets must cross the edge of the area from (367.2, 993.6) to (1785.6, 2023.2) um, but at these settings the router counts 448 tracks across it, so the route can't finish. Macros there: u_track0, u_track1.
+
+Trials on the placement of route-spares-1 and route-spares-2, each from global placement to global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Global route
+   * - density 0.55 (route-spares-1)
+     - placement density 0.60 to 0.55
+     - failed, 175% at the spine foot
+   * - derates (route-spares-1)
+     - Metal2 0.65 to 0.5, Metal3 0.5 to 0.4
+     - 47 edges short of tracks
+   * - spine foot, hard (route-spares-1)
+     - placement blockage 90 um tall across the spine foot
+     - 30 edges short, the tightest point moved to the partition pins at y 1555 um
+   * - spine foot, soft (route-spares-1)
+     - the same blockage, soft
+     - 32 edges short
+   * - density 0.65 (route-spares-2)
+     - placement density 0.60 to 0.65
+     - failed, 204% in the spine
+   * - no timing drive (route-spares-2)
+     - global placement without timing drive
+     - every edge with free tracks, 4,098 tracks over the adjusted capacity
+   * - north spine, soft (route-spares-2)
+     - soft placement blockage over the spine north of the lower partitions
+     - every edge with free tracks, 4,308 tracks over the adjusted capacity, setup +0.835 ns at global route
+
+The soft blockage over the north spine was kept (route-spares-3), because it removes the cause, logic in the spine north of the crossing, while placement stays timing-driven.
+Legalization and repair may still use the north spine. In route-spares-3 the chip's global route has 2,320 gcell edges over the adjusted capacity by 4,200 tracks, all with free tracks, and its tightest point (121%) is beside the PMT window SRAM in the south band, not at the spine. The spine holds 18.4% of its area in logic cells and the south band 56.0% (floorplan check).
+
+The metal-only ECO
+------------------
+
+The ECO script (flow/otb_chip/eco_spi_reset.tcl) finds the free spares of each group, takes the group nearest the completion flag that holds a flop, two nor3, an a21o, an or2 and an and2, lifts their dont_touch, moves the inputs that it needs from the tie nets to the fix's nets, and routes the changed nets incrementally.
+It compares every cell's master, place, orientation and status before and after, and stops on any difference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Base
+     - Group
+     - Nets rerouted
+     - Base-layer comparison
+   * - eco-metal-1
+     - spares-1
+     - g00, 63 um from the completion flag
+     - 20
+     - PASS, 1,998 XOR polygons on 13 metal and via layers
+   * - eco-metal-2
+     - route-spares-3
+     - g12
+     - 20
+     - PASS, 3,008 XOR polygons on 13 metal and via layers
+
+In eco-metal-1 sign-off's frozen (base layers, placement, ports, pins, outline), equivalence, RTL, structure and crossings items passed on the first try, so the claimed flop needs no RTL name: equivalence matches it by its logic.
+Every spare and tie net carries dont_touch, and ODB-0370 stopped the first trial of the script where it disconnected a spare's pin, so the script lifts the flag on the claimed cells and their tie nets for the rewiring and sets it again.
+The crossing of rst_n to the claimed flop is named by the spare flops' pattern in the ECO's sign-off configuration, because the group that the script takes follows the placement (g00, then g12).
