@@ -74,7 +74,7 @@ signoff: te-backend chip-backend
 	$(MAKE) bench own-checks own-checks-bad te-check-floorplan chip-check-floorplan || status=1; \
 	$(MAKE) exceptions exceptions-bad own-edge-paths fill-timing fill-timing-bad || status=1; \
 	$(MAKE) views views-eco || status=1; \
-	$(MAKE) base-layers base-layers-bad gates-eco || status=1; \
+	$(MAKE) base-layers base-layers-bad gates-eco antenna-strict-eco || status=1; \
 	wait $$antenna || status=1; cat build/antenna_strict.log; \
 	exit $$status
 
