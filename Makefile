@@ -13,7 +13,7 @@ include flow/views.mk
 SIGNOFF := signoff
 CI_OUT := build/ci
 
-.PHONY: all model-test cases bench bench-track-engine bench-eco mutants early ci signoff signoff-track-engine signoff-chip pictures clean
+.PHONY: all model-test cases bench bench-track-engine bench-eco mutants early ci signoff signoff-track-engine signoff-chip pictures clean release-figures
 
 all: te-place chip-place
 
@@ -88,3 +88,9 @@ pictures: $(TE_IMAGE) $(CHIP_BUILD)/otb_chip_placed.png $(CHIP_BUILD)/10_final.p
 
 clean:
 	rm -rf build/track_engine build/otb_chip build/otb_chip_eco build/eco build/ci
+
+# figures of the sign-off reports of a release, for its runs record
+RELEASE ?= 1.2
+release-figures:
+	$(PYTHON) scripts/release_figures.py extract --run final-$(RELEASE) --out runs/figures_$(RELEASE).csv \
+		build/signoff/track_engine/report.json build/signoff/otb_chip/report.json build/signoff/otb_chip_eco/report.json
