@@ -470,7 +470,7 @@ To claim one, a fix disconnects the inputs that it needs from their tie net, con
 The SPI reset ECO (``flow/otb_chip/eco_spi_reset.tcl``) is the worked example: it takes a flop, two nor3, an a21o, an or2 and an and2 from the group nearest the SPI slave's completion flag.
 
 A metal-only ECO must keep every cell: none added, removed, moved, resized or swapped, fill, tie and antenna cells included. Only wires and vias from Metal1 up may change. The metal fill is drawn again over the new wiring, and the Activ and GatPoly fill stays as in the base, because it depends on the base layers alone.
-Two checks hold this. Sign-off's frozen check keeps the base layers and the placement against the frozen base's DEF, and ``make base-layers`` compares the two GDS on every layer of the kit's layer table outside the metal stack, with the cell placements, and fails on any difference or on an ECO that changed no metal (runs record, Base-layer comparison).
+Two checks hold this. Sign-off's frozen check keeps the base layers and the placement against the frozen base's DEF, and ``make base-layers`` compares the two GDS on every layer of the kit's layer table outside the metal stack, with the cell placements, and fails on any difference or on an ECO that changed no metal (runs record, Base layers of a metal-only ECO).
 No diode can be added, so an antenna on a rerouted net must be mended by the route itself. The ECO script checks the antennas, and sign-off's antenna check runs on the result.
 A partition's spares are inside its hardened layout, so using them means an ECO of the partition and a new abstract and timing views.
 

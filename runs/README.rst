@@ -592,3 +592,135 @@ runs/signoff.csv holds the figures that the sign-off command recorded (``--recor
      - 
      - 116,080 instances, 38,739 nets
      - Integration notes
+   * - spares-1
+     - b318c01
+     - both
+     - spare groups after global placement, first mix, 40 um samples
+     - 
+     - 
+     - 
+     - 
+     - 
+     - partition 8 groups, chip 19; reach 489 um and 469 um by the floorplan check
+     - Spare cells and the metal-only ECO
+   * - spares-2
+     - 73e61f8
+     - both
+     - every row piece sampled at 20 um, reach aimed at 420 um, second mux2 and a tie-high
+     - 
+     - 
+     - 
+     - 
+     - 
+     - partition 9 groups (162 spares), chip 19 (342); farthest row point 426 um and 435 um
+     - Spare cells and the metal-only ECO
+   * - route-spares-1
+     - b318c01
+     - otb_chip
+     - global route of the first base with spares, and the same placement without spares
+     - 
+     - 
+     - 
+     - 47 edges short of tracks (65 without spares)
+     - 
+     - tightest 145% at the spine foot
+     - Spare cells and the metal-only ECO
+   * - route-spares-2
+     - 73e61f8
+     - otb_chip
+     - global route on the partition views of spares-2
+     - 
+     - 
+     - 
+     - failed
+     - 
+     - 774 nets across 448 tracks at the lower partitions' top edge
+     - Spare cells and the metal-only ECO
+   * - route-spares-3
+     - 1f266e1
+     - otb_chip
+     - soft placement blockage over the north spine, to GDS
+     - +0.687 (flow)
+     - 0
+     - +0.033 (flow)
+     - 0 (2,320 gcell edges over the adjusted capacity, all with free tracks)
+     - 0
+     - spine 18.4%, south band 56.0%
+     - Spare cells and the metal-only ECO
+   * - eco-metal-1
+     - d682c2d
+     - otb_chip_eco
+     - metal-only ECO on the first base with spares; frozen, equiv, rtl, structure and crossings items
+     - +0.306 (flow)
+     - 0
+     - +0.057 (flow)
+     - 
+     - 0
+     - 6 spares claimed in g00, 20 nets rerouted
+     - Spare cells and the metal-only ECO
+   * - eco-metal-2
+     - 1f266e1
+     - otb_chip_eco
+     - metal-only ECO on route-spares-3, base-layer comparison, whole sign-off without the record
+     - +0.769
+     - 0
+     - +0.041
+     - 
+     - 0
+     - 6 spares claimed in g12, base layers equal, 3,008 XOR polygons on 13 metal and via layers
+     - Spare cells and the metal-only ECO
+   * - base-layers-0
+     - ca47e32
+     - otb_chip_eco
+     - base-layer comparison of the release 1.1 chip with its functional ECO
+     - 
+     - 
+     - 
+     - 
+     - 
+     - FAIL as it must: 5 base layers and 26 placements differ
+     - Base layers of a metal-only ECO
+   * - base-layers-1
+     - ca47e32
+     - otb_chip_eco
+     - make base-layers-bad on release 1.1's GDS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every bad case fails, the metal-only copy passes
+     - Base layers of a metal-only ECO
+   * - spi-start-1
+     - 455c840
+     - otb_chip
+     - testbench on the frozen RTL with transfers right after rst_n
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 16 of 16 first transfers; reset_spi still fails on the listed miss
+     - Testbench on the RTL
+   * - spi-start-2
+     - 455c840
+     - otb_chip_eco
+     - testbench on the patched RTL with transfers right after rst_n
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench 18 of 18, coverage 98.30% and 97.23%
+     - Testbench on the RTL
+   * - gates-eco-0
+     - fd48d6b
+     - otb_chip_eco
+     - stop-restart and reset sweeps on the netlists of eco-metal-2 from random start 5 (make gates-eco)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - stop-restart 48 stops, no loss; reset_spi 32 of 32 and 16 of 16, reset_link pass
+     - Spare cells and the metal-only ECO
