@@ -208,7 +208,7 @@ For release 1.2 the spare cell plan (Specification, Spare cells) was read by one
      - moderate
      - The leg out to a group loads the tapped net's driver. A nor3_1 that drives 10 fF and then 440 um of added wire (76 fF) reaches a 1.67 ns rise transition, over the plan's 1.0 ns.
      - A fix taps a stacked gate's net through the group's buffer. The SPI fix taps flip-flop outputs and buffer-tree branches only.
-     - Specification, Spare cells; slack and electrical items of the ECO's sign-off
+     - Specification, Spare cells; slack and electrical items of chip-eco-signoff-2
    * - P3
      - moderate
      - A group built only one load enable or select, and a lane fix is needed in all four lanes. An and2_1 driving 340 um on the read-modify-write path costs about 0.5 ns of its 1.9 ns budget.
@@ -218,12 +218,12 @@ For release 1.2 the spare cell plan (Specification, Spare cells) was read by one
      - moderate
      - The greedy placement gives the partition nine groups (2.3% of 6,650 cells), where a lattice covers the same rows with six.
      - Each reach group now covers the open sample farthest from every group, two reach groups that one place can stand for are merged, and a redundant one is dropped. The partition keeps eight groups, because the unit groups stand at the units' registers, which a lattice does not: 144 spares, 2.17% of the synthesized logic cells and 1.88% of the placed ones. This stays just above the 2% that the plan names.
-     - floorplan check (spares)
+     - floorplan checks of final-1.2 (9 groups in the partition, 19 in the chip)
    * - P5
      - moderate
      - The centre of a unit's cells can fall on a macro, a partition or the gap between the bank pairs, and legalizing a group there moves it far.
      - A group goes to the row sample nearest the unit's centre, outside the macros with their halos and the placement blockages.
-     - floorplan check (reach of every row sample)
+     - floorplan checks of final-1.2 (farthest row point 426 um and 435 um)
    * - P6
      - moderate
      - No constant 1 was in a group, which a register without reset (RESET_B high) or any set term needs.
@@ -233,17 +233,17 @@ For release 1.2 the spare cell plan (Specification, Spare cells) was read by one
      - moderate
      - Flops with a constant clock and reset can show up as unclocked endpoints, unchecked reset pins, or flops outside the scan chains.
      - The flow's constraint check allows a missing clock at spare clock pins only, and the own scan check counts the spare flops apart. Sign-off's timing, crossings and equivalence items pass on both levels with the spares in.
-     - release 1.2 sign-off runs; own scan check
+     - te-signoff-9, chip-eco-signoff-2; own scan check of final-1.2
    * - P8
      - moderate
      - The patched RTL names a new register, while the claimed flop keeps its spare name.
      - Sign-off's equivalence matches the register without its name, and the crossing entry names the claimed flop. Claimed flops stay outside the scan chains.
-     - equiv, rtl and crossings items of the ECO's sign-off
+     - equiv, rtl and crossings items of eco-metal-1 and chip-eco-signoff-2
    * - P9
      - moderate
      - The ECO's wiring changes the metal density, and no diode can be added for an antenna.
      - The frozen table keeps the base layers and the placement, the metal fill is drawn again over the changed wiring, and the ECO script checks the antennas. The own base-layer comparison checks the GDS.
-     - frozen and antenna items of the ECO's sign-off; base-layer comparison
+     - frozen and antenna items of chip-eco-signoff-2; make base-layers and base-layers-bad in final-1.2
    * - P10
      - note
      - nand2_1 reaches 1.0 ns of fall transition at about 610 um, so it is in neither drive class of the plan.
@@ -253,4 +253,4 @@ For release 1.2 the spare cell plan (Specification, Spare cells) was read by one
      - note
      - The flops were to be marked dont_touch only after the clock tree, which left them open to repair before it.
      - Every spare is marked where it is made. The clock tree builder passes the tied flops.
-     - clock tree stage logs of both levels
+     - clock tree stage logs of spares-2 and final-1.2
