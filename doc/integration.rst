@@ -603,7 +603,7 @@ The file's port delays use the sign-off command's SDC helper (``at_mean_arrival`
 Open checks
 -----------
 
-These checks were skipped, waived or not met along the way. The table gives each one's state in the runs of release 1.1 (final-1.1: te-signoff-8 and chip-signoff-5; the ECO's chip-eco-signoff-1) with its reason.
+These checks were skipped, waived or not met along the way. The table gives each one's state in the runs of release 1.2 (final-1.2: te-signoff-9, chip-signoff-6 and the metal-only ECO's chip-eco-signoff-2) with its reason.
 
 .. list-table::
    :header-rows: 1
@@ -612,28 +612,28 @@ These checks were skipped, waived or not met along the way. The table gives each
      - State
      - Reason
    * - SPI write across rst_n
-     - not met by the frozen chip (reset_spi, chip-signoff-5), met by the functional ECO (chip-eco-signoff-1)
-     - the frozen RTL lets a write land when rst_n cuts into it at edges 0 to 28. The ECO adds a register that the rst_n pin clears and that a transfer must find set to complete (runs record, SPI reset ECO). The open row stays for the frozen chip.
+     - not met by the frozen chip (reset_spi, chip-signoff-6), met by the metal-only ECO (chip-eco-signoff-2)
+     - the frozen RTL lets a write land when rst_n cuts into it at edges 0 to 28. The ECO wires spare cells into a register that the rst_n pin clears and that a transfer must find set to complete (runs record, SPI reset ECO; Spare cells and the metal-only ECO). The open row stays for the frozen chip.
    * - chip mutants
-     - met with 27 of 30 (90% against 85%) on the ECO's RTL (eco-mutants-1, chip-eco-signoff-1). Three survivors stand (3, 5 and 18), with written arguments in place of tests.
+     - met with 27 of 30 (90% against 85%) on the ECO's RTL (eco-mutants-1, chip-eco-signoff-2). Three survivors stand (3, 5 and 18), with written arguments in place of tests.
      - each survivor changes only logic that no input reaches. The arguments were checked line by line against the frozen RTL, and none was proved by a tool. Survivors 5 and 18 are confirmed by a trace of the synthesized window buffer and by a probe of the PMT FIFO's count in every run, and survivor 3 only by a probe over the runs (Testbench on the RTL, Survivors that stand).
    * - partition mutants
-     - met with 30 of 30 (te-signoff-8)
+     - met with 30 of 30 (te-signoff-9)
      - survivor 6 of release 1.0 is caught by the run reset_release. The test at the partition's ports, reset_ports, is an extra bench, which does not count at a release.
    * - chip utilization
-     - met. The own region starts at 51.9% against 52%, with channels of 11.34 um between the partitions (final-1.1, floorplan check).
+     - met. The own region starts at 51.9% against 52%, with channels of 11.34 um between the partitions, and the spare cells add 0.6% of the start area beside it (final-1.2, floorplan check).
      - the core is sized by area (specification, Floorplan sizes), and the partition holds its banks in one column
    * - kit's extra DRC rules at the chip
-     - skipped (chip-signoff-5)
+     - skipped (chip-eco-signoff-2)
      - the sign-off configuration leaves them out for a design of over 10,000 cells
    * - DRC and LVS inside pads, bond pads, SRAMs and partitions at the chip
-     - not checked there (chip-signoff-5)
-     - they are black boxes at the chip. The markers where a bond pad meets its pad cell fall inside them and are not counted. The partition's own DRC and LVS passed (te-signoff-8).
+     - not checked there (chip-eco-signoff-2)
+     - they are black boxes at the chip. The markers where a bond pad meets its pad cell fall inside them and are not counted. The partition's own DRC and LVS passed (te-signoff-9).
    * - stricter antenna deck
-     - met on both GDS of final-1.1, no item (make antenna-strict)
+     - met on the partition's, the frozen chip's and the ECO chip's GDS of final-1.2, no item (make antenna-strict-te, antenna-strict, antenna-strict-eco)
      - the sign-off command does not run it, since its antenna check reads the LEF views, which give the bond pads, the output pads and the partitions no gate area. On release 1.0's GDS the highest ratio was 199.1 against 200 (antenna-low-1), so a reroute can push a net over (runs record, Antenna ratios on the chip's GDS).
    * - density rules of the partition
-     - not checked by the partition's sign-off (te-signoff-8)
+     - not checked by the partition's sign-off (te-signoff-9)
      - density is judged at the chip, where the partitions' own fill counts toward the die's. The drc item with density, run on the partition alone, fails only the global TopMetal1 and TopMetal2 minima, which only the die can meet (Fill of the partitions).
    * - fill in the parasitics and timing views
      - not seen, bounded
@@ -645,20 +645,26 @@ These checks were skipped, waived or not met along the way. The table gives each
      - not timed
      - only func and shift are modes. In capture every domain runs on core_clk, and paths between domains that are bounded as crossings in func are then synchronous and untimed.
    * - equivalence of the routed chip
-     - scan_out not compared, scan_en and the partitions' scan_in held at 0 (chip-signoff-5)
-     - the scan chains exist only in the layout. The scan shift simulation covers them. The ECO's new register is outside the chains, so shift-mode tests do not reach it.
+     - scan_out not compared, scan_en and the partitions' scan_in held at 0 (chip-eco-signoff-2)
+     - the scan chains exist only in the layout. The scan shift simulation covers them. The ECO's register is a claimed spare flop outside the chains, as every spare flop is, so shift-mode tests do not reach it (Test mode).
    * - equivalence of the netlist with the RTL
-     - not a full proof (te-signoff-8, chip-signoff-5)
+     - not a full proof (te-signoff-9, chip-eco-signoff-2)
      - a few compare points of each level rest on 20,000 random cycles instead of a proof
    * - resets in each cycle of a transfer between clocks
-     - met with the ECO (reset_spi, reset_link, reset_all; chip-eco-signoff-1)
-     - rst_n at every edge of an SPI write and read, a core reset in both core_clk cycles of the link's words, and resets in each cycle of the FIFOs' writes and reads (Testbench on the RTL, Reset sweeps). A reset that ends before a transfer's first edge is not tried. A core reset across an SPI transfer cannot occur within the interface's timing.
+     - met with the ECO (reset_spi, reset_link, reset_all; chip-eco-signoff-2)
+     - rst_n at every edge of an SPI write and read, a core reset in both core_clk cycles of the link's words, and resets in each cycle of the FIFOs' writes and reads (Testbench on the RTL, Reset sweeps). Transfers whose first edge follows rst_n's release by 10 ns to 100 ns are tried too (Testbench on the RTL, Transfers right after rst_n). A core reset across an SPI transfer cannot occur within the interface's timing.
    * - flat gate-level simulation
-     - stop-restart run only (sr-gates-3 and sr-random-3 on release 1.0), and the reset sweeps on release 1.0's netlists (rs-random-1)
+     - the stop-restart run and the reset sweeps on the routed netlists of the chip with the ECO and of the partition, from random start 5 (make gates-eco in final-1.2)
      - the sign-off command simulates each level's netlist with the other level's RTL, every bench run included (gatesim item)
    * - flow timing against sign-off
-     - within 0.024 ns but func setup at the slow corner, 0.070 ns pessimistic (final-1.1)
-     - that path was repaired by the ECO stage, and the flow's extractor reads about 15% more capacitance on routed nets than sign-off's (runs record, Extraction as sign-off extracts)
+     - setup within 0.044 ns but func at the slow corner, 0.082 ns pessimistic; hold up to 0.017 ns optimistic at the slow corner (final-1.2: flow's final report against chip-signoff-6)
+     - the flow's extractor reads about 15% more capacitance on routed nets than sign-off's (runs record, Extraction as sign-off extracts).
+   * - spare cells of the partition
+     - 162 in 9 groups, 2.4% of its 6,637 logic cells (final-1.2, floorplan check)
+     - above the 2% usually given, because every row of the lane channels, which run 690 um west of the logic band, must lie within 440 um of a group (design review P4)
+   * - shift-mode hold of the chip at the slow corner
+     - met with +0.041 ns (chip-eco-signoff-2), against +0.108 ns in release 1.1
+     - the thinnest hold of either level. The flow repairs hold with 0.1 ns in hand, and its final report reads +0.033 ns there.
 
 Unit and wrapper ports
 ----------------------

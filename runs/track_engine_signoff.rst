@@ -185,6 +185,59 @@ The release bars on the same layout (te-release-2) passed with 29 checks, and it
 The flow's final report reads +0.329 ns of setup and +0.072 ns of hold, 0.028 ns and 0.002 ns from sign-off.
 
 
+Release 1.2
+-----------
+
+Run final-1.2 rebuilt the partition from an empty build folder in a clean clone of commit a486462 (``make signoff SIGNOFF_FLAGS=--record``), now with 9 groups of spare cells (162 spares and 63 tie cells, 3,021 um2) placed after global placement (runs record, Spare cells and the metal-only ECO).
+The whole run te-signoff-9 passed, with every check passed or not applicable: setup +0.322 ns and hold +0.069 ns, 14.077 mW, static drop 0.062% (0.74 mV), coverage 98.2% of lines and 97.9% of branches, and mutants 30 of 30 (100%). Of the control draw 18 were caught, one is equivalent and two survive (106 and 107, both named in the item's notes), against four survivors in release 1.1.
+The spares passed every sign-off item as they are: the structure, equivalence, crossings, timing and clock items take their tied clocks and open outputs without an entry.
+The release bars on the same layout (te-release-3, ``signoff run signoff/track_engine.toml -j 4 --release`` into its own folder) passed with 29 checks, its record item comparing every figure with those te-signoff-9 had written.
+The flow's final report reads +0.277 ns of setup and +0.069 ns of hold, 0.045 ns and 0.000 ns from sign-off.
+Global routing had 1 gcell edge over the adjusted capacity by 1 track, with free tracks, and detailed routing ended with no violation.
+
+.. list-table:: Worst slack (ns) of release 1.1 (te-release-2) and release 1.2 (te-signoff-9)
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup 1.1
+     - Setup 1.2
+     - Hold 1.1
+     - Hold 1.2
+   * - func slow
+     - +0.357
+     - +0.322
+     - +0.226
+     - +0.224
+   * - func typical
+     - +1.941
+     - +1.989
+     - +0.146
+     - +0.135
+   * - func fast
+     - +2.418
+     - +2.443
+     - +0.070
+     - +0.069
+   * - shift slow
+     - +2.225
+     - +2.161
+     - +0.226
+     - +0.224
+   * - shift typical
+     - +2.908
+     - +2.874
+     - +0.146
+     - +0.135
+   * - shift fast
+     - +3.287
+     - +3.271
+     - +0.070
+     - +0.069
+
+The figures are from runs/figures_1.1.csv and runs/figures_1.2.csv, which ``make release-figures`` writes from the sign-off reports.
+Power is 14.077 mW against 14.086 mW, and the static drop 0.062% against 0.048%.
+
+
 Exceptions
 ----------
 
