@@ -414,7 +414,7 @@ The south band starts near 55% density; a group adds about 336 um2, and the band
 Count.
 The count follows from the spacing and the 1% floor, and the floorplan check reports it against each level's logic cells.
 The partition takes 9 groups, 162 spares or 2.4% of its 6,637 logic cells, because both ends of its lane channels, 690 um long, need a group of their own. That is above the 2% that a spare plan is usually given.
-The chip takes 19 groups, 342 spares or 1.2% of its 28,578 logic cells, 18 of them for reach and one for the 1% floor (floorplan checks of final-1.2).
+The chip takes 19 groups, 342 spares or 1.2% of its 28,578 logic cells, 18 groups for the units and the reach and one for the 1% floor (floorplan checks of final-1.2).
 
 Claiming a spare.
 A metal-only ECO disconnects the inputs it needs from their tie net and connects them to its signals, and connects the output; no cell is added, removed, moved, resized or swapped, fill and tie cells included, and only wires and vias from Metal1 up change.

@@ -234,6 +234,84 @@ The sum, 0.78%, bounds the drop of any cell of either level against the requirem
 The pads' own current is left out at both levels, as the ir item's note says.
 
 
+Release 1.2
+-----------
+
+Run final-1.2 rebuilt both levels from an empty build folder in a clean clone of commit a486462 (``make signoff SIGNOFF_FLAGS=--record``), with spare cells in both levels and the soft placement blockage over the north spine (runs record, Spare cells and the metal-only ECO).
+The chip as frozen ended open on the listed miss alone (chip-signoff-6): bench, coverage, mutants and gatesim are open on reset_spi, and every other check passed.
+The metal-only ECO was built on its final database and signed off in the same run (chip-eco-signoff-2): SIGNOFF PASS, with equivalence and the RTL check proving the ECO's netlist against the patched RTL, and the frozen item keeping the base layers, the placement, the ports, the pins and the outline of chip-signoff-6's DEF.
+The release bars on the same layout (chip-eco-release-2) passed, their record item comparing every figure with those of chip-eco-signoff-2.
+
+@@ECO_EXCERPT@@
+
+.. list-table:: Worst slack (ns) of the chip in release 1.1 (chip-signoff-5) and release 1.2 (chip-signoff-6; the ECO's chip-eco-signoff-2 the same)
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup 1.1
+     - Setup 1.2
+     - Hold 1.1
+     - Hold 1.2
+   * - func slow
+     - +0.493
+     - +0.769
+     - +0.229
+     - +0.228
+   * - func typical
+     - +1.923
+     - +1.908
+     - +0.139
+     - +0.147
+   * - func fast
+     - +1.974
+     - +1.952
+     - +0.084
+     - +0.076
+   * - shift slow
+     - +4.746
+     - +3.989
+     - +0.108
+     - +0.041
+   * - shift typical
+     - +6.899
+     - +6.799
+     - +0.139
+     - +0.147
+   * - shift fast
+     - +7.667
+     - +7.605
+     - +0.084
+     - +0.076
+
+.. list-table:: Other figures of the chip, release 1.1 and release 1.2
+   :header-rows: 1
+
+   * - Figure
+     - 1.1
+     - 1.2
+   * - global route (gcell edges over the adjusted capacity, tracks, edges short of free tracks)
+     - 4,854, 9,310, 30 (final-1.1)
+     - 2,320, 4,200, 0 (final-1.2)
+   * - power (chip with four partitions)
+     - 96.4 mW (chip-signoff-5)
+     - 99.9 mW (chip-signoff-6, chip-eco-signoff-2)
+   * - clock network power
+     - 11.3 mW
+     - 14.8 mW
+   * - static drop on VDD, chip and partition
+     - 0.736% and 0.048%, 0.78% together
+     - 0.811% and 0.062%, 0.87% together
+   * - strict antenna deck
+     - no item on either GDS
+     - no item on the partition's, the frozen chip's or the ECO chip's GDS
+   * - cell area
+     - 633,784 um2
+     - 646,962 um2, of which 6,378 um2 are the chip's spares and their tie cells
+
+On the new placement the worst setup rose to +0.769 ns and the worst hold, shift mode at the slow corner, fell to +0.041 ns. The paths behind either were not read for this record. The power rose by 3.6 mW, 3.5 mW of it in the clock network, whose own tree is deeper on the new placement (insertion 1.72 to 1.98 ns against 1.33 to 1.57 ns in the flow's estimate after the tree).
+The figures are from runs/figures_1.1.csv and runs/figures_1.2.csv (``make release-figures``).
+
+
 Exceptions
 ----------
 
