@@ -242,7 +242,21 @@ The chip as frozen ended open on the listed miss alone (chip-signoff-6): bench, 
 The metal-only ECO was built on its final database and signed off in the same run (chip-eco-signoff-2): SIGNOFF PASS, with equivalence and the RTL check proving the ECO's netlist against the patched RTL, and the frozen item keeping the base layers, the placement, the ports, the pins and the outline of chip-signoff-6's DEF.
 The release bars on the same layout (chip-eco-release-2) passed, their record item comparing every figure with those of chip-eco-signoff-2.
 
-@@ECO_EXCERPT@@
+.. code-block:: text
+
+   PASS  crossings    10 of 10 items passed, 115 s
+   PASS  bench        18 of 18 items passed, 123 s
+   PASS  equiv        6 of 6 items passed, 125 s
+   PASS  frozen       5 of 5 items passed, 188 s
+   PASS  gatesim      24 of 24 items passed, 558 s
+   PASS  rtl          7 of 7 items passed, 638 s
+   PASS  mutants      2 of 2 items passed, 1082 s
+   PASS  lvs          26 of 26 items passed, 1616 s
+   PASS  drc          3 of 3 items passed, 1638 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS otb_chip_eco: 30 passed; not applicable: lock, rebuilt, faults, record
+
+Mutants on the patched RTL are 27 of 30 caught with the same three survivors as in release 1.1, and coverage of the patched RTL is 98.30% of lines and 97.23% of branches, with the new transfers right after rst_n in reset_spi.
 
 .. list-table:: Worst slack (ns) of the chip in release 1.1 (chip-signoff-5) and release 1.2 (chip-signoff-6; the ECO's chip-eco-signoff-2 the same)
    :header-rows: 1
