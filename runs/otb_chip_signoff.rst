@@ -349,14 +349,14 @@ Run exceptions-bad-1 (``make exceptions-bad``, same commit and layout as excepti
    exceptions: build/exceptions/bad/missing.spef is missing
    exceptions: the counts differ from build/exceptions/bad/signoff/report.json: excepted_endpoints 146 here, 147 there
 
-The table is the output of run exceptions-3 (commit 8d65064, ``make exceptions EXCEPTIONS_RUN=exceptions-3 EXCEPTIONS_RECORD=1``), on the layout of release 1.1 (run final-1.1) after its sign-off runs, in the clean clone that made them. Run exceptions-2 (commit 363db4a) had made it on the layout of release 1.0, with the same totals as that release's sign-off.
-The chains are stitched by location, so the chip placed again for release 1.1 has other scan neighbours across clock domains, and only those counts moved (5,175 excepted endpoints in exceptions-2, 5,195 in exceptions-3).
+The table is the output of run exceptions-4 (commit d5cac38, ``make exceptions EXCEPTIONS_RUN=exceptions-4 EXCEPTIONS_RECORD=1``), on the layout of release 1.2 (run final-1.2) after its sign-off runs, in the clean clone that made them, with the same totals as that release's sign-off. In final-1.2 itself the step had stopped, because the reasons table still keyed the func constraints by the line numbers from before the two comment lines on rst_n's reach, and the fix of the keys changed no constraint. Runs exceptions-3 and exceptions-2 had made it on the layouts of releases 1.1 and 1.0.
+The chains are stitched by location, so each placement has other scan neighbours across clock domains, and only those counts moved (5,175 excepted endpoints in exceptions-2, 5,195 in exceptions-3, 5,163 in exceptions-4).
 That sign-off's report judged the same final DEF, and its exceptions item gives the same totals.
 To regenerate the table on another layout, the same command is run with the new run's name, which rewrites the table and its caption in this record and in the partition's sign-off record, and the name in the sentence above is changed.
 
 .. begin of the exceptions table, written by make exceptions
 
-.. list-table:: Exceptions of the chip, exceptions-3
+.. list-table:: Exceptions of the chip, exceptions-4
    :header-rows: 1
 
    * - Mode, line
@@ -371,65 +371,65 @@ To regenerate the table on another layout, the same command is run with the new 
      - none
      - none
      - functional use holds test_mode and scan_en low, which selects the mode
-   * - func, 90 and 91
+   * - func, 92 and 93
      - ``set_max_delay 8.51 -ignore_clock_latency -from [get_ports rst_n]`` and ``set_false_path -hold -from [get_ports rst_n]``
      - 34 on each line: 16 clears (the eight reset synchronizers), 4 partition pins (rst_n) and 14 pins without a check (bond pad, antenna diodes, synchronizer test inputs that test_mode deselects)
      - none to cam_clk, core_clk, pmt_clk and spi_clk (none at 14 endpoints)
      - ``rst_n`` to ``u_track3/rst_n``
      - rst_n is asynchronous, and every synchronizer retimes its release
-   * - func, 107 and 108
+   * - func, 109 and 110
      - ``set_max_delay 8.51 -ignore_clock_latency -from [get_clocks cam_clk] -to [get_clocks core_clk]`` and ``set_false_path -hold -from [get_clocks cam_clk] -to [get_clocks core_clk]``
-     - 136 on each line: 124 data inputs (write pointer, write reset and frame synchronizers, hit words read from the FIFO into the event builder) and 12 scan inputs (chain neighbours in the other domain)
+     - 135 on each line: 124 data inputs (write pointer, write reset and frame synchronizers, hit words read from the FIFO into the event builder) and 11 scan inputs (chain neighbours in the other domain)
      - cam_clk to core_clk
-     - ``u_hit.u_fifo.storage[1][2]$_DFFE_PP_/Q`` to ``u_event.cnt_dropped_count[15]$_DFFE_PN0P_/D``
+     - ``u_hit.u_fifo.storage[14][1]$_DFFE_PP_/Q`` to ``u_event.cnt_dropped_count[15]$_DFFE_PN0P_/D``
      - asynchronous clocks, every crossing synchronized or read only after its pointer has crossed
-   * - func, 111 and 112
+   * - func, 113 and 114
      - ``set_max_delay 8.51 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cam_clk]`` and ``set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cam_clk]``
-     - 19 on each line: 2 clears (the link reset synchronizer), 5 data inputs (read pointer synchronizers) and 12 scan inputs (chain neighbours in the other domain)
+     - 18 on each line: 2 clears (the link reset synchronizer), 5 data inputs (read pointer synchronizers) and 11 scan inputs (chain neighbours in the other domain)
      - core_clk to cam_clk
-     - ``u_clkrst.link_reset_held$_DFFE_PN1P_/Q`` to ``u_clkrst.u_link_cam_sync.stage2$_DFF_PP0_/RESET_B``
+     - ``u_clkrst.link_reset_held$_DFFE_PN1P_/Q`` to ``u_clkrst.u_link_cam_sync.stage1$_DFF_PP0_/RESET_B``
      - asynchronous clocks, every crossing synchronized or read only after its pointer has crossed
-   * - func, 115 and 116
+   * - func, 117 and 118
      - ``set_max_delay 8.51 -ignore_clock_latency -from [get_clocks pmt_clk] -to [get_clocks core_clk]`` and ``set_false_path -hold -from [get_clocks pmt_clk] -to [get_clocks core_clk]``
-     - 61 on each line: 36 data inputs (write pointer, write reset and frame synchronizers, sample-pair words) and 25 scan inputs (chain neighbours in the other domain)
+     - 59 on each line: 36 data inputs (write pointer, write reset and frame synchronizers, sample-pair words) and 23 scan inputs (chain neighbours in the other domain)
      - pmt_clk to core_clk
-     - ``u_pmt.u_fifo.storage[2][10]$_DFFE_PP_/Q`` to ``u_pmt.entry_low[10]$_DFFE_PP_/D``
+     - ``u_clkrst.u_link_pmt_sync.stage2$_DFF_PP0_/Q`` to ``u_pmt.u_fifo.u_write_reset_sync.stage1$_DFF_PN0_/D``
      - asynchronous clocks, every crossing synchronized or read only after its pointer has crossed
-   * - func, 119 and 120
+   * - func, 121 and 122
      - ``set_max_delay 8.51 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pmt_clk]`` and ``set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pmt_clk]``
-     - 31 on each line: 2 clears (the link reset synchronizer), 4 data inputs (read pointer synchronizers) and 25 scan inputs (chain neighbours in the other domain)
+     - 29 on each line: 2 clears (the link reset synchronizer), 4 data inputs (read pointer synchronizers) and 23 scan inputs (chain neighbours in the other domain)
      - core_clk to pmt_clk
-     - ``u_clkrst.link_reset_held$_DFFE_PN1P_/Q`` to ``u_clkrst.u_link_pmt_sync.stage1$_DFF_PP0_/RESET_B``
+     - ``u_clkrst.link_reset_held$_DFFE_PN1P_/Q`` to ``u_clkrst.u_link_pmt_sync.stage2$_DFF_PP0_/RESET_B``
      - asynchronous clocks, every crossing synchronized or read only after its pointer has crossed
-   * - func, 124 and 125
+   * - func, 126 and 127
      - ``set_max_delay 8.51 -ignore_clock_latency -from [get_clocks spi_clk] -to [get_clocks core_clk]`` and ``set_false_path -hold -from [get_clocks spi_clk] -to [get_clocks core_clk]``
-     - 208 on each line: 189 data inputs (request, completion and select synchronizers, and the register file, counters, reset counters and read data that the held address and data reach) and 19 scan inputs (chain neighbours in the other domain)
+     - 203 on each line: 189 data inputs (request, completion and select synchronizers, and the register file, counters, reset counters and read data that the held address and data reach) and 14 scan inputs (chain neighbours in the other domain)
      - spi_clk to core_clk
-     - ``u_spi.u_slave.transfer_bits[0]$_DFFE_PP_/Q`` to ``u_spi.hits_dropped[10]$_DFF_PN0_/D``
+     - ``u_spi.u_slave.transfer_bits[29]$_DFFE_PP_/Q`` to ``u_spi.tracks[15]$_DFF_PN0_/D``
      - asynchronous clocks, every crossing synchronized, with the address and data held until the acknowledge returns
-   * - func, 130
+   * - func, 132
      - ``set_max_delay 13.51 -ignore_clock_latency -from [get_ports cam_frame] -to [get_clocks core_clk]``
      - 1 data input (the frame synchronizer's first stage)
      - cam_clk to core_clk
      - ``cam_frame`` to ``u_clkrst.u_cam_frame_sync.stage1$_DFF_PN0_/D``
      - one core cycle after the latest change at the pin
-   * - func, 131
+   * - func, 133
      - ``set_max_delay 13.01 -ignore_clock_latency -from [get_ports pmt_frame] -to [get_clocks core_clk]``
      - 1 data input (the frame synchronizer's first stage)
      - pmt_clk to core_clk
      - ``pmt_frame`` to ``u_clkrst.u_pmt_frame_sync.stage1$_DFF_PN0_/D``
      - one core cycle after the latest change at the pin
-   * - func, 135
+   * - func, 137
      - ``set_max_delay 48.51 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks core_clk]``
      - 1 data input (the select synchronizer's first stage)
      - spi_clk to core_clk
      - ``spi_cs_n`` to ``u_spi.u_select_sync.stage1$_DFF_PN0_/D``
      - one core cycle after the latest change at the pin
-   * - func, 138 and 139
+   * - func, 140 and 141
      - ``set_max_delay 8.51 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks spi_clk]`` and ``set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_clk]``
-     - 36 on each line: 17 data inputs (the acknowledge synchronizer and the 16 bits of read data loaded into the shift register) and 19 scan inputs (chain neighbours in the other domain)
+     - 31 on each line: 17 data inputs (the acknowledge synchronizer and the 16 bits of read data loaded into the shift register) and 14 scan inputs (chain neighbours in the other domain)
      - core_clk to spi_clk
-     - ``u_spi.read_data[15]$_DFFE_PN0P_/Q`` to ``u_spi.u_slave.out_shift[15]$_DFF_NP0_/D``
+     - ``u_spi.read_data[4]$_DFFE_PN0P_/Q`` to ``u_spi.u_slave.out_shift[4]$_DFF_NP0_/D``
      - asynchronous clocks, the acknowledge synchronized and the read data held until it returns
    * - shift, 15 and 16
      - ``set_case_analysis 1 [get_ports test_mode]`` and ``set_case_analysis 1 [get_ports scan_en]``
@@ -441,10 +441,10 @@ To regenerate the table on another layout, the same command is run with the new 
      - ``set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_n]`` and ``set_false_path -hold -from [get_ports rst_n]``
      - 2,071 on each line: 2,060 clears (through the synchronizer bypasses), 2 data inputs (the two FIFO reset synchronizers, deselected while shifting), 4 partition pins (rst_n) and 5 pins without a check (bond pad, antenna diodes)
      - none to core_clk (none at 5 endpoints)
-     - ``rst_n`` to ``u_out.read_pointer[4]$_DFFE_NN0P_/RESET_B``
+     - ``rst_n`` to ``u_out.write_pointer[5]$_DFFE_PN0P_/RESET_B``
      - rst_n is held high while shifting
 
-In all, 23 exceptions cover 5,195 endpoints, counted once for each line and mode, of 26,046 timed endpoints in the modes func and shift.
+In all, 23 exceptions cover 5,163 endpoints, counted once for each line and mode, of 26,046 timed endpoints in the modes func and shift.
 
 .. end of the exceptions table
 

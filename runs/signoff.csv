@@ -1,46 +1,46 @@
 name,figure,value
 otb_chip,bench_cycles_per_hit,8
 otb_chip,bench_wake_cycles_max,4
-otb_chip,cell_area_um2,633784
+otb_chip,cell_area_um2,646962
 otb_chip,core_area_um2,7.44602e+06
 otb_chip,die_area_um2,1.19232e+07
-otb_chip,excepted_endpoints,5195
+otb_chip,excepted_endpoints,5163
 otb_chip,exceptions,23
-otb_chip,hold_slack_ns,0.08356
+otb_chip,hold_slack_ns,0.040836
 otb_chip,max_delays_ns,103.54
 otb_chip,period_ns,8.51
-otb_chip,power_mw,96.364
-otb_chip,setup_slack_ns,0.492721
-otb_chip,synth_cells,30605
+otb_chip,power_mw,99.9437
+otb_chip,setup_slack_ns,0.769009
+otb_chip,synth_cells,30621
 otb_chip,timed_endpoints,26046
-otb_chip,wire_length_um,2.62826e+06
+otb_chip,wire_length_um,2.70356e+06
 otb_chip_eco,bench_cycles_per_hit,8
 otb_chip_eco,bench_wake_cycles_max,4
-otb_chip_eco,cell_area_um2,633882
+otb_chip_eco,cell_area_um2,646962
 otb_chip_eco,core_area_um2,7.44602e+06
 otb_chip_eco,die_area_um2,1.19232e+07
-otb_chip_eco,excepted_endpoints,5199
+otb_chip_eco,excepted_endpoints,5167
 otb_chip_eco,exceptions,23
-otb_chip_eco,hold_slack_ns,0.08356
+otb_chip_eco,hold_slack_ns,0.040836
 otb_chip_eco,max_delays_ns,103.54
 otb_chip_eco,period_ns,8.51
-otb_chip_eco,power_mw,96.3641
-otb_chip_eco,setup_slack_ns,0.492721
-otb_chip_eco,synth_cells,30490
+otb_chip_eco,power_mw,99.9444
+otb_chip_eco,setup_slack_ns,0.769009
+otb_chip_eco,synth_cells,30586
 otb_chip_eco,timed_endpoints,26050
-otb_chip_eco,wire_length_um,2.6286e+06
+otb_chip_eco,wire_length_um,2.70593e+06
 track_engine,bench_cycles_per_hit,8
 track_engine,bench_wake_cycles_max,4
-track_engine,cell_area_um2,117591
+track_engine,cell_area_um2,120794
 track_engine,core_area_um2,1.35368e+06
 track_engine,die_area_um2,1.37358e+06
 track_engine,excepted_endpoints,146
 track_engine,exceptions,6
-track_engine,hold_slack_ns,0.070437
+track_engine,hold_slack_ns,0.069046
 track_engine,max_delays_ns,4
 track_engine,period_ns,8.51
-track_engine,power_mw,14.0863
-track_engine,setup_slack_ns,0.357161
+track_engine,power_mw,14.0766
+track_engine,setup_slack_ns,0.322231
 track_engine,synth_cells,6882
 track_engine,timed_endpoints,3489
-track_engine,wire_length_um,408038
+track_engine,wire_length_um,408975
