@@ -13,6 +13,7 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of each level into ``build/views/track_engine`` and ``build/views/otb_chip``.
+``make views-eco`` writes the chip's views with the metal-only SPI reset ECO into ``build/views/otb_chip_eco``. These are the chip views to hand over, and the frozen chip's set stays for comparison.
 It reads each level's final routed database and layout as they stand (the make variables ``TE_FINAL`` and ``CHIP_FINAL``), so the views follow whatever stage is last in the flow, and it never starts a layout stage.
 The target fails when a final database or layout is missing, or when a layout or view of the flow is older than its final database.
 It then checks the views against one another and writes ``manifest.txt`` beside them, with the commit, whether each level's build still follows its sources, and the size and SHA-256 of every file.
@@ -109,6 +110,14 @@ The chip's timing views take the partitions' views of the same folder, so the ch
      - a474a39
      - ``make views-chip CHIP_BUILD=build/otb_chip_eco CHIP_VIEWS=build/views/otb_chip_eco``, in the same clone after the functional ECO
      - passed. The chip with the SPI reset ECO, 3453 um x 3453 um, 66 signal pins, 116,080 instances, a SPEF a corner of 38,739 nets, 169.3 MB of GDS. make reported that build out of date only because the ECO's folder holds none of the chip flow's stage databases. These are the chip views to hand over.
+   * - views-7
+     - a486462
+     - ``make views``, in the make of final-1.2 (te-signoff-9 and chip-signoff-6), in a clean clone built from an empty build folder
+     - passed, on the final databases of that build, which make reported up to date at both levels. Partition 1311.84 um x 1047.06 um, 95 signal pins, 53,580 instances with its spares, a SPEF a corner of 9,109 nets, 29.2 MB of GDS. Chip as frozen 3453 um x 3453 um, 66 signal pins, 115,311 instances, 38,726 nets, 168.7 MB of GDS.
+   * - views-8
+     - a486462
+     - ``make views-eco``, in the same make after the metal-only ECO
+     - passed. The chip with the metal-only ECO, the views to hand over: 3453 um x 3453 um, 66 signal pins, 115,311 instances as in the frozen chip, a SPEF a corner of 38,732 nets, 168.7 MB of GDS. make reported that build out of date only because the ECO's folder holds none of the chip flow's stage databases.
    * - views-4
      - da153ea
      - ``make views``, in the same make as te-signoff-5 and chip-signoff-3, in a clean clone built from an empty build folder
