@@ -724,3 +724,47 @@ runs/signoff.csv holds the figures that the sign-off command recorded (``--recor
      - 
      - stop-restart 48 stops, no loss; reset_spi 32 of 32 and 16 of 16, reset_link pass
      - Spare cells and the metal-only ECO
+   * - final-1.2: te-signoff-9, chip-signoff-6, chip-eco-signoff-2
+     - a486462
+     - both
+     - make signoff --record from an empty build folder: both levels with spares, the metal-only ECO, own checks, floorplan checks, strict antenna deck on three GDS, base-layer comparison, views-7 and views-8, gates-eco-1
+     - +0.769
+     - 0
+     - +0.041
+     - 0 (chip 2,320 gcell edges over the adjusted capacity, all with free tracks)
+     - 0
+     - partition PASS; chip OPEN on reset_spi only; ECO chip PASS, 30 checks
+     - otb_chip sign-off, Release 1.2
+   * - exceptions-4
+     - d5cac38
+     - both
+     - make exceptions and the rest of that step, rerun in the clone of final-1.2 after the fix of the reasons table's line keys
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 6 and 23 exceptions, 146 and 5,163 excepted endpoints, equal to sign-off; fill bound without a slack below zero
+     - otb_chip sign-off, Exceptions
+   * - te-release-3
+     - a486462
+     - track_engine
+     - release bars on the layout of te-signoff-9
+     - +0.322
+     - 0
+     - +0.069
+     - 
+     - 0
+     - SIGNOFF PASS, 29 checks, record unchanged
+     - track_engine sign-off, Release 1.2
+   * - chip-eco-release-2
+     - a486462
+     - otb_chip_eco
+     - release bars on the layout of chip-eco-signoff-2
+     - +0.769
+     - 0
+     - +0.041
+     - 
+     - 0
+     - SIGNOFF PASS, 31 checks, record unchanged
+     - otb_chip sign-off, Release 1.2

@@ -240,7 +240,7 @@ Release 1.2
 Run final-1.2 rebuilt both levels from an empty build folder in a clean clone of commit a486462 (``make signoff SIGNOFF_FLAGS=--record``), with spare cells in both levels and the soft placement blockage over the north spine (runs record, Spare cells and the metal-only ECO).
 The chip as frozen ended open on the listed miss alone (chip-signoff-6): bench, coverage, mutants and gatesim are open on reset_spi, and every other check passed.
 The metal-only ECO was built on its final database and signed off in the same run (chip-eco-signoff-2): SIGNOFF PASS, with equivalence and the RTL check proving the ECO's netlist against the patched RTL, and the frozen item keeping the base layers, the placement, the ports, the pins and the outline of chip-signoff-6's DEF.
-The release bars on the same layout (chip-eco-release-2) passed, their record item comparing every figure with those of chip-eco-signoff-2.
+The release bars on the same layout (chip-eco-release-2, ``signoff run signoff/otb_chip_eco.toml -j 6 --release`` into its own folder, 27 minutes) passed with 31 checks, their record item comparing every figure with those of chip-eco-signoff-2.
 
 .. code-block:: text
 

@@ -102,3 +102,18 @@ It compares every cell's master, place, orientation and status before and after,
 In eco-metal-1 sign-off's frozen (base layers, placement, ports, pins, outline), equivalence, RTL, structure and crossings items passed on the first try, so the claimed flop needs no RTL name: equivalence matches it by its logic.
 Every spare and tie net carries dont_touch, and ODB-0370 stopped the first trial of the script where it disconnected a spare's pin, so the script lifts the flag on the claimed cells and their tie nets for the rewiring and sets it again.
 The crossing of rst_n to the claimed flop is named by the spare flops' pattern in the ECO's sign-off configuration, because the group that the script takes follows the placement (g00, then g12).
+
+Release run
+-----------
+
+Run final-1.2 (commit a486462, ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone with an empty build folder) rebuilt both levels with the spares and the north-spine blockage, and the chip's netlist came out equal byte for byte to that of route-spares-3.
+The ECO claimed group g12 again, and the ECO's GDS passed the base-layer comparison (3,008 XOR polygons on 13 metal and via layers, every base layer and cell placement equal). ``make base-layers-bad`` failed the check on a moved, an added and a doubled cell, on an unchanged chip, a missing GDS and an unclassifiable layer entry, and passed a metal-only copy.
+
+.. code-block:: text
+
+   base layers: 54 layers compared with 4 workers in 91 s
+   base layers: PASS, base layers and cell placements equal, 3008 XOR polygons on 13 metal and via layers
+   base-layers-bad: every bad layout failed and the metal-only one passed
+
+``make gates-eco`` ran stop-restart and the reset sweeps on the hand-off netlists of the ECO chip and the partition from random start 5 (gates-eco-1): stop-restart passed with 48 stops and no word lost, and @@SWEEPS@@.
+The strict antenna deck found no item on the ECO chip's GDS (make antenna-strict-eco), as on the partition's and the frozen chip's.
