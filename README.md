@@ -18,6 +18,7 @@ The partition gives SIGNOFF PASS (te-signoff-9) and passes the release bars (te-
 The chip as frozen gives SIGNOFF OPEN (chip-signoff-6), with every layout, timing, power and decks check passed and only the bench, coverage, mutants and gatesim checks open on the listed miss of rst_n across an SPI write (testbench run reset_spi, in signoff/pending), which the ECO mends.
 Both levels carry spare cells in their base layouts (Specification, Spare cells), and the ECO uses only spares and wiring: the base-layer comparison of the two chip GDS passes (`make base-layers`) and fails on its bad inputs.
 The functional ECO of release 1.1, which added cells, stays in the history (tag `v1.1`).
+In final-1.2 the step of the exception tables stopped, because their reasons table still keyed the func constraints by line numbers from before two added comment lines. The keys were fixed (commit d5cac38, no constraint changed), and that step, with the paths across the partition edge and the fill bound, was run again in the same clone on the same layouts (exceptions-4); every other step of the make passed.
 The runs are recorded in [runs/](runs/README.rst), and their figures are in runs/signoff.csv and runs/figures_1.2.csv.
 The RTL is frozen at commit 592a2e3. The ECO's RTL change is the patch eco/spi_reset.patch, which the build applies to a copy.
 
