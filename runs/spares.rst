@@ -115,5 +115,5 @@ The ECO claimed group g12 again, and the ECO's GDS passed the base-layer compari
    base layers: PASS, base layers and cell placements equal, 3008 XOR polygons on 13 metal and via layers
    base-layers-bad: every bad layout failed and the metal-only one passed
 
-``make gates-eco`` ran stop-restart and the reset sweeps on the hand-off netlists of the ECO chip and the partition from random start 5 (gates-eco-1): stop-restart passed with 48 stops and no word lost, and @@SWEEPS@@.
+``make gates-eco`` ran stop-restart and the reset sweeps on the hand-off netlists of the ECO chip and the partition from random start 5 (gates-eco-1): stop-restart passed with 48 stops and no word lost, and reset_spi (32 of 32 cut writes ignored, 16 of 16 first transfers after rst_n) and reset_link passed.
 The strict antenna deck found no item on the ECO chip's GDS (make antenna-strict-eco), as on the partition's and the frozen chip's.
