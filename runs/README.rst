@@ -768,3 +768,14 @@ runs/signoff.csv holds the figures that the sign-off command recorded (``--recor
      - 0
      - SIGNOFF PASS, 31 checks, record unchanged
      - otb_chip sign-off, Release 1.2
+   * - gates-eco-1
+     - a486462
+     - otb_chip_eco
+     - make gates-eco in final-1.2: stop-restart and the reset sweeps on the hand-off netlists from random start 5
+     - 
+     - 
+     - 
+     - 
+     - 
+     - stop-restart 48 stops, no loss; reset_spi 32 of 32 and 16 of 16; reset_link pass
+     - Spare cells and the metal-only ECO
