@@ -420,7 +420,7 @@ Test mode
 ~~~~~~~~~
 
 The chip has four scan chains. Chain k runs from scan_in[k] through a quarter of the chip's own flip-flops and then through partition k's chain of 650 flip-flops to scan_out[k].
-Of the chip's own flip-flops the chains take 1,324, 1,321, 1,321 and 1,316, so with the partitions they hold 1,974, 1,971, 1,971 and 1,966 flip-flops. The scan shift simulation flushed all four with no mismatch (chip-signoff-3, own scan check).
+Of the chip's own flip-flops the chains take 1,320, 1,314, 1,321 and 1,327, so with the partitions they hold 1,970, 1,964, 1,971 and 1,977 flip-flops. The scan shift simulation flushed all four with no mismatch (final-1.2, own scan check).
 
 .. list-table::
    :header-rows: 1
@@ -440,7 +440,7 @@ Of the chip's own flip-flops the chains take 1,324, 1,321, 1,321 and 1,316, so w
 
 Capture is not a timed mode of its own (see Open checks).
 
-The spare flip-flops of both levels are outside the chains: 18 in each partition and 38 in the chip, among them the one that the SPI reset ECO claims for its register (Spare cells). With them the chains of the chip with the ECO hold 7,882 flip-flops (5,282 of the chip's own and 650 in each partition) and leave 110 outside (own scan check, final-1.2).
+The spare flip-flops of both levels are outside the chains: 18 in each partition and 38 in the chip, among them the one that the SPI reset ECO claims for its register (Spare cells). The chains hold 7,882 flip-flops (5,282 of the chip's own and 650 in each partition) and leave 110 spare flops outside (own scan check of the frozen chip, final-1.2). The ECO rewires no chain, so the chip with the ECO has the same chains, and one of the 110 is now the ECO's register.
 
 Spare cells
 ~~~~~~~~~~~
