@@ -37,9 +37,7 @@ With every layer adjustment at zero, those 47 edges were each one or two tracks 
 
 The second base (route-spares-2, the partition views of spares-2) failed global routing: the timing-driven placer had put 103 of the hit select's registers into the spine north of the lower partitions, and 774 nets had to cross the spine at the lower partitions' top edge, where the router counts 448 tracks.
 
-.. code-block:: text
-
-   [WARNING GRT-1285] 774 nets must cross the edge of the area from (367.2, 993.6) to (1785.6, 2023.2) um, but at these settings the router counts 448 tracks across it, so the route can't finish. Macros there: u_track0, u_track1.
+The router's warning is in the tools' log excerpts (tools/logs/spares.txt).
 
 Trials on the placement of route-spares-1 and route-spares-2, each from global placement to global route:
 
@@ -100,7 +98,7 @@ It compares every cell's master, place, orientation and status before and after,
      - PASS, 3,008 XOR polygons on 13 metal and via layers
 
 In eco-metal-1 sign-off's frozen (base layers, placement, ports, pins, outline), equivalence, RTL, structure and crossings items passed on the first try, so the claimed flop needs no RTL name: equivalence matches it by its logic.
-Every spare and tie net carries dont_touch, and ODB-0370 stopped the first trial of the script where it disconnected a spare's pin, so the script lifts the flag on the claimed cells and their tie nets for the rewiring and sets it again.
+Every spare and tie net carries dont_touch, and the database refused to disconnect a spare's pin in the first trial of the script, so the script lifts the flag on the claimed cells and their tie nets for the rewiring and sets it again.
 The crossing of rst_n to the claimed flop is named by the spare flops' pattern in the ECO's sign-off configuration, because the group that the script takes follows the placement (g00, then g12).
 
 Release run
