@@ -193,7 +193,7 @@ The whole run te-signoff-9 passed, with every check passed or not applicable: se
 The spares passed every sign-off item as they are: the structure, equivalence, crossings, timing and clock items take their tied clocks and open outputs without an entry.
 The release bars on the same layout (te-release-3, ``signoff run signoff/track_engine.toml -j 4 --release`` into its own folder) passed with 29 checks, its record item comparing every figure with those te-signoff-9 had written.
 The flow's final report reads +0.277 ns of setup and +0.069 ns of hold, 0.045 ns and 0.000 ns from sign-off.
-Global routing had 1 gcell edge over the adjusted capacity by 1 track, with free tracks, and detailed routing ended with no violation.
+Global routing had 1 gcell edge over the adjusted capacity by 1 track, with free tracks, as in release 1.1, and detailed routing ended with no violation.
 
 .. list-table:: Worst slack (ns) of release 1.1 (te-release-2) and release 1.2 (te-signoff-9)
    :header-rows: 1
