@@ -9,6 +9,7 @@ include flow/base_layers.mk
 include flow/own_checks.mk
 include flow/antenna.mk
 include flow/views.mk
+include flow/power.mk
 
 SIGNOFF := signoff
 CI_OUT := build/ci
