@@ -779,3 +779,14 @@ runs/signoff.csv holds the figures that the sign-off command recorded (``--recor
      - 
      - stop-restart 48 stops, no loss; reset_spi 32 of 32 and 16 of 16; reset_link pass
      - Spare cells and the metal-only ECO
+   * - power-1
+     - 19a9ead
+     - both
+     - power breakdown (make power-breakdown) and clock networks (make clock-network) on the sign-off folders of final-1.1 and final-1.2, and the truncated power table (make power-breakdown-bad)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - chip 99.944 mW (clock 14.816) against 96.364 mW (clock 11.277); core_clk's own tree 8.23 to 11.56 mW; the bad table stopped the script
+     - Power
