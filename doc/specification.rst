@@ -421,3 +421,125 @@ A metal-only ECO disconnects the inputs it needs from their tie net and connects
 A tie net left without loads is removed, and its tie cell stays with an open output.
 An inverting type may stand in for a missing one with a spare inverter from the same group.
 The metal fill is drawn again over the changed wiring, and the fill below Metal1 stays as in the base.
+
+Power
+-----
+
+Power is judged at the typical corner (1.20 V, 25 C) on the testbench run ``workload``, a window of 418,376.555 ns in which core_clk, cam_clk and pmt_clk run throughout, out_clk for 99.97% and spi_clk for 9.94% of the time.
+The chip's figure is its own cells plus each partition at the power of the partition's own run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+   * - chip with four partitions, with the metal-only ECO and as frozen
+     - 90.0 mW
+   * - chip clock network (clock cells outside the partitions, gates included)
+     - 11.3 mW
+   * - partition
+     - 14.08 mW
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+In release 1.2 the chip drew 99.94 mW (run record Power, run power-1 on final-1.2).
+The four partitions took 56.31 mW, 9.38 mW each of it in their SRAM accesses.
+The chip's own flip-flops took 21.81 mW, about 4.1 uW a flop, because every chip flop was clocked on every edge of its clock.
+Its clock network took 14.82 mW, of which 11.56 mW was core_clk's own tree, and the out_clk pad 6.02 mW.
+Logic, SRAMs, hold buffers and leakage took under 1 mW together.
+
+Measures
+~~~~~~~~
+
+Register banks that load on an enable are clocked through clock gates, and the chip's own clock trees are built through the gates and with smaller leaf drivers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Flops
+     - Gates
+     - Gate enable
+     - Clock
+     - Power in 1.2
+   * - hit FIFO entries (``u_hit.u_fifo``)
+     - 848
+     - 16, one an entry
+     - a write to the entry
+     - cam_clk
+     - 2.98 mW
+   * - used-hit and round-mark bits (``u_iter.u_select``)
+     - 1,024
+     - 32, one for each group of 32 bits of each register
+     - the init, or the round clear, or a mark into the group
+     - core_clk
+     - 4.88 mW
+   * - output FIFO entries (``u_out``)
+     - 512
+     - 32, one an entry
+     - a write to the entry
+     - core_clk
+     - 2.11 mW
+
+The gates are ``clock_gate`` instances in the RTL, with ``test_mode`` on their test enable as in the partitions.
+Every flop behind a gate keeps its own load condition, so with the gate open (test mode) the bank works as before, and the gate's enable is the OR of all load conditions of its flops, so no update can be lost.
+Synthesis' own clock gating, tried on the chip's RTL of release 1.2, found enables for 268 bits and gated 92 of them, none in these banks, which are written at an address, so the gates are in the RTL.
+The PMT FIFO (240 flops, 0.44 mW) stays ungated, because its pmt_clk tree is balanced by hand between its rising and falling branches.
+
+The tree builder balances a gated branch against the rest of its clock only when the branch already has a tree.
+The chip's clock tree step therefore builds the trees behind the gates first and then the trees of every clock root, through the gates, and drives the register clusters with ``buf_4``.
+In release 1.2 it had chosen ``buf_8`` for 519 leaves of core_clk's own tree, which doubled that tree's internal power against release 1.1 (run record Power).
+
+Estimates come from trial layouts of the change, by the flow and the sign-off power item on the flow's final stage (run record Power, trials power-trial-1 to power-trial-3).
+The chip's own cells went from 43.64 mW to 26.54 mW, sequential from 21.81 to 11.78 mW and the clock network from 14.82 to 7.75 mW, so the chip with four partitions is expected at about 82.9 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Risk
+     - Bound
+   * - setup at a gate
+     - The enable is a decode of registered pointers and indexes, timed to the gate's clock pin, one tree level ahead of its flops. The flow's slack at the slow corner after routing stayed at +0.45 ns in func and +4.6 ns in shift in the trial.
+   * - hold and skew
+     - Gated flops are balanced with the rest by the tree builder. In the trial the core_clk domain spread over 0.472 ns (0.8 allowed) and cam_clk over 0.165 ns (0.5 allowed), against 0.352 and 0.093 ns in release 1.2, and the hold repair covers the rest at the fast corner and in shift.
+   * - partition edge
+     - The chip's own sinks are still delayed to the partitions' inside arrival (3.60 against 3.55 ns in the trial), so the edge budgets of the partition keep their meaning.
+   * - function
+     - The port behaviour is unchanged cycle for cycle. The testbench, the reset sweeps and the stop-restart runs pass on the RTL and on the routed netlists.
+   * - scan
+     - ``test_mode`` holds every gate open in shift and in capture, so the chains keep their flops and order.
+   * - stop and restart
+     - A gate passes no edge while its clock is stopped, and the hit FIFO's pointers, which stay on the free cam_clk, decide the write.
+   * - equivalence and ECO
+     - The gates are in the RTL, so the equivalence and register checks pair them as instantiated cells. The SPI reset patch touches none of the changed lines and applies unchanged.
+
+Weighed and left out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Line of the breakdown
+     - Estimated saving
+     - Reason
+   * - partition SRAM enables
+     - partition macro 9.38 mW
+     - none
+     - Every bank access is a vote, a clear or a peak scan read, and the enables already follow them.
+   * - finer gating inside the partition
+     - partition sequential 2.95 mW, clock 1.13 mW
+     - under 0.6 mW a partition
+     - The partition's gate already stops its clock for 13% of the window. A new partition build would reopen its sign-off for a small gain.
+   * - output pads
+     - pad 6.37 mW, out_clk 6.02 mW of it
+     - none
+     - out_clk runs by the interface, and out_data does not toggle while no word is sent.
+   * - sizing after routing
+     - combinational 0.43 mW, hold and repair buffers 0.25 mW
+     - under 0.3 mW
+     - The logic's share is too small for a resizing stage to pay.
+   * - leakage
+     - 0.009 mW
+     - none
+     - One threshold voltage, and leakage is 0.01% of the power.
