@@ -1,9 +1,11 @@
 module async_fifo #(
     parameter int WIDTH = 8,
-    parameter int ADDRESS_BITS = 4
+    parameter int ADDRESS_BITS = 4,
+    parameter bit GATED = 1'b0
 ) (
     input  logic                    write_clk,
     input  logic                    write_rst_n,
+    input  logic                    test_mode,
     input  logic                    write_enable,
     input  logic [WIDTH-1:0]        write_data,
     output logic [ADDRESS_BITS:0]   write_used,
@@ -33,9 +35,35 @@ module async_fifo #(
     // write side
     assign write_pointer_next = write_pointer + 1'b1;
 
-    always_ff @(posedge write_clk) begin
-        if (write_enable) begin
-            storage[write_pointer[ADDRESS_BITS-1:0]] <= write_data;
+    if (GATED) begin : g_gated
+        // each entry on its own gated clock, opened only for a write to it
+        for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+            logic             write_here;
+            logic             entry_clk;
+            logic [WIDTH-1:0] entry_word;
+
+            assign write_here = write_enable & (write_pointer[ADDRESS_BITS-1:0] == ADDRESS_BITS'(entry));
+
+            clock_gate u_gate (
+                .clk         (write_clk),
+                .enable      (write_here),
+                .test_enable (test_mode),
+                .gated_clk   (entry_clk)
+            );
+
+            always_ff @(posedge entry_clk) begin
+                if (write_here) begin
+                    entry_word <= write_data;
+                end
+            end
+
+            assign storage[entry] = entry_word;
+        end
+    end else begin : g_plain
+        always_ff @(posedge write_clk) begin
+            if (write_enable) begin
+                storage[write_pointer[ADDRESS_BITS-1:0]] <= write_data;
+            end
         end
     end
 

@@ -6,6 +6,7 @@ module hit_receiver (
 
     input  logic        core_clk,
     input  logic        core_rst_n,
+    input  logic        test_mode,
     output logic        entry_valid,
     input  logic        entry_ready,
     output logic        entry_eof,
@@ -104,10 +105,12 @@ module hit_receiver (
 
     async_fifo #(
         .WIDTH        (53),
-        .ADDRESS_BITS (4)
+        .ADDRESS_BITS (4),
+        .GATED        (1'b1)
     ) u_fifo (
         .write_clk    (cam_clk),
         .write_rst_n  (cam_rst_n),
+        .test_mode    (test_mode),
         .write_enable (write_enable),
         .write_data   (write_data),
         .write_used   (write_used),

@@ -1,6 +1,7 @@
 module hit_select (
     input  logic       core_clk,
     input  logic       rst_n,
+    input  logic       test_mode,
     input  logic       init,
     input  logic [9:0] hit_count,
     input  logic       round_clear,
@@ -73,8 +74,6 @@ module hit_select (
 
     always_ff @(posedge core_clk or negedge rst_n) begin
         if (!rst_n) begin
-            used <= '0;
-            round_marks <= '0;
             pointer <= 10'd0;
             fresh <= 1'b0;
             source_marks <= 1'b0;
@@ -83,16 +82,10 @@ module hit_select (
         end else begin
             // hits at and beyond the count start out used, set from the pointer a cycle later
             init_pending <= init;
-            if (init_pending) begin
-                used <= after_pointer;
-            end
             if (round_clear) begin
-                round_marks <= '0;
                 round_marked <= 1'b0;
             end
             if (mark_valid) begin
-                used[mark_index] <= 1'b1;
-                round_marks[mark_index] <= 1'b1;
                 round_marked <= 1'b1;
             end
 
@@ -107,6 +100,63 @@ module hit_select (
                 fresh <= 1'b0;
             end
         end
+    end
+
+    // used and round marks in groups of 32 bits, each on its own gated clock
+    // a mark wins over the init and the round clear in the same cycle, as for a single register
+    for (genvar group = 0; group < HITS / 32; group++) begin : g_bank
+        logic        mark_here;
+        logic        used_clk;
+        logic        marks_clk;
+        logic [31:0] used_bits;
+        logic [31:0] mark_bits;
+
+        assign mark_here = mark_valid & (mark_index[8:5] == 4'(group));
+
+        clock_gate u_used_gate (
+            .clk         (core_clk),
+            .enable      (init_pending | mark_here),
+            .test_enable (test_mode),
+            .gated_clk   (used_clk)
+        );
+
+        clock_gate u_marks_gate (
+            .clk         (core_clk),
+            .enable      (round_clear | mark_here),
+            .test_enable (test_mode),
+            .gated_clk   (marks_clk)
+        );
+
+        always_ff @(posedge used_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                used_bits <= '0;
+            end else begin
+                for (int bit_index = 0; bit_index < 32; bit_index++) begin
+                    if (mark_here && (mark_index[4:0] == 5'(bit_index))) begin
+                        used_bits[bit_index] <= 1'b1;
+                    end else if (init_pending) begin
+                        used_bits[bit_index] <= after_pointer[32 * group + bit_index];
+                    end
+                end
+            end
+        end
+
+        always_ff @(posedge marks_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                mark_bits <= '0;
+            end else begin
+                for (int bit_index = 0; bit_index < 32; bit_index++) begin
+                    if (mark_here && (mark_index[4:0] == 5'(bit_index))) begin
+                        mark_bits[bit_index] <= 1'b1;
+                    end else if (round_clear) begin
+                        mark_bits[bit_index] <= 1'b0;
+                    end
+                end
+            end
+        end
+
+        assign used[32 * group +: 32] = used_bits;
+        assign round_marks[32 * group +: 32] = mark_bits;
     end
 
 endmodule

@@ -255,6 +255,7 @@ module otb_chip (
         .cam_frame   (cam_frame_pad),
         .core_clk    (core_clk_pad),
         .core_rst_n  (link_core_rst_n),
+        .test_mode   (test_mode_pad),
         .entry_valid (entry_valid),
         .entry_ready (entry_ready),
         .entry_eof   (entry_eof),
@@ -356,6 +357,7 @@ module otb_chip (
     iteration_controller u_iter (
         .core_clk           (core_clk_pad),
         .rst_n              (core_rst_n),
+        .test_mode          (test_mode_pad),
         .evt_valid          (evt_valid),
         .evt_take           (evt_take),
         .evt_hits           (evt_hits),
@@ -522,6 +524,7 @@ module otb_chip (
         .core_clk    (core_clk_pad),
         .rst_n       (core_rst_n),
         .reg_rst_n   (reg_rst_n),
+        .test_mode   (test_mode_pad),
         .out_clk_div (out_clk_div),
         .out_clk     (out_clk_core),
         .in_valid    (record_valid),

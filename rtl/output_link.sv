@@ -2,6 +2,7 @@ module output_link (
     input  logic        core_clk,
     input  logic        rst_n,
     input  logic        reg_rst_n,
+    input  logic        test_mode,
 
     output logic        out_clk_div,
     input  logic        out_clk,
@@ -35,10 +36,28 @@ module output_link (
     // fifo write on core_clk
     assign in_ready = (write_pointer - read_pointer) != 6'd32;
 
-    always_ff @(posedge core_clk) begin
-        if (in_valid && in_ready) begin
-            storage[write_pointer[4:0]] <= in_word;
+    // each entry on its own gated clock, opened only for a write to it
+    for (genvar entry = 0; entry < 32; entry++) begin : g_entry
+        logic        write_here;
+        logic        entry_clk;
+        logic [15:0] entry_word;
+
+        assign write_here = in_valid & in_ready & (write_pointer[4:0] == 5'(entry));
+
+        clock_gate u_gate (
+            .clk         (core_clk),
+            .enable      (write_here),
+            .test_enable (test_mode),
+            .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            if (write_here) begin
+                entry_word <= in_word;
+            end
         end
+
+        assign storage[entry] = entry_word;
     end
 
     always_ff @(posedge core_clk or negedge rst_n) begin

@@ -120,7 +120,7 @@ reason = "asynchronous resets, each released on its own clock by a reset synchro
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_hit.u_fifo.storage", "u_pmt.u_fifo.storage"]
+from = ["u_hit.u_fifo.g_gated.g_entry*", "u_pmt.u_fifo.storage"]
 reason = "FIFO words, read once the synchronized write pointer shows them"
 
 [[crossing]]
