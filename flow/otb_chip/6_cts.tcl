@@ -184,15 +184,33 @@ foreach net [concat [list $own_net] $local_nets] {
 }
 set local_nets [lsort -unique $local_nets]
 
+# gated branches
+# The register banks that load on an enable sit behind clock gates, and the tree builder leaves a
+# net behind a gate as it is, so each gated net gets a tree of its own.
+set gated_nets {}
+foreach net [concat [list $own_net] $local_nets] {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
+        lappend gated_nets [[$inst findITerm GCLK] getNet]
+    }
+}
+puts "gated nets: [llength $gated_nets]"
+
 # clock tree
-# Liberty's fanout limit of 8 binds the clock buffers too, so the leaf clusters are kept at 8 sinks.
-# CTS_ARGS from the tools' make include adds the options that bound the skew of the router's
-# own tree builder, which otherwise spends skew on timing.
+# Liberty's fanout limit of 8 binds the clock buffers too, so the leaf clusters are kept at 8 sinks,
+# driven by buf_4, which such a cluster needs no more than. CTS_ARGS from the tools' make include
+# adds the options that bound the skew of the router's own tree builder, which otherwise spends
+# skew on timing.
+# The gated nets get their trees first. Only then does the second pass see the delay behind each
+# gate and balance the gated registers against the rest of their clock.
 set tree_nets [lsort -unique [lmap net [concat [list $own_net] $local_nets] { $net getName }]]
 set tree_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : {}}]
 puts "tree nets: $tree_nets"
+clock_tree_synthesis -clk_nets [lmap net $gated_nets { $net getName }] -sink_clustering_size 8 \
+    -distance_between_buffers 200 -sink_clustering_buffer sg13g2_buf_4 -apply_ndr none {*}$tree_args
 clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size 8 -distance_between_buffers 200 \
-    -apply_ndr none {*}$tree_args
+    -sink_clustering_buffer sg13g2_buf_4 -apply_ndr none {*}$tree_args
 set_propagated_clock [all_clocks]
 
 # falling-edge branches
