@@ -408,7 +408,7 @@ First one group goes to the row sample nearest the centre of the registers of ea
 Groups are then added where they reach the open sample farthest from every group, at the place that reaches most open samples, until no sample is open. Two such groups that one place can stand for are merged, and a group that others make redundant is dropped.
 Where that gives fewer spares than 1% of the level's cells, further groups go to the sample farthest from every group.
 The units are, at the chip, the SPI and register block (``u_spi``), the iteration controller (``u_iter``), the event builder (``u_event``) and both receivers (``u_hit``, ``u_pmt``), and in the partition the read-modify-write logic of the lanes in each lane channel (``g_bank[0]`` and ``g_bank[1]``, ``g_bank[2]`` and ``g_bank[3]``) and the peak scan (``u_peak``).
-A group's cells are put at its centre and legalized with the rest, so they lie within a few rows of it.
+A group's cells are put at its centre and legalized with the rest. Where the rows around a centre are full, as beside the camera pads, legalization can push them a hundred microns and more away, so at the chip the reach is judged again from where the groups landed, and a group goes to the farthest sample still out of reach until none is left.
 The south band starts near 55% density; a group adds about 336 um2, and the band's global route stays free of overflow.
 
 Count.

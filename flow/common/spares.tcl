@@ -397,3 +397,51 @@ proc place_spares {units} {
     }
     puts "spares: $number groups, $spares spare cells and $ties tie cells"
 }
+
+# centre of each group's cells as placed
+proc spare_landed {} {
+    set block [ord::get_db_block]
+    set sums [dict create]
+    foreach inst [$block getInsts] {
+        if {![is_spare $inst] || ![regexp "^${::spare_prefix}g(\\d+)_" [$inst getName] -> group]} continue
+        set box [$inst getBBox]
+        dict lappend sums $group [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    }
+    set centres {}
+    dict for {group points} $sums {
+        set x [tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]]
+        set y [tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]]
+        lappend centres [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}] $group]
+    }
+    return $centres
+}
+
+# Where the rows around a group are full, legalization can push its cells a hundred microns and
+# more from the centre it was planned at. The reach is judged again from where the groups landed,
+# and a group goes to the farthest sample still out of reach until none is left.
+proc settle_spares {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {($::spare_reach - $::spare_sample) * $dbu}]
+    set samples [spare_samples]
+    set xs [lmap sample $samples { lindex $sample 0 }]
+    set ys [lmap sample $samples { lindex $sample 1 }]
+    set added 0
+    for {set round 0} {$round < 10} {incr round} {
+        set centres [spare_landed]
+        set nearest [spare_nearest $xs $ys $centres]
+        set farthest [tcl::mathfunc::max {*}$nearest]
+        set far [lsearch -exact $nearest $farthest]
+        puts [format "spares: %d groups as placed, farthest row sample %.0f um from a group at %.1f %.1f" \
+            [llength $centres] [expr {$farthest / $dbu}] [expr {[lindex $xs $far] / double($dbu)}] \
+            [expr {[lindex $ys $far] / double($dbu)}]]
+        if {$farthest <= $reach} {
+            return $added
+        }
+        set number [expr {[tcl::mathfunc::max {*}[lmap centre $centres { scan [lindex $centre 2] %d }]] + 1}]
+        add_spare_group $::spare_prefix $number [lindex $samples $far]
+        incr added
+        detailed_placement
+    }
+    error "spares: row samples still out of reach after $added added groups"
+}

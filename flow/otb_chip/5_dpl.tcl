@@ -10,6 +10,9 @@ set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# spare groups where they landed
+settle_spares
 check_placement -verbose
 
 write_stage 5_dpl
