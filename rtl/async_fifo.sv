@@ -5,7 +5,7 @@ module async_fifo #(
 ) (
     input  logic                    write_clk,
     input  logic                    write_rst_n,
-    input  logic                    test_mode,
+    input  logic                    scan_en,
     input  logic                    write_enable,
     input  logic [WIDTH-1:0]        write_data,
     output logic [ADDRESS_BITS:0]   write_used,
@@ -47,10 +47,11 @@ module async_fifo #(
             clock_gate u_gate (
                 .clk         (write_clk),
                 .enable      (write_here),
-                .test_enable (test_mode),
+                .test_enable (scan_en),
                 .gated_clk   (entry_clk)
             );
 
+            // the entry keeps its own load condition, so a gate opened by a metal fix changes nothing
             always_ff @(posedge entry_clk) begin
                 if (write_here) begin
                     entry_word <= write_data;

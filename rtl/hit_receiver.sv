@@ -6,7 +6,7 @@ module hit_receiver (
 
     input  logic        core_clk,
     input  logic        core_rst_n,
-    input  logic        test_mode,
+    input  logic        scan_en,
     output logic        entry_valid,
     input  logic        entry_ready,
     output logic        entry_eof,
@@ -110,7 +110,7 @@ module hit_receiver (
     ) u_fifo (
         .write_clk    (cam_clk),
         .write_rst_n  (cam_rst_n),
-        .test_mode    (test_mode),
+        .scan_en      (scan_en),
         .write_enable (write_enable),
         .write_data   (write_data),
         .write_used   (write_used),

@@ -1,7 +1,7 @@
 module iteration_controller (
     input  logic            core_clk,
     input  logic            rst_n,
-    input  logic            test_mode,
+    input  logic            scan_en,
     input  logic            evt_valid,
     output logic            evt_take,
     input  logic [9:0]      evt_hits,
@@ -172,7 +172,7 @@ module iteration_controller (
     hit_select u_select (
         .core_clk     (core_clk),
         .rst_n        (rst_n),
-        .test_mode    (test_mode),
+        .scan_en      (scan_en),
         .init         (select_init),
         .hit_count    (evt_hits),
         .round_clear  (round_clear),

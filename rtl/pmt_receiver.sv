@@ -131,7 +131,7 @@ module pmt_receiver (
     ) u_fifo (
         .write_clk    (pmt_clk),
         .write_rst_n  (pmt_rst_n),
-        .test_mode    (1'b0),
+        .scan_en      (1'b0),
         .write_enable (write_enable),
         .write_data   (write_data),
         .write_used   (write_used),
