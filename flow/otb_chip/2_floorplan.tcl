@@ -81,6 +81,11 @@ set core_y0 [snap_up [expr {($die_side - $core_height) / 2}] $row_height]
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 
+# The outline is frozen from release 1.2 on, so a netlist that would size it otherwise stops here.
+if {$die_side != $released_die_side} {
+    error [format "floorplan: the cells size the die at %.0f um, and the released outline is %.0f um" $die_side $released_die_side]
+}
+
 initialize_floorplan -die_area "0 0 $die_side $die_side" \
     -core_area "$core_x0 $core_y0 $core_x1 $core_y1" -site CoreSite
 

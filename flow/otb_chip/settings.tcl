@@ -2,6 +2,7 @@
 set utilization 0.52
 set utilization_band {0.51 0.53}
 set utilization_max 0.60
+set released_die_side 3453.0
 # The core is sized by area. Its width less two partitions is the spine, and its height less
 # two partitions and their channel is the south band. Pad nets reach the band through the gap
 # between the ring and the core, so the partitions stand on the core's edges.
@@ -27,7 +28,7 @@ set scan_twins {
 
 # spare cells
 set spare_prefix chip_spare_
-set spare_units {u_spi.* u_iter.* u_event.* u_hit.* u_pmt.*}
+set spare_units {u_spi.* u_iter.* u_event.* u_hit.* u_pmt.* u_out.*}
 
 # power grid
 set ring_width 12.0
