@@ -407,7 +407,7 @@ A script places the groups after global placement, from the level's rows, macros
 First one group goes to the row sample nearest the centre of the registers of each unit that a fix is likely to touch.
 Groups are then added where they reach the open sample farthest from every group, at the place that reaches most open samples, until no sample is open. Two such groups that one place can stand for are merged, and a group that others make redundant is dropped.
 Where that gives fewer spares than 1% of the level's cells, further groups go to the sample farthest from every group.
-The units are, at the chip, the SPI and register block (``u_spi``), the iteration controller (``u_iter``), the event builder (``u_event``) and both receivers (``u_hit``, ``u_pmt``), and in the partition the read-modify-write logic of the lanes in each lane channel (``g_bank[0]`` and ``g_bank[1]``, ``g_bank[2]`` and ``g_bank[3]``) and the peak scan (``u_peak``).
+The units are, at the chip, the SPI and register block (``u_spi``), the iteration controller (``u_iter``), the event builder (``u_event``), both receivers (``u_hit``, ``u_pmt``) and the output link (``u_out``), whose banks' clock gates a late fix to an enable would touch, and in the partition the read-modify-write logic of the lanes in each lane channel (``g_bank[0]`` and ``g_bank[1]``, ``g_bank[2]`` and ``g_bank[3]``) and the peak scan (``u_peak``).
 A group's cells are put at its centre and legalized with the rest. Where the rows around a centre are full, as beside the camera pads, legalization can push them a hundred microns and more away, so at the chip the reach is judged again from where the groups landed, and a group goes to the farthest sample still out of reach until none is left.
 The south band starts near 55% density; a group adds about 336 um2, and the band's global route stays free of overflow.
 
@@ -482,8 +482,11 @@ Register banks that load on an enable are clocked through clock gates, and the c
      - core_clk
      - 2.11 mW
 
-The gates are ``clock_gate`` instances in the RTL, with ``test_mode`` on their test enable as in the partitions.
-Every flop behind a gate keeps its own load condition, so with the gate open (test mode) the bank works as before, and the gate's enable is the OR of all load conditions of its flops, so no update can be lost.
+The gates are ``clock_gate`` instances in the RTL, with ``scan_en`` on their test enable, so that they are open while a pattern is shifted and follow their enables in capture, where scan tests the enable logic.
+A gate's enable is the OR of every load condition of its flops, and every flop keeps its own load condition behind the gate, as in release 1.2.
+So the bank's function does not rest on the gate: a gate found faulty can be opened by a metal-only fix (its enable tied high to a spare tie cell) without a change of function, and the area, and with it the starting utilization of the unchanged outline, stays as it was.
+A stuck-at-0 fault on an enable is then found by scan capture, and a stuck-at-1 fault is redundant by design.
+A proof that each gated module equals its release 1.2 form with ``scan_en`` low is in the run record Gate proofs.
 Synthesis' own clock gating, tried on the chip's RTL of release 1.2, found enables for 268 bits and gated 92 of them, none in these banks, which are written at an address, so the gates are in the RTL.
 The PMT FIFO (240 flops, 0.44 mW) stays ungated, because its pmt_clk tree is balanced by hand between its rising and falling branches.
 
@@ -508,7 +511,7 @@ The chip's own cells went from 43.64 mW to 26.54 mW, sequential from 21.81 to 11
    * - function
      - The port behaviour is unchanged cycle for cycle. The testbench, the reset sweeps and the stop-restart runs pass on the RTL and on the routed netlists.
    * - scan
-     - ``test_mode`` holds every gate open in shift and in capture, so the chains keep their flops and order.
+     - ``scan_en`` holds every gate open while shifting, so the chains keep their flops and order. In capture the gates follow their enables, as in function. The partitions' gates keep ``test_mode`` on their test enable.
    * - stop and restart
      - A gate passes no edge while its clock is stopped, and the hit FIFO's pointers, which stay on the free cam_clk, decide the write.
    * - equivalence and ECO
@@ -534,7 +537,7 @@ Weighed and left out:
    * - output pads
      - pad 6.37 mW, out_clk 6.02 mW of it
      - none
-     - out_clk runs by the interface, and out_data does not toggle while no word is sent.
+     - out_clk runs without a break from the end of rst_n (Interface, Output link), and out_data does not toggle while no word is sent.
    * - sizing after routing
      - combinational 0.43 mW, hold and repair buffers 0.25 mW
      - under 0.3 mW

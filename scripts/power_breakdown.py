@@ -293,13 +293,23 @@ def breakdown(folder):
         running = density * periods[clock] * 1e-9 / 2
         lines.append([level, "workload", clock, round(density * window * 1e-9), "", "", "", "", f"{100 * running:.2f}",
                       f"runs {100 * running:.2f}% of the window at {periods[clock]:g} ns; duty {duty:.4f}"])
-    gated = [name for name in activity if re.match(r"(.*\.)?u_gate\.u_cell\.GCLK$", name)]
-    for name in gated:
-        density, duty = activity[name]
-        running = density * periods["core_clk"] * 1e-9 / 2
-        enable = activity.get(name[:-len("GCLK")] + "GATE", (0.0, 0.0))[1]
-        lines.append([level, "workload", name, round(density * window * 1e-9), "", "", "", "", f"{100 * running:.2f}",
-                      f"gated clock runs {100 * running:.2f}% of the window; enable high {100 * enable:.2f}%"])
+    # gated clocks, the gates of one bank taken together
+    banks = {}
+    for name in activity:
+        if not name.endswith(".GCLK") or not re.search(r"u_(gate|used_gate|marks_gate)\.u_cell\.GCLK$", name):
+            continue
+        bank = re.sub(r"\[\d+\]", "[*]", name[:-len(".u_cell.GCLK")])
+        banks.setdefault(bank, []).append(name)
+    for bank, names in sorted(banks.items()):
+        clock = "cam_clk" if bank.startswith("u_hit.") else "core_clk"
+        if clock not in periods:
+            raise SystemExit(f"{folder}: no period for {clock}, which clocks {bank}")
+        edges = sum(activity[name][0] for name in names) * window * 1e-9 / 2
+        running = sum(activity[name][0] for name in names) * periods[clock] * 1e-9 / 2 / len(names)
+        enable = sum(activity.get(name[:-len("GCLK")] + "GATE", (0.0, 0.0))[1] for name in names) / len(names)
+        lines.append([level, "workload", bank, round(edges), "", "", "", "", f"{100 * running:.2f}",
+                      f"{len(names)} gated clocks on {clock}, each running {100 * running:.2f}% of the window on average; "
+                      f"enable high {100 * enable:.2f}%"])
     for name in sorted(name for name in activity if re.match(r"u_track\d\.run$|run$|out_valid$|out_data\[\d+\]$", name)):
         density, duty = activity[name]
         lines.append([level, "workload", name, round(density * window * 1e-9), "", "", "", "", f"{100 * duty:.2f}",
