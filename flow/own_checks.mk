@@ -37,13 +37,14 @@ PARTITIONS := u_track0 u_track1 u_track2 u_track3
 
 .PHONY: own-scan own-clocks own-flat-timing own-four-state own-bench own-checks own-checks-bad
 .PHONY: own-scan-te own-scan-chip own-clocks-te own-clocks-chip own-flat-timing-te own-flat-timing-chip
-.PHONY: own-four-state-te own-four-state-chip own-random-start-chip own-cases own-force own-edge-paths own-probes
+.PHONY: own-four-state-te own-four-state-chip own-random-start-chip own-cases own-force own-edge-paths own-probes \
+	own-gated-paths
 
 # every run reads the levels' build outputs as they stand and never names them as prerequisites,
 # because a prerequisite out of date would start the layout flow of that level.
 own-force:
 
-own-checks: own-scan own-clocks own-flat-timing own-four-state own-bench
+own-checks: own-scan own-clocks own-flat-timing own-gated-paths own-four-state own-bench
 own-scan: own-scan-te own-scan-chip
 own-clocks: own-clocks-te own-clocks-chip
 own-flat-timing: own-flat-timing-te own-flat-timing-chip
@@ -89,6 +90,7 @@ $(OWN_DIR)/otb_chip/flat/%.txt: $(CHIP_STAGE_V) $(if $(CHIP_FINAL_DB),,$(OWN_DIR
 	FLAT_SPEFS="=$(or $(call CHIP_SPEF,$(word 1,$(subst _, ,$*))),$(OWN_DIR)/otb_chip/missing_$(CHIP_STAGE).spef) \
 		$(foreach partition,$(PARTITIONS),$(partition)=$(call TE_SPEF,$(word 1,$(subst _, ,$*))))" \
 	FLAT_LEFS="$(CHIP_FLAT_LEFS)" FLAT_EXTRA_LIBS=$(IO_LIB_$(word 1,$(subst _, ,$*))) FLAT_EDGE_REPORT=$(@D)/$*_edge.txt \
+	$(if $(filter func,$(word 2,$(subst _, ,$*))),FLAT_GATED_REPORT=$(@D)/$*_gated.txt FLAT_GATED_BANKS="$(GATED_BANKS)") \
 	$(if $(CHIP_FINAL_DB),FLAT_UNWIRED="=$(CHIP_BUILD)/$(CHIP_STAGE)_unwired.txt") \
 	FLAT_REPORT=$@ $(PNR_LIMIT) $(PNR_RUN) -log $(@D)/$*.log scripts/flat_timing.tcl > /dev/null 2>&1 || tail -3 $(@D)/$*.log
 
@@ -99,6 +101,15 @@ own-flat-timing-te: $(TE_FLAT)
 own-flat-timing-chip: $(CHIP_FLAT)
 	@echo "otb_chip at $(CHIP_STAGE)"
 	$(PYTHON) scripts/check_flat_timing.py $^
+
+# setup and hold into the gates of the chip's banks and their flops, at least 0.10 ns of setup at
+# the slow corner
+GATED_BANKS := hit_fifo u_hit.u_fifo.g_gated.g_entry hit_select u_iter.u_select.g_bank output_fifo u_out.g_entry
+GATED_NAMES = $(foreach bank,$(GATED_BANKS),$(if $(findstring .,$(bank)),,$(bank)))
+
+own-gated-paths: $(CHIP_FLAT)
+	$(PYTHON) scripts/check_gated_paths.py --banks "$(GATED_NAMES)" \
+		$(foreach corner,$(OWN_CORNERS),$(OWN_DIR)/otb_chip/flat/$(corner)_func_gated.txt)
 
 # worst paths across the partition edge, from sign-off's timing and from the flat timing
 CHIP_SIGNOFF_OUT := build/signoff/otb_chip
@@ -195,6 +206,10 @@ own-checks-bad: own-cases $(TE_CLOCKS)
 	@$(call expect_failure,SIM=$(SIM) $(PYTHON) scripts/four_state.py tests/four_state/otb_chip_reset_tb.sv \
 		$(OWN_CASES)/rtl_unreset_divider/*.sv $(CHIP_MODELS) --simulate "$(SIM_RUN) rtl" \
 		--work $(OWN_CASES)/four_state,four-state)
+	@$(call expect_failure,$(PYTHON) scripts/check_gated_paths.py --banks "$(GATED_NAMES)" \
+		tests/cases/own_checks/gated_thin/slow_func_gated.txt,gated paths with a thin setup)
+	@$(call expect_failure,$(PYTHON) scripts/check_gated_paths.py --banks "$(GATED_NAMES)" \
+		tests/cases/own_checks/gated_short/slow_func_gated.txt,gated paths with a bank missing)
 	@for case in bench_few_stops bench_slow_wake bench_cut_short; do \
 		$(call expect_failure,$(PYTHON) scripts/check_bench.py tests/cases/own_checks/$$case,bench $$case) || exit 1; \
 	done

@@ -154,3 +154,38 @@ if {[info exists ::env(FLAT_EDGE_REPORT)]} {
     }
     close $out
 }
+
+# paths into the clock gates of the chip's banks and into the flops behind them
+if {[info exists ::env(FLAT_GATED_REPORT)]} {
+    set out [open $::env(FLAT_GATED_REPORT) w]
+    set cells [get_cells -hierarchical *]
+    foreach {bank prefix} $::env(FLAT_GATED_BANKS) {
+        set gate_pins {}
+        set data_pins {}
+        foreach cell $cells {
+            set name [string map {\\ {}} [get_full_name $cell]]
+            if {[string first $prefix $name] != 0} continue
+            set master [get_property $cell ref_name]
+            if {[string match sg13g2_slgcp_* $master]} {
+                lappend gate_pins [get_pins -of_objects $cell -filter "name == GATE"]
+            } elseif {[string match sg13g2_*df* $master]} {
+                lappend data_pins [get_pins -of_objects $cell -filter "name == D"]
+            }
+        }
+        if {![llength $gate_pins] || ![llength $data_pins]} {
+            error "flat timing: bank $bank ($prefix) has [llength $gate_pins] gates and [llength $data_pins] flops"
+        }
+        foreach {kind pins} [list gate $gate_pins data $data_pins] {
+            foreach {side check} {max setup min hold} {
+                set path [lindex [find_timing_paths -path_delay $side -to $pins -group_path_count 1 -sort_by_slack] 0]
+                if {$path eq ""} {
+                    error "flat timing: no $check path into the $kind pins of bank $bank"
+                }
+                puts $out [format "gated %s %s %s %d %.3f %s %s" $bank $kind $check [llength $pins] \
+                    [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+                    [get_full_name [get_property $path endpoint]]]
+            }
+        }
+    }
+    close $out
+}

@@ -47,6 +47,41 @@ EXCEPTION_CASES = {
 }
 
 
+def gated_report(setup_at_gate, banks):
+    lines = []
+    rows = {
+        "hit_fifo": (16, 848, "u_hit.u_fifo.write_pointer[0]$_DFFE_PN0P_", "u_hit.u_fifo.g_gated.g_entry[3].u_gate.u_cell",
+                     "u_hit.u_fifo.g_gated.g_entry[3].entry_word[2]$_DFFE_PP_"),
+        "hit_select": (32, 1024, "u_iter.mark_index_entry[7]$_DFF_P_", "u_iter.u_select.g_bank[4].u_used_gate.u_cell",
+                       "u_iter.u_select.g_bank[4].used_bits[3]$_DFFE_PN0P_"),
+        "output_fifo": (32, 512, "u_out.write_pointer[1]$_DFFE_PN0P_", "u_out.g_entry[9].u_gate.u_cell",
+                        "u_out.g_entry[9].entry_word[3]$_DFFE_PP_"),
+    }
+    for bank in banks:
+        gates, flops, start, gate, flop = rows[bank]
+        setup = setup_at_gate if bank == "hit_select" else 2.0
+        lines.append(f"gated {bank} gate setup {gates} {setup:.3f} {start} {gate}")
+        lines.append(f"gated {bank} gate hold {gates} 0.200 {start} {gate}")
+        lines.append(f"gated {bank} data setup {flops} 1.900 {start} {flop}")
+        lines.append(f"gated {bank} data hold {flops} 0.150 {start} {flop}")
+    return "\n".join(lines) + "\n"
+
+
+# name: gated path report at the slow corner
+GATED_CASES = {
+    "gated_thin": gated_report(0.05, ["hit_fifo", "hit_select", "output_fifo"]),
+    "gated_short": gated_report(1.05, ["hit_fifo", "hit_select"]),
+}
+
+
+def write_gated_cases():
+    for name, text in GATED_CASES.items():
+        folder = os.path.join(HERE, name)
+        os.makedirs(folder, exist_ok=True)
+        with open(os.path.join(folder, "slow_func_gated.txt"), "w") as file:
+            file.write(text)
+
+
 def write_exception_cases():
     for name, text in EXCEPTION_CASES.items():
         with open(os.path.join(HERE, name), "w") as file:
@@ -155,6 +190,7 @@ def main():
 
     write_bench_cases()
     write_exception_cases()
+    write_gated_cases()
     os.makedirs(args.out, exist_ok=True)
     cut_chain_link(args.netlist, os.path.join(args.out, "scan_cut_link.v"))
     spare_in_chain(args.netlist, os.path.join(args.out, "scan_spare_in_chain.v"))
