@@ -1,0 +1,123 @@
+module output_link (
+    input  logic        core_clk,
+    input  logic        rst_n,
+    input  logic        reg_rst_n,
+    input  logic        test_mode,
+
+    output logic        out_clk_div,
+    input  logic        out_clk,
+
+    input  logic        in_valid,
+    output logic        in_ready,
+    input  logic [15:0] in_word,
+
+    output logic [15:0] out_data,
+    output logic        out_valid
+);
+
+    logic [15:0] storage [32];
+    logic [5:0]  write_pointer;
+    logic [5:0]  read_pointer;
+    logic [5:0]  published_pointer;
+    logic        empty;
+    logic        output_hold;
+
+    // out_clk divider
+    // it takes the register file's reset, so out_clk keeps running through a core reset.
+    // it is held high during rst_n, so that the first edge after the release is a falling one.
+    always_ff @(posedge core_clk or negedge reg_rst_n) begin
+        if (!reg_rst_n) begin
+            out_clk_div <= 1'b1;
+        end else begin
+            out_clk_div <= ~out_clk_div;
+        end
+    end
+
+    // fifo write on core_clk
+    assign in_ready = (write_pointer - read_pointer) != 6'd32;
+
+    // each entry on its own gated clock, opened only for a write to it
+    for (genvar entry = 0; entry < 32; entry++) begin : g_entry
+        logic        write_here;
+        logic        entry_clk;
+        logic [15:0] entry_word;
+
+        assign write_here = in_valid & in_ready & (write_pointer[5:1] == 5'(entry));
+
+        clock_gate u_gate (
+            .clk         (core_clk),
+            .enable      (write_here),
+            .test_enable (test_mode),
+            .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            if (write_here) begin
+                entry_word <= in_word;
+            end
+        end
+
+        assign storage[entry] = entry_word;
+    end
+
+    always_ff @(posedge core_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_pointer <= '0;
+        end else if (in_valid && in_ready) begin
+            write_pointer <= write_pointer + 1'b1;
+        end
+    end
+
+    // the read side takes the write pointer only from core edges at which out_clk rises, so nothing
+    // it reads changes at the core edge that makes its falling edge, and no hold race is left.
+    always_ff @(posedge core_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            published_pointer <= '0;
+        end else if (!out_clk_div) begin
+            published_pointer <= write_pointer;
+        end
+    end
+
+    // hold after rst_n
+    // out_clk is held during rst_n, so a simulation from a random start never sees the falling-edge
+    // registers cleared. they are cleared again at the first falling edge after the release, before the
+    // receiver's first sample, and the hold ends only where out_clk rises, like published_pointer.
+    always_ff @(posedge core_clk or negedge reg_rst_n) begin
+        if (!reg_rst_n) begin
+            output_hold <= 1'b1;
+        end else if (!out_clk_div) begin
+            output_hold <= 1'b0;
+        end
+    end
+
+    // fifo read and output registers on the falling edge of out_clk
+    // out_clk is core_clk divided, so these paths are timed as one clock family and need no synchronizer.
+    // the core reset clears only the pointers, so the word on the pins finishes its cycle.
+    assign empty = (published_pointer == read_pointer);
+
+    always_ff @(negedge out_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_pointer <= '0;
+        end else if (output_hold) begin
+            read_pointer <= '0;
+        end else if (!empty) begin
+            read_pointer <= read_pointer + 1'b1;
+        end
+    end
+
+    always_ff @(negedge out_clk or negedge reg_rst_n) begin
+        if (!reg_rst_n) begin
+            out_data <= '0;
+            out_valid <= 1'b0;
+        end else if (output_hold) begin
+            out_data <= '0;
+            out_valid <= 1'b0;
+        end else begin
+            out_valid <= ~empty;
+            if (!empty) begin
+                out_data <= storage[read_pointer[4:0]];
+            end
+        end
+    end
+
+endmodule
