@@ -1,0 +1,50 @@
+# equivalence of the gated register banks with release 1.2
+GATE_CASES := tests/cases/gate_equivalence
+GATE_OUT := $(abspath build/gate_proofs)
+GATE_LIMIT := timeout -k 60 1800
+GATE_PROOFS := hit_select.functional hit_select.test hit_select.free \
+	async_fifo.functional async_fifo.test async_fifo.free \
+	output_link.functional output_link.test output_link.free
+GATE_BAD_PROOFS := hit_select.no_init output_link.shifted_decode
+
+# two proofs at a time, because each runs its base case and its induction step at once
+GATE_JOBS := 2
+
+.PHONY: gate-proofs gate-proofs-bad gate-force
+
+gate-force:
+
+# one proof, whose result file holds the end of the run
+# Only a DONE line counts as a result, so a timeout, a missing tool or a stopped run has none.
+$(GATE_OUT)/%.result: gate-force
+	@mkdir -p $(@D)
+	@module=$(basename $*); task=$(patsubst .%,%,$(suffix $*)); \
+	( cd $(GATE_CASES) && $(GATE_LIMIT) sby -f -d $(GATE_OUT)/$* $$module.sby $$task ) > $(GATE_OUT)/$*.log 2>&1; \
+	status=$$?; \
+	result=$$(sed -n 's/.*DONE (\([A-Z]*\), rc=[0-9]*).*/\1/p' $(GATE_OUT)/$*.log); \
+	seconds=$$(sed -n 's/.*Elapsed clock time .*(\([0-9]*\))$$/\1/p' $(GATE_OUT)/$*.log); \
+	echo "$$module $$task: $${result:-no result (exit $$status)}$${seconds:+, $$seconds s}" | tee $@
+
+gate_proofs_need = command -v sby > /dev/null || { echo "$(1): FAIL, sby is not installed"; exit 1; }; \
+	$(PYTHON) $(GATE_CASES)/make_cases.py --check || { echo "$(1): FAIL, the cases are out of date"; exit 1; }; \
+	rm -f $(foreach proof,$(2),$(GATE_OUT)/$(proof).result)
+
+gate-proofs:
+	@$(call gate_proofs_need,gate-proofs,$(GATE_PROOFS))
+	@$(MAKE) --no-print-directory -j $(GATE_JOBS) $(foreach proof,$(GATE_PROOFS),$(GATE_OUT)/$(proof).result)
+	@failed=0; \
+	for proof in $(GATE_PROOFS); do \
+		grep -qs ': PASS' $(GATE_OUT)/$$proof.result || failed=$$((failed + 1)); \
+	done; \
+	if [ $$failed -gt 0 ]; then echo "gate-proofs: FAIL, $$failed of $(words $(GATE_PROOFS)) proofs did not pass"; exit 1; fi; \
+	echo "gate-proofs: PASS, $(words $(GATE_PROOFS)) proofs"
+
+# each bad module must fail in functional mode, where its gate stays shut
+gate-proofs-bad:
+	@$(call gate_proofs_need,gate-proofs-bad,$(GATE_BAD_PROOFS))
+	@$(MAKE) --no-print-directory -j $(GATE_JOBS) $(foreach proof,$(GATE_BAD_PROOFS),$(GATE_OUT)/$(proof).result)
+	@for proof in $(GATE_BAD_PROOFS); do \
+		grep -qs ': FAIL' $(GATE_OUT)/$$proof.result || { echo "gate-proofs-bad: $$proof did not fail"; exit 1; }; \
+		grep -m 1 'failed assertion' $(GATE_OUT)/$$proof.log | sed 's/.*summary: */  /'; \
+	done; \
+	echo "gate-proofs-bad: every bad module failed"
