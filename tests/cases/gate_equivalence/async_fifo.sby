@@ -18,6 +18,8 @@ mode_0: read_slang -D FUNCTIONAL rtl/sync_2ff.sv rtl/clock_gate.sv sg13g2_slgcp_
 mode_1: read_slang -D TEST rtl/sync_2ff.sv rtl/clock_gate.sv sg13g2_slgcp_1.sv async_fifo_1_2.sv rtl/async_fifo.sv async_fifo_miter.sv --top async_fifo_miter
 free: read_slang rtl/sync_2ff.sv rtl/clock_gate.sv sg13g2_slgcp_1.sv async_fifo_1_2.sv rtl/async_fifo.sv async_fifo_miter.sv --top async_fifo_miter
 prep -top async_fifo_miter
+# keep the gate's latch as written, because clk2fflogic otherwise replaces a latch gate by a flop
+clk2fflogic -nopeepopt
 
 [files]
 first_step.v
