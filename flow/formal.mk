@@ -7,8 +7,9 @@ GATE_PROOFS := hit_select.functional hit_select.test hit_select.free \
 	output_link.functional output_link.test output_link.free
 GATE_BAD_PROOFS := hit_select.no_init output_link.shifted_decode
 
-# two proofs at a time, because each runs its base case and its induction step at once
-GATE_JOBS := 2
+# sby takes a slot of make's jobserver for each solver process (base case, induction step), so
+# this bounds the solvers that run at once
+GATE_JOBS := 4
 
 .PHONY: gate-proofs gate-proofs-bad gate-force
 
