@@ -790,3 +790,14 @@ runs/signoff.csv holds the figures that the sign-off command recorded (``--recor
      - 
      - chip 99.944 mW (clock 14.816) against 96.364 mW (clock 11.277); core_clk's own tree 8.23 to 11.56 mW; the bad table stopped the script
      - Power
+   * - gate-proofs-1
+     - 28713ea
+     - otb_chip
+     - make gate-proofs and make gate-proofs-bad on the RTL: hit_select, async_fifo (hit FIFO) and output_link against release 1.2 by k-induction at depth 6, test_mode 0, 1 and free
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 9 of 9 PASS (hit_select 290 to 541 s, the others 4 to 26 s, 542 s in all); both bad modules FAIL at step 4
+     - Clock gates of release 1.3

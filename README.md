@@ -94,6 +94,7 @@ A Makefile drives every step, and `build/` holds every result.
 | `make signoff-chip-eco` | the metal-only ECO (patched RTL copy, its synthesis, the script that rewires spare cells on the routed chip, GDS) and its sign-off |
 | `make base-layers`, `make base-layers-bad` | the comparison of the frozen chip's and the ECO's GDS on every layer below the metal stack, and its bad inputs |
 | `make views-eco`, `make gates-eco` | the hand-off views of the chip with the ECO, and stop-restart and the reset sweeps on its netlists from a random start |
+| `make gate-proofs`, `make gate-proofs-bad` | the formal proofs (SymbiYosys) that the clock gates of release 1.3 leave hit_select, async_fifo and output_link equal to release 1.2 in both modes of test_mode, and two bad modules that must fail ([clock gates of release 1.3](runs/gate_proofs.rst)) |
 | `make release-figures` | the figures of the three sign-off reports in runs/figures_RELEASE.csv |
 | `make reset-sweeps-random` | the reset sweeps on the hand-off netlists from a random start |
 | `make views`, `make stop-restart` | the hand-off views of both levels, and the stop-restart run with its figures |
