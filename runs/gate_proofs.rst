@@ -3,7 +3,7 @@ Clock gates of release 1.3
 
 Release 1.3 clocks three register banks of the chip through ``clock_gate``, the wrapper of the kit cell sg13g2_slgcp_1 (Specification, Power, Measures).
 Every flop behind a gate keeps its release 1.2 load condition, and the gate's enable is the OR of the load conditions of its flops.
-A new input ``test_mode`` drives the test enable (SCE) of every gate.
+A new input ``scan_en`` drives the test enable (SCE) of every gate (``test_mode`` in the first form of the change, on which gate-proofs-1 ran).
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +25,7 @@ A new input ``test_mode`` drives the test enable (SCE) of every gate.
      - 32 on core_clk
      - a write to the entry
 
-The proofs show that each of these modules behaves exactly as its release 1.2 version (commit 35ae35c) for every input sequence from a common reset, with test_mode low (functional mode), with test_mode high (every gate open) and with test_mode free to change at any step.
+The proofs show that each of these modules behaves exactly as its release 1.2 version (commit 35ae35c) for every input sequence from a common reset, with scan_en low (functional mode and scan capture), with scan_en high (every gate open, as while shifting) and with scan_en free to change at any step.
 
 Miters
 ------
@@ -75,8 +75,8 @@ Assumptions
      - the common reset of both sides
    * - the unreset entries (FIFO and output entries) equal on both sides in the first step
      - they have no reset, so both sides start from the same unknown contents
-   * - test_mode low (task functional), high (task test), or free (task free)
-     - the two modes of the chip, and any change between them
+   * - scan_en low (task functional), high (task test), or free (task free)
+     - function and capture, shifting, and any change between them
 
 Nothing else is assumed.
 A clock may rise, fall or hold in any step, independently of the other clock, so the proofs cover every clock ratio and phase, the strictly alternating clock among them.
@@ -111,10 +111,22 @@ It first checks that the committed release 1.2 modules and bad modules are what 
    * - output_link_shifted_decode.sv
      - each entry's gate and load decoded from write_pointer[5:1] in place of write_pointer[4:0]
 
-In test mode every gate is open, so a lost enable term can show only with test_mode low, and the bad proofs are run in functional mode for that reason.
+With scan_en high every gate is open, so a lost enable term can show only with scan_en low, and the bad proofs are run in functional mode for that reason.
 
 Runs
 ----
+
+Run gate-proofs-2 was made on the RTL of release 1.3, where the gates' test enable is ``scan_en``, with the miters' test input renamed and the bad modules written again from that RTL by ``make_cases.py``, the same tools and settings as below.
+All nine proofs passed (hit_select 225 s, 194 s and 415 s, async_fifo 8 s, 19 s and 15 s, output_link 3 s, 6 s and 4 s, functional, test and free), and both bad modules failed at step 4 as before:
+
+.. code-block:: text
+
+   hit_select free: PASS, 415 s
+   gate-proofs: PASS, 9 proofs
+   hit_select no_init: FAIL, 11 s
+     failed assertion hit_select_miter.\g_group[10].used_equal at hit_select_miter.sv:96.13-96.102 step 4
+     failed assertion output_link_miter.\g_entry[0].entry_equal at output_link_miter.sv:100.13-100.97 step 4
+   gate-proofs-bad: every bad module failed
 
 Run gate-proofs-1 was made at commit 28713ea with Yosys 0.69, SBY v0.68 and Yices 2.7.0, engine ``smtbmc yices``, mode prove at depth 6, so the base case covers steps 0 to 5.
 Every induction step closed with one step before the failing one (step 5 of 6), because the miters assert all registers.
@@ -124,7 +136,7 @@ Times are the wall-clock times of sby with four solver slots, in which the three
    :header-rows: 1
 
    * - Proof
-     - test_mode
+     - test_mode (the test enable then)
      - Result
      - Base case
      - Induction

@@ -4,7 +4,7 @@ module async_fifo_miter #(
 ) (
     input logic             write_clk,
     input logic             write_rst_n,
-    input logic             test_mode,
+    input logic             scan_en,
     input logic             write_enable,
     input logic [WIDTH-1:0] write_data,
     input logic             read_clk,
@@ -44,7 +44,7 @@ module async_fifo_miter #(
     ) new_side (
         .write_clk    (write_clk),
         .write_rst_n  (write_rst_n),
-        .test_mode    (test_mode),
+        .scan_en    (scan_en),
         .write_enable (write_enable),
         .write_data   (write_data),
         .write_used   (new_write_used),
@@ -83,9 +83,9 @@ module async_fifo_miter #(
     // test mode of the task
     always_comb begin
 `ifdef FUNCTIONAL
-        assume (!test_mode);
+        assume (!scan_en);
 `elsif TEST
-        assume (test_mode);
+        assume (scan_en);
 `endif
     end
 

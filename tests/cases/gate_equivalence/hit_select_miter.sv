@@ -1,7 +1,7 @@
 module hit_select_miter (
     input logic       core_clk,
     input logic       rst_n,
-    input logic       test_mode,
+    input logic       scan_en,
     input logic       init,
     input logic [9:0] hit_count,
     input logic       round_clear,
@@ -38,7 +38,7 @@ module hit_select_miter (
     hit_select new_side (
         .core_clk     (core_clk),
         .rst_n        (rst_n),
-        .test_mode    (test_mode),
+        .scan_en    (scan_en),
         .init         (init),
         .hit_count    (hit_count),
         .round_clear  (round_clear),
@@ -69,9 +69,9 @@ module hit_select_miter (
     // test mode of the task
     always_comb begin
 `ifdef FUNCTIONAL
-        assume (!test_mode);
+        assume (!scan_en);
 `elsif TEST
-        assume (test_mode);
+        assume (scan_en);
 `endif
     end
 

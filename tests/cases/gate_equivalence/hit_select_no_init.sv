@@ -1,7 +1,7 @@
 module hit_select (
     input  logic       core_clk,
     input  logic       rst_n,
-    input  logic       test_mode,
+    input  logic       scan_en,
     input  logic       init,
     input  logic [9:0] hit_count,
     input  logic       round_clear,
@@ -116,14 +116,14 @@ module hit_select (
         clock_gate u_used_gate (
             .clk         (core_clk),
             .enable      (mark_here),
-            .test_enable (test_mode),
+            .test_enable (scan_en),
             .gated_clk   (used_clk)
         );
 
         clock_gate u_marks_gate (
             .clk         (core_clk),
             .enable      (round_clear | mark_here),
-            .test_enable (test_mode),
+            .test_enable (scan_en),
             .gated_clk   (marks_clk)
         );
 

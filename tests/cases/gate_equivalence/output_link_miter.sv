@@ -2,7 +2,7 @@ module output_link_miter (
     input logic        core_clk,
     input logic        rst_n,
     input logic        reg_rst_n,
-    input logic        test_mode,
+    input logic        scan_en,
     input logic        out_clk,
     input logic        in_valid,
     input logic [15:0] in_word
@@ -34,7 +34,7 @@ module output_link_miter (
         .core_clk    (core_clk),
         .rst_n       (rst_n),
         .reg_rst_n   (reg_rst_n),
-        .test_mode   (test_mode),
+        .scan_en   (scan_en),
         .out_clk_div (new_out_clk_div),
         .out_clk     (out_clk),
         .in_valid    (in_valid),
@@ -72,9 +72,9 @@ module output_link_miter (
     // test mode of the task
     always_comb begin
 `ifdef FUNCTIONAL
-        assume (!test_mode);
+        assume (!scan_en);
 `elsif TEST
-        assume (test_mode);
+        assume (scan_en);
 `endif
     end
 

@@ -2,7 +2,7 @@ module output_link (
     input  logic        core_clk,
     input  logic        rst_n,
     input  logic        reg_rst_n,
-    input  logic        test_mode,
+    input  logic        scan_en,
 
     output logic        out_clk_div,
     input  logic        out_clk,
@@ -47,10 +47,11 @@ module output_link (
         clock_gate u_gate (
             .clk         (core_clk),
             .enable      (write_here),
-            .test_enable (test_mode),
+            .test_enable (scan_en),
             .gated_clk   (entry_clk)
         );
 
+        // the entry keeps its own load condition, so a gate opened by a metal fix changes nothing
         always_ff @(posedge entry_clk) begin
             if (write_here) begin
                 entry_word <= in_word;
