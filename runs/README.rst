@@ -801,3 +801,102 @@ runs/signoff.csv holds the figures that the sign-off command recorded (``--recor
      - 
      - 9 of 9 PASS (hit_select 290 to 541 s, the others 4 to 26 s, 542 s in all); both bad modules FAIL at step 4
      - Clock gates of release 1.3
+   * - cg-synth-1
+     - 35ae35c
+     - otb_chip
+     - chip synthesis of the release 1.2 RTL with the synthesis clock gating turned on
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 20 gates for 92 bits, none in the three banks
+     - Power
+   * - cg-synth-2
+     - 35ae35c
+     - otb_chip
+     - as cg-synth-1 with the three banks named
+     - 
+     - 
+     - 
+     - 
+     - 
+     - no gate
+     - Power
+   * - power-trial-1
+     - 1969927
+     - otb_chip
+     - 80 gates in the RTL (test enable on test_mode), tree in one pass with the gated nets beside the roots, to the final stage, sign-off power item
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 26.57 mW own cells, clock 7.75 mW; core_clk spread 0.924 ns, cam_clk 1.232 ns, over the limits
+     - Power
+   * - power-trial-2
+     - 1969927
+     - otb_chip
+     - as power-trial-1 with buf_4 driving the register clusters
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 26.24 mW, clock 7.43 mW; spread 1.079 and 1.288 ns
+     - Power
+   * - power-trial-3
+     - a370f46
+     - otb_chip
+     - gated nets' trees first, then the roots through the gates
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 26.54 mW, clock 7.75 mW; spread 0.472 and 0.165 ns
+     - Power
+   * - power-trial-4
+     - e5797fe
+     - otb_chip
+     - as power-trial-3, spares judged where they landed (floorplan check)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - floorplan PASS, 21 groups, farthest row point 416 um (498 um before)
+     - Power
+   * - power-trial-5
+     - e5797fe
+     - otb_chip
+     - test enable on scan_en and FIFO entries without their own load condition (working tree)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2,776 fewer logic cells; the die shrank to 3,449 um, not taken; the outline guard later stopped on this netlist
+     - Power
+   * - power-trial-6
+     - b90ba79
+     - otb_chip
+     - the RTL and flow of release 1.3, to GDS; sign-off of the frozen chip without DRC, LVS and the RTL bench items
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 26.24 mW own cells, clock 7.42 mW; setup +0.687, hold +0.024 ns; every layout, timing and power item passed
+     - Power
+   * - gate-proofs-2
+     - f63959a
+     - otb_chip
+     - make gate-proofs and make gate-proofs-bad on the RTL of release 1.3 (test enable scan_en)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 9 of 9 PASS (hit_select 194 to 415 s); both bad modules FAIL at step 4
+     - Clock gates of release 1.3

@@ -711,3 +711,114 @@ No sign-off or layout step was run again. Everything here was read from the sign
 Glitch power is not in any figure, because the activity comes from a run without cell delays.
 The partitions' internal units are counted once, from the partition's own run, and not per partition of the chip.
 The cause of the larger buffers in the chip's own clock tree of release 1.2 was not traced further than the unchanged clock-tree script.
+
+Release 1.3 trials
+------------------
+
+The plan in the specification (Power) was tried on layouts built by the flow to its final stage from an empty chip build folder, with the partition of release 1.2, and judged by the sign-off power item on that stage.
+Each trial's figure is the chip's own cells, without the four partitions (56.31 mW).
+
+Synthesis was tried first on the RTL of release 1.2 with its clock gating turned on (cg-synth-1): it found enables for 268 bits and gated 92 of them, none in the three banks, which are arrays written at an address. Naming the banks (cg-synth-2) gated nothing (tools/logs/power.txt). So the gates went into the RTL.
+
+.. list-table:: Trials, chip's own cells at the workload (mW) and clock spread from the flow's clock report (ns)
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Power
+     - Clock cells
+     - Flops
+     - core_clk spread
+     - cam_clk spread
+     - Result
+   * - release 1.2
+     - chip-eco-signoff-2
+     - 43.64
+     - 14.82
+     - 21.81
+     - 0.352
+     - 0.093
+     -
+   * - power-trial-1
+     - 80 gates on the three banks (test enable on test_mode), tree in one pass with the gated nets listed beside the roots
+     - 26.57
+     - 7.75
+     - 11.80
+     - 0.924
+     - 1.232
+     - gated registers up to 1.2 ns late, over both spread limits
+   * - power-trial-2
+     - as 1, register clusters driven by buf_4
+     - 26.24
+     - 7.43
+     - 11.79
+     - 1.079
+     - 1.288
+     - the same spread
+   * - power-trial-3
+     - as 2, the gated nets' trees first, then the roots through the gates
+     - 26.54
+     - 7.75
+     - 11.78
+     - 0.472
+     - 0.165
+     - balanced, spread within limits
+   * - power-trial-4
+     - as 3, spares judged where they landed
+     - not run
+     -
+     -
+     - 0.455
+     - 0.277
+     - floorplan check passed (the same placement had failed the spare reach at 498 um)
+   * - power-trial-5
+     - test enable on scan_en, FIFO entries without their own load condition
+     - not run
+     -
+     -
+     - 0.467
+     - 0.173
+     - 2,776 fewer logic cells, and the die shrank to 3,449 um: the outline would change, so not taken
+   * - power-trial-6
+     - test enable on scan_en, load conditions kept, output link among the spare units
+     - 26.24
+     - 7.42
+     - 11.78
+     - 0.493
+     - 0.215
+     - sign-off items on the frozen chip but DRC and LVS passed (setup +0.687 ns, hold +0.024 ns)
+
+By line, power-trial-6 against release 1.2 (instance power of the sign-off table):
+
+.. list-table:: Chip's own cells by line (mW)
+   :header-rows: 1
+
+   * - Line
+     - 1.2 (chip-eco-signoff-2)
+     - power-trial-6
+   * - hit FIFO entries, 848 flops and 16 gates
+     - 2.98
+     - 0.035
+   * - used-hit and round-mark bits, 1,024 flops and 32 gates
+     - 4.88
+     - 0.066
+   * - output FIFO entries, 512 flops and 32 gates
+     - 2.11
+     - 0.057
+   * - other flops, the spare flops included
+     - 11.84
+     - 11.76
+   * - clock cells (tree, trunk, test multiplexers)
+     - 14.82
+     - 7.27 (7.42 in the sign-off clock group, gates included)
+   * - pads
+     - 6.37
+     - 6.39
+   * - logic, SRAMs, hold buffers and leakage
+     - 0.64
+     - 0.67
+
+The three banks' flops draw 0.02 mW together once gated, and their gates 0.14 mW.
+Most of the clock network's fall is the leaves behind the gates, which now run only while a bank is written. The buf_4 leaves took a further 0.32 mW (power-trial-1 to -2), and building the tree through the gates gave 0.3 mW of it back for the balance (power-trial-2 to -3).
+
+The outline guard of the floorplan stage was seen to stop on the netlist of power-trial-5: ``floorplan: the cells size the die at 3449 um, and the released outline is 3453 um``.
