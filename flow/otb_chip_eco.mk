@@ -6,6 +6,7 @@ ECO_RTL := $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(CHIP_RTL))
 ECO_BUILD := build/otb_chip_eco
 ECO_SCRATCH := build/chip_eco
 ECO_NETLIST := $(ECO_BUILD)/1_synth.v
+ECO_REFERENCE := $(ECO_BUILD)/1_eco.v
 ECO_FINAL := $(ECO_BUILD)/10_final
 ECO_SCRIPT := $(CHIP_FLOW)/eco_spi_reset.tcl
 ECO_SIGNOFF := signoff/otb_chip_eco.toml
@@ -33,6 +34,11 @@ $(ECO_NETLIST): $(ECO_PATCHED) $(CHIP_SDC) tools/synth.tcl $(TE_LIB_SLOW)
 	@mkdir -p $(ECO_BUILD)/logs
 	LIBS_SLOW="$(LIBS_SLOW) $(IO_LIB_SLOW) $(TE_LIB_SLOW)" $(SYNTH_RUN) otb_chip $(ECO_BUILD) $(CHIP_SDC) $(ECO_RTL) > $(ECO_BUILD)/logs/1_synth.log 2>&1 || (tail -20 $(ECO_BUILD)/logs/1_synth.log; exit 1)
 	@cat $(ECO_BUILD)/synth_count.txt
+
+# the frozen synthesis with the fix, the reference of the ECO's equivalence check
+$(ECO_REFERENCE): $(CHIP_NETLIST) scripts/eco_netlist.py
+	@mkdir -p $(ECO_BUILD)
+	$(PYTHON) scripts/eco_netlist.py $< $@
 
 # the change on the chip's routed database
 $(ECO_FINAL).odb: $(CHIP_FINAL).odb $(ECO_SCRIPT) $(CHIP_BACKEND_COMMON) $(CHIP_SDC) $(CHIP_SDC_SHIFT)
@@ -71,7 +77,7 @@ $(ECO_FINAL).gds: $(ECO_UNFILLED) scripts/chip_fill.py
 	@grep '^fill:' $(ECO_BUILD)/logs/10_fill_gds.log
 
 # sign-off of the changed chip, after the partition's own as for the chip
-signoff-chip-eco: $(ECO_NETLIST) $(ECO_FINAL).def $(ECO_FINAL).gds
+signoff-chip-eco: $(ECO_REFERENCE) $(ECO_FINAL).def $(ECO_FINAL).gds
 	$(PYTHON) scripts/partition_run.py $(TE_SIGNOFF_REPORT) --need $(TE_GDS) $(TE_FINAL).def $(TE_BUILD)/1_synth.v \
 		|| $(MAKE) signoff-track-engine
 	$(PYTHON) scripts/partition_run.py $(TE_SIGNOFF_REPORT) --need $(TE_GDS) $(TE_FINAL).def $(TE_BUILD)/1_synth.v

@@ -2,7 +2,7 @@ include = "signoff/otb_chip.limits.toml"
 design = "designs/otb_chip_eco.json"
 
 [files]
-synth = "build/otb_chip_eco/1_synth.v"
+synth = "build/otb_chip_eco/1_eco.v"
 def = "build/otb_chip_eco/10_final.def"
 gds = "build/otb_chip_eco/10_final.gds"
 
