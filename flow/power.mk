@@ -33,3 +33,12 @@ $(POWER_OUT)/clock_%.tsv: $(BUILD)/signoff/%/layout/final.odb scripts/clock_netw
 # a truncated power table must stop the breakdown
 power-breakdown-bad:
 	! $(PYTHON) scripts/power_breakdown.py tests/cases/power_breakdown/truncated > /dev/null
+
+# standard cells by kind and their area, the spares apart, on each level's final DEF
+.PHONY: cell-counts
+
+cell-counts:
+	mkdir -p $(POWER_OUT)
+	$(PYTHON) scripts/cell_counts.py $(TE_FINAL).def --lef $(CELL_LEF) --spare-prefix te_spare_ > $(POWER_OUT)/cells_track_engine.csv
+	$(PYTHON) scripts/cell_counts.py $(CHIP_FINAL).def --lef $(CELL_LEF) --spare-prefix chip_spare_ > $(POWER_OUT)/cells_otb_chip.csv
+	cat $(POWER_OUT)/cells_track_engine.csv $(POWER_OUT)/cells_otb_chip.csv
