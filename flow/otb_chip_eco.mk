@@ -77,7 +77,7 @@ $(ECO_FINAL).gds: $(ECO_UNFILLED) scripts/chip_fill.py
 	@grep '^fill:' $(ECO_BUILD)/logs/10_fill_gds.log
 
 # sign-off of the changed chip, after the partition's own as for the chip
-signoff-chip-eco: $(ECO_REFERENCE) $(ECO_FINAL).def $(ECO_FINAL).gds
+signoff-chip-eco: $(ECO_PATCHED) $(ECO_REFERENCE) $(ECO_FINAL).def $(ECO_FINAL).gds
 	$(PYTHON) scripts/partition_run.py $(TE_SIGNOFF_REPORT) --need $(TE_GDS) $(TE_FINAL).def $(TE_BUILD)/1_synth.v \
 		|| $(MAKE) signoff-track-engine
 	$(PYTHON) scripts/partition_run.py $(TE_SIGNOFF_REPORT) --need $(TE_GDS) $(TE_FINAL).def $(TE_BUILD)/1_synth.v
