@@ -9,6 +9,7 @@ The floorplan section of the specification was then read once more, with only th
 Before release 1.1 the hand-off of release 1.0 was read against the requirements, and its findings are H1 to H5.
 After the RTL was frozen, a testbench run found E1, which is mended by a functional ECO on the routed chip.
 For release 1.2 the spare cell plan (Specification, Spare cells) was read by one reviewer with only the requirements, the specification and the plan, hunting concrete failing cases, and its findings are P1 to P11.
+For release 1.3 the power plan (Specification, Power) was read in the same way, and its findings are Q1 to Q12.
 
 .. list-table::
    :header-rows: 1
@@ -254,3 +255,63 @@ For release 1.2 the spare cell plan (Specification, Spare cells) was read by one
      - The flops were to be marked dont_touch only after the clock tree, which left them open to repair before it.
      - Every spare is marked where it is made. The clock tree builder passes the tied flops.
      - clock tree stage logs of spares-2 and final-1.2
+   * - Q1
+     - serious
+     - Nothing showed that a gate's enable covers every load condition of its flops. Asked cases: a round-mark bit cleared during the un-vote walk while its group sees no init, clear or mark; an end mark patched into the last hit entry of the FIFO; an aborted event clearing the used-hit bits or patching a queued record.
+     - The only writers of these banks are the mark, the init and the round clear (hit selection), a write at the write pointer (hit FIFO, with the end mark as an entry of its own) and a write at the write pointer (output FIFO), and each gate's enable is their OR. Each gated module is proved equal to its release 1.2 form for every input sequence, with scan_en low and high, and a proof on a gate that lost a term fails.
+     - gate-proofs-1 (make gate-proofs, gate-proofs-bad); bench, coverage and mutants items of chip-eco-signoff-5
+   * - Q2
+     - moderate
+     - The plan's estimate did not add up by line: the gated banks drew 9.97 mW and the other flops 11.84 mW in 1.2, against 11.78 mW for all flops in the trial, and the remainder was not split.
+     - The run record gives each trial by line (gated flops, their gates, other flops, clock cells, pads, the rest) from the same sign-off power item and workload as power-1. The gated banks fell to 0.02 mW with 0.14 mW in their gates. The other flops moved by 0.08 mW with the new placement.
+     - run record Power, trials power-trial-1 to power-trial-6; power item of chip-eco-signoff-5
+   * - Q3
+     - moderate
+     - The power figure's activity comes from a run without cell delays: glitches, races behind a gated clock, or a default activity on nets behind a gate could misstate the saving.
+     - The method is the same in 1.2 and 1.3 (the sign-off power item, every pin annotated from the workload run), so the comparison holds, and glitch power is left out of both. The gates are the library's latch gates, modelled as such in the proofs, and the routed netlists pass the testbench from random starts.
+     - power and gatesim items of chip-eco-signoff-5; gate-proofs-1
+   * - Q4
+     - serious
+     - Rebuilding every clock root with buf_4 leaves could undo the hand balance of pmt_clk's rising and falling branches.
+     - The pmt_clk edge balance runs after the tree, as before, and adds delay cells until the gap is 0.3 ns. The PMT FIFO stays ungated. pmt_clk insertion and skew are in the own clock check against 3.5 ns and 0.5 ns.
+     - clock tree stage log and own clock check of final-1.3; clocks and slack items of chip-eco-signoff-5
+   * - Q5
+     - serious
+     - The gated hit FIFO deepens cam_clk's tree, which delays the capture flops as well; cam_clk insertion and the west inputs' slack were not reported.
+     - Reported against 1.2: cam_clk insertion and skew from the own clock check, and the camera inputs' setup and hold from the sign-off timing in both modes.
+     - own clock check of final-1.3; slack item of chip-eco-signoff-5 (run record Power, Release 1.3)
+   * - Q6
+     - moderate
+     - The output registers' branch of out_clk moves with the new tree, and the forwarded pad clock does not.
+     - The forwarded clock step after the tree sets delay cells until the link's setup at the slow corner keeps its margin, as before, and the link's setup and hold are reported against 1.2.
+     - slack item of chip-eco-signoff-5 (out_data and out_valid budgets)
+   * - Q7
+     - moderate
+     - The partition's edge timing was given at one corner only.
+     - The own flat timing and edge path check run at the slow and fast corners in both modes on the routed chip.
+     - own-flat-timing and own-edge-paths of final-1.3
+   * - Q8
+     - moderate
+     - buf_4 leaves could break a transition limit or move fast-corner hold on their flops.
+     - The sign-off electrical item judges every transition, capacitance and fanout limit, and the slack item fast-corner hold, on the routed layout.
+     - electrical and slack items of chip-signoff-9 and chip-eco-signoff-5
+   * - Q9
+     - moderate
+     - With test_mode on the gates' test enable every gate is open in capture, so no scan pattern can find a stuck-at fault on an enable.
+     - The chip's new gates take scan_en: open while shifting, following their enables in capture. A stuck-at-0 fault on an enable is found by capture. A stuck-at-1 fault is redundant, since each flop keeps its own load condition.
+     - Specification, Power; own scan check and equivalence (scan_en low) of final-1.3
+   * - Q10
+     - moderate
+     - The load condition behind a FIFO entry's gate equals the gate's enable, so a mutant on one of them survives and its false branch cannot be covered on a gated edge.
+     - Kept on purpose: it lets a faulty gate be opened by a metal-only fix without a change of function, and it holds the area of the unchanged outline at its starting utilization (without it the cells sized the die at 3,449 um, power-trial-5). A surviving mutant there is argued with the proof, which shows the two terms equal.
+     - coverage and mutants items of chip-eco-signoff-5; gate-proofs-1
+   * - Q11
+     - moderate
+     - A fix to a gate's enable may land where no unit group stands (the output link), and the SPI reset ECO must be made again on the new base.
+     - The output link joins the units that get a spare group. The metal-only ECO is made again on the 1.3 base and signed off with its release bars.
+     - floorplan check of final-1.3; chip-eco-signoff-5, chip-eco-release-3, base-layers of final-1.3
+   * - Q12
+     - note
+     - The out_clk pad (6.02 mW) is the largest line left, and the partition's limit of 14.08 mW leaves no margin.
+     - out_clk must run without a break (Interface, Output link), so only the interface could change it. The partition is not changed in 1.3, and its figure comes from the same locked workload run.
+     - Specification, Power; te-signoff-12

@@ -316,7 +316,7 @@ Supplies
      - the pad ring
 
 Each of the four nets has one pad on every side, and the layout keeps them apart.
-The static drop from the supply pads is 0.736% (8.8 mV) against 1.5% for the chip, with the workload's activity at 96.4 mW, the four partitions' current included at their supply pins (chip-signoff-5). Each partition adds its own drop of 0.048% inside its outline (te-signoff-8), so no cell sees more than 0.78%.
+The static drop from the supply pads is 0.56% against 1.5% for the chip, with the workload's activity at 82.5 mW, the four partitions' current included at their supply pins (chip-eco-signoff-5). Each partition adds its own drop of 0.062% inside its outline (te-signoff-12), so no cell sees more than 0.62%.
 
 Reset
 ~~~~~
@@ -420,7 +420,7 @@ Test mode
 ~~~~~~~~~
 
 The chip has four scan chains. Chain k runs from scan_in[k] through a quarter of the chip's own flip-flops and then through partition k's chain of 650 flip-flops to scan_out[k].
-Of the chip's own flip-flops the chains take 1,320, 1,314, 1,321 and 1,327, so with the partitions they hold 1,970, 1,964, 1,971 and 1,977 flip-flops. The scan shift simulation flushed all four with no mismatch (final-1.2, own scan check).
+Of the chip's own flip-flops the chains take 1,320, 1,331, 1,321 and 1,310, so with the partitions they hold 1,970, 1,981, 1,971 and 1,960 flip-flops. The scan shift simulation flushed all four with no mismatch (final-1.3, own scan check).
 
 .. list-table::
    :header-rows: 1
@@ -428,7 +428,7 @@ Of the chip's own flip-flops the chains take 1,320, 1,314, 1,321 and 1,327, so w
    * - Step
      - Pins
    * - enter
-     - hold rst_n high, set test_mode high (static for the whole test). Every clock multiplexer then selects the core_clk pad, and the partition clock gates pass the clock.
+     - hold rst_n high, set test_mode high (static for the whole test). Every clock multiplexer then selects the core_clk pad, and the partition clock gates pass the clock. The chip's 80 bank gates pass it while scan_en is high, and follow their enables in capture.
    * - shift
      - scan_en high, core_clk at 25 MHz (40 ns) at most. Inputs change 1.0 ns to 10.0 ns after the rising edge, and the outputs are timed for 4.0 ns of setup to the next rising edge.
    * - capture
@@ -440,7 +440,7 @@ Of the chip's own flip-flops the chains take 1,320, 1,314, 1,321 and 1,327, so w
 
 Capture is not a timed mode of its own (see Open checks).
 
-The spare flip-flops of both levels are outside the chains: 18 in each partition and 38 in the chip, among them the one that the SPI reset ECO claims for its register (Spare cells). The chains hold 7,882 flip-flops (5,282 of the chip's own and 650 in each partition) and leave 110 spare flops outside (own scan check of the frozen chip, final-1.2). The ECO rewires no chain, so the chip with the ECO has the same chains, and one of the 110 is now the ECO's register.
+The spare flip-flops of both levels are outside the chains: 18 in each partition and 42 in the chip, among them the one that the SPI reset ECO claims for its register (Spare cells). The chains hold 7,882 flip-flops (5,282 of the chip's own and 650 in each partition) and leave 114 spare flops outside (own scan check of the frozen chip, final-1.3). The ECO rewires no chain, so the chip with the ECO has the same chains, and one of the 114 is now the ECO's register.
 
 Spare cells
 ~~~~~~~~~~~
@@ -464,14 +464,14 @@ A group holds 18 spares (two ``sg13g2_sdfrbpq_1``, two each of ``sg13g2_inv_1``,
      - 3,021 um2
      - 426 um
    * - chip
-     - 19
-     - 342, of which the SPI reset ECO claims 6 in one group
-     - 133
-     - 6,378 um2
-     - 435 um
+     - 21
+     - 378, of which the SPI reset ECO claims 6 in group 13
+     - 147
+     - 7,049 um2
+     - 416 um
 
-The figures are those of the floorplan checks in final-1.2. The placement stage's log lists each group's centre and the unit it stands by.
-In the partition the groups stand by the read-modify-write logic of each lane channel, by the peak scan, at both ends of the lane channels and across the logic band. In the chip they stand by the SPI and register block, the iteration controller, the event builder, both receivers, and along the south band and the spine.
+The figures are those of the floorplan checks in final-1.3. The placement stage's log lists each group's centre and the unit it stands by, and the detailed placement stage's log the groups added where the placed groups left a row out of reach.
+In the partition the groups stand by the read-modify-write logic of each lane channel, by the peak scan, at both ends of the lane channels and across the logic band. In the chip they stand by the SPI and register block, the iteration controller, the event builder, both receivers and the output link, and along the south band and the spine.
 Every point of each level's standard cell rows lies within 440 um of a group, so a fix adds no more than about 890 um of wire at the slow corner.
 
 A spare is named ``te_spare_gNN_TYPE_K`` in the partition and ``chip_spare_gNN_TYPE_K`` in the chip, its tie cells ``..._tie_K`` and ``..._high_0``, and its tie nets ``..._low_K``. A spare is free while every input is on a ``_low_`` net and its output is open.
@@ -516,9 +516,58 @@ The ports and their meaning are listed in Unit and wrapper ports.
 Timing and power
 ~~~~~~~~~~~~~~~~
 
-The partition's timing views carry its clock insertion in their arcs. It was 1.168 ns at the slow corner with 0.106 ns of skew among its registers, and the whole sign-off passed with +0.357 ns of setup and +0.070 ns of hold (te-signoff-8).
-The clock tree of the chip must then bring core_clk to each partition's clock pin earlier than to the spine registers by about that insertion, so that registers on both sides of the boundary see the same edge. At the chip, core_clk reached the partitions' registers 3.35 ns to 3.48 ns after the pad, and the whole domain spread over 0.392 ns (final-1.1, own clock check).
-Its own static drop is 0.048% of the supply, fed over the TopMetal1 pins, and its power with the workload's activity is 14.1 mW (te-signoff-8). The chip is left 1.5% of the 3% limit.
+The partition's timing views carry its clock insertion in their arcs. Its registers see core_clk 1.235 ns to 1.327 ns after its clock pin at the slow corner, 0.092 ns of skew, and the whole sign-off passed with +0.322 ns of setup and +0.069 ns of hold (te-signoff-12, own clock check of final-1.3).
+The clock tree of the chip must then bring core_clk to each partition's clock pin earlier than to the spine registers by about that insertion, so that registers on both sides of the boundary see the same edge. At the chip, core_clk reached the partitions' registers 3.359 ns to 3.466 ns after the pad, and the whole domain spread over 0.560 ns, the gated banks included (final-1.3, own clock check, slow corner; 0.352 ns in final-1.2).
+Its own static drop is 0.062% of the supply, fed over the TopMetal1 pins, and its power with the workload's activity is 14.08 mW (te-signoff-12). The chip is left 1.5% of the 3% limit.
+
+.. list-table:: Clock insertion and skew at the slow corner, own clock check of final-1.2 and final-1.3 (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Limit (insertion, skew)
+     - 1.2 insertion
+     - 1.2 skew
+     - 1.3 insertion
+     - 1.3 skew
+   * - core_clk, the whole domain
+     - 5.9, 0.8
+     - 3.668
+     - 0.352
+     - 3.919
+     - 0.560
+   * - core_clk in each partition
+     - 0.6 skew
+     - 3.461
+     - 0.092
+     - 3.466
+     - 0.092
+   * - cam_clk
+     - 3.5, 0.5
+     - 1.840
+     - 0.093
+     - 2.761
+     - 0.215
+   * - pmt_clk
+     - 3.5, 0.5
+     - 2.207
+     - 0.212
+     - 2.224
+     - 0.255
+   * - spi_clk
+     - none
+     - 2.922
+     - 0.782
+     - 2.916
+     - 0.731
+   * - out_clk
+     - none
+     - 5.657
+     - 0.010
+     - 6.661
+     - 0.028
+
+The chip draws 82.5 mW with the workload's activity at the typical corner, of which the four partitions take 56.3 mW, the chip's flip-flops 11.8 mW, its clock network 7.4 mW and the pads 6.4 mW (chip-eco-signoff-5; power record, Release 1.3 breakdown).
+The chip's bank gates (hit FIFO, hit selection, output FIFO) open only while a bank is written, so a board's supply sees the chip's clock load rise with the hit and track rate.
 
 Constraints
 -----------
@@ -612,7 +661,7 @@ The file's port delays use the sign-off command's SDC helper (``at_mean_arrival`
 Open checks
 -----------
 
-These checks were skipped, waived or not met along the way. The table gives each one's state in the runs of release 1.2 (final-1.2: te-signoff-9, chip-signoff-6 and the metal-only ECO's chip-eco-signoff-2) with its reason.
+These checks were skipped, waived or not met along the way. The table gives each one's state in the runs of release 1.3 (final-1.3: te-signoff-12, chip-signoff-9 and the metal-only ECO's chip-eco-signoff-5) with its reason.
 
 .. list-table::
    :header-rows: 1
@@ -621,28 +670,28 @@ These checks were skipped, waived or not met along the way. The table gives each
      - State
      - Reason
    * - SPI write across rst_n
-     - not met by the frozen chip (reset_spi, chip-signoff-6), met by the metal-only ECO (chip-eco-signoff-2)
+     - not met by the frozen chip (reset_spi, chip-signoff-9), met by the metal-only ECO (chip-eco-signoff-5)
      - the frozen RTL lets a write land when rst_n cuts into it at edges 0 to 28. The ECO wires spare cells into a register that the rst_n pin clears and that a transfer must find set to complete (runs record, SPI reset ECO; Spare cells and the metal-only ECO). The open row stays for the frozen chip.
    * - chip mutants
-     - met with 27 of 30 (90% against 85%) on the ECO's RTL (eco-mutants-1, chip-eco-signoff-2). Three survivors stand (3, 5 and 18), with written arguments in place of tests.
+     - met with 27 of 30 (90% against 85%) on the ECO's RTL (chip-eco-signoff-5). Three survivors stand (3, 5 and 19; 19 is the mutant numbered 18 in release 1.2, now at async_fifo.sv line 94), with written arguments in place of tests.
      - each survivor changes only logic that no input reaches. The arguments were checked line by line against the frozen RTL, and none was proved by a tool. Survivors 5 and 18 are confirmed by a trace of the synthesized window buffer and by a probe of the PMT FIFO's count in every run, and survivor 3 only by a probe over the runs (Testbench on the RTL, Survivors that stand).
    * - partition mutants
-     - met with 30 of 30 (te-signoff-9)
+     - met with 30 of 30 (te-signoff-12)
      - survivor 6 of release 1.0 is caught by the run reset_release. The test at the partition's ports, reset_ports, is an extra bench, which does not count at a release.
    * - chip utilization
-     - met. The own region starts at 51.9% against 52%, with channels of 11.34 um between the partitions, and the spare cells add 0.6% of the start area beside it (final-1.2, floorplan check).
+     - met. The own region starts at 51.9% against 52%, with channels of 11.34 um between the partitions, and the spare cells add 0.7% of the start area beside it (final-1.3, floorplan check). The outline is that of release 1.2, and the floorplan stage stops if the cells would size another.
      - the core is sized by area (specification, Floorplan sizes), and the partition holds its banks in one column
    * - kit's extra DRC rules at the chip
-     - skipped (chip-eco-signoff-2)
+     - skipped (chip-eco-signoff-5)
      - the sign-off configuration leaves them out for a design of over 10,000 cells
    * - DRC and LVS inside pads, bond pads, SRAMs and partitions at the chip
-     - not checked there (chip-eco-signoff-2)
-     - they are black boxes at the chip. The markers where a bond pad meets its pad cell fall inside them and are not counted. The partition's own DRC and LVS passed (te-signoff-9).
+     - not checked there (chip-eco-signoff-5)
+     - they are black boxes at the chip. The markers where a bond pad meets its pad cell fall inside them and are not counted. The partition's own DRC and LVS passed (te-signoff-12).
    * - stricter antenna deck
-     - met on the partition's, the frozen chip's and the ECO chip's GDS of final-1.2, no item (make antenna-strict-te, antenna-strict, antenna-strict-eco)
+     - met on the partition's, the frozen chip's and the ECO chip's GDS of final-1.3, no item (make antenna-strict-te, antenna-strict, antenna-strict-eco)
      - the sign-off command does not run it, since its antenna check reads the LEF views, which give the bond pads, the output pads and the partitions no gate area. On release 1.0's GDS the highest ratio was 199.1 against 200 (antenna-low-1), so a reroute can push a net over (runs record, Antenna ratios on the chip's GDS).
    * - density rules of the partition
-     - not checked by the partition's sign-off (te-signoff-9)
+     - not checked by the partition's sign-off (te-signoff-12)
      - density is judged at the chip, where the partitions' own fill counts toward the die's. The drc item with density, run on the partition alone, fails only the global TopMetal1 and TopMetal2 minima, which only the die can meet (Fill of the partitions).
    * - fill in the parasitics and timing views
      - not seen, bounded
@@ -654,26 +703,35 @@ These checks were skipped, waived or not met along the way. The table gives each
      - not timed
      - only func and shift are modes. In capture every domain runs on core_clk, and paths between domains that are bounded as crossings in func are then synchronous and untimed.
    * - equivalence of the routed chip
-     - scan_out not compared, scan_en and the partitions' scan_in held at 0 (chip-eco-signoff-2)
-     - the scan chains exist only in the layout. The scan shift simulation covers them. The ECO's register is a claimed spare flop outside the chains, as every spare flop is, so shift-mode tests do not reach it (Test mode).
+     - scan_out not compared, scan_en and the partitions' scan_in held at 0 (chip-eco-signoff-5)
+     - the ECO's reference is the frozen synthesis with the fix's six cells (scripts/eco_netlist.py), and the RTL check proves the routed chip against the patched RTL itself. A second synthesis of the patched RTL had left five bits of a multiplier undecided (final-1.3a). The scan chains exist only in the layout. The scan shift simulation covers them. The ECO's register is a claimed spare flop outside the chains, as every spare flop is, so shift-mode tests do not reach it (Test mode).
    * - equivalence of the netlist with the RTL
-     - not a full proof (te-signoff-9, chip-eco-signoff-2)
+     - not a full proof (te-signoff-12, chip-eco-signoff-5)
      - a few compare points of each level rest on 20,000 random cycles instead of a proof
    * - resets in each cycle of a transfer between clocks
-     - met with the ECO (reset_spi, reset_link, reset_all; chip-eco-signoff-2)
+     - met with the ECO (reset_spi, reset_link, reset_all; chip-eco-signoff-5)
      - rst_n at every edge of an SPI write and read, a core reset in both core_clk cycles of the link's words, and resets in each cycle of the FIFOs' writes and reads (Testbench on the RTL, Reset sweeps). Transfers whose first edge follows rst_n's release by 10 ns to 100 ns are tried too (Testbench on the RTL, Transfers right after rst_n). A core reset across an SPI transfer cannot occur within the interface's timing.
    * - flat gate-level simulation
-     - the stop-restart run and the reset sweeps on the routed netlists of the chip with the ECO and of the partition, from random start 5 (make gates-eco in final-1.2)
+     - the stop-restart run and the reset sweeps on the routed netlists of the chip with the ECO and of the partition, from random start 5 (make gates-eco in final-1.3)
      - the sign-off command simulates each level's netlist with the other level's RTL, every bench run included (gatesim item)
    * - flow timing against sign-off
-     - setup within 0.044 ns but func at the slow corner, 0.082 ns pessimistic; hold up to 0.017 ns optimistic at the slow corner (final-1.2: flow's final report against chip-signoff-6)
+     - func setup at the slow corner 0.103 ns pessimistic (+0.584 against +0.687 ns); hold within 0.006 ns, the flow optimistic at the fast corner (final-1.3: flow's final report against chip-signoff-9)
      - the flow's extractor reads about 15% more capacitance on routed nets than sign-off's (runs record, Extraction as sign-off extracts).
    * - spare cells of the partition
-     - 162 in 9 groups, 2.4% of its 6,637 logic cells (final-1.2, floorplan check)
+     - 162 in 9 groups, 2.4% of its 6,637 logic cells (final-1.3, floorplan check)
      - above the 2% usually given, because every row of the lane channels, which run 690 um west of the logic band, must lie within 440 um of a group (design review P4)
    * - shift-mode hold of the chip at the slow corner
-     - met with +0.041 ns (chip-eco-signoff-2), against +0.108 ns in release 1.1
-     - the thinnest hold of either level. The flow repairs hold with 0.1 ns in hand, and its final report reads +0.033 ns there.
+     - met with +0.024 ns (chip-eco-signoff-5), against +0.041 ns in release 1.2 and +0.108 ns in release 1.1
+     - the thinnest hold of either level, from a camera input into u_hit.word_sample through the cam_clk test multiplexer, whose tree is deeper since the hit FIFO is gated. With the fill as grounded metal it falls to +0.003 ns (make fill-timing in final-1.3).
+   * - power
+     - met: 82.5 mW against 90.0 mW, clock network 7.42 mW against 11.3 mW, partition 14.08 mW against 14.08 mW (chip-eco-signoff-5, chip-signoff-9, te-signoff-12)
+     - the activity comes from a run without cell delays, so glitch power is in no figure, in 1.2 as in 1.3. The partition's limit is its release 1.2 figure, met with no margin.
+   * - coverage of the gated FIFO entries
+     - a branch not covered at each gated FIFO entry's own load condition (async_fifo.sv, chip-eco-signoff-5: 97.0% of branches)
+     - the entry's load condition equals its gate's enable, so its false branch sees no gated edge (design review Q10); the gate proofs show the two equal
+   * - first-transfer writes after rst_n
+     - weak
+     - the writes are of equal value, so a double write cannot show. The testbench is locked for release 1.3, and the fix waits for the job after it.
 
 Unit and wrapper ports
 ----------------------

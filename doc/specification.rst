@@ -414,7 +414,7 @@ The south band starts near 55% density; a group adds about 336 um2, and the band
 Count.
 The count follows from the spacing and the 1% floor, and the floorplan check reports it against each level's logic cells.
 The partition takes 9 groups, 162 spares or 2.4% of its 6,637 logic cells, because both ends of its lane channels, 690 um long, need a group of their own. That is above the 2% that a spare plan is usually given.
-The chip takes 19 groups, 342 spares or 1.2% of its 28,578 logic cells, 18 groups for the units and the reach and one for the 1% floor (floorplan checks of final-1.2).
+The chip takes 21 groups, 378 spares or 1.3% of its 28,542 logic cells: 18 groups for the units and the reach, one for the 1% floor, and two more where the groups had landed (floorplan checks of final-1.3).
 
 Claiming a spare.
 A metal-only ECO disconnects the inputs it needs from their tie net and connects them to its signals, and connects the output; no cell is added, removed, moved, resized or swapped, fill and tie cells included, and only wires and vias from Metal1 up change.
@@ -494,8 +494,8 @@ The tree builder balances a gated branch against the rest of its clock only when
 The chip's clock tree step therefore builds the trees behind the gates first and then the trees of every clock root, through the gates, and drives the register clusters with ``buf_4``.
 In release 1.2 it had chosen ``buf_8`` for 519 leaves of core_clk's own tree, which doubled that tree's internal power against release 1.1 (run record Power).
 
-Estimates come from trial layouts of the change, by the flow and the sign-off power item on the flow's final stage (run record Power, trials power-trial-1 to power-trial-3).
-The chip's own cells went from 43.64 mW to 26.54 mW, sequential from 21.81 to 11.78 mW and the clock network from 14.82 to 7.75 mW, so the chip with four partitions is expected at about 82.9 mW.
+Estimates come from trial layouts of the change, by the flow and the sign-off power item on the flow's final stage (run record Power, trials power-trial-1 to power-trial-6).
+In the last trial the chip's own cells went from 43.64 mW to 26.24 mW: the gated banks from 9.97 mW to 0.02 mW with 0.14 mW in their gates, the clock network from 14.82 to 7.42 mW, and the other flops, pads and logic stayed within 0.1 mW. The chip with four partitions is so expected at about 82.6 mW.
 
 .. list-table::
    :header-rows: 1
@@ -503,11 +503,11 @@ The chip's own cells went from 43.64 mW to 26.54 mW, sequential from 21.81 to 11
    * - Risk
      - Bound
    * - setup at a gate
-     - The enable is a decode of registered pointers and indexes, timed to the gate's clock pin, one tree level ahead of its flops. The flow's slack at the slow corner after routing stayed at +0.45 ns in func and +4.6 ns in shift in the trial.
+     - The enable is a decode of registered pointers and indexes, timed to the gate's clock pin, one tree level ahead of its flops. The sign-off slack of the last trial is +0.69 ns of setup, the worst path not through a gate.
    * - hold and skew
-     - Gated flops are balanced with the rest by the tree builder. In the trial the core_clk domain spread over 0.472 ns (0.8 allowed) and cam_clk over 0.165 ns (0.5 allowed), against 0.352 and 0.093 ns in release 1.2, and the hold repair covers the rest at the fast corner and in shift.
+     - Gated flops are balanced with the rest by the tree builder. In the last trial the core_clk domain spread over 0.493 ns (0.8 allowed) and cam_clk over 0.215 ns (0.5 allowed), against 0.352 and 0.093 ns in release 1.2, and the hold repair covers the rest at the fast corner and in shift.
    * - partition edge
-     - The chip's own sinks are still delayed to the partitions' inside arrival (3.60 against 3.55 ns in the trial), so the edge budgets of the partition keep their meaning.
+     - The chip's own sinks are still delayed to the partitions' inside arrival (3.67 against 3.56 ns in the last trial, 3.62 against 3.49 ns in 1.2), so the edge budgets of the partition keep their meaning.
    * - function
      - The port behaviour is unchanged cycle for cycle. The testbench, the reset sweeps and the stop-restart runs pass on the RTL and on the routed netlists.
    * - scan

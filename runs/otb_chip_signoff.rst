@@ -326,6 +326,116 @@ On the new placement the worst setup rose to +0.769 ns and the worst hold, shift
 The figures are from runs/figures_1.1.csv and runs/figures_1.2.csv (``make release-figures``).
 
 
+Release 1.3
+-----------
+
+Release 1.3 gates the clocks of three register banks of the chip and builds the chip's trees through the gates (Specification, Power; power record).
+Three clean runs were made, each ``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder, and all three gave the same layouts of both levels (final DEFs compared with cmp).
+
+.. list-table:: Clean runs of release 1.3
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Result
+   * - final-1.3a
+     - b39b4ac
+     - te-signoff-10 PASS, chip-signoff-7 OPEN on the listed rows, chip-eco-signoff-3 FAIL on equiv alone: five bits of the line sums' product (``u_iter.u_sums.y_cosine[8]`` to ``[12]``) undecided
+   * - final-1.3b
+     - 3e7266e
+     - te-signoff-11 PASS and te-release-4 PASS, chip-signoff-8 OPEN on the listed rows; the ECO's sign-off stopped on its design item, since no target made the patched RTL copy any more
+   * - final-1.3
+     - d92fb73
+     - te-signoff-12 PASS, chip-signoff-9 OPEN on the listed rows, chip-eco-signoff-5 PASS; release bars te-release-5 and chip-eco-release-3
+
+The ECO's equivalence item compares the routed netlist with the reference of ``files.synth``, which up to release 1.2 was a second synthesis of the patched RTL.
+In final-1.3a that synthesis built the 9 x 9 product of the line sums (``y_centred * cosine``) with other gates than the frozen synthesis (the fan-in of the five bits holds 279 cells against 284, in another mix), and the checker left the five bits undecided at its conflict limit, which fails the item. Run again alone on the same files it gave the same result, so the cause is the structure, not the load.
+Asking synthesis to build the operators as in the frozen run (65 of 66 as the frozen run's record) gave the same netlist byte for byte, so that did not help (tools/logs/power.txt).
+The reference is now the frozen synthesis with the fix's six cells and wiring, as the metal-only ECO makes them (``scripts/eco_netlist.py``): the routed ECO chip then differs from it by the same cells, and equiv passed 6 of 6 in 28 s on final-1.3a's layouts. The rtl item still proves the routed netlist against the patched RTL itself, and gatesim runs the testbench on the new reference.
+
+.. code-block:: text
+
+   ERROR equiv        5 of 6 items passed, 236 s
+           error registers: 5 of 5283 registers' next states are undecided: u_iter.u_sums.y_cosine[10], u_iter.u_sums.y_cosine[11], u_iter.u_sums.y_cosine[12], u_iter.u_sums.y_cosine[8], u_iter.u_sums.y_cosine[9]
+
+.. list-table:: Worst slack (ns) of the chip in release 1.2 (chip-signoff-6) and release 1.3 (chip-signoff-9; the ECO's chip-eco-signoff-5 the same)
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup 1.2
+     - Setup 1.3
+     - Hold 1.2
+     - Hold 1.3
+   * - func slow
+     - +0.769
+     - +0.687
+     - +0.228
+     - +0.232
+   * - func typical
+     - +1.908
+     - +2.441
+     - +0.147
+     - +0.138
+   * - func fast
+     - +1.952
+     - +3.170
+     - +0.076
+     - +0.078
+   * - shift slow
+     - +3.989
+     - +4.402
+     - +0.041
+     - +0.024
+   * - shift typical
+     - +6.799
+     - +6.228
+     - +0.147
+     - +0.138
+   * - shift fast
+     - +7.605
+     - +7.200
+     - +0.076
+     - +0.078
+
+The worst setup at the slow corner is the same path as in release 1.2, from the hit FIFO's read pointer into the dropped-word counter, 0.08 ns worse on the new placement.
+At the typical and fast corners the output link's budget binds, as before: out_data[9] against the forwarded clock at its pin, +1.698 and +1.826 ns (+1.908 and +1.952 ns in release 1.2), and +1.453 ns at the slow corner (+1.811 ns). out_clk's tree reaches the output registers later (6.66 ns against 5.66 ns at the slow corner), and the tree step's forwarded clock now needed two delay cells in front of the out_clk pad where it had needed three.
+The worst hold is in shift mode at the slow corner, from cam_data[1] into ``u_hit.word_sample[1]``, whose clock comes from core_clk through the cam_clk test multiplexer and the cam_clk tree, which the gated hit FIFO made deeper (insertion 2.76 ns against 1.84 ns). It holds +0.024 ns, and +0.003 ns with the fill as grounded metal (make fill-timing).
+The paths into the 80 clock gates and the flops behind them keep at least +0.998 ns of setup at the slow corner and +0.239 ns of hold at the fast corner (make own-gated-paths), so the gating leaves every path it touches above 0.10 ns of setup.
+
+.. list-table:: Other figures of the chip, release 1.2 and release 1.3
+   :header-rows: 1
+
+   * - Figure
+     - 1.2
+     - 1.3
+   * - global route (gcell edges over the adjusted capacity, tracks, edges short of free tracks)
+     - 2,320, 4,200, 0 (final-1.2)
+     - 3,387, 9,607, 0 (final-1.3)
+   * - power (chip with four partitions)
+     - 99.9 mW (chip-signoff-6, chip-eco-signoff-2)
+     - 82.5 mW (chip-signoff-9, chip-eco-signoff-5)
+   * - clock network power
+     - 14.8 mW
+     - 7.4 mW
+   * - static drop on VDD, chip and partition
+     - 0.811% and 0.062%, 0.87% together
+     - 0.56% and 0.062%, 0.62% together
+   * - strict antenna deck
+     - no item on any GDS
+     - no item on the partition's, the frozen chip's or the ECO chip's GDS
+   * - standard cell area, spares apart
+     - 638,114 um2 (38,325 cells)
+     - 662,183 um2 (39,323 cells), of which 2,468 um2 clock gates and 44,297 um2 clock tree cells
+   * - spares and their ties
+     - 475 cells, 6,378 um2
+     - 525 cells, 7,049 um2
+   * - synthesized cells, logic cells (sign-off's count)
+     - 30,621, 28,493
+     - 30,504, 28,457
+
+The figures are from runs/figures_1.2.csv and runs/figures_1.3.csv (``make release-figures``), the global-route logs and ``make cell-counts``.
+
+
 Exceptions
 ----------
 

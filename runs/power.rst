@@ -822,3 +822,260 @@ The three banks' flops draw 0.02 mW together once gated, and their gates 0.14 mW
 Most of the clock network's fall is the leaves behind the gates, which now run only while a bank is written. The buf_4 leaves took a further 0.32 mW (power-trial-1 to -2), and building the tree through the gates gave 0.3 mW of it back for the balance (power-trial-2 to -3).
 
 The outline guard of the floorplan stage was seen to stop on the netlist of power-trial-5: ``floorplan: the cells size the die at 3449 um, and the released outline is 3453 um``.
+
+Release 1.3 breakdown
+---------------------
+
+Run final-1.3 (commit d92fb73) rebuilt both levels from an empty build folder, and ``scripts/power_breakdown.py`` read its sign-off folders into runs/power_1.3.csv (te-signoff-12, chip-signoff-9 and chip-eco-signoff-5).
+The frozen chip and the chip with the ECO draw the same power, and the partition is the one of release 1.2 (its netlist and DEF are byte for byte those of final-1.2).
+
+.. list-table:: Power by component (mW), release 1.2 (chip-eco-signoff-2) and release 1.3 (chip-eco-signoff-5)
+   :header-rows: 1
+
+   * - Component
+     - 1.2
+     - 1.3
+   * - internal, chip's own cells
+     - 31.27
+     - 16.71
+   * - switching, chip's own cells
+     - 12.36
+     - 9.52
+   * - leakage, chip's own cells
+     - 0.009
+     - 0.010
+   * - clock
+     - 14.82
+     - 7.42
+   * - sequential
+     - 21.81
+     - 11.78
+   * - combinational
+     - 0.43
+     - 0.44
+   * - macro (four partitions at 14.08 mW and three SRAMs)
+     - 56.52
+     - 56.52
+   * - pad
+     - 6.37
+     - 6.39
+   * - total
+     - 99.94
+     - 82.55
+
+.. list-table:: Power of the chip by unit (mW), release 1.2 and release 1.3
+   :header-rows: 1
+
+   * - Unit
+     - 1.2
+     - 1.3
+   * - four partitions
+     - 56.31
+     - 56.31
+   * - clock tree (top level)
+     - 14.80
+     - 7.27
+   * - u_iter
+     - 9.15
+     - 4.30
+   * - pads
+     - 6.37
+     - 6.39
+   * - u_pmt
+     - 3.98
+     - 3.96
+   * - u_hit
+     - 3.43
+     - 0.48
+   * - u_out
+     - 2.23
+     - 0.18
+   * - u_event
+     - 2.16
+     - 2.14
+   * - u_spi
+     - 0.98
+     - 0.97
+   * - hold and repair buffers, other logic, u_clkrst, SRAMs, spares
+     - 0.84
+     - 0.77
+
+In the workload's window (418,376.555 ns) core_clk, cam_clk and pmt_clk run throughout, out_clk for 99.97% and spi_clk for 9.94%, as in release 1.2.
+The gated clocks run for 0.13% of the window on average behind a hit FIFO entry's gate (887 edges in all), 0.13% and 0.18% behind the used-hit and round-mark groups' gates (998 and 1,382 edges), and 0.02% behind an output FIFO entry's gate (336 edges, one for each word sent).
+The largest register groups left are the PMT FIFO (240 flops, 0.44 mW), kept ungated, and the event builder's read word (0.33 mW).
+
+Clock networks of release 1.3, walked by ``scripts/clock_network.tcl`` on chip-signoff-9's layout (``make clock-network``), against release 1.2 (chip-eco-signoff-2):
+
+.. list-table:: Clock networks, release 1.2 and release 1.3
+   :header-rows: 1
+
+   * - Clock and branch
+     - Release
+     - Cells
+     - Depth max / mean
+     - Wire (um)
+     - Sinks
+     - Cap (pF)
+     - Cap a sink (fF)
+     - Power (mW)
+   * - core_clk own tree
+     - 1.2
+     - 693: buf_8 519, buf_16 116, others 58
+     - 24 / 24.0
+     - 87,199
+     - 3,950
+     - 29.13
+     - 7.4
+     - 11.559
+   * - 
+     - 1.3
+     - 1,008: buf_4 402, buf_16 332, inv_16 98, gates 64, buf_8 48, others 64
+     - 25 / 24.9
+     - 106,211
+     - 3,950
+     - 37.75
+     - 9.6
+     - 5.426
+   * - core_clk trunk and test lines
+     - 1.2
+     - 41: buf_16 41
+     - 14 / 13
+     - 9,210
+     - 8
+     - 2.00
+     - 
+     - 1.038
+   * - 
+     - 1.3
+     - 39: buf_16 39
+     - 14 / 13
+     - 8,842
+     - 8
+     - 1.91
+     - 
+     - 0.990
+   * - cam_clk
+     - 1.2
+     - 176: buf_4 118, buf_8 19, inv_8 19, others 20
+     - 10 / 10.0
+     - 24,366
+     - 945
+     - 7.84
+     - 8.3
+     - 1.806
+   * - 
+     - 1.3
+     - 376: buf_16 238, inv_16 75, buf_4 18, gates 16, others 29
+     - 15 / 13.2
+     - 65,705
+     - 945
+     - 22.65
+     - 24.0
+     - 0.579
+   * - pmt_clk
+     - 1.2
+     - 55: inv_8 41, buf_16 8, others 6
+     - 6 / 6.0
+     - 8,220
+     - 301
+     - 3.20
+     - 10.6
+     - 0.316
+   * - 
+     - 1.3
+     - 72: buf_4 53, buf_16 7, others 12
+     - 7 / 7.0
+     - 7,653
+     - 301
+     - 2.45
+     - 8.1
+     - 0.316
+   * - spi_clk
+     - 1.2
+     - 28
+     - 13 / 12.8
+     - 4,503
+     - 68
+     - 1.60
+     - 23.5
+     - 0.004
+   * - 
+     - 1.3
+     - 36
+     - 13 / 13.0
+     - 4,351
+     - 67
+     - 1.41
+     - 21.1
+     - 0.004
+   * - out_clk
+     - 1.2
+     - 15
+     - 7 / 6.9
+     - 2,195
+     - 23 flops, 1 pad
+     - 0.73
+     - 30.5
+     - 0.092
+   * - 
+     - 1.3
+     - 26
+     - 8 / 7.8
+     - 2,327
+     - 23 flops, 1 pad
+     - 0.73
+     - 30.4
+     - 0.107
+
+The trees behind the gates are larger than the trees they replace: the tree builder drives the gated clusters and the levels above them from buf_16 and inv_16, and the chip's clock cells take 44,297 um2 against 25,276 um2 in release 1.2 (``make cell-counts``).
+They are charged with their capacitance only while a bank is written, so the own tree's power fell from 11.56 to 5.43 mW and cam_clk's from 1.81 to 0.58 mW while their capacitance rose by a third and threefold.
+Building the gated trees with smaller cells was not tried, since the targets were met; it would save area and leakage more than power.
+
+Cells of the chip by kind, spares apart (``make cell-counts`` on the final DEF):
+
+.. list-table:: Standard cells of the chip, release 1.2 (final-1.2) and release 1.3 (final-1.3)
+   :header-rows: 1
+
+   * - Kind
+     - Cells 1.2
+     - Area 1.2 (um2)
+     - Cells 1.3
+     - Area 1.3 (um2)
+   * - flip-flops
+     - 5,282
+     - 335,474
+     - 5,282
+     - 335,472
+   * - clock gates
+     - 0
+     - 0
+     - 80
+     - 2,468
+   * - clock tree cells
+     - 1,001
+     - 25,276
+     - 1,470
+     - 44,297
+   * - hold and repair buffers
+     - 8,223
+     - 63,629
+     - 8,684
+     - 67,948
+   * - other logic
+     - 23,819
+     - 213,735
+     - 23,807
+     - 212,000
+   * - spares and their ties
+     - 475
+     - 6,378
+     - 525
+     - 7,049
+   * - all
+     - 38,800
+     - 644,491
+     - 39,848
+     - 669,232
+
+The partition's cells are those of release 1.2 (9,093 cells, 120,473 um2, spares 225 cells and 3,021 um2).
+The leakage follows the area and stays at 0.01 mW.

@@ -7,72 +7,86 @@ The core clock is 117.5 MHz (8.51 ns) at the slow corner (1.08 V, 125 C).
 
 ![otb_chip as signed off](doc/images/otb_chip_routed.png)
 
-The picture is the routed chip of release 1.2 (run final-1.2) as frozen, the base of the metal-only SPI reset ECO, which changes wiring near the SPI slave only. It shows the pad ring, the four partitions on the west, east and north core edges with the spine between their columns, and the south band with its SRAM row along the south core edge.
+The picture is the routed chip of release 1.3 (run final-1.3) as frozen, the base of the metal-only SPI reset ECO, which changes wiring near the SPI slave only. It shows the pad ring, the four partitions on the west, east and north core edges with the spine between their columns, and the south band with its SRAM row along the south core edge.
 Each partition holds its four banks in one column on its outer edge. The placed chip, the global router's overflow map and the routed partition are in [doc/images](doc/images).
 
 ## Status
 
-Release 1.2 is built by one `make signoff SIGNOFF_FLAGS=--record` from a clean clone with an empty build folder (run final-1.2, commit a486462), which signs off the partition, the chip as frozen and the chip with the metal-only SPI reset ECO, and runs the project's own checks.
-The product is the chip with the metal-only ECO (`make signoff-chip-eco`, [spare cells and the metal-only ECO](runs/spares.rst)): it gives SIGNOFF PASS with the same limits as the chip (chip-eco-signoff-2), equivalence proves its netlist equal to the patched RTL, and it passes the release bars on the same layout (chip-eco-release-2).
-The partition gives SIGNOFF PASS (te-signoff-9) and passes the release bars (te-release-3).
-The chip as frozen gives SIGNOFF OPEN (chip-signoff-6), with every layout, timing, power and decks check passed and only the bench, coverage, mutants and gatesim checks open on the listed miss of rst_n across an SPI write (testbench run reset_spi, in signoff/pending), which the ECO mends.
-Both levels carry spare cells in their base layouts (Specification, Spare cells), and the ECO uses only spares and wiring: the base-layer comparison of the two chip GDS passes (`make base-layers`) and fails on its bad inputs.
-The functional ECO of release 1.1, which added cells, stays in the history (tag `v1.1`).
-In final-1.2 the step of the exception tables stopped, because their reasons table still keyed the func constraints by line numbers from before two added comment lines. The keys were fixed (commit d5cac38, no constraint changed), and that step, with the paths across the partition edge and the fill bound, was run again in the same clone on the same layouts (exceptions-4); every other step of the make passed.
-The runs are recorded in [runs/](runs/README.rst), and their figures are in runs/signoff.csv and runs/figures_1.2.csv.
-The RTL is frozen at commit 592a2e3. The ECO's RTL change is the patch eco/spi_reset.patch, which the build applies to a copy.
+Release 1.3 is built by one `make signoff SIGNOFF_FLAGS=--record` from a clean clone with an empty build folder (run final-1.3, commit d92fb73), which signs off the partition, the chip as frozen and the chip with the metal-only SPI reset ECO, and runs the project's own checks.
+The product is the chip with the metal-only ECO (`make signoff-chip-eco`, [spare cells and the metal-only ECO](runs/spares.rst)): it gives SIGNOFF PASS with the same limits as the chip (chip-eco-signoff-5), the RTL check proves its netlist equal to the patched RTL, and it passes the release bars on the same layout (chip-eco-release-3).
+The partition gives SIGNOFF PASS (te-signoff-12) and passes the release bars (te-release-5). It is the partition of release 1.2, rebuilt to the same figures.
+The chip as frozen gives SIGNOFF OPEN (chip-signoff-9), with every layout, timing, power and decks check passed and only the bench, coverage, mutants and gatesim checks open on the listed miss of rst_n across an SPI write (testbench run reset_spi, in signoff/pending), which the ECO mends.
+Release 1.3 draws 82.5 mW at the workload against 99.9 mW in release 1.2, at the same function, clocks, outlines, pads, SRAMs and spare plan (Specification, Power; [power record](runs/power.rst)).
+The runs are recorded in [runs/](runs/README.rst), and their figures are in runs/signoff.csv and runs/figures_1.3.csv.
+The RTL is frozen at commit 1c794bc. The ECO's RTL change is the patch eco/spi_reset.patch, which the build applies to a copy, and the testbench (tb/ and its cases under tests/cases) is locked.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| cycles per hit | 8.0 at most | 8.0 | chip-eco-signoff-2 (bench) | met |
-| partition wake | 4 cycles at most | 4 (WAKE_MAX) | chip-eco-signoff-2, te-signoff-9 (bench) | met |
-| stop-restart | 40 stops, 5 per clock and partition, 50,000 cycles, no loss | 48 stops, 8 each, 33,104 cycles, every output word compared with the model, also on the ECO chip's routed netlists from a random start | final-1.2 (own bench check, make gates-eco) | met |
-| resets at minimum length in each cycle of a transfer | no port accepts a transfer during reset, an access in the first cycle after each reset | reset_spi: 32 of 32 cut SPI writes ignored and 16 of 16 first transfers after rst_n correct with the ECO (3 of 32 and 16 of 16 on the frozen RTL); reset_link passes; both also on the ECO chip's routed netlists from a random start | chip-eco-signoff-2, chip-signoff-6, final-1.2 (make gates-eco) | met with the ECO |
-| coverage of the RTL | 90% of lines and branches | chip 98.3%, 97.2% (ECO RTL); partition 98.2%, 97.9% | chip-eco-signoff-2, te-signoff-9 | met |
-| mutants caught | 85% | chip 90% (27 of 30) (ECO RTL); partition 100% (30 of 30) | chip-eco-signoff-2, te-signoff-9 | met |
-| partition setup and hold, 8.51 ns | slack 0 or more at every corner | +0.322 ns, +0.069 ns | te-signoff-9 | met |
-| chip setup and hold, both modes | slack 0 or more at every corner | ECO +0.769 ns, +0.041 ns (frozen the same) | chip-eco-signoff-2, chip-signoff-6 | met |
-| utilization at the start | 52% at both levels | partition core 52.0%, chip's own region 51.9%; the spares add 0.2 points at each (0.4% and 0.6% of the start area) | final-1.2 (floorplan checks) | met |
-| spare cells | about 1% to 2% of the logic cells, every row within reach of a group | partition 162 in 9 groups (2.4% of 6,637), chip 342 in 19 groups (1.2% of 28,578); farthest row point 426 um and 435 um from a group, against 440 um | final-1.2 (floorplan checks) | met, partition above 2% |
-| partition outline | 1,380,000 um2 at most | 1311.84 um x 1047.06 um, 1,373,575 um2 | te-signoff-9 | met |
-| die | square, 11,925,000 um2 at most | 3453 um x 3453 um, 11,923,209 um2 | chip-eco-signoff-2 | met |
-| channels between partitions | 40 um at most | 11.34 um | final-1.2 (floorplan check) | met |
-| global route | no gcell edge with more wires than free tracks | chip: 2,320 edges over the adjusted capacity by 4,200 tracks, all with free tracks; partition: 1 edge over the adjusted capacity by 1 track, with free tracks | final-1.2 (global-route logs) | met |
-| static drop, per rail | 3% over both levels, shared 1.5% and 1.5% | chip 0.811% (9.7 mV) with the partitions' current, partition 0.062%, together 0.87% | chip-eco-signoff-2, te-signoff-9 | met |
-| power at 8.51 ns, workload | | chip 99.9 mW with each partition at 14.1 mW | chip-eco-signoff-2, te-signoff-9 | figure |
-| strict antenna deck | ratio 220 at most | no item on the partition, the frozen chip or the ECO chip | final-1.2 (make antenna-strict, antenna-strict-te, antenna-strict-eco) | met |
-| base layers of the ECO | no change below Metal1, some change above | every layer outside the metal stack and every cell placement equal, metal and via layers changed | final-1.2 (make base-layers) | met |
-| sign-off | SIGNOFF PASS at every level | partition PASS; chip with the ECO PASS; chip as frozen OPEN on the listed miss | te-signoff-9, chip-eco-signoff-2, chip-signoff-6 | met with the ECO |
+| power, chip with four partitions, workload | 90.0 mW at most (10% below release 1.2) | 82.5 mW, frozen and with the ECO | chip-eco-signoff-5, chip-signoff-9 | met |
+| clock network power of the chip | 11.3 mW at most (release 1.1) | 7.42 mW | chip-eco-signoff-5 | met |
+| partition power | 14.08 mW at most (release 1.2) | 14.08 mW (14.077) | te-signoff-12 | met |
+| cycles per hit | 8.0 at most | 8.0 | chip-eco-signoff-5 (bench) | met |
+| partition wake | 4 cycles at most | 4 (WAKE_MAX) | chip-eco-signoff-5, te-signoff-12 (bench) | met |
+| stop-restart | 40 stops, 5 per clock and partition, 50,000 cycles, no loss | 48 stops, 8 each, 33,104 cycles, every output word compared with the model, also on the ECO chip's routed netlists from a random start | final-1.3 (own bench check, make gates-eco) | met |
+| resets at minimum length in each cycle of a transfer | no port accepts a transfer during reset, an access in the first cycle after each reset | reset_spi 32 of 32 and 16 of 16 with the ECO; reset_link passes; both also on the ECO chip's routed netlists from a random start | chip-eco-signoff-5, final-1.3 (make gates-eco) | met with the ECO |
+| coverage of the RTL | 90% of lines and branches | chip 98.3%, 97.0% (ECO RTL); partition 98.2%, 97.9% | chip-eco-signoff-5, te-signoff-12 | met |
+| mutants caught | 85% | chip 90% (27 of 30) (ECO RTL); partition 100% (30 of 30) | chip-eco-signoff-5, te-signoff-12 | met |
+| partition setup and hold, 8.51 ns | slack 0 or more at every corner | +0.322 ns, +0.069 ns | te-signoff-12 | met |
+| chip setup and hold, both modes | slack 0 or more at every corner | +0.687 ns, +0.024 ns (frozen the same) | chip-eco-signoff-5, chip-signoff-9 | met |
+| setup on paths into the clock gates and gated flops | +0.10 ns at least at the slow corner | +0.998 ns (output FIFO) | final-1.3 (make own-gated-paths) | met |
+| clock insertion and skew | core_clk 5.9 ns, 0.8 ns; cam_clk and pmt_clk 3.5 ns, 0.5 ns; partitions 0.6 ns | core_clk 3.92 ns, 0.560 ns; cam_clk 2.76 ns, 0.215 ns; pmt_clk 2.22 ns, 0.255 ns; partitions 0.092 ns | final-1.3 (own clock check, slow corner) | met |
+| utilization at the start | 52% at both levels | partition core 52.0%, chip's own region 51.9% | final-1.3 (floorplan checks) | met |
+| spare cells | about 1% to 2% of the logic cells, every row within reach of a group | partition 162 in 9 groups (2.4% of 6,637), chip 378 in 21 groups (1.3% of 28,542); farthest row point 426 um and 416 um from a group, against 440 um | final-1.3 (floorplan checks) | met, partition above 2% |
+| partition outline | 1,380,000 um2 at most | 1311.84 um x 1047.06 um, 1,373,575 um2 | te-signoff-12 | met |
+| die | square, 11,925,000 um2 at most, the outline of release 1.2 | 3453 um x 3453 um, 11,923,209 um2 | chip-eco-signoff-5 | met |
+| channels between partitions | 40 um at most | 11.34 um | final-1.3 (floorplan check) | met |
+| global route | no gcell edge with more wires than free tracks | chip: 3,387 edges over the adjusted capacity by 9,607 tracks, all with free tracks; partition: 1 edge by 1 track, with free tracks | final-1.3 (global-route logs) | met |
+| static drop, per rail | 3% over both levels, shared 1.5% and 1.5% | chip 0.56% with the partitions' current, partition 0.062%, together 0.62% | chip-eco-signoff-5, te-signoff-12 | met |
+| strict antenna deck | ratio 220 at most | no item on the partition, the frozen chip or the ECO chip | final-1.3 (make antenna-strict, antenna-strict-te, antenna-strict-eco) | met |
+| base layers of the ECO | no change below Metal1, some change above | every layer outside the metal stack and every cell placement equal, metal and via layers changed | final-1.3 (make base-layers) | met |
+| sign-off | SIGNOFF PASS at every level | partition PASS; chip with the ECO PASS; chip as frozen OPEN on the listed miss | te-signoff-12, chip-eco-signoff-5, chip-signoff-9 | met with the ECO |
 
-The chip's drop counts each partition's current at the partition's supply pins, with the power of the partition's own run, and the partition's drop inside its outline comes from that run, so the two figures add (otb_chip sign-off record, Release 1.2).
-The sizes are derived in the specification (Floorplan sizes). The chip's spine starts near 18% and its south band near 56% (floorplan check): a soft placement blockage keeps global placement out of the spine north of the lower partitions, which stays a routing channel (runs record, Spare cells and the metal-only ECO).
-Against release 1.1 the chip's worst setup rose from +0.493 to +0.769 ns, its worst hold (shift mode, slow corner) fell from +0.108 to +0.041 ns, and its power rose from 96.4 to 99.9 mW, nearly all of it in the clock network on the new placement (11.3 to 14.8 mW). The table of every mode and corner is in the sign-off record (otb_chip sign-off record, Release 1.2).
+| Power (mW, typical corner, workload) | 1.2 (chip-eco-signoff-2) | 1.3 (chip-eco-signoff-5) |
+|---|---|---|
+| chip with four partitions | 99.94 | 82.55 |
+| four partitions (14.08 each, own run) | 56.31 | 56.31 |
+| chip's clock network | 14.82 | 7.42 |
+| chip's flip-flops | 21.81 | 11.78 |
+| of them the three gated banks | 9.97 | 0.16 with their gates |
+| pads (out_clk 6.0) | 6.37 | 6.39 |
+| logic, SRAMs, leakage | 0.66 | 0.66 |
+
+The chip's drop counts each partition's current at the partition's supply pins, with the power of the partition's own run, and the partition's drop inside its outline comes from that run, so the two figures add.
+The sizes are derived in the specification (Floorplan sizes). The chip's spine starts near 18% and its south band near 56% (floorplan check): a soft placement blockage keeps global placement out of the spine north of the lower partitions, which stays a routing channel.
+Against release 1.2 the chip's worst setup fell from +0.769 to +0.687 ns and its worst hold (shift mode, slow corner, a camera input) from +0.041 to +0.024 ns, and its global route holds more edges over the adjusted capacity, all with free tracks. The clock tree takes 44,297 um2 against 25,276 um2, because the trees behind the gates are built and balanced too. The tables of every mode and corner are in the sign-off record (otb_chip sign-off record, Release 1.3).
 
 | Cells | Requirements' estimate | Synthesized | Logic cells | Run |
 |---|---|---|---|---|
-| partition | 16,000 | 6,882 | 6,633 | te-signoff-9 |
-| chip's own logic | 14,000 | 30,621 (with pads) | 28,493 | chip-signoff-6 |
-| whole chip with four partitions | about 78,000 | 58,149 | 55,025 | chip-signoff-6 |
+| partition | 16,000 | 6,882 | 6,633 | te-signoff-12 |
+| chip's own logic | 14,000 | 30,504 (with pads) | 28,457 | chip-signoff-9 |
+| whole chip with four partitions | about 78,000 | 58,032 | 54,989 | chip-signoff-9 |
 
 The spare cells are not counted in these figures. The design meets every function at VOTE_LANES = 4, the largest the specification accepts, and is neither padded nor cut to approach the estimates. The locked planned sizes are the measured counts doubled (14,000 and 62,000 cells).
 
-Open or not checked, each with its reason in the run records and the integration notes (Open checks): the frozen chip's reset_spi miss, mended by the metal-only ECO; three chip mutants stand with written arguments and traces rather than tests (runs record, Testbench on the RTL); the fill is seen by no extraction, and its effect is bounded by a run with fill as ground metal in every mode and corner (make fill-timing, no slack below zero); the partition's sign-off does not check density, whose TopMetal minima only the die can meet; the partition's spares are 2.4% of its logic cells, above the usual 2%, because its lane channels need groups of their own (design review P4).
+Open or not checked, each with its reason in the run records and the integration notes (Open checks): the frozen chip's reset_spi miss, mended by the metal-only ECO; three chip mutants stand with written arguments and traces rather than tests (runs record, Testbench on the RTL); the fill is seen by no extraction, and its effect is bounded by a run with fill as ground metal in every mode and corner (make fill-timing, no slack below zero); the partition's sign-off does not check density, whose TopMetal minima only the die can meet; the partition's spares are 2.4% of its logic cells, above the usual 2% (design review P4); the first-transfer writes after rst_n are of equal value and cannot show a double write, a testbench weakness that waits for the locked testbench to be opened; glitch power is in no figure, as the activity comes from a run without cell delays.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit a486462 for both levels and the metal-only ECO, the records of final-1.2, and the tag `v1.2` on the commit that carries this README. `v1.0` and `v1.1` stay buildable from their tags.
-What changed from 1.1, and why:
+Release 1.3 is commit d92fb73 for both levels and the metal-only ECO, the records of final-1.3, and the tag `v1.3` on the commit that carries this README. `v1.0` to `v1.2` stay buildable from their tags.
+It is a power recovery: the ports' behaviour, the clocks and modes, the outlines, the pad ring, the SRAMs, the spare plan and the SPI reset fix stay as released. What changed from 1.2, and why:
 
-- Both levels carry spare cells in groups of 18 with their tie cells, placed after global placement by the units that a fix is likely to touch and until every row lies within 440 um of a group, marked dont_touch and kept out of the scan chains (Specification, Spare cells, with its review P1 to P11). A late fix then needs only metal and via masks.
-- The SPI reset fix is made again as a metal-only ECO: it claims a flop, two nor3, an a21o, an or2 and an and2 of one spare group and rewires them, with no cell added, removed or moved. The ECO's sign-off keeps the base layers and the placement in its frozen table, and the project's base-layer comparison checks both GDS on every layer below the metal stack.
-- A soft placement blockage over the spine north of the lower partitions keeps the timing-driven placer from moving the hit select there, where its nets overran the tracks across the spine, so the chip's global route has no edge over its free tracks (release 1.1 had 30).
-- The testbench starts SPI transfers one spi_clk period and the least time that the interface allows (now stated) after rst_n ends, on the frozen and the patched RTL. Stop-restart and the reset sweeps run on the ECO chip's routed netlists from a random start in make signoff, as does the strict antenna deck on the ECO's GDS.
-- The func constraints' comment on rst_n's reach is corrected.
+- The breakdown of release 1.2 ([power record](runs/power.rst), power-1) showed the chip's own flip-flops at 21.8 mW, every one clocked on every edge, and its clock network at 14.8 mW, where the own tree had been built from buf_8 leaves.
+- Three register banks that load on an enable are clocked through 80 clock gates in the RTL: the hit FIFO's entries, the used-hit and round-mark bits of the hit selection, and the output FIFO's entries (Specification, Power, with its review Q1 to Q12). The gates take scan_en as their test enable, so scan capture tests their enables, and each flop keeps its own load condition. Synthesis's own gating found none of these banks. Proofs show each gated module equal to its release 1.2 form for every input sequence ([gate proofs](runs/gate_proofs.rst)).
+- The chip's clock trees are built behind the gates first and then through them, so the gated registers are balanced with the rest, and the register clusters are driven by buf_4.
+- The spare groups are judged where they land, and a group is added where a row is still out of reach. The output link joins the units that get a group, and 21 groups stand where 19 did.
+- The floorplan stops if the cells would size the die other than the released outline.
+- The ECO's equivalence reference is the frozen synthesis with the fix's six cells (scripts/eco_netlist.py). In the first clean run (final-1.3a) a second synthesis of the patched RTL had built the line-sum multiplier anew, and five of its register bits stayed undecided, so the ECO chip failed equiv. The second (final-1.3b) stopped the ECO's sign-off because nothing made the patched RTL copy any more, which the make now does. All three runs gave the same layouts.
+- An own check holds the paths into the gates and the gated flops to 0.10 ns of setup at the slow corner (make own-gated-paths).
 
 It does not contain GDS, netlists, Liberty, LEF, SPEF or SDC copies: `make signoff` rebuilds them, and `make views` and `make views-eco` gather the hand-off sets under build/views (see the [integration notes](doc/integration.rst)); the chip's set to hand over is that of the ECO.
-The release bars of the sign-off command passed on the same layouts in the same clone: te-release-3 for the partition and chip-eco-release-2 for the chip with the ECO, each record item comparing every figure that final-1.2 wrote. The chip as frozen cannot take the release bars while its open item stands.
+The release bars of the sign-off command passed on the same layouts in the same clone: te-release-5 for the partition and chip-eco-release-3 for the chip with the ECO, each record item comparing every figure that final-1.3 wrote. The chip as frozen cannot take the release bars while its open item stands.
 
-Release 1.1 is commit 8d65064 with the functional ECO of commit e85d6ef and the tag `v1.1`, and release 1.0 is commit da153ea with the tag `v1.0`. Their figures are in the runs records (final-1.1, chip-eco-signoff-1; te-signoff-5, chip-signoff-3) and in runs/figures_1.1.csv.
+Release 1.2 is commit a486462 with the tag `v1.2`, release 1.1 is commit 8d65064 with the functional ECO of commit e85d6ef and the tag `v1.1`, and release 1.0 is commit da153ea with the tag `v1.0`. Their figures are in the runs records (final-1.2, final-1.1) and in runs/figures_1.2.csv and runs/figures_1.1.csv.
 
 ## Using it
 
@@ -91,10 +105,12 @@ A Makefile drives every step, and `build/` holds every result.
 | `make exceptions`, `make exceptions-bad` | the exception tables of the sign-off records, counted on the final layouts with the sign-off's parasitics and compared with its count, and their bad inputs |
 | `make fill-timing`, `make own-edge-paths` | the fill's bound on setup and hold in every mode and corner, and the worst paths across the partition edge from sign-off and from the flat timing |
 | `make antenna-strict`, `make antenna-strict-te`, `make antenna-strict-eco` | the stricter antenna deck on the chip's, the partition's and the ECO chip's GDS |
-| `make signoff-chip-eco` | the metal-only ECO (patched RTL copy, its synthesis, the script that rewires spare cells on the routed chip, GDS) and its sign-off |
+| `make signoff-chip-eco` | the metal-only ECO (patched RTL copy, the frozen synthesis with the fix as the equivalence reference, the script that rewires spare cells on the routed chip, GDS) and its sign-off |
 | `make base-layers`, `make base-layers-bad` | the comparison of the frozen chip's and the ECO's GDS on every layer below the metal stack, and its bad inputs |
 | `make views-eco`, `make gates-eco` | the hand-off views of the chip with the ECO, and stop-restart and the reset sweeps on its netlists from a random start |
-| `make gate-proofs`, `make gate-proofs-bad` | the formal proofs (SymbiYosys) that the clock gates of release 1.3 leave hit_select, async_fifo and output_link equal to release 1.2 in both modes of test_mode, and two bad modules that must fail ([clock gates of release 1.3](runs/gate_proofs.rst)) |
+| `make gate-proofs`, `make gate-proofs-bad` | the formal proofs (SymbiYosys) that the clock gates of release 1.3 leave hit_select, async_fifo and output_link equal to release 1.2 with scan_en low, high and free, and two bad modules that must fail ([clock gates of release 1.3](runs/gate_proofs.rst)) |
+| `make power-breakdown`, `make clock-network`, `make cell-counts` | the power of each sign-off folder by component, unit, cell kind and register group, the clock trees, and the cells by kind ([power record](runs/power.rst)) |
+| `make own-gated-paths` | setup and hold into the clock gates of the chip's banks and their flops |
 | `make release-figures` | the figures of the three sign-off reports in runs/figures_RELEASE.csv |
 | `make reset-sweeps-random` | the reset sweeps on the hand-off netlists from a random start |
 | `make views`, `make stop-restart` | the hand-off views of both levels, and the stop-restart run with its figures |
