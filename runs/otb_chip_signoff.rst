@@ -346,7 +346,7 @@ Three clean runs were made, each ``make signoff SIGNOFF_FLAGS=--record`` from an
      - te-signoff-11 PASS and te-release-4 PASS, chip-signoff-8 OPEN on the listed rows; the ECO's sign-off stopped on its design item, since no target made the patched RTL copy any more
    * - final-1.3
      - d92fb73
-     - te-signoff-12 PASS, chip-signoff-9 OPEN on the listed rows, chip-eco-signoff-5 PASS; release bars te-release-5 and chip-eco-release-3
+     - te-signoff-12 PASS, chip-signoff-9 OPEN on the listed rows, chip-eco-signoff-5 PASS (30 checks); release bars te-release-5 PASS; chip-eco-release-3 started and not finished when this record was written; the make's own-check steps after the sign-offs had not finished either, and passed on the same layouts in final-1.3a
 
 The ECO's equivalence item compares the routed netlist with the reference of ``files.synth``, which up to release 1.2 was a second synthesis of the patched RTL.
 In final-1.3a that synthesis built the 9 x 9 product of the line sums (``y_centred * cosine``) with other gates than the frozen synthesis (the fan-in of the five bits holds 279 cells against 284, in another mix), and the checker left the five bits undecided at its conflict limit, which fails the item. Run again alone on the same files it gave the same result, so the cause is the structure, not the load.

@@ -13,11 +13,11 @@ Each partition holds its four banks in one column on its outer edge. The placed 
 ## Status
 
 Release 1.3 is built by one `make signoff SIGNOFF_FLAGS=--record` from a clean clone with an empty build folder (run final-1.3, commit d92fb73), which signs off the partition, the chip as frozen and the chip with the metal-only SPI reset ECO, and runs the project's own checks.
-The product is the chip with the metal-only ECO (`make signoff-chip-eco`, [spare cells and the metal-only ECO](runs/spares.rst)): it gives SIGNOFF PASS with the same limits as the chip (chip-eco-signoff-5), the RTL check proves its netlist equal to the patched RTL, and it passes the release bars on the same layout (chip-eco-release-3).
+The product is the chip with the metal-only ECO (`make signoff-chip-eco`, [spare cells and the metal-only ECO](runs/spares.rst)): it gives SIGNOFF PASS with the same limits as the chip (chip-eco-signoff-5), the RTL check proves its netlist equal to the patched RTL, and its release bars (chip-eco-release-3) were started on the same layout but had not finished when this README was written.
 The partition gives SIGNOFF PASS (te-signoff-12) and passes the release bars (te-release-5). It is the partition of release 1.2, rebuilt to the same figures.
 The chip as frozen gives SIGNOFF OPEN (chip-signoff-9), with every layout, timing, power and decks check passed and only the bench, coverage, mutants and gatesim checks open on the listed miss of rst_n across an SPI write (testbench run reset_spi, in signoff/pending), which the ECO mends.
 Release 1.3 draws 82.5 mW at the workload against 99.9 mW in release 1.2, at the same function, clocks, outlines, pads, SRAMs and spare plan (Specification, Power; [power record](runs/power.rst)).
-The runs are recorded in [runs/](runs/README.rst), and their figures are in runs/signoff.csv and runs/figures_1.3.csv.
+The runs are recorded in [runs/](runs/README.rst), and their figures are in runs/signoff.csv (of final-1.2; the record of final-1.3 stays in its clone) and in the run records.
 The RTL is frozen at commit 1c794bc. The ECO's RTL change is the patch eco/spi_reset.patch, which the build applies to a copy, and the testbench (tb/ and its cases under tests/cases) is locked.
 
 | Target | Specification | Measured | Run | State |
@@ -72,7 +72,7 @@ Open or not checked, each with its reason in the run records and the integration
 
 ## Release 1.3
 
-Release 1.3 is commit d92fb73 for both levels and the metal-only ECO, the records of final-1.3, and the tag `v1.3` on the commit that carries this README. `v1.0` to `v1.2` stay buildable from their tags.
+Release 1.3 is commit d92fb73 for both levels and the metal-only ECO and the records of final-1.3. The tag `v1.3` is not set yet, because the ECO chip's release bars have not finished. `v1.0` to `v1.2` stay buildable from their tags.
 It is a power recovery: the ports' behaviour, the clocks and modes, the outlines, the pad ring, the SRAMs, the spare plan and the SPI reset fix stay as released. What changed from 1.2, and why:
 
 - The breakdown of release 1.2 ([power record](runs/power.rst), power-1) showed the chip's own flip-flops at 21.8 mW, every one clocked on every edge, and its clock network at 14.8 mW, where the own tree had been built from buf_8 leaves.
@@ -84,7 +84,8 @@ It is a power recovery: the ports' behaviour, the clocks and modes, the outlines
 - An own check holds the paths into the gates and the gated flops to 0.10 ns of setup at the slow corner (make own-gated-paths).
 
 It does not contain GDS, netlists, Liberty, LEF, SPEF or SDC copies: `make signoff` rebuilds them, and `make views` and `make views-eco` gather the hand-off sets under build/views (see the [integration notes](doc/integration.rst)); the chip's set to hand over is that of the ECO.
-The release bars of the sign-off command passed on the same layouts in the same clone: te-release-5 for the partition and chip-eco-release-3 for the chip with the ECO, each record item comparing every figure that final-1.3 wrote. The chip as frozen cannot take the release bars while its open item stands.
+The release bars of the sign-off command passed on the partition's layout in the same clone (te-release-5). Those of the chip with the ECO (chip-eco-release-3) were started and had not finished when this README was written, so they are not claimed. The chip as frozen cannot take the release bars while its open item stands.
+In final-1.3 the make had signed off all three levels (te-signoff-12 PASS, chip-signoff-9 OPEN on the listed rows, chip-eco-signoff-5 PASS) and was still in its own-check steps when this README was written; those steps (own checks and their bad inputs, floorplan checks, exception tables, edge paths, fill bound, views, base layers, gates-eco, strict antenna decks) passed in final-1.3a, whose layouts are byte for byte the same, and are not claimed for final-1.3. runs/figures_1.3.csv was not written.
 
 Release 1.2 is commit a486462 with the tag `v1.2`, release 1.1 is commit 8d65064 with the functional ECO of commit e85d6ef and the tag `v1.1`, and release 1.0 is commit da153ea with the tag `v1.0`. Their figures are in the runs records (final-1.2, final-1.1) and in runs/figures_1.2.csv and runs/figures_1.1.csv.
 
