@@ -900,3 +900,36 @@ runs/signoff.csv holds the figures that the sign-off command recorded (``--recor
      - 
      - 9 of 9 PASS (hit_select 194 to 415 s); both bad modules FAIL at step 4
      - Clock gates of release 1.3
+   * - final-1.3a: te-signoff-10, chip-signoff-7, chip-eco-signoff-3
+     - b39b4ac
+     - both
+     - make signoff --record from an empty build folder, release 1.3 design
+     - +0.687
+     - 0
+     - +0.024
+     - 0 (chip 3,387 gcell edges over the adjusted capacity, all with free tracks)
+     - 0
+     - partition PASS; chip OPEN on reset_spi only; ECO chip FAIL on equiv (five product bits undecided); own checks, floorplan checks, gated paths, views, base layers, gates-eco and antenna decks passed
+     - otb_chip sign-off, Release 1.3
+   * - final-1.3b: te-signoff-11, te-release-4, chip-signoff-8
+     - 3e7266e
+     - both
+     - make signoff --record from an empty build folder, with the ECO reference made from the frozen synthesis
+     - +0.687
+     - 0
+     - +0.024
+     - 0 (chip 3,387 gcell edges over the adjusted capacity, all with free tracks)
+     - 0
+     - partition PASS and release bars PASS; chip OPEN on reset_spi only; ECO sign-off stopped on the missing patched RTL copy; stopped by hand
+     - otb_chip sign-off, Release 1.3
+   * - final-1.3: te-signoff-12, te-release-5, chip-signoff-9, chip-eco-signoff-5
+     - d92fb73
+     - both
+     - make signoff --record from an empty build folder; layouts equal to final-1.3a
+     - +0.687
+     - 0
+     - +0.024
+     - 0 (chip 3,387 gcell edges over the adjusted capacity, all with free tracks)
+     - 0
+     - partition PASS, release bars PASS; chip OPEN on reset_spi only; ECO chip PASS, 30 checks, 82.5 mW; chip-eco-release-3 and the make's later steps not finished when recorded
+     - otb_chip sign-off, Release 1.3

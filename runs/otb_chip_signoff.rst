@@ -397,6 +397,7 @@ The reference is now the frozen synthesis with the fix's six cells and wiring, a
      - +0.076
      - +0.078
 
+The 1.2 columns at the typical and fast corners are the output link's budget, and the 1.3 columns leave it out; with it, 1.3 reads +1.698 and +1.826 ns there.
 The worst setup at the slow corner is the same path as in release 1.2, from the hit FIFO's read pointer into the dropped-word counter, 0.08 ns worse on the new placement.
 At the typical and fast corners the output link's budget binds, as before: out_data[9] against the forwarded clock at its pin, +1.698 and +1.826 ns (+1.908 and +1.952 ns in release 1.2), and +1.453 ns at the slow corner (+1.811 ns). out_clk's tree reaches the output registers later (6.66 ns against 5.66 ns at the slow corner), and the tree step's forwarded clock now needed two delay cells in front of the out_clk pad where it had needed three.
 The worst hold is in shift mode at the slow corner, from cam_data[1] into ``u_hit.word_sample[1]``, whose clock comes from core_clk through the cam_clk test multiplexer and the cam_clk tree, which the gated hit FIFO made deeper (insertion 2.76 ns against 1.84 ns). It holds +0.024 ns, and +0.003 ns with the fill as grounded metal (make fill-timing).
