@@ -1,34 +1,34 @@
 name,figure,value
 otb_chip,bench_cycles_per_hit,8
 otb_chip,bench_wake_cycles_max,4
-otb_chip,cell_area_um2,646962
+otb_chip,cell_area_um2,671698
 otb_chip,core_area_um2,7.44602e+06
 otb_chip,die_area_um2,1.19232e+07
-otb_chip,excepted_endpoints,5163
+otb_chip,excepted_endpoints,5159
 otb_chip,exceptions,23
-otb_chip,hold_slack_ns,0.040836
+otb_chip,hold_slack_ns,0.024304
 otb_chip,max_delays_ns,103.54
 otb_chip,period_ns,8.51
-otb_chip,power_mw,99.9437
-otb_chip,setup_slack_ns,0.769009
-otb_chip,synth_cells,30621
-otb_chip,timed_endpoints,26046
-otb_chip,wire_length_um,2.70356e+06
+otb_chip,power_mw,82.5487
+otb_chip,setup_slack_ns,0.686821
+otb_chip,synth_cells,30504
+otb_chip,timed_endpoints,26206
+otb_chip,wire_length_um,2.76937e+06
 otb_chip_eco,bench_cycles_per_hit,8
 otb_chip_eco,bench_wake_cycles_max,4
-otb_chip_eco,cell_area_um2,646962
+otb_chip_eco,cell_area_um2,671698
 otb_chip_eco,core_area_um2,7.44602e+06
 otb_chip_eco,die_area_um2,1.19232e+07
-otb_chip_eco,excepted_endpoints,5167
+otb_chip_eco,excepted_endpoints,5163
 otb_chip_eco,exceptions,23
-otb_chip_eco,hold_slack_ns,0.040836
+otb_chip_eco,hold_slack_ns,0.024304
 otb_chip_eco,max_delays_ns,103.54
 otb_chip_eco,period_ns,8.51
-otb_chip_eco,power_mw,99.9444
-otb_chip_eco,setup_slack_ns,0.769009
-otb_chip_eco,synth_cells,30586
-otb_chip_eco,timed_endpoints,26050
-otb_chip_eco,wire_length_um,2.70593e+06
+otb_chip_eco,power_mw,82.5494
+otb_chip_eco,setup_slack_ns,0.686821
+otb_chip_eco,synth_cells,30510
+otb_chip_eco,timed_endpoints,26210
+otb_chip_eco,wire_length_um,2.77142e+06
 track_engine,bench_cycles_per_hit,8
 track_engine,bench_wake_cycles_max,4
 track_engine,cell_area_um2,120794
