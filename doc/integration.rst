@@ -118,6 +118,14 @@ The chip's timing views take the partitions' views of the same folder, so the ch
      - a486462
      - ``make views-eco``, in the same make after the metal-only ECO
      - passed. The chip with the metal-only ECO, the views to hand over: 3453 um x 3453 um, 66 signal pins, 115,311 instances as in the frozen chip, a SPEF a corner of 38,732 nets, 168.7 MB of GDS. make reported that build out of date only because the ECO's folder holds none of the chip flow's stage databases.
+   * - views-9
+     - d92fb73
+     - ``make views``, in the make of final-1.3 (te-signoff-12 and chip-signoff-9), in a clean clone built from an empty build folder
+     - passed, on the final databases of that build, which make reported up to date at both levels. The manifests give the commit with local changes, and the only one is the figures table that the sign-off runs had just written. Partition 1311.84 um x 1047.06 um, 95 signal pins, 53,580 instances, a SPEF a corner of 9,109 nets, 29.2 MB of GDS, its delay tables summing to 9,756.5, 6,084.5 and 4,000.6 ns at the slow, typical and fast corners, each view written in a session of its own with only its corner loaded. Chip as frozen 3453 um x 3453 um, 66 signal pins, four supplies, 113,597 instances, a SPEF a corner of 39,736 nets, 171.7 MB of GDS.
+   * - views-10
+     - d92fb73
+     - ``make views-eco``, in the same make after the metal-only ECO
+     - passed. The chip with the metal-only ECO, the views to hand over: 3453 um x 3453 um, 66 signal pins, 113,597 instances as in the frozen chip, a SPEF a corner of 39,742 nets, 171.7 MB of GDS. make reported that build out of date only because the ECO's folder holds none of the chip flow's stage databases.
    * - views-4
      - da153ea
      - ``make views``, in the same make as te-signoff-5 and chip-signoff-3, in a clean clone built from an empty build folder
@@ -516,7 +524,7 @@ The ports and their meaning are listed in Unit and wrapper ports.
 Timing and power
 ~~~~~~~~~~~~~~~~
 
-The partition's timing views carry its clock insertion in their arcs. Its registers see core_clk 1.235 ns to 1.327 ns after its clock pin at the slow corner, 0.092 ns of skew, and the whole sign-off passed with +0.322 ns of setup and +0.069 ns of hold (te-signoff-12, own clock check of final-1.3).
+The partition's timing views carry its clock insertion in their arcs. Each corner's view is written in a session of its own with only that corner's libraries and parasitics loaded, since a session with several corners would give the fast view the slow corner's clock-to-output and hide hold misses at the chip; the fast view's clock-to-output of idle at its smallest load is 0.696 ns against 1.714 ns in the slow view (views-9). Its registers see core_clk 1.235 ns to 1.327 ns after its clock pin at the slow corner, 0.092 ns of skew, and the whole sign-off passed with +0.322 ns of setup and +0.069 ns of hold (te-signoff-12, own clock check of final-1.3).
 The clock tree of the chip must then bring core_clk to each partition's clock pin earlier than to the spine registers by about that insertion, so that registers on both sides of the boundary see the same edge. At the chip, core_clk reached the partitions' registers 3.359 ns to 3.466 ns after the pad, and the whole domain spread over 0.560 ns, the gated banks included (final-1.3, own clock check, slow corner; 0.352 ns in final-1.2).
 Its own static drop is 0.062% of the supply, fed over the TopMetal1 pins, and its power with the workload's activity is 14.08 mW (te-signoff-12). The chip is left 1.5% of the 3% limit.
 
@@ -695,7 +703,7 @@ These checks were skipped, waived or not met along the way. The table gives each
      - density is judged at the chip, where the partitions' own fill counts toward the die's. The drc item with density, run on the partition alone, fails only the global TopMetal1 and TopMetal2 minima, which only the die can meet (Fill of the partitions).
    * - fill in the parasitics and timing views
      - not seen, bounded
-     - the fill of both levels is added to the GDS after the final database, which the extraction reads. Its effect is bounded by timing the fill as grounded metal in every mode and corner (make fill-timing in final-1.1): no slack falls below zero, the chip's func setup at the slow corner goes from +0.423 to +0.356 ns in the flow's timing, and shift-mode hold at the slow corner from +0.095 to +0.051 ns. The chip's ECO keeps 0.3 ns of setup in hand for it.
+     - the fill of both levels is added to the GDS after the final database, which the extraction reads. Its effect is bounded by timing the fill as grounded metal in every mode and corner (make fill-timing in final-1.3): no slack falls below zero, the chip's func setup at the slow corner goes from +0.584 to +0.494 ns in the flow's timing, and shift-mode hold at the slow corner from +0.024 to +0.003 ns. The chip's ECO keeps 0.3 ns of setup in hand for it.
    * - chip timing views
      - func mode only, tighter than the chip
      - exceptions with ``-through`` or ``-to`` and the forwarded clock's arc are not in the model
@@ -732,6 +740,9 @@ These checks were skipped, waived or not met along the way. The table gives each
    * - first-transfer writes after rst_n
      - weak
      - the writes are of equal value, so a double write cannot show. The testbench is locked for release 1.3, and the fix waits for the job after it.
+   * - control mutants of the chip's release bars
+     - two survivors, 96 (``u_clkrst.u_pmt_frame_sync.stage1`` never reset) and 97 (a bank's ``mask4[0]`` inverted in its stored word), in chip-eco-release-3 as in chip-eco-release-2
+     - the release bars' mutants item passes with them, and they were not looked at. A better test needs the locked testbench, and waits for the job after release 1.3.
 
 Unit and wrapper ports
 ----------------------

@@ -346,7 +346,23 @@ Three clean runs were made, each ``make signoff SIGNOFF_FLAGS=--record`` from an
      - te-signoff-11 PASS and te-release-4 PASS, chip-signoff-8 OPEN on the listed rows; the ECO's sign-off stopped on its design item, since no target made the patched RTL copy any more
    * - final-1.3
      - d92fb73
-     - te-signoff-12 PASS, chip-signoff-9 OPEN on the listed rows, chip-eco-signoff-5 PASS (30 checks); release bars te-release-5 PASS; chip-eco-release-3 started and not finished when this record was written; the make's own-check steps after the sign-offs had not finished either, and passed on the same layouts in final-1.3a
+     - te-signoff-12 PASS, chip-signoff-9 OPEN on the listed rows, chip-eco-signoff-5 PASS (30 checks); the make's own checks, floorplan checks, exception tables, edge paths, fill bound, views, base layers, gates-eco and strict antenna decks all passed (make exit status 0); release bars te-release-5 PASS and chip-eco-release-3 PASS (31 checks, record unchanged)
+
+The make of final-1.3 ended with exit status 0, every step after the sign-offs passed on those layouts: the own checks and their bad inputs, the floorplan checks, the exception tables (Exceptions below), the edge paths, the fill bound, views-9 and views-10, the base-layer comparison, gates-eco-2 and the strict antenna decks on the three GDS.
+The release bars on the same layout (chip-eco-release-3, ``signoff run signoff/otb_chip_eco.toml -j 6 --release`` into its own folder in the same clone, 27 minutes) passed with 31 checks, their record item comparing every figure with those of chip-eco-signoff-5. Their mutants item left survivors 3, 5 and 19 of the 30 drawn, and 96 and 97 in its control set, as chip-eco-release-2 did (runs record, Testbench on the RTL).
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 123 s
+   PASS  frozen       5 of 5 items passed, 196 s
+   PASS  gatesim      24 of 24 items passed, 565 s
+   PASS  power        6 of 6 items passed, 581 s
+   PASS  mutants      2 of 2 items passed, 1179 s
+   PASS  lvs          26 of 26 items passed, 1590 s
+   PASS  drc          3 of 3 items passed, 1597 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... power_mw=82.549 period_ns=8.51 setup_slack_ns=0.68682 hold_slack_ns=0.024304 timed_endpoints=26210 exceptions=23 excepted_endpoints=5163 max_delays_ns=103.54
+   SIGNOFF PASS otb_chip_eco: 31 passed; not applicable: lock, rebuilt, faults
 
 The ECO's equivalence item compares the routed netlist with the reference of ``files.synth``, which up to release 1.2 was a second synthesis of the patched RTL.
 In final-1.3a that synthesis built the 9 x 9 product of the line sums (``y_centred * cosine``) with other gates than the frozen synthesis (the fan-in of the five bits holds 279 cells against 284, in another mix), and the checker left the five bits undecided at its conflict limit, which fails the item. Run again alone on the same files it gave the same result, so the cause is the structure, not the load.
@@ -460,14 +476,14 @@ Run exceptions-bad-1 (``make exceptions-bad``, same commit and layout as excepti
    exceptions: build/exceptions/bad/missing.spef is missing
    exceptions: the counts differ from build/exceptions/bad/signoff/report.json: excepted_endpoints 146 here, 147 there
 
-The table is the output of run exceptions-4 (commit d5cac38, ``make exceptions EXCEPTIONS_RUN=exceptions-4 EXCEPTIONS_RECORD=1``), on the layout of release 1.2 (run final-1.2) after its sign-off runs, in the clean clone that made them, with the same totals as that release's sign-off. In final-1.2 itself the step had stopped, because the reasons table still keyed the func constraints by the line numbers from before the two comment lines on rst_n's reach, and the fix of the keys changed no constraint. Runs exceptions-3 and exceptions-2 had made it on the layouts of releases 1.1 and 1.0.
-The chains are stitched by location, so each placement has other scan neighbours across clock domains, and only those counts moved (5,175 excepted endpoints in exceptions-2, 5,195 in exceptions-3, 5,163 in exceptions-4).
+The table is from the exception step of the make of final-1.3 (commit d92fb73), which counted the endpoints on the release 1.3 layout after its sign-off runs, in the clean clone that made them, with the same totals as chip-signoff-9. The make writes its tables into build/exceptions under the commit's name; this one was put into the record from that step's counts with ``scripts/format_exceptions.py --into`` and the run's name as its title, with no new count. Runs exceptions-4, exceptions-3 and exceptions-2 had made it on the layouts of releases 1.2, 1.1 and 1.0.
+The chains are stitched by location, so each placement has other scan neighbours across clock domains, and only those counts moved (5,175 excepted endpoints in exceptions-2, 5,195 in exceptions-3, 5,163 in exceptions-4, 5,159 in final-1.3, of 26,206 timed endpoints since the gated banks' 80 clock gates and their enables were added).
 That sign-off's report judged the same final DEF, and its exceptions item gives the same totals.
 To regenerate the table on another layout, the same command is run with the new run's name, which rewrites the table and its caption in this record and in the partition's sign-off record, and the name in the sentence above is changed.
 
 .. begin of the exceptions table, written by make exceptions
 
-.. list-table:: Exceptions of the chip, exceptions-4
+.. list-table:: Exceptions of the chip, final-1.3
    :header-rows: 1
 
    * - Mode, line
@@ -490,33 +506,33 @@ To regenerate the table on another layout, the same command is run with the new 
      - rst_n is asynchronous, and every synchronizer retimes its release
    * - func, 109 and 110
      - ``set_max_delay 8.51 -ignore_clock_latency -from [get_clocks cam_clk] -to [get_clocks core_clk]`` and ``set_false_path -hold -from [get_clocks cam_clk] -to [get_clocks core_clk]``
-     - 135 on each line: 124 data inputs (write pointer, write reset and frame synchronizers, hit words read from the FIFO into the event builder) and 11 scan inputs (chain neighbours in the other domain)
+     - 132 on each line: 124 data inputs (write pointer, write reset and frame synchronizers, hit words read from the FIFO into the event builder) and 8 scan inputs (chain neighbours in the other domain)
      - cam_clk to core_clk
-     - ``u_hit.u_fifo.storage[14][1]$_DFFE_PP_/Q`` to ``u_event.cnt_dropped_count[15]$_DFFE_PN0P_/D``
+     - ``u_hit.u_fifo.g_gated.g_entry[7].entry_word[1]$_DFFE_PP_/Q`` to ``u_event.cnt_dropped_count[15]$_DFFE_PN0P_/D``
      - asynchronous clocks, every crossing synchronized or read only after its pointer has crossed
    * - func, 113 and 114
      - ``set_max_delay 8.51 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cam_clk]`` and ``set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cam_clk]``
-     - 18 on each line: 2 clears (the link reset synchronizer), 5 data inputs (read pointer synchronizers) and 11 scan inputs (chain neighbours in the other domain)
+     - 15 on each line: 2 clears (the link reset synchronizer), 5 data inputs (read pointer synchronizers) and 8 scan inputs (chain neighbours in the other domain)
      - core_clk to cam_clk
-     - ``u_clkrst.link_reset_held$_DFFE_PN1P_/Q`` to ``u_clkrst.u_link_cam_sync.stage1$_DFF_PP0_/RESET_B``
+     - ``u_hit.u_fifo.read_gray[0]$_DFFE_PN0P_/Q`` to ``u_hit.u_fifo.g_read_sync[0].u_sync.stage1$_DFF_PN0_/D``
      - asynchronous clocks, every crossing synchronized or read only after its pointer has crossed
    * - func, 117 and 118
      - ``set_max_delay 8.51 -ignore_clock_latency -from [get_clocks pmt_clk] -to [get_clocks core_clk]`` and ``set_false_path -hold -from [get_clocks pmt_clk] -to [get_clocks core_clk]``
-     - 59 on each line: 36 data inputs (write pointer, write reset and frame synchronizers, sample-pair words) and 23 scan inputs (chain neighbours in the other domain)
+     - 62 on each line: 36 data inputs (write pointer, write reset and frame synchronizers, sample-pair words) and 26 scan inputs (chain neighbours in the other domain)
      - pmt_clk to core_clk
-     - ``u_clkrst.u_link_pmt_sync.stage2$_DFF_PP0_/Q`` to ``u_pmt.u_fifo.u_write_reset_sync.stage1$_DFF_PN0_/D``
+     - ``u_pmt.u_fifo.storage[7][9]$_DFFE_PP_/Q`` to ``u_pmt.entry_low[9]$_DFFE_PP_/D``
      - asynchronous clocks, every crossing synchronized or read only after its pointer has crossed
    * - func, 121 and 122
      - ``set_max_delay 8.51 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pmt_clk]`` and ``set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pmt_clk]``
-     - 29 on each line: 2 clears (the link reset synchronizer), 4 data inputs (read pointer synchronizers) and 23 scan inputs (chain neighbours in the other domain)
+     - 32 on each line: 2 clears (the link reset synchronizer), 4 data inputs (read pointer synchronizers) and 26 scan inputs (chain neighbours in the other domain)
      - core_clk to pmt_clk
-     - ``u_clkrst.link_reset_held$_DFFE_PN1P_/Q`` to ``u_clkrst.u_link_pmt_sync.stage2$_DFF_PP0_/RESET_B``
+     - ``u_clkrst.link_reset_held$_DFFE_PN1P_/Q`` to ``u_clkrst.u_link_pmt_sync.stage1$_DFF_PP0_/RESET_B``
      - asynchronous clocks, every crossing synchronized or read only after its pointer has crossed
    * - func, 126 and 127
      - ``set_max_delay 8.51 -ignore_clock_latency -from [get_clocks spi_clk] -to [get_clocks core_clk]`` and ``set_false_path -hold -from [get_clocks spi_clk] -to [get_clocks core_clk]``
-     - 203 on each line: 189 data inputs (request, completion and select synchronizers, and the register file, counters, reset counters and read data that the held address and data reach) and 14 scan inputs (chain neighbours in the other domain)
+     - 202 on each line: 189 data inputs (request, completion and select synchronizers, and the register file, counters, reset counters and read data that the held address and data reach) and 13 scan inputs (chain neighbours in the other domain)
      - spi_clk to core_clk
-     - ``u_spi.u_slave.transfer_bits[29]$_DFFE_PP_/Q`` to ``u_spi.tracks[15]$_DFF_PN0_/D``
+     - ``u_spi.u_slave.transfer_bits[28]$_DFFE_PP_/Q`` to ``u_spi.hits_dropped[4]$_DFF_PN0_/D``
      - asynchronous clocks, every crossing synchronized, with the address and data held until the acknowledge returns
    * - func, 132
      - ``set_max_delay 13.51 -ignore_clock_latency -from [get_ports cam_frame] -to [get_clocks core_clk]``
@@ -538,7 +554,7 @@ To regenerate the table on another layout, the same command is run with the new 
      - one core cycle after the latest change at the pin
    * - func, 140 and 141
      - ``set_max_delay 8.51 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks spi_clk]`` and ``set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_clk]``
-     - 31 on each line: 17 data inputs (the acknowledge synchronizer and the 16 bits of read data loaded into the shift register) and 14 scan inputs (chain neighbours in the other domain)
+     - 30 on each line: 17 data inputs (the acknowledge synchronizer and the 16 bits of read data loaded into the shift register) and 13 scan inputs (chain neighbours in the other domain)
      - core_clk to spi_clk
      - ``u_spi.read_data[4]$_DFFE_PN0P_/Q`` to ``u_spi.u_slave.out_shift[4]$_DFF_NP0_/D``
      - asynchronous clocks, the acknowledge synchronized and the read data held until it returns
@@ -552,10 +568,10 @@ To regenerate the table on another layout, the same command is run with the new 
      - ``set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_n]`` and ``set_false_path -hold -from [get_ports rst_n]``
      - 2,071 on each line: 2,060 clears (through the synchronizer bypasses), 2 data inputs (the two FIFO reset synchronizers, deselected while shifting), 4 partition pins (rst_n) and 5 pins without a check (bond pad, antenna diodes)
      - none to core_clk (none at 5 endpoints)
-     - ``rst_n`` to ``u_out.write_pointer[5]$_DFFE_PN0P_/RESET_B``
+     - ``rst_n`` to ``u_iter.mark_valid_entry[3]$_DFF_PN0_/RESET_B``
      - rst_n is held high while shifting
 
-In all, 23 exceptions cover 5,163 endpoints, counted once for each line and mode, of 26,046 timed endpoints in the modes func and shift.
+In all, 23 exceptions cover 5,159 endpoints, counted once for each line and mode, of 26,206 timed endpoints in the modes func and shift.
 
 .. end of the exceptions table
 

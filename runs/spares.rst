@@ -99,7 +99,7 @@ It compares every cell's master, place, orientation and status before and after,
 
 In eco-metal-1 sign-off's frozen (base layers, placement, ports, pins, outline), equivalence, RTL, structure and crossings items passed on the first try, so the claimed flop needs no RTL name: equivalence matches it by its logic.
 Every spare and tie net carries dont_touch, and the database refused to disconnect a spare's pin in the first trial of the script, so the script lifts the flag on the claimed cells and their tie nets for the rewiring and sets it again.
-The crossing of rst_n to the claimed flop is named by the spare flops' pattern in the ECO's sign-off configuration, because the group that the script takes follows the placement (g00, then g12).
+The crossing of rst_n to the claimed flop is named by the spare flops' pattern in the ECO's sign-off configuration, because the group that the script takes follows the placement (g00, then g12 in release 1.2 and g13 in release 1.3).
 
 Release run
 -----------
@@ -115,3 +115,21 @@ The ECO claimed group g12 again, and the ECO's GDS passed the base-layer compari
 
 ``make gates-eco`` ran stop-restart and the reset sweeps on the hand-off netlists of the ECO chip and the partition from random start 5 (gates-eco-1): stop-restart passed with 48 stops and no word lost, and reset_spi (32 of 32 cut writes ignored, 16 of 16 first transfers after rst_n) and reset_link passed.
 The strict antenna deck found no item on the ECO chip's GDS (make antenna-strict-eco), as on the partition's and the frozen chip's.
+
+Release 1.3
+~~~~~~~~~~~
+
+Run final-1.3 (commit d92fb73, ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone with an empty build folder) rebuilt both levels with the clock gates of release 1.3. The spare groups are judged where they land, the output link is a unit that gets a group, and the detailed placement stage adds a group where a row is still out of reach (Specification, Spare cells).
+The floorplan checks of that run passed: the partition holds 162 spares in 9 groups with 63 tie cells (2.4% of its 6,637 logic cells), the farthest row point 426.2 um from a group; the chip holds 378 spares in 21 groups with 147 tie cells (1.3% of its 28,542 logic cells), 42 spare flops with their clock, reset and scan enable pins tied low, the farthest row point 415.7 um from a group, against the limit of 440 um.
+The ECO claimed group g13, 158 um from the completion flag, with six spares (a scan flop, two nor3, an a21o, an or2 and an and2), no cell added, removed or moved, and 20 nets rerouted.
+Its GDS passed the base-layer comparison against the frozen chip's, and ``make base-layers-bad`` failed on each bad layout and passed the metal-only copy:
+
+.. code-block:: text
+
+   base layers: 54 layers compared with 4 workers in 112 s
+   base layers: PASS, base layers and cell placements equal, 2729 XOR polygons on 14 metal and via layers
+   base-layers-bad: every bad layout failed and the metal-only one passed
+
+The 14 changed layers are Metal1 to Metal5, their fill and Via1 to Via4; TopMetal1, TopMetal2 and their vias are the same.
+``make gates-eco`` (gates-eco-2, in the same make) passed stop-restart with 48 stops and no word lost, and reset_spi (32 of 32 cut writes ignored, 16 of 16 first transfers after rst_n) and reset_link on the hand-off netlists from random start 5.
+The strict antenna deck found no item on the ECO chip's, the partition's and the frozen chip's GDS of that run.

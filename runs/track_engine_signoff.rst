@@ -259,13 +259,13 @@ The endpoints of each exception are counted by ``make exceptions`` in the same w
 The kinds of endpoint are told from the cell and pin at each endpoint, and their descriptions and the reasons come from the table of reasons beside the constraints, because a timer cannot write them.
 Lines that share a reason and cover the same endpoints form one row, and a count in such a row holds for each of its lines.
 
-The table is the output of run exceptions-4 (commit d5cac38, ``make exceptions EXCEPTIONS_RUN=exceptions-4 EXCEPTIONS_RECORD=1``), on the layout of release 1.2 (run final-1.2) after its sign-off runs, in the clean clone that made them, with the same totals as that release's sign-off. In final-1.2 itself the step had stopped, because the reasons table still keyed the func constraints by the line numbers from before the two comment lines on rst_n's reach, and the fix of the keys changed no constraint. Runs exceptions-3 and exceptions-2 had made it on the layouts of releases 1.1 and 1.0.
+The table is from the exception step of the make of final-1.3 (commit d92fb73), which counted the endpoints on the release 1.3 layout after its sign-off runs, in the clean clone that made them, with the same totals as te-signoff-12. The make writes its tables into build/exceptions under the commit's name; this one was put into the record from that step's counts with ``scripts/format_exceptions.py --into`` and the run's name as its title, with no new count. Runs exceptions-4, exceptions-3 and exceptions-2 had made it on the layouts of releases 1.2, 1.1 and 1.0.
 That sign-off's report judged the same final DEF, and its exceptions item gives the same totals.
 Its counts agree with those of te-exceptions-1 for every line (4 and 4 in func, 69 and 69 in shift), and so do the kinds of endpoint. Each mode's two rst_n lines now share one row, and the register names are the netlist's full names.
 
 .. begin of the exceptions table, written by make exceptions
 
-.. list-table:: Exceptions of the partition, exceptions-4
+.. list-table:: Exceptions of the partition, final-1.3
    :header-rows: 1
 
    * - Mode, line
