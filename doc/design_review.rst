@@ -259,7 +259,7 @@ For release 1.3 the power plan (Specification, Power) was read in the same way, 
      - serious
      - Nothing showed that a gate's enable covers every load condition of its flops. Asked cases: a round-mark bit cleared during the un-vote walk while its group sees no init, clear or mark; an end mark patched into the last hit entry of the FIFO; an aborted event clearing the used-hit bits or patching a queued record.
      - The only writers of these banks are the mark, the init and the round clear (hit selection), a write at the write pointer (hit FIFO, with the end mark as an entry of its own) and a write at the write pointer (output FIFO), and each gate's enable is their OR. Each gated module is proved equal to its release 1.2 form for every input sequence, with scan_en low and high, and a proof on a gate that lost a term fails.
-     - gate-proofs-1 (make gate-proofs, gate-proofs-bad); bench, coverage and mutants items of chip-eco-signoff-5
+     - gate-proofs-2 on the frozen RTL of 1.3 (make gate-proofs, gate-proofs-bad; gate-proofs-1 on the first form of the change); bench, coverage and mutants items of chip-eco-signoff-5
    * - Q2
      - moderate
      - The plan's estimate did not add up by line: the gated banks drew 9.97 mW and the other flops 11.84 mW in 1.2, against 11.78 mW for all flops in the trial, and the remainder was not split.
@@ -269,7 +269,7 @@ For release 1.3 the power plan (Specification, Power) was read in the same way, 
      - moderate
      - The power figure's activity comes from a run without cell delays: glitches, races behind a gated clock, or a default activity on nets behind a gate could misstate the saving.
      - The method is the same in 1.2 and 1.3 (the sign-off power item, every pin annotated from the workload run), so the comparison holds, and glitch power is left out of both. The gates are the library's latch gates, modelled as such in the proofs, and the routed netlists pass the testbench from random starts.
-     - power and gatesim items of chip-eco-signoff-5; gate-proofs-1
+     - power and gatesim items of chip-eco-signoff-5; gate-proofs-2
    * - Q4
      - serious
      - Rebuilding every clock root with buf_4 leaves could undo the hand balance of pmt_clk's rising and falling branches.
@@ -304,7 +304,7 @@ For release 1.3 the power plan (Specification, Power) was read in the same way, 
      - moderate
      - The load condition behind a FIFO entry's gate equals the gate's enable, so a mutant on one of them survives and its false branch cannot be covered on a gated edge.
      - Kept on purpose: it lets a faulty gate be opened by a metal-only fix without a change of function, and it holds the area of the unchanged outline at its starting utilization (without it the cells sized the die at 3,449 um, power-trial-5). A surviving mutant there is argued with the proof, which shows the two terms equal.
-     - coverage and mutants items of chip-eco-signoff-5; gate-proofs-1
+     - coverage and mutants items of chip-eco-signoff-5; gate-proofs-2
    * - Q11
      - moderate
      - A fix to a gate's enable may land where no unit group stands (the output link), and the SPI reset ECO must be made again on the new base.

@@ -330,7 +330,7 @@ Release 1.3
 -----------
 
 Release 1.3 gates the clocks of three register banks of the chip and builds the chip's trees through the gates (Specification, Power; power record).
-Three clean runs were made, each ``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder, and all three gave the same layouts of both levels (final DEFs compared with cmp).
+Four clean runs were made, each ``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder, and all four gave the same layouts of both levels (final DEFs compared with cmp).
 
 .. list-table:: Clean runs of release 1.3
    :header-rows: 1
@@ -347,6 +347,9 @@ Three clean runs were made, each ``make signoff SIGNOFF_FLAGS=--record`` from an
    * - final-1.3
      - d92fb73
      - te-signoff-12 PASS, chip-signoff-9 OPEN on the listed rows, chip-eco-signoff-5 PASS (30 checks); the make's own checks, floorplan checks, exception tables, edge paths, fill bound, views, base layers, gates-eco and strict antenna decks all passed (make exit status 0); release bars te-release-5 PASS and chip-eco-release-3 PASS (31 checks, record unchanged)
+   * - final-1.3r
+     - 84dce2c
+     - the same make in a clean clone placed where the sign-off command finds the locked files, so that the lock item compares them (in final-1.3 it found none and was not applicable): synthesized netlists and final DEFs equal byte for byte to final-1.3's, the same 60 figures; lock PASS in every sign-off; te-signoff-13 PASS (29 checks), chip-signoff-10 OPEN on the listed rows, chip-eco-signoff-6 PASS (31 checks); every later step of the make passed; release bars te-release-6 PASS (30 checks) and chip-eco-release-4 PASS (32 checks)
 
 The make of final-1.3 ended with exit status 0, every step after the sign-offs passed on those layouts: the own checks and their bad inputs, the floorplan checks, the exception tables (Exceptions below), the edge paths, the fill bound, views-9 and views-10, the base-layer comparison, gates-eco-2 and the strict antenna decks on the three GDS.
 The release bars on the same layout (chip-eco-release-3, ``signoff run signoff/otb_chip_eco.toml -j 6 --release`` into its own folder in the same clone, 27 minutes) passed with 31 checks, their record item comparing every figure with those of chip-eco-signoff-5. Their mutants item left survivors 3, 5 and 19 of the 30 drawn, and 96 and 97 in its control set, as chip-eco-release-2 did (runs record, Testbench on the RTL).
@@ -363,6 +366,15 @@ The release bars on the same layout (chip-eco-release-3, ``signoff run signoff/o
    PASS  record       17 of 17 items passed, 0 s
    figures: ... power_mw=82.549 period_ns=8.51 setup_slack_ns=0.68682 hold_slack_ns=0.024304 timed_endpoints=26210 exceptions=23 excepted_endpoints=5163 max_delays_ns=103.54
    SIGNOFF PASS otb_chip_eco: 31 passed; not applicable: lock, rebuilt, faults
+
+In final-1.3r the same release bars ran with the lock item comparing the locked files (chip-eco-release-4, 27 minutes, and te-release-6 on the partition):
+
+.. code-block:: text
+
+   chip-eco-release-4:  PASS  lock         2 of 2 items passed, 1 s
+   chip-eco-release-4:  SIGNOFF PASS otb_chip_eco: 32 passed; not applicable: rebuilt, faults
+   te-release-6:        PASS  lock         3 of 3 items passed, 1 s
+   te-release-6:        SIGNOFF PASS track_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 The ECO's equivalence item compares the routed netlist with the reference of ``files.synth``, which up to release 1.2 was a second synthesis of the patched RTL.
 In final-1.3a that synthesis built the 9 x 9 product of the line sums (``y_centred * cosine``) with other gates than the frozen synthesis (the fan-in of the five bits holds 279 cells against 284, in another mix), and the checker left the five bits undecided at its conflict limit, which fails the item. Run again alone on the same files it gave the same result, so the cause is the structure, not the load.

@@ -245,6 +245,7 @@ Release 1.3 leaves the partition as it was: its RTL, constraints and flow did no
 Run final-1.3 rebuilt it from an empty build folder in a clean clone of commit d92fb73, and its synthesized netlist and final DEF are byte for byte those of final-1.2 (compared with cmp).
 The whole run te-signoff-12 passed with the figures of te-signoff-9 in every mode and corner: setup +0.322 ns and hold +0.069 ns, 14.077 mW, static drop 0.062%, coverage 98.2% of lines and 97.9% of branches, mutants 30 of 30.
 The release bars on the same layout (te-release-5, into its own folder) passed, their record item comparing every figure with those te-signoff-12 had written.
+The repeat final-1.3r (commit 84dce2c, records only after d92fb73), in a clone where the sign-off command finds the locked files, gave the same netlist and DEF again; te-signoff-13 passed with the lock item compared and passed, and its release bars te-release-6 passed with 30 checks.
 The two clean runs before it (final-1.3a, commit b39b4ac, and final-1.3b, commit 3e7266e) had given the same partition, te-signoff-10 and te-signoff-11 passing with the same figures, and te-release-4 passing on the layout of final-1.3b.
 The partition's power is the same 14.08 mW, so its limit for release 1.3 is met with no margin, and the chip counts each partition with it (Power record).
 

@@ -14,6 +14,7 @@ Each partition holds its four banks in one column on its outer edge. The placed 
 
 Release 1.3 is built by one `make signoff SIGNOFF_FLAGS=--record` from a clean clone with an empty build folder (run final-1.3, commit d92fb73), which signs off the partition, the chip as frozen and the chip with the metal-only SPI reset ECO, and runs the project's own checks.
 The product is the chip with the metal-only ECO (`make signoff-chip-eco`, [spare cells and the metal-only ECO](runs/spares.rst)): it gives SIGNOFF PASS with the same limits as the chip (chip-eco-signoff-5), the RTL check proves its netlist equal to the patched RTL, and it passes the release bars on the same layout (chip-eco-release-3).
+A repeat of that run from a clean clone of commit 84dce2c, which differs from d92fb73 in records only, was placed where the sign-off command finds the locked files, so that its lock item compares them (run final-1.3r; in final-1.3's clone the item found no lock and was not applicable). It gave the same synthesized netlists and final layouts byte for byte and the same 60 figures, passed every later step of the make, and the lock item passed in each sign-off: te-signoff-13 PASS (29 checks), chip-signoff-10 OPEN on the listed rows only, chip-eco-signoff-6 PASS (31 checks), and the release bars te-release-6 PASS (30 checks) and chip-eco-release-4 PASS (32 checks).
 The partition gives SIGNOFF PASS (te-signoff-12) and passes the release bars (te-release-5). It is the partition of release 1.2, rebuilt to the same figures.
 The chip as frozen gives SIGNOFF OPEN (chip-signoff-9), with every layout, timing, power and decks check passed and only the bench, coverage, mutants and gatesim checks open on the listed miss of rst_n across an SPI write (testbench run reset_spi, in signoff/pending), which the ECO mends.
 Release 1.3 draws 82.5 mW at the workload against 99.9 mW in release 1.2, at the same function, clocks, outlines, pads, SRAMs and spare plan (Specification, Power; [power record](runs/power.rst)).
@@ -44,7 +45,7 @@ The RTL is frozen at commit 1c794bc. The ECO's RTL change is the patch eco/spi_r
 | static drop, per rail | 3% over both levels, shared 1.5% and 1.5% | chip 0.56% with the partitions' current, partition 0.062%, together 0.62% | chip-eco-signoff-5, te-signoff-12 | met |
 | strict antenna deck | ratio 220 at most | no item on the partition, the frozen chip or the ECO chip | final-1.3 (make antenna-strict, antenna-strict-te, antenna-strict-eco) | met |
 | base layers of the ECO | no change below Metal1, some change above | every layer outside the metal stack and every cell placement equal, metal and via layers changed | final-1.3 (make base-layers) | met |
-| sign-off | SIGNOFF PASS at every level | partition PASS; chip with the ECO PASS; both pass the release bars; chip as frozen OPEN on the listed miss | te-signoff-12, te-release-5, chip-eco-signoff-5, chip-eco-release-3, chip-signoff-9 | met with the ECO |
+| sign-off | SIGNOFF PASS at every level | partition PASS; chip with the ECO PASS; both pass the release bars; chip as frozen OPEN on the listed miss | te-signoff-12, te-release-5, chip-eco-signoff-5, chip-eco-release-3, chip-signoff-9; with the lock compared: te-signoff-13, te-release-6, chip-eco-signoff-6, chip-eco-release-4, chip-signoff-10 (final-1.3r) | met with the ECO |
 
 | Power (mW, typical corner, workload) | 1.2 (chip-eco-signoff-2) | 1.3 (chip-eco-signoff-5) |
 |---|---|---|
