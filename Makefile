@@ -10,6 +10,7 @@ include flow/own_checks.mk
 include flow/antenna.mk
 include flow/views.mk
 include flow/power.mk
+include flow/release.mk
 include flow/formal.mk
 
 SIGNOFF := signoff

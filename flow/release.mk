@@ -1,0 +1,20 @@
+# digests of the netlists and final layouts of a release, and the check of a build against them
+RELEASE_FILES := track_engine/1_synth.v track_engine/11_final.v track_engine/11_final.def \
+	otb_chip/1_synth.v otb_chip/10_final.v otb_chip/10_final.def \
+	otb_chip_eco/1_eco.v otb_chip_eco/10_final.v otb_chip_eco/10_final.def
+BASE_RELEASE ?= 1.3
+
+.PHONY: release-hashes release-hashes-check release-hashes-bad
+
+release-hashes:
+	$(PYTHON) scripts/release_hashes.py write --run final-$(RELEASE) --build build --out runs/hashes_$(RELEASE).csv $(RELEASE_FILES)
+
+release-hashes-check:
+	$(PYTHON) scripts/release_hashes.py check runs/hashes_$(BASE_RELEASE).csv --build build
+
+# a changed netlist, a missing layout and an unreadable row must each fail
+release-hashes-bad:
+	! $(PYTHON) scripts/release_hashes.py check tests/cases/release_hashes/changed.csv --build tests/cases/release_hashes
+	! $(PYTHON) scripts/release_hashes.py check tests/cases/release_hashes/missing.csv --build tests/cases/release_hashes
+	! $(PYTHON) scripts/release_hashes.py check tests/cases/release_hashes/unreadable.csv --build tests/cases/release_hashes
+	$(PYTHON) scripts/release_hashes.py check tests/cases/release_hashes/equal.csv --build tests/cases/release_hashes
