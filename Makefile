@@ -12,6 +12,8 @@ include flow/views.mk
 include flow/power.mk
 include flow/release.mk
 include flow/formal.mk
+include flow/bench_checks.mk
+include flow/gates_sdf.mk
 
 SIGNOFF := signoff
 CI_OUT := build/ci

@@ -15,11 +15,12 @@ RUNS = ("reset_spi", "reset_link")
 WRITE = re.compile(r"rst_n over an SPI write: (\d+) of 32 edges ignored")
 READ = re.compile(r"rst_n over an SPI read: (\d+) of 32 edges answered")
 START = re.compile(r"SPI transfers first after rst_n: (\d+) of (\d+) as required")
+FIRST = re.compile(r"first writes after rst_n: (\d+) of (\d+) read back")
 LINK = re.compile(r"core reset over the output link: by word \(first cycle/second cycle\)((?: \d+:\d+/\d+)+), idle (\d+)")
 END = re.compile(r"run (\S+) ends at ([\d.]+) us, (\d+) core cycles")
 
 # lines each run must print before its verdict
-NEEDED = {"reset_spi": ("write", "read", "start", "end"), "reset_link": ("link", "end")}
+NEEDED = {"reset_spi": ("write", "read", "start", "first", "end"), "reset_link": ("link", "first", "end")}
 
 
 def simulate(args):
@@ -62,6 +63,8 @@ def read_log(path):
             figures["read"] = int(READ.search(line).group(1))
         elif START.search(line):
             figures["start"] = tuple(int(value) for value in START.search(line).groups())
+        elif FIRST.search(line):
+            figures["first"] = tuple(int(value) for value in FIRST.search(line).groups())
         elif LINK.search(line):
             words, idle = LINK.search(line).groups()
             figures["link"] = ([tuple(int(value) for value in re.split("[:/]", item)) for item in words.split()],
@@ -98,6 +101,9 @@ def report(path, label):
     if "start" in figures:
         passed, cases = figures["start"]
         rows.append(("SPI first transfers passed", passed, str(cases), cases > 0 and passed == cases))
+    if "first" in figures:
+        passed, writes = figures["first"]
+        rows.append(("first writes read back", passed, str(writes), writes > 0 and passed == writes))
     if "link" in figures:
         words, idle = figures["link"]
         both = sum(1 for _, first, second in words if first > 0 and second > 0)

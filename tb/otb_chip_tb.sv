@@ -156,6 +156,34 @@ module otb_chip_tb;
     return 1.0 + $urandom_range(0, 35) / 10.0;
   endfunction
 
+  // input windows of the runs with the layout's delays
+  // With a window set, a data input is X from the earliest change that its budget allows to the
+  // latest, so that a capture inside the window shows as X. The frame levels change at the latest.
+  real cam_early_ns = 0.0;
+  real cam_late_ns = 0.0;
+  real pmt_early_ns = 0.0;
+  real pmt_late_ns = 0.0;
+  real mosi_late_ns = 0.0;
+
+  task automatic cam_change_wait();
+    if (cam_late_ns > 0.0) begin
+      #(cam_early_ns);
+      cam_data = 'x;
+      #(cam_late_ns - cam_early_ns);
+    end else
+      #(cam_skew());
+  endtask
+
+  task automatic pmt_change_wait(input bit data);
+    if (pmt_late_ns > 0.0) begin
+      #(pmt_early_ns);
+      if (data)
+        pmt_data = 'x;
+      #(pmt_late_ns - pmt_early_ns);
+    end else
+      #(pmt_skew());
+  endtask
+
   // case data
 
   logic [31:0] case_counts [0:3];
@@ -254,6 +282,24 @@ module otb_chip_tb;
 
   // spi master
 
+  // every value written to each register of a run, so that the first write after each rst_n can be a new one
+  bit written_value [16][256];
+  int fresh_step = 0;
+  int first_writes = 0;
+  int first_writes_good = 0;
+
+  function automatic logic [15:0] fresh_value(input logic [6:0] address, input logic [15:0] reset_value);
+    logic [7:0] value;
+    for (int k = 0; k < 256; k++) begin
+      value = 8'h5B + 8'(97 * (fresh_step + k));
+      if (value != reset_value[7:0] && !written_value[address[3:0]][value]) begin
+        fresh_step += k + 1;
+        return {8'h00, value};
+      end
+    end
+    return 16'hFFFF;
+  endfunction
+
   bit spi_busy = 1'b0;
   real spi_lead = 50.0;
   int touch_first = -1;
@@ -268,6 +314,8 @@ module otb_chip_tb;
     wait (!spi_busy);
     spi_busy = 1'b1;
     frame = {write, address, 8'h00, data};
+    if (write)
+      written_value[address[3:0]][data[7:0]] = 1'b1;
     read_data = 16'h0000;
     spi_cs_n = 1'b0;
     spi_mosi = frame[31];
@@ -279,6 +327,10 @@ module otb_chip_tb;
       #50.0;
       spi_clk = 1'b0;
       change = $urandom_range(5, 40);
+      if (mosi_late_ns > 0.0) begin
+        spi_mosi = 1'bx;
+        change = mosi_late_ns;
+      end
       #(change);
       spi_mosi = (i < 31) ? frame[30 - i] : 1'b0;
       #(50.0 - change);
@@ -680,13 +732,13 @@ module otb_chip_tb;
     // short frames get a longer first cycle to keep cam_frame high for 40 ns
     if (words * cam_period < 45.0)
       cam_stretch = 45.0 - words * cam_period;
-    #(cam_skew());
+    cam_change_wait();
     cam_frame = 1'b1;
     cam_data = (hits == 0) ? 16'h0000 : cam_word(first, 0);
     last_rise = $realtime;
     for (int w = 1; w <= words; w++) begin
       @(posedge cam_clk);
-      #(cam_skew());
+      cam_change_wait();
       if (w < words)
         cam_data = cam_word(first, w);
       else begin
@@ -708,21 +760,21 @@ module otb_chip_tb;
       repeat (4 + $urandom_range(0, lead_extra)) @(posedge pmt_clk);
     end else
       repeat (4) @(posedge pmt_clk);
-    #(pmt_skew());
+    pmt_change_wait(1'b0);
     pmt_frame = 1'b1;
     last_rise = $realtime;
     for (int k = 0; k < 512; k++) begin
       @(negedge pmt_clk);
-      #(pmt_skew());
+      pmt_change_wait(1'b1);
       pmt_data = sample_word[first + 2 * k];
       @(posedge pmt_clk);
-      #(pmt_skew());
+      pmt_change_wait(1'b1);
       pmt_data = sample_word[first + 2 * k + 1];
       if (k == 511)
         pmt_frame = 1'b0;
     end
     @(negedge pmt_clk);
-    #(pmt_skew());
+    pmt_change_wait(1'b1);
     pmt_data = 12'($urandom);
 
     if (clocks_stop) begin
@@ -779,22 +831,48 @@ module otb_chip_tb;
 
   // resets
 
-  task automatic chip_reset(input real low_ns);
+  // The first transfer after rst_n writes a value that the run has not written to that register
+  // before, and the register is put back to its reset value after the read back. A write that lands
+  // twice, late or shifted then shows as another value.
+  task automatic first_write_after_rst_n(input logic [6:0] address, input logic [15:0] reset_value,
+                                         input string what, input bit close);
+    logic [15:0] data;
+    logic [15:0] value;
+    data = fresh_value(address, reset_value);
+    first_writes++;
+    if (data == 16'hFFFF) begin
+      fail($sformatf("%s: no value left that register 0x%02h has not had", what, address));
+      return;
+    end
+    spi_write(address, data);
+    if (close)
+      close_cut();
+    spi_read(address, value);
+    if (value !== data)
+      fail($sformatf("%s: register 0x%02h reads %04h after the first write after rst_n, of %04h", what, address,
+                     value, data));
+    else
+      first_writes_good++;
+    spi_write(address, reset_value);
+  endtask
+
+  task automatic chip_reset(input real low_ns, input logic [6:0] address = REG_Z_SCALE);
     cut_open = 1'b1;
     rst_n = 1'b0;
     #(low_ns);
     rst_n = 1'b1;
-    first_access_after_rst_n();
+    first_access_after_rst_n(address);
   endtask
 
-  task automatic first_access_after_rst_n();
+  task automatic first_access_after_rst_n(input logic [6:0] address = REG_Z_SCALE);
     next_number = 0;
     for (int j = rx_next; j < sent_count; j++)
       if (!sent_received[j])
         sent_mode[j] = MODE_ABSENT_OK;
     #2.0;
+    first_write_after_rst_n(address, address == REG_Z_SCALE ? 16'h0040 : 16'h000A, "first access after rst_n",
+                            1'b1);
     spi_expect(REG_ID, CHIP_ID, 16'hFFFF, "first access after rst_n");
-    close_cut();
   endtask
 
   task automatic wait_link_released(input string what);
@@ -1127,7 +1205,7 @@ module otb_chip_tb;
           rst_n = 1'b1;
         end
       join
-      first_access_after_rst_n();
+      first_access_after_rst_n(REG_PEAK_THRESHOLD);
       spi_expect(REG_Z_SCALE, 16'h0040, 16'hFFFF, "rst_n over an SPI write");
       spi_write(REG_PEAK_THRESHOLD, 16'h0033 + 16'(i));
       spi_expect(REG_PEAK_THRESHOLD, 16'h0033 + 16'(i), 16'h00FF, "write after rst_n");
@@ -1166,6 +1244,10 @@ module otb_chip_tb;
       #50.0;
       spi_clk = 1'b0;
       change = $urandom_range(5, 40);
+      if (mosi_late_ns > 0.0) begin
+        spi_mosi = 1'bx;
+        change = mosi_late_ns;
+      end
       #(change);
       spi_mosi = (i < 31) ? frame[30 - i] : 1'b0;
       #(50.0 - change);
@@ -1201,6 +1283,10 @@ module otb_chip_tb;
 
   // the output link watched word by word
   bit link_watch = 1'b0;
+
+  // out_clk's delay from core_clk to its pin in the runs with the layout's delays, by which the link
+  // checks shift their sampling and their launch times
+  real link_lag_ns = 0.0;
   int link_count = 0;
   logic [15:0] link_word [64];
   real link_launch [64];
@@ -1211,9 +1297,9 @@ module otb_chip_tb;
 
   always @(posedge out_valid)
     if (link_watch && link_first < 0.0)
-      link_first = $realtime;
+      link_first = $realtime - link_lag_ns;
     else if (link_watch && link_record_first < 0.0)
-      link_record_first = $realtime;
+      link_record_first = $realtime - link_lag_ns;
 
   always @(posedge out_clk) begin
     if (link_watch) begin
@@ -1223,7 +1309,7 @@ module otb_chip_tb;
       link_rise = $realtime;
       if (out_valid === 1'b1 && link_count < 64) begin
         link_word[link_count] = out_data;
-        link_launch[link_count] = $realtime - core_period;
+        link_launch[link_count] = $realtime - core_period - link_lag_ns;
         link_count++;
       end
     end else
@@ -1234,6 +1320,8 @@ module otb_chip_tb;
   int link_last_clk = -1;
 
   always @(negedge core_clk) begin
+    if (link_lag_ns > 0.0)
+      #(link_lag_ns - core_period * $floor(link_lag_ns / core_period));
     if (link_watch) begin
       if (out_clk !== 1'b0 && out_clk !== 1'b1)
         fail("out_clk is unknown while the link is watched");
@@ -1280,6 +1368,7 @@ module otb_chip_tb;
         rst_n_at_edge(position);
       join
       forget_after_rst_n();
+      first_write_after_rst_n(REG_PEAK_THRESHOLD, 16'h000A, "rst_n over an SPI write", 1'b0);
       spi_read(REG_Z_SCALE, value);
       if (value == 16'h0040)
         ignored++;
@@ -1301,8 +1390,7 @@ module otb_chip_tb;
     #50.0;
     rst_n = 1'b1;
     forget_after_rst_n();
-    spi_write(REG_Z_SCALE, 16'h00C6);
-    spi_expect(REG_Z_SCALE, 16'h00C6, 16'hFFFF, "write in the first cycle after rst_n");
+    first_write_after_rst_n(REG_Z_SCALE, 16'h0040, "write in the first cycle after rst_n", 1'b0);
   endtask
 
   // rst_n at each bit of an SPI read, which returns 0 or the register as it was when the address was complete
@@ -1321,7 +1409,8 @@ module otb_chip_tb;
         fail($sformatf("rst_n across edge %0d of an SPI read: PEAK_THRESHOLD reads %04h", position, value));
       if (value != 16'h0000)
         answered++;
-      spi_expect(REG_PEAK_THRESHOLD, 16'h000A, 16'hFFFF, "first access after rst_n across a read");
+      first_write_after_rst_n(REG_Z_SCALE, 16'h0040, "rst_n over an SPI read", 1'b0);
+      spi_expect(REG_PEAK_THRESHOLD, 16'h000A, 16'hFFFF, "after rst_n across a read");
     end
     $display("rst_n over an SPI read: %0d of 32 edges answered, the others read 0", answered);
   endtask
@@ -1348,6 +1437,7 @@ module otb_chip_tb;
         end
       join
       forget_after_rst_n();
+      first_write_after_rst_n(REG_PEAK_THRESHOLD, 16'h000A, "rst_n during a core reset", 1'b0);
       spi_expect(REG_RESET_CONTROL, 16'h0000, 16'hFFFF, "rst_n during a core reset");
       spi_expect(REG_Z_SCALE, 16'h0040, 16'hFFFF, "rst_n during a core reset");
     end
@@ -1568,8 +1658,9 @@ module otb_chip_tb;
     string what;
     int errors;
     errors = error_count;
-    earlier = 16'h0011 + 16'(index);
-    data = 16'h00C0 + 16'(index);
+    earlier = fresh_value(REG_Z_SCALE, 16'h0040);
+    written_value[REG_Z_SCALE[3:0]][earlier[7:0]] = 1'b1;
+    data = fresh_value(REG_Z_SCALE, 16'h0040);
     expected = write ? data : 16'h0040;
     select_at = select_low ? -40.0 : first_edge - 50.0;
     what = write ? "write" : "read";
@@ -1609,6 +1700,10 @@ module otb_chip_tb;
     if (second !== expected || third !== expected)
       fail($sformatf("%s: Z_SCALE reads %04h, then %04h, expected %04h", what, second, third, expected));
     good = (error_count == errors);
+    if (write) begin
+      first_writes++;
+      first_writes_good += good;
+    end
   endtask
 
   // write and read as the first transfer after a short and a long rst_n
@@ -1770,6 +1865,10 @@ module otb_chip_tb;
     start_run(100.0);
     check_register_file();
 
+    // the first write after the run's rst_n went to Z_SCALE, so its reset value is read after another
+    chip_reset(100.0, REG_PEAK_THRESHOLD);
+    spi_expect(REG_Z_SCALE, 16'h0040, 16'hFFFF, "reset value");
+
     start_case("spi_mask");
     if (!case_has_masks)
       fail("spi_mask case has no masks.hex");
@@ -1819,6 +1918,8 @@ module otb_chip_tb;
     wait (!spi_busy);
     spi_busy = 1'b1;
     frame = {write, address, 8'h00, data};
+    if (write)
+      written_value[address[3:0]][data[7:0]] = 1'b1;
     read_data = 16'h0000;
     @(negedge core_clk);
     #1.0;
@@ -1880,11 +1981,27 @@ module otb_chip_tb;
       shift_expect(rw_address[r], second[r], rw_mask[r], "write in shift mode");
     end
 
-    // rst_n at its minimum length inside shift mode, with core_clk running
+    // a short scan shift under rst_n
+    // It opens every gated FIFO entry with no write to it. rst_n holds the chains' reset flops, so
+    // in the netlists only unreset storage shifts, and no word reaches the link.
     @(negedge core_clk);
     #1.0;
     test_mode = 1'b1;
-    repeat (3) @(posedge core_clk);
+    @(negedge core_clk);
+    #1.0;
+    rst_n = 1'b0;
+    @(negedge core_clk);
+    #1.0;
+    scan_en = 1'b1;
+    repeat (8) @(negedge core_clk);
+    #1.0;
+    scan_en = 1'b0;
+    @(negedge core_clk);
+    #1.0;
+    rst_n = 1'b1;
+
+    // rst_n at its minimum length inside shift mode, with core_clk running
+    repeat (8) @(posedge core_clk);
     #2.0;
     rst_n = 1'b0;
     #50.0;
@@ -1901,6 +2018,9 @@ module otb_chip_tb;
     chip_reset(100.0);
     for (int r = 0; r < 5; r++)
       spi_expect(rw_address[r], rw_reset[r], 16'hFFFF, "functional use after shift mode");
+    spi_write(REG_Z_SCALE, second[3]);
+    chip_reset(100.0, REG_PEAK_THRESHOLD);
+    spi_expect(REG_Z_SCALE, 16'h0040, 16'hFFFF, "functional use after shift mode");
   endtask
 
   // Two events with no hits wait behind a long event without a track. The controller holds every
@@ -2027,6 +2147,12 @@ module otb_chip_tb;
     void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    void'($value$plusargs("cam_early_ns=%f", cam_early_ns));
+    void'($value$plusargs("cam_late_ns=%f", cam_late_ns));
+    void'($value$plusargs("pmt_early_ns=%f", pmt_early_ns));
+    void'($value$plusargs("pmt_late_ns=%f", pmt_late_ns));
+    void'($value$plusargs("mosi_late_ns=%f", mosi_late_ns));
+    void'($value$plusargs("link_lag_ns=%f", link_lag_ns));
     fork
       core_clock_loop();
       cam_clock_loop();
@@ -2069,6 +2195,7 @@ module otb_chip_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     report_touched();
+    $display("first writes after rst_n: %0d of %0d read back", first_writes_good, first_writes);
     $display("run %s ends at %0.1f us, %0.0f core cycles", test_name, $realtime / 1000.0, core_cycles_now());
     finish_run();
   end
