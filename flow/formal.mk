@@ -49,3 +49,54 @@ gate-proofs-bad:
 		grep -m 1 'failed assertion' $(GATE_OUT)/$$proof.log | sed 's/.*summary: */  /'; \
 	done; \
 	echo "gate-proofs-bad: every bad module failed"
+
+# proofs for the mutant survivors that no pin sequence reaches
+MUTANT_CASES := tests/cases/mutant_proofs
+MUTANT_OUT ?= $(abspath build/mutant_proofs)
+MUTANT_PROOFS := vote_forward.write vote_forward.pass window_bits.upper
+MUTANT_BAD_PROOFS := vote_forward.write_no_rules window_bits.bit_23
+
+.PHONY: mutant-proofs mutant-proofs-bad
+
+$(MUTANT_OUT)/vote_forward.%.result: gate-force
+	@mkdir -p $(@D)
+	@( cd $(MUTANT_CASES) && $(GATE_LIMIT) sby -f -d $(MUTANT_OUT)/vote_forward.$* vote_forward.sby $* ) \
+		> $(MUTANT_OUT)/vote_forward.$*.log 2>&1; \
+	status=$$?; \
+	result=$$(sed -n 's/.*DONE (\([A-Z]*\), rc=[0-9]*).*/\1/p' $(MUTANT_OUT)/vote_forward.$*.log); \
+	seconds=$$(sed -n 's/.*Elapsed clock time .*(\([0-9]*\))$$/\1/p' $(MUTANT_OUT)/vote_forward.$*.log); \
+	echo "vote_forward $*: $${result:-no result (exit $$status)}$${seconds:+, $$seconds s}" | tee $@
+
+# The window proof is structural. Yosys removes every cell that reaches no output, so the
+# cell that gives the upper read bits is left only if some output depends on them.
+$(MUTANT_OUT)/window_bits.%.result: gate-force
+	@mkdir -p $(@D)
+	@bits=$(if $(filter bit_23,$*),9,8); \
+	( cd $(MUTANT_CASES) && $(GATE_LIMIT) yosys -p "read_verilog -formal -DUPPER_BITS=$$bits window_stub.v; script window_bits.ys" ) \
+		> $(MUTANT_OUT)/window_bits.$*.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ]; then result=PASS; \
+	elif grep -q 'Assertion failed: selection is not empty' $(MUTANT_OUT)/window_bits.$*.log; then result=FAIL; fi; \
+	echo "window_bits $*: $${result:-no result (exit $$status)}" | tee $@
+
+mutant_proofs_need = command -v sby > /dev/null || { echo "$(1): FAIL, sby is not installed"; exit 1; }; \
+	rm -f $(foreach proof,$(2),$(MUTANT_OUT)/$(proof).result)
+
+mutant-proofs:
+	@$(call mutant_proofs_need,mutant-proofs,$(MUTANT_PROOFS))
+	@$(MAKE) --no-print-directory -j $(GATE_JOBS) $(foreach proof,$(MUTANT_PROOFS),$(MUTANT_OUT)/$(proof).result)
+	@failed=0; \
+	for proof in $(MUTANT_PROOFS); do \
+		grep -qs ': PASS' $(MUTANT_OUT)/$$proof.result || failed=$$((failed + 1)); \
+	done; \
+	if [ $$failed -gt 0 ]; then echo "mutant-proofs: FAIL, $$failed of $(words $(MUTANT_PROOFS)) proofs did not pass"; exit 1; fi; \
+	echo "mutant-proofs: PASS, $(words $(MUTANT_PROOFS)) proofs"
+
+# the write claim without its port rules, and the window proof with bit 23 free as well
+mutant-proofs-bad:
+	@$(call mutant_proofs_need,mutant-proofs-bad,$(MUTANT_BAD_PROOFS))
+	@$(MAKE) --no-print-directory -j $(GATE_JOBS) $(foreach proof,$(MUTANT_BAD_PROOFS),$(MUTANT_OUT)/$(proof).result)
+	@for proof in $(MUTANT_BAD_PROOFS); do \
+		grep -qs ': FAIL' $(MUTANT_OUT)/$$proof.result || { echo "mutant-proofs-bad: $$proof did not fail"; exit 1; }; \
+	done; \
+	echo "mutant-proofs-bad: every bad variant failed"

@@ -37,7 +37,7 @@ PARTITIONS := u_track0 u_track1 u_track2 u_track3
 
 .PHONY: own-scan own-clocks own-flat-timing own-four-state own-bench own-checks own-checks-bad
 .PHONY: own-scan-te own-scan-chip own-clocks-te own-clocks-chip own-flat-timing-te own-flat-timing-chip
-.PHONY: own-four-state-te own-four-state-chip own-random-start-chip own-cases own-force own-edge-paths own-probes \
+.PHONY: own-four-state-te own-four-state-chip own-random-start-chip own-cases own-force own-edge-paths own-probes own-probes-bad \
 	own-gated-paths
 
 # every run reads the levels' build outputs as they stand and never names them as prerequisites,
@@ -174,8 +174,20 @@ own-bench:
 # testbench with the survivor probes, which the bench itself may not hold
 BENCH_MODELS ?= $(CI_OUT)/otb_chip_function/bench/models.sv
 
+PROBES_DIR ?= $(OWN_DIR)/probes
+
 own-probes:
-	$(PYTHON) scripts/bench_probes.py --models $(BENCH_MODELS) --work $(OWN_DIR)/probes --jobs $(THREADS)
+	$(PYTHON) scripts/bench_probes.py --models $(BENCH_MODELS) --work $(PROBES_DIR) --jobs $(THREADS)
+
+# the probe's assertions on forced faults, on the build that own-probes left
+own-probes-bad:
+	@for fault in fifo peak; do \
+		$(PROBES_DIR)/obj/bench +test=reset_cam +probe_bad=$$fault +period_ns=8.51 > $(PROBES_DIR)/bad_$$fault.log 2>&1; \
+		if grep -q '^BENCH PASS' $(PROBES_DIR)/bad_$$fault.log || ! grep -q 'PROBE' $(PROBES_DIR)/bad_$$fault.log; then \
+			echo "own-probes-bad: the forced $$fault fault passed"; exit 1; fi; \
+		grep -m 1 'PROBE' $(PROBES_DIR)/bad_$$fault.log | sed "s/^/  $$fault: /"; \
+	done; \
+	echo "own-probes-bad: every forced fault failed"
 
 # bad inputs, on each of which a check must fail
 OWN_CASES := $(OWN_DIR)/cases

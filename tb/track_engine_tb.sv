@@ -111,6 +111,58 @@ module track_engine_tb;
       idle_edge = edges;
   end
 
+  // Port rules of the chip's controller, under which the vote forwarding proofs hold. Transfers before
+  // the partition leaves reset (two edges after rst_n, or at rst_n with test_mode high) are dropped.
+  int since_vote = 15;
+  int release_edges = 0;
+  bit pass_open = 1'b0;
+  int pass_age = 0;
+  int clearing = 1;
+  logic vote_hit;
+  logic peak_command;
+  logic clear_command;
+
+  assign vote_hit = run & hit_valid & ~hit_op[1];
+  assign peak_command = run & cmd_valid & (cmd_code == CMD_PEAK);
+  assign clear_command = run & cmd_valid & (cmd_code == CMD_CLEAR);
+
+  always @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_edges <= 0;
+      since_vote <= 15;
+      pass_open <= 1'b0;
+      pass_age <= 0;
+      clearing <= 1;
+    end else begin
+      if (release_edges >= 2 || test_mode) begin
+        if ((vote_hit || peak_command) && clearing != 0)
+          fail("port rules: a vote or peak command before idle after a clear");
+        if (peak_command && since_vote < 11)
+          fail($sformatf("port rules: a peak command %0d edges after a vote", since_vote + 1));
+        if (vote_hit && (pass_open || peak_command))
+          fail("port rules: a vote during a peak pass");
+        if (clear_command && pass_open && pass_age >= 500)
+          fail($sformatf("port rules: a clear command %0d edges into a peak pass", pass_age));
+      end
+      release_edges <= release_edges < 3 ? release_edges + 1 : 3;
+      if (clear_command)
+        clearing <= 1;
+      else if (clearing == 1)
+        clearing <= 2;
+      else if (idle)
+        clearing <= 0;
+      since_vote <= vote_hit ? 0 : (since_vote < 15 ? since_vote + 1 : 15);
+      if (peak_command) begin
+        pass_open <= 1'b1;
+        pass_age <= 0;
+      end else if (clear_command || peak_valid) begin
+        pass_open <= 1'b0;
+      end else if (pass_open && pass_age < 1023) begin
+        pass_age <= pass_age + 1;
+      end
+    end
+  end
+
   // inputs between transfers hold values that no valid qualifies
   task automatic idle_inputs();
     run = 1'b0;
@@ -238,6 +290,105 @@ module track_engine_tb;
     repeat (20) @(posedge core_clk);
     if (marks != 1 || mark_last != 48)
       fail($sformatf("lone test hit: %0d marks (last index %0d), expected one with index 48", marks, mark_last));
+
+    test_vote_and_unvote();
+    test_peak_restart();
+  endtask
+
+  // one hit pulse of the given operation at (128, 128), then hit_y held at the given value while
+  // hit_valid is low, so that a hit register loading without hit_valid moves the later steps' votes
+  task automatic send_hit(input logic [1:0] operation, input logic [7:0] idle_y);
+    @(posedge core_clk);
+    #1.0;
+    run = 1'b1;
+    hit_valid = 1'b1;
+    hit_op = operation;
+    hit_x = 8'd128;
+    hit_y = 8'd128;
+    @(posedge core_clk);
+    #1.0;
+    run = 1'b0;
+    hit_valid = 1'b0;
+    hit_op = 2'($urandom);
+    hit_x = 8'($urandom);
+    hit_y = idle_y;
+    repeat (15) @(posedge core_clk);
+  endtask
+
+  task automatic send_command(input logic [1:0] command);
+    @(posedge core_clk);
+    #1.0;
+    run = 1'b1;
+    cmd_valid = 1'b1;
+    cmd_code = command;
+    @(posedge core_clk);
+    #1.0;
+    idle_inputs();
+  endtask
+
+  // edges from the command to peak_valid, or -1 if none within the limit
+  task automatic peak_after_command(output int latency, output logic [7:0] votes, output logic [6:0] angle,
+                                    output logic [7:0] radius);
+    int start;
+    int start_peaks;
+    send_command(CMD_PEAK);
+    start = edges;
+    start_peaks = peaks;
+    while (peaks == start_peaks && edges < start + WAIT_EDGES)
+      @(posedge core_clk);
+    latency = peaks == start_peaks ? -1 : edges - start;
+    votes = peak_votes;
+    angle = peak_angle;
+    radius = peak_radius;
+  endtask
+
+  // A vote and an un-vote of one hit leave the banks empty. hit_y changes between the pulses, and the
+  // un-vote sees other values there than the vote, so the pass must find no votes.
+  task automatic test_vote_and_unvote();
+    int latency;
+    logic [7:0] votes;
+    logic [6:0] angle;
+    logic [7:0] radius;
+    send_hit(2'd0, 8'h00);
+    send_hit(2'd1, 8'hff);
+    peak_after_command(latency, votes, angle, radius);
+    $display("vote and un-vote: peak of %0d votes at angle %0d, radius %0d, %0d edges after the command", votes,
+             angle, radius, latency);
+    if (latency < 0)
+      fail("vote and un-vote: no peak_valid after the peak command");
+    else if (votes != 8'd0)
+      fail($sformatf("vote and un-vote: peak of %0d votes at angle %0d, radius %0d, expected an empty bank", votes,
+                     angle, radius));
+  endtask
+
+  // A peak command during a pass starts the pass again from address 0, so peak_valid comes a whole pass
+  // after the second command, with the peak of the full bank.
+  task automatic test_peak_restart();
+    int latency [2];
+    logic [7:0] votes [2];
+    logic [6:0] angle [2];
+    logic [7:0] radius [2];
+    int start_peaks;
+    send_hit(2'd0, 8'h40);
+    peak_after_command(latency[0], votes[0], angle[0], radius[0]);
+    send_command(CMD_PEAK);
+    start_peaks = peaks;
+    repeat (300) @(posedge core_clk);
+    peak_after_command(latency[1], votes[1], angle[1], radius[1]);
+    $display("peak restart: %0d votes at angle %0d, radius %0d after %0d edges; restarted %0d at %0d, %0d after %0d",
+             votes[0], angle[0], radius[0], latency[0], votes[1], angle[1], radius[1], latency[1]);
+    if (peaks != start_peaks + 1)
+      fail($sformatf("peak restart: %0d peak_valid pulses after two commands 300 edges apart, expected one",
+                     peaks - start_peaks));
+    if (latency[0] < 0 || latency[1] != latency[0])
+      fail($sformatf("peak restart: peak_valid %0d edges after the second command, expected %0d", latency[1],
+                     latency[0]));
+    if (votes[0] != 8'd1 || radius[0] != 8'd128)
+      fail($sformatf("peak restart: peak of %0d votes at radius %0d, expected 1 at 128", votes[0], radius[0]));
+    if (votes[1] != votes[0] || angle[1] != angle[0] || radius[1] != radius[0])
+      fail("peak restart: the restarted pass found another peak");
+    send_command(CMD_CLEAR);
+    repeat (600) @(posedge core_clk);
   endtask
 
   initial begin
