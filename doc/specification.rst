@@ -546,3 +546,152 @@ Weighed and left out:
      - 0.009 mW
      - none
      - One threshold voltage, and leakage is 0.01% of the power.
+
+Gate-level simulation with delays
+---------------------------------
+
+The product is simulated as routed, with the delays of its layout, at the slow and the fast corner.
+Every earlier gate-level run had zero delay, so these runs are the first to show the resets, the crossings, the exceptions of the constraints and the port budgets working with real delays.
+The timing views of sign-off stay the judge of timing.
+
+Netlists and delays
+~~~~~~~~~~~~~~~~~~~
+
+The chip is the hand-off netlist of the chip with the metal-only ECO, and each of its four partitions is the partition's hand-off netlist (Integration notes, hand-off views).
+Cells, SRAMs and pads run with the kit's simulation models, with their specify blocks and timing checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Delays taken
+     - Libraries
+     - Parasitics
+   * - slow (1.08 V, 125 C)
+     - maximum
+     - slow cells, SRAMs and pads
+     - the slow SPEF of each level
+   * - fast (1.32 V, -40 C)
+     - minimum
+     - fast cells, SRAMs (-55 C) and pads
+     - the fast SPEF of each level
+   * - typical (1.20 V, 25 C), for glitch power only
+     - typical
+     - typical cells, SRAMs and pads
+     - the typical SPEF of each level
+
+The timer of the layout tool writes one SDF file a level and a corner.
+It reads the functional constraints without their case analysis, so that the input ports have their board driver (sg13g2_buf_8) and the outputs their 8 pF load, and the arcs of shift mode keep their delays.
+The derates of sign-off are not in the files.
+The chip's file treats each partition as a cell of its timing view. Those cells are taken out.
+The simulator places a wire delay at the leaf input that it reaches and takes none at a partition pin, so the chip's wire into each partition pin is added to the partition's wires from that pin, in one copy of the partition's file for each instance.
+
+The kit's flip-flop models check the scan data input (SCD) whatever the scan enable selects.
+In functional use the chains cross clock domains, so the functional runs set those checks to zero. The shift runs keep them.
+
+Every cell entry must find its instance, and every path and check entry must be applied.
+Only two kinds of entry may stay unapplied: the wires into the bond pads, which have no timing model, and the wires that end at a chip port.
+An instance may lack some paths only where it is an SRAM, whose BIST clock paths have no arc in the file.
+
+Port timing
+~~~~~~~~~~~
+
+Each data input is X from the earliest change that its budget allows to the latest, and takes its new value at the latest, at both corners, so that a capture inside the window shows as X.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Reference
+     - X from
+     - New value at
+   * - cam_data
+     - cam_clk rising
+     - 1.0 ns
+     - 5.0 ns
+   * - pmt_data
+     - pmt_clk, both edges
+     - 1.0 ns
+     - 4.5 ns
+   * - spi_mosi
+     - spi_clk falling
+     - 0 ns
+     - 40.0 ns
+   * - scan_in (shift mode)
+     - core_clk rising
+     - 1.0 ns
+     - 10.0 ns
+
+cam_frame and pmt_frame change at the latest point of their window, because they also feed synchronizers and must never be X.
+spi_cs_n, rst_n, test_mode and scan_en are driven as the testbench drives them.
+The outputs are judged at their pins against the budgets below, and the testbench's own link checks are shifted by the measured delay of out_clk behind core_clk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Reference
+     - Stable window
+   * - out_data, out_valid
+     - out_clk rising at the pin
+     - from 6.0 ns before to 1.0 ns after
+   * - spi_miso
+     - spi_clk rising, during a transfer
+     - from 5.0 ns before to the edge
+   * - scan_out (shift mode)
+     - core_clk rising, 40 ns period
+     - from 4.0 ns before to the edge
+
+Runs at each corner
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Content
+   * - workload
+     - the whole workload in func mode, every output word compared with the reference model
+   * - stop_restart
+     - stops of cam_clk, pmt_clk and every partition, every output word compared
+   * - reset_cam, reset_pmt, reset_partition, reset_all
+     - the testbench's resets of one part or of all, including a reset while the clock is stopped and a restart with the minimum leading edges
+   * - reset_spi
+     - rst_n at each edge of an SPI write and read, core resets around it, and the first transfers after rst_n
+   * - reset_link
+     - core resets at each cycle of the link words, with the output link checked
+   * - scan
+     - shift mode at 25 MHz: every chain flushed with ones, zeros and alternating bits, then one pattern shifted in, captured and shifted out, compared bit for bit with the zero-delay run of the same pattern
+
+Every functional run releases rst_n while cam_clk and pmt_clk are still stopped.
+test_mode is held from the start of each run, so no clock multiplexer switches while its clocks run.
+
+A run passes when the testbench passes, no output is X after the first release of rst_n, the outputs keep their windows, and the timing checks report no violation except those in the table below.
+Each allowed violation is listed by instance with its count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Checks
+     - Reason
+   * - first stage of each synchronizer in the crossing tables of the chip's sign-off configuration (cam_frame, pmt_frame, spi_cs_n, the Gray pointer bits, the SPI handshake levels) and of the FIFOs' write-side reset synchronizers
+     - setup and hold
+     - the input is asynchronous to the stage's clock
+   * - first and second stage of each reset synchronizer, the partitions' included
+     - recovery and removal
+     - rst_n is released at any phase, and the second stage's input is still low at that release
+
+Two further groups are listed with their counts and do not fail the run: violations before the first release of rst_n, while the netlist settles from X, and violations from the assertion of a reset until 40 ns after its release, because an asynchronous assertion lands at any phase of the clocks.
+The notifiers stay at rest, so a violation never turns into X. A real first stage settles to 0 or 1, and every other violation fails the run by itself.
+
+Each of these bad delay files must fail the workload: a core data path slowed past the period at the slow corner, a hold path into an SRAM made too short at the fast corner, a path inside one partition slowed, one partition pin's wire made 10 ns longer, the out_data[0] pad delayed by 3 ns, and a synchronizer's second stage given a late input.
+A missing file and a report with an unlisted violation or an unapplied entry must fail too.
+
+Not modelled
+~~~~~~~~~~~~
+
+The run does not model crosstalk, the supply drop, on-chip variation and the derates of sign-off, the board's wires, or the settling time of a metastable first stage.
+A first stage that violates takes a value that the simulator chooses the same way every time, so the crossing schemes are shown working for that choice only, and the Gray coding and the one-cycle skew bound of the pointers rest on sign-off's timing.
+The SRAMs run with the arcs and checks of their models and their access time, and have no check for a read and a write of the same address.
+Pulses shorter than a cell's delay are filtered as the simulator's inertial delays filter them.
