@@ -100,3 +100,45 @@ mutant-proofs-bad:
 		grep -qs ': FAIL' $(MUTANT_OUT)/$$proof.result || { echo "mutant-proofs-bad: $$proof did not fail"; exit 1; }; \
 	done; \
 	echo "mutant-proofs-bad: every bad variant failed"
+
+# mutant 96, the first stage of the pmt_frame synchronizer never reset
+MUTANT96_CASES := tests/cases/mutant_96
+MUTANT96_OUT ?= $(abspath build/mutant_96)
+MUTANT96_PROOFS := pmt_frame.proof reset_request.requests
+MUTANT96_BAD_PROOFS := pmt_frame.no_exception pmt_frame.reg_stage reset_request.any_edge
+
+.PHONY: mutant96-proof mutant96-proof-bad
+
+# Only a DONE line counts as a result, so a timeout, a missing tool or a stopped run has none.
+$(MUTANT96_OUT)/%.result: gate-force
+	@mkdir -p $(@D)
+	@case=$(basename $*); task=$(patsubst .%,%,$(suffix $*)); \
+	( cd $(MUTANT96_CASES) && $(GATE_LIMIT) sby -f -d $(MUTANT96_OUT)/$* $$case.sby $$task ) > $(MUTANT96_OUT)/$*.log 2>&1; \
+	status=$$?; \
+	result=$$(sed -n 's/.*DONE (\([A-Z]*\), rc=[0-9]*).*/\1/p' $(MUTANT96_OUT)/$*.log); \
+	seconds=$$(sed -n 's/.*Elapsed clock time .*(\([0-9]*\))$$/\1/p' $(MUTANT96_OUT)/$*.log); \
+	echo "$$case $$task: $${result:-no result (exit $$status)}$${seconds:+, $$seconds s}" | tee $@
+
+mutant96_need = command -v sby > /dev/null || { echo "$(1): FAIL, sby is not installed"; exit 1; }; \
+	rm -f $(foreach proof,$(2),$(MUTANT96_OUT)/$(proof).result)
+
+mutant96-proof:
+	@$(call mutant96_need,mutant96-proof,$(MUTANT96_PROOFS))
+	@$(MAKE) --no-print-directory -j $(GATE_JOBS) $(foreach proof,$(MUTANT96_PROOFS),$(MUTANT96_OUT)/$(proof).result)
+	@failed=0; \
+	for proof in $(MUTANT96_PROOFS); do \
+		grep -qs ': PASS' $(MUTANT96_OUT)/$$proof.result || failed=$$((failed + 1)); \
+	done; \
+	if [ $$failed -gt 0 ]; then echo "mutant96-proof: FAIL, $$failed of $(words $(MUTANT96_PROOFS)) proofs did not pass"; exit 1; fi; \
+	echo "mutant96-proof: PASS, $(words $(MUTANT96_PROOFS)) proofs"
+
+# the claim without its exception, the mutant on the reg_rst_n synchronizer, and the request
+# rule at every edge
+mutant96-proof-bad:
+	@$(call mutant96_need,mutant96-proof-bad,$(MUTANT96_BAD_PROOFS))
+	@$(MAKE) --no-print-directory -j $(GATE_JOBS) $(foreach proof,$(MUTANT96_BAD_PROOFS),$(MUTANT96_OUT)/$(proof).result)
+	@for proof in $(MUTANT96_BAD_PROOFS); do \
+		grep -qs ': FAIL' $(MUTANT96_OUT)/$$proof.result || { echo "mutant96-proof-bad: $$proof did not fail"; exit 1; }; \
+		grep -m 1 'failed assertion' $(MUTANT96_OUT)/$$proof.log | sed 's/.*summary: */  /'; \
+	done; \
+	echo "mutant96-proof-bad: every bad variant failed"

@@ -181,11 +181,11 @@ own-probes:
 
 # the probe's assertions on forced faults, on the build that own-probes left
 own-probes-bad:
-	@for fault in fifo peak; do \
+	@for fault in fifo shift forward peak; do \
 		$(PROBES_DIR)/obj/bench +test=reset_cam +probe_bad=$$fault +period_ns=8.51 > $(PROBES_DIR)/bad_$$fault.log 2>&1; \
-		if grep -q '^BENCH PASS' $(PROBES_DIR)/bad_$$fault.log || ! grep -q 'PROBE' $(PROBES_DIR)/bad_$$fault.log; then \
-			echo "own-probes-bad: the forced $$fault fault passed"; exit 1; fi; \
-		grep -m 1 'PROBE' $(PROBES_DIR)/bad_$$fault.log | sed "s/^/  $$fault: /"; \
+		if grep -q '^BENCH PASS' $(PROBES_DIR)/bad_$$fault.log || ! grep -q 'Assertion failed.*PROBE' $(PROBES_DIR)/bad_$$fault.log; then \
+			echo "own-probes-bad: the forced $$fault fault passed the probe's assertions"; exit 1; fi; \
+		grep -m 1 'Assertion failed.*PROBE' $(PROBES_DIR)/bad_$$fault.log | sed "s/.*PROBE/  $$fault: PROBE/"; \
 	done; \
 	echo "own-probes-bad: every forced fault failed"
 

@@ -16,7 +16,8 @@ module pmt_fifo_level;
 
   bit reset_seen = 1'b0;
 
-  always @(negedge otb_chip_tb.dut.u_pmt.u_fifo.write_rst_n)
+  // a release counts, since a reset low from time 0 has no falling edge
+  always @(posedge otb_chip_tb.dut.u_pmt.u_fifo.write_rst_n)
     reset_seen = 1'b1;
 
   always @(posedge otb_chip_tb.dut.u_pmt.u_fifo.write_clk) begin
@@ -32,14 +33,42 @@ module pmt_fifo_level;
     end
   end
 
-  // bad inputs of the probe: the FIFO's read side stopped, or a peak command forced into partition 0
-  // during its clear after reset
+  // the proof of mutant 96 holds with test_mode low, so no PMT window may be sent in shift mode
+  always @(posedge otb_chip_tb.core_clk)
+    pmt_frame_in_shift: assert (otb_chip_tb.test_mode !== 1'b1 || otb_chip_tb.pmt_frame !== 1'b1)
+      else $error("PROBE shift mode: pmt_frame high with test_mode high");
+
+  // bad inputs of the probe: the FIFO's read side stopped, a PMT window in shift mode, a forward into byte 0
+  // forced into a bank of partition 0, or a peak command forced into partition 0 during its clear after reset
   string bad = "";
 
   initial begin
     void'($value$plusargs("probe_bad=%s", bad));
     if (bad == "fifo")
       force otb_chip_tb.dut.u_pmt.u_fifo.read_ready = 1'b0;
+    if (bad == "shift") begin
+      #2000.0;
+      force otb_chip_tb.test_mode = 1'b1;
+      force otb_chip_tb.pmt_frame = 1'b1;
+      #50.0;
+      release otb_chip_tb.test_mode;
+      release otb_chip_tb.pmt_frame;
+    end
+    if (bad == "forward") begin
+      wait (otb_chip_tb.dut.u_track0.reset_n && otb_chip_tb.dut.u_track0.idle);
+      @(posedge otb_chip_tb.dut.u_track0.core_clk);
+      #1.0;
+      force otb_chip_tb.dut.u_track0.g_bank[0].u_bank.forward3 = 1'b1;
+      force otb_chip_tb.dut.u_track0.g_bank[0].u_bank.zero3 = 1'b0;
+      force otb_chip_tb.dut.u_track0.g_bank[0].u_bank.mask3 = 4'b0001;
+      force otb_chip_tb.dut.u_track0.g_bank[0].u_bank.zero4 = 1'b0;
+      @(posedge otb_chip_tb.dut.u_track0.core_clk);
+      #1.0;
+      release otb_chip_tb.dut.u_track0.g_bank[0].u_bank.forward3;
+      release otb_chip_tb.dut.u_track0.g_bank[0].u_bank.zero3;
+      release otb_chip_tb.dut.u_track0.g_bank[0].u_bank.mask3;
+      release otb_chip_tb.dut.u_track0.g_bank[0].u_bank.zero4;
+    end
     if (bad == "peak") begin
       wait (otb_chip_tb.dut.u_track0.reset_n && !otb_chip_tb.dut.u_track0.idle);
       @(negedge otb_chip_tb.dut.u_track0.core_clk);
@@ -74,10 +103,10 @@ module vote_forward_probe (
 );
 
   // the proved claim: a forward writes byte 0 only from a clear, whose word is zero
-  // Judged only after the bank's first reset, because runs start from random register contents.
+  // Judged only after the bank's first reset release, because runs start from random register contents.
   bit reset_seen = 1'b0;
 
-  always @(negedge rst_n)
+  always @(posedge rst_n)
     reset_seen = 1'b1;
 
   always @(posedge clk)
@@ -124,7 +153,7 @@ module partition_port_rules (
 
   bit reset_seen = 1'b0;
 
-  always @(negedge rst_n)
+  always @(posedge rst_n)
     reset_seen = 1'b1;
 
   always @(posedge core_clk or negedge rst_n) begin

@@ -1,0 +1,191 @@
+Mutant survivors of release 1.4
+===============================
+
+Release 1.3 left seven survivors of the sign-off mutant check: chip mutants 3, 5 and 19 (numbered 18 in the draw of release 1.3), the chip's control mutants 96 and 97, and the partition's control mutants 106 and 107.
+Each is answered below by a test that kills it, by a proof of the central claim of its written argument, or by the argument alone, in that order of preference.
+Control mutant 96 and the chip's testbench are not covered by this record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Place and change
+     - Answer
+     - State
+   * - partition 106
+     - track_engine.sv:195, a peak command does not clear ``scan_count``
+     - test in the partition's testbench
+     - killed (te-mutants-14a)
+   * - partition 107
+     - track_engine.sv:107, the hit input registers load without ``hit_valid``
+     - test in the partition's testbench
+     - killed (te-mutants-14a)
+   * - chip 3
+     - vote_bank.sv:120, bit 0 of ``word`` stuck at 0 in the byte 0 arm of ``stored`` (u_track3, bank 2)
+     - proof of the write claim, pass claim undecided
+     - see below
+   * - chip 97
+     - vote_bank.sv:120, ``mask4[0]`` inverted as the select of byte 0 of ``stored`` (u_track3, bank 1)
+     - same claims as mutant 3
+     - see below
+   * - chip 5
+     - pmt_receiver.sv:180, ``buffer_data[30]`` inverted
+     - structural proof
+     - proved (mutant-proofs-1)
+   * - chip 19
+     - async_fifo.sv:94, ``u_pmt.u_fifo.read_pointer_seen[2]`` stuck at 1
+     - argument, and the probe asserts its claim in every run
+     - argument stands
+
+Partition mutants 106 and 107
+-----------------------------
+
+Both show at the partition's ports, so both now have a test.
+The partition's testbench (``track_engine_tb``, run reset_ports) was extended within its one run, because the chip's testbench holds the partition's twelve runs.
+
+Mutant 107 loads ``hit_y_q`` in every cycle, so steps 1 to 7 of a vote take the y that lies on the port while ``hit_valid`` is low.
+The test votes one hit at (128, 128) with ``hit_y`` then held at 0, un-votes the same hit with ``hit_y`` then held at 255, and runs a peak pass, which must find an empty bank.
+The chip never shows this, because its controller holds the hit bus between hits.
+
+Mutant 106 shows only when a peak command arrives while a pass runs, since ``scan_count`` is 0 at the end of every pass and clear.
+The test takes the latency of a full pass after one vote, then sends a peak command, a second one 300 edges later, and requires exactly one ``peak_valid`` at the same latency after the second command, with the same peak.
+Note that the specification does not say what a peak command during a pass does, so this test holds the restart of the RTL as the reference.
+
+.. code-block:: text
+
+   vote and un-vote: peak of 0 votes at angle 0, radius 0, 518 edges after the command
+   peak restart: 1 votes at angle 0, radius 128 after 518 edges; restarted 1 at 0, 128 after 518
+   mutant 106: BENCH FAIL at 42681.9 ns: peak restart: peak_valid 216 edges after the second command, expected 518
+   mutant 107: BENCH FAIL at 33669.8 ns: vote and un-vote: peak of 1 votes at angle 1, radius 126, expected an empty bank
+
+Run te-mutants-14a (``signoff run signoff/track_engine.toml --only mutants -j 3``, folder /var/cache/h2-work/te_mutants, commit 501272c with the changed testbench in the working tree) took 180 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before (release 1.3, final-1.3r)
+     - After (te-mutants-14a)
+   * - all
+     - 30 of 30
+     - 30 of 30
+   * - control
+     - 18 of 20, 106 and 107 survive
+     - 20 of 20, 106 and 107 caught by ``track_engine_tb.test=reset_ports``
+   * - control, the design's own bench alone (binds at a release)
+     - 16 of 20 (92, 101, 106, 107 survive, te-release-6)
+     - 80 %, unchanged
+
+At a release only the design's own bench counts, which for the partition is the chip's testbench, so the release bar still shows 106 and 107 as survivors.
+The ``--release`` run of the partition was not repeated for this record.
+
+Run te-bench-14a (``signoff run signoff/track_engine.toml --only lock,design,bench,coverage -j 2``, folder /var/cache/h2-work/te_bench, same tree) passed the bench item (15 of 15) and kept coverage at 98.182 % of lines (270 of 275) and 97.857 % of branches (137 of 140), as in release 1.3.
+The changed run also passed in the project's simulator (``tools/simulate.sh rtl``, log /var/cache/h2-work/sim/te_rtl.log) and ends at 50.4 us.
+
+The partition's testbench also checks the controller's port rules of the next section in every run.
+A copy of the testbench with the peak command moved to 6 edges after the vote (folder /var/cache/h2-work/tebench) failed with ``port rules: a peak command 7 edges after a vote``, besides the two test failures that the overlap causes.
+
+Chip mutants 3 and 97
+---------------------
+
+Both mutants change only byte 0 of ``stored`` in one vote bank, and only where ``zero4`` is low.
+``stored`` reaches an output in two ways: through ``write_data`` under ``forward3`` with ``mask3[0]`` (the write), and through ``word`` one cycle after ``forward3``, which the peak scan reads while its stage 2 is valid (the pass).
+
+Write claim
+  A forward with ``zero3`` low writes byte 0 only when ``zero4`` is set, so byte 0 is then written as 0 in the design and in both mutants.
+
+Pass claim
+  No word formed by a forward with ``zero4`` low enters a peak pass that ends with ``peak_valid``.
+
+Both are proved on ``track_engine`` in tests/cases/mutant_proofs (``vote_forward_check.sv``, ``vote_forward_proof.sv``) with SymbiYosys, ``multiclock on`` and the kit's clock gate model of the gate proofs.
+The radius units and the bank SRAMs are replaced by free outputs (``partition_stubs.v``), so the proof covers every radius and every read word.
+The gate is modelled as a flop on the enable, which clk2fflogic makes of the latch and AND, because the latch form leaves a combinational loop through ``busy`` in this model.
+
+Port rules
+~~~~~~~~~~
+
+The write claim is false for arbitrary port sequences: the solver found a vote that follows a clear write to the same address after a peak command had stopped the clear after reset (step 16).
+The chip's controller never does that, so the proofs assume these rules, and the partition's testbench and the chip probe assert them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Where asserted
+   * - no vote and no peak command from a reset or a clear command until ``idle`` is high again
+     - partition testbench (every run), chip probe (every run, each partition)
+   * - a peak command comes at least 12 edges after the last vote or un-vote
+     - same
+   * - no vote during a peak pass (from its command until ``peak_valid`` or a clear command)
+     - same
+   * - no clear command 500 or more edges into a peak pass
+     - same
+   * - every transfer before the partition leaves reset is dropped
+     - by the design, and the rules start at the release
+
+The fourth rule is needed only for the pass claim.
+A clear command that meets the last address of a pass gives ``peak_valid`` with a word formed from the clear, in the design as well as in the mutants.
+In the chip this can happen only in an aborted event, whose peak is not used.
+
+Results
+~~~~~~~
+
+In run mutant-proofs-1 neither claim was decided within the 1,020 s limit (``abc pdr``, exit 124 for both), so both stand unproved and ``make mutant-proofs`` failed. The argument of the testbench record stays for mutants 3 and 97.
+The write claim has also passed a bounded check to 40 solver steps, about 20 core cycles (``smtbmc yices``, mode bmc, development run in /var/cache/h2-work/dev). That result is bounded, and it is not counted as a proof.
+
+Chip mutant 5
+-------------
+
+``buffer_data`` reaches only the write port of the window SRAM.
+The claim is that no output of ``pmt_receiver`` depends on the SRAM's read bits 31 to 24.
+The check reads pmt_receiver and everything below it with a model of the SRAM in which read bits 31 to 24 come from a cell of their own (``window_stub.v``), flattens it and lets Yosys remove every cell that reaches no output (``window_bits.ys``).
+It passes only if that cell is gone.
+The assumption is that a read bit of the SRAM depends only on the writes of the same bit, which holds for the kit's macro with its bit mask.
+
+The bad variant gives bits 31 to 23 from the separate cell. Bit 23 is used by cfd_search, so the cell stays and the check fails.
+
+Chip mutant 19
+--------------
+
+No proof was made for this release.
+The argument of the testbench record (Survivors that stand, mutant 18) stands: the PMT FIFO's ``write_used`` never reaches 8 while core_clk runs as the interface specifies.
+The probe now asserts in every run of the chip's testbench that ``write_used`` is below 8 at every pmt_clk edge out of write reset (``full_at_write``), in addition to keeping the largest value.
+A multi-clock proof with pmt_clk at 20 ns, core_clk at 8.51 ns and the read side always ready was planned but not started.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Folder
+     - Result
+   * - te-mutants-14a
+     - ``signoff run signoff/track_engine.toml --only mutants -j 3``
+     - /var/cache/h2-work/te_mutants
+     - PASS, 30 of 30 and 20 of 20
+   * - mutant-proofs-1
+     - ``make mutant-proofs MUTANT_OUT=/var/cache/h2-work/mutant_proofs GATE_JOBS=2 GATE_LIMIT="timeout -k 30 1020"``
+     - /var/cache/h2-work/mutant_proofs
+     - see below
+   * - mutant-proofs-bad-1
+     - ``make mutant-proofs-bad MUTANT_OUT=/var/cache/h2-work/mutant_proofs_bad GATE_JOBS=1``
+     - /var/cache/h2-work/mutant_proofs_bad
+     - PASS, both bad variants failed
+   * - probes-2
+     - ``make own-probes PROBES_DIR=/var/cache/h2-work/probes THREADS=2``
+     - /var/cache/h2-work/probes
+     - see below
+
+All runs were made at commit 501272c with the files of this record in the working tree, and with the chip testbench as it stood in the working tree for probes-2.
+
+.. code-block:: text
+
+   vote_forward write_no_rules: FAIL, 3 s
+     failed assertion vote_forward_proof.forward_byte0 at vote_forward_proof.sv:56.9-56.48 step 16
+   window_bits bit_23: FAIL
+   mutant-proofs-bad: every bad variant failed
+
+The pass claim has no bad variant that fails in reach of the solver, because a pass takes 512 cycles.
