@@ -31,11 +31,14 @@ case $kind in
         for entry in $SDF_ANNOTATE; do
             options="$options -sdf $SDF_DELAYS:$entry"
         done
-        if [ -n "${ACTIVITY:-}" ]; then
-            options="$options --activity $ACTIVITY --activity-scope ${ACTIVITY_SCOPE:?} --activity-from ${ACTIVITY_FROM:-0}"
-        fi ;;
+        ;;
     *) echo "simulate.sh: unknown kind $kind" >&2; exit 2 ;;
 esac
+
+# activity of one scope for power, over the whole run unless ACTIVITY_FROM is given
+if [ -n "${ACTIVITY:-}" ]; then
+    options="$options --activity $ACTIVITY --activity-scope ${ACTIVITY_SCOPE:?} --activity-from ${ACTIVITY_FROM:-0}"
+fi
 
 # the annotation summary and the violations, in the project's own words beside the log
 if [ "$kind" = sdf ]; then
