@@ -14,6 +14,7 @@ include flow/release.mk
 include flow/formal.mk
 include flow/bench_checks.mk
 include flow/gates_sdf.mk
+include flow/glitch_power.mk
 
 SIGNOFF := signoff
 CI_OUT := build/ci

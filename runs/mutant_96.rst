@@ -69,12 +69,7 @@ These make it close by k-induction.
 With ``test_mode`` high the link synchronizers take their reset from the rst_n pin, so ``link_core_rst_n`` and ``reg_rst_n`` rise together and the early value can reach the pairing.
 The proof does not cover that case.
 The chip's testbench (tb/otb_chip_tb.sv) starts with ``test_mode`` low and raises it only in its shift-mode tasks: ``shift_transfer`` (register access in shift mode), ``test_shift_registers`` and ``idle_after_release`` with the tester flag, which releases rst_n with ``test_mode`` high.
-No run asserts that pmt_frame is low while ``test_mode`` is high.
-A line for the chip probe is proposed to the lead below, because neither file is owned by this record.
-
-.. code-block:: systemverilog
-
-   pmt_frame_in_shift: assert property (@(posedge dut.core_clk) dut.test_mode |-> !dut.pmt_frame);
+The chip probe (tests/probes/otb_chip_probes.sv, ``make own-probes``) asserts at every core_clk edge of every run that pmt_frame is not high while ``test_mode`` is high (``pmt_frame_in_shift``), so that no run leaves the proof's condition. A forced PMT window in shift mode fails it (``make own-probes-bad``, probes-3 below).
 
 Bad variants
 ------------
@@ -100,7 +95,7 @@ The first shows that the mutant is applied and reaches ``pmt_frame_core``, and t
 Runs
 ----
 
-Both runs were made at commit bfb3bdf with tests/cases/mutant_96 untracked in the working tree and rtl/ unchanged, with Yosys 0.69, SBY v0.68 and Yices, through the proposed targets ``mutant96-proof`` and ``mutant96-proof-bad`` (/tmp/otb/mutant96_make.txt) in a make file of their own that includes that text.
+Both runs were made at commit bfb3bdf with tests/cases/mutant_96 untracked in the working tree and rtl/ unchanged, with Yosys 0.69, SBY v0.68 and Yices, through the targets ``mutant96-proof`` and ``mutant96-proof-bad`` (flow/formal.mk) in a make file of their own with the same text. Run mutant96-proof-2 repeated both targets from the committed flow/formal.mk at commit a7bebf7 (folder /var/cache/gscheck/m96) with the same results.
 
 .. list-table::
    :header-rows: 1
