@@ -10,6 +10,7 @@ Before release 1.1 the hand-off of release 1.0 was read against the requirements
 After the RTL was frozen, a testbench run found E1, which is mended by a functional ECO on the routed chip.
 For release 1.2 the spare cell plan (Specification, Spare cells) was read by one reviewer with only the requirements, the specification and the plan, hunting concrete failing cases, and its findings are P1 to P11.
 For release 1.3 the power plan (Specification, Power) was read in the same way, and its findings are Q1 to Q12.
+For release 1.4 the plan of the gate-level simulation with the layout's delays (Specification, Gate-level simulation with delays) was read by one reviewer with the requirements, the specification, the interface, the constraints and the crossing tables before the runs, and its findings are G1 to G15.
 
 .. list-table::
    :header-rows: 1
@@ -315,3 +316,93 @@ For release 1.3 the power plan (Specification, Power) was read in the same way, 
      - The out_clk pad (6.02 mW) is the largest line left, and the partition's limit of 14.08 mW leaves no margin.
      - out_clk must run without a break (Interface, Output link), so only the interface could change it. The partition is not changed in 1.3, and its figure comes from the same locked workload run.
      - Specification, Power; te-signoff-12
+
+Gate-level simulation with delays
+---------------------------------
+
+The reviewer read the plan before any run with delays. Where a fix was not made, the row says so, and the item is listed in the Integration notes, Open checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - serious
+     - Every rst_n release falls inside some clock's recovery window, because the clocks are unrelated and rst_n reaches its clear pins over up to 8.51 ns. The crossing tables name the first stages of cam_frame, pmt_frame and spi_cs_n only, so the reset synchronizers would fail runs at random on a non-fault.
+     - The allowed violations are a list by routed instance and check: setup and hold on the first stage of each synchronizer named in the crossing tables and of the FIFOs' write-side reset synchronizers, recovery and removal on both stages of the chip's eight reset synchronizers and of each partition's. rst_n is released at the phases the testbench gives. The SPI transfer mark of the ECO is not on the list.
+     - gates-sdf runs of final-1.4 (runs record Gate-level runs with delays)
+   * - G2
+     - serious
+     - With notifiers at rest a violating first stage takes the same value every time, so a pointer that is not Gray coded or a skew above one cycle would still pass.
+     - Not applied. The simulator controls notifiers only as a whole and has no random resolution per instance. The plan no longer claims that the runs show the crossing schemes, and states that the Gray coding and the skew bound rest on sign-off. Every violation outside the list fails the run from the report.
+     - open (Specification, Gate-level simulation with delays, Not modelled)
+   * - G3
+     - serious
+     - Arcs and checks of a model that get no SDF entry keep the model's defaults and are never reported. Without the SRAM's clock-to-output arc the read-modify-write path could not fail.
+     - Each file's annotation is judged: every cell matched, every delay and check applied, partial instances only where an SRAM's tied BIST paths have no arc. The SRAM output arcs are annotated (3.9 to 7 ns). A comparison of every model's arcs with the annotated ones by cell type was not written, and the SRAM models' timing checks never report in this simulator.
+     - annotation summaries of the gates-sdf runs; open for the SRAM checks
+   * - G4
+     - serious
+     - The chip's wire into a partition pin may be lost or counted twice when the chip's and the partition's files both describe the pin net.
+     - The simulator rejects a chip wire that ends at a partition pin, so each partition instance gets its own file in which the chip's wire is added to the partition's wires from that pin, and the chip file loses those entries. A bad file with one pin wire 10 ns longer fails. The comparison of three pins with the timer was not made.
+     - bad delay file partition_pin
+   * - G5
+     - serious
+     - No run releases a reset on a stopped clock.
+     - reset_cam, reset_pmt (a reset with the clock stopped, then a frame after the minimum leading edges), reset_partition and reset_all run at both corners, and stop_restart releases rst_n with cam_clk and pmt_clk stopped.
+     - gates-sdf runs of final-1.4
+   * - G6
+     - serious
+     - Inputs change at the late edge of their budget at the slow corner and at the early edge at the fast one, so hold at slow and setup at fast are never exercised.
+     - At both corners cam_data, pmt_data, spi_mosi and scan_in are X from the early to the late edge of their budget, and cam_frame and pmt_frame change at the late edge.
+     - gates-sdf runs of final-1.4
+   * - G7
+     - moderate
+     - An asynchronous reset assertion with running clocks gives violations on unreset storage and clock gates that are not faults, and rst_n forces out_clk high at any phase.
+     - Violations from a reset synchronizer's assertion until 40 ns after its release are listed with counts and do not fail the run. The output compare and the X check go on through them. Output windows are judged from the second out_clk rise after each release.
+     - gates-sdf runs of final-1.4
+   * - G8
+     - moderate
+     - Negative limits clamped to zero would take 0.6 ns from the read-modify-write budget and fail paths that static timing passes.
+     - Negative timing checks are switched on, and a clamped value fails the run.
+     - gates-sdf runs of final-1.4
+   * - G9
+     - moderate
+     - Shift-mode entry with running clocks makes runt clocks, scan_en has no timing in either mode, and capture is untimed.
+     - test_mode, scan_en and rst_n are held from time 0 in the scan run. scan_en changes 10 ns from the capture edge. The capture is compared with the zero-delay run of the same pattern. The arrival of scan_en is judged only by the flops' own checks.
+     - scan run of gates-sdf; open for capture timing (Integration notes, Open checks)
+   * - G10
+     - moderate
+     - Two bad files show only that checks on ordinary flops work.
+     - Four more bad files must fail: a path inside a partition slowed, an output pad 3 ns late, a synchronizer's second stage given a late input, and a partition pin wire 10 ns longer, with a missing file and two bad reports for the judge.
+     - make gates-sdf-bad
+   * - G11
+     - moderate
+     - reset_spi shows the ECO's recovery case only with the first spi_clk rise exactly 10.0 ns after rst_n, and spi_cs_n had a budget from a falling edge that does not exist at a transfer's start.
+     - spi_cs_n is driven by the interface's rules. reset_spi runs the testbench's shortest start case (first rise 10.0 ns after rst_n) at both corners. A sweep of spi_cs_n's phase against core_clk was not added.
+     - gates-sdf runs of final-1.4
+   * - G12
+     - minor
+     - The SDF inputs left out the constraints, so loads and driving cells were not stated.
+     - The files are written with the functional constraints without case analysis (buf_8 driver, 8 pF loads) and without derates. The 66 nets without parasitics are the pad to bond pad nets.
+     - scripts/write_sdf.tcl
+   * - G13
+     - minor
+     - Pulse filtering was not stated, and a two-event window cannot stand beside the zero-delay power figure.
+     - The glitch power takes the whole workload window of the zero-delay figure. The simulator's inertial delays are stated under Not modelled.
+     - runs record Glitch power
+   * - G14
+     - minor
+     - out_clk had no rule of its own in the runs.
+     - Not applied as a new rule. The testbench's own out_clk checks run, shifted by the measured out_clk delay.
+     - open
+   * - G15
+     - minor
+     - An excuse by cell would also hide clock width and recovery faults on a listed first stage.
+     - Only setup and hold on the listed first stages and recovery and removal on reset synchronizer stages are allowed. Every other check on those cells fails.
+     - gates-sdf runs of final-1.4

@@ -658,12 +658,14 @@ Runs at each corner
      - the testbench's resets of one part or of all, including a reset while the clock is stopped and a restart with the minimum leading edges
    * - reset_spi
      - rst_n at each edge of an SPI write and read, core resets around it, and the first transfers after rst_n
+   * - reset_core
+     - core resets during traffic, with the output link checked
    * - reset_link
-     - core resets at each cycle of the link words, with the output link checked
+     - core resets at each cycle of the link words, run once outside the make target, because the testbench cannot schedule the cases anchored closest to a word once out_clk's delay is counted (run record Gate-level runs with the layout's delays, Listed misses)
    * - scan
      - shift mode at 25 MHz: every chain flushed with ones, zeros and alternating bits, then one pattern shifted in, captured and shifted out, compared bit for bit with the zero-delay run of the same pattern
 
-Every functional run releases rst_n while cam_clk and pmt_clk are still stopped.
+stop_restart releases rst_n while cam_clk and pmt_clk are still stopped.
 test_mode is held from the start of each run, so no clock multiplexer switches while its clocks run.
 
 A run passes when the testbench passes, no output is X after the first release of rst_n, the outputs keep their windows, and the timing checks report no violation except those in the table below.
@@ -693,5 +695,6 @@ Not modelled
 
 The run does not model crosstalk, the supply drop, on-chip variation and the derates of sign-off, the board's wires, or the settling time of a metastable first stage.
 A first stage that violates takes a value that the simulator chooses the same way every time, so the crossing schemes are shown working for that choice only, and the Gray coding and the one-cycle skew bound of the pointers rest on sign-off's timing.
-The SRAMs run with the arcs and checks of their models and their access time, and have no check for a read and a write of the same address.
+The SRAMs run with the arcs of their models and their access time, and have no check for a read and a write of the same address.
+Their timing checks are annotated but were never seen to report, even where a shortened hold path into a byte mask broke the votes (run record Gate-level runs with the layout's delays, Bad inputs), so the setup and hold at the SRAM pins rest on sign-off alone.
 Pulses shorter than a cell's delay are filtered as the simulator's inertial delays filter them.

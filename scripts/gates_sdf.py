@@ -768,6 +768,9 @@ def report(label, log_path, rows, listing, good):
 
 
 def bench(args):
+    if not args.work:
+        print(f"{args.label}: FAIL, no --work folder")
+        return 1
     if not os.path.isfile(TESTBENCH):
         print(f"{args.label}: FAIL, {TESTBENCH} is missing")
         return 1
@@ -819,7 +822,7 @@ def main():
         command.add_argument("--delays", choices=("min", "typ", "max"), default="max")
         command.add_argument("--simulate", default="tools/simulate.sh sdf")
         command.add_argument("--reference", default="tools/simulate.sh netlist")
-        command.add_argument("--work", required=True)
+        command.add_argument("--work", help="folder of the run; a judge of a finished run needs none")
         command.add_argument("--label", default="gates-sdf")
         command.add_argument("--timeout", type=float, default=3600.0)
         command.add_argument("--out-setup-ns", type=float, default=6.0)

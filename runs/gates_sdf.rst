@@ -1,0 +1,353 @@
+Gate-level runs with the layout's delays
+========================================
+
+The chip with the metal-only ECO and its four partitions were simulated as routed, with the delays of the final-1.3 layouts, at the slow corner (maximum delays) and the fast corner (minimum delays).
+The method, the port windows and the pass rule are those of the specification (Specification, Gate-level simulation with delays).
+Every run is judged by ``scripts/gates_sdf.py`` on four grounds: the testbench's own verdict, the outputs at their pins (no X after the first release of rst_n, link words and spi_miso inside their windows), the annotation of every delay file, and the report of every timing-check violation.
+
+Inputs and runs
+---------------
+
+The inputs are the hand-off views of final-1.3 (``/var/cache/final13r-build/views/otb_chip_eco`` and ``.../track_engine``), which the clean release run rebuilds byte for byte under ``build/views``.
+The runs used the working tree on commit 23cac63 with the uncommitted files of release 1.4 (the testbench's plusargs for the input windows and the link delay included).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Folder
+     - Content
+   * - sdf-slow-1, sdf-fast-1
+     - ``make gates-sdf-slow``, ``gates-sdf-fast`` with ``GATES_SDF_DIR``, ``SDF_CHIP_VIEWS`` and ``SDF_TE_VIEWS`` set to the folders above
+     - /var/cache/h3-sdf/final13r (results kept in /var/cache/h3-sdf/run1-txt)
+     - first runs, before the fixes below
+   * - sdf-slow-2, sdf-fast-2
+     - as sdf-slow-1
+     - /var/cache/h3-sdf/final13r/slow, .../fast
+     - the seven functional runs, reset_link and the scan run
+   * - sdf-slow-3, sdf-fast-3
+     - ``scripts/gates_sdf.py bench`` with the options of the make file, ``--test reset_core``
+     - /var/cache/h3-sdf/final13r/slow/reset_core, .../fast/reset_core
+     - reset_core, which the target runs beside reset_link
+   * - sdf-bad-1 to sdf-bad-4
+     - ``make gates-sdf-bad``
+     - /var/cache/h3-sdf/final13r/bad
+     - the bad delay files and judge inputs (tests/cases/gates_sdf), the last with the cases as committed
+
+Annotation
+----------
+
+The router writes each file in under a minute.
+Every cell entry found its instance and every path and check entry was applied, at both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File (slow)
+     - Cells
+     - Paths
+     - Checks
+     - Wires applied
+     - Wires not applied
+   * - chip, after the partition cells and the 236 wires into partition pins are taken out
+     - 39,051
+     - 139,134
+     - 94,771
+     - 97,789
+     - 66 into bond pads, 23 ending at chip ports
+   * - each partition instance, with the chip's wires into its 59 pins added
+     - 8,137
+     - 34,432
+     - 16,242
+     - 21,171
+     - none
+
+The three chip SRAMs and the four of each partition are annotated in part, because their BIST clock paths have no arc in the files.
+At the slow corner the simulator could not shift the delayed inputs of those same SRAMs for all their negative limits (3 and 4, reported as infeasible). No negative value was set to zero.
+The timer reported 66 chip nets without parasitics, the pad-to-bond-pad connections, which have no wire in the layout.
+A file written without the derate lines of the constraints is byte for byte the same, so the derates of sign-off are not in the runs.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Corner
+     - Core cycles
+     - Link words at the pin
+     - Before release
+     - First stages
+     - Inside a reset
+     - Other
+     - Result
+   * - workload
+     - slow / fast
+     - 50,380 / 50,379
+     - 336 / 336
+     - 227 / 14
+     - 152 / 56
+     - 0 / 0
+     - 0 / 0
+     - pass / pass
+   * - stop_restart
+     - slow / fast
+     - 37,166 / 37,159
+     - 140 / 140
+     - 183 / 14
+     - 68 / 49
+     - 0 / 0
+     - 0 / 0
+     - pass / pass
+   * - reset_cam
+     - slow / fast
+     - 28,000 / 27,996
+     - 96 / 96
+     - 183 / 14
+     - 107 / 33
+     - 0 / 0
+     - 0 / 0
+     - pass / pass
+   * - reset_pmt
+     - slow / fast
+     - 28,000 / 27,996
+     - 96 / 96
+     - 183 / 14
+     - 107 / 33
+     - 0 / 0
+     - 0 / 0
+     - pass / pass
+   * - reset_partition
+     - slow / fast
+     - 46,430 / 46,422
+     - 228 / 228
+     - 183 / 14
+     - 108 / 31
+     - 0 / 0
+     - 0 / 0
+     - pass / pass
+   * - reset_all
+     - slow / fast
+     - 231,190 / 231,136
+     - 352 / 352
+     - 183 / 14
+     - 768 / 308
+     - 90 / 23
+     - 0 / 0
+     - pass / pass
+   * - reset_spi
+     - slow / fast
+     - 211,163 / 211,163
+     - 0 / 0
+     - 183 / 14
+     - 41 / 2
+     - 241 / 79
+     - 0 / 0
+     - pass / pass
+   * - reset_core (sdf-slow-3, sdf-fast-3)
+     - slow / fast
+     - 40,172 / 40,168
+     - 128 / 128
+     - 183 / 14
+     - 157 / 40
+     - 0 / 4
+     - 0 / 0
+     - pass / pass
+   * - reset_link
+     - slow / fast
+     - 187,014 / 186,982
+     - 530 / 528
+     - 183 / 14
+     - 504 / 165
+     - 47 / 4
+     - 0 / 0
+     - FAIL / FAIL, see Listed misses
+
+The violation columns count the timing-check reports of each run.
+"Before release" are those before the first release of rst_n, while the netlist settles from X. "Inside a reset" are those from the assertion of a reset until 40 ns after its release.
+Neither fails a run, and both are listed by instance in each run's ``.txt`` file.
+Each workload run took under two minutes at four threads (102 s slow, 80 s fast), so the whole workload runs at both corners.
+
+The scan run flushed each of the four chains (1,970, 1,981, 1,971 and 1,960 flops) with ones, zeros and alternating bits, with no mismatch and the same latencies as the zero-delay run of the same bench.
+One pattern was then shifted in, captured and shifted out. All 1,986 bits of each chain equal the zero-delay run's, 332 of them X in both runs (captures from SRAM outputs and from state that no reset or chain sets).
+scan_out never changed within 4.0 ns of a rising edge, and no timing check failed after the first shift of the longest chain.
+
+First stages
+~~~~~~~~~~~~
+
+Violations on the listed stages over the seven functional runs that pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Check
+     - Slow
+     - Fast
+   * - u_pmt.u_fifo.g_write_sync[*].u_sync.stage1
+     - setup
+     - 679
+     - 248
+   * - u_pmt.u_fifo.g_read_sync[*].u_sync.stage1
+     - setup
+     - 566
+     - 220
+   * - u_hit.u_fifo.g_read_sync[*].u_sync.stage1
+     - setup
+     - 28
+     - 17
+   * - u_hit.u_fifo.g_write_sync[*].u_sync.stage1
+     - setup
+     - 24
+     - 19
+   * - u_spi.u_select_sync.stage1
+     - setup
+     - 17
+     - 1
+   * - u_spi.u_complete_sync.stage1
+     - setup
+     - 17
+     - 4
+   * - u_spi.u_request_sync.stage1
+     - setup
+     - 7
+     - 1
+   * - u_clkrst.u_cam_frame_sync.stage1, u_clkrst.u_pmt_frame_sync.stage1
+     - setup
+     - 1, 1
+     - 1, 1
+   * - u_hit.u_fifo.u_write_reset_sync.stage1
+     - setup
+     - 1
+     - 0
+   * - u_clkrst.u_core_sync.stage1 and stage2, u_clkrst.u_reg_sync.stage1 and stage2
+     - recovery
+     - 1 each
+     - 0
+   * - u_track2.u_reset.stage1 and stage2, u_track3.u_reset.stage1 and stage2
+     - recovery
+     - 2 each, 1 each
+     - 0
+
+Inside resets, the violations fall on the partitions' bank registers (250 slow, 82 fast), u_clkrst (22, 2), u_iter (21, 2), u_pmt (16, 8), u_event (9, 5), u_spi (6, 2), u_hit (6, 0) and u_out (1, 1).
+
+Fixes between the first runs and the second
+-------------------------------------------
+
+sdf-slow-1 failed on 1,038 violations in the workload alone, such as::
+
+    u_pmt.u_fifo.storage[7][24]  $setup  limit 315 ps  short by 47 ps
+    u_pmt.rise_sample[1]         $setup  limit 316 ps  short by 46 ps
+
+The timer gives these endpoints 13.9 ns and 1.5 ns of setup slack.
+The violating input was the scan data pin: the kit's flip-flop models check SCD whether or not SCE selects it, and ``rise_sample[1]`` takes SCD from ``u_pmt.entry_high[1]``, a core_clk register, so SCD changes at core_clk edges against pmt_clk.
+The functional runs now set the SCD checks to zero (21,296 in the chip's file, 2,672 in each partition's). The scan run keeps them.
+
+The reset runs then failed on setup violations of ordinary registers at the moments of asynchronous reset assertions, such as 13 registers of u_track3 and u_iter within 0.3 ns at 17,342 ns in reset_spi.
+An asynchronous assertion lands at any phase of the clocks, so the judge now lists those from the fall of a reset synchronizer's output until 40 ns after its rise.
+reset_link failed on the testbench's link checks, which sample at core_clk's falling edge. The testbench now shifts those checks by the measured delay of out_clk behind core_clk (3.265 ns plus one period at the slow corner, 4.806 ns at the fast), and the scan run compares its flush with the zero-delay run instead of with a fixed latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - sdf-slow-1
+     - sdf-slow-2
+     - sdf-fast-1
+     - sdf-fast-2
+   * - workload, stop_restart, reset_cam, reset_pmt, reset_partition
+     - pass
+     - pass
+     - pass
+     - pass
+   * - reset_all
+     - FAIL (90 violations)
+     - pass
+     - FAIL (23)
+     - pass
+   * - reset_spi
+     - FAIL (241)
+     - pass
+     - FAIL (79)
+     - pass
+   * - reset_link
+     - FAIL
+     - FAIL
+     - FAIL
+     - FAIL
+   * - scan
+     - FAIL
+     - pass
+     - FAIL
+     - pass
+
+Bad inputs
+----------
+
+Each bad delay file and each bad report must fail for its own reason, which ``make gates-sdf-bad`` checks in the run's output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - Result
+   * - slow_setup
+     - sdf-bad-4
+     - fails on ``u_iter.u_sums.moment[14]  $setup  limit 360 ps  short by 68 ps``
+   * - fast_hold
+     - sdf-bad-4
+     - fails in the testbench, ``no event record for trigger 0 (pacing) in 200000 cycles, 0 records received``, with no timing check reported
+   * - partition_setup
+     - sdf-bad-4 (first seen in sdf-badpar-2)
+     - fails in the testbench as fast_hold. The delay of 9 ns moves the data by a whole cycle, so no window check sees it
+   * - partition_pin
+     - sdf-bad-4
+     - fails in the testbench, ``event record ... mismatch for trigger 0 ...: word 14 is 000b, expected 000f``
+   * - output_pad
+     - sdf-bad-4
+     - fails on 92 link words late at the pin
+   * - second_stage
+     - sdf-bad-4
+     - fails on ``u_clkrst.u_cam_frame_sync.q  $setup  limit 328 ps  short by 65 ps``
+   * - missing_file
+     - sdf-bad-4
+     - fails, ``FAIL, missing .../bad/missing.sdf``
+   * - judge_unresolved, judge_unlisted
+     - sdf-bad-5
+     - fail on ``chip: wires unresolved  166  66 into bond pads`` and on ``FAULT 200000.000 ns u_iter.rd_index[1] ... $setup``
+
+sdf-bad-4 stopped at judge_unresolved, which failed on a missing ``--work`` option and not on its input, and the target reported it so.
+After the fix, sdf-bad-5 ran the target's two judge commands alone.
+
+sdf-bad-1 reported every case as failing, but each had failed on a malformed command line.
+The target now requires each case's expected reason in its output.
+In sdf-bad-2 and sdf-bad-3 two first choices passed and were replaced: zeroing the hold buffers into ``B_DIN[21]`` of ``u_pmt.u_window.u_macro`` (the data does not change at a write edge in the workload), and 3.0 ns on the read-modify-write path into ``B_DIN`` of a vote SRAM of ``u_track2``.
+No SRAM timing check reported in any run, good or bad, even in fast_hold, where a byte mask changed 0.2 ns inside the SRAM's 0.35 ns hold window and broke the votes.
+The setup and hold at the SRAM pins therefore rest on sign-off alone.
+The sdf-badpar runs are the same cases run side by side by hand with ``scripts/gates_sdf.py bench`` (folder /var/cache/h3-sdf/final13r/badpar), to have their results before the sequential target reached them.
+
+Listed misses
+-------------
+
+reset_link fails at both corners, on the testbench and not on the chip.
+The sweep anchors some core resets on the first word of a record seen at the pin and must release its held SPI write 2.5 core cycles before the reset edge.
+For the smallest offsets that release lies before the moment the anchor reaches the pin, once out_clk's delay is counted::
+
+    BENCH FAIL at 428136.6 ns: held write released 7.0 ns late
+    BENCH FAIL at 431847.7 ns: core reset at 428150.9 ns on the link: word 2 left 8.5 ns after the reset started
+    BENCH FAIL at 1263666.1 ns: the link sweep missed a cycle of word 1
+
+The fast run fails only on the two late releases (0.3 ns late each).
+Every other case of the sweep met its checks, and neither run had an unlisted timing violation.
+The second message follows from the first: the late release puts the reset after the word it was meant to cut. The target keeps reset_link as a listed miss, which must fail on the testbench alone and with no message but these three, and fails if it passes or fails otherwise. It also runs reset_core, the core resets during traffic with the link checked, which passes at both corners.
+
+Not checked
+-----------
+
+A violating first stage resolves the same way every time, so the crossings are shown working for that resolution only.
+The chip's wires into the partition pins were moved by script and shown to matter by partition_pin, but were not compared with the timer's paths.
+The model arcs of each cell type were not compared one by one with the annotated arcs. The annotation counts above are the check.
+The spi_cs_n phase against core_clk was not swept.
