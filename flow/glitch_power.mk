@@ -23,9 +23,8 @@ $(GLITCH_DIR)/glitch_power.csv: $(GLITCH_DIR)/zero/power/groups.txt $(GLITCH_DIR
 
 # workload runs
 # The activity covers the whole run, which is the window that sign-off takes for power.
-glitch_power_list = { echo $(abspath $(GLITCH_TESTBENCH)); \
-	for file in $(GLITCH_CHIP_VIEWS)/otb_chip.v $(GLITCH_TE_VIEWS)/track_engine.v $(CHIP_MODELS); do echo $(abspath $$file); done; \
-	echo +test=workload; echo +period_ns=$(GLITCH_PERIOD_NS); } > $(1)
+glitch_power_list = { $(foreach file,$(GLITCH_TESTBENCH) $(GLITCH_CHIP_VIEWS)/otb_chip.v $(GLITCH_TE_VIEWS)/track_engine.v \
+	$(CHIP_MODELS),echo $(abspath $(file));) echo +test=workload; echo +period_ns=$(GLITCH_PERIOD_NS); } > $(1)
 glitch_power_ended = grep -m1 '^run workload ends' $(1) || { echo "glitch power: the workload did not end, see $(1)"; exit 1; }; \
 	grep -m1 '^BENCH' $(1)
 
