@@ -335,7 +335,7 @@ The reviewer read the plan before any run with delays. Where a fix was not made,
      - serious
      - Every rst_n release falls inside some clock's recovery window, because the clocks are unrelated and rst_n reaches its clear pins over up to 8.51 ns. The crossing tables name the first stages of cam_frame, pmt_frame and spi_cs_n only, so the reset synchronizers would fail runs at random on a non-fault.
      - The allowed violations are a list by routed instance and check: setup and hold on the first stage of each synchronizer named in the crossing tables and of the FIFOs' write-side reset synchronizers, recovery and removal on both stages of the chip's eight reset synchronizers and of each partition's. rst_n is released at the phases the testbench gives. The SPI transfer mark of the ECO is not on the list.
-     - gates-sdf runs of final-1.4 (runs record Gate-level runs with delays)
+     - gates-sdf runs of final-1.4 (runs record Gate-level runs with the layout's delays)
    * - G2
      - serious
      - With notifiers at rest a violating first stage takes the same value every time, so a pointer that is not Gray coded or a skew above one cycle would still pass.

@@ -669,7 +669,7 @@ The file's port delays use the sign-off command's SDC helper (``at_mean_arrival`
 Open checks
 -----------
 
-These checks were skipped, waived or not met along the way. The table gives each one's state in the runs of release 1.3 (final-1.3: te-signoff-12, chip-signoff-9 and the metal-only ECO's chip-eco-signoff-5) with its reason.
+These checks were skipped, waived or not met along the way. The table gives each one's state in the runs of release 1.4 (final-1.4: te-signoff-14, chip-signoff-11 and the metal-only ECO's chip-eco-signoff-7, whose layouts are those of release 1.3) with its reason.
 
 .. list-table::
    :header-rows: 1
@@ -681,11 +681,11 @@ These checks were skipped, waived or not met along the way. The table gives each
      - not met by the frozen chip (reset_spi, chip-signoff-9), met by the metal-only ECO (chip-eco-signoff-5)
      - the frozen RTL lets a write land when rst_n cuts into it at edges 0 to 28. The ECO wires spare cells into a register that the rst_n pin clears and that a transfer must find set to complete (runs record, SPI reset ECO; Spare cells and the metal-only ECO). The open row stays for the frozen chip.
    * - chip mutants
-     - met with 27 of 30 (90% against 85%) on the ECO's RTL (chip-eco-signoff-5). Three survivors stand (3, 5 and 19; 19 is the mutant numbered 18 in release 1.2, now at async_fifo.sv line 94), with written arguments in place of tests.
-     - each survivor changes only logic that no input reaches. The arguments were checked line by line against the frozen RTL, and none was proved by a tool. Survivors 5 and 18 are confirmed by a trace of the synthesized window buffer and by a probe of the PMT FIFO's count in every run, and survivor 3 only by a probe over the runs (Testbench on the RTL, Survivors that stand).
+     - met with 27 of 30 (90% against 85%) on the ECO's RTL (chip-eco-signoff-7). Three survivors stand (3, 5 and 19), and none can be killed by a test within the interface.
+     - survivor 5 is proved unobservable (structural proof, mutant-proofs). For 3 (and control mutant 97, the same forwarding into byte 0) the proof of the forwarding claim was undecided within 1,020 s and only a bounded check of about 20 core cycles passed, so the argument stands. For 19 no proof was made and the argument stands. The probe bound into every run of the testbench asserts each claim's assumptions: the partitions' port rules, no forward into byte 0 from a stored word, and the PMT FIFO's count below 8 (runs record Mutant survivors of release 1.4).
    * - partition mutants
-     - met with 30 of 30 (te-signoff-12)
-     - survivor 6 of release 1.0 is caught by the run reset_release. The test at the partition's ports, reset_ports, is an extra bench, which does not count at a release.
+     - met with 30 of 30, and 20 of 20 in control (te-signoff-14). At the release bars the control survivors 92, 101, 106 and 107 stand (te-release-7)
+     - 106 and 107 are caught by tests at the partition's ports in reset_ports, an extra bench, which does not count at a release. The chip's controller never makes those port sequences (a peak command during a pass, hit inputs changed between hits), and the chip probe asserts the port rules in every run. 92 and 101 were not looked at.
    * - chip utilization
      - met. The own region starts at 51.9% against 52%, with channels of 11.34 um between the partitions, and the spare cells add 0.7% of the start area beside it (final-1.3, floorplan check). The outline is that of release 1.2, and the floorplan stage stops if the cells would size another.
      - the core is sized by area (specification, Floorplan sizes), and the partition holds its banks in one column
@@ -732,17 +732,23 @@ These checks were skipped, waived or not met along the way. The table gives each
      - met with +0.024 ns (chip-eco-signoff-5), against +0.041 ns in release 1.2 and +0.108 ns in release 1.1
      - the thinnest hold of either level, from a camera input into u_hit.word_sample through the cam_clk test multiplexer, whose tree is deeper since the hit FIFO is gated. With the fill as grounded metal it falls to +0.003 ns (make fill-timing in final-1.3).
    * - power
-     - met: 82.5 mW against 90.0 mW, clock network 7.42 mW against 11.3 mW, partition 14.08 mW against 14.08 mW (chip-eco-signoff-5, chip-signoff-9, te-signoff-12)
-     - the activity comes from a run without cell delays, so glitch power is in no figure, in 1.2 as in 1.3. The partition's limit is its release 1.2 figure, met with no margin.
+     - met: 79.5 mW against 90.0 mW, partition 13.33 mW against 14.08 mW (chip-eco-signoff-7, te-signoff-14); 82.5 mW and 14.08 mW with the workload of release 1.3 (chip-eco-signoff-5, te-signoff-12)
+     - sign-off's activity comes from the testbench's workload run without cell delays. In release 1.4 that run starts with the first-transfer write after its first rst_n, so its window is 428.7 us against 418.4 us and the figures fell on the same layouts. Glitch power is given apart (glitch power below).
    * - coverage of the gated FIFO entries
-     - a branch not covered at each gated FIFO entry's own load condition (async_fifo.sv, chip-eco-signoff-5: 97.0% of branches)
-     - the entry's load condition equals its gate's enable, so its false branch sees no gated edge (design review Q10); the gate proofs show the two equal
+     - covered (chip-eco-signoff-7)
+     - a short scan shift under rst_n in the run corners gives every gated entry edges without a write (runs record Testbench of release 1.4)
    * - first-transfer writes after rst_n
-     - weak
-     - the writes are of equal value, so a double write cannot show. The testbench is locked for release 1.3, and the fix waits for the job after it.
+     - met (chip-eco-signoff-7, gates-eco of final-1.4)
+     - the first transfer after every rst_n writes a value that no earlier write of the run had and reads it back. A slave that lands the transfer before rst_n a second time fails it (make first-transfer-bad). The release 1.3 testbench fails on that slave too. Three kinds of reset keep a read as their first transfer, because the read is their test.
    * - control mutants of the chip's release bars
-     - two survivors, 96 (``u_clkrst.u_pmt_frame_sync.stage1`` never reset) and 97 (a bank's ``mask4[0]`` inverted in its stored word), in chip-eco-release-3 as in chip-eco-release-2
-     - the release bars' mutants item passes with them, and they were not looked at. A better test needs the locked testbench, and waits for the job after release 1.3.
+     - two survivors, 96 and 97, in chip-eco-release-5 as in chip-eco-release-3
+     - 96 is proved unobservable with test_mode low (mutant96-proof), and the probe asserts that no PMT window is sent in shift mode. 97 stands with mutant 3's argument (chip mutants above).
+   * - gate-level runs with the layout's delays
+     - met at the slow and fast corners on the ECO chip's routed netlists with the partitions' (sdf-slow-4, sdf-fast-4 in final-1.4s), with reset_link a listed miss of the testbench; six bad delay files fail (sdf-bad-6)
+     - the simulator's SRAM models report no timing-check violation in any run, so setup and hold at the SRAM pins rest on sign-off alone. A violating synchronizer first stage resolves the same way every time, so the Gray coding and the skew bound of the crossings rest on sign-off (design review G2). reset_link cannot place its earliest cases once out_clk's pin delay is counted, a limit of the testbench (runs record Gate-level runs with the layout's delays).
+   * - glitch power
+     - chip 84.63 mW against 90.0 mW; partitions 14.51 to 14.55 mW, over the partition's 14.08 mW (glitch-power-1 against zero-power-1, +2.3% for the chip)
+     - the partition's limit of 14.08 mW is its release 1.2 figure without delays, so any glitch power exceeds it. The design does not change in release 1.4.
 
 Unit and wrapper ports
 ----------------------

@@ -661,7 +661,7 @@ Runs at each corner
    * - reset_core
      - core resets during traffic, with the output link checked
    * - reset_link
-     - core resets at each cycle of the link words, run once outside the make target, because the testbench cannot schedule the cases anchored closest to a word once out_clk's delay is counted (run record Gate-level runs with the layout's delays, Listed misses)
+     - core resets at each cycle of the link words. It is a listed miss: the testbench cannot schedule the cases anchored closest to a word once out_clk's delay is counted, so the run must fail, on the testbench alone and only with the listed messages (run record Gate-level runs with the layout's delays, Listed misses)
    * - scan
      - shift mode at 25 MHz: every chain flushed with ones, zeros and alternating bits, then one pattern shifted in, captured and shifted out, compared bit for bit with the zero-delay run of the same pattern
 

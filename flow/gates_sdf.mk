@@ -64,7 +64,7 @@ SDF_TESTS := workload stop_restart reset_cam reset_pmt reset_partition reset_all
 
 # listed misses: each must still fail, on the testbench alone and only with its listed messages
 # reset_link cannot place its earliest cases once out_clk's pin delay is counted (runs record
-# Gate-level runs with delays), which is a limit of the testbench, not a fault of the chip.
+# Gate-level runs with the layout's delays), which is a limit of the testbench, not a fault of the chip.
 SDF_MISSES := reset_link
 SDF_MISS_MESSAGES := held write released|the link sweep missed a cycle|left [0-9.]* ns after the reset started
 SDF_WINDOWS := cam_early_ns=1.0 cam_late_ns=5.0 pmt_early_ns=1.0 pmt_late_ns=4.5 mosi_late_ns=40.0

@@ -95,7 +95,7 @@ ft-eco-1, ft-frozen-1, ft-bad-1, ft-old-bad-1 and ft-gates-1 ran before the scan
      - passes, with the same failures of the bad slave as ft-bad-1
    * - ft-corners-1
      - corners in the simulator on the ECO's RTL (tools/simulate.sh, kind rtl)
-     - /var/cache/h1-work/poppy_corners
+     - /var/cache/h1-work/sim_corners
      - BENCH PASS, 5 of 5 first writes, partitions idle from 507 and 505 edges as before
    * - ft-gates-2
      - as ft-gates-1, with ``ECO_GATES_DIR=/var/cache/h1-work/gates_eco_2``

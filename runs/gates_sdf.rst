@@ -35,6 +35,99 @@ The runs used the working tree on commit 23cac63 with the uncommitted files of r
      - /var/cache/h3-sdf/final13r/bad
      - the bad delay files and judge inputs (tests/cases/gates_sdf), the last with the cases as committed
 
+Release run
+-----------
+
+The runs of release 1.4 (final-1.4s) were made by make from a clean clone of commit d49d2e1 with an empty build folder of its own, on the hand-off views that the clean run final-1.4 made (``SDF_CHIP_VIEWS`` and ``SDF_TE_VIEWS`` set to its build/views folders), whose netlists are those of release 1.3 byte for byte.
+``make gates-sdf-files`` wrote the delay files, ``make gates-sdf`` ran both corners side by side (sdf-slow-4 and sdf-fast-4, 16 minutes) and ``make gates-sdf-bad`` followed (sdf-bad-6).
+Every run passed at both corners, and reset_link failed only as listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Core cycles (slow, fast)
+     - Link words at the pin
+     - Allowed first-stage violations (slow, fast)
+     - Violations inside a reset (slow, fast)
+     - Result
+   * - workload
+     - 50,380, 50,379
+     - 336
+     - 152, 56
+     - 0, 0
+     - pass
+   * - stop_restart
+     - 37,166, 37,159
+     - 140
+     - 68, 49
+     - 0, 0
+     - pass
+   * - reset_cam
+     - 28,000, 27,996
+     - 96
+     - 107, 33
+     - 0, 0
+     - pass
+   * - reset_pmt
+     - 28,000, 27,996
+     - 96
+     - 107, 33
+     - 0, 0
+     - pass
+   * - reset_partition
+     - 46,430, 46,422
+     - 228
+     - 108, 31
+     - 0, 0
+     - pass
+   * - reset_all
+     - 231,190, 231,136
+     - 352
+     - 768, 308
+     - 90, 23
+     - pass
+   * - reset_spi
+     - 211,163, 211,163
+     - 0
+     - 41, 2
+     - 241, 79
+     - pass
+   * - reset_core
+     - 40,172, 40,168
+     - 128
+     - 157, 40
+     - 0, 4
+     - pass
+   * - reset_link
+     - 187,014, 186,982
+     - 530, 528
+     - 504, 165
+     - 47, 4
+     - listed miss, failed only as listed at both corners
+   * - scan
+     - 
+     - 
+     - 0, 0
+     - 
+     - pass, four chains flushed and one pattern captured equal to the zero-delay run (0 of 1,986 bits differing in each chain)
+
+No run had an X on an output after the first release of rst_n, a link word or spi_miso outside its window, or a violation outside the listed groups.
+In sdf-bad-6 every bad input failed for its expected reason::
+
+   slow_setup failed as it must: FAULT 75499.637 ns u_iter.u_sums.moment[14] (sg13g2_sdfrbpq_1) $setup limit 360 ps short by 68 ps
+   fast_hold failed as it must: BENCH FAIL at 1757549.0 ns: no event record for trigger 0 (pacing) in 200000 cycles, 0 records received
+   partition_setup failed as it must: BENCH FAIL at 1757549.0 ns: no event record for trigger 0 (pacing) in 200000 cycles, 0 records received
+   partition_pin failed as it must: BENCH FAIL at 69993.8 ns: event record 8000 01ea 0942 0128 mismatch for trigger 0 ... word 14 is 000b, expected 000f
+   output_pad failed as it must: link words late (6.0 ns) 92 0 FAIL
+   second_stage failed as it must: FAULT 34694.264 ns u_clkrst.u_cam_frame_sync.q (sg13g2_sdfrbpq_1) $setup limit 328 ps short by 65 ps
+   missing_file failed as it must: sdf-bad-missing: FAIL, missing build/gates_sdf/bad/missing.sdf
+   judge_unresolved failed as it must: chip: wires unresolved 166 66 into bond pads FAIL
+   judge_unlisted failed as it must: FAULT 200000.000 ns u_iter.rd_index[1] (sg13g2_slgcp_1) $setup limit 326 ps short by 31 ps
+
+fast_hold and partition_setup fail on the testbench alone, because their paths end at SRAM pins, whose checks never report.
+The judge's tables are in build/gates_sdf/slow and build/gates_sdf/fast of that clone, one file a run.
+
 Annotation
 ----------
 

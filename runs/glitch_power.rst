@@ -250,5 +250,12 @@ The simulator ran at the threads given, and each power run on one core.
      - /var/cache/h4-work/make-bad, /var/cache/h4-work/make-bad-2
      - each stopped the script with its own message, both times
 
-Not run: the two simulation steps of ``make glitch-power``, because the netlist kind of tools/simulate.sh takes no activity file yet and the run with delays takes nearly two hours. The runs above used the same options by hand, and the make ran its power steps and the comparison on their activity files.
+These runs used the simulation options by hand, because the netlist kind of tools/simulate.sh took no activity file then, and the make ran its power steps and the comparison on their activity files.
+
+Release run
+-----------
+
+In the clean clone of the gate-level runs of release 1.4 (final-1.4s, commit 3c90471 for this target, empty build folder), ``make glitch-power`` ran on the hand-off views of final-1.4, whose netlists are those above byte for byte, with the testbench of release 1.4.
+Its run without delays, zero-power-4, gave 79.712 mW over the window of 428,724.715 ns, 0.197 mW above the sign-off figure of 79.515 mW (chip-eco-signoff-7), the same offset as zero-power-1, with 258,820 of 258,836 pins annotated.
+Its run with delays, glitch-power-3, started at 22:05 and, like glitch-power-1, ran on one core of the three given. It had not finished when release 1.4 was recorded, so it gives no figure here, and the figures of record are those of glitch-power-1 against zero-power-1 above.
 The rise in logic power was traced to register groups for the nets with the largest rise in transitions only, not apportioned over every logic cell.

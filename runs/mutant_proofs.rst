@@ -3,7 +3,7 @@ Mutant survivors of release 1.4
 
 Release 1.3 left seven survivors of the sign-off mutant check: chip mutants 3, 5 and 19 (numbered 18 in the draw of release 1.3), the chip's control mutants 96 and 97, and the partition's control mutants 106 and 107.
 Each is answered below by a test that kills it, by a proof of the central claim of its written argument, or by the argument alone, in that order of preference.
-Control mutant 96 and the chip's testbench are not covered by this record.
+Control mutant 96 has a record of its own (runs record Control mutant 96), and the chip's testbench changes are in the runs record Testbench of release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -22,12 +22,12 @@ Control mutant 96 and the chip's testbench are not covered by this record.
      - killed (te-mutants-14a)
    * - chip 3
      - vote_bank.sv:120, bit 0 of ``word`` stuck at 0 in the byte 0 arm of ``stored`` (u_track3, bank 2)
-     - proof of the write claim, pass claim undecided
-     - see below
+     - proofs of the write and pass claims
+     - undecided, the argument stands (mutant-proofs-1)
    * - chip 97
      - vote_bank.sv:120, ``mask4[0]`` inverted as the select of byte 0 of ``stored`` (u_track3, bank 1)
      - same claims as mutant 3
-     - see below
+     - undecided, the argument stands (mutant-proofs-1)
    * - chip 5
      - pmt_receiver.sv:180, ``buffer_data[30]`` inverted
      - structural proof
@@ -36,6 +36,10 @@ Control mutant 96 and the chip's testbench are not covered by this record.
      - async_fifo.sv:94, ``u_pmt.u_fifo.read_pointer_seen[2]`` stuck at 1
      - argument, and the probe asserts its claim in every run
      - argument stands
+   * - chip control 96
+     - sync_2ff.sv:10, ``u_clkrst.u_pmt_frame_sync.stage1`` never reset
+     - proof with test_mode low (runs record Control mutant 96)
+     - proved (mutant96-proof-1, mutant96-proof-2)
 
 Partition mutants 106 and 107
 -----------------------------
@@ -169,17 +173,17 @@ Runs
    * - mutant-proofs-1
      - ``make mutant-proofs MUTANT_OUT=/var/cache/h2-work/mutant_proofs GATE_JOBS=2 GATE_LIMIT="timeout -k 30 1020"``
      - /var/cache/h2-work/mutant_proofs
-     - see below
+     - FAIL: window_bits PASS, vote_forward write and pass undecided (time-out)
    * - mutant-proofs-bad-1
      - ``make mutant-proofs-bad MUTANT_OUT=/var/cache/h2-work/mutant_proofs_bad GATE_JOBS=1``
      - /var/cache/h2-work/mutant_proofs_bad
      - PASS, both bad variants failed
-   * - probes-2
-     - ``make own-probes PROBES_DIR=/var/cache/h2-work/probes THREADS=2``
-     - /var/cache/h2-work/probes
-     - see below
+   * - probes-3
+     - ``make -k own-probes own-probes-bad PROBES_DIR=/var/cache/gscheck/probes3`` at commit a7bebf7's probe and make file, the bench's models from the ECO's bench run
+     - /var/cache/gscheck/probes3
+     - 11 of 12 runs pass with no probe assertion fired; reset_spi fails with the frozen RTL's listed miss, since the target builds the RTL of rtl/; the four forced faults (a stopped FIFO read side, a PMT window in shift mode, a forward into byte 0, a peak command during a clear) each fail a probe assertion
 
-All runs were made at commit 501272c with the files of this record in the working tree, and with the chip testbench as it stood in the working tree for probes-2.
+The runs but probes-3 were made at commit 501272c with the files of this record in the working tree. A first probe run there (probes-2) judged its assertions only after a falling reset edge, which a reset low from time 0 never gives, so the FIFO assertion never judged a run that starts in reset. The probe now judges after each release, and probes-3 replaces probes-2.
 
 .. code-block:: text
 

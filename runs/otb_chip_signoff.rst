@@ -464,6 +464,27 @@ The paths into the 80 clock gates and the flops behind them keep at least +0.998
 
 The figures are from runs/figures_1.2.csv and runs/figures_1.3.csv (``make release-figures``), the global-route logs and ``make cell-counts``.
 
+Release 1.4
+-----------
+
+Release 1.4 changes no design file. Run final-1.4, ``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder in a clean clone of commit bfb3bdf placed where the sign-off command finds the locked files, rebuilt the synthesized netlists and the final DEFs and netlists of the frozen chip and of the ECO byte for byte as final-1.3's (make release-hashes-check, 9 of 9 files, against runs/hashes_1.3.csv).
+
+.. list-table:: Sign-off runs of release 1.4
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - chip-signoff-11
+     - OPEN on the listed reset_spi rows only, 26 checks passed, lock passed
+   * - chip-eco-signoff-7
+     - PASS, 31 checks, lock passed
+   * - chip-eco-release-5
+     - PASS, 32 checks, record unchanged
+
+Every timing, area, layout and exception figure equals final-1.3's (runs/figures_1.4.csv), among them setup +0.687 ns and hold +0.024 ns, 23 exceptions and 5,163 excepted endpoints of the ECO chip.
+The power reads 79.515 mW against 82.549 mW and the drop 0.545% against 0.560%, because the testbench's workload run, whose activity sign-off takes, now starts with the first-transfer write after its first rst_n and runs 428.7 us against 418.4 us. The chip's own cells give 26.21 mW against 26.24 mW, and the four partitions 53.31 mW against 56.31 mW (runs/power_1.4.csv).
+Coverage on the ECO's RTL rose to 97.27% of branches (98.32% of lines), and mutants stay 27 of 30 and 18 of 20 in control, with the survivors of release 1.3.
+
 
 Exceptions
 ----------

@@ -9,7 +9,7 @@ otb_chip,exceptions,23
 otb_chip,hold_slack_ns,0.024304
 otb_chip,max_delays_ns,103.54
 otb_chip,period_ns,8.51
-otb_chip,power_mw,82.5487
+otb_chip,power_mw,79.5144
 otb_chip,setup_slack_ns,0.686821
 otb_chip,synth_cells,30504
 otb_chip,timed_endpoints,26206
@@ -24,7 +24,7 @@ otb_chip_eco,exceptions,23
 otb_chip_eco,hold_slack_ns,0.024304
 otb_chip_eco,max_delays_ns,103.54
 otb_chip_eco,period_ns,8.51
-otb_chip_eco,power_mw,82.5494
+otb_chip_eco,power_mw,79.5151
 otb_chip_eco,setup_slack_ns,0.686821
 otb_chip_eco,synth_cells,30510
 otb_chip_eco,timed_endpoints,26210
@@ -39,7 +39,7 @@ track_engine,exceptions,6
 track_engine,hold_slack_ns,0.069046
 track_engine,max_delays_ns,4
 track_engine,period_ns,8.51
-track_engine,power_mw,14.0766
+track_engine,power_mw,13.3265
 track_engine,setup_slack_ns,0.322231
 track_engine,synth_cells,6882
 track_engine,timed_endpoints,3489

@@ -249,6 +249,15 @@ The repeat final-1.3r (commit 84dce2c, records only after d92fb73), in a clone w
 The two clean runs before it (final-1.3a, commit b39b4ac, and final-1.3b, commit 3e7266e) had given the same partition, te-signoff-10 and te-signoff-11 passing with the same figures, and te-release-4 passing on the layout of final-1.3b.
 The partition's power is the same 14.08 mW, so its limit for release 1.3 is met with no margin, and the chip counts each partition with it (Power record).
 
+Release 1.4
+-----------
+
+Release 1.4 leaves the partition as it was and changes its testbench and the chip's.
+Run final-1.4 (clean clone of commit bfb3bdf, empty build folder, placed where the sign-off command finds the locked files) rebuilt the partition byte for byte as in final-1.3 (make release-hashes-check).
+te-signoff-14 passed with 29 checks and the same timing, area and layout figures: setup +0.322 ns and hold +0.069 ns, coverage 98.2% of lines and 97.9% of branches, mutants 30 of 30, and now 20 of 20 in control, as the tests at the partition's ports catch 106 and 107 (runs record Mutant survivors of release 1.4).
+Its power reads 13.33 mW with static drop 0.061%, against 14.08 mW and 0.062% in te-signoff-12, because the workload run of the chip's testbench, whose activity it takes, now starts with the first-transfer write after its first rst_n and runs 428.7 us against 418.4 us. The SRAM line fell from 9.38 to 8.73 mW, and the cause was not traced beyond the longer window.
+The release bars te-release-7 passed with 30 checks. At a release only the chip's testbench counts for the partition, so control mutants 92, 101, 106 and 107 survive there (16 of 20), as in te-release-5.
+
 
 Exceptions
 ----------

@@ -7,45 +7,46 @@ The core clock is 117.5 MHz (8.51 ns) at the slow corner (1.08 V, 125 C).
 
 ![otb_chip as signed off](doc/images/otb_chip_routed.png)
 
-The picture is the routed chip of release 1.3 (run final-1.3) as frozen, the base of the metal-only SPI reset ECO, which changes wiring near the SPI slave only. It shows the pad ring, the four partitions on the west, east and north core edges with the spine between their columns, and the south band with its SRAM row along the south core edge.
+The picture is the routed chip of release 1.3 (run final-1.3), which release 1.4 rebuilds unchanged (final-1.4), as frozen, the base of the metal-only SPI reset ECO, which changes wiring near the SPI slave only. It shows the pad ring, the four partitions on the west, east and north core edges with the spine between their columns, and the south band with its SRAM row along the south core edge.
 Each partition holds its four banks in one column on its outer edge. The placed chip, the global router's overflow map and the routed partition are in [doc/images](doc/images).
 
 ## Status
 
-Release 1.3 is built by one `make signoff SIGNOFF_FLAGS=--record` from a clean clone with an empty build folder (run final-1.3, commit d92fb73), which signs off the partition, the chip as frozen and the chip with the metal-only SPI reset ECO, and runs the project's own checks.
-The product is the chip with the metal-only ECO (`make signoff-chip-eco`, [spare cells and the metal-only ECO](runs/spares.rst)): it gives SIGNOFF PASS with the same limits as the chip (chip-eco-signoff-5), the RTL check proves its netlist equal to the patched RTL, and it passes the release bars on the same layout (chip-eco-release-3).
-A repeat of that run from a clean clone of commit 84dce2c, which differs from d92fb73 in records only, was placed where the sign-off command finds the locked files, so that its lock item compares them (run final-1.3r; in final-1.3's clone the item found no lock and was not applicable). It gave the same synthesized netlists and final layouts byte for byte and the same 60 figures, passed every later step of the make, and the lock item passed in each sign-off: te-signoff-13 PASS (29 checks), chip-signoff-10 OPEN on the listed rows only, chip-eco-signoff-6 PASS (31 checks), and the release bars te-release-6 PASS (30 checks) and chip-eco-release-4 PASS (32 checks).
-The partition gives SIGNOFF PASS (te-signoff-12) and passes the release bars (te-release-5). It is the partition of release 1.2, rebuilt to the same figures.
-The chip as frozen gives SIGNOFF OPEN (chip-signoff-9), with every layout, timing, power and decks check passed and only the bench, coverage, mutants and gatesim checks open on the listed miss of rst_n across an SPI write (testbench run reset_spi, in signoff/pending), which the ECO mends.
-Release 1.3 draws 82.5 mW at the workload against 99.9 mW in release 1.2, at the same function, clocks, outlines, pads, SRAMs and spare plan (Specification, Power; [power record](runs/power.rst)).
-The runs are recorded in [runs/](runs/README.rst), and their figures are in runs/signoff.csv (as final-1.3 recorded it), runs/figures_1.3.csv, runs/power_1.3.csv and the run records.
-The RTL is frozen at commit 1c794bc. The ECO's RTL change is the patch eco/spi_reset.patch, which the build applies to a copy, and the testbench (tb/ and its cases under tests/cases) is locked.
+Release 1.4 is built by one `make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit bfb3bdf with an empty build folder (run final-1.4), placed where the sign-off command finds the locked files, which signs off the partition, the chip as frozen and the chip with the metal-only SPI reset ECO, and runs the project's own checks.
+It changes no design file: the synthesized netlists and the final DEFs and netlists of both levels and of the ECO are byte for byte those of release 1.3 (`make release-hashes-check` against runs/hashes_1.3.csv), and every layout, timing and drop figure of the three sign-off reports is unchanged.
+The product is the chip with the metal-only ECO (`make signoff-chip-eco`, [spare cells and the metal-only ECO](runs/spares.rst)): it gives SIGNOFF PASS with the same limits as the chip (chip-eco-signoff-7, 31 checks), the RTL check proves its netlist equal to the patched RTL, and it passes the release bars on the same layout (chip-eco-release-5, 32 checks).
+The partition gives SIGNOFF PASS (te-signoff-14, 29 checks) and passes the release bars (te-release-7, 30 checks).
+The chip as frozen gives SIGNOFF OPEN (chip-signoff-11), with every layout, timing, power and decks check passed and only the bench, coverage, mutants and gatesim checks open on the listed miss of rst_n across an SPI write (testbench run reset_spi, in signoff/pending), which the ECO mends.
+Sign-off takes its power from the testbench's workload run, which in release 1.4 starts with the first-transfer write after its first rst_n and runs 428.7 us against 418.4 us. On the same layouts the chip now reads 79.5 mW and the partition 13.33 mW, against 82.5 mW and 14.08 mW with the workload of release 1.3. The partition's SRAM line fell most (9.38 to 8.73 mW), and its cause was not traced beyond the longer window. The layout's figures did not move, and the release 1.3 figures stay the reference for the power targets.
+The release adds gate-level runs of the product with the layout's delays and the power of the workload with glitches (Release 1.4 below).
+The runs are recorded in [runs/](runs/README.rst), and their figures are in runs/signoff.csv (as final-1.4 recorded it), runs/figures_1.4.csv, runs/power_1.4.csv and the run records.
+The RTL is frozen at commit 1c794bc. The ECO's RTL change is the patch eco/spi_reset.patch, which the build applies to a copy.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| power, chip with four partitions, workload | 90.0 mW at most (10% below release 1.2) | 82.5 mW, frozen and with the ECO | chip-eco-signoff-5, chip-signoff-9 | met |
-| clock network power of the chip | 11.3 mW at most (release 1.1) | 7.42 mW | chip-eco-signoff-5 | met |
-| partition power | 14.08 mW at most (release 1.2) | 14.08 mW (14.077) | te-signoff-12 | met |
-| cycles per hit | 8.0 at most | 8.0 | chip-eco-signoff-5 (bench) | met |
-| partition wake | 4 cycles at most | 4 (WAKE_MAX) | chip-eco-signoff-5, te-signoff-12 (bench) | met |
-| stop-restart | 40 stops, 5 per clock and partition, 50,000 cycles, no loss | 48 stops, 8 each, 33,104 cycles, every output word compared with the model, also on the ECO chip's routed netlists from a random start | final-1.3 (own bench check, make gates-eco) | met |
-| resets at minimum length in each cycle of a transfer | no port accepts a transfer during reset, an access in the first cycle after each reset | reset_spi 32 of 32 and 16 of 16 with the ECO; reset_link passes; both also on the ECO chip's routed netlists from a random start | chip-eco-signoff-5, final-1.3 (make gates-eco) | met with the ECO |
-| coverage of the RTL | 90% of lines and branches | chip 98.3%, 97.0% (ECO RTL); partition 98.2%, 97.9% | chip-eco-signoff-5, te-signoff-12 | met |
-| mutants caught | 85% | chip 90% (27 of 30) (ECO RTL); partition 100% (30 of 30) | chip-eco-signoff-5, te-signoff-12 | met |
-| partition setup and hold, 8.51 ns | slack 0 or more at every corner | +0.322 ns, +0.069 ns | te-signoff-12 | met |
-| chip setup and hold, both modes | slack 0 or more at every corner | +0.687 ns, +0.024 ns (frozen the same) | chip-eco-signoff-5, chip-signoff-9 | met |
-| setup on paths into the clock gates and gated flops | +0.10 ns at least at the slow corner | +0.998 ns (output FIFO) | final-1.3 (make own-gated-paths) | met |
-| clock insertion and skew | core_clk 5.9 ns, 0.8 ns; cam_clk and pmt_clk 3.5 ns, 0.5 ns; partitions 0.6 ns | core_clk 3.92 ns, 0.560 ns; cam_clk 2.76 ns, 0.215 ns; pmt_clk 2.22 ns, 0.255 ns; partitions 0.092 ns | final-1.3 (own clock check, slow corner) | met |
-| utilization at the start | 52% at both levels | partition core 52.0%, chip's own region 51.9% | final-1.3 (floorplan checks) | met |
-| spare cells | about 1% to 2% of the logic cells, every row within reach of a group | partition 162 in 9 groups (2.4% of 6,637), chip 378 in 21 groups (1.3% of 28,542); farthest row point 426 um and 416 um from a group, against 440 um | final-1.3 (floorplan checks) | met, partition above 2% |
-| partition outline | 1,380,000 um2 at most | 1311.84 um x 1047.06 um, 1,373,575 um2 | te-signoff-12 | met |
-| die | square, 11,925,000 um2 at most, the outline of release 1.2 | 3453 um x 3453 um, 11,923,209 um2 | chip-eco-signoff-5 | met |
-| channels between partitions | 40 um at most | 11.34 um | final-1.3 (floorplan check) | met |
-| global route | no gcell edge with more wires than free tracks | chip: 3,387 edges over the adjusted capacity by 9,607 tracks, all with free tracks; partition: 1 edge by 1 track, with free tracks | final-1.3 (global-route logs) | met |
-| static drop, per rail | 3% over both levels, shared 1.5% and 1.5% | chip 0.56% with the partitions' current, partition 0.062%, together 0.62% | chip-eco-signoff-5, te-signoff-12 | met |
-| strict antenna deck | ratio 220 at most | no item on the partition, the frozen chip or the ECO chip | final-1.3 (make antenna-strict, antenna-strict-te, antenna-strict-eco) | met |
-| base layers of the ECO | no change below Metal1, some change above | every layer outside the metal stack and every cell placement equal, metal and via layers changed | final-1.3 (make base-layers) | met |
-| sign-off | SIGNOFF PASS at every level | partition PASS; chip with the ECO PASS; both pass the release bars; chip as frozen OPEN on the listed miss | te-signoff-12, te-release-5, chip-eco-signoff-5, chip-eco-release-3, chip-signoff-9; with the lock compared: te-signoff-13, te-release-6, chip-eco-signoff-6, chip-eco-release-4, chip-signoff-10 (final-1.3r) | met with the ECO |
+| power, chip with four partitions, workload | 90.0 mW at most (10% below release 1.2) | 82.5 mW with the workload of release 1.3, 79.5 mW with that of release 1.4, frozen and with the ECO; 84.6 mW with the typical delays | chip-eco-signoff-5, chip-eco-signoff-7, chip-signoff-11; glitch-power-1 | met |
+| clock network power of the chip | 11.3 mW at most (release 1.1) | 7.42 mW | chip-eco-signoff-5, chip-eco-signoff-7 | met |
+| partition power | 14.08 mW at most (release 1.2) | 14.08 mW (14.077) with the workload of release 1.3, 13.33 mW with that of release 1.4; 14.51 to 14.55 mW with the typical delays | te-signoff-12, te-signoff-14; glitch-power-1 | met without delays, not met with glitches (open) |
+| cycles per hit | 8.0 at most | 8.0 | chip-eco-signoff-7 (bench) | met |
+| partition wake | 4 cycles at most | 4 (WAKE_MAX) | chip-eco-signoff-7, te-signoff-14 (bench) | met |
+| stop-restart | 40 stops, 5 per clock and partition, 50,000 cycles, no loss | 48 stops, 8 each, 33,104 cycles, every output word compared with the model, also on the ECO chip's routed netlists from a random start and with the layout's delays at the slow and fast corners | final-1.4 (own bench check, make gates-eco), sdf-slow-4, sdf-fast-4 | met |
+| resets at minimum length in each cycle of a transfer | no port accepts a transfer during reset, an access in the first cycle after each reset | reset_spi 32 of 32 and 16 of 16 with the ECO, and the first transfer after every rst_n written with a new value and read back; reset_link passes; both also on the ECO chip's routed netlists from a random start; with the layout's delays reset_spi passes and reset_link is a listed miss of the testbench | chip-eco-signoff-7, final-1.4 (make gates-eco), sdf-slow-4, sdf-fast-4 | met with the ECO |
+| coverage of the RTL | 90% of lines and branches | chip 98.3%, 97.3% (ECO RTL); partition 98.2%, 97.9% | chip-eco-signoff-7, te-signoff-14 | met |
+| mutants caught | 85% | chip 90% (27 of 30) (ECO RTL); partition 100% (30 of 30, and 20 of 20 in control) | chip-eco-signoff-7, te-signoff-14 | met |
+| partition setup and hold, 8.51 ns | slack 0 or more at every corner | +0.322 ns, +0.069 ns | te-signoff-14 | met |
+| chip setup and hold, both modes | slack 0 or more at every corner | +0.687 ns, +0.024 ns (frozen the same) | chip-eco-signoff-7, chip-signoff-11 | met |
+| setup on paths into the clock gates and gated flops | +0.10 ns at least at the slow corner | +0.998 ns (output FIFO) | final-1.4 (make own-gated-paths) | met |
+| clock insertion and skew | core_clk 5.9 ns, 0.8 ns; cam_clk and pmt_clk 3.5 ns, 0.5 ns; partitions 0.6 ns | core_clk 3.92 ns, 0.560 ns; cam_clk 2.76 ns, 0.215 ns; pmt_clk 2.22 ns, 0.255 ns; partitions 0.092 ns | final-1.4 (own clock check, slow corner) | met |
+| utilization at the start | 52% at both levels | partition core 52.0%, chip's own region 51.9% | final-1.4 (floorplan checks) | met |
+| spare cells | about 1% to 2% of the logic cells, every row within reach of a group | partition 162 in 9 groups (2.4% of 6,637), chip 378 in 21 groups (1.3% of 28,542); farthest row point 426 um and 416 um from a group, against 440 um | final-1.4 (floorplan checks) | met, partition above 2% |
+| partition outline | 1,380,000 um2 at most | 1311.84 um x 1047.06 um, 1,373,575 um2 | te-signoff-14 | met |
+| die | square, 11,925,000 um2 at most, the outline of release 1.2 | 3453 um x 3453 um, 11,923,209 um2 | chip-eco-signoff-7 | met |
+| channels between partitions | 40 um at most | 11.34 um | final-1.4 (floorplan check) | met |
+| global route | no gcell edge with more wires than free tracks | chip: 3,387 edges over the adjusted capacity by 9,607 tracks, all with free tracks; partition: 1 edge by 1 track, with free tracks | final-1.4 (global-route logs) | met |
+| static drop, per rail | 3% over both levels, shared 1.5% and 1.5% | chip 0.56% with the partitions' current, partition 0.062%, together 0.62%, with the workload of release 1.3 (0.55% and 0.061% with that of release 1.4) | chip-eco-signoff-5, te-signoff-12, chip-eco-signoff-7, te-signoff-14 | met |
+| strict antenna deck | ratio 220 at most | no item on the partition, the frozen chip or the ECO chip | final-1.4 (make antenna-strict, antenna-strict-te, antenna-strict-eco) | met |
+| base layers of the ECO | no change below Metal1, some change above | every layer outside the metal stack and every cell placement equal, metal and via layers changed | final-1.4 (make base-layers) | met |
+| sign-off | SIGNOFF PASS at every level | partition PASS; chip with the ECO PASS; both pass the release bars with the lock compared; chip as frozen OPEN on the listed miss | te-signoff-14, te-release-7, chip-eco-signoff-7, chip-eco-release-5, chip-signoff-11 (final-1.4) | met with the ECO |
 
 | Power (mW, typical corner, workload) | 1.2 (chip-eco-signoff-2) | 1.3 (chip-eco-signoff-5) |
 |---|---|---|
@@ -69,11 +70,32 @@ Against release 1.2 the chip's worst setup fell from +0.769 to +0.687 ns and its
 
 The spare cells are not counted in these figures. The design meets every function at VOTE_LANES = 4, the largest the specification accepts, and is neither padded nor cut to approach the estimates. The locked planned sizes are the measured counts doubled (14,000 and 62,000 cells).
 
-Open or not checked, each with its reason in the run records and the integration notes (Open checks): the frozen chip's reset_spi miss, mended by the metal-only ECO; three chip mutants stand with written arguments and traces rather than tests (runs record, Testbench on the RTL); the two survivors of the release bars' control mutants on the chip (96, a synchronizer's first stage never reset, and 97, a bank's write mask inverted) were not looked at, since that item passes, and a better test waits for the locked testbench to be opened; the fill is seen by no extraction, and its effect is bounded by a run with fill as ground metal in every mode and corner (make fill-timing, no slack below zero); the partition's sign-off does not check density, whose TopMetal minima only the die can meet; the partition's spares are 2.4% of its logic cells, above the usual 2% (design review P4); the first-transfer writes after rst_n are of equal value and cannot show a double write, a testbench weakness that waits for the locked testbench to be opened; glitch power is in no figure, as the activity comes from a run without cell delays.
+Open or not checked, each with its reason in the run records and the integration notes (Open checks): the frozen chip's reset_spi miss, mended by the metal-only ECO; chip mutants 3 and 19 and control mutant 97 stand with written arguments, their assumptions asserted in the probe of every run, because the proof of the forwarding claim was undecided and no proof of the PMT FIFO's count was made ([mutant survivors of release 1.4](runs/mutant_proofs.rst)); the partition's control mutants 106 and 107 survive at its release bars, where only the chip's testbench counts, and 92 and 101 there were not looked at; with the layout's delays, reset_link is a listed miss of the testbench, the SRAM models' timing checks never report, and a violating first stage always resolves the same way, so the crossing schemes rest on sign-off; the partition's power with glitches is over its 14.08 mW limit; sign-off's power figures moved with the testbench's workload; the fill is seen by no extraction, and its effect is bounded by a run with fill as ground metal in every mode and corner (make fill-timing, no slack below zero); the partition's sign-off does not check density, whose TopMetal minima only the die can meet; the partition's spares are 2.4% of its logic cells, above the usual 2% (design review P4).
+
+## Release 1.4
+
+Release 1.4 changes no design file: the RTL, the constraints, the flow and the layouts are those of release 1.3.
+One `make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit bfb3bdf with an empty build folder (run final-1.4) rebuilt the synthesized netlists and the final DEFs and netlists of both levels and of the ECO byte for byte equal to final-1.3's (`make release-hashes-check`, 9 of 9 files against runs/hashes_1.3.csv), and 51 of the 60 figures of its three sign-off reports equal final-1.3's (runs/figures_1.4.csv against runs/figures_1.3.csv). The nine that moved are the power and static drop figures, which follow the testbench's workload run (Status).
+The lock item passed in each sign-off, every later step of the make passed, and the release bars passed on the same layouts (te-release-7, chip-eco-release-5). The tag `v1.4` is on the commit that holds this README, and `v1.0` to `v1.3` stay buildable from their tags.
+The release closes the testbench's listed weaknesses and adds a gate-level simulation of the product with the layout's delays, and the power of the workload with glitches.
+
+- First transfer after rst_n: the first transfer after every rst_n writes a value that differs from the register's reset value and from every earlier write of the run, and reads it back ([testbench of release 1.4](runs/bench_1_4.rst)). It fails on an SPI slave that lands the transfer before rst_n a second time (`make first-transfer-bad`), passes on the ECO's RTL and on the ECO chip's routed netlists (gates-eco of final-1.4), and the frozen RTL keeps its listed reset_spi miss. The release 1.3 testbench also fails on that slave, so the slave does not show a fault that the old writes missed. What is new is a first write after each of the 85 resets of reset_spi and 25 of reset_all.
+- Coverage: a short scan shift under rst_n in corners covers each gated FIFO entry's own load branch. Chip branches 97.0% to 97.3%.
+- Mutant survivors ([mutant survivors of release 1.4](runs/mutant_proofs.rst)): partition control mutants 106 and 107 are killed by tests at the partition's ports (20 of 20 in control in te-signoff-14). At a release only the chip's testbench counts for the partition, and the chip's controller never makes those port sequences, so they stay survivors there. Chip control mutant 96 is proved unobservable with test_mode low (`make mutant96-proof`), and chip mutant 5 by a structural proof. For chip mutants 3 and 97 the proof of the forwarding claim was undecided within its time limit and only a bounded check passed, and for mutant 19 no proof was made, so their arguments stand. Every assumption of these claims is asserted in the probe bound into every run of the chip's testbench (`make own-probes`), and each assertion fails on a forced fault (`make own-probes-bad`).
+- Gate-level runs with delays ([gate-level runs with delays](runs/gates_sdf.rst), Specification, Gate-level simulation with delays, reviewed in the design review as G1 to G15): the ECO chip's and the partitions' routed netlists with SDF from the hand-off parasitics, maximum delays at the slow corner and minimum at the fast, the models' timing checks on, inputs driven X across their budget windows and outputs judged at their budgets. Every run passed at both corners on the views of final-1.4 (sdf-slow-4, sdf-fast-4): the whole workload, stop-restart with rst_n released on stopped camera and PMT clocks, the resets of each part and of all, reset_spi with its first transfers, core resets over the link, and the scan flush and one captured pattern, equal bit for bit to the zero-delay run. No output was X after reset, and the only timing-check violations were on the listed synchronizer and reset-synchronizer stages. reset_link is a listed miss: the testbench cannot place its earliest cases once out_clk's pin delay is counted, so it fails on the testbench alone. Six bad delay files each fail (sdf-bad-6). The SRAM models' timing checks never reported in this simulator, so setup and hold at the SRAM pins rest on sign-off alone.
+- Glitch power ([glitch power](runs/glitch_power.rst)): the workload with the layout's typical delays on the routed netlists draws 84.63 mW against 82.75 mW from the same netlists and window without delays (glitch-power-1 against zero-power-1, on the views of release 1.3 with its testbench, +2.3%), within the 90.0 mW limit. Only the logic rises by more than 10% (chip logic +22%, partition logic 41% to 45%), from the radius units' multiply-add and table decode, the banks' address comparators and the output link's pointer multiplexer. The partitions draw 14.51 to 14.55 mW with delays, over the partition's limit of 14.08 mW, which was set at the figure without delays. This is an open finding, and the design does not change in this release. In the clean clone, zero-power-4 gave 79.71 mW with the workload of release 1.4, and its run with delays had not finished when the release was recorded.
+
+| Figure | Release 1.3 | Release 1.4 | Runs |
+|---|---|---|---|
+| chip lines, branches covered (ECO RTL) | 98.3%, 97.0% | 98.3%, 97.3% | chip-eco-signoff-5, chip-eco-signoff-7 |
+| chip mutants, all and control | 27 of 30 (3, 5, 19), 18 of 20 (96, 97) | 27 of 30 (3, 5, 19), 18 of 20 (96, 97) | chip-eco-signoff-5 and chip-eco-release-3, chip-eco-signoff-7 and chip-eco-release-5 |
+| partition lines, branches | 98.2%, 97.9% | 98.2%, 97.9% | te-signoff-12, te-signoff-14 |
+| partition mutants, all and control | 30 of 30, 18 of 20 (106, 107) | 30 of 30, 20 of 20 | te-signoff-12, te-signoff-14 |
+| partition control mutants at the release bars | 16 of 20 (92, 101, 106, 107) | 16 of 20 (92, 101, 106, 107) | te-release-5, te-release-7 |
 
 ## Release 1.3
 
-Release 1.3 is commit d92fb73 for both levels and the metal-only ECO, with the records of final-1.3 in the commits after it; the tag `v1.3` is on the commit that holds this README. `v1.0` to `v1.2` stay buildable from their tags.
+Release 1.3 is commit d92fb73 for both levels and the metal-only ECO, with the records of final-1.3 in the commits after it; the tag `v1.3` is on commit 23cac63, whose README states it.
 It is a power recovery: the ports' behaviour, the clocks and modes, the outlines, the pad ring, the SRAMs, the spare plan and the SPI reset fix stay as released. What changed from 1.2, and why:
 
 - The breakdown of release 1.2 ([power record](runs/power.rst), power-1) showed the chip's own flip-flops at 21.8 mW, every one clocked on every edge, and its clock network at 14.8 mW, where the own tree had been built from buf_8 leaves.
@@ -117,6 +139,12 @@ A Makefile drives every step, and `build/` holds every result.
 | `make reset-sweeps-random` | the reset sweeps on the hand-off netlists from a random start |
 | `make views`, `make stop-restart` | the hand-off views of both levels, and the stop-restart run with its figures |
 | `make pictures` | the pictures in doc/images |
+| `make first-transfer-bad` | the testbench's reset_spi run on the ECO's RTL and on a copy with an SPI slave that lands a write twice, which must fail |
+| `make mutant-proofs`, `make mutant96-proof` and their `-bad` targets | the proofs of the claims of the chip's mutant survivors, and bad variants that must fail ([mutant survivors of release 1.4](runs/mutant_proofs.rst)) |
+| `make own-probes`, `make own-probes-bad` | every run of the testbench with the probe that asserts the survivors' assumptions inside the design, and forced faults that must fail it |
+| `make gates-sdf`, `make gates-sdf-bad` | the gate-level runs of the ECO chip and its partitions with the layout's delays at the slow and fast corners, and the bad delay files that must fail (outside CI and make signoff) |
+| `make glitch-power`, `make glitch-power-bad` | the workload's power from gate-level activity with the typical delays beside the same without delays, and bad activity files |
+| `make release-hashes-check` | the netlists and final layouts of the build against the digests of release 1.3 (runs/hashes_1.3.csv) |
 
 `.ci/run` calls `make ci`, which takes about five minutes.
 
