@@ -126,6 +126,10 @@ The chip's timing views take the partitions' views of the same folder, so the ch
      - d92fb73
      - ``make views-eco``, in the same make after the metal-only ECO
      - passed. The chip with the metal-only ECO, the views to hand over: 3453 um x 3453 um, 66 signal pins, 113,597 instances as in the frozen chip, a SPEF a corner of 39,742 nets, 171.7 MB of GDS. make reported that build out of date only because the ECO's folder holds none of the chip flow's stage databases.
+   * - views-11, views-12
+     - bfb3bdf
+     - ``make views`` and ``make views-eco`` in the make of final-1.4, in a clean clone built from an empty build folder
+     - passed. Every file of the three sets but the GDS has the digest of views-9 and views-10 in the manifests, and each GDS differs from its release 1.3 copy only in the time stamps of its library and structure headers (BGNLIB and BGNSTR records, compared record by record outside the make).
    * - views-4
      - da153ea
      - ``make views``, in the same make as te-signoff-5 and chip-signoff-3, in a clean clone built from an empty build folder

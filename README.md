@@ -146,7 +146,7 @@ A Makefile drives every step, and `build/` holds every result.
 | `make glitch-power`, `make glitch-power-bad` | the workload's power from gate-level activity with the typical delays beside the same without delays, and bad activity files |
 | `make release-hashes-check` | the netlists and final layouts of the build against the digests of release 1.3 (runs/hashes_1.3.csv) |
 
-`.ci/run` calls `make ci`, which takes about five minutes.
+`.ci/run` calls `make ci`, which takes about seven minutes.
 
 ## Documents
 
