@@ -1,4 +1,5 @@
-# tool names, kit views and command lines
+# speed grade, tool names, kit views and command lines
+include flow/grade.mk
 include tools/tools.mk
 include flow/track_engine.mk
 include flow/track_engine_backend.mk
@@ -58,18 +59,18 @@ SIGNOFF_JOBS := 6
 SIGNOFF_FLAGS ?=
 
 signoff-track-engine: te-backend
-	$(SIGNOFF) run signoff/track_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/$(TE_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The chip's power and static drop count each partition with the power of the partition's own
 # run, which must be a whole run on the GDS and netlist of this build. Otherwise the partition is
 # signed off first.
-TE_SIGNOFF_REPORT := build/signoff/track_engine/report.json
+TE_SIGNOFF_REPORT := build/signoff/$(TE_NAME)/report.json
 
 signoff-chip: chip-backend
 	$(PYTHON) scripts/partition_run.py $(TE_SIGNOFF_REPORT) --need $(TE_GDS) $(TE_FINAL).def $(TE_BUILD)/1_synth.v \
 		|| $(MAKE) signoff-track-engine
 	$(PYTHON) scripts/partition_run.py $(TE_SIGNOFF_REPORT) --need $(TE_GDS) $(TE_FINAL).def $(TE_BUILD)/1_synth.v
-	$(SIGNOFF) run signoff/otb_chip.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/$(CHIP_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff: te-backend chip-backend
 	status=0; \

@@ -1,4 +1,4 @@
-ANTENNA_DIR := build/antenna
+ANTENNA_DIR := build/antenna$(G)
 ANTENNA_KIT_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_DECK := $(ANTENNA_DIR)/strict.drc
 ANTENNA_ALLOWANCE := 220

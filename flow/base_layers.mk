@@ -1,4 +1,4 @@
-BASE_LAYERS_DIR := build/base_layers
+BASE_LAYERS_DIR := build/base_layers$(G)
 BASE_LAYERS_CASES := $(BASE_LAYERS_DIR)/cases
 BASE_LAYERS_BASE_GDS ?= $(CHIP_FINAL).gds
 BASE_LAYERS_ECO_GDS ?= $(ECO_FINAL).gds

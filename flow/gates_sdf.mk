@@ -1,4 +1,4 @@
-GATES_SDF_DIR ?= build/gates_sdf
+GATES_SDF_DIR ?= build/gates_sdf$(G)
 SDF_CHIP_VIEWS ?= $(VIEWS_DIR)/otb_chip_eco
 SDF_TE_VIEWS ?= $(VIEWS_DIR)/track_engine
 SDF_DIR = $(GATES_SDF_DIR)/sdf

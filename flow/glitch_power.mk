@@ -1,5 +1,5 @@
 # power of the workload with and without the layout's delays, at the typical corner
-GLITCH_DIR ?= build/glitch_power
+GLITCH_DIR ?= build/glitch_power$(G)
 GLITCH_CHIP_VIEWS ?= $(VIEWS_DIR)/otb_chip_eco
 GLITCH_TE_VIEWS ?= $(VIEWS_DIR)/track_engine
 GLITCH_SDF_CHIP ?= $(GATES_SDF_DIR)/sdf/otb_chip_typ.sdf
@@ -10,7 +10,7 @@ GLITCH_ACTIVITY ?= $(GLITCH_DIR)/glitch/activity.saif
 GLITCH_SCOPE := otb_chip_tb.dut
 GLITCH_PARTITIONS := u_track0 u_track1 u_track2 u_track3
 GLITCH_THREADS := 3
-GLITCH_PERIOD_NS := 8.51
+GLITCH_PERIOD_NS := $(CORE_PERIOD_NS)
 
 .PHONY: glitch-power glitch-power-bad
 

@@ -1,5 +1,5 @@
-CHIP_BUILD := build/otb_chip
-CHIP_SCRATCH := build/chip_flow
+CHIP_BUILD := build/$(CHIP_NAME)
+CHIP_SCRATCH := build/chip_flow$(G)
 CHIP_FLOW := flow/otb_chip
 CHIP_SDC := sdc/otb_chip_func.sdc
 CHIP_SDC_SHIFT := sdc/otb_chip_shift.sdc
@@ -8,6 +8,14 @@ CHIP_COMMON := $(wildcard flow/common/*.tcl) $(CHIP_FLOW)/views.tcl $(CHIP_FLOW)
 
 # The partition's Liberty cell takes the place of its RTL in synthesis.
 CHIP_RTL ?= $(wildcard rtl/*.sv)
+
+# The released grade synthesizes the frozen RTL. Another grade synthesizes the copy with the SPI
+# reset fix applied, which the ECO's rule makes in build/eco_GRADE.
+ifeq ($(GRADE),)
+CHIP_SOURCES := $(CHIP_RTL)
+else
+CHIP_SOURCES := $(patsubst rtl/%,build/eco$(G)/rtl/%,$(CHIP_RTL))
+endif
 
 # pads, with the platform's LEF beside its cells
 IO_DIR := $(KIT_DIR)/sg13g2_io
@@ -29,9 +37,9 @@ chip-place: $(CHIP_BUILD)/5_dpl.odb
 chip-image: $(CHIP_BUILD)/otb_chip_placed.png
 
 # synthesis, with the pads and the partition's slow view beside the cells
-$(CHIP_NETLIST): $(CHIP_RTL) $(CHIP_SDC) tools/synth.tcl $(TE_LIB_SLOW)
+$(CHIP_NETLIST): $(CHIP_SOURCES) $(CHIP_SDC) tools/synth.tcl $(TE_LIB_SLOW)
 	@mkdir -p $(CHIP_BUILD)/logs
-	LIBS_SLOW="$(LIBS_SLOW) $(IO_LIB_SLOW) $(TE_LIB_SLOW)" $(SYNTH_RUN) otb_chip $(CHIP_BUILD) $(CHIP_SDC) $(CHIP_RTL) > $(CHIP_BUILD)/logs/1_synth.log 2>&1 || (tail -20 $(CHIP_BUILD)/logs/1_synth.log; exit 1)
+	LIBS_SLOW="$(LIBS_SLOW) $(IO_LIB_SLOW) $(TE_LIB_SLOW)" $(SYNTH_RUN) otb_chip $(CHIP_BUILD) $(CHIP_SDC) $(CHIP_SOURCES) > $(CHIP_BUILD)/logs/1_synth.log 2>&1 || (tail -20 $(CHIP_BUILD)/logs/1_synth.log; exit 1)
 	@cat $(CHIP_BUILD)/synth_count.txt
 
 # layout stages
@@ -61,4 +69,4 @@ chip-check-floorplan: $(CHIP_BUILD)/5_dpl.def
 	$(PYTHON) scripts/check_floorplan.py otb_chip $(CHIP_BUILD)/5_dpl.def $(CHIP_NETLIST)
 
 chip-early: $(CHIP_BUILD)/5_dpl.def $(TE_LIB_SLOW) $(TE_LIB_TYP) $(TE_LIB_FAST)
-	$(SIGNOFF) run signoff/otb_chip.toml --early $(CHIP_BUILD)/5_dpl.def --out $(CHIP_SCRATCH)/early
+	$(SIGNOFF) run signoff/$(CHIP_NAME).toml --early $(CHIP_BUILD)/5_dpl.def --out $(CHIP_SCRATCH)/early

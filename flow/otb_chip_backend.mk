@@ -1,4 +1,4 @@
-CHIP_BACKEND_SCRATCH := build/chip_backend
+CHIP_BACKEND_SCRATCH := build/chip_backend$(G)
 CHIP_BACKEND_COMMON := $(CHIP_COMMON) $(CHIP_FLOW)/backend.tcl
 CHIP_FINAL := $(CHIP_BUILD)/10_final
 

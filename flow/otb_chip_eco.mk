@@ -1,10 +1,10 @@
-ECO_DIR := build/eco
+ECO_DIR := build/eco$(G)
 ECO_RTL_DIR := $(ECO_DIR)/rtl
 ECO_PATCH := eco/spi_reset.patch
 ECO_PATCHED := $(ECO_DIR)/patched
 ECO_RTL := $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(CHIP_RTL))
-ECO_BUILD := build/otb_chip_eco
-ECO_SCRATCH := build/chip_eco
+ECO_BUILD := build/otb_chip_eco$(G)
+ECO_SCRATCH := build/chip_eco$(G)
 ECO_NETLIST := $(ECO_BUILD)/1_synth.v
 ECO_REFERENCE := $(ECO_BUILD)/1_eco.v
 ECO_FINAL := $(ECO_BUILD)/10_final

@@ -1,4 +1,4 @@
-OWN_DIR := build/own_checks
+OWN_DIR := build/own_checks$(G)
 OWN_CORNERS := slow fast
 OWN_MODES := func shift
 PNR_LIMIT := timeout 1800
@@ -112,7 +112,7 @@ own-gated-paths: $(CHIP_FLAT)
 		$(foreach corner,$(OWN_CORNERS),$(OWN_DIR)/otb_chip/flat/$(corner)_func_gated.txt)
 
 # worst paths across the partition edge, from sign-off's timing and from the flat timing
-CHIP_SIGNOFF_OUT := build/signoff/otb_chip
+CHIP_SIGNOFF_OUT := build/signoff/$(CHIP_NAME)
 
 own-edge-paths: $(CHIP_FLAT)
 	$(PYTHON) scripts/edge_paths.py --signoff $(CHIP_SIGNOFF_OUT)/timing --flat $(OWN_DIR)/otb_chip/flat \
@@ -153,7 +153,7 @@ own-four-state-te:
 		--simulate "$(SIM_RUN) netlist" --work $(OWN_DIR)/track_engine/four_state
 
 own-four-state-chip: $(CHIP_STAGE_V)
-	SIM=$(SIM) $(PYTHON) scripts/four_state.py tests/four_state/otb_chip_reset_tb.sv $(CHIP_RTL) $(CHIP_MODELS) \
+	SIM=$(SIM) $(PYTHON) scripts/four_state.py tests/four_state/otb_chip_reset_tb.sv $(CHIP_SOURCES) $(CHIP_MODELS) \
 		--simulate "$(SIM_RUN) rtl" --work $(OWN_DIR)/otb_chip/four_state
 	@echo "otb_chip at $(CHIP_STAGE)"
 	SIM=$(SIM) $(PYTHON) scripts/four_state.py tests/four_state/otb_chip_reset_tb.sv $< $(TE_FINAL).v $(CHIP_MODELS) \
@@ -182,7 +182,7 @@ own-probes:
 # the probe's assertions on forced faults, on the build that own-probes left
 own-probes-bad:
 	@for fault in fifo shift forward peak; do \
-		$(PROBES_DIR)/obj/bench +test=reset_cam +probe_bad=$$fault +period_ns=8.51 > $(PROBES_DIR)/bad_$$fault.log 2>&1; \
+		$(PROBES_DIR)/obj/bench +test=reset_cam +probe_bad=$$fault +period_ns=$(CORE_PERIOD_NS) > $(PROBES_DIR)/bad_$$fault.log 2>&1; \
 		if grep -q '^BENCH PASS' $(PROBES_DIR)/bad_$$fault.log || ! grep -q 'Assertion failed.*PROBE' $(PROBES_DIR)/bad_$$fault.log; then \
 			echo "own-probes-bad: the forced $$fault fault passed the probe's assertions"; exit 1; fi; \
 		grep -m 1 'Assertion failed.*PROBE' $(PROBES_DIR)/bad_$$fault.log | sed "s/.*PROBE/  $$fault: PROBE/"; \
@@ -246,15 +246,15 @@ own-checks-bad: own-cases $(TE_CLOCKS)
 # exception tables, one session a level and mode at the slow corner
 # Each level is read from its final database with the sign-off command's parasitics, and its
 # totals are compared with the sign-off's exceptions item when that report is there.
-EXC_DIR := build/exceptions
+EXC_DIR := build/exceptions$(G)
 SIGNOFF_OUT ?= build/signoff
 EXC_CORNER := slow_1p08V_125C
 EXC_REASONS := sdc/exception_reasons.toml
 EXCEPTIONS_RUN ?= commit $(shell git rev-parse --short HEAD)
 TE_EXC_LIBS = $(LIBS_SLOW)
 CHIP_EXC_LIBS = $(LIBS_SLOW) $(IO_LIB_SLOW) $(TE_LIB_SLOW) views/bondpad_70x70.lib
-TE_EXC_SPEF = $(SIGNOFF_OUT)/track_engine/parasitics/$(EXC_CORNER).spef
-CHIP_EXC_SPEF = $(SIGNOFF_OUT)/otb_chip/parasitics/$(EXC_CORNER).spef
+TE_EXC_SPEF = $(SIGNOFF_OUT)/$(TE_NAME)/parasitics/$(EXC_CORNER).spef
+CHIP_EXC_SPEF = $(SIGNOFF_OUT)/$(CHIP_NAME)/parasitics/$(EXC_CORNER).spef
 
 .PHONY: exceptions exceptions-te exceptions-chip exceptions-bad
 
@@ -279,13 +279,13 @@ exceptions_table = $(PYTHON) scripts/format_exceptions.py $(1) --reasons $(EXC_R
 	$(if $(and $(6),$(EXCEPTIONS_RECORD)),--into $(6))
 
 exceptions-te: $(EXC_DIR)/track_engine/func.tsv $(EXC_DIR)/track_engine/shift.tsv
-	@echo "exceptions: track_engine from $(TE_FINAL).odb with $(SIGNOFF_OUT)/track_engine"
-	$(call exceptions_table,$^,Exceptions of the partition,$(SIGNOFF_OUT)/track_engine,$(TE_FINAL).def,\
+	@echo "exceptions: track_engine from $(TE_FINAL).odb with $(SIGNOFF_OUT)/$(TE_NAME)"
+	$(call exceptions_table,$^,Exceptions of the partition,$(SIGNOFF_OUT)/$(TE_NAME),$(TE_FINAL).def,\
 		$(EXC_DIR)/track_engine.rst,runs/track_engine_signoff.rst)
 
 exceptions-chip: $(EXC_DIR)/otb_chip/func.tsv $(EXC_DIR)/otb_chip/shift.tsv
-	@echo "exceptions: otb_chip from $(CHIP_FINAL).odb and $(TE_LIB_SLOW) with $(SIGNOFF_OUT)/otb_chip"
-	$(call exceptions_table,$^,Exceptions of the chip,$(SIGNOFF_OUT)/otb_chip,$(CHIP_FINAL).def,\
+	@echo "exceptions: otb_chip from $(CHIP_FINAL).odb and $(TE_LIB_SLOW) with $(SIGNOFF_OUT)/$(CHIP_NAME)"
+	$(call exceptions_table,$^,Exceptions of the chip,$(SIGNOFF_OUT)/$(CHIP_NAME),$(CHIP_FINAL).def,\
 		$(EXC_DIR)/otb_chip.rst,runs/otb_chip_signoff.rst)
 
 # bad inputs of the exception tables, made from the partition and chip as built
@@ -308,10 +308,10 @@ exceptions-bad: $(EXC_DIR)/track_engine/func.tsv $(EXC_DIR)/track_engine/shift.t
 	@grep -q 'cannot be parsed' $(EXC_BAD)/unparsable.txt
 	@$(call expect_failure,$(EXC_NO_SPEF),exceptions without parasitics)
 	@grep -q 'missing.spef is missing' $(EXC_BAD)/missing.log
-	@test -f $(SIGNOFF_OUT)/track_engine/report.json || (echo "exceptions-bad: no report.json in $(SIGNOFF_OUT)/track_engine"; exit 1)
+	@test -f $(SIGNOFF_OUT)/$(TE_NAME)/report.json || (echo "exceptions-bad: no report.json in $(SIGNOFF_OUT)/$(TE_NAME)"; exit 1)
 	@$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); \
 		report["checks"]["exceptions"]["figures"]["excepted_endpoints"]["value"] += 1; \
-		json.dump(report, open(sys.argv[2], "w"))' $(SIGNOFF_OUT)/track_engine/report.json $(EXC_BAD)/signoff/report.json
+		json.dump(report, open(sys.argv[2], "w"))' $(SIGNOFF_OUT)/$(TE_NAME)/report.json $(EXC_BAD)/signoff/report.json
 	@$(call expect_failure,$(EXC_MISCOUNTED_TABLE) 2> $(EXC_BAD)/miscounted.txt,exceptions against a sign-off report that counts one more)
 	@grep -q 'counts differ' $(EXC_BAD)/miscounted.txt
 

@@ -1,9 +1,9 @@
-TE_BUILD := build/track_engine
-TE_SCRATCH := build/te_flow
+TE_BUILD := build/$(TE_NAME)
+TE_SCRATCH := build/te_flow$(G)
 TE_RTL ?= rtl/track_engine.sv
 TE_SDC := sdc/track_engine.sdc
 TE_FLOW := flow/track_engine
-TE_SIGNOFF ?= signoff/track_engine.toml
+TE_SIGNOFF ?= signoff/$(TE_NAME).toml
 TE_COMMON := $(wildcard flow/common/*.tcl) $(TE_FLOW)/settings.tcl
 
 # views of the routed partition for the chip level

@@ -1,4 +1,4 @@
-TE_BACKEND_SCRATCH := build/te_backend
+TE_BACKEND_SCRATCH := build/te_backend$(G)
 TE_BACKEND_COMMON := $(TE_COMMON) $(TE_FLOW)/backend.tcl
 TE_FINAL := $(TE_BUILD)/11_final
 

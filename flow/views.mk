@@ -1,4 +1,4 @@
-VIEWS_DIR := build/views
+VIEWS_DIR := build/views$(G)
 VIEWS_WORK := $(VIEWS_DIR)/work
 VIEWS_THREADS := 2
 TE_VIEWS := $(VIEWS_DIR)/track_engine
@@ -134,7 +134,7 @@ stop-restart: stop-restart-rtl stop-restart-gates stop-restart-random
 stop-restart-rtl stop-restart-gates stop-restart-random: THREADS := $(VIEWS_THREADS)
 
 stop-restart-rtl:
-	SIM=$(SIM) $(PYTHON) scripts/stop_restart.py $(CHIP_RTL) $(CHIP_MODELS) --simulate "$(SIM_RUN) rtl" \
+	SIM=$(SIM) $(PYTHON) scripts/stop_restart.py $(CHIP_SOURCES) $(CHIP_MODELS) --simulate "$(SIM_RUN) rtl" \
 		--work $(STOP_RESTART_DIR)/rtl --label rtl
 
 stop-restart-gates:

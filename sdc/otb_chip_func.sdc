@@ -1,6 +1,9 @@
+# speed grade: core_clk's period and the setup uncertainty of core_clk and out_clk
+source sdc/grade.tcl
+
 # core_clk
-create_clock -name core_clk -period 8.51 [get_ports core_clk]
-set_clock_uncertainty -setup 0.256 [get_clocks core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
 # out_clk
@@ -8,13 +11,13 @@ set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 # register, because the tree builder crashes on a generated clock at a register's own output.
 create_generated_clock -name out_clk -source [get_ports core_clk] -divide_by 2 \
     [get_pins u_clkrst.u_out_mux.u_cell/X]
-set_clock_uncertainty -setup 0.511 [get_clocks out_clk]
+set_clock_uncertainty -setup $out_setup_uncertainty [get_clocks out_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks out_clk]
 
 # forwarded copy of out_clk at its pad, which the receiver samples the outputs against
 create_generated_clock -name out_clk_pin -source [get_pins u_clkrst.u_out_mux.u_cell/X] \
     -divide_by 1 [get_ports out_clk]
-set_clock_uncertainty -setup 0.511 [get_clocks out_clk_pin]
+set_clock_uncertainty -setup $out_setup_uncertainty [get_clocks out_clk_pin]
 set_clock_uncertainty -hold 0.05 [get_clocks out_clk_pin]
 
 # cam_clk
@@ -89,7 +92,7 @@ set_output_delay -clock core_clk -min 0.0 [get_ports {scan_out[*]}]
 # and the raw partition resets, and after the SPI reset fix also the SPI transfer mark, whose
 # release needs no synchronizer. The synchronizer bypasses pass it only under test_mode.
 # Its spread is bounded to one core cycle instead of timing it to a clock, and hold has no meaning.
-set_max_delay 8.51 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # partition resets
@@ -106,36 +109,36 @@ set_false_path -hold -from [get_ports rst_n]
 # arbitrary edge pair, so they keep the one-cycle bound instead.
 
 # camera side to core: FIFO write pointer, hit words and frame level, bounded as above
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks cam_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks cam_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks cam_clk] -to [get_clocks core_clk]
 
 # core to camera side: link reset release and the FIFO read pointer, bounded as above
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cam_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cam_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cam_clk]
 
 # PMT side to core: FIFO write pointer, sample-pair words and frame level, bounded as above
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks pmt_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pmt_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks pmt_clk] -to [get_clocks core_clk]
 
 # core to PMT side: link reset release and the FIFO read pointer, bounded as above
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pmt_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pmt_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pmt_clk]
 
 # SPI to core: request toggle and its held address and data, bounded as above. The held words
 # reach the register file, the counters they clear, the reset counters and the read data.
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks spi_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks spi_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks spi_clk] -to [get_clocks core_clk]
 
 # The frame levels enter core_clk synchronizers straight from their pads for trigger pairing.
 # Their input delay counts toward the bound, so each gets one core cycle after the latest change
 # at the pin, as spi_cs_n does below.
-set_max_delay 13.51 -ignore_clock_latency -from [get_ports cam_frame] -to [get_clocks core_clk]
-set_max_delay 13.01 -ignore_clock_latency -from [get_ports pmt_frame] -to [get_clocks core_clk]
+set_max_delay [format %.3f [expr {5.0 + $core_period}]] -ignore_clock_latency -from [get_ports cam_frame] -to [get_clocks core_clk]
+set_max_delay [format %.3f [expr {4.5 + $core_period}]] -ignore_clock_latency -from [get_ports pmt_frame] -to [get_clocks core_clk]
 
 # spi_cs_n also enters a core_clk synchronizer, and its 40 ns input delay counts toward the
 # bound, so that path gets one core cycle after the latest change at the pin.
-set_max_delay 48.51 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks core_clk]
+set_max_delay [format %.3f [expr {40.0 + $core_period}]] -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks core_clk]
 
 # core to SPI: acknowledge toggle and held read data, bounded as above
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks spi_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks spi_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_clk]

@@ -5,13 +5,16 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
 }
 
+# speed grade: core_clk's period and setup uncertainty
+source sdc/grade.tcl
+
 # core_clk
 if {$mode eq "shift"} {
     create_clock -name core_clk -period 40.0 [get_ports core_clk]
     set_clock_uncertainty -setup 1.2 [get_clocks core_clk]
 } else {
-    create_clock -name core_clk -period 8.51 [get_ports core_clk]
-    set_clock_uncertainty -setup 0.256 [get_clocks core_clk]
+    create_clock -name core_clk -period $core_period [get_ports core_clk]
+    set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks core_clk]
 }
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
