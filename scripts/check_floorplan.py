@@ -819,6 +819,13 @@ def main():
 
     settings_path = args.settings or os.path.join("flow", args.level, "settings.tcl")
     settings = read_settings(settings_path)
+    # a speed grade's settings over the released ones, as the flow's settings file sources them
+    grade = os.environ.get("GRADE", "")
+    if grade:
+        grade_path = os.path.join(os.path.dirname(os.path.abspath(settings_path)), "grade_%s.tcl" % grade)
+        if not os.path.exists(grade_path):
+            sys.exit("check_floorplan: no settings of grade %s (%s)" % (grade, grade_path))
+        settings.update(read_settings(grade_path))
     plan = read_spare_plan(settings_path)
     # the partition is checked from its own views, the chip with the pads and the partition's abstract
     view_names = ["TECH_LEF", "CELL_LEF", "SRAM_LEFS"]

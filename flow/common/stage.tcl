@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] spares.tcl]
+source [file join [file dirname [info script]] grade_fixes.tcl]
 
 proc read_views {{corner slow}} {
     foreach lib $::env(LIBS_[string toupper $corner]) {

@@ -68,6 +68,22 @@ set core_side [expr {max($width_needed, $height_needed, $area_side)}]
 set core_width [snap_up $core_side $site_width]
 set core_height [snap_up $core_side $row_height]
 
+# A grade with a fixed outline takes the largest core that the released die holds with its ring,
+# and its own region's utilization must then stay in the band.
+if {$fixed_die_side > 0} {
+    set ring [expr {70.0 + 70.0 + 180.0 + $ring_gap}]
+    set room [expr {$fixed_die_side - $ring - max([snap_up $ring $site_width], [snap_up $ring $row_height])}]
+    set core_width [expr {floor($room / $site_width + 1e-9) * $site_width}]
+    set core_height [expr {floor($room / $row_height + 1e-9) * $row_height}]
+    set own_region [expr {$core_width * $core_height - 4 * $partition_width * $partition_height}]
+    set start [expr {($cell_area + $sram_area) / $own_region}]
+    puts [format "floorplan: fixed die %.0f um, core %.2f x %.2f um, own region utilization %.1f%%" \
+        $fixed_die_side $core_width $core_height [expr {100 * $start}]]
+    if {$start < [lindex $utilization_band 0] || $start > [lindex $utilization_band 1]} {
+        error [format "floorplan: own region utilization %.1f%% in the fixed outline is outside the band" [expr {100 * $start}]]
+    }
+}
+
 # die and pad ring
 set seal_ring 70.0
 set bond_pad 70.0

@@ -1,6 +1,8 @@
 # floorplan
 set utilization 0.52
 set utilization_band {0.51 0.53}
+# a die that a faster grade keeps from the released outline, 0 to size it by utilization
+set fixed_die_side 0
 set utilization_max 0.60
 set released_die_side 3453.0
 # The core is sized by area. Its width less two partitions is the spine, and its height less
@@ -51,3 +53,9 @@ set named_paths {
 set place_density 0.6
 set region_utilization 0.5
 set report_slack_margin 0.5
+
+# speed grade
+# A grade other than the released one takes its own settings over these, from grade_GRADE.tcl.
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+    source [file join [file dirname [info script]] grade_$::env(GRADE).tcl]
+}

@@ -50,6 +50,14 @@ foreach lib [$db getLibs] {
 }
 set core_height [expr {ceil((4 * $bank_height + 2 * $lane_channel + $pair_gap) / $row_height) * $row_height}]
 set core_width [expr {round(($cell_area + $bank_area) / $utilization / $core_height / $site_width) * $site_width}]
+# A grade with a fixed outline takes the released core width; its utilization must stay in the band.
+if {$fixed_core_width > 0} {
+    set core_width $fixed_core_width
+    set start [expr {($cell_area + $bank_area) / $core_width / $core_height}]
+    if {$start < [lindex $utilization_band 0] || $start > [lindex $utilization_band 1]} {
+        error [format "floorplan: utilization %.1f%% in the fixed outline is outside the band" [expr {100 * $start}]]
+    }
+}
 if {$core_width < $bank_width + 2 * $bank_halo} {
     error "floorplan: a core of [format %.2f $core_width] um is narrower than a bank"
 }

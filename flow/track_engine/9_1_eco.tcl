@@ -70,6 +70,9 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -start_incremental
+if {[llength $hold_branch_pins]} {
+    repair_hold_at_branches $hold_branch_pins 0.02 0.0 $hold_branch_cell ""
+}
 repair_timing -hold -hold_margin 0.02 -setup_margin 0.0 -skip_placing_again
 repair_timing -setup -setup_margin 0.0 -skip_pin_swap -skip_cell_moves -skip_placing_again -skip_buffer_removal
 repair_design
@@ -105,8 +108,10 @@ foreach inst $locked {
         incr moved
     }
 }
-if {$moved} {
+if {$moved && !$eco_moved_cells_allowed} {
     error "eco: $moved unchanged cells moved in legalization"
+} elseif {$moved} {
+    puts "eco: $moved unchanged cells moved in legalization, their nets rerouted"
 }
 
 # incremental routing of the nets whose pins changed or moved

@@ -4,6 +4,8 @@
 # chosen so that the chip's spine and south band start near the same utilization.
 set utilization 0.52
 set utilization_band {0.51 0.53}
+# a core width that a faster grade keeps from the released outline, 0 to size it by utilization
+set fixed_core_width 0
 set bank_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set bank_halo 10.0
 set lane_channel 74.0
@@ -50,3 +52,19 @@ set named_paths {
 }
 set place_density 0.62
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*}
+
+# fixes of a faster grade, off here
+# port_a_clock_offset: ns by which the banks' port A clocks are taken ahead of port B
+# hold_branch_pins: endpoints whose hold repair goes to the branch of the short path
+# eco_moved_cells_allowed: unchanged cells that the ECO's legalization may move, their nets rerouted
+set port_a_clock_pins {g_bank*.u_bank.u_sram.u_macro/A_CLK}
+set port_a_clock_offset 0.0
+set hold_branch_pins {}
+set hold_branch_cell sg13g2_dlygate4sd1_1
+set eco_moved_cells_allowed 0
+
+# speed grade
+# A grade other than the released one takes its own settings over these, from grade_GRADE.tcl.
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+    source [file join [file dirname [info script]] grade_$::env(GRADE).tcl]
+}
