@@ -698,3 +698,81 @@ A first stage that violates takes a value that the simulator chooses the same wa
 The SRAMs run with the arcs of their models and their access time, and have no check for a read and a write of the same address.
 Their timing checks are annotated but were never seen to report, even where a shortened hold path into a byte mask broke the votes (run record Gate-level runs with the layout's delays, Bad inputs), so the setup and hold at the SRAM pins rest on sign-off alone.
 Pulses shorter than a cell's delay are filtered as the simulator's inertial delays filter them.
+
+Speed grade at 130 MHz
+----------------------
+
+A second speed grade runs core_clk at 7.692 ns (130 MHz) at the slow corner, 1.08 V and 125 C, and out_clk at 15.384 ns, beside the released 117.5 MHz grade.
+Its levels are track_engine_130 and otb_chip_130.
+Both are built from the frozen RTL with the SPI reset fix applied, synthesized anew, so the grade has no metal-only ECO and no frozen variant.
+The released grade keeps its netlists and layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - 117.5 MHz grade
+     - 130 MHz grade
+   * - levels
+     - track_engine, otb_chip, otb_chip_eco
+     - track_engine_130, otb_chip_130
+   * - core_clk, func
+     - 8.51 ns, setup uncertainty 0.256 ns
+     - 7.692 ns, setup uncertainty 0.231 ns
+   * - out_clk
+     - 17.02 ns, setup uncertainty 0.511 ns
+     - 15.384 ns, setup uncertainty 0.462 ns
+   * - throughput
+     - 8 cycles per hit, 14.7 Mhits/s
+     - 8 cycles per hit, 16.25 Mhits/s
+   * - power at the workload (zero delay, typical)
+     - chip 90.0 mW, partition 14.08 mW, chip clock network 11.3 mW
+     - chip 99.6 mW, partition 15.6 mW, chip clock network 12.5 mW
+
+Everything else is the released grade's: the other clocks, the port budgets, the corners, the outlines, the clock insertion and skew targets, the starting utilization, the channels, the spares, the IR drop shares, the resets, scan and both modes.
+
+Constraints
+~~~~~~~~~~~
+
+Both grades read the same constraint files.
+The core period and the setup uncertainties of core_clk and out_clk come from one table of speed grades, selected by the grade's name, and every bound of one core cycle follows the period.
+At 7.692 ns a core cycle leaves 7.461 ns after uncertainty (8.254 ns released).
+The partition's ports keep their 5.0 ns outside, so a port path inside the partition has 2.461 ns.
+The link outputs leave their registers on out_clk's falling edge, half a period (7.692 ns) ahead of the receiver's edge, which takes 6.0 ns of setup and 0.462 ns of uncertainty.
+The output path from out_clk at its pad therefore has 1.230 ns, where release 1.4 had 1.453 ns of slack on 2.0 ns (chip-eco-signoff-7), so about +0.68 ns is expected.
+
+Outlines and utilization
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesized at 7.692 ns, the partition's cells take 108,784 um2 against 101,369 um2 at 8.51 ns, and the chip's own cells 0.5% more.
+At 52% the partition would grow to 1325.76 um wide, over its die-area goal, so the grade keeps the released outlines.
+The partition's core stays 1302.24 um wide and starts at 52.6%, and the chip's core is the largest that the 3453 um die holds with its ring, where the own region starts at 51.9%.
+Both stay in the floorplan checks' band of 51% to 53%.
+
+Partition read-modify-write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The binding path of the released partition runs from a bank's A_DOUT through the vote increment to the same bank's B_DIN.
+It had +0.322 ns at 8.51 ns (te-signoff-14), about -0.47 ns at 7.692 ns, with 6.96 ns of it in the SRAM's access.
+Its last cell was a 0.38 ns hold delay.
+A_DOUT changes no earlier than 2.35 ns after A_CLK at the fast corner, so the read data never needed it.
+The hold misses at B_DIN come from the lane registers, whose short paths reach B_DIN through three or four gates against its hold time of about 0.37 ns at the fast corner, with 0.1 ns of margin at the tree stage.
+The timer's hold repair mends an endpoint on the endpoint's own net, and at the tree stage, on placement wires, the read-modify-write path still had more than the 0.3 ns of setup that the repair keeps.
+So the delay went onto the B_DIN net, which the read-modify-write path and the lane's long paths share.
+
+The grade changes three things:
+
+* Hold repair at the branch. Before the timer's hold repair, each B_DIN whose hold slack is under the stage's margin gets its delay cell at the input pin of the short path nearest to B_DIN whose setup slack keeps the stage's setup margin after the delay. The timer's repair then finds these endpoints met.
+* A clock offset between the ports. After the tree is built, each bank's A_CLK is moved up its branch, by two stages of equal polarity, to the net nearest 0.3 ns ahead of B_CLK. Port A reads earlier, so the read-modify-write path and the read data into the lane registers gain the offset. Port A's address and enables lose it, and had over 4 ns to spare. B_DIN's hold is unchanged, because B_CLK stays on its leaf. Moving the whole bank would gain nothing on the read-modify-write path, and a later B_CLK would push the bank pins past the domain's skew limit.
+* The routed partition's ECO may push a neighbour of a resized cell aside and reroutes its nets, where the released flow stopped.
+
+The offset counts in the measured skew.
+The partition's sinks spread 0.10 ns in release 1.4, so with an offset of 0.25 to 0.38 ns they stay under the partition's 0.6 ns.
+In the chip, the bank clocks are the earliest core_clk sinks, and the domain's spread must stay under 0.8 ns, which the clock check of the grade measures.
+
+Chip paths
+~~~~~~~~~~
+
+The chip's worst path in release 1.4 ran from the hit FIFO's read pointer through five rebuffers into the dropped-word counter, +0.687 ns at 8.51 ns and about -0.11 ns at 7.692 ns.
+The chip is placed and repaired anew at the new period, with its released floorplan and settings, and the grade's run record gives its paths.
+The thin shift-mode hold of the released chip at cam_data, where core_clk reaches the camera registers through the cam_clk test multiplexer, is fixed at its cause in the grade, and the fill bound of every mode and corner must keep +0.020 ns of hold.
