@@ -20,7 +20,8 @@ include flow/glitch_power.mk
 SIGNOFF := signoff
 CI_OUT := build/ci
 
-.PHONY: all model-test cases bench bench-track-engine bench-eco mutants early ci signoff signoff-track-engine signoff-chip pictures clean release-figures
+.PHONY: all model-test cases bench bench-track-engine bench-eco mutants early ci signoff signoff-track-engine signoff-chip pictures clean release-figures \
+	ci-130 bench-grade signoff-130 signoff-grade views-130
 
 all: te-place chip-place
 
@@ -48,7 +49,15 @@ early: te-early chip-early
 bench-eco: eco-rtl
 	$(SIGNOFF) run signoff/otb_chip_eco.toml --only lock,design,bench,coverage --out $(CI_OUT)/otb_chip_eco_function
 
-ci: model-test bench bench-track-engine bench-eco mutants te-ci chip-early
+ci: model-test bench bench-track-engine bench-eco mutants te-ci chip-early ci-130
+
+# the 130 MHz grade in CI: lock, design and testbench of both levels, and the constraints on placements
+ci-130:
+	$(MAKE) GRADE=130 bench-grade te-ci chip-early
+
+bench-grade:
+	$(SIGNOFF) run signoff/$(CHIP_NAME).toml --only lock,design,bench,coverage --out $(CI_OUT)/$(CHIP_NAME)_function
+	$(SIGNOFF) run signoff/$(TE_NAME).toml --only lock,design,bench,coverage --out $(CI_OUT)/$(TE_NAME)_function
 
 # every level from the RTL to GDS, the sign-off command on each, then the own checks
 # The chip's run reads the partition's report, so the partition is signed off first. Each step
@@ -73,7 +82,8 @@ signoff-chip: chip-backend
 	$(SIGNOFF) run signoff/$(CHIP_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff: te-backend chip-backend
-	status=0; \
+	status=0; mkdir -p build; \
+	$(MAKE) signoff-130 > build/signoff_130.log 2>&1 & grade=$$!; \
 	$(MAKE) antenna-strict-te antenna-strict antenna-strict-bad > build/antenna_strict.log 2>&1 & antenna=$$!; \
 	$(MAKE) signoff-track-engine || status=1; \
 	$(MAKE) signoff-chip || status=1; \
@@ -83,7 +93,30 @@ signoff: te-backend chip-backend
 	$(MAKE) views views-eco || status=1; \
 	$(MAKE) base-layers base-layers-bad gates-eco antenna-strict-eco || status=1; \
 	wait $$antenna || status=1; cat build/antenna_strict.log; \
+	wait $$grade || { status=1; echo "signoff: the 130 MHz grade failed (build/signoff_130.log)"; }; \
 	exit $$status
+
+# The 130 MHz grade alone, in its own make. Its partition and chip are laid out and signed off in
+# turn, then its own checks, views and gate-level runs follow, each running even when an earlier
+# one fails.
+signoff-130:
+	$(MAKE) GRADE=130 signoff-grade
+
+signoff-grade: te-backend chip-backend
+	status=0; mkdir -p $(ANTENNA_DIR); \
+	$(MAKE) antenna-strict-te antenna-strict > $(ANTENNA_DIR)/strict.log 2>&1 & antenna=$$!; \
+	$(MAKE) signoff-track-engine || status=1; \
+	$(MAKE) signoff-chip || status=1; \
+	$(MAKE) own-checks own-checks-bad te-check-floorplan chip-check-floorplan \
+		BENCH_LOGS=build/signoff/$(CHIP_NAME)/bench || status=1; \
+	$(MAKE) exceptions own-edge-paths fill-timing || status=1; \
+	$(MAKE) views stop-restart-random reset-sweeps-random || status=1; \
+	wait $$antenna || status=1; cat $(ANTENNA_DIR)/strict.log; \
+	exit $$status
+
+# hand-off views of the 130 MHz grade
+views-130:
+	$(MAKE) GRADE=130 views
 
 # the committed pictures, reduced from the layout images
 pictures: $(TE_IMAGE) $(CHIP_BUILD)/otb_chip_placed.png $(CHIP_BUILD)/10_final.png $(CHIP_BUILD)/7_grt.odb
@@ -95,6 +128,7 @@ pictures: $(TE_IMAGE) $(CHIP_BUILD)/otb_chip_placed.png $(CHIP_BUILD)/10_final.p
 
 clean:
 	rm -rf build/track_engine build/otb_chip build/otb_chip_eco build/eco build/ci
+	rm -rf build/track_engine_130 build/otb_chip_130 build/eco_130
 
 # figures of the sign-off reports of a release, for its runs record
 RELEASE ?= 1.2

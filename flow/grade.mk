@@ -15,3 +15,8 @@ CORE_PERIOD_NS := $(shell awk -v grade='$(if $(GRADE),$(GRADE),"")' '$$1 == grad
 ifeq ($(CORE_PERIOD_NS),)
 $(error speed grade: sdc/grade.tcl has no grade '$(GRADE)')
 endif
+
+# the testbench's core period in a grade's own simulations; the released grade runs at its default
+ifneq ($(GRADE),)
+export SIM_PERIOD_NS := $(CORE_PERIOD_NS)
+endif

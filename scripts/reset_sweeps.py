@@ -37,6 +37,8 @@ def simulate(args):
             for path in [TESTBENCH] + args.sources:
                 file.write(os.path.abspath(path) + "\n")
             file.write(f"+test={name}\n")
+            if os.environ.get("SIM_PERIOD_NS"):
+                file.write(f"+period_ns={os.environ['SIM_PERIOD_NS']}\n")
         log_path = os.path.join(args.work, f"{name}.log")
         jobs.append((name, log_path, subprocess.Popen(args.simulate.split() + [list_path, TOP, log_path])))
 

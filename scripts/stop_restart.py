@@ -96,6 +96,8 @@ def simulate(args):
         for path in [TESTBENCH, tally_path] + args.sources:
             file.write(os.path.abspath(path) + "\n")
         file.write("+test=stop_restart\n")
+        if os.environ.get("SIM_PERIOD_NS"):
+            file.write(f"+period_ns={os.environ['SIM_PERIOD_NS']}\n")
         if args.watchdog_us:
             file.write(f"+watchdog_us={args.watchdog_us}\n")
     log_path = os.path.join(args.work, "stop_restart.log")
