@@ -55,7 +55,7 @@ ci: model-test bench bench-track-engine bench-eco mutants te-ci chip-early ci-13
 ci-130:
 	$(MAKE) GRADE=130 bench-grade te-ci chip-early
 
-bench-grade:
+bench-grade: eco-rtl
 	$(SIGNOFF) run signoff/$(CHIP_NAME).toml --only lock,design,bench,coverage --out $(CI_OUT)/$(CHIP_NAME)_function
 	$(SIGNOFF) run signoff/$(TE_NAME).toml --only lock,design,bench,coverage --out $(CI_OUT)/$(TE_NAME)_function
 

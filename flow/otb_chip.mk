@@ -4,7 +4,7 @@ CHIP_FLOW := flow/otb_chip
 CHIP_SDC := sdc/otb_chip_func.sdc
 CHIP_SDC_SHIFT := sdc/otb_chip_shift.sdc
 CHIP_NETLIST := $(CHIP_BUILD)/1_synth.v
-CHIP_COMMON := $(wildcard flow/common/*.tcl) $(CHIP_FLOW)/views.tcl $(CHIP_FLOW)/settings.tcl
+CHIP_COMMON := $(wildcard flow/common/*.tcl) $(CHIP_FLOW)/views.tcl $(CHIP_FLOW)/settings.tcl $(if $(GRADE),$(CHIP_FLOW)/grade_$(GRADE).tcl)
 
 # The partition's Liberty cell takes the place of its RTL in synthesis.
 CHIP_RTL ?= $(wildcard rtl/*.sv)

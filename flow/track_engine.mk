@@ -4,7 +4,7 @@ TE_RTL ?= rtl/track_engine.sv
 TE_SDC := sdc/track_engine.sdc
 TE_FLOW := flow/track_engine
 TE_SIGNOFF ?= signoff/$(TE_NAME).toml
-TE_COMMON := $(wildcard flow/common/*.tcl) $(TE_FLOW)/settings.tcl
+TE_COMMON := $(wildcard flow/common/*.tcl) $(TE_FLOW)/settings.tcl $(if $(GRADE),$(TE_FLOW)/grade_$(GRADE).tcl)
 
 # views of the routed partition for the chip level
 TE_LEF := $(TE_BUILD)/11_final.lef

@@ -48,7 +48,7 @@ if {![info exists ::env(TIMING_VIEW)]} {
 # Every data port is registered on both sides, so inside the partition a path holds only the entry or
 # exit register and one wire to the spine edge. The outside gets 5.0 ns for the spine register's
 # clock-to-output, its wire across the spine and the clock skew between the levels, which leaves
-# the partition 3.25 ns after uncertainty.
+# the partition the period less 5.0 ns and the uncertainty (3.254 ns released, 2.461 ns at 130 MHz).
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set inputs [get_ports {run part_id* cmd_* hit_* road_* cfg_* test_mode scan_en scan_in}]

@@ -41,7 +41,7 @@ stage = "layout"
 reason = "scan flops are swapped and stitched in the layout"
 
 # partition port budgets: every port is registered on both sides of the boundary,
-# so the chip side keeps 3.5 ns for its own register and the spine wire
+# so the chip side keeps 5.0 ns for its own register, the spine wire and the skew between the levels
 [[timing.port]]
 name = "*"
 input_ns = [0.2, 5.0]

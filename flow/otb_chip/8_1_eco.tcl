@@ -69,6 +69,17 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -start_incremental
+if {$tester_hold_margin > 0} {
+    set tester_ends {}
+    foreach path [find_timing_paths -from [get_ports $tester_hold_ports] -path_delay min -group_path_count 1000 \
+            -endpoint_path_count 1 -slack_max $tester_hold_margin] {
+        set end [get_full_name [get_property $path endpoint]]
+        if {[string first / $end] >= 0} {
+            lappend tester_ends $end
+        }
+    }
+    repair_hold_at_branches tester [lsort -unique $tester_ends] $tester_hold_margin 0.0 $hold_branch_cell ""
+}
 repair_timing -hold -hold_margin 0.02 -setup_margin 0.0 -skip_placing_again
 # Setup keeps 0.3 ns in hand, because the fill, which no extraction of the flow sees, takes up
 # to 0.1 ns from a core_clk path and 0.23 ns from a shift-mode output.

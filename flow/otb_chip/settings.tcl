@@ -54,6 +54,12 @@ set place_density 0.6
 set region_utilization 0.5
 set report_slack_margin 0.5
 
+# fixes of a faster grade, off here
+# tester_hold_margin: hold slack that the routed ECO keeps at the ends of the tester's inputs
+set tester_hold_ports {cam_* pmt_* spi_clk spi_cs_n spi_mosi scan_in*}
+set tester_hold_margin 0.0
+set hold_branch_cell sg13g2_dlygate4sd1_1
+
 # speed grade
 # A grade other than the released one takes its own settings over these, from grade_GRADE.tcl.
 if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {

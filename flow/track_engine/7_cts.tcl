@@ -22,17 +22,20 @@ set ::clock_tree_built 1
 read_constraints $::env(TE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-if {$port_a_clock_offset > 0} {
-    offset_port_clocks $port_a_clock_pins $port_a_clock_offset
+if {[llength $port_a_clock_offset]} {
+    offset_port_clocks $port_a_clock_pins B_CLK {*}$port_a_clock_offset
 }
 
 # repair
 # Hold keeps 0.1 ns in hand, which the SRAMs' hold checks need at sign-off. Setup keeps 0.3 ns
 # against the routes to come, also where hold delays share a path with a bank's read-modify-write.
 repair_design
+if {[llength $hold_branch_pins]} {
+    repair_hold_at_branches cts $hold_branch_pins 0.11 0.3 $hold_branch_cell -placement
+}
 repair_timing -setup -setup_margin 0.3
 if {[llength $hold_branch_pins]} {
-    repair_hold_at_branches $hold_branch_pins 0.1 0.3 $hold_branch_cell -placement
+    repair_hold_at_branches cts_setup $hold_branch_pins 0.11 0.3 $hold_branch_cell -placement
 }
 repair_timing -hold -hold_margin 0.1 -setup_margin 0.3
 

@@ -43,9 +43,12 @@ report_corner_timing 8_grt_routes $corners
 # repair on the routes
 global_route -start_incremental
 repair_design
+if {[llength $hold_branch_pins]} {
+    repair_hold_at_branches grt $hold_branch_pins 0.11 0.1 $hold_branch_cell -global_routing
+}
 repair_timing -setup -setup_margin 0.1
 if {[llength $hold_branch_pins]} {
-    repair_hold_at_branches $hold_branch_pins 0.1 0.1 $hold_branch_cell -global_routing
+    repair_hold_at_branches grt_setup $hold_branch_pins 0.11 0.1 $hold_branch_cell -global_routing
 }
 repair_timing -hold -hold_margin 0.1 -setup_margin 0.1
 detailed_placement

@@ -71,10 +71,10 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -start_incremental
 if {[llength $hold_branch_pins]} {
-    repair_hold_at_branches $hold_branch_pins 0.02 0.0 $hold_branch_cell ""
+    repair_hold_at_branches eco $hold_branch_pins 0.03 0.0 $hold_branch_cell ""
 }
 repair_timing -hold -hold_margin 0.02 -setup_margin 0.0 -skip_placing_again
-repair_timing -setup -setup_margin 0.0 -skip_pin_swap -skip_cell_moves -skip_placing_again -skip_buffer_removal
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_cell_moves -skip_placing_again -skip_buffer_removal
 repair_design
 
 # legalizing new and resized cells alone
@@ -106,12 +106,11 @@ set moved 0
 foreach inst $locked {
     if {[$inst getLocation] ne [lindex [dict get $status [$inst getName]] 1]} {
         incr moved
+        puts "eco: [$inst getName] moved from [lindex [dict get $status [$inst getName]] 1] to [$inst getLocation]"
     }
 }
-if {$moved && !$eco_moved_cells_allowed} {
+if {$moved > $eco_moved_cells_allowed} {
     error "eco: $moved unchanged cells moved in legalization"
-} elseif {$moved} {
-    puts "eco: $moved unchanged cells moved in legalization, their nets rerouted"
 }
 
 # incremental routing of the nets whose pins changed or moved
@@ -140,6 +139,13 @@ write_db $build/9_1_eco.odb
 extract_corners 9_1_eco_after
 set after [slack_table]
 report_corner_timing 9_1_eco_after $corners
+if {[llength $port_a_clock_offset]} {
+    report_port_offsets $port_a_clock_pins B_CLK
+}
+if {[llength $hold_branch_pins]} {
+    set rmw_cells [count_delay_cells_between {g_bank*.u_bank.u_sram.u_macro/A_CLK} $hold_branch_pins]
+    puts "eco: [dict size $rmw_cells] delay cells on the worst read-modify-write paths: [dict keys $rmw_cells]"
+}
 
 set lines [list "eco: [llength $added] cells added, [llength $resized] resized, $removed removed, $rerouted nets rerouted, $created nets new"]
 lappend lines [format "eco: %-6s %9s %9s %9s %9s" corner setup_before setup_after hold_before hold_after]

@@ -54,14 +54,16 @@ set place_density 0.62
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*}
 
 # fixes of a faster grade, off here
-# port_a_clock_offset: ns by which the banks' port A clocks are taken ahead of port B
+# port_a_clock_offset: band in ns by which the banks' port A clocks are taken ahead of port B
 # hold_branch_pins: endpoints whose hold repair goes to the branch of the short path
 # eco_moved_cells_allowed: unchanged cells that the ECO's legalization may move, their nets rerouted
 set port_a_clock_pins {g_bank*.u_bank.u_sram.u_macro/A_CLK}
-set port_a_clock_offset 0.0
+set port_a_clock_offset {}
 set hold_branch_pins {}
 set hold_branch_cell sg13g2_dlygate4sd1_1
 set eco_moved_cells_allowed 0
+# setup slack that the routed ECO's sizing aims for
+set eco_setup_margin 0.0
 
 # speed grade
 # A grade other than the released one takes its own settings over these, from grade_GRADE.tcl.
