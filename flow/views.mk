@@ -57,9 +57,10 @@ $(TE_VIEWS)/track_engine_%.spef: views-force
 	@$(call need_fresh,$(TE_FINAL)_$*.spef,$(TE_FINAL).odb)
 	cp $(TE_FINAL)_$*.spef $@
 
+# The hand-off constraints carry the grade's period and uncertainties in place of the grade table.
 $(TE_VIEWS)/track_engine.sdc: views-force
 	@mkdir -p $(@D)
-	cp $(TE_SDC) $@
+	$(PYTHON) scripts/handoff_sdc.py $(TE_SDC) --grade "$(GRADE)" --out $@
 
 $(TE_VIEWS)/track_engine.v $(TE_VIEWS)/track_engine_power.v &: views-force
 	@mkdir -p $(@D) $(VIEWS_WORK)
@@ -95,11 +96,11 @@ $(CHIP_VIEWS)/otb_chip_%.spef: views-force
 
 $(CHIP_VIEWS)/otb_chip_func.sdc: views-force
 	@mkdir -p $(@D)
-	cp $(CHIP_SDC) $@
+	$(PYTHON) scripts/handoff_sdc.py $(CHIP_SDC) --grade "$(GRADE)" --out $@
 
 $(CHIP_VIEWS)/otb_chip_shift.sdc: views-force
 	@mkdir -p $(@D)
-	cp $(CHIP_SDC_SHIFT) $@
+	$(PYTHON) scripts/handoff_sdc.py $(CHIP_SDC_SHIFT) --grade "$(GRADE)" --out $@
 
 $(CHIP_VIEWS)/pads.txt: views-force
 	@mkdir -p $(@D)
@@ -192,3 +193,6 @@ views-bad:
 	@grep -q 'sg13g2_inv_1 output' $(VIEWS_BAD)/inverted.v || { echo "views-bad: no output buffer to invert"; exit 1; }
 	@$(call views_expect_failure,SIM=$(SIM) THREADS=$(VIEWS_THREADS) $(PYTHON) scripts/stop_restart.py $(CHIP_VIEWS)/otb_chip.v \
 		$(VIEWS_BAD)/inverted.v $(CHIP_MODELS) --simulate "$(SIM_RUN) netlist" --work $(VIEWS_BAD)/inverted,stop-restart on a partition with an inverted output)
+	@$(call views_expect_failure,$(PYTHON) scripts/handoff_sdc.py $(CHIP_SDC) --grade unknown --out $(VIEWS_BAD)/unknown.sdc,hand-off constraints of an unknown grade)
+	@sed 's|^source sdc/grade.tcl|&\n&|' $(CHIP_SDC) > $(VIEWS_BAD)/twice.sdc
+	@$(call views_expect_failure,$(PYTHON) scripts/handoff_sdc.py $(VIEWS_BAD)/twice.sdc --grade "$(GRADE)" --out $(VIEWS_BAD)/twice_out.sdc,hand-off constraints that read the grade table twice)
