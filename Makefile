@@ -109,7 +109,7 @@ signoff-grade: te-backend chip-backend
 	$(MAKE) signoff-chip || status=1; \
 	$(MAKE) own-checks own-checks-bad te-check-floorplan chip-check-floorplan \
 		BENCH_LOGS=build/signoff/$(CHIP_NAME)/bench || status=1; \
-	$(MAKE) exceptions own-edge-paths fill-timing || status=1; \
+	$(MAKE) exceptions exceptions-bad own-edge-paths fill-timing fill-timing-bad || status=1; \
 	$(MAKE) views stop-restart-random reset-sweeps-random || status=1; \
 	wait $$antenna || status=1; cat $(ANTENNA_DIR)/strict.log; \
 	exit $$status

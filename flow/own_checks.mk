@@ -321,6 +321,8 @@ exceptions-bad: $(EXC_DIR)/track_engine/func.tsv $(EXC_DIR)/track_engine/shift.t
 # takes those views without the chip's own fill, to tell the two apart. The chip's runs also give
 # the worst paths through the partitions' pins (edge.txt).
 FILL_DIR := $(OWN_DIR)/fill_timing
+# The 130 MHz grade keeps 0.020 ns of hold with fill in every mode and corner.
+FILL_HOLD_FLOOR := $(if $(GRADE),--hold-floor 0.020)
 FILL_TE_SCENES := slow,typ,fast
 FILL_CHIP_SCENES := func_slow,func_typ,func_fast,shift_slow,shift_typ,shift_fast
 FILL_STAGE_track_engine := 11_final
@@ -385,7 +387,7 @@ fill-timing: own-force
 	rm -f $(FILL_DIR)/*/*/summary.txt $(FILL_DIR)/*/*/edge.txt
 	$(MAKE) --no-print-directory -k $(FILL_DIR)/track_engine_added.txt $(FILL_DIR)/otb_chip_added.txt \
 		$(FILL_DIR)/otb_chip/views/summary.txt || echo "fill timing: a run failed"
-	$(PYTHON) scripts/fill_table.py $(FILL_RUNS) --out $(FILL_DIR)/fill_timing.txt
+	$(PYTHON) scripts/fill_table.py $(FILL_RUNS) $(FILL_HOLD_FLOOR) --out $(FILL_DIR)/fill_timing.txt
 
 # bad inputs for the fill table, after a run of fill-timing
 # The first grows each fill square of the partition by 0.4 um on every side, so that the nearest
@@ -411,3 +413,6 @@ fill-timing-bad: own-force
 	@grep 'no figure for typ setup, typ hold' $(FILL_BAD)/short.txt
 	@$(call expect_failure,$(call fill_table_bad,$(FILL_BAD)/missing/summary.txt,missing),fill table without a run)
 	@grep 'No such file' $(FILL_BAD)/missing.txt
+	@sed '0,/ hold /s/ hold  *[0-9.]* / hold    0.010 /' $(FILL_TE_WITH) > $(FILL_BAD)/thin_summary.txt
+	@$(call expect_failure,$(call fill_table_bad,$(FILL_BAD)/thin_summary.txt,thin) --hold-floor 0.020,fill table with hold under the floor)
+	@grep 'slack with fill is +0.010 ns, under +0.020' $(FILL_BAD)/thin.txt

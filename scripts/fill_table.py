@@ -33,6 +33,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--run", nargs=4, action="append", required=True, metavar=("LABEL", "SCENES", "BEFORE", "AFTER"),
                     help="a level's label, its scenes joined by commas, and its summaries without and with fill")
 parser.add_argument("--out", required=True)
+parser.add_argument("--hold-floor", type=float, default=0.0, help="least hold slack with fill, in ns")
 arguments = parser.parse_args()
 
 faults = []
@@ -53,8 +54,9 @@ for label, scene_list, before_path, after_path in arguments.run:
             new, new_path = after[scene, side]
             row += [f"{old:+.3f}", f"{new:+.3f}", f"{new - old:+.3f}"]
             paths.append(f"{label} {scene} {side}\n  without fill {old:+.3f} {old_path}\n  with fill    {new:+.3f} {new_path}")
-            if new < 0:
-                faults.append(f"{label} {scene} {side} slack with fill is {new:+.3f} ns: {new_path}")
+            floor = arguments.hold_floor if side == "hold" else 0.0
+            if new < floor:
+                faults.append(f"{label} {scene} {side} slack with fill is {new:+.3f} ns, under {floor:+.3f} ns: {new_path}")
         rows.append(row)
 
 header = ["level", "scene", "setup_before", "setup_after", "setup_change", "hold_before", "hold_after", "hold_change"]
@@ -62,7 +64,7 @@ widths = [max(len(str(row[index])) for row in rows + [header]) for index in rang
 table = [" ".join(f"{cell:<{width}}" if index < 2 else f"{cell:>{width}}" for index, (cell, width) in enumerate(zip(row, widths)))
          for row in [header] + rows]
 text = "\n".join(table) + "\n\nworst paths\n" + "\n".join(paths) + "\n"
-text += "".join(f"FAIL {fault}\n" for fault in faults) or "PASS no slack with fill below zero\n"
+text += "".join(f"FAIL {fault}\n" for fault in faults) or f"PASS no setup slack with fill below zero, no hold slack below {arguments.hold_floor:+.3f} ns\n"
 with open(arguments.out, "w") as report:
     report.write(text)
 print("\n".join(table))
