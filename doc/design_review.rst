@@ -11,6 +11,7 @@ After the RTL was frozen, a testbench run found E1, which is mended by a functio
 For release 1.2 the spare cell plan (Specification, Spare cells) was read by one reviewer with only the requirements, the specification and the plan, hunting concrete failing cases, and its findings are P1 to P11.
 For release 1.3 the power plan (Specification, Power) was read in the same way, and its findings are Q1 to Q12.
 For release 1.4 the plan of the gate-level simulation with the layout's delays (Specification, Gate-level simulation with delays) was read by one reviewer with the requirements, the specification, the interface, the constraints and the crossing tables before the runs, and its findings are G1 to G15.
+For release 1.5 the plan of the 130 MHz grade (Specification, Speed grade at 130 MHz) was read by one reviewer who had no part in it, with the requirements, the constraints, the grade's layout settings and the limits, hunting faults between the budgets, the clocks and the layout, and its findings are T1 to T11.
 
 .. list-table::
    :header-rows: 1
@@ -406,3 +407,74 @@ The reviewer read the plan before any run with delays. Where a fix was not made,
      - An excuse by cell would also hide clock width and recovery faults on a listed first stage.
      - Only setup and hold on the listed first stages and recovery and removal on reset synchronizer stages are allowed. Every other check on those cells fails.
      - gates-sdf runs of final-1.4
+
+Speed grade at 130 MHz
+----------------------
+
+The reviewer read the plan after the first runs of the grade's partition and chip (runs record 130 MHz grade), whose trial databases it also read, and ran no tool.
+Each serious finding got a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - Id
+     - Severity
+     - Finding
+     - Fix
+     - Covered by
+   * - T1
+     - serious
+     - The branch hold repair took the first pin near B_DIN that passed the setup test at the tree stage, which is the released cell's own cause, and 22 delay cells stood on read-modify-write paths of the trial partition, one of 0.261 ns on bank 3's worst path.
+     - The repair takes the pin of most setup slack on the hold path, charges at least the cell's own delay, runs ahead of and after each setup repair (which mends hold too), and its cells are kept from later repairs. The routed ECO reports the delay cells on the worst read-modify-write paths.
+     - te-130-3 to te-130-5: 6, 3 and 4 cells, none on the worst path
+   * - T2
+     - serious
+     - The port A offset accepted any gain from 0 to 0.6 ns, took no account of the new wire, and was not measured again after routing.
+     - Each candidate net is tried with its wire and taken only if port A is 0.25 to 0.38 ns ahead of port B at the slow corner, else the stage stops. The routed ECO reports each bank's offset.
+     - te-130-5: 0.290 to 0.319 ns at the tree, 0.298 to 0.318 ns routed; own clocks: partition skew 0.377 ns
+   * - T3
+     - serious
+     - The thin shift-mode hold at cam_data was said to be fixed at its cause, but nothing in the grade changed it, and the fill took 0.044 ns from that path in the released chip.
+     - The routed ECO keeps 0.07 ns of hold at the ends of the tester's inputs, with the delay at the branch. The fill bound of the grade must keep +0.020 ns of hold.
+     - chip-130-2: +0.131 ns, fill-130-1: +0.135 ns with fill
+   * - T4
+     - minor
+     - The branch repair charged 2.6 times the missing hold, while a delay cell adds a fixed 0.18 to 0.35 ns at the slow corner.
+     - The charge is at least 0.35 ns.
+     - te-130-3
+   * - T5
+     - minor
+     - The chip's SRAM read paths are its new limit and were not in the plan.
+     - Listed in the runs record with their slack with fill.
+     - chip-130-2: PMT window +0.174 ns, +0.085 ns with fill at the chip's worst
+   * - T6
+     - minor
+     - The offset had no budget against the core domain's 0.8 ns, and the chip's stage report cannot see the bank clocks.
+     - The own clock check measures the domain flat, with the bank clock pins as sinks.
+     - own clocks on chip-130-2: 0.701 ns
+   * - T7
+     - minor
+     - The partition ECO could move any number of unchanged cells.
+     - At most five, each named in the log.
+     - te-130-5: none moved
+   * - T8
+     - minor
+     - Comments on the partition's port budget gave 3.25 ns inside and 3.5 ns outside, against 5.0 ns outside and 2.461 ns inside at 130 MHz.
+     - The comments give both grades.
+     - reading
+   * - T9
+     - minor
+     - The grade ran no gate-level simulation with the layout's delays, although the new SRAM clock offset has no other delayed functional run.
+     - The grade's runs with delays at the slow and fast corners, with their bad inputs.
+     - runs record Gate-level runs of the 130 MHz grade
+   * - T10
+     - minor
+     - The offset shortens the time from a port B write to the next port A read of the same word by the offset, and the SRAM's views carry no arc for it.
+     - Not changed. A read at the same edge as a write to that word is forwarded from the lane's own register, and the next read comes a period less the offset (about 7.4 ns) after the write. No view or datasheet figure was checked.
+     - open
+   * - T11
+     - minor
+     - The grade's testbench target in CI had no step that makes the patched RTL, so a clean checkout could fail.
+     - The target makes the patched copy first.
+     - make ci-130 on a clean clone
