@@ -239,7 +239,7 @@ own-checks-bad: own-cases $(TE_CLOCKS)
 	@$(PYTHON) tests/cases/floorplan/spare_cases.py otb_chip $(CHIP_BUILD)/5_dpl.def $(CHIP_NETLIST) \
 		--out $(OWN_CASES)/floorplan/chip_spares
 	@test -s $(TE_SIGNOFF_REPORT) || { echo "own-checks-bad: $(TE_SIGNOFF_REPORT) is missing"; exit 1; }
-	@sed -e 's/\("build\/track_engine\/11_final\.gds": "\)[0-9a-f]*/\1'$$(printf '0%.0s' $$(seq 64))'/' $(TE_SIGNOFF_REPORT) > $(OWN_CASES)/partition_run.json
+	@sed -e 's/\("build\/$(TE_NAME)\/11_final\.gds": "\)[0-9a-f]*/\1'$$(printf '0%.0s' $$(seq 64))'/' $(TE_SIGNOFF_REPORT) > $(OWN_CASES)/partition_run.json
 	@! cmp -s $(TE_SIGNOFF_REPORT) $(OWN_CASES)/partition_run.json || { echo "own-checks-bad: no GDS digest to alter"; exit 1; }
 	@$(call expect_failure,$(PYTHON) scripts/partition_run.py $(OWN_CASES)/partition_run.json --need $(TE_GDS),partition run on another GDS)
 
