@@ -62,7 +62,7 @@ The sign-off report of a level lists the SHA-256 of the layout it judged, so a u
      - the metal and Activ fill, which is added to the GDS after the final database, so no extraction of either level sees it (bounded in the fill record, fill-7)
    * - constraints
      - ``otb_chip_func.sdc``, ``otb_chip_shift.sdc``, ``track_engine.sdc``
-     - copies of the committed files (Constraints)
+     - the committed files (Constraints), with the speed grade's core period and setup uncertainties written in place of the line that reads the grade table, so that they stand alone (from release 1.5 on)
      - each creates a clock (views check). The sign-off items ``sdc``, ``constrained`` and ``exceptions`` on the committed files.
      - the sign-off command's SDC helper, which the partition's file sources (Constraints)
    * - pad table
@@ -669,6 +669,26 @@ The 5.0 ns pay for the chip's spine register (its clock-to-output), the wire acr
 A chip that places the partition derives its own side from the same split. A path from a chip register to a partition input, or from a partition output to a chip register, must fit in 5.0 ns measured from the partition's internal clock arrival (its clock pin's arrival plus its insertion), and must be no shorter than 0.2 ns into an input.
 In practice the chip times these paths directly against the partition's timing views, which hold the partition's side as arcs, and a flat run of both netlists with their parasitics (``make own-flat-timing``) confirms it. In final-1.1 that flat timing passed in both modes at both corners with +0.329 ns of setup and +0.072 ns of hold, and ``make own-edge-paths`` lists the worst paths across the edge beside sign-off's (runs record, Extraction as sign-off extracts).
 The file's port delays use the sign-off command's SDC helper (``at_mean_arrival``), which puts the reference pin at the mean register clock arrival once the tree is built. A user without the helper replaces the two lines that source and call it by setting ``outside`` to ``-clock core_clk -reference_pin`` with the clock pin of a partition register whose arrival is near the mean.
+
+The 130 MHz grade
+-----------------
+
+The 130 MHz grade runs core_clk at 7.692 ns and out_clk at 15.384 ns at the slow corner (Specification, Speed grade at 130 MHz).
+``make views-130`` writes its views into ``build/views_130/track_engine`` and ``build/views_130/otb_chip``, with the same files, checks and manifest as the released grade's.
+The grade has no ECO set: its chip is synthesized from the RTL with the SPI reset fix, so ``otb_chip`` of this grade is the product.
+
+For a board the grade changes only the clock.
+The die, the pads, their order and the supplies are the released chip's, and so are the budgets at the pins: out_data and out_valid leave on out_clk's falling edge and must be sampled at its rising edge with 6.0 ns of setup and 1.0 ns of hold.
+At 15.384 ns the falling edge comes 7.692 ns before the sampling edge, against 8.51 ns in the released grade.
+
+For a chip that places the partition:
+
+* The block keeps the name ``track_engine``, the released outline (1311.84 um by 1047.06 um), the same ports and pin positions, and the supply pins. The two grades' views must not be mixed in one library, because they share the cell name.
+* The port budgets are the released ones, 5.0 ns outside the partition, which leaves 2.461 ns inside at 7.692 ns.
+* Port A of each bank inside is clocked about 0.3 ns ahead of its port B on purpose. The partition's timing views include it, and its sinks spread 0.377 ns at the slow corner, where the released partition's spread 0.09 ns. A chip's core_clk domain must allow for that spread.
+* The timing views are written as the released ones, one session a corner.
+
+The grade's own figures are in the README (Release 1.5) and its runs record (130 MHz grade).
 
 Open checks
 -----------

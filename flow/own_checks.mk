@@ -281,12 +281,12 @@ exceptions_table = $(PYTHON) scripts/format_exceptions.py $(1) --reasons $(EXC_R
 exceptions-te: $(EXC_DIR)/track_engine/func.tsv $(EXC_DIR)/track_engine/shift.tsv
 	@echo "exceptions: track_engine from $(TE_FINAL).odb with $(SIGNOFF_OUT)/$(TE_NAME)"
 	$(call exceptions_table,$^,Exceptions of the partition,$(SIGNOFF_OUT)/$(TE_NAME),$(TE_FINAL).def,\
-		$(EXC_DIR)/track_engine.rst,runs/track_engine_signoff.rst)
+		$(EXC_DIR)/track_engine.rst,runs/$(TE_NAME)_signoff.rst)
 
 exceptions-chip: $(EXC_DIR)/otb_chip/func.tsv $(EXC_DIR)/otb_chip/shift.tsv
 	@echo "exceptions: otb_chip from $(CHIP_FINAL).odb and $(TE_LIB_SLOW) with $(SIGNOFF_OUT)/$(CHIP_NAME)"
 	$(call exceptions_table,$^,Exceptions of the chip,$(SIGNOFF_OUT)/$(CHIP_NAME),$(CHIP_FINAL).def,\
-		$(EXC_DIR)/otb_chip.rst,runs/otb_chip_signoff.rst)
+		$(EXC_DIR)/otb_chip.rst,runs/$(CHIP_NAME)_signoff.rst)
 
 # bad inputs of the exception tables, made from the partition and chip as built
 EXC_BAD := $(EXC_DIR)/bad

@@ -1,0 +1,75 @@
+otb_chip_130 sign-off
+=====================
+
+The chip of the 130 MHz grade, with four partitions of track_engine_130, was signed off in the release run final-1.5 (run chip130-signoff-1, commit 76b67fd, after te130-signoff-1 in the same make), where its figures were written to runs/signoff.csv.
+Its RTL is the frozen RTL with the SPI reset fix, synthesized anew, so the testbench's reset_spi run passes and nothing is listed as pending.
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 7 s
+   PASS  structure    6 of 6 items passed, 28 s
+   PASS  antenna      1 of 1 items passed, 61 s
+   PASS  placement    3 of 3 items passed, 110 s
+   PASS  equiv        6 of 6 items passed, 146 s
+   PASS  grid         11 of 11 items passed, 159 s
+   PASS  crossings    10 of 10 items passed, 193 s
+   PASS  parasitics   3 of 3 items passed, 200 s
+   PASS  electrical   19 of 19 items passed, 200 s
+   PASS  slack        48 of 48 items passed, 203 s
+   PASS  corners      12 of 12 items passed, 204 s
+   PASS  bench        18 of 18 items passed, 243 s
+   PASS  routing      6 of 6 items passed, 384 s
+   PASS  clocks       22 of 22 items passed, 442 s
+   PASS  constrained  19 of 19 items passed, 443 s
+   PASS  sdc          23 of 23 items passed, 444 s
+   PASS  exceptions   3 of 3 items passed, 553 s
+   PASS  power        6 of 6 items passed, 656 s
+   PASS  coverage     3 of 3 items passed, 675 s
+   PASS  ir           2 of 2 items passed, 751 s
+   PASS  rtl          7 of 7 items passed, 800 s
+   PASS  macros       19 of 19 items passed, 1178 s
+   PASS  gatesim      24 of 24 items passed, 1324 s
+   PASS  mutants      2 of 2 items passed, 1557 s
+   PASS  lvs          26 of 26 items passed, 1990 s
+   PASS  drc          3 of 3 items passed, 2105 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: bench_cycles_per_hit=8 bench_wake_cycles_max=4 synth_cells=30878 die_area_um2=1.1923e+07 core_area_um2=7.45e+06 cell_area_um2=6.7398e+05 wire_length_um=2.75e+06 power_mw=86.807 period_ns=7
+   SIGNOFF PASS otb_chip_130: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table:: Figures of chip130-signoff-1
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, hold slack (both modes, every corner)
+     - +0.174 ns, +0.083 ns
+   * - worst setup path
+     - PMT window read data into the search registers
+   * - hit FIFO read pointer into the dropped-word counter
+     - +0.395 ns
+   * - link outputs at out_clk's half period, setup and hold
+     - +1.386 ns, +4.262 ns (slow corner)
+   * - lines and branches covered
+     - 98.3%, 97.3%
+   * - mutants caught, all and control
+     - 90% (survivors 3, 5 and 19, as in the chip with the ECO), 90%
+   * - hits per second
+     - 16.251 Mhits/s against 16.25
+   * - power at 7.692 ns, workload activity, four partitions at 14.40 mW each
+     - 86.81 mW against 99.6 mW, clock network 8.54 mW against 12.5 mW
+   * - static IR drop (its share of 1.5%)
+     - 0.60% (7.16 mV)
+   * - die, cell area
+     - 11.92 mm2 (3453 um square), 673,984 um2
+   * - synthesized cells
+     - 30,878
+
+The sign-off's clock skew counts the whole tree from the pin, including the test paths. The own clock check measures the core_clk domain flat, partition registers and bank clock pins included, at 0.701 ns against 0.8 ns (slow corner, final-1.5).
+An earlier whole run on the same layout (chip-130-signoff-a) passed every check but levels and record, because the partition's run then still failed its record item.

@@ -12,6 +12,9 @@ Each partition holds its four banks in one column on its outer edge. The placed 
 
 ## Status
 
+Release 1.5 adds a 130 MHz speed grade (7.692 ns at the slow corner) of the partition and the chip, `track_engine_130` and `otb_chip_130`, built from the RTL with the SPI reset fix beside the released 117.5 MHz grade, which it leaves unchanged. Both grades are built and signed off by one `make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit 76b67fd with an empty build folder (run final-1.5), and `make signoff-130` runs the new grade alone (Release 1.5 below).
+The paragraphs and the first table of this section give the released grade, whose figures final-1.5 repeats.
+
 Release 1.4 is built by one `make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit bfb3bdf with an empty build folder (run final-1.4), placed where the sign-off command finds the locked files, which signs off the partition, the chip as frozen and the chip with the metal-only SPI reset ECO, and runs the project's own checks.
 It changes no design file: the synthesized netlists and the final DEFs and netlists of both levels and of the ECO are byte for byte those of release 1.3 (`make release-hashes-check` against runs/hashes_1.3.csv), and every layout, timing and drop figure of the three sign-off reports is unchanged.
 The product is the chip with the metal-only ECO (`make signoff-chip-eco`, [spare cells and the metal-only ECO](runs/spares.rst)): it gives SIGNOFF PASS with the same limits as the chip (chip-eco-signoff-7, 31 checks), the RTL check proves its netlist equal to the patched RTL, and it passes the release bars on the same layout (chip-eco-release-5, 32 checks).
@@ -71,6 +74,37 @@ Against release 1.2 the chip's worst setup fell from +0.769 to +0.687 ns and its
 The spare cells are not counted in these figures. The design meets every function at VOTE_LANES = 4, the largest the specification accepts, and is neither padded nor cut to approach the estimates. The locked planned sizes are the measured counts doubled (14,000 and 62,000 cells).
 
 Open or not checked, each with its reason in the run records and the integration notes (Open checks): the frozen chip's reset_spi miss, mended by the metal-only ECO; chip mutants 3 and 19 and control mutant 97 stand with written arguments, their assumptions asserted in the probe of every run, because the proof of the forwarding claim was undecided and no proof of the PMT FIFO's count was made ([mutant survivors of release 1.4](runs/mutant_proofs.rst)); the partition's control mutants 106 and 107 survive at its release bars, where only the chip's testbench counts, and 92 and 101 there were not looked at; with the layout's delays, reset_link is a listed miss of the testbench, the SRAM models' timing checks never report, and a violating first stage always resolves the same way, so the crossing schemes rest on sign-off; the partition's power with glitches is over its 14.08 mW limit; sign-off's power figures moved with the testbench's workload; the fill is seen by no extraction, and its effect is bounded by a run with fill as ground metal in every mode and corner (make fill-timing, no slack below zero); the partition's sign-off does not check density, whose TopMetal minima only the die can meet; the partition's spares are 2.4% of its logic cells, above the usual 2% (design review P4).
+
+## Release 1.5
+
+Release 1.5 adds the 130 MHz grade (Specification, Speed grade at 130 MHz). Its constraints are the released files, which take the core period and setup uncertainties from one table of speed grades (sdc/grade.tcl), and its layout takes the grade's settings (flow/track_engine/grade_130.tcl, flow/otb_chip/grade_130.tcl) over the released ones, in the released outlines.
+`make GRADE=130 TARGET` runs any step of the grade into build folders with the suffix `_130`, `make signoff-130` signs it off with its own checks, and `make views-130` writes its hand-off views (Integration notes, The 130 MHz grade).
+The partition's read-modify-write path closes with port A of each bank clocked about 0.3 ns ahead of port B and with the hold delays of the write data moved off the shared nets, and the thin shift-mode hold at cam_data is held to 0.07 ns by the routed ECO at the tester's inputs ([130 MHz grade](runs/grade_130.rst)). The plan's review found T1 to T11 (Design review, Speed grade at 130 MHz).
+
+![otb_chip_130 as signed off](doc/images/otb_chip_130_routed.png)
+
+The picture is the routed chip of the 130 MHz grade (final-1.5); the routed partition is doc/images/track_engine_130_routed.png.
+
+| Target, 130 MHz grade | Specification | Measured | Run | State |
+|---|---|---|---|---|
+| partition setup and hold, 7.692 ns | slack 0 or more at every corner | +0.152 ns, +0.087 ns | te130-signoff-1 | met |
+| chip setup and hold, both modes | slack 0 or more at every corner | +0.174 ns, +0.083 ns | chip130-signoff-1 | met |
+| hold with fill, every mode and corner | +0.020 ns at least | +0.086 ns at the least, +0.135 ns in shift at the slow corner (released grade +0.003 ns) | final-1.5 (make fill-timing of the grade) | met |
+| hit rate | 16.25 Mhits/s at least, 8 cycles per hit | 16.251 Mhits/s, 8.0 cycles | chip130-signoff-1 | met |
+| power, chip with four partitions, workload | 99.6 mW at most | 86.81 mW | chip130-signoff-1 | met |
+| partition power | 15.6 mW at most | 14.40 mW | te130-signoff-1 | met |
+| clock network power of the chip | 12.5 mW at most | 8.54 mW | chip130-signoff-1 | met |
+| clock insertion and skew | core_clk 5.9 ns, 0.8 ns; cam_clk and pmt_clk 3.5 ns, 0.5 ns; partitions 0.6 ns | core_clk 3.77 ns, 0.701 ns with the bank offsets; cam_clk 2.47 ns, 0.179 ns; pmt_clk 2.32 ns, 0.235 ns; partitions 0.377 ns | final-1.5 (own clock check of the grade, slow corner) | met |
+| utilization at the start | 52% at both levels, in the released outlines | partition 52.6%, chip's own region 51.9% (band 51% to 53%) | final-1.5 (floorplan checks of the grade) | met within the band |
+| outlines | the released ones | partition 1311.84 um x 1047.06 um, die 3453 um square | te130-signoff-1, chip130-signoff-1 | met |
+| spare cells | about 1% to 2%, every row within 440 um of a group | partition 162 (2.2% of 7,215), chip 378 (1.3% of 28,903); 426 um and 417 um | final-1.5 (floorplan checks of the grade) | met, partition above 2% |
+| static drop | 1.5% and 1.5% | chip 0.60%, partition 0.071% | chip130-signoff-1, te130-signoff-1 | met |
+| coverage and mutants | 90% of lines and branches, 85% | 98.3%, 97.3%; chip 90% (survivors 3, 5, 19), partition 100% | chip130-signoff-1, te130-signoff-1 | met |
+| stop-restart and reset sweeps on the routed netlists from a random start | no loss, every sweep passes | pass, pass | final-1.5 (stop-restart-random, reset-sweeps-random of the grade) | met |
+| strict antenna deck | ratio 220 at most | no item on either GDS | final-1.5 (antenna-strict of the grade) | met |
+| sign-off | SIGNOFF PASS | partition PASS (29), chip PASS (30) with the lock compared | te130-signoff-1, chip130-signoff-1 | met |
+
+The released grade in final-1.5 gives what release 1.4 gave: partition PASS (te-signoff-15), chip with the ECO PASS (chip-eco-signoff-8), chip as frozen OPEN on the listed reset_spi rows (chip-signoff-12).
 
 ## Release 1.4
 
