@@ -1,4 +1,8 @@
 GATES_SDF_DIR ?= build/gates_sdf$(G)
+# the 130 MHz grade has no metal-only ECO
+ifneq ($(GRADE),)
+SDF_CHIP_VIEWS ?= $(VIEWS_DIR)/otb_chip
+endif
 SDF_CHIP_VIEWS ?= $(VIEWS_DIR)/otb_chip_eco
 SDF_TE_VIEWS ?= $(VIEWS_DIR)/track_engine
 SDF_DIR = $(GATES_SDF_DIR)/sdf
@@ -72,13 +76,17 @@ SDF_NETLISTS = $(SDF_CHIP_VIEWS)/otb_chip.v $(SDF_TE_VIEWS)/track_engine.v
 
 # out_clk reaches its pin 11.0 ns after core_clk at the slow corner and 5.1 ns at the fast one by
 # the timer, more than one core_clk period at the slow corner. The workload measures the delay
-# within a period, and the later runs shift the link checks of the testbench by it.
+# within a period, and the later runs shift the link checks of the testbench by it. In the 130 MHz
+# grade's runs out_clk rises at its pin 11.9 ns after core_clk at the slow corner and 4.9 ns at the
+# fast one, so the same whole periods hold at 7.692 ns.
 SDF_LINK_PERIODS_slow := 1
 SDF_LINK_PERIODS_fast := 0
+# the grade's core period, which the testbench and the link lag take
+SDF_PERIOD = $(if $(GRADE), --plusarg period_ns=$(CORE_PERIOD_NS) --core-period-ns $(CORE_PERIOD_NS))
 sdf_files = --sdf =$(SDF_DIR)/otb_chip_$(1)$(2).sdf \
 	$(foreach partition,$(SDF_PARTITIONS),--sdf $(partition)=$(SDF_DIR)/track_engine_$(1)_$(partition)$(2).sdf)
 sdf_bench = SIM=$(SIM) $(PYTHON) scripts/gates_sdf.py bench $(SDF_NETLISTS) --models $(CHIP_MODELS) \
-	--simulate "$(SIM_RUN) sdf" --delays $(SDF_DELAYS_$(1)) $(foreach window,$(SDF_WINDOWS),--plusarg $(window))
+	--simulate "$(SIM_RUN) sdf" --delays $(SDF_DELAYS_$(1)) $(foreach window,$(SDF_WINDOWS),--plusarg $(window))$(SDF_PERIOD)
 sdf_scan = SIM=$(SIM) $(PYTHON) scripts/gates_sdf.py scan $(SDF_NETLISTS) --models $(CHIP_MODELS) \
 	--simulate "$(SIM_RUN) sdf" --reference "$(SIM_RUN) netlist" --delays $(SDF_DELAYS_$(1))
 
