@@ -142,15 +142,30 @@ sdf_bad_partition = --sdf =$(SDF_DIR)/otb_chip_$(1)_func.sdf $(foreach partition
 	$(filter $(3),$(partition)),$(SDF_BAD)/$(2).sdf,$(SDF_DIR)/track_engine_$(1)_$(partition)_func.sdf))
 SDF_GOOD_RUN = $(GATES_SDF_DIR)/slow/workload
 
+# instances of the bad delay files, each grade's from its own netlists
+# The second stage's D fails only between its setup limit and its negative hold limit, about 0.33 to
+# 0.25 ns before the edge, so the late input is set for each grade's period and first-stage delay.
+ifneq ($(GRADE),)
+SDF_BAD_SETUP_CELL := _34652_
+SDF_BAD_HOLD_CELLS := hold4762 hold4783 hold4763
+SDF_BAD_PARTITION_CELL := _12528_
+SDF_BAD_STAGE_NS := 7.03
+else
+SDF_BAD_SETUP_CELL := _34403_
+SDF_BAD_HOLD_CELLS := hold2427 hold2428 hold2622
+SDF_BAD_PARTITION_CELL := _11263_
+SDF_BAD_STAGE_NS := 7.9
+endif
+
 gates-sdf-bad: $(SDF_DIR)/slow.stamp $(SDF_DIR)/fast.stamp
 	@rm -rf $(SDF_BAD) && mkdir -p $(SDF_BAD)
-	@$(PYTHON) scripts/sdf_edit.py delay $(SDF_DIR)/otb_chip_slow_func.sdf --instance _34403_ --add 4.0 \
+	@$(PYTHON) scripts/sdf_edit.py delay $(SDF_DIR)/otb_chip_slow_func.sdf --instance $(SDF_BAD_SETUP_CELL) --add 4.0 \
 		--out $(SDF_BAD)/slow_setup.sdf
 	@$(call sdf_expect_failure,$(call sdf_bad_run,slow,$(call sdf_bad_chip,slow,slow_setup),slow_setup),slow_setup,$(SDF_FAULT))
 	@$(PYTHON) scripts/sdf_edit.py delay $(SDF_DIR)/track_engine_fast_u_track0_func.sdf --zero \
-		--instance hold2427 --instance hold2428 --instance hold2622 --out $(SDF_BAD)/fast_hold.sdf
+		$(foreach cell,$(SDF_BAD_HOLD_CELLS),--instance $(cell)) --out $(SDF_BAD)/fast_hold.sdf
 	@$(call sdf_expect_failure,$(call sdf_bad_run,fast,$(call sdf_bad_partition,fast,fast_hold,u_track0),fast_hold),fast_hold,$(SDF_FAULT))
-	@$(PYTHON) scripts/sdf_edit.py delay $(SDF_DIR)/track_engine_slow_u_track2_func.sdf --instance _11263_ --add 9.0 \
+	@$(PYTHON) scripts/sdf_edit.py delay $(SDF_DIR)/track_engine_slow_u_track2_func.sdf --instance $(SDF_BAD_PARTITION_CELL) --add 9.0 \
 		--out $(SDF_BAD)/partition_setup.sdf
 	@$(call sdf_expect_failure,$(call sdf_bad_run,slow,$(call sdf_bad_partition,slow,partition_setup,u_track2),partition_setup),partition_setup,$(SDF_FAULT))
 	@$(PYTHON) scripts/sdf_edit.py interconnect $(SDF_DIR)/track_engine_slow_u_track2_func.sdf --source "hit_index[0]" \
@@ -160,7 +175,7 @@ gates-sdf-bad: $(SDF_DIR)/slow.stamp $(SDF_DIR)/fast.stamp
 		--out $(SDF_BAD)/output_pad.sdf
 	@$(call sdf_expect_failure,$(call sdf_bad_run,slow,$(call sdf_bad_chip,slow,output_pad),output_pad),output_pad,link words late.*FAIL)
 	@$(PYTHON) scripts/sdf_edit.py interconnect $(SDF_DIR)/otb_chip_slow_func.sdf \
-		--pin 'u_clkrst.u_cam_frame_sync.q$$_DFF_PN0_/D' --add 7.9 --out $(SDF_BAD)/second_stage.sdf
+		--pin 'u_clkrst.u_cam_frame_sync.q$$_DFF_PN0_/D' --add $(SDF_BAD_STAGE_NS) --out $(SDF_BAD)/second_stage.sdf
 	@$(call sdf_expect_failure,$(call sdf_bad_run,slow,$(call sdf_bad_chip,slow,second_stage),second_stage),second_stage,FAULT .*u_cam_frame_sync.q )
 	@$(call sdf_expect_failure,$(call sdf_bad_run,slow,$(call sdf_bad_chip,slow,missing),missing),missing_file,FAIL$(comma) missing)
 	@test -s $(SDF_GOOD_RUN)/workload.log || { echo "gates-sdf-bad: $(SDF_GOOD_RUN) is missing; gates-sdf makes it"; exit 1; }
