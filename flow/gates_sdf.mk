@@ -120,10 +120,14 @@ gates-sdf:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j 2 gates-sdf-slow gates-sdf-fast
 
 # typical corner, whole workload, with the activity of the chip for its power
+# The run with activity takes one core and more than 100 minutes, so the 130 MHz grade gives it three
+# hours where the judge's default is one.
+SDF_TYP_TIMEOUT = $(if $(GRADE), --timeout 10800)
+
 gates-sdf-typ: $(SDF_DIR)/typ.stamp
 	@mkdir -p $(GATES_SDF_DIR)/typ
 	$(call sdf_bench,typ) $(call sdf_files,typ,_func) --test workload --work $(GATES_SDF_DIR)/typ/workload \
-		--activity $(GATES_SDF_DIR)/typ/workload/activity.txt --activity-scope otb_chip_tb.dut --label sdf-typ-workload \
+		--activity $(GATES_SDF_DIR)/typ/workload/activity.txt --activity-scope otb_chip_tb.dut --label sdf-typ-workload$(SDF_TYP_TIMEOUT) \
 		> $(GATES_SDF_DIR)/typ/workload.txt 2>&1; status=$$?; tail -1 $(GATES_SDF_DIR)/typ/workload.txt; exit $$status
 
 # bad delay files, each of which must fail the workload, and bad inputs of the judge
