@@ -701,6 +701,12 @@ These checks were skipped, waived or not met along the way. The table gives each
    * - Check
      - State
      - Reason
+   * - 130 MHz grade: core reset on the output link with the layout's delays
+     - not met at the slow corner (reset_link, sdf-slow-130-1); met at the fast corner but for the released grade's listed miss (sdf-fast-130-1)
+     - the core reset reaches out_valid through the clear arcs of the link's pointers 12.15 ns after its launch edge (timer-130-2), against 10.46 ns in the released chip, so one word can leave a core cycle after the core reset starts. No timing run of the project checks clear arcs. Not fixed in release 1.5 (runs record Gate-level runs of the 130 MHz grade).
+   * - 130 MHz grade: SRAM port offset
+     - not checked
+     - port A of each bank reads 0.3 ns ahead of port B, so a read follows a write to the same word by a period less the offset. No view of the SRAM has an arc for that separation (Design review, T10).
    * - SPI write across rst_n
      - not met by the frozen chip (reset_spi, chip-signoff-9), met by the metal-only ECO (chip-eco-signoff-5)
      - the frozen RTL lets a write land when rst_n cuts into it at edges 0 to 28. The ECO wires spare cells into a register that the rst_n pin clears and that a transfer must find set to complete (runs record, SPI reset ECO; Spare cells and the metal-only ECO). The open row stays for the frozen chip.

@@ -141,5 +141,6 @@ The domain's core_clk skew with the bank offsets is 0.701 ns at the slow corner,
 Not run or open
 ---------------
 
-The three attempts of the issue's rule were not needed, since both levels met their targets.
+Both levels met their sign-off targets, so no path needed three attempts or a pending row.
+The gate-level run reset_link with the layout's delays fails at the slow corner beyond its listed miss: the core reset reaches out_valid through the clear arcs of the link's pointers 12.15 ns after its launch edge against 10.46 ns in the released chip, too late for the next out_clk fall, so one word leaves a core cycle after the reset (Gate-level runs of the 130 MHz grade). No timing run of the project checks those arcs. The fix is physical, timing the clear arcs in the layout's repair and at sign-off and shortening the path from the pointers to out_valid, and was not made in this release.
 The SRAM's write-to-read separation between the ports is not checked by any view (Design review, T10).

@@ -102,7 +102,11 @@ The picture is the routed chip of the 130 MHz grade (final-1.5); the routed part
 | coverage and mutants | 90% of lines and branches, 85% | 98.3%, 97.3%; chip 90% (survivors 3, 5, 19), partition 100% | chip130-signoff-1, te130-signoff-1 | met |
 | stop-restart and reset sweeps on the routed netlists from a random start | no loss, every sweep passes | pass, pass | final-1.5 (stop-restart-random, reset-sweeps-random of the grade) | met |
 | strict antenna deck | ratio 220 at most | no item on either GDS | final-1.5 (antenna-strict of the grade) | met |
+| gate-level runs with the layout's delays, slow and fast | every run passes, every bad delay file fails | every run passes at both corners but reset_link at the slow corner, where one link word leaves a core cycle after the core reset, because the reset's path through the link pointers' clear arcs, which no timing run checks, takes 12.15 ns against 10.46 ns in the released chip; all nine bad inputs fail; the typical run was stopped by the judge's one-hour limit | sdf-slow-130-1, sdf-fast-130-1, sdf-bad-130-2, sdf-typ-130-1, timer-130-2 | not met at the slow corner (open) |
+| power with glitches, typical delays | 99.6 mW chip, 15.6 mW partition | 88.82 mW (87.02 mW without delays), partitions 14.82 to 14.85 mW | glitch-power-130-1, zero-power-130-1 | met |
 | sign-off | SIGNOFF PASS | partition PASS (29), chip PASS (30) with the lock compared | te130-signoff-1, chip130-signoff-1 | met |
+
+Open in the grade: the core reset's path through the output link's pointer clears at the slow corner (above, [gate-level runs of the 130 MHz grade](runs/gates_sdf_130.rst)), which needs the clear arcs timed in the layout and at sign-off, with no RTL change; the typical run with delays had no verdict; the SRAM's write-to-read separation across the port offset is checked by no view (Design review, T10); four delay cells that the setup repair adds for registers sharing nets stay on read-modify-write paths, none on the worst.
 
 The released grade in final-1.5 gives what release 1.4 gave: partition PASS (te-signoff-15), chip with the ECO PASS (chip-eco-signoff-8), chip as frozen OPEN on the listed reset_spi rows (chip-signoff-12).
 
