@@ -14,6 +14,22 @@ otb_chip,setup_slack_ns,0.686821
 otb_chip,synth_cells,30504
 otb_chip,timed_endpoints,26206
 otb_chip,wire_length_um,2.76937e+06
+otb_chip_130,bench_cycles_per_hit,8
+otb_chip_130,bench_wake_cycles_max,4
+otb_chip_130,cell_area_um2,673984
+otb_chip_130,core_area_um2,7.44995e+06
+otb_chip_130,die_area_um2,1.19232e+07
+otb_chip_130,excepted_endpoints,5179
+otb_chip_130,exceptions,23
+otb_chip_130,hit_rate_mhits,16.2507
+otb_chip_130,hold_slack_ns,0.082903
+otb_chip_130,max_delays_ns,100.268
+otb_chip_130,period_ns,7.692
+otb_chip_130,power_mw,86.8068
+otb_chip_130,setup_slack_ns,0.173765
+otb_chip_130,synth_cells,30878
+otb_chip_130,timed_endpoints,26212
+otb_chip_130,wire_length_um,2.74997e+06
 otb_chip_eco,bench_cycles_per_hit,8
 otb_chip_eco,bench_wake_cycles_max,4
 otb_chip_eco,cell_area_um2,671698
@@ -44,3 +60,18 @@ track_engine,setup_slack_ns,0.322231
 track_engine,synth_cells,6882
 track_engine,timed_endpoints,3489
 track_engine,wire_length_um,408975
+track_engine_130,bench_cycles_per_hit,8
+track_engine_130,bench_wake_cycles_max,4
+track_engine_130,cell_area_um2,128953
+track_engine_130,core_area_um2,1.35368e+06
+track_engine_130,die_area_um2,1.37358e+06
+track_engine_130,excepted_endpoints,146
+track_engine_130,exceptions,6
+track_engine_130,hold_slack_ns,0.086859
+track_engine_130,max_delays_ns,4
+track_engine_130,period_ns,7.692
+track_engine_130,power_mw,14.4043
+track_engine_130,setup_slack_ns,0.152336
+track_engine_130,synth_cells,7475
+track_engine_130,timed_endpoints,3489
+track_engine_130,wire_length_um,426229
