@@ -109,6 +109,10 @@ The picture is the routed chip of the 130 MHz grade (final-1.5); the routed part
 Open in the grade: the core reset's path through the output link's pointer clears at the slow corner (above, [gate-level runs of the 130 MHz grade](runs/gates_sdf_130.rst)), which needs the clear arcs timed in the layout and at sign-off, with no RTL change; the typical run with delays had no verdict; the SRAM's write-to-read separation across the port offset is checked by no view (Design review, T10); four delay cells that the setup repair adds for registers sharing nets stay on read-modify-write paths, none on the worst.
 
 The released grade in final-1.5 gives what release 1.4 gave: partition PASS (te-signoff-15), chip with the ECO PASS (chip-eco-signoff-8), chip as frozen OPEN on the listed reset_spi rows (chip-signoff-12).
+Its synthesized netlists and final DEFs and netlists are byte for byte those of release 1.3 (`make release-hashes-check`, 9 of 9 files), and all 60 figures of its three sign-off reports equal final-1.4's (runs/figures_1.5.csv).
+The make of final-1.5 took 2 h 13 min with both grades side by side and ended with exit status 0, with the lock compared in every sign-off.
+On the same layouts the release bars passed at all four levels: te-release-8 (30 checks), chip-eco-release-6 (32), te130-release-1 (30) and chip130-release-1 (31).
+The hand-off views of the released grade differ from release 1.4's only in their constraint files, which now carry the grade's period in place of the line that reads the grade table (Integration notes, Hand-off views).
 
 ## Release 1.4
 
