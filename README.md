@@ -112,7 +112,7 @@ The released grade in final-1.5 gives what release 1.4 gave: partition PASS (te-
 Its synthesized netlists and final DEFs and netlists are byte for byte those of release 1.3 (`make release-hashes-check`, 9 of 9 files), and all 60 figures of its three sign-off reports equal final-1.4's (runs/figures_1.5.csv).
 The make of final-1.5 took 2 h 13 min with both grades side by side and ended with exit status 0, with the lock compared in every sign-off.
 On the same layouts the release bars passed at all four levels: te-release-8 (30 checks), chip-eco-release-6 (32), te130-release-1 (30) and chip130-release-1 (31).
-The hand-off views of the released grade differ from release 1.4's only in their constraint files, which now carry the grade's period in place of the line that reads the grade table (Integration notes, Hand-off views).
+The constraint files of the released grade's hand-off views now carry the grade's period in place of the line that reads the grade table (Integration notes, Hand-off views). Its other views were not compared with release 1.4's.
 
 ## Release 1.4
 
@@ -161,12 +161,12 @@ A Makefile drives every step, and `build/` holds every result.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, testbench with coverage (frozen RTL and the ECO's patched copy), mutants, the partition through placement with its checks and equivalence proof, early sign-off of both levels |
+| `make ci` | the test command: model self-test, testbench with coverage (frozen RTL and the ECO's patched copy), mutants, the partition through placement with its checks and equivalence proof, early sign-off of both levels; then the same for the 130 MHz grade (`make ci-130`: lock, design and testbench of both new levels, early sign-off on their placements) |
 | `make bench`, `make mutants` | testbench runs and mutants through the sign-off command |
 | `make cases` | regenerates the test cases from the reference model |
 | `make te-place`, `make te-backend` | partition through placement, then through the ECO stage to GDS and its views |
 | `make chip-place`, `make chip-backend` | chip through placement, then through the ECO stage to GDS |
-| `make signoff` | both levels from the RTL to GDS and the metal-only ECO, the sign-off command on each, the own checks and their bad inputs, the floorplan checks, the exception tables, the paths across the partition edge, the fill bound, the strict antenna deck on every GDS, the base-layer comparison, the hand-off views and the gate-level runs on the ECO chip (about two hours) |
+| `make signoff` | both levels from the RTL to GDS and the metal-only ECO, the sign-off command on each, the own checks and their bad inputs, the floorplan checks, the exception tables, the paths across the partition edge, the fill bound, the strict antenna deck on every GDS, the base-layer comparison, the hand-off views and the gate-level runs on the ECO chip, with `make signoff-130` beside it (2 h 13 min in final-1.5) |
 | `make own-checks`, `make own-checks-bad` | the project's own checks (scan shift, clocks, flat timing, four-state and random-start reset, bench figures), and their bad inputs |
 | `make exceptions`, `make exceptions-bad` | the exception tables of the sign-off records, counted on the final layouts with the sign-off's parasitics and compared with its count, and their bad inputs |
 | `make fill-timing`, `make own-edge-paths` | the fill's bound on setup and hold in every mode and corner, and the worst paths across the partition edge from sign-off and from the flat timing |
@@ -186,6 +186,8 @@ A Makefile drives every step, and `build/` holds every result.
 | `make own-probes`, `make own-probes-bad` | every run of the testbench with the probe that asserts the survivors' assumptions inside the design, and forced faults that must fail it |
 | `make gates-sdf`, `make gates-sdf-bad` | the gate-level runs of the ECO chip and its partitions with the layout's delays at the slow and fast corners, and the bad delay files that must fail (outside CI and make signoff) |
 | `make glitch-power`, `make glitch-power-bad` | the workload's power from gate-level activity with the typical delays beside the same without delays, and bad activity files |
+| `make signoff-130`, `make views-130` | the 130 MHz grade alone: both levels from the RTL with the SPI reset fix to GDS, their sign-offs, own checks, exception tables, fill bound (hold of +0.020 ns at least), views, gate-level runs from a random start and strict antenna decks; and its hand-off views |
+| `make GRADE=130 TARGET` | any step of the 130 MHz grade, into build folders with the suffix `_130` (for example `make GRADE=130 gates-sdf glitch-power`) |
 | `make release-hashes-check` | the netlists and final layouts of the build against the digests of release 1.3 (runs/hashes_1.3.csv) |
 
 `.ci/run` calls `make ci`, which takes about seven minutes.
