@@ -762,17 +762,19 @@ So the delay went onto the B_DIN net, which the read-modify-write path and the l
 
 The grade changes three things:
 
-* Hold repair at the branch. Before the timer's hold repair, each B_DIN whose hold slack is under the stage's margin gets its delay cell at the input pin of the short path nearest to B_DIN whose setup slack keeps the stage's setup margin after the delay. The timer's repair then finds these endpoints met.
-* A clock offset between the ports. After the tree is built, each bank's A_CLK is moved up its branch, by two stages of equal polarity, to the net nearest 0.3 ns ahead of B_CLK. Port A reads earlier, so the read-modify-write path and the read data into the lane registers gain the offset. Port A's address and enables lose it, and had over 4 ns to spare. B_DIN's hold is unchanged, because B_CLK stays on its leaf. Moving the whole bank would gain nothing on the read-modify-write path, and a later B_CLK would push the bank pins past the domain's skew limit.
+* Hold repair at the branch. Before and after each setup repair, which mends hold too, each B_DIN and lane register input whose hold slack is under the stage's margin gets its delay cell at the input pin of the worst hold path that has the most setup slack, if that slack keeps the stage's setup margin after at least the cell's own delay. The cells are kept from later repairs, and the timer's hold repair, whose margin is 0.01 ns lower, finds these endpoints met.
+* A clock offset between the ports. After the tree is built, each bank's A_CLK is moved up its branch, by stages of equal polarity, to the first net that puts it 0.25 to 0.38 ns ahead of B_CLK with the new wire, and the stage stops if none does. Port A reads earlier, so the read-modify-write path and the read data into the lane registers gain the offset. Port A's address and enables lose it, and had over 4 ns to spare. B_DIN's hold is unchanged, because B_CLK stays on its leaf. Moving the whole bank would gain nothing on the read-modify-write path, and a later B_CLK would push the bank pins past the domain's skew limit.
 * The routed partition's ECO may push a neighbour of a resized cell aside and reroutes its nets, where the released flow stopped.
 
 The offset counts in the measured skew.
 The partition's sinks spread 0.10 ns in release 1.4, so with an offset of 0.25 to 0.38 ns they stay under the partition's 0.6 ns.
-In the chip, the bank clocks are the earliest core_clk sinks, and the domain's spread must stay under 0.8 ns, which the clock check of the grade measures.
+In the chip, the bank clocks are the earliest core_clk sinks. With the chip's registers spread about 0.4 ns and the offset up to 0.38 ns below the partitions' registers, the domain's spread stays under 0.8 ns, which the clock check of the grade measures flat with the bank clock pins as sinks.
 
 Chip paths
 ~~~~~~~~~~
 
 The chip's worst path in release 1.4 ran from the hit FIFO's read pointer through five rebuffers into the dropped-word counter, +0.687 ns at 8.51 ns and about -0.11 ns at 7.692 ns.
 The chip is placed and repaired anew at the new period, with its released floorplan and settings, and the grade's run record gives its paths.
-The thin shift-mode hold of the released chip at cam_data, where core_clk reaches the camera registers through the cam_clk test multiplexer, is fixed at its cause in the grade, and the fill bound of every mode and corner must keep +0.020 ns of hold.
+The SRAM read paths of the chip (event store and PMT window) have 0.72 ns and 0.57 ns after the access time and uncertainty at 7.692 ns, for wire, setup and skew.
+The thin shift-mode hold of the released chip at cam_data comes from the camera registers' shift clock, which reaches them through the south line, the test line, the cam_clk test multiplexer and tree, about 4 ns after the pin, while cam_data counts from the pin. Their hold rests on a chain of hold delays, which the routed repair leaves at its 0.02 ns, and the fill loads the long clock path by about that much.
+In the grade the routed repair keeps 0.07 ns of hold at the ends of the tester's inputs, with the delay at the branch, and the fill bound of every mode and corner must keep +0.020 ns of hold.
