@@ -111,7 +111,7 @@ Open in the grade: the core reset's path through the output link's pointer clear
 The released grade in final-1.5 gives what release 1.4 gave: partition PASS (te-signoff-15), chip with the ECO PASS (chip-eco-signoff-8), chip as frozen OPEN on the listed reset_spi rows (chip-signoff-12).
 Its synthesized netlists and final DEFs and netlists are byte for byte those of release 1.3 (`make release-hashes-check`, 9 of 9 files), and all 60 figures of its three sign-off reports equal final-1.4's (runs/figures_1.5.csv).
 The make of final-1.5 took 2 h 13 min with both grades side by side and ended with exit status 0, with the lock compared in every sign-off.
-On the same layouts the release bars passed at all four levels: te-release-8 (30 checks), chip-eco-release-6 (32), te130-release-1 (30) and chip130-release-1 (31).
+CI (`.ci/run`, with `ci-130`) passed on a clean clone with an empty HOME in 586 s. On the same layouts the release bars passed at all four levels: te-release-8 (30 checks), chip-eco-release-6 (32), te130-release-1 (30) and chip130-release-1 (31).
 The constraint files of the released grade's hand-off views now carry the grade's period in place of the line that reads the grade table (Integration notes, Hand-off views). Its other views were not compared with release 1.4's.
 
 ## Release 1.4
@@ -190,7 +190,7 @@ A Makefile drives every step, and `build/` holds every result.
 | `make GRADE=130 TARGET` | any step of the 130 MHz grade, into build folders with the suffix `_130` (for example `make GRADE=130 gates-sdf glitch-power`) |
 | `make release-hashes-check` | the netlists and final layouts of the build against the digests of release 1.3 (runs/hashes_1.3.csv) |
 
-`.ci/run` calls `make ci`, which takes about seven minutes.
+`.ci/run` calls `make ci`, which took 586 s on a clean clone with an empty HOME in release 1.5.
 
 ## Documents
 
