@@ -8,6 +8,7 @@ include flow/otb_chip_backend.mk
 include flow/otb_chip_eco.mk
 include flow/base_layers.mk
 include flow/own_checks.mk
+include flow/sram_separation.mk
 include flow/antenna.mk
 include flow/views.mk
 include flow/power.mk
