@@ -471,8 +471,8 @@ Each serious finding got a run.
    * - T10
      - minor
      - The offset shortens the time from a port B write to the next port A read of the same word by the offset, and the SRAM's views carry no arc for it.
-     - Not changed. A read at the same edge as a write to that word is forwarded from the lane's own register, and the next read comes a period less the offset (about 7.4 ns) after the write. No view or datasheet figure was checked.
-     - open
+     - The offset is not changed. A read at the same edge as a write to that word is forwarded from the lane's own register, and the next read comes a period less the offset after the write. The macro's Liberty, LEF, datasheet and simulation model state no rule between the ports, so an own check holds every bank's separation, from the routed clock arrivals at both ports, to at least one period less 0.40 ns (the band's 0.38 ns and 0.02 ns for the routed wires).
+     - sram-sep-130-1: 7.374 ns at the least (bank 3, slow) against 7.292 ns, sram-sep-1: 8.478 ns against 8.110 ns, make sram-separation-bad
    * - T11
      - minor
      - The grade's testbench target in CI had no step that makes the patched RTL, so a clean checkout could fail.

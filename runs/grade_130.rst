@@ -138,9 +138,111 @@ The path that release 1.4 projected at -0.11 ns, the hit FIFO's read pointer int
 The chip's worst setup path is now the PMT window's read data into the search registers (+0.174 ns), and the link outputs keep +1.386 ns at out_clk's half period.
 The domain's core_clk skew with the bank offsets is 0.701 ns at the slow corner, against 0.8 ns, and each partition's 0.377 ns against 0.6 ns (own clocks on chip-130-2).
 
+SRAM write-to-read separation
+-----------------------------
+
+Port A of each bank reads at edge n and port B writes the word at edge n + 1 (Specification, Vote lanes).
+A read at the same edge as the write of that word takes the forwarded word, so the array is first read after a write at the next edge, one period less port A's lead after it.
+
+The kit's views of RM_IHPSG13_2P_512x32_c2_bm_bist state no rule for that time:
+
+* Liberty, slow, typical and fast: every setup and hold arc is taken against the pin's own port clock, and the only check on a clock pin is its minimum pulse width (0.40, 0.21 and 0.12 ns). No arc or check relates A_CLK to B_CLK, and no minimum period is given.
+* LEF abstract: pin shapes and antenna figures only. Both clock pins are signal pins, and the macro has no property.
+* Datasheet: the Introduction says that the ports work independently with no conflict handling, the Timing Characteristics give only the clock-to-output delay and the output transition, and the Operating Conditions the minimum pulse width.
+* Simulation model: the specify block of the wrapper, compiled only without ``FUNCTIONAL``, has a width check and setup and hold checks for each port against its own clock, and none between the ports. Its notifier is not connected to the array. The array model records the time of each port's edge and never compares them, so a read on the other port sees a write at any separation. The netlist and RTL runs define ``FUNCTIONAL`` and have no timing checks at all, and the gate-level runs with the layout's delays compile them but never saw one report (Design review, G3).
+
+The separation is therefore held to the grade's plan: at least one period less 0.40 ns, which is 7.292 ns in the grade and 8.110 ns in the released grade.
+The 0.40 ns is the band's 0.38 ns, which the tree stage sets on estimated wires, and 0.02 ns for the routed wires.
+The floor is stated against the period, so the clock's uncertainty is not taken off.
+
+The check (``make sram-separation``) times the routed partition with propagated clocks, one session a corner.
+For each bank it takes the late arrival at B_CLK less the early arrival at A_CLK, and credits back the late less early arrival at the last pin that both clock paths share, as the timer's reconvergence credit does on a path between the ports.
+The offset is the late arrival at B_CLK less that at A_CLK, which is how the tree stage measures the band.
+sram-sep-130-1 and sram-sep-1 ran it at commit 69c1e00, with 2 threads, on the routed partitions of final-1.5.
+
+.. code-block:: text
+
+   sram separation track_engine, corner slow, core_clk period 7.692 ns, floor 7.292 ns
+     bank                                 A early  A late  B late  credit  offset   worst separation
+   ...
+     g_bank[3].u_bank.u_sram.u_macro        0.848   0.937   1.255   0.089   0.318   0.318      7.374
+   sram separation: least at slow 7.374 ns, g_bank[3].u_bank.u_sram.u_macro
+   sram separation: least at fast 7.552 ns, g_bank[3].u_bank.u_sram.u_macro
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Bank
+     - Offset, slow (ns)
+     - Separation, slow (ns)
+     - Offset, fast (ns)
+     - Separation, fast (ns)
+   * - sram-sep-130-1
+     - 0
+     - 0.299
+     - 7.392
+     - 0.119
+     - 7.572
+   * - sram-sep-130-1
+     - 1
+     - 0.300
+     - 7.392
+     - 0.120
+     - 7.572
+   * - sram-sep-130-1
+     - 2
+     - 0.297
+     - 7.394
+     - 0.122
+     - 7.569
+   * - sram-sep-130-1
+     - 3
+     - 0.318
+     - 7.374
+     - 0.140
+     - 7.552
+   * - sram-sep-1
+     - 0
+     - 0.000
+     - 8.510
+     - 0.000
+     - 8.510
+   * - sram-sep-1
+     - 1
+     - 0.000
+     - 8.510
+     - 0.000
+     - 8.510
+   * - sram-sep-1
+     - 2
+     - -0.008
+     - 8.511
+     - -0.002
+     - 8.509
+   * - sram-sep-1
+     - 3
+     - 0.008
+     - 8.478
+     - 0.002
+     - 8.498
+
+The grade's least separation is 7.374 ns, in bank 3 at the slow corner, where the review had estimated about 7.4 ns, and it stands 0.082 ns above the floor.
+In the released grade both ports of banks 0 and 1 hang on one leaf net, while those of banks 2 and 3 are on different leaves.
+Bank 3's port B trails by 0.008 ns late to late and by 0.032 ns with the derates on the branches that the ports do not share, so its separation is 8.478 ns.
+
+``make sram-separation-bad`` shows the check failing.
+With the B_CLK wire of bank 1 set to 0.5 ns, bank 1's separation falls to 6.868 ns in the grade and 7.986 ns in the released grade.
+A copy of the slow report of sram-sep-130-1 with bank 2's port B 0.132 ns later fails at 7.262 ns, and a report without bank 3, a report with a cut line and a missing report fail as well.
+A delay on port A alone would lengthen the separation, so the faulty run delays port B.
+
+The kit gives no figure for how soon after a write the other port may read the word, so the floor holds the plan and not a limit of the macro.
+The read at the write's own edge, which the lane replaces by the forwarded word, starts 0.12 to 0.32 ns before the write in the grade, and the kit says nothing of that case either.
+The chip's PMT window is the only other two-port macro. The grade sets no offset on it, and the check, which reads the partition, leaves it out.
+
 Not run or open
 ---------------
 
 Both levels met their sign-off targets, so no path needed three attempts or a pending row.
 The gate-level run reset_link with the layout's delays fails at the slow corner beyond its listed miss: the core reset reaches out_valid through the clear arcs of the link's pointers 12.15 ns after its launch edge against 10.46 ns in the released chip, too late for the next out_clk fall, so one word leaves a core cycle after the reset (Gate-level runs of the 130 MHz grade). No timing run of the project checks those arcs. The fix is physical, timing the clear arcs in the layout's repair and at sign-off and shortening the path from the pointers to out_valid, and was not made in this release.
-The SRAM's write-to-read separation between the ports is not checked by any view (Design review, T10).
+No view of the SRAM states a rule for the write-to-read separation between its ports, so the project's own check holds the plan's floor instead (SRAM write-to-read separation, above).
