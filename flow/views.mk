@@ -6,7 +6,7 @@ CHIP_VIEWS := $(VIEWS_DIR)/otb_chip
 VIEW_CORNERS := slow typ fast
 
 .PHONY: views views-track-engine views-chip views-force views-bad stop-restart stop-restart-rtl stop-restart-gates \
-	stop-restart-random reset-sweeps-random
+	stop-restart-random reset-sweeps-random views-compare views-compare-bad
 
 # Every view is made from the final databases as they stand, which are never prerequisites here,
 # because a prerequisite out of date would start the layout flow of that level.
@@ -196,3 +196,25 @@ views-bad:
 	@$(call views_expect_failure,$(PYTHON) scripts/handoff_sdc.py $(CHIP_SDC) --grade unknown --out $(VIEWS_BAD)/unknown.sdc,hand-off constraints of an unknown grade)
 	@sed 's|^source sdc/grade.tcl|&\n&|' $(CHIP_SDC) > $(VIEWS_BAD)/twice.sdc
 	@$(call views_expect_failure,$(PYTHON) scripts/handoff_sdc.py $(VIEWS_BAD)/twice.sdc --grade "$(GRADE)" --out $(VIEWS_BAD)/twice_out.sdc,hand-off constraints that read the grade table twice)
+
+# views against an earlier run's, every difference listed in runs/views_expected.csv
+views-compare:
+	@test -n "$(VIEWS_BEFORE)" || { echo "views-compare: VIEWS_BEFORE must name the views folder to compare with"; exit 1; }
+	$(PYTHON) scripts/compare_views.py $(VIEWS_BEFORE) $(VIEWS_DIR) --expected runs/views_expected.csv
+
+# The pair before and after differs only as listed and must pass. Each bad folder must fail on its own changed file.
+VIEWS_COMPARE_CASES := tests/cases/views_compare
+VIEWS_COMPARE_BAD := value:track_engine/track_engine.sdc layout:track_engine/track_engine.gds lost:track_engine/track_engine.v
+
+views-compare-bad:
+	@result=$$($(PYTHON) scripts/compare_views.py $(VIEWS_COMPARE_CASES)/before $(VIEWS_COMPARE_CASES)/after \
+		--expected runs/views_expected.csv) || { echo "$$result"; echo "views-compare-bad: the listed differences failed"; exit 1; }; \
+		echo "$$result" | tail -1
+	@for bad in $(VIEWS_COMPARE_BAD); do \
+		folder=$(VIEWS_COMPARE_CASES)/bad_$${bad%%:*}; file=$${bad#*:}; \
+		if result=$$($(PYTHON) scripts/compare_views.py $(VIEWS_COMPARE_CASES)/before $$folder --expected runs/views_expected.csv); then \
+			echo "views-compare-bad: $$folder passed"; exit 1; fi; \
+		echo "$$result" | grep '^compare views: FAIL' | grep -q "$$file" \
+			|| { echo "$$result"; echo "views-compare-bad: $$folder did not fail on $$file"; exit 1; }; \
+		echo "views-compare-bad: $$folder failed as it must: $$(echo "$$result" | tail -1)"; \
+	done
