@@ -243,6 +243,98 @@ A crossing is reset from both of its sides. The hit FIFO and the sample-pair FIF
 The SPI bit counter is cleared while ``spi_cs_n`` is high, so the SPI logic needs no spi_clk edge to leave reset. Mode 0 gives half a period between ``spi_cs_n`` falling and the first rising edge, which is timed as recovery.
 In ``shift`` mode every domain and partition reset is taken from the rst_n pin through a multiplexer at the ``reset_sync`` output, and the reset counters are held off by ``test_mode``, so shifting a pattern through a synchronizer or a register bit never resets a chain.
 
+Reset assertion
+---------------
+
+A reset is released through synchronizers and timed as recovery and removal, but it is asserted asynchronously: a clear or preset changes a register at once, and the change runs on through the logic behind it like any launched value.
+Where it ends at a register that the same reset holds, it does nothing.
+Where it ends at a register that the reset does not hold, or at a pin, it must arrive in time for the promise that register keeps.
+
+Numbers
+~~~~~~~
+
+The start of a reset is the edge that asserts it: the rising core_clk edge of its RESET_CONTROL counter, the edge that sets ``link_reset_held``, and for rst_n the fall of the pin.
+Each number below is the latest time after that start by which the clear must reach the register that keeps the promise, less that register's setup, and where it says so the earliest, after its hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset and promise (Interface specification)
+     - Register or pin
+     - Number, 117.5 MHz grade
+     - Number, 130 MHz grade
+   * - core reset: out_valid is low from the next falling edge of out_clk (Output link)
+     - ``u_out.out_valid``
+     - next falling edge of out_clk: one core_clk period, 8.51 ns, after a start at which out_clk rises (two periods after one at which it falls)
+     - 7.692 ns (15.384 ns)
+   * - core reset: a word due at the reset's edge is sent whole or not (Output link)
+     - ``u_out.out_valid``, ``u_out.out_data``
+     - not before the registers' hold after the falling edge of out_clk at the start
+     - the same
+   * - cam and pmt resets: the event in the engines is finished and sent (Resets)
+     - the engines' registers that read the link: ``u_iter``, the read side of ``u_event``
+     - the next core_clk edge: 8.51 ns
+     - 7.692 ns
+   * - any reset: counters and the register file keep their counts and read data (Register map, Resets)
+     - ``u_spi`` counters and read data
+     - the next core_clk edge: 8.51 ns
+     - 7.692 ns
+   * - partition reset: the chip keeps the exchange, idle and marks of the other partitions
+     - ``u_iter`` registers that read a partition
+     - the next core_clk edge: 8.51 ns
+     - 7.692 ns
+   * - rst_n: out_valid is low (Resets)
+     - pins out_valid and out_data
+     - one out_clk period after the fall of rst_n at its pin: 17.02 ns
+     - 15.384 ns
+
+Every register of the first five rows is timed by its clocks in the functional constraints: the next capturing edge after the start is the setup number and the edge at the start the hold number, so the run needs no constraint of its own for them.
+The pins of the last row carry their number in the run's table.
+
+The run
+~~~~~~~
+
+An own timing run (scripts/reset_assert.tcl, judged by scripts/check_reset_assert.py against the table sdc/reset_assertion.toml) times each grade's routed chip flat across the partitions, in functional mode, at the slow and fast corners, with the timer's clear and preset arcs on.
+The layout's timer has no such arcs, so the run is made in the open timer (tools/).
+
+* Sources are the startpoints of every path into a live clear or preset pin: the rst_n and spi_cs_n pins, the RESET_CONTROL counters and ``link_reset_held``.
+  The last stage of a reset synchronizer is no source: its data input is its first stage, which the same source clears, so it falls only through its clear. The run checks that shape on the netlist for each one it sets aside.
+* For each source the run asserts its value and follows it through the netlist: logic by its functions, a register by its clear or preset, until nothing changes. The registers whose clear or preset it reaches are the ones it holds.
+  It also notes the register sources that take their asserting value at the next edge, so that the core reset is seen to assert the link reset one edge later.
+* Every path from a source through an asserted clear or preset arc is reported at its endpoint, at setup and hold, with the endpoint's kind: held, held from the next edge, a register held by another reset, a register with no reset, a clock gate (with its registers held or not), an SRAM pin, or a pin.
+* A held endpoint is no path of the run. Every other one is timed against its number, excepted by a row of the table with its reason, or listed as a miss with its best figure and cause. A path with none of these, a report that is missing or cut short, or a line that the check does not understand fails the run, and so does a listed miss that passes.
+
+The exceptions, each with its reason in the table:
+
+* held from the next edge by a reset that the source asserts at that edge;
+* a clock gate whose registers the source holds, which the run shows by following the gated clock;
+* a register with no reset: nothing the specification keeps through a reset, and the random-start runs start such registers from random values;
+* the clock gate of a FIFO entry, whose pointers the same reset clears;
+* an SRAM pin under rst_n, the core reset or a partition reset, none of which keeps SRAM contents;
+* out_data's setup under the core reset: it is read only with out_valid high, and out_valid is low at that edge when its own path is in time; its hold is timed;
+* the scan data and enable pins, which the functional mode's case analysis holds;
+* spi_miso after spi_cs_n rises, when the master no longer reads it.
+
+Measured on the layouts of release 1.5 (runs rst-rel-0 and rst-130-0, the reports of the first runs of this script):
+
+* released grade (otb_chip_eco): out_valid misses by 1.10 ns at the slow corner under the core reset, and the engines' registers that read the link miss by up to 3.20 ns under the cam and pmt resets, as do the link's drop and truncation counters by up to 0.83 ns;
+* 130 MHz grade: out_valid misses by 3.21 ns under the core reset (5.0 ns of reset buffer tree from the synchronizer to the pointers), the event and track counters by 0.69 and 0.49 ns and the SPI read data by 0.14 ns; the engines' registers that read the link miss by up to 2.53 ns and the link's counters by 0.63 ns under the cam and pmt resets;
+* every hold number is met at the fast corner in both grades, and every path of the partition resets is met.
+
+Plan for the 130 MHz grade's layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core reset reaches the link's pointers through a chain of about twenty small buffers that repair built for slew and recovery alone, which take 5.0 ns across 1.9 mm; the empty compare and out_valid's hold delays add 4.8 ns.
+The plan makes the reset's paths physical and timed, with no RTL change:
+
+#. Reset lines. After detailed placement a line of strong buffers is built from the driver of each reset tree's root to the registers whose clears end listed paths: the link's read and published pointers and ``output_hold``, the engines' event and track count pulses and state, and the link's drop and truncation count pulses. Their clear pins move from the tree to the line's end, so the tree's depth no longer counts for them.
+#. Placement. The link's pointers and ``output_hold`` are moved toward out_valid before legalization, so that the empty compare and out_valid's hold delays span less wire.
+#. Repair. The layout's timer has no clear arcs, so the repair drives the lines for time through a budget: a maximum delay in functional mode from each reset source's clock pin to the clear pins on its lines, which the repair then meets like any path. The own run with the clear arcs judges each routed layout.
+#. Judgement at both corners: out_valid, the counters and the read data with at least 0.2 ns at the slow corner, every hold number met at the fast corner, and the layout's own sign-off figures unchanged within its margins.
+
+The engines' registers that read the link under the cam and pmt resets are short by the logic from the offered half into the engines (about 5 ns) after 4.4 ns of reset from ``link_reset_held``, more than a line can save. Should three attempts leave them short, they stay listed with their best figure; the RTL change they would need is to qualify the offer that the engines take (``evt_valid``) with ``link_reset_held``, a synchronous core_clk signal one edge ahead of the clear, after which the clear's arrival no longer matters to them.
+The released grade is measured by the same run and not rebuilt; its misses are listed, or mended by a metal-only ECO of otb_chip_eco where spare cells allow.
+
 Floorplan
 ---------
 
