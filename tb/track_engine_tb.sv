@@ -100,10 +100,13 @@ module track_engine_tb;
   always @(posedge core_clk)
     edges++;
 
+  // A mark is the last stage of a road test, so idle never rises before the mark has left.
   always @(negedge core_clk) begin
     if (mark_valid) begin
       marks++;
       mark_last = int'(mark_index);
+      if (idle)
+        fail($sformatf("idle high with mark_valid (index %0d)", mark_index));
     end
     if (peak_valid)
       peaks++;
@@ -273,7 +276,8 @@ module track_engine_tb;
     end
     test_mode = 1'b0;
 
-    // a lone road test hit at an idle partition, whose clock then runs for the hit alone
+    // A lone road test hit at an idle partition, with run for that cycle only. The partition must stay
+    // busy, and keep its clock, until the mark has left.
     marks = 0;
     mark_last = -1;
     @(posedge core_clk);
@@ -291,8 +295,81 @@ module track_engine_tb;
     if (marks != 1 || mark_last != 48)
       fail($sformatf("lone test hit: %0d marks (last index %0d), expected one with index 48", marks, mark_last));
 
+    test_road_hold();
+    test_road_busy();
     test_vote_and_unvote();
     test_peak_restart();
+  endtask
+
+  // one road pulse, then the given radius held on the port with road_valid low
+  task automatic load_road(input logic [7:0] radius, input logic [7:0] idle_radius);
+    @(posedge core_clk);
+    #1.0;
+    road_valid = 1'b1;
+    road_angle = 7'd5;
+    road_radius = radius;
+    @(posedge core_clk);
+    #1.0;
+    road_valid = 1'b0;
+    road_radius = idle_radius;
+  endtask
+
+  // one road test hit at (128, 128), with run held high for the given number of cycles
+  task automatic send_test_hit(input int index, input int run_cycles);
+    @(posedge core_clk);
+    #1.0;
+    run = 1'b1;
+    hit_valid = 1'b1;
+    hit_op = OP_TEST;
+    hit_x = 8'd128;
+    hit_y = 8'd128;
+    hit_index = 9'(index);
+    @(posedge core_clk);
+    #1.0;
+    hit_valid = 1'b0;
+    hit_op = 2'($urandom);
+    hit_x = 8'($urandom);
+    hit_y = 8'($urandom);
+    hit_index = 9'($urandom);
+    if (run_cycles > 1)
+      repeat (run_cycles - 1) @(posedge core_clk);
+    #1.0;
+    run = 1'b0;
+    repeat (20) @(posedge core_clk);
+  endtask
+
+  // The road registers load only with road_valid. Each hit is tested against the road of the last pulse
+  // while the port holds a radius on which the hit lies (128) or does not lie (0).
+  task automatic test_road_hold();
+    marks = 0;
+    mark_last = -1;
+    load_road(8'd128, 8'd0);
+    send_test_hit(64, 1);
+    if (marks != 1 || mark_last != 64)
+      fail($sformatf("road held: %0d marks (last index %0d) on the road at radius 128 with 0 on the port, %s",
+                     marks, mark_last, "expected one with index 64"));
+    marks = 0;
+    load_road(8'd0, 8'd128);
+    send_test_hit(65, 1);
+    if (marks != 0)
+      fail($sformatf("road held: %0d marks (last index %0d) on the road at radius 0 with 128 on the port, %s",
+                     marks, mark_last, "expected none"));
+    idle_inputs();
+    set_road();
+  endtask
+
+  // A test hit with run held high, as the chip's controller sends it. idle must stay low until the mark
+  // has left, which the output sampling checks, and rise again after it.
+  task automatic test_road_busy();
+    marks = 0;
+    mark_last = -1;
+    send_test_hit(66, 12);
+    if (marks != 1 || mark_last != 66)
+      fail($sformatf("road test with run held: %0d marks (last index %0d), expected one with index 66", marks,
+                     mark_last));
+    if (!idle)
+      fail("road test with run held: not idle 20 edges after run fell");
+    idle_inputs();
   endtask
 
   // one hit pulse of the given operation at (128, 128), then hit_y held at the given value while
