@@ -193,3 +193,117 @@ The runs but probes-3 were made at commit 501272c with the files of this record 
    mutant-proofs-bad: every bad variant failed
 
 The pass claim has no bad variant that fails in reach of the solver, because a pass takes 512 cycles.
+
+Partition control mutants 92 and 101
+------------------------------------
+
+Both mutants survive the partition's release bars in release 1.5 (te-release-8, as in te-release-6), where only the chip's testbench counts.
+Both were already caught by the partition's testbench (run reset_ports) in te-mutants-14a, which the record above credits to 106 and 107 alone.
+No test there was aimed at them. Mutant 92 failed the lone test hit and mutant 101 the marks after a reset, because the testbench happens to leave other road radii on the port between transfers.
+The run now holds a test for each, so that each failure names what the mutant breaks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Place and change
+     - Effect at the partition's ports
+   * - 92
+     - road_test.sv:39, ``u_road.active`` stuck at 0
+     - busy and ``idle`` leave out the last two stages of a road test. With ``run`` low after a test hit, the gated clock stops with the mark inside, and the mark leaves at the next wake. With ``run`` high, ``idle`` is high in the cycle of the mark.
+   * - 101
+     - track_engine.sv:116, ``road_valid`` stuck at 1 as the load condition of ``road_radius_q``
+     - the road radius register follows the port in every cycle, so test hits are judged against whatever radius lies on it
+
+Both break the specification. A partition is busy, and not idle, until its pipeline is empty (Clock gate and wake), and its road registers are the last stage of the peak exchange, so a road test uses the road of the last ``road_valid`` (Iteration and peak exchange).
+
+The chip's testbench cannot show either mutant.
+The controller holds ``run`` high from the first vote hit until after the clear command, so the clock runs through every road test.
+It waits for ``idle`` only before an event, and every event with hits ends with a clear command, which holds ``idle`` low for 512 cycles after the last test hit.
+The peak exchange loads its road radius at the edge at which ``road_valid`` rises, and changes it without ``road_valid`` only when the global peak fails the threshold test, after which the event ends without a road test.
+Both mutants therefore stay survivors at the release bar, as 106 and 107 do, and the bar of 70 % is met with 80 %.
+
+Tests
+~~~~~
+
+Three checks were added to the run reset_ports of ``track_engine_tb``:
+
+* Road held (mutant 101): a road pulse at radius 128 is followed by radius 0 on the port with ``road_valid`` low, and a test hit at (128, 128) must give one mark. A road pulse at radius 0 with 128 then left on the port must give none. The road angle stays at 5, so only the radius register decides.
+* Road test with run held (mutant 92): a test hit with ``run`` high for 12 cycles, as the controller sends it, must give one mark, and the partition must be idle 20 edges after ``run`` falls.
+* In every run, the output sampling fails when ``idle`` is high at a falling edge at which ``mark_valid`` is high. The design never does this, because ``mark_valid`` follows ``valid2`` by one edge and ``valid2`` holds ``idle`` low at that edge.
+
+The lone test hit, with ``run`` high for one cycle, already covered the gated clock and is kept as it was.
+Mutant 92 is the bad input of the ``idle`` check, which fires on it at the run-held hit (index 66).
+The lone hit's mark that the mutant holds back leaves at the next wake, so the road held test fails on 92 as well.
+The lines below are from te-mutants-16b (mutants/runs/92.log and 101.log).
+
+.. code-block:: text
+
+   mutant 92: BENCH FAIL at 28946.8 ns: lone test hit: 0 marks (last index -1), expected one with index 48
+   mutant 92: BENCH FAIL at 29151.0 ns: road held: 1 marks (last index 48) on the road at radius 128 with 0 on the port, expected one with index 64
+   mutant 92: BENCH FAIL at 29419.1 ns: idle high with mark_valid (index 66)
+   mutant 92: BENCH FAIL at 29653.1 ns: road test with run held: 2 marks (last index 66), expected one with index 66
+   mutant 101: BENCH FAIL at 29151.0 ns: road held: 0 marks (last index -1) on the road at radius 128 with 0 on the port, expected one with index 64
+   mutant 101: BENCH FAIL at 29355.2 ns: road held: 1 marks (last index 65) on the road at radius 0 with 128 on the port, expected none
+   mutant 101: BENCH FAIL at 29653.1 ns: road test with run held: 0 marks (last index -1), expected one with index 66
+
+On mutant 101 the run also fails the marks of the two reset transfers and of the lone hit, as before.
+On the design the run passes and ends at 51.1 us instead of 50.4 us.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before (te-mutants-16a)
+     - After (te-mutants-16b)
+   * - all
+     - 30 of 30
+     - 30 of 30
+   * - control
+     - 20 of 20, one more proved equivalent (94)
+     - 20 of 20, one more proved equivalent (94)
+   * - mutant 92
+     - caught by the lone test hit
+     - caught by the lone test hit, the ``idle`` check and the run-held test
+   * - mutant 101
+     - caught by the marks after a reset and the lone test hit
+     - caught besides by both road held tests and the run-held test
+   * - control, the design's own bench alone (binds at a release)
+     - 80 %, 92, 101, 106 and 107 survive
+     - 80 %, unchanged
+
+Both runs drew the same 51 mutants as te-release-8 and gave every one the same verdict.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Folder
+     - Result
+   * - te-mutants-16a
+     - ``signoff run signoff/track_engine.toml --only mutants -j 4`` at f9262b0
+     - /var/cache/h-mut-build/te_mutants_before (moved there after the run)
+     - PASS, 30 of 30 and 20 of 20, 156 s
+   * - te-mutants-16b
+     - the same at f8687f9
+     - /var/cache/h-mut-build/te_mutants
+     - PASS, 30 of 30 and 20 of 20, 150 s
+   * - te-sim-16b
+     - ``tools/simulate.sh rtl`` on the partition's RTL, the testbench and the kit's cell and SRAM models, run reset_ports
+     - /var/cache/h-mut-build/sim_te
+     - BENCH PASS, ends at 51.1 us
+   * - chip-bench-16b, te-bench-16b, eco-bench-16b, grade130-bench-16b
+     - ``make bench``, ``make bench-track-engine``, ``make bench-eco``, ``make GRADE=130 bench-grade`` at f8687f9, held to four cores
+     - /var/cache/h-mut-build/ci
+     - chip OPEN on the listed reset_spi only (17 of 18), as in release 1.5; partition PASS (15 of 15, lines 98.182 %, branches 97.857 %, reset_ports passes); ECO chip PASS (18 of 18); both levels of the 130 MHz grade PASS, reset_ports ends at 46.2 us there
+   * - chip-mutants-16b
+     - the command of ``make mutants`` with ``-j 4`` in place of ``-j 8``, at f8687f9
+     - /var/cache/h-mut-build/ci/otb_chip_mutants
+     - OPEN on the listed row, since reset_spi fails with no mutant on, as in release 1.5
+
+The ``--release`` run of the partition was not repeated, since the chip's testbench did not change, and neither were the mutants of the 130 MHz grade's partition.
+The chip's probe was not changed, because both mutants are answered by a test and not by an argument.
