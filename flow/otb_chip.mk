@@ -47,7 +47,7 @@ $(CHIP_BUILD)/2_floorplan.odb: $(CHIP_NETLIST) $(TE_LEF) $(CHIP_FLOW)/2_floorpla
 $(CHIP_BUILD)/3_scan.odb: $(CHIP_BUILD)/2_floorplan.odb $(CHIP_FLOW)/3_scan.tcl $(CHIP_COMMON)
 $(CHIP_BUILD)/3_pdn.odb: $(CHIP_BUILD)/3_scan.odb $(CHIP_FLOW)/3_pdn.tcl $(CHIP_COMMON)
 $(CHIP_BUILD)/4_gpl.odb: $(CHIP_BUILD)/3_pdn.odb $(CHIP_FLOW)/4_gpl.tcl $(CHIP_COMMON) $(CHIP_SDC)
-$(CHIP_BUILD)/5_dpl.odb: $(CHIP_BUILD)/4_gpl.odb $(CHIP_FLOW)/5_dpl.tcl $(CHIP_COMMON) $(CHIP_SDC)
+$(CHIP_BUILD)/5_dpl.odb: $(CHIP_BUILD)/4_gpl.odb $(CHIP_FLOW)/5_dpl.tcl $(CHIP_FLOW)/reset_lines.tcl $(CHIP_COMMON) $(CHIP_SDC)
 
 $(CHIP_BUILD)/%.odb:
 	@mkdir -p $(CHIP_BUILD)/logs $(CHIP_BUILD)/reports

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/views.tcl
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/reset_lines.tcl
 
 read_stage 4_gpl
 
@@ -10,6 +11,34 @@ set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# reset lines of a faster grade, legalized with every other cell held where it stands
+if {[llength $reset_lines] || [llength $reset_pull]} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            lappend locked $inst
+        }
+    }
+    set moved {}
+    if {[llength $reset_pull]} {
+        set moved [pull_cells {*}$reset_pull]
+    }
+    if {[llength $reset_lines]} {
+        build_reset_lines $reset_lines $reset_line_step $reset_line_cell
+        set_dont_touch [get_cells reset_line_*]
+        set_dont_touch [get_nets reset_line_*]
+    }
+    foreach inst $locked {
+        if {[lsearch -exact $moved $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
 
 # spare groups where they landed
 settle_spares

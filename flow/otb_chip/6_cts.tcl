@@ -355,7 +355,14 @@ for {set step 0} {$step < 20} {incr step} {
     estimate_parasitics -placement
 }
 detailed_placement
-foreach inst [concat $balance_cells $pmt_cells $test_cells $forward_cells] {
+set read_side_cells {}
+if {[llength $read_side_clock_delay]} {
+    source [file dirname [info script]]/reset_lines.tcl
+    set read_side_cells [delay_clock_pins {*}$read_side_clock_delay read_side_delay]
+    detailed_placement
+    estimate_parasitics -placement
+}
+foreach inst [concat $balance_cells $pmt_cells $test_cells $forward_cells $read_side_cells] {
     set_dont_touch [get_cells [$inst getName]]
 }
 estimate_parasitics -placement

@@ -120,7 +120,7 @@ foreach inst $locked {
         puts "eco: [$inst getName] moved from [lindex [dict get $status [$inst getName]] 1] to [$inst getLocation]"
     }
 }
-if {$moved > 5} {
+if {$moved > $eco_moved_cells_allowed} {
     error "eco: $moved unchanged cells moved in legalization"
 }
 

@@ -59,6 +59,17 @@ set report_slack_margin 0.5
 set tester_hold_ports {cam_* pmt_* spi_clk spi_cs_n spi_mosi scan_in*}
 set tester_hold_margin 0.0
 set hold_branch_cell sg13g2_dlygate4sd1_1
+# unchanged cells that the routed ECO's legalization may shift by a site, each routed again
+set eco_moved_cells_allowed 5
+# reset_lines: name and clear pins of each line from a reset tree's root, built after placement
+# reset_pull: cells, target cell and share of the way they are moved toward it before legalization
+set reset_lines {}
+set reset_line_step 350.0
+set reset_line_cell sg13g2_buf_8
+set reset_pull {}
+# read_side_clock_delay: clock pins, cell and count of a delay on the clock of the link's core_clk
+# registers that out_valid reads, off here
+set read_side_clock_delay {}
 
 # speed grade
 # A grade other than the released one takes its own settings over these, from grade_GRADE.tcl.
