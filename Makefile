@@ -9,6 +9,7 @@ include flow/otb_chip_eco.mk
 include flow/base_layers.mk
 include flow/own_checks.mk
 include flow/sram_separation.mk
+include flow/reset_assert.mk
 include flow/antenna.mk
 include flow/views.mk
 include flow/power.mk
@@ -90,6 +91,8 @@ signoff: te-backend chip-backend
 	$(MAKE) signoff-chip || status=1; \
 	$(MAKE) signoff-chip-eco || status=1; \
 	$(MAKE) bench own-checks own-checks-bad te-check-floorplan chip-check-floorplan || status=1; \
+	$(MAKE) -j 2 reset-assert || status=1; \
+	$(MAKE) sram-separation || status=1; \
 	$(MAKE) exceptions exceptions-bad own-edge-paths fill-timing fill-timing-bad || status=1; \
 	$(MAKE) views views-eco || status=1; \
 	$(MAKE) base-layers base-layers-bad gates-eco antenna-strict-eco || status=1; \
@@ -110,6 +113,8 @@ signoff-grade: te-backend chip-backend
 	$(MAKE) signoff-chip || status=1; \
 	$(MAKE) own-checks own-checks-bad te-check-floorplan chip-check-floorplan \
 		BENCH_LOGS=build/signoff/$(CHIP_NAME)/bench || status=1; \
+	$(MAKE) -k -j 2 reset-assert reset-assert-bad || status=1; \
+	$(MAKE) sram-separation sram-separation-bad || status=1; \
 	$(MAKE) exceptions exceptions-bad own-edge-paths fill-timing fill-timing-bad || status=1; \
 	$(MAKE) views stop-restart-random reset-sweeps-random || status=1; \
 	wait $$antenna || status=1; cat $(ANTENNA_DIR)/strict.log; \
