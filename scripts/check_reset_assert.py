@@ -41,6 +41,16 @@ def row_applies(row, grade, check, source, kind, endpoint):
             and match(row.get("endpoint", "*"), endpoint))
 
 
+def requirement_met(row, paths, source, check):
+    """A row's requirement: every path of the same source and check into the named endpoints is
+    present and meets its number."""
+    if "requires" not in row:
+        return True
+    found = [slack for (p_source, p_check, endpoint, slack) in paths
+             if p_source == source and p_check == check and match(row["requires"], endpoint)]
+    return bool(found) and all(slack != "none" and float(slack) >= 0 for slack in found)
+
+
 def judge(report, grade, table, seen_misses, detail):
     """Return the number of failures in one report."""
     try:
@@ -48,6 +58,11 @@ def judge(report, grade, table, seen_misses, detail):
     except OSError as error:
         print(f"FAIL {report}: {error}")
         return 1
+    paths = []
+    for line in lines:
+        found = PATH.match(line)
+        if found:
+            paths.append((found.group(2), found.group(1), found.group(4), found.group(6)))
     failures = 0
     run = None
     ended = False
@@ -79,7 +94,7 @@ def judge(report, grade, table, seen_misses, detail):
                         break
             if verdict is None:
                 for row in table.get("except", []):
-                    if row_applies(row, grade, check, source, kind, endpoint):
+                    if row_applies(row, grade, check, source, kind, endpoint) and requirement_met(row, paths, source, check):
                         verdict = ("except " + row["name"], None)
                         break
             if verdict is None:

@@ -117,7 +117,8 @@ proc assert_source {pin value {watch {}}} {
     return [list [dict keys $asserted] $rounds $next]
 }
 
-# registers clocked by a clock gate's output, through the tree's buffers and inverters
+# cells clocked by a clock gate's output, through the tree's buffers and inverters and the clock
+# gates behind it
 proc gated_registers {cell} {
     set out [get_pins -quiet -of_objects $cell -filter "direction == output"]
     set registers {}
@@ -129,10 +130,10 @@ proc gated_registers {cell} {
                 set load_cell [get_cells -of_objects $load]
                 if {[get_property $load_cell is_hierarchical]} continue
                 set ref [get_property $load_cell ref_name]
-                if {[regexp {^sg13g2_(buf|inv)_} $ref]} {
+                if {[regexp {^sg13g2_(buf|inv)_|^sg13g2_\w*lgcp} $ref]} {
                     lappend next [get_pins -of_objects $load_cell -filter "direction == output"]
                 } else {
-                    lappend registers [name $load_cell]
+                    lappend registers $load_cell
                 }
             }
         }
@@ -329,10 +330,30 @@ foreach source $sources {
                     set end_kind [end_kind $end_cell $cell]
                 }
                 # a clock gate whose registers the source holds
+                # a clock gate: held_gate where it clocks only registers that the source holds or
+                # that have no reset, memory_gate where SRAMs are among them too
                 if {$end_kind eq "macro" && [regexp {^sg13g2_\w*lgcp} [get_property $cell ref_name]]} {
                     set gated [gated_registers $cell]
-                    set free [lmap reg $gated { expr {[dict exists $held $reg] ? [continue] : $reg} }]
-                    set end_kind [expr {[llength $gated] && ![llength $free] ? "held_gate" : "gate"}]
+                    set free 0
+                    set memories 0
+                    foreach reg_cell $gated {
+                        set reg [name $reg_cell]
+                        if {[dict exists $held $reg]} continue
+                        set reg_kind [end_kind $reg $reg_cell]
+                        if {$reg_kind eq "no_reset"} continue
+                        if {$reg_kind eq "macro" && [string match RM_IHPSG13_* [get_property $reg_cell ref_name]]} {
+                            incr memories
+                            continue
+                        }
+                        incr free
+                    }
+                    if {![llength $gated] || $free} {
+                        set end_kind gate
+                    } elseif {$memories} {
+                        set end_kind memory_gate
+                    } else {
+                        set end_kind held_gate
+                    }
                 }
             }
             if {$end_kind eq "held"} {
