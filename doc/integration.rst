@@ -690,6 +690,17 @@ For a chip that places the partition:
 
 The grade's own figures are in the README (Release 1.5) and its runs record (130 MHz grade).
 
+Reset assertion
+---------------
+
+A reset is asserted asynchronously and its clear then runs on through the logic like any launched value (Specification, Reset assertion). The numbers for an integrator:
+
+* rst_n: out_valid is low and out_data zero at the pins within one out_clk period of rst_n's fall at its pin (17.02 ns; 15.384 ns in the 130 MHz grade). rst_n presets the out_clk divider, so out_clk rises at once when rst_n falls while it is low, and the word on the pins may be cut at that edge: a receiver must not take a word at that forced edge (Interface specification, Resets).
+* Core reset by RESET_CONTROL: out_valid is low from the next falling edge of out_clk, which is one core_clk period after the reset's start edge when that edge raises out_clk. The 130 MHz grade meets it with +1.515 ns at the slow corner (rst-130-4); the released chip misses it by 1.10 ns (rst-rel-1), so one more word, whole or cut, can leave after a core reset in the released grade.
+* cam and pmt resets: the engines may take or not take an event offered at the reset's edge, but in both grades the clear reaches the engines' registers up to 3.2 ns after their next edge (engine_offer), so a take at that edge can be half done. Avoid a cam or pmt reset while an event may be offered to idle engines, or follow it with a core reset.
+* HITS_DROPPED may count wrong when a cam or pmt reset starts in the cycle where an end mark adds its drop count (drop_counter, both grades).
+* The partition resets, spi_cs_n and every hold number meet theirs in both grades.
+
 Open checks
 -----------
 
@@ -701,12 +712,15 @@ These checks were skipped, waived or not met along the way. The table gives each
    * - Check
      - State
      - Reason
-   * - 130 MHz grade: core reset on the output link with the layout's delays
-     - not met at the slow corner (reset_link, sdf-slow-130-1); met at the fast corner but for the released grade's listed miss (sdf-fast-130-1)
-     - the core reset reaches out_valid through the clear arcs of the link's pointers 12.15 ns after its launch edge (timer-130-2), against 10.46 ns in the released chip, so one word can leave a core cycle after the core reset starts. No timing run of the project checks clear arcs. Not fixed in release 1.5 (runs record Gate-level runs of the 130 MHz grade).
+   * - reset assertion through the clear arcs
+     - met in the 130 MHz grade but for the listed engine_offer and drop_counter (rst-130-4); the released chip also misses out_valid by 1.10 ns (rst-rel-1)
+     - the own run times every path through a clear or preset arc into a register that its reset does not hold or a pin (Reset assertion above). The listed misses need RTL changes (sdc/reset_assertion.toml); the released chip is not rebuilt.
+   * - rst_n against out_clk
+     - not met by design
+     - rst_n presets the out_clk divider, so the word on the pins may be cut at the edge it forces (Design review, A1); the fix needs RTL.
    * - 130 MHz grade: SRAM port offset
-     - not checked
-     - port A of each bank reads 0.3 ns ahead of port B, so a read follows a write to the same word by a period less the offset. No view of the SRAM has an arc for that separation (Design review, T10).
+     - met: one period less 0.40 ns at the least, 7.374 ns (sram-sep-130-1); released grade 8.478 ns (sram-sep-1)
+     - the macro's views state no rule between its ports, so the check holds the separation measured from the routed clock arrivals to a floor of its own (runs record 130 MHz grade, SRAM write-to-read separation)
    * - SPI write across rst_n
      - not met by the frozen chip (reset_spi, chip-signoff-9), met by the metal-only ECO (chip-eco-signoff-5)
      - the frozen RTL lets a write land when rst_n cuts into it at edges 0 to 28. The ECO wires spare cells into a register that the rst_n pin clears and that a transfer must find set to complete (runs record, SPI reset ECO; Spare cells and the metal-only ECO). The open row stays for the frozen chip.
@@ -715,7 +729,7 @@ These checks were skipped, waived or not met along the way. The table gives each
      - survivor 5 is proved unobservable (structural proof, mutant-proofs). For 3 (and control mutant 97, the same forwarding into byte 0) the proof of the forwarding claim was undecided within 1,020 s and only a bounded check of about 20 core cycles passed, so the argument stands. For 19 no proof was made and the argument stands. The probe bound into every run of the testbench asserts each claim's assumptions: the partitions' port rules, no forward into byte 0 from a stored word, and the PMT FIFO's count below 8 (runs record Mutant survivors of release 1.4).
    * - partition mutants
      - met with 30 of 30, and 20 of 20 in control (te-signoff-14). At the release bars the control survivors 92, 101, 106 and 107 stand (te-release-7)
-     - 106 and 107 are caught by tests at the partition's ports in reset_ports, an extra bench, which does not count at a release. The chip's controller never makes those port sequences (a peak command during a pass, hit inputs changed between hits), and the chip probe asserts the port rules in every run. 92 and 101 were not looked at.
+     - 106 and 107 are caught by tests at the partition's ports in reset_ports, an extra bench, which does not count at a release. The chip's controller never makes those port sequences (a peak command during a pass, hit inputs changed between hits), and the chip probe asserts the port rules in every run. 92 and 101 are caught by tests of reset_ports added in release 1.6 (a road held without road_valid, a road test with run held high, idle never high with mark_valid; te-mutants-16b), and stand at the release bars for the same reason (runs record Mutant proofs).
    * - chip utilization
      - met. The own region starts at 51.9% against 52%, with channels of 11.34 um between the partitions, and the spare cells add 0.7% of the start area beside it (final-1.3, floorplan check). The outline is that of release 1.2, and the floorplan stage stops if the cells would size another.
      - the core is sized by area (specification, Floorplan sizes), and the partition holds its banks in one column

@@ -489,6 +489,8 @@ The reset starts at the third rising edge of core_clk after spi_cs_n rises at th
      - as cam and pmt
      - as cam and pmt
 
+When rst_n falls while out_clk is low, out_clk rises at once and the word on the pins may be cut at that edge, since out_valid and out_data are cleared by the same reset; a receiver must not take a word at the rising edge of out_clk that rst_n forces. out_valid is low and out_data zero at the pins within one out_clk period of the fall of rst_n at its pin (Specification, Reset assertion).
+
 After a link reset each receiver waits for its frame input to be low before it accepts a frame, so a frame or window in progress at the release is ignored on both sides alike, and pairing restarts at the next trigger.
 In shift mode (test_mode high) every reset follows the rst_n pin alone and RESET_CONTROL has no effect.
 

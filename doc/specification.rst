@@ -287,9 +287,14 @@ Each number below is the latest time after that start by which the clear must re
      - pins out_valid and out_data
      - one out_clk period after the fall of rst_n at its pin: 17.02 ns
      - 15.384 ns
+   * - spi_cs_n rising: the transfer ends whole (SPI)
+     - the SPI slave's ``intact``, ``complete``, ``read_request``, ``read_address``
+     - their next capturing edge, by the functional constraints
+     - the same
 
 Every register of the first five rows is timed by its clocks in the functional constraints: the next capturing edge after the start is the setup number and the edge at the start the hold number, so the run needs no constraint of its own for them.
-The pins of the last row carry their number in the run's table.
+The pins of the rst_n row carry their number in the run's table.
+The run reads the functional constraints with propagated clocks, their uncertainties and derates, and each corner's parasitics extracted from the final layout, as sign-off does; the constraints' own exceptions apply, among them rst_n's bound of one core period into the registers that rst_n does not hold.
 
 The run
 ~~~~~~~
@@ -330,7 +335,14 @@ The plan makes the reset's paths physical and timed, with no RTL change:
 #. Reset lines. After detailed placement a line of strong buffers is built from the driver of each reset tree's root to the registers whose clears end listed paths: the link's read and published pointers and ``output_hold``, the engines' event and track count pulses and state, and the link's drop and truncation count pulses. Their clear pins move from the tree to the line's end, so the tree's depth no longer counts for them.
 #. Placement. The link's pointers and ``output_hold`` are moved toward out_valid before legalization, so that the empty compare and out_valid's hold delays span less wire.
 #. Repair. The layout's timer has no clear arcs, so the repair drives the lines for time through a budget: a maximum delay in functional mode from each reset source's clock pin to the clear pins on its lines, which the repair then meets like any path. The own run with the clear arcs judges each routed layout.
-#. Judgement at both corners: out_valid, the counters and the read data with at least 0.2 ns at the slow corner, every hold number met at the fast corner, and the layout's own sign-off figures unchanged within its margins.
+#. Judgement at both corners: out_valid, the counters and the read data with at least 0.2 ns at the slow corner, every hold number met at both corners, and the layout's own sign-off figures unchanged within its margins.
+
+The plan as changed after its review (Design review, A1 to A11) and its first runs (runs record Reset assertion):
+
+* The budget of step 3 is dropped (A2): every source reaches its lines through a synchronizer's clear, which the layout's timer cannot follow, so the budget covered no path. The lines are kept from later repair as built and are legalized after detailed placement with every other cell held where it stands.
+* out_valid's own segment is shortened at its cause. ``published_pointer`` and ``output_hold`` change only at core_clk edges at which out_clk rises, and out_valid takes them at out_clk's next fall, whose clock arrives about 1.8 ns after core_clk's; hold repair had met the same-edge check with about 30 delay buffers ahead of out_valid, which the clear crosses too. Three delay cells now stand on the clock of those registers, so that the launch meets the hold.
+* Hold at the start edge is judged at both corners (A3), and out_data's setup exception holds only where out_valid's paths meet (A6).
+* rst_n may cut the word on the pins: it presets the out_clk divider, so out_clk rises at once and races the clear (A1). The interface specification says so; the fix needs RTL.
 
 The engines' registers that read the link under the cam and pmt resets are short by the logic from the offered half into the engines (about 5 ns) after 4.4 ns of reset from ``link_reset_held``, more than a line can save. Should three attempts leave them short, they stay listed with their best figure; the RTL change they would need is to qualify the offer that the engines take (``evt_valid``) with ``link_reset_held``, a synchronous core_clk signal one edge ahead of the clear, after which the clear's arrival no longer matters to them.
 The released grade is measured by the same run and not rebuilt; its misses are listed, or mended by a metal-only ECO of otb_chip_eco where spare cells allow.

@@ -1,0 +1,182 @@
+Reset assertion
+===============
+
+Release 1.6 times what a reset does while it is being asserted (Specification, Reset assertion).
+No timing run of release 1.5 had done so: the timer leaves clear and preset arcs out unless told, and the layout's timer cannot be told (tools/README.rst), so this work has its own run in the open timer, ``make reset-assert`` (scripts/reset_assert.tcl, judged by scripts/check_reset_assert.py against sdc/reset_assertion.toml).
+
+Runs
+----
+
+Each run times the product's routed chip flat across the four partitions, functional mode, slow and fast corners, one session a corner, with the layout's extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Run
+     - Layout
+     - What it showed
+   * - rst-rel-0, rst-130-0
+     - release 1.5's layouts (final-1.5): otb_chip_eco, otb_chip_130
+     - first runs of the script, before the clock gate kinds and the table's misses; the paths below
+   * - rst-rel-1
+     - otb_chip_eco of final-1.5, unchanged in release 1.6
+     - PASS, failed only as listed: out_valid and out_data (released_link_valid), the engines' take of an offer (engine_offer), HITS_DROPPED (drop_counter)
+   * - rst-130-1
+     - attempt 1: reset lines built before legalization, pointers pulled toward out_valid
+     - out_valid -2.148 ns; counters and read data met
+   * - rst-130-2
+     - attempt 2: lines legalized with every other cell held, the read side's clock delayed
+     - out_valid +1.515 ns; HITS_DROPPED -1.104 ns
+   * - (attempt 3)
+     - attempt 2 and a line to the drop count as well
+     - no layout: the routed ECO's legalization shifted 8 unchanged cells (limit 5), and with the limit at 10 its routing left 12 violations and cam_data[4] open (RCX-0577)
+   * - rst-130-4
+     - attempt 2's settings, with the ECO's limit at 10 and the branch repair skipping input ports
+     - the same layout as rst-130-2 (the ECO's table is equal), the same figures: kept
+   * - (attempt 5)
+     - attempt 4 and a line of its own to the drop count
+     - no layout: the routed ECO's routing left cam_data[4] open again
+
+Before
+------
+
+rst-130-0, slow corner: the core reset reaches out_valid one out_clk fall too late::
+
+    Startpoint: u_spi.u_reset_core.reset_out$_DFF_PN0_ (rising edge-triggered flip-flop clocked by core_clk)
+    Endpoint: u_out.out_valid$_DFF_NN0_ (rising edge-triggered flip-flop clocked by out_clk')
+       3.597    3.597   clock network delay (propagated)
+       0.590    4.188 ^ u_spi.u_reset_core.reset_out$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+       0.247    4.838 v u_clkrst.u_core_sync.stage2$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+       0.110    5.824 v _28327_/X (sg13g2_and2_1)
+       ... 19 tree buffers (rebuffer, load_slew) across 1.9 mm
+       0.346    9.884 v fanout7047/X (sg13g2_buf_1)
+       0.398   10.282 v u_out.published_pointer[2]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
+       ... empty compare, 8 hold buffers, or2, inv, 15 hold buffers
+       0.102   14.711 v hold9727/X (sg13g2_buf_1)
+              14.711 v u_out.out_valid$_DFF_NN0_/D (sg13g2_sdfrbpq_1)
+       7.692    7.692   clock out_clk' (rise edge)
+       5.416   13.108   clock network delay (propagated)
+              12.541   data required time
+              -2.170   slack (VIOLATED)
+
+Through the read pointers the same path is -3.208 ns. The other paths that the run listed and timed short in rst-130-0 at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - Endpoint (via the clear of)
+     - Slack, ns
+   * - core reset
+     - u_out.out_valid (u_out.read_pointer)
+     - -3.208
+   * - core reset
+     - u_spi.events, u_spi.tracks (u_iter.cnt_event, cnt_track)
+     - -0.686, -0.488
+   * - core reset
+     - u_spi.read_data (u_iter.state)
+     - -0.142
+   * - link reset
+     - u_iter, u_event's read side (u_event.offer_half)
+     - -2.530
+   * - link reset
+     - u_spi.hits_truncated, u_spi.hits_dropped (u_event.cnt_truncated, cnt_dropped)
+     - -0.632, -0.283
+
+The released chip (rst-rel-1, slow): out_valid -1.097 ns through the read pointers, out_data -3.979 ns, the engines -3.198 ns, HITS_DROPPED -0.829 ns. Every hold number was met at both corners in both grades, and every path of the partition resets.
+
+Diagnosis
+---------
+
+* The core reset's tree. Repair built it for slew and recovery, which have a whole period to spare, so the pointers hang at the end of a chain of small buffers 5.0 ns from the AND that forms the core reset. The engines' count pulses and state sit on the same chain.
+* out_valid's hold delays. ``published_pointer`` and ``output_hold`` are core_clk registers and out_valid an out_clk register, whose clock arrives about 1.8 ns later at the slow corner. The same-edge hold check between them, which never happens in use (they change only at edges where out_clk rises), was met by hold repair with 23 to 30 delay buffers ahead of out_valid, 2.5 to 3.5 ns that the clear crosses too. Attempt 1 showed it: the lines saved 1.06 ns and out_valid still missed by 2.15 ns behind 30 hold buffers.
+* The engines' take of an offer. Under a cam or pmt reset the clear of ``u_event.offer_half`` comes 4.4 ns after link_reset_held's edge and then crosses about 5 ns of logic into the engines' state and event registers, which that reset does not hold. No line can save 3 ns there.
+* HITS_DROPPED. The running drop count feeds a 16-bit ripple add of 4.9 ns into the counter, after 3.3 ns of reset.
+
+Fix
+---
+
+The grade's layout (flow/otb_chip/grade_130.tcl, flow/otb_chip/reset_lines.tcl), with no RTL change:
+
+#. Reset lines: after detailed placement, a line of sg13g2_buf_8 cells every 350 um from each tree's root to the clears of the link's pointers (1527 um, 5 cells), the engines' state (788 um, 3) and count pulses (298 um, 1), and the link's drop and truncation pulses (145 and 1144 um). They are legalized with every other cell held where it stands and kept from later repair.
+#. The pointers are pulled halfway toward out_valid (46 and 122 um) before that legalization.
+#. Three sg13g2_dlygate4sd3_1 cells on the clock of ``published_pointer`` and ``output_hold``, on each of their three leaves, so that the launch meets out_valid's same-edge hold and hold repair puts no delay ahead of out_valid.
+
+The ECO's limit of shifted cells became a setting, and the branch hold repair no longer takes an input port as a load (attempt 3 stopped on cam_data[4] with RSZ-3017).
+
+After
+-----
+
+rst-130-4, slow corner::
+
+       5.552 v _28327_/X (sg13g2_and2_1)
+       ... 3 tree buffers and 13 hold buffers that the removal check at the pointers asks for
+       0.151    7.773 v reset_line_link_pointers_1/X (sg13g2_buf_8)
+       ...
+       0.171    8.390 v reset_line_link_pointers_5/X (sg13g2_buf_8)
+       0.242    8.632 v u_out.read_pointer[4]$_DFFE_NN0P_/Q (sg13g2_sdfrbpq_1)
+       ... 4 buffers, xor2, nand4, nor3, or2, inv: no hold buffer
+              11.126 v u_out.out_valid$_DFF_NN0_/D (sg13g2_sdfrbpq_1)
+       5.598   13.290   clock network delay (propagated)
+               1.515   slack (MET)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path (slow corner unless stated)
+     - rst-130-0
+     - rst-130-1
+     - rst-130-4
+     - rst-rel-1 (released)
+   * - out_valid, core reset, setup
+     - -3.208
+     - -2.148
+     - +1.515
+     - -1.097 (listed)
+   * - out_valid, core reset, hold at the start edge (fast / slow)
+     - met
+     - met
+     - +1.214 / +3.042
+     - met
+   * - out_data, core reset, hold (fast)
+     - met
+     - met
+     - +1.435
+     - met
+   * - EVENTS, TRACKS, SPI read data, core reset
+     - -0.686
+     - +0.226
+     - +1.396
+     - met
+   * - HITS_TRUNCATED, link reset
+     - -0.632
+     - met
+     - +0.495 or more
+     - met
+   * - HITS_DROPPED, link reset
+     - -0.283
+     - +0.120
+     - -1.104 (listed)
+     - -0.829 (listed)
+   * - the engines, link reset
+     - -2.530
+     - -3.106
+     - -3.217 (listed)
+     - -3.198 (listed)
+   * - layout's own setup, func_slow, after the routed ECO (layout timer)
+     - +0.179
+     - +0.038
+     - +0.097
+     - 
+
+The run's verdict on rst-130-4 and rst-rel-1: PASS, failed only as listed. ``make reset-assert-bad`` (grade): the layout with 2 ns on the last cell of the worst clear path into out_valid fails, and so do a report cut short, an unknown line, a missing report, a path with no number and a listed miss that passes.
+
+What failed or went unchecked
+-----------------------------
+
+* The layout's repair does not time these paths: its timer has no clear or preset arcs. The lines are sized by hand, and the open timer's run judges each routed layout.
+* The engines' take of an offer (engine_offer) and HITS_DROPPED (drop_counter) stay listed in both grades, with the RTL changes named in the table; two further layouts with a line to the drop count did not route.
+* The released grade keeps its misses (released_link_valid, drop_counter, engine_offer): it is not rebuilt, and a metal-only fix would break its equality with release 1.3.
+* rst_n presets the out_clk divider, so a word on the pins may be cut at the edge that rst_n forces (Design review, A1). The run times the pins against their number but cannot show that race, which needs RTL.
+* The removal check at the pointers put 13 hold buffers ahead of the link's line; removal itself is judged by sign-off.
