@@ -52,6 +52,7 @@ reset-assert-bad: $(RESET_DIR)/bad/late_out_valid.txt
 	@$(call must_fail,$(PYTHON) scripts/check_reset_assert.py --table $(RESET_TABLE) --grade case $(RESET_CASES)/cut_short.txt,report cut short)
 	@$(call must_fail,$(PYTHON) scripts/check_reset_assert.py --table $(RESET_TABLE) --grade case $(RESET_CASES)/unknown_line.txt,unknown line)
 	@$(call must_fail,$(PYTHON) scripts/check_reset_assert.py --table $(RESET_TABLE) --grade case $(RESET_CASES)/missing.txt,missing report)
-	@$(call must_fail,$(PYTHON) scripts/check_reset_assert.py --table $(RESET_CASES)/passing_miss.toml --grade case $(RESET_CASES)/good.txt,listed miss that passes)
+	@cat $(RESET_TABLE) $(RESET_CASES)/passing_miss_row.toml > $(RESET_DIR)/bad/passing_miss.toml
+	@$(call must_fail,$(PYTHON) scripts/check_reset_assert.py --table $(RESET_DIR)/bad/passing_miss.toml --grade case $(RESET_CASES)/good.txt,listed miss that passes)
 	@$(call must_fail,$(PYTHON) scripts/check_reset_assert.py --table $(RESET_TABLE) --grade case $(RESET_CASES)/no_number.txt,path with no number)
 	$(PYTHON) scripts/check_reset_assert.py --table $(RESET_TABLE) --grade case $(RESET_CASES)/good.txt

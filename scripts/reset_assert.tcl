@@ -209,8 +209,12 @@ if {[info exists ::env(RESET_BAD_ENDPOINT)]} {
     set points [get_property $path points]
     set cell_pin [get_property [lindex $points end-1] pin]
     set cell [get_cells -of_objects $cell_pin]
-    set in_pins [get_pins -of_objects $cell -filter "direction == input"]
-    set_annotated_delay -cell -from $in_pins -to $cell_pin $::env(RESET_BAD_DELAY)
+    set delay [expr {[get_property [lindex $points end-1] arrival] - [get_property [lindex $points end-2] arrival]}]
+    if {$delay <= 0.0} {
+        error "reset assertion: the bad input's cell [name $cell] has no delay to scale"
+    }
+    # the cell's late delay scaled so that it grows by the bad input's delay
+    set_timing_derate -late -cell_delay [expr {1.0 + $::env(RESET_BAD_DELAY) / $delay}] $cell
     puts $out "bad_input delay $::env(RESET_BAD_DELAY) cell [name $cell]"
 }
 
