@@ -3,7 +3,8 @@
 # register whose clear ends a path into a register that the reset does not hold. Each line here
 # runs from the driver of the tree's root, found by going back through the tree's buffers from the
 # first pin, to the centroid of its pins, with a buffer each step um; the last one drives the pins,
-# which leave the tree. All pins of a line must share the root. Returns a list of line, cells and
+# which leave the tree, or leaf buffers where they are more than the fanout limit allows. All pins
+# of a line must share the root. Returns a list of line, cells and
 # length in um.
 proc reset_root_iterm {iterm} {
     while 1 {
@@ -35,7 +36,7 @@ proc line_pin_centre {iterm} {
     list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
 }
 
-proc build_reset_lines {lines step master} {
+proc build_reset_lines {lines step master {fanout 8}} {
     set block [ord::get_db_block]
     set table {}
     foreach {line patterns} $lines {
@@ -84,9 +85,41 @@ proc build_reset_lines {lines step master} {
             set net $output
             lappend cells $name
         }
-        foreach iterm $iterms {
-            $iterm disconnect
-            $iterm connect $net
+        # the line's end drives at most fanout pins: more are split among leaf buffers, each at the
+        # centroid of its pins, in the order of their x
+        if {[llength $iterms] > $fanout} {
+            set sorted [lsort -command {apply {{a b} {
+                expr {[lindex [line_pin_centre $a] 0] < [lindex [line_pin_centre $b] 0] ? -1 : 1}
+            }}} $iterms]
+            set groups [expr {int(ceil(double([llength $sorted]) / $fanout))}]
+            set size [expr {int(ceil(double([llength $sorted]) / $groups))}]
+            for {set group 0} {$group < $groups} {incr group} {
+                set members [lrange $sorted [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+                set gx 0.0
+                set gy 0.0
+                foreach iterm $members {
+                    lassign [line_pin_centre $iterm] px py
+                    set gx [expr {$gx + $px / [llength $members]}]
+                    set gy [expr {$gy + $py / [llength $members]}]
+                }
+                set name reset_line_${line}_leaf_$group
+                set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+                $inst setLocation [expr {round($gx * [line_units])}] [expr {round($gy * [line_units])}]
+                $inst setPlacementStatus PLACED
+                set output [odb::dbNet_create $block ${name}_net]
+                [$inst findITerm A] connect $net
+                [$inst findITerm X] connect $output
+                lappend cells $name
+                foreach iterm $members {
+                    $iterm disconnect
+                    $iterm connect $output
+                }
+            }
+        } else {
+            foreach iterm $iterms {
+                $iterm disconnect
+                $iterm connect $net
+            }
         }
         lappend table $line $cells [format %.0f $length]
         puts [format "reset line %s: %d pins, root %s, %.0f um, %d cells" $line [llength $iterms] \
