@@ -696,7 +696,7 @@ Reset assertion
 A reset is asserted asynchronously and its clear then runs on through the logic like any launched value (Specification, Reset assertion). The numbers for an integrator:
 
 * rst_n: out_valid is low and out_data zero at the pins within one out_clk period of rst_n's fall at its pin (17.02 ns; 15.384 ns in the 130 MHz grade). rst_n presets the out_clk divider, so out_clk rises at once when rst_n falls while it is low, and the word on the pins may be cut at that edge: a receiver must not take a word at that forced edge (Interface specification, Resets).
-* Core reset by RESET_CONTROL: out_valid is low from the next falling edge of out_clk, which is one core_clk period after the reset's start edge when that edge raises out_clk. The 130 MHz grade meets it with +1.515 ns at the slow corner (rst-130-4); the released chip misses it by 1.10 ns (rst-rel-1), so one more word, whole or cut, can leave after a core reset in the released grade.
+* Core reset by RESET_CONTROL: out_valid is low from the next falling edge of out_clk, which is one core_clk period after the reset's start edge when that edge raises out_clk. The 130 MHz grade meets it with +1.578 ns at the slow corner (rst-130-5); the released chip misses it by 1.10 ns (rst-rel-1), so one more word, whole or cut, can leave after a core reset in the released grade.
 * cam and pmt resets: the engines may take or not take an event offered at the reset's edge, but in both grades the clear reaches the engines' registers up to 3.2 ns after their next edge (engine_offer), so a take at that edge can be half done. Avoid a cam or pmt reset while an event may be offered to idle engines, or follow it with a core reset.
 * HITS_DROPPED may count wrong when a cam or pmt reset starts in the cycle where an end mark adds its drop count (drop_counter, both grades).
 * The partition resets, spi_cs_n and every hold number meet theirs in both grades.
@@ -713,7 +713,7 @@ These checks were skipped, waived or not met along the way. The table gives each
      - State
      - Reason
    * - reset assertion through the clear arcs
-     - met in the 130 MHz grade but for the listed engine_offer and drop_counter (rst-130-4); the released chip also misses out_valid by 1.10 ns (rst-rel-1)
+     - met in the 130 MHz grade but for the listed engine_offer and drop_counter (rst-130-5); the released chip also misses out_valid by 1.10 ns (rst-rel-1)
      - the own run times every path through a clear or preset arc into a register that its reset does not hold or a pin (Reset assertion above). The listed misses need RTL changes (sdc/reset_assertion.toml); the released chip is not rebuilt.
    * - rst_n against out_clk
      - not met by design

@@ -33,10 +33,13 @@ Each run times the product's routed chip flat across the four partitions, functi
      - no layout: the routed ECO's legalization shifted 8 unchanged cells (limit 5), and with the limit at 10 its routing left 12 violations and cam_data[4] open (RCX-0577)
    * - rst-130-4
      - attempt 2's settings, with the ECO's limit at 10 and the branch repair skipping input ports
-     - the same layout as rst-130-2 (the ECO's table is equal), the same figures: kept
+     - the same layout as rst-130-2 (the ECO's table is equal), the same figures
    * - (attempt 5)
      - attempt 4 and a line of its own to the drop count
      - no layout: the routed ECO's routing left cam_data[4] open again
+   * - rst-130-5
+     - attempt 4 with the pointer line's end split into two leaf buffers of at most 8 pins, since the kit's fanout limit of 8 failed the partial sign-off of rst-130-4 (so130-4: 12 pins on reset_line_link_pointers_5)
+     - kept: out_valid +1.578 ns; the partial sign-off (so130-5: slack, clocks, electrical, equivalence, structure, routing, antenna and the constraint checks) passes
 
 Before
 ------
@@ -108,7 +111,7 @@ The ECO's limit of shifted cells became a setting, and the branch hold repair no
 After
 -----
 
-rst-130-4, slow corner::
+rst-130-4, slow corner (rst-130-5 differs only in the line's two leaf buffers, +1.578 ns)::
 
        5.552 v _28327_/X (sg13g2_and2_1)
        ... 3 tree buffers and 13 hold buffers that the removal check at the pointers asks for
@@ -127,50 +130,50 @@ rst-130-4, slow corner::
    * - Path (slow corner unless stated)
      - rst-130-0
      - rst-130-1
-     - rst-130-4
+     - rst-130-5
      - rst-rel-1 (released)
    * - out_valid, core reset, setup
      - -3.208
      - -2.148
-     - +1.515
+     - +1.578
      - -1.097 (listed)
    * - out_valid, core reset, hold at the start edge (fast / slow)
      - met
      - met
-     - +1.214 / +3.042
+     - +1.194 / +3.015
      - met
    * - out_data, core reset, hold (fast)
      - met
      - met
-     - +1.435
+     - +1.239
      - met
    * - EVENTS, TRACKS, SPI read data, core reset
      - -0.686
      - +0.226
-     - +1.396
+     - +1.460
      - met
    * - HITS_TRUNCATED, link reset
      - -0.632
      - met
-     - +0.495 or more
+     - +1.092
      - met
    * - HITS_DROPPED, link reset
      - -0.283
      - +0.120
-     - -1.104 (listed)
+     - -0.682 (listed)
      - -0.829 (listed)
    * - the engines, link reset
      - -2.530
      - -3.106
-     - -3.217 (listed)
+     - -2.683 (listed)
      - -3.198 (listed)
    * - layout's own setup, func_slow, after the routed ECO (layout timer)
      - +0.179
      - +0.038
-     - +0.097
+     - +0.129
      - 
 
-The run's verdict on rst-130-4 and rst-rel-1: PASS, failed only as listed. ``make reset-assert-bad`` (grade): the layout with 2 ns on the last cell of the worst clear path into out_valid fails, and so do a report cut short, an unknown line, a missing report, a path with no number and a listed miss that passes.
+The run's verdict on rst-130-5 and rst-rel-1: PASS, failed only as listed. ``make reset-assert-bad`` (grade): the layout with 2 ns on the last cell of the worst clear path into out_valid fails, and so do a report cut short, an unknown line, a missing report, a path with no number and a listed miss that passes.
 
 What failed or went unchecked
 -----------------------------
