@@ -64,13 +64,7 @@ $(SDF_DIR)/%.stamp: gates-sdf-force
 uc = $(shell echo $(1) | tr a-z A-Z)
 
 # runs of one corner, each judged on its own
-SDF_TESTS := workload stop_restart reset_cam reset_pmt reset_partition reset_all reset_spi reset_core
-
-# listed misses: each must still fail, on the testbench alone and only with its listed messages
-# reset_link cannot place its earliest cases once out_clk's pin delay is counted (runs record
-# Gate-level runs with the layout's delays), which is a limit of the testbench, not a fault of the chip.
-SDF_MISSES := reset_link
-SDF_MISS_MESSAGES := held write released|the link sweep missed a cycle|left [0-9.]* ns after the reset started
+SDF_TESTS := workload stop_restart reset_cam reset_pmt reset_partition reset_all reset_spi reset_core reset_link
 SDF_WINDOWS := cam_early_ns=1.0 cam_late_ns=5.0 pmt_early_ns=1.0 pmt_late_ns=4.5 mosi_late_ns=40.0
 SDF_NETLISTS = $(SDF_CHIP_VIEWS)/otb_chip.v $(SDF_TE_VIEWS)/track_engine.v
 
@@ -100,17 +94,6 @@ gates-sdf-slow gates-sdf-fast: gates-sdf-%: $(SDF_DIR)/%.stamp
 			--label sdf-$*-$$test > $(GATES_SDF_DIR)/$*/$$test.txt 2>&1 || status=1; \
 		tail -1 $(GATES_SDF_DIR)/$*/$$test.txt; \
 	done; \
-	for test in $(SDF_MISSES); do \
-		if $(call sdf_bench,$*) $(call sdf_files,$*,_func) --test $$test --work $(GATES_SDF_DIR)/$*/$$test \
-			--link-lag-from $(GATES_SDF_DIR)/$*/workload/workload.log --link-lag-periods $(SDF_LINK_PERIODS_$*) \
-			--label sdf-$*-$$test > $(GATES_SDF_DIR)/$*/$$test.txt 2>&1; then \
-			echo "sdf-$*-$$test: passed, but it is a listed miss; remove it from the list"; status=1; \
-		elif ! grep -E '  FAIL$$' $(GATES_SDF_DIR)/$*/$$test.txt | grep -q -v '^  testbench ' \
-			&& grep -q 'BENCH FAIL at' $(GATES_SDF_DIR)/$*/$$test.txt \
-			&& ! grep 'BENCH FAIL at' $(GATES_SDF_DIR)/$*/$$test.txt | grep -q -v -E '$(SDF_MISS_MESSAGES)'; then \
-			echo "sdf-$*-$$test: listed miss, failed only as listed"; \
-	else echo "sdf-$*-$$test: FAIL, not the listed miss"; tail -1 $(GATES_SDF_DIR)/$*/$$test.txt; status=1; fi; \
-	done; \
 	$(call sdf_scan,$*) $(call sdf_files,$*,) --work $(GATES_SDF_DIR)/$*/scan --label sdf-$*-scan \
 		> $(GATES_SDF_DIR)/$*/scan.txt 2>&1 || status=1; \
 	tail -1 $(GATES_SDF_DIR)/$*/scan.txt; \
@@ -130,7 +113,7 @@ gates-sdf-typ: $(SDF_DIR)/typ.stamp
 		--activity $(GATES_SDF_DIR)/typ/workload/activity.txt --activity-scope otb_chip_tb.dut --label sdf-typ-workload$(SDF_TYP_TIMEOUT) \
 		> $(GATES_SDF_DIR)/typ/workload.txt 2>&1; status=$$?; tail -1 $(GATES_SDF_DIR)/typ/workload.txt; exit $$status
 
-# bad delay files, each of which must fail the workload, and bad inputs of the judge
+# bad delay files, each of which must fail the workload or reset_link, and bad inputs of the judge
 # The edits are described in tests/cases/gates_sdf/README.rst.
 SDF_BAD = $(GATES_SDF_DIR)/bad
 sdf_expect_failure = if $(1) > $(SDF_BAD)/$(2).txt 2>&1; then echo "gates-sdf-bad: $(2) passed a bad input"; exit 1; \
@@ -161,6 +144,11 @@ SDF_BAD_PARTITION_CELL := _11263_
 SDF_BAD_STAGE_NS := 7.9
 endif
 
+# The link's pointers clear late enough that out_valid is loaded from the old pointers at the out_clk
+# falling edge after a core reset, so one more word leaves in reset_link.
+SDF_CLEAR_CELLS = $(foreach bit,0 1 2 3 4 5,u_out.read_pointer[$(bit)]$$_DFFE_NN0P_ u_out.published_pointer[$(bit)]$$_DFFE_PN0P_)
+SDF_CLEAR_NS := 4.0
+
 gates-sdf-bad: $(SDF_DIR)/slow.stamp $(SDF_DIR)/fast.stamp
 	@rm -rf $(SDF_BAD) && mkdir -p $(SDF_BAD)
 	@$(PYTHON) scripts/sdf_edit.py delay $(SDF_DIR)/otb_chip_slow_func.sdf --instance $(SDF_BAD_SETUP_CELL) --add 4.0 \
@@ -183,6 +171,11 @@ gates-sdf-bad: $(SDF_DIR)/slow.stamp $(SDF_DIR)/fast.stamp
 	@$(call sdf_expect_failure,$(call sdf_bad_run,slow,$(call sdf_bad_chip,slow,second_stage),second_stage),second_stage,FAULT .*u_cam_frame_sync.q )
 	@$(call sdf_expect_failure,$(call sdf_bad_run,slow,$(call sdf_bad_chip,slow,missing),missing),missing_file,FAIL$(comma) missing)
 	@test -s $(SDF_GOOD_RUN)/workload.log || { echo "gates-sdf-bad: $(SDF_GOOD_RUN) is missing; gates-sdf makes it"; exit 1; }
+	@$(PYTHON) scripts/sdf_edit.py delay $(SDF_DIR)/otb_chip_slow_func.sdf --pin RESET_B \
+		$(foreach cell,$(SDF_CLEAR_CELLS),--instance '$(cell)') --add $(SDF_CLEAR_NS) --out $(SDF_BAD)/link_clear.sdf
+	@$(call sdf_expect_failure,$(call sdf_bench,slow) $(call sdf_bad_chip,slow,link_clear) --test reset_link \
+		--work $(SDF_BAD)/link_clear --link-lag-from $(SDF_GOOD_RUN)/workload.log --link-lag-periods $(SDF_LINK_PERIODS_slow) \
+		--label sdf-bad-link_clear,link_clear,word [0-9]* left [0-9.]* ns after the reset started)
 	@mkdir -p $(SDF_BAD)/unresolved $(SDF_BAD)/unlisted
 	@cp $(SDF_GOOD_RUN)/workload.log $(SDF_GOOD_RUN)/workload_timing.tsv $(SDF_BAD)/unresolved/
 	@sed 's/wires_unresolved=\([0-9]*\)/wires_unresolved=1\1/' $(SDF_GOOD_RUN)/workload.log.annotation \

@@ -1291,15 +1291,23 @@ module otb_chip_tb;
   logic [15:0] link_word [64];
   real link_launch [64];
   real link_first = -1.0;
+  real link_first_seen = -1.0;
   real link_record_first = -1.0;
   real link_rise = -1.0;
   logic [16:0] link_low_half = 17'h00000;
 
+  // a record's first word is taken as launched at the core edge nearest to its rise at the pin less
+  // out_clk's delay, because out_valid reaches its pin a little before or after out_clk does
+  function automatic real link_edge(input real seen);
+    return core_period * ($floor((seen - link_lag_ns) / core_period) + 0.5);
+  endfunction
+
   always @(posedge out_valid)
-    if (link_watch && link_first < 0.0)
-      link_first = $realtime - link_lag_ns;
-    else if (link_watch && link_record_first < 0.0)
-      link_record_first = $realtime - link_lag_ns;
+    if (link_watch && link_first < 0.0) begin
+      link_first = link_edge($realtime);
+      link_first_seen = $realtime;
+    end else if (link_watch && link_record_first < 0.0)
+      link_record_first = link_edge($realtime);
 
   always @(posedge out_clk) begin
     if (link_watch) begin
@@ -1448,11 +1456,19 @@ module otb_chip_tb;
   // The reset's first core edge is placed from a point that the bench sees on the pins: the end of the
   // PMT window, the first word of the event or the first word of its event record. The first word of
   // each record moves by a cycle or an out_clk period against these from one event to the next, so
-  // the cases on it are repeated until both of its cycles have been hit.
+  // the cycles that a record's own first word comes too late to place are chased from an earlier point.
   int link_hits [17][2];
   int link_idle = 0;
 
-  task automatic link_reset_case(input int t, input int anchor, input int offset, input real pause);
+  // cycles the sweep must hit
+  // A reset at the first cycle of a record's first word shows on the pins only if the word leaves, so
+  // that cycle is tried for but not required.
+  function automatic bit link_cycle_required(input int w, input int cycle, input int record);
+    return (w < 3 || w >= record - 2) && (cycle == 1 || w != 0 && w != record && w != record + 1);
+  endfunction
+
+  task automatic link_reset_case(input int t, input int anchor, input int even_offset, input int odd_offset,
+                                 input real pause, output int first_edge);
     int words;
     int record;
     int last;
@@ -1489,10 +1505,10 @@ module otb_chip_tb;
             start = link_record_first;
           end
         endcase
-        // core_clk rises at odd half periods
-        edge_time = core_period * ($floor((start + offset * core_period) / core_period) + 0.5);
-        if (edge_time < start + offset * core_period - 0.01)
-          edge_time += core_period;
+        // core_clk rises at odd half periods, and the offset counts its rising edges from the first at
+        // the anchor or after it
+        first_edge = int'($ceil((start - 0.01) / core_period - 0.5));
+        edge_time = core_period * (first_edge + (first_edge % 2 ? odd_offset : even_offset) + 0.5);
         cs_release_at = edge_time - 2.5 * core_period;
       end
     join
@@ -1528,12 +1544,44 @@ module otb_chip_tb;
     end
   endtask
 
+  // the first cycles of a record, from an anchor ahead of it
+  // Each try aims at the first cycle still missing, at the offset where the record's first word lay in
+  // the last try that saw it, or an out_clk period later if the reset came before the word. The offsets
+  // are kept apart by the parity of the anchor's first core edge, because words leave only at every
+  // other core edge, and a pause moves the clocks' phases between tries.
+  task automatic chase_link_cycles(input int t, input int anchor, input int first_word, input int reference,
+                                   input int cycles);
+    int record;
+    int lead [2];
+    int target;
+    int first_edge;
+    record = 12 * segment_tracks[t];
+    lead = '{reference, reference};
+    for (int try = 0; try < 24; try++) begin
+      target = -1;
+      for (int c = cycles - 1; c > 0; c--)
+        if (link_cycle_required(first_word + c / 2, c % 2, record) && link_hits[first_word + c / 2][c % 2] == 0)
+          target = c;
+      if (target < 0 && try < 12 && link_hits[first_word][0] == 0)
+        target = 0;
+      if (target < 0)
+        break;
+      link_reset_case(t, anchor, lead[0] + target, lead[1] + target, 3.1 * try, first_edge);
+      if (link_count > first_word)
+        lead[first_edge % 2] = int'(link_launch[first_word] / core_period - 0.5) - first_edge;
+      else
+        lead[first_edge % 2] += 2;
+    end
+  endtask
+
   task automatic sweep_core_reset_link(input int t);
     int words;
     int record;
     int window_cycles;
     int record_cycles;
+    int first_offset;
     int offsets [9];
+    int first_edge;
     int j;
     real start;
     string summary;
@@ -1563,8 +1611,17 @@ module otb_chip_tb;
     check_link_words(t, sent_number[j], words, "link reference");
     window_cycles = int'($floor((link_launch[0] - start) / core_period));
     record_cycles = int'($floor((link_launch[record] - link_launch[0]) / core_period + 0.01));
+
+    // The held write is released 2.5 core cycles before the reset's edge, and no earlier than its
+    // anchor word is seen at the pin, which with the layout's delays is more than half a cycle after
+    // the word's launch.
+    first_offset = 3;
+    while ((first_offset - 2.5) * core_period < link_first_seen - link_launch[0] + 0.01)
+      first_offset++;
     $display("link reference: %0d words, the first %0d cycles after the window, the event record %0d cycles after it",
              link_count, window_cycles, record_cycles);
+    $display("link reference: words seen %0.3f ns after their launch, resets placed from a word from %0d cycles after it",
+             link_first_seen - link_launch[0], first_offset);
 
     for (int w = 0; w < 17; w++)
       link_hits[w] = '{0, 0};
@@ -1573,27 +1630,24 @@ module otb_chip_tb;
     // words 1, 2, 10 and 11 of the track record and the idle link after it, from the first word
     offsets = '{3, 4, 5, 20, 21, 22, 23, 24, 25};
     for (int c = 0; c < 9; c++)
-      link_reset_case(t, 1, offsets[c], 0.0);
+      if (offsets[c] >= first_offset)
+        link_reset_case(t, 1, offsets[c], offsets[c], 0.0, first_edge);
 
     // words 1 to 3 of the event record, from its first word
-    for (int offset = 3; offset < 8; offset++)
-      link_reset_case(t, 2, offset, 0.0);
+    for (int offset = first_offset; offset < 8; offset++)
+      link_reset_case(t, 2, offset, offset, 0.0, first_edge);
 
-    // the first word of each record, with a pause that moves the clocks' phases between tries
-    // A reset at the first cycle of a record's first word shows on the pins only if the word leaves,
-    // so that cycle is tried for but not required.
-    for (int try = 0; try < 12 && (link_hits[0][0] == 0 || link_hits[0][1] == 0 || link_hits[1][0] == 0); try++)
-      link_reset_case(t, 0, window_cycles - 1 + try % 4, 3.1 * try);
-    for (int try = 0; try < 12 && (link_hits[record][0] == 0 || link_hits[record][1] == 0); try++)
-      link_reset_case(t, 1, record_cycles - 3 + try % 7, 3.1 * try);
+    // the cycles before those, from the end of the PMT window and from the event's first word
+    chase_link_cycles(t, 0, 0, window_cycles, first_offset);
+    chase_link_cycles(t, 1, record, record_cycles, first_offset);
 
     summary = "";
     for (int w = 0; w < words; w++)
       summary = {summary, $sformatf(" %0d:%0d/%0d", w, link_hits[w][0], link_hits[w][1])};
     $display("core reset over the output link: by word (first cycle/second cycle)%s, idle %0d", summary, link_idle);
     for (int w = 0; w < words; w++)
-      if ((w < 3 || w >= record - 2) && (link_hits[w][1] == 0
-                                         || link_hits[w][0] == 0 && w != 0 && w != record && w != record + 1))
+      if (link_cycle_required(w, 0, record) && link_hits[w][0] == 0
+          || link_cycle_required(w, 1, record) && link_hits[w][1] == 0)
         fail($sformatf("the link sweep missed a cycle of word %0d", w));
     send_trigger(t, MODE_EXACT);
     drain("event after the link sweep");
