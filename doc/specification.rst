@@ -661,7 +661,7 @@ Runs at each corner
    * - reset_core
      - core resets during traffic, with the output link checked
    * - reset_link
-     - core resets at each cycle of the link words. It is a listed miss: the testbench cannot schedule the cases anchored closest to a word once out_clk's delay is counted, so the run must fail, on the testbench alone and only with the listed messages (run record Gate-level runs with the layout's delays, Listed misses)
+     - core resets at each cycle of the link words, with no word leaving after the reset's first core edge
    * - scan
      - shift mode at 25 MHz: every chain flushed with ones, zeros and alternating bits, then one pattern shifted in, captured and shifted out, compared bit for bit with the zero-delay run of the same pattern
 
@@ -688,6 +688,7 @@ Two further groups are listed with their counts and do not fail the run: violati
 The notifiers stay at rest, so a violation never turns into X. A real first stage settles to 0 or 1, and every other violation fails the run by itself.
 
 Each of these bad delay files must fail the workload: a core data path slowed past the period at the slow corner, a hold path into an SRAM made too short at the fast corner, a path inside one partition slowed, one partition pin's wire made 10 ns longer, the out_data[0] pad delayed by 3 ns, and a synchronizer's second stage given a late input.
+reset_link must fail at the slow corner when the clear of the link's pointers is made 4.0 ns slower.
 A missing file and a report with an unlisted violation or an unapplied entry must fail too.
 
 Not modelled
