@@ -34,6 +34,30 @@ The runs used the working tree on commit 23cac63 with the uncommitted files of r
      - ``make gates-sdf-bad``
      - /var/cache/h3-sdf/final13r/bad
      - the bad delay files and judge inputs (tests/cases/gates_sdf), the last with the cases as committed
+   * - sdf-slow-5, sdf-fast-5
+     - ``make THREADS=2 gates-sdf`` on commit 5984758, ``SDF_CHIP_VIEWS`` and ``SDF_TE_VIEWS`` set to the views of final-1.5
+     - /var/cache/h-tb-build/gates_sdf/slow, .../fast
+     - the eight functional runs with reset_link, and the scan run, with the link sweep of release 1.6
+   * - sdf-bad-7
+     - ``make gates-sdf-bad`` on the same commit, after sdf-slow-5
+     - /var/cache/h-tb-build/gates_sdf/bad
+     - the bad inputs with link_clear
+   * - sdf-clear-1 to sdf-clear-4
+     - ``scripts/gates_sdf.py bench`` with the options of the make file, ``--test reset_link``, on link_clear's file with 2.0, 1.0, 0.5 and 0.75 ns in place of 4.0 ns
+     - /var/cache/h-tb-build/exp/r-slow-clear2, -clear1, -clear05, -clear075
+     - the time to spare on the clear path of the link pointers
+   * - bench-6, eco-function-3, bench-130-1
+     - the sign-off commands of ``make bench``, ``make bench-eco`` and ``make GRADE=130 bench-grade`` on the same commit, with ``-j 2`` or ``-j 1``
+     - /var/cache/h-tb-build/ci
+     - the testbench on the RTL
+   * - mutants-5, eco-mutants-1, mutants-130-1
+     - the sign-off command of ``make mutants``, and the same for otb_chip_eco and otb_chip_130, with ``-j 2`` or ``-j 1``
+     - /var/cache/h-tb-build/ci
+     - the mutants
+   * - rs-random-2, rs-random-130-1
+     - ``make VIEWS_THREADS=1 reset-sweeps-random`` with ``CHIP_VIEWS`` and ``TE_VIEWS`` set to the views of final-1.5, the ECO chip's and (with ``GRADE=130``) the grade's
+     - /var/cache/h-tb-build/rs-random-2, .../rs-random-130-1
+     - reset_spi and reset_link on the routed netlists from a random start
 
 Release run
 -----------
@@ -127,6 +151,14 @@ In sdf-bad-6 every bad input failed for its expected reason::
 
 fast_hold and partition_setup fail on the testbench alone, because their paths end at SRAM pins, whose checks never report.
 The judge's tables are in build/gates_sdf/slow and build/gates_sdf/fast of that clone, one file a run.
+
+Runs of release 1.6
+-------------------
+
+Release 1.6 reran both corners on the hand-off views of final-1.5 (``/var/cache/final15-build/views/otb_chip_eco`` and ``.../track_engine``), whose netlists are those of release 1.3 byte for byte, with the link sweep described in Core resets over the output link.
+``make gates-sdf`` ran both corners side by side at two threads each (sdf-slow-5 and sdf-fast-5, 15 minutes), and ``make gates-sdf-bad`` followed (sdf-bad-7).
+Every run passed at both corners, reset_link included.
+Every other run gave the figures of sdf-slow-4 and sdf-fast-4 in every column of the table above.
 
 Annotation
 ----------
@@ -248,15 +280,15 @@ Results
      - 0 / 4
      - 0 / 0
      - pass / pass
-   * - reset_link
+   * - reset_link (sdf-slow-5, sdf-fast-5)
      - slow / fast
-     - 187,014 / 186,982
-     - 530 / 528
+     - 155,276 / 155,242
+     - 432 / 432
      - 183 / 14
-     - 504 / 165
-     - 47 / 4
+     - 409 / 124
+     - 50 / 4
      - 0 / 0
-     - FAIL / FAIL, see Listed misses
+     - pass / pass
 
 The violation columns count the timing-check reports of each run.
 "Before release" are those before the first release of rst_n, while the netlist settles from X. "Inside a reset" are those from the assertion of a reset until 40 ns after its release.
@@ -411,7 +443,11 @@ Each bad delay file and each bad report must fail for its own reason, which ``ma
    * - judge_unresolved, judge_unlisted
      - sdf-bad-5
      - fail on ``chip: wires unresolved  166  66 into bond pads`` and on ``FAULT 200000.000 ns u_iter.rd_index[1] ... $setup``
+   * - link_clear
+     - sdf-bad-7
+     - fails reset_link on words left 8.5 ns after the reset started (Core resets over the output link)
 
+In sdf-bad-7 all ten cases failed for their expected reasons, with the messages of sdf-bad-6 for the nine earlier ones.
 sdf-bad-4 stopped at judge_unresolved, which failed on a missing ``--work`` option and not on its input, and the target reported it so.
 After the fix, sdf-bad-5 ran the target's two judge commands alone.
 
@@ -422,20 +458,106 @@ No SRAM timing check reported in any run, good or bad, even in fast_hold, where 
 The setup and hold at the SRAM pins therefore rest on sign-off alone.
 The sdf-badpar runs are the same cases run side by side by hand with ``scripts/gates_sdf.py bench`` (folder /var/cache/h3-sdf/final13r/badpar), to have their results before the sequential target reached them.
 
-Listed misses
--------------
+Core resets over the output link
+--------------------------------
 
-reset_link fails at both corners, on the testbench and not on the chip.
-The sweep anchors some core resets on the first word of a record seen at the pin and must release its held SPI write 2.5 core cycles before the reset edge.
-For the smallest offsets that release lies before the moment the anchor reaches the pin, once out_clk's delay is counted::
+reset_link starts a core reset in each cycle of the words of one event on the link.
+Each reset's first core edge is placed from a point that the testbench sees on the pins (the end of the PMT window, the first word of the event or the first word of its event record), and the SPI write that starts the reset is held and released 2.5 core cycles before that edge.
+Up to release 1.5 the sweep placed its nearest resets 3 cycles after a record's first word.
+With the layout's delays that word reaches its pin 11.267 ns after its launch edge at the slow corner and 4.569 ns after it at the fast corner (sdf-slow-5, sdf-fast-5), while the release for 3 cycles falls 4.255 ns after the edge.
+sdf-slow-4 and sdf-fast-4 therefore released those two writes 7.0 and 0.3 ns late::
 
     BENCH FAIL at 428136.6 ns: held write released 7.0 ns late
     BENCH FAIL at 431847.7 ns: core reset at 428150.9 ns on the link: word 2 left 8.5 ns after the reset started
     BENCH FAIL at 1263666.1 ns: the link sweep missed a cycle of word 1
 
-The fast run fails only on the two late releases (0.3 ns late each).
-Every other case of the sweep met its checks, and neither run had an unlisted timing violation.
-The second message follows from the first: the late release puts the reset after the word it was meant to cut. The target keeps reset_link as a listed miss, which must fail on the testbench alone and with no message but these three, and fails if it passes or fails otherwise. It also runs reset_core, the core resets during traffic with the link checked, which passes at both corners.
+At the slow corner the late release put the reset a cycle after the one aimed at, so word 2 left after it and the second cycle of word 1 was never hit.
+These failures were the testbench's, and reset_link was a listed miss.
+
+The testbench now takes that delay from its reference event and places resets from a word only from the first offset whose release comes after the word is seen: 3 cycles on the RTL, 4 at both corners of both grades.
+The cycles before that offset are chased from an earlier anchor, as the first cycles of each record already were, those of the first record from the end of the PMT window (1,399 cycles ahead) and those of the event record from the event's first word (536 cycles ahead).
+A record's first word moves by a cycle or an out_clk period against these anchors from one event to the next.
+Each try therefore aims at the first required cycle still missing, at the offset where the record's first word lay in the last try that saw it, with the offset kept apart by the parity of the anchor's first core edge, because words leave only at every other core edge.
+A try that sees no word before its reset moves that offset on by an out_clk period.
+The chase stops after 24 tries, and the first cycle of a record's first word is tried for in the first 12 only.
+A word's launch edge is now the core edge nearest to its pin time less out_clk's delay.
+Before, it was the pin time less that delay, which lies 0.5 ns ahead of the edge at the slow corner and would have moved every case by a cycle had out_valid reached its pin after out_clk.
+
+The checks are those of release 1.5.
+No word may leave after the reset's first core edge, and out_valid may not fall before it.
+Both cycles of words 0 to 2, of the last two track words and of the words of the event record must be hit, except the first cycle of each record's first word and of the word after the event record's first.
+A hit is counted from the words seen at the pins against the reset's edge, not from the cycle aimed at, so a missed try never counts, and a release that comes late still fails the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset_link
+     - sdf-slow-4
+     - sdf-slow-5
+     - sdf-fast-4
+     - sdf-fast-5
+   * - result
+     - FAIL, listed miss
+     - pass
+     - FAIL, listed miss
+     - pass
+   * - held writes released late
+     - 2 (7.0 ns)
+     - 0
+     - 2 (0.3 ns)
+     - 0
+   * - words left after the reset
+     - 2
+     - 0
+     - 0
+     - 0
+   * - cycles missed
+     - second of word 1
+     - none
+     - none
+     - none
+   * - resets in the sweep (chased)
+     - 30 (16)
+     - 21 (9)
+     - 30 (16)
+     - 21 (9)
+   * - core cycles
+     - 187,014
+     - 155,276
+     - 186,982
+     - 155,242
+
+The hits by word (first cycle/second cycle) were ``0:1/1 1:1/1 2:1/1 10:1/1 11:1/1 12:1/2 13:0/1 14:1/2 15:1/1`` at both corners, with 2 resets on an idle link.
+The chase took 9 tries at each corner for the two records together.
+On the RTL the sweep places the same 14 resets from words as before and chases the same cycles, in 6 tries where release 1.5 took 19 (bench-6, eco-function-3), and in 11 where it took 18 at the 130 MHz grade's period (bench-130-1).
+These runs are the sign-off command's, and they pass as in release 1.5, with the same coverage: the ECO chip and the 130 MHz grade pass, and the frozen chip is open on reset_spi alone.
+Its mutants of the ECO chip and of the grade were caught as in release 1.5, 27 of 30 and 18 of 20 control mutants (eco-mutants-1, mutants-130-1).
+The reset sweeps on the routed netlists of final-1.5 from a random start passed at both grades, with 38 resets in each link sweep (rs-random-2, rs-random-130-1).
+
+Clear path of the link pointers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset clears ``u_out.read_pointer`` and ``u_out.published_pointer``, and out_valid takes the new empty FIFO at the next falling edge of out_clk.
+When the reset's edge is the core edge before that falling edge, the clear has one core cycle to reach out_valid's D pin through the pointers' clear arcs, which no timing run of the project checks (the 130 MHz grade fails there, runs record Gate-level runs with the layout's delays, 130 MHz grade).
+link_clear adds 4.0 ns to those twelve clear arcs in the slow chip file, and sdf-bad-7 failed reset_link on it with words left one core cycle after the reset::
+
+    BENCH FAIL at 457854.2 ns: core reset at 454157.4 ns on the link: word 3 left 8.5 ns after the reset started
+    BENCH FAIL at 510105.6 ns: core reset at 506408.8 ns on the link: word 11 left 8.5 ns after the reset started
+    BENCH FAIL at 675829.4 ns: core reset at 672132.6 ns on the link: word 15 left 8.5 ns after the reset started
+
+These are the cases whose reset edge falls in the second cycle of a word with another word behind it, as in the 130 MHz grade, and all 12 messages up to the run's stop were of this kind.
+No timing check outside the listed groups reported.
+
+sdf-clear-1 to sdf-clear-4 put 2.0, 1.0, 0.5 and 0.75 ns on the same arcs.
+With 2.0 ns reset_link failed as with 4.0 ns.
+With 1.0 ns it failed on late words and also on words from the wrong FIFO entry::
+
+    BENCH FAIL at 510105.6 ns: core reset at 506408.8 ns on the link: word 11 is 6220, expected 6226
+    BENCH FAIL at 562391.1 ns: core reset at 558694.3 ns on the link: word 12 is 4026, expected 8000
+
+With 0.5 and 0.75 ns reset_link passed.
+At the slow corner the released chip therefore has between 0.75 and 1.0 ns to spare on the clear path of the link pointers.
+No timing run of the project checks this path, so that margin rests on these runs.
 
 Not checked
 -----------
@@ -444,3 +566,5 @@ A violating first stage resolves the same way every time, so the crossings are s
 The chip's wires into the partition pins were moved by script and shown to matter by partition_pin, but were not compared with the timer's paths.
 The model arcs of each cell type were not compared one by one with the annotated arcs. The annotation counts above are the check.
 The spi_cs_n phase against core_clk was not swept.
+The resets placed from a word assume that out_valid rises at its pin as long after every launch as in the reference event. A later rise fails the run on a late release.
+The chase rests on how the events fall against their anchors. A layout whose events scatter more could need more than its 24 tries, and the run would then fail on a missed cycle.

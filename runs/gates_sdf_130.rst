@@ -36,6 +36,15 @@ As in the released grade, the timer reported 66 chip nets without parasitics whe
    * - sdf-typ-130-1
      - ``make GRADE=130 gates-sdf-typ``
      - workload at the typical corner with the chip's activity
+   * - sdf-slow-130-2, sdf-fast-130-2
+     - ``make GRADE=130 THREADS=2 gates-sdf`` on commit 5984758, with ``SDF_CHIP_VIEWS`` and ``SDF_TE_VIEWS`` set to the grade's views of final-1.5 (/var/cache/final15-build/views_130)
+     - the eight functional runs with reset_link, and the scan run, with the link sweep of release 1.6 (15 minutes)
+   * - sdf-bad-130-3
+     - ``make GRADE=130 THREADS=2 gates-sdf-bad`` on the same commit, after sdf-slow-130-2
+     - the bad inputs with link_clear
+   * - sdf-typ-130-2
+     - ``make GRADE=130 THREADS=1 gates-sdf-typ`` on commit f9262b0 with the three-hour limit, on the views of final-1.5
+     - workload at the typical corner with the chip's activity
    * - zero-power-130-1, glitch-power-130-1
      - ``make GRADE=130 -j2 glitch-power``
      - workload without and with the typical delays, and the power of each
@@ -52,7 +61,8 @@ Results
 Every functional run, reset_core and the scan run passed at both corners.
 Every cell entry found its instance and every path and check entry was applied, at both corners.
 The chip's file has 39,665 cells, 141,024 paths and 94,788 checks, with 98,738 of its 98,827 wires applied and the 66 into bond pads and 23 at chip ports left. Each partition's file has 8,817 cells, 35,536 paths and 16,242 checks at the slow corner (16,246 at the fast), with all 22,350 wires applied.
-reset_link failed only as listed at the fast corner. At the slow corner it failed otherwise, see Core reset on the output link.
+In sdf-slow-130-1 and sdf-fast-130-1 reset_link failed only as listed at the fast corner, and otherwise at the slow corner.
+With the link sweep of release 1.6 it passes at the fast corner and fails at the slow corner on the chip alone (sdf-slow-130-2, sdf-fast-130-2, see Core reset on the output link).
 
 .. list-table::
    :header-rows: 1
@@ -129,14 +139,14 @@ reset_link failed only as listed at the fast corner. At the slow corner it faile
      - 7 / 0
      - 0 / 0
      - pass / pass
-   * - reset_link
-     - stopped at 12 errors / 219,224
-     - 385 / 527
+   * - reset_link (sdf-slow-130-2, sdf-fast-130-2)
+     - stopped at 12 errors / 174,604
+     - 305 / 457
      - 118 / 8
-     - 570 / 244
-     - 62 / 1
+     - 462 / 174
+     - 44 / 1
      - 0 / 0
-     - FAIL, not as listed / listed miss, failed only as listed
+     - FAIL, one word more after a core reset / pass
    * - scan
      -
      -
@@ -147,6 +157,7 @@ reset_link failed only as listed at the fast corner. At the slow corner it faile
      - pass / pass
 
 The columns are those of the released record (Gate-level runs with the layout's delays, Results), from sdf-slow-130-1 and sdf-fast-130-1.
+sdf-slow-130-2 and sdf-fast-130-2 gave the same figures for every other run.
 No run had an X on an output after the first release of rst_n, or a link word or spi_miso outside its window.
 The workload took 101 s at the slow corner and 92 s at the fast one, at two threads.
 The scan run flushed the four chains (1,970, 1,960, 1,974 and 1,979 flops) with no mismatch, and all 1,984 bits of each chain's pattern equal the zero-delay run's (134, 126, 128 and 64 of them X in both).
@@ -186,6 +197,21 @@ The clear reaches the read pointer 5.0 ns after the synchronizer's output in bot
 In release 1.4 every such message at the slow corner followed a late release, so 8.51 ns left enough time there.
 This is a finding of the grade and is not listed: at the slow corner the receiver sees one word more after a core reset.
 
+The link sweep of release 1.6 (Gate-level runs with the layout's delays, Core resets over the output link) releases no held write late at either corner of the grade.
+It places resets from a word from 4 cycles after it, because out_valid reached its pin 10.869 ns after its launch edge at the slow corner and 4.436 ns at the fast corner.
+reset_link now passes at the fast corner (sdf-fast-130-2), with every required cycle hit after 12 chased tries.
+At the slow corner (sdf-slow-130-2) every failure is a word that left one core cycle after the reset, and nothing fails on the testbench::
+
+   BENCH FAIL at 438813.4 ns: core reset at 435124.9 ns on the link: word 3 left 7.7 ns after the reset started
+   BENCH FAIL at 488734.4 ns: core reset at 485046.0 ns on the link: word 11 left 7.7 ns after the reset started
+   BENCH FAIL at 646605.0 ns: core reset at 642916.6 ns on the link: word 15 left 7.7 ns after the reset started
+   BENCH FAIL at 729386.3 ns: core reset at 725697.9 ns on the link: word 1 left 7.7 ns after the reset started
+
+Of the twelve resets placed from a word, the three whose edge fell in the second cycle of a word with another word behind it failed so, and the rest passed.
+The chase for the second cycle of word 0 then failed the same way nine times, and the run stopped at its limit of 12 errors.
+This is the chip's fault, and ``make GRADE=130 gates-sdf-slow`` fails on it until the grade's layout is mended.
+The failure also shows that the sweep catches a late clear, as link_clear does on the released grade's file.
+
 Bad inputs
 ----------
 
@@ -221,8 +247,13 @@ The grade's four cases that name instances take their own (Bad inputs of the run
    * - judge_unresolved, judge_unlisted
      - sdf-bad-130-2
      - fail on ``chip: wires unresolved  166  66 into bond pads`` and on ``FAULT 200000.000 ns u_iter.rd_index[1] ... $setup``, the register keeping its name in the grade's netlist
+   * - link_clear
+     - sdf-bad-130-3
+     - fails reset_link on ``word 3 left 7.7 ns after the reset started``, as the grade's own slow file does
 
 sdf-bad-130-1 stopped at second_stage, which passed. In sdf-bad-130-2 every bad input failed for its expected reason, and the target exited with status 0.
+In sdf-bad-130-3 all ten cases failed for their expected reasons, the nine earlier ones with the messages of sdf-bad-130-2.
+link_clear proves nothing in this grade, because the grade's layout already fails reset_link on the same path, but it shows the case's names and its reason in the grade's netlist.
 Both stages of the cam_frame synchronizer sit on one clock leaf, and the D pin of the second has a setup limit of 0.33 to 0.34 ns and a negative hold limit of -0.23 to -0.25 ns.
 A change of D between the hold limit and the edge is no violation, and the old value is captured, so the check fails only in a window of about 0.1 ns.
 In sdf-stage-130-1 the first stage changed 0.366 ns after its edge, and with 7.1 ns its change reached D 0.22 ns before the next edge, after the window, and the second stage caught it one cycle late.
@@ -345,13 +376,20 @@ Typical corner
 
 sdf-typ-130-1 failed on the judge's one-hour limit (``simulation  timed out  3600 s``), with no verdict.
 The judge kills only the wrapper of the simulator, so the simulator itself ran on without a parent. It had not finished after 115 minutes and was then stopped.
-The target now gives the grade's typical run three hours. It was not run again.
+The target now gives the grade's typical run three hours.
+
+sdf-typ-130-2 ran the target with that limit on one thread and passed in 6,379 s (106 minutes).
+It ran on commit f9262b0, whose testbench differs from release 1.6's only in the link sweep, which the workload does not run.
+The whole workload ran (51,200 core cycles, 336 link words at the pin, BENCH PASS), with no X on an output after the first release of rst_n and no word or spi_miso outside its window.
+Every entry of the typical files was applied, with the 66 chip wires into bond pads left as at the other corners, and no negative check stayed unshifted.
+The timing checks reported 117 violations before the first release of rst_n, 102 on listed first stages and none elsewhere.
+The activity of the chip over the run is in build/gates_sdf_130/typ/workload/activity.txt of the run's clone (/work/h-tb).
 
 Not checked
 -----------
 
 The slack figures that choose the bad inputs' instances are the timer's on the hand-off views with the functional constraints, not sign-off's.
 The whole-period count of the link lag rests on the released grade's timer figure and the grade's measured fraction, not on a timer run of the grade's out_clk path.
-The reset_link sweep at the slow corner stopped at 12 errors, so its later cases were not run.
+The reset_link sweep at the slow corner stopped at 12 errors, in sdf-slow-130-1 and in sdf-slow-130-2, so its later cases were not run on the grade's layout.
 The receiver's handling of the extra word after a core reset was not examined.
-The typical run with delays of gates-sdf-typ has no verdict.
+The typical run's activity was not put through the power script.
