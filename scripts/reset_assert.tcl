@@ -154,7 +154,11 @@ proc synchronizer_stage {clock_pin} {
     if {![llength $d] || ![llength $clear]} {
         return ""
     }
+    # hold repair may put buffers between the stages
     set driver [leaf_driver $d]
+    while {$driver ne "" && [regexp {^sg13g2_(buf|dlygate)} [get_property [get_cells -of_objects $driver] ref_name]]} {
+        set driver [leaf_driver [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]]
+    }
     if {$driver eq "" || [get_property $driver lib_pin_name] ne "Q"} {
         return ""
     }
@@ -180,13 +184,13 @@ proc leaf_driver {pin} {
     return [lindex $drivers 0]
 }
 
-# the first driver behind a clear pin that is no buffer
+# the first driver behind a clear pin that is no buffer or delay cell
 proc clear_root {pin} {
     set driver [leaf_driver $pin]
     while {$driver ne ""} {
         set cell [get_cells -of_objects $driver]
         set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
-        if {[llength $inputs] != 1 || ![string match sg13g2_buf_* [get_property $cell ref_name]]} {
+        if {[llength $inputs] != 1 || ![regexp {^sg13g2_(buf|dlygate)} [get_property $cell ref_name]]} {
             break
         }
         set driver [leaf_driver $inputs]
