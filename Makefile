@@ -90,12 +90,12 @@ signoff: te-backend chip-backend
 	$(MAKE) signoff-track-engine || status=1; \
 	$(MAKE) signoff-chip || status=1; \
 	$(MAKE) signoff-chip-eco || status=1; \
-	$(MAKE) bench own-checks own-checks-bad te-check-floorplan chip-check-floorplan || status=1; \
+	$(MAKE) -k bench own-checks own-checks-bad te-check-floorplan chip-check-floorplan || status=1; \
 	$(MAKE) -j 2 reset-assert || status=1; \
 	$(MAKE) sram-separation || status=1; \
-	$(MAKE) exceptions exceptions-bad own-edge-paths fill-timing fill-timing-bad || status=1; \
+	$(MAKE) -k exceptions exceptions-bad own-edge-paths fill-timing fill-timing-bad || status=1; \
 	$(MAKE) views views-eco || status=1; \
-	$(MAKE) base-layers base-layers-bad gates-eco antenna-strict-eco || status=1; \
+	$(MAKE) -k base-layers base-layers-bad gates-eco antenna-strict-eco || status=1; \
 	wait $$antenna || status=1; cat build/antenna_strict.log; \
 	wait $$grade || { status=1; echo "signoff: the 130 MHz grade failed (build/signoff_130.log)"; }; \
 	exit $$status
@@ -111,12 +111,12 @@ signoff-grade: te-backend chip-backend
 	$(MAKE) antenna-strict-te antenna-strict > $(ANTENNA_DIR)/strict.log 2>&1 & antenna=$$!; \
 	$(MAKE) signoff-track-engine || status=1; \
 	$(MAKE) signoff-chip || status=1; \
-	$(MAKE) own-checks own-checks-bad te-check-floorplan chip-check-floorplan \
+	$(MAKE) -k own-checks own-checks-bad te-check-floorplan chip-check-floorplan \
 		BENCH_LOGS=build/signoff/$(CHIP_NAME)/bench || status=1; \
 	$(MAKE) -k -j 2 reset-assert reset-assert-bad || status=1; \
 	$(MAKE) sram-separation sram-separation-bad || status=1; \
-	$(MAKE) exceptions exceptions-bad own-edge-paths fill-timing fill-timing-bad || status=1; \
-	$(MAKE) views stop-restart-random reset-sweeps-random || status=1; \
+	$(MAKE) -k exceptions exceptions-bad own-edge-paths fill-timing fill-timing-bad || status=1; \
+	$(MAKE) -k views stop-restart-random reset-sweeps-random || status=1; \
 	wait $$antenna || status=1; cat $(ANTENNA_DIR)/strict.log; \
 	exit $$status
 
