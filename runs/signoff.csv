@@ -16,20 +16,20 @@ otb_chip,timed_endpoints,26206
 otb_chip,wire_length_um,2.76937e+06
 otb_chip_130,bench_cycles_per_hit,8
 otb_chip_130,bench_wake_cycles_max,4
-otb_chip_130,cell_area_um2,673984
+otb_chip_130,cell_area_um2,672326
 otb_chip_130,core_area_um2,7.44995e+06
 otb_chip_130,die_area_um2,1.19232e+07
-otb_chip_130,excepted_endpoints,5179
+otb_chip_130,excepted_endpoints,5181
 otb_chip_130,exceptions,23
 otb_chip_130,hit_rate_mhits,16.2507
-otb_chip_130,hold_slack_ns,0.082903
+otb_chip_130,hold_slack_ns,0.093524
 otb_chip_130,max_delays_ns,100.268
 otb_chip_130,period_ns,7.692
-otb_chip_130,power_mw,86.8068
-otb_chip_130,setup_slack_ns,0.173765
+otb_chip_130,power_mw,87.1032
+otb_chip_130,setup_slack_ns,0.124163
 otb_chip_130,synth_cells,30878
-otb_chip_130,timed_endpoints,26212
-otb_chip_130,wire_length_um,2.74997e+06
+otb_chip_130,timed_endpoints,26213
+otb_chip_130,wire_length_um,2.75559e+06
 otb_chip_eco,bench_cycles_per_hit,8
 otb_chip_eco,bench_wake_cycles_max,4
 otb_chip_eco,cell_area_um2,671698
