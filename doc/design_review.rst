@@ -499,7 +499,7 @@ Each serious finding got a run or stands listed.
      - serious
      - rst_n falling while out_clk is low: the register file's reset presets the out_clk divider, so out_clk rises at once at its pin, racing the clear of out_valid and out_data through a reset tree of about the same delay. The receiver may take a half-cleared word with out_valid high and less than its 6.0 ns of setup. The pins' number (one out_clk period) protects nothing at that edge.
      - Not fixed: it needs an RTL change (the divider reset low, or out_clk held by a register of its own). The interface specification (Resets) now says that rst_n may cut the word on the pins at that edge, and the run still times the pins against their number.
-     - open, listed in the Integration notes; rst-130-3 and rst-rel-1 time the pins
+     - open, listed in the Integration notes; rst-130-5 and rst-rel-2 time the pins
    * - A2
      - serious
      - The repair budget from each source's clock pin to the lines' clear pins covers no path, since every source reaches its lines through a synchronizer's clear, which the layout's timer cannot follow; and it stops at the clear pin, leaving the 4.8 ns from the pointers to out_valid free to grow.
@@ -509,32 +509,32 @@ Each serious finding got a run or stands listed.
      - serious
      - The lines and the moved pointers shorten the clear's path into out_data and out_valid, whose hold at the start edge against the late out_clk is judged at the fast corner alone, and only as a maximum budget.
      - The run reports hold at the start edge at both corners, and sign-off judges removal at both; the layout keeps its hold repair.
-     - rst-130-3: out_valid hold +1.214 ns (fast), +3.042 ns (slow); out_data +1.435 ns (fast)
+     - rst-130-5: out_valid hold +1.194 ns (fast), +3.015 ns (slow); out_data +1.239 ns (fast)
    * - A4
      - serious
      - A cam or pmt reset while the engines take an offered event: u_iter.state and u_event.half_taken can take the offer differently, leaving a half taken for ever (no more events until a core reset) or sending a corrupt event unflagged.
      - Listed (engine_offer) in both grades with its best figure and cause: the logic from the offer into the engines (about 5 ns) after 4.4 ns of reset leaves no room for a physical fix. The RTL change it needs: qualify the offer that the engines take with link_reset_held.
-     - open; rst-rel-1, rst-130-3
+     - open; rst-rel-2, rst-130-5
    * - A5
      - serious
-     - The released grade's misses are broken promises: out_valid's 1.10 ns can send one more word, whole or corrupt, after a core reset.
+     - The released grade's misses are broken promises: out_valid's 0.93 ns (1.10 ns read on a stale working netlist at the time) can send one more word, whole or corrupt, after a core reset.
      - Listed for the released grade (released_link_valid, released_drop_counter) and named in the Integration notes and the README; a metal-only fix would break the released grade's equality with release 1.3.
-     - open; rst-rel-1
+     - open; rst-rel-2
    * - A6
      - minor
      - out_data's setup exception assumes out_valid in time, which both grades missed at the time.
      - The exception holds only where every path of the same source into out_valid meets its number (requires), so the released grade's out_data paths fall into its listed miss.
-     - rst-rel-1, tests/cases/reset_assert
+     - rst-rel-2, tests/cases/reset_assert
    * - A7
      - minor
      - spi_cs_n is a source with no number: its clear reaches the SPI slave's complete, read_request and read_address.
      - Timed by the functional constraints against spi_clk; the numbers' table names them.
-     - rst-130-3: least +2.05 ns (slow)
+     - rst-130-5: least +0.971 ns (slow)
    * - A8
      - minor
      - No row for SRAM pins under the cam and pmt resets (event store, PMT window), nor for clock gates of registers with no reset.
      - SRAM pins under the link reset are timed, not excepted; a clock gate whose registers are held or have no reset is its own kind (held_gate), shown by following the gated clock.
-     - rst-130-3, rst-rel-1
+     - rst-130-5, rst-rel-2
    * - A9
      - minor
      - The run inherits the functional constraints' exceptions and states no parasitics, derates or uncertainty, so its margins mean little.

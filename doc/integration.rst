@@ -688,7 +688,9 @@ For a chip that places the partition:
 * Port A of each bank inside is clocked about 0.3 ns ahead of its port B on purpose. The partition's timing views include it, and its sinks spread 0.377 ns at the slow corner, where the released partition's spread 0.09 ns. A chip's core_clk domain must allow for that spread.
 * The timing views are written as the released ones, one session a corner.
 
-The grade's own figures are in the README (Release 1.5) and its runs record (130 MHz grade).
+In release 1.6 the grade's chip was laid out again for the reset assertion (reset lines, and a delayed clock on the link's read-side registers, which spreads the chip's own core_clk sinks over 2.546 ns at the slow corner; Reset assertion below). Nothing at its pins changes.
+
+The grade's own figures are in the README (Releases 1.5 and 1.6) and its runs records (130 MHz grade, Reset assertion).
 
 Reset assertion
 ---------------
@@ -696,8 +698,8 @@ Reset assertion
 A reset is asserted asynchronously and its clear then runs on through the logic like any launched value (Specification, Reset assertion). The numbers for an integrator:
 
 * rst_n: out_valid is low and out_data zero at the pins within one out_clk period of rst_n's fall at its pin (17.02 ns; 15.384 ns in the 130 MHz grade). rst_n presets the out_clk divider, so out_clk rises at once when rst_n falls while it is low, and the word on the pins may be cut at that edge: a receiver must not take a word at that forced edge (Interface specification, Resets).
-* Core reset by RESET_CONTROL: out_valid is low from the next falling edge of out_clk, which is one core_clk period after the reset's start edge when that edge raises out_clk. The 130 MHz grade meets it with +1.578 ns at the slow corner (rst-130-5); the released chip misses it by 1.10 ns (rst-rel-1), so one more word, whole or cut, can leave after a core reset in the released grade.
-* cam and pmt resets: the engines may take or not take an event offered at the reset's edge, but in both grades the clear reaches the engines' registers up to 3.2 ns after their next edge (engine_offer), so a take at that edge can be half done. Avoid a cam or pmt reset while an event may be offered to idle engines, or follow it with a core reset.
+* Core reset by RESET_CONTROL: out_valid is low from the next falling edge of out_clk, which is one core_clk period after the reset's start edge when that edge raises out_clk. The 130 MHz grade meets it with +1.578 ns at the slow corner (rst-130-5); the released chip misses it by 0.93 ns (rst-rel-2), so one more word, whole or cut, can leave after a core reset in the released grade.
+* cam and pmt resets: the engines may take or not take an event offered at the reset's edge, but in both grades the clear reaches the engines' registers up to 2.73 ns after their next edge (engine_offer), so a take at that edge can be half done. Avoid a cam or pmt reset while an event may be offered to idle engines, or follow it with a core reset.
 * HITS_DROPPED may count wrong when a cam or pmt reset starts in the cycle where an end mark adds its drop count (drop_counter, both grades).
 * The partition resets, spi_cs_n and every hold number meet theirs in both grades.
 
@@ -713,8 +715,11 @@ These checks were skipped, waived or not met along the way. The table gives each
      - State
      - Reason
    * - reset assertion through the clear arcs
-     - met in the 130 MHz grade but for the listed engine_offer and drop_counter (rst-130-5); the released chip also misses out_valid by 1.10 ns (rst-rel-1)
+     - met in the 130 MHz grade but for the listed engine_offer and drop_counter (rst-130-5); the released chip also misses out_valid by 0.93 ns (rst-rel-2)
      - the own run times every path through a clear or preset arc into a register that its reset does not hold or a pin (Reset assertion above). The listed misses need RTL changes (sdc/reset_assertion.toml); the released chip is not rebuilt.
+   * - 130 MHz grade: core_clk skew
+     - not met: 2.546 ns at the slow corner against 0.8 ns (own clock check of final-1.6)
+     - the clock of the link's read-side registers (published_pointer, output_hold) is delayed on purpose so that out_valid's same-edge hold needs no delays on the core reset's path (runs record Reset assertion). Their paths are timed and met at sign-off; a chip placing the grade's partitions is not affected, since the partition's own skew is 0.377 ns.
    * - rst_n against out_clk
      - not met by design
      - rst_n presets the out_clk divider, so the word on the pins may be cut at the edge it forces (Design review, A1); the fix needs RTL.
@@ -788,8 +793,8 @@ These checks were skipped, waived or not met along the way. The table gives each
      - two survivors, 96 and 97, in chip-eco-release-5 as in chip-eco-release-3
      - 96 is proved unobservable with test_mode low (mutant96-proof), and the probe asserts that no PMT window is sent in shift mode. 97 stands with mutant 3's argument (chip mutants above).
    * - gate-level runs with the layout's delays
-     - met at the slow and fast corners on the ECO chip's routed netlists with the partitions' (sdf-slow-4, sdf-fast-4 in final-1.4s), with reset_link a listed miss of the testbench; six bad delay files fail (sdf-bad-6)
-     - the simulator's SRAM models report no timing-check violation in any run, so setup and hold at the SRAM pins rest on sign-off alone. A violating synchronizer first stage resolves the same way every time, so the Gray coding and the skew bound of the crossings rest on sign-off (design review G2). reset_link cannot place its earliest cases once out_clk's pin delay is counted, a limit of the testbench (runs record Gate-level runs with the layout's delays).
+     - met at the slow and fast corners on the ECO chip's routed netlists with the partitions' (sdf-slow-5, sdf-fast-5), reset_link included; ten bad delay files fail, among them the link pointers' clears 4 ns late (sdf-bad-7). The 130 MHz grade: see the grade's row above
+     - the simulator's SRAM models report no timing-check violation in any run, so setup and hold at the SRAM pins rest on sign-off alone. A violating synchronizer first stage resolves the same way every time, so the Gray coding and the skew bound of the crossings rest on sign-off (design review G2). The released chip's clear path into out_valid fails reset_link with 1.0 ns more at the slow corner and passes with 0.75 ns (sdf-clear-1 to -4), while the reset assertion run reads it 0.93 ns short with the sign-off uncertainty and derates (rst-rel-2): the released grade's listed miss.
    * - glitch power
      - chip 84.63 mW against 90.0 mW; partitions 14.51 to 14.55 mW, over the partition's 14.08 mW (glitch-power-1 against zero-power-1, +2.3% for the chip)
      - the partition's limit of 14.08 mW is its release 1.2 figure without delays, so any glitch power exceeds it. The design does not change in release 1.4.

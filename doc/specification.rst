@@ -320,7 +320,7 @@ The exceptions, each with its reason in the table:
 * the scan data and enable pins, which the functional mode's case analysis holds;
 * spi_miso after spi_cs_n rises, when the master no longer reads it.
 
-Measured on the layouts of release 1.5 (runs rst-rel-0 and rst-130-0, the reports of the first runs of this script):
+Measured on the layouts of release 1.5 (runs rst-rel-0 and rst-130-0, the reports of the first runs of this script; rst-rel-0 read the working build's ECO netlist, which was not the product's, and the product's own figures, from final-1.6, are in the runs record Reset assertion: out_valid -0.93 ns, the engines -2.73 ns, HITS_DROPPED -0.52 ns):
 
 * released grade (otb_chip_eco): out_valid misses by 1.10 ns at the slow corner under the core reset, and the engines' registers that read the link miss by up to 3.20 ns under the cam and pmt resets, as do the link's drop and truncation counters by up to 0.83 ns;
 * 130 MHz grade: out_valid misses by 3.21 ns under the core reset (5.0 ns of reset buffer tree from the synchronizer to the pointers), the event and track counters by 0.69 and 0.49 ns and the SPI read data by 0.14 ns; the engines' registers that read the link miss by up to 2.53 ns and the link's counters by 0.63 ns under the cam and pmt resets;

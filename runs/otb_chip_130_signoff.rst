@@ -73,3 +73,39 @@ Its RTL is the frozen RTL with the SPI reset fix, synthesized anew, so the testb
 
 The sign-off's clock skew counts the whole tree from the pin, including the test paths. The own clock check measures the core_clk domain flat, partition registers and bank clock pins included, at 0.701 ns against 0.8 ns (slow corner, final-1.5).
 An earlier whole run on the same layout (chip-130-signoff-a) passed every check but levels and record, because the partition's run then still failed its record item.
+
+Release 1.6
+-----------
+
+final-1.6 re-laid the grade's chip for the reset assertion (runs record Reset assertion): reset lines from the core and link reset trees' roots, the link's pointers pulled toward out_valid, and three delay cells on the clock of the link's read-side core_clk registers. The run chip130-signoff-2 (``make signoff`` of a clean clone of 9ead0ef, build/signoff/otb_chip_130) gave::
+
+    SIGNOFF PASS otb_chip_130: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+and its release bars chip130-release-2 (``signoff run signoff/otb_chip_130.toml --release``, same layout)::
+
+    SIGNOFF PASS otb_chip_130: 31 passed; not applicable: frozen, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (chip130-signoff-2)
+     - Release 1.6
+     - Release 1.5 (chip130-signoff-1)
+   * - setup, hold (worst mode and corner)
+     - +0.124 ns, +0.094 ns
+     - +0.174 ns, +0.083 ns
+   * - power at 7.692 ns, clock network
+     - 87.10 mW, 8.82 mW
+     - 86.81 mW, 8.54 mW
+   * - static IR drop
+     - 0.60% (7.22 mV)
+     - 0.60% (7.16 mV)
+   * - hits per second
+     - 16.251 Mhits/s
+     - 16.251 Mhits/s
+   * - lines and branches covered, mutants all and control
+     - 98.3%, 97.3%, 90%, 90%
+     - the same
+
+The partial sign-off of an earlier layout of this work (so130-4, on rst-130-4) failed the electrical item on the fanout of the pointer line's last buffer (12 pins against Liberty's 8), which the leaf buffers of the layout kept mend.
+The own clock check fails its core_clk skew target in this release: 2.546 ns at the slow corner against 0.8 ns, between ``u_out.published_pointer`` behind its clock delay and the earliest bank port (final-1.6 and its second make final-1.6b). The sign-off's own clock items pass. With fill as grounded metal every slack stays positive, func hold at the fast corner +0.099 ns and shift hold at the slow corner +0.147 ns (make fill-timing of the grade, final-1.6).

@@ -20,8 +20,11 @@ Each run times the product's routed chip flat across the four partitions, functi
      - release 1.5's layouts (final-1.5): otb_chip_eco, otb_chip_130
      - first runs of the script, before the clock gate kinds and the table's misses; the paths below
    * - rst-rel-1
-     - otb_chip_eco of final-1.5, unchanged in release 1.6
-     - PASS, failed only as listed: out_valid and out_data (released_link_valid), the engines' take of an offer (engine_offer), HITS_DROPPED (drop_counter)
+     - the working build's otb_chip_eco, which was not the product's netlist (its digest differs from final-1.5's)
+     - PASS, failed only as listed; superseded by rst-rel-2
+   * - rst-rel-2
+     - otb_chip_eco of final-1.6, byte-equal to release 1.3's (make reset-assert in the final-1.6 build, again after the fix below)
+     - PASS, failed only as listed: out_valid and out_data (released_link_valid), the engines' take of an offer (engine_offer), HITS_DROPPED (drop_counter). In the make of final-1.6 the run failed: the product's link synchronizer has two hold buffers between its stages, which the run did not follow, so its last stage stood as a source of its own (92 paths). The run now follows buffers and delay cells there
    * - rst-130-1
      - attempt 1: reset lines built before legalization, pointers pulled toward out_valid
      - out_valid -2.148 ns; counters and read data met
@@ -87,7 +90,7 @@ Through the read pointers the same path is -3.208 ns. The other paths that the r
      - u_spi.hits_truncated, u_spi.hits_dropped (u_event.cnt_truncated, cnt_dropped)
      - -0.632, -0.283
 
-The released chip (rst-rel-1, slow): out_valid -1.097 ns through the read pointers, out_data -3.979 ns, the engines -3.198 ns, HITS_DROPPED -0.829 ns. Every hold number was met at both corners in both grades, and every path of the partition resets.
+The released chip (rst-rel-2, the product's netlist in final-1.6, slow): out_valid -0.926 ns through the read pointers, out_data -2.914 ns, the engines -2.732 ns, HITS_DROPPED -0.521 ns. The first runs (rst-rel-0, rst-rel-1: -1.097, -3.979, -3.198 and -0.829 ns) read the working build's ECO netlist, which was not the product's. Every hold number was met at both corners in both grades, and every path of the partition resets.
 
 Diagnosis
 ---------
@@ -131,12 +134,12 @@ rst-130-4, slow corner (rst-130-5 differs only in the line's two leaf buffers, +
      - rst-130-0
      - rst-130-1
      - rst-130-5
-     - rst-rel-1 (released)
+     - rst-rel-2 (released)
    * - out_valid, core reset, setup
      - -3.208
      - -2.148
      - +1.578
-     - -1.097 (listed)
+     - -0.926 (listed)
    * - out_valid, core reset, hold at the start edge (fast / slow)
      - met
      - met
@@ -161,19 +164,19 @@ rst-130-4, slow corner (rst-130-5 differs only in the line's two leaf buffers, +
      - -0.283
      - +0.120
      - -0.682 (listed)
-     - -0.829 (listed)
+     - -0.521 (listed)
    * - the engines, link reset
      - -2.530
      - -3.106
      - -2.683 (listed)
-     - -3.198 (listed)
+     - -2.732 (listed)
    * - layout's own setup, func_slow, after the routed ECO (layout timer)
      - +0.179
      - +0.038
      - +0.129
      - 
 
-The run's verdict on rst-130-5 and rst-rel-1: PASS, failed only as listed. ``make reset-assert-bad`` (grade): the layout with 2 ns on the last cell of the worst clear path into out_valid fails, and so do a report cut short, an unknown line, a missing report, a path with no number and a listed miss that passes.
+The run's verdict on rst-130-5 and rst-rel-2: PASS, failed only as listed. ``make reset-assert-bad`` (grade): the layout with 2 ns on the last cell of the worst clear path into out_valid fails, and so do a report cut short, an unknown line, a missing report, a path with no number and a listed miss that passes.
 
 What failed or went unchecked
 -----------------------------
@@ -183,3 +186,6 @@ What failed or went unchecked
 * The released grade keeps its misses (released_link_valid, drop_counter, engine_offer): it is not rebuilt, and a metal-only fix would break its equality with release 1.3.
 * rst_n presets the out_clk divider, so a word on the pins may be cut at the edge that rst_n forces (Design review, A1). The run times the pins against their number but cannot show that race, which needs RTL.
 * The removal check at the pointers put 13 hold buffers ahead of the link's line; removal itself is judged by sign-off.
+* The read side's delayed clock breaks the own clock check's core_clk skew target of 0.8 ns in the grade: 2.546 ns at the slow corner and 1.009 ns at the fast one between ``u_out.published_pointer`` and the earliest SRAM port (own clock check of final-1.6). The sign-off's clock checks pass, and every path of the delayed registers is timed and met (chip130 sign-off of final-1.6); the target is not met and stays open, since the alternative, out_valid's hold met by delays on its data, is what made the core reset miss.
+* The grade's gate-level runs with the layout's delays on the kept layout ran reset_link and reset_core only, with the workload for the link's delay (sdf-slow-130-3, sdf-fast-130-3: all pass); the other tests ran on release 1.5's grade layout (sdf-slow-130-2, sdf-fast-130-2).
+

@@ -67,3 +67,8 @@ The chip's testbench tests it where it stands, at the core period of 7.692 ns.
 
 The sign-off's skew among registers leaves out the banks' clock pins. With them the own clock check gives 0.377 ns at the slow corner, where port A of each bank is 0.298 to 0.318 ns ahead of port B on purpose (runs record 130 MHz grade).
 The sign-off runs before final-1.5 (te-130-signoff-b and -c on te-130-2 and te-130-5) failed only the record item, which had no row for the new level yet.
+
+Release 1.6
+-----------
+
+The grade's partition is built unchanged in final-1.6 (te130-signoff-2: SIGNOFF PASS, 29 checks; setup +0.152 ns, hold +0.087 ns, 14.40 mW, as in release 1.5) and passes its release bars (te130-release-2: SIGNOFF PASS, 30 checks). Its new SRAM separation check holds every bank to 7.292 ns at the least: 7.374 ns at the slow corner and 7.552 ns at the fast one (final-1.6).

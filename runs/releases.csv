@@ -1,0 +1,8 @@
+version,commit_built,release_run,tag,tag_commit,note
+1.0,da153ea,release-1,v1.0,1bcf196,partition and chip
+1.1,8d65064,final-1.1,v1.1,198c0ff,with the functional ECO of e85d6ef
+1.2,a486462,final-1.2,v1.2,a03014d,metal-only SPI reset ECO (otb_chip_eco)
+1.3,d92fb73,final-1.3,v1.3,23cac63,repeated with the lock compared in final-1.3r (84dce2c)
+1.4,bfb3bdf,final-1.4,v1.4,ead8b0d,released grade byte-equal to 1.3
+1.5,76b67fd,final-1.5,v1.5,f9262b0,130 MHz grade added
+1.6,9ead0ef,final-1.6,v1.6,,130 MHz grade re-laid for the reset assertion; released grade byte-equal to 1.3
