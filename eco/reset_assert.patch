@@ -1,0 +1,102 @@
+--- a/rtl/event_builder.sv
++++ b/rtl/event_builder.sv
+@@ -2,6 +2,7 @@
+     input  logic        core_clk,
+     input  logic        rst_n,
+     input  logic        core_rst_n,
++    input  logic        link_reset_held,
+     input  logic        entry_valid,
+     output logic        entry_ready,
+     input  logic        entry_eof,
+@@ -267,7 +268,10 @@
+     end
+ 
+     // offer
+-    assign evt_valid = (half_state[offer_half] == HALF_READY);
++    // no offer while link_reset_held stands: the link reset that it starts clears the offered half one
++    // edge later, through its synchronizer's clear, and the engines, which that reset does not hold,
++    // must not take the half while the clear is on its way.
++    assign evt_valid = (half_state[offer_half] == HALF_READY) & ~link_reset_held;
+     assign evt_hits = half_hits[offer_half];
+     assign evt_number = half_number[offer_half];
+     assign evt_t0 = half_t0[offer_half];
+--- a/rtl/otb_chip.sv
++++ b/rtl/otb_chip.sv
+@@ -299,6 +299,7 @@
+         .core_clk          (core_clk_pad),
+         .rst_n             (link_core_rst_n),
+         .core_rst_n        (core_rst_n),
++        .link_reset_held   (link_reset_held),
+         .entry_valid       (entry_valid),
+         .entry_ready       (entry_ready),
+         .entry_eof         (entry_eof),
+@@ -526,6 +527,7 @@
+         .rst_n       (core_rst_n),
+         .reg_rst_n   (reg_rst_n),
+         .scan_en     (scan_en_pad),
++        .reset_core  (reset_core),
+         .out_clk_div (out_clk_div),
+         .out_clk     (out_clk_core),
+         .in_valid    (record_valid),
+--- a/rtl/output_link.sv
++++ b/rtl/output_link.sv
+@@ -3,6 +3,7 @@
+     input  logic        rst_n,
+     input  logic        reg_rst_n,
+     input  logic        scan_en,
++    input  logic        reset_core,
+ 
+     output logic        out_clk_div,
+     input  logic        out_clk,
+@@ -24,10 +25,12 @@
+ 
+     // out_clk divider
+     // it takes the register file's reset, so out_clk keeps running through a core reset.
+-    // it is held high during rst_n, so that the first edge after the release is a falling one.
++    // it is held low during rst_n, so that rst_n forces no rising edge on out_clk: a high out_clk
++    // falls at once, which no receiver samples, and the first edge after the release is a rising one,
++    // at which out_valid is low.
+     always_ff @(posedge core_clk or negedge reg_rst_n) begin
+         if (!reg_rst_n) begin
+-            out_clk_div <= 1'b1;
++            out_clk_div <= 1'b0;
+         end else begin
+             out_clk_div <= ~out_clk_div;
+         end
+@@ -80,9 +83,9 @@
+     end
+ 
+     // hold after rst_n
+-    // out_clk is held during rst_n, so a simulation from a random start never sees the falling-edge
+-    // registers cleared. they are cleared again at the first falling edge after the release, before the
+-    // receiver's first sample, and the hold ends only where out_clk rises, like published_pointer.
++    // out_clk is held low during rst_n, so a simulation from a random start may never see the
++    // falling-edge registers cleared. the hold clears them at every falling edge until it ends, and it
++    // ends only where out_clk rises, like published_pointer.
+     always_ff @(posedge core_clk or negedge reg_rst_n) begin
+         if (!reg_rst_n) begin
+             output_hold <= 1'b1;
+@@ -94,7 +97,9 @@
+     // fifo read and output registers on the falling edge of out_clk
+     // out_clk is core_clk divided, so these paths are timed as one clock family and need no synchronizer.
+     // the core reset clears only the pointers, so the word on the pins finishes its cycle.
+-    assign empty = (published_pointer == read_pointer);
++    // the read side also sees the fifo empty while the core reset's request stands, so no word starts
++    // at an edge that the reset's clear of the pointers may not reach in time
++    assign empty = (published_pointer == read_pointer) | reset_core;
+ 
+     always_ff @(negedge out_clk or negedge rst_n) begin
+         if (!rst_n) begin
+--- a/rtl/spi_registers.sv
++++ b/rtl/spi_registers.sv
+@@ -229,7 +229,9 @@
+             end
+             events <= saturating_add(events, {15'd0, cnt_event});
+             tracks <= saturating_add(tracks, {15'd0, cnt_track});
+-            hits_dropped <= saturating_add(hits_dropped, cnt_dropped ? cnt_dropped_count : 16'd0);
++            // a drop count is added only while link_reset_held is low: the link reset that it starts
++            // clears the count one edge later, through its synchronizer's clear
++            hits_dropped <= saturating_add(hits_dropped, (cnt_dropped && !link_reset_held) ? cnt_dropped_count : 16'd0);
+             hits_truncated <= saturating_add(hits_truncated, {15'd0, cnt_truncated});
+             partial_hits <= saturating_add(partial_hits, {15'd0, cnt_partial});
+             unpaired <= saturating_add(unpaired, {15'd0, cnt_unpaired});
