@@ -241,8 +241,8 @@ The receiver needs 6.0 ns of setup and 1.0 ns of hold to the rising edge of out_
 A word is sent in every out_clk cycle with out_valid high.
 Records follow one another without gaps inside a record, and out_valid is low between records only when nothing is waiting.
 
-out_clk runs without a break from the end of rst_n. The core reset and the other resets of RESET_CONTROL neither stop nor shift it, so its rising edges stay one out_clk period apart through them.
-A core reset stops the link at a word boundary. The word on the pins when the reset starts is held for its whole out_clk cycle, and out_valid is low from the next falling edge of out_clk until new words are queued.
+out_clk is low during rst_n and runs without a break from its end, starting with a rising edge. The core reset and the other resets of RESET_CONTROL neither stop nor shift it, so its rising edges stay one out_clk period apart through them.
+A core reset stops the link at a word boundary. The word on the pins when the reset starts is held for its whole out_clk cycle, and out_valid is low from the next falling edge of out_clk until new words are queued. No word starts while the reset's request stands.
 A word due to leave at the very core_clk edge at which the reset starts is either sent whole or not sent.
 The record may be cut there, and no word of it is sent again.
 
@@ -489,7 +489,9 @@ The reset starts at the third rising edge of core_clk after spi_cs_n rises at th
      - as cam and pmt
      - as cam and pmt
 
-When rst_n falls while out_clk is low, out_clk rises at once and the word on the pins may be cut at that edge, since out_valid and out_data are cleared by the same reset; a receiver must not take a word at the rising edge of out_clk that rst_n forces. out_valid is low and out_data zero at the pins within one out_clk period of the fall of rst_n at its pin (Specification, Reset assertion).
+rst_n holds out_clk low. A high out_clk falls at once, and rst_n forces no rising edge, so the receiver sees no edge while out_valid and out_data are cleared. out_valid is low and out_data zero at the pins within one out_clk period of the fall of rst_n at its pin, and out_valid is low at the first rising edge of out_clk after the release (Specification, Reset assertion).
+rst_n is asynchronous to core_clk. When it falls just before a core_clk edge at which out_clk rises, that edge can still start as a short pulse while the pins clear, and a receiver must not take a word at it. The window is the spread of the reset's paths to the divider and to the pins, which the specification's section Reset assertion states.
+Releases up to 1.6 (otb_chip and otb_chip_eco) held out_clk high during rst_n, so that a fall of rst_n while out_clk was low forced a rising edge at once.
 
 After a link reset each receiver waits for its frame input to be low before it accepts a frame, so a frame or window in progress at the release is ignored on both sides alike, and pairing restarts at the next trigger.
 In shift mode (test_mode high) every reset follows the rst_n pin alone and RESET_CONTROL has no effect.
@@ -518,6 +520,10 @@ Where requests meet
      - carried out normally
    * - an SPI access during rst_n
      - ignored
+   * - a cam or pmt reset at the edge where idle engines take an offered event
+     - the take completes and the event is finished and sent; an event not yet taken is discarded
+   * - a link reset at the edge where a frame's drop count reaches HITS_DROPPED
+     - the count is discarded with the link's contents
    * - a RESET_CONTROL write while that reset is held
      - the count starts again
    * - COUNTER_CLEAR in the same cycle as a counted event

@@ -347,6 +347,107 @@ The plan as changed after its review (Design review, A1 to A11) and its first ru
 The engines' registers that read the link under the cam and pmt resets are short by the logic from the offered half into the engines (about 5 ns) after 4.4 ns of reset from ``link_reset_held``, more than a line can save. Should three attempts leave them short, they stay listed with their best figure; the RTL change they would need is to qualify the offer that the engines take (``evt_valid``) with ``link_reset_held``, a synchronous core_clk signal one edge ahead of the clear, after which the clear's arrival no longer matters to them.
 The released grade is measured by the same run and not rebuilt; its misses are listed, or mended by a metal-only ECO of otb_chip_eco where spare cells allow.
 
+Fixes at the cause (release 1.7)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 left four broken promises in the product: the engines' take of an offer under the cam and pmt resets (engine_offer, -2.73 ns), out_valid under the core reset (released_link_valid, -0.93 ns), HITS_DROPPED under the link reset (drop_counter, -0.52 ns), all at the slow corner in rst-rel-2, and the out_clk edge that rst_n forces (Design review A1).
+Release 1.7 fixes them in the RTL, with the patch eco/reset_assert.patch applied after eco/spi_reset.patch.
+The product becomes otb_chip_eco2, a metal-only ECO on the routed otb_chip_eco that claims and rewires spare cells, and the 130 MHz grade is built from the RTL with both patches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 30
+
+   * - Point
+     - RTL change
+     - Promise restored
+   * - engine_offer
+     - The halves' states (``half_state``, ``t0_half``, ``offer_half``) leave the link reset's asynchronous clear. The core reset clears them at once, and ``link_reset_held`` clears them at the next core_clk edge.
+     - Interface specification, Resets (cam and pmt): an event that the engines take at the edge where the reset starts is taken whole and stays theirs until it is sent, and every other event is discarded. No half stays taken and no event is taken in part.
+   * - released_link_valid
+     - The output registers see the FIFO empty while the core reset's request (``reset_core``, the RESET_CONTROL counter's output) stands. The read pointer, which the reset's clear holds, keeps the FIFO's own compare.
+     - Interface specification, Output link: out_valid is low from the next falling edge of out_clk after the reset starts, the word on the pins finishes its cycle, and no other word starts.
+   * - drop_counter
+     - HITS_DROPPED adds a frame's drop count only while ``link_reset_held`` is low.
+     - Interface specification, Register map: HITS_DROPPED reads the count before the link reset, or that count plus the frame's drop count, and never a sum that the clear cut.
+   * - A1
+     - The out_clk divider is reset low.
+     - Interface specification, Resets: rst_n forces no rising edge on out_clk. A high out_clk falls at once, out_clk stays low during rst_n, and its first edge after the release is a rising one, at which out_valid is low.
+
+The candidate for engine_offer was to qualify the offer that the engines take with ``link_reset_held``.
+It was tried in the ECO's development runs (eco2-dev-1 and eco2-dev-2): the link reset's clear of ``offer_half`` still reached the engines' state registers through the offered event's hit count, whose compare the take gates only several gates later, and the timer cannot show that path false (-0.94 ns).
+With the states cleared synchronously, no clear of the link reset reaches the offer at all.
+A10 (EVENTS and TRACKS counting records that a core reset cuts) is not changed in this release.
+
+Spares
+^^^^^^
+
+Every chip spare group holds two scan flip-flops, two inverters, two each of NAND2, NOR2, NOR3 and MUX2, one each of A21O, O21AI, OR2 and AND2, a BUF2, a BUF4, tie-low cells for every input and one tie-high cell.
+Before the ECO the chip held 393 free spares.
+The groups nearest the units are all whole but g13, which the SPI reset ECO used:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Nearest groups (distance from the unit's centre)
+   * - u_out
+     - g05 (57 um), g10 (227 um), g20 (363 um)
+   * - u_event
+     - g02 (18 um), g00 (519 um)
+   * - u_iter
+     - g01 (14 um), g08 (565 um)
+   * - u_spi
+     - g00 (55 um), g13 (392 um, six cells taken)
+   * - u_clkrst
+     - g00 (172 um), g04 (533 um)
+
+Each fix claims the nearest free spare that does its function: an AND2, an A21O with B1 tied low or a MUX2 with A0 tied low where a gate must AND a net with a side input.
+A far side input is taken from a spare buffer beside its driver, so that the source's own loads keep their delay.
+The figures below are those of the ECO's development run eco2-dev-4 on otb_chip_eco's routed database (setup at the slow corner, hold at the fast corner, functional mode).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Spares claimed
+     - New arcs
+   * - engine_offer
+     - six ANDs (g00 MUX2 and A21O, g02 A21O, AND2 and MUX2, g06 A21O), 233 to 262 um from their flip-flops, and the BUF2 of g00, 174 um from ``link_reset_held``. The six clear pins move to the core reset's tree.
+     - ``link_reset_held`` to the states' D: setup +5.94 ns at least, hold +0.51 ns
+   * - released_link_valid
+     - the MUX2 of g05, 12 um from its loads, and the BUF4 of g00, 100 um from the request's driver
+     - the request to out_valid and out_data: setup +4.16 ns, hold +0.36 ns
+   * - drop_counter
+     - the AND2 of g00, 386 um from the sum's gates
+     - ``link_reset_held`` to HITS_DROPPED: setup +1.53 ns, hold +0.62 ns
+   * - A1
+     - an inverter of g05, 54 um from the divider. The divider's loads and its D move onto the inverter, so the flip-flop, still cleared by rst_n, now holds out_clk_div itself.
+     - the divider's loop: setup +5.77 ns, hold +0.25 ns
+
+The fix for A1 leaves one race that no fix at the divider removes.
+rst_n is asynchronous, so when it falls within the divider's clear delay before a core_clk edge at which out_clk rises, that edge can still start, as a high pulse cut short by the clear, while out_valid and out_data clear.
+The window is the spread of the two reset paths, not the half out_clk period of release 1.6.
+
+The run with masks
+^^^^^^^^^^^^^^^^^^
+
+The drop count and the link's output registers are now held by a gate whose other input is the source itself: ``link_reset_held`` for the drop count and the core reset's request for the output registers.
+Their clear paths are false at setup, since the gate's output settles when the source's own path through it does, and that path is timed by the functional constraints.
+The run shows this with masks: for a register source, every input of a standard logic cell that the source alone drives to a known value while it asserts, and that does not lead to one of its clears, is held at that value at setup.
+A path through a gate so held is no path, and a register whose data input the masks hold is reported as held by them, which the exception of out_data under the core reset accepts in place of out_valid's own path.
+Hold at the start edge is timed without masks, and so is every port source, whose own paths the functional constraints do not time.
+A run with the masks off (RESET_BAD_NO_MASKS) must fail on the product.
+
+The 130 MHz grade
+^^^^^^^^^^^^^^^^^
+
+The grade's chip is built from the RTL with both patches.
+The delayed clock on the link's read side goes, since out_valid's clear path is false at setup now, and out_valid's same-edge hold is repaired on its data as in the released grade.
+The reset lines to the link's pointers and drop count go too, and so does the pull of the pointers toward out_valid.
+The lines to the engines' state and count pulses and to the truncation count stay: those paths are still timed through the core and link resets' trees, which the RTL change does not touch.
+The grade must pass the run with no listed miss and its own clock check with core_clk skew of 0.8 ns or less at both corners.
+
 Floorplan
 ---------
 

@@ -8,18 +8,25 @@
      input  logic        entry_valid,
      output logic        entry_ready,
      input  logic        entry_eof,
-@@ -267,7 +268,10 @@
-     end
+@@ -218,8 +219,16 @@
+     assign t0_later = ~t0_same & ~window_distance[3];
+     assign t0_ready = t0_active & half_has_window[t0_half] & ~t0_later;
  
-     // offer
--    assign evt_valid = (half_state[offer_half] == HALF_READY);
-+    // no offer while link_reset_held stands: the link reset that it starts clears the offered half one
-+    // edge later, through its synchronizer's clear, and the engines, which that reset does not hold,
-+    // must not take the half while the clear is on its way.
-+    assign evt_valid = (half_state[offer_half] == HALF_READY) & ~link_reset_held;
-     assign evt_hits = half_hits[offer_half];
-     assign evt_number = half_number[offer_half];
-     assign evt_t0 = half_t0[offer_half];
+-    always_ff @(posedge core_clk or negedge rst_n) begin
+-        if (!rst_n) begin
++    // the halves' states take the link reset from link_reset_held at the next edge, not through its
++    // synchronizer's clear, because the engines, which that reset does not hold, read the offer
++    // within the same cycle. a take at that edge completes, and the half stays taken.
++    always_ff @(posedge core_clk or negedge core_rst_n) begin
++        if (!core_rst_n) begin
++            half_state[0] <= HALF_FREE;
++            half_state[1] <= HALF_FREE;
++            t0_half <= 1'b0;
++            offer_half <= 1'b0;
++        end else if (link_reset_held) begin
+             half_state[0] <= HALF_FREE;
+             half_state[1] <= HALF_FREE;
+             t0_half <= 1'b0;
 --- a/rtl/otb_chip.sv
 +++ b/rtl/otb_chip.sv
 @@ -299,6 +299,7 @@
@@ -48,7 +55,13 @@
  
      output logic        out_clk_div,
      input  logic        out_clk,
-@@ -24,10 +25,12 @@
+@@ -19,15 +20,18 @@
+     logic [5:0]  write_pointer;
+     logic [5:0]  read_pointer;
+     logic [5:0]  published_pointer;
++    logic        fifo_empty;
+     logic        empty;
+     logic        output_hold;
  
      // out_clk divider
      // it takes the register file's reset, so out_clk keeps running through a core reset.
@@ -63,7 +76,7 @@
          end else begin
              out_clk_div <= ~out_clk_div;
          end
-@@ -80,9 +83,9 @@
+@@ -80,9 +84,9 @@
      end
  
      // hold after rst_n
@@ -76,17 +89,27 @@
      always_ff @(posedge core_clk or negedge reg_rst_n) begin
          if (!reg_rst_n) begin
              output_hold <= 1'b1;
-@@ -94,7 +97,9 @@
+@@ -94,14 +98,18 @@
      // fifo read and output registers on the falling edge of out_clk
      // out_clk is core_clk divided, so these paths are timed as one clock family and need no synchronizer.
      // the core reset clears only the pointers, so the word on the pins finishes its cycle.
 -    assign empty = (published_pointer == read_pointer);
-+    // the read side also sees the fifo empty while the core reset's request stands, so no word starts
-+    // at an edge that the reset's clear of the pointers may not reach in time
-+    assign empty = (published_pointer == read_pointer) | reset_core;
++    // the output registers also see the fifo empty while the core reset's request stands, so no word
++    // starts at an edge that the reset's clear of the pointers may not reach in time. the read pointer,
++    // which that clear holds, keeps the fifo's own compare.
++    assign fifo_empty = (published_pointer == read_pointer);
++    assign empty = fifo_empty | reset_core;
  
      always_ff @(negedge out_clk or negedge rst_n) begin
          if (!rst_n) begin
+             read_pointer <= '0;
+         end else if (output_hold) begin
+             read_pointer <= '0;
+-        end else if (!empty) begin
++        end else if (!fifo_empty) begin
+             read_pointer <= read_pointer + 1'b1;
+         end
+     end
 --- a/rtl/spi_registers.sv
 +++ b/rtl/spi_registers.sv
 @@ -229,7 +229,9 @@
