@@ -6,6 +6,7 @@ include flow/track_engine_backend.mk
 include flow/otb_chip.mk
 include flow/otb_chip_backend.mk
 include flow/otb_chip_eco.mk
+include flow/otb_chip_eco2.mk
 include flow/base_layers.mk
 include flow/own_checks.mk
 include flow/sram_separation.mk
@@ -22,7 +23,7 @@ include flow/glitch_power.mk
 SIGNOFF := signoff
 CI_OUT := build/ci
 
-.PHONY: all model-test cases bench bench-track-engine bench-eco mutants early ci signoff signoff-track-engine signoff-chip pictures clean release-figures \
+.PHONY: all model-test cases bench bench-track-engine bench-eco bench-eco2 mutants early ci signoff signoff-track-engine signoff-chip pictures clean release-figures \
 	ci-130 bench-grade signoff-130 signoff-grade views-130
 
 all: te-place chip-place
@@ -47,17 +48,20 @@ mutants:
 # constraints before routing
 early: te-early chip-early
 
-# testbench on the RTL copy with the functional ECO's patch
+# testbench on the RTL copies with the functional ECOs' patches
 bench-eco: eco-rtl
 	$(SIGNOFF) run signoff/otb_chip_eco.toml --only lock,design,bench,coverage --out $(CI_OUT)/otb_chip_eco_function
 
-ci: model-test bench bench-track-engine bench-eco mutants te-ci chip-early ci-130
+bench-eco2: eco2-rtl
+	$(SIGNOFF) run signoff/otb_chip_eco2.toml --only lock,design,bench,coverage --out $(CI_OUT)/otb_chip_eco2_function
+
+ci: model-test bench bench-track-engine bench-eco bench-eco2 mutants te-ci chip-early ci-130
 
 # the 130 MHz grade in CI: lock, design and testbench of both levels, and the constraints on placements
 ci-130:
 	$(MAKE) GRADE=130 bench-grade te-ci chip-early
 
-bench-grade: eco-rtl
+bench-grade: eco2-rtl
 	$(SIGNOFF) run signoff/$(CHIP_NAME).toml --only lock,design,bench,coverage --out $(CI_OUT)/$(CHIP_NAME)_function
 	$(SIGNOFF) run signoff/$(TE_NAME).toml --only lock,design,bench,coverage --out $(CI_OUT)/$(TE_NAME)_function
 
@@ -90,12 +94,14 @@ signoff: te-backend chip-backend
 	$(MAKE) signoff-track-engine || status=1; \
 	$(MAKE) signoff-chip || status=1; \
 	$(MAKE) signoff-chip-eco || status=1; \
+	$(MAKE) signoff-chip-eco2 || status=1; \
 	$(MAKE) -k bench own-checks own-checks-bad te-check-floorplan chip-check-floorplan || status=1; \
-	$(MAKE) -j 2 reset-assert || status=1; \
+	$(MAKE) own-checks-eco2 || status=1; \
+	$(MAKE) -k -j 2 reset-assert reset-assert-bad || status=1; \
 	$(MAKE) sram-separation || status=1; \
 	$(MAKE) -k exceptions exceptions-bad own-edge-paths fill-timing fill-timing-bad || status=1; \
-	$(MAKE) views views-eco || status=1; \
-	$(MAKE) -k base-layers base-layers-bad gates-eco antenna-strict-eco || status=1; \
+	$(MAKE) views views-eco views-eco2 || status=1; \
+	$(MAKE) -k base-layers base-layers-bad base-layers-eco2 gates-eco gates-eco2 antenna-strict-eco antenna-strict-eco2 || status=1; \
 	wait $$antenna || status=1; cat build/antenna_strict.log; \
 	wait $$grade || { status=1; echo "signoff: the 130 MHz grade failed (build/signoff_130.log)"; }; \
 	exit $$status

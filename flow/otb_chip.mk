@@ -10,11 +10,11 @@ CHIP_COMMON := $(wildcard flow/common/*.tcl) $(CHIP_FLOW)/views.tcl $(CHIP_FLOW)
 CHIP_RTL ?= $(wildcard rtl/*.sv)
 
 # The released grade synthesizes the frozen RTL. Another grade synthesizes the copy with the SPI
-# reset fix applied, which the ECO's rule makes in build/eco_GRADE.
+# reset and reset assertion fixes applied, which the second ECO's rule makes in build/eco2_GRADE.
 ifeq ($(GRADE),)
 CHIP_SOURCES := $(CHIP_RTL)
 else
-CHIP_SOURCES := $(patsubst rtl/%,build/eco$(G)/rtl/%,$(CHIP_RTL))
+CHIP_SOURCES := $(patsubst rtl/%,build/eco2$(G)/rtl/%,$(CHIP_RTL))
 endif
 
 # pads, with the platform's LEF beside its cells
