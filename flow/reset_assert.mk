@@ -1,10 +1,10 @@
 # Reset assertion through the clear and preset arcs (specification, Reset assertion)
-# The product is otb_chip_eco in the released grade and otb_chip_130 in the 130 MHz grade. The run
+# The product is otb_chip_eco2 in the released grade and otb_chip_130 in the 130 MHz grade. The run
 # is made in the open timer, since the layout's timer has no clear or preset arcs (tools/README.rst).
 RESET_DIR := build/reset_assert$(G)
 RESET_TABLE := sdc/reset_assertion.toml
 RESET_GRADE := $(if $(GRADE),$(GRADE),released)
-RESET_CHIP := $(if $(GRADE),$(CHIP_FINAL),$(ECO_FINAL))
+RESET_CHIP := $(if $(GRADE),$(CHIP_FINAL),$(ECO2_FINAL))
 RESET_CORNERS := slow fast
 RESET_LIMIT := timeout 1800
 TIMER_RUN = openroad -no_init -no_splash -exit -threads $(THREADS)
@@ -41,14 +41,18 @@ reset-assert: $(foreach corner,$(RESET_CORNERS),$(RESET_DIR)/$(corner).txt)
 	$(PYTHON) scripts/check_reset_assert.py --table $(RESET_TABLE) --grade $(RESET_GRADE) $^
 
 # bad inputs, each of which must fail: the layout with 2 ns on the last cell of the worst clear
-# path into out_valid, a report cut short, a line that the check does not understand, a missing
-# report, and a listed miss that passes
-$(RESET_DIR)/bad/late_out_valid.txt: reset-assert-force
-	$(call reset_run,$@,slow,RESET_BAD_ENDPOINT='u_out.out_valid*/D' RESET_BAD_DELAY=2.0)
+# path into HITS_TRUNCATED, the run with its masks off, a report cut short, a line that the check
+# does not understand, a missing report, and a listed miss that passes
+$(RESET_DIR)/bad/late_counter.txt: reset-assert-force
+	$(call reset_run,$@,slow,RESET_BAD_ENDPOINT='u_spi.hits_truncated*/D' RESET_BAD_DELAY=2.0)
 
-reset-assert-bad: $(RESET_DIR)/bad/late_out_valid.txt
+$(RESET_DIR)/bad/no_masks.txt: reset-assert-force
+	$(call reset_run,$@,slow,RESET_BAD_NO_MASKS=1)
+
+reset-assert-bad: $(RESET_DIR)/bad/late_counter.txt $(RESET_DIR)/bad/no_masks.txt
 	@mkdir -p $(RESET_DIR)/bad
-	@$(call must_fail,$(PYTHON) scripts/check_reset_assert.py --table $(RESET_TABLE) --grade $(RESET_GRADE) $<,late out_valid clear)
+	@$(call must_fail,$(PYTHON) scripts/check_reset_assert.py --table $(RESET_TABLE) --grade $(RESET_GRADE) $<,late counter clear)
+	@$(call must_fail,$(PYTHON) scripts/check_reset_assert.py --table $(RESET_TABLE) --grade $(RESET_GRADE) $(word 2,$^),run without masks)
 	@$(call must_fail,$(PYTHON) scripts/check_reset_assert.py --table $(RESET_TABLE) --grade case $(RESET_CASES)/cut_short.txt,report cut short)
 	@$(call must_fail,$(PYTHON) scripts/check_reset_assert.py --table $(RESET_TABLE) --grade case $(RESET_CASES)/unknown_line.txt,unknown line)
 	@$(call must_fail,$(PYTHON) scripts/check_reset_assert.py --table $(RESET_TABLE) --grade case $(RESET_CASES)/missing.txt,missing report)

@@ -25,8 +25,12 @@ LINES = {
     "next": re.compile(r"^asserts_next (\S+) (\S+)$"),
     "ends": re.compile(r"^ends (setup|hold) (\S+) held (\d+) listed (\d+)$"),
     "bad": re.compile(r"^bad_input delay ([\d.]+) cell (\S+)$"),
+    "bad_masks": re.compile(r"^bad_input (no_masks)$"),
     "end": re.compile(r"^end sources (\d+)$"),
+    "masks": re.compile(r"^masks setup (\S+) pins (\d+) ends (\d+)$"),
+    "masked": re.compile(r"^masked_end setup (\S+) (\S+) value ([01])$"),
 }
+MASKED = re.compile(r"^masked_end (setup) (\S+) (\S+) value ([01])$")
 
 
 def match(patterns, name):
@@ -41,14 +45,16 @@ def row_applies(row, grade, check, source, kind, endpoint):
             and match(row.get("endpoint", "*"), endpoint))
 
 
-def requirement_met(row, paths, source, check):
-    """A row's requirement: every path of the same source and check into the named endpoints is
-    present and meets its number."""
+def requirement_met(row, paths, masked, source, check):
+    """A row's requirement: every path of the same source and check into the named endpoints meets
+    its number, and each such endpoint has a path or is held by the source's masks."""
     if "requires" not in row:
         return True
     found = [slack for (p_source, p_check, endpoint, slack) in paths
              if p_source == source and p_check == check and match(row["requires"], endpoint)]
-    return bool(found) and all(slack != "none" and float(slack) >= 0 for slack in found)
+    held = [endpoint for (m_source, m_check, endpoint) in masked
+            if m_source == source and m_check == check and match(row["requires"], endpoint)]
+    return bool(found or held) and all(slack != "none" and float(slack) >= 0 for slack in found)
 
 
 def judge(report, grade, table, seen_misses, detail):
@@ -59,10 +65,14 @@ def judge(report, grade, table, seen_misses, detail):
         print(f"FAIL {report}: {error}")
         return 1
     paths = []
+    masked = []
     for line in lines:
         found = PATH.match(line)
         if found:
             paths.append((found.group(2), found.group(1), found.group(4), found.group(6)))
+        found = MASKED.match(line)
+        if found:
+            masked.append((found.group(2), found.group(1), found.group(3)))
     failures = 0
     run = None
     ended = False
@@ -94,7 +104,7 @@ def judge(report, grade, table, seen_misses, detail):
                         break
             if verdict is None:
                 for row in table.get("except", []):
-                    if row_applies(row, grade, check, source, kind, endpoint) and requirement_met(row, paths, source, check):
+                    if row_applies(row, grade, check, source, kind, endpoint) and requirement_met(row, paths, masked, source, check):
                         verdict = ("except " + row["name"], None)
                         break
             if verdict is None:
@@ -145,6 +155,10 @@ def judge(report, grade, table, seen_misses, detail):
                 failures += 1
         elif kind == "source":
             sources += 1
+        elif kind == "masks":
+            print(f"{report}: {fields[0]} masks {fields[1]} logic inputs at setup, {fields[2]} registers held by them")
+        elif kind == "bad_masks":
+            print(f"{report}: bad input, the run without masks")
         elif kind == "bad":
             print(f"{report}: bad input, {fields[0]} ns on {fields[1]}")
         elif kind == "end":

@@ -198,6 +198,85 @@ proc clear_root {pin} {
     return [expr {$driver eq "" ? "" : [name $driver]}]
 }
 
+# a standard cell with no clock or enable pin, through which a mask is followed
+proc logic_cell {cell} {
+    if {[get_property $cell is_hierarchical]} {
+        return 0
+    }
+    if {![regexp {^sg13g2_[a-z0-9]+_[0-9]+$} [get_property $cell ref_name]]} {
+        return 0
+    }
+    expr {![llength [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK || lib_pin_name == GATE"]]}
+}
+
+proc net_loads {pin} {
+    get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"
+}
+
+# masks of a register source: the logic inputs that the source alone drives to a known value while
+# it asserts, away from its clears. At setup a path through such a gate is settled by the source's
+# own path into the endpoint, which the functional constraints time, so the mask blocks it there.
+# The registers whose data input the masks hold are returned as well.
+proc source_masks {driver value asserted} {
+    set clear_cone {}
+    foreach pin [get_fanin -to $asserted -flat -trace_arcs all] {
+        dict set clear_cone [name $pin] 1
+    }
+    set_case_analysis $value $driver
+    set masks {0 {} 1 {}}
+    set ends {}
+    set seen {}
+    set front [list $driver]
+    while {[llength $front]} {
+        set next {}
+        foreach pin $front {
+            foreach load [net_loads $pin] {
+                if {[dict exists $seen [name $load]]} continue
+                dict set seen [name $load] 1
+                set cell [get_cells -of_objects $load]
+                if {![logic_cell $cell]} continue
+                set outs [get_pins -of_objects $cell -filter "direction == output"]
+                set load_value [sta::pin_sim_logic_value $load]
+                if {![dict exists $clear_cone [name $load]] && $load_value in {0 1}} {
+                    dict lappend masks $load_value $load
+                }
+                lappend next {*}$outs
+            }
+        }
+        set front $next
+    }
+    unset_case_analysis $driver
+    return $masks
+}
+
+# registers whose data input is held by the masks
+proc masked_ends {masks} {
+    set ends {}
+    set front [concat {*}[dict values $masks]]
+    set seen {}
+    while {[llength $front]} {
+        set next {}
+        foreach pin $front {
+            set cell [get_cells -of_objects $pin]
+            foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+                if {[dict exists $seen [name $out]]} continue
+                dict set seen [name $out] 1
+                if {[sta::pin_sim_logic_value $out] ni {0 1}} continue
+                foreach load [net_loads $out] {
+                    set load_cell [get_cells -of_objects $load]
+                    if {[logic_cell $load_cell]} {
+                        lappend next $load
+                    } elseif {[get_property $load lib_pin_name] eq "D" && [sta::pin_sim_logic_value $load] in {0 1}} {
+                        lappend ends $load
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    lsort -unique $ends
+}
+
 set out [open $report w]
 set period [get_property [get_clocks core_clk] period]
 puts $out "run design $::env(FLAT_TOP) corner $corner mode $::env(FLAT_MODE) clocks $::env(FLAT_CLOCKS) period $period\
@@ -220,6 +299,9 @@ if {[info exists ::env(RESET_BAD_ENDPOINT)]} {
     # the cell's late delay scaled so that it grows by the bad input's delay
     set_timing_derate -late -cell_delay [expr {1.0 + $::env(RESET_BAD_DELAY) / $delay}] $cell
     puts $out "bad_input delay $::env(RESET_BAD_DELAY) cell [name $cell]"
+}
+if {[info exists ::env(RESET_BAD_NO_MASKS)]} {
+    puts $out "bad_input no_masks"
 }
 
 set sources {}
@@ -316,7 +398,26 @@ foreach source $sources {
         puts $out "asserts_next $source_name $other"
     }
 
+    # masks at setup, not for a port, whose path the functional constraints do not time
+    set masks {0 {} 1 {}}
+    if {$kind eq "register" && ![info exists ::env(RESET_BAD_NO_MASKS)]} {
+        set masks [source_masks $driver $value $asserted]
+    }
+    set mask_count [llength [concat {*}[dict values $masks]]]
+
     foreach {side check} {max setup min hold} {
+        if {$check eq "setup" && $mask_count} {
+            dict for {mask_value pins} $masks {
+                if {[llength $pins]} {
+                    set_case_analysis $mask_value $pins
+                }
+            }
+            set held_ends [masked_ends $masks]
+            puts $out "masks setup $source_name pins $mask_count ends [llength $held_ends]"
+            foreach end_pin $held_ends {
+                puts $out "masked_end setup $source_name [name $end_pin] value [sta::pin_sim_logic_value $end_pin]"
+            }
+        }
         set ends [find_timing_paths -from $from -through $asserted -path_delay $side -group_path_count 1000000 \
             -endpoint_path_count 1 -unconstrained]
         set counts {held 0 listed 0}
@@ -386,6 +487,13 @@ foreach source $sources {
             }
         }
         puts $out "ends $check $source_name held [dict get $counts held] listed [dict get $counts listed]"
+        if {$check eq "setup" && $mask_count} {
+            dict for {mask_value pins} $masks {
+                if {[llength $pins]} {
+                    unset_case_analysis $pins
+                }
+            }
+        }
     }
 }
 puts $out "end sources [llength $sources]"
