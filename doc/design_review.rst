@@ -13,6 +13,7 @@ For release 1.3 the power plan (Specification, Power) was read in the same way, 
 For release 1.4 the plan of the gate-level simulation with the layout's delays (Specification, Gate-level simulation with delays) was read by one reviewer with the requirements, the specification, the interface, the constraints and the crossing tables before the runs, and its findings are G1 to G15.
 For release 1.5 the plan of the 130 MHz grade (Specification, Speed grade at 130 MHz) was read by one reviewer who had no part in it, with the requirements, the constraints, the grade's layout settings and the limits, hunting faults between the budgets, the clocks and the layout, and its findings are T1 to T11.
 For release 1.6 the plan of the reset assertion work (Specification, Reset assertion) was read in the same way before the grade's first layout run, and its findings are A1 to A11.
+For release 1.7 the fixes at the cause (Specification, Reset assertion, Fixes at the cause) were read by one reviewer who had no part in them, with the requirements, the plan, the patched RTL, the ECO's scripts and the run's masks, and its findings are B1 to B8.
 
 .. list-table::
    :header-rows: 1
@@ -550,3 +551,59 @@ Each serious finding got a run or stands listed.
      - A write that straddles a short rst_n is still carried out, though SPI accesses during rst_n are ignored.
      - This is the listed reset_spi miss of the released chip, mended in otb_chip_eco by the SPI reset ECO; the 130 MHz grade is built from the RTL with that fix.
      - as in release 1.2
+
+Fixes at the cause
+------------------
+
+For release 1.7 one reviewer who had no part in the plan read the requirements, the plan of the specification's section Reset assertion (Fixes at the cause), the RTL with both patches, the ECO's script, its reference netlist script and the run's masks, hunting faults between the resets, the clocks, the spare cells and the layout.
+It read the ECO's development runs eco2-dev-1 to eco2-dev-4 and the reset assertion reports of eco2-dev-4, and ran no tool.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - Id
+     - Severity
+     - Finding
+     - Fix
+     - Covered by
+   * - B1
+     - serious
+     - With the halves' states cleared one edge after ``link_reset_held`` rises, a half that is ready through that cycle can be taken by idle engines at the next edge, after the cam or pmt reset has started, and its event is sent where the interface says it is discarded.
+     - The offer is also qualified with ``link_reset_held``, now a plain core_clk path since ``offer_half`` has no clear of the link reset. In the ECO a MUX2 with a tie-high input forces the offered half's state bit into the take's NOR to not ready.
+     - eco2-dev-5 (the new arcs), the reset assertion run, and the testbench's offer sweep (reset_offer)
+   * - B2
+     - minor
+     - The promise on a drop count at the reset's edge was stated two ways: a count whose end mark was taken the edge before ``link_reset_held`` rises is still added at that edge.
+     - The specification and the interface (Where requests meet) state one rule: a count taken before the edge at which the link reset is held is added there, a later one is discarded.
+     - the testbench's drop sweep (reset_drop)
+   * - B3
+     - minor
+     - The residual rst_n race at a rising out_clk edge was described as the spread of two reset paths, without the receiver's hold and the divider's clock-to-pin delay, and gave the receiver no rule that it can keep.
+     - The specification states the window's terms, and the interface gives the receiver's rule: discard every word sampled at or after its own fall of rst_n.
+     - the testbench's rst_n sweep (rst_n_link); no figure of the window is computed (open)
+   * - B4
+     - minor
+     - ``output_hold`` now ends at the first edge after the release, a rising one, so it never holds a falling edge and its branches cannot be reached; its comment said otherwise.
+     - The comment is corrected. The register stays, since removing it would change the product's netlist beyond the ECO. Its unreachable branches count against the product's coverage and mutants.
+     - open, listed
+   * - B5
+     - minor
+     - The reference netlist script moved scan data pins behind the new gates, which the routed ECO leaves on the chain, so the reference was not the product on two scan paths.
+     - The script leaves scan data pins where they are, as the ECO does. The scan shift simulation runs on the product's netlist.
+     - own-checks-eco2 (scan shift)
+   * - B6
+     - minor
+     - The run does not check, mask by mask, that the source's own path through a masked pin is constrained and met, and out_data's exception accepted a masked out_valid at either value.
+     - out_data's exception now requires out_valid's data input held low (requires_value). The per-mask check of the source's own path is not written; the premise holds for the product, whose masked cones end at core_clk and out_clk data pins only, which the functional constraints time.
+     - reset-assert-bad (no_masks); per-mask check open
+   * - B7
+     - minor
+     - The drop count's gate took ``link_reset_held`` from its register's output, not from a buffer beside it as the plan says, and loaded the root of the link reset's clear.
+     - Every side input of the link reset's gates now comes from the BUF2 copy.
+     - eco2-dev-5
+   * - B8
+     - minor
+     - The patch came with no test for any of the four fixes.
+     - Four testbench runs sweep the resets over the offer's take, the drop count, a word's transfer and every phase of out_clk, and join the chip's bench and the gate-level runs with delays.
+     - reset_offer, reset_drop, reset_link_valid, rst_n_link (runs record Reset tests of release 1.7)

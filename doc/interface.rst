@@ -490,7 +490,7 @@ The reset starts at the third rising edge of core_clk after spi_cs_n rises at th
      - as cam and pmt
 
 rst_n holds out_clk low. A high out_clk falls at once, and rst_n forces no rising edge, so the receiver sees no edge while out_valid and out_data are cleared. out_valid is low and out_data zero at the pins within one out_clk period of the fall of rst_n at its pin, and out_valid is low at the first rising edge of out_clk after the release (Specification, Reset assertion).
-rst_n is asynchronous to core_clk. When it falls just before a core_clk edge at which out_clk rises, that edge can still start as a short pulse while the pins clear, and a receiver must not take a word at it. The window is the spread of the reset's paths to the divider and to the pins, which the specification's section Reset assertion states.
+rst_n is asynchronous to core_clk. When it falls just before a core_clk edge at which out_clk rises, that edge can still reach the pin as a short pulse while the pins clear (Specification, Reset assertion), so a receiver must discard every word that it samples at or after its own fall of rst_n.
 Releases up to 1.6 (otb_chip and otb_chip_eco) held out_clk high during rst_n, so that a fall of rst_n while out_clk was low forced a rising edge at once.
 
 After a link reset each receiver waits for its frame input to be low before it accepts a frame, so a frame or window in progress at the release is ignored on both sides alike, and pairing restarts at the next trigger.
@@ -521,9 +521,9 @@ Where requests meet
    * - an SPI access during rst_n
      - ignored
    * - a cam or pmt reset at the edge where idle engines take an offered event
-     - the take completes and the event is finished and sent; an event not yet taken is discarded
-   * - a link reset at the edge where a frame's drop count reaches HITS_DROPPED
-     - the count is discarded with the link's contents
+     - a take up to the edge at which the link reset is held completes, and the event is finished and sent; an event not yet taken then is discarded
+   * - a link reset while a frame's drop count is on its way to HITS_DROPPED
+     - a count whose end mark was taken before the edge at which the link reset is held is added at that edge; a later one is discarded with the link's contents
    * - a RESET_CONTROL write while that reset is held
      - the count starts again
    * - COUNTER_CLEAR in the same cycle as a counted event

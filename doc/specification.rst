@@ -362,21 +362,21 @@ The product becomes otb_chip_eco2, a metal-only ECO on the routed otb_chip_eco t
      - RTL change
      - Promise restored
    * - engine_offer
-     - The halves' states (``half_state``, ``t0_half``, ``offer_half``) leave the link reset's asynchronous clear. The core reset clears them at once, and ``link_reset_held`` clears them at the next core_clk edge.
-     - Interface specification, Resets (cam and pmt): an event that the engines take at the edge where the reset starts is taken whole and stays theirs until it is sent, and every other event is discarded. No half stays taken and no event is taken in part.
+     - The halves' states (``half_state``, ``t0_half``, ``offer_half``) leave the link reset's asynchronous clear. The core reset clears them at once, and ``link_reset_held`` clears them at the next core_clk edge. No offer is made while ``link_reset_held`` stands.
+     - Interface specification, Resets (cam and pmt): an event that the engines take up to the edge that sets ``link_reset_held`` is taken whole and stays theirs until it is sent, and every other event is discarded. No half stays taken and no event is taken in part.
    * - released_link_valid
      - The output registers see the FIFO empty while the core reset's request (``reset_core``, the RESET_CONTROL counter's output) stands. The read pointer, which the reset's clear holds, keeps the FIFO's own compare.
      - Interface specification, Output link: out_valid is low from the next falling edge of out_clk after the reset starts, the word on the pins finishes its cycle, and no other word starts.
    * - drop_counter
      - HITS_DROPPED adds a frame's drop count only while ``link_reset_held`` is low.
-     - Interface specification, Register map: HITS_DROPPED reads the count before the link reset, or that count plus the frame's drop count, and never a sum that the clear cut.
+     - Interface specification, Where requests meet: a drop count whose end mark was taken before the edge that sets ``link_reset_held`` is added at that edge, and one taken later is discarded, so HITS_DROPPED never holds a sum that the clear cut.
    * - A1
      - The out_clk divider is reset low.
      - Interface specification, Resets: rst_n forces no rising edge on out_clk. A high out_clk falls at once, out_clk stays low during rst_n, and its first edge after the release is a rising one, at which out_valid is low.
 
-The candidate for engine_offer was to qualify the offer that the engines take with ``link_reset_held``.
-It was tried in the ECO's development runs (eco2-dev-1 and eco2-dev-2): the link reset's clear of ``offer_half`` still reached the engines' state registers through the offered event's hit count, whose compare the take gates only several gates later, and the timer cannot show that path false (-0.94 ns).
+The candidate for engine_offer, to qualify the offer that the engines take with ``link_reset_held``, was tried alone in the ECO's development runs (eco2-dev-1 and eco2-dev-2): the link reset's clear of ``offer_half`` still reached the engines' state registers through the offered event's hit count, whose compare the take gates only several gates later, and the timer cannot show that path false (-0.94 ns).
 With the states cleared synchronously, no clear of the link reset reaches the offer at all.
+The qualification stays as well (Design review, B1): the states clear one edge after ``link_reset_held`` rises, and without it idle engines could take a ready half at that edge, after the reset had started.
 A10 (EVENTS and TRACKS counting records that a core reset cuts) is not changed in this release.
 
 Spares
@@ -404,7 +404,7 @@ The groups nearest the units are all whole but g13, which the SPI reset ECO used
 
 Each fix claims the nearest free spare that does its function: an AND2, an A21O with B1 tied low or a MUX2 with A0 tied low where a gate must AND a net with a side input.
 A far side input is taken from a spare buffer beside its driver, so that the source's own loads keep their delay.
-The figures below are those of the ECO's development run eco2-dev-4 on otb_chip_eco's routed database (setup at the slow corner, hold at the fast corner, functional mode).
+The figures below are those of the ECO's development run eco2-dev-5 on otb_chip_eco's routed database (setup at the slow corner, hold at the fast corner, functional mode).
 
 .. list-table::
    :header-rows: 1
@@ -413,21 +413,22 @@ The figures below are those of the ECO's development run eco2-dev-4 on otb_chip_
      - Spares claimed
      - New arcs
    * - engine_offer
-     - six ANDs (g00 MUX2 and A21O, g02 A21O, AND2 and MUX2, g06 A21O), 233 to 262 um from their flip-flops, and the BUF2 of g00, 174 um from ``link_reset_held``. The six clear pins move to the core reset's tree.
-     - ``link_reset_held`` to the states' D: setup +5.94 ns at least, hold +0.51 ns
+     - six ANDs (g00 MUX2 and A21O, g02 A21O, AND2 and MUX2, g06 A21O), 233 to 262 um from their flip-flops, a MUX2 of g06 with its group's tie-high cell on the take's NOR, 295 um from it, and the BUF2 of g00, 174 um from ``link_reset_held``, which drives every side input of the link reset's gates. The six clear pins move to the nearest branches of the core reset's tree with room for them.
+     - ``link_reset_held`` to the states' D: setup +5.96 ns at least, hold +0.51 ns; to the engines: setup +2.57 ns, hold +0.74 ns
    * - released_link_valid
      - the MUX2 of g05, 12 um from its loads, and the BUF4 of g00, 100 um from the request's driver
-     - the request to out_valid and out_data: setup +4.16 ns, hold +0.36 ns
+     - the request to out_valid and out_data: setup +4.15 ns, hold +0.36 ns
    * - drop_counter
      - the AND2 of g00, 386 um from the sum's gates
-     - ``link_reset_held`` to HITS_DROPPED: setup +1.53 ns, hold +0.62 ns
+     - ``link_reset_held`` to HITS_DROPPED: setup +0.87 ns, hold +0.78 ns
    * - A1
      - an inverter of g05, 54 um from the divider. The divider's loads and its D move onto the inverter, so the flip-flop, still cleared by rst_n, now holds out_clk_div itself.
-     - the divider's loop: setup +5.77 ns, hold +0.25 ns
+     - the divider's loop: setup +5.75 ns, hold +0.25 ns
 
-The fix for A1 leaves one race that no fix at the divider removes.
-rst_n is asynchronous, so when it falls within the divider's clear delay before a core_clk edge at which out_clk rises, that edge can still start, as a high pulse cut short by the clear, while out_valid and out_data clear.
-The window is the spread of the two reset paths, not the half out_clk period of release 1.6.
+The fix for A1 leaves one race that no fix at the divider removes (Design review, B3).
+rst_n is asynchronous, so when it falls within the divider's clear delay before a core_clk edge at which out_clk rises, that edge can still reach the out_clk pin, as a high pulse cut short by the clear, while out_valid and out_data clear.
+The window is the receiver's 1.0 ns of hold plus the divider's delay from its clock to the out_clk pin, less the difference between rst_n's paths to the divider's clear and to the output pins, against the half out_clk period of release 1.6.
+A receiver keeps clear of it by discarding every word that it samples at or after its own fall of rst_n.
 
 The run with masks
 ^^^^^^^^^^^^^^^^^^

@@ -16,7 +16,7 @@
 -        if (!rst_n) begin
 +    // the halves' states take the link reset from link_reset_held at the next edge, not through its
 +    // synchronizer's clear, because the engines, which that reset does not hold, read the offer
-+    // within the same cycle. a take at that edge completes, and the half stays taken.
++    // within the same cycle
 +    always_ff @(posedge core_clk or negedge core_rst_n) begin
 +        if (!core_rst_n) begin
 +            half_state[0] <= HALF_FREE;
@@ -27,6 +27,16 @@
              half_state[0] <= HALF_FREE;
              half_state[1] <= HALF_FREE;
              t0_half <= 1'b0;
+@@ -267,7 +276,8 @@
+     end
+ 
+     // offer
+-    assign evt_valid = (half_state[offer_half] == HALF_READY);
++    // none while link_reset_held stands, whose clear of the halves' states comes one edge later
++    assign evt_valid = (half_state[offer_half] == HALF_READY) & ~link_reset_held;
+     assign evt_hits = half_hits[offer_half];
+     assign evt_number = half_number[offer_half];
+     assign evt_t0 = half_t0[offer_half];
 --- a/rtl/otb_chip.sv
 +++ b/rtl/otb_chip.sv
 @@ -299,6 +299,7 @@
@@ -76,20 +86,19 @@
          end else begin
              out_clk_div <= ~out_clk_div;
          end
-@@ -80,9 +84,9 @@
+@@ -80,9 +84,8 @@
      end
  
      // hold after rst_n
 -    // out_clk is held during rst_n, so a simulation from a random start never sees the falling-edge
 -    // registers cleared. they are cleared again at the first falling edge after the release, before the
 -    // receiver's first sample, and the hold ends only where out_clk rises, like published_pointer.
-+    // out_clk is held low during rst_n, so a simulation from a random start may never see the
-+    // falling-edge registers cleared. the hold clears them at every falling edge until it ends, and it
-+    // ends only where out_clk rises, like published_pointer.
++    // it ends only where out_clk rises, like published_pointer. with out_clk held low during rst_n
++    // that is the first edge after the release, so the falling-edge registers rest on rst_n's own clear.
      always_ff @(posedge core_clk or negedge reg_rst_n) begin
          if (!reg_rst_n) begin
              output_hold <= 1'b1;
-@@ -94,14 +98,18 @@
+@@ -94,14 +97,18 @@
      // fifo read and output registers on the falling edge of out_clk
      // out_clk is core_clk divided, so these paths are timed as one clock family and need no synchronizer.
      // the core reset clears only the pointers, so the word on the pins finishes its cycle.
