@@ -9,6 +9,7 @@ import re
 import sys
 
 HELD = r"\u_clkrst.link_reset_held$_DFFE_PN1P_"
+TAKE = "_28536_"
 REQUEST = r"\u_spi.u_reset_core.reset_out$_DFF_PN0_"
 DROPPED = r"\u_event.cnt_dropped$_DFF_PN0_"
 DIVIDER = r"\u_out.out_clk_div$_DFF_PN1_"
@@ -46,7 +47,7 @@ class Netlist:
 
     def loads(self, net):
         found = [(name, pin) for name, (_, pins) in self.cells.items() for pin, other in pins.items()
-                 if other == net and pin not in OUTPUTS]
+                 if other == net and pin not in OUTPUTS and pin != "SCD"]
         if not found:
             sys.exit(f"eco_reset_netlist: {net} has no load")
         return found
@@ -103,13 +104,17 @@ def main():
     # edge through an AND on each D
     taken_clear = netlist.pin(TAKEN, "RESET_B")
     state_side = buffered("state", "sg13g2_buf_2", held_low)
+
+    # and no offer while link_reset_held stands: the offered half's ready state into the take
+    ready = netlist.pin(TAKE, "B")
+    gate("offer", "sg13g2_mux2_1", [("A0", "1'b1"), ("A1", ready), ("S", state_side)], "X", ready, {(TAKE, "B")})
     for name in STATES:
         netlist.rewire(name, "RESET_B", taken_clear)
         data = netlist.pin(name, "D")
         fix = "state_" + re.sub(r"[^a-z0-9]+", "_", name[len("\\u_event."):-len("$_DFFE_PN0P_")]).strip("_")
         gate(fix, "sg13g2_and2_1", [("A", data), ("B", state_side)], "X", data, {(name, "D")})
     dropped = netlist.pin(DROPPED, "Q")
-    gate("drop", "sg13g2_and2_1", [("A", dropped), ("B", held_low)], "X", dropped)
+    gate("drop", "sg13g2_and2_1", [("A", dropped), ("B", state_side)], "X", dropped)
     present = netlist.pin(PRESENT, "A")
     gate("link", "sg13g2_mux2_1", [("A0", present), ("A1", "1'b0"), ("S", buffered("link", "sg13g2_buf_4", request))],
          "X", present, OUTPUT_SIDE)

@@ -239,26 +239,94 @@ proc and_gate {fix net side loads} {
     gate_loads $fix $master [list [lindex $pins 0] $net [lindex $pins 1] $side] [lindex $pins 2] $loads
 }
 
-# engine_offer: the halves' states leave the link reset's clear for the core reset's, and take the
-# link reset from link_reset_held at the next edge, through an AND on each D
-set taken_clear [pin_net [find_inst {u_event.half_taken[0]$_DFFE_PN0P_}] RESET_B]
+# the nets of a reset tree: up through its buffers from one net, then down through all of them
+proc tree_nets {net} {
+    while 1 {
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    set nets {}
+    set front [list $net]
+    while {[llength $front]} {
+        set next {}
+        foreach branch $front {
+            lappend nets $branch
+            foreach iterm [$branch getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                    lappend next [[$inst findITerm X] getNet]
+                }
+            }
+        }
+        set front $next
+    }
+    return $nets
+}
+
+# the branch of a tree nearest a pin with room for one more load
+proc nearest_branch {nets iterm fanout} {
+    lassign [pin_centre $iterm] x y
+    set best ""
+    set best_distance inf
+    foreach net $nets {
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || [llength [$net getITerms]] > $fanout} continue
+        lassign [pin_centre $driver] dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "eco: no branch of the tree has room for [[$iterm getInst] getName]"
+    }
+    return $best
+}
+
+# engine_offer: the halves' states leave the link reset's clear for the core reset's, each on the
+# nearest branch of its tree with room, and take the link reset from link_reset_held at the next
+# edge, through an AND on each D
+set core_tree [tree_nets [pin_net [find_inst {u_event.half_taken[0]$_DFFE_PN0P_}] RESET_B]]
 set state_side [buffered state sg13g2_buf_2 $held_low]
 foreach name {{u_event.half_state[0][0]$_DFFE_PN0P_} {u_event.half_state[0][1]$_DFFE_PN0P_}
     {u_event.half_state[1][0]$_DFFE_PN0P_} {u_event.half_state[1][1]$_DFFE_PN0P_}
     {u_event.t0_half$_DFFE_PN0P_} {u_event.offer_half$_DFFE_PN0P_}} {
     set state [find_inst $name]
     set clear [$state findITerm RESET_B]
+    set branch [nearest_branch $core_tree $clear 7]
     $clear disconnect
-    $clear connect $taken_clear
+    $clear connect $branch
     set data [$state findITerm D]
     regsub -all {[^a-z0-9]+} [string range $name 8 end-12] _ fix
+    set fix [string trim $fix _]
     and_gate state_$fix [$data getNet] $state_side [list $data]
 }
+
+# and no offer while link_reset_held stands: the offered half's ready state into the engines'
+# take, forced to not ready. The gate goes on one input of the take's NOR, the offered half's state
+# bit, and not on its output, which the core reset's paths into the engines and STATUS share. The
+# multiplexer's A0 is taken from its group's tie-high cell.
+set take [find_inst _28536_]
+set ready_pin [$take findITerm B]
+set ready_net [$ready_pin getNet]
+set offer [gate_loads offer sg13g2_mux2_1 [list A1 $ready_net S $state_side] X [list $ready_pin]]
+regexp "^(${::spare_prefix}g\[0-9\]+)_" [$offer getName] -> group
+set high [find_inst ${group}_high_0]
+if {[[$high findITerm L_HI] getNet] ne "NULL"} {
+    error "eco: [$high getName] is taken"
+}
+$high setDoNotTouch 0
+set high_net [odb::dbNet_create $block eco_reset_offer_high]
+[$high findITerm L_HI] connect $high_net
+connect $offer [list A0 $high_net]
+lappend claimed $high
 
 # drop_counter: the drop count's flag into HITS_DROPPED, gated by link_reset_held low
 set dropped [find_inst {u_event.cnt_dropped$_DFF_PN0_}]
 set dropped_net [pin_net $dropped Q]
-set drop [and_gate drop $dropped_net $held_low [functional_loads $dropped_net]]
+set drop [and_gate drop $dropped_net $state_side [functional_loads $dropped_net]]
 
 # released_link_valid: the output registers' not-empty, low while the core reset's request stands
 # The multiplexer's A1 stays on its tie net, so the request selects a zero. The read pointer's
@@ -371,7 +439,7 @@ report_chip_timing 10_final [scenes $corners]
 with_output_to_variable paths {
     foreach {scene side} {func_slow max func_fast min} {
         foreach inst $claimed {
-            set input [dict get {sg13g2_mux2_1 S sg13g2_inv_1 A sg13g2_and2_1 B sg13g2_a21o_1 A2 sg13g2_buf_2 "" sg13g2_buf_4 ""} \
+            set input [dict get {sg13g2_mux2_1 S sg13g2_inv_1 A sg13g2_and2_1 B sg13g2_a21o_1 A2 sg13g2_buf_2 "" sg13g2_buf_4 "" sg13g2_tiehi ""} \
                 [[$inst getMaster] getName]]
             if {$input eq ""} continue
             report_checks -path_delay $side -scenes $scene -through [get_pins [$inst getName]/$input] \
