@@ -52,8 +52,9 @@ def requirement_met(row, paths, masked, source, check):
         return True
     found = [slack for (p_source, p_check, endpoint, slack) in paths
              if p_source == source and p_check == check and match(row["requires"], endpoint)]
-    held = [endpoint for (m_source, m_check, endpoint) in masked
-            if m_source == source and m_check == check and match(row["requires"], endpoint)]
+    held = [endpoint for (m_source, m_check, endpoint, value) in masked
+            if m_source == source and m_check == check and match(row["requires"], endpoint)
+            and str(row.get("requires_value", value)) == value]
     return bool(found or held) and all(slack != "none" and float(slack) >= 0 for slack in found)
 
 
@@ -72,7 +73,7 @@ def judge(report, grade, table, seen_misses, detail):
             paths.append((found.group(2), found.group(1), found.group(4), found.group(6)))
         found = MASKED.match(line)
         if found:
-            masked.append((found.group(2), found.group(1), found.group(3)))
+            masked.append((found.group(2), found.group(1), found.group(3), found.group(4)))
     failures = 0
     run = None
     ended = False
