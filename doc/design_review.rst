@@ -136,7 +136,7 @@ For release 1.6 the plan of the reset assertion work (Specification, Reset asser
    * - F3
      - note
      - The cell counts lie far below the requirements' estimates, and a partition grown to the estimate would not fit beside the spine.
-     - The design is neither padded nor cut. The planned sizes are the measured counts doubled (14,000 and 62,000 cells), and the README gives the estimates beside the counts.
+     - The design is neither padded nor cut. The planned sizes are the measured counts doubled (14,000 and 62,000 cells), and the Release notes (Release 1.3) give the estimates beside the counts.
      - size item of sign-off at both levels
    * - F4
      - note

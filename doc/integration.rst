@@ -690,7 +690,7 @@ For a chip that places the partition:
 
 In release 1.6 the grade's chip was laid out again for the reset assertion (reset lines, and a delayed clock on the link's read-side registers, which spreads the chip's own core_clk sinks over 2.546 ns at the slow corner; Reset assertion below). Nothing at its pins changes.
 
-The grade's own figures are in the README (Releases 1.5 and 1.6) and its runs records (130 MHz grade, Reset assertion).
+The grade's own figures are in the README, the Release notes (Release 1.5, Release 1.6) and its runs records (130 MHz grade, Reset assertion).
 
 Reset assertion
 ---------------

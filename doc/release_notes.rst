@@ -1,0 +1,184 @@
+Release notes
+=============
+
+A release of Rockfowl-OTB is a commit that one ``make signoff SIGNOFF_FLAGS=--record`` builds and signs off from a clean clone with an empty build folder, and the run that did so names the release's figures.
+From release 1.2 on, the product is the chip with the metal-only SPI reset ECO (``otb_chip_eco``), and the chip as frozen (``otb_chip``) stays OPEN on the listed reset_spi miss that the ECO mends.
+Release 1.5 added the 130 MHz grade (``track_engine_130``, ``otb_chip_130``) beside the released 117.5 MHz grade.
+Every figure below names its run, and the runs are recorded in the runs record (Runs).
+
+Releases
+--------
+
+The tags are not in every clone, so the repository names its releases here and in runs/releases.csv.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit built
+     - Release run
+     - Tag, on commit
+   * - 1.0
+     - da153ea
+     - release-1
+     - v1.0, 1bcf196
+   * - 1.1
+     - 8d65064 with the functional ECO of e85d6ef
+     - final-1.1
+     - v1.1, 198c0ff
+   * - 1.2
+     - a486462
+     - final-1.2
+     - v1.2, a03014d
+   * - 1.3
+     - d92fb73 (repeated with the lock compared at 84dce2c, final-1.3r)
+     - final-1.3
+     - v1.3, 23cac63
+   * - 1.4
+     - bfb3bdf
+     - final-1.4
+     - v1.4, ead8b0d
+   * - 1.5
+     - 76b67fd
+     - final-1.5
+     - v1.5, f9262b0
+   * - 1.6
+     - 9ead0ef
+     - final-1.6
+     - v1.6, the commit whose README states this release's CI time
+
+Release 1.7
+-----------
+
+Built in final-1.7.
+
+Release 1.6
+-----------
+
+Release 1.6 times what each reset does while it is being asserted (Specification, Reset assertion) and closes the open checks of releases 1.4 and 1.5.
+The layout's timer has no clear or preset arcs, so ``make reset-assert`` times every path through an asserted clear in the open timer, flat across the partitions, in functional mode at the slow and fast corners (runs record, Reset assertion).
+Each path into a register that the reset does not hold, or into a pin, is timed against the specification's number, excepted with a written reason, or listed as a miss with its cause and the RTL change it needs.
+
+* The 130 MHz grade's chip is laid out again with reset lines from the reset trees' roots, the link's pointers pulled toward out_valid and a delayed clock on the link's read-side registers. The core reset reaches out_valid with +1.578 ns at the slow corner and +1.194 ns of hold at the start edge at the fast corner (rst-130-5), where it had missed by 3.21 ns (rst-130-0), with no RTL change.
+* The delayed clock breaks the grade's 0.8 ns core_clk skew target: 2.546 ns at the slow corner and 1.009 ns at the fast one (own clock check of final-1.6). Every path of those registers is met.
+* Listed in both grades: engine_offer (2.68 ns short in the grade, rst-130-5, and 2.73 ns in the released chip, rst-rel-2) and drop_counter (0.68 and 0.52 ns). The released chip misses out_valid by 0.93 ns (released_link_valid, rst-rel-2), so one more word can leave after a core reset, and a metal-only fix would break its equality with release 1.3 (Integration notes, Reset assertion).
+* The testbench's reset_link sweep places its cases with the layout's delays. reset_link passes at both corners of the released grade (sdf-slow-5, sdf-fast-5) and its listed miss is gone, and ten bad delay files fail (sdf-bad-7). On the grade's new layout reset_link and reset_core pass at both corners (sdf-slow-130-3, sdf-fast-130-3), and the grade's typical run with delays passes (sdf-typ-130-2, on release 1.5's grade layout).
+* An own check holds the SRAM write-to-read separation across the port offset to one period less 0.40 ns: 7.374 ns at the least in the grade and 8.478 ns in the released grade (``make sram-separation``; sram-sep-130-1, sram-sep-1).
+* Partition control mutants 92 and 101 are killed by new tests at the partition's ports (te-mutants-16b). They stand at the release bars, where only the chip's testbench counts, as 106 and 107 do.
+* The hand-off views of release 1.5 were compared with release 1.4's (``make views-compare``): of 56 files, 34 are equal byte for byte and every difference is traced to its cause (Hand-off views of release 1.5 against release 1.4).
+
+The make of final-1.6 took 2 h 8 min and ended with exit status 2, for two recorded reasons.
+The grade's own clock check failed its skew target and stopped the grade's remaining own checks, which a second make on the same build ran and passed (final-1.6b), and ``make signoff`` now keeps those steps going with ``-k``.
+The released grade's reset assertion run failed on the product's link synchronizer, whose two hold buffers between its stages the run did not follow. The run now follows them and passes on the same build but for the listed misses (rst-rel-2).
+
+Every sign-off compared the lock.
+The partition passed with 29 checks (te-signoff-16) and its release bars with 30 (te-release-9), the product with 31 (chip-eco-signoff-9) and 32 (chip-eco-release-7), ``track_engine_130`` with 29 (te130-signoff-2) and 30 (te130-release-2), and ``otb_chip_130`` with 30 (chip130-signoff-2) and 31 (chip130-release-2).
+The chip as frozen is OPEN on the listed reset_spi rows only (chip-signoff-13).
+The released grade's netlists and final DEFs are byte for byte those of release 1.3 (``make release-hashes-check``, 9 of 9 files), and all 60 figures of its three sign-off reports equal final-1.5's (runs/figures_1.6.csv).
+The grade's chip gives +0.124 ns of setup, +0.094 ns of hold, 87.10 mW and 8.82 mW in its clock network (chip130-signoff-2), and its netlists and final DEFs are recorded in runs/hashes_130_1.6.csv for ``make release-hashes-check-130``.
+CI (``.ci/run``) passed on a clean clone with an empty HOME in 502 s.
+
+Release 1.5
+-----------
+
+Release 1.5 adds a 130 MHz speed grade (7.692 ns at the slow corner) of the partition and the chip, ``track_engine_130`` and ``otb_chip_130``, built from the RTL with the SPI reset fix in the released outlines (Specification, Speed grade at 130 MHz).
+Its constraints are the released files, which take the core period and setup uncertainties from one table of speed grades (sdc/grade.tcl), and its layout takes the grade's settings over the released ones.
+``make GRADE=130 TARGET`` runs any step of the grade into build folders with the suffix ``_130``, ``make signoff-130`` signs it off with its own checks, and ``make views-130`` writes its hand-off views (Integration notes, The 130 MHz grade).
+The partition's read-modify-write path closes with port A of each bank clocked about 0.3 ns ahead of port B (runs record, 130 MHz grade).
+
+* Partition: +0.152 ns of setup and +0.087 ns of hold, 14.40 mW against 15.6 mW (te130-signoff-1).
+* Chip: +0.174 ns and +0.083 ns, 86.81 mW against 99.6 mW, clock network 8.54 mW against 12.5 mW, 16.251 Mhits/s against 16.25 Mhits/s (chip130-signoff-1).
+* Hold with fill as ground metal: +0.086 ns at the least against +0.020 ns (make fill-timing of the grade, final-1.5).
+* Power with glitches: 88.82 mW (87.02 mW without delays), partitions 14.82 to 14.85 mW (glitch-power-130-1, zero-power-130-1).
+* Open at this release: reset_link failed at the slow corner with the layout's delays, one link word leaving a core cycle after the core reset (sdf-slow-130-1), and the typical run with delays had no verdict (sdf-typ-130-1). Release 1.6 closed both.
+
+The released grade in final-1.5 gave what release 1.4 gave: partition PASS (te-signoff-15), product PASS (chip-eco-signoff-8), chip as frozen OPEN on the listed reset_spi rows (chip-signoff-12), with netlists and final DEFs byte for byte those of release 1.3 and all 60 figures equal to final-1.4's (runs/figures_1.5.csv).
+The make took 2 h 13 min with both grades side by side and ended with exit status 0.
+The release bars passed at all four levels: te-release-8 (30 checks), chip-eco-release-6 (32), te130-release-1 (30) and chip130-release-1 (31).
+CI, with ``make ci-130``, passed on a clean clone with an empty HOME in 586 s.
+
+Release 1.4
+-----------
+
+Release 1.4 changes no design file. final-1.4 rebuilt the netlists and final DEFs of both levels and of the ECO byte for byte equal to final-1.3's (``make release-hashes-check``, 9 of 9 files against runs/hashes_1.3.csv), and 51 of the 60 figures of its three sign-off reports equal final-1.3's (runs/figures_1.4.csv).
+The nine that moved are power and static drop, which follow the testbench's workload run. That run now starts with the first-transfer write after its first rst_n and runs 428.7 us against 418.4 us, so the chip reads 79.5 mW and the partition 13.33 mW against 82.5 mW and 14.08 mW (chip-eco-signoff-7, te-signoff-14). The release 1.3 figures stay the reference for the power targets.
+The partition passed with 29 checks (te-signoff-14) and its release bars with 30 (te-release-7), the product with 31 (chip-eco-signoff-7) and 32 (chip-eco-release-5), and the chip as frozen stayed OPEN on reset_spi only (chip-signoff-11).
+
+* The first transfer after every rst_n writes a new value and reads it back, and fails on an SPI slave that lands the transfer twice (``make first-transfer-bad``; Testbench of release 1.4). Chip branch coverage rose from 97.0% to 97.3%.
+* Partition control mutants 106 and 107 are killed by tests at its ports (te-signoff-14). Chip control mutant 96 is proved unobservable with test_mode low (``make mutant96-proof``) and mutant 5 by a structural proof, and the assumptions behind survivors 3, 19 and 97 are asserted in every run (``make mutant-proofs``, ``make own-probes``; Mutant survivors of release 1.4).
+* Gate-level runs of the product with the layout's delays (``make gates-sdf``) pass at the slow and fast corners on the views of final-1.4 (sdf-slow-4, sdf-fast-4), every bad input fails (sdf-bad-6), and reset_link was then a listed miss of the testbench alone.
+* The workload with typical delays draws 84.63 mW against 82.75 mW without (glitch-power-1, zero-power-1, views of release 1.3, ``make glitch-power``). The partitions draw 14.51 to 14.55 mW with delays, over their 14.08 mW limit, which is open.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit d92fb73 for both levels and the metal-only ECO, built in final-1.3 and repeated with the lock compared in final-1.3r. It is a power recovery, and the ports' behaviour, clocks, modes, outlines, pad ring, SRAMs and the SPI reset fix stay as released.
+
+* Three register banks that load on an enable (the hit FIFO's entries, the hit selection's used-hit and round-mark bits, and the output FIFO's entries) are clocked through 80 clock gates in the RTL, which take scan_en as their test enable (Specification, Power). Formal proofs show each gated module equal to its release 1.2 form (``make gate-proofs``; Clock gates of release 1.3).
+* The chip's clock trees are built behind the gates first and then through them, with the register clusters driven by buf_4.
+* The chip's power fell from 99.94 mW to 82.55 mW, its clock network from 14.82 mW to 7.42 mW and its flip-flops from 21.81 mW to 11.78 mW (chip-eco-signoff-2 against chip-eco-signoff-5; power record). The partition reads 14.08 mW (te-signoff-12).
+* The chip's worst setup fell from +0.769 ns to +0.687 ns and its worst hold from +0.041 ns to +0.024 ns. An own check holds the paths into the gates and gated flops to +0.10 ns of setup (``make own-gated-paths``).
+* 21 spare groups stand where 19 did (final-1.3, floorplan checks), and the floorplan stops if the cells would size the die other than the released outline.
+
+The first clean run (final-1.3a) failed the ECO chip's equivalence on a second synthesis of the patched RTL, and the second (final-1.3b) stopped the ECO's sign-off for a missing patched copy. The ECO's reference is now the frozen synthesis with the fix's six cells, and all three runs gave the same layouts.
+The partition passed its release bars with 29 checks (te-release-5) and the product with 31 (chip-eco-release-3). Every later step of the make passed, with its figures in runs/figures_1.3.csv and runs/power_1.3.csv.
+
+The cell counts of release 1.3 stand against the requirements' estimates as below, without the spare cells.
+The design meets every function at VOTE_LANES = 4, the largest the specification accepts, and is neither padded nor cut to approach the estimates. The locked planned sizes are the measured counts doubled (14,000 and 62,000 cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Requirements' estimate
+     - Synthesized
+     - Logic cells
+     - Run
+   * - partition
+     - 16,000
+     - 6,882
+     - 6,633
+     - te-signoff-12
+   * - chip's own logic
+     - 14,000
+     - 30,504 (with pads)
+     - 28,457
+     - chip-signoff-9
+   * - whole chip with four partitions
+     - about 78,000
+     - 58,032
+     - 54,989
+     - chip-signoff-9
+
+Release 1.2
+-----------
+
+Release 1.2 makes the SPI reset fix again as a metal-only ECO, and the chip with it (``otb_chip_eco``) becomes the product.
+
+* Both levels carry spare cells in groups of 18, placed until every row lies within 440 um of a group (Specification, Spare cells). The ECO claims six cells of one group and rewires them, with no cell added, removed or moved, and ``make base-layers`` compares the two chip GDS on every layer below the metal stack.
+* A soft placement blockage over the spine keeps the hit select out of it, so the chip's global route has no edge over its free tracks (release 1.1 had 30).
+* The product passed with setup +0.769 ns and hold +0.041 ns, 99.9 mW with the clock network at 14.8 mW, and static drop 0.811% (chip-eco-signoff-2). The partition passed with +0.322 ns and +0.069 ns (te-signoff-9), and the chip as frozen was OPEN on reset_spi (chip-signoff-6).
+
+The release bars passed on the same layouts (te-release-3, chip-eco-release-2).
+The exception tables' step stopped in final-1.2 on keys by line number, which commit d5cac38 fixed with no constraint changed, and it was run again on the same layouts (exceptions-4).
+Its figures are in runs/figures_1.2.csv.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 8d65064 for both levels as frozen, with the functional ECO of commit e85d6ef.
+
+* Every extraction of the flow now works as sign-off's, so the flat timing and sign-off agree within 0.06 ns across the partition edge, where they were 0.41 ns apart (runs record, Extraction as sign-off extracts). The chip's post-route ECO keeps 0.3 ns of setup for the fill, and its worst setup rose from +0.173 ns to +0.493 ns (chip-signoff-5).
+* The resets are swept over every bit of an SPI transfer and every word of the output link (reset_spi, reset_link). reset_spi found that rst_n across an SPI write lets the write land after the reset, which the functional ECO mends (SPI reset ECO).
+* The partition's reset release is tested, and its mutants rose from 97% (te-signoff-5) to 100% (te-signoff-8). The strict antenna deck runs on both GDS in make signoff.
+
+The partition passed (te-signoff-8) and its release bars (te-release-2). The chip as frozen was OPEN on the SPI write miss (chip-signoff-5), and with the ECO it passed with 30 checks (chip-eco-signoff-1) and its release bars with 31 (chip-eco-release-1), at 96.4 mW.
+Its figures are in runs/figures_1.1.csv.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit da153ea, with the RTL frozen at commit 592a2e3.
+A clean clone built from an empty build folder gave SIGNOFF PASS at both levels, the partition with 28 checks (te-signoff-5) and the chip with 29 (chip-signoff-3), and the release bars passed on the same layouts (release-1).
+The partition gave +0.357 ns of setup and +0.070 ns of hold, and the chip +0.840 ns and +0.028 ns, 96.2 mW with each partition at 14.1 mW, and static drop 0.73% and 0.048% (chip-signoff-3, te-signoff-5).
+The die is 3453 um square (11,923,209 um2, chip-signoff-3).
