@@ -2195,30 +2195,455 @@ module otb_chip_tb;
       $display("events touched by resets: %0d whole, %0d aborted, %0d absent", whole, aborted, absent);
   endtask
 
-  // main
+  // sweeps of the reset assertion
+  // Each places a reset's start in every core cycle, or for rst_n every eighth of one, around the
+  // point where its clear races a register that the reset does not hold, and checks the outcome that
+  // the interface promises, at the pins.
 
-  initial begin
-    void'($value$plusargs("period_ns=%f", core_period));
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("watchdog_us=%f", watchdog_us));
-    void'($value$plusargs("cam_early_ns=%f", cam_early_ns));
-    void'($value$plusargs("cam_late_ns=%f", cam_late_ns));
-    void'($value$plusargs("pmt_early_ns=%f", pmt_early_ns));
-    void'($value$plusargs("pmt_late_ns=%f", pmt_late_ns));
-    void'($value$plusargs("mosi_late_ns=%f", mosi_late_ns));
-    void'($value$plusargs("link_lag_ns=%f", link_lag_ns));
-    fork
-      core_clock_loop();
-      cam_clock_loop();
-      pmt_clock_loop();
-      begin
-        #(watchdog_us * 1000.0);
-        fail($sformatf("watchdog: run %s still going after %0.0f us", test_name, watchdog_us));
-        finish_run();
+  // the receiver at the pins
+  // A word is taken at the rising edge of out_clk, so out_valid, and out_data while out_valid is
+  // high, must not change within the receiver's setup time before that edge. The check runs one
+  // step after the edge, so that a change in the edge's own time step counts too.
+  localparam real RECEIVER_SETUP_NS = 6.0;
+  bit receiver_watch = 1'b0;
+  real valid_change = 0.0;
+  real data_change = 0.0;
+
+  always @(out_valid)
+    valid_change = $realtime;
+
+  always @(out_data)
+    data_change = $realtime;
+
+  always @(posedge out_clk)
+    if (receiver_watch) begin
+      #0.001;
+      if ($realtime - valid_change < RECEIVER_SETUP_NS + 0.001
+          || out_valid === 1'b1 && $realtime - data_change < RECEIVER_SETUP_NS + 0.001)
+        fail($sformatf("receiver: out_valid (now %b) changed %0.3f ns and out_data (now %04h) %0.3f ns before a rising edge of out_clk, inside the %0.1f ns setup",
+                       out_valid, $realtime - 0.001 - valid_change, out_data, $realtime - 0.001 - data_change,
+                       RECEIVER_SETUP_NS));
+    end
+
+  // the cases of the offer and drop sweeps, each started at a core edge
+  // A reset's start is given in core cycles from that edge, and the race lies a fixed number of
+  // cycles from it in every case, so the outcome changes once along the cycles: '-' for the
+  // earlier outcome, '+' for the later one.
+  localparam int SWEEP_OFFER = 0;
+  localparam int SWEEP_DROP = 1;
+  localparam int SWEEP_SIDE = 4;
+  int drop_expected = 0;
+
+  function automatic string reset_name(input logic [15:0] bits);
+    return (bits == RESET_CORE) ? "core" : (bits == RESET_CAM) ? "cam" : "pmt";
+  endfunction
+
+  task automatic reset_case(input int kind, input logic [15:0] bits, input int offset, output string outcome);
+    bit sent;
+    int added;
+    if (kind == SWEEP_OFFER) begin
+      offer_reset_case(bits, offset, sent);
+      outcome = sent ? "+" : "-";
+    end else begin
+      drop_frames(bits, offset, added);
+      if (added == drop_expected)
+        outcome = "+";
+      else if (added == 0)
+        outcome = "-";
+      else begin
+        outcome = "!";
+        fail($sformatf("%s reset %0d cycles after the first frame starts: HITS_DROPPED rose by %0d, expected 0 or %0d",
+                       reset_name(bits), offset, added, drop_expected));
       end
-    join_none
+    end
+  endtask
 
-    case (test_name)
+  // the first cycle with the later outcome, from an estimate in ns
+  // The estimate was read at 8.51 ns. The search steps away from it in doubling steps until the two
+  // outcomes are bracketed, then halves the bracket, so it finds the cycle at any core period.
+  task automatic find_change(input int kind, input logic [15:0] bits, input real estimate_ns, output int change);
+    int low;
+    int high;
+    int step;
+    int earliest;
+    string outcome;
+    earliest = int'($ceil(3400.0 / core_period)) + 3;
+    change = int'(estimate_ns / core_period);
+    reset_case(kind, bits, change, outcome);
+    step = 8;
+    if (outcome == "+") begin
+      high = change;
+      low = -1;
+      while (low < 0 && step <= 1024) begin
+        change = (high - step > earliest) ? high - step : earliest;
+        reset_case(kind, bits, change, outcome);
+        if (outcome == "+" && change == earliest)
+          step = 2048;
+        else if (outcome == "+")
+          high = change;
+        else
+          low = change;
+        step *= 2;
+      end
+    end else begin
+      low = change;
+      high = -1;
+      while (high < 0 && step <= 1024) begin
+        change = low + step;
+        reset_case(kind, bits, change, outcome);
+        if (outcome == "+")
+          high = change;
+        else
+          low = change;
+        step *= 2;
+      end
+    end
+    if (low < 0 || high < 0) begin
+      fail($sformatf("%s reset: the search from %0.0f ns found no change of outcome", reset_name(bits),
+                     estimate_ns));
+      finish_run();
+    end
+    while (high - low > 1) begin
+      change = (low + high) / 2;
+      reset_case(kind, bits, change, outcome);
+      if (outcome == "+")
+        high = change;
+      else
+        low = change;
+    end
+    change = high;
+  endtask
+
+  // every cycle from SWEEP_SIDE before the change to SWEEP_SIDE after it, with the outcome changing there
+  task automatic sweep_resets(input int kind, input logic [15:0] bits, input int change, input string what);
+    string outcomes;
+    string outcome;
+    string expected;
+    outcomes = "";
+    expected = "";
+    for (int offset = change - SWEEP_SIDE; offset <= change + SWEEP_SIDE; offset++) begin
+      reset_case(kind, bits, offset, outcome);
+      outcomes = {outcomes, outcome};
+      expected = {expected, offset < change ? "-" : "+"};
+    end
+    $display("%s reset over %s, cycles %0d to %0d after the start: %s", reset_name(bits), what,
+             change - SWEEP_SIDE, change + SWEEP_SIDE, outcomes);
+    if (outcomes != expected)
+      fail($sformatf("%s reset over %s: outcomes %s, expected %s", reset_name(bits), what, outcomes, expected));
+  endtask
+
+  // reset_offer: a cam or pmt reset around the engines' take of a waiting event
+  // The event of a trigger with a track is offered to idle engines once its t0 is known. It is sent
+  // whole if the engines took it, or discarded. One more trigger, which fills the first half after
+  // the reset, must then come out whole, and the next case's event takes the second half. The clear
+  // of the offered half's pointer then changes the event's number, hits and t0 at the engines, which
+  // is the slowest path. The triggers differ, so that engines that read the half of an earlier event
+  // send a record that is seen to be wrong.
+  localparam int OFFER_TRIGGER = 1;
+  localparam real OFFER_TAKE_NS = 15050.0;
+
+  task automatic offer_reset_case(input logic [15:0] bits, input int offset, output bit sent);
+    int j;
+    logic [15:0] status;
+    string what;
+    j = sent_count;
+    @(posedge core_clk);
+    cs_release_at = $realtime + (offset - 2.5) * core_period;
+    fork
+      send_trigger(OFFER_TRIGGER, MODE_ABSENT_OK);
+      spi_write_held(REG_RESET_CONTROL, bits);
+    join
+    what = $sformatf("%s reset %0d cycles after the trigger", reset_name(bits), offset);
+    wait_link_released(what);
+
+    // the fill restarts at the first half, which an event left in the engines may still hold, so the
+    // next frame waits for the engines rather than lose hits at the hit FIFO
+    for (int poll = 0; poll < 40; poll++) begin
+      spi_read(REG_STATUS, status);
+      if (!status[0])
+        break;
+    end
+    if (status[0])
+      fail($sformatf("%s: an event still in the engines after 40 STATUS reads", what));
+    send_trigger(OFFER_TRIGGER + 1, MODE_EXACT);
+    drain(what);
+    sent = sent_received[j];
+  endtask
+
+  task automatic test_reset_offer();
+    int change;
+    start_run(100.0);
+    start_case("resets");
+    receiver_watch = 1'b1;
+    if (segment_tracks[OFFER_TRIGGER] == 0) begin
+      fail("reset_offer needs a trigger with a track");
+      return;
+    end
+    send_trigger(OFFER_TRIGGER + 1, MODE_EXACT);
+    drain("event ahead of the offer sweep");
+    find_change(SWEEP_OFFER, RESET_CAM, OFFER_TAKE_NS, change);
+    sweep_resets(SWEEP_OFFER, RESET_CAM, change, "the offer (+ sent, - discarded)");
+    sweep_resets(SWEEP_OFFER, RESET_PMT, change, "the offer (+ sent, - discarded)");
+
+    // both halves after the last reset
+    for (int t = OFFER_TRIGGER + 2; t < OFFER_TRIGGER + 5; t++) begin
+      pace(2);
+      send_trigger(t, MODE_EXACT);
+    end
+    drain("events after the offer sweep");
+  endtask
+
+  // reset_link_valid: a core reset in each core cycle of four words on the link, both out_clk phases
+  task automatic test_reset_link_valid();
+    int words;
+    int first_offset;
+    int first_edge;
+    int j;
+    bit both_phases;
+    start_run(100.0);
+    start_case("resets");
+    receiver_watch = 1'b1;
+    if (segment_tracks[0] != 1) begin
+      fail("reset_link_valid needs an event with one track");
+      return;
+    end
+    words = 12 * segment_tracks[0] + 4;
+
+    // reference event, whole
+    link_count = 0;
+    link_first = -1.0;
+    link_record_first = -1.0;
+    link_watch = 1'b1;
+    j = sent_count;
+    send_trigger(0, MODE_EXACT);
+    drain("link reference");
+    link_watch = 1'b0;
+    check_link_words(0, sent_number[j], words, "link reference");
+    first_offset = 3;
+    while ((first_offset - 2.5) * core_period < link_first_seen - link_launch[0] + 0.01)
+      first_offset++;
+
+    for (int w = 0; w < 17; w++)
+      link_hits[w] = '{0, 0};
+    link_idle = 0;
+    for (int offset = first_offset; offset < first_offset + 8; offset++) begin
+      link_reset_case(0, 1, offset, offset, 0.0, first_edge);
+      $display("core reset %0d cycles after the first word's launch: %0d words on the link", offset, link_count);
+    end
+    both_phases = 1'b0;
+    for (int w = 0; w < words; w++)
+      both_phases |= link_hits[w][0] > 0 && link_hits[w][1] > 0;
+    if (!both_phases)
+      fail("reset_link_valid: no word was hit in both out_clk phases");
+
+    for (int t = 0; t < 2; t++) begin
+      pace(2);
+      send_trigger(t, MODE_EXACT);
+    end
+    drain("events after the core resets on the link");
+  endtask
+
+  // reset_drop: a link reset around the drop count of an end mark
+  // A long frame keeps the engines busy and a short one waits in the other half of the event store,
+  // so the hits of a third frame overflow the hit FIFO. Its end mark enters the event builder once
+  // the long event is done, and its drop count is added to HITS_DROPPED a cycle later. The records
+  // of the three frames are not compared, and a probe after them must come out whole.
+  localparam int DROP_BUSY_HITS = 100;
+  localparam int DROP_HITS = 40;
+  localparam real DROP_COUNT_NS = 14880.0;
+
+  task automatic drop_frames(input logic [15:0] bits, input int offset, output int added);
+    logic [15:0] count_start;
+    logic [15:0] count_end;
+    int quiet;
+    spi_read(REG_HITS_DROPPED, count_start);
+    rx_enable = 1'b0;
+    @(posedge core_clk);
+    if (bits != 16'h0000)
+      cs_release_at = $realtime + (offset - 2.5) * core_period;
+    fork
+      begin
+        add_sent(PROBE, MODE_ABSENT_OK, DROP_BUSY_HITS);
+        drive_trigger(1'b1, BENCH_HITS + 4, DROP_BUSY_HITS, 1'b0, 0);
+        add_sent(PROBE, MODE_ABSENT_OK, 4);
+        drive_trigger(1'b1, BENCH_HITS, 4, 1'b0, 0);
+        add_sent(PROBE, MODE_ABSENT_OK, DROP_HITS);
+        drive_trigger(1'b1, BENCH_HITS + 4 + DROP_BUSY_HITS, DROP_HITS, 1'b0, 0);
+      end
+      begin
+        if (bits != 16'h0000)
+          spi_write_held(REG_RESET_CONTROL, bits);
+      end
+    join
+
+    // the engines end the third event long after its frame
+    quiet = 0;
+    while (quiet < 1500) begin
+      @(posedge core_clk);
+      quiet = (out_valid === 1'b0) ? quiet + 1 : 0;
+    end
+    if (bits != 16'h0000)
+      wait_link_released("reset over a drop count");
+    spi_read(REG_HITS_DROPPED, count_end);
+    added = int'(count_end - count_start);
+    rx_next = sent_count;
+    close_cut();
+    rx_enable = 1'b1;
+    send_probe(MODE_EXACT);
+    drain("probe after the drop count");
+  endtask
+
+  task automatic test_reset_drop();
+    int again;
+    int change;
+    start_run(100.0);
+    receiver_watch = 1'b1;
+    make_bench_hits(4 + DROP_BUSY_HITS + DROP_HITS);
+    send_probe(MODE_EXACT);
+    drain("reference probe");
+
+    // the drop count without a reset, twice
+    drop_frames(16'h0000, 0, drop_expected);
+    drop_frames(16'h0000, 0, again);
+    $display("drop count of the third frame: %0d, then %0d", drop_expected, again);
+    if (drop_expected == 0 || again != drop_expected) begin
+      fail($sformatf("reset_drop: the third frame drops %0d, then %0d hits, so the sweep has no count to check",
+                     drop_expected, again));
+      return;
+    end
+
+    find_change(SWEEP_DROP, RESET_CAM, DROP_COUNT_NS, change);
+    sweep_resets(SWEEP_DROP, RESET_CAM, change, "the drop count (+ counted, - not counted)");
+    sweep_resets(SWEEP_DROP, RESET_CORE, change, "the drop count (+ counted, - not counted)");
+  endtask
+
+  // rst_n_link: rst_n falling in eighths of a core period across two out_clk periods of a record
+  // rst_n must force no rising edge on out_clk, which stays low to the release and then rises first
+  // with out_valid low. out_valid and out_data are low one out_clk period after the fall. An edge
+  // that a core edge before the fall launched may still reach the pin within out_clk's delay, so
+  // the runs with the layout's delays let one through on out_clk's own schedule.
+  bit pins_watch = 1'b0;
+  int pins_edges = 0;
+  real pins_time [64];
+  bit pins_rise [64];
+  logic pins_valid [64];
+  logic [15:0] pins_data [64];
+
+  always @(out_clk)
+    if (pins_watch && pins_edges < 64) begin
+      pins_time[pins_edges] = $realtime;
+      pins_rise[pins_edges] = (out_clk === 1'b1);
+      pins_valid[pins_edges] = out_valid;
+      pins_data[pins_edges] = out_data;
+      pins_edges++;
+    end
+
+  task automatic rst_n_link_case(input int step, output int taken);
+    int j;
+    int first_after;
+    real first_rise;
+    real fall;
+    real release_time;
+    real previous;
+    logic clock_at_release;
+    logic [15:0] expected;
+    string what;
+    string problems;
+    j = sent_count;
+    rx_enable = 1'b0;
+    pins_edges = 0;
+    problems = "";
+    fork
+      send_probe(MODE_ABSENT_OK);
+      begin
+        wait (out_valid === 1'b1);
+        pins_watch = 1'b1;
+        @(posedge out_clk);
+        first_rise = $realtime;
+        #(step * core_period / 8.0 + 0.1);
+        fall = $realtime;
+        cut_open = 1'b1;
+        rst_n = 1'b0;
+        #(2.0 * core_period);
+        if (out_valid !== 1'b0 || out_data !== 16'h0000)
+          problems = {problems, $sformatf("; out_valid %b and out_data %04h one out_clk period after the fall",
+                                          out_valid, out_data)};
+        #(50.0 - 2.0 * core_period);
+        if (out_clk !== 1'b0)
+          problems = {problems, $sformatf("; out_clk is %b at the end of rst_n", out_clk)};
+        release_time = $realtime;
+        clock_at_release = out_clk;
+        rst_n = 1'b1;
+        for (int k = 0; k < 200 && out_clk === clock_at_release; k++)
+          #(core_period / 10.0);
+        #(2.0 * core_period);
+        pins_watch = 1'b0;
+      end
+    join
+    what = $sformatf("rst_n falling %0.2f ns after the rising edge of out_clk of the first word", fall - first_rise);
+
+    taken = 0;
+    previous = -1.0;
+    first_after = -1;
+    for (int e = 0; e < pins_edges; e++) begin
+      if (pins_time[e] >= release_time && first_after < 0) begin
+        first_after = e;
+        if (!pins_rise[e])
+          problems = {problems, "; the first edge of out_clk after the release is a falling one"};
+        else if (pins_valid[e] !== 1'b0)
+          problems = {problems, $sformatf("; out_valid is %b at the first rising edge of out_clk after the release",
+                                          pins_valid[e])};
+      end
+      if (!pins_rise[e])
+        continue;
+      if (pins_time[e] > fall && pins_time[e] < release_time
+          && !(pins_time[e] < fall + link_lag_ns && previous >= 0.0
+               && pins_time[e] - previous > 2.0 * core_period - 0.05
+               && pins_time[e] - previous < 2.0 * core_period + 0.05))
+        problems = {problems, $sformatf("; out_clk rose %0.3f ns after the fall", pins_time[e] - fall)};
+      if (pins_valid[e] !== 1'b0 && pins_valid[e] !== 1'b1)
+        problems = {problems, $sformatf("; out_valid is %b at a rising edge of out_clk", pins_valid[e])};
+      else if (pins_valid[e] === 1'b1) begin
+        expected = (taken == 0) ? {probe_record[0][15:8], 8'(sent_number[j])} : probe_record[taken < 4 ? taken : 3];
+        if (taken >= 4 || pins_data[e] !== expected)
+          problems = {problems, $sformatf("; word %0d taken %0.3f ns after the fall is %04h, expected %s", taken,
+                                          pins_time[e] - fall, pins_data[e],
+                                          taken >= 4 ? "none" : $sformatf("%04h", expected))};
+        taken++;
+      end
+      previous = pins_time[e];
+    end
+    if (first_after < 0)
+      problems = {problems, "; out_clk did not toggle after the release"};
+    if (problems != "")
+      fail({what, problems});
+
+    forget_after_rst_n();
+    rx_next = sent_count;
+    rx_enable = 1'b1;
+    wait_link_released("rst_n on the link");
+    send_probe(MODE_EXACT);
+    drain("probe after rst_n on the link");
+  endtask
+
+  task automatic test_rst_n_link();
+    int taken;
+    string summary;
+    start_run(100.0);
+    receiver_watch = 1'b1;
+    make_bench_hits(4);
+    send_probe(MODE_EXACT);
+    drain("reference probe");
+    summary = "";
+    for (int step = 0; step < 32; step++) begin
+      rst_n_link_case(step, taken);
+      summary = {summary, $sformatf(" %0d", taken)};
+    end
+    $display("rst_n over the link, words taken before the fall at each eighth of a core period:%s", summary);
+  endtask
+
+  task automatic run_test(input string name);
+    case (name)
       "workload": test_workload();
       "stop_restart": test_stop_restart();
       "reset_core": test_reset_link(RESET_CORE);
@@ -2228,6 +2653,10 @@ module otb_chip_tb;
       "reset_all": test_reset_all();
       "reset_spi": test_reset_spi();
       "reset_link": test_reset_link_sweeps();
+      "reset_offer": test_reset_offer();
+      "reset_link_valid": test_reset_link_valid();
+      "reset_drop": test_reset_drop();
+      "rst_n_link": test_rst_n_link();
       "spi_start": begin
         start_run(50.0);
         sweep_spi_start();
@@ -2246,8 +2675,51 @@ module otb_chip_tb;
         start_run(100.0);
         test_reset_release();
       end
-      default: fail($sformatf("unknown test %s", test_name));
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // main
+  // A run may name several tests, separated by commas, so that the bench stays within its number of
+  // runs. Each after the first starts with its own rst_n, across which the link may be cut.
+
+  string test_names [$];
+
+  initial begin
+    int first;
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    void'($value$plusargs("cam_early_ns=%f", cam_early_ns));
+    void'($value$plusargs("cam_late_ns=%f", cam_late_ns));
+    void'($value$plusargs("pmt_early_ns=%f", pmt_early_ns));
+    void'($value$plusargs("pmt_late_ns=%f", pmt_late_ns));
+    void'($value$plusargs("mosi_late_ns=%f", mosi_late_ns));
+    void'($value$plusargs("link_lag_ns=%f", link_lag_ns));
+    first = 0;
+    for (int c = 0; c <= test_name.len(); c++)
+      if (c == test_name.len() || test_name[c] == ",") begin
+        test_names.push_back(test_name.substr(first, c - 1));
+        first = c + 1;
+      end
+    fork
+      core_clock_loop();
+      cam_clock_loop();
+      pmt_clock_loop();
+      begin
+        #(watchdog_us * 1000.0 * test_names.size());
+        fail($sformatf("watchdog: run %s still going after %0.0f us", test_name, watchdog_us * test_names.size()));
+        finish_run();
+      end
+    join_none
+
+    foreach (test_names[n]) begin
+      if (n > 0) begin
+        cut_open = 1'b1;
+        receiver_watch = 1'b0;
+      end
+      run_test(test_names[n]);
+    end
     report_touched();
     $display("first writes after rst_n: %0d of %0d read back", first_writes_good, first_writes);
     $display("run %s ends at %0.1f us, %0.0f core cycles", test_name, $realtime / 1000.0, core_cycles_now());
