@@ -35,3 +35,57 @@ first-transfer-bad: $(ECO_PATCHED)
 	else echo "first-transfer-bad: FAIL, the slave that writes twice is not caught by the first transfers"; \
 		tail -5 $$bad; status=1; fi; \
 	exit $$status
+
+# bad inputs of the reset assertion sweeps
+# The sweeps run on the RTL with both patches (the product of release 1.7), which must pass, and on
+# copies that must fail: the RTL of release 1.6, which fails rst_n_link at zero delay, and that RTL
+# with the late clear of each race that the layout of release 1.6 has, as transport delays. The same
+# late clears on the RTL with both patches must pass.
+RESET_SWEEPS_DIR := $(BENCH_CHECKS_DIR)/reset_sweeps
+RESET_SWEEPS_PATCHES := eco/spi_reset.patch eco/reset_assert.patch
+RESET_SWEEPS_CLEARS := tests/cases/reset_sweeps/late_clears.py
+
+.PHONY: reset-sweeps-bad
+
+reset-sweeps-bad: THREADS := 4
+
+reset-sweeps-bad: $(CHIP_RTL) $(RESET_SWEEPS_PATCHES) $(RESET_SWEEPS_CLEARS)
+	rm -rf $(RESET_SWEEPS_DIR)
+	mkdir -p $(RESET_SWEEPS_DIR)/released/rtl $(RESET_SWEEPS_DIR)/product/rtl
+	cp $(CHIP_RTL) $(RESET_SWEEPS_DIR)/released/rtl/
+	patch -d $(RESET_SWEEPS_DIR)/released -p1 -F 0 --no-backup-if-mismatch -r - < eco/spi_reset.patch
+	cp $(CHIP_RTL) $(RESET_SWEEPS_DIR)/product/rtl/
+	for patch in $(RESET_SWEEPS_PATCHES); do \
+		patch -d $(RESET_SWEEPS_DIR)/product -p1 -F 0 --no-backup-if-mismatch -r - < $$patch || exit 1; \
+	done
+	for race in offer drop link; do \
+		for copy in released product; do \
+			$(PYTHON) $(RESET_SWEEPS_CLEARS) $(RESET_SWEEPS_DIR)/$$copy $(RESET_SWEEPS_DIR)/$${copy}_$$race --race $$race || exit 1; \
+		done; \
+	done
+	status=0; \
+	for run in product:reset_offer:pass product:reset_link_valid:pass product:reset_drop:pass product:rst_n_link:pass \
+		released:rst_n_link:fail product_offer:reset_offer:pass released_offer:reset_offer:fail \
+		product_drop:reset_drop:pass released_drop:reset_drop:fail product_link:reset_link_valid:pass \
+		released_link:reset_link_valid:fail; do \
+		copy=$${run%%:*}; rest=$${run#*:}; test=$${rest%%:*}; expect=$${rest#*:}; \
+		folder=$(RESET_SWEEPS_DIR)/$$copy; \
+		{ realpath tb/otb_chip_tb.sv; realpath $$folder/rtl/*.sv $(CHIP_MODELS); echo "+test=$$test"; } > $$folder/$$test.f; \
+		THREADS=$(THREADS) SIM=$(SIM) $(SIM_RUN) rtl $$folder/$$test.f otb_chip_tb $$folder/$$test.log || true; \
+		case $$test in \
+			rst_n_link) fault='out_clk is 1 at the end of rst_n' ;; \
+			reset_offer) fault='belongs to no trigger|mismatch for trigger' ;; \
+			reset_drop) fault='HITS_DROPPED rose by' ;; \
+			*) fault='ns after the reset started' ;; \
+		esac; \
+		if grep -q "^BENCH PASS" $$folder/$$test.log; then verdict=pass; \
+		elif grep -Eq "^BENCH FAIL at .*($$fault)" $$folder/$$test.log; then verdict=fail; \
+		else verdict="a failure of another kind"; fi; \
+		if [ "$$verdict" = $$expect ]; then \
+			echo "reset-sweeps-bad: $$test on $$copy: $$verdict as it must$$(grep -m1 '^BENCH FAIL at' $$folder/$$test.log | sed 's/^/, /')"; \
+		else \
+			echo "reset-sweeps-bad: FAIL, $$test on $$copy: $$verdict, expected $$expect"; \
+			grep -m3 "^BENCH FAIL" $$folder/$$test.log; status=1; \
+		fi; \
+	done; \
+	exit $$status
