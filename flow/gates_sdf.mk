@@ -64,7 +64,10 @@ $(SDF_DIR)/%.stamp: gates-sdf-force
 uc = $(shell echo $(1) | tr a-z A-Z)
 
 # runs of one corner, each judged on its own
-SDF_TESTS := workload stop_restart reset_cam reset_pmt reset_partition reset_all reset_spi reset_core reset_link
+# The reset assertion sweeps follow. rst_n_link fails on every netlist built without the reset
+# assertion patch, such as release 1.6's product and the 130 MHz grade of final-1.6.
+SDF_TESTS := workload stop_restart reset_cam reset_pmt reset_partition reset_all reset_spi reset_core reset_link \
+	reset_offer reset_link_valid reset_drop rst_n_link
 SDF_WINDOWS := cam_early_ns=1.0 cam_late_ns=5.0 pmt_early_ns=1.0 pmt_late_ns=4.5 mosi_late_ns=40.0
 SDF_NETLISTS = $(SDF_CHIP_VIEWS)/otb_chip.v $(SDF_TE_VIEWS)/track_engine.v
 
