@@ -2393,7 +2393,7 @@ module otb_chip_tb;
     drain("events after the offer sweep");
   endtask
 
-  // reset_link_valid: a core reset in each core cycle of four words on the link, both out_clk phases
+  // reset_link_valid: a core reset in each core cycle of words on the link, in both out_clk phases
   task automatic test_reset_link_valid();
     int words;
     int first_offset;
@@ -2426,9 +2426,19 @@ module otb_chip_tb;
     for (int w = 0; w < 17; w++)
       link_hits[w] = '{0, 0};
     link_idle = 0;
+    // the first words and the end of the track record from the first word, then the event record from its own
     for (int offset = first_offset; offset < first_offset + 8; offset++) begin
       link_reset_case(0, 1, offset, offset, 0.0, first_edge);
       $display("core reset %0d cycles after the first word's launch: %0d words on the link", offset, link_count);
+    end
+    for (int offset = 18; offset < 26; offset++) begin
+      link_reset_case(0, 1, offset, offset, 0.0, first_edge);
+      $display("core reset %0d cycles after the first word's launch: %0d words on the link", offset, link_count);
+    end
+    for (int offset = first_offset; offset < 8; offset++) begin
+      link_reset_case(0, 2, offset, offset, 0.0, first_edge);
+      $display("core reset %0d cycles after the event record's first word: %0d words on the link", offset,
+               link_count);
     end
     both_phases = 1'b0;
     for (int w = 0; w < words; w++)
