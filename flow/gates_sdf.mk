@@ -3,7 +3,7 @@ GATES_SDF_DIR ?= build/gates_sdf$(G)
 ifneq ($(GRADE),)
 SDF_CHIP_VIEWS ?= $(VIEWS_DIR)/otb_chip
 endif
-SDF_CHIP_VIEWS ?= $(VIEWS_DIR)/otb_chip_eco
+SDF_CHIP_VIEWS ?= $(VIEWS_DIR)/otb_chip_eco2
 SDF_TE_VIEWS ?= $(VIEWS_DIR)/track_engine
 SDF_DIR = $(GATES_SDF_DIR)/sdf
 SDF_PARTITIONS := u_track0 u_track1 u_track2 u_track3
