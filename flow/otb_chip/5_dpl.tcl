@@ -21,8 +21,8 @@ if {[llength $reset_lines] || [llength $reset_pull]} {
         }
     }
     set moved {}
-    if {[llength $reset_pull]} {
-        set moved [pull_cells {*}$reset_pull]
+    foreach pull $reset_pull {
+        lappend moved {*}[pull_cells {*}$pull]
     }
     if {[llength $reset_lines]} {
         build_reset_lines $reset_lines $reset_line_step $reset_line_cell

@@ -36,14 +36,44 @@ proc line_pin_centre {iterm} {
     list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
 }
 
+# the inputs below a driver's net, through its buffers, more than a distance in um from the driver
+proc far_loads {driver distance} {
+    lassign [line_pin_centre $driver] x0 y0
+    set loads {}
+    set nets [list [$driver getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm X] getNet]
+                continue
+            }
+            lassign [line_pin_centre $iterm] x y
+            if {abs($x - $x0) + abs($y - $y0) > $distance} {
+                lappend loads $iterm
+            }
+        }
+    }
+    return $loads
+}
+
 proc build_reset_lines {lines step master {fanout 8}} {
     set block [ord::get_db_block]
     set table {}
     foreach {line patterns} $lines {
         set iterms {}
-        foreach pin [get_pins $patterns] {
-            lassign [split [get_full_name $pin] /] inst_name term_name
-            lappend iterms [[$block findInst $inst_name] findITerm $term_name]
+        # far:PIN:UM takes the loads of a register's output more than UM from it
+        if {[regexp {^far:(.+):([0-9.]+)$} $patterns -> driver_pin distance]} {
+            lassign [split $driver_pin /] inst_name term_name
+            set iterms [far_loads [[$block findInst $inst_name] findITerm $term_name] $distance]
+        } else {
+            foreach pin [get_pins $patterns] {
+                lassign [split [get_full_name $pin] /] inst_name term_name
+                lappend iterms [[$block findInst $inst_name] findITerm $term_name]
+            }
         }
         if {![llength $iterms]} {
             error "reset line $line: no pin matches $patterns"

@@ -62,7 +62,7 @@ set hold_branch_cell sg13g2_dlygate4sd1_1
 # unchanged cells that the routed ECO's legalization may shift by a site, each routed again
 set eco_moved_cells_allowed 5
 # reset_lines: name and clear pins of each line from a reset tree's root, built after placement
-# reset_pull: cells, target cell and share of the way they are moved toward it before legalization
+# reset_pull: a list of cells, target cell and share of the way they are moved toward it before legalization
 set reset_lines {}
 set reset_line_step 350.0
 set reset_line_cell sg13g2_buf_8
