@@ -13,7 +13,8 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of each level into ``build/views/track_engine`` and ``build/views/otb_chip``.
-``make views-eco`` writes the chip's views with the metal-only SPI reset ECO into ``build/views/otb_chip_eco``. These are the chip views to hand over, and the frozen chip's set stays for comparison.
+``make views-eco2`` writes the product's views, the chip with both metal-only ECOs (the SPI reset ECO and the reset assertion ECO of release 1.7), into ``build/views/otb_chip_eco2``. These are the chip views to hand over since release 1.7.
+``make views-eco`` writes those of the chip with the SPI reset ECO alone into ``build/views/otb_chip_eco``, the product up to release 1.6 and the second ECO's base, and the frozen chip's set stays for comparison.
 It reads each level's final routed database and layout as they stand (the make variables ``TE_FINAL`` and ``CHIP_FINAL``), so the views follow whatever stage is last in the flow, and it never starts a layout stage.
 The target fails when a final database or layout is missing, or when a layout or view of the flow is older than its final database.
 It then checks the views against one another and writes ``manifest.txt`` beside them, with the commit, whether each level's build still follows its sources, and the size and SHA-256 of every file.
