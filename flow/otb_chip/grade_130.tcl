@@ -12,29 +12,34 @@ set fixed_die_side 3453.0
 set tester_hold_margin 0.07
 
 # Reset lines (specification, Reset assertion)
-# The core reset reached the link's pointers through about twenty small buffers, 5.0 ns from its
-# synchronizer, and out_valid missed the next falling edge of out_clk by 3.21 ns (rst-130-0). Each
-# line takes the clears of the registers that end such paths off the tree: the link's pointers
-# (out_valid), the engines' state (the SPI read data) and count pulses (the event and track
-# counters) on the core reset, and the link's drop and truncation pulses (their counters) on the
-# link reset.
+# The core reset reached the engines' state and count pulses through a deep buffer tree, so the SPI
+# read data and the event and track counters missed their edge (rst-130-0), and so did the link
+# reset into the truncation and partial-hit counters (rst-130-6) and the event store's SRAM pins
+# (rst-130-7). Each line takes the clears of the
+# registers that end such paths off the tree. The link's pointers and drop count need none since
+# release 1.7, whose RTL holds out_valid and the drop count by the reset's request itself. That
+# request now also runs 1.5 mm to the link, which slowed its own clears into the partitions and
+# the STATUS read by 2.1 ns (rst-130-6), so its far loads take a line of their own.
 set reset_lines {
-    link_pointers {u_out.read_pointer*/RESET_B u_out.published_pointer*/RESET_B}
     engine_state {u_iter.state*/RESET_B}
     engine_counts {u_iter.cnt_event$*/RESET_B u_iter.cnt_track$*/RESET_B}
-    link_dropped {u_event.cnt_dropped$*/RESET_B}
     link_truncated {u_event.cnt_truncated$*/RESET_B}
+    link_partial {u_event.cnt_partial$*/RESET_B}
+    link_store {u_event.write_half$*/RESET_B u_event.write_address*/RESET_B}
+    link_pairing {u_event.u_pairing.unpaired$*/RESET_B}
+    core_request {far:u_spi.u_reset_core.reset_out$_DFF_PN0_/Q:600}
+    link_request {far:u_clkrst.link_reset_held$_DFFE_PN1P_/Q:200}
 }
-# the pointers halfway toward out_valid, so that the empty compare and out_valid's hold delays span
-# less wire
-set reset_pull {{u_out.read_pointer* u_out.published_pointer*} u_out.out_valid* 0.5}
+# link_reset_held also gates the offer, the halves' states and the drop count since release 1.7,
+# which drew it 250 um from its synchronizers and put 3.0 ns of buffers between them (rst-130-7),
+# so its far loads take a line. Its synchronizer's tree took 3.8 ns to the event store's write
+# registers and the pairing's count, which take lines of their own. Pulling the register back
+# beside its synchronizers instead (rst-130-9) put core_clk's skew at 0.814 ns.
+set reset_pull {}
 
-# The link's read side: published_pointer and output_hold change only at core_clk edges at which
-# out_clk rises, and out_valid takes them at out_clk's next fall, whose clock arrives about 1.8 ns
-# after core_clk's at the slow corner. Hold repair met the same-edge check with about 30 delay
-# buffers ahead of out_valid, which the core reset's clear then crosses too (3.5 ns). Their clock
-# is delayed instead, so that the hold is met by the launch.
-set read_side_clock_delay {{u_out.published_pointer*/CLK u_out.output_hold*/CLK} sg13g2_dlygate4sd3_1 3}
+# no delayed clock on the link's read side: out_valid's hold is repaired on its data as in the
+# released grade, since the core reset's clear no longer has to cross those delays
+set read_side_clock_delay {}
 
 # The reset lines' cells and the tester's branch delays stand among the ECO's new cells, and their
 # legalization shifted 8 unchanged cells by a site in a layout with one line more (runs record
