@@ -105,3 +105,11 @@ base-layers-eco2:
 
 antenna-strict-eco2: $(ANTENNA_DECK)
 	@$(call antenna_run,otb_chip_eco2,$(ECO2_FINAL).gds,otb_chip)
+
+# the product's picture, reduced as make pictures does
+.PHONY: picture-eco2
+
+picture-eco2:
+	IMAGE_DEF=$(ECO2_FINAL).def IMAGE=$(ECO2_FINAL).png QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit \
+		scripts/chip_image.tcl > $(ECO2_BUILD)/logs/10_image.log 2>&1 || (tail -20 $(ECO2_BUILD)/logs/10_image.log; exit 1)
+	convert $(ECO2_FINAL).png -resize 640x640 -colors 64 doc/images/otb_chip_eco2_routed.png
