@@ -41,10 +41,14 @@ reset-assert: $(foreach corner,$(RESET_CORNERS),$(RESET_DIR)/$(corner).txt)
 	$(PYTHON) scripts/check_reset_assert.py --table $(RESET_TABLE) --grade $(RESET_GRADE) $^
 
 # bad inputs, each of which must fail: the layout with 2 ns on the last cell of the worst clear
-# path into HITS_TRUNCATED, the run with its masks off, a report cut short, a line that the check
+# path into a counter, the run with its masks off, a report cut short, a line that the check
 # does not understand, a missing report, and a listed miss that passes
+# the counter is one that the grade's run times and meets: HITS_TRUNCATED in the released grade,
+# TRACKS in the 130 MHz grade, where HITS_TRUNCATED is listed
+RESET_BAD_COUNTER := $(if $(GRADE),u_spi.tracks*/D,u_spi.hits_truncated*/D)
+
 $(RESET_DIR)/bad/late_counter.txt: reset-assert-force
-	$(call reset_run,$@,slow,RESET_BAD_ENDPOINT='u_spi.hits_truncated*/D' RESET_BAD_DELAY=2.0)
+	$(call reset_run,$@,slow,RESET_BAD_ENDPOINT='$(RESET_BAD_COUNTER)' RESET_BAD_DELAY=2.0)
 
 $(RESET_DIR)/bad/no_masks.txt: reset-assert-force
 	$(call reset_run,$@,slow,RESET_BAD_NO_MASKS=1)

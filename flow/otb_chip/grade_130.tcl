@@ -14,8 +14,7 @@ set tester_hold_margin 0.07
 # Reset lines (specification, Reset assertion)
 # The core reset reached the engines' state and count pulses through a deep buffer tree, so the SPI
 # read data and the event and track counters missed their edge (rst-130-0), and so did the link
-# reset into the truncation and partial-hit counters (rst-130-6) and the event store's SRAM pins
-# (rst-130-7). Each line takes the clears of the
+# reset into the truncation and partial-hit counters (rst-130-6). Each line takes the clears of the
 # registers that end such paths off the tree. The link's pointers and drop count need none since
 # release 1.7, whose RTL holds out_valid and the drop count by the reset's request itself. That
 # request now also runs 1.5 mm to the link, which slowed its own clears into the partitions and
@@ -25,16 +24,16 @@ set reset_lines {
     engine_counts {u_iter.cnt_event$*/RESET_B u_iter.cnt_track$*/RESET_B}
     link_truncated {u_event.cnt_truncated$*/RESET_B}
     link_partial {u_event.cnt_partial$*/RESET_B}
-    link_store {u_event.write_half$*/RESET_B u_event.write_address*/RESET_B}
-    link_pairing {u_event.u_pairing.unpaired$*/RESET_B}
     core_request {far:u_spi.u_reset_core.reset_out$_DFF_PN0_/Q:600}
     link_request {far:u_clkrst.link_reset_held$_DFFE_PN1P_/Q:200}
 }
 # link_reset_held also gates the offer, the halves' states and the drop count since release 1.7,
 # which drew it 250 um from its synchronizers and put 3.0 ns of buffers between them (rst-130-7),
-# so its far loads take a line. Its synchronizer's tree took 3.8 ns to the event store's write
-# registers and the pairing's count, which take lines of their own. Pulling the register back
-# beside its synchronizers instead (rst-130-9) put core_clk's skew at 0.814 ns.
+# so its far loads take a line. Pulling the register back beside its synchronizers instead
+# (rst-130-9) put core_clk's skew at 0.814 ns. Lines to the event store's write registers and the
+# pairing's count, which its synchronizer's tree reaches in 3.8 ns, left the routed ECO with four
+# to five violations that did not clear in 17 minutes (attempts 10 and 11), so those paths stay
+# listed.
 set reset_pull {}
 
 # no delayed clock on the link's read side: out_valid's hold is repaired on its data as in the
