@@ -189,3 +189,57 @@ What failed or went unchecked
 * The read side's delayed clock breaks the own clock check's core_clk skew target of 0.8 ns in the grade: 2.546 ns at the slow corner and 1.009 ns at the fast one between ``u_out.published_pointer`` and the earliest SRAM port (own clock check of final-1.6). The sign-off's clock checks pass, and every path of the delayed registers is timed and met (chip130 sign-off of final-1.6); the target is not met and stays open, since the alternative, out_valid's hold met by delays on its data, is what made the core reset miss.
 * The grade's gate-level runs with the layout's delays on the kept layout ran reset_link and reset_core only, with the workload for the link's delay (sdf-slow-130-3, sdf-fast-130-3: all pass); the other tests ran on release 1.5's grade layout (sdf-slow-130-2, sdf-fast-130-2).
 
+Release 1.7
+-----------
+
+Release 1.7 fixes the listed misses of the product at their cause (Specification, Reset assertion, Fixes at the cause) and gives the run masks at setup: a logic input that a register source alone drives to a known value, away from its clears, is held at that value, since the source's own path through it is timed by the functional constraints.
+The product is otb_chip_eco2, the metal-only ECO on otb_chip_eco (runs record Reset assertion ECO).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Run
+     - Layout
+     - What it showed
+   * - rst-rel-3
+     - otb_chip_eco2 of eco2-dev-4
+     - PASS with no listed miss at both corners; the masks hold 133 logic inputs under ``link_reset_held`` and 62 under the core reset's request
+   * - rst-rel-4
+     - otb_chip_eco2 of eco2-dev-5, the ECO kept
+     - PASS with no listed miss; least setup +1.207 ns under the link reset (HITS_TRUNCATED), +5.095 ns under the core reset (STATUS read data); out_valid held low by the masks under the core reset
+   * - rst-rel-bad-1, rst-rel-bad-2
+     - the same layout with 2 ns on the last cell of HITS_TRUNCATED's worst clear path, and the run with its masks off
+     - both fail as they must: HITS_TRUNCATED -0.689 ns; without masks out_data -2.937 ns under the core reset and 16 failures under the link reset
+   * - rst-130-6
+     - the grade built from the RTL with both patches before review (the offer not qualified), lines to the engines' state and count pulses, the truncation and partial-hit pulses and the core reset's far loads
+     - 11 failures under the link reset (PARTIAL_HITS -0.115 ns) and STATUS -0.159 ns under the core reset, whose request had taken a 1.5 mm load to the link
+   * - rst-130-7
+     - the grade from the RTL after review, the same lines
+     - 103 failures: ``link_reset_held``, drawn 250 um from its synchronizers by its new loads, reached them through 3.0 ns of buffers; the event store's SRAM pins -2.13 ns, UNPAIRED -1.29 ns; core_clk skew 0.782 ns (slow)
+   * - (attempt 8)
+     - rst-130-7 with ``link_reset_held`` pulled beside its synchronizers and a line for its far loads
+     - stopped: the routed ECO's violations did not clear in 8 minutes
+   * - rst-130-8
+     - rst-130-7 with a line for ``link_reset_held``'s far loads
+     - kept: 69 failures, the event store's SRAM pins -2.18 ns, UNPAIRED -0.97 ns, PARTIAL_HITS -0.46 ns, HITS_TRUNCATED -0.25 ns, WAKE_MAX -0.065 ns; core_clk skew 0.566 ns (slow), 0.207 ns (fast)
+   * - rst-130-9
+     - rst-130-7 with ``link_reset_held`` pulled beside its synchronizers
+     - 81 failures, the SRAM pins -2.30 ns; core_clk skew 0.814 ns (slow), over its target
+   * - (attempts 10 and 11)
+     - rst-130-9 and rst-130-8 with lines to the event store's write registers and the pairing's count
+     - stopped: the routed ECO kept four to five violations on two nets at the west pads for 17 minutes
+
+The link reset's path in rst-130-8, slow corner (open timer, the event store's enable)::
+
+    3.838 v u_clkrst.link_reset_held$_DFFE_PN1P_/Q
+    4.594 v reset_line_link_request_3/X      (the line for the far loads)
+    6.782 v u_clkrst.u_link_core_sync.stage2$_DFF_PP0_/Q
+    7.083 v u_clkrst.u_link_core_sync.u_test_mux/X
+   10.859 v rebuffer5340/X                   (twelve buffers of the synchronizer's tree)
+   11.265 v u_event.write_half$_DFFE_PN0P_/Q
+   12.484 ^ u_event.u_store0.u_macro/A_MEN    required 10.309, slack -2.176
+
+In release 1.6's grade layout the same path arrived at 9.674 ns.
+The grade's misses stand in the table (grade_event_store, grade_link_counters, grade_wake_max) and in signoff/pending.
+
