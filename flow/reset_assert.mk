@@ -63,4 +63,6 @@ reset-assert-bad: $(RESET_DIR)/bad/late_counter.txt $(RESET_DIR)/bad/no_masks.tx
 	@cat $(RESET_TABLE) $(RESET_CASES)/passing_miss_row.toml > $(RESET_DIR)/bad/passing_miss.toml
 	@$(call must_fail,$(PYTHON) scripts/check_reset_assert.py --table $(RESET_DIR)/bad/passing_miss.toml --grade case $(RESET_CASES)/good.txt,listed miss that passes)
 	@$(call must_fail,$(PYTHON) scripts/check_reset_assert.py --table $(RESET_TABLE) --grade case $(RESET_CASES)/no_number.txt,path with no number)
+	@$(call must_fail,$(PYTHON) scripts/check_reset_assert.py --table $(RESET_TABLE) --grade case $(RESET_CASES)/masked_high.txt,out_valid held high by the masks)
 	$(PYTHON) scripts/check_reset_assert.py --table $(RESET_TABLE) --grade case $(RESET_CASES)/good.txt
+	$(PYTHON) scripts/check_reset_assert.py --table $(RESET_TABLE) --grade case $(RESET_CASES)/masked_low.txt
