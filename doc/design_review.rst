@@ -596,7 +596,7 @@ It read the ECO's development runs eco2-dev-1 to eco2-dev-4 and the reset assert
      - minor
      - The run does not check, mask by mask, that the source's own path through a masked pin is constrained and met, and out_data's exception accepted a masked out_valid at either value.
      - out_data's exception now requires out_valid's data input held low (requires_value). The per-mask check of the source's own path is not written; the premise holds for the product, whose masked cones end at core_clk and out_clk data pins only, which the functional constraints time.
-     - reset-assert-bad (no_masks); per-mask check open
+     - reset-assert-bad (no_masks, and the cases masked_low and masked_high); per-mask check open
    * - B7
      - minor
      - The drop count's gate took ``link_reset_held`` from its register's output, not from a buffer beside it as the plan says, and loaded the root of the link reset's clear.

@@ -50,7 +50,17 @@ The tags are not in every clone, so the repository names its releases here and i
 Release 1.7
 -----------
 
-Built in final-1.7.
+Release 1.7 fixes the product's broken promises under an asserted reset at their cause, in the RTL (Specification, Reset assertion, Fixes at the cause).
+The patch eco/reset_assert.patch, applied after eco/spi_reset.patch, clears the halves' states of the event store from ``link_reset_held`` at the next edge and makes no offer while it stands, holds the link's output registers empty while the core reset's request stands, adds a drop count to HITS_DROPPED only while ``link_reset_held`` is low, and resets the out_clk divider low.
+
+* The product is now ``otb_chip_eco2``, a metal-only ECO on the routed ``otb_chip_eco`` that claims 13 spare cells and reroutes 41 nets, with no cell added, removed or moved (runs record Reset assertion ECO). TBD base layers, strict antenna, equivalence.
+* The reset assertion run passes on the product with no listed miss (TBD rst-rel-5). It now holds, at setup, the logic inputs that a register source alone drives to a known value, and fails with its masks off.
+* Four testbench runs sweep the resets over the engines' take, the drop count, a word's transfer and every phase of out_clk (runs record Reset tests of release 1.7). rst_n_link fails on release 1.6's product with its delays; the three races pass there, and fail with the late clears written into the delay file. On the product every gate-level test passes with the layout's delays at both corners (sdf-slow-eco2-1, sdf-fast-eco2-1).
+* The 130 MHz grade is built from the RTL with both patches, without the delayed read-side clock of release 1.6: TBD skew. Its layout still reaches the event store's SRAM pins and four counters late under the link and core resets, up to 2.18 ns (rst-130-8), which stays listed after three further layouts.
+* One reviewer read the plan, the patch and the ECO's scripts (Design review, B1 to B8); B1, a take one edge after the cam or pmt reset had started, is fixed by the offer's qualification.
+* The README is short, and these notes hold the history.
+
+TBD final-1.7 paragraph.
 
 Release 1.6
 -----------

@@ -16,20 +16,20 @@ otb_chip,timed_endpoints,26206
 otb_chip,wire_length_um,2.76937e+06
 otb_chip_130,bench_cycles_per_hit,8
 otb_chip_130,bench_wake_cycles_max,4
-otb_chip_130,cell_area_um2,672326
+otb_chip_130,cell_area_um2,669646
 otb_chip_130,core_area_um2,7.44995e+06
 otb_chip_130,die_area_um2,1.19232e+07
-otb_chip_130,excepted_endpoints,5181
+otb_chip_130,excepted_endpoints,5179
 otb_chip_130,exceptions,23
 otb_chip_130,hit_rate_mhits,16.2507
-otb_chip_130,hold_slack_ns,0.093524
+otb_chip_130,hold_slack_ns,0.040245
 otb_chip_130,max_delays_ns,100.268
 otb_chip_130,period_ns,7.692
-otb_chip_130,power_mw,87.1032
-otb_chip_130,setup_slack_ns,0.124163
-otb_chip_130,synth_cells,30878
-otb_chip_130,timed_endpoints,26213
-otb_chip_130,wire_length_um,2.75559e+06
+otb_chip_130,power_mw,86.3106
+otb_chip_130,setup_slack_ns,0.254808
+otb_chip_130,synth_cells,30820
+otb_chip_130,timed_endpoints,26212
+otb_chip_130,wire_length_um,2.73933e+06
 otb_chip_eco,bench_cycles_per_hit,8
 otb_chip_eco,bench_wake_cycles_max,4
 otb_chip_eco,cell_area_um2,671698
@@ -45,6 +45,21 @@ otb_chip_eco,setup_slack_ns,0.686821
 otb_chip_eco,synth_cells,30510
 otb_chip_eco,timed_endpoints,26210
 otb_chip_eco,wire_length_um,2.77142e+06
+otb_chip_eco2,bench_cycles_per_hit,8
+otb_chip_eco2,bench_wake_cycles_max,4
+otb_chip_eco2,cell_area_um2,671698
+otb_chip_eco2,core_area_um2,7.44602e+06
+otb_chip_eco2,die_area_um2,1.19232e+07
+otb_chip_eco2,excepted_endpoints,5163
+otb_chip_eco2,exceptions,23
+otb_chip_eco2,hold_slack_ns,0.02421
+otb_chip_eco2,max_delays_ns,103.54
+otb_chip_eco2,period_ns,8.51
+otb_chip_eco2,power_mw,79.5171
+otb_chip_eco2,setup_slack_ns,0.685544
+otb_chip_eco2,synth_cells,30522
+otb_chip_eco2,timed_endpoints,26210
+otb_chip_eco2,wire_length_um,2.7791e+06
 track_engine,bench_cycles_per_hit,8
 track_engine,bench_wake_cycles_max,4
 track_engine,cell_area_um2,120794

@@ -5,46 +5,43 @@ It joins timestamped hits from a camera with PMT samples from a digitizer into e
 The chip (`otb_chip`) has a pad ring, its own units and three SRAMs, and places the hardened partition `track_engine` (four vote lanes, four vote banks) four times.
 The core clock is 117.5 MHz (8.51 ns) at the slow corner (1.08 V, 125 C), and a 130 MHz grade (7.692 ns) is built beside it.
 
-![otb_chip as routed](doc/images/otb_chip_routed.png)
+![otb_chip_eco2 as routed](doc/images/otb_chip_eco2_routed.png)
 
-The picture is the routed chip of release 1.3 (final-1.3), whose netlists and final DEFs releases 1.4 to 1.6 rebuild byte for byte. The product's metal-only ECO changes wiring near the SPI slave only.
+The picture is the product's routed chip, `otb_chip_eco2` of final-1.7, reduced from its layout image by `make picture-eco2`.
 
 ## Status
 
-The current release is 1.6 (commit 9ead0ef, run final-1.6), and its product is the chip with the metal-only SPI reset ECO, `otb_chip_eco`.
-The released grade's netlists and final DEFs are byte for byte those of release 1.3 (`make release-hashes-check`, 9 of 9 files), and all 60 figures of its three sign-off reports equal final-1.5's (runs/figures_1.6.csv).
-The RTL is frozen at commit 1c794bc, and the ECO's RTL change is the patch eco/spi_reset.patch, which the build applies to a copy.
+The current release is 1.7 (commit 40323b0, run final-1.7). Its product is `otb_chip_eco2`: the chip as frozen with two metal-only ECOs made from its spare cells, the SPI reset ECO of release 1.2 and the reset assertion ECO of release 1.7, which fixes the engines' take of an offer, out_valid and HITS_DROPPED under a reset and the out_clk edge that rst_n forced (Specification, Reset assertion, Fixes at the cause).
+The released chain that it starts from is byte for byte that of release 1.3 (`make release-hashes-check`, TBD of 9 files), and only metal and vias differ between `otb_chip_eco2` and `otb_chip_eco` (`make base-layers-eco2`, TBD).
+The RTL is frozen at commit 1c794bc, and the fixes are the patches eco/spi_reset.patch and eco/reset_assert.patch, which the build applies in turn to a copy. The 130 MHz grade is built from that copy.
 
-In the tables below, the Release column names the release each row describes, and the Run column the run that made each figure. A run of an earlier release stands where final-1.6 rebuilt the same layout and recorded no new figure.
+In the tables below, the Release column names the release each row describes, and the Run column the run that made each figure.
 
 | Target | Requirement | Release | Measured | Run | State |
 |---|---|---|---|---|---|
-| setup, hold (chip in both modes; partition) | 0 or more, every corner | 1.6 | chip +0.687 ns, +0.024 ns; partition +0.322 ns, +0.069 ns | chip-eco-signoff-9, te-signoff-16 | met |
-| power, chip with four partitions | 90.0 mW at most | 1.6 | 79.5 mW; 84.63 mW with the typical delays | chip-eco-signoff-9; glitch-power-1 | met |
-| clock network power of the chip | 11.3 mW at most | 1.6 | 7.42 mW | chip-eco-signoff-7 (final-1.4) | met |
-| partition power | 14.08 mW at most | 1.6 | 13.33 mW; 14.51 to 14.55 mW with the typical delays | te-signoff-16; glitch-power-1 | met without delays, open with glitches |
-| cycles per hit, partition wake | 8.0 at most, 4 cycles at most | 1.6 | 8.0, 4 | chip-eco-signoff-9 (bench) | met |
-| clock insertion and skew | core_clk 5.9 ns, 0.8 ns; cam_clk, pmt_clk 3.5 ns, 0.5 ns; partitions 0.6 ns | 1.6 | core_clk 3.92 ns, 0.560 ns; cam_clk 2.76 ns, 0.215 ns; pmt_clk 2.22 ns, 0.255 ns; partitions 0.092 ns | final-1.4 (own clock check) | met |
-| stop-restart | 40 stops, 50,000 cycles, no loss | 1.6 | 48 stops, 33,104 cycles, no loss; passes with the layout's delays | final-1.4 (own bench check), sdf-slow-5, sdf-fast-5 | met |
-| resets in each cycle of a transfer | no port accepts a transfer during reset | 1.6 | reset_spi 32 of 32 and 16 of 16, reset_link passes, both also with the layout's delays | chip-eco-signoff-7, sdf-slow-5, sdf-fast-5 | met |
-| reset assertion | each path timed, excepted or listed | 1.6 | out_valid 0.93 ns short, engine_offer 2.73 ns, drop_counter 0.52 ns, all listed | rst-rel-2 | listed misses (open) |
-| coverage of the RTL | 90% of lines and branches | 1.6 | chip 98.3%, 97.3%; partition 98.2%, 97.9% | eco-function-3, te-bench-16b | met |
-| mutants caught | 85% | 1.6 | chip 27 of 30, control 18 of 20; partition 30 of 30, 20 of 20 | eco-mutants-1, te-mutants-16b | met |
-| static drop | 1.5% in the chip, 1.5% in a partition | 1.6 | 0.55%, 0.061% | chip-eco-signoff-9, te-signoff-16 | met |
-| outlines | partition 1,380,000 um2, square die 11,925,000 um2 | 1.6 | 1311.84 um x 1047.06 um; 3453 um x 3453 um | te-signoff-16, chip-eco-signoff-9 | met |
-| sign-off | SIGNOFF PASS | 1.6 | product PASS 31, release bars 32; partition PASS 29, release bars 30 | chip-eco-signoff-9, chip-eco-release-7, te-signoff-16, te-release-9 | met |
+| setup, hold (chip in both modes; partition) | 0 or more, every corner | 1.7 | chip TBD; partition TBD | chip-eco2-signoff-1, te-signoff-17 | TBD |
+| power, chip with four partitions | 90.0 mW at most | 1.7 | TBD | chip-eco2-signoff-1 | TBD |
+| clock network power of the chip | 11.3 mW at most | 1.7 | TBD | TBD | TBD |
+| partition power | 14.08 mW at most | 1.7 | TBD; 14.51 to 14.55 mW with the typical delays | te-signoff-17; glitch-power-1 (release 1.3's views) | met without delays, open with glitches |
+| cycles per hit, partition wake | 8.0 at most, 4 cycles at most | 1.7 | TBD | chip-eco2-signoff-1 (bench) | TBD |
+| clock insertion and skew | core_clk 5.9 ns, 0.8 ns; cam_clk, pmt_clk 3.5 ns, 0.5 ns; partitions 0.6 ns | 1.7 | TBD | final-1.7 (own clock check of the product) | TBD |
+| gate-level runs with the layout's delays | every test passes, slow and fast | 1.7 | TBD | sdf-slow-eco2-1, sdf-fast-eco2-1 | TBD |
+| reset assertion | each path timed or excepted, none listed | 1.7 | TBD | rst-rel-5 (final-1.7) | TBD |
+| coverage of the RTL | 90% of lines and branches | 1.7 | TBD | chip-eco2-signoff-1, te-signoff-17 | TBD |
+| mutants caught | 85% | 1.7 | TBD | chip-eco2-signoff-1, te-signoff-17 | TBD |
+| static drop | 1.5% in the chip, 1.5% in a partition | 1.7 | TBD | chip-eco2-signoff-1, te-signoff-17 | TBD |
+| outlines | partition 1,380,000 um2, square die 11,925,000 um2 | 1.7 | 1311.84 um x 1047.06 um; 3453 um x 3453 um | te-signoff-17, chip-eco2-signoff-1 | met |
+| sign-off | SIGNOFF PASS | 1.7 | TBD | chip-eco2-signoff-1, chip-eco2-release-1, te-signoff-17, te-release-10 | TBD |
 
 | Target, 130 MHz grade | Requirement | Release | Measured | Run | State |
 |---|---|---|---|---|---|
-| setup, hold (chip in both modes; partition) | 0 or more, every corner | 1.6 | chip +0.124 ns, +0.094 ns; partition +0.152 ns, +0.087 ns | chip130-signoff-2, te130-signoff-2 | met |
-| power (chip, clock network; partition) | 99.6 mW, 12.5 mW; 15.6 mW at most | 1.6 | 87.10 mW, 8.82 mW; 14.40 mW | chip130-signoff-2, te130-signoff-2 | met |
-| hit rate | 16.25 Mhits/s at least | 1.6 | 16.251 Mhits/s | chip130-signoff-2 | met |
-| core_clk skew | 0.8 ns | 1.6 | 2.546 ns (slow), 1.009 ns (fast) | final-1.6 (own clock check) | not met (open) |
-| reset assertion | each path timed, excepted or listed | 1.6 | out_valid +1.578 ns, hold +1.194 ns; engine_offer and drop_counter listed | rst-130-5 | listed misses (open) |
-| hold with fill | +0.020 ns at least | 1.6 | func +0.099 ns, shift +0.147 ns | final-1.6 (make fill-timing) | met |
-| reset_link, reset_core with the layout's delays | pass, slow and fast | 1.6 | pass | sdf-slow-130-3, sdf-fast-130-3 | met |
-| SRAM write-to-read separation | one period less 0.40 ns | 1.6 | 7.374 ns at the least | sram-sep-130-1 | met |
-| sign-off | SIGNOFF PASS | 1.6 | chip PASS 30, release bars 31; partition PASS 29, release bars 30 | chip130-signoff-2, chip130-release-2, te130-signoff-2, te130-release-2 | met |
+| setup, hold (chip in both modes; partition) | 0 or more, every corner | 1.7 | TBD | chip130-signoff-3, te130-signoff-3 | TBD |
+| power (chip, clock network; partition) | 99.6 mW, 12.5 mW; 15.6 mW at most | 1.7 | TBD | chip130-signoff-3, te130-signoff-3 | TBD |
+| hit rate | 16.25 Mhits/s at least | 1.7 | TBD | chip130-signoff-3 | TBD |
+| core_clk skew | 0.8 ns | 1.7 | TBD | final-1.7 (own clock check) | TBD |
+| reset assertion | each path timed or excepted, none listed | 1.7 | TBD | rst-130-10 (final-1.7) | TBD |
+| gate-level runs with the layout's delays | every test passes, slow, fast and typical | 1.7 | TBD | sdf-slow-130-4, sdf-fast-130-4 | TBD |
+| sign-off | SIGNOFF PASS | 1.7 | TBD | chip130-signoff-3, chip130-release-3, te130-signoff-3, te130-release-3 | TBD |
 
 ## Open
 
