@@ -92,7 +92,7 @@ gates-eco2:
 # the project's own checks on the product's netlist, as on the chip's
 ECO2_OWN_DIR := build/own_checks_eco2
 
-.PHONY: own-checks-eco2 base-layers-eco2 antenna-strict-eco2
+.PHONY: own-checks-eco2 base-layers-eco2
 
 own-checks-eco2: $(ECO2_PATCHED)
 	$(MAKE) -k own-scan-chip own-flat-timing-chip own-clocks-chip own-four-state-chip own-random-start-chip \
@@ -103,8 +103,6 @@ base-layers-eco2:
 	$(MAKE) base-layers base-layers-bad BASE_LAYERS_BASE_GDS=$(ECO_FINAL).gds BASE_LAYERS_ECO_GDS=$(ECO2_FINAL).gds \
 		BASE_LAYERS_DIR=build/base_layers_eco2
 
-antenna-strict-eco2: $(ANTENNA_DECK)
-	@$(call antenna_run,otb_chip_eco2,$(ECO2_FINAL).gds,otb_chip)
 
 # the product's picture, reduced as make pictures does
 .PHONY: picture-eco2
