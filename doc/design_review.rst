@@ -585,8 +585,8 @@ It read the ECO's development runs eco2-dev-1 to eco2-dev-4 and the reset assert
    * - B4
      - minor
      - ``output_hold`` now ends at the first edge after the release, a rising one, so it never holds a falling edge and its branches cannot be reached; its comment said otherwise.
-     - The comment is corrected. The register stays, since removing it would change the product's netlist beyond the ECO. Its unreachable branches count against the product's coverage and mutants.
-     - open, listed
+     - The comment is corrected. The register stays, since removing it would change the product's netlist beyond the ECO. Its branches now act only at the falling edge of out_clk that rst_n itself forces, where rst_n's clear holds the same registers, and the product's coverage counts them as taken (no line of output_link uncovered in chip-eco2-signoff-1).
+     - listed
    * - B5
      - minor
      - The reference netlist script moved scan data pins behind the new gates, which the routed ECO leaves on the chain, so the reference was not the product on two scan paths.

@@ -699,7 +699,7 @@ Reset assertion
 A reset is asserted asynchronously and its clear then runs on through the logic like any launched value (Specification, Reset assertion). The numbers for an integrator:
 
 * rst_n: out_valid is low and out_data zero at the pins within one out_clk period of rst_n's fall at its pin (17.02 ns; 15.384 ns in the 130 MHz grade). Since release 1.7 rst_n holds out_clk low and forces no rising edge on it. rst_n is asynchronous, so a fall just before a core_clk edge at which out_clk rises can still let that edge reach the pin as a short pulse while the pins clear: a receiver must discard every word that it samples at or after its own fall of rst_n (Interface specification, Resets).
-* Core reset by RESET_CONTROL: out_valid is low from the next falling edge of out_clk. Since release 1.7 the reset's request holds the link's output registers empty from its first edge, so no word starts while the clear is on its way (TBD, rst-rel-5).
+* Core reset by RESET_CONTROL: out_valid is low from the next falling edge of out_clk. Since release 1.7 the reset's request holds the link's output registers empty from its first edge, so no word starts while the clear is on its way (rst-rel-5: the reset's paths into the link are false at setup, the request's own path is timed).
 * cam and pmt resets: since release 1.7 the halves' states take the link reset at the edge after ``link_reset_held`` rises, and no offer is made while it stands, so an event is taken whole up to that edge and discarded after it. No clear of the link reset reaches the engines (rst-rel-5).
 * HITS_DROPPED adds a frame's drop count only while ``link_reset_held`` is low, so a count whose end mark was taken before the edge at which the link reset is held is added, and a later one discarded (Interface specification, Where requests meet).
 * In the 130 MHz grade of release 1.7 the link reset reaches the event store's SRAM pins up to 2.18 ns late, and UNPAIRED, PARTIAL_HITS, HITS_TRUNCATED and WAKE_MAX up to 0.97 ns (rst-130-8, listed): a write that the clear cuts can land in the store half that the reset frees, and those counters can count wrong at a reset's edge.
@@ -717,17 +717,17 @@ These checks were skipped, waived or not met along the way. The table gives each
      - State
      - Reason
    * - reset assertion through the clear arcs
-     - met by the product with no listed miss (TBD rst-rel-5); the 130 MHz grade misses the event store's SRAM pins by 2.18 ns and four counters by up to 0.97 ns, listed (rst-130-8)
+     - met by the product with no listed miss (rst-rel-5, final-1.7); the 130 MHz grade misses the event store's SRAM pins by 2.18 ns and four counters by up to 0.97 ns, listed (rst-130-8)
      - the own run times every path through a clear or preset arc into a register that its reset does not hold or a pin, with masks at setup where the source itself holds a gate (Reset assertion above). The grade's misses are physical: its layout of release 1.7 reaches the event store's write registers late, and three further layouts did not close them (runs record Reset assertion). The run does not yet check, mask by mask, that the source's own path through a masked pin is constrained (Design review, B6).
    * - 130 MHz grade: core_clk skew
-     - TBD
+     - met: 0.566 ns at the slow corner, 0.207 ns at the fast one (own clock check of final-1.7)
      - release 1.7 takes out the delayed read-side clock of release 1.6, which the RTL fix no longer needs
    * - rst_n against out_clk
      - met but for a race that no fix at the divider removes
      - since release 1.7 rst_n holds out_clk low and forces no rising edge (Design review, A1); a fall of rst_n just before a core_clk edge at which out_clk rises can still let that edge reach the pin as a short pulse while the pins clear (Design review, B3). The window's figure is not computed.
    * - the link's output_hold after rst_n
-     - unreachable since release 1.7
-     - with out_clk held low during rst_n, the hold ends at the first edge after the release, so its branches are never taken and count against the product's coverage and mutants (Design review, B4)
+     - redundant since release 1.7
+     - with out_clk held low during rst_n, the hold ends at the first edge after the release, and its branches act only at the falling edge that rst_n forces, where rst_n's clear holds the same registers (Design review, B4)
    * - 130 MHz grade: SRAM port offset
      - met: one period less 0.40 ns at the least, 7.374 ns (sram-sep-130-1); released grade 8.478 ns (sram-sep-1)
      - the macro's views state no rule between its ports, so the check holds the separation measured from the routed clock arrivals to a floor of its own (runs record 130 MHz grade, SRAM write-to-read separation)

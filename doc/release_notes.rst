@@ -46,6 +46,10 @@ The tags are not in every clone, so the repository names its releases here and i
      - 9ead0ef
      - final-1.6
      - v1.6, the commit whose README states this release's CI time
+   * - 1.7
+     - 40323b0
+     - final-1.7
+     - v1.7, the commit whose release notes state this release's CI time
 
 Release 1.7
 -----------
@@ -53,14 +57,20 @@ Release 1.7
 Release 1.7 fixes the product's broken promises under an asserted reset at their cause, in the RTL (Specification, Reset assertion, Fixes at the cause).
 The patch eco/reset_assert.patch, applied after eco/spi_reset.patch, clears the halves' states of the event store from ``link_reset_held`` at the next edge and makes no offer while it stands, holds the link's output registers empty while the core reset's request stands, adds a drop count to HITS_DROPPED only while ``link_reset_held`` is low, and resets the out_clk divider low.
 
-* The product is now ``otb_chip_eco2``, a metal-only ECO on the routed ``otb_chip_eco`` that claims 13 spare cells and reroutes 41 nets, with no cell added, removed or moved (runs record Reset assertion ECO). TBD base layers, strict antenna, equivalence.
-* The reset assertion run passes on the product with no listed miss (TBD rst-rel-5). It now holds, at setup, the logic inputs that a register source alone drives to a known value, and fails with its masks off.
+* The product is now ``otb_chip_eco2``, a metal-only ECO on the routed ``otb_chip_eco`` that claims 13 spare cells and reroutes 41 nets, with no cell added, removed or moved (runs record Reset assertion ECO). Its base layers and cell placements equal otb_chip_eco's (``make base-layers-eco2``), and sign-off proves it equal to the RTL with both patches.
+* The reset assertion run passes on the product with no listed miss (rst-rel-5: least setup +0.211 ns under the core reset, +1.233 ns under the link reset). It now holds, at setup, the logic inputs that a register source alone drives to a known value, and fails with its masks off.
 * Four testbench runs sweep the resets over the engines' take, the drop count, a word's transfer and every phase of out_clk (runs record Reset tests of release 1.7). rst_n_link fails on release 1.6's product with its delays; the three races pass there, and fail with the late clears written into the delay file. On the product every gate-level test passes with the layout's delays at both corners (sdf-slow-eco2-1, sdf-fast-eco2-1).
-* The 130 MHz grade is built from the RTL with both patches, without the delayed read-side clock of release 1.6: TBD skew. Its layout still reaches the event store's SRAM pins and four counters late under the link and core resets, up to 2.18 ns (rst-130-8), which stays listed after three further layouts.
+* The 130 MHz grade is built from the RTL with both patches, without the delayed read-side clock of release 1.6, and its core_clk skew is back within 0.8 ns (0.566 ns slow, 0.207 ns fast, own clock check of final-1.7). Its layout still reaches the event store's SRAM pins and four counters late under the link and core resets, up to 2.18 ns (rst-130-8, rst-130-10), which stays listed after three further layouts. With the layout's delays its rst_n sweep fails at both corners on the race of rst_n against the divider, and every fast-corner run fails the judge's count of five negative delays that the simulator clamps; every other test passes (sdf-slow-130-4, sdf-fast-130-4).
 * One reviewer read the plan, the patch and the ECO's scripts (Design review, B1 to B8); B1, a take one edge after the cam or pmt reset had started, is fixed by the offer's qualification.
 * The README is short, and these notes hold the history.
 
-TBD final-1.7 paragraph.
+The make of final-1.7, ``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder in a clean clone of commit 40323b0 placed where the sign-off command finds the locked files, took TBD and ended with exit status TBD.
+Every sign-off compared the lock.
+The partition passed with 29 checks (te-signoff-17) and its release bars with 30 (te-release-10), the product with 31 (chip-eco2-signoff-1) and TBD (chip-eco2-release-1), ``otb_chip_eco`` with 31 (chip-eco-signoff-10), ``track_engine_130`` with 29 (te130-signoff-3) and 30 (te130-release-3), and ``otb_chip_130`` with 30 (chip130-signoff-3) and TBD (chip130-release-3).
+The chip as frozen is OPEN on the listed reset_spi rows only (chip-signoff-14).
+The released chain's netlists and final DEFs are byte for byte those of release 1.3 (``make release-hashes-check``, 9 of 9 files), all 60 figures of its three sign-off reports equal final-1.6's (runs/figures_1.7.csv), and the grade's partition is byte for byte release 1.6's (``make release-hashes-check-te130``).
+The product's and the grade's chip files are recorded in runs/hashes_eco2_1.7.csv and runs/hashes_130_1.7.csv.
+CI (``.ci/run``) passed on a clean clone with an empty HOME in TBD.
 
 Release 1.6
 -----------

@@ -32,3 +32,62 @@ The specification's plan was written after eco2-dev-4, from what these runs show
    * - eco2-dev-5
      - After review (B1, B5, B7): the offer qualified again on the take's NOR input, every side input from the BUF2 copy, the clears spread over the nearest branches of the core reset's tree with room, scan data pins left on the chain in the reference netlist.
      - See the results below.
+
+The ECO kept
+------------
+
+In the make of final-1.7 the ECO ran on otb_chip_eco's routed database of that make, itself byte for byte release 1.3's, and gave the same netlist, DEF and parasitics as eco2-dev-5 (SHA-256 of 1_eco.v, 10_final.v, 10_final.def and the three SPEF files equal; runs/hashes_eco2_1.7.csv).
+From its report (reports/eco_reset_assert.rpt)::
+
+    eco: state: chip_spare_g00_buf_2_0 (sg13g2_buf_2) at 1580.6 975.2, 174 um from the driver of _00016_
+    eco: state_half_state_0_0: chip_spare_g00_mux2_1_1 (sg13g2_mux2_1) at 1575.8 975.2, 249 um from its 1 loads
+    eco: state_half_state_0_1: chip_spare_g02_a21o_1_0 (sg13g2_a21o_1) at 1781.3 657.7, 256 um from its 1 loads
+    eco: state_half_state_1_0: chip_spare_g02_and2_1_0 (sg13g2_and2_1) at 1789.4 657.7, 262 um from its 1 loads
+    eco: state_half_state_1_1: chip_spare_g02_mux2_1_0 (sg13g2_mux2_1) at 1791.8 657.7, 259 um from its 1 loads
+    eco: state_t0_half: chip_spare_g00_a21o_1_0 (sg13g2_a21o_1) at 1559.0 975.2, 251 um from its 1 loads
+    eco: state_offer_half: chip_spare_g06_a21o_1_0 (sg13g2_a21o_1) at 2581.4 729.5, 233 um from its 1 loads
+    eco: offer: chip_spare_g06_mux2_1_0 (sg13g2_mux2_1) at 2593.9 729.5, 295 um from its 1 loads
+    eco: drop: chip_spare_g00_and2_1_0 (sg13g2_and2_1) at 1568.2 975.2, 386 um from its 6 loads
+    eco: link: chip_spare_g00_buf_4_0 (sg13g2_buf_4) at 1583.0 975.2, 100 um from the driver of u_spi.u_reset_core.reset_out
+    eco: link: chip_spare_g05_mux2_1_0 (sg13g2_mux2_1) at 2968.8 703.1, 12 um from its 3 loads
+    eco: divider: chip_spare_g05_inv_1_1 (sg13g2_inv_1) at 2967.8 676.6, 54 um from its 1 loads
+    eco: 13 spares claimed, no cell added, removed or moved, 41 nets rerouted
+
+The thirteenth spare is the tie-high cell of g06, which drives the offer's MUX2.
+The router left no violation, and the antenna check none.
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - Figure
+     - otb_chip_eco (release 1.6)
+     - otb_chip_eco2 (final-1.7)
+   * - out_valid under the core reset (reset assertion, slow)
+     - -0.926 ns (rst-rel-2, listed)
+     - held low by the reset's request (rst-rel-5)
+   * - the engines' take of an offer under the link reset
+     - -2.732 ns (listed)
+     - no path: the halves' states take the link reset synchronously
+   * - HITS_DROPPED under the link reset
+     - -0.521 ns (listed)
+     - held by the gate on the drop count's flag
+   * - the rst_n sweep with the layout's delays (slow, fast)
+     - fails (tbrst-sdf16-slow-3)
+     - passes (sdf-slow-eco2-1, sdf-fast-eco2-1)
+   * - new arcs, setup at slow, hold at fast
+     - 
+     - +0.87 ns (HITS_DROPPED), +0.25 ns (the divider's loop) at the least
+   * - setup, hold, all modes and corners (sign-off)
+     - +0.687 ns, +0.024 ns (chip-eco-signoff-10)
+     - +0.686 ns, +0.024 ns (chip-eco2-signoff-1)
+   * - power at 8.51 ns, clock network
+     - 79.52 mW, 7.42 mW
+     - 79.52 mW, 7.43 mW
+
+What failed or went unchecked:
+
+* The plan was written after eco2-dev-4, from what the development runs had shown, and not before the first ECO run as asked.
+* The per-mask check of the run (each source's own path through a masked pin constrained and met) is not written (Design review, B6).
+* The window of the residual rst_n race at the out_clk pin is not computed (Design review, B3); the product's rst_n sweep passes at both corners, the 130 MHz grade's fails (signoff/pending).
+* The gate-level runs with delays on the product ran on the views of eco2-dev-5, whose netlist and parasitics equal final-1.7's; they were not repeated on final-1.7's own views.
+

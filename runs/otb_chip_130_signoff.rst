@@ -109,3 +109,35 @@ and its release bars chip130-release-2 (``signoff run signoff/otb_chip_130.toml 
 
 The partial sign-off of an earlier layout of this work (so130-4, on rst-130-4) failed the electrical item on the fanout of the pointer line's last buffer (12 pins against Liberty's 8), which the leaf buffers of the layout kept mend.
 The own clock check fails its core_clk skew target in this release: 2.546 ns at the slow corner against 0.8 ns, between ``u_out.published_pointer`` behind its clock delay and the earliest bank port (final-1.6 and its second make final-1.6b). The sign-off's own clock items pass. With fill as grounded metal every slack stays positive, func hold at the fast corner +0.099 ns and shift hold at the slow corner +0.147 ns (make fill-timing of the grade, final-1.6).
+
+Release 1.7
+-----------
+
+final-1.7 built the grade's chip from the RTL with both patches (Specification, Reset assertion, Fixes at the cause), without the delayed read-side clock of release 1.6, with the reset lines of rst-130-8. chip130-signoff-3, in the make of final-1.7 with the lock compared::
+
+    SIGNOFF PASS otb_chip_130: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.7 (chip130-signoff-3)
+     - Release 1.6 (chip130-signoff-2)
+   * - setup, hold (worst mode and corner)
+     - +0.255 ns, +0.040 ns
+     - +0.124 ns, +0.094 ns
+   * - power at 7.692 ns, clock network
+     - 86.31 mW, 8.06 mW
+     - 87.10 mW, 8.82 mW
+   * - static IR drop
+     - 0.59% (7.06 mV)
+     - 0.60% (7.22 mV)
+   * - hit rate
+     - 16.2507 Mhits/s
+     - 16.251 Mhits/s
+   * - core_clk skew, own clock check (slow)
+     - 0.566 ns
+     - 2.546 ns
+
+The partition is track_engine_130 as release 1.6 built it (make release-hashes-check-te130), and te130-signoff-3 passes with 29 checks (+0.152 ns, +0.087 ns, 14.40 mW).
+

@@ -673,3 +673,40 @@ What was not run or not checked:
 - The endpoint counts are taken at the slow corner only.
 - The rst_n hold false paths change nothing in the timing, because rst_n has no input delay. They stay because the sign-off command asks for a hold false path beside every bound.
 - The partition's timing views carry no hold or removal arc on rst_n (partition sign-off record, Exceptions), so the removal of the reset counters' release at the partitions is checked only by the flat timing above.
+
+Release 1.7
+-----------
+
+The product of release 1.7 is otb_chip_eco2, the reset assertion ECO on otb_chip_eco's routed chip (runs record Reset assertion ECO). chip-eco2-signoff-1, in the make of final-1.7 with the lock compared and otb_chip_eco's final DEF frozen::
+
+    SIGNOFF PASS otb_chip_eco2: 31 passed; not applicable: rebuilt, faults, record
+
+In the same make otb_chip_eco passed with 31 checks (chip-eco-signoff-10), and the chip as frozen stayed OPEN on the listed reset_spi rows only (chip-signoff-14).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - otb_chip_eco2 (chip-eco2-signoff-1)
+     - otb_chip_eco (chip-eco-signoff-10)
+   * - setup, hold (worst mode and corner)
+     - +0.686 ns (func, slow), +0.024 ns (shift, slow)
+     - +0.687 ns, +0.024 ns
+   * - func setup at the typical and fast corners
+     - +1.669 ns, +1.813 ns
+     - +1.698 ns, +1.826 ns
+   * - power at 8.51 ns, clock network
+     - 79.52 mW, 7.43 mW
+     - 79.52 mW, 7.42 mW
+   * - static IR drop
+     - 0.55% (6.55 mV)
+     - 0.55% (6.55 mV)
+   * - mutants caught, control
+     - 90%, 90%
+     - 90%, 90%
+   * - cycles per hit, partition wake
+     - 8, 4
+     - 8, 4
+
+The bench of otb_chip_eco2 carries the four reset sweeps of release 1.7 on the RTL with both patches, and gatesim runs them on its netlists.
+
