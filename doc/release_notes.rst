@@ -66,7 +66,7 @@ The patch eco/reset_assert.patch, applied after eco/spi_reset.patch, clears the 
 
 The make of final-1.7, ``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder in a clean clone of commit 40323b0 placed where the sign-off command finds the locked files, took TBD and ended with exit status TBD.
 Every sign-off compared the lock.
-The partition passed with 29 checks (te-signoff-17) and its release bars with 30 (te-release-10), the product with 31 (chip-eco2-signoff-1) and TBD (chip-eco2-release-1), ``otb_chip_eco`` with 31 (chip-eco-signoff-10), ``track_engine_130`` with 29 (te130-signoff-3) and 30 (te130-release-3), and ``otb_chip_130`` with 30 (chip130-signoff-3) and TBD (chip130-release-3).
+The partition passed with 29 checks (te-signoff-17) and its release bars with 30 (te-release-10), the product with 31 (chip-eco2-signoff-1) and 32 (chip-eco2-release-1), ``otb_chip_eco`` with 31 (chip-eco-signoff-10), ``track_engine_130`` with 29 (te130-signoff-3) and 30 (te130-release-3), and ``otb_chip_130`` with 30 (chip130-signoff-3) and 31 (chip130-release-3).
 The chip as frozen is OPEN on the listed reset_spi rows only (chip-signoff-14).
 The released chain's netlists and final DEFs are byte for byte those of release 1.3 (``make release-hashes-check``, 9 of 9 files), all 60 figures of its three sign-off reports equal final-1.6's (runs/figures_1.7.csv), and the grade's partition is byte for byte release 1.6's (``make release-hashes-check-te130``).
 The product's and the grade's chip files are recorded in runs/hashes_eco2_1.7.csv and runs/hashes_130_1.7.csv.

@@ -449,6 +449,9 @@ The reset lines to the link's pointers and drop count go too, and so does the pu
 The lines to the engines' state and count pulses and to the truncation count stay: those paths are still timed through the core and link resets' trees, which the RTL change does not touch.
 The grade must pass the run with no listed miss and its own clock check with core_clk skew of 0.8 ns or less at both corners.
 
+Measured in final-1.7: the product passes the run at both corners with no listed miss (rst-rel-5), and the grade's core_clk skew is 0.566 ns at the slow corner and 0.207 ns at the fast one.
+The grade misses the event store's SRAM pins by up to 2.18 ns and four counters by up to 0.97 ns under the link and core resets (rst-130-10, the layout of rst-130-8), which stay listed: ``link_reset_held`` now drives the offer, the halves' states and the drop count, which drew it 250 um from its synchronizers, and the synchronizer's tree reaches the store's write registers in 3.8 ns (runs record Reset assertion).
+
 Floorplan
 ---------
 

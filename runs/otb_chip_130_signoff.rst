@@ -140,4 +140,7 @@ final-1.7 built the grade's chip from the RTL with both patches (Specification, 
      - 2.546 ns
 
 The partition is track_engine_130 as release 1.6 built it (make release-hashes-check-te130), and te130-signoff-3 passes with 29 checks (+0.152 ns, +0.087 ns, 14.40 mW).
+Its release bars chip130-release-3 on the same layout pass with 31 checks, and te130-release-3 with 30::
+
+    SIGNOFF PASS otb_chip_130: 31 passed; not applicable: frozen, rebuilt, faults
 

@@ -710,3 +710,7 @@ In the same make otb_chip_eco passed with 31 checks (chip-eco-signoff-10), and t
 
 The bench of otb_chip_eco2 carries the four reset sweeps of release 1.7 on the RTL with both patches, and gatesim runs them on its netlists.
 
+Its release bars chip-eco2-release-1 (``signoff run signoff/otb_chip_eco2.toml --release``, same layout)::
+
+    SIGNOFF PASS otb_chip_eco2: 32 passed; not applicable: rebuilt, faults
+

@@ -31,7 +31,7 @@ In the tables below, the Release column names the release each row describes, an
 | mutants caught | 85% | 1.7 | chip 27 of 30, control 18 of 20; partition 30 of 30, 20 of 20 | chip-eco2-signoff-1, te-signoff-17 | met |
 | static drop | 1.5% in the chip, 1.5% in a partition | 1.7 | 0.55%, 0.061% | chip-eco2-signoff-1, te-signoff-17 | met |
 | outlines | partition 1,380,000 um2, square die 11,925,000 um2 | 1.7 | 1311.84 um x 1047.06 um; 3453 um x 3453 um | te-signoff-17, chip-eco2-signoff-1 | met |
-| sign-off | SIGNOFF PASS | 1.7 | TBD | chip-eco2-signoff-1, chip-eco2-release-1, te-signoff-17, te-release-10 | TBD |
+| sign-off | SIGNOFF PASS | 1.7 | product PASS 31, release bars 32; partition PASS 29, release bars 30 | chip-eco2-signoff-1, chip-eco2-release-1, te-signoff-17, te-release-10 | met |
 
 | Target, 130 MHz grade | Requirement | Release | Measured | Run | State |
 |---|---|---|---|---|---|
