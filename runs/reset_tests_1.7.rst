@@ -207,3 +207,30 @@ Not run
 * The fast and typical corners, the 130 MHz grade's netlists, ``make gates-sdf`` and ``make gates-sdf-bad`` as targets (the runs above used the script with the same options), and the bad delay files above are not in gates-sdf-bad.
 * The sign-off's mutants and gatesim checks with the new runs, and its lock check on the trial design file.
 * ``make reset-sweeps-bad`` runs by hand, like first-transfer-bad, and is in no aggregate target.
+
+Runs on release 1.7's layouts
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Run
+     - Design and commit
+     - Outcome
+   * - sdf-slow-eco2-1, sdf-fast-eco2-1
+     - otb_chip_eco2, views of eco2-dev-5 (netlist and parasitics equal to final-1.7's), ``make gates-sdf-slow`` and ``gates-sdf-fast`` at 880a029
+     - all 14 runs pass at each corner: workload, stop_restart, the eight reset runs, reset_offer, reset_link_valid, reset_drop, rst_n_link and scan
+   * - sdf-slow-130-4
+     - otb_chip_130 of final-1.7, ``make GRADE=130 gates-sdf`` in the final-1.7 build
+     - every run passes but rst_n_link: ``receiver: out_valid (now 0) changed 0.825 ns and out_data (now 0000) 9.530 ns before a rising edge of out_clk, inside the 6.0 ns setup`` at two of the 32 placements, the race of rst_n against the divider (Design review, B3)
+   * - sdf-fast-130-4
+     - the same, fast corner
+     - every run fails the judge's count of clamped delays (``chip: clamped, skipped, errors 5 0 0``): the timer's fast delay file holds five negative minimum delays, down to -0.010 ns; the testbench passes in every run but rst_n_link, which fails as at the slow corner (out_valid changed 0.020 ns before the edge)
+   * - sdf-typ-130-3
+     - the same, typical corner with the chip's activity
+     - started; it takes about three hours and had not finished when the release landed
+   * - gates-eco2 (final-1.7)
+     - otb_chip_eco2's netlists from random starts (``make gates-eco2``)
+     - stop-restart and the reset sweeps pass
+
