@@ -131,6 +131,10 @@ The chip's timing views take the partitions' views of the same folder, so the ch
      - bfb3bdf
      - ``make views`` and ``make views-eco`` in the make of final-1.4, in a clean clone built from an empty build folder
      - passed. Every file of the three sets but the GDS has the digest of views-9 and views-10 in the manifests, and each GDS differs from its release 1.3 copy only in the time stamps of its library and structure headers (BGNLIB and BGNSTR records, compared record by record outside the make).
+   * - views-13
+     - 40323b0
+     - ``make views-eco2``, in the make of final-1.7, in a clean clone built from an empty build folder
+     - passed, 13 files. The product with both metal-only ECOs, the views to hand over since release 1.7. Its netlist and parasitics are those that the product's gate-level runs with delays read (sdf-slow-eco2-1, sdf-fast-eco2-1). The manifest notes the build out of date, because the ECO's folder holds none of the chip flow's stage databases, and local changes, which are the sign-off figures that ``--record`` wrote into runs/signoff.csv.
    * - views-4
      - da153ea
      - ``make views``, in the same make as te-signoff-5 and chip-signoff-3, in a clean clone built from an empty build folder
