@@ -7,7 +7,7 @@ The core clock is 117.5 MHz (8.51 ns) at the slow corner (1.08 V, 125 C), and a 
 
 ![otb_chip_eco2 as routed](doc/images/otb_chip_eco2_routed.png)
 
-The picture is the product's routed chip, `otb_chip_eco2` of final-1.7, reduced from its layout image by `make picture-eco2`.
+The picture is the product's routed chip, `otb_chip_eco2`, reduced by `make picture-eco2` from the layout image of a final DEF equal byte for byte to final-1.7's.
 
 ## Status
 
