@@ -57,7 +57,7 @@ Release 1.7
 Release 1.7 fixes the product's broken promises under an asserted reset at their cause, in the RTL (Specification, Reset assertion, Fixes at the cause).
 The patch eco/reset_assert.patch, applied after eco/spi_reset.patch, clears the halves' states of the event store from ``link_reset_held`` at the next edge and makes no offer while it stands, holds the link's output registers empty while the core reset's request stands, adds a drop count to HITS_DROPPED only while ``link_reset_held`` is low, and resets the out_clk divider low.
 
-* The product is now ``otb_chip_eco2``, a metal-only ECO on the routed ``otb_chip_eco`` that claims 13 spare cells and reroutes 41 nets, with no cell added, removed or moved (runs record Reset assertion ECO). Its base layers and cell placements equal otb_chip_eco's (``make base-layers-eco2``), and sign-off proves it equal to the RTL with both patches.
+* The product is now ``otb_chip_eco2``, a metal-only ECO on the routed ``otb_chip_eco`` that claims 13 spare cells and reroutes 41 nets, with no cell added, removed or moved (runs record Reset assertion ECO). Its base layers and cell placements equal otb_chip_eco's (``make base-layers-eco2``), the strict antenna deck finds nothing on its GDS (``make antenna-strict-eco2``, 0 items), and sign-off proves it equal to the RTL with both patches.
 * The reset assertion run passes on the product with no listed miss (rst-rel-5: least setup +0.211 ns under the core reset, +1.233 ns under the link reset). It now holds, at setup, the logic inputs that a register source alone drives to a known value, and fails with its masks off.
 * Four testbench runs sweep the resets over the engines' take, the drop count, a word's transfer and every phase of out_clk (runs record Reset tests of release 1.7). rst_n_link fails on release 1.6's product with its delays; the three races pass there, and fail with the late clears written into the delay file. On the product every gate-level test passes with the layout's delays at both corners (sdf-slow-eco2-1, sdf-fast-eco2-1).
 * The 130 MHz grade is built from the RTL with both patches, without the delayed read-side clock of release 1.6, and its core_clk skew is back within 0.8 ns (0.566 ns slow, 0.207 ns fast, own clock check of final-1.7). Its layout still reaches the event store's SRAM pins and four counters late under the link and core resets, up to 2.18 ns (rst-130-8, rst-130-10), which stays listed after three further layouts. With the layout's delays its rst_n sweep fails at both corners on the race of rst_n against the divider, and every fast-corner run fails the judge's count of five negative delays that the simulator clamps; every other test passes (sdf-slow-130-4, sdf-fast-130-4).

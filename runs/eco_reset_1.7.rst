@@ -54,7 +54,7 @@ From its report (reports/eco_reset_assert.rpt)::
     eco: 13 spares claimed, no cell added, removed or moved, 41 nets rerouted
 
 The thirteenth spare is the tie-high cell of g06, which drives the offer's MUX2.
-The router left no violation, and the antenna check none.
+The router left no violation, and the antenna check none. The strict antenna deck finds no item on the product's GDS (``make antenna-strict-eco2`` in the final-1.7 build, in a folder of its own beside the make, 861 s), and ``make base-layers-eco2`` finds the base layers and cell placements equal to otb_chip_eco's, with 10,107 XOR polygons on 14 metal and via layers.
 
 .. list-table:: Before and after
    :header-rows: 1
