@@ -64,7 +64,7 @@ The patch eco/reset_assert.patch, applied after eco/spi_reset.patch, clears the 
 * One reviewer read the plan, the patch and the ECO's scripts (Design review, B1 to B8); B1, a take one edge after the cam or pmt reset had started, is fixed by the offer's qualification.
 * The README is short, and these notes hold the history.
 
-The make of final-1.7, ``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder in a clean clone of commit 40323b0 placed where the sign-off command finds the locked files, took TBD and ended with exit status TBD.
+The make of final-1.7, ``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder in a clean clone of commit 40323b0 placed where the sign-off command finds the locked files, took 3 h 26 min and ended with exit status 2, for one recorded reason: the 130 MHz grade's edge path table found no hold path of the partitions' peak outputs at the fast corner in sign-off's timing report (signoff/pending, edge_paths_130). Every other step of both grades passed or failed only on rows listed in signoff/pending, and every bad input failed.
 Every sign-off compared the lock.
 The partition passed with 29 checks (te-signoff-17) and its release bars with 30 (te-release-10), the product with 31 (chip-eco2-signoff-1) and 32 (chip-eco2-release-1), ``otb_chip_eco`` with 31 (chip-eco-signoff-10), ``track_engine_130`` with 29 (te130-signoff-3) and 30 (te130-release-3), and ``otb_chip_130`` with 30 (chip130-signoff-3) and 31 (chip130-release-3).
 The chip as frozen is OPEN on the listed reset_spi rows only (chip-signoff-14).

@@ -67,7 +67,7 @@ A Makefile drives every step, and `build/` holds every result.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model self-test, testbench with coverage, mutants, the partition through placement with its equivalence proof, and early sign-off of both levels, in both grades |
-| `make signoff SIGNOFF_FLAGS=--record` | both grades from the RTL to GDS with both ECOs, the sign-off command on every level, and the own checks with their bad inputs (TBD in final-1.7) |
+| `make signoff SIGNOFF_FLAGS=--record` | both grades from the RTL to GDS with both ECOs, the sign-off command on every level, and the own checks with their bad inputs (3 h 26 min in final-1.7) |
 | `make signoff-130`, `make GRADE=130 TARGET` | the 130 MHz grade alone, or any step of it into build folders with the suffix `_130` |
 | `signoff run signoff/LEVEL.toml -j 6 --release --out FOLDER` | the release bars on a signed-off layout, each level into a folder of its own |
 | `make release-hashes-check`, `make release-hashes-check-te130` | the released chain's netlists and final layouts against the digests of release 1.3 (runs/hashes_1.3.csv), and the 130 MHz grade's partition against release 1.6's (runs/hashes_130_1.6.csv); runs/hashes_eco2_1.7.csv and runs/hashes_130_1.7.csv hold the product's and the grade's chip of release 1.7 |
