@@ -70,7 +70,7 @@ The partition passed with 29 checks (te-signoff-17) and its release bars with 30
 The chip as frozen is OPEN on the listed reset_spi rows only (chip-signoff-14).
 The released chain's netlists and final DEFs are byte for byte those of release 1.3 (``make release-hashes-check``, 9 of 9 files), all 60 figures of its three sign-off reports equal final-1.6's (runs/figures_1.7.csv), and the grade's partition is byte for byte release 1.6's (``make release-hashes-check-te130``).
 The product's and the grade's chip files are recorded in runs/hashes_eco2_1.7.csv and runs/hashes_130_1.7.csv.
-CI (``.ci/run``) passed on a clean clone with an empty HOME in TBD.
+CI (``.ci/run``) passed on a clean clone with an empty HOME in 1671 s on commit b115e00, beside the end of the release runs, and in 2028 s on commit 16d3d25 beside the release make.
 
 Release 1.6
 -----------

@@ -73,7 +73,7 @@ A Makefile drives every step, and `build/` holds every result.
 | `make release-hashes-check`, `make release-hashes-check-te130` | the released chain's netlists and final layouts against the digests of release 1.3 (runs/hashes_1.3.csv), and the 130 MHz grade's partition against release 1.6's (runs/hashes_130_1.6.csv); runs/hashes_eco2_1.7.csv and runs/hashes_130_1.7.csv hold the product's and the grade's chip of release 1.7 |
 | `make views-eco2`, `make views-130` | the hand-off views of the product and of the 130 MHz grade (Integration notes) |
 
-`.ci/run` calls `make ci`, which passed in TBD on a clean clone with an empty HOME in release 1.7.
+`.ci/run` calls `make ci`, which passed on a clean clone with an empty HOME in release 1.7 in 1671 s, with the end of the release runs sharing the machine (27 min; 2028 s on an earlier commit beside the release make).
 The make files in flow/ hold the targets of single steps and checks, and the Release notes name many of them with the release that added them.
 
 ## Documents
