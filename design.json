@@ -75,10 +75,10 @@
     "plusargs": [
       "+test=workload",
       "+test=stop_restart",
-      "+test=reset_link +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=reset_cam",
-      "+test=reset_pmt",
-      "+test=reset_partition",
+      "+test=reset_link,reset_link_valid +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_cam,reset_offer",
+      "+test=reset_pmt,reset_drop",
+      "+test=reset_partition,rst_n_link",
       "+test=reset_all +verilator+rand+reset+2 +verilator+seed+11",
       "+test=reset_spi +verilator+rand+reset+2 +verilator+seed+13",
       "+test=review_no_crossing",

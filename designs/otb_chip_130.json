@@ -1,38 +1,38 @@
 {
   "top": "otb_chip",
   "files": [
-    "build/eco2_130/rtl/async_fifo.sv",
-    "build/eco2_130/rtl/cfd_search.sv",
-    "build/eco2_130/rtl/clock_gate.sv",
-    "build/eco2_130/rtl/clock_mux.sv",
-    "build/eco2_130/rtl/clock_reset.sv",
-    "build/eco2_130/rtl/event_builder.sv",
-    "build/eco2_130/rtl/hit_receiver.sv",
-    "build/eco2_130/rtl/hit_select.sv",
-    "build/eco2_130/rtl/iteration_controller.sv",
-    "build/eco2_130/rtl/line_sums.sv",
-    "build/eco2_130/rtl/otb_chip.sv",
-    "build/eco2_130/rtl/output_link.sv",
-    "build/eco2_130/rtl/pad_in.sv",
-    "build/eco2_130/rtl/pad_out.sv",
-    "build/eco2_130/rtl/pad_supply.sv",
-    "build/eco2_130/rtl/peak_exchange.sv",
-    "build/eco2_130/rtl/peak_scan.sv",
-    "build/eco2_130/rtl/pmt_receiver.sv",
-    "build/eco2_130/rtl/radius_unit.sv",
-    "build/eco2_130/rtl/reset_counter.sv",
-    "build/eco2_130/rtl/reset_sync.sv",
-    "build/eco2_130/rtl/road_coefficients.sv",
-    "build/eco2_130/rtl/road_test.sv",
-    "build/eco2_130/rtl/sine_table.sv",
-    "build/eco2_130/rtl/spi_registers.sv",
-    "build/eco2_130/rtl/spi_slave.sv",
-    "build/eco2_130/rtl/sram_1p_512x64.sv",
-    "build/eco2_130/rtl/sram_2p_512x32.sv",
-    "build/eco2_130/rtl/sync_2ff.sv",
-    "build/eco2_130/rtl/track_engine.sv",
-    "build/eco2_130/rtl/trigger_pairing.sv",
-    "build/eco2_130/rtl/vote_bank.sv"
+    "rtl/async_fifo.sv",
+    "rtl/cfd_search.sv",
+    "rtl/clock_gate.sv",
+    "rtl/clock_mux.sv",
+    "rtl/clock_reset.sv",
+    "rtl/event_builder.sv",
+    "rtl/hit_receiver.sv",
+    "rtl/hit_select.sv",
+    "rtl/iteration_controller.sv",
+    "rtl/line_sums.sv",
+    "rtl/otb_chip.sv",
+    "rtl/output_link.sv",
+    "rtl/pad_in.sv",
+    "rtl/pad_out.sv",
+    "rtl/pad_supply.sv",
+    "rtl/peak_exchange.sv",
+    "rtl/peak_scan.sv",
+    "rtl/pmt_receiver.sv",
+    "rtl/radius_unit.sv",
+    "rtl/reset_counter.sv",
+    "rtl/reset_sync.sv",
+    "rtl/road_coefficients.sv",
+    "rtl/road_test.sv",
+    "rtl/sine_table.sv",
+    "rtl/spi_registers.sv",
+    "rtl/spi_slave.sv",
+    "rtl/sram_1p_512x64.sv",
+    "rtl/sram_2p_512x32.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/track_engine.sv",
+    "rtl/trigger_pairing.sv",
+    "rtl/vote_bank.sv"
   ],
   "inc": [],
   "clocks": [

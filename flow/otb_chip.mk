@@ -9,13 +9,8 @@ CHIP_COMMON := $(wildcard flow/common/*.tcl) $(CHIP_FLOW)/views.tcl $(CHIP_FLOW)
 # The partition's Liberty cell takes the place of its RTL in synthesis.
 CHIP_RTL ?= $(wildcard rtl/*.sv)
 
-# The released grade synthesizes the frozen RTL. Another grade synthesizes the copy with the SPI
-# reset and reset assertion fixes applied, which the second ECO's rule makes in build/eco2_GRADE.
-ifeq ($(GRADE),)
+# Both grades synthesize the RTL in rtl/.
 CHIP_SOURCES := $(CHIP_RTL)
-else
-CHIP_SOURCES := $(patsubst rtl/%,build/eco2$(G)/rtl/%,$(CHIP_RTL))
-endif
 
 # pads, with the platform's LEF beside its cells
 IO_DIR := $(KIT_DIR)/sg13g2_io

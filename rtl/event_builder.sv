@@ -2,6 +2,7 @@ module event_builder (
     input  logic        core_clk,
     input  logic        rst_n,
     input  logic        core_rst_n,
+    input  logic        link_reset_held,
     input  logic        entry_valid,
     output logic        entry_ready,
     input  logic        entry_eof,
@@ -218,8 +219,16 @@ module event_builder (
     assign t0_later = ~t0_same & ~window_distance[3];
     assign t0_ready = t0_active & half_has_window[t0_half] & ~t0_later;
 
-    always_ff @(posedge core_clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // the halves' states take the link reset from link_reset_held at the next edge, not through its
+    // synchronizer's clear, because the engines, which that reset does not hold, read the offer
+    // within the same cycle
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            half_state[0] <= HALF_FREE;
+            half_state[1] <= HALF_FREE;
+            t0_half <= 1'b0;
+            offer_half <= 1'b0;
+        end else if (link_reset_held) begin
             half_state[0] <= HALF_FREE;
             half_state[1] <= HALF_FREE;
             t0_half <= 1'b0;
@@ -267,7 +276,8 @@ module event_builder (
     end
 
     // offer
-    assign evt_valid = (half_state[offer_half] == HALF_READY);
+    // none while link_reset_held stands, whose clear of the halves' states comes one edge later
+    assign evt_valid = (half_state[offer_half] == HALF_READY) & ~link_reset_held;
     assign evt_hits = half_hits[offer_half];
     assign evt_number = half_number[offer_half];
     assign evt_t0 = half_t0[offer_half];

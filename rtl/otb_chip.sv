@@ -207,6 +207,7 @@ module otb_chip (
     spi_registers u_spi (
         .spi_clk            (spi_clk_core),
         .spi_rst_n          (spi_rst_n),
+        .rst_n_pad          (rst_n_pad),
         .spi_cs_n           (spi_cs_n_pad),
         .spi_mosi           (spi_mosi_pad),
         .spi_miso           (spi_miso_core),
@@ -298,6 +299,7 @@ module otb_chip (
         .core_clk          (core_clk_pad),
         .rst_n             (link_core_rst_n),
         .core_rst_n        (core_rst_n),
+        .link_reset_held   (link_reset_held),
         .entry_valid       (entry_valid),
         .entry_ready       (entry_ready),
         .entry_eof         (entry_eof),
@@ -525,6 +527,7 @@ module otb_chip (
         .rst_n       (core_rst_n),
         .reg_rst_n   (reg_rst_n),
         .scan_en     (scan_en_pad),
+        .reset_core  (reset_core),
         .out_clk_div (out_clk_div),
         .out_clk     (out_clk_core),
         .in_valid    (record_valid),

@@ -3,6 +3,7 @@ module output_link (
     input  logic        rst_n,
     input  logic        reg_rst_n,
     input  logic        scan_en,
+    input  logic        reset_core,
 
     output logic        out_clk_div,
     input  logic        out_clk,
@@ -19,15 +20,18 @@ module output_link (
     logic [5:0]  write_pointer;
     logic [5:0]  read_pointer;
     logic [5:0]  published_pointer;
+    logic        fifo_empty;
     logic        empty;
     logic        output_hold;
 
     // out_clk divider
     // it takes the register file's reset, so out_clk keeps running through a core reset.
-    // it is held high during rst_n, so that the first edge after the release is a falling one.
+    // it is held low during rst_n, so that rst_n forces no rising edge on out_clk: a high out_clk
+    // falls at once, which no receiver samples, and the first edge after the release is a rising one,
+    // at which out_valid is low.
     always_ff @(posedge core_clk or negedge reg_rst_n) begin
         if (!reg_rst_n) begin
-            out_clk_div <= 1'b1;
+            out_clk_div <= 1'b0;
         end else begin
             out_clk_div <= ~out_clk_div;
         end
@@ -80,9 +84,8 @@ module output_link (
     end
 
     // hold after rst_n
-    // out_clk is held during rst_n, so a simulation from a random start never sees the falling-edge
-    // registers cleared. they are cleared again at the first falling edge after the release, before the
-    // receiver's first sample, and the hold ends only where out_clk rises, like published_pointer.
+    // it ends only where out_clk rises, like published_pointer. with out_clk held low during rst_n
+    // that is the first edge after the release, so the falling-edge registers rest on rst_n's own clear.
     always_ff @(posedge core_clk or negedge reg_rst_n) begin
         if (!reg_rst_n) begin
             output_hold <= 1'b1;
@@ -94,14 +97,18 @@ module output_link (
     // fifo read and output registers on the falling edge of out_clk
     // out_clk is core_clk divided, so these paths are timed as one clock family and need no synchronizer.
     // the core reset clears only the pointers, so the word on the pins finishes its cycle.
-    assign empty = (published_pointer == read_pointer);
+    // the output registers also see the fifo empty while the core reset's request stands, so no word
+    // starts at an edge that the reset's clear of the pointers may not reach in time. the read pointer,
+    // which that clear holds, keeps the fifo's own compare.
+    assign fifo_empty = (published_pointer == read_pointer);
+    assign empty = fifo_empty | reset_core;
 
     always_ff @(negedge out_clk or negedge rst_n) begin
         if (!rst_n) begin
             read_pointer <= '0;
         end else if (output_hold) begin
             read_pointer <= '0;
-        end else if (!empty) begin
+        end else if (!fifo_empty) begin
             read_pointer <= read_pointer + 1'b1;
         end
     end

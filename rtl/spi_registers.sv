@@ -1,6 +1,7 @@
 module spi_registers (
     input  logic        spi_clk,
     input  logic        spi_rst_n,
+    input  logic        rst_n_pad,
     input  logic        spi_cs_n,
     input  logic        spi_mosi,
     output logic        spi_miso,
@@ -82,6 +83,7 @@ module spi_registers (
     spi_slave u_slave (
         .spi_clk          (spi_clk),
         .spi_rst_n        (spi_rst_n),
+        .rst_n_pad        (rst_n_pad),
         .spi_cs_n         (spi_cs_n),
         .test_mode        (test_mode),
         .spi_mosi         (spi_mosi),
@@ -227,7 +229,9 @@ module spi_registers (
             end
             events <= saturating_add(events, {15'd0, cnt_event});
             tracks <= saturating_add(tracks, {15'd0, cnt_track});
-            hits_dropped <= saturating_add(hits_dropped, cnt_dropped ? cnt_dropped_count : 16'd0);
+            // a drop count is added only while link_reset_held is low: the link reset that it starts
+            // clears the count one edge later, through its synchronizer's clear
+            hits_dropped <= saturating_add(hits_dropped, (cnt_dropped && !link_reset_held) ? cnt_dropped_count : 16'd0);
             hits_truncated <= saturating_add(hits_truncated, {15'd0, cnt_truncated});
             partial_hits <= saturating_add(partial_hits, {15'd0, cnt_partial});
             unpaired <= saturating_add(unpaired, {15'd0, cnt_unpaired});
