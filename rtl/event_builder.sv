@@ -13,8 +13,10 @@ module event_builder (
     input  logic [3:0]  t0_window,
     input  logic [12:0] t0_value,
     input  logic        t0_none,
-    input  logic        cam_frame_core,
-    input  logic        pmt_frame_core,
+    input  logic        t0_pending,
+    input  logic [3:0]  windows_ended,
+    input  logic        frame_open,
+    input  logic        window_open,
     input  logic [7:0]  cfg_z_scale,
     output logic        evt_valid,
     input  logic        evt_take,
@@ -57,14 +59,15 @@ module event_builder (
     logic [3:0] head_window;
     logic [7:0] head_number;
     logic       head_pop;
+    logic [3:0] frames_ended;
 
     logic       pairing_busy;
 
     trigger_pairing u_pairing (
         .core_clk        (core_clk),
         .rst_n           (rst_n),
-        .cam_frame_core  (cam_frame_core),
-        .pmt_frame_core  (pmt_frame_core),
+        .frame_open      (frame_open),
+        .window_open     (window_open),
         .head_valid      (head_valid),
         .head_closed     (head_closed),
         .head_has_frame  (head_has_frame),
@@ -73,6 +76,7 @@ module event_builder (
         .head_window     (head_window),
         .head_number     (head_number),
         .head_pop        (head_pop),
+        .frames_ended    (frames_ended),
         .unpaired        (cnt_unpaired),
         .busy            (pairing_busy)
     );
@@ -105,12 +109,18 @@ module event_builder (
     logic [3:0] frame_distance;
     logic       entry_same;
     logic       entry_later;
+    logic [3:0] ended_distance;
+    logic       frame_over;
     logic       entry_move;
     logic       entry_hit;
 
     assign frame_distance = entry_frame - head_frame;
     assign entry_same = (frame_distance == 4'd0);
     assign entry_later = ~entry_same & ~frame_distance[3];
+
+    // the camera side has closed the head's frame, so an empty FIFO means its end mark was lost
+    assign ended_distance = frames_ended - head_frame;
+    assign frame_over = (ended_distance != 4'd0) & ~ended_distance[3];
 
     assign entry_ready = fill_active & head_has_frame & ~frame_done & ~entry_later;
     assign entry_move = entry_valid & entry_ready;
@@ -188,6 +198,12 @@ module event_builder (
                 fill_end_lost <= 1'b1;
             end
 
+            // so does the frame's own end on the camera side, once nothing of it is left
+            if (fill_active & head_has_frame & ~frame_done & ~entry_valid & frame_over) begin
+                frame_done <= 1'b1;
+                fill_end_lost <= 1'b1;
+            end
+
             if (fill_active & ~head_has_frame & head_closed & ~frame_done) begin
                 frame_done <= 1'b1;
                 fill_no_frame <= 1'b1;
@@ -211,6 +227,10 @@ module event_builder (
     logic [3:0] window_distance;
     logic       t0_same;
     logic       t0_later;
+    logic       t0_taken;
+    logic [3:0] window_ended_distance;
+    logic       window_over;
+    logic       t0_missing;
     logic       t0_advance;
 
     assign t0_active = (half_state[t0_half] == HALF_T0);
@@ -218,6 +238,12 @@ module event_builder (
     assign t0_same = (window_distance == 4'd0);
     assign t0_later = ~t0_same & ~window_distance[3];
     assign t0_ready = t0_active & half_has_window[t0_half] & ~t0_later;
+    assign t0_taken = t0_valid & t0_same;
+
+    // a window that has ended with no t0 of it queued lost its t0, so the event goes on without it
+    assign window_ended_distance = windows_ended - half_window[t0_half];
+    assign window_over = (window_ended_distance != 4'd0) & ~window_ended_distance[3];
+    assign t0_missing = window_over & (~t0_pending | t0_later);
 
     // the halves' states take the link reset from link_reset_held at the next edge, not through its
     // synchronizer's clear, because the engines, which that reset does not hold, read the offer
@@ -252,7 +278,8 @@ module event_builder (
     end
 
     // a later window means this one's t0 was lost, so the event goes on without it
-    assign t0_advance = t0_active & (~half_has_window[t0_half] | (t0_valid & (t0_same | t0_later)));
+    assign t0_advance = t0_active & (~half_has_window[t0_half] | (t0_valid & (t0_same | t0_later))
+                                     | t0_missing);
 
     always_ff @(posedge core_clk) begin
         if (fill_finish) begin
@@ -266,7 +293,7 @@ module event_builder (
         if (t0_advance) begin
             if (~half_has_window[t0_half]) begin
                 half_flags[t0_half][1] <= 1'b1;
-            end else if (t0_same) begin
+            end else if (t0_taken) begin
                 half_t0[t0_half] <= t0_value;
                 half_flags[t0_half][0] <= t0_none;
             end else begin

@@ -11,7 +11,8 @@ module hit_receiver (
     input  logic        entry_ready,
     output logic        entry_eof,
     output logic [3:0]  entry_frame,
-    output logic [47:0] entry_data
+    output logic [47:0] entry_data,
+    output logic        frame_open
 );
 
     logic        frame_sample;
@@ -119,6 +120,14 @@ module hit_receiver (
         .read_valid   (entry_valid),
         .read_ready   (entry_ready),
         .read_data    (read_data)
+    );
+
+    // the frame state for the pairing, which counts only frames taken here
+    sync_2ff u_frame_sync (
+        .clk   (core_clk),
+        .rst_n (core_rst_n),
+        .d     (in_frame),
+        .q     (frame_open)
     );
 
     assign entry_eof = read_data[52];

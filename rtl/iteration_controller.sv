@@ -39,11 +39,10 @@ module iteration_controller (
     output logic            out_valid,
     input  logic            out_ready,
     output logic [15:0]     out_word,
+    output logic [1:0]      out_last,
     output logic            wake_valid,
     output logic [3:0]      wake_cycles,
-    output logic            busy,
-    output logic            cnt_event,
-    output logic            cnt_track
+    output logic            busy
 );
 
     localparam int VOTE_INTERVAL = 8;
@@ -253,13 +252,9 @@ module iteration_controller (
             cmd_valid <= 1'b0;
             cmd_code <= 2'd0;
             evt_done <= 1'b0;
-            cnt_event <= 1'b0;
-            cnt_track <= 1'b0;
         end else begin
             cmd_valid <= 1'b0;
             evt_done <= 1'b0;
-            cnt_event <= 1'b0;
-            cnt_track <= 1'b0;
 
             if (drain != 6'd0) begin
                 drain <= drain - 6'd1;
@@ -397,7 +392,6 @@ module iteration_controller (
 
                 S_TRACK_RECORD: begin
                     if (record_done) begin
-                        cnt_track <= 1'b1;
                         track_count <= track_count + 4'd1;
                         emit_index <= 4'd0;
                         if (aborted | (track_count == 4'(MAX_TRACKS - 1))) begin
@@ -410,7 +404,6 @@ module iteration_controller (
 
                 S_EVENT_RECORD: begin
                     if (record_done) begin
-                        cnt_event <= 1'b1;
                         emit_index <= 4'd0;
                         drain <= 6'(RELEASE_CYCLES);
                         state <= (event_hits == 10'd0) ? S_RELEASE : S_CLEAR;
@@ -662,14 +655,18 @@ module iteration_controller (
     assign emit_load = ((state == S_TRACK_RECORD) | (state == S_EVENT_RECORD))
                        & ~record_done & (~out_valid | out_ready);
 
+    // the last word of each record is marked, so the link counts records as they leave the pins
     always_ff @(posedge core_clk or negedge rst_n) begin
         if (!rst_n) begin
             out_valid <= 1'b0;
             out_word <= 16'd0;
+            out_last <= 2'b00;
         end else begin
             if (emit_load) begin
                 out_valid <= 1'b1;
                 out_word <= record_word;
+                out_last <= {(state == S_EVENT_RECORD), (state == S_TRACK_RECORD)}
+                            & {2{emit_index == record_length - 4'd1}};
             end else if (out_ready) begin
                 out_valid <= 1'b0;
             end

@@ -152,6 +152,7 @@ module otb_chip (
     logic [3:0] part_rst_n;
     logic       link_reset_held;
     logic       reset_core;
+    logic       reset_core_next;
     logic       reset_cam;
     logic       reset_pmt;
     logic [3:0] reset_part;
@@ -220,6 +221,7 @@ module otb_chip (
         .cfg_z_scale        (cfg_z_scale),
         .cfg_cfd_fraction   (cfg_cfd_fraction),
         .reset_core         (reset_core),
+        .reset_core_next    (reset_core_next),
         .reset_cam          (reset_cam),
         .reset_pmt          (reset_pmt),
         .reset_part         (reset_part),
@@ -248,6 +250,10 @@ module otb_chip (
     logic [3:0]  t0_window;
     logic [12:0] t0_value;
     logic        t0_none;
+    logic        t0_pending;
+    logic [3:0]  windows_ended;
+    logic        frame_open;
+    logic        window_open;
 
     hit_receiver u_hit (
         .cam_clk     (cam_clk_core),
@@ -261,7 +267,8 @@ module otb_chip (
         .entry_ready (entry_ready),
         .entry_eof   (entry_eof),
         .entry_frame (entry_frame),
-        .entry_data  (entry_data)
+        .entry_data  (entry_data),
+        .frame_open  (frame_open)
     );
 
     pmt_receiver u_pmt (
@@ -276,7 +283,10 @@ module otb_chip (
         .t0_ready         (t0_ready),
         .t0_window        (t0_window),
         .t0_value         (t0_value),
-        .t0_none          (t0_none)
+        .t0_none          (t0_none),
+        .t0_pending       (t0_pending),
+        .windows_ended    (windows_ended),
+        .window_open      (window_open)
     );
 
     // events
@@ -310,8 +320,10 @@ module otb_chip (
         .t0_window         (t0_window),
         .t0_value          (t0_value),
         .t0_none           (t0_none),
-        .cam_frame_core    (cam_frame_core),
-        .pmt_frame_core    (pmt_frame_core),
+        .t0_pending        (t0_pending),
+        .windows_ended     (windows_ended),
+        .frame_open        (frame_open),
+        .window_open       (window_open),
         .cfg_z_scale       (cfg_z_scale),
         .evt_valid         (evt_valid),
         .evt_take          (evt_take),
@@ -355,6 +367,7 @@ module otb_chip (
     logic            record_valid;
     logic            record_ready;
     logic [15:0]     record_word;
+    logic [1:0]      record_last;
 
     iteration_controller u_iter (
         .core_clk           (core_clk_pad),
@@ -397,11 +410,10 @@ module otb_chip (
         .out_valid          (record_valid),
         .out_ready          (record_ready),
         .out_word           (record_word),
+        .out_last           (record_last),
         .wake_valid         (wake_valid),
         .wake_cycles        (wake_cycles),
-        .busy               (engine_busy),
-        .cnt_event          (cnt_event),
-        .cnt_track          (cnt_track)
+        .busy               (engine_busy)
     );
 
     // partitions
@@ -523,18 +535,21 @@ module otb_chip (
 
     // output link
     output_link u_out (
-        .core_clk    (core_clk_pad),
-        .rst_n       (core_rst_n),
-        .reg_rst_n   (reg_rst_n),
-        .scan_en     (scan_en_pad),
-        .reset_core  (reset_core),
-        .out_clk_div (out_clk_div),
-        .out_clk     (out_clk_core),
-        .in_valid    (record_valid),
-        .in_ready    (record_ready),
-        .in_word     (record_word),
-        .out_data    (out_data_core),
-        .out_valid   (out_valid_core)
+        .core_clk        (core_clk_pad),
+        .rst_n           (core_rst_n),
+        .reg_rst_n       (reg_rst_n),
+        .scan_en         (scan_en_pad),
+        .reset_core_next (reset_core_next),
+        .out_clk_div     (out_clk_div),
+        .out_clk         (out_clk_core),
+        .in_valid        (record_valid),
+        .in_ready        (record_ready),
+        .in_word         (record_word),
+        .in_last         (record_last),
+        .out_data        (out_data_core),
+        .out_valid       (out_valid_core),
+        .sent_track      (cnt_track),
+        .sent_event      (cnt_event)
     );
 
 endmodule

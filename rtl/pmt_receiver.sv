@@ -12,7 +12,10 @@ module pmt_receiver (
     input  logic        t0_ready,
     output logic [3:0]  t0_window,
     output logic [12:0] t0_value,
-    output logic        t0_none
+    output logic        t0_none,
+    output logic        t0_pending,
+    output logic [3:0]  windows_ended,
+    output logic        window_open
 );
 
     logic                   frame_sample;
@@ -113,6 +116,14 @@ module pmt_receiver (
             end
         end
     end
+
+    // the window state for the pairing, which counts only windows taken here
+    sync_2ff u_window_sync (
+        .clk   (core_clk),
+        .rst_n (core_rst_n),
+        .d     (in_window),
+        .q     (window_open)
+    );
 
     // pair entries carry last on pair 511, a short window ends with a marker entry
     assign write_enable = (take_pair | (window_end & ~pair_count[9])) & (write_used != 4'd8);
@@ -251,6 +262,7 @@ module pmt_receiver (
     );
 
     // t0 queue, a slot is taken in window order when a window ends and filled when its search is done
+    // a window that ends while four wait gets no slot, and windows_ended tells the event builder so
     assign reserve = (full_end | short_end) & (count != 3'd4);
     assign search_start = full_end & (count != 3'd4) & ~search_busy;
     assign pop = t0_valid & t0_ready;
@@ -262,7 +274,11 @@ module pmt_receiver (
             count <= '0;
             slot_ready <= '0;
             search_slot <= '0;
+            windows_ended <= '0;
         end else begin
+            if (full_end | short_end) begin
+                windows_ended <= windows_ended + 1'b1;
+            end
             if (pop) begin
                 slot_ready[head] <= 1'b0;
                 head <= head + 1'b1;
@@ -297,5 +313,6 @@ module pmt_receiver (
     assign t0_window = slot_window[head];
     assign t0_value = slot_t0[head];
     assign t0_none = slot_none[head];
+    assign t0_pending = (count != 3'd0);
 
 endmodule

@@ -3,7 +3,8 @@ module reset_counter (
     input  logic rst_n,
     input  logic test_mode,
     input  logic start,
-    output logic reset_out
+    output logic reset_out,
+    output logic reset_next
 );
 
     logic [4:0] remaining;
@@ -21,13 +22,15 @@ module reset_counter (
         end
     end
 
+    assign reset_next = (remaining_next != 5'd0);
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             remaining <= '0;
             reset_out <= 1'b0;
         end else begin
             remaining <= remaining_next;
-            reset_out <= (remaining_next != 5'd0);
+            reset_out <= reset_next;
         end
     end
 

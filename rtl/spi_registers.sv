@@ -17,6 +17,7 @@ module spi_registers (
     output logic [3:0]  cfg_cfd_fraction,
 
     output logic        reset_core,
+    output logic        reset_core_next,
     output logic        reset_cam,
     output logic        reset_pmt,
     output logic [3:0]  reset_part,
@@ -164,36 +165,40 @@ module spi_registers (
     assign reset_start = (write_strobe && write_address == ADDRESS_RESET_CONTROL) ? write_data[6:0] : 7'd0;
 
     reset_counter u_reset_core (
-        .clk       (core_clk),
-        .rst_n     (rst_n),
-        .test_mode (test_mode),
-        .start     (reset_start[0]),
-        .reset_out (reset_core)
+        .clk        (core_clk),
+        .rst_n      (rst_n),
+        .test_mode  (test_mode),
+        .start      (reset_start[0]),
+        .reset_out  (reset_core),
+        .reset_next (reset_core_next)
     );
 
     reset_counter u_reset_cam (
-        .clk       (core_clk),
-        .rst_n     (rst_n),
-        .test_mode (test_mode),
-        .start     (reset_start[1]),
-        .reset_out (reset_cam)
+        .clk        (core_clk),
+        .rst_n      (rst_n),
+        .test_mode  (test_mode),
+        .start      (reset_start[1]),
+        .reset_out  (reset_cam),
+        .reset_next ()
     );
 
     reset_counter u_reset_pmt (
-        .clk       (core_clk),
-        .rst_n     (rst_n),
-        .test_mode (test_mode),
-        .start     (reset_start[2]),
-        .reset_out (reset_pmt)
+        .clk        (core_clk),
+        .rst_n      (rst_n),
+        .test_mode  (test_mode),
+        .start      (reset_start[2]),
+        .reset_out  (reset_pmt),
+        .reset_next ()
     );
 
     for (genvar part = 0; part < 4; part++) begin : g_reset_part
         reset_counter u_reset_part (
-            .clk       (core_clk),
-            .rst_n     (rst_n),
-            .test_mode (test_mode),
-            .start     (reset_start[3 + part]),
-            .reset_out (reset_part[part])
+            .clk        (core_clk),
+            .rst_n      (rst_n),
+            .test_mode  (test_mode),
+            .start      (reset_start[3 + part]),
+            .reset_out  (reset_part[part]),
+            .reset_next ()
         );
     end
 

@@ -1,8 +1,8 @@
 module trigger_pairing (
     input  logic       core_clk,
     input  logic       rst_n,
-    input  logic       cam_frame_core,
-    input  logic       pmt_frame_core,
+    input  logic       frame_open,
+    input  logic       window_open,
     output logic       head_valid,
     output logic       head_closed,
     output logic       head_has_frame,
@@ -11,39 +11,52 @@ module trigger_pairing (
     output logic [3:0] head_window,
     output logic [7:0] head_number,
     input  logic       head_pop,
+    output logic [3:0] frames_ended,
     output logic       unpaired,
     output logic       busy
 );
 
     localparam int PAIR_CYCLES = 64;
-    localparam int DEPTH = 4;
+    localparam int DEPTH = 16;
+    localparam int LOST_BITS = 10;
 
-    // rises
+    // rises and falls of the receivers' own frame and window states
+    // a receiver's state rises only for a frame or window that it takes, so both sides count the
+    // same ones whatever the order in which the link reset releases them
     logic       cam_last;
     logic       pmt_last;
     logic       cam_rise;
     logic       pmt_rise;
+    logic       cam_fall;
+    logic       cam_fall_seen;
     logic [3:0] frame_count;
     logic [3:0] window_count;
 
-    assign cam_rise = cam_frame_core & ~cam_last;
-    assign pmt_rise = pmt_frame_core & ~pmt_last;
+    assign cam_rise = frame_open & ~cam_last;
+    assign pmt_rise = window_open & ~pmt_last;
+    assign cam_fall = ~frame_open & cam_last;
 
-    // the last values start high, so a frame already running at the release is never counted
+    // frames_ended trails the fall by two edges, so the hit FIFO already shows the frame's last entry
     always_ff @(posedge core_clk or negedge rst_n) begin
         if (!rst_n) begin
-            cam_last <= 1'b1;
-            pmt_last <= 1'b1;
+            cam_last <= 1'b0;
+            pmt_last <= 1'b0;
+            cam_fall_seen <= 1'b0;
             frame_count <= 4'd0;
             window_count <= 4'd0;
+            frames_ended <= 4'd0;
         end else begin
-            cam_last <= cam_frame_core;
-            pmt_last <= pmt_frame_core;
+            cam_last <= frame_open;
+            pmt_last <= window_open;
+            cam_fall_seen <= cam_fall;
             if (cam_rise) begin
                 frame_count <= frame_count + 4'd1;
             end
             if (pmt_rise) begin
                 window_count <= window_count + 4'd1;
+            end
+            if (cam_fall_seen) begin
+                frames_ended <= frames_ended + 4'd1;
             end
         end
     end
@@ -53,9 +66,7 @@ module trigger_pairing (
     logic       open_has_frame;
     logic [3:0] open_frame;
     logic [3:0] open_window;
-    logic [7:0] open_number;
     logic [6:0] open_age;
-    logic [7:0] trigger_count;
 
     logic pair_cam;
     logic pair_pmt;
@@ -78,25 +89,40 @@ module trigger_pairing (
     assign create_open = spare_cam ^ spare_pmt;
 
     // closed triggers
-    logic       entry_has_frame   [DEPTH];
-    logic [3:0] entry_frame       [DEPTH];
-    logic       entry_has_window  [DEPTH];
-    logic [3:0] entry_window      [DEPTH];
-    logic [7:0] entry_number      [DEPTH];
-    logic [1:0] read_pointer;
-    logic [1:0] write_pointer;
-    logic [2:0] fill;
+    // a trigger that closes while the queue is full is counted in the lost run of the entry that
+    // follows it, or in trailing_lost, and still gives a record in its place
+    logic                 entry_has_frame  [DEPTH];
+    logic [3:0]           entry_frame      [DEPTH];
+    logic                 entry_has_window [DEPTH];
+    logic [3:0]           entry_window     [DEPTH];
+    logic [LOST_BITS-1:0] entry_lost       [DEPTH];
+    logic [3:0]           read_pointer;
+    logic [3:0]           write_pointer;
+    logic [4:0]           fill;
+    logic [LOST_BITS-1:0] trailing_lost;
+    logic [LOST_BITS-1:0] trailing_left;
+    logic [7:0]           head_count;
 
+    logic       close;
     logic       push;
     logic       pop;
+    logic       pop_lost;
+    logic       pop_entry;
+    logic       lose;
+    logic       lost_first;
     logic       push_has_frame;
     logic [3:0] push_frame;
     logic       push_has_window;
     logic [3:0] push_window;
-    logic [7:0] push_number;
 
-    assign pop = head_pop & (fill != 3'd0);
-    assign push = (close_open | close_both) & ((fill != 3'(DEPTH)) | pop);
+    assign close = close_open | close_both;
+    assign lost_first = (fill != 5'd0) ? (entry_lost[read_pointer] != '0) : (trailing_lost != '0);
+    assign pop = head_pop & ((fill != 5'd0) | (trailing_lost != '0));
+    assign pop_lost = pop & lost_first;
+    assign pop_entry = pop & ~lost_first;
+    assign push = close & ((fill != 5'(DEPTH)) | pop_entry);
+    assign lose = close & ~push;
+    assign trailing_left = trailing_lost - LOST_BITS'(pop_lost & (fill == 5'd0));
 
     always_comb begin
         if (close_open) begin
@@ -104,13 +130,11 @@ module trigger_pairing (
             push_has_window = ~open_has_frame | pair_pmt;
             push_frame = pair_cam ? frame_count : open_frame;
             push_window = pair_pmt ? window_count : open_window;
-            push_number = open_number;
         end else begin
             push_has_frame = 1'b1;
             push_has_window = 1'b1;
             push_frame = frame_count;
             push_window = window_count;
-            push_number = trigger_count;
         end
     end
 
@@ -120,9 +144,7 @@ module trigger_pairing (
             open_has_frame <= 1'b0;
             open_frame <= 4'd0;
             open_window <= 4'd0;
-            open_number <= 8'd0;
             open_age <= 7'd0;
-            trigger_count <= 8'd0;
             unpaired <= 1'b0;
         end else begin
             unpaired <= close_open & ~pair_cam & ~pair_pmt;
@@ -134,34 +156,45 @@ module trigger_pairing (
                 open <= 1'b0;
             end
 
-            // a trigger takes its number when it opens, so a dropped one leaves a gap
             if (create_open) begin
                 open <= 1'b1;
                 open_has_frame <= spare_cam;
                 open_frame <= frame_count;
                 open_window <= window_count;
-                open_number <= trigger_count;
                 open_age <= 7'd1;
-            end
-            if (create_open | close_both) begin
-                trigger_count <= trigger_count + 8'd1;
             end
         end
     end
 
+    // every trigger gives a record, so the head's number is the count of records taken
     always_ff @(posedge core_clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_pointer <= 2'd0;
-            write_pointer <= 2'd0;
-            fill <= 3'd0;
+            read_pointer <= 4'd0;
+            write_pointer <= 4'd0;
+            fill <= 5'd0;
+            trailing_lost <= '0;
+            head_count <= 8'd0;
         end else begin
             if (push) begin
-                write_pointer <= write_pointer + 2'd1;
+                write_pointer <= write_pointer + 4'd1;
+            end
+            if (pop_entry) begin
+                read_pointer <= read_pointer + 4'd1;
             end
             if (pop) begin
-                read_pointer <= read_pointer + 2'd1;
+                head_count <= head_count + 8'd1;
             end
-            fill <= fill + 3'(push) - 3'(pop);
+            fill <= fill + 5'(push) - 5'(pop_entry);
+
+            if (push) begin
+                trailing_lost <= '0;
+            end else if (lose) begin
+                if (trailing_lost != '1) begin
+                    trailing_lost <= trailing_lost + 1'b1;
+                end
+            end else begin
+                trailing_lost <= trailing_left;
+            end
         end
     end
 
@@ -171,20 +204,31 @@ module trigger_pairing (
             entry_frame[write_pointer] <= push_frame;
             entry_has_window[write_pointer] <= push_has_window;
             entry_window[write_pointer] <= push_window;
-            entry_number[write_pointer] <= push_number;
+            entry_lost[write_pointer] <= trailing_left;
+        end
+        if (pop_lost & (fill != 5'd0)) begin
+            entry_lost[read_pointer] <= entry_lost[read_pointer] - 1'b1;
         end
     end
 
-    // head is the oldest closed trigger, else the open one
+    // head is the oldest closed trigger, a lost one before it, else the open one
+    // a lost trigger shows neither frame nor window
     always_comb begin
-        if (fill != 3'd0) begin
+        head_number = head_count;
+        if (lost_first) begin
+            head_valid = 1'b1;
+            head_closed = 1'b1;
+            head_has_frame = 1'b0;
+            head_frame = 4'd0;
+            head_has_window = 1'b0;
+            head_window = 4'd0;
+        end else if (fill != 5'd0) begin
             head_valid = 1'b1;
             head_closed = 1'b1;
             head_has_frame = entry_has_frame[read_pointer];
             head_frame = entry_frame[read_pointer];
             head_has_window = entry_has_window[read_pointer];
             head_window = entry_window[read_pointer];
-            head_number = entry_number[read_pointer];
         end else begin
             head_valid = open;
             head_closed = 1'b0;
@@ -192,10 +236,9 @@ module trigger_pairing (
             head_frame = open_frame;
             head_has_window = ~open_has_frame;
             head_window = open_window;
-            head_number = open_number;
         end
     end
 
-    assign busy = open | (fill != 3'd0);
+    assign busy = open | (fill != 5'd0) | (trailing_lost != '0);
 
 endmodule

@@ -12,16 +12,15 @@ set fixed_die_side 3453.0
 set tester_hold_margin 0.07
 
 # Reset lines (specification, Reset assertion)
-# The core reset reached the engines' state and count pulses through a deep buffer tree, so the SPI
-# read data and the event and track counters missed their edge (rst-130-0), and so did the link
-# reset into the truncation and partial-hit counters (rst-130-6). Each line takes the clears of the
-# registers that end such paths off the tree. The link's pointers and drop count need none since
+# The core reset reached the engines' state through a deep buffer tree, so the SPI read data missed
+# its edge (rst-130-0), and so did the link reset into the truncation and partial-hit counters
+# (rst-130-6). Each line takes the clears of the registers that end such paths off the tree. The
+# event and track counts come from the link's own registers on the register file's reset. The link's pointers and drop count need none since
 # release 1.7, whose RTL holds out_valid and the drop count by the reset's request itself. That
 # request now also runs 1.5 mm to the link, which slowed its own clears into the partitions and
 # the STATUS read by 2.1 ns (rst-130-6), so its far loads take a line of their own.
 set reset_lines {
     engine_state {u_iter.state*/RESET_B}
-    engine_counts {u_iter.cnt_event$*/RESET_B u_iter.cnt_track$*/RESET_B}
     link_truncated {u_event.cnt_truncated$*/RESET_B}
     link_partial {u_event.cnt_partial$*/RESET_B}
     core_request {far:u_spi.u_reset_core.reset_out$_DFF_PN0_/Q:600}
