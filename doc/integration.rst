@@ -342,7 +342,7 @@ rst_n asserts every reset at once, asynchronously, and needs no running clock to
 Hold it low for 50 ns at least, with the supplies up.
 After its release each domain leaves reset on two edges of its own clock, the partitions clear their banks in 512 core cycles, and the link stays in reset until cam_frame and pmt_frame have both been low for 8 core cycles.
 SPI works at once after the release, from the first spi_clk edge that the interface allows (Interface, SPI), because the SPI bit counter is cleared by spi_cs_n high and needs no spi_clk edge.
-out_clk rests high while rst_n is low and toggles from the release, and out_valid stays low.
+out_clk rests low while rst_n is low and toggles from the release, starting with a rising edge, and out_valid stays low.
 A board should release rst_n with core_clk running, then wait until STATUS shows the link released (bit 1 low) and all four partitions idle (bits 5:2 set) before it configures the registers and starts the camera and the digitizer.
 
 .. list-table:: Resets
@@ -402,7 +402,7 @@ Clocks
    * - out_clk (output)
      - 50
      - core_clk divided by 2 (58.75 MHz)
-     - while rst_n is low (rests high)
+     - while rst_n is low (rests low)
      - out_data and out_valid change at the falling edge. The receiver needs 6.0 ns of setup and 1.0 ns of hold at the rising edge.
 
 The camera and the digitizer may stop their clocks, but each stop and start must keep these edges, counted in rising edges of their own clock (Interface, Camera link and PMT link):
@@ -1127,7 +1127,7 @@ output_link
    * - out_clk_div
      - out
      - 1
-     - the divided clock, toggling at every core_clk edge. It rests high during reset, so the first edge after the release is a falling one, and the output registers are cleared at it.
+     - the divided clock, toggling at every core_clk edge. It rests low during reset, so the first edge after the release is a rising one, at which out_valid is low.
    * - out_clk
      - in
      - 1

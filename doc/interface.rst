@@ -55,7 +55,7 @@ Pins
      - out
      - east
      - out_clk
-     - core_clk divided by 2 (58.75 MHz). High while rst_n is low, toggling from the release.
+     - core_clk divided by 2 (58.75 MHz). Low while rst_n is low, toggling from the release with a rising edge.
    * - out_data[15:0]
      - out
      - east
@@ -316,7 +316,7 @@ The record may be cut there, and no word of it is sent again.
      - the frame's end mark, or the whole frame, was lost in the hit FIFO
    * - 13
      - aborted
-     - a partition or core reset ended the event early; the tracks sent before stand
+     - a reset of a partition that takes part ended the event early; the tracks sent before stand
 
 The event number counts triggers from 0, modulo 256, and restarts at 0 after a link reset.
 The hit count is the number of hits stored (at most 512).
@@ -474,7 +474,7 @@ The reset starts at the third rising edge of core_clk after spi_cs_n rises at th
      - no transfer is accepted. Camera words and PMT samples are ignored, spi accesses are ignored, out_valid is low.
    * - core (bit 0)
      - 16 cycles, by the counter
-     - the core-domain units, the link (below) and all four partitions. Not the register file or counters.
+     - the core-domain units, the link (below) and all four partitions. Not the register file or counters. The event in the engines ends without its event record.
      - camera words and PMT samples are ignored, out_valid is low after the word in progress. SPI works.
    * - cam (bit 1), pmt (bit 2)
      - 16 cycles, by the counter
@@ -482,7 +482,7 @@ The reset starts at the third rising edge of core_clk after spi_cs_n rises at th
      - camera words and PMT samples are ignored. The event in the engines is finished and sent.
    * - partition p (bits 3 to 6)
      - 16 cycles, by the counter
-     - partition p. It then clears its banks. The event in the engines is ended and sent flagged aborted.
+     - partition p. It then clears its banks. An event in which partition p takes part is ended and sent flagged aborted, unless its track search has already ended. An event in which the partition takes no part goes on and is exact.
      - none at the pins
    * - link reset (any of rst_n, core, cam, pmt)
      - held after its source ends until cam_frame and pmt_frame have both been low for 8 cycles

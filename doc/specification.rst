@@ -181,7 +181,9 @@ For each event the iteration controller runs the vote phase and then up to eight
 7. The track record is queued. After eight tracks the event ends.
 
 At the end of an event the controller queues the event record, sends the clear command, lowers ``run``, and hands the store half back once the clear has started.
-A partition or core reset during an event makes the controller stop issuing, finish the record with the flag aborted, and wait until every partition is idle again.
+A reset of partition p during an event in which p takes part makes the controller stop issuing, finish the record with the flag aborted, and wait until every partition is idle again, so the event is ended and sent flagged aborted.
+An event in which p takes no part goes on and is exact, and so does one whose last round has already ended.
+A core reset clears the controller, so the tracks already sent stand and no event record follows.
 An event with no hits gives its event record at once, without waking the partitions.
 
 Events and pairing
