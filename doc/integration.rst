@@ -13,8 +13,8 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of each level into ``build/views/track_engine`` and ``build/views/otb_chip``.
-``make views-eco2`` writes the product's views, the chip with both metal-only ECOs (the SPI reset ECO and the reset assertion ECO of release 1.7), into ``build/views/otb_chip_eco2``. These are the chip views to hand over since release 1.7.
-``make views-eco`` writes those of the chip with the SPI reset ECO alone into ``build/views/otb_chip_eco``, the product up to release 1.6 and the second ECO's base, and the frozen chip's set stays for comparison.
+``make views-eco2`` writes the product's views, the chip with both metal-only ECOs (the SPI reset ECO and the reset assertion ECO of release 1.7), into ``build/views/otb_chip_eco2``. These are the chip views to hand over.
+``make views-eco`` writes those of the chip with the SPI reset ECO alone into ``build/views/otb_chip_eco``, the second ECO's base, and the frozen chip's set stays for comparison.
 It reads each level's final routed database and layout as they stand (the make variables ``TE_FINAL`` and ``CHIP_FINAL``), so the views follow whatever stage is last in the flow, and it never starts a layout stage.
 The target fails when a final database or layout is missing, or when a layout or view of the flow is older than its final database.
 It then checks the views against one another and writes ``manifest.txt`` beside them, with the commit, whether each level's build still follows its sources, and the size and SHA-256 of every file.
@@ -63,7 +63,7 @@ The sign-off report of a level lists the SHA-256 of the layout it judged, so a u
      - the metal and Activ fill, which is added to the GDS after the final database, so no extraction of either level sees it (bounded in the fill record, fill-7)
    * - constraints
      - ``otb_chip_func.sdc``, ``otb_chip_shift.sdc``, ``track_engine.sdc``
-     - the committed files (Constraints), with the speed grade's core period and setup uncertainties written in place of the line that reads the grade table, so that they stand alone (from release 1.5 on)
+     - the committed files (Constraints), with the speed grade's core period and setup uncertainties written in place of the line that reads the grade table, so that they stand alone
      - each creates a clock (views check). The sign-off items ``sdc``, ``constrained`` and ``exceptions`` on the committed files.
      - the sign-off command's SDC helper, which the partition's file sources (Constraints)
    * - pad table
@@ -680,7 +680,7 @@ The 130 MHz grade
 
 The 130 MHz grade runs core_clk at 7.692 ns and out_clk at 15.384 ns at the slow corner (Specification, Speed grade at 130 MHz).
 ``make views-130`` writes its views into ``build/views_130/track_engine`` and ``build/views_130/otb_chip``, with the same files, checks and manifest as the released grade's.
-The grade has no ECO set: its chip is synthesized from the RTL with the SPI reset fix, so ``otb_chip`` of this grade is the product.
+The grade has no ECO set: its chip is synthesized from the RTL with the SPI reset and reset assertion fixes, so ``otb_chip`` of this grade is the product.
 
 For a board the grade changes only the clock.
 The die, the pads, their order and the supplies are the released chip's, and so are the budgets at the pins: out_data and out_valid leave on out_clk's falling edge and must be sampled at its rising edge with 6.0 ns of setup and 1.0 ns of hold.
@@ -693,8 +693,6 @@ For a chip that places the partition:
 * Port A of each bank inside is clocked about 0.3 ns ahead of its port B on purpose. The partition's timing views include it, and its sinks spread 0.377 ns at the slow corner, where the released partition's spread 0.09 ns. A chip's core_clk domain must allow for that spread.
 * The timing views are written as the released ones, one session a corner.
 
-In release 1.6 the grade's chip was laid out again for the reset assertion (reset lines, and a delayed clock on the link's read-side registers, which spreads the chip's own core_clk sinks over 2.546 ns at the slow corner; Reset assertion below). Nothing at its pins changes.
-
 The grade's own figures are in the README, the Release notes (Release 1.5, Release 1.6) and its runs records (130 MHz grade, Reset assertion).
 
 Reset assertion
@@ -702,9 +700,9 @@ Reset assertion
 
 A reset is asserted asynchronously and its clear then runs on through the logic like any launched value (Specification, Reset assertion). The numbers for an integrator:
 
-* rst_n: out_valid is low and out_data zero at the pins within one out_clk period of rst_n's fall at its pin (17.02 ns; 15.384 ns in the 130 MHz grade). Since release 1.7 rst_n holds out_clk low and forces no rising edge on it. rst_n is asynchronous, so a fall just before a core_clk edge at which out_clk rises can still let that edge reach the pin as a short pulse while the pins clear: a receiver must discard every word that it samples at or after its own fall of rst_n (Interface specification, Resets).
-* Core reset by RESET_CONTROL: out_valid is low from the next falling edge of out_clk. Since release 1.7 the reset's request holds the link's output registers empty from its first edge, so no word starts while the clear is on its way (rst-rel-5: the reset's paths into the link are false at setup, the request's own path is timed).
-* cam and pmt resets: since release 1.7 the halves' states take the link reset at the edge after ``link_reset_held`` rises, and no offer is made while it stands, so an event is taken whole up to that edge and discarded after it. No clear of the link reset reaches the engines (rst-rel-5).
+* rst_n: out_valid is low and out_data zero at the pins within one out_clk period of rst_n's fall at its pin (17.02 ns; 15.384 ns in the 130 MHz grade). rst_n holds out_clk low and forces no rising edge on it. rst_n is asynchronous, so a fall just before a core_clk edge at which out_clk rises can still let that edge reach the pin as a short pulse while the pins clear: a receiver must discard every word that it samples at or after its own fall of rst_n (Interface specification, Resets).
+* Core reset by RESET_CONTROL: out_valid is low from the next falling edge of out_clk. The reset's request holds the link's output registers empty from its first edge, so no word starts while the clear is on its way (rst-rel-5: the reset's paths into the link are false at setup, the request's own path is timed).
+* cam and pmt resets: the halves' states take the link reset at the edge after ``link_reset_held`` rises, and no offer is made while it stands, so an event is taken whole up to that edge and discarded after it. No clear of the link reset reaches the engines (rst-rel-5).
 * HITS_DROPPED adds a frame's drop count only while ``link_reset_held`` is low, so a count whose end mark was taken before the edge at which the link reset is held is added, and a later one discarded (Interface specification, Where requests meet).
 * In the 130 MHz grade of release 1.7 the link reset reaches the event store's SRAM pins up to 2.18 ns late, and UNPAIRED, PARTIAL_HITS, HITS_TRUNCATED and WAKE_MAX up to 0.97 ns (rst-130-8, listed): a write that the clear cuts can land in the store half that the reset frees, and those counters can count wrong at a reset's edge.
 * The partition resets, spi_cs_n and every hold number meet theirs in both grades.
@@ -712,7 +710,7 @@ A reset is asserted asynchronously and its clear then runs on through the logic 
 Open checks
 -----------
 
-These checks were skipped, waived or not met along the way. The table gives each one's state in the runs of release 1.4 (final-1.4: te-signoff-14, chip-signoff-11 and the metal-only ECO's chip-eco-signoff-7, whose layouts are those of release 1.3) with its reason.
+These checks were skipped, waived or not met along the way. The table gives the state of each, with the run that shows it, and the reason.
 
 .. list-table::
    :header-rows: 1
@@ -725,12 +723,12 @@ These checks were skipped, waived or not met along the way. The table gives each
      - the own run times every path through a clear or preset arc into a register that its reset does not hold or a pin, with masks at setup where the source itself holds a gate (Reset assertion above). The grade's misses are physical: its layout of release 1.7 reaches the event store's write registers late, and three further layouts did not close them (runs record Reset assertion). The run does not yet check, mask by mask, that the source's own path through a masked pin is constrained (Design review, B6).
    * - 130 MHz grade: core_clk skew
      - met: 0.566 ns at the slow corner, 0.207 ns at the fast one (own clock check of final-1.7)
-     - release 1.7 takes out the delayed read-side clock of release 1.6, which the RTL fix no longer needs
+     - the grade's chip has no delayed clock on the link's read side, which the RTL fix does not need
    * - rst_n against out_clk
      - met but for a race that no fix at the divider removes
-     - since release 1.7 rst_n holds out_clk low and forces no rising edge (Design review, A1); a fall of rst_n just before a core_clk edge at which out_clk rises can still let that edge reach the pin as a short pulse while the pins clear (Design review, B3). The window's figure is not computed.
+     - rst_n holds out_clk low and forces no rising edge (Design review, A1); a fall of rst_n just before a core_clk edge at which out_clk rises can still let that edge reach the pin as a short pulse while the pins clear (Design review, B3). The window's figure is not computed.
    * - the link's output_hold after rst_n
-     - redundant since release 1.7
+     - redundant
      - with out_clk held low during rst_n, the hold ends at the first edge after the release, and its branches act only at the falling edge that rst_n forces, where rst_n's clear holds the same registers (Design review, B4)
    * - 130 MHz grade: SRAM port offset
      - met: one period less 0.40 ns at the least, 7.374 ns (sram-sep-130-1); released grade 8.478 ns (sram-sep-1)
@@ -743,7 +741,7 @@ These checks were skipped, waived or not met along the way. The table gives each
      - survivor 5 is proved unobservable (structural proof, mutant-proofs). For 3 (and control mutant 97, the same forwarding into byte 0) the proof of the forwarding claim was undecided within 1,020 s and only a bounded check of about 20 core cycles passed, so the argument stands. For 19 no proof was made and the argument stands. The probe bound into every run of the testbench asserts each claim's assumptions: the partitions' port rules, no forward into byte 0 from a stored word, and the PMT FIFO's count below 8 (runs record Mutant survivors of release 1.4).
    * - partition mutants
      - met with 30 of 30, and 20 of 20 in control (te-signoff-14). At the release bars the control survivors 92, 101, 106 and 107 stand (te-release-7)
-     - 106 and 107 are caught by tests at the partition's ports in reset_ports, an extra bench, which does not count at a release. The chip's controller never makes those port sequences (a peak command during a pass, hit inputs changed between hits), and the chip probe asserts the port rules in every run. 92 and 101 are caught by tests of reset_ports added in release 1.6 (a road held without road_valid, a road test with run held high, idle never high with mark_valid; te-mutants-16b), and stand at the release bars for the same reason (runs record Mutant proofs).
+     - 106 and 107 are caught by tests at the partition's ports in reset_ports, an extra bench, which does not count at a release. The chip's controller never makes those port sequences (a peak command during a pass, hit inputs changed between hits), and the chip probe asserts the port rules in every run. 92 and 101 are caught by tests of reset_ports (a road held without road_valid, a road test with run held high, idle never high with mark_valid; te-mutants-16b), and stand at the release bars for the same reason (runs record Mutant proofs).
    * - chip utilization
      - met. The own region starts at 51.9% against 52%, with channels of 11.34 um between the partitions, and the spare cells add 0.7% of the start area beside it (final-1.3, floorplan check). The outline is that of release 1.2, and the floorplan stage stops if the cells would size another.
      - the core is sized by area (specification, Floorplan sizes), and the partition holds its banks in one column
@@ -787,26 +785,26 @@ These checks were skipped, waived or not met along the way. The table gives each
      - 162 in 9 groups, 2.4% of its 6,637 logic cells (final-1.3, floorplan check)
      - above the 2% usually given, because every row of the lane channels, which run 690 um west of the logic band, must lie within 440 um of a group (design review P4)
    * - shift-mode hold of the chip at the slow corner
-     - met with +0.024 ns (chip-eco-signoff-5), against +0.041 ns in release 1.2 and +0.108 ns in release 1.1
+     - met with +0.024 ns (chip-eco-signoff-5)
      - the thinnest hold of either level, from a camera input into u_hit.word_sample through the cam_clk test multiplexer, whose tree is deeper since the hit FIFO is gated. With the fill as grounded metal it falls to +0.003 ns (make fill-timing in final-1.3).
    * - power
      - met: 79.5 mW against 90.0 mW, partition 13.33 mW against 14.08 mW (chip-eco-signoff-7, te-signoff-14); 82.5 mW and 14.08 mW with the workload of release 1.3 (chip-eco-signoff-5, te-signoff-12)
-     - sign-off's activity comes from the testbench's workload run without cell delays. In release 1.4 that run starts with the first-transfer write after its first rst_n, so its window is 428.7 us against 418.4 us and the figures fell on the same layouts. Glitch power is given apart (glitch power below).
+     - sign-off's activity comes from the testbench's workload run without cell delays, which starts with the first-transfer write after its first rst_n (a window of 428.7 us). Glitch power is given apart (glitch power below).
    * - coverage of the gated FIFO entries
      - covered (chip-eco-signoff-7)
      - a short scan shift under rst_n in the run corners gives every gated entry edges without a write (runs record Testbench of release 1.4)
    * - first-transfer writes after rst_n
      - met (chip-eco-signoff-7, gates-eco of final-1.4)
-     - the first transfer after every rst_n writes a value that no earlier write of the run had and reads it back. A slave that lands the transfer before rst_n a second time fails it (make first-transfer-bad). The release 1.3 testbench fails on that slave too. Three kinds of reset keep a read as their first transfer, because the read is their test.
+     - the first transfer after every rst_n writes a value that no earlier write of the run had and reads it back. A slave that lands the transfer before rst_n a second time fails it (make first-transfer-bad). Three kinds of reset keep a read as their first transfer, because the read is their test.
    * - control mutants of the chip's release bars
      - two survivors, 96 and 97, in chip-eco-release-5 as in chip-eco-release-3
      - 96 is proved unobservable with test_mode low (mutant96-proof), and the probe asserts that no PMT window is sent in shift mode. 97 stands with mutant 3's argument (chip mutants above).
    * - gate-level runs with the layout's delays
      - met at the slow and fast corners on the ECO chip's routed netlists with the partitions' (sdf-slow-5, sdf-fast-5), reset_link included; ten bad delay files fail, among them the link pointers' clears 4 ns late (sdf-bad-7). The 130 MHz grade: see the grade's row above
-     - the simulator's SRAM models report no timing-check violation in any run, so setup and hold at the SRAM pins rest on sign-off alone. A violating synchronizer first stage resolves the same way every time, so the Gray coding and the skew bound of the crossings rest on sign-off (design review G2). The released chip's clear path into out_valid fails reset_link with 1.0 ns more at the slow corner and passes with 0.75 ns (sdf-clear-1 to -4), while the reset assertion run reads it 0.93 ns short with the sign-off uncertainty and derates (rst-rel-2): the released grade's listed miss.
+     - the simulator's SRAM models report no timing-check violation in any run, so setup and hold at the SRAM pins rest on sign-off alone. A violating synchronizer first stage resolves the same way every time, so the Gray coding and the skew bound of the crossings rest on sign-off (design review G2).
    * - glitch power
      - chip 84.63 mW against 90.0 mW; partitions 14.51 to 14.55 mW, over the partition's 14.08 mW (glitch-power-1 against zero-power-1, +2.3% for the chip)
-     - the partition's limit of 14.08 mW is its release 1.2 figure without delays, so any glitch power exceeds it. The design does not change in release 1.4.
+     - the partition's limit of 14.08 mW is its release 1.2 figure without delays, so any glitch power exceeds it.
 
 Unit and wrapper ports
 ----------------------

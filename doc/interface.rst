@@ -174,6 +174,7 @@ PMT link
 --------
 
 The digitizer sends four channels of 12-bit samples at 25 MS/s, interleaved, one sample on each edge of pmt_clk.
+Samples are unsigned.
 A window is the run of rising edges at which pmt_frame is high, and holds 512 rising edges (1,024 samples, 256 per channel).
 At the k-th rising edge of a window (k from 0) the sample of channel 0 (k even) or channel 2 (k odd) is on pmt_data, and at the falling edge that follows it, the sample of channel 1 or channel 3.
 Sample index ``k / 2`` of the four channels was taken at one instant.
@@ -216,7 +217,8 @@ Frames, windows and events
 
 Every rise of cam_frame or pmt_frame is a trigger.
 A frame and a window pair into one event when their rises reach the core within 64 core cycles of each other.
-A frame without a window in that time is an event flagged no_window, and a window without a frame an event with no hits flagged no_frame.
+A rise pairs with the other input's unpaired rise of the last 64 cycles, if there is one. A frame followed by another frame before any window stands alone, and so does a window followed by another window.
+A frame without a window in that time is an event flagged no_window (not no_t0), and a window without a frame an event with no hits and the window's t0, flagged no_frame.
 So every trigger gives exactly one event record, in trigger order, and a missing frame or window never shifts the pairing of later ones.
 
 The camera side numbers its frames and the digitizer side its windows, and every hit carries its frame number to the core.
@@ -239,7 +241,7 @@ Output link
 out_clk is core_clk divided by two. out_data and out_valid change at the falling edge of out_clk, so the receiver samples them at the rising edge.
 The receiver needs 6.0 ns of setup and 1.0 ns of hold to the rising edge of out_clk at the pads, with 8 pF on each pin.
 A word is sent in every out_clk cycle with out_valid high.
-Records follow one another without gaps inside a record, and out_valid is low between records only when nothing is waiting.
+Records follow one another without gaps inside a record, and out_valid is low between records only when the output FIFO is empty.
 
 out_clk is low during rst_n and runs without a break from its end, starting with a rising edge. The core reset and the other resets of RESET_CONTROL neither stop nor shift it, so its rising edges stay one out_clk period apart through them.
 A core reset stops the link at a word boundary. The word on the pins when the reset starts is held for its whole out_clk cycle, and out_valid is low from the next falling edge of out_clk until new words are queued. No word starts while the reset's request stands.
@@ -323,6 +325,7 @@ The hit count is the number of hits stored (at most 512).
 An event ends without a track when the global peak has fewer votes than PEAK_THRESHOLD (a peak equal to it makes a track).
 With PART_MASK 0 an event's vote phase still runs and counts its vote cycles, and the event ends with no track.
 The vote cycles are, for the event's vote phase, the cycles from the first hit issued to the last, plus 32 / VOTE_LANES (0 for an event with no hits).
+In an aborted event they run to the last vote hit broadcast before the partition reset ended it, and are 0 if none was.
 The bench figure cycles_per_hit is the sum of vote cycles over the events of a run divided by the sum of their hit counts.
 
 SPI
@@ -360,7 +363,7 @@ Only spi_cs_n high clears the bit counter, so spi_cs_n must also be high for 200
 Registers
 ---------
 
-All registers are 16 bits. Unlisted addresses read 0 and ignore writes.
+All registers are 16 bits. Unlisted addresses read 0 and ignore writes, and so do the bits outside a register's fields.
 Configuration registers take effect as stated. The register file and the reset control are cleared by rst_n alone, so they can be written while any other reset is active.
 
 .. list-table::
@@ -385,7 +388,7 @@ Configuration registers take effect as stated. The register file and the reset c
      - PEAK_THRESHOLD
      - RW
      - 0x000A
-     - bits 7:0: least votes of a track
+     - bits 7:0: least votes of a track. Takes effect at the next round's threshold test.
    * - 0x03
      - ROAD_WIDTH
      - RW
@@ -395,17 +398,17 @@ Configuration registers take effect as stated. The register file and the reset c
      - Z_SCALE
      - RW
      - 0x0040
-     - bits 7:0: z per drift step, in 1/64
+     - bits 7:0: z per drift step, in 1/64. A write applies from the next hit read, so change it only while no event is in the engines.
    * - 0x05
      - CFD_FRACTION
      - RW
      - 0x0008
-     - bits 3:0: constant fraction in 1/16. Change it only between windows.
+     - bits 3:0: constant fraction in 1/16. The t0 search takes it when the window's last sample pair reaches the core. Change it only between windows, 100 ns or more after a window ends.
    * - 0x06
      - RESET_CONTROL
      - RW
      - 0x0000
-     - write 1 to start a reset: bit 0 core, bit 1 cam, bit 2 pmt, bits 6:3 partition 0 to 3. Reads 1 while that reset is held. Writing 0 does nothing.
+     - write 1 to start a reset: bit 0 core, bit 1 cam, bit 2 pmt, bits 6:3 partition 0 to 3. Reads 1 while its counter holds that reset (16 cycles). STATUS bit 1 shows the link reset. Writing 0 does nothing.
    * - 0x07
      - STATUS
      - R
@@ -420,7 +423,7 @@ Configuration registers take effect as stated. The register file and the reset c
      - COUNTER_CLEAR
      - W
      - 
-     - writing 1 in bit 0 clears the counters and WAKE_MAX
+     - writing 1 in bit 0 clears the counters and WAKE_MAX. Reads 0.
    * - 0x10
      - EVENTS
      - R
@@ -485,13 +488,12 @@ The reset starts at the third rising edge of core_clk after spi_cs_n rises at th
      - partition p. It then clears its banks. An event in which partition p takes part is ended and sent flagged aborted, unless its track search has already ended. An event in which the partition takes no part goes on and is exact.
      - none at the pins
    * - link reset (any of rst_n, core, cam, pmt)
-     - held after its source ends until cam_frame and pmt_frame have both been low for 8 cycles
+     - held for 8 cycles after its source ends (after rst_n, 10 from its release on core_clk), and longer until cam_frame and pmt_frame have both been low for 8 cycles
      - as cam and pmt
      - as cam and pmt
 
 rst_n holds out_clk low. A high out_clk falls at once, and rst_n forces no rising edge, so the receiver sees no edge while out_valid and out_data are cleared. out_valid is low and out_data zero at the pins within one out_clk period of the fall of rst_n at its pin, and out_valid is low at the first rising edge of out_clk after the release (Specification, Reset assertion).
 rst_n is asynchronous to core_clk. When it falls just before a core_clk edge at which out_clk rises, that edge can still reach the pin as a short pulse while the pins clear (Specification, Reset assertion), so a receiver must discard every word that it samples at or after its own fall of rst_n.
-Releases up to 1.6 (otb_chip and otb_chip_eco) held out_clk high during rst_n, so that a fall of rst_n while out_clk was low forced a rising edge at once.
 
 After a link reset each receiver waits for its frame input to be low before it accepts a frame, so a frame or window in progress at the release is ignored on both sides alike, and pairing restarts at the next trigger.
 In shift mode (test_mode high) every reset follows the rst_n pin alone and RESET_CONTROL has no effect.

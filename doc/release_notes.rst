@@ -56,6 +56,7 @@ Release 1.7
 
 Release 1.7 fixes the product's broken promises under an asserted reset at their cause, in the RTL (Specification, Reset assertion, Fixes at the cause).
 The patch eco/reset_assert.patch, applied after eco/spi_reset.patch, clears the halves' states of the event store from ``link_reset_held`` at the next edge and makes no offer while it stands, holds the link's output registers empty while the core reset's request stands, adds a drop count to HITS_DROPPED only while ``link_reset_held`` is low, and resets the out_clk divider low.
+Releases up to 1.6 (``otb_chip`` and ``otb_chip_eco``) held out_clk high during rst_n, so that a fall of rst_n while out_clk was low forced a rising edge at once, and the race of that edge with the clear of the pins had a window of half an out_clk period.
 
 * The product is now ``otb_chip_eco2``, a metal-only ECO on the routed ``otb_chip_eco`` that claims 13 spare cells and reroutes 41 nets, with no cell added, removed or moved (runs record Reset assertion ECO). Its base layers and cell placements equal otb_chip_eco's (``make base-layers-eco2``), the strict antenna deck finds nothing on its GDS (``make antenna-strict-eco2``, 0 items), and sign-off proves it equal to the RTL with both patches.
 * The reset assertion run passes on the product with no listed miss (rst-rel-5: least setup +0.211 ns under the core reset, +1.233 ns under the link reset). It now holds, at setup, the logic inputs that a register source alone drives to a known value, and fails with its masks off.
@@ -79,9 +80,10 @@ Release 1.6 times what each reset does while it is being asserted (Specification
 The layout's timer has no clear or preset arcs, so ``make reset-assert`` times every path through an asserted clear in the open timer, flat across the partitions, in functional mode at the slow and fast corners (runs record, Reset assertion).
 Each path into a register that the reset does not hold, or into a pin, is timed against the specification's number, excepted with a written reason, or listed as a miss with its cause and the RTL change it needs.
 
-* The 130 MHz grade's chip is laid out again with reset lines from the reset trees' roots, the link's pointers pulled toward out_valid and a delayed clock on the link's read-side registers. The core reset reaches out_valid with +1.578 ns at the slow corner and +1.194 ns of hold at the start edge at the fast corner (rst-130-5), where it had missed by 3.21 ns (rst-130-0), with no RTL change.
+* The first runs, on the layouts of release 1.5, found the product's out_valid 1.10 ns short at the slow corner under the core reset, the engines' registers that read the link up to 3.20 ns short under the cam and pmt resets, and the link's drop and truncation counters up to 0.83 ns (rst-rel-0, which read the working build's ECO netlist and not the product's). In the grade out_valid missed by 3.21 ns, the event and track counters by 0.69 and 0.49 ns, the SPI read data by 0.14 ns, the engines' registers by up to 2.53 ns and the link's counters by 0.63 ns (rst-130-0). Every hold number and every path of the partition resets was met.
+* The grade's core reset reached the link's pointers through about twenty small buffers that repair had built for slew and recovery alone (5.0 ns across 1.9 mm), and the empty compare and out_valid's hold delays added 4.8 ns. Its chip is laid out again with reset lines from the reset trees' roots, the link's pointers and ``output_hold`` pulled toward out_valid, and three delay cells on the clock of the link's read-side registers, where hold repair had put about 30 delay buffers ahead of out_valid. A repair budget for the lines was dropped after review (Design review, A2), because every source reaches its lines through a synchronizer's clear, which the layout's timer cannot follow. The core reset reaches out_valid with +1.578 ns at the slow corner and +1.194 ns of hold at the start edge at the fast corner (rst-130-5), with no RTL change.
 * The delayed clock breaks the grade's 0.8 ns core_clk skew target: 2.546 ns at the slow corner and 1.009 ns at the fast one (own clock check of final-1.6). Every path of those registers is met.
-* Listed in both grades: engine_offer (2.68 ns short in the grade, rst-130-5, and 2.73 ns in the released chip, rst-rel-2) and drop_counter (0.68 and 0.52 ns). The released chip misses out_valid by 0.93 ns (released_link_valid, rst-rel-2), so one more word can leave after a core reset, and a metal-only fix would break its equality with release 1.3 (Integration notes, Reset assertion).
+* Listed in both grades: engine_offer (2.68 ns short in the grade, rst-130-5, and 2.73 ns in the released chip, rst-rel-2) and drop_counter (0.68 and 0.52 ns). The released chip misses out_valid by 0.93 ns (released_link_valid, rst-rel-2), so one more word can leave after a core reset, and a metal-only fix would break its equality with release 1.3. With the layout's delays its clear path into out_valid fails reset_link with 1.0 ns more at the slow corner and passes with 0.75 ns (sdf-clear-1 to -4).
 * The testbench's reset_link sweep places its cases with the layout's delays. reset_link passes at both corners of the released grade (sdf-slow-5, sdf-fast-5) and its listed miss is gone, and ten bad delay files fail (sdf-bad-7). On the grade's new layout reset_link and reset_core pass at both corners (sdf-slow-130-3, sdf-fast-130-3), and the grade's typical run with delays passes (sdf-typ-130-2, on release 1.5's grade layout).
 * An own check holds the SRAM write-to-read separation across the port offset to one period less 0.40 ns: 7.374 ns at the least in the grade and 8.478 ns in the released grade (``make sram-separation``; sram-sep-130-1, sram-sep-1).
 * Partition control mutants 92 and 101 are killed by new tests at the partition's ports (te-mutants-16b). They stand at the release bars, where only the chip's testbench counts, as 106 and 107 do.
@@ -104,6 +106,7 @@ Release 1.5
 Release 1.5 adds a 130 MHz speed grade (7.692 ns at the slow corner) of the partition and the chip, ``track_engine_130`` and ``otb_chip_130``, built from the RTL with the SPI reset fix in the released outlines (Specification, Speed grade at 130 MHz).
 Its constraints are the released files, which take the core period and setup uncertainties from one table of speed grades (sdc/grade.tcl), and its layout takes the grade's settings over the released ones.
 ``make GRADE=130 TARGET`` runs any step of the grade into build folders with the suffix ``_130``, ``make signoff-130`` signs it off with its own checks, and ``make views-130`` writes its hand-off views (Integration notes, The 130 MHz grade).
+The constraint files of the hand-off views, of both grades, now have the grade's core period and setup uncertainties written in place of the line that reads the grade table, so that they stand alone.
 The partition's read-modify-write path closes with port A of each bank clocked about 0.3 ns ahead of port B (runs record, 130 MHz grade).
 
 * Partition: +0.152 ns of setup and +0.087 ns of hold, 14.40 mW against 15.6 mW (te130-signoff-1).
@@ -124,7 +127,7 @@ Release 1.4 changes no design file. final-1.4 rebuilt the netlists and final DEF
 The nine that moved are power and static drop, which follow the testbench's workload run. That run now starts with the first-transfer write after its first rst_n and runs 428.7 us against 418.4 us, so the chip reads 79.5 mW and the partition 13.33 mW against 82.5 mW and 14.08 mW (chip-eco-signoff-7, te-signoff-14). The release 1.3 figures stay the reference for the power targets.
 The partition passed with 29 checks (te-signoff-14) and its release bars with 30 (te-release-7), the product with 31 (chip-eco-signoff-7) and 32 (chip-eco-release-5), and the chip as frozen stayed OPEN on reset_spi only (chip-signoff-11).
 
-* The first transfer after every rst_n writes a new value and reads it back, and fails on an SPI slave that lands the transfer twice (``make first-transfer-bad``; Testbench of release 1.4). Chip branch coverage rose from 97.0% to 97.3%.
+* The first transfer after every rst_n writes a new value and reads it back, and fails on an SPI slave that lands the transfer twice (``make first-transfer-bad``; Testbench of release 1.4). The release 1.3 testbench fails on that slave too. Chip branch coverage rose from 97.0% to 97.3%.
 * Partition control mutants 106 and 107 are killed by tests at its ports (te-signoff-14). Chip control mutant 96 is proved unobservable with test_mode low (``make mutant96-proof``) and mutant 5 by a structural proof, and the assumptions behind survivors 3, 19 and 97 are asserted in every run (``make mutant-proofs``, ``make own-probes``; Mutant survivors of release 1.4).
 * Gate-level runs of the product with the layout's delays (``make gates-sdf``) pass at the slow and fast corners on the views of final-1.4 (sdf-slow-4, sdf-fast-4), every bad input fails (sdf-bad-6), and reset_link was then a listed miss of the testbench alone.
 * The workload with typical delays draws 84.63 mW against 82.75 mW without (glitch-power-1, zero-power-1, views of release 1.3, ``make glitch-power``). The partitions draw 14.51 to 14.55 mW with delays, over their 14.08 mW limit, which is open.
@@ -137,7 +140,7 @@ Release 1.3 is commit d92fb73 for both levels and the metal-only ECO, built in f
 * Three register banks that load on an enable (the hit FIFO's entries, the hit selection's used-hit and round-mark bits, and the output FIFO's entries) are clocked through 80 clock gates in the RTL, which take scan_en as their test enable (Specification, Power). Formal proofs show each gated module equal to its release 1.2 form (``make gate-proofs``; Clock gates of release 1.3).
 * The chip's clock trees are built behind the gates first and then through them, with the register clusters driven by buf_4.
 * The chip's power fell from 99.94 mW to 82.55 mW, its clock network from 14.82 mW to 7.42 mW and its flip-flops from 21.81 mW to 11.78 mW (chip-eco-signoff-2 against chip-eco-signoff-5; power record). The partition reads 14.08 mW (te-signoff-12).
-* The chip's worst setup fell from +0.769 ns to +0.687 ns and its worst hold from +0.041 ns to +0.024 ns. An own check holds the paths into the gates and gated flops to +0.10 ns of setup (``make own-gated-paths``).
+* The chip's worst setup fell from +0.769 ns to +0.687 ns and its worst hold, the shift-mode hold at the camera inputs, from +0.041 ns to +0.024 ns (+0.108 ns in release 1.1). An own check holds the paths into the gates and gated flops to +0.10 ns of setup (``make own-gated-paths``).
 * 21 spare groups stand where 19 did (final-1.3, floorplan checks), and the floorplan stops if the cells would size the die other than the released outline.
 
 The first clean run (final-1.3a) failed the ECO chip's equivalence on a second synthesis of the patched RTL, and the second (final-1.3b) stopped the ECO's sign-off for a missing patched copy. The ECO's reference is now the frozen synthesis with the fix's six cells, and all three runs gave the same layouts.

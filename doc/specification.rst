@@ -322,39 +322,11 @@ The exceptions, each with its reason in the table:
 * the scan data and enable pins, which the functional mode's case analysis holds;
 * spi_miso after spi_cs_n rises, when the master no longer reads it.
 
-Measured on the layouts of release 1.5 (runs rst-rel-0 and rst-130-0, the reports of the first runs of this script; rst-rel-0 read the working build's ECO netlist, which was not the product's, and the product's own figures, from final-1.6, are in the runs record Reset assertion: out_valid -0.93 ns, the engines -2.73 ns, HITS_DROPPED -0.52 ns):
-
-* released grade (otb_chip_eco): out_valid misses by 1.10 ns at the slow corner under the core reset, and the engines' registers that read the link miss by up to 3.20 ns under the cam and pmt resets, as do the link's drop and truncation counters by up to 0.83 ns;
-* 130 MHz grade: out_valid misses by 3.21 ns under the core reset (5.0 ns of reset buffer tree from the synchronizer to the pointers), the event and track counters by 0.69 and 0.49 ns and the SPI read data by 0.14 ns; the engines' registers that read the link miss by up to 2.53 ns and the link's counters by 0.63 ns under the cam and pmt resets;
-* every hold number is met at the fast corner in both grades, and every path of the partition resets is met.
-
-Plan for the 130 MHz grade's layout
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The core reset reaches the link's pointers through a chain of about twenty small buffers that repair built for slew and recovery alone, which take 5.0 ns across 1.9 mm; the empty compare and out_valid's hold delays add 4.8 ns.
-The plan makes the reset's paths physical and timed, with no RTL change:
-
-#. Reset lines. After detailed placement a line of strong buffers is built from the driver of each reset tree's root to the registers whose clears end listed paths: the link's read and published pointers and ``output_hold``, the engines' event and track count pulses and state, and the link's drop and truncation count pulses. Their clear pins move from the tree to the line's end, so the tree's depth no longer counts for them.
-#. Placement. The link's pointers and ``output_hold`` are moved toward out_valid before legalization, so that the empty compare and out_valid's hold delays span less wire.
-#. Repair. The layout's timer has no clear arcs, so the repair drives the lines for time through a budget: a maximum delay in functional mode from each reset source's clock pin to the clear pins on its lines, which the repair then meets like any path. The own run with the clear arcs judges each routed layout.
-#. Judgement at both corners: out_valid, the counters and the read data with at least 0.2 ns at the slow corner, every hold number met at both corners, and the layout's own sign-off figures unchanged within its margins.
-
-The plan as changed after its review (Design review, A1 to A11) and its first runs (runs record Reset assertion):
-
-* The budget of step 3 is dropped (A2): every source reaches its lines through a synchronizer's clear, which the layout's timer cannot follow, so the budget covered no path. The lines are kept from later repair as built and are legalized after detailed placement with every other cell held where it stands.
-* out_valid's own segment is shortened at its cause. ``published_pointer`` and ``output_hold`` change only at core_clk edges at which out_clk rises, and out_valid takes them at out_clk's next fall, whose clock arrives about 1.8 ns after core_clk's; hold repair had met the same-edge check with about 30 delay buffers ahead of out_valid, which the clear crosses too. Three delay cells now stand on the clock of those registers, so that the launch meets the hold.
-* Hold at the start edge is judged at both corners (A3), and out_data's setup exception holds only where out_valid's paths meet (A6).
-* rst_n may cut the word on the pins: it presets the out_clk divider, so out_clk rises at once and races the clear (A1). The interface specification says so; the fix needs RTL.
-
-The engines' registers that read the link under the cam and pmt resets are short by the logic from the offered half into the engines (about 5 ns) after 4.4 ns of reset from ``link_reset_held``, more than a line can save. Should three attempts leave them short, they stay listed with their best figure; the RTL change they would need is to qualify the offer that the engines take (``evt_valid``) with ``link_reset_held``, a synchronous core_clk signal one edge ahead of the clear, after which the clear's arrival no longer matters to them.
-The released grade is measured by the same run and not rebuilt; its misses are listed, or mended by a metal-only ECO of otb_chip_eco where spare cells allow.
-
 Fixes at the cause (release 1.7)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.6 left four broken promises in the product: the engines' take of an offer under the cam and pmt resets (engine_offer, -2.73 ns), out_valid under the core reset (released_link_valid, -0.93 ns), HITS_DROPPED under the link reset (drop_counter, -0.52 ns), all at the slow corner in rst-rel-2, and the out_clk edge that rst_n forces (Design review A1).
-Release 1.7 fixes them in the RTL, with the patch eco/reset_assert.patch applied after eco/spi_reset.patch.
-The product becomes otb_chip_eco2, a metal-only ECO on the routed otb_chip_eco that claims and rewires spare cells, and the 130 MHz grade is built from the RTL with both patches.
+Four promises rest on changes to the RTL, made by the patch eco/reset_assert.patch after eco/spi_reset.patch: the engines' take of an offer under the cam and pmt resets (engine_offer), out_valid under the core reset (released_link_valid), HITS_DROPPED under the link reset (drop_counter), and no out_clk edge forced by rst_n (Design review, A1).
+The product is otb_chip_eco2, a metal-only ECO on the routed otb_chip_eco that claims and rewires spare cells, and the 130 MHz grade is built from the RTL with both patches.
 
 .. list-table::
    :header-rows: 1
@@ -429,13 +401,13 @@ The figures below are those of the ECO's development run eco2-dev-5 on otb_chip_
 
 The fix for A1 leaves one race that no fix at the divider removes (Design review, B3).
 rst_n is asynchronous, so when it falls within the divider's clear delay before a core_clk edge at which out_clk rises, that edge can still reach the out_clk pin, as a high pulse cut short by the clear, while out_valid and out_data clear.
-The window is the receiver's 1.0 ns of hold plus the divider's delay from its clock to the out_clk pin, less the difference between rst_n's paths to the divider's clear and to the output pins, against the half out_clk period of release 1.6.
+The window is the receiver's 1.0 ns of hold plus the divider's delay from its clock to the out_clk pin, less the difference between rst_n's paths to the divider's clear and to the output pins.
 A receiver keeps clear of it by discarding every word that it samples at or after its own fall of rst_n.
 
 The run with masks
 ^^^^^^^^^^^^^^^^^^
 
-The drop count and the link's output registers are now held by a gate whose other input is the source itself: ``link_reset_held`` for the drop count and the core reset's request for the output registers.
+The drop count and the link's output registers are held by a gate whose other input is the source itself: ``link_reset_held`` for the drop count and the core reset's request for the output registers.
 Their clear paths are false at setup, since the gate's output settles when the source's own path through it does, and that path is timed by the functional constraints.
 The run shows this with masks: for a register source, every input of a standard logic cell that the source alone drives to a known value while it asserts, and that does not lead to one of its clears, is held at that value at setup.
 A path through a gate so held is no path, and a register whose data input the masks hold is reported as held by them, which the exception of out_data under the core reset accepts in place of out_valid's own path.
@@ -446,13 +418,13 @@ The 130 MHz grade
 ^^^^^^^^^^^^^^^^^
 
 The grade's chip is built from the RTL with both patches.
-The delayed clock on the link's read side goes, since out_valid's clear path is false at setup now, and out_valid's same-edge hold is repaired on its data as in the released grade.
-The reset lines to the link's pointers and drop count go too, and so does the pull of the pointers toward out_valid.
-The lines to the engines' state and count pulses and to the truncation count stay: those paths are still timed through the core and link resets' trees, which the RTL change does not touch.
+out_valid's clear path is false at setup, so the link's read side has no delayed clock, and out_valid's same-edge hold is repaired on its data as in the released grade.
+The paths that are still timed through the core and link resets' trees take reset lines. After detailed placement a line of strong buffers is built from the driver of a reset tree's root, and the clear pins of the registers that end such paths move from the tree to the line's end, so the tree's depth no longer counts for them. The lines are kept from later repair and are legalized with every other cell held where it stands.
+Lines serve the engines' state and their event and track count pulses, the link's truncation and partial-hit count pulses, and the far loads of the core reset's request and of ``link_reset_held``.
 The grade must pass the run with no listed miss and its own clock check with core_clk skew of 0.8 ns or less at both corners.
 
 Measured in final-1.7: the product passes the run at both corners with no listed miss (rst-rel-5), and the grade's core_clk skew is 0.566 ns at the slow corner and 0.207 ns at the fast one.
-The grade misses the event store's SRAM pins by up to 2.18 ns and four counters by up to 0.97 ns under the link and core resets (rst-130-10, the layout of rst-130-8), which stay listed: ``link_reset_held`` now drives the offer, the halves' states and the drop count, which drew it 250 um from its synchronizers, and the synchronizer's tree reaches the store's write registers in 3.8 ns (runs record Reset assertion).
+The grade misses the event store's SRAM pins by up to 2.18 ns and four counters by up to 0.97 ns under the link and core resets (rst-130-10, the layout of rst-130-8), which stay listed: ``link_reset_held`` drives the offer, the halves' states and the drop count, which drew it 250 um from its synchronizers, and the synchronizer's tree reaches the store's write registers in 3.8 ns (runs record Reset assertion).
 
 Floorplan
 ---------
@@ -762,7 +734,7 @@ Gate-level simulation with delays
 ---------------------------------
 
 The product is simulated as routed, with the delays of its layout, at the slow and the fast corner.
-Every earlier gate-level run had zero delay, so these runs are the first to show the resets, the crossings, the exceptions of the constraints and the port budgets working with real delays.
+The other gate-level runs have zero delay, so only these runs show the resets, the crossings, the exceptions of the constraints and the port budgets working with real delays.
 The timing views of sign-off stay the judge of timing.
 
 Netlists and delays
@@ -916,7 +888,7 @@ Speed grade at 130 MHz
 
 A second speed grade runs core_clk at 7.692 ns (130 MHz) at the slow corner, 1.08 V and 125 C, and out_clk at 15.384 ns, beside the released 117.5 MHz grade.
 Its levels are track_engine_130 and otb_chip_130.
-Both are built from the frozen RTL with the SPI reset fix applied, synthesized anew, so the grade has no metal-only ECO and no frozen variant.
+Both are synthesized anew from the RTL with the SPI reset and reset assertion fixes, so the grade has no metal-only ECO and no frozen variant.
 The released grade keeps its netlists and layouts.
 
 .. list-table::
