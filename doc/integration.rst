@@ -701,7 +701,7 @@ Reset assertion
 A reset is asserted asynchronously and its clear then runs on through the logic like any launched value (Specification, Reset assertion). The numbers for an integrator:
 
 * rst_n: out_valid is low and out_data zero at the pins within one out_clk period of rst_n's fall at its pin (17.02 ns; 15.384 ns in the 130 MHz grade). rst_n holds out_clk low and forces no rising edge on it. rst_n is asynchronous, so a fall just before a core_clk edge at which out_clk rises can still let that edge reach the pin as a short pulse while the pins clear: a receiver must discard every word that it samples at or after its own fall of rst_n (Interface specification, Resets).
-* Core reset by RESET_CONTROL: out_valid is low from the next falling edge of out_clk. The reset's request holds the link's output registers empty from its first edge, so no word starts while the clear is on its way (rst-rel-5: the reset's paths into the link are false at setup, the request's own path is timed).
+* Core reset by RESET_CONTROL: out_valid is low from the next falling edge of out_clk (Interface specification, Output link). The link's output registers see the FIFO empty while the link's copy of the reset's request stands, so no word starts while the clear is on its way.
 * cam and pmt resets: the halves' states take the link reset at the edge after ``link_reset_held`` rises, and no offer is made while it stands, so an event is taken whole up to that edge and discarded after it. No clear of the link reset reaches the engines (rst-rel-5).
 * HITS_DROPPED adds a frame's drop count only while ``link_reset_held`` is low, so a count whose end mark was taken before the edge at which the link reset is held is added, and a later one discarded (Interface specification, Where requests meet).
 * In the 130 MHz grade of release 1.7 the link reset reaches the event store's SRAM pins up to 2.18 ns late, and UNPAIRED, PARTIAL_HITS, HITS_TRUNCATED and WAKE_MAX up to 0.97 ns (rst-130-8, listed): a write that the clear cuts can land in the store half that the reset frees, and those counters can count wrong at a reset's edge.
@@ -1211,7 +1211,7 @@ clock_reset
    * - cam_frame_core, pmt_frame_core
      - out
      - 1
-     - the frame inputs synchronized to core_clk by sync_2ff cleared by rst_n alone, for pairing and for the link reset release
+     - the frame inputs synchronized to core_clk by sync_2ff cleared by rst_n alone, for the link reset release
    * - reg_rst_n, core_rst_n, link_core_rst_n, link_cam_rst_n, link_pmt_rst_n, spi_rst_n
      - out
      - 1

@@ -215,15 +215,19 @@ A window with no crossing in any channel, or a short window, gives ``t0 = 0`` an
 Frames, windows and events
 --------------------------
 
-Every rise of cam_frame or pmt_frame is a trigger.
-A frame and a window pair into one event when their rises reach the core within 64 core cycles of each other.
-A rise pairs with the other input's unpaired rise of the last 64 cycles, if there is one. A frame followed by another frame before any window stands alone, and so does a window followed by another window.
+Every frame that the camera side takes and every window that the digitizer side takes is a trigger. A receiver takes every frame or window but one already under way when it leaves reset (Resets).
+A frame and a window pair into one event when their starts reach the core within 64 core cycles of each other.
+A start pairs with the other side's unpaired start of the last 64 cycles, if there is one. A frame followed by another frame before any window stands alone, and so does a window followed by another window.
 A frame without a window in that time is an event flagged no_window (not no_t0), and a window without a frame an event with no hits and the window's t0, flagged no_frame.
 So every trigger gives exactly one event record, in trigger order, and a missing frame or window never shifts the pairing of later ones.
 
+A trigger is closed once it has paired or can no longer pair, and up to 16 closed triggers, the one whose frame is being stored among them, wait for the event store.
+A trigger that closes while 16 wait is not dropped. It gives its event record in its place, with no hits, t0 0 and the flags no_frame and no_window together, a pair that no other record carries, meaning that its data was not kept.
+
 The camera side numbers its frames and the digitizer side its windows, and every hit carries its frame number to the core.
-A frame whose end mark was lost (the hit FIFO was full) ends at the first hit of a later frame, and is flagged end_lost.
+A frame whose end mark was lost (the hit FIFO was full) is flagged end_lost and ends with the hits that arrived, as soon as cam_frame has fallen and the hit FIFO holds no more entries of it, or at the first entry of a later frame if that comes first.
 A frame of which nothing arrived is an event with no hits, flagged end_lost.
+The digitizer side keeps the t0 of up to four windows until their events take them. A window whose t0 finds those four places taken gives its event flagged no_t0, with t0 0, once the window has ended and no t0 of it waits.
 
 An event of over 512 hits keeps its first 512 and is flagged truncated.
 Hits that find the hit FIFO with 15 or 16 of its 16 entries used are dropped and counted.
@@ -244,8 +248,10 @@ A word is sent in every out_clk cycle with out_valid high.
 Records follow one another without gaps inside a record, and out_valid is low between records only when the output FIFO is empty.
 
 out_clk is low during rst_n and runs without a break from its end, starting with a rising edge. The core reset and the other resets of RESET_CONTROL neither stop nor shift it, so its rising edges stay one out_clk period apart through them.
-A core reset stops the link at a word boundary. The word on the pins when the reset starts is held for its whole out_clk cycle, and out_valid is low from the next falling edge of out_clk until new words are queued. No word starts while the reset's request stands.
-A word due to leave at the very core_clk edge at which the reset starts is either sent whole or not sent.
+A core reset stops the link at a word boundary, and the word on the pins when the reset starts is held for its whole out_clk cycle.
+The link's read side takes the reset's request only at core_clk edges at which out_clk rises, so nothing that it reads changes at the edge that clocks it.
+When the reset starts at a core_clk edge at which out_clk falls, a word due at that edge is sent whole, and out_valid is low from the next falling edge of out_clk. When it starts at an edge at which out_clk rises, out_valid is low from the next falling edge.
+out_valid then stays low for the rest of the core reset and until new words are queued.
 The record may be cut there, and no word of it is sent again.
 
 .. list-table:: Track record (12 words, one for each track found)
@@ -303,10 +309,10 @@ The record may be cut there, and no word of it is sent again.
      - Meaning
    * - 8
      - no_t0
-     - no channel crossed the threshold, or the window was short (t0 taken as 0)
+     - no channel crossed the threshold, the window was short, or its t0 was not kept (t0 taken as 0)
    * - 9
      - no_window
-     - the frame had no window (t0 taken as 0)
+     - the frame had no window (t0 taken as 0). Set with no_frame, the trigger's data was not kept (Frames, windows and events).
    * - 10
      - no_frame
      - the window had no frame
@@ -320,7 +326,7 @@ The record may be cut there, and no word of it is sent again.
      - aborted
      - a reset of a partition that takes part ended the event early; the tracks sent before stand
 
-The event number counts triggers from 0, modulo 256, and restarts at 0 after a link reset.
+The event number counts triggers from 0, modulo 256, without a gap, and restarts at 0 after a link reset.
 The hit count is the number of hits stored (at most 512).
 An event ends without a track when the global peak has fewer votes than PEAK_THRESHOLD (a peak equal to it makes a track).
 With PART_MASK 0 an event's vote phase still runs and counts its vote cycles, and the event ends with no track.
@@ -456,6 +462,7 @@ Configuration registers take effect as stated. The register file and the reset c
      - triggers with a frame or a window alone
 
 Counters saturate at 0xFFFF and are cleared by rst_n and by COUNTER_CLEAR.
+EVENTS and TRACKS count a record when its last word is put on the pins, at the core_clk edge after the falling edge of out_clk that loads that word, so a record that a core reset cuts is not counted.
 
 Resets
 ------
@@ -495,7 +502,8 @@ The reset starts at the third rising edge of core_clk after spi_cs_n rises at th
 rst_n holds out_clk low. A high out_clk falls at once, and rst_n forces no rising edge, so the receiver sees no edge while out_valid and out_data are cleared. out_valid is low and out_data zero at the pins within one out_clk period of the fall of rst_n at its pin, and out_valid is low at the first rising edge of out_clk after the release (Specification, Reset assertion).
 rst_n is asynchronous to core_clk. When it falls just before a core_clk edge at which out_clk rises, that edge can still reach the pin as a short pulse while the pins clear (Specification, Reset assertion), so a receiver must discard every word that it samples at or after its own fall of rst_n.
 
-After a link reset each receiver waits for its frame input to be low before it accepts a frame, so a frame or window in progress at the release is ignored on both sides alike, and pairing restarts at the next trigger.
+After rst_n or a link reset each receiver waits for its frame input to be low before it takes a frame or window, and the pairing counts only the frames and windows that the receivers take.
+A frame or window in progress at the release, or rising before its receiver leaves reset, is so ignored on both sides alike, with no record and no UNPAIRED count, and pairing restarts at the next trigger.
 In shift mode (test_mode high) every reset follows the rst_n pin alone and RESET_CONTROL has no effect.
 
 Where requests meet

@@ -62,7 +62,7 @@ Releases up to 1.6 (``otb_chip`` and ``otb_chip_eco``) held out_clk high during 
 * The reset assertion run passes on the product with no listed miss (rst-rel-5: least setup +0.211 ns under the core reset, +1.233 ns under the link reset). It now holds, at setup, the logic inputs that a register source alone drives to a known value, and fails with its masks off.
 * Four testbench runs sweep the resets over the engines' take, the drop count, a word's transfer and every phase of out_clk (runs record Reset tests of release 1.7). rst_n_link fails on release 1.6's product with its delays; the three races pass there, and fail with the late clears written into the delay file. On the product every gate-level test passes with the layout's delays at both corners (sdf-slow-eco2-1, sdf-fast-eco2-1).
 * The 130 MHz grade is built from the RTL with both patches, without the delayed read-side clock of release 1.6, and its core_clk skew is back within 0.8 ns (0.566 ns slow, 0.207 ns fast, own clock check of final-1.7). Its layout still reaches the event store's SRAM pins and four counters late under the link and core resets, up to 2.18 ns (rst-130-8, rst-130-10), which stays listed after three further layouts. With the layout's delays its rst_n sweep fails at both corners on the race of rst_n against the divider, and every fast-corner run fails the judge's count of five negative delays that the simulator clamps; every other test passes (sdf-slow-130-4, sdf-fast-130-4).
-* One reviewer read the plan, the patch and the ECO's scripts (Design review, B1 to B8); B1, a take one edge after the cam or pmt reset had started, is fixed by the offer's qualification.
+* One reviewer read the plan, the patch and the ECO's scripts (Design review, B1 to B8); B1, a take one edge after the cam or pmt reset had started, is fixed by the offer's qualification. A10, EVENTS and TRACKS counting records that a core reset cuts, is not changed in this release.
 * The README is short, and these notes hold the history.
 
 The make of final-1.7, ``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder in a clean clone of commit 40323b0 placed where the sign-off command finds the locked files, took 3 h 26 min and ended with exit status 2, for one recorded reason: the 130 MHz grade's edge path table found no hold path of the partitions' peak outputs at the fast corner in sign-off's timing report (signoff/pending, edge_paths_130). Every other step of both grades passed or failed only on rows listed in signoff/pending, and every bad input failed.

@@ -190,9 +190,14 @@ Events and pairing
 ------------------
 
 The camera side numbers frames and the PMT side windows (4 bits each, from 0 after a link reset).
-The event builder synchronizes cam_frame and pmt_frame into core_clk and pairs rises within 64 cycles into triggers, each with its frame number, window number or both, in a queue of four.
-It then fills the free store half with the hits of the trigger's frame, takes the t0 of the trigger's window from the t0 queue, and offers the half to the controller.
+Each receiver's frame-open state (``in_frame`` of the camera side, ``in_window`` of the PMT side) rises only for a frame or window that the receiver takes.
+Both are synchronized to core_clk, and the event builder pairs their rises within 64 cycles into triggers, each with its frame number, window number or both.
+The core synchronizers of the cam_frame and pmt_frame pins serve only the release of the link reset.
+Up to 16 closed triggers wait for the event store, the one whose frame is being filled among them.
+The builder fills the free store half with the hits of the oldest trigger's frame, takes the t0 of its window from the t0 queue, and offers the half to the controller.
 An entry with a later frame number ends the frame early (end_lost), and an entry with an earlier one is discarded.
+A frame also ends, flagged end_lost, once the camera side's frame-open state has fallen in the core (about four core cycles after the receiver's last frame sample) and the hit FIFO holds no more entries of it.
+A trigger that closes while 16 wait keeps its place in trigger order without its data (Interface, Frames, windows and events). Entries of its frame left in the hit FIFO are discarded when a later frame is filled, and so is a t0 of its window.
 
 Clocks and modes
 ----------------
@@ -269,7 +274,7 @@ Each number below is the latest time after that start by which the clear must re
      - ``u_out.out_valid``
      - next falling edge of out_clk: one core_clk period, 8.51 ns, after a start at which out_clk rises (two periods after one at which it falls)
      - 7.692 ns (15.384 ns)
-   * - core reset: a word due at the reset's edge is sent whole or not (Output link)
+   * - core reset: a word due at a start at which out_clk falls is sent whole (Output link)
      - ``u_out.out_valid``, ``u_out.out_data``
      - not before the registers' hold after the falling edge of out_clk at the start
      - the same
@@ -351,7 +356,6 @@ The product is otb_chip_eco2, a metal-only ECO on the routed otb_chip_eco that c
 The candidate for engine_offer, to qualify the offer that the engines take with ``link_reset_held``, was tried alone in the ECO's development runs (eco2-dev-1 and eco2-dev-2): the link reset's clear of ``offer_half`` still reached the engines' state registers through the offered event's hit count, whose compare the take gates only several gates later, and the timer cannot show that path false (-0.94 ns).
 With the states cleared synchronously, no clear of the link reset reaches the offer at all.
 The qualification stays as well (Design review, B1): the states clear one edge after ``link_reset_held`` rises, and without it idle engines could take a ready half at that edge, after the reset had started.
-A10 (EVENTS and TRACKS counting records that a core reset cuts) is not changed in this release.
 
 Spares
 ^^^^^^
