@@ -222,7 +222,7 @@ A frame without a window in that time is an event flagged no_window (not no_t0),
 So every trigger gives exactly one event record, in trigger order, and a missing frame or window never shifts the pairing of later ones.
 
 A trigger is closed once it has paired or can no longer pair, and up to 16 closed triggers, the one whose frame is being stored among them, wait for the event store.
-A trigger that closes while 16 wait is not dropped. It gives its event record in its place, with no hits, t0 0 and the flags no_frame and no_window together, a pair that no other record carries, meaning that its data was not kept.
+A trigger that closes while 16 wait is not dropped. It gives its event record in its place, with no hits, t0 0 and the flags no_frame and no_window together, a pair that no other record carries, meaning that its data was not kept. Such triggers are held as a count of up to 1,023, and every trigger that closes before they have all given their records is kept the same way, so trigger order is never broken.
 
 The camera side numbers its frames and the digitizer side its windows, and every hit carries its frame number to the core.
 A frame whose end mark was lost (the hit FIFO was full) is flagged end_lost and ends with the hits that arrived, as soon as cam_frame has fallen and the hit FIFO holds no more entries of it, or at the first entry of a later frame if that comes first.

@@ -197,7 +197,7 @@ Up to 16 closed triggers wait for the event store, the one whose frame is being 
 The builder fills the free store half with the hits of the oldest trigger's frame, takes the t0 of its window from the t0 queue, and offers the half to the controller.
 An entry with a later frame number ends the frame early (end_lost), and an entry with an earlier one is discarded.
 A frame also ends, flagged end_lost, once the camera side's frame-open state has fallen in the core (about four core cycles after the receiver's last frame sample) and the hit FIFO holds no more entries of it.
-A trigger that closes while 16 wait keeps its place in trigger order without its data (Interface, Frames, windows and events). Entries of its frame left in the hit FIFO are discarded when a later frame is filled, and so is a t0 of its window.
+A trigger that closes while 16 wait keeps its place in trigger order without its data (Interface, Frames, windows and events). The pairing counts such triggers behind the queue, in a 10-bit count that holds at 1,023, and while the count is not zero every trigger that closes joins it, because a trigger queued then would overtake them. Entries of its frame left in the hit FIFO are discarded when a later frame is filled, and so is a t0 of its window.
 
 Clocks and modes
 ----------------

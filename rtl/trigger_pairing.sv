@@ -89,18 +89,17 @@ module trigger_pairing (
     assign create_open = spare_cam ^ spare_pmt;
 
     // closed triggers
-    // a trigger that closes while the queue is full is counted in the lost run of the entry that
-    // follows it, or in trailing_lost, and still gives a record in its place
+    // a trigger that closes while the queue is full is counted as lost and still gives a record in
+    // its place. the lost ones follow every queued trigger, so later ones are lost too until they
+    // have been taken.
     logic                 entry_has_frame  [DEPTH];
     logic [3:0]           entry_frame      [DEPTH];
     logic                 entry_has_window [DEPTH];
     logic [3:0]           entry_window     [DEPTH];
-    logic [LOST_BITS-1:0] entry_lost       [DEPTH];
     logic [3:0]           read_pointer;
     logic [3:0]           write_pointer;
     logic [4:0]           fill;
-    logic [LOST_BITS-1:0] trailing_lost;
-    logic [LOST_BITS-1:0] trailing_left;
+    logic [LOST_BITS-1:0] lost;
     logic [7:0]           head_count;
 
     logic       close;
@@ -116,13 +115,12 @@ module trigger_pairing (
     logic [3:0] push_window;
 
     assign close = close_open | close_both;
-    assign lost_first = (fill != 5'd0) ? (entry_lost[read_pointer] != '0) : (trailing_lost != '0);
-    assign pop = head_pop & ((fill != 5'd0) | (trailing_lost != '0));
+    assign lost_first = (fill == 5'd0) & (lost != '0);
+    assign pop = head_pop & ((fill != 5'd0) | (lost != '0));
     assign pop_lost = pop & lost_first;
     assign pop_entry = pop & ~lost_first;
-    assign push = close & ((fill != 5'(DEPTH)) | pop_entry);
+    assign push = close & (lost == '0) & ((fill != 5'(DEPTH)) | pop_entry);
     assign lose = close & ~push;
-    assign trailing_left = trailing_lost - LOST_BITS'(pop_lost & (fill == 5'd0));
 
     always_comb begin
         if (close_open) begin
@@ -172,7 +170,7 @@ module trigger_pairing (
             read_pointer <= 4'd0;
             write_pointer <= 4'd0;
             fill <= 5'd0;
-            trailing_lost <= '0;
+            lost <= '0;
             head_count <= 8'd0;
         end else begin
             if (push) begin
@@ -186,14 +184,10 @@ module trigger_pairing (
             end
             fill <= fill + 5'(push) - 5'(pop_entry);
 
-            if (push) begin
-                trailing_lost <= '0;
-            end else if (lose) begin
-                if (trailing_lost != '1) begin
-                    trailing_lost <= trailing_lost + 1'b1;
-                end
-            end else begin
-                trailing_lost <= trailing_left;
+            if (lose & ~pop_lost & (lost != '1)) begin
+                lost <= lost + 1'b1;
+            end else if (pop_lost & ~lose) begin
+                lost <= lost - 1'b1;
             end
         end
     end
@@ -204,14 +198,10 @@ module trigger_pairing (
             entry_frame[write_pointer] <= push_frame;
             entry_has_window[write_pointer] <= push_has_window;
             entry_window[write_pointer] <= push_window;
-            entry_lost[write_pointer] <= trailing_left;
-        end
-        if (pop_lost & (fill != 5'd0)) begin
-            entry_lost[read_pointer] <= entry_lost[read_pointer] - 1'b1;
         end
     end
 
-    // head is the oldest closed trigger, a lost one before it, else the open one
+    // head is the oldest closed trigger, then a lost one, else the open one
     // a lost trigger shows neither frame nor window
     always_comb begin
         head_number = head_count;
@@ -239,6 +229,6 @@ module trigger_pairing (
         end
     end
 
-    assign busy = open | (fill != 5'd0) | (trailing_lost != '0);
+    assign busy = open | (fill != 5'd0) | (lost != '0);
 
 endmodule

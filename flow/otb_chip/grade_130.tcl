@@ -1,10 +1,6 @@
 # 130 MHz grade of the chip, over the released settings
 # See the specification, section Speed grade at 130 MHz, for the paths that these settings answer.
 
-# The die is the released one, 3453 um square, so the core is the largest that it holds with the
-# ring, and the own region's utilization at the start follows from the grade's netlist.
-set fixed_die_side 3453.0
-
 # In shift mode core_clk reaches the camera registers through the cam_clk test multiplexer, 4.1 ns
 # after the pin at the slow corner, so their hold from cam_data rests on a long chain of hold
 # delays and ends at the repair's 0.02 ns. The fill then slows that clock path by about as much,
@@ -15,19 +11,17 @@ set tester_hold_margin 0.07
 # The core reset reached the engines' state through a deep buffer tree, so the SPI read data missed
 # its edge (rst-130-0), and so did the link reset into the truncation and partial-hit counters
 # (rst-130-6). Each line takes the clears of the registers that end such paths off the tree. The
-# event and track counts come from the link's own registers on the register file's reset. The link's pointers and drop count need none since
-# release 1.7, whose RTL holds out_valid and the drop count by the reset's request itself. That
-# request now also runs 1.5 mm to the link, which slowed its own clears into the partitions and
-# the STATUS read by 2.1 ns (rst-130-6), so its far loads take a line of their own.
+# event and track counts come from the link's own registers on the register file's reset. The
+# link's pointers and drop count need none, since out_valid and the drop count are held by the
+# reset's request itself. The link takes its copy of the request from the counter's next value,
+# so the request's own register has no far loads and needs no line.
 set reset_lines {
     engine_state {u_iter.state*/RESET_B}
     link_truncated {u_event.cnt_truncated$*/RESET_B}
     link_partial {u_event.cnt_partial$*/RESET_B}
-    core_request {far:u_spi.u_reset_core.reset_out$_DFF_PN0_/Q:600}
     link_request {far:u_clkrst.link_reset_held$_DFFE_PN1P_/Q:200}
 }
-# link_reset_held also gates the offer, the halves' states and the drop count since release 1.7,
-# which drew it 250 um from its synchronizers and put 3.0 ns of buffers between them (rst-130-7),
+# link_reset_held also gates the offer, the halves' states and the drop count, which drew it 250 um from its synchronizers and put 3.0 ns of buffers between them (rst-130-7),
 # so its far loads take a line. Pulling the register back beside its synchronizers instead
 # (rst-130-9) put core_clk's skew at 0.814 ns. Lines to the event store's write registers and the
 # pairing's count, which its synchronizer's tree reaches in 3.8 ns, left the routed ECO with four

@@ -1,8 +1,9 @@
 # floorplan
 set utilization 0.52
 set utilization_band {0.51 0.53}
-# a die that a faster grade keeps from the released outline, 0 to size it by utilization
-set fixed_die_side 0
+# The outline is frozen at 3453 um, so the core is the largest that it holds with the ring, and the
+# own region's starting utilization follows from the netlist.
+set fixed_die_side 3453.0
 set utilization_max 0.60
 set released_die_side 3453.0
 # The core is sized by area. Its width less two partitions is the spine, and its height less
