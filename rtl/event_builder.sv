@@ -216,10 +216,10 @@ module event_builder (
         end
     end
 
+    // taken at every edge, because the store reads it only in the cycle after a hit, and a load
+    // enable would hang the whole word on the FIFO's frame compare
     always_ff @(posedge core_clk) begin
-        if (entry_hit) begin
-            write_data <= entry_data;
-        end
+        write_data <= entry_data;
     end
 
     // t0 of the window

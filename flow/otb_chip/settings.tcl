@@ -55,6 +55,19 @@ set place_density 0.6
 set region_utilization 0.5
 set report_slack_margin 0.5
 
+# reset lines
+# reset_lines: name and clear pins of each line from a reset tree's root, built after placement
+# reset_pull: a list of cells, target cell and share of the way they are moved toward it before legalization
+# The link reset's tree reached the truncation pulse's clear so late that HITS_TRUNCATED missed its
+# edge by 0.30 ns (rst-r18-1), so that pulse and the partial-hit pulse take lines off the tree.
+set reset_lines {
+    link_truncated {u_event.cnt_truncated$*/RESET_B}
+    link_partial {u_event.cnt_partial$*/RESET_B}
+}
+set reset_line_step 350.0
+set reset_line_cell sg13g2_buf_8
+set reset_pull {}
+
 # fixes of a faster grade, off here
 # tester_hold_margin: hold slack that the routed ECO keeps at the ends of the tester's inputs
 set tester_hold_ports {cam_* pmt_* spi_clk spi_cs_n spi_mosi scan_in*}
@@ -62,12 +75,6 @@ set tester_hold_margin 0.0
 set hold_branch_cell sg13g2_dlygate4sd1_1
 # unchanged cells that the routed ECO's legalization may shift by a site, each routed again
 set eco_moved_cells_allowed 5
-# reset_lines: name and clear pins of each line from a reset tree's root, built after placement
-# reset_pull: a list of cells, target cell and share of the way they are moved toward it before legalization
-set reset_lines {}
-set reset_line_step 350.0
-set reset_line_cell sg13g2_buf_8
-set reset_pull {}
 # read_side_clock_delay: clock pins, cell and count of a delay on the clock of the link's core_clk
 # registers that out_valid reads, off here
 set read_side_clock_delay {}
