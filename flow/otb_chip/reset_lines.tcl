@@ -66,9 +66,14 @@ proc build_reset_lines {lines step master {fanout 8}} {
     foreach {line patterns} $lines {
         set iterms {}
         # far:PIN:UM takes the loads of a register's output more than UM from it
+        # a placement that keeps every load near the register needs no line
         if {[regexp {^far:(.+):([0-9.]+)$} $patterns -> driver_pin distance]} {
             lassign [split $driver_pin /] inst_name term_name
             set iterms [far_loads [[$block findInst $inst_name] findITerm $term_name] $distance]
+            if {![llength $iterms]} {
+                puts "reset line $line: no load of $driver_pin beyond $distance um, none built"
+                continue
+            }
         } else {
             foreach pin [get_pins $patterns] {
                 lassign [split [get_full_name $pin] /] inst_name term_name
