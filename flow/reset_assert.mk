@@ -9,6 +9,8 @@ RESET_CORNERS := slow fast
 RESET_LIMIT := timeout 1800
 TIMER_RUN = openroad -no_init -no_splash -exit -threads $(THREADS)
 RESET_CASES := tests/cases/reset_assert
+RESET_COMPANIONS := u_spi.u_reset_core.reset_out* u_out.link_request*/Q
+export RESET_COMPANIONS
 
 .PHONY: reset-assert reset-assert-bad reset-assert-force
 
@@ -65,4 +67,6 @@ reset-assert-bad: $(RESET_DIR)/bad/late_counter.txt $(RESET_DIR)/bad/no_masks.tx
 	@$(call must_fail,$(PYTHON) scripts/check_reset_assert.py --table $(RESET_TABLE) --grade case $(RESET_CASES)/no_number.txt,path with no number)
 	@$(call must_fail,$(PYTHON) scripts/check_reset_assert.py --table $(RESET_TABLE) --grade case $(RESET_CASES)/masked_high.txt,out_valid held high by the masks)
 	$(PYTHON) scripts/check_reset_assert.py --table $(RESET_TABLE) --grade case $(RESET_CASES)/good.txt
+	@$(call must_fail,$(PYTHON) scripts/check_reset_assert.py --table $(RESET_TABLE) --grade case $(RESET_CASES)/companion_unlisted.txt,companion that the table does not name)
 	$(PYTHON) scripts/check_reset_assert.py --table $(RESET_TABLE) --grade case $(RESET_CASES)/masked_low.txt
+	$(PYTHON) scripts/check_reset_assert.py --table $(RESET_TABLE) --grade case $(RESET_CASES)/companion.txt

@@ -89,13 +89,21 @@ module output_link (
     end
 
     // hold after rst_n
-    // it ends only where out_clk rises, like published_pointer. with out_clk held low during rst_n
-    // that is the first edge after the release, so the falling-edge registers rest on rst_n's own clear.
+    // it ends only where out_clk rises, like published_pointer, and only at the second such edge
+    // after the release. out_clk is low during rst_n, so the falling-edge registers see their first
+    // edge after the release, and the hold clears them there: a simulation that starts in reset
+    // gives their asynchronous clear no edge.
+    logic hold_armed;
+
     always_ff @(posedge core_clk or negedge reg_rst_n) begin
         if (!reg_rst_n) begin
+            hold_armed <= 1'b0;
             output_hold <= 1'b1;
         end else if (!out_clk_div) begin
-            output_hold <= 1'b0;
+            hold_armed <= 1'b1;
+            if (hold_armed) begin
+                output_hold <= 1'b0;
+            end
         end
     end
 

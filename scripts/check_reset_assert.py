@@ -29,6 +29,7 @@ LINES = {
     "end": re.compile(r"^end sources (\d+)$"),
     "masks": re.compile(r"^masks setup (\S+) pins (\d+) ends (\d+)$"),
     "masked": re.compile(r"^masked_end setup (\S+) (\S+) value ([01])$"),
+    "companion": re.compile(r"^companion (\S+) (\S+)$"),
 }
 MASKED = re.compile(r"^masked_end (setup) (\S+) (\S+) value ([01])$")
 
@@ -158,6 +159,14 @@ def judge(report, grade, table, seen_misses, detail):
             sources += 1
         elif kind == "masks":
             print(f"{report}: {fields[0]} masks {fields[1]} logic inputs at setup, {fields[2]} registers held by them")
+        elif kind == "companion":
+            rows = [row for row in table.get("companion", [])
+                    if match(row.get("source", "*"), fields[0]) and match(row.get("register", "*"), fields[1])]
+            if not rows:
+                print(f"FAIL {report}:{number}: companion {fields[1]} of {fields[0]} has no row in the table")
+                failures += 1
+            else:
+                print(f"{report}: {fields[1]} holds the value of {fields[0]} at setup ({rows[0]['name']})")
         elif kind == "bad_masks":
             print(f"{report}: bad input, the run without masks")
         elif kind == "bad":
@@ -208,7 +217,7 @@ def main():
     except (OSError, tomllib.TOMLDecodeError) as error:
         print(f"FAIL table {args.table}: {error}")
         return 1
-    for section in ("except", "miss"):
+    for section in ("except", "miss", "companion"):
         for row in table.get(section, []):
             if "name" not in row or "reason" not in row:
                 print(f"FAIL table: a row of {section} has no name or no reason")

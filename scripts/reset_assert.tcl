@@ -217,16 +217,38 @@ proc net_loads {pin} {
 # it asserts, away from its clears. At setup a path through such a gate is settled by the source's
 # own path into the endpoint, which the functional constraints time, so the mask blocks it there.
 # The registers whose data input the masks hold are returned as well.
-proc source_masks {driver value asserted} {
+# A companion is a register that takes the same next value as the source at every edge that a
+# path from the source can be captured at (RESET_COMPANIONS, source then companion pattern, with
+# the table's reason and the testbench's assertion), so it holds the source's value there too.
+proc source_companions {source_name} {
+    set pins {}
+    if {![info exists ::env(RESET_COMPANIONS)]} {
+        return $pins
+    }
+    foreach {source_pattern companion} $::env(RESET_COMPANIONS) {
+        if {![string match $source_pattern $source_name]} continue
+        set found [get_pins -quiet $companion]
+        if {![llength $found]} {
+            error "reset assertion: companion $companion of $source_name matches no pin"
+        }
+        lappend pins {*}$found
+    }
+    return $pins
+}
+
+proc source_masks {driver value asserted {companions {}}} {
     set clear_cone {}
     foreach pin [get_fanin -to $asserted -flat -trace_arcs all] {
         dict set clear_cone [name $pin] 1
     }
     set_case_analysis $value $driver
+    foreach companion $companions {
+        set_case_analysis $value $companion
+    }
     set masks {0 {} 1 {}}
     set ends {}
     set seen {}
-    set front [list $driver]
+    set front [list $driver {*}$companions]
     while {[llength $front]} {
         set next {}
         foreach pin $front {
@@ -246,6 +268,9 @@ proc source_masks {driver value asserted} {
         set front $next
     }
     unset_case_analysis $driver
+    foreach companion $companions {
+        unset_case_analysis $companion
+    }
     return $masks
 }
 
@@ -401,7 +426,11 @@ foreach source $sources {
     # masks at setup, not for a port, whose path the functional constraints do not time
     set masks {0 {} 1 {}}
     if {$kind eq "register" && ![info exists ::env(RESET_BAD_NO_MASKS)]} {
-        set masks [source_masks $driver $value $asserted]
+        set companions [source_companions $source_name]
+        foreach companion $companions {
+            puts $out "companion $source_name [name $companion]"
+        }
+        set masks [source_masks $driver $value $asserted $companions]
     }
     set mask_count [llength [concat {*}[dict values $masks]]]
 
