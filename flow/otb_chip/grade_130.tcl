@@ -33,7 +33,7 @@ set reset_pull {}
 # released grade, since the core reset's clear no longer has to cross those delays
 set read_side_clock_delay {}
 
-# The reset lines' cells and the tester's branch delays stand among the ECO's new cells, and their
-# legalization shifted 8 unchanged cells by a site in a layout with one line more (runs record
-# Reset assertion, attempt 3).
-set eco_moved_cells_allowed 10
+# The routed ECO's setup repair, which keeps 0.3 ns in hand, puts hundreds of buffers beside the
+# event store's write registers, and their legalization shifted 24 unchanged cells by a site
+# (r18-130-4). Each is named in the log and its nets are routed again.
+set eco_moved_cells_allowed 40
