@@ -19,6 +19,7 @@ include flow/formal.mk
 include flow/bench_checks.mk
 include flow/gates_sdf.mk
 include flow/glitch_power.mk
+include flow/link_request.mk
 
 SIGNOFF := signoff
 CI_OUT := build/ci
