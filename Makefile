@@ -101,6 +101,7 @@ signoff: te-backend chip-backend
 	$(MAKE) -k bench own-checks own-checks-bad te-check-floorplan chip-check-floorplan || status=1; \
 	$(MAKE) own-checks-eco2 || status=1; \
 	$(MAKE) -k -j 2 reset-assert reset-assert-bad || status=1; \
+	$(MAKE) -k link-request-check link-request-check-bad || status=1; \
 	$(MAKE) sram-separation || status=1; \
 	$(MAKE) -k exceptions exceptions-bad own-edge-paths fill-timing fill-timing-bad || status=1; \
 	$(MAKE) views views-eco views-eco2 || status=1; \
