@@ -123,12 +123,26 @@ module hit_receiver (
     );
 
     // the frame state for the pairing, which counts only frames taken here
+    // it waits until the camera side has left reset, because a side whose clock has not yet run
+    // may still show a random in_frame in simulation
+    logic frame_seen;
+    logic cam_released;
+
     sync_2ff u_frame_sync (
         .clk   (core_clk),
         .rst_n (core_rst_n),
         .d     (in_frame),
-        .q     (frame_open)
+        .q     (frame_seen)
     );
+
+    sync_2ff u_cam_released_sync (
+        .clk   (core_clk),
+        .rst_n (core_rst_n),
+        .d     (cam_rst_n),
+        .q     (cam_released)
+    );
+
+    assign frame_open = frame_seen & cam_released;
 
     assign entry_eof = read_data[52];
     assign entry_frame = read_data[51:48];

@@ -118,12 +118,25 @@ module pmt_receiver (
     end
 
     // the window state for the pairing, which counts only windows taken here
+    // it waits until the PMT side has left reset, as the frame state does on the camera side
+    logic window_seen;
+    logic pmt_released;
+
     sync_2ff u_window_sync (
         .clk   (core_clk),
         .rst_n (core_rst_n),
         .d     (in_window),
-        .q     (window_open)
+        .q     (window_seen)
     );
+
+    sync_2ff u_pmt_released_sync (
+        .clk   (core_clk),
+        .rst_n (core_rst_n),
+        .d     (pmt_rst_n),
+        .q     (pmt_released)
+    );
+
+    assign window_open = window_seen & pmt_released;
 
     // pair entries carry last on pair 511, a short window ends with a marker entry
     assign write_enable = (take_pair | (window_end & ~pair_count[9])) & (write_used != 4'd8);

@@ -59,8 +59,10 @@ set report_slack_margin 0.5
 # reset_lines: name and clear pins of each line from a reset tree's root, built after placement
 # reset_pull: a list of cells, target cell and share of the way they are moved toward it before legalization
 # The link reset's tree reached the truncation pulse's clear so late that HITS_TRUNCATED missed its
-# edge by 0.30 ns (rst-r18-1), so that pulse and the partial-hit pulse take lines off the tree.
+# edge by 0.30 ns (rst-r18-1), and the core reset's tree reached the controller's state so late
+# that the STATUS read missed by 0.80 ns (rst-r18-2), so those registers take lines off the trees.
 set reset_lines {
+    engine_state {u_iter.state*/RESET_B}
     link_truncated {u_event.cnt_truncated$*/RESET_B}
     link_partial {u_event.cnt_partial$*/RESET_B}
 }
