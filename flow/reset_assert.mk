@@ -45,9 +45,8 @@ reset-assert: $(foreach corner,$(RESET_CORNERS),$(RESET_DIR)/$(corner).txt)
 # bad inputs, each of which must fail: the layout with 2 ns on the last cell of the worst clear
 # path into a counter, the run with its masks off, a report cut short, a line that the check
 # does not understand, a missing report, and a listed miss that passes
-# the counter is one that the grade's run times and meets: HITS_TRUNCATED in the released grade,
-# TRACKS in the 130 MHz grade, where HITS_TRUNCATED is listed
-RESET_BAD_COUNTER := $(if $(GRADE),u_spi.tracks*/D,u_spi.hits_truncated*/D)
+# the counter is one that both grades' runs time and meet, HITS_TRUNCATED
+RESET_BAD_COUNTER := u_spi.hits_truncated*/D
 
 $(RESET_DIR)/bad/late_counter.txt: reset-assert-force
 	$(call reset_run,$@,slow,RESET_BAD_ENDPOINT='$(RESET_BAD_COUNTER)' RESET_BAD_DELAY=2.0)
