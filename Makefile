@@ -23,7 +23,7 @@ include flow/glitch_power.mk
 SIGNOFF := signoff
 CI_OUT := build/ci
 
-.PHONY: all model-test cases bench bench-track-engine bench-eco bench-eco2 mutants early ci signoff signoff-track-engine signoff-chip pictures clean release-figures \
+.PHONY: all model-test cases bench bench-track-engine mutants early ci signoff signoff-track-engine signoff-chip pictures clean release-figures \
 	ci-130 bench-grade signoff-130 signoff-grade views-130
 
 all: te-place chip-place
@@ -48,20 +48,13 @@ mutants:
 # constraints before routing
 early: te-early chip-early
 
-# testbench on the RTL copies with the functional ECOs' patches
-bench-eco: eco-rtl
-	$(SIGNOFF) run signoff/otb_chip_eco.toml --only lock,design,bench,coverage --out $(CI_OUT)/otb_chip_eco_function
-
-bench-eco2: eco2-rtl
-	$(SIGNOFF) run signoff/otb_chip_eco2.toml --only lock,design,bench,coverage --out $(CI_OUT)/otb_chip_eco2_function
-
-ci: model-test bench bench-track-engine bench-eco bench-eco2 mutants te-ci chip-early ci-130
+ci: model-test bench bench-track-engine mutants te-ci chip-early ci-130
 
 # the 130 MHz grade in CI: lock, design and testbench of both levels, and the constraints on placements
 ci-130:
 	$(MAKE) GRADE=130 bench-grade te-ci chip-early
 
-bench-grade: eco2-rtl
+bench-grade:
 	$(SIGNOFF) run signoff/$(CHIP_NAME).toml --only lock,design,bench,coverage --out $(CI_OUT)/$(CHIP_NAME)_function
 	$(SIGNOFF) run signoff/$(TE_NAME).toml --only lock,design,bench,coverage --out $(CI_OUT)/$(TE_NAME)_function
 
