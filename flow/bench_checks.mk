@@ -41,7 +41,7 @@ first-transfer-bad: $(ECO_PATCHED)
 # copies that must fail: the RTL of release 1.6, which fails rst_n_link at zero delay, and that RTL
 # with the late clear of each race that the layout of release 1.6 has, as transport delays. The same
 # late clears on the RTL with both patches must pass.
-RESET_SWEEPS_DIR := $(BENCH_CHECKS_DIR)/reset_sweeps
+RESET_SWEEPS_BAD_DIR := $(BENCH_CHECKS_DIR)/reset_sweeps
 RESET_SWEEPS_PATCHES := eco/spi_reset.patch eco/reset_assert.patch
 RESET_SWEEPS_CLEARS := tests/cases/reset_sweeps/late_clears.py
 
@@ -50,17 +50,17 @@ RESET_SWEEPS_CLEARS := tests/cases/reset_sweeps/late_clears.py
 reset-sweeps-bad: THREADS := 4
 
 reset-sweeps-bad: $(CHIP_RTL) $(RESET_SWEEPS_PATCHES) $(RESET_SWEEPS_CLEARS)
-	rm -rf $(RESET_SWEEPS_DIR)
-	mkdir -p $(RESET_SWEEPS_DIR)/released/rtl $(RESET_SWEEPS_DIR)/product/rtl
-	cp $(CHIP_RTL) $(RESET_SWEEPS_DIR)/released/rtl/
-	patch -d $(RESET_SWEEPS_DIR)/released -p1 -F 0 --no-backup-if-mismatch -r - < eco/spi_reset.patch
-	cp $(CHIP_RTL) $(RESET_SWEEPS_DIR)/product/rtl/
+	rm -rf $(RESET_SWEEPS_BAD_DIR)
+	mkdir -p $(RESET_SWEEPS_BAD_DIR)/released/rtl $(RESET_SWEEPS_BAD_DIR)/product/rtl
+	cp $(CHIP_RTL) $(RESET_SWEEPS_BAD_DIR)/released/rtl/
+	patch -d $(RESET_SWEEPS_BAD_DIR)/released -p1 -F 0 --no-backup-if-mismatch -r - < eco/spi_reset.patch
+	cp $(CHIP_RTL) $(RESET_SWEEPS_BAD_DIR)/product/rtl/
 	for patch in $(RESET_SWEEPS_PATCHES); do \
-		patch -d $(RESET_SWEEPS_DIR)/product -p1 -F 0 --no-backup-if-mismatch -r - < $$patch || exit 1; \
+		patch -d $(RESET_SWEEPS_BAD_DIR)/product -p1 -F 0 --no-backup-if-mismatch -r - < $$patch || exit 1; \
 	done
 	for race in offer drop link; do \
 		for copy in released product; do \
-			$(PYTHON) $(RESET_SWEEPS_CLEARS) $(RESET_SWEEPS_DIR)/$$copy $(RESET_SWEEPS_DIR)/$${copy}_$$race --race $$race || exit 1; \
+			$(PYTHON) $(RESET_SWEEPS_CLEARS) $(RESET_SWEEPS_BAD_DIR)/$$copy $(RESET_SWEEPS_BAD_DIR)/$${copy}_$$race --race $$race || exit 1; \
 		done; \
 	done
 	status=0; \
@@ -69,7 +69,7 @@ reset-sweeps-bad: $(CHIP_RTL) $(RESET_SWEEPS_PATCHES) $(RESET_SWEEPS_CLEARS)
 		product_drop:reset_drop:pass released_drop:reset_drop:fail product_link:reset_link_valid:pass \
 		released_link:reset_link_valid:fail; do \
 		copy=$${run%%:*}; rest=$${run#*:}; test=$${rest%%:*}; expect=$${rest#*:}; \
-		folder=$(RESET_SWEEPS_DIR)/$$copy; \
+		folder=$(RESET_SWEEPS_BAD_DIR)/$$copy; \
 		{ realpath tb/otb_chip_tb.sv; realpath $$folder/rtl/*.sv $(CHIP_MODELS); echo "+test=$$test"; } > $$folder/$$test.f; \
 		THREADS=$(THREADS) SIM=$(SIM) $(SIM_RUN) rtl $$folder/$$test.f otb_chip_tb $$folder/$$test.log || true; \
 		case $$test in \
