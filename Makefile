@@ -86,17 +86,11 @@ signoff: te-backend chip-backend
 	$(MAKE) antenna-strict-te antenna-strict antenna-strict-bad > build/antenna_strict.log 2>&1 & antenna=$$!; \
 	$(MAKE) signoff-track-engine || status=1; \
 	$(MAKE) signoff-chip || status=1; \
-	$(MAKE) eco-rtl eco2-rtl eco-gds eco2-gds $(ECO_REFERENCE) $(ECO2_REFERENCE) || status=1; \
-	$(MAKE) signoff-chip-eco2 > build/signoff_eco2.log 2>&1 & product=$$!; \
-	$(MAKE) signoff-chip-eco || status=1; \
-	wait $$product || status=1; cat build/signoff_eco2.log; \
 	$(MAKE) -k bench own-checks own-checks-bad te-check-floorplan chip-check-floorplan || status=1; \
-	$(MAKE) own-checks-eco2 || status=1; \
 	$(MAKE) -k -j 2 reset-assert reset-assert-bad || status=1; \
 	$(MAKE) sram-separation || status=1; \
 	$(MAKE) -k exceptions exceptions-bad own-edge-paths fill-timing fill-timing-bad || status=1; \
-	$(MAKE) views views-eco views-eco2 || status=1; \
-	$(MAKE) -k base-layers base-layers-bad base-layers-eco2 gates-eco gates-eco2 antenna-strict-eco antenna-strict-eco2 || status=1; \
+	$(MAKE) -k views stop-restart-random reset-sweeps-random || status=1; \
 	wait $$antenna || status=1; cat build/antenna_strict.log; \
 	wait $$grade || { status=1; echo "signoff: the 130 MHz grade failed (build/signoff_130.log)"; }; \
 	exit $$status

@@ -7,7 +7,7 @@ ANTENNA_CASES := $(ANTENNA_DIR)/cases
 ANTENNA_CHIP_GDS ?= $(CHIP_GDS)
 ANTENNA_TE_GDS ?= $(TE_GDS)
 
-.PHONY: antenna-strict antenna-strict-te antenna-strict-eco antenna-strict-eco2 antenna-strict-bad antenna-case
+.PHONY: antenna-strict antenna-strict-te antenna-strict-bad antenna-case
 
 # strict copy of the kit's antenna deck
 # The kit's deck takes a gate as protected once any diffusion joins its net, even where only a
@@ -45,12 +45,6 @@ antenna-strict: $(ANTENNA_DECK)
 
 antenna-strict-te: $(ANTENNA_DECK)
 	@$(call antenna_run,track_engine,$(ANTENNA_TE_GDS),track_engine)
-
-antenna-strict-eco: $(ANTENNA_DECK)
-	@$(call antenna_run,otb_chip_eco,$(ECO_FINAL).gds,otb_chip)
-
-antenna-strict-eco2: $(ANTENNA_DECK)
-	@$(call antenna_run,otb_chip_eco2,$(ECO2_FINAL).gds,otb_chip)
 
 # handmade layouts on which the check must fail, and one that must stand
 antenna-strict-bad: $(ANTENNA_DECK)

@@ -1,10 +1,10 @@
 # Reset assertion through the clear and preset arcs (specification, Reset assertion)
-# The product is otb_chip_eco2 in the released grade and otb_chip_130 in the 130 MHz grade. The run
-# is made in the open timer, since the layout's timer has no clear or preset arcs (tools/README.rst).
+# The run is made in the open timer, since the layout's timer has no clear or preset arcs
+# (tools/README.rst).
 RESET_DIR := build/reset_assert$(G)
 RESET_TABLE := sdc/reset_assertion.toml
 RESET_GRADE := $(if $(GRADE),$(GRADE),released)
-RESET_CHIP := $(if $(GRADE),$(CHIP_FINAL),$(ECO2_FINAL))
+RESET_CHIP := $(CHIP_FINAL)
 RESET_CORNERS := slow fast
 RESET_LIMIT := timeout 1800
 TIMER_RUN = openroad -no_init -no_splash -exit -threads $(THREADS)
