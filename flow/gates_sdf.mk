@@ -1,9 +1,5 @@
 GATES_SDF_DIR ?= build/gates_sdf$(G)
-# the 130 MHz grade has no metal-only ECO
-ifneq ($(GRADE),)
 SDF_CHIP_VIEWS ?= $(VIEWS_DIR)/otb_chip
-endif
-SDF_CHIP_VIEWS ?= $(VIEWS_DIR)/otb_chip_eco2
 SDF_TE_VIEWS ?= $(VIEWS_DIR)/track_engine
 SDF_DIR = $(GATES_SDF_DIR)/sdf
 SDF_PARTITIONS := u_track0 u_track1 u_track2 u_track3
@@ -65,7 +61,7 @@ uc = $(shell echo $(1) | tr a-z A-Z)
 
 # runs of one corner, each judged on its own
 # The reset assertion sweeps follow. rst_n_link fails on every netlist built without the reset
-# assertion patch, such as release 1.6's product and the 130 MHz grade of final-1.6.
+# assertion fix, such as release 1.6's product and the 130 MHz grade of final-1.6.
 SDF_TESTS := workload stop_restart reset_cam reset_pmt reset_partition reset_all reset_spi reset_core reset_link \
 	reset_offer reset_link_valid reset_drop rst_n_link
 SDF_WINDOWS := cam_early_ns=1.0 cam_late_ns=5.0 pmt_early_ns=1.0 pmt_late_ns=4.5 mosi_late_ns=40.0
@@ -141,7 +137,7 @@ SDF_BAD_HOLD_CELLS := hold4762 hold4783 hold4763
 SDF_BAD_PARTITION_CELL := _12528_
 SDF_BAD_STAGE_NS := 7.03
 else
-SDF_BAD_SETUP_CELL := _34403_
+SDF_BAD_SETUP_CELL := _33662_
 SDF_BAD_HOLD_CELLS := hold2427 hold2428 hold2622
 SDF_BAD_PARTITION_CELL := _11263_
 SDF_BAD_STAGE_NS := 7.9

@@ -1,9 +1,6 @@
 # power of the workload with and without the layout's delays, at the typical corner
 GLITCH_DIR ?= build/glitch_power$(G)
-ifneq ($(GRADE),)
 GLITCH_CHIP_VIEWS ?= $(VIEWS_DIR)/otb_chip
-endif
-GLITCH_CHIP_VIEWS ?= $(VIEWS_DIR)/otb_chip_eco
 GLITCH_TE_VIEWS ?= $(VIEWS_DIR)/track_engine
 GLITCH_SDF_CHIP ?= $(GATES_SDF_DIR)/sdf/otb_chip_typ.sdf
 GLITCH_SDF_TE ?= $(GATES_SDF_DIR)/sdf/track_engine_typ_{instance}.sdf
