@@ -1,7 +1,7 @@
 # power breakdown and clock networks from the sign-off folders
 BUILD ?= build
 POWER_OUT ?= $(BUILD)/power
-POWER_LEVELS := track_engine otb_chip otb_chip_eco otb_chip_eco2
+POWER_LEVELS := track_engine otb_chip
 
 .PHONY: power-breakdown power-breakdown-bad clock-network
 
@@ -17,10 +17,6 @@ CLOCK_ROOTS_track_engine := core_clk
 CLOCK_BRANCHES_track_engine := u_gate.u_cell gated
 CLOCK_ROOTS_otb_chip := core_clk cam_clk pmt_clk spi_clk out_clk=u_clkrst.u_out_mux.u_cell/A0
 CLOCK_BRANCHES_otb_chip := clock_own_tap own clock_test_* test clock_tip_* trunk clock_spine* trunk clock_south* trunk
-CLOCK_ROOTS_otb_chip_eco := $(CLOCK_ROOTS_otb_chip)
-CLOCK_BRANCHES_otb_chip_eco := $(CLOCK_BRANCHES_otb_chip)
-CLOCK_ROOTS_otb_chip_eco2 := $(CLOCK_ROOTS_otb_chip)
-CLOCK_BRANCHES_otb_chip_eco2 := $(CLOCK_BRANCHES_otb_chip)
 
 clock-network: $(foreach level,$(POWER_LEVELS),$(POWER_OUT)/clock_$(level).tsv)
 

@@ -94,7 +94,7 @@ def split_level(name):
     match = PARTITION.match(name)
     if match:
         return match.group(1), match.group(2), "track_engine"
-    return "chip", name, "otb_chip_eco"
+    return "chip", name, "otb_chip"
 
 
 def component_of(name, cell, groups):

@@ -319,7 +319,7 @@ def breakdown(folder):
 
 def main():
     parser = argparse.ArgumentParser(description="power breakdown of sign-off folders")
-    parser.add_argument("folders", nargs="+", help="sign-off folders, such as build/signoff/otb_chip_eco")
+    parser.add_argument("folders", nargs="+", help="sign-off folders, such as build/signoff/otb_chip")
     parser.add_argument("--out", help="CSV file to write")
     parser.add_argument("--run", default="", help="run name for the first line of the file")
     args = parser.parse_args()
