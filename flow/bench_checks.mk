@@ -9,13 +9,13 @@ FIRST_TRANSFER_FAULT := first write after rst_n|write first after rst_n
 
 first-transfer-bad: THREADS := 4
 
-# the ECO's RTL as the product has it, and the same RTL with the slave that writes twice
+# the chip's RTL, and the same RTL with the slave that writes twice
 # The two runs go one after the other, so that the simulator keeps to its thread count.
-first-transfer-bad: $(ECO_PATCHED)
+first-transfer-bad: $(CHIP_RTL) $(FIRST_TRANSFER_SLAVE)
 	rm -rf $(FIRST_TRANSFER_DIR)
 	for copy in design bad; do \
 		mkdir -p $(FIRST_TRANSFER_DIR)/$$copy/rtl; \
-		cp $(ECO_RTL) $(FIRST_TRANSFER_DIR)/$$copy/rtl/; \
+		cp $(CHIP_RTL) $(FIRST_TRANSFER_DIR)/$$copy/rtl/; \
 		{ realpath tb/otb_chip_tb.sv; realpath $(FIRST_TRANSFER_DIR)/$$copy/rtl/*.sv $(CHIP_MODELS); \
 		  echo "+test=$(FIRST_TRANSFER_RUN)"; } > $(FIRST_TRANSFER_DIR)/$$copy/files.f; \
 	done
@@ -37,27 +37,27 @@ first-transfer-bad: $(ECO_PATCHED)
 	exit $$status
 
 # bad inputs of the reset assertion sweeps
-# The sweeps run on the RTL with both patches (the product of release 1.7), which must pass, and on
-# copies that must fail: the RTL of release 1.6, which fails rst_n_link at zero delay, and that RTL
-# with the late clear of each race that the layout of release 1.6 has, as transport delays. The same
-# late clears on the RTL with both patches must pass.
+# The sweeps run on the chip's RTL, which must pass, and on copies that must fail: the RTL of
+# release 1.6, which fails rst_n_link at zero delay, and that RTL with the late clear of each race
+# that the layout of release 1.6 has, as transport delays. The same late clears on the chip's RTL
+# must pass. Release 1.6's RTL is the chip's RTL of commit 1c794bc with the SPI reset patch, so the
+# target needs the clone's history.
 RESET_SWEEPS_BAD_DIR := $(BENCH_CHECKS_DIR)/reset_sweeps
-RESET_SWEEPS_PATCHES := eco/spi_reset.patch eco/reset_assert.patch
+RESET_SWEEPS_RELEASED := 1c794bc
+RESET_SWEEPS_PATCH := eco/spi_reset.patch
 RESET_SWEEPS_CLEARS := tests/cases/reset_sweeps/late_clears.py
 
 .PHONY: reset-sweeps-bad
 
 reset-sweeps-bad: THREADS := 4
 
-reset-sweeps-bad: $(CHIP_RTL) $(RESET_SWEEPS_PATCHES) $(RESET_SWEEPS_CLEARS)
+reset-sweeps-bad: $(CHIP_RTL) $(RESET_SWEEPS_PATCH) $(RESET_SWEEPS_CLEARS)
 	rm -rf $(RESET_SWEEPS_BAD_DIR)
-	mkdir -p $(RESET_SWEEPS_BAD_DIR)/released/rtl $(RESET_SWEEPS_BAD_DIR)/product/rtl
-	cp $(CHIP_RTL) $(RESET_SWEEPS_BAD_DIR)/released/rtl/
-	patch -d $(RESET_SWEEPS_BAD_DIR)/released -p1 -F 0 --no-backup-if-mismatch -r - < eco/spi_reset.patch
+	mkdir -p $(RESET_SWEEPS_BAD_DIR)/released $(RESET_SWEEPS_BAD_DIR)/product/rtl
+	git archive $(RESET_SWEEPS_RELEASED) rtl | tar -x -C $(RESET_SWEEPS_BAD_DIR)/released \
+		|| { echo "reset-sweeps-bad: FAIL, commit $(RESET_SWEEPS_RELEASED) is not in this clone"; exit 1; }
+	patch -d $(RESET_SWEEPS_BAD_DIR)/released -p1 -F 0 --no-backup-if-mismatch -r - < $(RESET_SWEEPS_PATCH)
 	cp $(CHIP_RTL) $(RESET_SWEEPS_BAD_DIR)/product/rtl/
-	for patch in $(RESET_SWEEPS_PATCHES); do \
-		patch -d $(RESET_SWEEPS_BAD_DIR)/product -p1 -F 0 --no-backup-if-mismatch -r - < $$patch || exit 1; \
-	done
 	for race in offer drop link; do \
 		for copy in released product; do \
 			$(PYTHON) $(RESET_SWEEPS_CLEARS) $(RESET_SWEEPS_BAD_DIR)/$$copy $(RESET_SWEEPS_BAD_DIR)/$${copy}_$$race --race $$race || exit 1; \

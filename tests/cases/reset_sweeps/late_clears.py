@@ -40,7 +40,7 @@ RACES = {
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("source", help="folder holding rtl/ with the patches applied")
+    parser.add_argument("source", help="folder holding a copy of rtl/")
     parser.add_argument("out", help="folder to write, with its own rtl/")
     parser.add_argument("--race", choices=sorted(RACES), required=True)
     args = parser.parse_args()
