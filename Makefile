@@ -5,9 +5,6 @@ include flow/track_engine.mk
 include flow/track_engine_backend.mk
 include flow/otb_chip.mk
 include flow/otb_chip_backend.mk
-include flow/otb_chip_eco.mk
-include flow/otb_chip_eco2.mk
-include flow/base_layers.mk
 include flow/own_checks.mk
 include flow/sram_separation.mk
 include flow/reset_assert.mk
@@ -128,11 +125,11 @@ pictures: $(TE_IMAGE) $(CHIP_BUILD)/otb_chip_placed.png $(CHIP_BUILD)/10_final.p
 	convert $(TE_IMAGE) -resize 700x -colors 64 doc/images/track_engine_routed.png
 
 clean:
-	rm -rf build/track_engine build/otb_chip build/otb_chip_eco build/eco build/ci
-	rm -rf build/track_engine_130 build/otb_chip_130 build/eco_130
+	rm -rf build/track_engine build/otb_chip build/ci
+	rm -rf build/track_engine_130 build/otb_chip_130
 
 # figures of the sign-off reports of a release, for its runs record
 RELEASE ?= 1.2
 release-figures:
 	$(PYTHON) scripts/release_figures.py extract --run final-$(RELEASE) --out runs/figures_$(RELEASE).csv \
-		build/signoff/track_engine/report.json build/signoff/otb_chip/report.json build/signoff/otb_chip_eco/report.json
+		build/signoff/track_engine/report.json build/signoff/otb_chip/report.json
