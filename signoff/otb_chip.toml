@@ -103,6 +103,15 @@ from = ["rst_n"]
 to = ["u_track*.rst_n"]
 reason = "each partition synchronizes its raw reset itself; its own sign-off checks that crossing"
 
+# The mark of an uncut SPI transfer is cleared by the rst_n pin itself. Its release needs no
+# synchronizer, because the transfer that it ends never completes, and between transfers the mark
+# is set again at the first edge of the next one.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_spi.u_slave.intact"]
+reason = "the rst_n pin clears the SPI transfer mark directly, and a transfer that the clear cuts into is dropped whatever its release does"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "u_clkrst.link_reset_held", "u_clkrst.u_cam_sync.stage2", "u_clkrst.u_link_cam_sync.stage2", "u_clkrst.u_link_pmt_sync.stage2", "u_clkrst.u_pmt_sync.stage2"]
