@@ -1,9 +1,9 @@
 # speed grade
 # The released grade (117.5 MHz) builds into build/LEVEL and is signed off as LEVEL. The 130 MHz
-# grade, chosen by GRADE=130 on make's command line, builds the same RTL with the SPI reset fix
-# applied into build/LEVEL_130 and is signed off as LEVEL_130. Its constraints take the core period
-# from sdc/grade.tcl, which reads GRADE from the environment, and its layout takes the grade's
-# settings from flow/LEVEL/grade_130.tcl on top of the released ones.
+# grade, chosen by GRADE=130 on make's command line, builds the same RTL into build/LEVEL_130 and
+# is signed off as LEVEL_130. Its constraints take the core period from sdc/grade.tcl, which reads
+# GRADE from the environment, and its layout takes the grade's settings from
+# flow/LEVEL/grade_130.tcl on top of the released ones.
 GRADE ?=
 G := $(if $(GRADE),_$(GRADE))
 TE_NAME := track_engine$(G)
