@@ -171,10 +171,10 @@ def unreset_divider(rtl, out):
     path = os.path.join(out, "output_link.sv")
     text = open(path).read()
     pattern = re.compile(r"always_ff @\(posedge core_clk or negedge reg_rst_n\) begin\s*"
-                         r"if \(!reg_rst_n\) begin\s*out_clk_div <= 1'b1;")
+                         r"if \(!reg_rst_n\) begin\s*out_clk_div <= (1'b[01]);")
     if not pattern.search(text):
         sys.exit(f"make_cases: the divider register is not found in {path}")
-    text = pattern.sub("always_ff @(posedge core_clk) begin\n        if (1'b0) begin\n            out_clk_div <= 1'b1;",
+    text = pattern.sub("always_ff @(posedge core_clk) begin\n        if (1'b0) begin\n            out_clk_div <= \\1;",
                        text, count=1)
     with open(path, "w") as file:
         file.write(text)
