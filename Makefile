@@ -5,9 +5,6 @@ include flow/track_engine.mk
 include flow/track_engine_backend.mk
 include flow/otb_chip.mk
 include flow/otb_chip_backend.mk
-include flow/otb_chip_eco.mk
-include flow/otb_chip_eco2.mk
-include flow/base_layers.mk
 include flow/own_checks.mk
 include flow/sram_separation.mk
 include flow/reset_assert.mk
@@ -24,7 +21,7 @@ include flow/link_request.mk
 SIGNOFF := signoff
 CI_OUT := build/ci
 
-.PHONY: all model-test cases bench bench-track-engine bench-eco bench-eco2 mutants early ci signoff signoff-track-engine signoff-chip pictures clean release-figures \
+.PHONY: all model-test cases bench bench-track-engine mutants early ci signoff signoff-track-engine signoff-chip pictures clean release-figures \
 	ci-130 bench-grade signoff-130 signoff-grade views-130
 
 all: te-place chip-place
@@ -49,20 +46,13 @@ mutants:
 # constraints before routing
 early: te-early chip-early
 
-# testbench on the RTL copies with the functional ECOs' patches
-bench-eco: eco-rtl
-	$(SIGNOFF) run signoff/otb_chip_eco.toml --only lock,design,bench,coverage --out $(CI_OUT)/otb_chip_eco_function
-
-bench-eco2: eco2-rtl
-	$(SIGNOFF) run signoff/otb_chip_eco2.toml --only lock,design,bench,coverage --out $(CI_OUT)/otb_chip_eco2_function
-
-ci: model-test bench bench-track-engine bench-eco bench-eco2 mutants te-ci chip-early ci-130
+ci: model-test bench bench-track-engine mutants te-ci chip-early ci-130
 
 # the 130 MHz grade in CI: lock, design and testbench of both levels, and the constraints on placements
 ci-130:
 	$(MAKE) GRADE=130 bench-grade te-ci chip-early
 
-bench-grade: eco2-rtl
+bench-grade:
 	$(SIGNOFF) run signoff/$(CHIP_NAME).toml --only lock,design,bench,coverage --out $(CI_OUT)/$(CHIP_NAME)_function
 	$(SIGNOFF) run signoff/$(TE_NAME).toml --only lock,design,bench,coverage --out $(CI_OUT)/$(TE_NAME)_function
 
@@ -94,18 +84,12 @@ signoff: te-backend chip-backend
 	$(MAKE) antenna-strict-te antenna-strict antenna-strict-bad > build/antenna_strict.log 2>&1 & antenna=$$!; \
 	$(MAKE) signoff-track-engine || status=1; \
 	$(MAKE) signoff-chip || status=1; \
-	$(MAKE) eco-rtl eco2-rtl eco-gds eco2-gds $(ECO_REFERENCE) $(ECO2_REFERENCE) || status=1; \
-	$(MAKE) signoff-chip-eco2 > build/signoff_eco2.log 2>&1 & product=$$!; \
-	$(MAKE) signoff-chip-eco || status=1; \
-	wait $$product || status=1; cat build/signoff_eco2.log; \
 	$(MAKE) -k bench own-checks own-checks-bad te-check-floorplan chip-check-floorplan || status=1; \
-	$(MAKE) own-checks-eco2 || status=1; \
 	$(MAKE) -k -j 2 reset-assert reset-assert-bad || status=1; \
 	$(MAKE) -k link-request-check link-request-check-bad || status=1; \
 	$(MAKE) sram-separation || status=1; \
 	$(MAKE) -k exceptions exceptions-bad own-edge-paths fill-timing fill-timing-bad || status=1; \
-	$(MAKE) views views-eco views-eco2 || status=1; \
-	$(MAKE) -k base-layers base-layers-bad base-layers-eco2 gates-eco gates-eco2 antenna-strict-eco antenna-strict-eco2 || status=1; \
+	$(MAKE) -k views stop-restart-random reset-sweeps-random || status=1; \
 	wait $$antenna || status=1; cat build/antenna_strict.log; \
 	wait $$grade || { status=1; echo "signoff: the 130 MHz grade failed (build/signoff_130.log)"; }; \
 	exit $$status
@@ -143,11 +127,11 @@ pictures: $(TE_IMAGE) $(CHIP_BUILD)/otb_chip_placed.png $(CHIP_BUILD)/10_final.p
 	convert $(TE_IMAGE) -resize 700x -colors 64 doc/images/track_engine_routed.png
 
 clean:
-	rm -rf build/track_engine build/otb_chip build/otb_chip_eco build/eco build/ci
-	rm -rf build/track_engine_130 build/otb_chip_130 build/eco_130
+	rm -rf build/track_engine build/otb_chip build/ci
+	rm -rf build/track_engine_130 build/otb_chip_130
 
 # figures of the sign-off reports of a release, for its runs record
 RELEASE ?= 1.2
 release-figures:
 	$(PYTHON) scripts/release_figures.py extract --run final-$(RELEASE) --out runs/figures_$(RELEASE).csv \
-		build/signoff/track_engine/report.json build/signoff/otb_chip/report.json build/signoff/otb_chip_eco/report.json
+		build/signoff/track_engine/report.json build/signoff/otb_chip/report.json
