@@ -13,14 +13,15 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of each level into ``build/views/track_engine`` and ``build/views/otb_chip``.
-``make views-eco2`` writes the product's views, the chip with both metal-only ECOs (the SPI reset ECO and the reset assertion ECO of release 1.7), into ``build/views/otb_chip_eco2``. These are the chip views to hand over.
-``make views-eco`` writes those of the chip with the SPI reset ECO alone into ``build/views/otb_chip_eco``, the second ECO's base, and the frozen chip's set stays for comparison.
+These are the views to hand over: ``otb_chip`` is the product, laid out from the RTL with the SPI reset and reset assertion fixes in it.
+``make views-130`` writes those of the 130 MHz grade's ``otb_chip_130`` and its partition (The 130 MHz grade below).
 It reads each level's final routed database and layout as they stand (the make variables ``TE_FINAL`` and ``CHIP_FINAL``), so the views follow whatever stage is last in the flow, and it never starts a layout stage.
 The target fails when a final database or layout is missing, or when a layout or view of the flow is older than its final database.
 It then checks the views against one another and writes ``manifest.txt`` beside them, with the commit, whether each level's build still follows its sources, and the size and SHA-256 of every file.
 The sign-off report of a level lists the SHA-256 of the layout it judged, so a user can match the handed-over GDS to a sign-off run.
 ``make views-bad`` feeds each check a bad input and fails if any of them passes.
-``make signoff`` builds the views after the sign-off runs.
+``make signoff`` builds the views after the sign-off runs and then runs the stop-restart run and the reset sweeps on their netlists from a random start.
+The gate-level runs with the layout's delays (``make gates-sdf``) and the glitch power run read the same views of ``otb_chip``, in both grades.
 
 .. list-table:: Views of each level
    :header-rows: 1
@@ -75,6 +76,9 @@ The sign-off report of a level lists the SHA-256 of the layout it judged, so a u
 The layout tool's warnings in these sessions, and what each leaves out, are quoted in Tools, View sessions.
 Both netlists hold the physical cells (fill, decap, tap, corner and filler pads), which a simulation needs no model for beyond the kit's.
 The chip's timing views take the partitions' views of the same folder, so the chip's Liberty times the partitions by their models.
+
+Up to release 1.7 the chip views to hand over were those of the chips with the metal-only ECOs (``otb_chip_eco``, then ``otb_chip_eco2``), which the runs below made with ``make views-eco`` and ``make views-eco2``.
+Those targets and the ECO levels are no longer part of the build, and run only at release 1.7's commit 40323b0.
 
 .. list-table:: Hand-off runs
    :header-rows: 1
@@ -333,7 +337,7 @@ Supplies
      - the pad ring
 
 Each of the four nets has one pad on every side, and the layout keeps them apart.
-The static drop from the supply pads is 0.56% against 1.5% for the chip, with the workload's activity at 82.5 mW, the four partitions' current included at their supply pins (chip-eco-signoff-5). Each partition adds its own drop of 0.062% inside its outline (te-signoff-12), so no cell sees more than 0.62%.
+In release 1.3 the static drop from the supply pads was 0.56% against 1.5% for the chip, with the workload's activity at 82.5 mW, the four partitions' current included at their supply pins (chip-eco-signoff-5, the chip with the SPI reset ECO). Each partition adds its own drop of 0.062% inside its outline (te-signoff-12), so no cell sees more than 0.62%.
 
 Reset
 ~~~~~
@@ -457,7 +461,7 @@ Of the chip's own flip-flops the chains take 1,320, 1,331, 1,321 and 1,310, so w
 
 Capture is not a timed mode of its own (see Open checks).
 
-The spare flip-flops of both levels are outside the chains: 18 in each partition and 42 in the chip, among them the one that the SPI reset ECO claims for its register (Spare cells). The chains hold 7,882 flip-flops (5,282 of the chip's own and 650 in each partition) and leave 114 spare flops outside (own scan check of the frozen chip, final-1.3). The ECO rewires no chain, so the chip with the ECO has the same chains, and one of the 114 is now the ECO's register.
+The spare flip-flops of both levels are outside the chains: 18 in each partition and 42 in the chip. In release 1.3 the chains held 7,882 flip-flops (5,282 of the chip's own and 650 in each partition) and left 114 spare flops outside (own scan check of the frozen chip, final-1.3).
 
 Spare cells
 ~~~~~~~~~~~
@@ -482,21 +486,21 @@ A group holds 18 spares (two ``sg13g2_sdfrbpq_1``, two each of ``sg13g2_inv_1``,
      - 426 um
    * - chip
      - 21
-     - 378, of which the SPI reset ECO claims 6 in group 13
+     - 378
      - 147
      - 7,049 um2
      - 416 um
 
-The figures are those of the floorplan checks in final-1.3. The placement stage's log lists each group's centre and the unit it stands by, and the detailed placement stage's log the groups added where the placed groups left a row out of reach.
+The figures are those of the floorplan checks in final-1.3. No spare of the product is claimed, because its fixes are in the RTL. The placement stage's log lists each group's centre and the unit it stands by, and the detailed placement stage's log the groups added where the placed groups left a row out of reach.
 In the partition the groups stand by the read-modify-write logic of each lane channel, by the peak scan, at both ends of the lane channels and across the logic band. In the chip they stand by the SPI and register block, the iteration controller, the event builder, both receivers and the output link, and along the south band and the spine.
 Every point of each level's standard cell rows lies within 440 um of a group, so a fix adds no more than about 890 um of wire at the slow corner.
 
 A spare is named ``te_spare_gNN_TYPE_K`` in the partition and ``chip_spare_gNN_TYPE_K`` in the chip, its tie cells ``..._tie_K`` and ``..._high_0``, and its tie nets ``..._low_K``. A spare is free while every input is on a ``_low_`` net and its output is open.
 To claim one, a fix disconnects the inputs that it needs from their tie net, connects them and the output to its own nets, and routes the changed nets. A claimed flop keeps SCD and SCE tied, so it stays outside the scan chains. A tie net left without loads is removed, and its tie cell stays. Spares and tie nets carry dont_touch, which the fix lifts for the rewiring alone.
-The SPI reset ECO (``flow/otb_chip/eco_spi_reset.tcl``) is the worked example: it takes a flop, two nor3, an a21o, an or2 and an and2 from the group nearest the SPI slave's completion flag.
+The worked example is the SPI reset ECO of release 1.2 (``flow/otb_chip/eco_spi_reset.tcl``), which ran at release 1.7's commit 40323b0: it took a flop, two nor3, an a21o, an or2 and an and2 from the group nearest the SPI slave's completion flag.
 
 A metal-only ECO must keep every cell: none added, removed, moved, resized or swapped, fill, tie and antenna cells included. Only wires and vias from Metal1 up may change. The metal fill is drawn again over the new wiring, and the Activ and GatPoly fill stays as in the base, because it depends on the base layers alone.
-Two checks hold this. Sign-off's frozen check keeps the base layers and the placement against the frozen base's DEF, and ``make base-layers`` compares the two GDS on every layer of the kit's layer table outside the metal stack, with the cell placements, and fails on any difference or on an ECO that changed no metal (runs record, Base layers of a metal-only ECO).
+Two checks must hold this for every such ECO. Sign-off's frozen check keeps the base layers and the placement against the base's DEF, and a comparison of the two GDS on every layer of the kit's layer table outside the metal stack, with the cell placements, fails on any difference or on an ECO that changed no metal. Both ran on the ECOs of releases 1.2 to 1.7 (``make base-layers`` at commit 40323b0; runs record, Base layers of a metal-only ECO).
 No diode can be added, so an antenna on a rerouted net must be mended by the route itself. The ECO script checks the antennas, and sign-off's antenna check runs on the result.
 A partition's spares are inside its hardened layout, so using them means an ECO of the partition and a new abstract and timing views.
 
@@ -583,7 +587,7 @@ Its own static drop is 0.062% of the supply, fed over the TopMetal1 pins, and it
      - 6.661
      - 0.028
 
-The chip draws 82.5 mW with the workload's activity at the typical corner, of which the four partitions take 56.3 mW, the chip's flip-flops 11.8 mW, its clock network 7.4 mW and the pads 6.4 mW (chip-eco-signoff-5; power record, Release 1.3 breakdown).
+In release 1.3 the chip drew 82.5 mW with the workload's activity at the typical corner, of which the four partitions took 56.3 mW, the chip's flip-flops 11.8 mW, its clock network 7.4 mW and the pads 6.4 mW (chip-eco-signoff-5; power record, Release 1.3 breakdown).
 The chip's bank gates (hit FIFO, hit selection, output FIFO) open only while a bank is written, so a board's supply sees the chip's clock load rise with the hit and track rate.
 
 Constraints
@@ -680,7 +684,7 @@ The 130 MHz grade
 
 The 130 MHz grade runs core_clk at 7.692 ns and out_clk at 15.384 ns at the slow corner (Specification, Speed grade at 130 MHz).
 ``make views-130`` writes its views into ``build/views_130/track_engine`` and ``build/views_130/otb_chip``, with the same files, checks and manifest as the released grade's.
-The grade has no ECO set: its chip is synthesized from the RTL with the SPI reset and reset assertion fixes, so ``otb_chip`` of this grade is the product.
+Both grades come from the same RTL, which holds the SPI reset and reset assertion fixes: the released grade's ``otb_chip`` and this grade's ``otb_chip_130`` are each laid out anew from it, and neither carries a metal-only ECO.
 
 For a board the grade changes only the clock.
 The die, the pads, their order and the supplies are the released chip's, and so are the budgets at the pins: out_data and out_valid leave on out_clk's falling edge and must be sampled at its rising edge with 6.0 ns of setup and 1.0 ns of hold.
@@ -693,7 +697,7 @@ For a chip that places the partition:
 * Port A of each bank inside is clocked about 0.3 ns ahead of its port B on purpose. The partition's timing views include it, and its sinks spread 0.377 ns at the slow corner, where the released partition's spread 0.09 ns. A chip's core_clk domain must allow for that spread.
 * The timing views are written as the released ones, one session a corner.
 
-The grade's own figures are in the README, the Release notes (Release 1.5, Release 1.6) and its runs records (130 MHz grade, Reset assertion).
+The grade's own figures are in the README, the Release notes (Release 1.5, Release 1.6) and its runs records (130 MHz grade, Reset assertion, RTL faults of release 1.8).
 
 Reset assertion
 ---------------
@@ -704,7 +708,7 @@ A reset is asserted asynchronously and its clear then runs on through the logic 
 * Core reset by RESET_CONTROL: out_valid is low from the next falling edge of out_clk (Interface specification, Output link). The link's output registers see the FIFO empty while the link's copy of the reset's request stands, so no word starts while the clear is on its way.
 * cam and pmt resets: the halves' states take the link reset at the edge after ``link_reset_held`` rises, and no offer is made while it stands, so an event is taken whole up to that edge and discarded after it. No clear of the link reset reaches the engines (rst-rel-5).
 * HITS_DROPPED adds a frame's drop count only while ``link_reset_held`` is low, so a count whose end mark was taken before the edge at which the link reset is held is added, and a later one discarded (Interface specification, Where requests meet).
-* In the 130 MHz grade of release 1.7 the link reset reaches the event store's SRAM pins up to 2.18 ns late, and UNPAIRED, PARTIAL_HITS, HITS_TRUNCATED and WAKE_MAX up to 0.97 ns (rst-130-8, listed): a write that the clear cuts can land in the store half that the reset frees, and those counters can count wrong at a reset's edge.
+* In the 130 MHz grade the link reset reaches the event store's SRAM pins up to 0.86 ns late and UNPAIRED up to 0.018 ns late, and rst_n's clear of the register file's read data reaches the SPI shift register up to 0.34 ns late (rst-130-r18-2, listed). A write that the link reset's clear cuts can land in the store half that the reset frees, and UNPAIRED can count wrong at a reset's edge.
 * The partition resets, spi_cs_n and every hold number meet theirs in both grades.
 
 Open checks
@@ -719,8 +723,8 @@ These checks were skipped, waived or not met along the way. The table gives the 
      - State
      - Reason
    * - reset assertion through the clear arcs
-     - met by the product with no listed miss (rst-rel-5, final-1.7); the 130 MHz grade misses the event store's SRAM pins by 2.18 ns and four counters by up to 0.97 ns, listed (rst-130-8)
-     - the own run times every path through a clear or preset arc into a register that its reset does not hold or a pin, with masks at setup where the source itself holds a gate (Reset assertion above). The grade's misses are physical: its layout of release 1.7 reaches the event store's write registers late, and three further layouts did not close them (runs record Reset assertion). The run does not yet check, mask by mask, that the source's own path through a masked pin is constrained (Design review, B6).
+     - met by the product with no listed miss (rst-r18-3, layout r18-4); the 130 MHz grade misses the event store's SRAM pins by 0.86 ns, UNPAIRED by 0.018 ns and the SPI shift register under rst_n by 0.34 ns, listed (rst-130-r18-2, layout r18-130-7)
+     - the own run times every path through a clear or preset arc into a register that its reset does not hold or a pin, with masks at setup where the source itself or its companion holds a gate (Reset assertion above). The grade's misses are physical: ``link_reset_held`` is drawn away from its synchronizers, whose tree reaches the event store's write registers late, and no layout after r18-130-7 was tried (runs record, RTL faults of release 1.8, Layouts). The run does not yet check, mask by mask, that the source's own path through a masked pin is constrained (Design review, B6).
    * - 130 MHz grade: core_clk skew
      - met: 0.566 ns at the slow corner, 0.207 ns at the fast one (own clock check of final-1.7)
      - the grade's chip has no delayed clock on the link's read side, which the RTL fix does not need
@@ -734,32 +738,32 @@ These checks were skipped, waived or not met along the way. The table gives the 
      - met: one period less 0.40 ns at the least, 7.374 ns (sram-sep-130-1); released grade 8.478 ns (sram-sep-1)
      - the macro's views state no rule between its ports, so the check holds the separation measured from the routed clock arrivals to a floor of its own (runs record 130 MHz grade, SRAM write-to-read separation)
    * - SPI write across rst_n
-     - not met by the frozen chip (reset_spi, chip-signoff-9), met by the metal-only ECO (chip-eco-signoff-5)
-     - the frozen RTL lets a write land when rst_n cuts into it at edges 0 to 28. The ECO wires spare cells into a register that the rst_n pin clears and that a transfer must find set to complete (runs record, SPI reset ECO; Spare cells and the metal-only ECO). The open row stays for the frozen chip.
+     - met by the RTL, which holds the fix (reset_spi); release 1.8's sign-off figure: see runs record, otb_chip sign-off, Release 1.8. In release 1.3 the frozen chip did not meet it (chip-signoff-9) and the SPI reset ECO did (chip-eco-signoff-5).
+     - the RTL before the fix let a write land when rst_n cut into it at edges 0 to 28. The fix is a register that the rst_n pin clears and that a transfer must find set to complete (runs record, SPI reset ECO). A slave without it fails reset_spi (make first-transfer-bad).
    * - chip mutants
-     - met with 27 of 30 (90% against 85%) on the ECO's RTL (chip-eco-signoff-7). Three survivors stand (3, 5 and 19), and none can be killed by a test within the interface.
+     - met with 27 of 30 (90% against 85%) in release 1.4, on the RTL with the SPI reset fix (chip-eco-signoff-7); release 1.8's figure: see runs record, otb_chip sign-off, Release 1.8. Three survivors stood (3, 5 and 19), and none can be killed by a test within the interface.
      - survivor 5 is proved unobservable (structural proof, mutant-proofs). For 3 (and control mutant 97, the same forwarding into byte 0) the proof of the forwarding claim was undecided within 1,020 s and only a bounded check of about 20 core cycles passed, so the argument stands. For 19 no proof was made and the argument stands. The probe bound into every run of the testbench asserts each claim's assumptions: the partitions' port rules, no forward into byte 0 from a stored word, and the PMT FIFO's count below 8 (runs record Mutant survivors of release 1.4).
    * - partition mutants
      - met with 30 of 30, and 20 of 20 in control (te-signoff-14). At the release bars the control survivors 92, 101, 106 and 107 stand (te-release-7)
      - 106 and 107 are caught by tests at the partition's ports in reset_ports, an extra bench, which does not count at a release. The chip's controller never makes those port sequences (a peak command during a pass, hit inputs changed between hits), and the chip probe asserts the port rules in every run. 92 and 101 are caught by tests of reset_ports (a road held without road_valid, a road test with run held high, idle never high with mark_valid; te-mutants-16b), and stand at the release bars for the same reason (runs record Mutant proofs).
    * - chip utilization
-     - met. The own region starts at 51.9% against 52%, with channels of 11.34 um between the partitions, and the spare cells add 0.7% of the start area beside it (final-1.3, floorplan check). The outline is that of release 1.2, and the floorplan stage stops if the cells would size another.
-     - the core is sized by area (specification, Floorplan sizes), and the partition holds its banks in one column
+     - met. The own region starts at 52.6% in the released grade and 52.7% in the 130 MHz grade, inside the band of 51% to 53% (runs record, RTL faults of release 1.8, Layouts). In final-1.3 it started at 51.9%, and the spare cells added 0.7% of the start area beside it.
+     - the die is frozen at 3453 um, so the floorplan of both grades takes that outline, the core is the largest that it holds with the ring, and the floorplan stage stops if the own region's start falls outside the band (specification, Floorplan sizes). The partition holds its banks in one column.
    * - kit's extra DRC rules at the chip
-     - skipped (chip-eco-signoff-5)
+     - skipped (chip-eco-signoff-5 in release 1.3, and in every sign-off of otb_chip)
      - the sign-off configuration leaves them out for a design of over 10,000 cells
    * - DRC and LVS inside pads, bond pads, SRAMs and partitions at the chip
-     - not checked there (chip-eco-signoff-5)
+     - not checked there (chip-eco-signoff-5 in release 1.3, and in every sign-off of otb_chip)
      - they are black boxes at the chip. The markers where a bond pad meets its pad cell fall inside them and are not counted. The partition's own DRC and LVS passed (te-signoff-12).
    * - stricter antenna deck
-     - met on the partition's, the frozen chip's and the ECO chip's GDS of final-1.3, no item (make antenna-strict-te, antenna-strict, antenna-strict-eco)
+     - run by ``make signoff`` on the partition's and otb_chip's GDS in both grades (make antenna-strict-te, antenna-strict); release 1.8's result: see runs record, Antenna ratios on the chip's GDS. Met with no item on the partition's, the frozen chip's and the SPI reset ECO's GDS of final-1.3.
      - the sign-off command does not run it, since its antenna check reads the LEF views, which give the bond pads, the output pads and the partitions no gate area. On release 1.0's GDS the highest ratio was 199.1 against 200 (antenna-low-1), so a reroute can push a net over (runs record, Antenna ratios on the chip's GDS).
    * - density rules of the partition
      - not checked by the partition's sign-off (te-signoff-12)
      - density is judged at the chip, where the partitions' own fill counts toward the die's. The drc item with density, run on the partition alone, fails only the global TopMetal1 and TopMetal2 minima, which only the die can meet (Fill of the partitions).
    * - fill in the parasitics and timing views
      - not seen, bounded
-     - the fill of both levels is added to the GDS after the final database, which the extraction reads. Its effect is bounded by timing the fill as grounded metal in every mode and corner (make fill-timing in final-1.3): no slack falls below zero, the chip's func setup at the slow corner goes from +0.584 to +0.494 ns in the flow's timing, and shift-mode hold at the slow corner from +0.024 to +0.003 ns. The chip's ECO keeps 0.3 ns of setup in hand for it.
+     - the fill of both levels is added to the GDS after the final database, which the extraction reads. Its effect is bounded by timing the fill as grounded metal in every mode and corner (make fill-timing in final-1.3): no slack falls below zero, the chip's func setup at the slow corner goes from +0.584 to +0.494 ns in the flow's timing, and shift-mode hold at the slow corner from +0.024 to +0.003 ns. The chip's routed ECO stage keeps 0.3 ns of setup in hand for it.
    * - chip timing views
      - func mode only, tighter than the chip
      - exceptions with ``-through`` or ``-to`` and the forwarded clock's arc are not in the model
@@ -767,16 +771,16 @@ These checks were skipped, waived or not met along the way. The table gives the 
      - not timed
      - only func and shift are modes. In capture every domain runs on core_clk, and paths between domains that are bounded as crossings in func are then synchronous and untimed.
    * - equivalence of the routed chip
-     - scan_out not compared, scan_en and the partitions' scan_in held at 0 (chip-eco-signoff-5)
-     - the ECO's reference is the frozen synthesis with the fix's six cells (scripts/eco_netlist.py), and the RTL check proves the routed chip against the patched RTL itself. A second synthesis of the patched RTL had left five bits of a multiplier undecided (final-1.3a). The scan chains exist only in the layout. The scan shift simulation covers them. The ECO's register is a claimed spare flop outside the chains, as every spare flop is, so shift-mode tests do not reach it (Test mode).
+     - scan_in and scan_out not compared, scan_en and the partitions' scan_in held at 0, as the sign-off configuration of otb_chip sets them
+     - the reference of the routed chip is otb_chip's own synthesis of the RTL, and the RTL check proves that netlist against the RTL. The scan chains exist only in the layout. The scan shift simulation covers them.
    * - equivalence of the netlist with the RTL
-     - not a full proof (te-signoff-12, chip-eco-signoff-5)
+     - not a full proof (te-signoff-12, chip-eco-signoff-5 in release 1.3); release 1.8's figure: see runs record, otb_chip sign-off, Release 1.8
      - a few compare points of each level rest on 20,000 random cycles instead of a proof
    * - resets in each cycle of a transfer between clocks
-     - met with the ECO (reset_spi, reset_link, reset_all; chip-eco-signoff-5)
+     - met in release 1.3 by the chip with the SPI reset ECO (reset_spi, reset_link, reset_all; chip-eco-signoff-5), whose fix the RTL now holds; release 1.8's figure: see runs record, otb_chip sign-off, Release 1.8
      - rst_n at every edge of an SPI write and read, a core reset in both core_clk cycles of the link's words, and resets in each cycle of the FIFOs' writes and reads (Testbench on the RTL, Reset sweeps). Transfers whose first edge follows rst_n's release by 10 ns to 100 ns are tried too (Testbench on the RTL, Transfers right after rst_n). A core reset across an SPI transfer cannot occur within the interface's timing.
    * - flat gate-level simulation
-     - the stop-restart run and the reset sweeps on the routed netlists of the chip with the ECO and of the partition, from random start 5 (make gates-eco in final-1.3)
+     - the stop-restart run and the reset sweeps on the hand-off netlists of otb_chip and the partition from random start 5, in both grades (make stop-restart-random and reset-sweeps-random, run by make signoff). In final-1.3 they ran on the chip with the SPI reset ECO (make gates-eco).
      - the sign-off command simulates each level's netlist with the other level's RTL, every bench run included (gatesim item)
    * - flow timing against sign-off
      - func setup at the slow corner 0.103 ns pessimistic (+0.584 against +0.687 ns); hold within 0.006 ns, the flow optimistic at the fast corner (final-1.3: flow's final report against chip-signoff-9)
@@ -785,25 +789,25 @@ These checks were skipped, waived or not met along the way. The table gives the 
      - 162 in 9 groups, 2.4% of its 6,637 logic cells (final-1.3, floorplan check)
      - above the 2% usually given, because every row of the lane channels, which run 690 um west of the logic band, must lie within 440 um of a group (design review P4)
    * - shift-mode hold of the chip at the slow corner
-     - met with +0.024 ns (chip-eco-signoff-5)
+     - met with +0.024 ns in release 1.3 (chip-eco-signoff-5); release 1.8's figure: see runs record, otb_chip sign-off, Release 1.8
      - the thinnest hold of either level, from a camera input into u_hit.word_sample through the cam_clk test multiplexer, whose tree is deeper since the hit FIFO is gated. With the fill as grounded metal it falls to +0.003 ns (make fill-timing in final-1.3).
    * - power
-     - met: 79.5 mW against 90.0 mW, partition 13.33 mW against 14.08 mW (chip-eco-signoff-7, te-signoff-14); 82.5 mW and 14.08 mW with the workload of release 1.3 (chip-eco-signoff-5, te-signoff-12)
+     - met in release 1.4: 79.5 mW against 90.0 mW, partition 13.33 mW against 14.08 mW (chip-eco-signoff-7, te-signoff-14); 82.5 mW and 14.08 mW with the workload of release 1.3 (chip-eco-signoff-5, te-signoff-12). Release 1.8's figures: see runs record, otb_chip sign-off, Release 1.8.
      - sign-off's activity comes from the testbench's workload run without cell delays, which starts with the first-transfer write after its first rst_n (a window of 428.7 us). Glitch power is given apart (glitch power below).
    * - coverage of the gated FIFO entries
-     - covered (chip-eco-signoff-7)
+     - covered in release 1.4 (chip-eco-signoff-7)
      - a short scan shift under rst_n in the run corners gives every gated entry edges without a write (runs record Testbench of release 1.4)
    * - first-transfer writes after rst_n
-     - met (chip-eco-signoff-7, gates-eco of final-1.4)
+     - met in release 1.4 (chip-eco-signoff-7, gates-eco of final-1.4); release 1.8's figure: see runs record, otb_chip sign-off, Release 1.8
      - the first transfer after every rst_n writes a value that no earlier write of the run had and reads it back. A slave that lands the transfer before rst_n a second time fails it (make first-transfer-bad). Three kinds of reset keep a read as their first transfer, because the read is their test.
    * - control mutants of the chip's release bars
-     - two survivors, 96 and 97, in chip-eco-release-5 as in chip-eco-release-3
-     - 96 is proved unobservable with test_mode low (mutant96-proof), and the probe asserts that no PMT window is sent in shift mode. 97 stands with mutant 3's argument (chip mutants above).
+     - two survivors, 96 and 97, on the chip with the SPI reset ECO (chip-eco-release-5 as in chip-eco-release-3); release 1.8's figure: see runs record, otb_chip sign-off, Release 1.8
+     - 96 was proved unobservable with test_mode low (mutant96-proof), and the probe asserts that no PMT window is sent in shift mode. The proof was written for release 1.4's pairing and was not run on the RTL of release 1.8 (runs record, RTL faults of release 1.8, Not done). 97 stands with mutant 3's argument (chip mutants above).
    * - gate-level runs with the layout's delays
-     - met at the slow and fast corners on the ECO chip's routed netlists with the partitions' (sdf-slow-5, sdf-fast-5), reset_link included; ten bad delay files fail, among them the link pointers' clears 4 ns late (sdf-bad-7). The 130 MHz grade: see the grade's row above
+     - make gates-sdf reads the hand-off views of otb_chip and the partition in both grades; release 1.8's figures: see runs record, Gate-level runs with the layout's delays. On the views of final-1.5, those of the chip with the SPI reset ECO, the runs met at the slow and fast corners (sdf-slow-5, sdf-fast-5), reset_link included, and ten bad delay files failed, among them the link pointers' clears 4 ns late (sdf-bad-7).
      - the simulator's SRAM models report no timing-check violation in any run, so setup and hold at the SRAM pins rest on sign-off alone. A violating synchronizer first stage resolves the same way every time, so the Gray coding and the skew bound of the crossings rest on sign-off (design review G2).
    * - glitch power
-     - chip 84.63 mW against 90.0 mW; partitions 14.51 to 14.55 mW, over the partition's 14.08 mW (glitch-power-1 against zero-power-1, +2.3% for the chip)
+     - chip 84.63 mW against 90.0 mW; partitions 14.51 to 14.55 mW, over the partition's 14.08 mW (glitch-power-1 against zero-power-1 on release 1.3's views, +2.3% for the chip); release 1.8's figures: see runs record, Glitch power
      - the partition's limit of 14.08 mW is its release 1.2 figure without delays, so any glitch power exceeds it.
 
 Unit and wrapper ports
