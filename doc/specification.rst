@@ -323,15 +323,15 @@ The exceptions, each with its reason in the table:
 * a register with no reset: nothing the specification keeps through a reset, and the random-start runs start such registers from random values;
 * the clock gate of a FIFO entry, whose pointers the same reset clears;
 * an SRAM pin under rst_n, the core reset or a partition reset, none of which keeps SRAM contents;
-* out_data's setup under the core reset: it is read only with out_valid high, and out_valid is low at that edge when its own path is in time; its hold is timed;
+* the setup of out_data and out_last under the core reset: they are read only with out_valid high, and out_valid is low at that edge when its own path is in time; its hold is timed;
 * the scan data and enable pins, which the functional mode's case analysis holds;
 * spi_miso after spi_cs_n rises, when the master no longer reads it.
 
-Fixes at the cause (release 1.7)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Fixes at the cause
+~~~~~~~~~~~~~~~~~~
 
-Four promises rest on changes to the RTL, made by the patch eco/reset_assert.patch after eco/spi_reset.patch: the engines' take of an offer under the cam and pmt resets (engine_offer), out_valid under the core reset (released_link_valid), HITS_DROPPED under the link reset (drop_counter), and no out_clk edge forced by rst_n (Design review, A1).
-The product is otb_chip_eco2, a metal-only ECO on the routed otb_chip_eco that claims and rewires spare cells, and the 130 MHz grade is built from the RTL with both patches.
+Four promises rest on changes to the RTL: the engines' take of an offer under the cam and pmt resets (engine_offer), out_valid under the core reset (released_link_valid), HITS_DROPPED under the link reset (drop_counter), and no out_clk edge forced by rst_n (Design review, A1).
+They are part of the RTL, beside the SPI reset fix, and the product otb_chip and the 130 MHz grade's otb_chip_130 are both synthesized and laid out from it.
 
 .. list-table::
    :header-rows: 1
@@ -344,7 +344,7 @@ The product is otb_chip_eco2, a metal-only ECO on the routed otb_chip_eco that c
      - The halves' states (``half_state``, ``t0_half``, ``offer_half``) leave the link reset's asynchronous clear. The core reset clears them at once, and ``link_reset_held`` clears them at the next core_clk edge. No offer is made while ``link_reset_held`` stands.
      - Interface specification, Resets (cam and pmt): an event that the engines take up to the edge that sets ``link_reset_held`` is taken whole and stays theirs until it is sent, and every other event is discarded. No half stays taken and no event is taken in part.
    * - released_link_valid
-     - The output registers see the FIFO empty while the core reset's request (``reset_core``, the RESET_CONTROL counter's output) stands. The read pointer, which the reset's clear holds, keeps the FIFO's own compare.
+     - The output registers see the FIFO empty while the link's copy of the core reset's request (``link_request``) stands. The copy takes the RESET_CONTROL counter's next value at the core_clk edges where out_clk rises and holds at the others, so at every edge that clocks the output registers it equals the request and does not change. The read pointer, which the reset's clear holds, keeps the FIFO's own compare.
      - Interface specification, Output link: out_valid is low from the next falling edge of out_clk after the reset starts, the word on the pins finishes its cycle, and no other word starts.
    * - drop_counter
      - HITS_DROPPED adds a frame's drop count only while ``link_reset_held`` is low.
@@ -353,55 +353,11 @@ The product is otb_chip_eco2, a metal-only ECO on the routed otb_chip_eco that c
      - The out_clk divider is reset low.
      - Interface specification, Resets: rst_n forces no rising edge on out_clk. A high out_clk falls at once, out_clk stays low during rst_n, and its first edge after the release is a rising one, at which out_valid is low.
 
-The candidate for engine_offer, to qualify the offer that the engines take with ``link_reset_held``, was tried alone in the ECO's development runs (eco2-dev-1 and eco2-dev-2): the link reset's clear of ``offer_half`` still reached the engines' state registers through the offered event's hit count, whose compare the take gates only several gates later, and the timer cannot show that path false (-0.94 ns).
+The candidate for engine_offer, to qualify the offer that the engines take with ``link_reset_held``, was tried alone in the development runs of release 1.7's reset assertion ECO (eco2-dev-1 and eco2-dev-2): the link reset's clear of ``offer_half`` still reached the engines' state registers through the offered event's hit count, whose compare the take gates only several gates later, and the timer cannot show that path false (-0.94 ns).
 With the states cleared synchronously, no clear of the link reset reaches the offer at all.
 The qualification stays as well (Design review, B1): the states clear one edge after ``link_reset_held`` rises, and without it idle engines could take a ready half at that edge, after the reset had started.
 
-Spares
-^^^^^^
-
-Every chip spare group holds two scan flip-flops, two inverters, two each of NAND2, NOR2, NOR3 and MUX2, one each of A21O, O21AI, OR2 and AND2, a BUF2, a BUF4, tie-low cells for every input and one tie-high cell.
-Before the ECO the chip held 393 free spares.
-The groups nearest the units are all whole but g13, which the SPI reset ECO used:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Unit
-     - Nearest groups (distance from the unit's centre)
-   * - u_out
-     - g05 (57 um), g10 (227 um), g20 (363 um)
-   * - u_event
-     - g02 (18 um), g00 (519 um)
-   * - u_iter
-     - g01 (14 um), g08 (565 um)
-   * - u_spi
-     - g00 (55 um), g13 (392 um, six cells taken)
-   * - u_clkrst
-     - g00 (172 um), g04 (533 um)
-
-Each fix claims the nearest free spare that does its function: an AND2, an A21O with B1 tied low or a MUX2 with A0 tied low where a gate must AND a net with a side input.
-A far side input is taken from a spare buffer beside its driver, so that the source's own loads keep their delay.
-The figures below are those of the ECO's development run eco2-dev-5 on otb_chip_eco's routed database (setup at the slow corner, hold at the fast corner, functional mode).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Point
-     - Spares claimed
-     - New arcs
-   * - engine_offer
-     - six ANDs (g00 MUX2 and A21O, g02 A21O, AND2 and MUX2, g06 A21O), 233 to 262 um from their flip-flops, a MUX2 of g06 with its group's tie-high cell on the take's NOR, 295 um from it, and the BUF2 of g00, 174 um from ``link_reset_held``, which drives every side input of the link reset's gates. The six clear pins move to the nearest branches of the core reset's tree with room for them.
-     - ``link_reset_held`` to the states' D: setup +5.96 ns at least, hold +0.51 ns; to the engines: setup +2.57 ns, hold +0.74 ns
-   * - released_link_valid
-     - the MUX2 of g05, 12 um from its loads, and the BUF4 of g00, 100 um from the request's driver
-     - the request to out_valid and out_data: setup +4.15 ns, hold +0.36 ns
-   * - drop_counter
-     - the AND2 of g00, 386 um from the sum's gates
-     - ``link_reset_held`` to HITS_DROPPED: setup +0.87 ns, hold +0.78 ns
-   * - A1
-     - an inverter of g05, 54 um from the divider. The divider's loads and its D move onto the inverter, so the flip-flop, still cleared by rst_n, now holds out_clk_div itself.
-     - the divider's loop: setup +5.75 ns, hold +0.25 ns
+Release 1.7 made these changes as a metal-only ECO on the chip's spare cells, and its runs record gives the spares it claimed (runs record, Reset assertion ECO (release 1.7)).
 
 The fix for A1 leaves one race that no fix at the divider removes (Design review, B3).
 rst_n is asynchronous, so when it falls within the divider's clear delay before a core_clk edge at which out_clk rises, that edge can still reach the out_clk pin, as a high pulse cut short by the clear, while out_valid and out_data clear.
@@ -411,24 +367,28 @@ A receiver keeps clear of it by discarding every word that it samples at or afte
 The run with masks
 ^^^^^^^^^^^^^^^^^^
 
-The drop count and the link's output registers are held by a gate whose other input is the source itself: ``link_reset_held`` for the drop count and the core reset's request for the output registers.
+The drop count and the link's output registers are held by a gate whose other input is the source itself or its companion: ``link_reset_held`` for the drop count, and ``link_request`` for the output registers.
 Their clear paths are false at setup, since the gate's output settles when the source's own path through it does, and that path is timed by the functional constraints.
 The run shows this with masks: for a register source, every input of a standard logic cell that the source alone drives to a known value while it asserts, and that does not lead to one of its clears, is held at that value at setup.
-A path through a gate so held is no path, and a register whose data input the masks hold is reported as held by them, which the exception of out_data under the core reset accepts in place of out_valid's own path.
+A path through a gate so held is no path, and a register whose data input the masks hold is reported as held by them, which the exception of out_data and out_last under the core reset accepts in place of out_valid's own path.
 Hold at the start edge is timed without masks, and so is every port source, whose own paths the functional constraints do not time.
+A register that takes the source's next value at every edge that captures a path from the source holds the source's value at those edges, so the run takes it as the source's companion and masks its loads as the source's.
+The table names each companion with its reason, and a companion that no row names fails the check. ``link_request`` is the core reset counter's companion, and the own check link-request-check asserts in a testbench that it equals the counter's output, and does not change, at every edge where out_clk falls.
 A run with the masks off (RESET_BAD_NO_MASKS) must fail on the product.
 
 The 130 MHz grade
 ^^^^^^^^^^^^^^^^^
 
-The grade's chip is built from the RTL with both patches.
+The grade's chip is built from the same RTL as the released grade's.
 out_valid's clear path is false at setup, so the link's read side has no delayed clock, and out_valid's same-edge hold is repaired on its data as in the released grade.
-The paths that are still timed through the core and link resets' trees take reset lines. After detailed placement a line of strong buffers is built from the driver of a reset tree's root, and the clear pins of the registers that end such paths move from the tree to the line's end, so the tree's depth no longer counts for them. The lines are kept from later repair and are legalized with every other cell held where it stands.
-Lines serve the engines' state and their event and track count pulses, the link's truncation and partial-hit count pulses, and the far loads of the core reset's request and of ``link_reset_held``.
+In both grades the paths that are still timed through the core and link resets' trees take reset lines. After detailed placement a line of strong buffers is built from the driver of a reset tree's root, and the clear pins of the registers that end such paths move from the tree to the line's end, so the tree's depth no longer counts for them. The lines are kept from later repair and are legalized with every other cell held where it stands.
+Lines serve the engines' state and the link's truncation and partial-hit count pulses in both grades, and in the 130 MHz grade the loads of ``link_reset_held`` that lie more than 200 um from it.
 The grade must pass the run with no listed miss and its own clock check with core_clk skew of 0.8 ns or less at both corners.
 
-Measured in final-1.7: the product passes the run at both corners with no listed miss (rst-rel-5), and the grade's core_clk skew is 0.566 ns at the slow corner and 0.207 ns at the fast one.
-The grade misses the event store's SRAM pins by up to 2.18 ns and four counters by up to 0.97 ns under the link and core resets (rst-130-10, the layout of rst-130-8), which stay listed: ``link_reset_held`` drives the offer, the halves' states and the drop count, which drew it 250 um from its synchronizers, and the synchronizer's tree reaches the store's write registers in 3.8 ns (runs record Reset assertion).
+Measured on the layouts of release 1.8 (runs record, RTL faults of release 1.8, Layouts): the product passes the run with no listed miss (rst-r18-3, layout r18-4).
+The grade passes but for three listed misses (rst-130-r18-2, layout r18-130-7): the link reset's clear reaches the event store's SRAM pins up to 0.86 ns late and UNPAIRED 0.018 ns late, and rst_n's clear of the register file's read data reaches the SPI shift register 0.34 ns late.
+``link_reset_held`` drives the offer, the halves' states and the drop count, which draws it away from its synchronizers, and the synchronizer's tree reaches the store's write registers late.
+The grade's core_clk skew was 0.566 ns at the slow corner and 0.207 ns at the fast one in final-1.7 (own clock check).
 
 Floorplan
 ---------
@@ -519,6 +479,7 @@ The lane channel is chosen so that two partitions and the spine fit the chip's c
 
 The partitions stand on the west, east and north core edges, so the own region holds no cell-free margin, and the pad nets reach the south band through the 40 um gap between the ring and the core.
 Only the three-row channels between the partitions of a column hold no cells.
+The die is frozen at this size. The floorplan of both grades takes the 3453 um outline as it stands and makes the core the largest that it holds with the ring, so the own region's start follows from the netlist: 52.6% in the released grade and 52.7% in the 130 MHz grade (runs record, RTL faults of release 1.8, Layouts).
 
 The iteration controller but its used-hit register is about 119,000 um2 of the own content, so a spine of about 105 um would start near 52% if that logic were held there.
 A fence that holds it there overflows global routing where the spine meets the south band: 2,657 nets cross that edge, against 436 vertical tracks (Metal2 and Metal4 at 0.48 um) before the global router's adjustments, because the controller exchanges its used-hit register's select and update nets and the event builder's hit and track words with the band.
@@ -568,7 +529,7 @@ They stay out of the cell counts that are set against the planned sizes and out 
      - a constant 1 for a fix, such as the reset pin of a claimed flop that needs none
 
 A group is 18 spare cells of 284.9 um2 and seven tie cells of 50.8 um2.
-The SPI reset fix (a mark of an uncut transfer that the rst_n pin clears, which gates the completion flag; see the interface's reset section) needs a flop with asynchronous reset, two nor3, an a21o, an or2 and an and2, so it fits one group.
+The SPI reset fix of release 1.2 (a mark of an uncut transfer that the rst_n pin clears, which gates the completion flag; see the interface's reset section), now part of the RTL, needed a flop with asynchronous reset, two nor3, an a21o, an or2 and an and2, so it fit one group.
 The kit has no non-inverting or-and gate, so ``sg13g2_o21ai_1`` with a spare inverter stands in for it.
 A group builds a fix of a few bits: two load enables or selects, one six-bit zero test, or one added register stage.
 A wider datapath fix, or one on the read-modify-write path of a vote lane (about 1.9 ns of budget at the slow corner), needs a placement ECO.
@@ -606,6 +567,8 @@ The chip takes 21 groups, 378 spares or 1.3% of its 28,542 logic cells: 18 group
 Claiming a spare.
 A metal-only ECO disconnects the inputs it needs from their tie net and connects them to its signals, and connects the output; no cell is added, removed, moved, resized or swapped, fill and tie cells included, and only wires and vias from Metal1 up change.
 A tie net left without loads is removed, and its tie cell stays with an open output.
+Each fix claims the nearest free spare that does its function: an AND2, an A21O with B1 tied low or a MUX2 with A0 tied low where a gate must AND a net with a side input.
+A far side input is taken from a spare buffer beside its driver, so that the source's own loads keep their delay.
 An inverting type may stand in for a missing one with a spare inverter from the same group.
 The metal fill is drawn again over the changed wiring, and the fill below Metal1 stays as in the base.
 
@@ -620,7 +583,7 @@ The chip's figure is its own cells plus each partition at the power of the parti
 
    * - Figure
      - Limit
-   * - chip with four partitions, with the metal-only ECO and as frozen
+   * - chip with four partitions
      - 90.0 mW
    * - chip clock network (clock cells outside the partitions, gates included)
      - 11.3 mW
@@ -701,8 +664,8 @@ In the last trial the chip's own cells went from 43.64 mW to 26.24 mW: the gated
      - ``scan_en`` holds every gate open while shifting, so the chains keep their flops and order. In capture the gates follow their enables, as in function. The partitions' gates keep ``test_mode`` on their test enable.
    * - stop and restart
      - A gate passes no edge while its clock is stopped, and the hit FIFO's pointers, which stay on the free cam_clk, decide the write.
-   * - equivalence and ECO
-     - The gates are in the RTL, so the equivalence and register checks pair them as instantiated cells. The SPI reset patch touches none of the changed lines and applies unchanged.
+   * - equivalence
+     - The gates are in the RTL, so the equivalence and register checks pair them as instantiated cells.
 
 Weighed and left out:
 
@@ -744,7 +707,7 @@ The timing views of sign-off stay the judge of timing.
 Netlists and delays
 ~~~~~~~~~~~~~~~~~~~
 
-The chip is the hand-off netlist of the chip with the metal-only ECO, and each of its four partitions is the partition's hand-off netlist (Integration notes, hand-off views).
+The chip is otb_chip's hand-off netlist, and each of its four partitions is the partition's hand-off netlist (Integration notes, hand-off views). The 130 MHz grade's runs read that grade's views in the same way.
 Cells, SRAMs and pads run with the kit's simulation models, with their specify blocks and timing checks.
 
 .. list-table::
@@ -892,8 +855,7 @@ Speed grade at 130 MHz
 
 A second speed grade runs core_clk at 7.692 ns (130 MHz) at the slow corner, 1.08 V and 125 C, and out_clk at 15.384 ns, beside the released 117.5 MHz grade.
 Its levels are track_engine_130 and otb_chip_130.
-Both are synthesized anew from the RTL with the SPI reset and reset assertion fixes, so the grade has no metal-only ECO and no frozen variant.
-The released grade keeps its netlists and layouts.
+Both grades are synthesized and laid out from the same RTL, which holds the SPI reset and reset assertion fixes, and neither carries a metal-only ECO.
 
 .. list-table::
    :header-rows: 1
@@ -902,7 +864,7 @@ The released grade keeps its netlists and layouts.
      - 117.5 MHz grade
      - 130 MHz grade
    * - levels
-     - track_engine, otb_chip, otb_chip_eco
+     - track_engine, otb_chip
      - track_engine_130, otb_chip_130
    * - core_clk, func
      - 8.51 ns, setup uncertainty 0.256 ns
@@ -934,7 +896,7 @@ Outlines and utilization
 
 Synthesized at 7.692 ns, the partition's cells take 108,784 um2 against 101,369 um2 at 8.51 ns, and the chip's own cells 0.5% more.
 At 52% the partition would grow to 1325.76 um wide, over its die-area goal, so the grade keeps the released outlines.
-The partition's core stays 1302.24 um wide and starts at 52.6%, and the chip's core is the largest that the 3453 um die holds with its ring, where the own region starts at 51.9%.
+The partition's core stays 1302.24 um wide and starts at 52.6%, and the chip's core is the largest that the 3453 um die holds with its ring, where the own region starts at 52.7% (runs record, RTL faults of release 1.8, Layouts).
 Both stay in the floorplan checks' band of 51% to 53%.
 
 Partition read-modify-write
@@ -962,7 +924,7 @@ Chip paths
 ~~~~~~~~~~
 
 The chip's worst path in release 1.4 ran from the hit FIFO's read pointer through five rebuffers into the dropped-word counter, +0.687 ns at 8.51 ns and about -0.11 ns at 7.692 ns.
-The chip is placed and repaired anew at the new period, with its released floorplan and settings, and the grade's run record gives its paths.
+The chip is placed and repaired anew at the new period, with the released grade's floorplan and settings, and the grade's run record gives its paths.
 The SRAM read paths of the chip (event store and PMT window) have 0.72 ns and 0.57 ns after the access time and uncertainty at 7.692 ns, for wire, setup and skew.
 The thin shift-mode hold of the released chip at cam_data comes from the camera registers' shift clock, which reaches them through the south line, the test line, the cam_clk test multiplexer and tree, about 4 ns after the pin, while cam_data counts from the pin. Their hold rests on a chain of hold delays, which the routed repair leaves at its 0.02 ns, and the fill loads the long clock path by about that much.
 In the grade the routed repair keeps 0.07 ns of hold at the ends of the tester's inputs, with the delay at the branch, and the fill bound of every mode and corner must keep +0.020 ns of hold.
