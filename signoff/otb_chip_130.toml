@@ -87,7 +87,13 @@ extra_rules = false
 scheme = "synchroniser"
 from = ["cam_frame", "pmt_frame"]
 to = ["u_clkrst.u_cam_frame_sync.stage1", "u_clkrst.u_pmt_frame_sync.stage1"]
-reason = "outside pins, synchronized into core_clk for the pairing of triggers and the link reset release"
+reason = "outside pins, synchronized into core_clk for the link reset's release"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_hit.in_frame", "u_pmt.in_window"]
+to = ["u_hit.u_frame_sync.stage1", "u_pmt.u_window_sync.stage1"]
+reason = "the receivers' frame and window states, levels synchronized into core_clk for the pairing's count of the frames and windows that the receivers take"
 
 [[crossing]]
 scheme = "synchroniser"
