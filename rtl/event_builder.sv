@@ -216,10 +216,13 @@ module event_builder (
         end
     end
 
-    // taken at every edge, because the store reads it only in the cycle after a hit, and a load
-    // enable would hang the whole word on the FIFO's frame compare
+    // taken whenever the FIFO shows an entry, because the store reads it only in the cycle after a
+    // hit. entry_hit as the enable would hang the whole word on the FIFO's frame compare, and no
+    // enable would sample an entry that the camera side is still writing.
     always_ff @(posedge core_clk) begin
-        write_data <= entry_data;
+        if (entry_valid) begin
+            write_data <= entry_data;
+        end
     end
 
     // t0 of the window
