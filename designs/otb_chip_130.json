@@ -74,7 +74,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=stop_restart",
+      "+test=stop_restart,counters_cut,reset_link_edge",
       "+test=reset_link,reset_link_valid +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_cam,reset_offer",
       "+test=reset_pmt,reset_drop",

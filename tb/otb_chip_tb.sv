@@ -2652,6 +2652,213 @@ module otb_chip_tb;
     $display("rst_n over the link, words taken before the fall at each eighth of a core period:%s", summary);
   endtask
 
+  // counters_cut and reset_link_edge: a core reset started at one core edge of a record on the link
+  // The edge is counted in core cycles from the launch of the event's first word. The reset starts at
+  // the third rising edge of core_clk after spi_cs_n rises, and the level of out_clk at the pin just
+  // before that edge gives its phase: high for an edge at which out_clk falls.
+  real cut_edge = 0.0;
+  logic cut_clock_before = 1'bx;
+
+  task automatic link_cut_case(input int t, input int offset, output int number);
+    int j;
+    int first_edge;
+    int last;
+    string what;
+    j = sent_count;
+    link_count = 0;
+    link_first = -1.0;
+    link_record_first = -1.0;
+    link_watch = 1'b1;
+    rx_enable = 1'b0;
+    cut_open = 1'b1;
+    fork
+      send_trigger(t, MODE_ABSENT_OK);
+      spi_write_held(REG_RESET_CONTROL, RESET_CORE);
+      begin
+        wait (link_first >= 0.0);
+        first_edge = int'($ceil((link_first - 0.01) / core_period - 0.5));
+        cs_release_at = core_period * (first_edge + offset - 2.0);
+        @(posedge spi_cs_n);
+        cut_edge = core_period * ($floor($realtime / core_period - 0.5) + 3.5);
+        #(cut_edge + link_lag_ns - core_period / 4.0 - $realtime);
+        cut_clock_before = out_clk;
+      end
+    join
+    number = sent_number[j];
+    what = $sformatf("core reset at %0.1f ns on the link", cut_edge);
+    repeat (8) @(posedge core_clk);
+    last = link_count;
+    wait_link_released(what);
+    link_watch = 1'b0;
+    rx_enable = 1'b1;
+    close_cut();
+    rx_next = sent_count;
+    if (link_count != last)
+      fail($sformatf("%s: %0d words after the reset", what, link_count - last));
+  endtask
+
+  // whole event run with the link watched, for the launch times of its words
+  task automatic link_reference(input int t, input string what);
+    int j;
+    link_count = 0;
+    link_first = -1.0;
+    link_record_first = -1.0;
+    link_watch = 1'b1;
+    j = sent_count;
+    send_trigger(t, MODE_EXACT);
+    drain(what);
+    link_watch = 1'b0;
+    check_link_words(t, sent_number[j], 12 * segment_tracks[t] + 4, what);
+  endtask
+
+  task automatic expect_record_counts(input string what, input int events, input int tracks);
+    logic [15:0] events_read;
+    logic [15:0] tracks_read;
+    spi_read(REG_EVENTS, events_read);
+    spi_read(REG_TRACKS, tracks_read);
+    if (events_read !== 16'(events) || tracks_read !== 16'(tracks))
+      fail($sformatf("%s: EVENTS reads %0d and TRACKS %0d, but %0d event and %0d track records left the pins whole",
+                     what, events_read, tracks_read, events, tracks));
+  endtask
+
+  // counters_cut: EVENTS and TRACKS against the records that leave the pins whole
+  // The core reset starts at the rising edge of out_clk inside the sixth word of the event's first
+  // track record, so no record of the event is sent whole.
+  localparam int CUT_TRIGGER = 3;
+  localparam int CUT_WORD = 5;
+
+  task automatic test_counters_cut();
+    int words;
+    int offset;
+    int number;
+    int tracks_whole;
+    int events_whole;
+    string what;
+    start_run(100.0);
+    start_case("workload");
+    receiver_watch = 1'b1;
+    if (segment_tracks[CUT_TRIGGER] < 3) begin
+      fail("counters_cut needs an event with three tracks or more");
+      return;
+    end
+    words = 12 * segment_tracks[CUT_TRIGGER] + 4;
+
+    // without a reset
+    link_reference(CUT_TRIGGER, "counters without a reset");
+    expect_record_counts("counters without a reset", events_received, tracks_received);
+    if (events_received != 1 || tracks_received != segment_tracks[CUT_TRIGGER])
+      fail($sformatf("counters without a reset: %0d event and %0d track records received, expected 1 and %0d",
+                     events_received, tracks_received, segment_tracks[CUT_TRIGGER]));
+    offset = int'((link_launch[CUT_WORD] - link_launch[0]) / core_period) + 1;
+
+    // core reset inside the sixth word
+    spi_write(REG_COUNTER_CLEAR, 16'h0001);
+    clear_tallies();
+    link_cut_case(CUT_TRIGGER, offset, number);
+    what = $sformatf("counters_cut, core reset at %0.1f ns", cut_edge);
+    if (link_count != CUT_WORD + 1 || cut_clock_before !== 1'b0
+        || link_launch[link_count - 1] < cut_edge - core_period - 0.01
+        || link_launch[link_count - 1] > cut_edge - core_period + 0.01) begin
+      fail($sformatf("%s: the reset did not start inside word %0d of the first track record (%0d words left, out_clk %b before the reset)",
+                     what, CUT_WORD, link_count, cut_clock_before));
+      return;
+    end
+    check_link_words(CUT_TRIGGER, number, CUT_WORD + 1, what);
+    tracks_whole = ((link_count < words - 4) ? link_count : words - 4) / 12;
+    events_whole = (link_count == words) ? 1 : 0;
+    $display("%s: %0d words left, %0d track and %0d event records whole", what, link_count, tracks_whole,
+             events_whole);
+    expect_record_counts(what, events_whole, tracks_whole);
+
+    // the counts go on after the reset
+    send_trigger(CUT_TRIGGER, MODE_EXACT);
+    drain("event after the cut");
+    expect_record_counts("counters_cut, event after the cut", events_whole + events_received,
+                         tracks_whole + tracks_received);
+  endtask
+
+  // reset_link_edge: a core reset started at each core edge over words 2 to 5 of a track record
+  // A word due at a falling edge of out_clk at which the reset starts is sent whole and is the last.
+  // At a rising edge, the word on the pins is the last.
+  localparam int EDGE_FIRST_WORD = 2;
+  localparam int EDGE_LAST_WORD = 5;
+
+  task automatic test_reset_link_edge();
+    int first_offset;
+    int number;
+    int due_word;
+    int falling_count;
+    int rising_count;
+    bit falling;
+    real due;
+    string phase;
+    string outcome;
+    string what;
+    string summary;
+    start_run(100.0);
+    start_case("resets");
+    receiver_watch = 1'b1;
+    if (segment_tracks[0] != 1) begin
+      fail("reset_link_edge needs an event with one track");
+      return;
+    end
+
+    // words queued one per out_clk period
+    link_reference(0, "link reference");
+    for (int w = 1; w <= EDGE_LAST_WORD + 1; w++)
+      if (link_launch[w] - link_launch[0] > 2.0 * core_period * w + 0.01) begin
+        fail($sformatf("reset_link_edge: word %0d of the reference left %0.1f ns after the first, so the words are not queued",
+                       w, link_launch[w] - link_launch[0]));
+        return;
+      end
+    first_offset = 3;
+    while ((first_offset - 2.5) * core_period < link_first_seen - link_launch[0] + 0.01)
+      first_offset++;
+    if (first_offset > 2 * EDGE_FIRST_WORD)
+      fail($sformatf("reset_link_edge: the first word is seen %0.3f ns after its launch, too late to place a reset at word %0d",
+                     link_first_seen - link_launch[0], EDGE_FIRST_WORD));
+
+    summary = "";
+    falling_count = 0;
+    rising_count = 0;
+    for (int offset = 2 * EDGE_FIRST_WORD; offset < 2 * EDGE_LAST_WORD + 2; offset++) begin
+      link_cut_case(0, offset, number);
+      falling = (cut_clock_before === 1'b1);
+      due = falling ? cut_edge : cut_edge - core_period;
+      due_word = int'((due - link_launch[0]) / (2.0 * core_period));
+      phase = falling ? "falling" : "rising";
+      outcome = falling ? "due at that edge, sent whole" : "on the pins at that edge";
+      what = $sformatf("core reset at %0.1f ns, %0d cycles after the first word, a %s edge of out_clk", cut_edge,
+                       offset, phase);
+      summary = {summary, $sformatf(" %0d%s:%0d", offset, phase.substr(0, 0), link_count)};
+      if (cut_clock_before !== 1'b0 && cut_clock_before !== 1'b1) begin
+        fail($sformatf("%s: out_clk is %b before the reset's edge", what, cut_clock_before));
+        continue;
+      end
+      if (falling)
+        falling_count++;
+      else
+        rising_count++;
+      if (link_count == 0)
+        fail($sformatf("%s: no word left, expected words 0 to %0d", what, due_word));
+      else if (link_count != due_word + 1 || link_launch[link_count - 1] < due - 0.01
+               || link_launch[link_count - 1] > due + 0.01)
+        fail($sformatf("%s: %0d words left, the last launched %0.1f ns before the reset's edge; expected word %0d, %s, to be the last",
+                       what, link_count, cut_edge - link_launch[link_count - 1], due_word, outcome));
+      check_link_words(0, number, link_count, what);
+    end
+    $display("core reset by core edge after the first word (f falling, r rising out_clk): words left%s", summary);
+    if (falling_count == 0 || rising_count == 0)
+      fail($sformatf("reset_link_edge: %0d starts at falling and %0d at rising edges of out_clk", falling_count,
+                     rising_count));
+
+    for (int t = 0; t < 2; t++) begin
+      pace(2);
+      send_trigger(t, MODE_EXACT);
+    end
+    drain("events after the core resets at each edge");
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "workload": test_workload();
@@ -2667,6 +2874,8 @@ module otb_chip_tb;
       "reset_link_valid": test_reset_link_valid();
       "reset_drop": test_reset_drop();
       "rst_n_link": test_rst_n_link();
+      "counters_cut": test_counters_cut();
+      "reset_link_edge": test_reset_link_edge();
       "spi_start": begin
         start_run(50.0);
         sweep_spi_start();
