@@ -59,6 +59,11 @@ foreach net [$block getNets] {
     dict set shapes [$net getName] [net_shape $net]
 }
 
+# The nets of the ports join the bond pads to the pad cells outside the core, so no repair
+# buffers them: a hold buffer on cam_data[10]'s port net was routed into the bond pad and shorted
+# there (r18-130-8).
+set_dont_touch [get_nets -of_objects [get_ports *]]
+
 # repair on the extracted wires
 # Hold is repaired first and keeps 0.02 ns in hand, because this extraction reads about 15%
 # more capacitance on routed nets than sign-off's, which put the worst hold ends up to
@@ -149,6 +154,76 @@ write_db $build/8_1_eco.odb
 
 extract_corners 8_1_eco_after
 set after [slack_table]
+
+# second hold round on the routed wires
+# Routing the changed nets can speed up a sibling branch of a net: a scan path into the hit FIFO
+# went from +0.082 ns before the repair to -0.040 ns after it (shift mode, fast corner, r18-5).
+# Hold is repaired once more where the routed layout misses it, and only the nets whose pins
+# changed are routed again.
+set hold_worst 0.0
+foreach scene [scenes $corners] {
+    set hold_worst [expr {min($hold_worst, [lindex [dict get $after $scene] 2])}]
+}
+if {$hold_worst < 0.0} {
+    set round_masters {}
+    set round_status {}
+    foreach inst [$block getInsts] {
+        dict set round_masters [$inst getName] [[$inst getMaster] getName]
+        dict set round_status [$inst getName] [$inst getLocation]
+    }
+    set round_shapes {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        dict set round_shapes [$net getName] [net_shape $net]
+    }
+    global_route -start_incremental
+    repair_timing -hold -hold_margin 0.02 -setup_margin 0.0 -skip_placing_again
+    set round_locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $round_masters $name]} {
+            lappend added $name
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend round_locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $round_locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    foreach inst $round_locked {
+        if {[$inst getLocation] ne [dict get $round_status [$inst getName]]} {
+            incr moved
+            puts "eco: [$inst getName] moved from [dict get $round_status [$inst getName]] to [$inst getLocation] (second round)"
+        }
+    }
+    if {$moved > $eco_moved_cells_allowed} {
+        error "eco: $moved unchanged cells moved in legalization"
+    }
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set name [$net getName]
+        if {![dict exists $round_shapes $name]} {
+            incr created
+            continue
+        }
+        if {[dict get $round_shapes $name] eq [net_shape $net]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr rerouted
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $build/reports/8_1_eco.drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+    check_antennas -report_file $build/reports/8_1_eco.antenna.rpt
+    write_db $build/8_1_eco.odb
+    puts [format "eco: second hold round from %.3f ns" $hold_worst]
+    extract_corners 8_1_eco_after
+    set after [slack_table]
+}
 report_chip_timing 8_1_eco_after [scenes $corners]
 
 set lines [list "eco: [llength $added] cells added, [llength $resized] resized, $removed removed, $moved moved, $rerouted nets rerouted, $created nets new"]
