@@ -95,8 +95,10 @@ proc repair_hold_at_branches {tag pins margin keep cell estimate {cell_delay 0.3
             foreach point [get_property $path points] {
                 set load [get_property $point pin]
                 if {$load eq $pin || [get_property $load direction] ne "input"} continue
-                # an input port starts the path and is no load to put a cell before
+                # an input port starts the path and is no load to put a cell before, and neither
+                # is a pad cell, whose pad pin sits on the bond pad's net outside the core
                 if {[string first / [get_full_name $load]] < 0} continue
+                if {[string match sg13g2_IOPad* [get_property [get_cells -of_objects $load] ref_name]]} continue
                 if {[string match hold_branch_* [get_full_name [get_cells -of_objects $load]]]} continue
                 set setup [get_property $load slack_max]
                 if {$setup - $cost < $keep} continue

@@ -59,11 +59,6 @@ foreach net [$block getNets] {
     dict set shapes [$net getName] [net_shape $net]
 }
 
-# The nets of the ports join the bond pads to the pad cells outside the core, so no repair
-# buffers them: a hold buffer on cam_data[10]'s port net was routed into the bond pad and shorted
-# there (r18-130-8).
-set_dont_touch [get_nets -of_objects [get_ports *]]
-
 # repair on the extracted wires
 # Hold is repaired first and keeps 0.02 ns in hand, because this extraction reads about 15%
 # more capacitance on routed nets than sign-off's, which put the worst hold ends up to
