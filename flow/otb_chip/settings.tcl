@@ -59,12 +59,15 @@ set report_slack_margin 0.5
 # reset_lines: name and clear pins of each line from a reset tree's root, built after placement
 # reset_pull: a list of cells, target cell and share of the way they are moved toward it before legalization
 # The link reset's tree reached the truncation pulse's clear so late that HITS_TRUNCATED missed its
-# edge by 0.30 ns (rst-r18-1), and the core reset's tree reached the controller's state so late
-# that the STATUS read missed by 0.80 ns (rst-r18-2), so those registers take lines off the trees.
+# edge by 0.30 ns (rst-r18-1), the core reset's tree reached the controller's state so late that
+# the STATUS read missed by 0.80 ns (rst-r18-2), and the link reset's tree reached the event
+# store's write registers so late that the SRAMs' enables missed by 0.98 ns (rst-r18-4), so those
+# registers take lines off the trees.
 set reset_lines {
     engine_state {u_iter.state*/RESET_B}
     link_truncated {u_event.cnt_truncated$*/RESET_B}
     link_partial {u_event.cnt_partial$*/RESET_B}
+    link_store {u_event.write_half$*/RESET_B u_event.write_address*/RESET_B u_event.write_valid$*/RESET_B}
 }
 set reset_line_step 350.0
 set reset_line_cell sg13g2_buf_8
