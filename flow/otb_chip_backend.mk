@@ -29,7 +29,8 @@ chip-gds: $(CHIP_GDS) $(CHIP_IMAGE)
 chip-backend: chip-cts chip-final chip-gds
 
 # layout stages, run by the chip's rule for every stage database
-$(CHIP_BUILD)/6_cts.odb: $(CHIP_BUILD)/5_dpl.odb $(CHIP_FLOW)/6_cts.tcl $(CHIP_FLOW)/reset_lines.tcl $(CHIP_BACKEND_COMMON) $(CHIP_SDC)
+$(CHIP_BUILD)/6_cts.odb: $(CHIP_BUILD)/5_dpl.odb $(CHIP_FLOW)/6_cts.tcl $(CHIP_FLOW)/reset_lines.tcl $(CHIP_BACKEND_COMMON) $(CHIP_SDC) \
+	$(TE_LIB_TYP) $(TE_LIB_FAST)
 $(CHIP_BUILD)/7_grt.odb: $(CHIP_BUILD)/6_cts.odb $(CHIP_FLOW)/7_grt.tcl $(CHIP_BACKEND_COMMON) $(CHIP_SDC)
 $(CHIP_BUILD)/8_drt.odb: $(CHIP_BUILD)/7_grt.odb $(CHIP_FLOW)/8_drt.tcl $(CHIP_BACKEND_COMMON)
 $(CHIP_BUILD)/8_1_eco.odb: $(CHIP_BUILD)/8_drt.odb $(CHIP_FLOW)/8_1_eco.tcl $(CHIP_BACKEND_COMMON) $(CHIP_SDC) $(CHIP_SDC_SHIFT)
