@@ -807,7 +807,7 @@ These checks were skipped, waived or not met along the way. The table gives the 
      - make gates-sdf reads the hand-off views of otb_chip and the partition in both grades; release 1.8's figures: see runs record, Gate-level runs with the layout's delays. On the views of final-1.5, those of the chip with the SPI reset ECO, the runs met at the slow and fast corners (sdf-slow-5, sdf-fast-5), reset_link included, and ten bad delay files failed, among them the link pointers' clears 4 ns late (sdf-bad-7).
      - the simulator's SRAM models report no timing-check violation in any run, so setup and hold at the SRAM pins rest on sign-off alone. A violating synchronizer first stage resolves the same way every time, so the Gray coding and the skew bound of the crossings rest on sign-off (design review G2).
    * - glitch power
-     - chip 84.63 mW against 90.0 mW; partitions 14.51 to 14.55 mW, over the partition's 14.08 mW (glitch-power-1 against zero-power-1 on release 1.3's views, +2.3% for the chip); release 1.8's figures: see runs record, Glitch power
+     - chip 84.63 mW against 90.0 mW; partitions 14.51 to 14.55 mW, over the partition's 14.08 mW (glitch-power-1 against zero-power-1 on release 1.3's views, +2.3% for the chip). The partition of release 1.8 is byte for byte release 1.3's; the chip's glitch power was not measured on release 1.8's views
      - the partition's limit of 14.08 mW is its release 1.2 figure without delays, so any glitch power exceeds it.
 
 Unit and wrapper ports

@@ -1,8 +1,8 @@
 Release notes
 =============
 
-A release of Rockfowl-OTB is a commit that one ``make signoff SIGNOFF_FLAGS=--record`` builds and signs off from a clean clone with an empty build folder, and the run that did so names the release's figures.
-From release 1.2 on, the product is the chip with the metal-only SPI reset ECO (``otb_chip_eco``), and the chip as frozen (``otb_chip``) stays OPEN on the listed reset_spi miss that the ECO mends.
+A release of Rockfowl-OTB is a commit that one ``make signoff SIGNOFF_FLAGS=--record`` builds and signs off from a clean clone with an empty build folder, and the run that did so names the release's figures. Release 1.8 departs from this, as its section says.
+From release 1.2 to release 1.7 the product was the chip with metal-only ECOs (``otb_chip_eco``, then ``otb_chip_eco2``); from release 1.8 on it is ``otb_chip`` again, laid out from rtl/.
 Release 1.5 added the 130 MHz grade (``track_engine_130``, ``otb_chip_130``) beside the released 117.5 MHz grade.
 Every figure below names its run, and the runs are recorded in the runs record (Runs).
 
@@ -50,6 +50,29 @@ The tags are not in every clone, so the repository names its releases here and i
      - 40323b0
      - final-1.7
      - v1.7, the commit whose release notes state this release's CI time
+   * - 1.8
+     - 54ea7d6 (the runs of final-1.8 in one build folder, see Release 1.8)
+     - final-1.8
+     - v1.8, the commit whose release notes state this release's CI time
+
+Release 1.8
+-----------
+
+Release 1.8 mends five RTL faults of release 1.7's product and grade at their cause and lays both grades out anew from the mended RTL (runs record RTL faults of release 1.8).
+The two ECO patches are folded into rtl/ (commit 9568c4d), so the product is again ``otb_chip``, synthesized and laid out from rtl/, and the 130 MHz grade ``otb_chip_130`` comes from the same RTL. The ECO levels ``otb_chip_eco`` and ``otb_chip_eco2`` with their make files, scripts and patches stay in the tree outside the build and CI, and run at release 1.7's commit 40323b0.
+
+* The pairing counts the frames and windows that the receivers take (their in_frame and in_window, synchronized to core_clk and gated by their side's reset), so a frame or window rising between the link reset's releases no longer shifts the pairing of every later event.
+* 16 closed triggers wait for the event store. A trigger that the queue cannot hold is counted behind it and gives its record in its place, flagged no_frame and no_window; the event numbers never skip. A window whose t0 the PMT side's queue of four cannot hold gives its event flagged no_t0 once the window has ended.
+* A frame whose end mark was lost ends once the camera side's frame state has fallen and the hit FIFO holds nothing of it, so no record waits for a frame that the camera may never send.
+* EVENTS and TRACKS count a record when its last word leaves the pins, and the link's output registers read ``link_request``, a copy of the core reset's request that changes only where out_clk rises. The reset assertion run takes it as the request's companion ([[companion]] rows, ``make link-request-check``).
+* Two changes came from the layouts: the event store's write data loads whenever the hit FIFO shows an entry, and the link's hold after rst_n lasts through the first falling edge of out_clk, which a simulation that starts in reset needs.
+* The chip's routed ECO repairs hold once more on the routed wires where routing the changed nets sped up a sibling branch, and the hold repair at the branch no longer puts a cell before a pad cell's pin. The reset lines of the released grade take the controller's state, the truncation and partial-hit pulses and the event store's write registers.
+* counters_cut and reset_link_edge test items 4 and 5 in the chip's bench: both fail on the RTL before the mends and pass on release 1.8's RTL in both grades. The tests of items 1 to 3 (link_release, trigger_queue, end_mark_lost), with reset_link_fall and reset_counts on items 5 and 4, landed after the sign-off runs; they pass on release 1.8's RTL in both grades (bench runs mt-bench-1 and mt-bench-130-1, 18 of 18 lines each), and CI runs them.
+
+Release 1.8 was not built by one make in a clean clone. Its runs, final-1.8, are the lines of ``make signoff SIGNOFF_FLAGS=--record`` run one by one in the development build folder at commit 54ea7d6, after the layouts had been made there: the partitions' sign-offs (te-signoff-18, te130-signoff-4), then the chips' (chip-signoff-15, chip130-signoff-4) and every own check with its bad inputs, all with exit status 0, with the lock compared.
+A clean clone of 54ea7d6 with an empty build folder rebuilt the netlists and final DEFs of both grades' chips and partitions byte for byte as those that the runs read (10 files, scripts/release_hashes.py against the build folder's digests), so the runs stand for that commit.
+The product passed with 30 checks and its partition with 29, the 130 MHz grade's chip with 30 and its partition with 29. The reset assertion run passes in both grades with no listed miss (rst-rel-6, rst-130-11), the strict antenna deck finds no item on any GDS, and the partition's netlist and final DEF are byte for byte release 1.3's (``make release-hashes-check``, 3 of 3 files). Both grades' chip files are recorded in runs/hashes_1.8.csv and runs/hashes_130_1.8.csv, and the figures of the product's and partition's reports in runs/figures_1.8.csv.
+The gate-level runs with delays (``make gates-sdf``) pass but for the scan pattern at the slow corner in both grades and the 130 MHz grade's rst_n sweep at the slow corner (runs record Gate-level runs with the layout's delays, signoff/pending). No release bars were run for release 1.8.
 
 Release 1.7
 -----------

@@ -194,3 +194,8 @@ Open
 The margin to the limit is under 1% on the worst nets, so a later route change at the chip, such as an ECO, can push a net over 200 without the router's check seeing it.
 The strict deck does not say which input of a multi-input cell carries the reported gate, and antenna_nets.py lists all of them.
 The deck's ratios were not compared with a second tool.
+
+Release 1.8
+-----------
+
+The strict deck found no item on the GDS of release 1.8's product and partition (``make antenna-strict-te antenna-strict`` in final-1.8: 0 items on 0 gates for track_engine and otb_chip) nor on the 130 MHz grade's (``make GRADE=130 antenna-strict-te antenna-strict``: 0 items for otb_chip_130, the deck taking 1,152 s), and its bad inputs failed as they must.

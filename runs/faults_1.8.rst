@@ -1,7 +1,7 @@
 RTL faults of release 1.8: pairing, trigger loss, held events, counters and the link's request
 ==============================================================================================
 
-Release 1.7's product (otb_chip_eco2) and its 130 MHz grade carried five RTL faults, each shown by a test that the testbench now runs (Reset tests and fault tests of release 1.8, below).
+Release 1.7's product (otb_chip_eco2) and its 130 MHz grade carried five RTL faults, each shown by a test that the testbench now runs (Tests, below).
 Release 1.8 mends them in rtl/ itself, into which the two ECO patches of releases 1.2 and 1.7 were first folded (commit 9568c4d), and lays out both grades anew from that RTL.
 The product is again the level otb_chip. The ECO levels otb_chip_eco and otb_chip_eco2, their scripts and patches stay in the tree outside the build and CI, and run at release 1.7's commit 40323b0.
 
@@ -31,15 +31,18 @@ Causes and mends
      - The link's output registers read the core reset's request itself, which changes at any core edge, also at the one that makes out_clk fall.
      - They read link_request, which takes the counter's next value only at edges where out_clk rises, so it equals the request at every edge that clocks them and never changes there (link-request-check).
 
-Two more changes came from the layouts of the mended RTL.
-The 130 MHz grade's first routed layout missed setup by 0.056 ns at the event store's write data, whose load enable hung on the hit FIFO's read mux, the pairing's head mux and the frame compare, so the write data now loads at every edge (the store reads it only in the cycle after a hit).
-The partition's sign-off, whose gate-level runs use the chip's testbench from a random start, sent a word 140 ns after time 0 with seed 3: out_clk is low during rst_n, so the link's falling-edge registers see no edge before the release, and a simulation that starts in reset gives their asynchronous clear no edge either. The link's hold after rst_n now lasts through the first falling edge.
+Three more RTL changes came from the layouts and runs of the mended RTL.
+
+* The 130 MHz grade's first routed layout missed setup by 0.056 ns at the event store's write data, whose load enable, entry_hit, hung on the hit FIFO's read mux, the pairing's head mux and the frame compare. Loading it at every edge then sampled the FIFO slot that the camera side writes next while the FIFO was empty: the product's gate-level runs with delays found 198 setup violations on write_data (sdf-slow-workload on the views of layout r18-4). It now loads whenever the FIFO shows an entry (entry_valid, from the synchronized pointers), which keeps the frame compare off the path and samples only written entries.
+* The partition's sign-off, whose gate-level runs use the chip's testbench from a random start, sent a word 140 ns after time 0 with seed 3: out_clk is low during rst_n, so the link's falling-edge registers see no edge before the release, and a simulation that starts in reset gives their asynchronous clear no edge either. The link's hold after rst_n now lasts through the first falling edge.
+* The mutants step's run without a mutant (random start, seed 7) took a random in_frame of a camera side whose clock had not yet run for a frame, so the receivers' frame and window states reach the pairing only once their side has left reset, as the hit FIFO's read side already waits for its write side.
 
 Layouts
 -------
 
 Both grades keep the frozen 3,453 um outline, whose own region now starts at 52.6% (released grade) and 52.7% (130 MHz grade), inside the floorplan check's band of 51% to 53%.
 A first trial kept a lost count for each queue entry and put the 130 MHz grade's own region at 53.4%, and sized the released grade's die at 3,464 um, so the count went behind the queue.
+The table gives the flow's own figures after the routed ECO (setup at the slow corner, hold at the worst scene) and the reset assertion run on each layout that reached it.
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +53,7 @@ A first trial kept a lost count for each queue entry and put the 130 MHz grade's
      - Result
    * - r18-1
      - released grade, first layout of the mended RTL
-     - routed, setup +0.408 ns, hold +0.024 ns; rst-r18-1: 15 failures, out_last under the core reset (-0.936 ns) and HITS_TRUNCATED under the link reset (-0.297 ns)
+     - setup +0.408 ns, hold +0.024 ns; rst-r18-1: 15 failures, out_last under the core reset (-0.936 ns) and HITS_TRUNCATED under the link reset (-0.297 ns)
    * - r18-130-2
      - 130 MHz grade, first layout
      - setup -0.056 ns after detailed routing at u_event.write_data; the routed ECO left cam_data[4] open and stopped
@@ -65,15 +68,29 @@ A first trial kept a lost count for each queue entry and put the 130 MHz grade's
      - the routed ECO's setup repair added 686 buffers and shifted 24 unchanged cells, over the 10 allowed; stopped by the flow
    * - r18-4
      - receivers' reset gating, engine_state line in the released grade
-     - setup +0.401 ns, hold +0.091 ns (10_final); rst-r18-3: PASS, no listed miss
+     - setup +0.401 ns, hold +0.091 ns; rst-r18-3: PASS, no listed miss; gate-level runs with delays: 198 setup violations on write_data (above)
    * - r18-130-7
      - receivers' reset gating, 40 shifted cells allowed
-     - setup -0.278 ns before the routed ECO, +0.118 ns after (1,188 cells added, 6 shifted, no DRC), hold +0.071 ns; rst-130-r18-2: PASS but for three listed misses (the event store's SRAM pins 0.86 ns, UNPAIRED 0.018 ns, rst_n into the SPI shift register 0.34 ns)
+     - setup -0.278 ns before the routed ECO, +0.118 ns after (1,188 cells added, 6 shifted), hold +0.071 ns; rst-130-r18-2: three misses, the event store's SRAM pins 0.86 ns, UNPAIRED 0.018 ns, rst_n into the SPI shift register 0.34 ns; sign-off's port skew in shift mode 1.234 ns against 1.2 ns
+   * - r18-5, r18-130-8
+     - write data loaded on entry_valid
+     - released: -0.040 ns hold in shift mode at the fast corner after the routed ECO, on a scan path into a hit FIFO entry that had +0.082 ns before the repair; grade: the tester hold repair at the branch put a delay cell before u_pad_cam_data_10.u_pad/pad, on the port's net, which the router took into the bond pad (12 violations)
+   * - r18-6
+     - port nets dont_touch, a second hold round after routing
+     - the supply ports' nets became dont_touch too and the fill found 145,676 supply pins unconnected; in the grade the branch repair stopped on the dont_touch net
+   * - r18-7, r18-130-9
+     - the branch repair skips pad cells' pins, no dont_touch
+     - released: setup +0.569 ns, hold +0.034 ns after a second hold round from -0.040 ns; rst-r18-4: the event store's SRAM enables 0.98 ns late under the link reset. Grade: setup +0.206 ns, hold +0.095 ns, no DRC; rst-130-r18-3: PASS, no listed miss
+   * - r18-8
+     - released grade, link_store line to the event store's write registers
+     - setup +0.587 ns, hold +0.079 ns, no DRC; rst-r18-5: PASS, no listed miss
+
+r18-8 and r18-130-9 are release 1.8's layouts.
+A clean clone at 11d2cb8 rebuilt layouts r18-4 and r18-130-7 into an empty build folder with netlists and final DEFs byte for byte equal to those of the development folder (8 files, scripts/release_hashes.py), so a layout there is what its commit builds; the same check of the final layouts is in the sign-off record.
 
 The reset assertion run takes companions since this release: a register that takes the source's next value at every edge that captures a path from it holds the source's value there, named in the table's [[companion]] rows (link_request of the core reset's counter), with link-request-check as its testbench assertion and companion_unlisted.txt as the bad input.
 
 Not done
 --------
 
-* The 130 MHz grade keeps three listed reset assertion misses; no further layout was tried after r18-130-7.
 * The mutant proofs of tests/cases/mutant_96 were written for release 1.4's pairing and do not apply to this RTL; they were not run.

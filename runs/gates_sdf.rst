@@ -568,3 +568,23 @@ The model arcs of each cell type were not compared one by one with the annotated
 The spi_cs_n phase against core_clk was not swept.
 The resets placed from a word assume that out_valid rises at its pin as long after every launch as in the reference event. A later rise fails the run on a late release.
 The chase rests on how the events fall against their anchors. A layout whose events scatter more could need more than its 24 tries, and the run would then fail on a missed cycle.
+
+Release 1.8
+-----------
+
+``make gates-sdf`` on the hand-off views of release 1.8's product (layout r18-8) and ``make GRADE=130 gates-sdf`` on the grade's (layout r18-130-9), 13 bench runs and one scan pattern at each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - sdf-slow-r18-1, sdf-fast-r18-1
+     - product: 12 of 13 bench runs pass at the slow corner and 11 at the fast corner; workload (fast), reset_offer (fast) and reset_all (slow) fail only on 1 to 11 setup reports at the first stages of the receivers' new frame and window state synchronizers; the fast scan passes, the slow scan reads 30 bits of chain 1 wrong after 19 setup reports at its capture edge (u_track1's bank words, u_out's entries 6 and 7, up to 83 ps short)
+   * - sdf-slow-r18-2, sdf-fast-r18-2
+     - the three bench runs again with those first stages listed in the judge (scripts/gates_sdf.py, FIRST_STAGES): all pass; the slow scan fails as before, the fast scan passes
+   * - sdf-slow-130-r18-1, sdf-fast-130-r18-1
+     - grade: every run passes at the fast corner, the scan included, with the new first stages listed; at the slow corner rst_n_link fails on the rst_n race of Design review A1 (out_data changes 0.357 ns before the receiver's edge) and the scan reads 147 bits of chains 1 and 3 wrong; the other 12 bench runs pass
+
+The earlier views of layout r18-4, whose event store loaded its write data at every edge, gave 198 setup reports on write_data in sdf-slow-workload (runs record RTL faults of release 1.8).
+The gate-level runs with delays do not include the tests of release 1.8's faults. The typical corner and glitch power were not run on release 1.8's views.

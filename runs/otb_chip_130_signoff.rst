@@ -144,3 +144,29 @@ Its release bars chip130-release-3 on the same layout pass with 31 checks, and t
 
     SIGNOFF PASS otb_chip_130: 31 passed; not applicable: frozen, rebuilt, faults
 
+
+Release 1.8
+-----------
+
+The 130 MHz grade of release 1.8 is laid out from the same rtl/ as the product (layout r18-130-9, runs record RTL faults of release 1.8). chip130-signoff-4 and te130-signoff-4, in the build folder of final-1.8 at commit 54ea7d6 with the lock compared::
+
+    SIGNOFF PASS otb_chip_130: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS track_engine_130: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - otb_chip_130 (chip130-signoff-4)
+   * - setup, hold (worst mode and corner)
+     - +0.206 ns, +0.090 ns
+   * - func setup at the typical and fast corners
+     - +1.508 ns, +1.476 ns
+   * - power at 7.692 ns, clock network; partition
+     - 88.50 mW, 9.54 mW; 14.41 mW
+   * - hit rate
+     - 16.251 Mhits/s
+   * - static IR drop
+     - 0.63%
+   * - core_clk insertion and skew (own clock check)
+     - 3.78 ns, 0.706 ns (slow); 1.60 ns, 0.264 ns (fast)

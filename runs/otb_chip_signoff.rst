@@ -714,3 +714,38 @@ Its release bars chip-eco2-release-1 (``signoff run signoff/otb_chip_eco2.toml -
 
     SIGNOFF PASS otb_chip_eco2: 32 passed; not applicable: rebuilt, faults
 
+
+Release 1.8
+-----------
+
+The product of release 1.8 is otb_chip again, laid out from rtl/ with the release's mends (layout r18-8, runs record RTL faults of release 1.8). chip-signoff-15, ``make signoff-chip SIGNOFF_FLAGS=--record`` in the build folder of final-1.8 at commit 54ea7d6 with the lock compared::
+
+    SIGNOFF PASS otb_chip: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Its partition's run te-signoff-18 passed with 29 checks on the same build, and the partition's netlist and final DEF are byte for byte those of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - otb_chip (chip-signoff-15)
+   * - setup, hold (worst mode and corner)
+     - +0.599 ns (func, slow), +0.076 ns (shift, fast)
+   * - func setup at the typical and fast corners
+     - +1.231 ns, +1.606 ns
+   * - power at 8.51 ns, clock network
+     - 80.77 mW, 8.09 mW
+   * - static IR drop
+     - 0.56% (6.77 mV)
+   * - coverage of lines and branches by the chip's bench
+     - 97.4%, 96.8%
+   * - mutants caught, control
+     - 90%, 95%; survivors 3, 5, 19 and control 98
+   * - cycles per hit, partition wake
+     - 8, 4
+   * - router violations, DRC
+     - 0, 0
+
+The bench carries counters_cut and reset_link_edge (issue items 4 and 5), and gatesim runs the bench on the synthesized and routed netlists (24 of 24). reset_spi passes on the RTL, which holds the SPI reset fix, so the frozen chip's reset_spi rows have left signoff/pending.
+Crossings lists the receivers' frame and window states into their core_clk synchronizers, which the chip's first run of this RTL found unlisted.
+The equivalence proof compares with scan_en low and leaves the scan outputs out, as before.

@@ -7,3 +7,4 @@ version,commit_built,release_run,tag,tag_commit,note
 1.5,76b67fd,final-1.5,v1.5,f9262b0,130 MHz grade added
 1.6,9ead0ef,final-1.6,v1.6,,130 MHz grade re-laid for the reset assertion; released grade byte-equal to 1.3
 1.7,40323b0,final-1.7,v1.7,,product otb_chip_eco2 with the reset assertion ECO; 130 MHz grade from the RTL with both patches; released chain byte-equal to 1.3
+1.8,54ea7d6,final-1.8,v1.8,,product otb_chip again from the mended RTL in both grades; ECO levels out of the build

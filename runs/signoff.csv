@@ -1,35 +1,35 @@
 name,figure,value
 otb_chip,bench_cycles_per_hit,8
 otb_chip,bench_wake_cycles_max,4
-otb_chip,cell_area_um2,671698
-otb_chip,core_area_um2,7.44602e+06
+otb_chip,cell_area_um2,688480
+otb_chip,core_area_um2,7.44995e+06
 otb_chip,die_area_um2,1.19232e+07
-otb_chip,excepted_endpoints,5159
+otb_chip,excepted_endpoints,5207
 otb_chip,exceptions,23
-otb_chip,hold_slack_ns,0.024304
+otb_chip,hold_slack_ns,0.075984
 otb_chip,max_delays_ns,103.54
 otb_chip,period_ns,8.51
-otb_chip,power_mw,79.5144
-otb_chip,setup_slack_ns,0.686821
-otb_chip,synth_cells,30504
-otb_chip,timed_endpoints,26206
-otb_chip,wire_length_um,2.76937e+06
+otb_chip,power_mw,80.7726
+otb_chip,setup_slack_ns,0.599112
+otb_chip,synth_cells,31371
+otb_chip,timed_endpoints,27006
+otb_chip,wire_length_um,3.06209e+06
 otb_chip_130,bench_cycles_per_hit,8
 otb_chip_130,bench_wake_cycles_max,4
-otb_chip_130,cell_area_um2,669646
+otb_chip_130,cell_area_um2,689479
 otb_chip_130,core_area_um2,7.44995e+06
 otb_chip_130,die_area_um2,1.19232e+07
-otb_chip_130,excepted_endpoints,5179
+otb_chip_130,excepted_endpoints,5323
 otb_chip_130,exceptions,23
 otb_chip_130,hit_rate_mhits,16.2507
-otb_chip_130,hold_slack_ns,0.040245
+otb_chip_130,hold_slack_ns,0.089985
 otb_chip_130,max_delays_ns,100.268
 otb_chip_130,period_ns,7.692
-otb_chip_130,power_mw,86.3106
-otb_chip_130,setup_slack_ns,0.254808
-otb_chip_130,synth_cells,30820
-otb_chip_130,timed_endpoints,26212
-otb_chip_130,wire_length_um,2.73933e+06
+otb_chip_130,power_mw,88.4964
+otb_chip_130,setup_slack_ns,0.206425
+otb_chip_130,synth_cells,31506
+otb_chip_130,timed_endpoints,27006
+otb_chip_130,wire_length_um,3.06278e+06
 otb_chip_eco,bench_cycles_per_hit,8
 otb_chip_eco,bench_wake_cycles_max,4
 otb_chip_eco,cell_area_um2,671698
@@ -70,7 +70,7 @@ track_engine,exceptions,6
 track_engine,hold_slack_ns,0.069046
 track_engine,max_delays_ns,4
 track_engine,period_ns,8.51
-track_engine,power_mw,13.3265
+track_engine,power_mw,13.3271
 track_engine,setup_slack_ns,0.322231
 track_engine,synth_cells,6882
 track_engine,timed_endpoints,3489
@@ -85,7 +85,7 @@ track_engine_130,exceptions,6
 track_engine_130,hold_slack_ns,0.086859
 track_engine_130,max_delays_ns,4
 track_engine_130,period_ns,7.692
-track_engine_130,power_mw,14.4043
+track_engine_130,power_mw,14.4055
 track_engine_130,setup_slack_ns,0.152336
 track_engine_130,synth_cells,7475
 track_engine_130,timed_endpoints,3489
