@@ -342,6 +342,47 @@ def no_hits():
     return builder.finish()
 
 
+def link_release():
+    builder = CaseBuilder(11, model.Config())
+    rng = builder.rng
+
+    # a lone frame and a lone window for the release, then two paired events, a window and a frame
+    builder.add(builder.noise(5, 0), None)
+    builder.add(None, builder.window())
+    for _ in range(2):
+        total = rng.randint(12, 14)
+        builder.event([12], total - 12)
+    builder.add(None, builder.window())
+    builder.add(builder.frame(0, [10], 1), None)
+    return builder.finish()
+
+
+def trigger_queue():
+    builder = CaseBuilder(12, model.Config(peak_threshold=8))
+    rng = builder.rng
+
+    # a long event of eight lines and a short one that waits in the other half
+    builder.event([64] * 8, 0)
+    builder.event([], 5)
+
+    # ten frames with no hits, nine windows alone, ten short paired events
+    for _ in range(10):
+        builder.add([], None)
+    for _ in range(9):
+        builder.add(None, builder.window())
+    for _ in range(10):
+        window = builder.window()
+        builder.add(builder.noise(rng.randint(1, 2), builder.t0_of(window)), window)
+
+    # a frame that fills the hit FIFO, one that loses its end mark, two windows, then a paired event
+    builder.add(builder.noise(15, 0), None)
+    builder.add(builder.noise(3, 0), None)
+    builder.add(None, builder.window())
+    builder.add(None, builder.window())
+    builder.event([12], 2)
+    return builder.finish()
+
+
 GENERATORS = {
     "workload": workload,
     "r1_centre": r1_centre,
@@ -353,6 +394,8 @@ GENERATORS = {
     "spi_mask": spi_mask,
     "saturation_tie": saturation_tie,
     "no_hits": no_hits,
+    "link_release": link_release,
+    "trigger_queue": trigger_queue,
 }
 
 BANK_CASES = {"r1_centre"}
