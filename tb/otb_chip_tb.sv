@@ -28,6 +28,7 @@ module otb_chip_tb;
 
   localparam logic [15:0] CHIP_ID = 16'h0B71;
 
+  localparam int FLAG_NO_T0 = 8;
   localparam int FLAG_NO_WINDOW = 9;
   localparam int FLAG_TRUNCATED = 11;
   localparam int FLAG_END_LOST = 12;
@@ -42,6 +43,7 @@ module otb_chip_tb;
   localparam int MODE_ABORT_OK = 2;
   localparam int MODE_REDUCED = 3;
   localparam int MODE_TRUNCATED = 4;
+  localparam int MODE_QUEUED = 5;
 
   localparam int PROBE = -1;
 
@@ -119,6 +121,7 @@ module otb_chip_tb;
   bit cam_run = 1'b0;
   bit pmt_run = 1'b0;
   real cam_stretch = 0.0;
+  real pmt_stretch = 0.0;
 
   task automatic core_clock_loop();
     forever begin
@@ -141,7 +144,8 @@ module otb_chip_tb;
   task automatic pmt_clock_loop();
     forever begin
       wait (pmt_run);
-      #(pmt_period / 2.0);
+      #(pmt_period / 2.0 + pmt_stretch);
+      pmt_stretch = 0.0;
       pmt_clk = 1'b1;
       #(pmt_period / 2.0);
       pmt_clk = 1'b0;
@@ -384,6 +388,7 @@ module otb_chip_tb;
   int received_hits [MAX_SENT];
   int received_flags [MAX_SENT];
   bit sent_received [MAX_SENT];
+  bit sent_late [MAX_SENT];
   real event_first_time [MAX_SENT];
   real event_last_time [MAX_SENT];
   int rx_next = 0;
@@ -430,6 +435,7 @@ module otb_chip_tb;
     sent_mode[sent_count] = mode;
     sent_hits[sent_count] = hits;
     sent_received[sent_count] = 1'b0;
+    sent_late[sent_count] = 1'b0;
     sent_count++;
     next_number = (next_number + 1) % 256;
   endtask
@@ -546,6 +552,41 @@ module otb_chip_tb;
     return 1'b1;
   endfunction
 
+  // record of an event that waited behind a long one: hits may be dropped at the hit FIFO, its end
+  // mark lost, and the t0 of its window lost in a full t0 queue (flag no_t0, t0 0)
+  function automatic bit event_queued(input int j, output string why);
+    int t;
+    int base;
+    logic [15:0] flags;
+    logic [15:0] extra;
+    t = sent_trigger[j];
+    base = segment_start[t] + 12 * segment_tracks[t];
+    flags = expected_word[base] & 16'h3F00;
+    extra = (rx_record[0] & 16'h3F00) & ~flags;
+    if (rx_record[0][7:0] != 8'(sent_number[j])) begin
+      why = $sformatf("event number %0d, expected %0d", rx_record[0][7:0], sent_number[j]);
+      return 1'b0;
+    end
+    if ((rx_record[0] & 16'h3F00 & flags) != flags || (extra & ~16'h1100) != 16'h0000) begin
+      why = $sformatf("event word 0 is %04h, flags expected %04h (end_lost and no_t0 free)", rx_record[0], flags);
+      return 1'b0;
+    end
+    if (extra[FLAG_NO_T0] ? rx_record[1] != 16'h0000 : rx_record[1] != expected_word[base + 1]) begin
+      why = $sformatf("t0 word is %04h, expected %04h%s", rx_record[1], expected_word[base + 1],
+                      extra[FLAG_NO_T0] ? " or 0 with no_t0" : "");
+      return 1'b0;
+    end
+    if (int'(rx_record[2][3:0]) != rx_track_count) begin
+      why = $sformatf("track count %0d with %0d track records", rx_record[2][3:0], rx_track_count);
+      return 1'b0;
+    end
+    if (int'(rx_record[2][15:6]) > sent_hits[j]) begin
+      why = $sformatf("hit count %0d of %0d hits sent", rx_record[2][15:6], sent_hits[j]);
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   task automatic rx_event();
     string why;
     string first_why;
@@ -574,6 +615,8 @@ module otb_chip_tb;
         matched = 1'b1;
       else if (sent_mode[j] == MODE_REDUCED || sent_mode[j] == MODE_TRUNCATED)
         matched = event_reduced(j, sent_mode[j] == MODE_TRUNCATED, why);
+      else if (sent_mode[j] == MODE_QUEUED)
+        matched = event_queued(j, why);
       if (matched) begin
         sent_received[j] = 1'b1;
         received_hits[j] = int'(rx_record[2][15:6]);
@@ -586,7 +629,7 @@ module otb_chip_tb;
       if (first_why == "")
         first_why = $sformatf("trigger %0d (case %s index %0d, event %0d): %s", j, case_name, sent_trigger[j],
                               sent_number[j], why);
-      if (sent_mode[j] != MODE_ABSENT_OK && sent_mode[j] != MODE_ABORT_OK) begin
+      if (sent_mode[j] != MODE_ABSENT_OK && sent_mode[j] != MODE_ABORT_OK && !sent_late[j]) begin
         fail($sformatf("event record %04h %04h %04h %04h mismatch for trigger %0d (case %s index %0d, event %0d): %s%s",
                        rx_record[0], rx_record[1], rx_record[2], rx_record[3], j, case_name, sent_trigger[j],
                        sent_number[j], why, j == rx_next ? "" : {", after skipping ", first_why}));
@@ -662,7 +705,7 @@ module otb_chip_tb;
 
   function automatic bit settled(input int j);
     for (int k = rx_next; k <= j; k++)
-      if (sent_mode[k] != MODE_ABSENT_OK && sent_mode[k] != MODE_ABORT_OK)
+      if (sent_mode[k] != MODE_ABSENT_OK && sent_mode[k] != MODE_ABORT_OK && !sent_late[k])
         return 1'b0;
     return 1'b1;
   endfunction
@@ -720,9 +763,12 @@ module otb_chip_tb;
     endcase
   endfunction
 
+  // words of a frame with no hits
+  int empty_frame_words = 1;
+
   task automatic camera_frame(input int first, input int hits);
     int words;
-    words = (hits == 0) ? 1 : 3 * hits;
+    words = (hits == 0) ? empty_frame_words : 3 * hits;
     if (!cam_run) begin
       cam_run = 1'b1;
       repeat (4 + $urandom_range(0, lead_extra)) @(posedge cam_clk);
@@ -733,6 +779,13 @@ module otb_chip_tb;
     if (words * cam_period < 45.0)
       cam_stretch = 45.0 - words * cam_period;
     cam_change_wait();
+    camera_words(first, hits);
+  endtask
+
+  // the frame from its rise, which is now
+  task automatic camera_words(input int first, input int hits);
+    int words;
+    words = (hits == 0) ? empty_frame_words : 3 * hits;
     cam_frame = 1'b1;
     cam_data = (hits == 0) ? 16'h0000 : cam_word(first, 0);
     last_rise = $realtime;
@@ -761,6 +814,11 @@ module otb_chip_tb;
     end else
       repeat (4) @(posedge pmt_clk);
     pmt_change_wait(1'b0);
+    pmt_samples(first);
+  endtask
+
+  // the window from its rise, which is now
+  task automatic pmt_samples(input int first);
     pmt_frame = 1'b1;
     last_rise = $realtime;
     for (int k = 0; k < 512; k++) begin
@@ -1457,7 +1515,7 @@ module otb_chip_tb;
   // PMT window, the first word of the event or the first word of its event record. The first word of
   // each record moves by a cycle or an out_clk period against these from one event to the next, so
   // the cycles that a record's own first word comes too late to place are chased from an earlier point.
-  int link_hits [17][2];
+  int link_hits [64][2];
   int link_idle = 0;
 
   // cycles the sweep must hit
@@ -2527,6 +2585,482 @@ module otb_chip_tb;
     sweep_resets(SWEEP_DROP, RESET_CORE, change, "the drop count (+ counted, - not counted)");
   endtask
 
+  // link_release: a lone frame or window rising around the release of a link reset or of rst_n
+  // The receivers leave the link reset on their own clocks and take a frame only after a low
+  // sample of its pin, while the pairing counts rises in the core. A rise between the two releases
+  // must be taken or ignored on both sides alike, and the events after it must keep their own hits
+  // and t0. The output is compared word by word with both outcomes, so a shifted pairing shows.
+  localparam int RELEASE_LONE_FRAME = 0;
+  localparam int RELEASE_LONE_WINDOW = 1;
+  localparam int RELEASE_FIRST_EVENT = 2;
+  localparam int RELEASE_EVENTS = 4;
+  localparam logic [15:0] RELEASE_RST_N = 16'h0000;
+
+  // the next edge of a running clock is moved, as a short stop between frames, so that a later
+  // edge falls at edge_time
+  task automatic align_cam_edge(input real edge_time);
+    real start;
+    real stretch;
+    @(posedge cam_clk);
+    start = $realtime + cam_period;
+    stretch = (edge_time - start) - cam_period * $floor((edge_time - start) / cam_period);
+    cam_stretch = stretch;
+  endtask
+
+  task automatic align_pmt_edge(input real edge_time);
+    real start;
+    real stretch;
+    @(posedge pmt_clk);
+    start = $realtime + pmt_period;
+    stretch = (edge_time - start) - pmt_period * $floor((edge_time - start) / pmt_period);
+    pmt_stretch = stretch;
+  endtask
+
+  // a lone frame or window whose pin rises at rise_time, 2 ns after an edge of its clock
+  task automatic lone_trigger_at(input int t, input real rise_time);
+    real edge_time;
+    edge_time = rise_time - 2.0;
+    if (trigger_word[t][16]) begin
+      align_cam_edge(edge_time);
+      #(edge_time - 0.5 - $realtime);
+      @(posedge cam_clk);
+      #2.0;
+      camera_words(trigger_hit_base[t], int'(trigger_word[t][15:0]));
+    end else begin
+      align_pmt_edge(edge_time);
+      #(edge_time - 0.5 - $realtime);
+      @(posedge pmt_clk);
+      #2.0;
+      pmt_samples(trigger_sample_base[t]);
+    end
+    last_end = $realtime;
+  endtask
+
+  // the link's words for the release case, with the lone trigger's record or without it
+  logic [15:0] release_expected [2][64];
+  int release_words [2];
+
+  task automatic release_streams(input int lone);
+    int count;
+    for (int taken = 0; taken < 2; taken++) begin
+      count = 0;
+      for (int k = taken ? -1 : 0; k < RELEASE_EVENTS; k++) begin
+        int t;
+        t = (k < 0) ? lone : RELEASE_FIRST_EVENT + k;
+        for (int w = 0; w < 12 * segment_tracks[t] + 4; w++)
+          release_expected[taken][count++] = stream_word(t, k + taken, w);
+      end
+      release_words[taken] = count;
+    end
+  endtask
+
+  function automatic bit release_prefix(input int taken);
+    if (link_count > release_words[taken])
+      return 1'b0;
+    for (int w = 0; w < link_count; w++)
+      if (link_word[w] !== release_expected[taken][w])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // event records of a word stream, as number, flags, t0 and hits
+  function automatic string release_records(input bit received, input int taken);
+    string text;
+    logic [15:0] word;
+    int count;
+    text = "";
+    count = received ? link_count : release_words[taken];
+    for (int w = 0; w < count; w++) begin
+      word = received ? link_word[w] : release_expected[taken][w];
+      if (word[15:14] == 2'b10 && w + 3 < count) begin
+        logic [15:0] t0_word;
+        logic [15:0] count_word;
+        t0_word = received ? link_word[w + 1] : release_expected[taken][w + 1];
+        count_word = received ? link_word[w + 2] : release_expected[taken][w + 2];
+        text = {text, $sformatf(" [event %0d flags %02h t0 %0d hits %0d tracks %0d]", word[7:0], word[13:8],
+                                t0_word[12:0], count_word[15:6], count_word[3:0])};
+        w += 3;
+      end else if (word[15:14] == 2'b01)
+        w += 11;
+    end
+    return text;
+  endfunction
+
+  // one release case, with the outcome '-' (lone trigger ignored on both sides), '+' (taken on both)
+  // or '!' (anything else)
+  task automatic link_release_case(input logic [15:0] bits, input int lone, input real offset,
+                                   output string outcome);
+    real release_time;
+    real idle_since;
+    logic [15:0] unpaired;
+    string what;
+    string why;
+    int closer;
+    rx_enable = 1'b0;
+    link_watch = 1'b0;
+    link_count = 0;
+    release_streams(lone);
+    if (bits != RELEASE_RST_N)
+      spi_write(REG_COUNTER_CLEAR, 16'h0001);
+    what = $sformatf("lone %s rising %0.1f ns after %s", lone == RELEASE_LONE_FRAME ? string'("frame") : string'("window"),
+                     offset, bits == RELEASE_RST_N ? "rst_n rises"
+                     : $sformatf("spi_cs_n rises on a %s reset", reset_name(bits)));
+
+    // the release point sits a quarter core period after a core edge
+    @(posedge core_clk);
+    if (bits == RELEASE_RST_N) begin
+      release_time = $realtime + core_period * ($ceil(50.0 / core_period) + 0.25);
+      fork
+        begin
+          #(0.25 * core_period);
+          cut_open = 1'b1;
+          rst_n = 1'b0;
+          #(release_time - $realtime);
+          rst_n = 1'b1;
+          forget_after_rst_n();
+          repeat (4) @(posedge core_clk);
+          link_watch = 1'b1;
+        end
+        lone_trigger_at(lone, release_time + offset);
+      join
+    end else begin
+      release_time = $realtime + core_period * ($ceil(3400.0 / core_period) + 0.25);
+      cs_release_at = release_time;
+      link_watch = 1'b1;
+      fork
+        spi_write_held(REG_RESET_CONTROL, bits);
+        lone_trigger_at(lone, release_time + offset);
+      join
+    end
+
+    // the events that follow, each after the one before
+    for (int k = 0; k < RELEASE_EVENTS; k++)
+      drive_trigger(trigger_word[RELEASE_FIRST_EVENT + k][16], trigger_hit_base[RELEASE_FIRST_EVENT + k],
+                    int'(trigger_word[RELEASE_FIRST_EVENT + k][15:0]), trigger_word[RELEASE_FIRST_EVENT + k][17],
+                    trigger_sample_base[RELEASE_FIRST_EVENT + k]);
+
+    // the words of one outcome, or 40 us with no word
+    idle_since = $realtime;
+    while (!(link_count == release_words[0] && release_prefix(0))
+           && !(link_count == release_words[1] && release_prefix(1))
+           && $realtime - idle_since < 40000.0) begin
+      @(posedge out_clk);
+      if (out_valid)
+        idle_since = $realtime;
+    end
+    repeat (100) @(posedge core_clk);
+    spi_read(REG_UNPAIRED, unpaired);
+    link_watch = 1'b0;
+
+    outcome = "!";
+    if (link_count == release_words[0] && release_prefix(0) && unpaired == 16'd2)
+      outcome = "-";
+    else if (link_count == release_words[1] && release_prefix(1) && unpaired == 16'd3)
+      outcome = "+";
+    else begin
+      closer = (link_count > 0 && link_word[0] === release_expected[1][0]) ? 1 : 0;
+      why = $sformatf("%0d words and UNPAIRED %0d, where the lone trigger ignored gives %0d words and UNPAIRED 2, taken %0d and 3",
+                      link_count, unpaired, release_words[0], release_words[1]);
+      fail($sformatf("link_release, %s: the later events are shifted or a record is missing: %s; received%s; expected%s",
+                     what, why, release_records(1'b1, 0), release_records(1'b0, closer)));
+    end
+    rx_next = sent_count;
+    close_cut();
+    rx_enable = 1'b1;
+  endtask
+
+  // the sweeps, each a reset, a lone trigger and its rises in core periods after the release point
+  // The two sides disagreed in both grades from about 27.9 to 29.3 core periods for a frame and
+  // from 27.9 to 31.6 for a window after the write, and from 12.9 to 14.2 and from 12.9 to 16.6
+  // after rst_n. The first and last rise of a sweep lie outside, where both sides agreed.
+  localparam int RELEASE_SWEEPS = 5;
+
+  task automatic test_link_release();
+    logic [15:0] bits [RELEASE_SWEEPS];
+    int lone [RELEASE_SWEEPS];
+    int count [RELEASE_SWEEPS];
+    real cycles [RELEASE_SWEEPS][4];
+    string outcomes;
+    string outcome;
+    string rises;
+    bits = '{RESET_CAM, RESET_CORE, RESET_PMT, RELEASE_RST_N, RELEASE_RST_N};
+    lone = '{RELEASE_LONE_FRAME, RELEASE_LONE_FRAME, RELEASE_LONE_WINDOW, RELEASE_LONE_FRAME, RELEASE_LONE_WINDOW};
+    count = '{4, 1, 4, 4, 4};
+    cycles = '{'{26.5, 28.25, 28.75, 30.5}, '{28.5, 0.0, 0.0, 0.0}, '{26.5, 28.5, 31.0, 33.5}, '{11.5, 13.25, 13.75, 16.0},
+               '{11.5, 13.5, 16.0, 19.0}};
+    clocks_stop = 1'b0;
+    cam_run = 1'b1;
+    pmt_run = 1'b1;
+    start_run(100.0);
+    start_case("link_release");
+    for (int sweep = 0; sweep < RELEASE_SWEEPS; sweep++) begin
+      outcomes = "";
+      rises = "";
+      for (int i = 0; i < count[sweep]; i++) begin
+        link_release_case(bits[sweep], lone[sweep], cycles[sweep][i] * core_period, outcome);
+        outcomes = {outcomes, outcome};
+        rises = {rises, $sformatf(" %0.1f", cycles[sweep][i] * core_period)};
+      end
+      $display("link_release: lone %s after %s, rising at%s ns: %s (- ignored, + taken on both sides)",
+               lone[sweep] == RELEASE_LONE_FRAME ? string'("frame") : string'("window"),
+               bits[sweep] == RELEASE_RST_N ? "rst_n" : $sformatf("a %s reset", reset_name(bits[sweep])), rises,
+               outcomes);
+    end
+    clocks_stop = 1'b1;
+  endtask
+
+  // trigger_queue and end_mark_lost: triggers that wait behind a long event
+  // The long event of eight tracks keeps the engines busy for about 140 us, and a short paired event
+  // waits in the other half of the event store, so every later trigger waits for a free half. Each
+  // trigger must still give its record, in trigger order, and none may wait for a later frame.
+  localparam int QUEUE_LONG = 0;
+  localparam int QUEUE_SHORT = 1;
+  localparam int QUEUE_FRAMES = 2;
+  localparam int QUEUE_WINDOWS = 12;
+  localparam int QUEUE_PAIRED = 21;
+  localparam int QUEUE_FULL_FRAME = 31;
+  localparam int QUEUE_LOST_FRAME = 32;
+  localparam int QUEUE_LATE_WINDOWS = 33;
+  localparam int QUEUE_LATER_EVENT = 35;
+  localparam real QUEUE_WINDOW_SPACING = 10440.0;
+  localparam real QUEUE_LIMIT_US = 250.0;
+
+  function automatic string received_numbers(input int first, input int last);
+    string text;
+    text = "";
+    for (int j = first; j <= last; j++)
+      if (sent_received[j])
+        text = {text, $sformatf(" %0d", sent_number[j])};
+    return text;
+  endfunction
+
+  // the records of entries first to last within limit_us of now, else a failure that names those
+  // missing, which may then still come late
+  task automatic await_records(input int first, input int last, input string what);
+    real start;
+    logic [15:0] status;
+    string missing;
+    int absent;
+    start = $realtime;
+    while (!settled(last) && $realtime - start < QUEUE_LIMIT_US * 1000.0)
+      @(posedge core_clk);
+    wait_quiet(300);
+    missing = "";
+    absent = 0;
+    for (int j = first; j <= last; j++)
+      if (!sent_received[j]) begin
+        missing = {missing, $sformatf(" %0d", sent_number[j])};
+        absent++;
+        if (j >= rx_next)
+          sent_late[j] = 1'b1;
+      end
+    $display("%s: records of events%s", what, received_numbers(first, last));
+    if (absent > 0) begin
+      spi_read(REG_STATUS, status);
+      fail($sformatf("%s: %0d of %0d triggers gave no record %0.0f us after the last was sent (events%s), STATUS %04h",
+                     what, absent, last - first + 1, QUEUE_LIMIT_US, missing, status));
+    end
+  endtask
+
+  // the cases after the long event and the short one: ten frames with no hits, each cam_frame high
+  // for two edges, nine windows alone 10.44 us apart with the clocks running, ten short paired
+  // events, and a frame that loses its end mark while the frame before it fills the hit FIFO,
+  // with cam_clk stopped after it
+  localparam int QUEUE_TEN_FRAMES = 0;
+  localparam int QUEUE_NINE_WINDOWS = 1;
+  localparam int QUEUE_TEN_PAIRED = 2;
+  localparam int QUEUE_END_MARK = 3;
+
+  task automatic queue_cases(input int first_case, input int last_case);
+    string what [4];
+    int first;
+    int dropped;
+    int count;
+    int t;
+    int mode;
+    real previous;
+    what = '{"ten frames behind a long event", "nine windows behind a long event",
+             "ten short events behind a long event", "a frame that lost its end mark"};
+    start_run(100.0);
+    for (int variant = first_case; variant <= last_case; variant++) begin
+      if (variant > first_case)
+        chip_reset(100.0);
+      empty_frame_words = (variant == QUEUE_TEN_FRAMES) ? 2 : 1;
+      clocks_stop = (variant != QUEUE_NINE_WINDOWS);
+      start_case("trigger_queue");
+      first = sent_count;
+      count = (variant == QUEUE_END_MARK) ? 6 : (variant == QUEUE_NINE_WINDOWS) ? 2 : 12;
+      for (int k = 0; k < count; k++) begin
+        case (variant)
+          QUEUE_TEN_FRAMES: t = QUEUE_FRAMES + k - 2;
+          QUEUE_TEN_PAIRED: t = QUEUE_PAIRED + k - 2;
+          default: t = QUEUE_FULL_FRAME + k - 2;
+        endcase
+        if (k < 2)
+          t = k;
+        mode = (t == QUEUE_LOST_FRAME) ? MODE_REDUCED : (t >= QUEUE_PAIRED && t < QUEUE_PAIRED + 10) ? MODE_QUEUED
+               : MODE_EXACT;
+        send_trigger(t, mode);
+      end
+      if (variant == QUEUE_NINE_WINDOWS) begin
+        while ($realtime < last_end + 300.0)
+          #10.0;
+        for (int k = 0; k < 9; k++) begin
+          add_sent(QUEUE_WINDOWS + k, MODE_QUEUED, 0);
+          bench_unpaired++;
+          if (k > 0)
+            #(previous + QUEUE_WINDOW_SPACING - 4.5 * pmt_period - $realtime);
+          pmt_window(trigger_sample_base[QUEUE_WINDOWS + k]);
+          previous = last_rise;
+        end
+        last_end = $realtime;
+      end
+      await_records(first, sent_count - 1, what[variant]);
+
+      // a later paired event, whose end mark brings the running drop count
+      if (variant != QUEUE_NINE_WINDOWS) begin
+        send_trigger(QUEUE_LATER_EVENT, MODE_EXACT);
+        drain(what[variant]);
+        $display("%s: event numbers with the later event:%s", what[variant], received_numbers(first, sent_count - 1));
+      end
+      dropped = 0;
+      for (int j = first; j < sent_count; j++) begin
+        if (sent_received[j])
+          dropped += sent_hits[j] - received_hits[j];
+        if (sent_late[j] && sent_received[j])
+          $display("%s: the record of event %0d left only after the later event", what[variant], sent_number[j]);
+      end
+      check_counters(what[variant], dropped);
+    end
+    clocks_stop = 1'b1;
+    empty_frame_words = 1;
+  endtask
+
+  // launch times of a reference event's words from its first, in core periods
+  real link_relative [64];
+
+  task automatic link_timed_reference(input int t, input string what);
+    int j;
+    link_count = 0;
+    link_first = -1.0;
+    link_record_first = -1.0;
+    link_watch = 1'b1;
+    j = sent_count;
+    send_trigger(t, MODE_EXACT);
+    drain(what);
+    link_watch = 1'b0;
+    check_link_words(t, sent_number[j], 12 * segment_tracks[t] + 4, what);
+    for (int w = 0; w < link_count; w++)
+      link_relative[w] = (link_launch[w] - link_launch[0]) / core_period;
+  endtask
+
+  // reset_link_fall: a core reset at the core edges of the first words of a track record and of an
+  // event record
+  // A word leaves at a core edge where out_clk falls. A word due at the very edge where the reset
+  // starts must leave whole, as it does from the synthesized netlist, whose output registers take
+  // the reset's request from before that edge. No word due at a later edge may leave. The resets
+  // are placed from the first word of each record, because the event record's distance from the
+  // track record changes from one event to the next.
+  task automatic test_reset_link_fall();
+    int record;
+    int first_edge;
+    int anchor;
+    int offset;
+    int due;
+    bit at_word;
+    string summary;
+    start_run(100.0);
+    start_case("resets");
+    receiver_watch = 1'b1;
+    record = 12 * segment_tracks[0];
+    link_timed_reference(0, "link reference");
+    summary = "";
+    for (int k = 0; k < 12; k++) begin
+      anchor = (k < 7) ? 1 : 2;
+      offset = (k < 7) ? 3 + k : k - 4;
+      link_reset_case(0, anchor, offset, offset, 0.0, first_edge);
+
+      // words of the record at or before the reset's edge, from the reference
+      due = (anchor == 1) ? 0 : record;
+      at_word = 1'b0;
+      for (int w = (anchor == 1) ? 0 : record; w < ((anchor == 1) ? record : record + 4); w++)
+        if (link_relative[w] - link_relative[(anchor == 1) ? 0 : record] < offset + 0.01) begin
+          due = w + 1;
+          at_word = link_relative[w] - link_relative[(anchor == 1) ? 0 : record] > offset - 0.01;
+        end
+      summary = {summary, $sformatf(" %s%0d:%0d", anchor == 1 ? "t" : "e", offset, link_count)};
+      if (link_count != due)
+        fail($sformatf("reset_link_fall: core reset %0d core periods after the launch of the first word of the %s record, at an edge where out_clk %s: %0d words on the link, expected %0d%s",
+                       offset, anchor == 1 ? "track" : "event", at_word ? "falls with a word due" : "rises", link_count,
+                       due, at_word ? $sformatf(" (word %0d was due at that edge, and the synthesized netlist sends it whole)", due - 1) : ""));
+    end
+    $display("reset_link_fall: words on the link after a core reset at each offset from the first word of the track (t) or event (e) record:%s",
+             summary);
+    for (int t = 0; t < 2; t++) begin
+      pace(2);
+      send_trigger(t, MODE_EXACT);
+    end
+    drain("events after the core resets at out_clk edges");
+  endtask
+
+  // reset_counts: EVENTS and TRACKS after a core reset cuts an event's records
+  // An event of three tracks is cut while the sixth word of its first track record is on the pins,
+  // then the sixth word of its second, then the second word of its event record. EVENTS and TRACKS
+  // must count only the records whose last word left.
+  task automatic test_reset_counts();
+    int t;
+    int words;
+    int first_edge;
+    int cut [3];
+    int anchor;
+    int offset;
+    int whole_tracks;
+    logic [15:0] events;
+    logic [15:0] tracks;
+    start_run(100.0);
+    start_case("workload");
+    t = 0;
+    while (t < case_triggers - 1 && segment_tracks[t] < 3)
+      t++;
+    if (segment_tracks[t] < 3) begin
+      fail("reset_counts needs an event with three tracks");
+      return;
+    end
+    words = 12 * segment_tracks[t] + 4;
+    cut = '{5, 17, 12 * segment_tracks[t] + 1};
+    receiver_watch = 1'b1;
+    link_timed_reference(t, "count reference");
+    for (int k = 0; k < 4; k++) begin
+      spi_write(REG_COUNTER_CLEAR, 16'h0001);
+
+      // the second track record is placed from its own first word, at the second rise of out_valid
+      anchor = (k == 1) ? 2 : 1;
+      offset = $rtoi(link_relative[cut[k]] - link_relative[(k == 1) ? 12 : 0] + 0.5) + 1;
+      if (k < 3)
+        link_reset_case(t, anchor, offset, offset, 0.0, first_edge);
+      else begin
+        link_count = 0;
+        link_watch = 1'b1;
+        send_trigger(t, MODE_EXACT);
+        drain("event after the cuts");
+        link_watch = 1'b0;
+      end
+      whole_tracks = 0;
+      for (int r = 0; r < segment_tracks[t]; r++)
+        if (link_count >= 12 * (r + 1))
+          whole_tracks++;
+      spi_read(REG_EVENTS, events);
+      spi_read(REG_TRACKS, tracks);
+      $display("reset_counts: %0d words on the link, EVENTS %0d, TRACKS %0d", link_count, events, tracks);
+      if (k < 2 && link_count != cut[k] + 1)
+        fail($sformatf("reset_counts: the core reset aimed inside word %0d left %0d words", cut[k], link_count));
+      else if (int'(tracks) != whole_tracks || int'(events) != (link_count == words))
+        fail($sformatf("reset_counts: %s: %0d of %0d words left, so %0d track records and %0d event records were sent whole, but TRACKS reads %0d and EVENTS %0d",
+                       k < 3 ? $sformatf("core reset aimed at word %0d on the pins", cut[k]) : "no reset", link_count,
+                       words, whole_tracks, link_count == words, tracks, events));
+    end
+  endtask
+
   // rst_n_link: rst_n falling in eighths of a core period across two out_clk periods of a record
   // rst_n must force no rising edge on out_clk, which stays low to the release and then rises first
   // with out_valid low. out_valid and out_data are low one out_clk period after the fall. An edge
@@ -2681,6 +3215,11 @@ module otb_chip_tb;
       "no_crossing": test_no_crossing();
       "spi_mask": test_spi_mask();
       "corners": test_corners();
+      "link_release": test_link_release();
+      "trigger_queue": queue_cases(QUEUE_TEN_FRAMES, QUEUE_TEN_PAIRED);
+      "end_mark_lost": queue_cases(QUEUE_END_MARK, QUEUE_END_MARK);
+      "reset_link_fall": test_reset_link_fall();
+      "reset_counts": test_reset_counts();
       "reset_release": begin
         start_run(100.0);
         test_reset_release();
