@@ -78,13 +78,13 @@
       "+test=reset_link,reset_link_valid +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_cam,reset_offer",
       "+test=reset_pmt,reset_drop",
-      "+test=reset_partition,rst_n_link",
+      "+test=reset_partition,rst_n_link,reset_link_fall",
       "+test=reset_all +verilator+rand+reset+2 +verilator+seed+11",
       "+test=reset_spi +verilator+rand+reset+2 +verilator+seed+13",
-      "+test=review_no_crossing",
-      "+test=overflow",
-      "+test=spi_mask",
-      "+test=corners"
+      "+test=review_no_crossing,end_mark_lost",
+      "+test=overflow,trigger_queue",
+      "+test=spi_mask,reset_counts",
+      "+test=corners,link_release"
     ]
   },
   "spec": "doc/specification.rst",
