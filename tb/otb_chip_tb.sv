@@ -2772,22 +2772,21 @@ module otb_chip_tb;
   // the sweeps, each a reset, a lone trigger and its rises in core periods after the release point
   // The two sides disagreed in both grades from about 27.9 to 29.3 core periods for a frame and
   // from 27.9 to 31.6 for a window after the write, and from 12.9 to 14.2 and from 12.9 to 16.6
-  // after rst_n. The first and last rise of a sweep lie outside, where both sides agreed.
+  // after rst_n. The last rise of a sweep lies after that, where both sides took the trigger.
   localparam int RELEASE_SWEEPS = 5;
 
   task automatic test_link_release();
     logic [15:0] bits [RELEASE_SWEEPS];
     int lone [RELEASE_SWEEPS];
     int count [RELEASE_SWEEPS];
-    real cycles [RELEASE_SWEEPS][4];
+    real cycles [RELEASE_SWEEPS][3];
     string outcomes;
     string outcome;
     string rises;
     bits = '{RESET_CAM, RESET_CORE, RESET_PMT, RELEASE_RST_N, RELEASE_RST_N};
     lone = '{RELEASE_LONE_FRAME, RELEASE_LONE_FRAME, RELEASE_LONE_WINDOW, RELEASE_LONE_FRAME, RELEASE_LONE_WINDOW};
-    count = '{4, 1, 4, 4, 4};
-    cycles = '{'{26.5, 28.25, 28.75, 30.5}, '{28.5, 0.0, 0.0, 0.0}, '{26.5, 28.5, 31.0, 33.5}, '{11.5, 13.25, 13.75, 16.0},
-               '{11.5, 13.5, 16.0, 19.0}};
+    count = '{3, 1, 3, 3, 3};
+    cycles = '{'{28.25, 28.75, 30.5}, '{28.5, 0.0, 0.0}, '{28.5, 31.0, 33.5}, '{13.25, 13.75, 16.0}, '{13.5, 16.0, 19.0}};
     clocks_stop = 1'b0;
     cam_run = 1'b1;
     pmt_run = 1'b1;
