@@ -90,7 +90,39 @@ A clean clone at 11d2cb8 rebuilt layouts r18-4 and r18-130-7 into an empty build
 
 The reset assertion run takes companions since this release: a register that takes the source's next value at every edge that captures a path from it holds the source's value there, named in the table's [[companion]] rows (link_request of the core reset's counter), with link-request-check as its testbench assertion and companion_unlisted.txt as the bad input.
 
+Tests
+-----
+
+Each fault has a test in the chip's bench, run in both grades:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Item
+     - Test
+     - What it drives and checks
+   * - 1
+     - link_release
+     - a lone frame or window rising at each of a range of core periods around the release of a cam, pmt or core reset and of rst_n, then paired and lone events; every later event must carry its own hits and t0, the lone trigger being ignored or taken on both sides
+   * - 2
+     - trigger_queue
+     - ten frames, nine windows and ten short events behind a long event of eight tracks; every trigger must give its record in order, with lost hits, end marks and t0s flagged
+   * - 3
+     - end_mark_lost
+     - a frame that loses its end mark with cam_clk stopped after it; every record must leave within 250 us
+   * - 4
+     - counters_cut, reset_counts
+     - a core reset cutting the first track record; EVENTS and TRACKS must equal the records received whole
+   * - 5
+     - reset_link_edge, reset_link_fall
+     - a core reset starting at each core edge of a record's first words; the word due at a falling edge of out_clk must leave whole, and nothing after it
+
+counters_cut and reset_link_edge failed on the RTL before the mends (9568c4d) in both grades, with TRACKS reading 1 after a cut record and the word due at a falling-edge start missing, and passed on release 1.8's RTL (runs tb18b_9568c4d, tb18b_9568c4d_130, tb18b_r18, tb18b_r18_130).
+All ten lines of the merged bench pass on release 1.8's RTL in both grades (mt-bench-1, mt-bench-130-1). The failure of link_release, trigger_queue, end_mark_lost, reset_link_fall and reset_counts on the RTL before the mends was shown in their development runs, which are not recorded here.
+
 Not done
 --------
 
 * The mutant proofs of tests/cases/mutant_96 were written for release 1.4's pairing and do not apply to this RTL; they were not run.
+* The sign-off runs and the gate-level runs with delays of final-1.8 ran before link_release, trigger_queue, end_mark_lost, reset_link_fall and reset_counts were merged, so those five run only in the RTL bench.
