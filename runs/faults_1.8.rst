@@ -119,7 +119,7 @@ Each fault has a test in the chip's bench, run in both grades:
      - a core reset starting at each core edge of a record's first words; the word due at a falling edge of out_clk must leave whole, and nothing after it
 
 counters_cut and reset_link_edge failed on the RTL before the mends (9568c4d) in both grades, with TRACKS reading 1 after a cut record and the word due at a falling-edge start missing, and passed on release 1.8's RTL (runs tb18b_9568c4d, tb18b_9568c4d_130, tb18b_r18, tb18b_r18_130).
-All ten lines of the merged bench pass on release 1.8's RTL in both grades (mt-bench-1, mt-bench-130-1). The failure of link_release, trigger_queue, end_mark_lost, reset_link_fall and reset_counts on the RTL before the mends was shown in their development runs, which are not recorded here.
+All ten lines of the merged bench pass on release 1.8's RTL in both grades (mt-bench-1, mt-bench-130-1). No recorded run shows link_release, trigger_queue, end_mark_lost, reset_link_fall and reset_counts failing on the RTL before the mends; that check was not repeated before the release landed.
 
 Not done
 --------
