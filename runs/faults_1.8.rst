@@ -119,7 +119,15 @@ Each fault has a test in the chip's bench, run in both grades:
      - a core reset starting at each core edge of a record's first words; the word due at a falling edge of out_clk must leave whole, and nothing after it
 
 counters_cut and reset_link_edge failed on the RTL before the mends (9568c4d) in both grades, with TRACKS reading 1 after a cut record and the word due at a falling-edge start missing, and passed on release 1.8's RTL (runs tb18b_9568c4d, tb18b_9568c4d_130, tb18b_r18, tb18b_r18_130).
-All ten lines of the merged bench pass on release 1.8's RTL in both grades (mt-bench-1, mt-bench-130-1). No recorded run shows link_release, trigger_queue, end_mark_lost, reset_link_fall and reset_counts failing on the RTL before the mends; that check was not repeated before the release landed.
+All ten lines of the merged bench pass on release 1.8's RTL in both grades (mt-bench-1, mt-bench-130-1). The five tests of the second bench change fail on the RTL before the mends (old-bench-1, released grade, 0 of 5 lines)::
+
+    end_mark_lost: 3 of 6 triggers gave no record 250 us after the last was sent (events 3 4 5), STATUS 003c
+    trigger_queue: ten frames behind a long event: 6 of 12 triggers gave no record 250 us after the last was sent
+    link_release, lone frame rising 240.4 ns after spi_cs_n rises on a cam reset: the later events are shifted or a record is missing
+    reset_counts: 6 of 40 words left, so 0 track records and 0 event records were sent whole, but TRACKS reads 1
+    reset_link_fall: core reset at an edge where out_clk falls with a word due: 2 words on the link, expected 3
+
+old-bench-1 was not repeated in the 130 MHz grade.
 
 Not done
 --------
