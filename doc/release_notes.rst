@@ -73,6 +73,7 @@ Release 1.8 was not built by one make in a clean clone. Its runs, final-1.8, are
 A clean clone of 54ea7d6 with an empty build folder rebuilt the netlists and final DEFs of both grades' chips and partitions byte for byte as those that the runs read (10 files, scripts/release_hashes.py against the build folder's digests), so the runs stand for that commit.
 The product passed with 30 checks and its partition with 29, the 130 MHz grade's chip with 30 and its partition with 29. The reset assertion run passes in both grades with no listed miss (rst-rel-6, rst-130-11), the strict antenna deck finds no item on any GDS, and the partition's netlist and final DEF are byte for byte release 1.3's (``make release-hashes-check``, 3 of 3 files). Both grades' chip files are recorded in runs/hashes_1.8.csv and runs/hashes_130_1.8.csv, and the figures of the product's and partition's reports in runs/figures_1.8.csv.
 The gate-level runs with delays (``make gates-sdf``) pass but for the scan pattern at the slow corner in both grades and the 130 MHz grade's rst_n sweep at the slow corner (runs record Gate-level runs with the layout's delays, signoff/pending). No release bars were run for release 1.8.
+CI (``.ci/run``) passed on a clean clone with an empty HOME in 2516 s on commit 80ef27d, with all twelve bench lines, beside the release runs; the commits after it change records only.
 
 Release 1.7
 -----------

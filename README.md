@@ -74,7 +74,7 @@ A Makefile drives every step, and `build/` holds every result.
 | `make views`, `make views-130` | the hand-off views of the product and of the 130 MHz grade (Integration notes) |
 | `make gates-sdf`, `make GRADE=130 gates-sdf` | gate-level runs of the bench and a scan pattern with the layout's delays at the slow and fast corners |
 
-`.ci/run` calls `make ci`, which passed on a clean clone with an empty HOME in 1581 s at commit 5080f76, beside the release runs.
+`.ci/run` calls `make ci`, which passed on a clean clone with an empty HOME in 2516 s at commit 80ef27d (1581 s at 5080f76, before the last tests were merged), both beside the release runs.
 The make files in flow/ hold the targets of single steps and checks, and the Release notes name many of them with the release that added them.
 
 ## Documents
