@@ -708,7 +708,6 @@ A reset is asserted asynchronously and its clear then runs on through the logic 
 * Core reset by RESET_CONTROL: out_valid is low from the next falling edge of out_clk (Interface specification, Output link). The link's output registers see the FIFO empty while the link's copy of the reset's request stands, so no word starts while the clear is on its way.
 * cam and pmt resets: the halves' states take the link reset at the edge after ``link_reset_held`` rises, and no offer is made while it stands, so an event is taken whole up to that edge and discarded after it. No clear of the link reset reaches the engines (rst-rel-5).
 * HITS_DROPPED adds a frame's drop count only while ``link_reset_held`` is low, so a count whose end mark was taken before the edge at which the link reset is held is added, and a later one discarded (Interface specification, Where requests meet).
-* In the 130 MHz grade the link reset reaches the event store's SRAM pins up to 0.86 ns late and UNPAIRED up to 0.018 ns late, and rst_n's clear of the register file's read data reaches the SPI shift register up to 0.34 ns late (rst-130-r18-2, listed). A write that the link reset's clear cuts can land in the store half that the reset frees, and UNPAIRED can count wrong at a reset's edge.
 * The partition resets, spi_cs_n and every hold number meet theirs in both grades.
 
 Open checks
@@ -723,10 +722,10 @@ These checks were skipped, waived or not met along the way. The table gives the 
      - State
      - Reason
    * - reset assertion through the clear arcs
-     - met by the product with no listed miss (rst-r18-3, layout r18-4); the 130 MHz grade misses the event store's SRAM pins by 0.86 ns, UNPAIRED by 0.018 ns and the SPI shift register under rst_n by 0.34 ns, listed (rst-130-r18-2, layout r18-130-7)
-     - the own run times every path through a clear or preset arc into a register that its reset does not hold or a pin, with masks at setup where the source itself or its companion holds a gate (Reset assertion above). The grade's misses are physical: ``link_reset_held`` is drawn away from its synchronizers, whose tree reaches the event store's write registers late, and no layout after r18-130-7 was tried (runs record, RTL faults of release 1.8, Layouts). The run does not yet check, mask by mask, that the source's own path through a masked pin is constrained (Design review, B6).
+     - met by both grades with no listed miss (rst-rel-6 on the product, rst-130-11 on the 130 MHz grade, final-1.8)
+     - the own run times every path through a clear or preset arc into a register that its reset does not hold or a pin, with masks at setup where the source itself or its companion holds a gate (Reset assertion above). The run does not yet check, mask by mask, that the source's own path through a masked pin is constrained (Design review, B6).
    * - 130 MHz grade: core_clk skew
-     - met: 0.566 ns at the slow corner, 0.207 ns at the fast one (own clock check of final-1.7)
+     - met: 0.706 ns at the slow corner, 0.264 ns at the fast one (own clock check of final-1.8)
      - the grade's chip has no delayed clock on the link's read side, which the RTL fix does not need
    * - rst_n against out_clk
      - met but for a race that no fix at the divider removes

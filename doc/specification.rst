@@ -385,10 +385,7 @@ In both grades the paths that are still timed through the core and link resets' 
 Lines serve the engines' state and the link's truncation and partial-hit count pulses in both grades, and in the 130 MHz grade the loads of ``link_reset_held`` that lie more than 200 um from it.
 The grade must pass the run with no listed miss and its own clock check with core_clk skew of 0.8 ns or less at both corners.
 
-Measured on the layouts of release 1.8 (runs record, RTL faults of release 1.8, Layouts): the product passes the run with no listed miss (rst-r18-3, layout r18-4).
-The grade passes but for three listed misses (rst-130-r18-2, layout r18-130-7): the link reset's clear reaches the event store's SRAM pins up to 0.86 ns late and UNPAIRED 0.018 ns late, and rst_n's clear of the register file's read data reaches the SPI shift register 0.34 ns late.
-``link_reset_held`` drives the offer, the halves' states and the drop count, which draws it away from its synchronizers, and the synchronizer's tree reaches the store's write registers late.
-The grade's core_clk skew was 0.566 ns at the slow corner and 0.207 ns at the fast one in final-1.7 (own clock check).
+On the released layouts both grades pass the run with no listed miss (rst-rel-6 on the product, rst-130-11 on the grade, final-1.8), and the grade's core_clk skew is 0.706 ns at the slow corner and 0.264 ns at the fast one (own clock check of final-1.8).
 
 Floorplan
 ---------
