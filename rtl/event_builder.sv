@@ -6,16 +6,17 @@ module event_builder (
     input  logic        entry_valid,
     output logic        entry_ready,
     input  logic        entry_eof,
-    input  logic [3:0]  entry_frame,
+    input  logic        entry_parity,
     input  logic [47:0] entry_data,
     input  logic        t0_valid,
     output logic        t0_ready,
-    input  logic [3:0]  t0_window,
+    input  logic [15:0] t0_window,
     input  logic [12:0] t0_value,
     input  logic        t0_none,
     input  logic        t0_pending,
-    input  logic [3:0]  windows_ended,
+    input  logic [15:0] windows_ended,
     input  logic        frame_open,
+    input  logic        frame_partial,
     input  logic        window_open,
     input  logic [7:0]  cfg_z_scale,
     output logic        evt_valid,
@@ -51,22 +52,24 @@ module event_builder (
     logic [15:0] dropped_seen;
 
     // trigger pairing
-    logic       head_valid;
-    logic       head_closed;
-    logic       head_has_frame;
-    logic [3:0] head_frame;
-    logic       head_has_window;
-    logic [3:0] head_window;
-    logic [7:0] head_number;
-    logic       head_pop;
-    logic [3:0] frames_ended;
+    logic        head_valid;
+    logic        head_closed;
+    logic        head_has_frame;
+    logic [15:0] head_frame;
+    logic        head_has_window;
+    logic [15:0] head_window;
+    logic [7:0]  head_number;
+    logic        head_pop;
+    logic [15:0] frames_ended;
+    logic        partial_ended;
 
-    logic       pairing_busy;
+    logic        pairing_busy;
 
     trigger_pairing u_pairing (
         .core_clk        (core_clk),
         .rst_n           (rst_n),
         .frame_open      (frame_open),
+        .frame_partial   (frame_partial),
         .window_open     (window_open),
         .head_valid      (head_valid),
         .head_closed     (head_closed),
@@ -77,6 +80,7 @@ module event_builder (
         .head_number     (head_number),
         .head_pop        (head_pop),
         .frames_ended    (frames_ended),
+        .partial_ended   (partial_ended),
         .unpaired        (cnt_unpaired),
         .busy            (pairing_busy)
     );
@@ -87,7 +91,7 @@ module event_builder (
     logic [9:0]  half_hits [2];
     logic [7:0]  half_number [2];
     logic        half_has_window [2];
-    logic [3:0]  half_window [2];
+    logic [15:0] half_window [2];
     logic [12:0] half_t0 [2];
     logic [4:0]  half_flags [2];
 
@@ -106,21 +110,25 @@ module event_builder (
     logic       fill_start;
     logic       fill_finish;
 
-    logic [3:0] frame_distance;
-    logic       entry_same;
-    logic       entry_later;
-    logic [3:0] ended_distance;
-    logic       frame_over;
-    logic       entry_move;
-    logic       entry_hit;
+    logic [15:0] fifo_frame;
+    logic [15:0] entry_frame;
+    logic [15:0] frame_distance;
+    logic        entry_same;
+    logic        entry_later;
+    logic [15:0] ended_distance;
+    logic        frame_over;
+    logic        entry_move;
+    logic        entry_hit;
 
+    // an end mark carries its frame's number, and a hit is of the last entry's frame or the next
+    assign entry_frame = entry_eof ? entry_data[31:16] : fifo_frame + 16'(entry_parity ^ fifo_frame[0]);
     assign frame_distance = entry_frame - head_frame;
-    assign entry_same = (frame_distance == 4'd0);
-    assign entry_later = ~entry_same & ~frame_distance[3];
+    assign entry_same = (frame_distance == 16'd0);
+    assign entry_later = ~entry_same & ~frame_distance[15];
 
     // the camera side has closed the head's frame, so an empty FIFO means its end mark was lost
     assign ended_distance = frames_ended - head_frame;
-    assign frame_over = (ended_distance != 4'd0) & ~ended_distance[3];
+    assign frame_over = (ended_distance != 16'd0) & ~ended_distance[15];
 
     assign entry_ready = fill_active & head_has_frame & ~frame_done & ~entry_later;
     assign entry_move = entry_valid & entry_ready;
@@ -153,11 +161,16 @@ module event_builder (
             cnt_dropped_count <= 16'd0;
             cnt_partial <= 1'b0;
             dropped_seen <= 16'd0;
+            fifo_frame <= 16'd0;
         end else begin
             write_valid <= 1'b0;
             cnt_truncated <= 1'b0;
             cnt_dropped <= 1'b0;
-            cnt_partial <= 1'b0;
+            cnt_partial <= partial_ended;
+
+            if (entry_move) begin
+                fifo_frame <= entry_frame;
+            end
 
             if (fill_start) begin
                 fill_active <= 1'b1;
@@ -186,7 +199,6 @@ module event_builder (
                 cnt_dropped <= (entry_data[15:0] != dropped_seen);
                 cnt_dropped_count <= entry_data[15:0] - dropped_seen;
                 dropped_seen <= entry_data[15:0];
-                cnt_partial <= entry_data[16];
                 if (entry_same) begin
                     frame_done <= 1'b1;
                 end
@@ -226,26 +238,26 @@ module event_builder (
     end
 
     // t0 of the window
-    logic       t0_active;
-    logic [3:0] window_distance;
-    logic       t0_same;
-    logic       t0_later;
-    logic       t0_taken;
-    logic [3:0] window_ended_distance;
-    logic       window_over;
-    logic       t0_missing;
-    logic       t0_advance;
+    logic        t0_active;
+    logic [15:0] window_distance;
+    logic        t0_same;
+    logic        t0_later;
+    logic        t0_taken;
+    logic [15:0] window_ended_distance;
+    logic        window_over;
+    logic        t0_missing;
+    logic        t0_advance;
 
     assign t0_active = (half_state[t0_half] == HALF_T0);
     assign window_distance = t0_window - half_window[t0_half];
-    assign t0_same = (window_distance == 4'd0);
-    assign t0_later = ~t0_same & ~window_distance[3];
+    assign t0_same = (window_distance == 16'd0);
+    assign t0_later = ~t0_same & ~window_distance[15];
     assign t0_ready = t0_active & half_has_window[t0_half] & ~t0_later;
     assign t0_taken = t0_valid & t0_same;
 
     // a window that has ended with no t0 of it queued lost its t0, so the event goes on without it
     assign window_ended_distance = windows_ended - half_window[t0_half];
-    assign window_over = (window_ended_distance != 4'd0) & ~window_ended_distance[3];
+    assign window_over = (window_ended_distance != 16'd0) & ~window_ended_distance[15];
     assign t0_missing = window_over & (~t0_pending | t0_later);
 
     // the halves' states take the link reset from link_reset_held at the next edge, not through its

@@ -10,9 +10,10 @@ module hit_receiver (
     output logic        entry_valid,
     input  logic        entry_ready,
     output logic        entry_eof,
-    output logic [3:0]  entry_frame,
+    output logic        entry_parity,
     output logic [47:0] entry_data,
-    output logic        frame_open
+    output logic        frame_open,
+    output logic        frame_partial
 );
 
     logic        frame_sample;
@@ -21,18 +22,23 @@ module hit_receiver (
     logic        in_frame;
     logic [1:0]  word_count;
     logic [31:0] upper_words;
-    logic [3:0]  frame_number;
+    logic [15:0] frame_number;
     logic [15:0] dropped;
+    logic        mark_waiting;
+    logic        last_partial;
     logic        take_word;
     logic        hit_done;
     logic        frame_end;
     logic        hit_fits;
     logic        mark_fits;
     logic        partial;
+    logic        mark_write;
+    logic        hit_write;
+    logic [15:0] mark_number;
     logic        write_enable;
-    logic [52:0] write_data;
+    logic [49:0] write_data;
     logic [4:0]  write_used;
-    logic [52:0] read_data;
+    logic [49:0] read_data;
 
     // capture
     // frame_sample resets high, so a frame is taken only after a real low sample
@@ -56,6 +62,13 @@ module hit_receiver (
     assign hit_fits = (write_used < 5'd15);
     assign mark_fits = (write_used < 5'd16);
 
+    // An end mark that finds the FIFO full waits for room, and a later frame's end replaces it.
+    // No hit enters while one waits, so a hit is always of the frame after the last mark or of the
+    // last hit's frame, and one bit of its frame number is enough for the core.
+    assign mark_write = (frame_end | mark_waiting) & mark_fits;
+    assign hit_write = hit_done & hit_fits & ~mark_waiting;
+    assign mark_number = frame_end ? frame_number : frame_number - 16'd1;
+
     always_ff @(posedge cam_clk) begin
         if (take_word) begin
             upper_words <= {upper_words[15:0], word_sample};
@@ -69,6 +82,8 @@ module hit_receiver (
             word_count <= '0;
             frame_number <= '0;
             dropped <= '0;
+            mark_waiting <= 1'b0;
+            last_partial <= 1'b0;
         end else begin
             if (!frame_sample) begin
                 armed <= 1'b1;
@@ -81,31 +96,38 @@ module hit_receiver (
                 end else begin
                     word_count <= word_count + 1'b1;
                 end
-                if (hit_done && !hit_fits) begin
+                if (hit_done && !hit_write) begin
                     dropped <= dropped + 1'b1;
                 end
             end else if (frame_end) begin
                 in_frame <= 1'b0;
                 word_count <= '0;
                 frame_number <= frame_number + 1'b1;
+                last_partial <= partial;
+            end
+
+            if (mark_write) begin
+                mark_waiting <= 1'b0;
+            end else if (frame_end) begin
+                mark_waiting <= 1'b1;
             end
         end
     end
 
     // fifo entry
     // an end mark carries the running count of dropped hits, so a lost end mark loses no count
-    assign write_enable = (hit_done & hit_fits) | (frame_end & mark_fits);
+    assign write_enable = hit_write | mark_write;
 
     always_comb begin
-        if (frame_end) begin
-            write_data = {1'b1, frame_number, 31'd0, partial, dropped};
+        if (mark_write) begin
+            write_data = {1'b1, 1'b0, 16'd0, mark_number, dropped};
         end else begin
-            write_data = {1'b0, frame_number, upper_words, word_sample};
+            write_data = {1'b0, frame_number[0], upper_words, word_sample};
         end
     end
 
     async_fifo #(
-        .WIDTH        (53),
+        .WIDTH        (50),
         .ADDRESS_BITS (4),
         .GATED        (1'b1)
     ) u_fifo (
@@ -144,8 +166,16 @@ module hit_receiver (
 
     assign frame_open = frame_seen & cam_released;
 
-    assign entry_eof = read_data[52];
-    assign entry_frame = read_data[51:48];
+    // whether the last frame had words left over, steady from its end to the next frame's end
+    sync_2ff u_partial_sync (
+        .clk   (core_clk),
+        .rst_n (core_rst_n),
+        .d     (last_partial),
+        .q     (frame_partial)
+    );
+
+    assign entry_eof = read_data[49];
+    assign entry_parity = read_data[48];
     assign entry_data = read_data[47:0];
 
 endmodule

@@ -243,32 +243,34 @@ module otb_chip (
     logic        entry_valid;
     logic        entry_ready;
     logic        entry_eof;
-    logic [3:0]  entry_frame;
+    logic        entry_parity;
     logic [47:0] entry_data;
     logic        t0_valid;
     logic        t0_ready;
-    logic [3:0]  t0_window;
+    logic [15:0] t0_window;
     logic [12:0] t0_value;
     logic        t0_none;
     logic        t0_pending;
-    logic [3:0]  windows_ended;
+    logic [15:0] windows_ended;
     logic        frame_open;
+    logic        frame_partial;
     logic        window_open;
 
     hit_receiver u_hit (
-        .cam_clk     (cam_clk_core),
-        .cam_rst_n   (link_cam_rst_n),
-        .cam_data    (cam_data_pad),
-        .cam_frame   (cam_frame_pad),
-        .core_clk    (core_clk_pad),
-        .core_rst_n  (link_core_rst_n),
-        .scan_en     (scan_en_pad),
-        .entry_valid (entry_valid),
-        .entry_ready (entry_ready),
-        .entry_eof   (entry_eof),
-        .entry_frame (entry_frame),
-        .entry_data  (entry_data),
-        .frame_open  (frame_open)
+        .cam_clk       (cam_clk_core),
+        .cam_rst_n     (link_cam_rst_n),
+        .cam_data      (cam_data_pad),
+        .cam_frame     (cam_frame_pad),
+        .core_clk      (core_clk_pad),
+        .core_rst_n    (link_core_rst_n),
+        .scan_en       (scan_en_pad),
+        .entry_valid   (entry_valid),
+        .entry_ready   (entry_ready),
+        .entry_eof     (entry_eof),
+        .entry_parity  (entry_parity),
+        .entry_data    (entry_data),
+        .frame_open    (frame_open),
+        .frame_partial (frame_partial)
     );
 
     pmt_receiver u_pmt (
@@ -313,7 +315,7 @@ module otb_chip (
         .entry_valid       (entry_valid),
         .entry_ready       (entry_ready),
         .entry_eof         (entry_eof),
-        .entry_frame       (entry_frame),
+        .entry_parity      (entry_parity),
         .entry_data        (entry_data),
         .t0_valid          (t0_valid),
         .t0_ready          (t0_ready),
@@ -323,6 +325,7 @@ module otb_chip (
         .t0_pending        (t0_pending),
         .windows_ended     (windows_ended),
         .frame_open        (frame_open),
+        .frame_partial     (frame_partial),
         .window_open       (window_open),
         .cfg_z_scale       (cfg_z_scale),
         .evt_valid         (evt_valid),

@@ -10,11 +10,11 @@ module pmt_receiver (
 
     output logic        t0_valid,
     input  logic        t0_ready,
-    output logic [3:0]  t0_window,
+    output logic [15:0] t0_window,
     output logic [12:0] t0_value,
     output logic        t0_none,
     output logic        t0_pending,
-    output logic [3:0]  windows_ended,
+    output logic [15:0] windows_ended,
     output logic        window_open
 );
 
@@ -24,18 +24,16 @@ module pmt_receiver (
     logic                   armed;
     logic                   in_window;
     logic [9:0]             pair_count;
-    logic [3:0]             window_number;
     logic                   take_pair;
     logic                   window_end;
     logic                   write_enable;
-    logic [29:0]            write_data;
+    logic [25:0]            write_data;
     logic [3:0]             write_used;
     logic                   pair_valid;
-    logic [29:0]            pair_data;
+    logic [25:0]            pair_data;
     logic                   entry_valid;
     logic                   entry_last;
     logic                   entry_short;
-    logic [3:0]             entry_window;
     logic [11:0]            entry_high;
     logic [11:0]            entry_low;
     logic [8:0]             write_index;
@@ -49,7 +47,6 @@ module pmt_receiver (
     logic [3:0][11:0]       baseline;
     logic                   full_end;
     logic                   short_end;
-    logic [3:0]             end_window;
     logic                   search_read;
     logic [8:0]             search_address;
     logic [31:0]            search_data;
@@ -58,7 +55,7 @@ module pmt_receiver (
     logic                   search_done;
     logic [12:0]            search_t0;
     logic                   search_none;
-    logic [3:0][3:0]        slot_window;
+    logic [3:0][15:0]       slot_window;
     logic [3:0][12:0]       slot_t0;
     logic [3:0]             slot_none;
     logic [3:0]             slot_ready;
@@ -98,7 +95,6 @@ module pmt_receiver (
             armed <= 1'b0;
             in_window <= 1'b0;
             pair_count <= '0;
-            window_number <= '0;
         end else begin
             if (!frame_sample) begin
                 armed <= 1'b1;
@@ -112,7 +108,6 @@ module pmt_receiver (
             end else if (window_end) begin
                 in_window <= 1'b0;
                 pair_count <= '0;
-                window_number <= window_number + 1'b1;
             end
         end
     end
@@ -143,14 +138,14 @@ module pmt_receiver (
 
     always_comb begin
         if (window_end) begin
-            write_data = {1'b1, 1'b1, window_number, 24'd0};
+            write_data = {1'b1, 1'b1, 24'd0};
         end else begin
-            write_data = {pair_count[8:0] == 9'd511, 1'b0, window_number, fall_sample, rise_sample};
+            write_data = {pair_count[8:0] == 9'd511, 1'b0, fall_sample, rise_sample};
         end
     end
 
     async_fifo #(
-        .WIDTH        (30),
+        .WIDTH        (26),
         .ADDRESS_BITS (3)
     ) u_fifo (
         .write_clk    (pmt_clk),
@@ -176,7 +171,7 @@ module pmt_receiver (
 
     always_ff @(posedge core_clk) begin
         if (pair_valid) begin
-            {entry_last, entry_short, entry_window, entry_high, entry_low} <= pair_data;
+            {entry_last, entry_short, entry_high, entry_low} <= pair_data;
         end
     end
 
@@ -205,7 +200,6 @@ module pmt_receiver (
         if (entry_valid) begin
             buffer_address <= write_index;
             buffer_data <= {8'd0, entry_high, entry_low};
-            end_window <= entry_window;
         end
     end
 
@@ -276,6 +270,8 @@ module pmt_receiver (
 
     // t0 queue, a slot is taken in window order when a window ends and filled when its search is done
     // a window that ends while four wait gets no slot, and windows_ended tells the event builder so
+    // every window ends here exactly once and none is dropped on the way, so the count of windows
+    // ended is the window's number
     assign reserve = (full_end | short_end) & (count != 3'd4);
     assign search_start = full_end & (count != 3'd4) & ~search_busy;
     assign pop = t0_valid & t0_ready;
@@ -312,7 +308,7 @@ module pmt_receiver (
 
     always_ff @(posedge core_clk) begin
         if (reserve) begin
-            slot_window[tail] <= end_window;
+            slot_window[tail] <= windows_ended;
             slot_t0[tail] <= '0;
             slot_none[tail] <= 1'b1;
         end

@@ -1,24 +1,26 @@
 module trigger_pairing (
     input  logic       core_clk,
     input  logic       rst_n,
-    input  logic       frame_open,
-    input  logic       window_open,
-    output logic       head_valid,
-    output logic       head_closed,
-    output logic       head_has_frame,
-    output logic [3:0] head_frame,
-    output logic       head_has_window,
-    output logic [3:0] head_window,
-    output logic [7:0] head_number,
-    input  logic       head_pop,
-    output logic [3:0] frames_ended,
-    output logic       unpaired,
-    output logic       busy
+    input  logic        frame_open,
+    input  logic        frame_partial,
+    input  logic        window_open,
+    output logic        head_valid,
+    output logic        head_closed,
+    output logic        head_has_frame,
+    output logic [15:0] head_frame,
+    output logic        head_has_window,
+    output logic [15:0] head_window,
+    output logic [7:0]  head_number,
+    input  logic        head_pop,
+    output logic [15:0] frames_ended,
+    output logic        partial_ended,
+    output logic        unpaired,
+    output logic        busy
 );
 
     localparam int PAIR_CYCLES = 64;
     localparam int DEPTH = 16;
-    localparam int LOST_BITS = 10;
+    localparam int LOST_BITS = 14;
 
     // rises and falls of the receivers' own frame and window states
     // a receiver's state rises only for a frame or window that it takes, so both sides count the
@@ -29,43 +31,34 @@ module trigger_pairing (
     logic       pmt_rise;
     logic       cam_fall;
     logic       cam_fall_seen;
-    logic [3:0] frame_count;
-    logic [3:0] window_count;
 
     assign cam_rise = frame_open & ~cam_last;
     assign pmt_rise = window_open & ~pmt_last;
     assign cam_fall = ~frame_open & cam_last;
 
     // frames_ended trails the fall by two edges, so the hit FIFO already shows the frame's last entry
+    // frame_partial, synchronized apart from the frame state, has settled by then too
     always_ff @(posedge core_clk or negedge rst_n) begin
         if (!rst_n) begin
             cam_last <= 1'b0;
             pmt_last <= 1'b0;
             cam_fall_seen <= 1'b0;
-            frame_count <= 4'd0;
-            window_count <= 4'd0;
-            frames_ended <= 4'd0;
+            frames_ended <= 16'd0;
         end else begin
             cam_last <= frame_open;
             pmt_last <= window_open;
             cam_fall_seen <= cam_fall;
-            if (cam_rise) begin
-                frame_count <= frame_count + 4'd1;
-            end
-            if (pmt_rise) begin
-                window_count <= window_count + 4'd1;
-            end
             if (cam_fall_seen) begin
-                frames_ended <= frames_ended + 4'd1;
+                frames_ended <= frames_ended + 16'd1;
             end
         end
     end
 
+    assign partial_ended = cam_fall_seen & frame_partial;
+
     // open trigger, waiting for its partner
     logic       open;
     logic       open_has_frame;
-    logic [3:0] open_frame;
-    logic [3:0] open_window;
     logic [6:0] open_age;
 
     logic pair_cam;
@@ -92,14 +85,21 @@ module trigger_pairing (
     // a trigger that closes while the queue is full is counted as lost and still gives a record in
     // its place. the lost ones follow every queued trigger, so later ones are lost too until they
     // have been taken.
+    // Every rise belongs to exactly one trigger, in order, so the head's frame and window numbers
+    // are counts of the frames and windows of the triggers taken before it, and the queue keeps
+    // only which of the two each trigger has. The lost count holds more triggers than can close,
+    // one per frame or window spacing, while the queue's 16 and both store halves hold the
+    // longest events.
     logic                 entry_has_frame  [DEPTH];
-    logic [3:0]           entry_frame      [DEPTH];
     logic                 entry_has_window [DEPTH];
-    logic [3:0]           entry_window     [DEPTH];
     logic [3:0]           read_pointer;
     logic [3:0]           write_pointer;
     logic [4:0]           fill;
     logic [LOST_BITS-1:0] lost;
+    logic [LOST_BITS-1:0] lost_frames;
+    logic [LOST_BITS-1:0] lost_windows;
+    logic [15:0]          frame_next;
+    logic [15:0]          window_next;
     logic [7:0]           head_count;
 
     logic       close;
@@ -109,10 +109,9 @@ module trigger_pairing (
     logic       pop_entry;
     logic       lose;
     logic       lost_first;
+    logic       lost_done;
     logic       push_has_frame;
-    logic [3:0] push_frame;
     logic       push_has_window;
-    logic [3:0] push_window;
 
     assign close = close_open | close_both;
     assign lost_first = (fill == 5'd0) & (lost != '0);
@@ -121,18 +120,15 @@ module trigger_pairing (
     assign pop_entry = pop & ~lost_first;
     assign push = close & (lost == '0) & ((fill != 5'(DEPTH)) | pop_entry);
     assign lose = close & ~push;
+    assign lost_done = pop_lost & ~lose & (lost == LOST_BITS'(1));
 
     always_comb begin
         if (close_open) begin
             push_has_frame = open_has_frame | pair_cam;
             push_has_window = ~open_has_frame | pair_pmt;
-            push_frame = pair_cam ? frame_count : open_frame;
-            push_window = pair_pmt ? window_count : open_window;
         end else begin
             push_has_frame = 1'b1;
             push_has_window = 1'b1;
-            push_frame = frame_count;
-            push_window = window_count;
         end
     end
 
@@ -140,8 +136,6 @@ module trigger_pairing (
         if (!rst_n) begin
             open <= 1'b0;
             open_has_frame <= 1'b0;
-            open_frame <= 4'd0;
-            open_window <= 4'd0;
             open_age <= 7'd0;
             unpaired <= 1'b0;
         end else begin
@@ -157,8 +151,6 @@ module trigger_pairing (
             if (create_open) begin
                 open <= 1'b1;
                 open_has_frame <= spare_cam;
-                open_frame <= frame_count;
-                open_window <= window_count;
                 open_age <= 7'd1;
             end
         end
@@ -171,6 +163,10 @@ module trigger_pairing (
             write_pointer <= 4'd0;
             fill <= 5'd0;
             lost <= '0;
+            lost_frames <= '0;
+            lost_windows <= '0;
+            frame_next <= 16'd0;
+            window_next <= 16'd0;
             head_count <= 8'd0;
         end else begin
             if (push) begin
@@ -189,43 +185,58 @@ module trigger_pairing (
             end else if (pop_lost & ~lose) begin
                 lost <= lost - 1'b1;
             end
+
+            // the lost triggers' frames and windows are passed over once the last of them is taken
+            if (pop_entry & entry_has_frame[read_pointer]) begin
+                frame_next <= frame_next + 16'd1;
+            end else if (lost_done) begin
+                frame_next <= frame_next + 16'(lost_frames);
+            end
+            if (pop_entry & entry_has_window[read_pointer]) begin
+                window_next <= window_next + 16'd1;
+            end else if (lost_done) begin
+                window_next <= window_next + 16'(lost_windows);
+            end
+
+            if (lost_done) begin
+                lost_frames <= '0;
+                lost_windows <= '0;
+            end else if (lose) begin
+                lost_frames <= lost_frames + LOST_BITS'(push_has_frame);
+                lost_windows <= lost_windows + LOST_BITS'(push_has_window);
+            end
         end
     end
 
     always_ff @(posedge core_clk) begin
         if (push) begin
             entry_has_frame[write_pointer] <= push_has_frame;
-            entry_frame[write_pointer] <= push_frame;
             entry_has_window[write_pointer] <= push_has_window;
-            entry_window[write_pointer] <= push_window;
         end
     end
 
     // head is the oldest closed trigger, then a lost one, else the open one
     // a lost trigger shows neither frame nor window
+    assign head_number = head_count;
+    assign head_frame = frame_next;
+    assign head_window = window_next;
+
     always_comb begin
-        head_number = head_count;
         if (lost_first) begin
             head_valid = 1'b1;
             head_closed = 1'b1;
             head_has_frame = 1'b0;
-            head_frame = 4'd0;
             head_has_window = 1'b0;
-            head_window = 4'd0;
         end else if (fill != 5'd0) begin
             head_valid = 1'b1;
             head_closed = 1'b1;
             head_has_frame = entry_has_frame[read_pointer];
-            head_frame = entry_frame[read_pointer];
             head_has_window = entry_has_window[read_pointer];
-            head_window = entry_window[read_pointer];
         end else begin
             head_valid = open;
             head_closed = 1'b0;
             head_has_frame = open_has_frame;
-            head_frame = open_frame;
             head_has_window = ~open_has_frame;
-            head_window = open_window;
         end
     end
 

@@ -94,6 +94,12 @@ reason = "the receivers' frame and window states, levels synchronized into core_
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_hit.last_partial"]
+to = ["u_hit.u_partial_sync.stage1"]
+reason = "whether the camera side's last frame had words left over, a level that holds from one frame's end to the next and is read two core cycles after the frame state's fall, for PARTIAL_HITS"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["spi_cs_n"]
 to = ["u_spi.u_select_sync.stage1"]
 reason = "outside pin, synchronized into core_clk to find the end of a transfer"
