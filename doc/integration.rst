@@ -955,10 +955,14 @@ hit_receiver
      - out, in
      - 1
      - FIFO read handshake (a word moves when both are high)
-   * - entry_eof, entry_frame, entry_data
+   * - entry_eof, entry_parity, entry_data
      - out
-     - 1, 4, 48
-     - entry: a hit, or with entry_eof an end mark whose data[15:0] holds the running count (modulo 65536) of hits dropped since the link reset and data[16] a partial hit at the end of its frame
+     - 1, 1, 48
+     - entry: a hit with the low bit of its frame number, or with entry_eof an end mark whose data[31:16] holds its frame number and data[15:0] the running count (modulo 65536) of hits dropped since the link reset
+   * - frame_open, frame_partial
+     - out
+     - 1, 1
+     - the camera side's frame state, and whether its last frame had words left over, synchronized to core_clk
 
 pmt_receiver
 ^^^^^^^^^^^^
@@ -992,8 +996,16 @@ pmt_receiver
      - t0 queue read handshake, one entry per window in window order
    * - t0_window, t0_value, t0_none
      - out
-     - 4, 13, 1
+     - 16, 13, 1
      - window number, t0, no_t0
+   * - t0_pending, windows_ended
+     - out
+     - 1, 16
+     - a t0 slot is taken, and the count of windows ended
+   * - window_open
+     - out
+     - 1
+     - the PMT side's window state, synchronized to core_clk
 
 event_builder
 ^^^^^^^^^^^^^
@@ -1013,11 +1025,11 @@ event_builder
      - in
      - 1
      - core reset released on core_clk. It clears only the half that the controller has taken and the read path, so an event in the engines survives a link reset.
-   * - entry_*, t0_*
+   * - entry_*, t0_*, windows_ended, frame_open, frame_partial, window_open
      - 
      - 
      - from the receivers
-   * - cam_frame_core, pmt_frame_core
+   * - link_reset_held
      - in
      - 1
      - from clock_reset
@@ -1048,7 +1060,7 @@ event_builder
    * - cnt_truncated, cnt_unpaired, cnt_dropped, cnt_dropped_count, cnt_partial
      - out
      - 1, 1, 1, 16, 1
-     - counter pulses (dropped hits and partial hits come from end marks)
+     - counter pulses (dropped hits come from end marks, partial hits from the frame state)
    * - busy
      - out
      - 1

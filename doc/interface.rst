@@ -222,16 +222,19 @@ A frame without a window in that time is an event flagged no_window (not no_t0),
 So every trigger gives exactly one event record, in trigger order, and a missing frame or window never shifts the pairing of later ones.
 
 A trigger is closed once it has paired or can no longer pair, and up to 16 closed triggers, the one whose frame is being stored among them, wait for the event store.
-A trigger that closes while 16 wait is not dropped. It gives its event record in its place, with no hits, t0 0 and the flags no_frame and no_window together, a pair that no other record carries, meaning that its data was not kept. Such triggers are held as a count of up to 1,023, and every trigger that closes before they have all given their records is kept the same way, so trigger order is never broken.
+A trigger that closes while 16 wait is not dropped. It gives its event record in its place, with no hits, t0 0 and the flags no_frame and no_window together, a pair that no other record carries, meaning that its data was not kept. Such triggers are held as a count of up to 16,383, and every trigger that closes before they have all given their records is kept the same way, so trigger order is never broken.
+The count is more than the triggers that can close while the 16 waiting triggers and both store halves hold the longest events (Specification, Events and pairing).
 
-The camera side numbers its frames and the digitizer side its windows, and every hit carries its frame number to the core.
-A frame whose end mark was lost (the hit FIFO was full) is flagged end_lost and ends with the hits that arrived, as soon as cam_frame has fallen and the hit FIFO holds no more entries of it, or at the first entry of a later frame if that comes first.
+Frames and windows are numbered in the order the receivers take them, and the core orders every frame and window that can be outstanding, queued or counted in place.
+A frame's end mark that finds the hit FIFO full waits, and enters as soon as the FIFO has room while cam_clk runs. The end of a later frame takes its place, and hits that complete while an end mark waits are dropped and counted.
+A frame whose own end mark did not enter is flagged end_lost and ends with the hits that arrived, as soon as cam_frame has fallen and the hit FIFO holds no more entries of it, or at the first entry of a later frame if that comes first.
 A frame of which nothing arrived is an event with no hits, flagged end_lost.
 The digitizer side keeps the t0 of up to four windows until their events take them. A window whose t0 finds those four places taken gives its event flagged no_t0, with t0 0, once the window has ended and no t0 of it waits.
 
 An event of over 512 hits keeps its first 512 and is flagged truncated.
 Hits that find the hit FIFO with 15 or 16 of its 16 entries used are dropped and counted.
-The count reaches HITS_DROPPED with the next end mark that enters the FIFO, which carries the camera side's running count, so the hits of a frame whose end mark was lost are counted too.
+The count reaches HITS_DROPPED with the next end mark that enters the FIFO, which carries the camera side's running count, so the hits of a frame whose end mark did not enter are counted too.
+PARTIAL_HITS counts a frame when the core sees its end, about four core cycles after the receiver's last frame sample, whether or not its end mark entered the FIFO.
 Hits wait in the FIFO while both halves of the event store are in use.
 
 The z of a hit is computed from its drift time:

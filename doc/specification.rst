@@ -189,15 +189,20 @@ An event with no hits gives its event record at once, without waking the partiti
 Events and pairing
 ------------------
 
-The camera side numbers frames and the PMT side windows (4 bits each, from 0 after a link reset).
+Frames and windows are numbered from 0 after a link reset, in 16 bits wherever they are compared.
 Each receiver's frame-open state (``in_frame`` of the camera side, ``in_window`` of the PMT side) rises only for a frame or window that the receiver takes.
 Both are synchronized to core_clk, and the event builder pairs their rises within 64 cycles into triggers, each with its frame number, window number or both.
 The core synchronizers of the cam_frame and pmt_frame pins serve only the release of the link reset.
 Up to 16 closed triggers wait for the event store, the one whose frame is being filled among them.
+Every rise of a frame or window state belongs to exactly one trigger, in order, so the queue keeps only whether each trigger has a frame and a window, and the head's frame and window numbers are the counts of the frames and windows of the triggers taken before it.
 The builder fills the free store half with the hits of the oldest trigger's frame, takes the t0 of its window from the t0 queue, and offers the half to the controller.
+An end mark carries its frame's 16-bit number. An end mark that finds the FIFO full waits on the camera side and enters at the first cycle with room, a later frame's end replaces it, and no hit enters while one waits, so a hit is always of the last entry's frame or the next one and carries only the low bit of its number. The builder decodes each entry's number from the last entry's.
 An entry with a later frame number ends the frame early (end_lost), and an entry with an earlier one is discarded.
 A frame also ends, flagged end_lost, once the camera side's frame-open state has fallen in the core (about four core cycles after the receiver's last frame sample) and the hit FIFO holds no more entries of it.
-A trigger that closes while 16 wait keeps its place in trigger order without its data (Interface, Frames, windows and events). The pairing counts such triggers behind the queue, in a 10-bit count that holds at 1,023, and while the count is not zero every trigger that closes joins it, because a trigger queued then would overtake them. Entries of its frame left in the hit FIFO are discarded when a later frame is filled, and so is a t0 of its window.
+Whether the frame had words left over is a level that the camera side holds from the frame's end to the next frame's end. It is synchronized beside the frame-open state and read two cycles after that state falls, which counts the frame in PARTIAL_HITS.
+Every window ends exactly once in the core, where none is dropped, so a t0 slot takes the count of windows ended as its window's number.
+A trigger that closes while 16 wait keeps its place in trigger order without its data (Interface, Frames, windows and events). The pairing counts such triggers behind the queue, with the frames and windows among them, and while the count is not zero every trigger that closes joins it, because a trigger queued then would overtake them. The head's numbers pass over those frames and windows once the last such trigger is taken. Entries of their frames left in the hit FIFO are discarded when a later frame is filled, and so is a t0 of their windows.
+The count holds 16,383 triggers. An event takes at most about 18,000 cycles with the clear that follows it (512 votes at 8 cycles, eight rounds of a 512-cycle peak scan, a road test of up to 512 cycles and two drains, and up to 512 un-votes at 8 cycles in all), and the 16 queued triggers and both halves hold at most 18 such events, 2.8 ms at 8.51 ns. A trigger starts with a rise that finds no open trigger of the other link to pair with, and such starts are at least about 210 ns apart (20 ns high and 200 ns low on each link, less a cycle of synchronizer spread), so at most about 13,100 triggers close in that time. The 16-bit numbers order frames and windows up to 32,767 apart, more than the count and the queue hold.
 
 Clocks and modes
 ----------------
