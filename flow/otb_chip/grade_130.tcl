@@ -19,14 +19,14 @@ set reset_lines {
     engine_state {u_iter.state*/RESET_B}
     link_truncated {u_event.cnt_truncated$*/RESET_B}
     link_partial {u_event.cnt_partial$*/RESET_B}
+    link_unpaired {u_event.u_pairing.unpaired$*/RESET_B}
     link_request {far:u_clkrst.link_reset_held$_DFFE_PN1P_/Q:200}
 }
 # link_reset_held also gates the offer, the halves' states and the drop count, which drew it 250 um from its synchronizers and put 3.0 ns of buffers between them (rst-130-7),
 # so its far loads take a line. Pulling the register back beside its synchronizers instead
-# (rst-130-9) put core_clk's skew at 0.814 ns. Lines to the event store's write registers and the
-# pairing's count, which its synchronizer's tree reaches in 3.8 ns, left the routed ECO with four
-# to five violations that did not clear in 17 minutes (attempts 10 and 11), so those paths stay
-# listed.
+# (rst-130-9) put core_clk's skew at 0.814 ns. The pairing's unpaired pulse, which the link
+# reset's tree reached so late that UNPAIRED missed its edge by 0.10 ns (rst-130-r19-1), takes a
+# line too.
 set reset_pull {}
 
 # no delayed clock on the link's read side: out_valid's hold is repaired on its data as in the
