@@ -383,6 +383,30 @@ def trigger_queue():
     return builder.finish()
 
 
+def queue_numbers():
+    builder = CaseBuilder(13, model.Config(peak_threshold=8))
+
+    # two events of eight lines and noise, 16 frames alone of 2 hits, 32 windows alone
+    for _ in range(2):
+        builder.event([60] * 8, 32)
+    for _ in range(16):
+        builder.add(builder.frame(0, [{"count": 2, "spread": 4}], 0), None)
+    for _ in range(32):
+        builder.add(None, builder.window())
+    return builder.finish()
+
+
+def queue_tracks():
+    builder = CaseBuilder(14, model.Config(peak_threshold=2))
+
+    # an event of eight lines and noise, 16 frames alone of 2 hits close on a line, then 16 of 3
+    builder.event([60] * 8, 32)
+    for count in (2, 3):
+        for _ in range(16):
+            builder.add(builder.frame(0, [{"count": count, "spread": 4}], 0), None)
+    return builder.finish()
+
+
 GENERATORS = {
     "workload": workload,
     "r1_centre": r1_centre,
@@ -396,6 +420,8 @@ GENERATORS = {
     "no_hits": no_hits,
     "link_release": link_release,
     "trigger_queue": trigger_queue,
+    "queue_numbers": queue_numbers,
+    "queue_tracks": queue_tracks,
 }
 
 BANK_CASES = {"r1_centre"}
