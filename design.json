@@ -82,9 +82,9 @@
       "+test=reset_all +verilator+rand+reset+2 +verilator+seed+11",
       "+test=reset_spi +verilator+rand+reset+2 +verilator+seed+13",
       "+test=review_no_crossing,end_mark_lost",
-      "+test=overflow,trigger_queue",
+      "+test=overflow,trigger_queue,frame_numbers",
       "+test=spi_mask,reset_counts",
-      "+test=corners,link_release"
+      "+test=corners,link_release,window_numbers"
     ]
   },
   "spec": "doc/specification.rst",

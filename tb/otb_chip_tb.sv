@@ -3392,6 +3392,351 @@ module otb_chip_tb;
     drain("events after the core resets at each edge");
   endtask
 
+  // frame_numbers and window_numbers: frame and window numbers with 16 triggers waiting
+  // A long event of eight lines keeps the engines busy for about 140 us while frames or windows
+  // alone queue behind it, so the head of the queue falls 8 to 16 numbers behind the receivers.
+  // Every trigger must give its record in trigger order, each frame with its own hits or none and
+  // each window with its own t0 or no_t0 with t0 0. A trigger that closed while 16 waited may give
+  // the record of a trigger not kept instead. The link is read here, not by rx_event.
+  localparam int NUMBERS_RECORDS = 64;
+  localparam int NUMBERS_EXACT = 0;
+  localparam int NUMBERS_OWN_OR_NONE = 1;
+  localparam int NUMBERS_NONE = 2;
+  localparam int NUMBERS_NONE_LOST = 3;
+  localparam int NUMBERS_WINDOW = 4;
+  localparam int NUMBERS_FRAME_EDGES = 31;
+  localparam int NUMBERS_WINDOW_GAP = 13;
+  localparam int NUMBERS_SMALL_FRAMES = 16;
+  localparam int NUMBERS_FIRST_WINDOW = 18;
+  localparam int NUMBERS_WINDOWS = 24;
+  localparam int NUMBERS_LATER_WINDOWS = 8;
+  localparam real NUMBERS_LIMIT_US = 250.0;
+  localparam real NUMBERS_BURST_PAUSE_US = 300.0;
+  localparam real NUMBERS_WINDOW_PAUSE_US = 100.0;
+  localparam logic [15:0] NUMBERS_IDLE = 16'h003C;
+  localparam int NUMBERS_NO_FRAME = 10;
+
+  bit numbers_watch = 1'b0;
+  int numbers_sent = 0;
+  int numbers_received = 0;
+  int numbers_checked = 0;
+  int numbers_tracks = 0;
+  int numbers_trigger [NUMBERS_RECORDS];
+  int numbers_check [NUMBERS_RECORDS];
+  string numbers_label [NUMBERS_RECORDS];
+  logic [15:0] numbers_words [NUMBERS_RECORDS][100];
+  int numbers_length [NUMBERS_RECORDS];
+  real numbers_time [NUMBERS_RECORDS];
+  logic [15:0] numbers_pending [100];
+  int numbers_pending_count = 0;
+  int numbers_left = 0;
+  bit numbers_event_word = 1'b0;
+
+  // records on the link
+  always @(posedge out_clk)
+    if (numbers_watch && out_valid === 1'b1) begin
+      if (numbers_left == 0) begin
+        numbers_event_word = (out_data[15:14] != 2'b01);
+        numbers_left = numbers_event_word ? 4 : 12;
+        if (!numbers_event_word)
+          numbers_tracks++;
+      end
+      if (numbers_pending_count < 100)
+        numbers_pending[numbers_pending_count] = out_data;
+      numbers_pending_count++;
+      numbers_left--;
+      if (numbers_left == 0 && numbers_event_word) begin
+        if (numbers_received < NUMBERS_RECORDS) begin
+          numbers_words[numbers_received] = numbers_pending;
+          numbers_length[numbers_received] = numbers_pending_count;
+          numbers_time[numbers_received] = $realtime;
+        end
+        numbers_received++;
+        numbers_pending_count = 0;
+      end
+    end
+
+  task automatic numbers_start(input string name);
+    lead_extra = 0;
+    trail_extra = 0;
+    cam_period = 10.0;
+    pmt_period = 20.0;
+    start_case(name);
+    rx_enable = 1'b0;
+    numbers_sent = 0;
+    numbers_received = 0;
+    numbers_checked = 0;
+    numbers_tracks = 0;
+    numbers_pending_count = 0;
+    numbers_left = 0;
+    numbers_watch = 1'b1;
+  endtask
+
+  task automatic numbers_add(input int t, input int check, input string label);
+    if (numbers_sent >= NUMBERS_RECORDS) begin
+      fail("too many triggers for the number tests");
+      finish_run();
+    end
+    numbers_trigger[numbers_sent] = t;
+    numbers_check[numbers_sent] = check;
+    numbers_label[numbers_sent] = label;
+    numbers_sent++;
+  endtask
+
+  // frames alone 310 ns apart from rise to rise, the first as soon as the frame before has ended
+  // cam_clk runs from the frame before, else starts, and stops after the last frame's four trailing
+  // edges
+  task automatic numbers_frames(input int first, input int count, input int check, input int label_first);
+    int hits;
+    int gap;
+    gap = NUMBERS_FRAME_EDGES - 6;
+    for (int k = 0; k < count; k++) begin
+      hits = int'(trigger_word[first + k][15:0]);
+      numbers_add(first + k, check, $sformatf("frame %0d", label_first + k));
+      bench_unpaired++;
+      if (!cam_run) begin
+        cam_run = 1'b1;
+        gap = 4;
+      end
+      repeat (gap) @(posedge cam_clk);
+      cam_change_wait();
+      clocks_stop = (k == count - 1);
+      camera_words(trigger_hit_base[first + k], hits);
+      gap = NUMBERS_FRAME_EDGES - 3 * hits;
+    end
+    clocks_stop = 1'b1;
+    last_end = $realtime;
+  endtask
+
+  // windows alone with pmt_frame low for 260 ns between them, then pmt_clk stops
+  task automatic numbers_windows(input int first, input int count, input int label_first);
+    int gap;
+    gap = NUMBERS_WINDOW_GAP;
+    for (int k = 0; k < count; k++) begin
+      numbers_add(first + k, NUMBERS_WINDOW, $sformatf("window %0d", label_first + k));
+      bench_unpaired++;
+      if (!pmt_run) begin
+        pmt_run = 1'b1;
+        gap = 4;
+      end
+      repeat (gap) @(posedge pmt_clk);
+      pmt_change_wait(1'b0);
+      clocks_stop = (k == count - 1);
+      pmt_samples(trigger_sample_base[first + k]);
+      gap = NUMBERS_WINDOW_GAP;
+    end
+    clocks_stop = 1'b1;
+    last_end = $realtime;
+  endtask
+
+  // a long event of the case, paired
+  task automatic numbers_event(input int t, input bit clocks_on);
+    numbers_add(t, NUMBERS_EXACT, $sformatf("long event %0d", t));
+    clocks_stop = !clocks_on;
+    drive_trigger(1'b1, trigger_hit_base[t], int'(trigger_word[t][15:0]), 1'b1, trigger_sample_base[t]);
+    clocks_stop = 1'b1;
+  endtask
+
+  function automatic string numbers_text(input int k);
+    logic [15:0] word [4];
+    for (int w = 0; w < 4; w++)
+      word[w] = numbers_words[k][numbers_length[k] - 4 + w];
+    return $sformatf("[event %0d flags %02h t0 %0d hits %0d tracks %0d]", word[0][7:0], word[0][13:8], word[1][12:0],
+                     word[2][15:6], word[2][3:0]);
+  endfunction
+
+  function automatic bit numbers_same(input int k, input int t, input int number);
+    if (numbers_length[k] != 12 * segment_tracks[t] + 4)
+      return 1'b0;
+    for (int w = 0; w < numbers_length[k]; w++)
+      if (numbers_words[k][w] !== stream_word(t, number, w))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // the trigger sent whose words the record holds, with its own number
+  function automatic string numbers_owner(input int k);
+    for (int j = 0; j < numbers_sent; j++)
+      if (numbers_trigger[j] != numbers_trigger[k] && numbers_same(k, numbers_trigger[j], k % 256))
+        return $sformatf(", the words of %s", numbers_label[j]);
+    return "";
+  endfunction
+
+  // an empty record of trigger k, flags as given beside the event number
+  function automatic bit numbers_empty(input int k, input logic [15:0] flags, input logic [15:0] t0);
+    logic [15:0] head;
+    head = 16'h8000 | flags | 16'(k % 256);
+    return numbers_length[k] == 4 && numbers_words[k][0] === head && numbers_words[k][1] === t0
+           && numbers_words[k][2] === 16'h0000 && numbers_words[k][3] === 16'h0000;
+  endfunction
+
+  function automatic string numbers_verdict(input int k);
+    int t;
+    int base;
+    logic [15:0] no_window;
+    logic [15:0] lost;
+    logic [15:0] no_t0;
+    logic [15:0] not_kept;
+    t = numbers_trigger[k];
+    base = segment_start[t] + 12 * segment_tracks[t];
+    no_window = 16'h0001 << FLAG_NO_WINDOW;
+    lost = 16'h0001 << FLAG_END_LOST;
+    no_t0 = 16'h0001 << FLAG_NO_T0;
+    not_kept = no_window | (16'h0001 << NUMBERS_NO_FRAME);
+    case (numbers_check[k])
+      NUMBERS_EXACT:
+        if (numbers_same(k, t, k % 256))
+          return "";
+      NUMBERS_OWN_OR_NONE:
+        if (numbers_same(k, t, k % 256) || numbers_empty(k, no_window, 16'h0000)
+            || numbers_empty(k, no_window | lost, 16'h0000) || numbers_empty(k, not_kept, 16'h0000))
+          return "";
+      NUMBERS_NONE:
+        if (numbers_empty(k, no_window, 16'h0000))
+          return "";
+      NUMBERS_NONE_LOST:
+        if (numbers_empty(k, no_window | lost, 16'h0000))
+          return "";
+      default:
+        if (numbers_same(k, t, k % 256) || numbers_empty(k, (expected_word[base] & 16'h3F00) | no_t0, 16'h0000)
+            || numbers_empty(k, not_kept, 16'h0000))
+          return "";
+    endcase
+    case (numbers_check[k])
+      NUMBERS_EXACT: return $sformatf("expected its own %0d hits, %0d tracks and t0 %0d", expected_hits(t),
+                                      segment_tracks[t], expected_word[base + 1]);
+      NUMBERS_OWN_OR_NONE: return $sformatf("expected its own %0d hits and %0d tracks, or no hits", expected_hits(t),
+                                            segment_tracks[t]);
+      NUMBERS_NONE: return "expected no hits, flags no_window";
+      NUMBERS_NONE_LOST: return "expected no hits, flags no_window and end_lost";
+      default: return $sformatf("expected flags no_frame and its own t0 %0d, no_t0 with t0 0, or the record of a trigger not kept",
+                                expected_word[base + 1]);
+    endcase
+  endfunction
+
+  // the records of every trigger sent within limit_us, in order and each as its check allows
+  task automatic numbers_await(input real limit_us, input string what);
+    real start;
+    logic [15:0] status;
+    string why;
+    string missing;
+    string received;
+    int wrong;
+    int last;
+    start = $realtime;
+    while (numbers_received < numbers_sent && $realtime - start < limit_us * 1000.0)
+      @(posedge core_clk);
+    repeat (300) @(posedge core_clk);
+
+    wrong = 0;
+    last = (numbers_received < numbers_sent) ? numbers_received : numbers_sent;
+    received = "";
+    for (int k = numbers_checked; k < last; k++) begin
+      received = {received, " ", numbers_text(k)};
+      why = numbers_verdict(k);
+      if (why != "") begin
+        wrong++;
+        if (wrong == 1)
+          fail($sformatf("%s: record %0d of %0d, of %s (case trigger %0d), is %s: %s%s", what, k,
+                         numbers_sent, numbers_label[k], numbers_trigger[k], numbers_text(k), why, numbers_owner(k)));
+      end
+    end
+    $display("%s: records%s", what, received);
+    if (last > 0)
+      $display("%s: the last record left %0.1f us after the last trigger ended", what,
+               (numbers_time[last - 1] - last_end) / 1000.0);
+    if (wrong > 1)
+      fail($sformatf("%s: %0d records in all are wrong", what, wrong));
+    numbers_checked = last;
+
+    spi_read(REG_STATUS, status);
+    if (numbers_received < numbers_sent) begin
+      missing = "";
+      for (int k = numbers_received; k < numbers_sent; k++)
+        missing = {missing, " ", numbers_label[k]};
+      fail($sformatf("%s: %0d of %0d triggers gave no record %0.0f us after the last was sent (%s), STATUS %04h",
+                     what, numbers_sent - numbers_received, numbers_sent, limit_us, missing.substr(1, missing.len() - 1),
+                     status));
+    end else if (numbers_received > numbers_sent)
+      fail($sformatf("%s: %0d records for %0d triggers", what, numbers_received, numbers_sent));
+    else if (status !== NUMBERS_IDLE)
+      fail($sformatf("%s: STATUS reads %04h after the last record, expected %04h", what, status, NUMBERS_IDLE));
+  endtask
+
+  // counters against the records received
+  // HITS_DROPPED is left out, because the drops of frames whose end marks were lost reach it only
+  // with a later end mark, and cam_clk stays stopped.
+  task automatic numbers_counters(input string what);
+    spi_expect(REG_EVENTS, 16'(numbers_received), 16'hFFFF, {what, " EVENTS"});
+    spi_expect(REG_TRACKS, 16'(numbers_tracks), 16'hFFFF, {what, " TRACKS"});
+    spi_expect(REG_HITS_TRUNCATED, 16'h0000, 16'hFFFF, {what, " HITS_TRUNCATED"});
+    spi_expect(REG_PARTIAL_HITS, 16'h0000, 16'hFFFF, {what, " PARTIAL_HITS"});
+    spi_expect(REG_UNPAIRED, 16'(bench_unpaired), 16'hFFFF, {what, " UNPAIRED"});
+  endtask
+
+  task automatic numbers_until(input real moment);
+    if ($realtime < moment)
+      #(moment - $realtime);
+  endtask
+
+  task automatic numbers_stop();
+    numbers_watch = 1'b0;
+    close_cut();
+    rx_enable = 1'b1;
+  endtask
+
+  // a long event and 16 frames alone of 2 hits behind it, cam_clk stopped after them (PEAK_THRESHOLD
+  // 8): frames 1 to 6 keep their hits, frame 7 has its hits dropped but its end mark stored, and
+  // frames 8 to 16 lose both. Then the same with PEAK_THRESHOLD 2, so that each frame makes a track,
+  // and 300 us later 16 frames of 3 hits, whose numbers run 16 on from the first ones.
+  task automatic test_frame_numbers();
+    string what;
+    start_run(100.0);
+    for (int variant = 0; variant < 2; variant++) begin
+      if (variant > 0)
+        chip_reset(100.0);
+      numbers_start(variant == 0 ? "queue_numbers" : "queue_tracks");
+      what = (variant == 0) ? "frames behind a long event" : "frames with tracks behind a long event";
+
+      // cam_clk runs on into the frames
+      numbers_event(0, 1'b1);
+      pmt_run = 1'b0;
+      numbers_frames(variant == 0 ? 2 : 1, NUMBERS_SMALL_FRAMES, NUMBERS_OWN_OR_NONE, 1);
+      if (variant == 0)
+        for (int k = 1; k <= NUMBERS_SMALL_FRAMES; k++)
+          numbers_check[k] = (k < 7) ? NUMBERS_EXACT : (k == 7) ? NUMBERS_NONE : NUMBERS_NONE_LOST;
+
+      // frames 17 to 32
+      if (variant > 0) begin
+        numbers_until(last_rise + NUMBERS_BURST_PAUSE_US * 1000.0);
+        numbers_frames(1 + NUMBERS_SMALL_FRAMES, NUMBERS_SMALL_FRAMES, NUMBERS_OWN_OR_NONE, 1 + NUMBERS_SMALL_FRAMES);
+      end
+      numbers_await(NUMBERS_LIMIT_US, what);
+      numbers_counters(what);
+      numbers_stop();
+    end
+  endtask
+
+  // two long events, 24 windows alone back to back, then pmt_clk stops (PEAK_THRESHOLD 8), and
+  // 100 us later 8 more windows alone, whose numbers run 16 on from windows 9 to 16
+  task automatic test_window_numbers();
+    real pause_start;
+    start_run(100.0);
+    numbers_start("queue_numbers");
+    numbers_event(0, 1'b0);
+    numbers_event(1, 1'b0);
+    numbers_windows(NUMBERS_FIRST_WINDOW, NUMBERS_WINDOWS, 1);
+    pause_start = $realtime;
+    numbers_await(NUMBERS_WINDOW_PAUSE_US - 10.0, "windows behind two long events");
+
+    // windows 25 to 32
+    numbers_until(pause_start + NUMBERS_WINDOW_PAUSE_US * 1000.0);
+    numbers_windows(NUMBERS_FIRST_WINDOW + NUMBERS_WINDOWS, NUMBERS_LATER_WINDOWS, 1 + NUMBERS_WINDOWS);
+    numbers_await(NUMBERS_LIMIT_US, "later windows behind two long events");
+    numbers_counters("windows behind two long events");
+    numbers_stop();
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "workload": test_workload();
@@ -3426,6 +3771,8 @@ module otb_chip_tb;
       "link_release": test_link_release();
       "trigger_queue": queue_cases(QUEUE_TEN_FRAMES, QUEUE_TEN_PAIRED);
       "end_mark_lost": queue_cases(QUEUE_END_MARK, QUEUE_END_MARK);
+      "frame_numbers": test_frame_numbers();
+      "window_numbers": test_window_numbers();
       "reset_link_fall": test_reset_link_fall();
       "reset_counts": test_reset_counts();
       "reset_release": begin
