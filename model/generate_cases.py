@@ -262,6 +262,28 @@ def overflow():
     return builder.finish()
 
 
+def lost_count():
+    builder = CaseBuilder(13, model.Config(peak_threshold=1))
+
+    # two events of 512 hits on eight lines, one for each half of the event store, and a frame with no hits
+    for _ in range(2):
+        builder.event([60] * 8, 32)
+    builder.add([], None)
+    return builder.finish()
+
+
+def partial_count():
+    builder = CaseBuilder(14, model.Config(peak_threshold=8))
+
+    # an event of 512 hits on eight lines, a short one that waits in the other half, a frame with no
+    # hits, then a later paired event
+    builder.event([60] * 8, 32)
+    builder.event([], 5)
+    builder.add([], None)
+    builder.event([12], 2)
+    return builder.finish()
+
+
 def no_crossing():
     builder = CaseBuilder(7, model.Config(peak_threshold=0, z_scale=200, cfd_fraction=5))
     rng = builder.rng
@@ -390,6 +412,8 @@ GENERATORS = {
     "resets": resets,
     "r3_saturate": r3_saturate,
     "overflow": overflow,
+    "lost_count": lost_count,
+    "partial_count": partial_count,
     "no_crossing": no_crossing,
     "spi_mask": spi_mask,
     "saturation_tie": saturation_tie,
