@@ -81,9 +81,9 @@
       "+test=reset_partition,rst_n_link,reset_link_fall",
       "+test=reset_all +verilator+rand+reset+2 +verilator+seed+11",
       "+test=reset_spi +verilator+rand+reset+2 +verilator+seed+13",
-      "+test=review_no_crossing,end_mark_lost",
+      "+test=review_no_crossing,end_mark_lost,partial_count",
       "+test=overflow,trigger_queue",
-      "+test=spi_mask,reset_counts",
+      "+test=spi_mask,reset_counts,lost_count",
       "+test=corners,link_release"
     ]
   },

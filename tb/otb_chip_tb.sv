@@ -6,7 +6,7 @@ module otb_chip_tb;
   localparam int MAX_HITS = 16384;
   localparam int MAX_SAMPLES = 131072;
   localparam int MAX_WORDS = 16384;
-  localparam int MAX_SENT = 1024;
+  localparam int MAX_SENT = 2048;
   localparam int BENCH_HITS = MAX_HITS - 1024;
 
   localparam logic [6:0] REG_ID = 7'h00;
@@ -617,6 +617,8 @@ module otb_chip_tb;
         matched = event_reduced(j, sent_mode[j] == MODE_TRUNCATED, why);
       else if (sent_mode[j] == MODE_QUEUED)
         matched = event_queued(j, why);
+      else if (sent_mode[j] == MODE_IN_PLACE)
+        matched = event_in_place(j, why);
       if (matched) begin
         sent_received[j] = 1'b1;
         received_hits[j] = int'(rx_record[2][15:6]);
@@ -3392,6 +3394,184 @@ module otb_chip_tb;
     drain("events after the core resets at each edge");
   endtask
 
+  // lost_count and partial_count: frames with no hits behind long events
+  // Each frame holds cam_frame high for two edges. A trigger that closes while 16 wait gives the
+  // record that stands in its place (no_frame and no_window, no hits, t0 0), else its own.
+  localparam int MODE_IN_PLACE = 6;
+  localparam int LOST_LONG = 0;
+  localparam int LOST_FRAME = 2;
+  localparam int LOST_FRAMES = 1400;
+  localparam int PARTIAL_LONG = 0;
+  localparam int PARTIAL_SHORT = 1;
+  localparam int PARTIAL_FRAME = 2;
+  localparam int PARTIAL_LATER = 3;
+  localparam int PARTIAL_FRAMES = 24;
+  localparam real FLOOD_LIMIT_US = 250.0;
+
+  // the record in place of the trigger, or the frame's own
+  function automatic bit event_in_place(input int j, output string why);
+    int base;
+    logic [15:0] own;
+    if (rx_track_count == 0 && rx_record[0] == {8'h86, 8'(sent_number[j])} && rx_record[1] == 16'h0000
+        && rx_record[2] == 16'h0000 && rx_record[3] == 16'h0000)
+      return 1'b1;
+
+    // its own record, whose end mark may have been lost
+    base = segment_start[sent_trigger[j]] + 12 * segment_tracks[sent_trigger[j]];
+    own = {expected_word[base][15:8], 8'(sent_number[j])};
+    if (rx_track_count == segment_tracks[sent_trigger[j]] && (rx_record[0] & ~16'h1000) == own
+        && rx_record[1] == expected_word[base + 1] && rx_record[2] == expected_word[base + 2]
+        && rx_record[3] == expected_word[base + 3])
+      return 1'b1;
+    why = $sformatf("%0d track records, neither its own record %04h %04h %04h %04h (end_lost free) nor the one in its place %04h 0000 0000 0000",
+                    rx_track_count, own, expected_word[base + 1], expected_word[base + 2], expected_word[base + 3],
+                    {8'h86, 8'(sent_number[j])});
+    return 1'b0;
+  endfunction
+
+  // a frame with no hits, rising after low_edges edges with cam_frame low
+  // cam_frame rises and falls at the same delay after its edge, so that it is high for exactly 20 ns.
+  task automatic bare_frame(input int low_edges);
+    real skew;
+    skew = cam_skew();
+    repeat (low_edges) @(posedge cam_clk);
+    if (cam_late_ns > 0.0)
+      cam_change_wait();
+    else
+      #(skew);
+    cam_frame = 1'b1;
+    cam_data = 16'h0000;
+    last_rise = $realtime;
+    @(posedge cam_clk);
+    cam_change_wait();
+    cam_data = 16'h0000;
+    @(posedge cam_clk);
+    if (cam_late_ns > 0.0)
+      cam_change_wait();
+    else
+      #(skew);
+    cam_frame = 1'b0;
+    cam_data = 16'($urandom);
+    bench_partial++;
+    bench_unpaired++;
+  endtask
+
+  // the records of entries first to last within FLOOD_LIMIT_US of now, else a failure that names the
+  // first of those missing
+  task automatic await_flood(input int first, input int last, input string what);
+    real start;
+    logic [15:0] status;
+    string missing;
+    int absent;
+    int in_place;
+    start = $realtime;
+    while (!settled(last) && $realtime - start < FLOOD_LIMIT_US * 1000.0)
+      @(posedge core_clk);
+    wait_quiet(300);
+    missing = "";
+    absent = 0;
+    in_place = 0;
+    for (int j = first; j <= last; j++)
+      if (!sent_received[j]) begin
+        if (absent < 8)
+          missing = {missing, $sformatf(" %0d", j - first)};
+        absent++;
+        if (j >= rx_next)
+          sent_late[j] = 1'b1;
+      end else if (received_flags[j][2:1] == 2'b11)
+        in_place++;
+    $display("%s: %0d records for %0d triggers, %0d of them in place of a trigger", what, last - first + 1 - absent,
+             last - first + 1, in_place);
+    if (absent > 0) begin
+      spi_read(REG_STATUS, status);
+      fail($sformatf("%s: %0d of %0d triggers gave no record %0.0f us after the last was sent (triggers%s%s), STATUS %04h",
+                     what, absent, last - first + 1, FLOOD_LIMIT_US, missing, absent > 8 ? " and more" : "", status));
+    end
+  endtask
+
+  // lost_count: 1,400 frames behind two long events at PEAK_THRESHOLD 1
+  // Both halves of the event store hold an event of 512 hits on eight lines (about 130 us each in
+  // the engines), and a frame follows every 230 ns from the end of the second one's frame.
+  // Every trigger must give its record in trigger order, those the queue could not hold in place.
+  task automatic test_lost_count();
+    int first;
+    real flood_start;
+    logic [15:0] status;
+    logic [15:0] partial;
+    string what;
+    what = "lost count";
+    start_run(100.0);
+    start_case("lost_count");
+    first = sent_count;
+    clocks_stop = 1'b0;
+    for (int t = LOST_LONG; t < LOST_LONG + 2; t++)
+      send_trigger(t, MODE_EXACT);
+
+    flood_start = $realtime;
+    for (int k = 0; k < LOST_FRAMES; k++) begin
+      add_sent(LOST_FRAME, MODE_IN_PLACE, 0);
+      bare_frame(21);
+    end
+    repeat (4) @(posedge cam_clk);
+    cam_run = 1'b0;
+    pmt_run = 1'b0;
+    clocks_stop = 1'b1;
+    last_end = $realtime;
+    await_flood(first, sent_count - 1, what);
+    $display("%s: frames from %0.1f to %0.1f us, the long events' records at %0.1f and %0.1f us, the first frame's at %0.1f us",
+             what, flood_start / 1000.0, last_rise / 1000.0, event_last_time[first] / 1000.0,
+             event_last_time[first + 1] / 1000.0, event_last_time[first + 2] / 1000.0);
+
+    spi_expect(REG_EVENTS, 16'(sent_count - first), 16'hFFFF, {what, " EVENTS against triggers"});
+    spi_expect(REG_UNPAIRED, 16'(LOST_FRAMES), 16'hFFFF, {what, " UNPAIRED"});
+    spi_expect(REG_TRACKS, 16'(tracks_received), 16'hFFFF, {what, " TRACKS"});
+    spi_expect(REG_HITS_DROPPED, 16'h0000, 16'hFFFF, {what, " HITS_DROPPED"});
+    spi_expect(REG_HITS_TRUNCATED, 16'h0000, 16'hFFFF, {what, " HITS_TRUNCATED"});
+    spi_read(REG_PARTIAL_HITS, partial);
+    spi_read(REG_STATUS, status);
+    $display("%s: EVENTS %0d, PARTIAL_HITS %0d, STATUS %04h", what, events_received, partial, status);
+    if (status != 16'h003C)
+      fail($sformatf("%s: STATUS %04h after the last record, expected 003c", what, status));
+  endtask
+
+  // partial_count: 24 frames with no hits behind a long event and a short one, PEAK_THRESHOLD 8
+  // The frames rise 310 ns apart, so the end marks of those after the 16th find the hit FIFO full,
+  // and cam_clk stops after the last one's four trailing edges. PARTIAL_HITS must count all 24
+  // before any later end mark, and no more after a later paired event.
+  task automatic test_partial_count();
+    int first;
+    logic [15:0] status;
+    string what;
+    what = "partial count";
+    start_run(100.0);
+    start_case("partial_count");
+    first = sent_count;
+    send_trigger(PARTIAL_LONG, MODE_EXACT);
+    send_trigger(PARTIAL_SHORT, MODE_EXACT);
+
+    while ($realtime < last_end + 300.0)
+      #10.0;
+    cam_run = 1'b1;
+    repeat (4) @(posedge cam_clk);
+    for (int k = 0; k < PARTIAL_FRAMES; k++) begin
+      add_sent(PARTIAL_FRAME, MODE_IN_PLACE, 0);
+      bare_frame(k == 0 ? 0 : 29);
+    end
+    repeat (4) @(posedge cam_clk);
+    cam_run = 1'b0;
+    last_end = $realtime;
+    await_flood(first, sent_count - 1, what);
+    spi_expect(REG_PARTIAL_HITS, 16'(bench_partial), 16'hFFFF, {what, " PARTIAL_HITS with cam_clk stopped"});
+    spi_read(REG_STATUS, status);
+    if (status != 16'h003C)
+      fail($sformatf("%s: STATUS %04h after the last record, expected 003c", what, status));
+
+    // a later paired event
+    send_trigger(PARTIAL_LATER, MODE_EXACT);
+    drain(what);
+    check_counters({what, " after a later event"}, 0);
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "workload": test_workload();
@@ -3428,6 +3608,8 @@ module otb_chip_tb;
       "end_mark_lost": queue_cases(QUEUE_END_MARK, QUEUE_END_MARK);
       "reset_link_fall": test_reset_link_fall();
       "reset_counts": test_reset_counts();
+      "lost_count": test_lost_count();
+      "partial_count": test_partial_count();
       "reset_release": begin
         start_run(100.0);
         test_reset_release();
