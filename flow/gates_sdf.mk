@@ -28,7 +28,9 @@ $(SDF_DIR)/%.stamp: THREADS := $(SDF_WRITE_THREADS)
 # wires from that pin in the instance's own copy of the partition's file, because the simulator
 # places a wire delay at the leaf input and takes none at a partition pin. The _func copies set the
 # scan data checks to zero, because the kit's flip-flop models check SCD whether or not SCE selects
-# it, and in functional use SCD comes from the chain, which crosses clock domains.
+# it, and in functional use SCD comes from the chain, which crosses clock domains. The simulator
+# clamps a negative delay to zero, so a cell's negative arc delays, a few ps where a fast input
+# edge meets a light load, move past the cell onto its output wires or its loads.
 $(SDF_DIR)/%.stamp: gates-sdf-force
 	@mkdir -p $(@D) && rm -f $@
 	@$(call need,$(SDF_CHIP_VIEWS)/otb_chip.v $(SDF_CHIP_VIEWS)/otb_chip_$*.spef $(SDF_CHIP_VIEWS)/otb_chip_func.sdc \
@@ -53,6 +55,7 @@ $(SDF_DIR)/%.stamp: gates-sdf-force
 		$(foreach partition,$(SDF_PARTITIONS),--instance $(partition)) --chip-out $(SDF_DIR)/otb_chip_$*.sdf \
 		--out-pattern "$(SDF_DIR)/track_engine_$*_{instance}.sdf"
 	for name in otb_chip_$* $(foreach partition,$(SDF_PARTITIONS),track_engine_$*_$(partition)); do \
+		$(PYTHON) scripts/sdf_edit.py negative $(SDF_DIR)/$$name.sdf --out $(SDF_DIR)/$$name.sdf || exit 1; \
 		$(PYTHON) scripts/sdf_edit.py checks $(SDF_DIR)/$$name.sdf --pin SCD --out $(SDF_DIR)/$${name}_func.sdf || exit 1; \
 	done
 	touch $@

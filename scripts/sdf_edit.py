@@ -218,6 +218,102 @@ def interconnect(args):
     return 0
 
 
+def negative(args):
+    """Moves each cell's negative delays past it, so that the simulator, which clamps a negative
+    delay to zero, sees every path through the cell at its full length. The cell's arcs grow by the
+    most negative value, and its output wires shrink by as much, or where a wire is shorter, the
+    load's arcs from that pin, or for a flip-flop's pin its setup shrinks and its hold grows."""
+    lines = open(args.sdf).readlines()
+    entries = {}
+    for first, last, cell_type, instance in cells(lines):
+        entries[instance] = (first, last, cell_type)
+
+    def add(index, shift, sign):
+        def replace(match):
+            return "(" + ":".join(f"{float(text) + sign * shift[column]:.4f}" if text else text
+                                  for column, text in enumerate(match.groups())) + ")"
+        return TRIPLE.sub(replace, lines[index])
+
+    shifts = {}
+    moved = []
+    for instance, (first, last, cell_type) in entries.items():
+        arcs = [index for index in range(first, last + 1) if "(IOPATH" in lines[index].split()]
+        lowest = [0.0, 0.0, 0.0]
+        outputs = set()
+        for index in arcs:
+            fields = lines[index].split()
+            outputs.add(fields[fields.index("(IOPATH") + 2].strip("()"))
+            for triple in triples(lines[index]):
+                for column, text in enumerate(triple):
+                    if text:
+                        lowest[column] = min(lowest[column], float(text))
+        if min(lowest) >= 0.0:
+            continue
+        shift = [-value for value in lowest]
+        for index in arcs:
+            lines[index] = add(index, shift, 1)
+        for output in outputs:
+            shifts[f"{instance}/{output}"] = shift
+        moved.append(f"{instance} ({cell_type}) {max(shift):.4f} ns")
+
+    wired = set()
+    failed = []
+    for index in range(len(lines)):
+        fields = lines[index].split()
+        if len(fields) < 3 or fields[0] != "(INTERCONNECT" or fields[1] not in shifts:
+            continue
+        shift = shifts[fields[1]]
+        wired.add(fields[1])
+        if all(not text or float(text) >= shift[column]
+               for triple in triples(lines[index]) for column, text in enumerate(triple)):
+            lines[index] = add(index, shift, -1)
+            continue
+
+        # the wire is too short, so the load takes the shift
+        load, pin = fields[2].rsplit("/", 1)
+        if load not in entries:
+            failed.append(f"{fields[1]} to {fields[2]}")
+            continue
+        first, last, cell_type = entries[load]
+        taken = False
+        for row in range(first, last + 1):
+            parts = lines[row].replace("(", " ( ").replace(")", " ) ").split()
+            if "IOPATH" in parts:
+                source = parts[parts.index("IOPATH") + 1]
+                if source in ("posedge", "negedge"):
+                    source = parts[parts.index("IOPATH") + 3]
+                if source == pin:
+                    lines[row] = add(row, shift, -1)
+                    taken = True
+                    if any(text and float(text) < 0.0 for triple in triples(lines[row]) for text in triple):
+                        failed.append(f"{fields[1]} to {fields[2]}")
+            elif len(parts) > 3 and parts[1] in ("SETUP", "HOLD", "SETUPHOLD"):
+                data = parts[3] if parts[2] == "(" else parts[2]
+                if data in ("posedge", "negedge"):
+                    data = parts[4]
+                if data != pin:
+                    continue
+                values = triples(lines[row])
+                signs = {"SETUP": [-1], "HOLD": [1], "SETUPHOLD": [-1, 1]}[parts[1]]
+                changed = [[f"{float(text) + sign * shift[column]:.4f}" if text else text
+                            for column, text in enumerate(triple)] for triple, sign in zip(values, signs)]
+                changed += values[len(changed):]
+                items = iter(changed)
+                lines[row] = TRIPLE.sub(lambda match: "(" + ":".join(next(items)) + ")", lines[row])
+                taken = True
+        if not taken:
+            failed.append(f"{fields[1]} to {fields[2]}")
+
+    failed += sorted(set(shifts) - wired)
+    if failed:
+        print(f"sdf-edit: FAIL, negative delays of {len(moved)} cells cannot move past them ({', '.join(failed[:4])})")
+        return 1
+    with open(args.out, "w") as file:
+        file.writelines(lines)
+    print(f"sdf-edit: negative delays of {len(moved)} cells moved past them"
+          f"{': ' + ', '.join(moved) if moved else ''}, written to {args.out}")
+    return 0
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -253,6 +349,11 @@ def main():
     command.add_argument("--chip-out", required=True)
     command.add_argument("--out-pattern", required=True, help="file name with {instance}")
     command.set_defaults(run=fold)
+
+    command = commands.add_parser("negative", help="move negative cell delays onto the wires from the cell's outputs")
+    command.add_argument("sdf")
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=negative)
 
     command = commands.add_parser("checks", help="zero the setup and hold checks on some data pins")
     command.add_argument("sdf")
