@@ -588,3 +588,29 @@ Release 1.8
 
 The earlier views of layout r18-4, whose event store loaded its write data at every edge, gave 198 setup reports on write_data in sdf-slow-workload (runs record RTL faults of release 1.8).
 The gate-level runs with delays do not include the tests of release 1.8's faults. The typical corner and glitch power were not run on release 1.8's views.
+
+Release 1.9
+-----------
+
+``make gates-sdf`` on the hand-off views of release 1.9's product (layout r19-1) and ``make GRADE=130 gates-sdf`` on the grade's (layout r19-130-2), in the development build folder at commit fc9cd1d, whose layouts a clean clone rebuilt byte for byte. The runs now take 24 bench tests, the seven fault tests of release 1.8 and the four of release 1.9 among them, and one scan pattern at each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - sdf-fast-r19-0, sdf-fast-130-r19-0
+     - every fast run failed on the judge's count of delays that the simulator clamps (2 in the product, on the min arcs of an xnor2 of the line sums, -0.0013 ns; an a221oi in the grade, -0.0047 ns), with the testbench passing; stopped after five tests
+   * - sdf-slow-r19-1, sdf-fast-r19-1
+     - product, after the negative delays move past their cells (scripts/sdf_edit.py negative, commit 3fd42cd): slow, 23 of 24 bench runs pass and the scan passes; fast, all 24 pass and the scan fails on chain 3's output leaving X one shift earlier than in the zero-delay reference (cycle 2,003 against 2,004), with every flushed and captured bit matching
+   * - sdf-slow-130-r19-1, sdf-fast-130-r19-1
+     - grade: slow, 23 of 24 pass, rst_n_link among them, and the scan reads 420 bits of chain 3 wrong after setup reports at the capture edge up to 86 ps short (u_iter's exchange and index registers); fast, 22 of 24 pass, the scan passes, and rst_n_link fails on the rst_n race of Design review A1 (out_data changes 0.084 ns before the receiver's edge)
+
+reset_link_fall fails in the product's slow run and in both of the grade's runs: the testbench's held write of RESET_CONTROL is released 5.9 ns (slow) or 0.2 ns (grade, fast) after the time that the test set from the link's words, the core reset starts an edge late, and one word more leaves::
+
+    BENCH FAIL at 86246.2 ns: held write released 5.9 ns late
+    BENCH FAIL at 89958.4 ns: reset_link_fall: core reset 3 core periods after the launch of the first word of the track record, at an edge where out_clk rises: 3 words on the link, expected 2
+
+The test passes on the RTL in both grades. Whether the test's placement of the reset from the words at the pins or the layout's delay is at fault was not found (signoff/pending, gates_sdf_reset_link_fall).
+frame_numbers, window_numbers, lost_count and partial_count pass at both corners in both grades.
+The typical corner and glitch power were not run on release 1.9's views.
