@@ -606,7 +606,7 @@ Release 1.9
    * - sdf-slow-130-r19-1, sdf-fast-130-r19-1
      - grade: slow, 23 of 24 pass, rst_n_link among them, and the scan reads 420 bits of chain 3 wrong after setup reports at the capture edge up to 86 ps short (u_iter's exchange and index registers); fast, 22 of 24 pass, the scan passes, and rst_n_link fails on the rst_n race of Design review A1 (out_data changes 0.084 ns before the receiver's edge)
 
-reset_link_fall fails in the product's slow run and in both of the grade's runs: the testbench's held write of RESET_CONTROL is released 5.9 ns (slow) or 0.2 ns (grade, fast) after the time that the test set from the link's words, the core reset starts an edge late, and one word more leaves::
+reset_link_fall fails in the product's slow run and in both of the grade's runs: the testbench's held write of RESET_CONTROL is released 5.9 ns (product, slow), 6.1 ns (grade, slow) or 0.2 ns (grade, fast) after the time that the test set from the link's words, the core reset starts an edge late, and one word more leaves::
 
     BENCH FAIL at 86246.2 ns: held write released 5.9 ns late
     BENCH FAIL at 89958.4 ns: reset_link_fall: core reset 3 core periods after the launch of the first word of the track record, at an edge where out_clk rises: 3 words on the link, expected 2
