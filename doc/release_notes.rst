@@ -54,6 +54,29 @@ The tags are not in every clone, so the repository names its releases here and i
      - 54ea7d6 (the runs of final-1.8 in one build folder, see Release 1.8)
      - final-1.8
      - v1.8, the commit whose release notes state this release's CI time
+   * - 1.9
+     - bb75473
+     - final-1.9
+     - v1.9, the commit whose release notes state this release's CI time
+
+Release 1.9
+-----------
+
+Release 1.9 mends three RTL faults of release 1.8 at their cause and lays both grades out anew from the mended RTL (runs record RTL faults of release 1.9, commit efd4aed).
+
+* Frame and window numbers are 16 bits wherever they are compared, and the pairing's queue keeps only whether each trigger has a frame and a window, the head's numbers being counts of the frames and windows taken before it. No event waits for ever behind the queue of 16, and none takes another frame's hits or another window's t0.
+* An end mark that finds the hit FIFO full waits on the camera side and enters as soon as there is room, a later frame's end replacing it, and no hit enters while one waits. A hit then carries one bit of its frame number, which the event builder decodes from the last entry's.
+* The count of triggers kept in place behind the queue holds 16,383, more than can close while the queue and both store halves hold the longest events (Specification, Events and pairing).
+* PARTIAL_HITS counts every frame with words left over when the core sees the frame end, whether or not its end mark entered the FIFO.
+* The chip's own region starts at 52.6% (52.7% in the 130 MHz grade), as before, since the queue's numbers and the FIFOs' number fields go.
+* The 130 MHz grade's pairing takes a reset line for its unpaired pulse, whose path missed by 0.10 ns on the first layout.
+* frame_numbers, window_numbers, lost_count and partial_count test the three faults in the chip's bench (runs record Tests of release 1.9). Each fails on release 1.8's RTL and passes on release 1.9's in both grades, but lost_count, which passes on release 1.8's RTL in the 130 MHz grade because that grade's shorter events drain the queue before the count fills.
+* The gate-level runs with delays take every fault test of releases 1.8 and 1.9, and a cell's negative arc delays, which the simulator would clamp, move past the cell.
+
+Release 1.9 is built by one ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit bb75473 with an empty build folder (final-1.9), with the lock compared: the partitions' sign-offs (te-signoff-19, te130-signoff-5), the chips' (chip-signoff-16, chip130-signoff-5) and every own check with its bad inputs.
+The product passed with 30 checks and its partition with 29, the 130 MHz grade's chip with 30 and its partition with 29. The product's chip has +0.791 ns of setup and +0.082 ns of hold, 81.22 mW (8.35 mW in its clock network), and the grade's +0.142 ns and +0.089 ns, 87.64 mW (8.49 mW) and 16.251 Mhits/s. The reset assertion run passes in both grades with no listed miss (rst-rel-7, rst-130-12), and the partition's netlist and final DEF are byte for byte release 1.3's (``make release-hashes-check``, 3 of 3 files). Both grades' chip files are recorded in runs/hashes_1.9.csv and runs/hashes_130_1.9.csv; the layouts of the development build folder, on which the gate-level runs and pictures were made, are equal to them.
+The gate-level runs with delays (``make gates-sdf``) pass but for reset_link_fall in three of four runs, the scan pattern in the product's fast run and the grade's slow run, and the grade's rst_n sweep at the fast corner (runs record Gate-level runs with the layout's delays, signoff/pending). No release bars were run for release 1.9.
+CI (``.ci/run``) passed on a clean clone with an empty HOME in 3594 s on commit dd3e59c, beside the release runs; the commits after it change records, documents, pictures and the gate-level runs' scripts only.
 
 Release 1.8
 -----------

@@ -199,3 +199,8 @@ Release 1.8
 -----------
 
 The strict deck found no item on the GDS of release 1.8's product and partition (``make antenna-strict-te antenna-strict`` in final-1.8: 0 items on 0 gates for track_engine and otb_chip) nor on the 130 MHz grade's (``make GRADE=130 antenna-strict-te antenna-strict``: 0 items for otb_chip_130, the deck taking 1,152 s), and its bad inputs failed as they must.
+
+Release 1.9
+-----------
+
+The strict deck found no item on the GDS of release 1.9's product and partition (``make antenna-strict-te antenna-strict`` in final-1.9: 0 items on 0 gates for track_engine and otb_chip, the chip's deck taking 1,363 s) nor on the 130 MHz grade's (0 items for track_engine_130 and otb_chip_130, 1,514 s), and its bad inputs failed as they must.

@@ -170,3 +170,33 @@ The 130 MHz grade of release 1.8 is laid out from the same rtl/ as the product (
      - 0.63%
    * - core_clk insertion and skew (own clock check)
      - 3.78 ns, 0.706 ns (slow); 1.60 ns, 0.264 ns (fast)
+
+Release 1.9
+-----------
+
+The 130 MHz grade of release 1.9 is laid out from the same rtl/ as the product (layout r19-130-2, runs record RTL faults of release 1.9). chip130-signoff-5 and te130-signoff-5, the grade's lines of ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit bb75473 (final-1.9), with the lock compared::
+
+    SIGNOFF PASS otb_chip_130: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS track_engine_130: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - otb_chip_130 (chip130-signoff-5)
+   * - setup, hold (worst mode and corner)
+     - +0.142 ns, +0.089 ns
+   * - func setup at the typical and fast corners
+     - +1.475 ns, +1.466 ns
+   * - power at 7.692 ns, clock network; partition
+     - 87.64 mW, 8.49 mW; 14.41 mW
+   * - hit rate
+     - 16.251 Mhits/s
+   * - static IR drop
+     - 0.61%
+   * - coverage, mutants caught, control
+     - 98.3%, 97.5%; 86.7%, 95% (survivors 3, 5, 12, 19 and control 97, as in the product)
+   * - core_clk insertion and skew (own clock check)
+     - 3.58 ns, 0.518 ns (slow); 1.51 ns, 0.195 ns (fast)
+   * - reset assertion (rst-130-12)
+     - no listed miss; least setup +1.102 ns (core reset, read data), +0.967 ns (link reset, the event store's enable), hold +0.871 ns

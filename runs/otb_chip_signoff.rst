@@ -749,3 +749,39 @@ Its partition's run te-signoff-18 passed with 29 checks on the same build, and t
 The bench carries counters_cut and reset_link_edge (issue items 4 and 5), and gatesim runs the bench on the synthesized and routed netlists (24 of 24). reset_spi passes on the RTL, which holds the SPI reset fix, so the frozen chip's reset_spi rows have left signoff/pending.
 Crossings lists the receivers' frame and window states into their core_clk synchronizers, which the chip's first run of this RTL found unlisted.
 The equivalence proof compares with scan_en low and leaves the scan outputs out, as before.
+
+Release 1.9
+-----------
+
+The product of release 1.9 is otb_chip, laid out from rtl/ with the release's mends (layout r19-1, runs record RTL faults of release 1.9). chip-signoff-16, the chip's line of ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit bb75473 with an empty build folder (final-1.9), with the lock compared::
+
+    SIGNOFF PASS track_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS otb_chip: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Its partition's run te-signoff-19 passed with 29 checks on the same build, and the partition's netlist and final DEF are byte for byte those of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - otb_chip (chip-signoff-16)
+   * - setup, hold (worst mode and corner)
+     - +0.791 ns (func, slow), +0.082 ns (shift, fast)
+   * - func setup at the typical and fast corners
+     - +1.667 ns, +1.821 ns
+   * - power at 8.51 ns, clock network
+     - 81.22 mW, 8.35 mW
+   * - static IR drop
+     - 0.57%
+   * - coverage of lines and branches by the chip's bench
+     - 98.3%, 97.5%
+   * - mutants caught, control
+     - 86.7% (26 of 30), 95%; survivors 3, 5, 12, 19 and control 97
+   * - cycles per hit, partition wake
+     - 8, 4
+   * - router violations, DRC
+     - 0, 0
+
+The bench carries the four tests of release 1.9's faults in four of its twelve runs (18 of 18 items), which took 43 s together, and gatesim runs them on the synthesized and routed netlists (24 of 24).
+Crossings lists the camera side's partial-frame level into its core_clk synchronizer beside the frame state.
+Survivor 12 holds bit 8 of the camera side's frame number at 0, which reaches the core only in end marks of frames 256 and later. lost_count sends 1,402 frames but accepts a flood frame's own record with end_lost as well as the record in its place, so an end mark read as an earlier frame, which then ends its frame by the frame state with end_lost, passes. A test that knows which flood frames keep their end marks would catch it; none was written in this release.
