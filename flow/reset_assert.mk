@@ -42,14 +42,16 @@ $(RESET_DIR)/%.txt: reset-assert-force
 reset-assert: $(foreach corner,$(RESET_CORNERS),$(RESET_DIR)/$(corner).txt)
 	$(PYTHON) scripts/check_reset_assert.py --table $(RESET_TABLE) --grade $(RESET_GRADE) $^
 
-# bad inputs, each of which must fail: the layout with 2 ns on the last cell of the worst clear
+# bad inputs, each of which must fail: the layout with 4 ns on the last cell of the worst clear
 # path into a counter, the run with its masks off, a report cut short, a line that the check
 # does not understand, a missing report, and a listed miss that passes
-# the counter is one that both grades' runs time and meet, HITS_TRUNCATED
+# The counter is one that both grades' runs time and meet, HITS_TRUNCATED. Its reset line gives
+# it 2.25 ns in the 130 MHz grade of release 1.9, so the delay must be larger than that.
 RESET_BAD_COUNTER := u_spi.hits_truncated*/D
+RESET_BAD_DELAY := 4.0
 
 $(RESET_DIR)/bad/late_counter.txt: reset-assert-force
-	$(call reset_run,$@,slow,RESET_BAD_ENDPOINT='$(RESET_BAD_COUNTER)' RESET_BAD_DELAY=2.0)
+	$(call reset_run,$@,slow,RESET_BAD_ENDPOINT='$(RESET_BAD_COUNTER)' RESET_BAD_DELAY=$(RESET_BAD_DELAY))
 
 $(RESET_DIR)/bad/no_masks.txt: reset-assert-force
 	$(call reset_run,$@,slow,RESET_BAD_NO_MASKS=1)

@@ -32,6 +32,7 @@ def signoff_paths(folder, mode, corner):
     if not os.path.isfile(path):
         raise FileNotFoundError(f"{path} is missing")
     worst = {}
+    listed = {}
     with open(path, newline="") as file:
         for row in csv.reader(file, delimiter="\t"):
             if not row or row[0] != "slack":
@@ -41,13 +42,15 @@ def signoff_paths(folder, mode, corner):
             if len(row) != 7:
                 raise ValueError(f"{path}: unparsed slack row {row}")
             _, side, check, _, slack, endpoint, startpoint = row
+            if (check, endpoint) not in listed or float(slack) < listed[(check, endpoint)][0]:
+                listed[(check, endpoint)] = (float(slack), startpoint)
             group = group_of(endpoint, startpoint)
             if group is None:
                 continue
             key = (group, check)
             if key not in worst or float(slack) < worst[key][0]:
                 worst[key] = (float(slack), startpoint, endpoint)
-    return worst
+    return worst, listed
 
 
 def flat_paths(folder, mode, corner):
@@ -77,7 +80,7 @@ def main():
     for mode in MODES:
         for corner in args.corners:
             try:
-                signoff = signoff_paths(args.signoff, mode, corner)
+                signoff, listed = signoff_paths(args.signoff, mode, corner)
                 flat = flat_paths(args.flat, mode, corner)
             except (OSError, ValueError) as error:
                 print(f"edge paths: {error}")
@@ -87,6 +90,14 @@ def main():
                 for check in ("setup", "hold"):
                     first = signoff.get((group, check))
                     second = flat.get((group, check))
+
+                    # sign-off gives the worst path of each endpoint only, so where another path
+                    # into the flat path's endpoint is worse, the group shows there
+                    if first is None and second is not None and (check, second[2]) in listed:
+                        slack, startpoint = listed[(check, second[2])]
+                        lines.append(f"{mode:<6} {corner:<6} {group:<5} {check:<6} {slack:>9.3f} {second[0]:>9.3f}  "
+                                     f"{second[2]} <- {startpoint} (worst into the endpoint) / {second[2]} <- {second[1]}")
+                        continue
                     if first is None or second is None:
                         print(f"edge paths: no {check} path for {group} in {mode} {corner}")
                         failed = True
