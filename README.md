@@ -11,7 +11,7 @@ The picture is the product's routed chip, reduced by `make pictures` from the la
 
 ## Status
 
-The current release is 1.9 (run final-1.9: one `make signoff SIGNOFF_FLAGS=--record` in a clean clone of commit bb75473 with an empty build folder). Its product is `otb_chip`, laid out from the RTL in rtl/, which holds the SPI reset fix of release 1.2, the reset assertion fixes of release 1.7, the mends of release 1.8 and those of release 1.9: frame and window numbers are ordered over every trigger that can be outstanding, an end mark that finds the hit FIFO full waits for room, the count of triggers kept in place holds 16,383, and PARTIAL_HITS counts every frame when the core sees it end (runs record RTL faults of release 1.9).
+The current release is 1.9 (run final-1.9: one `make signoff SIGNOFF_FLAGS=--record` in a clean clone of commit bb75473 with an empty build folder, after which two own checks of the 130 MHz grade were mended and rerun there, as the Release notes say). Its product is `otb_chip`, laid out from the RTL in rtl/, which holds the SPI reset fix of release 1.2, the reset assertion fixes of release 1.7, the mends of release 1.8 and those of release 1.9: frame and window numbers are ordered over every trigger that can be outstanding, an end mark that finds the hit FIFO full waits for room, the count of triggers kept in place holds 16,383, and PARTIAL_HITS counts every frame when the core sees it end (runs record RTL faults of release 1.9).
 The 130 MHz grade (`otb_chip_130`) is laid out from the same RTL. The partition's RTL is unchanged, and its netlist and final DEF are byte for byte those of release 1.3 (`make release-hashes-check`, 3 of 3 files).
 The metal-only ECO levels of releases 1.2 and 1.7 (`otb_chip_eco`, `otb_chip_eco2`), their make files (flow/otb_chip_eco.mk, flow/otb_chip_eco2.mk, flow/base_layers.mk), scripts and the patches in eco/ stay in the tree outside the build and CI; they run at release 1.7's commit 40323b0.
 
