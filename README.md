@@ -52,6 +52,7 @@ Each item stands in signoff/pending or in the Integration notes (Open checks), a
 - reset_link_fall fails with delays in the product's slow run and in both of the grade's runs, its held write of RESET_CONTROL released late against the time that the test sets from the link's words; it passes on the RTL (signoff/pending).
 - The 130 MHz grade fails the rst_n sweep with the fast delays: where rst_n falls just before a core_clk edge at which out_clk rises, that edge still reaches the pin while the pins clear (Design review, A1 and B3; the window is not computed). Its typical run with delays and glitch power were not made on release 1.9's layout (signoff/pending).
 - lost_count passes on release 1.8's RTL in the 130 MHz grade, whose shorter events drain the queue before that count filled, so the test shows fault 2 in the released grade only (runs record Tests of release 1.9).
+- No release bars were run for release 1.9, and the bench's twelve runs take 43 to 50 s together, over sign-off's 40 s note.
 - The reset assertion run does not check, mask by mask, that a source's own path through a masked pin is constrained (Design review, B6).
 - The partition's power with glitches is over its 14.08 mW limit, which was set without delays (glitch-power-1 on release 1.3's views of the same partition, signoff/pending).
 - Chip mutants 3, 5, 12 and 19 and control mutant 97 survive on release 1.9's RTL (chip-signoff-16); survivor 12, bit 8 of the camera side's frame number, passes lost_count, which accepts a flood frame's own record with end_lost; the written arguments of release 1.4 (Mutant survivors of release 1.4) were not redone for this RTL, and the mutant 96 proof was written for release 1.4's pairing and does not apply to this RTL.
