@@ -77,7 +77,7 @@ Release 1.9 is built by one ``make signoff SIGNOFF_FLAGS=--record`` in a clean c
 The make ended with status 2 on two own checks of the 130 MHz grade, which the new layout had outgrown. The reset assertion's bad input added 2.0 ns to the clear path into HITS_TRUNCATED, which the grade's reset line now gives 2.25 ns, so the bad input passed. The edge-path report found no sign-off path of the peak group for hold at the fast corner, because sign-off gives the worst path of each endpoint only and the capture registers' own enable loop is worse there. Both were mended in commit 4442114 (4.0 ns on the bad input, and the report shows sign-off's worst path into the flat path's endpoint) and rerun in the same build folder in both grades, where every bad input fails as it must and the edge-path report passes (exit status 0).
 The product passed with 30 checks and its partition with 29, the 130 MHz grade's chip with 30 and its partition with 29. The product's chip has +0.791 ns of setup and +0.082 ns of hold, 81.22 mW (8.35 mW in its clock network), and the grade's +0.142 ns and +0.089 ns, 87.64 mW (8.49 mW) and 16.251 Mhits/s. The reset assertion run passes in both grades with no listed miss (rst-rel-7, rst-130-12), and the partition's netlist and final DEF are byte for byte release 1.3's (``make release-hashes-check``, 3 of 3 files). Both grades' chip files are recorded in runs/hashes_1.9.csv and runs/hashes_130_1.9.csv; the layouts of the development build folder, on which the gate-level runs and pictures were made, are equal to them.
 The gate-level runs with delays (``make gates-sdf``) pass but for reset_link_fall in three of four runs, the scan pattern in the product's fast run and the grade's slow run, and the grade's rst_n sweep at the fast corner (runs record Gate-level runs with the layout's delays, signoff/pending). No release bars were run for release 1.9.
-CI (``.ci/run``) passed on a clean clone with an empty HOME in 3594 s on commit dd3e59c, beside the release runs; the commits after it change records, documents, pictures and the gate-level runs' scripts only.
+CI (``.ci/run``) passed on a clean clone with an empty HOME in 3180 s on commit 43e74d7 (and in 3594 s on dd3e59c), beside the release runs; the commits after it change records, documents, the late-counter bad input of the reset assertion and the edge-path report, none of which ``make ci`` runs.
 
 Release 1.8
 -----------

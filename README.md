@@ -75,7 +75,7 @@ A Makefile drives every step, and `build/` holds every result.
 | `make views`, `make views-130` | the hand-off views of the product and of the 130 MHz grade (Integration notes) |
 | `make gates-sdf`, `make GRADE=130 gates-sdf` | gate-level runs of the bench and a scan pattern with the layout's delays at the slow and fast corners |
 
-`.ci/run` calls `make ci`, which passed on a clean clone with an empty HOME in 3594 s at commit dd3e59c, beside the release runs.
+`.ci/run` calls `make ci`, which passed on a clean clone with an empty HOME in 3180 s at commit 43e74d7 (3594 s at dd3e59c), beside the release runs; the later commits change records, documents, an own check's bad input and the edge-path report, which `make ci` does not run.
 The make files in flow/ hold the targets of single steps and checks, and the Release notes name many of them with the release that added them.
 
 ## Documents
