@@ -115,6 +115,7 @@ module event_builder (
     logic [15:0] frame_distance;
     logic        entry_same;
     logic        entry_later;
+    logic        entry_earlier;
     logic [15:0] ended_distance;
     logic        frame_over;
     logic        entry_move;
@@ -125,12 +126,15 @@ module event_builder (
     assign frame_distance = entry_frame - head_frame;
     assign entry_same = (frame_distance == 16'd0);
     assign entry_later = ~entry_same & ~frame_distance[15];
+    assign entry_earlier = frame_distance[15];
 
     // the camera side has closed the head's frame, so an empty FIFO means its end mark was lost
     assign ended_distance = frames_ended - head_frame;
     assign frame_over = (ended_distance != 16'd0) & ~ended_distance[15];
 
-    assign entry_ready = fill_active & head_has_frame & ~frame_done & ~entry_later;
+    // an entry of a frame before the head's belongs to a trigger whose record has been given, so it
+    // leaves at once, whatever the store's state; one of the head's frame waits for its fill
+    assign entry_ready = entry_earlier | (fill_active & head_has_frame & ~frame_done & entry_same);
     assign entry_move = entry_valid & entry_ready;
     assign entry_hit = entry_move & entry_same & ~entry_eof;
 
@@ -243,6 +247,9 @@ module event_builder (
     logic        t0_same;
     logic        t0_later;
     logic        t0_taken;
+    logic [15:0] window_first;
+    logic [15:0] window_stale_distance;
+    logic        t0_stale;
     logic [15:0] window_ended_distance;
     logic        window_over;
     logic        t0_missing;
@@ -252,7 +259,13 @@ module event_builder (
     assign window_distance = t0_window - half_window[t0_half];
     assign t0_same = (window_distance == 16'd0);
     assign t0_later = ~t0_same & ~window_distance[15];
-    assign t0_ready = t0_active & half_has_window[t0_half] & ~t0_later;
+    // the first window that a record still waits for is the t0 half's, or, with no half in its t0
+    // stage, the head's; a half without a window holds the number of the next one. A t0 of an
+    // earlier window belongs to a trigger whose record has been given, so it leaves at once.
+    assign window_first = t0_active ? half_window[t0_half] : head_window;
+    assign window_stale_distance = t0_window - window_first;
+    assign t0_stale = window_stale_distance[15];
+    assign t0_ready = t0_stale | (t0_active & half_has_window[t0_half] & t0_same);
     assign t0_taken = t0_valid & t0_same;
 
     // a window that has ended with no t0 of it queued lost its t0, so the event goes on without it
