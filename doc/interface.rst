@@ -224,12 +224,13 @@ So every trigger gives exactly one event record, in trigger order, and a missing
 A trigger is closed once it has paired or can no longer pair, and up to 16 closed triggers, the one whose frame is being stored among them, wait for the event store.
 A trigger that closes while 16 wait is not dropped. It gives its event record in its place, with no hits, t0 0 and the flags no_frame and no_window together, a pair that no other record carries, meaning that its data was not kept. Such triggers are held as a count of up to 16,383, and every trigger that closes before they have all given their records is kept the same way, so trigger order is never broken.
 The count is more than the triggers that can close while the 16 waiting triggers and both store halves hold the longest events (Specification, Events and pairing).
+Once such a trigger has given its record, nothing of its frame or window stays in the hit FIFO or among the t0 places, so it never costs a later event its hits or its t0.
 
 Frames and windows are numbered in the order the receivers take them, and the core orders every frame and window that can be outstanding, queued or counted in place.
 A frame's end mark that finds the hit FIFO full waits, and enters as soon as the FIFO has room while cam_clk runs. The end of a later frame takes its place, and hits that complete while an end mark waits are dropped and counted.
 A frame whose own end mark did not enter is flagged end_lost and ends with the hits that arrived, as soon as cam_frame has fallen and the hit FIFO holds no more entries of it, or at the first entry of a later frame if that comes first.
 A frame of which nothing arrived is an event with no hits, flagged end_lost.
-The digitizer side keeps the t0 of up to four windows until their events take them. A window whose t0 finds those four places taken gives its event flagged no_t0, with t0 0, once the window has ended and no t0 of it waits.
+The digitizer side keeps the t0 of up to four windows until their events take them, or until the record of a trigger kept in place has been given. A window whose t0 finds those four places taken gives its event flagged no_t0, with t0 0, once the window has ended and no t0 of it waits.
 
 An event of over 512 hits keeps its first 512 and is flagged truncated.
 Hits that find the hit FIFO with 15 or 16 of its 16 entries used are dropped and counted.

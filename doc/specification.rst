@@ -197,11 +197,11 @@ Up to 16 closed triggers wait for the event store, the one whose frame is being 
 Every rise of a frame or window state belongs to exactly one trigger, in order, so the queue keeps only whether each trigger has a frame and a window, and the head's frame and window numbers are the counts of the frames and windows of the triggers taken before it.
 The builder fills the free store half with the hits of the oldest trigger's frame, takes the t0 of its window from the t0 queue, and offers the half to the controller.
 An end mark carries its frame's 16-bit number. An end mark that finds the FIFO full waits on the camera side and enters at the first cycle with room, a later frame's end replaces it, and no hit enters while one waits, so a hit is always of the last entry's frame or the next one and carries only the low bit of its number. The builder decodes each entry's number from the last entry's.
-An entry with a later frame number ends the frame early (end_lost), and an entry with an earlier one is discarded.
+An entry with a later frame number ends the frame early (end_lost). An entry whose frame is before the head's belongs to a trigger whose record has been given, and it is discarded as soon as it reaches the FIFO's head, whether or not a frame is being filled.
 A frame also ends, flagged end_lost, once the camera side's frame-open state has fallen in the core (about four core cycles after the receiver's last frame sample) and the hit FIFO holds no more entries of it.
 Whether the frame had words left over is a level that the camera side holds from the frame's end to the next frame's end. It is synchronized beside the frame-open state and read two cycles after that state falls, which counts the frame in PARTIAL_HITS.
-Every window ends exactly once in the core, where none is dropped, so a t0 slot takes the count of windows ended as its window's number.
-A trigger that closes while 16 wait keeps its place in trigger order without its data (Interface, Frames, windows and events). The pairing counts such triggers behind the queue, with the frames and windows among them, and while the count is not zero every trigger that closes joins it, because a trigger queued then would overtake them. The head's numbers pass over those frames and windows once the last such trigger is taken. Entries of their frames left in the hit FIFO are discarded when a later frame is filled, and so is a t0 of their windows.
+Every window ends exactly once in the core, where none is dropped, so a t0 slot takes the count of windows ended as its window's number. The first window that a record still waits for is that of the half in its t0 stage, or else the head's, and a t0 of an earlier window leaves its slot as soon as its search has finished, whatever the store's state.
+A trigger that closes while 16 wait keeps its place in trigger order without its data (Interface, Frames, windows and events). The pairing counts such triggers behind the queue, with the frames and windows among them, and while the count is not zero every trigger that closes joins it, because a trigger queued then would overtake them. The head's numbers pass over those frames and windows once the last such trigger is taken. Once the last of them has given its record, entries of their frames left in the hit FIFO and the t0 of their windows are discarded at once, so none of them costs a later event its hits or its t0, even at an idle chip.
 The count holds 16,383 triggers. An event takes at most about 18,000 cycles with the clear that follows it (512 votes at 8 cycles, eight rounds of a 512-cycle peak scan, a road test of up to 512 cycles and two drains, and up to 512 un-votes at 8 cycles in all), and the 16 queued triggers and both halves hold at most 18 such events, 2.8 ms at 8.51 ns. A trigger starts with a rise that finds no open trigger of the other link to pair with, and such starts are at least about 210 ns apart (20 ns high and 200 ns low on each link, less a cycle of synchronizer spread), so at most about 13,100 triggers close in that time. The 16-bit numbers order frames and windows up to 32,767 apart, more than the count and the queue hold.
 
 Clocks and modes
