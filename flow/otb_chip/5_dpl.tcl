@@ -25,9 +25,12 @@ if {[llength $reset_lines] || [llength $reset_pull]} {
         lappend moved {*}[pull_cells {*}$pull]
     }
     if {[llength $reset_lines]} {
-        build_reset_lines $reset_lines $reset_line_step $reset_line_cell
+        build_reset_lines $reset_lines $reset_line_step $reset_line_cell 8 $reset_line_root_hold
         set_dont_touch [get_cells reset_line_*]
         set_dont_touch [get_nets reset_line_*]
+        if {$reset_line_root_hold} {
+            hold_line_roots $reset_line_root_cell
+        }
     }
     foreach inst $locked {
         if {[lsearch -exact $moved $inst] < 0} {

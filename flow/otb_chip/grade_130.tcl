@@ -20,6 +20,7 @@ set reset_lines {
     link_truncated {u_event.cnt_truncated$*/RESET_B}
     link_partial {u_event.cnt_partial$*/RESET_B}
     link_unpaired {u_event.u_pairing.unpaired$*/RESET_B}
+    link_store {u_event.write_half$*/RESET_B u_event.write_address*/RESET_B u_event.write_valid$*/RESET_B}
     link_request {far:u_clkrst.link_reset_held$_DFFE_PN1P_/Q:200}
 }
 # link_reset_held also gates the offer, the halves' states and the drop count, which drew it 250 um from its synchronizers and put 3.0 ns of buffers between them (rst-130-7),
@@ -27,7 +28,17 @@ set reset_lines {
 # (rst-130-9) put core_clk's skew at 0.814 ns. The pairing's unpaired pulse, which the link
 # reset's tree reached so late that UNPAIRED missed its edge by 0.10 ns (rst-130-r19-1), takes a
 # line too.
-set reset_pull {}
+# The tree's repair after placement can hang a line behind nine or ten of the tree's own buffers
+# (about 2 ns, so that PARTIAL_HITS, UNPAIRED and HITS_TRUNCATED missed their edge by up to
+# 1.75 ns in rst-130-r20-1), so the roots are held. The partial-hit pulse's register, placed by its
+# inputs 850 um from the count that it feeds, is pulled toward that count. Behind the held root the
+# tree reached the event store's write registers through a chain of a dozen buffers, so that the
+# SRAMs' enables missed by up to 0.86 ns (rst-130-r20-2), and those registers take the released
+# grade's line too.
+set reset_pull {
+    {{u_event.cnt_partial$*} {u_spi.partial_hits\[0\]$_DFF_PN0_} 0.8}
+}
+set reset_line_root_hold 1
 
 # no delayed clock on the link's read side: out_valid's hold is repaired on its data as in the
 # released grade, since the core reset's clear no longer has to cross those delays

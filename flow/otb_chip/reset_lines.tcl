@@ -60,7 +60,7 @@ proc far_loads {driver distance} {
     return $loads
 }
 
-proc build_reset_lines {lines step master {fanout 8}} {
+proc build_reset_lines {lines step master {fanout 8} {from_root 0}} {
     set block [ord::get_db_block]
     set table {}
     foreach {line patterns} $lines {
@@ -101,7 +101,8 @@ proc build_reset_lines {lines step master {fanout 8}} {
         set cells {}
         for {set index 1} {$index <= $count} {incr index} {
             # an L: along x first, then along y
-            set run [expr {$length * $index / $count}]
+            # from_root puts the first cell at the root, so that a held root drives no long wire
+            set run [expr {$length * ($index - $from_root) / $count}]
             set dx [expr {abs($x - $x0)}]
             if {$run <= $dx} {
                 set px [expr {$x0 + ($x > $x0 ? $run : -$run)}]
@@ -161,6 +162,51 @@ proc build_reset_lines {lines step master {fanout 8}} {
             [[$root getInst] getName] $length [llength $cells]]
     }
     return $table
+}
+
+# Line roots held from repair
+# Repair after the tree rebuffers a root's net and can hang a line's first cell at the end of the
+# tree's buffers, which puts them back on the path the line was built to skip. A buffer at the root
+# takes the tree's loads, and the root net, which then carries only that buffer and the lines, is
+# held from repair.
+proc hold_line_roots {master} {
+    set block [ord::get_db_block]
+    set roots {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^reset_line_[a-z_]+_1$} [$inst getName]]} continue
+        set net [[$inst findITerm A] getNet]
+        if {[lsearch -exact $roots $net] < 0} {
+            lappend roots $net
+        }
+    }
+    set index 0
+    foreach net $roots {
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {![string match reset_line_* [[$iterm getInst] getName]]} {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq "" || ![llength $loads]} continue
+        set name reset_tree_$index
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+        $inst setLocation {*}[[$driver getInst] getLocation]
+        $inst setPlacementStatus PLACED
+        set output [odb::dbNet_create $block ${name}_net]
+        [$inst findITerm A] connect $net
+        [$inst findITerm X] connect $output
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        set_dont_touch [get_nets [$net getName]]
+        set_dont_touch [get_cells $name]
+        puts [format "reset line root %s: %d tree loads behind %s, net held" [[$driver getInst] getName] [llength $loads] $name]
+        incr index
+    }
 }
 
 # cells moved a share of the way from their centroid toward a target cell, before legalization

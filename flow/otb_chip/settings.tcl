@@ -72,6 +72,10 @@ set reset_lines {
 set reset_line_step 350.0
 set reset_line_cell sg13g2_buf_8
 set reset_pull {}
+# reset_line_root_hold: a buffer of reset_line_root_cell takes each root's tree loads, the root net is held,
+# and each line starts at its root
+set reset_line_root_hold 0
+set reset_line_root_cell sg13g2_buf_8
 
 # fixes of a faster grade, off here
 # tester_hold_margin: hold slack that the routed ECO keeps at the ends of the tester's inputs
