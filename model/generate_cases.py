@@ -284,6 +284,29 @@ def partial_count():
     return builder.finish()
 
 
+def idle_frame_marks():
+    builder = CaseBuilder(15, model.Config(peak_threshold=1))
+
+    # sent after the lost_count flood: a paired event of 6 hits on a line, then a later event
+    builder.event([6], 0)
+    builder.event([12], 2)
+    return builder.finish()
+
+
+def idle_t0_places():
+    builder = CaseBuilder(16, model.Config(peak_threshold=8))
+
+    # two events of 512 hits on eight lines, a frame with no hits, eight windows alone, then an event
+    # of 400 hits whose window ends before its frame
+    for _ in range(2):
+        builder.event([60] * 8, 32)
+    builder.add([], None)
+    for _ in range(8):
+        builder.add(None, builder.window())
+    builder.event([90] * 4, 40)
+    return builder.finish()
+
+
 def no_crossing():
     builder = CaseBuilder(7, model.Config(peak_threshold=0, z_scale=200, cfd_fraction=5))
     rng = builder.rng
@@ -438,6 +461,8 @@ GENERATORS = {
     "overflow": overflow,
     "lost_count": lost_count,
     "partial_count": partial_count,
+    "idle_frame_marks": idle_frame_marks,
+    "idle_t0_places": idle_t0_places,
     "no_crossing": no_crossing,
     "spi_mask": spi_mask,
     "saturation_tie": saturation_tie,
