@@ -3917,6 +3917,112 @@ module otb_chip_tb;
     check_counters({what, " after a later event"}, 0);
   endtask
 
+  // idle_frame_marks and idle_t0_places: a paired event at an idle chip behind triggers kept in place
+  // Once the last trigger kept in place has given its record, nothing of its frame or window in the
+  // hit FIFO or the t0 places may cost the next event its hits or its t0.
+  localparam int IDLE_MARKS_EVENT = 0;
+  localparam int IDLE_MARKS_LATER = 1;
+  localparam int IDLE_T0_LONG = 0;
+  localparam int IDLE_T0_FRAME = 2;
+  localparam int IDLE_T0_WINDOW = 3;
+  localparam int IDLE_T0_EVENT = 11;
+  localparam int IDLE_T0_FRAMES = 16;
+  localparam int IDLE_T0_WINDOWS = 8;
+  localparam int IDLE_WINDOW_GAP = 11;
+  localparam real IDLE_WAIT_US = 20.0;
+
+  // 20 us after the last record with cam_clk and pmt_clk running, then STATUS
+  task automatic idle_wait(input string what);
+    logic [15:0] status;
+    cam_run = 1'b1;
+    pmt_run = 1'b1;
+    clocks_stop = 1'b0;
+    while ($realtime < last_output + IDLE_WAIT_US * 1000.0)
+      @(posedge core_clk);
+    spi_read(REG_STATUS, status);
+    if (status != 16'h003C)
+      fail($sformatf("%s: STATUS %04h %0.0f us after the last record, expected 003c", what, status, IDLE_WAIT_US));
+  endtask
+
+  task automatic idle_clocks_stop();
+    repeat (4) @(posedge cam_clk);
+    cam_run = 1'b0;
+    pmt_run = 1'b0;
+    clocks_stop = 1'b1;
+  endtask
+
+  // idle_frame_marks: the flood of lost_count (PEAK_THRESHOLD 1), then a paired event of 6 hits on a
+  // line and a later event, which must keep every hit
+  // A run that names lost_count just before this test goes on from its flood, else the flood is
+  // made here. lost_count stops both clocks after the flood, so they start again before the wait.
+  task automatic test_idle_frame_marks();
+    string what;
+    what = "frame marks at an idle chip";
+    if (case_name != "lost_count")
+      test_lost_count();
+    idle_wait(what);
+    spi_expect(REG_EVENTS, 16'(events_received), 16'hFFFF, {what, " EVENTS"});
+    spi_expect(REG_UNPAIRED, 16'(LOST_FRAMES), 16'hFFFF, {what, " UNPAIRED"});
+    spi_expect(REG_PARTIAL_HITS, 16'(LOST_FRAMES), 16'hFFFF, {what, " PARTIAL_HITS"});
+
+    // the case has lost_count's configuration, and the counters run on from the flood
+    load_case("idle_frame_marks");
+    send_trigger(IDLE_MARKS_EVENT, MODE_EXACT);
+    send_trigger(IDLE_MARKS_LATER, MODE_EXACT);
+    drain(what);
+    check_counters(what, 0);
+    idle_clocks_stop();
+  endtask
+
+  // idle_t0_places: two long events at PEAK_THRESHOLD 8, 16 frames alone with no hits while the first
+  // is in the engines, then 8 windows alone, which close while 16 wait and give their records in
+  // place. 20 us after the last record, a paired event of 400 hits, whose window ends before its
+  // frame, must carry its own t0.
+  task automatic test_idle_t0_places();
+    int first;
+    int in_place;
+    string what;
+    what = "t0 places at an idle chip";
+    start_run(100.0);
+    start_case("idle_t0_places");
+    first = sent_count;
+    clocks_stop = 1'b0;
+    for (int t = IDLE_T0_LONG; t < IDLE_T0_LONG + 2; t++)
+      send_trigger(t, MODE_EXACT);
+
+    for (int k = 0; k < IDLE_T0_FRAMES; k++) begin
+      add_sent(IDLE_T0_FRAME, MODE_EXACT, 0);
+      bare_frame(21);
+    end
+
+    // windows alone with pmt_frame low for about 220 ns between them
+    while ($realtime < last_rise + 1200.0)
+      @(posedge pmt_clk);
+    for (int k = 0; k < IDLE_T0_WINDOWS; k++) begin
+      add_sent(IDLE_T0_WINDOW + k, MODE_IN_PLACE, 0);
+      bench_unpaired++;
+      repeat (IDLE_WINDOW_GAP) @(posedge pmt_clk);
+      pmt_change_wait(1'b0);
+      pmt_samples(trigger_sample_base[IDLE_T0_WINDOW + k]);
+    end
+    last_end = $realtime;
+    await_flood(first, sent_count - 1, what);
+
+    // the windows must have closed while 16 waited, else the t0 places are not what the test needs
+    in_place = 0;
+    for (int j = sent_count - IDLE_T0_WINDOWS; j < sent_count; j++)
+      if (sent_received[j] && received_flags[j][2:1] == 2'b11)
+        in_place++;
+    if (in_place != IDLE_T0_WINDOWS)
+      fail($sformatf("%s: %0d of %0d windows gave the record in their place", what, in_place, IDLE_T0_WINDOWS));
+
+    idle_wait(what);
+    send_trigger(IDLE_T0_EVENT, MODE_EXACT);
+    drain(what);
+    check_counters(what, 0);
+    idle_clocks_stop();
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "workload": test_workload();
@@ -3957,6 +4063,8 @@ module otb_chip_tb;
       "reset_counts": test_reset_counts();
       "lost_count": test_lost_count();
       "partial_count": test_partial_count();
+      "idle_frame_marks": test_idle_frame_marks();
+      "idle_t0_places": test_idle_t0_places();
       "reset_release": begin
         start_run(100.0);
         test_reset_release();
