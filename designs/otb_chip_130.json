@@ -74,7 +74,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=stop_restart,counters_cut,reset_link_edge",
+      "+test=stop_restart,counters_cut,reset_link_edge,idle_t0_places",
       "+test=reset_link,reset_link_valid +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_cam,reset_offer",
       "+test=reset_pmt,reset_drop",
@@ -83,7 +83,7 @@
       "+test=reset_spi +verilator+rand+reset+2 +verilator+seed+13",
       "+test=review_no_crossing,end_mark_lost,partial_count",
       "+test=overflow,trigger_queue,frame_numbers",
-      "+test=spi_mask,reset_counts,lost_count",
+      "+test=spi_mask,reset_counts,lost_count,idle_frame_marks",
       "+test=corners,link_release,window_numbers"
     ]
   },
