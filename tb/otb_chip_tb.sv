@@ -958,7 +958,23 @@ module otb_chip_tb;
   endtask
 
   // rst_n falls and spi_cs_n rises after time 0, so that the asynchronous clears see an edge
+  // power-up
+  // The first reset of a run follows one release of rst_n, so that every reset synchronizer has
+  // risen once before it. In a random start a synchronizer that begins low gives its registers no
+  // clearing edge in simulation, where silicon clears them by level, and the link could then show
+  // a random word after rst_n.
+  bit powered_up = 1'b0;
+
   task automatic start_run(input real low_ns);
+    if (!powered_up) begin
+      powered_up = 1'b1;
+      #1.0;
+      rst_n = 1'b0;
+      spi_cs_n = 1'b1;
+      #(20.0);
+      rst_n = 1'b1;
+      repeat (8) @(posedge core_clk);
+    end
     #1.0;
     rst_n = 1'b0;
     spi_cs_n = 1'b1;
