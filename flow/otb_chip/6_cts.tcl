@@ -331,21 +331,13 @@ puts "test lines: [llength $test_cells] buffers to [llength $mux_pins] multiplex
 # shift arrival of the SPI registers
 # Their local tree takes core_clk in shift mode from its test line, so it leads the own tree's
 # leaves by however deep the own tree comes out, and the SPI registers set the port skew of shift
-# mode. Where the lead passes spi_test_lead, delay cells go in front of the multiplexer's test
-# input, which only shift mode uses. The lead is measured with test_mode held at 1.
-if {$spi_test_lead > 0.0} {
-    set_case_analysis 1 [get_ports test_mode]
-    estimate_parasitics -placement
-    set spi_pins [get_pins u_spi.u_slave.*/CLK]
-    for {set step 0} {$step < 20} {incr step} {
-        set lead [expr {[mean_latency $own_clock_pins] - [mean_latency $spi_pins]}]
-        if {$lead <= $spi_test_lead} break
-        lappend test_cells [insert_before [$spi_mux findITerm A1] $balance_master clock_spi_test_$step]
-        estimate_parasitics -placement
-    }
-    puts [format "spi test input: %d cells of %s, lead %.3f ns over %d registers" $step $balance_master $lead \
-        [llength $spi_pins]]
-    unset_case_analysis [get_ports test_mode]
+# mode. spi_test_cells delay cells go in front of the multiplexer's test input, which only shift
+# mode uses.
+for {set step 0} {$step < $spi_test_cells} {incr step} {
+    lappend test_cells [insert_before [$spi_mux findITerm A1] $balance_master clock_spi_test_$step]
+}
+if {$spi_test_cells} {
+    puts "spi test input: $spi_test_cells cells of $balance_master"
 }
 
 # forwarded clock

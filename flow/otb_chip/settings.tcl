@@ -78,8 +78,8 @@ set reset_line_root_hold 0
 set reset_line_root_cell sg13g2_buf_8
 
 # fixes of a faster grade, off here
-# spi_test_lead: most that the SPI registers' shift clock may lead the own tree's leaves, in ns (0 leaves it)
-set spi_test_lead 0.0
+# spi_test_cells: delay cells in front of the SPI multiplexer's test input
+set spi_test_cells 0
 # tester_hold_margin: hold slack that the routed ECO keeps at the ends of the tester's inputs
 set tester_hold_ports {cam_* pmt_* spi_clk spi_cs_n spi_mosi scan_in*}
 set tester_hold_margin 0.0
