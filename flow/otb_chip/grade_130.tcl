@@ -45,7 +45,7 @@ set reset_line_root_hold 1
 # (early sign-off of r20-130-3), where release 1.9's layout had 0.81 ns. Six cells of about 0.11 ns
 # in front of the SPI multiplexer's test input bring the SPI registers about 0.7 ns later in shift
 # mode, so that the PMT side's capture registers (3.16 ns) become the earliest port registers. The
-# flow's own timer, which does not hold the multiplexer's select there, does not see the lead.
+# flow's timer, read with test_mode held at 1 at that stage, showed no such lead.
 set spi_test_cells 6
 
 # no delayed clock on the link's read side: out_valid's hold is repaired on its data as in the
