@@ -614,3 +614,22 @@ reset_link_fall fails in the product's slow run and in both of the grade's runs:
 The test passes on the RTL in both grades. Whether the test's placement of the reset from the words at the pins or the layout's delay is at fault was not found (signoff/pending, gates_sdf_reset_link_fall).
 frame_numbers, window_numbers, lost_count and partial_count pass at both corners in both grades.
 The typical corner and glitch power were not run on release 1.9's views.
+
+Release 1.10
+------------
+
+``make gates-sdf`` on the hand-off views of release 1.10's product (layout r20-1) in the development build folder at commit d2b887a, where the bench did not yet hold the two tests of release 1.10, and those two tests alone (``SDF_TESTS="idle_frame_marks idle_t0_places"``) at commit b8901bc, whose bench also holds the power-up of release 1.10 (runs record Tests of release 1.10). The layout was made again at b8901bc byte for byte.
+The 130 MHz grade's runs were not made on its layout of release 1.10 (r20-130-6).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - sdf-slow-r20-1
+     - 23 of 24 bench runs pass, reset_link_fall fails (held write released 5.8 ns late, as at release 1.9); idle_frame_marks and idle_t0_places pass; the scan fails on chain 0's output leaving X one shift earlier than in the zero-delay reference (first known bit at shift 2,007 against 2,008), with every flushed and captured bit of the four chains matching
+   * - sdf-fast-r20-1
+     - all 24 bench runs pass; idle_frame_marks and idle_t0_places pass; the scan fails as at the slow corner, on chain 0
+
+The scan's early X moved from chain 3 (release 1.9's fast run) to chain 0 and now shows at both corners. Its cause was not found (signoff/pending, gates_sdf_scan).
+The typical corner and glitch power were not run on release 1.10's views.
