@@ -1,7 +1,7 @@
 Release notes
 =============
 
-A release of Rockfowl-OTB is a commit that one ``make signoff SIGNOFF_FLAGS=--record`` builds and signs off from a clean clone with an empty build folder, and the run that did so names the release's figures. Release 1.8 departs from this, as its section says.
+A release of Rockfowl-OTB is a commit that one ``make signoff SIGNOFF_FLAGS=--record`` builds and signs off from a clean clone with an empty build folder, and the run that did so names the release's figures. Releases 1.8 and 1.10 depart from this, as their sections say.
 From release 1.2 to release 1.7 the product was the chip with metal-only ECOs (``otb_chip_eco``, then ``otb_chip_eco2``); from release 1.8 on it is ``otb_chip`` again, laid out from rtl/.
 Release 1.5 added the 130 MHz grade (``track_engine_130``, ``otb_chip_130``) beside the released 117.5 MHz grade.
 Every figure below names its run, and the runs are recorded in the runs record (Runs).
@@ -58,6 +58,28 @@ The tags are not in every clone, so the repository names its releases here and i
      - bb75473
      - final-1.9
      - v1.9, the commit whose release notes state this release's CI time
+   * - 1.10
+     - b8901bc (the runs of final-1.10 in the development build folder, see Release 1.10)
+     - final-1.10
+     - v1.10, the commit whose release notes state this release's CI time
+
+Release 1.10
+------------
+
+Release 1.10 mends one RTL fault of release 1.9 at its cause and lays both grades out anew from the mended RTL (runs record RTL fault of release 1.10, commit 2fccb03).
+
+* Once a trigger kept in place has given its record, the end marks of its frame leave the hit FIFO and the t0 of its window leaves the t0 places at once, whatever the store's state. Before, they stayed until a later frame was filled or a later half reached its t0 stage, so the next event at an idle chip lost its first hits or its t0. The same holds for an end mark that enters after its frame has ended flagged end_lost.
+* idle_frame_marks and idle_t0_places test it in the chip's bench (runs record Tests of release 1.10). Both fail on release 1.9's RTL and pass on release 1.10's in both grades, and both join the gate-level runs with delays (26 bench tests).
+* The first reset of every bench run follows one release of rst_n, so that every reset synchronizer has risen once before it. In a random start a synchronizer that began low gave its registers no clearing edge in simulation, and sign-off's mutant run of the mended RTL saw a random word on the link after rst_n (reset_all from random start 11, both grades).
+* In the 130 MHz grade each reset line starts at its root, whose net a buffer at the root separates from the tree's repair, the partial-hit pulse's register is pulled toward PARTIAL_HITS, and the event store's write registers take the line that the released grade already had. The grade's first layout of the mended RTL missed the reset assertion run under the link reset by up to 1.75 ns.
+* In the 130 MHz grade six buffers in front of the SPI multiplexer's test input hold the port skew of shift mode (0.567 ns against 1.2 ns), which the grade's deeper own clock tree had taken to 1.27 ns.
+
+Release 1.10 was not built by one make in a clean clone. Its runs, final-1.10, are the steps of ``make signoff SIGNOFF_FLAGS=--record`` run in the development build folder at commit b8901bc, after the layouts had been made there: the partitions' sign-offs (te-signoff-20, te130-signoff-6), then the chips' (chip-signoff-17, chip130-signoff-6), the reset assertion run on each layout (rst-r20-1, rst-130-r20-6), the own clock check, the strict antenna deck and the hand-off views, with the lock compared. A clean release make at commit f60f7b6 was stopped once the early sign-offs had shown the two faults that commits e804013 to b8901bc mend, and a first pair of chip sign-offs, started beside the partitions' runs, was stopped on lvs, because a chip's sign-off takes its partition's report as it starts. The other own checks of ``make signoff`` (the floorplan, scan, flat-timing, gated-path, four-state and bench checks, exceptions, the edge-path report, fill timing, the SRAM separation, the link request check, the stop-restart and reset sweeps from a random start, and every bad input) were not run for release 1.10.
+A clean clone of b8901bc with an empty build folder rebuilt the netlists and final DEFs of both grades' chips and partitions byte for byte as those that the runs read (12 files, scripts/release_hashes.py against runs/hashes_1.10.csv and runs/hashes_130_1.10.csv), so the runs stand for that commit.
+The product's chip gave SIGNOFF PASS with 30 checks and its partition PASS with 30, the 130 MHz grade's chip SIGNOFF PASS with 30 and its partition PASS with 30. The product's chip has +0.729 ns of setup and +0.078 ns of hold, 81.12 mW (8.26 mW in its clock network), and the grade's +0.299 ns and +0.094 ns, 87.84 mW (8.70 mW) and 16.251 Mhits/s. Chip mutants: 90.0% (27 of 30), 95%; survivors 3, 5 and 19 and control 97. The reset assertion runs pass in both grades with no listed miss, the strict antenna deck finds no item on any of the four GDS, and the partition's netlist and final DEF are byte for byte release 1.3's (``make release-hashes-check``, 3 of 3 files).
+The 130 MHz grade misses its core_clk skew of 0.8 ns at the slow corner: the own clock check reads 1.149 ns (0.455 ns at the fast corner), since its own clock tree came out deeper than the partitions' latency (signoff/pending, core_clk_skew_130). The product's own clock check passes (core_clk 3.91 ns, 0.525 ns).
+The product's gate-level runs with delays pass but for reset_link_fall at the slow corner and the scan pattern at both corners (runs record Gate-level runs with the layout's delays); the grade's were not made on release 1.10's layout. No release bars were run for release 1.10.
+CI (``.ci/run``) passed on a clean clone with an empty HOME in 4143 s on commit b8901bc, beside the release runs; the commits after it change records and documents only.
 
 Release 1.9
 -----------

@@ -171,6 +171,38 @@ The 130 MHz grade of release 1.8 is laid out from the same rtl/ as the product (
    * - core_clk insertion and skew (own clock check)
      - 3.78 ns, 0.706 ns (slow); 1.60 ns, 0.264 ns (fast)
 
+Release 1.10
+------------
+
+The 130 MHz grade of release 1.10 is laid out from the same rtl/ as the product (layout r20-130-6, runs record RTL fault of release 1.10). chip130-signoff-6 and te130-signoff-6, the grade's sign-offs in the development build folder at commit b8901bc (final-1.10), the chip's with ``--record``, with the lock compared::
+
+    SIGNOFF PASS otb_chip_130: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS track_engine_130: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - otb_chip_130 (chip130-signoff-6)
+   * - setup, hold (worst mode and corner)
+     - +0.299 ns (func, slow), +0.094 ns (func, fast)
+   * - func setup at the typical and fast corners
+     - +1.435 ns, +1.394 ns
+   * - power at 7.692 ns, clock network; partition
+     - 87.84 mW, 8.70 mW; 14.40 mW
+   * - hit rate
+     - 16.251 Mhits/s
+   * - static IR drop
+     - 0.61%
+   * - coverage, mutants caught, control
+     - 98.3%, 97.5%; 90.0% (27 of 30), 95%; survivors 3, 5 and 19 and control 97
+   * - port skew of shift mode (core_clk, slow corner)
+     - 0.567 ns (at most 1.2 ns), the PMT side's fall_sample earliest
+   * - core_clk insertion and skew (own clock check)
+     - 4.22 ns, 1.149 ns (slow, over the grade's 0.8 ns); 1.78 ns, 0.455 ns (fast)
+   * - reset assertion (rst-130-r20-6)
+     - no listed miss; least setup +1.512 ns (core reset, WAKE_MAX), +0.201 ns (link reset, HITS_TRUNCATED), hold +1.212 ns
+
 Release 1.9
 -----------
 

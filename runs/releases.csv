@@ -9,3 +9,4 @@ version,commit_built,release_run,tag,tag_commit,note
 1.7,40323b0,final-1.7,v1.7,,product otb_chip_eco2 with the reset assertion ECO; 130 MHz grade from the RTL with both patches; released chain byte-equal to 1.3
 1.8,54ea7d6,final-1.8,v1.8,,product otb_chip again from the mended RTL in both grades; ECO levels out of the build
 1.9,bb75473,final-1.9,v1.9,,frame and window numbers and the lost count and PARTIAL_HITS mended; both grades laid out anew
+1.10,b8901bc,final-1.10,v1.10,,end marks and t0 of triggers kept in place leave the link once their records are given; both grades laid out anew; runs in the development build folder
