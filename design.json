@@ -73,7 +73,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload,flood_late_frame",
       "+test=stop_restart,counters_cut,reset_link_edge,idle_t0_places",
       "+test=reset_link,reset_link_valid +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_cam,reset_offer",

@@ -68,7 +68,7 @@ uc = $(shell echo $(1) | tr a-z A-Z)
 SDF_TESTS := workload stop_restart reset_cam reset_pmt reset_partition reset_all reset_spi reset_core reset_link \
 	reset_offer reset_link_valid reset_drop rst_n_link counters_cut reset_link_edge reset_link_fall reset_counts \
 	link_release trigger_queue end_mark_lost frame_numbers window_numbers lost_count partial_count idle_frame_marks \
-	idle_t0_places
+	idle_t0_places flood_late_frame
 SDF_WINDOWS := cam_early_ns=1.0 cam_late_ns=5.0 pmt_early_ns=1.0 pmt_late_ns=4.5 mosi_late_ns=40.0
 SDF_NETLISTS = $(SDF_CHIP_VIEWS)/otb_chip.v $(SDF_TE_VIEWS)/track_engine.v
 

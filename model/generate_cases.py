@@ -293,6 +293,18 @@ def idle_frame_marks():
     return builder.finish()
 
 
+def flood_late_frame():
+    builder = CaseBuilder(17, model.Config(peak_threshold=1))
+
+    # the two events of 512 hits on eight lines and the frame with no hits of lost_count, then a frame
+    # alone of 12 hits on a line, sent while the last records in place of the flood are still to come
+    for _ in range(2):
+        builder.event([60] * 8, 32)
+    builder.add([], None)
+    builder.add(builder.frame(0, [12], 0), None)
+    return builder.finish()
+
+
 def idle_t0_places():
     builder = CaseBuilder(16, model.Config(peak_threshold=8))
 
@@ -463,6 +475,7 @@ GENERATORS = {
     "partial_count": partial_count,
     "idle_frame_marks": idle_frame_marks,
     "idle_t0_places": idle_t0_places,
+    "flood_late_frame": flood_late_frame,
     "no_crossing": no_crossing,
     "spi_mask": spi_mask,
     "saturation_tie": saturation_tie,

@@ -4039,6 +4039,49 @@ module otb_chip_tb;
     idle_clocks_stop();
   endtask
 
+  // flood_late_frame: the flood of lost_count, then, with FLOOD_LATE_TO_COME of its records in place
+  // still to come at the pins, a frame alone of 12 hits on a line, with cam_clk running throughout.
+  // The frame closes after the last trigger kept in place has been taken and gives its own record,
+  // which must hold every hit, with HITS_DROPPED 0: each trigger of the flood has given its record
+  // before the frame's hits arrive.
+  localparam int FLOOD_LATE_FRAME = 3;
+  localparam int FLOOD_LATE_TO_COME = 5;
+  localparam real FLOOD_LATE_AFTER_NS = 30.0;
+
+  task automatic test_flood_late_frame();
+    int first;
+    real start;
+    string what;
+    what = "frame late in a flood";
+    start_run(100.0);
+    start_case("flood_late_frame");
+    first = sent_count;
+    clocks_stop = 1'b0;
+    for (int t = LOST_LONG; t < LOST_LONG + 2; t++)
+      send_trigger(t, MODE_EXACT);
+    for (int k = 0; k < LOST_FRAMES; k++) begin
+      add_sent(LOST_FRAME, MODE_IN_PLACE, 0);
+      bare_frame(21);
+    end
+    last_end = $realtime;
+
+    start = $realtime;
+    while (rx_next < sent_count - FLOOD_LATE_TO_COME && $realtime - start < FLOOD_LIMIT_US * 1000.0)
+      @(posedge core_clk);
+    if (rx_next != sent_count - FLOOD_LATE_TO_COME) begin
+      fail($sformatf("%s: %0d of %0d records of the flood at %0.1f us, not %0d still to come", what,
+                     rx_next - first, sent_count - first, $realtime / 1000.0, FLOOD_LATE_TO_COME));
+      return;
+    end
+    #(FLOOD_LATE_AFTER_NS);
+    $display("%s: the frame rises at %0.1f us with %0d records of the flood still to come", what,
+             $realtime / 1000.0, sent_count - rx_next);
+    send_trigger(FLOOD_LATE_FRAME, MODE_EXACT);
+    drain(what);
+    check_counters(what, 0);
+    idle_clocks_stop();
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "workload": test_workload();
@@ -4081,6 +4124,7 @@ module otb_chip_tb;
       "partial_count": test_partial_count();
       "idle_frame_marks": test_idle_frame_marks();
       "idle_t0_places": test_idle_t0_places();
+      "flood_late_frame": test_flood_late_frame();
       "reset_release": begin
         start_run(100.0);
         test_reset_release();
