@@ -230,7 +230,7 @@ Frames and windows are numbered in the order the receivers take them, and the co
 A frame's end mark that finds the hit FIFO full waits, and enters as soon as the FIFO has room while cam_clk runs. The end of a later frame takes its place, and hits that complete while an end mark waits are dropped and counted.
 A frame whose own end mark did not enter is flagged end_lost and ends with the hits that arrived, as soon as cam_frame has fallen and the hit FIFO holds no more entries of it, or at the first entry of a later frame if that comes first.
 A frame of which nothing arrived is an event with no hits, flagged end_lost.
-The digitizer side keeps the t0 of up to four windows until their events take them, or until the record of a trigger kept in place has been given. A window whose t0 finds those four places taken gives its event flagged no_t0, with t0 0, once the window has ended and no t0 of it waits.
+The digitizer side keeps the t0 of up to four windows until their events take them. The t0 of a window whose trigger is kept in place leaves as soon as its search has finished. A window whose t0 finds those four places taken gives its event flagged no_t0, with t0 0, once the window has ended and no t0 of it waits.
 
 An event of over 512 hits keeps its first 512 and is flagged truncated.
 Hits that find the hit FIFO with 15 or 16 of its 16 entries used are dropped and counted.

@@ -201,7 +201,7 @@ An entry with a later frame number ends the frame early (end_lost). An entry who
 A frame also ends, flagged end_lost, once the camera side's frame-open state has fallen in the core (about four core cycles after the receiver's last frame sample) and the hit FIFO holds no more entries of it.
 Whether the frame had words left over is a level that the camera side holds from the frame's end to the next frame's end. It is synchronized beside the frame-open state and read two cycles after that state falls, which counts the frame in PARTIAL_HITS.
 Every window ends exactly once in the core, where none is dropped, so a t0 slot takes the count of windows ended as its window's number. The first window that a record still waits for is that of the half in its t0 stage, or else the head's, and a t0 of an earlier window leaves its slot as soon as its search has finished, whatever the store's state.
-A trigger that closes while 16 wait keeps its place in trigger order without its data (Interface, Frames, windows and events). The pairing counts such triggers behind the queue, with the frames and windows among them, and while the count is not zero every trigger that closes joins it, because a trigger queued then would overtake them. The head's numbers pass over those frames and windows once the last such trigger is taken. Once the last of them has given its record, entries of their frames left in the hit FIFO and the t0 of their windows are discarded at once, so none of them costs a later event its hits or its t0, even at an idle chip.
+A trigger that closes while 16 wait keeps its place in trigger order without its data (Interface, Frames, windows and events). The pairing counts such triggers behind the queue, with the frames and windows among them, and while the count is not zero every trigger that closes joins it, because a trigger queued then would overtake them. Their frames and windows are the numbers from the first after the queued triggers' up to the count of the frames and windows of every closed trigger, and the pairing gives the builder both ends of that range. An entry of a frame in the range is discarded as soon as it reaches the FIFO's head, and a t0 of a window in it as soon as its search has finished, whatever the store's state and from the cycle its trigger joins the count; neither is ever stored. The head's numbers pass over those frames and windows once the last such trigger is taken. So none of them costs a later event its hits or its t0, whether the last records in place are still to come or the chip is idle.
 The count holds 16,383 triggers. An event takes at most about 18,000 cycles with the clear that follows it (512 votes at 8 cycles, eight rounds of a 512-cycle peak scan, a road test of up to 512 cycles and two drains, and up to 512 un-votes at 8 cycles in all), and the 16 queued triggers and both halves hold at most 18 such events, 2.8 ms at 8.51 ns. A trigger starts with a rise that finds no open trigger of the other link to pair with, and such starts are at least about 210 ns apart (20 ns high and 200 ns low on each link, less a cycle of synchronizer spread), so at most about 13,100 triggers close in that time. The 16-bit numbers order frames and windows up to 32,767 apart, more than the count and the queue hold.
 
 Clocks and modes

@@ -59,6 +59,10 @@ module event_builder (
     logic        head_has_window;
     logic [15:0] head_window;
     logic [7:0]  head_number;
+    logic [15:0] lost_frame_first;
+    logic [15:0] lost_frame_end;
+    logic [15:0] lost_window_first;
+    logic [15:0] lost_window_end;
     logic        head_pop;
     logic [15:0] frames_ended;
     logic        partial_ended;
@@ -78,6 +82,10 @@ module event_builder (
         .head_has_window (head_has_window),
         .head_window     (head_window),
         .head_number     (head_number),
+        .lost_frame_first  (lost_frame_first),
+        .lost_frame_end    (lost_frame_end),
+        .lost_window_first (lost_window_first),
+        .lost_window_end   (lost_window_end),
         .head_pop        (head_pop),
         .frames_ended    (frames_ended),
         .partial_ended   (partial_ended),
@@ -116,6 +124,9 @@ module event_builder (
     logic        entry_same;
     logic        entry_later;
     logic        entry_earlier;
+    logic [15:0] lost_first_distance;
+    logic [15:0] lost_end_distance;
+    logic        entry_lost;
     logic [15:0] ended_distance;
     logic        frame_over;
     logic        entry_move;
@@ -132,11 +143,18 @@ module event_builder (
     assign ended_distance = frames_ended - head_frame;
     assign frame_over = (ended_distance != 16'd0) & ~ended_distance[15];
 
-    // an entry of a frame before the head's belongs to a trigger whose record has been given, so it
-    // leaves at once, whatever the store's state; one of the head's frame waits for its fill
-    assign entry_ready = entry_earlier | (fill_active & head_has_frame & ~frame_done & entry_same);
+    // an entry of a frame whose trigger is kept in place belongs to no record of its own
+    assign lost_first_distance = entry_frame - lost_frame_first;
+    assign lost_end_distance = entry_frame - lost_frame_end;
+    assign entry_lost = ~lost_first_distance[15] & lost_end_distance[15];
+
+    // an entry of a frame before the head's belongs to a trigger whose record has been given, and
+    // one of a lost trigger's frame to none, so both leave at once, whatever the store's state; one
+    // of the head's frame waits for its fill
+    assign entry_ready = entry_earlier | entry_lost
+                         | (fill_active & head_has_frame & ~frame_done & entry_same);
     assign entry_move = entry_valid & entry_ready;
-    assign entry_hit = entry_move & entry_same & ~entry_eof;
+    assign entry_hit = entry_move & entry_same & ~entry_lost & ~entry_eof;
 
     assign fill_start = ~fill_active & head_valid
                         & (half_state[fill_half] == HALF_FREE) & ~half_taken[fill_half];
@@ -203,7 +221,7 @@ module event_builder (
                 cnt_dropped <= (entry_data[15:0] != dropped_seen);
                 cnt_dropped_count <= entry_data[15:0] - dropped_seen;
                 dropped_seen <= entry_data[15:0];
-                if (entry_same) begin
+                if (entry_same & ~entry_lost) begin
                     frame_done <= 1'b1;
                 end
             end
@@ -250,6 +268,9 @@ module event_builder (
     logic [15:0] window_first;
     logic [15:0] window_stale_distance;
     logic        t0_stale;
+    logic [15:0] window_lost_first_distance;
+    logic [15:0] window_lost_end_distance;
+    logic        t0_lost;
     logic [15:0] window_ended_distance;
     logic        window_over;
     logic        t0_missing;
@@ -265,7 +286,11 @@ module event_builder (
     assign window_first = t0_active ? half_window[t0_half] : head_window;
     assign window_stale_distance = t0_window - window_first;
     assign t0_stale = window_stale_distance[15];
-    assign t0_ready = t0_stale | (t0_active & half_has_window[t0_half] & t0_same);
+    // so does the t0 of a lost trigger's window, which no record takes
+    assign window_lost_first_distance = t0_window - lost_window_first;
+    assign window_lost_end_distance = t0_window - lost_window_end;
+    assign t0_lost = ~window_lost_first_distance[15] & window_lost_end_distance[15];
+    assign t0_ready = t0_stale | t0_lost | (t0_active & half_has_window[t0_half] & t0_same);
     assign t0_taken = t0_valid & t0_same;
 
     // a window that has ended with no t0 of it queued lost its t0, so the event goes on without it

@@ -11,6 +11,10 @@ module trigger_pairing (
     output logic        head_has_window,
     output logic [15:0] head_window,
     output logic [7:0]  head_number,
+    output logic [15:0] lost_frame_first,
+    output logic [15:0] lost_frame_end,
+    output logic [15:0] lost_window_first,
+    output logic [15:0] lost_window_end,
     input  logic        head_pop,
     output logic [15:0] frames_ended,
     output logic        partial_ended,
@@ -89,15 +93,17 @@ module trigger_pairing (
     // are counts of the frames and windows of the triggers taken before it, and the queue keeps
     // only which of the two each trigger has. The lost count holds more triggers than can close,
     // one per frame or window spacing, while the queue's 16 and both store halves hold the
-    // longest events.
+    // longest events. The lost triggers' frames and windows are the numbers from the first after
+    // the queued triggers' up to the count of every closed trigger's; the event builder discards
+    // what it holds of them at once, because none of them gives a record of its own.
     logic                 entry_has_frame  [DEPTH];
     logic                 entry_has_window [DEPTH];
     logic [3:0]           read_pointer;
     logic [3:0]           write_pointer;
     logic [4:0]           fill;
     logic [LOST_BITS-1:0] lost;
-    logic [LOST_BITS-1:0] lost_frames;
-    logic [LOST_BITS-1:0] lost_windows;
+    logic [15:0]          frame_closed;
+    logic [15:0]          window_closed;
     logic [15:0]          frame_next;
     logic [15:0]          window_next;
     logic [7:0]           head_count;
@@ -163,8 +169,10 @@ module trigger_pairing (
             write_pointer <= 4'd0;
             fill <= 5'd0;
             lost <= '0;
-            lost_frames <= '0;
-            lost_windows <= '0;
+            frame_closed <= 16'd0;
+            window_closed <= 16'd0;
+            lost_frame_first <= 16'd0;
+            lost_window_first <= 16'd0;
             frame_next <= 16'd0;
             window_next <= 16'd0;
             head_count <= 8'd0;
@@ -186,24 +194,36 @@ module trigger_pairing (
                 lost <= lost - 1'b1;
             end
 
-            // the lost triggers' frames and windows are passed over once the last of them is taken
+            // the head's numbers pass over the lost triggers' frames and windows once the last of
+            // them is taken, when every closed trigger has been taken
             if (pop_entry & entry_has_frame[read_pointer]) begin
                 frame_next <= frame_next + 16'd1;
             end else if (lost_done) begin
-                frame_next <= frame_next + 16'(lost_frames);
+                frame_next <= frame_closed;
             end
             if (pop_entry & entry_has_window[read_pointer]) begin
                 window_next <= window_next + 16'd1;
             end else if (lost_done) begin
-                window_next <= window_next + 16'(lost_windows);
+                window_next <= window_closed;
             end
 
-            if (lost_done) begin
-                lost_frames <= '0;
-                lost_windows <= '0;
-            end else if (lose) begin
-                lost_frames <= lost_frames + LOST_BITS'(push_has_frame);
-                lost_windows <= lost_windows + LOST_BITS'(push_has_window);
+            if (close & push_has_frame) begin
+                frame_closed <= frame_closed + 16'd1;
+            end
+            if (close & push_has_window) begin
+                window_closed <= window_closed + 16'd1;
+            end
+
+            // while none is lost, the first lost numbers are those that the next closed trigger takes
+            if (push & push_has_frame) begin
+                lost_frame_first <= lost_frame_first + 16'd1;
+            end else if (lost_done) begin
+                lost_frame_first <= frame_closed;
+            end
+            if (push & push_has_window) begin
+                lost_window_first <= lost_window_first + 16'd1;
+            end else if (lost_done) begin
+                lost_window_first <= window_closed;
             end
         end
     end
@@ -220,6 +240,8 @@ module trigger_pairing (
     assign head_number = head_count;
     assign head_frame = frame_next;
     assign head_window = window_next;
+    assign lost_frame_end = frame_closed;
+    assign lost_window_end = window_closed;
 
     always_comb begin
         if (lost_first) begin
