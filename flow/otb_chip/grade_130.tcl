@@ -40,14 +40,6 @@ set reset_pull {
 }
 set reset_line_root_hold 1
 
-# The own tree came out 18 to 21 levels deep (14 to 16 at release 1.9), so in shift mode the port
-# registers' mean arrival stood 1.27 ns behind the SPI registers, over the port skew limit of 1.2 ns
-# (early sign-off of r20-130-3), where release 1.9's layout had 0.81 ns. Six cells of about 0.11 ns
-# in front of the SPI multiplexer's test input bring the SPI registers about 0.7 ns later in shift
-# mode, so that the PMT side's capture registers (3.16 ns) become the earliest port registers. The
-# flow's timer, read with test_mode held at 1 at that stage, showed no such lead.
-set spi_test_cells 6
-
 # no delayed clock on the link's read side: out_valid's hold is repaired on its data as in the
 # released grade, since the core reset's clear no longer has to cross those delays
 set read_side_clock_delay {}

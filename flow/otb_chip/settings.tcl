@@ -77,9 +77,16 @@ set reset_pull {}
 set reset_line_root_hold 0
 set reset_line_root_cell sg13g2_buf_8
 
+# spi_test_cells: delay cells in front of the SPI multiplexer's test input, which only shift mode uses
+# In shift mode the SPI registers take core_clk from the foot of the spine through that input, ahead
+# of the own tree, so they lead the mean of the port registers by however deep the own tree comes
+# out: 1.27 ns at the slow corner on the 130 MHz grade's r20-130-3 and on the product's r21-1, over
+# the port skew limit of 1.2 ns (sign-off's clocks check). Six cells of about 0.11 ns bring the SPI
+# registers about 0.7 ns later (0.567 ns of port skew on r20-130-6). The flow's timer, read with
+# test_mode held at 1 at that stage, showed no such lead.
+set spi_test_cells 6
+
 # fixes of a faster grade, off here
-# spi_test_cells: delay cells in front of the SPI multiplexer's test input
-set spi_test_cells 0
 # tester_hold_margin: hold slack that the routed ECO keeps at the ends of the tester's inputs
 set tester_hold_ports {cam_* pmt_* spi_clk spi_cs_n spi_mosi scan_in*}
 set tester_hold_margin 0.0
