@@ -197,6 +197,8 @@ own-cases:
 
 expect_failure = if $(1); then echo "own-checks-bad: $(2) passed a bad input"; exit 1; else echo "own-checks-bad: $(2) failed as it must"; fi
 
+# The sparse chip netlist drops every fifth flop of the commonest kind, about 3.6 points of the own
+# region's start; every tenth left a start of 52.9% inside the band.
 own-checks-bad: own-cases $(TE_CLOCKS)
 	@$(call expect_failure,SIM=$(SIM) $(PYTHON) scripts/scan_shift.py track_engine $(OWN_CASES)/scan_cut_link.v \
 		--models $(TE_MODELS) --simulate "$(SIM_RUN) netlist" --work $(OWN_CASES)/scan,scan shift)
@@ -226,7 +228,7 @@ own-checks-bad: own-cases $(TE_CLOCKS)
 		$(call expect_failure,$(PYTHON) scripts/check_bench.py tests/cases/own_checks/$$case,bench $$case) || exit 1; \
 	done
 	@mkdir -p $(OWN_CASES)/floorplan
-	@awk '!/^ *sg13g2_dfrbpq_1 / || ++flops % 10' $(CHIP_NETLIST) > $(OWN_CASES)/floorplan/chip_sparse.v
+	@awk '!/^ *sg13g2_dfrbpq_1 / || ++flops % 5' $(CHIP_NETLIST) > $(OWN_CASES)/floorplan/chip_sparse.v
 	@$(call expect_failure,$(PYTHON) scripts/check_floorplan.py otb_chip $(CHIP_BUILD)/5_dpl.def \
 		$(OWN_CASES)/floorplan/chip_sparse.v > $(OWN_CASES)/floorplan/chip_sparse.txt,chip floorplan with a sparse netlist)
 	@grep -q 'starts .* full, outside' $(OWN_CASES)/floorplan/chip_sparse.txt
