@@ -73,10 +73,10 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload,flood_late_frame",
+      "+test=workload",
       "+test=stop_restart,counters_cut,reset_link_edge,idle_t0_places",
       "+test=reset_link,reset_link_valid +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=reset_cam,reset_offer",
+      "+test=reset_cam,reset_offer,flood_late_frame",
       "+test=reset_pmt,reset_drop",
       "+test=reset_partition,rst_n_link,reset_link_fall",
       "+test=reset_all +verilator+rand+reset+2 +verilator+seed+11",
