@@ -209,3 +209,8 @@ Release 1.10
 ------------
 
 The strict deck found no item on the GDS of release 1.10's product and partition (``make antenna-strict antenna-strict-te`` in the development build folder, final-1.10: 0 items on 0 gates for otb_chip and track_engine, the chip's deck taking 2,629 s at low priority beside the sign-off runs) nor on the 130 MHz grade's (``make GRADE=130 antenna-strict antenna-strict-te``: 0 items for otb_chip_130 and track_engine_130, 1,271 s). Its bad inputs (``make antenna-strict-bad``) were not run for release 1.10.
+
+Release 1.11
+------------
+
+The strict deck found no item on the GDS of release 1.11's product and partition (``make antenna-strict-te antenna-strict antenna-strict-bad`` in the clean clone of final-1.11, layout r21-2: 0 items on 0 gates for track_engine and otb_chip, the chip's deck taking 1,198 s) nor on the 130 MHz grade's (``make GRADE=130 antenna-strict-te antenna-strict`` in the development build folder, layout r21-130-1: 0 items for track_engine_130 and otb_chip_130, 1,492 s). Its bad inputs failed as they must.

@@ -633,3 +633,25 @@ The 130 MHz grade's runs were not made on its layout of release 1.10 (r20-130-6)
 
 The scan's early X moved from chain 3 (release 1.9's fast run) to chain 0 and now shows at both corners. Its cause was not found (signoff/pending, gates_sdf_scan).
 The typical corner and glitch power were not run on release 1.10's views.
+
+Release 1.11
+------------
+
+``make gates-sdf`` on the hand-off views of release 1.11's product (layout r21-2) in the clean clone of final-1.11 at commit d4ebdfb, and ``make GRADE=130 gates-sdf`` on those of the 130 MHz grade (layout r21-130-1, views made in the development build folder at b1dbe0f) with the testbench and the 27 tests of d3f8871, whose testbench equals d4ebdfb's; the grade's layout was made again at d4ebdfb byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - sdf-slow-r21-2
+     - 26 of 27 bench runs pass. reset_link_fall fails (held write released 6.2 ns late, one word more on the link than the test expects). The scan fails on the captured pattern: 380, 388 and 1 bits of chains 0, 2 and 3 differ from the zero-delay reference, while every flushed bit matches
+   * - sdf-fast-r21-2
+     - 26 of 27 bench runs pass, reset_link_fall fails (its check of the held write reports it released 0.0 ns late, and the core reset then lets one word more leave); the scan passes
+   * - sdf-slow-130-r21-1
+     - 25 of 27 bench runs pass. reset_link_fall fails (held write released 6.6 ns late, one word more on the link than the test expects), and link_release fails five times on out_clk rising 92.304 ns (six core periods) after its last rise while the link is watched. The scan fails on chain 1's output leaving X one shift earlier than in the zero-delay reference (first known bit at shift 2,008 against 2,009), with every flushed and captured bit of the four chains matching
+   * - sdf-fast-130-r21-1
+     - 26 of 27 bench runs pass, reset_link_fall fails as at the slow corner; the scan fails as at the slow corner, on chain 1
+
+In the grade, flood_late_frame, rst_n_link and every other test pass at both corners; rst_n_link, which failed at the fast corner on release 1.9's layout, passes on this one. link_release passed on release 1.9's grade layout, and the cause of its failure here was not found (signoff/pending, gates_sdf_link_release_130). In the product, flood_late_frame and every test but reset_link_fall pass at both corners; the scan's capture misses at the slow corner are new on this layout (release 1.10's product failed on chain 0's early X instead) and their cause was not found (signoff/pending, gates_sdf_scan). The typical corner and glitch power were not run on release 1.11's views.
+

@@ -171,6 +171,42 @@ The 130 MHz grade of release 1.8 is laid out from the same rtl/ as the product (
    * - core_clk insertion and skew (own clock check)
      - 3.78 ns, 0.706 ns (slow); 1.60 ns, 0.264 ns (fast)
 
+Release 1.11
+------------
+
+The 130 MHz grade of release 1.11 is laid out from the same rtl/ as the product (layout r21-130-1, runs record RTL fault of release 1.11). te130-signoff-7, the partition's step of ``make signoff SIGNOFF_FLAGS=--record`` in the development build folder at commit b1dbe0f, and chip130-signoff-8, the chip's made again at d4ebdfb on the same layout (final-1.11), with the lock compared::
+
+    SIGNOFF PASS track_engine_130: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS otb_chip_130: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The chip's first sign-off, chip130-signoff-7 at b1dbe0f, also passed with 30 checks, but with flood_late_frame in the bench's first run, from which sign-off takes the power activity: 89.19 mW on the workload and the flood together. The bench's new test moved to the fourth run (d4ebdfb), and chip130-signoff-8 measures the workload alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - otb_chip_130 (chip130-signoff-8)
+   * - setup, hold (worst mode and corner)
+     - +0.137 ns (func, slow), +0.079 ns (func, fast)
+   * - func setup at the typical and fast corners
+     - +1.481 ns, +1.436 ns
+   * - power at 7.692 ns, clock network; partition
+     - 87.86 mW, 8.59 mW; 14.40 mW
+   * - hit rate
+     - 16.251 Mhits/s
+   * - static IR drop
+     - 0.62%
+   * - coverage, mutants caught, control
+     - 98.3%, 97.5%; 90.0% (27 of 30), 95%; survivors 4, 6 and 19 and control 97
+   * - port skew of shift mode (core_clk, slow corner)
+     - 0.459 ns (at most 1.2 ns)
+   * - core_clk insertion and skew (own clock check)
+     - 3.76 ns, 0.671 ns (slow); 1.61 ns, 0.272 ns (fast)
+   * - reset assertion (rst-130-r21-1)
+     - no listed miss; least setup +0.798 ns (core reset, read_data), +0.951 ns (a partition's reset), +1.176 ns (link reset, UNPAIRED), hold +0.790 ns (link reset, the event store's write enable)
+
+The grade's own clock check meets its 0.8 ns core_clk skew on this layout, which release 1.10's missed with 1.149 ns; the flow's clock tree settings did not change, so the new placement decided it.
+
 Release 1.10
 ------------
 
