@@ -1,7 +1,7 @@
 Release notes
 =============
 
-A release of Rockfowl-OTB is a commit that one ``make signoff SIGNOFF_FLAGS=--record`` builds and signs off from a clean clone with an empty build folder, and the run that did so names the release's figures. Releases 1.8 and 1.10 depart from this, as their sections say.
+A release of Rockfowl-OTB is a commit that one ``make signoff SIGNOFF_FLAGS=--record`` builds and signs off from a clean clone with an empty build folder, and the run that did so names the release's figures. Releases 1.8, 1.10 and 1.11 depart from this, as their sections say.
 From release 1.2 to release 1.7 the product was the chip with metal-only ECOs (``otb_chip_eco``, then ``otb_chip_eco2``); from release 1.8 on it is ``otb_chip`` again, laid out from rtl/.
 Release 1.5 added the 130 MHz grade (``track_engine_130``, ``otb_chip_130``) beside the released 117.5 MHz grade.
 Every figure below names its run, and the runs are recorded in the runs record (Runs).
@@ -62,6 +62,32 @@ The tags are not in every clone, so the repository names its releases here and i
      - b8901bc (the runs of final-1.10 in the development build folder, see Release 1.10)
      - final-1.10
      - v1.10, the commit whose release notes state this release's CI time
+   * - 1.11
+     - d4ebdfb (the product's runs in a clean clone, the grade's in the development build folder, see Release 1.11)
+     - final-1.11
+     - v1.11, the commit whose release notes state this release's CI time
+
+Release 1.11
+------------
+
+Release 1.11 mends one RTL fault of release 1.10 at its cause and lays both grades out anew from the mended RTL (runs record RTL fault of release 1.11, commit b1dbe0f).
+
+* The pairing gives the event builder the range of frame and window numbers of the triggers kept in place, and the builder discards an entry of the hit FIFO of a frame in that range, and a t0 of a window in it, at once, whatever the store's state and from the cycle the trigger is counted. Before, they stayed until the last trigger kept in place was taken, so a frame that rose while the last records in place were still to come lost its hits.
+* flood_late_frame tests it in the chip's bench (runs record Tests of release 1.11). It fails on release 1.10's RTL and passes on release 1.11's in both grades, runs behind reset_cam and reset_offer in the fourth bench run, and joins the gate-level runs with delays (27 bench tests).
+* Six delay cells in front of the SPI multiplexer's test input are now the setting of both grades (commit 91e6b76). The product's first layout of the mended RTL missed the port skew of shift mode (1.272 ns against 1.2 ns), as the grade had at release 1.10; the grade's layout is unchanged.
+* The bad input of the chip's floorplan check that drops flops from the netlist drops every fifth (commit d3f8871), since dropping every tenth left a start of 52.9% inside the band.
+* The chip's own region starts at 52.9% in both grades (52.7% before).
+
+Release 1.11 was not built by one make. Its runs, final-1.11, are the steps of ``make signoff SIGNOFF_FLAGS=--record`` in two build folders, both of which started empty, with the lock compared in every sign-off:
+
+* The 130 MHz grade ran in the development build folder at commit b1dbe0f (te130-signoff-7, chip130-signoff-7 and the grade's own checks of ``make signoff-130`` with their bad inputs). Its chip's sign-off was made again at d4ebdfb (chip130-signoff-8) once the bench's new test had left the workload run, because sign-off takes the power activity from that run; the grade's layout, made again at d4ebdfb, came out byte for byte the same. The grade's floorplan bad input was run again at d3f8871.
+* The product ran in a clean clone. Its first layout (r21-1, in the development build folder at b1dbe0f) failed the chip's clocks check (chip-signoff-18), so the product was laid out again at 91e6b76 (r21-2) in a clean clone of b1dbe0f brought to that commit, whose build folder had rebuilt every netlist and final DEF of b1dbe0f byte for byte. There the partition's sign-off (te-signoff-22), the chip's at d4ebdfb (chip-signoff-19) and the product's own checks with their bad inputs ran.
+
+The product's chip gave SIGNOFF PASS with 30 checks (chip-signoff-19) and its partition PASS with 29 (te-signoff-22), the 130 MHz grade's chip SIGNOFF PASS with 30 (chip130-signoff-8) and its partition PASS with 29 (te130-signoff-7). The product's chip has +0.523 ns of setup and +0.091 ns of hold, 81.01 mW (7.95 mW in its clock network), and the grade's +0.137 ns and +0.079 ns, 87.86 mW (8.59 mW) and 16.251 Mhits/s. Chip mutants in both grades: 90.0% (27 of 30), 95%; survivors 4, 6 and 19 and control 97, which are release 1.10's survivors 3, 5 and 19 and control 97 under new numbers.
+The own clock check passes in both grades: the product's core_clk has 4.15 ns of insertion and 0.782 ns of skew, and the grade's core_clk skew is 0.671 ns at the slow corner, which release 1.10's grade missed with 1.149 ns. The reset assertion runs pass in both grades with no listed miss (least setup +0.229 ns in the product, under the link reset at UNPAIRED, and +0.798 ns in the grade, under the core reset), the strict antenna deck finds no item on any of the four GDS, every bad input of the own checks fails as it must, and both partitions' netlists and final DEFs are byte for byte those of releases 1.3 and 1.6. The chip's floorplan check fails in both grades: the south band is 60.1% (product) and 60.2% (grade) full as placed, over the check's own 60% (signoff/pending, floorplan_south_band).
+Both grades' chip files are recorded in runs/hashes_1.11.csv and runs/hashes_130_1.11.csv; the clean clone had rebuilt all 12 netlists and final DEFs of b1dbe0f byte for byte before the product was laid out again.
+The gate-level runs with delays (``make gates-sdf`` in both grades) pass flood_late_frame and 25 more of the 27 tests at both corners in both grades; reset_link_fall fails in all four runs and the grade's link_release at the slow corner, and the scan passes only in the product's fast run (runs record Gate-level runs with the layout's delays, signoff/pending). No release bars were run for release 1.11.
+CI (``.ci/run``) passed on a clean clone with an empty HOME in 4,769 s on commit d4ebdfb (and in 4,626 s on b1dbe0f at low priority), beside the release runs; the commits after it change records and documents only.
 
 Release 1.10
 ------------

@@ -389,10 +389,10 @@ out_valid's clear path is false at setup, so the link's read side has no delayed
 In both grades the paths that are still timed through the core and link resets' trees take reset lines. After detailed placement a line of strong buffers is built from the driver of a reset tree's root, and the clear pins of the registers that end such paths move from the tree to the line's end, so the tree's depth no longer counts for them. The lines are kept from later repair and are legalized with every other cell held where it stands.
 Lines serve the engines' state, the link's truncation and partial-hit count pulses and the event store's write registers in both grades, and in the 130 MHz grade the pairing's unpaired pulse and the loads of ``link_reset_held`` that lie more than 200 um from it.
 In the 130 MHz grade each line starts at its root, and a buffer at the root takes the tree's other loads so that the root's net can be held from repair, because the repair after the clock tree otherwise hangs the lines behind the tree's own buffers. The grade's partial-hit pulse register is pulled toward PARTIAL_HITS before its line is built.
-In shift mode the SPI registers take core_clk through their multiplexer's test input from the foot of the spine, ahead of the own tree, so in the 130 MHz grade, whose own tree comes out deeper, six buffers in front of that input keep the port skew of shift mode within 1.2 ns (0.567 ns on release 1.10's layout).
+In shift mode the SPI registers take core_clk through their multiplexer's test input from the foot of the spine, ahead of the own tree, so in both grades six buffers in front of that input keep the port skew of shift mode within 1.2 ns (0.546 ns on the product's layout of release 1.11 and 0.459 ns on the grade's, chip-signoff-19 and chip130-signoff-8).
 The grade must pass the run with no listed miss and its own clock check with core_clk skew of 0.8 ns or less at both corners.
 
-On the released layouts both grades pass the run with no listed miss (rst-r20-1 on the product, rst-130-r20-6 on the grade, final-1.10). The grade's core_clk skew is 1.149 ns at the slow corner and 0.455 ns at the fast one (own clock check of final-1.10), over its 0.8 ns at the slow corner, because its own clock tree came out deeper than the partitions' latency and the flow delays only an early own tree. This stands open.
+On the released layouts both grades pass the run with no listed miss (rst-r21-2 on the product, rst-130-r21-1 on the grade, final-1.11). The grade's core_clk skew is 0.671 ns at the slow corner and 0.272 ns at the fast one (own clock check of final-1.11), within its 0.8 ns; release 1.10's layout had 1.149 ns.
 
 Floorplan
 ---------
@@ -900,7 +900,7 @@ Outlines and utilization
 
 Synthesized at 7.692 ns, the partition's cells take 108,784 um2 against 101,369 um2 at 8.51 ns, and the chip's own cells 0.5% more.
 At 52% the partition would grow to 1325.76 um wide, over its die-area goal, so the grade keeps the released outlines.
-The partition's core stays 1302.24 um wide and starts at 52.6%, and the chip's core is the largest that the 3453 um die holds with its ring, where the own region starts at 52.7% (runs record, RTL fault of release 1.10, Layouts).
+The partition's core stays 1302.24 um wide and starts at 52.6%, and the chip's core is the largest that the 3453 um die holds with its ring, where the own region starts at 52.9% (runs record, RTL fault of release 1.11, Layouts).
 Both stay in the floorplan checks' band of 51% to 53%.
 
 Partition read-modify-write
