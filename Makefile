@@ -9,6 +9,7 @@ include flow/own_checks.mk
 include flow/sram_separation.mk
 include flow/reset_assert.mk
 include flow/antenna.mk
+include flow/drc_topmetal2.mk
 include flow/views.mk
 include flow/power.mk
 include flow/release.mk
@@ -88,6 +89,7 @@ signoff: te-backend chip-backend
 	$(MAKE) -k -j 2 reset-assert reset-assert-bad || status=1; \
 	$(MAKE) -k link-request-check link-request-check-bad || status=1; \
 	$(MAKE) sram-separation || status=1; \
+	$(MAKE) -k drc-topmetal2 drc-topmetal2-bad || status=1; \
 	$(MAKE) -k exceptions exceptions-bad own-edge-paths fill-timing fill-timing-bad || status=1; \
 	$(MAKE) -k views stop-restart-random reset-sweeps-random || status=1; \
 	wait $$antenna || status=1; cat build/antenna_strict.log; \
@@ -109,6 +111,7 @@ signoff-grade: te-backend chip-backend
 		BENCH_LOGS=build/signoff/$(CHIP_NAME)/bench || status=1; \
 	$(MAKE) -k -j 2 reset-assert reset-assert-bad || status=1; \
 	$(MAKE) sram-separation sram-separation-bad || status=1; \
+	$(MAKE) drc-topmetal2 || status=1; \
 	$(MAKE) -k exceptions exceptions-bad own-edge-paths fill-timing fill-timing-bad || status=1; \
 	$(MAKE) -k views stop-restart-random reset-sweeps-random || status=1; \
 	wait $$antenna || status=1; cat $(ANTENNA_DIR)/strict.log; \

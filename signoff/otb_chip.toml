@@ -78,6 +78,10 @@ netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl", "$PDK_ROOT/
 
 [decks]
 extra_rules = false
+# The project's deck holds the recommended rule TM2.bR (TopMetal2 space beside wide lines), for
+# which the kit's deck as installed gives no marker on two 12 um lines 4 um apart (runs record
+# TopMetal2 space of release 1.12); make drc-topmetal2-bad shows the project's deck failing there.
+own = ["scripts/topmetal2_wide_space.drc"]
 
 # crossings, each from its own synchronizer or held word
 [[crossing]]
