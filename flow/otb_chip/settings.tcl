@@ -34,8 +34,11 @@ set spare_prefix chip_spare_
 set spare_units {u_spi.* u_iter.* u_event.* u_hit.* u_pmt.* u_out.*}
 
 # power grid
+# The ring's north and south sides are TopMetal2 lines of 12 um, which run side by side for the
+# whole core, so they stand 5.0 um apart (SG13G2 layout rules, TopMetal2, TM2.bR). The ring then
+# ends 33 um beyond the core, inside the 40 um gap to the pads.
 set ring_width 12.0
-set ring_spacing 4.0
+set ring_spacing 5.0
 set strap_pitch 60.0
 set top1_width 6.0
 set top2_width 10.0
