@@ -655,3 +655,24 @@ Release 1.11
 
 In the grade, flood_late_frame, rst_n_link and every other test pass at both corners; rst_n_link, which failed at the fast corner on release 1.9's layout, passes on this one. link_release passed on release 1.9's grade layout, and the cause of its failure here was not found (signoff/pending, gates_sdf_link_release_130). In the product, flood_late_frame and every test but reset_link_fall pass at both corners; the scan's capture misses at the slow corner are new on this layout (release 1.10's product failed on chain 0's early X instead) and their cause was not found (signoff/pending, gates_sdf_scan). The typical corner and glitch power were not run on release 1.11's views.
 
+
+Release 1.12
+------------
+
+``make views`` and ``make gates-sdf``, then the same for the 130 MHz grade (``GRADE=130``), in a scratch build folder at commit e29762f, on layouts r22-1 and r22-130-1, whose final DEFs and netlists equal those of the clean release run (final-1.12) byte for byte; the testbench and the 27 tests are release 1.11's. Every cell and signal wire is as on release 1.11's layouts, and the supply ring moved by 1 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - sdf-slow-r22-1
+     - 26 of 27 bench runs pass; reset_link_fall fails (held write released 6.2 ns late); the scan fails on the captured pattern with 380, 388 and 1 bits of chains 0, 2 and 3 unlike the zero-delay reference, every flushed bit matching
+   * - sdf-fast-r22-1
+     - 26 of 27 bench runs pass, reset_link_fall fails (released 0.0 ns late at the printed digits); the scan passes
+   * - sdf-slow-130-r22-1
+     - 25 of 27 bench runs pass. reset_link_fall fails (held write released 6.6 ns late), and link_release fails five times on out_clk rising 92.304 ns after its last rise while the link is watched, and on one timing-check miss outside the listed first stages: ``u_clkrst.u_cam_sync.stage2`` setup 15 ps short at 557,870.527 ns. The scan fails on chain 1's output leaving X one shift early (first known bit at shift 2,008 against 2,009), every flushed and captured bit matching
+   * - sdf-fast-130-r22-1
+     - 26 of 27 bench runs pass, reset_link_fall fails (0.4 ns late); the scan fails as at the slow corner, on chain 1
+
+Every result is release 1.11's (sdf-slow-r21-2 to sdf-fast-130-r21-1) at the figures that record gives. Its record of the grade's slow link_release run gives the five out_clk periods and not the timing-check lines, so whether that run had the same miss at the camera domain's reset synchronizer is not known. The causes were not found (signoff/pending). The typical corner and glitch power were not run on release 1.12's views.

@@ -171,6 +171,42 @@ The 130 MHz grade of release 1.8 is laid out from the same rtl/ as the product (
    * - core_clk insertion and skew (own clock check)
      - 3.78 ns, 0.706 ns (slow); 1.60 ns, 0.264 ns (fast)
 
+Release 1.12
+------------
+
+The 130 MHz grade of release 1.12 has the same supply ring as the product (layout r22-130-1, runs record TopMetal2 space of release 1.12); every cell and signal wire is as in release 1.11's r21-130-1. te130-signoff-8 and chip130-signoff-9, the grade's steps of the same ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone at commit e29762f as the product's (final-1.12), with the lock compared::
+
+    SIGNOFF PASS track_engine_130: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS otb_chip_130: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The drc check passed with the project's TopMetal2 deck beside the kit's (4 of 4 items, own/topmetal2_wide_space with 1 rule and no marker).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - otb_chip_130 (chip130-signoff-9)
+   * - setup, hold (worst mode and corner)
+     - +0.137 ns (func, slow), +0.079 ns (func, fast)
+   * - func setup at the typical and fast corners
+     - +1.481 ns, +1.436 ns
+   * - power at 7.692 ns, clock network; partition
+     - 87.86 mW, 8.59 mW; 14.40 mW
+   * - hit rate
+     - 16.251 Mhits/s
+   * - static IR drop
+     - 0.62%
+   * - coverage, mutants caught, control
+     - 98.3%, 97.5%; 90.0% (27 of 30), 95%; survivors 4, 6 and 19 and control 97
+   * - port skew of shift mode (core_clk, slow corner)
+     - 0.459 ns (at most 1.2 ns)
+   * - core_clk insertion and skew (own clock check)
+     - 3.76 ns, 0.671 ns (slow); 1.61 ns, 0.272 ns (fast)
+   * - reset assertion (rst-130-r22-1)
+     - no listed miss; least setup +0.798 ns (core reset, read_data), +0.951 ns (a partition's reset), +1.176 ns (link reset, UNPAIRED), hold +0.790 ns (link reset, the event store's write enable)
+
+Every sign-off figure here equals release 1.11's at the digits given. Sign-off's note gives 72 s for the bench's twelve runs, which ran beside the product's runs and CI (54 s at release 1.11).
+
 Release 1.11
 ------------
 

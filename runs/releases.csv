@@ -11,3 +11,4 @@ version,commit_built,release_run,tag,tag_commit,note
 1.9,bb75473,final-1.9,v1.9,,frame and window numbers and the lost count and PARTIAL_HITS mended; both grades laid out anew
 1.10,b8901bc,final-1.10,v1.10,,end marks and t0 of triggers kept in place leave the link once their records are given; both grades laid out anew; runs in the development build folder
 1.11,d4ebdfb,final-1.11,v1.11,,entries and t0 of frames and windows of triggers kept in place leave at once; both grades laid out anew; the product's runs in a clean clone and the grade's in the development build folder
+1.12,e29762f,final-1.12,v1.12,,the supply ring's TopMetal2 sides 5.0 um apart (TM2.bR) and the project's TopMetal2 deck in sign-off; both grades laid out again from release 1.11's netlists; one make signoff in a clean clone

@@ -25,7 +25,7 @@ otb_chip_130,hit_rate_mhits,16.2507
 otb_chip_130,hold_slack_ns,0.079247
 otb_chip_130,max_delays_ns,100.268
 otb_chip_130,period_ns,7.692
-otb_chip_130,power_mw,87.8634
+otb_chip_130,power_mw,87.8633
 otb_chip_130,setup_slack_ns,0.136743
 otb_chip_130,synth_cells,32022
 otb_chip_130,timed_endpoints,27246
