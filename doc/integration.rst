@@ -722,10 +722,10 @@ These checks were skipped, waived or not met along the way. The table gives the 
      - State
      - Reason
    * - reset assertion through the clear arcs
-     - met by both grades with no listed miss (rst-r21-2 on the product, rst-130-r21-1 on the 130 MHz grade, final-1.11)
+     - met by both grades with no listed miss (rst-r22-1 on the product, rst-130-r22-1 on the 130 MHz grade, final-1.12)
      - the own run times every path through a clear or preset arc into a register that its reset does not hold or a pin, with masks at setup where the source itself or its companion holds a gate (Reset assertion above). The run does not yet check, mask by mask, that the source's own path through a masked pin is constrained (Design review, B6).
    * - 130 MHz grade: core_clk skew
-     - met: 0.671 ns at the slow corner, 0.272 ns at the fast one (own clock check of final-1.11, layout r21-130-1); release 1.10's layout had 1.149 ns and 0.455 ns
+     - met: 0.671 ns at the slow corner, 0.272 ns at the fast one (own clock check of final-1.12, layout r22-130-1, as on r21-130-1 of release 1.11); release 1.10's layout had 1.149 ns and 0.455 ns
      - the flow balances the own tree against the partitions only when the own tree is early, so the skew rests on how deep the own tree comes out on each placement; on release 1.10's layout it came out 18 to 21 levels deep. The grade's chip has no delayed clock on the link's read side, which the RTL fix does not need
    * - rst_n against out_clk
      - met but for a race that no fix at the divider removes
@@ -737,25 +737,28 @@ These checks were skipped, waived or not met along the way. The table gives the 
      - met: one period less 0.40 ns at the least, 7.374 ns (sram-sep-130-1); released grade 8.478 ns (sram-sep-1)
      - the macro's views state no rule between its ports, so the check holds the separation measured from the routed clock arrivals to a floor of its own (runs record 130 MHz grade, SRAM write-to-read separation)
    * - SPI write across rst_n
-     - met by the RTL, which holds the fix (reset_spi); release 1.11's sign-off figure: see runs record, otb_chip sign-off, Release 1.11. In release 1.3 the frozen chip did not meet it (chip-signoff-9) and the SPI reset ECO did (chip-eco-signoff-5).
+     - met by the RTL, which holds the fix (reset_spi); release 1.12's sign-off figure: see runs record, otb_chip sign-off, Release 1.12. In release 1.3 the frozen chip did not meet it (chip-signoff-9) and the SPI reset ECO did (chip-eco-signoff-5).
      - the RTL before the fix let a write land when rst_n cut into it at edges 0 to 28. The fix is a register that the rst_n pin clears and that a transfer must find set to complete (runs record, SPI reset ECO). A slave without it fails reset_spi (make first-transfer-bad).
    * - chip mutants
-     - met with 27 of 30 (90% against 85%) in release 1.4, on the RTL with the SPI reset fix (chip-eco-signoff-7); release 1.11's figure: see runs record, otb_chip sign-off, Release 1.11. Three survivors stood (3, 5 and 19, the same mutants numbered 4, 6 and 19 on release 1.11's RTL), and none can be killed by a test within the interface.
+     - met with 27 of 30 (90% against 85%) in release 1.4, on the RTL with the SPI reset fix (chip-eco-signoff-7); release 1.12's figure: see runs record, otb_chip sign-off, Release 1.12. Three survivors stood (3, 5 and 19, the same mutants numbered 4, 6 and 19 on release 1.11's RTL), and none can be killed by a test within the interface.
      - survivor 5 is proved unobservable (structural proof, mutant-proofs). For 3 (and control mutant 97, the same forwarding into byte 0) the proof of the forwarding claim was undecided within 1,020 s and only a bounded check of about 20 core cycles passed, so the argument stands. For 19 no proof was made and the argument stands. The probe bound into every run of the testbench asserts each claim's assumptions: the partitions' port rules, no forward into byte 0 from a stored word, and the PMT FIFO's count below 8 (runs record Mutant survivors of release 1.4).
    * - partition mutants
      - met with 30 of 30, and 20 of 20 in control (te-signoff-14). At the release bars the control survivors 92, 101, 106 and 107 stand (te-release-7)
      - 106 and 107 are caught by tests at the partition's ports in reset_ports, an extra bench, which does not count at a release. The chip's controller never makes those port sequences (a peak command during a pass, hit inputs changed between hits), and the chip probe asserts the port rules in every run. 92 and 101 are caught by tests of reset_ports (a road held without road_valid, a road test with run held high, idle never high with mark_valid; te-mutants-16b), and stand at the release bars for the same reason (runs record Mutant proofs).
    * - chip utilization
-     - start met, as placed not met. The own region starts at 52.9% in both grades, inside the band of 51% to 53%, but the floorplan check finds the south band 60.1% full as placed in the product and 60.2% in the grade, over its own 60% (runs record, RTL fault of release 1.11, Layouts; signoff/pending, floorplan_south_band). In final-1.3 it started at 51.9%, and the spare cells added 0.7% of the start area beside it.
+     - start met, as placed not met. The own region starts at 52.9% in both grades, inside the band of 51% to 53%, but the floorplan check finds the south band 60.1% full as placed in the product and 60.2% in the grade, over its own 60% (final-1.12 on the placements of release 1.11; runs record, RTL fault of release 1.11, Layouts; signoff/pending, floorplan_south_band). In final-1.3 it started at 51.9%, and the spare cells added 0.7% of the start area beside it.
      - the die is frozen at 3453 um, so the floorplan of both grades takes that outline, the core is the largest that it holds with the ring, and the floorplan stage stops if the own region's start falls outside the band (specification, Floorplan sizes). The partition holds its banks in one column.
    * - kit's extra DRC rules at the chip
      - skipped (chip-eco-signoff-5 in release 1.3, and in every sign-off of otb_chip)
      - the sign-off configuration leaves them out for a design of over 10,000 cells
+   * - TopMetal2 space beside wide lines (recommended rule TM2.bR) at the chip
+     - met with no item in both grades (final-1.12), by the project's deck in the sign-off command's drc check and in ``make drc-topmetal2``; release 1.11's chip broke it at two places, the ring's TopMetal2 sides 4.0 um apart
+     - the kit's deck as installed gives no marker for two wide TopMetal2 lines side by side, so the project's deck holds the rule (runs record, TopMetal2 space of release 1.12)
    * - DRC and LVS inside pads, bond pads, SRAMs and partitions at the chip
      - not checked there (chip-eco-signoff-5 in release 1.3, and in every sign-off of otb_chip)
      - they are black boxes at the chip. The markers where a bond pad meets its pad cell fall inside them and are not counted. The partition's own DRC and LVS passed (te-signoff-12).
    * - stricter antenna deck
-     - run by ``make signoff`` on the partition's and otb_chip's GDS in both grades (make antenna-strict-te, antenna-strict); release 1.11's result: see runs record, Antenna ratios on the chip's GDS. Met with no item on the partition's, the frozen chip's and the SPI reset ECO's GDS of final-1.3.
+     - run by ``make signoff`` on the partition's and otb_chip's GDS in both grades (make antenna-strict-te, antenna-strict); release 1.12's result: no item on any of the four GDS (final-1.12, Release notes, Release 1.12). Met with no item on the partition's, the frozen chip's and the SPI reset ECO's GDS of final-1.3.
      - the sign-off command does not run it, since its antenna check reads the LEF views, which give the bond pads, the output pads and the partitions no gate area. On release 1.0's GDS the highest ratio was 199.1 against 200 (antenna-low-1), so a reroute can push a net over (runs record, Antenna ratios on the chip's GDS).
    * - density rules of the partition
      - not checked by the partition's sign-off (te-signoff-12)
@@ -773,10 +776,10 @@ These checks were skipped, waived or not met along the way. The table gives the 
      - scan_in and scan_out not compared, scan_en and the partitions' scan_in held at 0, as the sign-off configuration of otb_chip sets them
      - the reference of the routed chip is otb_chip's own synthesis of the RTL, and the RTL check proves that netlist against the RTL. The scan chains exist only in the layout. The scan shift simulation covers them.
    * - equivalence of the netlist with the RTL
-     - not a full proof (te-signoff-12, chip-eco-signoff-5 in release 1.3); release 1.11's figure: see runs record, otb_chip sign-off, Release 1.11
+     - not a full proof (te-signoff-12, chip-eco-signoff-5 in release 1.3); release 1.12's figure: see runs record, otb_chip sign-off, Release 1.12
      - a few compare points of each level rest on 20,000 random cycles instead of a proof
    * - resets in each cycle of a transfer between clocks
-     - met in release 1.3 by the chip with the SPI reset ECO (reset_spi, reset_link, reset_all; chip-eco-signoff-5), whose fix the RTL now holds; release 1.11's figure: see runs record, otb_chip sign-off, Release 1.11
+     - met in release 1.3 by the chip with the SPI reset ECO (reset_spi, reset_link, reset_all; chip-eco-signoff-5), whose fix the RTL now holds; release 1.12's figure: see runs record, otb_chip sign-off, Release 1.12
      - rst_n at every edge of an SPI write and read, a core reset in both core_clk cycles of the link's words, and resets in each cycle of the FIFOs' writes and reads (Testbench on the RTL, Reset sweeps). Transfers whose first edge follows rst_n's release by 10 ns to 100 ns are tried too (Testbench on the RTL, Transfers right after rst_n). A core reset across an SPI transfer cannot occur within the interface's timing.
    * - flat gate-level simulation
      - the stop-restart run and the reset sweeps on the hand-off netlists of otb_chip and the partition from random start 5, in both grades (make stop-restart-random and reset-sweeps-random, run by make signoff). In final-1.3 they ran on the chip with the SPI reset ECO (make gates-eco).
@@ -788,7 +791,7 @@ These checks were skipped, waived or not met along the way. The table gives the 
      - 162 in 9 groups, 2.4% of its 6,637 logic cells (final-1.3, floorplan check)
      - above the 2% usually given, because every row of the lane channels, which run 690 um west of the logic band, must lie within 440 um of a group (design review P4)
    * - shift-mode hold of the chip at the slow corner
-     - met with +0.024 ns in release 1.3 (chip-eco-signoff-5); release 1.11's figure: see runs record, otb_chip sign-off, Release 1.11
+     - met with +0.024 ns in release 1.3 (chip-eco-signoff-5); release 1.12's figure: see runs record, otb_chip sign-off, Release 1.12
      - the thinnest hold of either level, from a camera input into u_hit.word_sample through the cam_clk test multiplexer, whose tree is deeper since the hit FIFO is gated. With the fill as grounded metal it falls to +0.003 ns (make fill-timing in final-1.3).
    * - power
      - met in release 1.4: 79.5 mW against 90.0 mW, partition 13.33 mW against 14.08 mW (chip-eco-signoff-7, te-signoff-14); 82.5 mW and 14.08 mW with the workload of release 1.3 (chip-eco-signoff-5, te-signoff-12). Release 1.11's figures: see runs record, otb_chip sign-off, Release 1.11.
@@ -797,13 +800,13 @@ These checks were skipped, waived or not met along the way. The table gives the 
      - covered in release 1.4 (chip-eco-signoff-7)
      - a short scan shift under rst_n in the run corners gives every gated entry edges without a write (runs record Testbench of release 1.4)
    * - first-transfer writes after rst_n
-     - met in release 1.4 (chip-eco-signoff-7, gates-eco of final-1.4); release 1.11's figure: see runs record, otb_chip sign-off, Release 1.11
+     - met in release 1.4 (chip-eco-signoff-7, gates-eco of final-1.4); release 1.12's figure: see runs record, otb_chip sign-off, Release 1.12
      - the first transfer after every rst_n writes a value that no earlier write of the run had and reads it back. A slave that lands the transfer before rst_n a second time fails it (make first-transfer-bad). Three kinds of reset keep a read as their first transfer, because the read is their test.
    * - control mutants of the chip's release bars
-     - two survivors, 96 and 97, on the chip with the SPI reset ECO (chip-eco-release-5 as in chip-eco-release-3); release 1.11's figure: see runs record, otb_chip sign-off, Release 1.11
+     - two survivors, 96 and 97, on the chip with the SPI reset ECO (chip-eco-release-5 as in chip-eco-release-3); release 1.12's figure: see runs record, otb_chip sign-off, Release 1.12
      - 96 was proved unobservable with test_mode low (mutant96-proof), and the probe asserts that no PMT window is sent in shift mode. The proof was written for release 1.4's pairing, does not apply to the pairing of releases 1.9 to 1.11 and was not run. 97 stands with mutant 3's argument (chip mutants above), mutant 3 being survivor 4 of release 1.11.
    * - gate-level runs with the layout's delays
-     - make gates-sdf reads the hand-off views of otb_chip and the partition in both grades; release 1.11's figures: see runs record, Gate-level runs with the layout's delays. On the views of final-1.5, those of the chip with the SPI reset ECO, the runs met at the slow and fast corners (sdf-slow-5, sdf-fast-5), reset_link included, and ten bad delay files failed, among them the link pointers' clears 4 ns late (sdf-bad-7).
+     - make gates-sdf reads the hand-off views of otb_chip and the partition in both grades; release 1.12's figures: see runs record, Gate-level runs with the layout's delays, Release 1.12. On the views of final-1.5, those of the chip with the SPI reset ECO, the runs met at the slow and fast corners (sdf-slow-5, sdf-fast-5), reset_link included, and ten bad delay files failed, among them the link pointers' clears 4 ns late (sdf-bad-7).
      - the simulator's SRAM models report no timing-check violation in any run, so setup and hold at the SRAM pins rest on sign-off alone. A violating synchronizer first stage resolves the same way every time, so the Gray coding and the skew bound of the crossings rest on sign-off (design review G2).
    * - glitch power
      - chip 84.63 mW against 90.0 mW; partitions 14.51 to 14.55 mW, over the partition's 14.08 mW (glitch-power-1 against zero-power-1 on release 1.3's views, +2.3% for the chip). The partition of release 1.10 is byte for byte release 1.3's; the chip's glitch power was not measured on the views of releases 1.9 and 1.10

@@ -66,6 +66,27 @@ The tags are not in every clone, so the repository names its releases here and i
      - d4ebdfb (the product's runs in a clean clone, the grade's in the development build folder, see Release 1.11)
      - final-1.11
      - v1.11, the commit whose release notes state this release's CI time
+   * - 1.12
+     - e29762f
+     - final-1.12
+     - v1.12, the commit whose release notes state this release's CI time
+
+Release 1.12
+------------
+
+Release 1.12 meets the kit's recommended rule TM2.bR at the chip: at least 5.0 um of space beside a TopMetal2 line wider than 5.0 um where the two run side by side over more than 50 um (runs record TopMetal2 space of release 1.12).
+
+* Release 1.11's chip broke the rule at two places in both grades, (1726.80, 344.88) and (1726.80, 3110.04) in otb_chip: the supply ring's south and north sides, TopMetal2 lines of 12 um that run side by side for the whole core 4.0 um apart. The sign-off command's drc check gave no marker there: the kit's deck as installed gave none on release 1.11's chip, nor on two 12 um lines 4.0 um apart.
+* A deck of the project's own holds the rule (scripts/topmetal2_wide_space.drc, commit dc7db28). The sign-off command runs it in both chips' drc check (``[decks] own``), and ``make drc-topmetal2`` runs it alone in ``make signoff`` and ``make signoff-130``; ``make drc-topmetal2-bad`` shows it failing on two 12 um lines 4.0 um apart and standing at 5.0 um, over a run of 40 um and beside lines of 4 um. On release 1.11's streams it fails at the two places above, and sign-off's drc check with the deck failed there too.
+* The ring's two lines now stand 5.0 um apart (commit e29762f), so the ring ends 33 um beyond the core, inside the 40 um gap to the pads. Of the final DEF only the supply nets' shapes changed; every cell and signal wire is as in release 1.11, and the final netlists are byte for byte the same.
+
+The runs of final-1.12 are one ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone at commit e29762f with an empty build folder, with the lock compared in every sign-off. It ended with make's error status (2) on one step alone, the chip's floorplan check in both grades, which fails on the south band as at release 1.11 (below); every other step passed, the own checks of both grades with their bad inputs and the stop-restart and reset sweeps from a random start among them.
+
+The product's chip gave SIGNOFF PASS with 30 checks (chip-signoff-20) and its partition PASS with 29 (te-signoff-23), the 130 MHz grade's chip SIGNOFF PASS with 30 (chip130-signoff-9) and its partition PASS with 29 (te130-signoff-8). The drc check of both chips passed with the project's deck (no marker). The product's chip has +0.523 ns of setup and +0.091 ns of hold, 81.01 mW (7.95 mW in its clock network), and the grade's +0.137 ns and +0.079 ns, 87.86 mW (8.59 mW) and 16.251 Mhits/s; every figure is release 1.11's at these digits. Chip mutants in both grades: 90.0% (27 of 30), 95%; survivors 4, 6 and 19 and control 97.
+``make drc-topmetal2`` finds no marker on either chip's stream. The own clock check passes in both grades (product core_clk 4.15 ns of insertion and 0.782 ns of skew, grade core_clk skew 0.671 ns), the reset assertion runs pass in both grades with no listed miss (least setup +0.229 ns in the product and +0.798 ns in the grade), the strict antenna deck finds no item on any of the four GDS, every bad input of the own checks fails as it must, and both partitions' netlists and final DEFs are byte for byte those of releases 1.3 and 1.6 (``make release-hashes-check``, ``make release-hashes-check-te130``). The chip's floorplan check fails in both grades on the south band, 60.1% (product) and 60.2% (grade) full as placed against its own 60%, as at release 1.11 (signoff/pending, floorplan_south_band).
+Both grades' chip files are recorded in runs/hashes_1.12.csv and runs/hashes_130_1.12.csv, and the sign-off figures in runs/figures_1.12.csv and runs/figures_130_1.12.csv.
+The gate-level runs with delays (``make gates-sdf`` in both grades, in a scratch build folder whose final DEFs and netlists equal the release run's) give release 1.11's results: reset_link_fall fails in all four runs and the grade's link_release at the slow corner, and the scan passes only in the product's fast run (runs record Gate-level runs with the layout's delays, signoff/pending). No release bars were run for release 1.12.
+CI (``.ci/run``) passed on a clean clone with an empty HOME in 8,410 s on commit e29762f, at low priority beside the release runs; the commits after it change records and documents only.
 
 Release 1.11
 ------------

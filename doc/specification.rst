@@ -389,10 +389,10 @@ out_valid's clear path is false at setup, so the link's read side has no delayed
 In both grades the paths that are still timed through the core and link resets' trees take reset lines. After detailed placement a line of strong buffers is built from the driver of a reset tree's root, and the clear pins of the registers that end such paths move from the tree to the line's end, so the tree's depth no longer counts for them. The lines are kept from later repair and are legalized with every other cell held where it stands.
 Lines serve the engines' state, the link's truncation and partial-hit count pulses and the event store's write registers in both grades, and in the 130 MHz grade the pairing's unpaired pulse and the loads of ``link_reset_held`` that lie more than 200 um from it.
 In the 130 MHz grade each line starts at its root, and a buffer at the root takes the tree's other loads so that the root's net can be held from repair, because the repair after the clock tree otherwise hangs the lines behind the tree's own buffers. The grade's partial-hit pulse register is pulled toward PARTIAL_HITS before its line is built.
-In shift mode the SPI registers take core_clk through their multiplexer's test input from the foot of the spine, ahead of the own tree, so in both grades six buffers in front of that input keep the port skew of shift mode within 1.2 ns (0.546 ns on the product's layout of release 1.11 and 0.459 ns on the grade's, chip-signoff-19 and chip130-signoff-8).
+In shift mode the SPI registers take core_clk through their multiplexer's test input from the foot of the spine, ahead of the own tree, so in both grades six buffers in front of that input keep the port skew of shift mode within 1.2 ns (0.546 ns on the product's layout of release 1.12 and 0.459 ns on the grade's, chip-signoff-20 and chip130-signoff-9).
 The grade must pass the run with no listed miss and its own clock check with core_clk skew of 0.8 ns or less at both corners.
 
-On the released layouts both grades pass the run with no listed miss (rst-r21-2 on the product, rst-130-r21-1 on the grade, final-1.11). The grade's core_clk skew is 0.671 ns at the slow corner and 0.272 ns at the fast one (own clock check of final-1.11), within its 0.8 ns; release 1.10's layout had 1.149 ns.
+On the released layouts both grades pass the run with no listed miss (rst-r22-1 on the product, rst-130-r22-1 on the grade, final-1.12). The grade's core_clk skew is 0.671 ns at the slow corner and 0.272 ns at the fast one (own clock check of final-1.12), within its 0.8 ns; release 1.10's layout had 1.149 ns.
 
 Floorplan
 ---------
@@ -417,6 +417,7 @@ Partitions 0 and 2 are placed R0 west of the spine, and partitions 1 and 3 mirro
 Partitions route signals on Metal1 to Metal5 and build their grid on TopMetal1 with pins there.
 The chip routes signals on Metal1 to Metal5 as well, and adds TopMetal2 for its grid, which joins the partitions' TopMetal1 pins.
 Metal5 straps cross the SRAMs' Metal4 supply pins.
+The core's supply ring has a VDD and a VSS line of 12 um on each side, TopMetal2 on the north and south sides and TopMetal1 on the east and west, 5.0 um apart, since the SG13G2 layout rules (TopMetal2, TM2.bR) ask that space beside a TopMetal2 line wider than 5.0 um over a run of more than 50 um; the ring ends 33 um beyond the core, inside the 40 um gap to the pads.
 The static drop limit of 3% per rail is shared as 1.5% in the chip (pads to partition pins and chip cells) and 1.5% in each partition (pins to cells).
 The sizes are derived in Floorplan sizes, from the first synthesis.
 
